@@ -1,0 +1,95 @@
+=====================================================
+Steinbach-CFD time-pickoff engine: integration notes
+=====================================================
+
+1 Block
+=======
+
+``tpe_top`` is a hard block for the readout chip's core, with four hardened
+``tpe_part`` partitions inside. Its outline is about 5,480 x 1,580 um (estimate,
+specification section 12), with the ADC banks along the south edge, the readout
+link on the north edge and the host side on the west edge. It routes signals up
+to TopMetal1 and leaves TopMetal2 to chip power, apart from its own supply
+straps. This is a first version of these notes. Figures marked as estimates are
+replaced by those of the signed-off layout.
+
+2 Pins
+======
+
+==============  ==================================================================
+edge            pins
+==============  ==================================================================
+south           ``adc0_data`` to ``adc3_data`` and ``clk_adc[3:0]``, each bank under
+                its partition
+north           ``link_evt_*``, ``link_res_*``, ``clk_link``, by the event FIFO
+west            ``ring_in``, ``ring_out``, ``sync_in``, ``rst_n``, ``clk_ring``,
+                ``scan_*``, ``scan_en``, ``test_mode``
+southwest       ``clk_smp``
+==============  ==================================================================
+
+The interface specification lists every port with its width, clock and
+function. Inputs are timed with a ``sg13g2_buf_4`` driver and 10 fF loads at
+every port, 20 fF on ``clk_adc[3:0]``.
+
+3 Clocks
+========
+
+The chip supplies ``clk_smp`` at 155 MHz from its clock pad to the southwest
+corner pin, ``clk_link`` at 100 MHz from the readout serializer and ``clk_ring``
+at 20 MHz from the host. The three are asynchronous to each other. The block
+forwards ``clk_adc[3:0]`` at 155 MHz to the ADC banks, each within 0.3 ns of its
+partition's ADC port registers. The ADC must drive its data 1.0 to 3.2 ns after
+that clock leaves the block's pin. The insertion delay from the ``clk_smp`` pin
+to any sink is at most 5.1 ns, which the chip's clock plan takes as the block's
+latency. In scan shift every clock runs at 25 MHz with ``scan_en`` = 1 and
+``test_mode`` = 1.
+
+4 Reset and start-up
+====================
+
+``rst_n`` is asynchronous and active low, held for at least 20 ns. No clock
+needs to run during it. The ``clk_smp`` logic leaves reset at the fourth
+``clk_smp`` edge after ``rst_n`` rises, the others at the second edge of their
+own clock. The host then:
+
+1. waits 4 ``clk_ring`` cycles before the first ring request;
+2. writes every walk table entry of the channels in use, since the SRAMs are not
+   reset;
+3. sets each channel's threshold, CFD, window and baseline shift, with the
+   channel disabled, and waits for the baseline to settle (specification,
+   section 5.2);
+4. writes the skew table, and the residual loop's K and G with its enable;
+5. presets ``tsc`` and loads the time base with ``sync_in`` (interface,
+   section 7.3);
+6. enables the channels.
+
+5 Power
+=======
+
+The block has one supply, VDD and VSS at 1.2 V nominal. The chip's supply
+reaches it on TopMetal2 straps, 10 um wide, in VDD and VSS pairs at 50 um pitch
+across the whole width. The feed points are both ends of every strap, at the
+block's west and east edges. The chip's grid joins them there. The block holds
+its static drop within 3% of the supply from those feed points, 1.0% in the top
+and 2.0% in the partitions. The chip's own drop up to the feed points is the
+chip's. The power at full rate is about 120 mW at the typical corner (estimate),
+replaced by the workload's figure.
+
+6 Hand-off views
+================
+
+=================  ===============================================================
+view               content
+=================  ===============================================================
+GDS                the block with the four partitions merged
+LEF                abstract with pins, obstructions and the TopMetal2 supply straps
+Liberty            slow (1.08 V, 125 C), typical and fast views, one corner a file
+netlist            Verilog of the top and of ``tpe_part``
+SPEF               parasitics of each level at each corner
+SDC                ``func`` and ``shift`` constraints at the block's ports
+reports            trunk latency and skew, gated share, word formats
+                   (specification, section 4)
+=================  ===============================================================
+
+The Liberty views are written from constraints without the driving-cell lines
+of the block's own SDC, so that the chip's timing counts its own drivers.

@@ -1,0 +1,680 @@
+=====================================================
+Steinbach-CFD time-pickoff engine: interface
+=====================================================
+
+1 Interfaces
+============
+
+The block ``tpe_top`` has six interfaces: the four ADC banks on the south edge,
+the readout link on the north edge, the register ring and the sync pulse on the
+west edge, the clocks and reset, and the scan ports. The partition ``tpe_part``
+has its own ADC bank, the event stream to the top, the ring and the
+synchronised reset and sync pulse from the top. This document gives what is
+seen at these ports and registers. Behaviour behind them, and the figures
+derived from it, stand in the specification. Sections cited below without a
+title are sections of this document.
+
+2 Top ports
+===========
+
+The table lists the ports of ``tpe_top``. NCH is 16, so each ADC bus is 160
+bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 9 14 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock, 155 MHz
+   * - ``clk_link``
+     - in
+     - 1
+     -
+     - link clock, 100 MHz
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - ring clock, 20 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of every domain, active low
+   * - ``clk_adc[3:0]``
+     - out
+     - 4
+     - ``clk_smp``
+     - forwarded sample clock, bit N to the ADC bank under partition N
+   * - ``adc0_data`` to ``adc3_data``
+     - in
+     - 10 x NCH each
+     - ``clk_adcN``
+     - samples, channel k in bits [10k+9:10k], U=(10,10,0)
+   * - ``sync_in``
+     - in
+     - 1
+     - ``clk_smp``
+     - sync pulse for the ``tsc`` preset and the time-base load
+   * - ``ring_in``
+     - in
+     - 50
+     - ``clk_ring``
+     - ring words from the host
+   * - ``ring_out``
+     - out
+     - 50
+     - ``clk_ring``
+     - ring words to the host, from a register
+   * - ``link_evt_data``
+     - out
+     - 64
+     - ``clk_link``
+     - event word, from a register
+   * - ``link_evt_valid``
+     - out
+     - 1
+     - ``clk_link``
+     - event word valid, from a register
+   * - ``link_evt_ready``
+     - in
+     - 1
+     - ``clk_link``
+     - the link takes the event word
+   * - ``link_res_data``
+     - in
+     - 32
+     - ``clk_link``
+     - residual word
+   * - ``link_res_valid``
+     - in
+     - 1
+     - ``clk_link``
+     - residual word valid
+   * - ``link_res_ready``
+     - out
+     - 1
+     - ``clk_link``
+     - the block takes the residual word, from a register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronisers
+   * - ``scan_in``
+     - in
+     - 40
+     -
+     - chain inputs: bits 7:0 the top's chains, bits 8p+15:8p+8 partition p's
+   * - ``scan_out``
+     - out
+     - 40
+     -
+     - chain outputs, same order; 0 in the RTL
+
+3 Partition ports
+=================
+
+The table lists the ports of ``tpe_part``. Every output leaves a register and
+every data input enters a register. ``evt_ready`` enables the output register,
+and ``rst_n``, ``rst_smp_n``, ``scan_en`` and ``test_mode`` are static or
+asynchronous. The port budgets of the partition follow the top's budgeting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 9 14 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - sample clock from the trunk
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - ring clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the partition's ``clk_ring`` logic, synchronised inside
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - ``clk_smp``
+     - reset of the ``clk_smp`` logic: asserted asynchronously, released on a
+       ``clk_smp`` edge by the top
+   * - ``clk_adc``
+     - out
+     - 1
+     - ``clk_smp``
+     - forwarded sample clock to the ADC bank
+   * - ``adc_data``
+     - in
+     - 10 x NCH
+     - ``clk_adc``
+     - samples, channel k in bits [10k+9:10k]
+   * - ``sync_in``
+     - in
+     - 1
+     - ``clk_smp``
+     - one-cycle strobe from the top's ``sync`` pipeline; ``tsc`` takes
+       TSC_PRESET at the edge that samples it high while TSC_ARM is set
+   * - ``ring_in``, ``ring_out``
+     - in, out
+     - 50 each
+     - ``clk_ring``
+     - ring words
+   * - ``evt_valid``
+     - out
+     - 1
+     - ``clk_smp``
+     - event valid
+   * - ``evt_ready``
+     - in
+     - 1
+     - ``clk_smp``
+     - the top takes the event
+   * - ``evt_data``
+     - out
+     - 62
+     - ``clk_smp``
+     - [61:58] channel, [57:14] T U=(44,32,12), [13:0] energy U=(14,14,0)
+   * - ``evt_horizon``
+     - out
+     - 44
+     - ``clk_smp``
+     - U=(44,32,12): no later event of the partition has a smaller T
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     -
+     - chains; ``scan_out`` is 0 in the RTL
+
+4 Port timing
+=============
+
+The ports are timed at the slow corner against the budgets below. Each budget
+is a delay outside the block, from the clock at the named point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - ports
+     - clock
+     - budget
+   * - ``adc0_data`` to ``adc3_data``
+     - ``clk_adcN`` at its pin
+     - data valid 1.0 to 3.2 ns after the forwarded clock leaves its pin,
+       captured by ``cap`` at the next edge
+   * - ``link_evt_*``, ``link_res_ready``
+     - ``clk_link``
+     - outputs 4.5 ns
+   * - ``link_evt_ready``, ``link_res_*``
+     - ``clk_link``
+     - inputs 4.0 ns
+   * - ``ring_in``, ``ring_out``
+     - ``clk_ring``
+     - 20 ns each way
+   * - ``sync_in``
+     - ``clk_smp``
+     - input 2.6 ns
+   * - every port in ``shift``
+     - 25 MHz
+     - 10 ns each way
+
+Handshakes on ``link_evt_*``, ``link_res_*`` and ``evt_*`` follow one rule. A
+word transfers at a rising edge at which valid and ready are both 1. While valid
+is 1 and ready is 0, valid stays 1 and the data do not change. Ready may change
+in any cycle and does not wait for valid.
+
+5 Register ring
+===============
+
+5.1 Ring word
+-------------
+
+The ring word is 50 bits.
+
+==========  ======  ===============================================================
+bits        field   values
+==========  ======  ===============================================================
+[49:48]     op      0 idle, 1 write, 2 read, 3 response
+[47:45]     hop     0 to 7: the number of nodes still to pass
+[44:32]     addr    register address in the node, 13 bits
+[31:0]      data    write data, read data, or 0
+==========  ======  ===============================================================
+
+5.2 Nodes and routing
+---------------------
+
+The ring runs ``ring_in``, the top's node (hop 0), ``u_part0`` (hop 1),
+``u_part1`` (hop 2), ``u_part2`` (hop 3), ``u_part3`` (hop 4), the top's output
+register, ``ring_out``. Each node is one register on ``clk_ring``. A node:
+
+- takes a request (op 1 or 2) whose hop is 0, does the access, and then sends a
+  response: op 3, hop 0, the same addr, and as data the read data for a read
+  or the written data for a write; in the cycle it takes the request it sends
+  an idle word;
+- forwards any other request with its hop less 1;
+- forwards every other word unchanged.
+
+A request with hop 5 to 7 passes every node and leaves ``ring_out`` unanswered
+with its hop less 5. A response entering at ``ring_in`` passes unchanged.
+
+The host keeps one request on the ring at a time. It sends the next request
+after the response has left ``ring_out``, and sends idle words in between. A
+request that reaches a node while that node holds an access is dropped.
+
+5.3 Response time
+-----------------
+
+The response to a request sampled at ``ring_in`` at ``clk_ring`` edge r0 leaves
+``ring_out`` by edge r0 + 12, while the ``clk_smp`` logic is out of reset. The
+count for partition p, in ``clk_ring`` edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - by edge
+   * - partition p's node (the node after p others) takes it
+     - r0 + p + 1
+   * - the crossing raises its request level
+     - r0 + p + 2
+   * - ``clk_smp`` side: 2 synchroniser stages, the access, up to 4 cycles
+       waiting for a free walk SRAM cycle, acknowledge: at most
+       8 x 6.451 ns plus one period of phase, 58 ns
+     - r0 + p + 4
+   * - acknowledge through 2 synchroniser stages
+     - r0 + p + 5
+   * - response in the node's register
+     - r0 + p + 6
+   * - response through 3 - p nodes and the output register
+     - r0 + 10
+
+The top's node takes a request at r0 and its response reaches ``ring_out`` by
+the same edge. The bound of 12 leaves two edges for synchroniser phase.
+While the ``clk_smp`` logic is in reset a request waits, and the response
+leaves within 12 edges of the release.
+
+5.4 Register crossing
+---------------------
+
+Each node hands an access to its ``clk_smp`` registers through ``tpe_reg_xing``:
+a request level and an acknowledge level, each through a two-stage
+synchroniser, with the address and write data held by the node from before the
+request rises until after the acknowledge is seen, and the read data held from
+before the acknowledge rises until the request falls. A write takes effect at
+the ``clk_smp`` edge that performs it. A read returns the value in the
+``clk_smp`` cycle that performs it.
+
+6 Register map
+==============
+
+6.1 Partition registers
+-----------------------
+
+Partition p is hop p + 1. Its registers are below, where ch is the channel, 0
+to NCH - 1. Access is RW (read and write), RO (read only, writes ignored), RC (read,
+a write clears) or WO (write only, reads return 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 8 44 16
+
+   * - addr
+     - name
+     - access
+     - bits
+     - reset
+   * - ch * 8 + 0
+     - CH_CTRL
+     - RW
+     - [0] enable, [7:4] baseline shift sh (used as clamp(value, 1, 8))
+     - 0x0000_0040
+   * - ch * 8 + 1
+     - CH_THR
+     - RW
+     - [9:0] threshold U=(10,10,0)
+     - 0x0000_0014
+   * - ch * 8 + 2
+     - CH_CFD
+     - RW
+     - [7:0] f U=(8,0,8), [11:8] D (used as clamp(value, 1, 14))
+     - 0x0000_0480
+   * - ch * 8 + 3
+     - CH_WIN
+     - RW
+     - [2:0] P (0 to 7), [13:8] L (used as clamp(value, 1, 32))
+     - 0x0000_1002
+   * - ch * 8 + 4
+     - CH_LOST
+     - RC
+     - [15:0] lost count, saturating
+     - 0
+   * - ch * 8 + 5
+     - CH_TMO
+     - RC
+     - [15:0] timeout count, saturating
+     - 0
+   * - ch * 8 + 6
+     - CH_BASE
+     - RO
+     - [17:0] baseline B U=(18,10,8)
+     - 0
+   * - 0x100
+     - PART_CTRL
+     - RW
+     - [2:0] walk_shift
+     - 0
+   * - 0x101
+     - TSC_PRESET
+     - RW
+     - [31:0] preset of the partition's ``tsc``
+     - 0
+   * - 0x102
+     - TSC_ARM
+     - RW
+     - [0] preset armed; a write stores bit 0; cleared when applied
+     - 0
+   * - 0x103
+     - TSC
+     - RO
+     - [31:0] ``tsc`` in the cycle of the read
+     - 0
+   * - 0x1000 + ch * 256 + bin
+     - WALK
+     - WO
+     - [15:0] walk entry W=(16,3,12) of channel ch, bin 0 to 255
+     - not reset
+
+Reads return 0 in bits outside the fields. Writes ignore those bits. RW fields
+read back as written, and the clamps act where the value is used. Every other
+address, and every channel address with ch >= NCH, reads 0 and ignores writes.
+The walk tables are SRAM and keep their contents through a reset. After
+power-up they are undefined, and the host writes every entry of a channel
+before enabling it.
+
+6.2 Top registers
+-----------------
+
+The top is hop 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 8 50 12
+
+   * - addr
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x000 + ch
+     - SKEW
+     - RW
+     - [15:0] skew of channel ch = 16 * partition + channel, W=(16,3,12); a
+       written 0x8000 is stored as 0x8001
+     - 0
+   * - 0x040
+     - RACC_CTRL
+     - RW
+     - [3:0] K, a written value above 8 stored as 8, [5:4] G, [8] enable
+     - 0
+   * - 0x041
+     - TSC_PRESET
+     - RW
+     - [31:0] preset of the top's ``tsc``
+     - 0
+   * - 0x042
+     - TB_START
+     - RW
+     - [31:0] time-base start
+     - 0
+   * - 0x043
+     - SYNC_ARM
+     - RW
+     - [0] preset armed, [1] time-base load armed; a write stores both bits;
+       each clears when applied
+     - 0
+   * - 0x044
+     - STATUS
+     - RO
+     - [8:0] event FIFO fill (entries reserved and not yet seen as read,
+       0 to 256), [31:16] residuals dropped, saturating; a write clears [31:16]
+     - 0
+
+Reads and writes outside the fields and addresses follow the rule of section
+6.1.
+
+7 Streams and time base
+=======================
+
+7.1 Event stream
+----------------
+
+Each event leaves on ``link_evt_data`` as the event word: [63:58] channel
+{partition[1:0], channel[3:0]}, [57:14] link time U=(44,32,12), [13:0] energy
+U=(14,14,0). The link time is T + skew + ``tsc_offset`` * 2^12 modulo 2^44. Every
+trigger gives exactly one of an event, a timeout count or a lost count, and
+every rising edge while the channel is busy a lost count. Events leave in nondecreasing T within a time base, out of order in link
+time by less than 16 samples, and within the latency bound of 1.30 us after the
+crossing sample (specification, sections 8.2 and 8.4). Events of equal T from
+different partitions leave in either order.
+
+At the partition port, events leave in increasing T, equal T in channel order,
+and every event presented after cycle t has T >= ``evt_horizon`` of cycle t
+(specification, sections 6.5 and 8.1). ``evt_horizon`` never decreases between
+presets.
+
+7.2 Residual stream
+-------------------
+
+A residual word carries [15:0] the residual W=(16,3,12) and [21:16] the channel
+(16 * partition + channel). Other bits are ignored. ``link_res_ready`` is 1 while
+``rfifo`` holds fewer than 8 words and both the ``clk_link`` and the ``clk_smp``
+logic are out of reset. ``racc`` takes one residual each ``clk_smp`` cycle, so
+``rfifo`` does not fill in ``func``. Every residual taken is added to its
+channel's accumulator, or, while RACC_CTRL enable is 0, dropped and counted in
+STATUS.
+
+7.3 Sync pulse, presets and time base
+-------------------------------------
+
+``sync_in`` is sampled at every ``clk_smp`` edge, and each rising edge of it
+acts once. The preset and the time-base load act at the edge SYNC_LAT = 3 after
+the first edge that samples it high, in the top and all partitions at once
+(specification, section 7.3). A ``tsc`` preset:
+
+1. disable every channel (CH_CTRL enable 0);
+2. wait 2,000 ``clk_smp`` cycles with ``link_evt_ready`` high, by which time
+   every pulse has ended (at most AGE_MAX + 1 cycles after its crossing) and
+   every event has left the link (1.30 us);
+3. write the same value to TSC_PRESET in the top and in every partition, and
+   set TSC_ARM in every partition and SYNC_ARM[0] in the top;
+4. raise ``sync_in`` for at least one cycle.
+
+A time-base load needs only TB_START, SYNC_ARM[1] and a ``sync_in`` pulse, and
+may be made under full traffic. ``tsc_offset`` then takes TB_START - tsc(new),
+so a crossing at the load edge has a link time near TB_START.
+
+8 Resets
+========
+
+8.1 Domains
+-----------
+
+``rst_n`` asserts the reset of every domain at once and asynchronously, through
+the reset synchronisers and the ``clk_smp`` reset stages to the partitions. Each
+domain leaves reset on its own clock as the specification's section 10.1 states.
+A domain whose clock does not run stays in reset until its clock has given the
+edges of its release, so one domain can be in reset while the others run.
+
+In a partition, ``rst_n`` (the ``clk_ring`` logic) and ``rst_smp_n`` (the
+``clk_smp`` logic) are separate inputs, and either may be asserted alone.
+
+8.2 Minimum length
+------------------
+
+Every reset input is held low for at least 20 ns: ``rst_n`` of the top, and
+``rst_n`` and ``rst_smp_n`` of a partition. No clock needs to run during
+the reset. Every control flop, pipeline valid bit, synchroniser and both sides
+of every handshake and FIFO pointer pair are cleared by the asynchronous
+assertion, so the length only has to carry the pulse through the reset tree to
+every reset pin at the slow corner. 20 ns covers that tree (estimate, several
+times its insertion delay) and the flops' minimum pulse width.
+
+8.3 Ports while one domain is in reset
+--------------------------------------
+
+The table gives what each port does while one domain is in reset and the others
+run. No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - domain in reset
+     - ports
+   * - ``clk_smp``
+     - ``clk_adc`` keeps running, since it follows ``clk_smp`` in every state.
+       Samples and ``sync_in`` are ignored and ``tsc`` is 0. ``evt_valid`` is 0
+       and ``evt_horizon`` is 0xFFFFFFCE000. The event FIFO is empty, so
+       ``link_evt_valid`` is 0. ``link_res_ready`` is 0. A ring request to any
+       node waits in that node and is done after the release; a write is then
+       applied to the registers as they stand after the reset.
+   * - ``clk_link``
+     - ``link_evt_valid`` and ``link_res_ready`` are 0. The ``clk_smp`` side goes
+       on writing events into the event FIFO. They leave in order once the
+       ``clk_link`` logic is released. When 256 are reserved the merger stops,
+       and the back-pressure of the specification's section 9.4 follows, with
+       discarded events counted as lost.
+   * - ``clk_ring``
+     - ``ring_out`` sends idle words (all 0) and ``ring_in`` is ignored. An
+       access that a node held is lost without a response; if it had reached
+       the ``clk_smp`` side, a write is still applied there. The host repeats
+       it after the release. Every other port works as normal.
+
+At the top all domains enter reset together, so a domain is in reset alone only
+while its clock is stopped or has not yet given its release edges. After
+``rst_n`` rises, the host waits 4 ``clk_ring`` cycles before the first ring
+request, since the nodes of the top and the partitions may leave reset one edge
+apart.
+
+In a partition alone, ``rst_smp_n`` low gives the ``clk_smp`` row for the
+partition's ports (``evt_valid`` 0, ``evt_horizon`` at its reset value, ring
+requests waiting), and ``rst_n`` low gives the ``clk_ring`` row.
+
+8.4 First access after a reset
+------------------------------
+
+Every port works from the first cycle after its domain's release. The sample
+captured at the first ``clk_smp`` edge after the release is sample 1. A ring
+word present at ``ring_in`` in the first ``clk_ring`` cycle after the release
+is taken. A residual offered in the first ``clk_link`` cycle with
+``link_res_ready`` high is taken. After a ``clk_smp`` reset every channel is
+disabled, every register holds its reset value and the walk tables keep their
+contents.
+
+9 Where requests meet
+=====================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - ring write to SKEW[ch] in the cycle ``racc`` steps ch
+     - the write wins; the step is dropped; the accumulator and count of ch
+       clear as after a step
+   * - write or step of SKEW[ch] while an event of ch is in the skew stage
+     - the event takes the value held in its cycle; events retired before the
+       write's ``clk_smp`` edge take the old value, later ones the new; the
+       order between the write and events around its arrival is free
+   * - walk table write in a cycle an event reads that SRAM
+     - the read wins; the write waits for the first cycle without a read of that
+       SRAM (at most 4 cycles); no event waits or is lost
+   * - walk table write to the entry an event of that channel and bin uses
+     - an event read before the write takes the old entry, after it the new;
+       events whose walk read falls between the request reaching the
+       ``clk_smp`` side and the response may take either
+   * - rising edge while the channel is busy
+     - lost count + 1; no trigger
+   * - pending request reaches AGE_MAX
+     - discarded at the end of that cycle, lost count + 1; it is never granted
+       at age 960
+   * - two released requests of equal age
+     - the lower channel is granted first
+   * - ``sq`` without room for another event
+     - ``arb`` grants nothing; requests age and are discarded at AGE_MAX
+   * - event FIFO full (256 reserved)
+     - ``mrg`` retires nothing; the input queues and ``sq`` fill and
+       ``evt_ready`` falls
+   * - heads of equal T on two streams
+     - the lower partition first; equal T where one stream's event is not yet
+       at its head: either order
+   * - ``sync_in`` with events in flight, time-base load
+     - events through the skew stage after the load edge carry the new base,
+       earlier ones the old; no event is lost or reordered in T
+   * - ``sync_in`` with events in flight, ``tsc`` preset
+     - outside the procedure of section 7.3: no event is duplicated or lost
+       without a count,
+       held requests keep their age and so move with ``tsc``, events already in
+       ``sq`` or the top's queues keep their T and wait until the new horizon
+       passes it; the order between those and later events is free, and the
+       latency bound does not hold until the block is empty
+   * - ring write to an arm or preset register at the load edge
+     - the load uses the values held before the edge; the write stands after it,
+       so a written arm stays set
+   * - ring write clearing CH_LOST, CH_TMO or STATUS in the cycle of an increment
+     - the counter holds that cycle's increments
+   * - configuration write to a busy channel
+     - takes effect at its edge; that pulse's event fields are unspecified, its
+       count and end rules hold
+   * - disabling a busy channel
+     - the pulse runs to its end and its event is delivered; the baseline then
+       updates on every sample, so that event's fields are unspecified
+   * - ring request while the node holds an access
+     - the request is dropped (the host keeps one request on the ring)
+   * - residual while RACC_CTRL enable is 0
+     - dropped and counted in STATUS
+   * - reset of one domain during an access or transfer
+     - section 8.3
+
+10 Modes
+========
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` every clock runs
+at 25 MHz, ``scan_en`` is 1 and opens every clock gate, ``test_mode`` is 1 and
+``rst_n`` drives every reset directly, and ``clk_adc[3:0]`` forward the 25 MHz
+``clk_smp``. The scan chains run from ``scan_in`` to ``scan_out`` bit for bit.

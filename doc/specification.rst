@@ -1,0 +1,1252 @@
+=====================================================
+Steinbach-CFD time-pickoff engine: specification
+=====================================================
+
+1 Design
+========
+
+Steinbach-CFD is the time-pickoff and timestamp engine of a 64-channel SiPM PET
+readout chip in IHP SG13G2. It takes 10-bit samples from four ADC banks at
+155 MHz, finds each pulse with a leading-edge trigger, times it with a digital
+constant-fraction discriminator, measures its energy, corrects the time for walk
+and channel skew, and sends 64-bit events in time order over a 100 MHz readout
+link. Coincidence residuals from the scanner return on the same link and steer
+each channel's skew.
+
+The block has two levels. ``tpe_part`` serves NCH channels and is hardened once
+and placed four times, west to east, as ``u_part0`` to ``u_part3``. ``tpe_top``
+holds the four partitions, the merger, the skew and residual loop, the event
+FIFO and the link. The table below gives the main figures.
+
+=============================  ==============================================
+figure                         value
+=============================  ==============================================
+channels                       4 partitions x NCH = 64 at NCH = 16 (32 at 8)
+sample clock ``clk_smp``       155 MHz (6.451 ns)
+link clock ``clk_link``        100 MHz, asynchronous
+ring clock ``clk_ring``        20 MHz, asynchronous
+pulse rate per channel         at most one pulse every 128 samples
+merger rate                    one event per ``clk_smp`` cycle, back to back
+event word                     64 bits, time U=(44,32,12) in sample periods
+fine-time step                 2^-12 sample = 1.57 ps
+SRAMs                          4 x 4 walk tables, 2 event FIFO (18 in all)
+=============================  ==============================================
+
+An event passes these units:
+
+- in the channel, capture (``cap``), baseline (``base``), trigger (``trig``),
+  history (``hist``), constant-fraction discriminator (``cfd``) and energy
+  (``energy``), and the request register, which holds the event;
+- in the partition, the arbiter (``arb``), which sends the channel number
+  through the divider (``div``) and the walk correction (``walk``) into the
+  sorting queue (``sq``);
+- in the top, the input queues and the merger (``mrg``), which interleave the
+  four streams in time order, the ``skew`` stage, which adds the channel's skew
+  and the time-base offset, the event FIFO (``efifo``) to ``clk_link``, and
+  ``link``.
+
+Residuals enter through ``link`` and ``rfifo`` into the accumulator ``racc``,
+which steps ``skew``.
+
+What is seen at the ports and registers, the register map and the ring protocol
+are given in the interface specification. This document gives the behaviour,
+the words, the derived figures, the clocks, the floorplan, the power plan and
+the test plan.
+
+2 Conventions
+=============
+
+2.1 Fixed-point words
+---------------------
+
+Words are written W=(wl,iwl,fwl) for two's complement, with wl = 1 + iwl + fwl,
+as in "A Fixed-Point Introduction by Example", section "Introduction". Unsigned
+words are written U=(wl,iwl,fwl), with wl = iwl + fwl and no sign bit. Times are
+in sample periods (6.451 ns). A raw value is the word read as an integer, so a
+value v of a word with fwl fraction bits has the raw value v * 2^fwl.
+
+Where a word narrows, the rule is one of these:
+
+- round half up: raw' = (raw + 2^(k-1)) >>> k, where >>> is the arithmetic
+  shift right that floors;
+- floor: raw' = raw >>> k;
+- symmetric saturation: a value above the format's largest positive value m is
+  set to m and a value below -m is set to -m, so the raw value -2^(wl-1) is
+  never produced;
+- clamp: the value is limited to a stated interval.
+
+A product of words of lengths a and b needs a + b bits, and a sum of N words of
+length a needs a + log2(N) bits ("A Fixed-Point Introduction by Example",
+sections "Multiplication" and "Addition"). Every word below is sized so that no
+unstated overflow occurs.
+
+2.2 Time, samples and cycles
+----------------------------
+
+``tsc`` is a 32-bit counter of ``clk_smp`` edges in each partition and in the
+top. It is 0 in reset and adds 1 at every ``clk_smp`` rising edge after the
+``clk_smp`` reset is released. A preset replaces the increment on the edge that
+applies it (section 7.3).
+
+Edge k is the ``clk_smp`` rising edge at which ``tsc`` takes the value k. Cycle k
+is the clock period that follows edge k. The ADC word captured by ``cap`` at edge
+k is sample k, written x(k). A condition "at sample n" is evaluated in cycle n,
+with register values as they stand in that cycle. A register loaded at edge k
+shows its new value in cycle k.
+
+2.3 Modular order
+-----------------
+
+Times U=(44,32,12) are compared modulo 2^44. Time a is before time b when
+(b - a) mod 2^44 lies in [1, 2^43). a <= b when a = b or a is before b. The
+minimum of a set of times is the one that is <= every other. Ages and crossing
+samples are 32-bit values modulo 2^32 with the same rule on 2^31. Section 8.3
+states the bound under which these compares are correct.
+
+3 Parameters
+============
+
+The sizing and timing constants stand in the package ``tpe_pkg``. The table
+lists each one, and the section that derives or uses it.
+
+==============  =========  ====================================================
+name            value      meaning
+==============  =========  ====================================================
+NCH             16         channels per partition; 8, 12 or 16 accepted
+CHW             4          width of a channel number in a partition
+NWALK           NCH/4      walk SRAMs per partition (one word: four channels)
+LAT_REL         40         release latency in cycles (section 9.2)
+AGE_W           10         width of a held event's age
+AGE_MAX         960        age at which a pending event is discarded (9.3)
+CFD_SEARCH      32         y values computed after a trigger (5.5)
+WALK_MAX        8          bound on the walk correction, in samples
+STUCK_LEN       256        above-threshold run that lets the baseline follow
+SQ_DEPTH        NCH + 4    sorting queue entries (section 9.4)
+DIV_LAT         14         cycles from the grant to the quotient (planned)
+WALK_LAT        3          cycles from the quotient to the sorting queue
+SYNC_LAT        3          edges from sampling ``sync_in`` to the load (7.3)
+RST_SMP_STAGES  4          ``clk_smp`` edges from ``rst_n`` rising to release
+RING_W          50         ring word width
+NSCAN_PART      8          scan chains per partition
+NSCAN_TOP       8          scan chains of the top's own logic
+==============  =========  ====================================================
+
+DIV_LAT and WALK_LAT are the planned latencies of the divider and the walk
+stage. The RTL confirms them, and the reference model follows the RTL's values,
+since the end of each channel's busy time depends on them (section 5.8).
+
+4 Words
+=======
+
+Every word of the datapath is listed below with its format and the rule that
+forms it. x, s and y are per sample; the rest are per event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - word
+     - format
+     - rule
+   * - sample x
+     - U=(10,10,0)
+     - from the ADC pin, through ``cap``
+   * - baseline B
+     - U=(18,10,8)
+     - reset 0; B' = B + ((x * 2^8 - B) >>> sh), the difference in W=(19,10,8),
+       floor. B moves toward x * 2^8 and never passes it, so B stays in
+       [0, 1023 * 2^8] and needs no saturation.
+   * - round(B)
+     - U=(11,11,0)
+     - (B + 128) >> 8, round half up; reaches 0 to 1023
+   * - s
+     - W=(11,10,0)
+     - x - round(B), exact; reaches -1023 to 1023
+   * - threshold thr
+     - U=(10,10,0)
+     - comparator: s > thr, signed compare
+   * - fraction f
+     - U=(8,0,8)
+     - 0 to 255/256
+   * - f * s
+     - W=(19,10,8)
+     - exact product
+   * - round(f * s)
+     - W=(14,10,3)
+     - (p + 16) >>> 5, round half up
+   * - y
+     - W=(15,11,3)
+     - y(n) = round(f * s(n)) - 8 * s(n-D) in raw units, exact; abs(y) <= 16344
+       raw
+   * - fine time
+     - U=(12,0,12)
+     - q13 = floor(y0 * 2^13 / (y0 - y1)), raw values; fine = min((q13 + 1) >> 1,
+       4095): round half up, saturated at 4095/4096
+   * - energy sum
+     - W=(17,16,0)
+     - sum of s(n_t - P + k) for k = 0 to L-1, exact
+   * - energy
+     - U=(14,14,0)
+     - clamp: 0 if the sum is negative, 16383 if it is above 16383, else the sum
+   * - walk bin
+     - U=(8,8,0)
+     - min(energy >> walk_shift, 255)
+   * - walk entry
+     - W=(16,3,12)
+     - table value, symmetric range +/-(8 - 2^-12); a stored raw -32768 is read
+       as -32767
+   * - crossing c
+     - U=(32,32,0)
+     - sample index of the crossing, held as the age ``tsc`` - c
+   * - age
+     - U=(10,10,0)
+     - ``tsc`` - c, counts every cycle while the event is held
+   * - T
+     - U=(44,32,12)
+     - c * 2^12 + fine - sext(walk entry), modulo 2^44
+   * - skew
+     - W=(16,3,12)
+     - symmetric saturation at +/-(8 - 2^-12)
+   * - tsc_offset
+     - U=(32,32,0)
+     - time-base offset of the top (section 7.3)
+   * - link time
+     - U=(44,32,12)
+     - T + sext(skew[ch]) + tsc_offset * 2^12, modulo 2^44
+   * - residual
+     - W=(16,3,12)
+     - residual word bits [15:0]; clamped to +/-(8 - 2^-12) a stage ahead of the
+       loop (raw -32768 becomes -32767)
+   * - accumulator
+     - W=(24,11,12)
+     - acc + r, no saturation: 2^8 * (8 - 2^-12) < 2^11
+   * - average and skew step
+     - W=(24,11,12)
+     - the block average acc / 2^K shifted right by G, rounded half up once:
+       step = (acc + 2^(K+G-1)) >>> (K+G) for K + G >= 1, else acc
+   * - new skew
+     - W=(16,3,12)
+     - sat(skew - step), symmetric saturation
+   * - evt_data
+     - 62 bits
+     - [61:58] channel in the partition, [57:14] T, [13:0] energy
+   * - evt_horizon
+     - U=(44,32,12)
+     - section 6.5
+   * - event word
+     - 64 bits
+     - [63:58] channel {partition[1:0], channel[3:0]}, [57:14] link time,
+       [13:0] energy
+   * - residual word
+     - 32 bits
+     - [15:0] residual, [21:16] channel 0 to 63, other bits ignored
+
+The largest accumulator magnitude is 256 * 32767 = 8,388,352 raw, below
+2^23 = 8,388,608, so the 24-bit sum of 2^K clamped residuals never overflows
+for K <= 8.
+
+5 Channel
+=========
+
+Units 1 to 4 run on every sample. Units 5 to 7 are clocked only while the
+channel is busy. Configuration values are those held in the cycle in which they
+are used. Writing a channel's configuration while it is busy leaves the fields
+of that pulse's event unspecified, while its count, end and timing rules still
+hold.
+
+5.1 ``cap`` (unit 1)
+--------------------
+
+``cap`` is the ADC port register, 10 bits a channel, on the ungated branch.
+Nothing stands between the ``adc_data`` pin and this register. Channel k of a
+partition takes ``adc_data[10k+9:10k]``. The word captured at edge n is x(n).
+
+5.2 ``base`` (unit 2)
+---------------------
+
+The baseline B is an exponential average with shift sh = clamp(cfg, 1, 8). It is
+updated at edge n+1, from x(n), when upd(n) holds:
+
+- the channel is disabled in cycle n; or
+- the channel is not busy and s(n) <= thr; or
+- the channel is not busy, s(n) > thr and run(n) = STUCK_LEN.
+
+run(n) counts the samples above threshold among the samples at which the channel
+is not busy, back to the last such sample at or below threshold. Samples at
+which the channel is busy neither count nor break the run.
+
+========================================  ==========================
+sample n                                  run(n)
+========================================  ==========================
+channel disabled                          0
+channel busy                              run(n-1)
+not busy, s(n) <= thr                     0
+not busy, s(n) > thr                      min(run(n-1) + 1, 256)
+========================================  ==========================
+
+run is 0 in reset. The third rule lets the baseline follow a pedestal that has
+moved above threshold, after 256 free samples above it, which is longer than any
+pulse. A channel on such a pedestal retriggers on each free sample (section
+5.3), so the run has to count across its busy samples. The comparator is that of
+the same cycle, so the trigger sample never enters the baseline.
+
+After reset B = 0. A disabled channel updates on every sample. From B = 0 the
+error to a constant input shrinks by about (1 - 2^-sh) a sample, so B is within
+about one count after ln(1023) / -ln(1 - 2^-sh) samples: 108 at sh = 4 and
+1,771 at sh = 8. A channel is enabled only after that time.
+
+5.3 ``trig`` (unit 3)
+---------------------
+
+The trigger fires at sample n_t when the channel is enabled, not busy,
+s(n_t) > thr and armed. The channel is armed at n_t when at sample n_t - 1
+s(n_t - 1) <= thr, or the channel was busy, or it was disabled. It is armed in
+the first cycle after reset. The trigger is registered at edge n_t + 1, and the
+channel is busy from cycle n_t + 1.
+
+A rising edge (enabled, s(n) > thr, s(n-1) <= thr) at a sample n at which the
+channel is busy is counted as lost and otherwise ignored. A channel whose signal
+is still above threshold when a pulse ends triggers again on its first free
+sample.
+
+5.4 ``hist`` (unit 4)
+---------------------
+
+``hist`` is a circular buffer of 16 rows of s, W=(11,10,0), written at edge n+1
+with s(n). Row r is written when the write pointer equals r, behind its own
+local clock gate, so each row is clocked once every 16 cycles. The gates and
+the pointer are shared by all channels of the partition. An 11-bit register on
+the ungated branch holds s(n-1). Two read taps serve the CFD delay and the
+start of the energy window. Rows hold valid samples 16 cycles after the
+``clk_smp`` reset is released.
+
+5.5 ``cfd`` (unit 5)
+--------------------
+
+For a trigger at n_t, ``cfd`` computes y(n) for n = n_t to n_t + 31 with the
+fraction f and the delay D = clamp(cfg, 1, 14). It runs one sample behind the
+live path, on the s(n-1) register and a tap one row back, so that its first
+edge after the trigger (edge n_t + 2) computes y(n_t). y(n) is available in
+cycle n + 2.
+
+- If y(n_t) < 0 the pulse ends without an event, and the timeout count adds 1.
+- Otherwise the crossing is at the first n in [n_t + 1, n_t + 31] with
+  y(n-1) >= 0 and y(n) < 0. The crossing sample is c = n - 1, with y0 = y(n-1)
+  and y1 = y(n). The crossing lies in [n_t, n_t + 30].
+- If no such n exists the pulse ends without an event, and the timeout count
+  adds 1.
+
+The delay D must be at least the longest rise of the channel's pulses from the
+baseline to the threshold, in samples. With a shorter D the delayed sample
+s(n_t - D) is already on the rising edge, y(n_t) can be negative, and the pulse
+ends with a timeout.
+
+The divider (section 6.2) forms the fine time from y0 and y1.
+
+5.6 ``energy`` (unit 6)
+-----------------------
+
+The energy sum is the sum of s(n_t - P + k) for k = 0 to L - 1, with
+P = cfg (0 to 7) and L = clamp(cfg, 1, 32). The first P samples of the window
+come from ``hist``. The window ends at sample n_t - P + L - 1 <= n_t + 31. The
+energy is the sum clamped to [0, 16383].
+
+5.7 Request register (unit 7)
+-----------------------------
+
+The request register holds one event of the channel: its age, y0, y1 and
+energy. It is loaded once both the crossing and the energy are known, no later
+than edge m + 8, where m <= n_t + 31 is the later of the crossing's sample n and
+the last sample of the energy window. The age is ``tsc`` - c and counts every
+cycle while the event is held. Only the channel number passes through ``div``
+and ``walk``, which read the event from this register.
+
+The request is pending until granted, and held until ``walk`` has read it. A
+pending request whose age reaches AGE_MAX = 960 in cycle t is discarded at edge
+t + 1 and counted as lost.
+
+5.8 Busy and counters
+---------------------
+
+The channel is busy from cycle n_t + 1 until, and not including, the cycle n_e
+at which it is free again. n_e is fixed by the RTL's pipeline within the bounds
+below.
+
+=========================================  =====================================
+end of the pulse                           n_e at most
+=========================================  =====================================
+y(n_t) < 0                                 n_t + 4
+no crossing in the search                  n_t + 36
+event accepted (grant cycle t_g)           t_g + DIV_LAT + WALK_LAT = t_g + 17
+pending request discarded at age 960       c + 963
+=========================================  =====================================
+
+The exact n_e decides only which samples just after a pulse can enter the
+baseline and whether a rising edge there counts as lost. Bench stimuli are
+chosen so that their events and counts are the same for every n_e within these
+bounds.
+
+Each channel has two 16-bit counters that saturate at 65535:
+
+- lost: adds 1 for each rising edge while busy and for each discarded request;
+  both can occur in one cycle, and then it adds 2;
+- timeout: adds 1 for each pulse that ends without an event.
+
+A ring write to a counter clears it. An increment in the cycle of the write is
+kept, so the counter then holds that cycle's increments.
+
+``chan_clk_en`` is 1 in every cycle in which the channel is busy. It enables the
+channel's local clock gate and is a term of the partition's regional gate
+enable.
+
+6 Partition shared part
+=======================
+
+6.1 ``arb`` (unit 8)
+--------------------
+
+A pending request is released in a cycle in which its age is at least
+LAT_REL = 40. In cycle t, ``arb`` grants one released request: the one with the
+largest age, ties to the lower channel. It grants only when the sorting queue
+has room for every event in ``div`` and ``walk`` plus this one:
+occupancy + in flight + 1 <= SQ_DEPTH. t is then the grant cycle t_g. Events
+therefore enter ``div`` in crossing order.
+
+6.2 ``div`` (unit 9)
+--------------------
+
+``div`` is a pipelined restoring divider that accepts one quotient a cycle. It
+computes q13 = floor(y0 * 2^13 / (y0 - y1)) with 13 quotient bits, and rounds it
+to the 12-bit fine time of section 4. Since y0 >= 0 and y1 < 0, y0 - y1 >= 1
+and the quotient lies in [0, 8191]. DIV_LAT = 14 cycles from the grant to the
+quotient.
+
+Example: D = 1, f = 0.5 and s = 0, 500, 800, 700 from n_t - 1 give
+y(n_t) = 250 and y(n_t + 1) = -100, raw 2000 and -800. The crossing is at n_t,
+q13 = floor(2000 * 8192 / 2800) = 5851 and fine = 2926, which is 0.714 sample.
+
+6.3 ``walk`` (unit 10)
+----------------------
+
+``walk`` forms the bin from the energy, reads the walk entry and forms
+T = c * 2^12 + fine - sext(walk entry) modulo 2^44, with c = ``tsc`` - age.
+WALK_LAT = 3 cycles from the quotient to the write into ``sq``. The channel is
+accepted, and its request register freed, at the edge that writes ``sq``.
+
+The tables are 256 bins of W=(16,3,12) for each channel, in NWALK single-port
+SRAMs ``RM_IHPSG13_1P_256x64_c2_bm_bist``. SRAM channel[3:2] holds the channel,
+at address bin, in lane channel[1:0], bits [16 * lane + 15 : 16 * lane]. A
+table write from the ring writes one lane through the bit mask. The read data
+go straight into registers at the macro's pins.
+
+A read always wins its SRAM. A table write waits for the first cycle in which
+no event reads that SRAM, which ``div``'s last stage shows a cycle ahead. The
+ring node holds the address and data until the write is done. One SRAM serves
+four channels, so a write waits at most 4 cycles while each channel pulses at
+most once every 128 samples. No event waits or is dropped for a write.
+
+6.4 ``sq`` (unit 11)
+--------------------
+
+``sq`` holds up to SQ_DEPTH events keyed on T. In each cycle t it moves its
+smallest T (ties to the lower channel) into the output register when
+T <= H(t) and the output register is empty or being taken. ``evt_valid``,
+``evt_data`` and ``evt_horizon`` leave from registers.
+
+6.5 Horizon
+-----------
+
+The horizon H(t) of a partition in cycle t is
+
+    H(t) = (t - A(t) - WALK_MAX) * 2^12 modulo 2^44,
+    A(t) = max(LAT_REL, largest age of any request held in cycle t, pending or granted).
+
+``evt_horizon`` is the modular minimum of H, every T held in ``sq`` and the T
+of the output register while it holds an event, taken from the state of a cycle
+no more than 2 cycles earlier. In reset it is
+(2^32 - LAT_REL - WALK_MAX - 2) * 2^12 = 0xFFFFFFCE000, the H of ``tsc`` = 0
+less that lag.
+
+Every event that the partition presents after cycle t has T >= ``evt_horizon``
+of cycle t. The reason is as follows. An event whose request is not yet loaded
+in cycle t is loaded by edge m + 8 <= n_t + 39 <= c + 39, so c > t - 39. A held
+event has c = t - age >= t - A(t). Every other event is in ``sq`` or the output
+register. Since the walk entry is at most 8 - 2^-12 and fine >= 0,
+T > (c - WALK_MAX) * 2^12 >= H(t) for every event not yet in ``sq``.
+
+t - A(t) never decreases: the ages of held events grow with t, a new request has
+an age below LAT_REL, and a request that leaves can only lower A. So H, and
+``evt_horizon``, never decrease while ``tsc`` is not preset. The horizon path
+(H, ``evt_horizon`` and every register that carries it to the top) is clocked
+every cycle from the ungated branch, so a quiet partition's horizon follows
+``tsc``.
+
+6.6 Ring node, ``tsc``, resets and clock gates (unit 12)
+--------------------------------------------------------
+
+The partition has its own ring node on ``clk_ring`` and a register crossing to
+``clk_smp`` (interface specification, section 5). ``tsc`` counts as in section
+2.2 and takes TSC_PRESET at the edge that samples ``sync_in`` high while
+TSC_ARM is set, and the arm then clears. The ``clk_ring`` logic has its own reset
+synchroniser on ``rst_n``. The ``clk_smp`` logic uses ``rst_smp_n`` as
+delivered by the top. The clock gates are listed in section 11.3.
+
+7 Top
+=====
+
+7.1 Input queues and ``mrg`` (unit 13)
+--------------------------------------
+
+Each partition's events enter an input queue ``tpe_inq`` registered at the
+top's side. The queues of partitions 0 and 3 have one more register stage.
+``evt_ready`` to each partition leaves a register, and each queue holds enough
+entries that no event is lost to that register. Each queue passes on the
+modular minimum of the partition's horizon and the T of every event it holds.
+
+``mrg`` retires the head of stream i when every other stream j either has a
+head with T_i <= T_j (ties to the lower partition) or has no head and
+T_i <= horizon_j. It retires at most one event a cycle and can retire one in
+every cycle. It retires only when the event FIFO has a free entry.
+
+7.2 ``skew`` and ``tsc_offset`` (unit 14)
+-----------------------------------------
+
+The skew table holds 64 entries W=(16,3,12) in flops, indexed by the event's
+channel field. One stage after the merge the skew stage forms the link time
+T + sext(skew[ch]) + tsc_offset * 2^12 modulo 2^44, with the skew value held in
+that cycle. A write or step of skew[ch] at the end of that cycle applies from
+the next event on.
+
+7.3 ``sync`` and the time base (unit 18)
+----------------------------------------
+
+The top registers ``sync_in`` at the west edge, forms a one-cycle strobe on
+its rising edge, and drives it through an equal-stage pipeline to the four
+partitions' ``sync_in`` and to its own ``tsc`` and ``tsc_offset``. All act on
+one edge: the edge e + SYNC_LAT, where e is the first edge that samples the
+block's ``sync_in`` high after one that sampled it low. At that edge:
+
+- if SYNC_ARM[0] is set, the top's ``tsc`` takes the top's TSC_PRESET;
+  each partition whose TSC_ARM is set takes its own TSC_PRESET;
+- if SYNC_ARM[1] is set, ``tsc_offset`` takes TB_START - tsc(new), where
+  tsc(new) is the top's ``tsc`` value after that edge;
+- each arm that applied clears.
+
+A ``sync_in`` level held for several cycles applies once. The time-base load moves no key. Events that pass the skew stage after the load
+carry the new time base, earlier ones the old. It may be used under full
+traffic. A ``tsc`` preset moves every key, so it is used only with every channel
+disabled and no event in the block, and with the same value in the top and all
+four partitions (interface specification, section 7).
+
+7.4 ``efifo`` (unit 15)
+-----------------------
+
+``efifo`` is 256 x 64 bits in two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (low and
+high half at one address), written on ``clk_smp`` and read on ``clk_link``, with
+Gray-coded pointers through two-stage synchronisers. An entry is reserved when
+``mrg`` retires an event, and the event carries its address through the skew
+stage. ``mrg`` stops while 256 entries are reserved and not yet seen as read, so
+no event in flight can overwrite an unread entry. The write lead stays at most
+256, and an assertion checks it.
+
+7.5 ``link`` and ``rfifo`` (unit 16)
+------------------------------------
+
+``link`` drives ``link_evt_*`` from a ``clk_link`` output register. Residual
+words enter from ``link_res_*`` into ``rfifo``, a flop FIFO of 8 words from
+``clk_link`` to ``clk_smp``.
+
+7.6 ``racc`` (unit 17)
+----------------------
+
+``racc`` takes one residual a cycle. A stage ahead of the loop clamps the
+residual to +/-(8 - 2^-12). The loop then reads the channel's accumulator,
+adds the residual and writes it back in one cycle, with no bypass and no second
+cycle. The accumulator is 64 x W=(24,11,12) with a count per channel. When the
+count reaches 2^K, skew[ch] takes sat(skew - step) and the entry and count
+clear. K (0 to 8) and G (0 to 3) stand in RACC_CTRL.
+
+The residual is the channel's link time minus the reference, so a late channel
+gets a smaller skew. While RACC_CTRL enable is 0 every residual is dropped and
+counted in STATUS, and every accumulator and count is held at 0. K and G are
+changed only while the enable is 0.
+
+A ring write to skew[ch] in the cycle of a step of ch wins. That step is
+dropped, and the entry and count of ch clear as after a step.
+
+The loop is stable only for return delays up to the bound of section 9.6.
+
+7.7 Top ring node and reset synchronisers (unit 18)
+---------------------------------------------------
+
+The top's ring node is hop 0 of the ring. The top has one reset synchroniser
+for each of ``clk_smp``, ``clk_link`` and ``clk_ring``. The ``clk_smp`` reset
+passes two further register stages, reset asynchronously by ``rst_n``, to the
+top's own ``clk_smp`` logic and to each partition's ``rst_smp_n``, so all enter
+reset at once and leave it on one edge (section 10).
+
+8 Order and latency
+===================
+
+8.1 Partition order
+-------------------
+
+``sq`` releases an event only when T <= H(t), and every later event of the
+partition has T > H(t) (section 6.5). Each partition therefore presents its
+events in strictly increasing T, except that events of equal T held together
+leave in channel order.
+
+8.2 Link order
+--------------
+
+Since a stream without a head has no later event below its horizon, the merger
+retires events in nondecreasing T. Events of equal T from different partitions
+leave in either order. Within one time base the link stream is in
+nondecreasing T.
+
+The skew is added after the merge and lies in +/-(8 - 2^-12). Two events with
+T_a <= T_b have link times that differ by
+(T_b - T_a) + (skew_b - skew_a) >= -(16 - 2^-11) samples. So an event on the
+link has a link time later than that of every earlier event minus 16 samples:
+the link stream is out of order by less than 16 samples.
+
+8.3 Modular compare bound
+-------------------------
+
+Every compare of T, H and horizons is correct while the two values differ by
+less than 2^31 samples. A held event's T lies within 2^10 samples of the
+horizon it is compared with, except while the link stalls. So no event may stay
+in the block for 2^31 - 2^10 cycles, 13.85 s at 155 MHz. Only a link stall that
+long can break this.
+
+8.4 Latency
+-----------
+
+The bound below holds while ``link_evt_ready`` is high and every channel pulses
+at most once every 128 samples. Cycles are counted from edge c of the crossing
+sample.
+
+=============================================  ==========  =====================
+step                                           cycle       reason
+=============================================  ==========  =====================
+request released (age = LAT_REL)               c + 40      section 6.1
+grant, after at most NCH - 1 older requests    c + 55      NCH - 1 = 15
+event in ``sq``                                c + 72      DIV_LAT + WALK_LAT
+T <= H: A(t) <= 72, T < (c + 9) * 2^12         c + 89      t - 80 >= c + 9
+``evt_valid`` with the event, nothing ahead    c + 90      output register
+``evt_valid``, up to NCH - 1 events ahead      c + 105     one a cycle
+at the merger's head (partitions 0 and 3)      c + 92      two queue stages
+other streams' horizons >= T                   c + 93      lag of 2 + 2 stages
+written into ``efifo``, k events merged ahead  c + 95 + k  retire, skew stage
+=============================================  ==========  =====================
+
+A burst in which all 64 channels cross together gives k <= 63. The link takes
+one event each 10 ns, more slowly than the merger, and ``efifo`` shows a write
+on ``link_evt_*`` within 5 ``clk_link`` cycles (3 to synchronise the pointer, 1
+to read, 1 into the output register). The last event of such a burst leaves by
+(c + 95) * 6.451 ns + 50 ns + 63 * 10 ns = c * 6.451 ns + 1,293 ns.
+
+An event appears on ``link_evt_data`` at most 1.30 us after edge c of its
+crossing sample. At the partition port it appears at most 105 cycles after
+edge c, with ``evt_ready`` high.
+
+The link's 100 MHz carries the sustained rate of 64 channels x 155 MHz / 128 =
+77.5 million events a second with 22% to spare.
+
+9 Derived figures
+=================
+
+9.1 Busy time
+-------------
+
+A channel's worst busy time is the latest crossing plus the release latency,
+the arbitration wait, and the divider and walk latencies:
+
+    (n_t + 30) + LAT_REL + (NCH - 1) + DIV_LAT + WALK_LAT
+    = n_t + 30 + 40 + 15 + 14 + 3 = n_t + 102.
+
+The channel is free from cycle n_t + 102. The budget holds for any
+DIV_LAT + WALK_LAT up to 42. The next pulse, 128 samples later,
+needs it free in cycle n_t + 128, so 25 cycles remain. The bound holds while
+``evt_ready`` is high, because only then is the wait at most NCH - 1 cycles:
+each other channel holds at most one request, and a channel granted ahead of
+this one gets its next crossing later than this one's. The partition bench runs
+this worst case (all channels crossing late together, L = 32).
+
+9.2 LAT_REL
+-----------
+
+The request is loaded by edge m + 8 with m <= n_t + 31, since the energy
+window ends at n_t - P + L - 1 <= n_t + 31 (L <= 32) and the crossing's y(n)
+has n <= n_t + 31. The crossing is at c >= n_t, so the age at the request is at
+most n_t + 39 - n_t = 39 < LAT_REL = 40. Every event not yet requested in cycle
+t therefore has c > t - LAT_REL, which the horizon (section 6.5) relies on.
+
+9.3 AGE_MAX
+-----------
+
+A pending request is discarded at age 960, so it is granted at age 959 at most,
+and ``walk`` reads it at age 959 + 17 = 976 at most. 976 < 2^10 - 1 = 1023, so
+the 10-bit age never wraps: AGE_MAX = 960 < 2^10 - (DIV_LAT + WALK_LAT) = 1007.
+AGE_MAX is far above the release age plus the worst wait (72), so a discard
+occurs only under back-pressure.
+
+9.4 SQ_DEPTH
+------------
+
+A channel's next event reaches ``sq`` no sooner than 128 + 40 + 17 cycles
+after c - 30, at c + 155. With ``evt_ready`` high the previous one has left
+``sq`` by c + 105, so each channel has at most one event in ``div``, ``walk``
+and ``sq``, and NCH entries suffice. Behind a full burst at the merger the
+previous event can stay until about c + 105 + 63 = c + 168, so a few channels
+can have two events in ``sq``. The four more entries cover these, so that the
+room rule of section 6.1 does not hold back a grant in a full burst.
+SQ_DEPTH = NCH + 4 = 20. The throughput benches measure this.
+
+9.5 Gate enable and ring figures
+--------------------------------
+
+The regional gate enable has one cycle less the branch latency from the
+partition's clock entry to the channel flops, about 1 ns (estimate): 6.451 -
+1.0 - 0.194 (uncertainty) leaves about 5.2 ns for the enable flop, the OR of
+the channel enables and the gate's setup. The ring response bound is derived
+in the interface specification, section 5.3.
+
+9.6 Skew loop stability
+-----------------------
+
+The return delay R is the number of a channel's residuals that return after a
+skew step but were timed before it. In blocks of B = 2^K residuals, with
+R = qB + r and g = 2^-G, the channel's error e (offset plus skew) follows
+
+    e[j+1] = e[j] - g * ((1 - r/B) * e[j-q] + (r/B) * e[j-q-1]).
+
+The loop is stable when every root of z^(q+2) - z^(q+1) + g(1 - r/B)z + g r/B
+lies inside the unit circle. It settles, in the sense used here, when every
+root has magnitude at most 1 - 2^-(G+1): the error then decays at least half as
+fast per block as with no delay. G = 0 with a delay of one block (K = 0, R = 1)
+gives roots on the unit circle and oscillates.
+
+The table gives, for each K and G, the longest return delay in residuals for
+which the loop settles, and the longest for which it is stable. It is generated
+by ``doc/tools/racc_stability.py``, which also runs the loop bit-true (clamp,
+24-bit accumulator, rounded step, saturated skew) and checks that it settles at
+the first figure and does not settle one residual beyond the second.
+
+=  =====  ========  =========  ==========  ===========
+K  block  G = 0     G = 1      G = 2       G = 3
+=  =====  ========  =========  ==========  ===========
+0  1      0 / 0     1 / 2      2 / 5       6 / 12
+1  2      0 / 1     2 / 5      5 / 11      12 / 24
+2  4      1 / 3     4 / 10     11 / 23     25 / 48
+3  8      2 / 7     9 / 21     22 / 46     50 / 96
+4  16     4 / 15    18 / 43    45 / 92     100 / 193
+5  32     8 / 31    36 / 86    90 / 185    200 / 386
+6  64     16 / 63   72 / 172   181 / 371   400 / 772
+7  128    32 / 127  144 / 344  362 / 742   800 / 1544
+8  256    64 / 255  288 / 688  724 / 1484  1601 / 3088
+=  =====  ========  =========  ==========  ===========
+
+The second table gives the decay bound, the dead band and the blocks that the
+bit-true loop needs at the settling delay, from an offset of 5.3 samples. The
+step is 0 while the block average lies in [-2^(G-1), 2^(G-1)) LSB, so the error
+ends within that dead band.
+
+=  =====================  ===============  ================
+G  decay bound per block  dead band (LSB)  blocks to settle
+=  =====================  ===============  ================
+0  0.5000                 0                14
+1  0.7500                 1                34
+2  0.8750                 2                62
+3  0.9375                 4                124
+=  =====================  ===============  ================
+
+The scanner's return delay, in residuals of one channel, must not exceed the
+first figure for the K and G in use.
+
+10 Resets and modes
+===================
+
+10.1 Resets
+-----------
+
+The block has one reset input, ``rst_n``, asynchronous and active low. Every
+control flop has an asynchronous reset, and every reset synchroniser asserts
+asynchronously, so a reset needs no clock edge to take effect. Wide data
+registers without reset (history rows, SRAM-side data, FIFO contents) are
+qualified by reset control state. The SRAM contents, and so the walk tables,
+are not reset.
+
+=============  ====================================================================
+domain         release after ``rst_n`` rises
+=============  ====================================================================
+``clk_smp``    at edge RST_SMP_STAGES = 4 in the top and all four partitions at once
+``clk_link``   at the second ``clk_link`` edge
+``clk_ring``   at the second ``clk_ring`` edge, in the top and in each partition
+=============  ====================================================================
+
+``tsc`` is 1 after the first edge that follows the release. The minimum
+lengths of each reset, the behaviour of every port while one domain is in reset
+and the first access after a reset stand in the interface specification,
+section 8.
+
+10.2 Modes
+----------
+
+The block has two modes. In ``func``, ``scan_en`` = 0 and ``test_mode`` = 0, and
+the clocks run at the rates of section 11. In ``shift`` every clock runs at
+25 MHz (40 ns), ``scan_en`` = 1 opens every clock gate through its test enable,
+and ``test_mode`` = 1 bypasses the reset synchronisers so that ``rst_n`` drives
+every reset directly. Each partition has NSCAN_PART = 8 chains and the top's own
+logic NSCAN_TOP = 8, each in one clock domain or joined by a lockup latch, and
+none ends on a synchroniser's first stage. The scan outputs are tied to 0 in the
+RTL and the chains are stitched after placement. At the flop estimate of section
+12.2 a partition chain holds about 1,180 flops.
+
+11 Clocks
+=========
+
+11.1 Clocks and domains
+-----------------------
+
+The table lists the clocks with their sources and sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - clock
+     - ``func``
+     - source
+     - sinks
+   * - ``clk_smp``
+     - 155 MHz
+     - chip clock pad, block pin at the southwest corner
+     - every partition and the top's ``clk_smp`` logic
+   * - ``clk_adc[3:0]``
+     - 155 MHz
+     - forwarded from each partition's ungated branch
+     - the ADC bank under partition N; generated clocks ``clk_adc0`` to
+       ``clk_adc3`` on the top's ports, ``clk_adc`` on the partition's port
+   * - ``clk_link``
+     - 100 MHz
+     - readout serializer, north edge
+     - ``efifo`` read side, ``link``, ``rfifo`` write side
+   * - ``clk_ring``
+     - 20 MHz
+     - west edge
+     - ring nodes and the ring side of each register crossing
+
+``clk_link`` and ``clk_ring`` are asynchronous to ``clk_smp`` and to each
+other. Every crossing uses ``tpe_sync``, ``tpe_rst_sync``, the register crossing
+``tpe_reg_xing`` or a Gray-pointer FIFO. Setup uncertainty is 3% of each
+period, hold uncertainty 50 ps.
+
+11.2 Clock trunk
+----------------
+
+``clk_smp`` enters at the southwest corner. The trunk rises in the west channel
+to the top's strip and runs east to the tree's centre, then splits as a balanced
+binary tree: the centre, the two quarter points, and the four partition clock
+pins on the partitions' north edges. The vertical segments run on TopMetal1 and
+the horizontal ones on Metal5, with double width and spacing. Every branch has
+equal wire and buffers. The top's own ``clk_smp`` sinks hang from the tree's
+leaf taps, not its root, so that they see the partitions' latency.
+
+Each partition's clock pin sits at the same offset in every partition (section
+12.3), so the four branch lengths are equal by construction. The path is about
+1,480 um up the west channel, 2,330 um east to the centre, 1,360 um to a quarter
+point, 680 um to a partition pin and 100 um down: about 5.95 mm (estimate).
+
+The targets, at the slow corner (1.08 V, 125 C, with OCV), are below.
+
+====================================================  =========
+target                                                limit
+====================================================  =========
+trunk latency, block pin to each partition clock pin  2.4 ns
+spread of the four trunk latencies                    0.1 ns
+insertion delay, block pin to any sink                5.1 ns
+skew inside a partition                               0.5 ns
+skew across ``clk_smp``                               0.8 ns
+forwarded ADC clock to its ADC port registers         0.3 ns
+``clk_smp`` flops behind a regional or local gate     55%
+====================================================  =========
+
+A partition has 5.1 - 2.4 = 2.7 ns from its clock pin to its farthest sink,
+about 2.4 mm away (section 12.3).
+
+11.3 Partition clock
+--------------------
+
+In each partition the root buffer and the regional gate sit at the clock entry.
+The ungated branch feeds ``cap``, ``base``, ``trig``, the s(n-1) register, the
+history row gates, the configuration gates, ``tsc``, the horizon path, the
+register crossing and the ``clk_adc`` forward. The regional gate's branch feeds
+the channels' local gates and the shared pipeline's stage gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - gate
+     - enable
+     - clocks
+   * - regional, one a partition
+     - OR of all ``chan_clk_en``, or any event in ``arb``, ``div``, ``walk``,
+       ``sq`` or the output register
+     - channel local gates, shared pipeline gates
+   * - channel, one a channel
+     - ``chan_clk_en``
+     - ``cfd``, ``energy``, request register
+   * - history row, 16 a partition
+     - write pointer = row
+     - one history row of every channel
+   * - configuration
+     - ring write to the group
+     - channel and partition configuration registers
+   * - pipeline stage
+     - valid of the stage before
+     - ``div``, ``walk`` and ``sq`` stages
+
+A trigger must open its region's gate for the next sample: the trigger
+registered at edge n_t + 1 sets ``chan_clk_en`` in cycle n_t + 1, and the
+regional and local gates pass edge n_t + 2, which computes y(n_t). The regional
+gate sees the edge about 1 ns before the channel flops that drive its enable
+(section 9.5). No gate enable has a timing exception.
+
+The ``clk_adc`` forward is taken from the ungated branch's ADC-edge subtree at
+the depth of the ADC port registers. The ADC data are valid 1.0 to 3.2 ns after
+``clk_adc`` leaves its pin and are captured at the next edge, which leaves
+6.451 - 3.2 - 0.3 - 0.194 = 2.76 ns of setup margin and 1.0 - 0.3 - 0.05 =
+0.65 ns of hold margin before wire.
+
+The gated share is estimated at about 78%: the history rows, the triggered
+channel parts, the configuration, the shared pipeline, the skew and
+accumulator entries and the FIFO rows are gated (estimate from section 12.2).
+
+11.4 Top clocks
+---------------
+
+``clk_link`` runs from its north-edge pin to the ``efifo`` read side, the link
+registers and ``rfifo``. ``clk_ring`` is one slow tree through the top and all
+four partitions. In the top, the skew entries, the accumulator entries, the
+``rfifo`` rows and the input queues are behind local gates.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The block is a long rectangle with the four partitions in a row along the south
+(ADC) edge and the top's strip along the north. The partitions are sized from
+the cell-area estimate below at 62% utilization. The first synthesis of
+``tpe_part`` at NCH = 16 replaces the estimate, and the outline follows the
+measured cell area at 62%.
+
+====================================  ===============================  ============
+part                                  size                             area
+====================================  ===============================  ============
+partition (estimate)                  1,320 x 1,380 um                 1.82 mm2
+west channel (trunk, west-edge pins)  60 um wide                       0.08 mm2
+channels between partitions           3 x 40 um                        0.17 mm2
+east margin                           20 um                            0.03 mm2
+top strip                             5,480 x 200 um                   1.10 mm2
+block                                 5,480 x 1,580 um, 3.47:1         8.66 mm2
+====================================  ===============================  ============
+
+The requirements estimate the partition at about 1.2 mm2 and the block at
+5.7 mm2. The flop count of section 12.2 gives about 1.5 times that partition
+area. The outline keeps the 3.5:1 shape and follows the first synthesis.
+
+12.2 Cell estimate
+------------------
+
+The flop count per unit sets the partition area, since a scan flop with reset
+(``sg13g2_sdfrbpq_1``) takes 63.5 um2. All figures in this table are
+estimates.
+
+=========================================  ===================  ==========
+unit                                       flops                total
+=========================================  ===================  ==========
+``cap``, ``base`` with run count           10 + 27 a channel    592
+``hist`` rows and s(n-1)                   187 a channel        2,992
+``trig``, ``cfd``, ``energy``              65 a channel         1,040
+request register                           57 a channel         912
+configuration and counters                 70 a channel         1,120
+``arb``, ``div``                           10 + 672             682
+``walk`` with 4 x 64 read registers        361 + 29 write       390
+``sq`` and output register                 20 x 63 + 63         1,323
+horizon, ``tsc``, registers                98 + 68              166
+ring node, crossing, synchronisers         140                  140
+partition                                                       about 9,400
+=========================================  ===================  ==========
+
+With about 22,000 other cells at about 10 um2 each, the partition's cells take
+9,400 x 63.5 + 22,000 x 10 = 0.82 mm2, and 1.32 mm2 of rows at 62%. The four
+SRAMs with halos block 0.40 mm2 (section 12.3), so the partition comes to about
+1.72 mm2 of core, rounded up to 1,320 x 1,380 um for the stack and the column.
+
+The top's own logic holds about 4,700 flops (skew 1,024, accumulators and counts
+2,112, input queues, FIFO pointers and registers, ring node) and about 9,300
+other cells: 0.39 mm2, or 0.63 mm2 at 62%, with the two FIFO SRAMs (0.19 mm2).
+
+12.3 Partition
+--------------
+
+The partition is 1,320 um wide and 1,380 um tall (estimate). It has three
+regions:
+
+- the channel band, along the south edge, 1,320 x 715 um: the NCH channel
+  slices side by side, each fed from its ``adc_data`` pins below it, with the
+  ADC port registers in a row along the south edge;
+- the SRAM stack, in the northeast corner: the four walk SRAMs
+  (784.48 x 118.78 um each) in two mirrored pairs whose pin edges face a shared
+  80 um interface channel that holds the read registers;
+- the pipeline column, west of the stack, 525 um wide, with ``arb``, ``div``,
+  ``walk``, ``sq``, ``tsc`` and the ring node, under the event pins and the clock
+  pin on the north edge.
+
+The stack's height is two pairs of 118.78 + 80 + 118.78 = 317.56 um, 20 um
+between the pairs (their backs, which hold no pins), and a 10 um halo on its
+south side: 2 x 317.56 + 20 + 10 = 665.12 um. Its width is 784.48 um plus a
+10 um halo on its west side: 794.48 um. The stack is flush with the north and
+east core edges, so no row narrower than 14 um is left beside it. In each pair
+the upper SRAM is placed R0 (pins down) and the lower one MX (pins up). The
+column is 1,320 - 794.48 = 525.5 um wide. The channel band is 1,380 - 665.12 =
+714.9 um tall and 0.94 mm2, which holds the channel cells (about 0.58 mm2) at
+62%.
+
+The clock pin and the event pins sit at the middle of the column's north edge,
+263 um from the partition's west edge. Its farthest sink, at the southeast
+corner, is 1,057 + 1,380 = 2,437 um away. The ``clk_adc`` pin sits on the south
+edge among the ADC data pins. The ring, ``sync_in``, reset and scan pins sit on
+the north edge beside the column. Partitions route signals on Metal1 to Metal5,
+with their grid on Metal5 and TopMetal1.
+
+12.4 Block
+----------
+
+Partition k lies at x = 60 + 1,360k um, flush with the south edge. The table
+gives the pins by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - edge
+     - pins
+     - place
+   * - south
+     - ``adc0_data`` to ``adc3_data``, ``clk_adc[3:0]``
+     - under partition N, 161 pins each, about 8 um pitch
+   * - north
+     - ``link_*``, ``clk_link``
+     - by the event FIFO, east of its SRAMs
+   * - west
+     - ``ring_*``, ``sync_in``, ``rst_n``, ``clk_ring``
+     - along the top strip's west end
+   * - west
+     - ``scan_*``, ``scan_en``, ``test_mode``
+     - along the west channel, routed north in it
+   * - southwest corner
+     - ``clk_smp``
+     - at the foot of the west channel
+
+The partitions' clock pins lie at x = 323, 1,683, 3,043 and 4,403 um, so the
+tree's centre is at x = 2,363 um and its quarter points at 1,003 and 3,723 um.
+The merger sits at the centre: the event pins of partitions 0 and 3 are
+2,040 um from it, and those of partitions 1 and 2 680 um, which is why
+partitions 0 and 3 have one more register stage. The skew table and ``racc`` sit
+beside the merger. The two event FIFO SRAMs (702.83 x 136.97 um each) sit side
+by side around x = 2,363 um, flush with the north edge, with their pin edges
+facing south into the strip's rows. 200 - 136.97 - 10 (halo) = 53 um of rows lie
+under them. The ring node and the ``sync`` register sit at the west end.
+
+The west channel is 60 um wide. It carries the trunk's rise on TopMetal1 and the
+82 scan and test signals north, on Metal2 and Metal4 at 0.48 um pitch (250
+tracks). The channels between partitions are 40 um, within the 50 um limit, and
+carry no signals. The top routes to TopMetal1, where the trunk runs.
+TopMetal2 carries chip power.
+
+13 Power
+========
+
+The supply is 1.2 V nominal and 1.08 V at the slow corner. The static drop is
+held within 3% per rail, 36 mV at 1.2 V, over both levels together, since the
+drop from the chip to the top's partition pins and the drop inside a partition
+add. The budget is split as follows.
+
+============  ======  ======  =====================================================
+level         share   at 1.2  path
+============  ======  ======  =====================================================
+top           1.0%    12 mV   feed points to the partition pins and top cells
+partition     2.0%    24 mV   TopMetal1 pins to the Metal1 rails of every cell
+============  ======  ======  =====================================================
+
+The chip's supply reaches the block on TopMetal2 (0.0145 ohm/sq, horizontal).
+The block's TopMetal2 straps, 10 um wide, run east-west over its full width in
+VDD and VSS pairs at 50 um pitch (31 pairs). The feed points are both ends of
+every strap, on the block's west and east edges. The straps cross each
+partition's TopMetal1 straps and join them by TopVia2. Adjacent TopMetal2
+straps are 15 um apart, above the 5 um that the kit asks between lines wider
+than 5 um that run side by side for over 50 um.
+
+At about 120 mW (estimate, typical corner, full rate), 100 mA a rail, each strap
+carries 3.2 mA spread over 5,480 um, with 0.0145 x 5,480 / 10 = 7.9 ohm end to
+end. Fed from both ends, its largest drop is 3.2 mA x 7.9 ohm / 8 = 3.2 mV,
+0.27% (estimate).
+
+The partition takes the larger share because its current passes through the
+via stacks from TopMetal1 down to Metal1 and along Metal1 rails (0.135 ohm/sq)
+and Metal5 straps (0.103 ohm/sq), where the resistance per unit current is
+highest. The top's path is TopMetal2 and TopMetal1, 3 um and 2 um thick, over
+short distances. Each level's own check reads its drop against its pins or feed
+points. A script of the project adds the top's worst drop at any partition pin
+to the partition's worst drop and compares the sum with 3%.
+
+In the partition the SRAMs' supply pins (Metal4, vertical) are crossed by Metal5
+straps in a macro grid. The workload run of the top bench gives the activity
+for the power figure that replaces the estimate.
+
+14 Test plan
+============
+
+14.1 Benches
+------------
+
+A self-checking bench at each level drives the ports, checks every event
+against the reference model event by event, and checks the guarantees of
+sections 8 and 9. Each bench ends with ``BENCH PASS`` or ``BENCH FAIL``. Runs
+are chosen with ``+test=NAME``. The partition bench has the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - ``workload``
+     - every channel pulses every 128 samples with random amplitude and phase
+       for 20,000 cycles; prints ``FIGURE accepted_pulse_fraction`` (events out
+       over pulses in, 1.0 required); activity for power
+   * - ``latest``
+     - all channels cross late (n_t + 30) together, L = 32, P = 0, D = 14, every
+       128 samples: no pulse lost, busy ends by n_t + 102, event by c + 105
+   * - ``wrap``
+     - ``tsc`` preset to 2^32 - 5,000, all channels at full rate across the wrap:
+       order kept, no stall, no pulse lost
+   * - ``pulses``
+     - hand-worked pulses: the example of section 6.2 after a pulse ending with
+       positive y and after one ending with negative y; flat x = 100, shift 4,
+       x(n_t) = 420 with the energy against the hand sum at B = 100; two channels
+       crossing in one sample with fine 0.75 and 0.25; y(n_t) < 0; no crossing;
+       a rising edge while busy
+   * - ``baseline``
+     - pedestal steps above threshold: the channel retriggers with timeout
+       counts, the baseline follows after 256 free samples above threshold and
+       the triggers stop; a disabled channel updates every sample
+   * - ``walk_write``
+     - walk table writes in every ring cycle while channels 0 to 7 pulse
+       together every 128 samples: one event per pulse, each with the table
+       value from before or after the write as section 6.3 allows
+   * - ``backpressure``
+     - ``evt_ready`` low for 2,000 cycles under full rate, then random: discards
+       at AGE_MAX counted as lost, no event below a horizon shown earlier,
+       horizon nondecreasing
+   * - ``reset_smp``
+     - ``rst_smp_n`` alone in mid-traffic at the minimum length, then a ring
+       access and a pulse in the first cycle after release
+   * - ``reset_ring``
+     - ``rst_n`` alone in each cycle of a ring access, at the minimum length;
+       a ring access in the first ``clk_ring`` cycle after release
+   * - ``reset_both``
+     - both resets together from a random start state, at the minimum length
+   * - ``random``
+     - random pulses, configuration and walk tables, checked against the model
+   * - ``registers``
+     - every register: reset value, write, read back, counter clear in the
+       cycle of an increment, unused addresses
+
+The top bench has the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - ``workload``
+     - all 64 channels pulse every 128 samples with the link ready; prints
+       ``FIGURE merge_events_per_cycle`` (events retired per cycle while every
+       stream holds an event and the FIFO has room, 1.0 required); activity for
+       power
+   * - ``quiet``
+     - one pulse on ``u_part0`` with three partitions silent; each partition
+       alone at full rate for 20,000 cycles: no pulse lost, each event within
+       the latency of section 8.4
+   * - ``wrap``
+     - across the 32-bit wrap by the ``tsc`` preset, all channels at full rate
+   * - ``sync``
+     - ``sync_in`` with the time-base load at a random cycle under full traffic:
+       no channel busy past its bound, every event after the load in the new time
+       base; a preset with all channels disabled and the block empty
+   * - ``link_stall``
+     - ``link_evt_ready`` low for 600 ``clk_link`` cycles under full traffic,
+       then high: every event exactly once and in order; the write-lead
+       assertion holds
+   * - ``order``
+     - 10^5 random events with random walk tables and skew 0: link time never
+       decreases; equal crossings across partitions; with random skew, no event
+       more than 16 samples out of order
+   * - ``racc``
+     - back-to-back residuals to one channel at full scale; closed loop at the
+       settling delay of section 9.6 for K = 2, G = 1 (R = 4) settles into the
+       dead band within 2 x 34 blocks; K = 0, G = 0, R = 1 oscillates; a skew
+       write in the cycle of a step
+   * - ``resets``
+     - ``rst_n`` in mid-traffic at the minimum length from a random start state,
+       in each cycle of a ring access and of an ``efifo`` and ``rfifo`` transfer;
+       ``clk_link`` held still after release, so that its domain stays in reset
+       alone; an access on every port in the first cycle after release
+   * - ``ring``
+     - every register through the ring, the response bound, an unanswered
+       request with hop 5
+   * - ``latency``
+     - all 64 channels crossing together every 128 samples: every event within
+       1.30 us of its crossing
+
+14.2 Review findings
+--------------------
+
+Each finding of the design review is covered by the runs below.
+
+==================  ==================================================
+finding             runs
+==================  ==================================================
+DR-01               top ``quiet``
+DR-02               partition ``wrap``, top ``wrap``
+DR-03               top ``sync``
+DR-04               top ``link_stall``
+DR-05               partition ``walk_write``
+DR-06               partition ``pulses``, top ``order``
+DR-07, DR-08        partition ``pulses``
+DR-09               first synthesis of ``tpe_part``, area by cell class
+DR-10               placed ``racc`` path at slow; top ``racc``
+DR-11               partition ``baseline``
+DR-12               partition ``backpressure``
+DR-13               partition ``backpressure``, top ``link_stall``
+DR-14               partition ``pulses``
+DR-15               partition ``latest``, top ``latency``
+DR-16               top ``racc``
+==================  ==================================================
+
+14.3 Other runs
+----------------
+
+A four-state simulation shows no unknown control output after reset. A scan
+shift simulation passes a pattern through every chain. The project's scripts
+measure the insertion delay, trunk latency and balance, the skews, the forwarded
+clocks' offset, the gated share, the drop summed over both levels, flat timing
+across the hierarchy and utilization. Each of these figures names the run that
+made it.
