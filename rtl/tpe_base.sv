@@ -64,6 +64,6 @@ module tpe_base
   end
 
   // base + floor((x*2^8 - base) / 2^shift) stays in [0, 1023 + 255/256]
-  assert property (@(posedge clk_smp) !base_sum[18]);
+  assert property (@(posedge clk_smp) disable iff (!rst_n) !base_sum[18]);
 
 endmodule

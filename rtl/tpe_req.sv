@@ -89,6 +89,6 @@ module tpe_req
   end
 
   // an event is accepted by walk within its pipeline, long before the age wraps
-  assert property (@(posedge clk_chan) !(req_active && (req_age == '1)));
+  assert property (@(posedge clk_chan) disable iff (!rst_n) !(req_active && (req_age == '1)));
 
 endmodule
