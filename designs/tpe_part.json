@@ -62,7 +62,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latest",
+      "+test=wrap",
+      "+test=pulses",
+      "+test=baseline",
+      "+test=walk_write",
+      "+test=backpressure",
+      "+test=reset_smp",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=random",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

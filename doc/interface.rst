@@ -415,8 +415,9 @@ a write clears) or WO (write only, reads return 0).
      - [15:0] walk entry W=(16,3,12) of channel ch, bin 0 to 255
      - not reset
 
-Reads return 0 in bits outside the fields. Writes ignore those bits. RW fields
-read back as written, and the clamps act where the value is used. Every other
+Reads return 0 in bits outside the fields. Writes ignore those bits. A clamped
+field (baseline shift, D, L) is stored clamped and reads back the value in use:
+CH_CFD written 0xFFFFFFFF reads 0xEFF. Other RW fields read back as written. Every other
 address, and every channel address with ch >= NCH, reads 0 and ignores writes.
 The walk tables are SRAM and keep their contents through a reset. After
 power-up they are undefined, and the host writes every entry of a channel
