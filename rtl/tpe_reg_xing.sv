@@ -62,25 +62,45 @@ module tpe_reg_xing (
     .q     (req_smp)
   );
 
-  logic start;
+  // The access is captured into clk_smp registers on the synchronised request and issued a
+  // cycle later, so decodes and clock-gate enables behind cfg_* start from clk_smp flops.
+  logic        take;
+  logic        issue;
+  logic        held_write;
+  logic [12:0] held_addr;
+  logic [31:0] held_wdata;
 
-  assign start     = req_smp && !ack && !pend;
-  assign cfg_wr    = start && acc_write;
-  assign cfg_rd    = start && !acc_write;
-  assign cfg_addr  = acc_addr;
-  assign cfg_wdata = acc_wdata;
+  assign take      = req_smp && !ack && !pend && !issue;
+  assign cfg_wr    = issue && held_write;
+  assign cfg_rd    = issue && !held_write;
+  assign cfg_addr  = held_addr;
+  assign cfg_wdata = held_wdata;
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
+      held_write <= 1'b0;
+      held_addr  <= '0;
+      held_wdata <= '0;
+    end else if (take) begin
+      held_write <= acc_write;
+      held_addr  <= acc_addr;
+      held_wdata <= acc_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      issue      <= 1'b0;
       pend       <= 1'b0;
       ack        <= 1'b0;
       rdata_hold <= '0;
     end else begin
-      if ((start || pend) && cfg_done) begin
+      issue <= take;
+      if ((issue || pend) && cfg_done) begin
         pend       <= 1'b0;
         ack        <= 1'b1;
         rdata_hold <= cfg_rdata;
-      end else if (start) begin
+      end else if (issue) begin
         pend <= 1'b1;
       end else if (ack && !req_smp) begin
         ack <= 1'b0;
