@@ -26,8 +26,9 @@ package tpe_pkg;
 
   // ring and scan
   localparam int RING_W     = 50;          // op[49:48] hop[47:45] addr[44:32] data[31:0]
-  localparam int NSCAN_PART = 8;
+  localparam int NSCAN_PART = 10;          // nine clk_smp chains of about 930 flops, one clk_ring chain
   localparam int NSCAN_TOP  = 8;
+  localparam int NSCAN      = NSCAN_TOP + NPART * NSCAN_PART;
 
   localparam logic [1:0] RING_IDLE  = 2'd0;
   localparam logic [1:0] RING_WRITE = 2'd1;

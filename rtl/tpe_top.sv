@@ -24,8 +24,8 @@ module tpe_top
   output logic              link_res_ready,
   input  logic              scan_en,
   input  logic              test_mode,
-  input  logic [39:0]       scan_in,
-  output logic [39:0]       scan_out
+  input  logic [NSCAN-1:0]  scan_in,     // top's chains, then NSCAN_PART for each partition
+  output logic [NSCAN-1:0]  scan_out
 );
 
   // the fewest queue entries that still take one event per cycle from a single stream
@@ -164,8 +164,8 @@ module tpe_top
     .evt_horizon (part_evt_horizon[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:8]),
-    .scan_out    (scan_out[15:8])
+    .scan_in     (scan_in[NSCAN_TOP+0*NSCAN_PART +: NSCAN_PART]),
+    .scan_out    (scan_out[NSCAN_TOP+0*NSCAN_PART +: NSCAN_PART])
   );
 
   tpe_part u_part1 (
@@ -184,8 +184,8 @@ module tpe_top
     .evt_horizon (part_evt_horizon[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[23:16]),
-    .scan_out    (scan_out[23:16])
+    .scan_in     (scan_in[NSCAN_TOP+1*NSCAN_PART +: NSCAN_PART]),
+    .scan_out    (scan_out[NSCAN_TOP+1*NSCAN_PART +: NSCAN_PART])
   );
 
   tpe_part u_part2 (
@@ -204,8 +204,8 @@ module tpe_top
     .evt_horizon (part_evt_horizon[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[31:24]),
-    .scan_out    (scan_out[31:24])
+    .scan_in     (scan_in[NSCAN_TOP+2*NSCAN_PART +: NSCAN_PART]),
+    .scan_out    (scan_out[NSCAN_TOP+2*NSCAN_PART +: NSCAN_PART])
   );
 
   tpe_part u_part3 (
@@ -224,8 +224,8 @@ module tpe_top
     .evt_horizon (part_evt_horizon[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[39:32]),
-    .scan_out    (scan_out[39:32])
+    .scan_in     (scan_in[NSCAN_TOP+3*NSCAN_PART +: NSCAN_PART]),
+    .scan_out    (scan_out[NSCAN_TOP+3*NSCAN_PART +: NSCAN_PART])
   );
 
   // the top's own chains are stitched after placement

@@ -1,0 +1,12 @@
+# =============================================================================
+# common.tcl  Settings and library of every step
+# =============================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set level    $::env(FLOW_LEVEL)
+set build    $::env(FLOW_BUILD)
+
+foreach part {kit design floorplan macros pins regions pdn scan place timing} {
+  source $flow_dir/lib/$part.tcl
+}
+source $flow_dir/$level/setup.tcl

@@ -1,0 +1,100 @@
+# =============================================================================
+# floorplan.tcl  Partition outline, walk SRAM stack and pins
+# =============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline. The rows give the standard cells, scan flops included, 62% of the
+# area that the SRAMs and their halos leave. The width makes the block about
+# 3.4:1: four partitions with three 40 um channels, a 40 um west channel and
+# a 40 um east margin, under the top's strip of about 194 um, so that
+# (4 w + 200) / (area / w + 194) = 3.4. The width never falls below the SRAM
+# stack with a 200 um column beside it, nor the height below the stack with a
+# 200 um channel band under it.
+# ------------------------------------------------------------------------------
+set utilization  0.62
+set block_aspect 3.4
+set top_strip    194.0
+set sram         RM_IHPSG13_1P_256x64_c2_bm_bist
+lassign [macro_size $sram] sram_w sram_h
+
+set halo         5.0
+set north_strip  40.0
+set pin_channel  80.0
+set pair_gap     40.0
+set band_min     200.0
+set column_min   200.0
+set nwalk        [llength [macro_instances $sram]]
+set npair        [expr {($nwalk + 1) / 2}]
+set stack_h      [expr {$nwalk * $sram_h + $npair * $pin_channel + ($npair - 1) * $pair_gap}]
+
+set cell_area    [planned_cell_area $scan_twins]
+set sram_area    [expr {$nwalk * ($sram_w + 2 * $halo) * ($sram_h + 2 * $halo)}]
+set area         [expr {$cell_area / $utilization + $sram_area}]
+set b            [expr {200.0 - $block_aspect * $top_strip}]
+set width        [expr {(-$b + sqrt($b * $b + 16.0 * $block_aspect * $area)) / 8.0}]
+set width        [expr {max($width, $sram_w + 2 * $halo + $column_min)}]
+set margin_x     [expr {2 * 10 * $kit_site_width}]
+set rows_height  [expr {$area / ($width - $margin_x)}]
+set least_height [expr {$north_strip + $stack_h + $pair_gap + $band_min}]
+set die_width    [expr {$width}]
+set die_height   [expr {max($rows_height, $least_height) + 2 * $kit_row_height}]
+puts [format "floorplan: cell area %.0f um2 with scan flops, %d walk SRAMs, outline %.1f x %.1f um" \
+  $cell_area $nwalk $die_width $die_height]
+
+lassign [make_outline $die_width $die_height] die_width die_height
+lassign [core_box] core_llx core_lly core_urx core_ury
+set_routing_layers -signal $signal_layers
+
+# ------------------------------------------------------------------------------
+# Walk SRAMs: two mirrored pairs stacked at the west of the north part. In each
+# pair the pin edges face an 80 um channel that holds the read-data registers;
+# the upper SRAM is upright (pins down), the lower one mirrored (pins up). The
+# shared pipeline takes the column east of the stack, under the event pins.
+# ------------------------------------------------------------------------------
+set walk     [macro_instances $sram]
+set stack_x  [expr {$core_llx + 2 * $halo}]
+set upper_y  [snap_down [expr {$core_ury - $north_strip - $sram_h}] $kit_row_height]
+foreach {upper lower} $walk {
+  place_macro_at $upper $stack_x $upper_y R0
+  set stack_bottom $upper_y
+  set lower_y [snap_down [expr {$upper_y - $pin_channel - $sram_h}] $kit_row_height]
+  if {$lower ne ""} {
+    place_macro_at $lower $stack_x $lower_y MX
+    set stack_bottom $lower_y
+  }
+  set upper_y [snap_down [expr {$lower_y - $pair_gap - $sram_h}] $kit_row_height]
+}
+set stack_east [expr {$stack_x + $sram_w}]
+
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10.0
+
+# ------------------------------------------------------------------------------
+# South edge: channel c's ten ADC bits under its slice, clk_adc in the middle.
+# The ADC port registers stand in a row along the edge, each channel's under
+# its own pins: a fence of four rows across the slice. Fences keep other cells
+# out, so the rest of each channel is left to the placer, which draws it
+# towards the slice's port registers and the shared pipeline.
+# ------------------------------------------------------------------------------
+set nch      [expr {[llength [port_names {adc_data[*]}]] / 10}]
+set slice    [expr {($core_urx - $core_llx) / $nch}]
+set cap_rows [expr {4 * $kit_row_height}]
+for {set c 0} {$c < $nch} {incr c} {
+  set bits [lmap b {0 1 2 3 4 5 6 7 8 9} { format "adc_data\[%d\]" [expr {10 * $c + $b}] }]
+  set x0   [expr {$core_llx + $c * $slice}]
+  pins_on_edge south $bits [expr {$x0 + 0.5 * $slice}] 1.92 Metal4 centre
+  fence_instances cap_$c [list $x0 $core_lly [expr {$x0 + $slice}] [expr {$core_lly + $cap_rows}]] [port_registers $bits]
+}
+pins_on_edge south {clk_adc} [expr {$die_width / 2.0}] 0 Metal4
+
+# ------------------------------------------------------------------------------
+# North edge, west to east: ring and test ports over the stack, clk_smp in the
+# middle, then reset and sync, and the event ports over the shared pipeline
+# ------------------------------------------------------------------------------
+set x [pins_on_edge north [port_names {ring_in[*]}] 20.0 1.92 Metal4]
+set x [pins_on_edge north [port_names {rst_n clk_ring test_mode scan_en}] [expr {$x + 8.0}] 3.84 Metal4]
+set x [pins_on_edge north [port_names {scan_in[*] scan_out[*]}] [expr {$x + 8.0}] 1.92 Metal4]
+set x [pins_on_edge north [port_names {ring_out[*]}] [expr {$x + 8.0}] 1.92 Metal4]
+pins_on_edge north {clk_smp} [expr {$die_width / 2.0}] 0 Metal4
+pins_on_edge north {rst_smp_n sync_in} [expr {$die_width / 2.0 + 40.0}] 3.84 Metal4
+set events [port_names {evt_valid evt_ready evt_data[*] evt_horizon[*]}]
+pins_on_edge north $events [expr {($stack_east + $core_urx) / 2.0}] 1.92 Metal4 centre

@@ -1,0 +1,15 @@
+# =============================================================================
+# setup.tcl  Partition tpe_part: names and settings of the flow
+# =============================================================================
+
+set top     tpe_part
+set macros  {RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+set sdc(func)  constraints/tpe_part_func.sdc
+set sdc(shift) constraints/tpe_part_shift.sdc
+
+# Partition signals route on Metal2 to Metal5; Metal5 and TopMetal1 carry the grid.
+set signal_layers Metal2-Metal5
+
+# First stages of tpe_sync and tpe_rst_sync, which no chain may end on.
+set scan_not_last {*.meta$*}

@@ -1,0 +1,16 @@
+# =============================================================================
+# setup.tcl  Block tpe_top: names and settings of the flow
+# =============================================================================
+
+set top     tpe_top
+set macros  {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set blocks  {tpe_part}
+
+set sdc(func)  constraints/tpe_top_func.sdc
+set sdc(shift) constraints/tpe_top_shift.sdc
+
+# The top routes signals up to TopMetal1, where the clock trunk runs; TopMetal2 is power.
+set signal_layers Metal2-TopMetal1
+
+# First stages of tpe_sync and tpe_rst_sync, which no chain may end on.
+set scan_not_last {*.meta$*}
