@@ -43,5 +43,6 @@ early: $(BUILD)/tpe_part/place.def
 	$(SIGNOFF) run signoff/tpe_part.toml --early $(BUILD)/tpe_part/place.def
 	$(SIGNOFF) run signoff/tpe_top.toml  --early $(BUILD)/tpe_top/synth.v
 
-gate-share: $(BUILD)/tpe_part/synth.v
-	scripts/gate_share.sh $(BUILD)/tpe_part/synth.v
+# the block: the top's netlist with the partition's netlist behind each of its four instances
+gate-share: $(BUILD)/tpe_part/synth.v $(BUILD)/tpe_top/synth.v
+	scripts/gate_share.sh tpe_top $(BUILD)/tpe_top/synth.v $(BUILD)/tpe_part/synth.v

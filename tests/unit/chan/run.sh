@@ -14,15 +14,16 @@ status=0
 cd "$root"
 mkdir -p "$build"
 
-# lint; the package's constants that the channel does not use are not reported
+# lint; the package's constants that the channel does not use are not reported, nor the
+# reset read by the assertions' disable clauses
 echo "== lint"
-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tpe_chan $here/sg13g2_slgcp_1.sv $rtl
+verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --top-module tpe_chan $here/sg13g2_slgcp_1.sv $rtl
 
 # four-state simulation with the kit's cell models
 for seed in 1 2 3; do
   echo "== simulator, seed $seed"
   log=$build/sim_seed$seed.log
-  if ! poppy sim -f $here/files.f -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
+  if ! "$root/tools/sim4.sh" -f $here/files.f -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
        --top tpe_chan_tb --seed "$seed" "+seed=$seed" > "$log" 2>&1; then
     status=1
   fi

@@ -2,7 +2,7 @@
 # =============================================================================
 # run.sh  Unit benches of the partition's shared units, both simulators
 # =============================================================================
-# Usage: tests/unit/part/run.sh [poppy|verilator|all]   (default all)
+# Usage: tests/unit/part/run.sh [sim4|verilator|all]   (default all)
 # Exit 1 when any bench fails or fails to build.
 set -u
 
@@ -53,10 +53,10 @@ for tb in tpe_div_tb tpe_sq_tb tpe_walk_tb tpe_part_smoke_tb tpe_part_load_tb; d
   done
   files="$files $here/$tb.sv $models"
 
-  if [ "$which" = all ] || [ "$which" = poppy ]; then
-    log=$build/$tb.poppy.log
-    poppy sim -D FUNCTIONAL $files --top "$tb" --seed 1 > "$log" 2>&1
-    check "$tb" "$log" $? poppy
+  if [ "$which" = all ] || [ "$which" = sim4 ]; then
+    log=$build/$tb.sim4.log
+    "$root/tools/sim4.sh" -D FUNCTIONAL $files --top "$tb" --seed 1 > "$log" 2>&1
+    check "$tb" "$log" $? sim4
   fi
 
   if [ "$which" = all ] || [ "$which" = verilator ]; then

@@ -68,9 +68,9 @@ for bench in tb_racc tb_mrg tb_efifo; do
   fi
 
   # Poppy, four states
-  (cd "$BUILD" && poppy sim -f "$BUILD/$bench.f" +define+FUNCTIONAL --top "$bench" --seed "$SEED" +seed="$SEED") \
-    > "$BUILD/poppy_$bench.log" 2>&1
-  judge "$BUILD/poppy_$bench.log" "$bench"
+  (cd "$BUILD" && "$ROOT/tools/sim4.sh" -f "$BUILD/$bench.f" +define+FUNCTIONAL --top "$bench" --seed "$SEED" +seed="$SEED") \
+    > "$BUILD/sim4_$bench.log" 2>&1
+  judge "$BUILD/sim4_$bench.log" "$bench"
 done
 
 exit $status

@@ -1,0 +1,87 @@
+# =============================================================================
+# tpe_part.toml  Sign-off configuration of one partition
+# =============================================================================
+include = "signoff/tpe_part.limits.toml"
+design  = "designs/tpe_part.json"
+
+[files]
+synth = "build/tpe_part/synth.v"
+def   = "build/tpe_part/final.def"
+gds   = "build/tpe_part/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ---- modes ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tpe_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tpe_part_shift.sdc"]
+
+# ---- scan -------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ---- port budgets: the partition's share of the top's paths -----------------
+# Events leave from registers and cross up to 1.7 mm of the top to its input
+# queues: the top keeps 4.2 ns of each output and 2.5 ns of evt_ready.
+[[timing.port]]
+name      = ["evt_valid", "evt_data*", "evt_horizon*"]
+modes     = ["func"]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name     = ["evt_ready"]
+modes    = ["func"]
+input_ns = [0.0, 2.5]
+
+# The last stages of the top's reset and sync pipelines stand at the partition's pins.
+[[timing.port]]
+name     = ["rst_smp_n", "sync_in"]
+modes    = ["func"]
+input_ns = [0.0, 1.5]
+
+# ADC data: 1.0 to 3.2 ns after clk_adc leaves the block's pin, and 0.2 ns of the top's south-edge wire.
+[[timing.port]]
+name     = ["adc_data*"]
+modes    = ["func"]
+input_ns = [1.0, 3.4]
+against  = "pin"
+
+# Register ring on clk_ring: 20 ns each way, as at the block's pins.
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Scan data ports carry nothing in the functional mode.
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Scan shift: 12 ns of the 40 ns period each way, the top's wires included in the tester's 10 ns.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.port]]
+name    = ["clk_adc"]
+modes   = ["func", "shift"]
+load_ff = 20.0
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
