@@ -7,6 +7,7 @@ PYTHON     ?= python3
 SIGNOFF    ?= signoff
 
 include flow/flow.mk
+include scripts/scripts.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci lock model-test scripts-test bench mutants early gate-share
@@ -19,7 +20,7 @@ all: part-place top-place
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-ci: lock model-test scripts-test bench part-place early gate-share
+ci: lock model-test scripts-test bench part-place early gate-share fp-check
 
 lock:
 	$(SIGNOFF) lock

@@ -26,9 +26,78 @@ expect() {
   rm -f "$log"
 }
 
+# expect_fail NAME PATTERN COMMAND...: the command must fail and print PATTERN
+expect_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  local log
+  log=$(mktemp)
+  "$@" > "$log" 2>&1
+  local got=$?
+  if [ $got != 0 ] && grep -qF -- "$pattern" "$log"; then
+    echo "ok   $name (exit $got, $pattern)"
+    passed=$((passed + 1))
+  else
+    echo "MISS $name (exit $got, wanted a failure with '$pattern')"
+    tail -5 "$log"
+    failed=$((failed + 1))
+  fi
+  rm -f "$log"
+}
+
 cases=tests/cases
+scratch=${BUILD:-build}/scripts/tests
+mkdir -p "$scratch"
 expect "gate share passes on two of three flops gated" 0 scripts/gate_share.sh t $cases/gate_share/gated.v
 expect "gate share fails on one of three flops gated"  1 scripts/gate_share.sh t $cases/gate_share/ungated.v
+
+# floorplan check: a small placed partition, built as it is or with one fault
+floorplan_case() {
+  local odb=$scratch/floorplan_$1.odb
+  CASE_VARIANT=$1 CASE_OUT=$odb openroad -no_splash -exit $cases/check_floorplan/build.tcl > "${odb%.odb}.log" 2>&1 \
+    || { echo "case $1 was not built"; return 2; }
+  LAYOUT=openroad scripts/check_floorplan.sh tpe_part "$odb" "$odb"
+}
+expect      "floorplan check passes on the small partition"         0 floorplan_case good
+expect_fail "floorplan check fails on an ADC pin on the north edge" "pins FAIL" floorplan_case pins
+expect_fail "floorplan check fails on an SRAM pair facing one way"  "macros FAIL" floorplan_case orient
+expect_fail "floorplan check fails on a chain ending on a .meta flop" "scan FAIL" floorplan_case chain
+expect_fail "floorplan check fails on signals allowed to TopMetal1" "layers FAIL" floorplan_case layers
+expect_fail "floorplan check fails on a signal wire on TopMetal1"   "layers FAIL above Metal5: net gclk" floorplan_case wire
+expect_fail "floorplan check fails on a cell in an SRAM's halo"     "keepout FAIL" floorplan_case keepout
+expect_fail "floorplan check fails on rows filled to 70%"          "utilization FAIL" floorplan_case util
+
+# scan flush: two chains across a clock gate and buffers, and the same with chain 0 cut
+expect      "scan flush passes on two stitched chains" 0 \
+  python3 scripts/scan_flush.py --top flush_case --netlist $cases/scan_flush/good.v --out $scratch/flush_good --longest 40
+expect_fail "scan flush fails on a chain cut before its last flop" "chain 0 FAIL" \
+  python3 scripts/scan_flush.py --top flush_case --netlist $cases/scan_flush/broken.v --out $scratch/flush_broken --longest 40
+
+# clock figures: a small balanced tree, the same with a delay chain, and an exception on the gate enable
+clock_case() {
+  TM_LEVEL=tpe_part TM_NETLISTS=$cases/clock_figures/$1 TM_SDC=$cases/clock_figures/$2 TM_CORNER=slow TM_TREE=1 \
+    CF_FIGURES="insertion skew adc gates" openroad -no_splash -exit scripts/clock_figures.tcl
+}
+expect      "clock figures pass on a balanced tree"                 0 clock_case good.v case.sdc
+expect_fail "clock figures fail on a sink behind a delay chain"     "limit 0.5 FAIL" clock_case skewed.v case.sdc
+expect_fail "clock figures fail on clk_adc behind a delay chain"    "limit 0.3 FAIL" clock_case skewed.v case.sdc
+expect_fail "clock figures fail on a false path to a gate enable"   "gate_enable_exceptions FAIL" clock_case good.v excepted.sdc
+
+# composed static drop: within the limit, over it, and without the partition's report
+expect      "composed drop passes within 3%"          0 \
+  python3 scripts/ir_composed.py --top $cases/ir_composed/good/top --part $cases/ir_composed/good/part
+expect_fail "composed drop fails over 3%"             "3.900% (limit 3.0%) FAIL" \
+  python3 scripts/ir_composed.py --top $cases/ir_composed/over/top --part $cases/ir_composed/over/part
+expect_fail "composed drop fails without the partition's report" "no sign-off report" \
+  python3 scripts/ir_composed.py --top $cases/ir_composed/good/top --part $cases/ir_composed/missing
+
+# flat timing: four partition copies with light and with heavy parasitics
+flat_case() {
+  TM_SDC=$cases/flat_timing/case.sdc TM_TREE=0 \
+    scripts/flat_timing.sh $cases/flat_timing/top.v $cases/flat_timing/part.v $cases/flat_timing/$1/top $cases/flat_timing/$1/part
+}
+expect      "flat timing passes with light parasitics"   0 flat_case light
+expect_fail "flat timing fails on a 5 pF net in each copy" "func  slow  setup worst  -20" flat_case heavy
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

@@ -1,0 +1,121 @@
+# =============================================================================
+# scan.tcl  Scan chains: count, length, clock domain and last flop
+# =============================================================================
+# Each scan_in[k] is traced through buffers and inverters to a flop's SCD, on
+# from its Q, until scan_out[k]. At the top a chain may pass through a
+# partition, from its scan_in[j] pin to its scan_out[j] pin. Every chain
+# arrives, holds 1 to chain_max flops of one clock, and does not end on a
+# synchroniser's first stage; every scan flop of the level is in one chain.
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc is_scan_flop {inst} {
+  expr {[$inst findITerm SCD] ne "NULL"}
+}
+
+# The port, or {instance pin}, whose net drives this net, across repeaters
+proc net_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input ""
+    foreach pin {CLK A} { if {[$inst findITerm $pin] ne "NULL"} { set input [$inst findITerm $pin]; break } }
+    if {[[$inst getMaster] isBlock] || $input eq ""} { return [list [$inst getName] [[$driver getMTerm] getName]] }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# Loads reached from a net across repeaters: SCD pins, block pins, ports
+proc chain_next {net} {
+  set todo [list $net]
+  set found {}
+  for {set i 0} {$i < [llength $todo] && $i < 200} {incr i} {
+    set n [lindex $todo $i]
+    foreach bterm [$n getBTerms] { if {[string match {scan_out\[*} [$bterm getName]]} { lappend found [list port [$bterm getName]] } }
+    foreach iterm [$n getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend found [list block $inst $pin]
+      } elseif {[is_repeater $inst]} {
+        foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] } }
+      }
+    }
+  }
+  return $found
+}
+
+proc check_scan {target} {
+  set block    [ord::get_db_block]
+  set limit    [dict get $target chain_max]
+  set patterns [dict get $target sync_first]
+  set bad      {}
+  set chained  [dict create]
+  set report   {}
+  set ports    [lsort -dictionary [lmap b [$block getBTerms] { if {[string match {scan_in\[*} [$b getName]]} { $b getName } else continue }]]
+  if {![llength $ports]} { fail scan "no scan_in port"; return }
+  foreach port $ports {
+    regexp {\[(\d+)\]} $port -> k
+    set net [[$block findBTerm $port] getNet]
+    set flops {}
+    set clocks {}
+    set through ""
+    while 1 {
+      set next [chain_next $net]
+      if {[llength $next] != 1} { lappend bad "chain $k: [llength $next] loads after [llength $flops] flops at net [$net getName]"; break }
+      lassign [lindex $next 0] kind object pin
+      if {$kind eq "port"} {
+        if {$object ne "scan_out\[$k\]"} { lappend bad "chain $k ends at $object" }
+        break
+      }
+      if {$kind eq "block"} {
+        set out [$object findITerm [string map {scan_in scan_out} $pin]]
+        set through "[$object getName]/$pin"
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} { lappend bad "chain $k stops at $through"; break }
+        set net [$out getNet]
+        continue
+      }
+      if {[dict exists $chained [$object getName]]} { lappend bad "chain $k meets [$object getName] twice"; break }
+      dict set chained [$object getName] $k
+      lappend flops $object
+      set clock [net_source [[$object findITerm CLK] getNet]]
+      if {$clock ni $clocks} { lappend clocks $clock }
+      set net [[$object findITerm Q] getNet]
+      if {$net eq "NULL"} { lappend bad "chain $k: [$object getName] drives nothing"; break }
+    }
+    if {$through ne ""} {
+      if {[llength $flops]} { lappend bad "chain $k mixes the top's flops with $through" }
+      lappend report "$k via $through"
+      continue
+    }
+    set n [llength $flops]
+    if {$n == 0 || $n > $limit} { lappend bad "chain $k holds $n flops" }
+    if {[llength $clocks] != 1} { lappend bad "chain $k on clocks [join $clocks {, }]" }
+    if {$n} {
+      set last [[lindex $flops end] getName]
+      foreach pattern $patterns { if {[string match $pattern $last]} { lappend bad "chain $k ends on $last" } }
+    }
+    lappend report "$k: $n on [join $clocks /]"
+  }
+  set loose 0
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && ![dict exists $chained [$inst getName]]} { incr loose }
+  }
+  if {$loose} { lappend bad "$loose scan flops in no chain" }
+  set summary "[llength $ports] chains ([join $report {; }])"
+  if {[llength $bad]} {
+    fail scan "[join [lrange $bad 0 7] {; }]; $summary"
+  } else {
+    pass scan "$summary; at most $limit flops, one clock each, none ends on $patterns"
+  }
+}

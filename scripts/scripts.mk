@@ -1,0 +1,94 @@
+# =============================================================================
+# scripts.mk  The project's own checks and figures on the layouts
+# =============================================================================
+# Included by the root Makefile after flow/flow.mk. Each target reads the
+# latest database of each level, the first of SCRIPTS_STAGES that exists,
+# and writes under build/scripts/. Only fp-check builds what it reads; the
+# others read the layouts as they stand and fail where none exists.
+
+SCRIPTS_STAGES ?= final route groute repair cts place
+SCRIPTS_OUT    := $(BUILD)/scripts
+SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
+SIGNOFF_OUT    := $(BUILD)/signoff
+SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
+
+.PHONY: own-checks fp-check scan-flush clock-figures ir-composed flat-timing
+
+own-checks: fp-check scan-flush clock-figures ir-composed flat-timing
+
+# ------------------------------------------------------------------------------
+# Shell: db_$(1) is the latest database of level $(1), stage_$(1) its stage
+# ------------------------------------------------------------------------------
+define find_db
+db_$(1)=""; \
+for stage in $(SCRIPTS_STAGES); do \
+  if [ -f $(BUILD)/$(1)/$$stage.odb ]; then db_$(1)=$(BUILD)/$(1)/$$stage.odb; stage_$(1)=$$stage; break; fi; \
+done; \
+test -n "$$db_$(1)" || { echo "$(1): no layout database under $(BUILD)/$(1)"; exit 1; }
+endef
+
+# Shell: net_$(1) is the netlist written from that database, scan chains included
+define write_netlist
+$(call find_db,$(1)); \
+mkdir -p $(SCRIPTS_OUT)/$(1); \
+net_$(1)=$(SCRIPTS_OUT)/$(1)/$${stage_$(1)}_scan.v; \
+NL_DB=$$db_$(1) NL_OUT=$$net_$(1) $(SCRIPTS_LAYOUT) -no_splash -exit scripts/write_netlist.tcl \
+  > $(SCRIPTS_OUT)/$(1)/write_netlist.log 2>&1 || { tail -5 $(SCRIPTS_OUT)/$(1)/write_netlist.log; exit 1; }
+endef
+
+# Shell: spef_$(1) names the sign-off's parasitics of level $(1) once its
+# final database has them, else stays empty
+define find_spef
+spef_$(1)=""; \
+if [ "$$stage_$(1)" = final ] && [ -d $(SIGNOFF_OUT)/$(1)/parasitics ]; then spef_$(1)=$(SIGNOFF_OUT)/$(1)/parasitics; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets: the placed partition, and the placed top once
+# it exists
+# ------------------------------------------------------------------------------
+fp-check: $(BUILD)/tpe_part/place.odb
+	LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_part $(BUILD)/tpe_part/floorplan.odb $(BUILD)/tpe_part/place.odb
+	@if [ -f $(BUILD)/tpe_top/place.odb ]; then \
+	  LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_top $(BUILD)/tpe_top/floorplan.odb $(BUILD)/tpe_top/place.odb; \
+	else echo "check_floorplan: tpe_top has no placed database yet and is not checked"; fi
+
+# ------------------------------------------------------------------------------
+# Scan flush: the partition alone, then the block with the partition's
+# netlist behind each copy
+# ------------------------------------------------------------------------------
+scan-flush:
+	@$(call write_netlist,tpe_part); \
+	 python3 scripts/scan_flush.py --top tpe_part --netlist $$net_tpe_part --out $(SCRIPTS_OUT)/tpe_part/scan_flush
+	@$(call write_netlist,tpe_part); $(call write_netlist,tpe_top); \
+	 python3 scripts/scan_flush.py --top tpe_top --netlist $$net_tpe_top --netlist $$net_tpe_part --out $(SCRIPTS_OUT)/tpe_top/scan_flush
+
+# ------------------------------------------------------------------------------
+# Clock figures: the partition's database, the top's database with the
+# partition's views, then the block flat. A step that fails does not stop
+# the next one.
+# ------------------------------------------------------------------------------
+clock-figures:
+	@status=0; \
+	 $(call find_db,tpe_part); $(call find_spef,tpe_part); \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh tpe_part $$db_tpe_part $$spef_tpe_part || status=1; \
+	 $(call find_db,tpe_top); $(call find_spef,tpe_top); \
+	 TM_PART_VIEWS=$(SCRIPTS_PART_VIEWS) LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh tpe_top $$db_tpe_top $$spef_tpe_top || status=1; \
+	 $(call write_netlist,tpe_part); $(call write_netlist,tpe_top); \
+	 spefs=""; if [ -n "$$spef_tpe_top" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_tpe_top $$spef_tpe_part"; fi; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh flat $$net_tpe_top $$net_tpe_part $$spefs || status=1; \
+	 exit $$status
+
+# ------------------------------------------------------------------------------
+# Static drop over both levels, from the sign-off's reports
+# ------------------------------------------------------------------------------
+ir-composed:
+	python3 scripts/ir_composed.py --top $(SIGNOFF_OUT)/tpe_top --part $(SIGNOFF_OUT)/tpe_part
+
+# ------------------------------------------------------------------------------
+# Flat timing of the block, both modes, slow and fast
+# ------------------------------------------------------------------------------
+flat-timing:
+	@$(call write_netlist,tpe_part); $(call write_netlist,tpe_top); $(call find_spef,tpe_part); $(call find_spef,tpe_top); \
+	 spefs=""; if [ -n "$$spef_tpe_top" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_tpe_top $$spef_tpe_part"; fi; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/flat_timing.sh $$net_tpe_top $$net_tpe_part $$spefs

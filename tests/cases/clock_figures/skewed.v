@@ -1,0 +1,42 @@
+// =============================================================================
+// skewed.v  The same tree with one flop and clk_adc behind a delay chain
+// =============================================================================
+module tpe_part (
+  input  wire       clk_smp,
+  input  wire [1:0] adc_data,
+  input  wire       enable,
+  output wire       clk_adc,
+  output wire       out
+);
+  wire root;
+  wire leaf_a;
+  wire leaf_b;
+  wire gclk;
+  wire cap0;
+  wire cap1;
+  wire en_q;
+  wire held;
+  wire [9:0] late;
+
+  sg13g2_buf_8 u_root (.A(clk_smp), .X(root));
+  sg13g2_buf_4 u_leaf_a (.A(root), .X(leaf_a));
+  sg13g2_buf_4 u_leaf_b (.A(root), .X(leaf_b));
+  sg13g2_buf_4 u_adc (.A(late[4]), .X(clk_adc));
+  sg13g2_slgcp_1 u_cg (.GATE(en_q), .SCE(1'b0), .CLK(leaf_b), .GCLK(gclk));
+
+  sg13g2_dfrbpq_1 cap_0 (.D(adc_data[0]), .RESET_B(1'b1), .CLK(leaf_a), .Q(cap0));
+  sg13g2_dfrbpq_1 cap_1 (.D(adc_data[1]), .RESET_B(1'b1), .CLK(leaf_a), .Q(cap1));
+  sg13g2_dfrbpq_1 en_r  (.D(enable), .RESET_B(1'b1), .CLK(leaf_b), .Q(en_q));
+  sg13g2_dfrbpq_1 held_r (.D(cap0), .RESET_B(1'b1), .CLK(gclk), .Q(held));
+  sg13g2_dlygate4sd3_1 u_late0 (.A(leaf_b), .X(late[0]));
+  sg13g2_dlygate4sd3_1 u_late1 (.A(late[0]), .X(late[1]));
+  sg13g2_dlygate4sd3_1 u_late2 (.A(late[1]), .X(late[2]));
+  sg13g2_dlygate4sd3_1 u_late3 (.A(late[2]), .X(late[3]));
+  sg13g2_dlygate4sd3_1 u_late4 (.A(late[3]), .X(late[4]));
+  sg13g2_dlygate4sd3_1 u_late5 (.A(late[4]), .X(late[5]));
+  sg13g2_dlygate4sd3_1 u_late6 (.A(late[5]), .X(late[6]));
+  sg13g2_dlygate4sd3_1 u_late7 (.A(late[6]), .X(late[7]));
+  sg13g2_dlygate4sd3_1 u_late8 (.A(late[7]), .X(late[8]));
+  sg13g2_dlygate4sd3_1 u_late9 (.A(late[8]), .X(late[9]));
+  sg13g2_dfrbpq_1 out_r (.D(held), .RESET_B(1'b1), .CLK(late[9]), .Q(out));
+endmodule
