@@ -17,7 +17,8 @@ module tpe_racc (
   output logic               step_valid,
   output logic [5:0]         step_ch,
   output logic signed [23:0] step,             // W=(24,11,12)
-  output logic [15:0]        dropped           // U=(16,16,0)
+  output logic [15:0]        dropped,          // U=(16,16,0)
+  input  logic               dropped_clear
 );
 
   localparam int NCHAN = 64;
@@ -56,7 +57,10 @@ module tpe_racc (
       res_ready <= 1'b1;
       c_valid   <= use_res;
       c_sel     <= sel_next;
-      if (take && !enable && (dropped != 16'hFFFF)) begin
+      // a clear keeps the residual dropped in its own cycle
+      if (dropped_clear) begin
+        dropped <= {15'd0, take && !enable};
+      end else if (take && !enable && (dropped != 16'hFFFF)) begin
         dropped <= dropped + 16'd1;
       end
     end

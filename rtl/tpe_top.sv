@@ -394,6 +394,7 @@ module tpe_top
   logic [1:0]  racc_g;
   logic        racc_en;
   logic [15:0] res_dropped;
+  logic        dropped_clear;
 
   tpe_racc u_racc (
     .clk_smp    (clk_smp),
@@ -408,7 +409,8 @@ module tpe_top
     .step_valid (step_valid),
     .step_ch    (step_ch),
     .step       (step),
-    .dropped    (res_dropped)
+    .dropped       (res_dropped),
+    .dropped_clear (dropped_clear)
   );
 
   tpe_top_regs u_regs (
@@ -434,7 +436,8 @@ module tpe_top
     .tsc_preset   (tsc_preset),
     .tb_start     (tb_start),
     .fifo_fill    (fifo_fill),
-    .res_dropped  (res_dropped)
+    .res_dropped  (res_dropped),
+    .dropped_clear (dropped_clear)
   );
 
 endmodule

@@ -29,7 +29,8 @@ module tpe_top_regs (
   output logic [31:0] tb_start,       // U=(32,32,0)
   // status
   input  logic [8:0]  fifo_fill,      // U=(9,9,0)
-  input  logic [15:0] res_dropped     // U=(16,16,0)
+  input  logic [15:0] res_dropped,    // U=(16,16,0)
+  output logic        dropped_clear
 );
 
   // address map
@@ -50,6 +51,9 @@ module tpe_top_regs (
   assign wr_preset = cfg_wr && (cfg_addr == ADDR_TSC_PRESET);
   assign wr_start  = cfg_wr && (cfg_addr == ADDR_TB_START);
   assign wr_arm    = cfg_wr && (cfg_addr == ADDR_SYNC_ARM);
+
+  // STATUS: a write clears the dropped-residual count
+  assign dropped_clear = cfg_wr && (cfg_addr == ADDR_STATUS);
 
   // skew write port
   // The raw value -32768 lies outside the symmetric range and is stored as -32767.
