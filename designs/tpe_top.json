@@ -73,7 +73,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=wrap",
+      "+test=link_stall",
+      "+test=order",
+      "+test=racc",
+      "+test=resets",
+      "+test=ring"
     ],
     "timescale": "1ns/1ps"
   },
@@ -81,7 +87,8 @@
   "model": "model/tpe_model/top.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "tpe_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
