@@ -40,3 +40,18 @@ if {$tpe_mode eq "func"} {
   # asynchronous reset input: no hold relation to any clock
   set_false_path -hold -from [get_ports rst_n]
 }
+
+# ------------------------------------------------------------------------------
+# Shift: the tester drives rst_n through the synchroniser bypass with one
+# input delay for each clock. Each delay times the registers of its own
+# clock; the pairs of a delay with another clock's registers are no paths.
+# ------------------------------------------------------------------------------
+if {$tpe_mode eq "shift"} {
+  foreach launch {clk_smp clk_link clk_ring} {
+    foreach capture {clk_smp clk_link clk_ring} {
+      if {$launch eq $capture} continue
+      # rst_n's delay on one clock against another clock's registers: not a path of the tester
+      set_false_path -from [get_clocks $launch] -through [get_ports rst_n] -to [get_clocks $capture]
+    }
+  }
+}

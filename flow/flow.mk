@@ -62,7 +62,9 @@ define stamp
 	 if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; echo "inputs changed: $@"; fi
 endef
 
-FLOW_LIB   := $(wildcard flow/lib/*.tcl) flow/steps/common.tcl tools/tools.mk
+# Port buffers, clock tree and routing procedures serve only the stages after placement.
+FLOW_LIB_LATE := flow/lib/ports.tcl flow/lib/cts.tcl flow/lib/route.tcl
+FLOW_LIB      := $(filter-out $(FLOW_LIB_LATE),$(wildcard flow/lib/*.tcl)) flow/steps/common.tcl tools/tools.mk
 
 # ------------------------------------------------------------------------------
 # Per level: synthesis, floorplan, placement
@@ -82,7 +84,7 @@ $(BUILD)/$(1)/reports/synth_count.txt: $(BUILD)/$(1)/synth.v flow/steps/count.tc
 $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/synth.v
 	$$(call equiv_level,$(1))
 
-$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v $(FLOOR_DEPS_$(1)) FORCE
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v FORCE
 	$$(call stamp,$$< $(FLOOR_DEPS_$(1)) $$(FLOW_LIB) $$(CONSTRAINTS_$(1)) flow/steps/floorplan.tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),$$(TOOL_VERSIONS))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
@@ -106,16 +108,157 @@ $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.odb
 
 endef
 
-# The top's floorplan reads the partition's abstract, written from its placed database.
-FLOOR_DEPS_tpe_top := $(BUILD)/tpe_part/tpe_part.lef
+# ------------------------------------------------------------------------------
+# Partition views that the top reads: the partition's final abstract and
+# Liberty, which its own rules make. TOP_PART_VIEWS=$(BUILD)/tpe_top/part_interim
+# reads stand-ins instead, made by top-part-interim from a placed partition
+# while its final views do not exist; they count in the top's stamps by
+# content alone, and no step of the partition runs for them.
+# ------------------------------------------------------------------------------
+PART_FINAL          := $(BUILD)/tpe_part
+PART_INTERIM        := $(BUILD)/tpe_top/part_interim
+PART_INTERIM_SOURCE ?= $(BUILD)/tpe_part
+TOP_PART_VIEWS      ?= $(PART_FINAL)
+TOP_PART_FILES       = $(addprefix $(TOP_PART_VIEWS)/,tpe_part.lef views/tpe_part_slow.lib views/tpe_part_fast.lib)
+TOP_PART_DEPS        = $(if $(filter $(PART_FINAL),$(TOP_PART_VIEWS)),$(TOP_PART_FILES))
+export FLOW_PART_VIEWS = $(TOP_PART_VIEWS)
+
+FLOOR_DEPS_tpe_top = $(TOP_PART_FILES)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-$(BUILD)/tpe_part/stamps/abstract: $(BUILD)/tpe_part/place.odb FORCE
-	$(call stamp,$< $(FLOW_LIB) flow/steps/abstract.tcl,$(TOOL_VERSIONS))
+# The top's floorplan waits for the partition's final views.
+$(BUILD)/tpe_top/stamps/floorplan: $(TOP_PART_DEPS)
+
+# ------------------------------------------------------------------------------
+# Partition after placement: clock tree, routing, ECO, fill, GDS and views.
+# Each stage starts from the database of the one before.
+# ------------------------------------------------------------------------------
+PART       := $(BUILD)/tpe_part
+PART_SETUP := flow/tpe_part/setup.tcl
+PART_STAGE_INPUTS = $(FLOW_LIB) $(FLOW_LIB_LATE) $(CONSTRAINTS_tpe_part) $(PART_SETUP)
+
+$(PART)/stamps/cts: $(PART)/place.odb FORCE
+	$(call stamp,$< $(PART_STAGE_INPUTS) flow/steps/cts.tcl flow/tpe_part/clock.tcl,$(TOOL_VERSIONS))
+
+$(PART)/cts.odb: $(PART)/stamps/cts
+	$(call layout_step,tpe_part,cts)
+
+$(PART)/stamps/route: $(PART)/cts.odb FORCE
+	$(call stamp,$< $(PART_STAGE_INPUTS) flow/steps/route.tcl,$(TOOL_VERSIONS))
+
+$(PART)/route.odb: $(PART)/stamps/route
+	$(call layout_step,tpe_part,route)
+
+$(PART)/stamps/eco: $(PART)/route.odb FORCE
+	$(call stamp,$< $(PART_STAGE_INPUTS) flow/steps/eco.tcl flow/tpe_part/eco.tcl,$(TOOL_VERSIONS))
+
+$(PART)/eco.odb: $(PART)/stamps/eco
+	$(call layout_step,tpe_part,eco)
+
+$(PART)/stamps/final: $(PART)/eco.odb FORCE
+	$(call stamp,$< $(PART_STAGE_INPUTS) flow/steps/finish.tcl,$(TOOL_VERSIONS))
+
+$(PART)/final.odb: $(PART)/stamps/final
+	$(call layout_step,tpe_part,finish)
+
+$(PART)/final.def: $(PART)/final.odb
+	@test -f $@
+
+# The scan shift mode on the final layout; the finish step reports the functional mode.
+$(PART)/reports/final_shift_summary.txt: $(PART)/final.odb flow/steps/report.tcl $(CONSTRAINTS_tpe_part)
+	$(call layout_step,tpe_part,report,_final_shift,FLOW_STAGE=final FLOW_MODE=shift)
+
+# GDS: the final DEF with the kit's cell and SRAM layouts, streamed by KLayout
+PART_GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(WALK_SRAM).gds
+PART_LEFS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(WALK_SRAM).lef
+PART_LYT       := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+
+$(PART)/stamps/gds: $(PART)/final.def FORCE
+	$(call stamp,$< flow/steps/gds.py $(PART_GDS_CELLS) $(PART_LEFS) $(PART_LYT),$(shell klayout -v))
+
+$(PART)/final.gds: $(PART)/stamps/gds
+	@echo "layout: tpe_part gds"
+	@klayout -zz -r flow/steps/gds.py -rd lyt=$(PART_LYT) -rd lefs="$(PART_LEFS)" \
+	 -rd cells="$(PART_GDS_CELLS)" -rd layout_def=$(PART)/final.def -rd top=tpe_part -rd out=$@ \
+	 > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+
+# Views for the top: the abstract and one timing view per corner, each corner
+# in a session of its own
+$(PART)/stamps/views: $(PART)/final.odb FORCE
+	$(call stamp,$< $(PART_STAGE_INPUTS) flow/steps/views.tcl,$(TOOL_VERSIONS))
+
+PART_VIEWS := $(foreach corner,slow typ fast,$(PART)/views/tpe_part_$(corner).lib)
+
+$(PART_VIEWS): $(PART)/stamps/views
+	$(call layout_step,tpe_part,views,_$(patsubst tpe_part_%.lib,%,$(@F)),FLOW_CORNER=$(patsubst tpe_part_%.lib,%,$(@F)))
+
+$(PART)/stamps/abstract: $(PART)/final.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) $(FLOW_LIB_LATE) flow/steps/abstract.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/tpe_part/tpe_part.lef: $(BUILD)/tpe_part/stamps/abstract
 	$(call layout_step,tpe_part,abstract)
+
+$(PART)/reports/final.png: $(PART)/final.def flow/steps/picture.tcl
+	$(call picture,tpe_part,final)
+
+# ------------------------------------------------------------------------------
+# Top after placement: clock trunk and trees, repair, routing, final views.
+# Each stage reads the database of the one before it.
+# ------------------------------------------------------------------------------
+TOP_STAGE_DEPS = $(FLOW_LIB) $(CONSTRAINTS_tpe_top) flow/tpe_top/setup.tcl $(TOP_PART_FILES)
+
+define top_stage
+$(BUILD)/tpe_top/stamps/$(1): $(BUILD)/tpe_top/$(2).odb FORCE
+	$$(call stamp,$$< $$(TOP_STAGE_DEPS) flow/steps/top_$(1).tcl $(3),$$(TOOL_VERSIONS))
+
+$(BUILD)/tpe_top/$(1).odb: $(BUILD)/tpe_top/stamps/$(1)
+	$$(call layout_step,tpe_top,top_$(1))
+
+$(BUILD)/tpe_top/$(1).def: $(BUILD)/tpe_top/$(1).odb
+	@test -f $$@
+endef
+
+$(eval $(call top_stage,cts,place,flow/tpe_top/clock.tcl flow/tpe_top/figures.tcl))
+$(eval $(call top_stage,route,repair_shift,flow/tpe_top/route.tcl flow/tpe_top/eco.tcl))
+$(eval $(call top_stage,eco,route,flow/tpe_top/eco.tcl flow/tpe_top/route.tcl))
+$(eval $(call top_stage,final,eco,flow/tpe_top/figures.tcl))
+
+# The final timing in scan shift; the final step reports the functional mode.
+$(BUILD)/tpe_top/reports/final_shift_summary.txt: $(BUILD)/tpe_top/final.odb flow/steps/top_report.tcl $(CONSTRAINTS_tpe_top)
+	$(call layout_step,tpe_top,top_report,_shift,FLOW_MODE=shift)
+
+# Repair after the trees: setup and hold in the functional mode, then hold
+# in scan shift, each in a session with its own mode's constraints alone
+$(BUILD)/tpe_top/stamps/repair: $(BUILD)/tpe_top/cts.odb FORCE
+	$(call stamp,$< $(TOP_STAGE_DEPS) flow/steps/top_repair.tcl flow/tpe_top/eco.tcl flow/tpe_top/figures.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/tpe_top/repair.odb: $(BUILD)/tpe_top/stamps/repair
+	$(call layout_step,tpe_top,top_repair,,FLOW_MODE=func)
+
+$(BUILD)/tpe_top/stamps/repair_shift: $(BUILD)/tpe_top/repair.odb FORCE
+	$(call stamp,$< $(TOP_STAGE_DEPS) flow/steps/top_repair.tcl flow/tpe_top/eco.tcl flow/tpe_top/figures.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/tpe_top/repair_shift.odb: $(BUILD)/tpe_top/stamps/repair_shift
+	$(call layout_step,tpe_top,top_repair,_shift,FLOW_MODE=shift)
+
+# The GDS: the top's layout with the kit's cells and SRAMs and the partition's own GDS.
+TOP_PART_GDS ?= $(BUILD)/tpe_part/final.gds
+
+$(BUILD)/tpe_top/final.gds: $(BUILD)/tpe_top/final.odb flow/steps/top_gds.tcl $(TOP_PART_GDS)
+	$(call layout_step,tpe_top,top_gds,,FLOW_PART_GDS=$(TOP_PART_GDS))
+
+# Stand-in partition views, one corner a session, from a placed partition.
+top-part-interim:
+	@test -f $(PART_INTERIM_SOURCE)/place.odb || { echo "no placed partition in $(PART_INTERIM_SOURCE)"; exit 1; }
+	@mkdir -p $(PART_INTERIM)
+	@for corner in slow typ fast; do \
+	   echo "layout: tpe_part interim view $$corner"; \
+	   PART_SOURCE=$(PART_INTERIM_SOURCE) PART_OUT=$(PART_INTERIM) PART_CORNER=$$corner \
+	   $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/tpe_top/part_interim.tcl \
+	     > $(PART_INTERIM)/$$corner.log 2>&1 || { tail -20 $(PART_INTERIM)/$$corner.log; exit 1; }; \
+	 done
 
 # ------------------------------------------------------------------------------
 # Pictures of a step's DEF, drawn by OpenROAD without a display
@@ -130,14 +273,16 @@ endef
 $(BUILD)/tpe_part/reports/place.png: $(BUILD)/tpe_part/place.def flow/steps/picture.tcl
 	$(call picture,tpe_part,place)
 
-$(BUILD)/tpe_top/reports/floorplan.png: $(BUILD)/tpe_top/floorplan.def flow/steps/picture.tcl
-	$(call picture,tpe_top,floorplan)
+$(BUILD)/tpe_top/reports/%.png: $(BUILD)/tpe_top/%.def flow/steps/picture.tcl
+	$(call picture,tpe_top,$*)
 
 # ------------------------------------------------------------------------------
 # Named targets
 # ------------------------------------------------------------------------------
 .PHONY: part-synth part-count part-equiv part-floorplan part-place part-shift part-abstract part-picture
+.PHONY: part-cts part-route part-eco part-final part-final-shift part-gds part-views part-layout
 .PHONY: top-synth top-count top-equiv top-floorplan top-place top-shift top-picture flow-clean FORCE
+.PHONY: top-part-interim top-cts top-repair top-route top-eco top-final top-gds top-final-picture top-signoff-quick
 
 part-synth:     $(BUILD)/tpe_part/synth.v
 part-count:     $(BUILD)/tpe_part/reports/synth_count.txt
@@ -146,14 +291,33 @@ part-floorplan: $(BUILD)/tpe_part/floorplan.odb
 part-place:     $(BUILD)/tpe_part/place.odb
 part-shift:     $(BUILD)/tpe_part/reports/place_shift_summary.txt
 part-abstract:  $(BUILD)/tpe_part/tpe_part.lef
+part-cts:       $(PART)/cts.odb
+part-route:     $(PART)/route.odb
+part-eco:       $(PART)/eco.odb
+part-final:     $(PART)/final.odb
+part-final-shift: $(PART)/reports/final_shift_summary.txt
+part-gds:       $(PART)/final.gds
+part-views:     $(PART_VIEWS) $(PART)/tpe_part.lef
+part-layout:    part-gds part-views part-final-shift $(PART)/reports/final.png
 top-synth:      $(BUILD)/tpe_top/synth.v
 top-count:      $(BUILD)/tpe_top/reports/synth_count.txt
 top-equiv:      $(BUILD)/tpe_top/equiv/pass
 top-floorplan:  $(BUILD)/tpe_top/floorplan.odb
 top-place:      $(BUILD)/tpe_top/place.odb
 top-shift:      $(BUILD)/tpe_top/reports/place_shift_summary.txt
-part-picture:   $(BUILD)/tpe_part/reports/place.png
-top-picture:    $(BUILD)/tpe_top/reports/floorplan.png
+part-picture:   $(BUILD)/tpe_part/reports/place.png $(PART)/reports/final.png
+top-picture:    $(BUILD)/tpe_top/reports/floorplan.png $(BUILD)/tpe_top/reports/place.png
+top-cts:        $(BUILD)/tpe_top/cts.odb
+top-repair:     $(BUILD)/tpe_top/repair_shift.odb
+top-route:      $(BUILD)/tpe_top/route.odb
+top-eco:        $(BUILD)/tpe_top/eco.odb
+top-final:      $(BUILD)/tpe_top/final.odb $(BUILD)/tpe_top/reports/final_shift_summary.txt
+top-gds:        $(BUILD)/tpe_top/final.gds
+top-final-picture: $(BUILD)/tpe_top/reports/final.png
+
+# Sign-off of the layout alone, between layouts
+top-signoff-quick: $(BUILD)/tpe_top/final.def
+	signoff run signoff/tpe_top.toml --only slack,electrical,clocks,placement,routing,antenna --out $(BUILD)/signoff/top_quick
 
 flow-clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

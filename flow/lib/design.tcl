@@ -13,24 +13,31 @@ proc read_physical_views {macros} {
 }
 
 # ------------------------------------------------------------------------------
-# Views of the hardened partitions that a level holds, where they exist
+# Views of the hardened partitions that a level holds, where they exist: the
+# block's build folder, or the folder that ::block_dir(NAME) names. Liberty
+# views stand under views/ or beside the LEF.
 # ------------------------------------------------------------------------------
 proc block_views {kind} {
   set found {}
   foreach name [expr {[info exists ::blocks] ? $::blocks : {}}] {
-    set path [file join [file dirname $::build] $name $name.$kind]
-    if {$kind ne "lef"} { set path [file join [file dirname $::build] $name ${name}_$kind] }
-    if {[file exists $path]} { lappend found $path }
+    set dir [file join [file dirname $::build] $name]
+    if {[info exists ::block_dir($name)]} { set dir $::block_dir($name) }
+    set paths [list [file join $dir $name.$kind]]
+    if {$kind ne "lef"} { set paths [list [file join $dir views ${name}_$kind] [file join $dir ${name}_$kind]] }
+    foreach path $paths {
+      if {[file exists $path]} { lappend found $path; break }
+    }
   }
   return $found
 }
 
 # ------------------------------------------------------------------------------
-# Liberty at the slow and the fast corner
+# Liberty at the slow and the fast corner, or at the corners given
 # ------------------------------------------------------------------------------
-proc read_timing_views {macros} {
-  define_corners {*}$::kit_corners
-  foreach corner $::kit_corners {
+proc read_timing_views {macros {corners {}}} {
+  if {![llength $corners]} { set corners $::kit_corners }
+  define_corners {*}$corners
+  foreach corner $corners {
     read_liberty -corner $corner $::kit_cell_lib($corner)
     foreach macro $macros { read_liberty -corner $corner [kit_macro_lib $macro $corner] }
     foreach lib [block_views ${corner}.lib] { read_liberty -corner $corner $lib }
@@ -56,9 +63,9 @@ proc load_netlist {netlist top macros} {
   link_design $top
 }
 
-proc load_stage {name macros} {
+proc load_stage {name macros {corners {}}} {
   read_db $::build/$name.odb
-  read_timing_views $macros
+  read_timing_views $macros $corners
 }
 
 # ------------------------------------------------------------------------------

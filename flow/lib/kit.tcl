@@ -30,8 +30,10 @@ proc kit_macro_lef {name} {
 set kit_corners {slow fast}
 set kit_cell_lib(slow) $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set kit_cell_lib(fast) $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set kit_cell_lib(typ)  $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set kit_macro_corner(slow) slow_1p08V_125C
 set kit_macro_corner(fast) fast_1p32V_m55C
+set kit_macro_corner(typ)  typ_1p20V_25C
 
 proc kit_macro_lib {name corner} {
   return [kit_macro_view $name lib _$::kit_macro_corner($corner).lib]
@@ -49,3 +51,11 @@ set kit_site        CoreSite
 set kit_row_height  3.78
 set kit_site_width  0.48
 set kit_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Routing: extraction rules, antenna diode and row fill of the platform. Fill
+# has no decap cells, which break Metal1 spacing (M1.b) in the kit's deck.
+# ------------------------------------------------------------------------------
+set kit_rcx_rules $kit_platform/rcx_patterns.rules
+set kit_diode     sg13g2_antennanp
+set kit_fill      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,16 +3,18 @@
 # =============================================================================
 
 # ------------------------------------------------------------------------------
-# Registers whose data pin a port drives straight, in port order
+# Registers whose data pin a port drives straight or through the port's
+# buffers, in port order
 # ------------------------------------------------------------------------------
 proc port_registers {port_names} {
   set block [ord::get_db_block]
   set found {}
   foreach name $port_names {
-    set net [[$block findBTerm $name] getNet]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend found [$iterm getInst]
+    foreach net [buffered_nets [[$block findBTerm $name] getNet]] {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] isSequential]} {
+          lappend found [$iterm getInst]
+        }
       }
     }
   }

@@ -4,13 +4,15 @@
 
 # ------------------------------------------------------------------------------
 # The ten worst setup endpoints and hold summary at each corner, with the
-# stage's wire estimate; files under build/<level>/reports/
+# stage's wires: estimated from the placement or the global routes, or
+# extracted (already read); files under build/<level>/reports/
 # ------------------------------------------------------------------------------
-proc report_stage_timing {stage mode} {
+proc report_stage_timing {stage mode {wires placement}} {
   set dir $::build/reports
   file mkdir $dir
   set base $dir/${stage}_$mode
-  estimate_parasitics -placement
+  if {$wires eq "placement"} { estimate_parasitics -placement }
+  if {$wires eq "global_routing"} { estimate_parasitics -global_routing }
   foreach corner $::kit_corners {
     report_checks -path_delay max -corner $corner -group_path_count 10 -sort_by_slack \
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 > ${base}_setup_$corner.txt

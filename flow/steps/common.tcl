@@ -6,7 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set level    $::env(FLOW_LEVEL)
 set build    $::env(FLOW_BUILD)
 
-foreach part {kit design floorplan macros pins regions pdn scan place timing} {
+foreach part {kit design floorplan macros pins regions pdn scan place ports cts route timing} {
   source $flow_dir/lib/$part.tcl
 }
 source $flow_dir/$level/setup.tcl

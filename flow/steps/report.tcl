@@ -4,6 +4,13 @@
 # FLOW_STAGE names the stage's database, FLOW_MODE the mode (func or shift).
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $::env(FLOW_STAGE) $macros
+set stage $::env(FLOW_STAGE)
+load_stage $stage $macros
+set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 read_constraints $sdc($::env(FLOW_MODE))
-report_stage_timing $::env(FLOW_STAGE) $::env(FLOW_MODE)
+if {$stage in {route eco final}} {
+  extract_routed
+  report_stage_timing $stage $::env(FLOW_MODE) extracted
+} else {
+  report_stage_timing $stage $::env(FLOW_MODE)
+}

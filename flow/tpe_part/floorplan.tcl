@@ -54,6 +54,7 @@ set_routing_layers -signal $signal_layers
 set walk     [macro_instances $sram]
 set stack_x  [expr {$core_llx + 2 * $halo}]
 set upper_y  [snap_down [expr {$core_ury - $north_strip - $sram_h}] $kit_row_height]
+set pair_edges {}
 foreach {upper lower} $walk {
   place_macro_at $upper $stack_x $upper_y R0
   set stack_bottom $upper_y
@@ -62,9 +63,24 @@ foreach {upper lower} $walk {
     place_macro_at $lower $stack_x $lower_y MX
     set stack_bottom $lower_y
   }
+  lappend pair_edges [expr {$upper_y + $sram_h}] $stack_bottom
   set upper_y [snap_down [expr {$lower_y - $pair_gap - $sram_h}] $kit_row_height]
 }
 set stack_east [expr {$stack_x + $sram_w}]
+
+# ------------------------------------------------------------------------------
+# The gap between two pairs carries the pipeline's wires into the stack from
+# the east. Logic placed in it crowded its mouth at global route, so a soft
+# blockage keeps the placer out; repair buffers may still stand there.
+# ------------------------------------------------------------------------------
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {gap_top gap_bottom} [lrange $pair_edges 1 end-1] {
+  set gap [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round(($stack_x - $halo) * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+    [expr {round(($stack_east + $halo) * $dbu)}] [expr {round($gap_top * $dbu)}]]
+  $gap setSoft
+  puts [format "floorplan: soft blockage over the pair gap %.1f to %.1f um" $gap_bottom $gap_top]
+}
 
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10.0
 

@@ -13,3 +13,9 @@ set signal_layers Metal2-Metal5
 
 # First stages of tpe_sync and tpe_rst_sync, which no chain may end on.
 set scan_not_last {*.meta$*}
+
+# Repair after the tree: hold keeps 0.1 ns, which the SRAM inputs need at the
+# fast corner; setup keeps 0.2 ns, since sign-off's extraction read the routed
+# partition 0.13 ns slower than the flow's.
+set hold_margin  0.1
+set setup_margin 0.2

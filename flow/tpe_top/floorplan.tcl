@@ -5,9 +5,11 @@
 # ------------------------------------------------------------------------------
 # Outline: the partitions in a row on the south (ADC) side with 40 um channels
 # and a 40 um west channel for the clock trunk's rise; the top's strip along
-# the north. The width follows the partition's measured outline. The strip is
-# 190 um, or taller where the top's own cells with scan flops need more than
-# 65% of its rows beside the event FIFO SRAMs.
+# the north. The width follows the partition's measured outline. The strip
+# gives the top's own cells with scan flops 40% of its rows beside the event
+# FIFO SRAMs, and at least 190 um. Routing sets that figure, not area: the
+# strip's wires run along it on Metal3 and Metal5 alone, and at 55% (212 um)
+# global routing overflowed on a fifth of the die.
 # ------------------------------------------------------------------------------
 lassign [macro_size tpe_part] part_w part_h
 set fifo          RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -15,8 +17,19 @@ lassign [macro_size $fifo] fifo_w fifo_h
 set west_channel  40.0
 set channel       40.0
 set east_margin   40.0
-set south_gap     [expr {10 * 0.42}]
-set strip_util    0.65
+# The partitions' south edges seven rows or more above the die's: under them
+# four rows hold the hold-delay cells of the ADC inputs beside their pins.
+# Their event, ring and clock pins lie 0.4 um under their north edge: that
+# edge must stand just above a boundary of the global router's 7.2 um cells,
+# or the pins fall in a cell that the partition fills or half fills, and the
+# wires to them count as overflow.
+set gcell         7.2
+for {set rows 7} {$rows < 24} {incr rows} {
+  set south_gap [expr {$rows * $kit_row_height}]
+  set above     [expr {fmod($south_gap + $part_h, $gcell)}]
+  if {$above > 0.45 && $above < 2.0} break
+}
+set strip_util    0.40
 
 set die_width  [expr {$west_channel + 4 * $part_w + 3 * $channel + $east_margin}]
 set cell_area  [planned_cell_area $scan_twins]
@@ -25,6 +38,8 @@ set strip      [expr {max(190.0, ($cell_area / $strip_util + $fifo_area) / $die_
 set die_height [expr {$south_gap + $part_h + $strip}]
 puts [format "floorplan: top cell area %.0f um2 with scan flops, strip %.1f um" $cell_area $strip]
 lassign [make_outline $die_width $die_height] die_width die_height
+set db_block [ord::get_db_block]
+set dbu      [$db_block getDbUnitsPerMicron]
 lassign [core_box] core_llx core_lly core_urx core_ury
 set_routing_layers -signal $signal_layers
 puts [format "floorplan: die %.2f x %.2f um, partition %.2f x %.2f um" $die_width $die_height $part_w $part_h]
@@ -43,26 +58,108 @@ foreach part $parts {
 set strip_y [expr {$south_gap + $part_h}]
 
 # ------------------------------------------------------------------------------
-# Event FIFO: the two SRAMs side by side at the north edge, east of the
-# centre, mirrored so that their pins face the link registers and pins above
+# Registers whose names, read without escapes, match one of the patterns, and
+# the cell area of a list of instances
 # ------------------------------------------------------------------------------
-set north_band    40.0
-set centre        [expr {$west_channel + 2 * $part_w + 1.5 * $channel}]
-set fifo_x        [expr {$centre + 150.0}]
-set fifo_y        [expr {$core_ury - $north_band - $fifo_h}]
-foreach ram [macro_instances $fifo] {
-  place_macro_at $ram $fifo_x $fifo_y MX
-  set fifo_x [expr {$fifo_x + $fifo_w + 20.0}]
+proc registers_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend found $inst; break }
+    }
+  }
+  return $found
 }
-set fifo_east $fifo_x
+
+proc cells_area {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# ------------------------------------------------------------------------------
+# Centre: the merger, skew stage and time base stand over the channel between
+# partitions 1 and 2. Their span is kept free of SRAMs: their registers at a
+# third of the strip's area. They get no region: held in one, their read
+# multiplexers and adders crowded the strip's horizontal layers fourfold at
+# global route, and the placer keeps them at the centre without it.
+# ------------------------------------------------------------------------------
+set centre       [expr {$west_channel + 2 * $part_w + 1.5 * $channel}]
+set region_fill  0.33
+set strip_rows   [expr {$core_ury - $strip_y - 10.0}]
+set centre_regs  [registers_matching {u_mrg.* u_skew.* u_tsc.*}]
+set centre_width [expr {[cells_area $centre_regs] / $region_fill / $strip_rows}]
+set centre_east  [expr {$centre + $centre_width / 2.0}]
+
+# ------------------------------------------------------------------------------
+# Event FIFO: the two SRAMs side by side against the north edge at the east
+# end of the strip, upright so that their pins face the band below them.
+# Over the SRAMs only Metal4 in part, Metal5 and TopMetal1 are open, between
+# the straps of their grid: with the FIFO beside the centre, the wires
+# between the centre and the east end crossed it there, and detailed routing
+# left a thousand shorts. At the east end nothing passes over it: the band
+# below holds partition 3's input queue and the FIFO's registers, and leads
+# their wires west.
+# ------------------------------------------------------------------------------
+set fifo_gap  20.0
+set fifo_x    [expr {$core_urx - 10.0 - 2 * $fifo_w - $fifo_gap}]
+set fifo_west $fifo_x
+set fifo_y    [snap_down [expr {$core_ury - 2 * $kit_row_height - $fifo_h}] $kit_row_height]
+if {$fifo_west < $centre_east + 200.0} { error "event FIFO reaches the centre" }
+foreach ram [macro_instances $fifo] {
+  place_macro_at $ram $fifo_x $fifo_y R0
+  set fifo_x [expr {$fifo_x + $fifo_w + $fifo_gap}]
+}
+set fifo_east [expr {$fifo_x - $fifo_gap}]
 
 cut_rows -halo_width_x 5.0 -halo_width_y 5.0 -row_min_width 10.0
 
 # ------------------------------------------------------------------------------
+# No cells in the channels between the partitions or east of the last one:
+# walled in by the partitions on every layer, a 40 um channel has almost no
+# tracks for the wires of cells placed in it. The west channel keeps its
+# rows for the clock trunk's rise, the band under the partitions its own.
+# ------------------------------------------------------------------------------
+set dropped 0
+foreach row [$db_block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > round(($strip_y + 5.0) * $dbu)} continue
+  if {[$box yMax] <= round($south_gap * $dbu)} continue
+  if {[$box xMin] < round($west_channel * $dbu)} continue
+  odb::dbRow_destroy $row
+  incr dropped
+}
+puts "floorplan: $dropped rows dropped from the channels"
+
+# ------------------------------------------------------------------------------
+# Register regions. The last reset and sync stages of partition p stand over
+# its own pins, so each arrives well inside the partition's 1.5 ns input
+# budget; the stage before is left to the placer, between the sync input at
+# the west end and the partition. The ring node stands at the west end by its
+# pins, its registers at a third of the region's area.
+# ------------------------------------------------------------------------------
+set ring_regs  [registers_matching {u_ring.*}]
+set ring_width [expr {[cells_area $ring_regs] / $region_fill / $strip_rows}]
+set box [list $core_llx [expr {$strip_y + 5.0}] [expr {$core_llx + $ring_width}] [expr {$core_ury - 5.0}]]
+puts "region ring: [fence_instances ring $box $ring_regs] registers"
+
+foreach part $parts index {0 1 2 3} {
+  lassign [[[$db_block findInst $part] findITerm rst_smp_n] getAvgXY] found x y
+  set x    [expr {$x / double($dbu)}]
+  set box  [list [expr {$x - 20.0}] [expr {$strip_y + 5.0}] [expr {$x + 20.0}] [expr {$strip_y + 5.0 + 6 * $kit_row_height}]]
+  set regs [registers_matching [list "u_sync_pipe.g_dest?$index?.*_stage?1?*"]]
+  puts "region sync $index: [fence_instances sync_$index $box $regs] registers"
+}
+
+# ------------------------------------------------------------------------------
 # South edge: each partition's ADC pins and forwarded clock straight below its own
 # ------------------------------------------------------------------------------
-set db_block [ord::get_db_block]
-set dbu   [$db_block getDbUnitsPerMicron]
 foreach part $parts index {0 1 2 3} {
   set inst [$db_block findInst $part]
   foreach iterm [$inst getITerms] {
@@ -78,17 +175,22 @@ foreach part $parts index {0 1 2 3} {
 }
 
 # ------------------------------------------------------------------------------
-# North edge: link ports and clk_link over the event FIFO
+# North edge: link ports and clk_link just west of the event FIFO, clear of
+# the SRAMs, whose grid leaves few tracks over them
 # ------------------------------------------------------------------------------
 set link [port_names {clk_link link_evt_valid link_evt_ready link_evt_data[*] link_res_valid link_res_ready link_res_data[*]}]
-pins_on_edge north $link [expr {($centre + 150.0 + $fifo_east) / 2.0}] 3.84 Metal4 centre
+pins_on_edge north $link [expr {$fifo_west - 20.0 - 3.84 * [llength $link]}] 3.84 Metal4
 
 # ------------------------------------------------------------------------------
 # West edge: clk_smp at the southwest corner; ring, sync, reset and test ports
-# at the height of the strip, where the ring node and sync pipeline sit
+# along the strip, where the ring node and sync pipeline sit. None stands by
+# the west channel, which the partition walls in on every layer.
 # ------------------------------------------------------------------------------
 pins_on_side west {clk_smp} 20.0 0 Metal3
-set y [pins_on_side west [port_names {ring_in[*]}] [expr {$strip_y - 160.0}] 1.68 Metal3]
-set y [pins_on_side west [port_names {ring_out[*]}] [expr {$y + 4.0}] 1.68 Metal3]
-set y [pins_on_side west [port_names {clk_ring sync_in rst_n scan_en test_mode}] [expr {$y + 4.0}] 1.68 Metal3]
-pins_on_side west [port_names {scan_in[*] scan_out[*]}] [expr {$y + 4.0}] 1.26 Metal3
+set west [port_names {ring_in[*] ring_out[*] clk_ring sync_in rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+set west_pitch 1.26
+if {[llength $west] * $west_pitch > $core_ury - $strip_y - 12.0} { error "west-edge ports do not fit along the strip" }
+set y [pins_on_side west [port_names {ring_in[*]}] [expr {$strip_y + 6.0}] $west_pitch Metal3]
+set y [pins_on_side west [port_names {ring_out[*]}] $y $west_pitch Metal3]
+set y [pins_on_side west [port_names {clk_ring sync_in rst_n scan_en test_mode}] $y $west_pitch Metal3]
+pins_on_side west [port_names {scan_in[*] scan_out[*]}] $y $west_pitch Metal3

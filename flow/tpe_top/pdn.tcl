@@ -28,3 +28,42 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 sram_grid RM_IHPSG13_2P_256x32_c2_bm_bist 20.0 TopMetal2
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# The kit's TM2.bR: 5 um between TopMetal2 lines where one is wider than 5 um
+# and they run side by side for over 50 um. Measured on the grid as built,
+# straps and any ring; a breach stops the step.
+# ------------------------------------------------------------------------------
+proc check_topmetal2_wide_spacing {} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+        lappend boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$v / double($dbu)} }]
+      }
+    }
+  }
+  set wide 0
+  set breaches 0
+  foreach a $boxes {
+    lassign $a ax0 ay0 ax1 ay1
+    if {min($ax1 - $ax0, $ay1 - $ay0) <= 5.0} continue
+    incr wide
+    foreach b $boxes {
+      if {$a eq $b} continue
+      lassign $b bx0 by0 bx1 by1
+      set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      if {($run_x > 50.0 && $gap_y >= 0 && $gap_y < 5.0) || ($run_y > 50.0 && $gap_x >= 0 && $gap_x < 5.0)} { incr breaches }
+    }
+  }
+  puts "pdn: [llength $boxes] TopMetal2 shapes, $wide wider than 5 um, $breaches closer than 5 um to a neighbour over 50 um"
+  if {$breaches} { error "TopMetal2 lines break the kit's TM2.bR" }
+}
+
+check_topmetal2_wide_spacing

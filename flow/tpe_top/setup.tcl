@@ -14,3 +14,8 @@ set signal_layers Metal2-TopMetal1
 
 # First stages of tpe_sync and tpe_rst_sync, which no chain may end on.
 set scan_not_last {*.meta$*}
+
+# Partition views: the partition's own, or stand-ins of the placed partition.
+if {[info exists ::env(FLOW_PART_VIEWS)] && $::env(FLOW_PART_VIEWS) ne ""} {
+  set block_dir(tpe_part) $::env(FLOW_PART_VIEWS)
+}
