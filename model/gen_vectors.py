@@ -197,6 +197,8 @@ PULSE_PAIRS = [(1, 10), (11, 2), (4, 13), (14, 0)]
 PULSE_SHIFT = [1, 2, 5, 7]
 PULSE_PAIR_AMP = [700, 800, 900, 1000]
 PULSE_PAIR_AT = []
+RETRIG_AT = []
+FINE_SAT_CH = 9
 
 
 def build_pulses(walk):
@@ -301,6 +303,34 @@ def build_pulses(walk):
         sc.pulse(c + gap - 1, ch, S.T_SPIKE)
     t += 3 * PERIOD
     t += 300
+    # above threshold when a pulse ends: the channel triggers again on its first free sample. An
+    # accepted pulse frees its channel at some n_e in [c + 43, c + 57] (t_g + 3 to t_g + 17); the signal
+    # rises above threshold at c + 42 while busy (a lost count) and stays above, and a trigger at any
+    # n_e gives one event with the crossing at c + 57. A trigger one sample after n_e = c + 57 would
+    # see y(n_t) < 0 and end with a timeout instead.
+    cfd_retrig = (14 << 8) | 0xFF
+    cfg = []
+    for ch in range(16):
+        cfg += [(ch_addr(ch, 2), cfd_retrig), (ch_addr(ch, 3), (32 << 8) | 0)]
+    t = sc.group(cfg, t) + 100
+    RETRIG_AT[:] = [t]
+    off = crossing_offset(S.T_DR07, 256, cfd_retrig)
+    for ch in range(16):
+        start = t + 5 * ch
+        sc.pulse(start, ch, S.T_DR07)
+        sc.pulse(start + off + 42, ch, S.T_RETRIG)
+    t += 2 * PERIOD + 200
+    # fine time at its saturation on channel FINE_SAT_CH: the baseline is brought to the pedestal from
+    # above with the channel disabled and shift 1, so that it holds FINE_SAT_PED * 2^8 exactly
+    ch = FINE_SAT_CH
+    t = sc.group([(ch_addr(ch, 0), 0x10)], t)
+    sc.set_ped(t, ch, S.FINE_SAT_PED + 20)
+    sc.set_ped(t + 60, ch, S.FINE_SAT_PED)
+    t = sc.group([(ch_addr(ch, 2), (2 << 8) | 0xFF), (ch_addr(ch, 0), 0x01 | (S.FINE_SAT_SHIFT << 4))],
+                 t + 120) + 50
+    sc.pulse(t, ch, S.T_FINE_SAT)
+    sc.set_ped(t + 3, ch, S.FINE_SAT_PED_AFTER)
+    t += PERIOD + 300
     t = reads(sc, [ch_addr(ch, BASE) for ch in range(16)], t)
     t = counters(sc, range(16), t)
     sc.cycles = t + 50
@@ -468,12 +498,21 @@ def build_reset_smp(walk):
     t = sc.group(cfg, max(t, again - 16 * S.RING_SLOT)) + 50
     t = max(t, again + 200)
     t = counters(sc, range(16), t)
-    # rst_smp_n in each cycle of a ring write: the write lands before the reset (and is reset) or after it
+    # rst_smp_n in each cycle of a ring write: the write lands before the reset (and is reset) or after
+    # it; the bench tells the two apart where the reset fell before the node took the write or after its
+    # response
     t += 100
-    for k in range(12):
+    for k in range(56):
         sc.write(0x101, 0x2000 + k, t, t + S.RING_SINGLE)
-        sc.reset_smp(t + 1 + 5 * k, RST_EDGES)
-        sc.read(0x101, t + S.RING_SINGLE + 10, multi="either")
+        sc.reset_smp(t + 1 + k, RST_EDGES)
+        sc.read_after_reset(0x101, t + S.RING_SINGLE + 10, 0, 0x2000 + k)
+        t += 2 * S.RING_SINGLE + 40
+    # the same with clk_smp held still over the pulse, across the cycles of the write's response:
+    # no edge clears a synchroniser while the reset holds it
+    for k in range(40):
+        sc.write(0x101, 0x3000 + k, t, t + S.RING_SINGLE)
+        sc.reset_smp(t + 20 + k, 0, still=True)
+        sc.read_after_reset(0x101, t + S.RING_SINGLE + 10, 0, 0x3000 + k)
         t += 2 * S.RING_SINGLE + 40
     sc.cycles = t + 50
     return sc
@@ -497,6 +536,12 @@ def build_reset_ring(walk):
         sc.write(0x101, value + 0x100, t)
         sc.read(0x101, t + 1)
         t += S.RING_SINGLE
+    # with test_mode high rst_n bypasses the synchroniser: a read at the first clk_ring edge after
+    # the pulse is taken, once right after another access and once from idle
+    for k in range(2):
+        sc.write(0x101, 0x5E5E0000 + k, t)
+        sc.read_test_reset(0x101, t + 1)
+        t += S.RING_SINGLE + 100 * k
     t = max(t, end) + 300
     t = counters(sc, range(16), t)
     sc.cycles = t + 50
@@ -670,8 +715,27 @@ def build_registers(walk):
     sc.read(ch_addr(6, TMO), t + 1)
     t += S.RING_SINGLE + 50
     sc.idle_horizon(t)
+    # counters through their low bits: a signal toggling between 0 and 50 with D = 2 and f = 1/8 gives
+    # y(n_t) < 0 at every trigger, a timeout every 4 samples and a rising edge while busy in between,
+    # for every n_e the specification allows; one sample of 20 two before the first trigger makes its
+    # y(n_t) negative too
+    t = sc.group([(ch_addr(ch, r), 0) for ch in range(16) for r in (LOST, TMO)], t + 100)
+    t = sc.group([(ch_addr(ch, 2), (2 << 8) | 0x20) for ch in range(16)], t) + 100
+    for ch in range(16):
+        start = t + 3 * ch
+        sc.pulse(start, ch, S.T_SPIKE, 103)
+        for k in range(TRAIN_TEMPLATES[ch % len(TRAIN_TEMPLATES)]):
+            sc.pulse(start + 2 + S.TMPL_LEN * k, ch, S.T_TOGGLE)
+    TRAIN_AT[:] = [t]
+    t += max(TRAIN_TEMPLATES) * S.TMPL_LEN + 200
+    t = counters(sc, range(16), t)
     sc.cycles = t + 50
     return sc
+
+
+# templates in each channel's train: 65 to 140 counts of each kind
+TRAIN_TEMPLATES = (5, 9, 7, 6, 8, 5, 9, 7)
+TRAIN_AT = []
 
 
 BUILDERS = {
@@ -802,10 +866,30 @@ def check_case(name, sc, base):
         assert any(e.energy == 16383 for e in evs) and any(e.energy == 0 for e in evs)
         assert any(e.fine == 0 for e in evs)
         assert lost > 0 and tmo > 0
+        # every channel triggers again on its first free sample, above threshold: one event each
+        # with its crossing 15 samples after the signal rose, and no timeout
+        at = RETRIG_AT[0]
+        off = crossing_offset(S.T_DR07, 256, (14 << 8) | 0xFF)
+        for ch in range(16):
+            rose = at + 5 * ch + off + 42
+            again = [e for e in evs if e.ch == ch and rose <= e.trigger_cycle <= rose + 15]
+            assert len(again) == 1 and again[0].energy == 16383, f"pulses: channel {ch} did not trigger again"
+            assert (again[0].crossing - base.tsc_trace[rose]) % w.TSC_MOD == 15
+            log = [what for c, what in base.part.channels[ch].log if rose <= c < rose + 80]
+            assert "timeout" not in log and log.count("lost") == 1, f"pulses: channel {ch}: {log}"
+        assert any(e.ch == FINE_SAT_CH and e.y1 == -1 and e.y0 >= 8191 and e.fine == 4095 for e in evs), \
+            "pulses: no event with the fine time saturated"
     if name == "backpressure":
         assert lost > 0 and len(evs) < len(sc.pulses)
         twice = [i for i, op in enumerate(sc.ops) if op.kind == S.K_READ and op.addr == ch_addr(0, LOST)]
         assert any(base.values[i] == [2] for i in twice), "backpressure: no double count in one cycle"
+    if name == "registers":
+        for ch in range(16):
+            log = [what for c, what in base.part.channels[ch].log if c >= TRAIN_AT[0]]
+            n = TRAIN_TEMPLATES[ch % len(TRAIN_TEMPLATES)] * S.TMPL_LEN // 4
+            assert log.count("timeout") >= n - 1 and log.count("lost") >= n - 2 and "trigger" in log, \
+                f"registers: channel {ch} train gives {log.count('timeout')} timeouts, {log.count('lost')} lost"
+            assert all(what in ("trigger", "timeout", "lost") for what in log)
     if name == "baseline":
         assert tmo == 0 and lost == 0 and len(evs) == len(sc.pulses) + 6
         trains = [c for c in base.part.channels[8:12] + base.part.channels[14:16]

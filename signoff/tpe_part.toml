@@ -85,3 +85,27 @@ name    = ["*"]
 modes   = ["func", "shift"]
 driver  = "sg13g2_buf_4"
 load_ff = 10.0
+
+# ---- clock-domain crossings ---------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_xing.req", "u_xing.ack"]
+reason = "four-phase handshake of a register access: request and acknowledge levels through two-stage synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.acc_write", "u_ring.acc_addr", "u_ring.acc_wdata"]
+to     = ["u_xing.held_write", "u_xing.held_addr", "u_xing.held_wdata"]
+reason = "the ring node holds the access from before the request rises until the acknowledge is seen; clk_smp captures it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xing.rdata_hold"]
+to     = ["u_ring.ring_out"]
+reason = "read data are held from before the acknowledge rises until the request falls; the ring node takes them on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n asserts the clk_ring reset asynchronously and is released through a two-stage reset synchroniser"

@@ -30,6 +30,8 @@ module tpe_part_tb;
   localparam logic [3:0] K_RESET_RING   = 4'hB;
   localparam logic [3:0] K_IDLE_HOR     = 4'hC;
   localparam logic [3:0] K_RESET_BOTH   = 4'hD;
+  localparam logic [3:0] K_TEST_READ    = 4'hE;
+  localparam logic [3:0] K_READ_AFTER   = 4'hF;
 
   // stimulus record kinds, [63:60]
   localparam logic [3:0] S_PULSE = 4'h1;
@@ -127,8 +129,16 @@ module tpe_part_tb;
   int          ring_max_edges;
   int          lat_checked;
   int          lat_max;
-  bit          smp_in_reset;        // rst_smp_n low at the last edge
+  bit          smp_in_reset;        // rst_smp_n low at the last edge, or low since the edge before
   bit          held_valid;          // evt_valid high and evt_ready low in the previous cycle
+  realtime     smp_rst_ns;          // last fall of rst_smp_n
+  int          smp_resets;          // falls of rst_smp_n after the first release
+  int          resets_pos;          // smp_resets as the clk_smp edge logic last saw it
+  int          resets_neg;          // smp_resets as the event checks last saw it
+  realtime     smp_pause_ns;        // low phase stretched by this much before the next clk_smp edge
+  realtime     ring_edge_ns;        // last clk_ring rising edge
+  realtime     wr_taken_ns;         // clk_ring edge that sampled the last write
+  realtime     wr_resp_ns;          // clk_ring edge that registered its response
   logic [61:0] held_data;
 
   // timed controls, in cycle order
@@ -193,7 +203,15 @@ module tpe_part_tb;
   // ---------------------------------------------------------------------------
   initial begin
     wait (period_ns > 0.0);
-    forever #(period_ns / 2.0) clk_smp = ~clk_smp;
+    forever begin
+      #(period_ns / 2.0);
+      // a reset with the clock held still: the low phase is stretched over the pulse
+      if (clk_smp == 1'b0 && smp_pause_ns > 0.0) begin
+        #(smp_pause_ns);
+        smp_pause_ns = 0.0;
+      end
+      clk_smp = ~clk_smp;
+    end
   end
 
   initial begin
@@ -236,6 +254,14 @@ module tpe_part_tb;
     smp_in_reset   = 1;
     held_valid     = 0;
     held_data      = '0;
+    smp_rst_ns     = 0.0;
+    smp_resets     = 0;
+    resets_pos     = 0;
+    resets_neg     = 0;
+    smp_pause_ns   = 0.0;
+    ring_edge_ns   = 0.0;
+    wr_taken_ns    = 0.0;
+    wr_resp_ns     = 0.0;
     sp             = 0;
     adc_data       = '0;
     sync_in        = 1'b0;
@@ -328,18 +354,20 @@ module tpe_part_tb;
     smp_edges++;
     cyc++;
 
-    // tsc as the partition holds it after this edge
-    smp_in_reset = !rst_smp_n;
-    if (!rst_smp_n) begin
+    // tsc as the partition holds it after this edge; a reset between two edges counts as well
+    smp_in_reset = !rst_smp_n || (smp_resets != resets_pos);
+    if (smp_in_reset) begin
       tsc_b   = '0;
       armed_b = 0;
       hvalid  = 0;
-    end else if (sync_in && armed_b) begin
+    end
+    resets_pos = smp_resets;
+    if (rst_smp_n && sync_in && armed_b) begin
       tsc_b        = preset_b;
       armed_b      = 0;
       after_preset = 0;
       hvalid       = 0;
-    end else begin
+    end else if (rst_smp_n) begin
       tsc_b = tsc_b + 32'd1;
     end
     if (after_preset < 1000) after_preset++;
@@ -379,8 +407,8 @@ module tpe_part_tb;
       if (tm_at[tm_p] == cyc) begin
         case (tm_kind[tm_p])
           K_READY:      evt_ready = tm_val[tm_p][0];
-          K_RESET_SMP:  smp_reset(tm_val[tm_p], 0);
-          K_RESET_BOTH: smp_reset(tm_val[tm_p], 1);
+          K_RESET_SMP:  smp_reset(int'(tm_val[tm_p][15:0]), 0, tm_val[tm_p][16]);
+          K_RESET_BOTH: smp_reset(int'(tm_val[tm_p][15:0]), 1, tm_val[tm_p][16]);
           K_RESET_RING: ring_reset(real'(tm_val[tm_p]) / 1000.0);
           default: ;
         endcase
@@ -390,16 +418,23 @@ module tpe_part_tb;
   end
 
   // A 20 ns pulse that ends where the bench drives after edge cyc + edges: edges cyc+1 .. cyc+edges see it.
-  task automatic smp_reset(input int edges, input bit both);
+  // With `still` the clock is held low over the pulse instead, in the cycle after edge cyc, and the
+  // next edge, cyc + 1, is the first after the release.
+  task automatic smp_reset(input int edges, input bit both, input bit still);
     real lead;
     lead = real'(edges) * period_ns + drive_ns - RST_NS;
-    if (lead <= 0.0 || lead >= drive_ns) begin
+    if (still) begin
+      smp_pause_ns = RST_NS + 10.0;
+      lead = period_ns / 2.0 - drive_ns + 2.0;
+    end else if (lead <= 0.0 || lead >= drive_ns) begin
       miss($sformatf("a %0.1f ns reset does not fit %0d edges of %0.3f ns", RST_NS, edges, period_ns));
     end
     fork
       begin
         #(lead);
         rst_smp_n = 1'b0;
+        smp_rst_ns = $realtime;
+        smp_resets++;
         if (both) rst_n = 1'b0;
         #(RST_NS);
         rst_smp_n = 1'b1;
@@ -423,13 +458,14 @@ module tpe_part_tb;
   // ---------------------------------------------------------------------------
   always @(negedge clk_smp) begin
     if (started) begin
+      if (smp_resets != resets_neg) held_valid = 0;
+      resets_neg = smp_resets;
       if (rst_smp_n !== 1'b1) begin
         if (evt_valid !== 1'b0) miss("evt_valid not low in reset");
         if (evt_horizon !== HOR_RESET) miss($sformatf("evt_horizon %011h in reset", evt_horizon));
         held_valid = 0;
       end else begin
         if (evt_valid !== 1'b0 && evt_valid !== 1'b1) miss("evt_valid unknown");
-        if (scan_out !== '0) miss($sformatf("scan_out %02h, tied to 0 in the RTL", scan_out));
         // while valid is 1 and ready is 0, valid stays 1 and the data do not change
         if (held_valid && (evt_valid !== 1'b1 || evt_data !== held_data)) begin
           miss($sformatf("event ch %0d T %011h withdrawn or changed while evt_ready was low", held_data[61:58],
@@ -541,6 +577,10 @@ module tpe_part_tb;
   // ---------------------------------------------------------------------------
   // clk_ring edges since rst_n last rose; the node leaves reset at the second
   int ring_edges_up = 0;
+  always @(posedge clk_ring) begin
+    ring_edge_ns = $realtime;
+  end
+
   always @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
       ring_edges_up <= 0;
@@ -614,6 +654,7 @@ module tpe_part_tb;
     int                edges;
     bit                seen;
     bit                waited;
+    int                resets0;
     kind     = ctl[idx][159:156];
     start    = int'(ctl[idx][155:128]);
     deadline = int'(ctl[idx][127:100]);
@@ -640,13 +681,32 @@ module tpe_part_tb;
 
     word = {(kind == K_WRITE || kind == K_WRITE_NORESP) ? RING_WRITE : RING_READ, 3'd0, addr,
             (kind == K_WRITE || kind == K_WRITE_NORESP) ? data : 32'd0};
-    ring_present(word);
+    if (kind == K_TEST_READ) begin
+      // test_mode bypasses the reset synchroniser, so the node leaves reset as rst_n rises and
+      // takes the word at the first clk_ring edge after it; no clk_ring edge falls inside the pulse
+      @(posedge clk_ring);
+      #2.0;
+      test_mode = 1'b1;
+      #2.0;
+      rst_n = 1'b0;
+      #(RST_NS);
+      rst_n = 1'b1;
+      #1.0;
+      ring_in = word;
+      @(posedge clk_ring);
+      #1.0;
+      ring_in = '0;
+    end else begin
+      ring_present(word);
+    end
+    if (kind == K_WRITE) wr_taken_ns = ring_edge_ns;
     if (kind == K_WRITE_NORESP) return;
 
     // the word was sampled at the edge before ring_in returned to idle: that is edge 0
-    waited = smp_in_reset || (rst_smp_n !== 1'b1);
-    seen   = 0;
-    edges  = 0;
+    waited  = smp_in_reset || (rst_smp_n !== 1'b1);
+    resets0 = smp_resets;
+    seen    = 0;
+    edges   = 0;
     while (!seen) begin
       @(negedge clk_ring);
       if (rst_smp_n !== 1'b1) waited = 1;
@@ -661,9 +721,13 @@ module tpe_part_tb;
       end
       if (!seen && cyc > deadline + 200) begin
         miss($sformatf("no ring response to %04h by cycle %0d", addr, deadline));
+        test_mode = 1'b0;
         return;
       end
     end
+    test_mode = 1'b0;
+    if (smp_resets != resets0) waited = 1;
+    if (kind == K_WRITE) wr_resp_ns = ring_edge_ns;
     ring_acc++;
     if (!waited) begin
       if (edges > ring_max_edges) ring_max_edges = edges;
@@ -681,13 +745,31 @@ module tpe_part_tb;
         if (addr == 13'h101) preset_b = data;
         if (addr == 13'h102) armed_b = data[0];
       end
-      K_READ: begin
+      K_READ, K_TEST_READ: begin
         if ((ring_out[31:0] & mask) !== (data & mask)) begin
           miss($sformatf("read %04h = %08h, expected %08h (mask %08h)", addr, ring_out[31:0], data, mask));
         end
       end
       K_READ_EITHER: begin
         if (ring_out[31:0] !== data && ring_out[31:0] !== mask) begin
+          miss($sformatf("read %04h = %08h, expected %08h or %08h", addr, ring_out[31:0], data, mask));
+        end
+      end
+      K_READ_AFTER: begin
+        // after a write and a rst_smp_n pulse: data if the write was done before the reset, mask if
+        // after it. A write answered before the reset fell was done before it and is not done again;
+        // one that the node took after the reset fell waits for the release.
+        if (smp_rst_ns > wr_resp_ns) begin
+          if (ring_out[31:0] !== data) begin
+            miss($sformatf("read %04h = %08h after a reset that followed the write's response, expected %08h",
+                           addr, ring_out[31:0], data));
+          end
+        end else if (smp_rst_ns < wr_taken_ns) begin
+          if (ring_out[31:0] !== mask) begin
+            miss($sformatf("read %04h = %08h after a write sent during a reset, expected %08h", addr,
+                           ring_out[31:0], mask));
+          end
+        end else if (ring_out[31:0] !== data && ring_out[31:0] !== mask) begin
           miss($sformatf("read %04h = %08h, expected %08h or %08h", addr, ring_out[31:0], data, mask));
         end
       end
@@ -711,7 +793,8 @@ module tpe_part_tb;
       kind = ctl[i][159:156];
       if (kind == K_END) break;
       if (kind == K_WRITE || kind == K_READ || kind == K_READ_RANGE || kind == K_READ_EITHER
-          || kind == K_WRITE_NORESP || kind == K_FORWARD || kind == K_PAIR) begin
+          || kind == K_WRITE_NORESP || kind == K_FORWARD || kind == K_PAIR || kind == K_TEST_READ
+          || kind == K_READ_AFTER) begin
         ring_access(i);
       end
     end

@@ -1059,6 +1059,10 @@ module tpe_top_tb;
     // the baseline settles within 160 samples of the release at shift 4
     until_cyc(rst_release_edge + 300);
     enable_channels(chmask, 1'b1);
+    // the input moves by 4 to 12 counts, under the threshold, while the channels are enabled:
+    // the baseline follows it, and settles within 160 samples at shift 4
+    for (int ch = 0; ch < n_top; ch++) base_x[ch] = base_x[ch] + (rnd(0, 1) == 1 ? 1 : -1) * rnd(4, 12);
+    smp_cycles(300);
     info($sformatf("bring-up done, %0d cycles", cyc));
   endtask
 
@@ -1855,6 +1859,25 @@ module tpe_top_tb;
       part_wr(p, c * 8 + 1, 32'd20);
       part_wr(p, c * 8 + 2, 32'h480);
       part_wr(p, c * 8 + 3, 32'h1002);
+    end
+
+    // every channel of every partition: CH_CTRL written with a shift of its own (channels stay
+    // disabled), then read back, so that each write reaches its own channel and no other;
+    // TSC_ARM of every partition reads 0 with no preset armed
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < n_top / 4; k++) part_wr(p, k * 8 + 0, 32'((8 - (k + p) % 8) << 4));
+      for (int k = 0; k < n_top / 4; k++) begin
+        expect_part(p, k * 8 + 0, 32'((8 - (k + p) % 8) << 4), $sformatf("CH_CTRL of channel %0d", k));
+      end
+      expect_part(p, A_TSC_ARM, 32'h0, "TSC_ARM with no preset armed");
+      for (int k = 0; k < n_top / 4; k++) part_wr(p, k * 8 + 0, 32'h40);
+    end
+
+    // every SKEW entry written and read back, at the varying phases of clk_ring to clk_smp
+    for (int k = 0; k < n_top; k++) begin
+      v = rnd32();
+      skew_wr(k, v[15:0]);
+      expect_top(k, 32'(v[15:0] == 16'h8000 ? 16'h8001 : v[15:0]), $sformatf("SKEW[%0d]", k));
     end
 
     // a request with hop 5 passes every node and leaves with hop 0

@@ -48,6 +48,8 @@ K_RESET_SMP = 0xA
 K_RESET_RING = 0xB
 K_IDLE_HORIZON = 0xC
 K_RESET_BOTH = 0xD
+K_TEST_READ = 0xE
+K_READ_AFTER = 0xF
 
 # stimulus record kinds (bits [63:60])
 S_END = 0xF
@@ -75,6 +77,18 @@ def _sipm(phase, rise, decay, length=TMPL_LEN):
         vals.append((1.0 - math.exp(-t / rise)) * math.exp(-t / decay) * taper)
     peak = max(vals)
     return [int(round(256 * v / peak)) for v in vals]
+
+
+# pedestals around the template of the saturated fine time: before it, and from its k = 3 on
+FINE_SAT_PED = 500
+FINE_SAT_SHIFT = 4
+
+
+def _fine_sat():
+    b0 = FINE_SAT_PED << 8
+    x1 = w.base_round(w.base_update(b0, 0, FINE_SAT_SHIFT)) + 20
+    b2 = w.base_update(w.base_update(b0, 0, FINE_SAT_SHIFT), x1, FINE_SAT_SHIFT)
+    return [-FINE_SAT_PED, x1 - FINE_SAT_PED, 1023 - FINE_SAT_PED], w.base_round(b2) + 20
 
 
 def _pad(vals):
@@ -116,6 +130,13 @@ def build_templates():
     t.append([50 if k % 2 else 0 for k in range(TMPL_LEN)])
     # 28: one sample of 50 after one of 0: a rising edge at k = 1
     t.append(_pad([0, 50]))
+    # 29: above threshold from k = 0 on: s = 30, 30, then 900 to k = 15, 800 to k = 50, then back.
+    # With D = 14 and f near 1, y >= 0 up to k = 15 and y(16) < 0, so a trigger at any k in 1..15
+    # gives the crossing at k = 15, and L = 32 gives the energy 16383 from any of them.
+    t.append(_pad([30, 30] + [900] * 14 + [800] * 35 + [600, 400, 200, 100, 50]))
+    # 30: fine time at its saturation on a pedestal of FINE_SAT_PED, baseline exact, shift 4, D = 2,
+    # f = 255/256: s = -500, 20, s(n_t), 20 gives y0 >= 8191 raw and y1 = -1 raw, so q13 = 8191
+    t.append(_pad(_fine_sat()[0]))
     while len(t) < TMPL_COUNT:
         t.append([0] * TMPL_LEN)
     for tm in t:
@@ -137,6 +158,9 @@ T_ZERO_Y = 25
 T_DOUBLE = 26
 T_TOGGLE = 27
 T_SPIKE = 28
+T_RETRIG = 29
+T_FINE_SAT = 30
+FINE_SAT_PED_AFTER = _fine_sat()[1]
 
 
 def pulse_delta(tmpl, amp, k):
@@ -158,6 +182,8 @@ class RingOp:
     word: int = 0            # K_FORWARD: the whole ring word presented
     note: str = ""
     multi: str = ""          # K_READ whose value may differ with the access's timing: "either" or "range"
+    test_reset: bool = False  # K_READ sent in the first clk_ring cycle after a rst_n pulse with test_mode high
+    after_reset: tuple = None  # K_READ after a write and a clk_smp reset: (value if the write came before, after)
 
 
 class Scenario:
@@ -188,6 +214,17 @@ class Scenario:
         self.ops.append(RingOp(K_READ, start, deadline or start + RING_SINGLE, addr, None, mask,
                                note=note, multi=multi))
 
+    def read_after_reset(self, addr, start, before, after, deadline=None, note=""):
+        """Read after a write and a clk_smp reset: `before` if the write was done before the reset,
+        `after` if it waited for the release; the bench tells them apart by the write's response."""
+        self.ops.append(RingOp(K_READ, start, deadline or start + RING_SINGLE, addr, None, note=note,
+                               multi="either", after_reset=(before, after)))
+
+    def read_test_reset(self, addr, start, deadline=None, note=""):
+        """Read presented at the first clk_ring edge after a 20 ns rst_n pulse, test_mode high."""
+        self.ops.append(RingOp(K_READ, start, deadline or start + RING_SINGLE, addr, None, note=note,
+                               test_reset=True))
+
     def read_range(self, addr, start, deadline=None, note=""):
         self.ops.append(RingOp(K_READ_RANGE, start, deadline or start + RING_SINGLE, addr, None, note=note))
 
@@ -215,14 +252,16 @@ class Scenario:
     def sync(self, cycle):
         self.timed.append((cycle, K_SYNC, 0))
 
-    def reset_smp(self, cycle, edges):
-        self.timed.append((cycle, K_RESET_SMP, edges))
+    def reset_smp(self, cycle, edges, still=False):
+        """rst_smp_n for 20 ns over `edges` clk_smp edges; with `still`, over none, the clock held low
+        in the cycle after edge `cycle`."""
+        self.timed.append((cycle, K_RESET_SMP, (1 << 16) if still else edges))
 
     def reset_ring(self, cycle, length_ps=20000):
         self.timed.append((cycle, K_RESET_RING, length_ps))
 
-    def reset_both(self, cycle, edges):
-        self.timed.append((cycle, K_RESET_BOTH, edges))
+    def reset_both(self, cycle, edges, still=False):
+        self.timed.append((cycle, K_RESET_BOTH, (1 << 16) if still else edges))
 
     def idle_horizon(self, cycle):
         self.timed.append((cycle, K_IDLE_HORIZON, 0))
@@ -325,7 +364,8 @@ def run_model(sc, timing, mode, sync_offset=0, walk_fill=None):
         if c in reset_at:
             part.step(samples, sync=c in sync_at, ready=False)
             tsc_trace[c] = part.tsc
-            part.hold_reset(reset_at[c])
+            # bit 16: the clock held still over the pulse, so that no edge falls inside it
+            part.hold_reset(reset_at[c] & 0xFFFF)
             # evt_ready keeps its schedule through the reset
             for k in range(c + 1, part.cycle + 1):
                 if k in ready_at:
@@ -466,6 +506,16 @@ def ctl_lines(sc, result):
             rec = (op.kind << 156) | ((op.start & 0xFFFFFFF) << 128) | ((op.deadline & 0xFFFFFFF) << 100)
             rec |= (first << 50) | op.word
             lines.append(f"{rec:040x}")
+        elif op.kind == K_READ and op.test_reset:
+            vals = result.values[i]
+            if len(vals) != 1:
+                raise ValueError(f"{sc.name}: read {i} {op} after a test-mode reset gives {len(vals)} values")
+            lines.append(f"{ctl_word(K_TEST_READ, op.start, op.deadline, 0, op.addr, vals[0], op.mask):040x}")
+        elif op.kind == K_READ and op.after_reset is not None:
+            if not set(result.values[i]) <= set(op.after_reset):
+                raise ValueError(f"{sc.name}: read {i} {op} gives {[hex(v) for v in result.values[i]]}")
+            before, after = op.after_reset
+            lines.append(f"{ctl_word(K_READ_AFTER, op.start, op.deadline, 0, op.addr, before, after):040x}")
         elif op.kind == K_READ:
             vals = result.values[i]
             if len(vals) == 1:
