@@ -88,33 +88,56 @@ module tpe_skew
   assign read_data = skew[read_ch];
 
   // ---------------------------------------------------------------------------
-  // link time = T + sext(skew[ch]) + tsc_offset * 2^12, modulo 2^44
+  // link time = T + sext(skew[ch]) + tsc_offset * 2^12, modulo 2^44, in two stages:
+  // the skew read beside T + tsc_offset * 2^12, then the skew add
   // ---------------------------------------------------------------------------
-  logic signed [15:0] evt_skew;           // W=(16,3,12)
+  logic               read_valid;
+  logic [5:0]         read_chan;
+  logic [13:0]        read_energy;        // U=(14,14,0)
+  logic [7:0]         read_addr;
+  logic [TW-1:0]      read_base;          // U=(44,32,12) T + tsc_offset * 2^12
+  logic signed [15:0] read_skew;          // W=(16,3,12)
   logic [TW-1:0]      link_time;          // U=(44,32,12)
+  logic               clk_read;
   logic               clk_stage;
 
-  assign evt_skew  = skew[mrg_data[63:58]];
-  assign link_time = mrg_data[57:14] + {{(TW-16){evt_skew[15]}}, evt_skew} + {tsc_offset, 12'd0};
-
-  tpe_cg u_cg_stage (
+  tpe_cg u_cg_read (
     .clk     (clk_smp),
     .en      (mrg_valid),
     .scan_en (scan_en),
-    .gclk    (clk_stage)
+    .gclk    (clk_read)
   );
 
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
-      evt_valid <= 1'b0;
+      read_valid <= 1'b0;
+      evt_valid  <= 1'b0;
     end else begin
-      evt_valid <= mrg_valid;
+      read_valid <= mrg_valid;
+      evt_valid  <= read_valid;
     end
   end
 
+  always_ff @(posedge clk_read) begin
+    read_chan   <= mrg_data[63:58];
+    read_energy <= mrg_data[13:0];
+    read_addr   <= mrg_addr;
+    read_base   <= mrg_data[57:14] + {tsc_offset, 12'd0};
+    read_skew   <= skew[mrg_data[63:58]];
+  end
+
+  assign link_time = read_base + {{(TW-16){read_skew[15]}}, read_skew};
+
+  tpe_cg u_cg_stage (
+    .clk     (clk_smp),
+    .en      (read_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_stage)
+  );
+
   always_ff @(posedge clk_stage) begin
-    evt_data <= {mrg_data[63:58], link_time, mrg_data[13:0]};
-    evt_addr <= mrg_addr;
+    evt_data <= {read_chan, link_time, read_energy};
+    evt_addr <= read_addr;
   end
 
 endmodule
