@@ -1,0 +1,66 @@
+=====================================================
+Steinbach-CFD time-pickoff engine: runs
+=====================================================
+
+The table lists the layout and sign-off runs that decided something. Each row
+names the commit of its inputs and the record that explains it. Slacks are the
+worst of the functional mode at the slow corner (setup) and at any corner
+(hold), in ns. Overflow is the global router's, DRC the detailed router's
+marker count (and the kit's deck where the run had one). Area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 8 8 8 12 10 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (mm2)
+   * - part-synth-1
+     - 16a5082
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - part-place-1
+     - 16a5082
+     - placement
+     - -0.008
+     - -0.008
+     - -0.616
+     - --
+     - --
+     - 1.90
+   * - part-layout-1
+     - a5384da
+     - whole sign-off
+     - 0.071
+     - 0.000
+     - 0.056
+     - 0 (4,733 over derated)
+     - 0 / deck 0
+     - 1.90
+   * - top-layout-1
+     - a5384da
+     - quick sign-off
+     - -0.985
+     - -44.23
+     - 0.113
+     - 0
+     - 0
+     - 9.54
+
+The records:
+
+- `part-synth-1 <records/part_synth_1.rst>`_: first synthesis and the outline.
+- `part-place-1 <records/part_place_1.rst>`_: placed timing of the partition.
+- `part-layout-1 <records/part_layout_1.rst>`_: the routed partition and its first whole sign-off run.
+- `top-layout-1 <records/top_layout_1.rst>`_: the first routed top and its setup misses.
