@@ -6,25 +6,31 @@ Steinbach-CFD time-pickoff engine: integration notes
 =======
 
 ``tpe_top`` is a hard block for the readout chip's core, with four hardened
-``tpe_part`` partitions inside. Its outline is about 5,480 x 1,580 um (estimate,
-specification section 12), with the ADC banks along the south edge, the readout
-link on the north edge and the host side on the west edge. It routes signals up
-to TopMetal1 and leaves TopMetal2 to chip power, apart from its own supply
-straps. This is a first version of these notes. Figures marked as estimates are
-replaced by those of the signed-off layout.
+``tpe_part`` partitions inside. Its outline is 5,485.44 x 1,738.80 um, as the
+top's floorplan script builds it on the partition's routed outline of
+1,321.44 x 1,436.40 um (specification, section 12). The top's layout is not
+final and the block is not signed off. The ADC banks lie along the south edge,
+the readout link on the north edge and the host side on the west edge. The
+block routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart
+from its own supply straps. Figures marked as estimates are replaced by those
+of the signed-off layout.
 
 2 Pins
 ======
+
+The table gives the pins by edge.
 
 ==============  ==================================================================
 edge            pins
 ==============  ==================================================================
 south           ``adc0_data`` to ``adc3_data`` and ``clk_adc[3:0]``, each bank under
-                its partition
-north           ``link_evt_*``, ``link_res_*``, ``clk_link``, by the event FIFO
+                its partition, on Metal4
+north           ``link_evt_*``, ``link_res_*``, ``clk_link``, just west of the event
+                FIFO at the east end, on Metal4
 west            ``ring_in``, ``ring_out``, ``sync_in``, ``rst_n``, ``clk_ring``,
-                ``scan_*``, ``scan_en``, ``test_mode``
-southwest       ``clk_smp``
+                ``scan_*``, ``scan_en``, ``test_mode``, along the top strip, on
+                Metal3
+west            ``clk_smp``, 20 um above the southwest corner, on Metal3
 ==============  ==================================================================
 
 The interface specification lists every port with its width, clock and
@@ -67,13 +73,15 @@ own clock. The host then:
 =======
 
 The block has one supply, VDD and VSS at 1.2 V nominal. The chip's supply
-reaches it on TopMetal2 straps, 10 um wide, in VDD and VSS pairs at 50 um pitch
-across the whole width. The feed points are both ends of every strap, at the
-block's west and east edges. The chip's grid joins them there. The block holds
-its static drop within 3% of the supply from those feed points, 1.0% in the top
-and 2.0% in the partitions. The chip's own drop up to the feed points is the
-chip's. The power at full rate is about 120 mW at the typical corner (estimate),
-replaced by the workload's figure.
+reaches it on TopMetal2 straps, 4 um wide, running east-west across the whole
+width, VDD and VSS each every 40 um and 16 um apart. These straps are the
+block's supply pins, and the chip's grid joins them. They stay under 5 um wide,
+so the kit's TM2.bR spacing rule for wide lines does not apply to them. The
+block holds its static drop within 3% of the supply from its pins, 1.0% in the
+top and 2.0% in the partitions. The chip's own drop up to the pins is the
+chip's. The power at full rate is about 120 mW at the typical corner
+(estimate). The partition's sign-off gives 22.9 mW a partition for its
+workload run; the block's figure follows from the top bench's workload run.
 
 6 Hand-off views
 ================

@@ -116,12 +116,13 @@ bits wide.
      - bypasses the reset synchronisers
    * - ``scan_in``
      - in
-     - 40
+     - 48
      -
-     - chain inputs: bits 7:0 the top's chains, bits 8p+15:8p+8 partition p's
+     - chain inputs: bits 7:0 the top's chains, bits 10p+17:10p+8 partition
+       p's
    * - ``scan_out``
      - out
-     - 40
+     - 48
      -
      - chain outputs, same order; 0 in the RTL
 
@@ -131,7 +132,8 @@ bits wide.
 The table lists the ports of ``tpe_part``. Every output leaves a register and
 every data input enters a register. ``evt_ready`` enables the output register,
 and ``rst_n``, ``rst_smp_n``, ``scan_en`` and ``test_mode`` are static or
-asynchronous. The port budgets of the partition follow the top's budgeting.
+asynchronous. In the layout each signal port meets one ``sg13g2_buf_4`` port
+buffer, and no logic stands between a port and its register. The port budgets of the partition follow the top's budgeting.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +213,10 @@ asynchronous. The port budgets of the partition follow the top's budgeting.
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8 each
+     - 10 each
      -
-     - chains; ``scan_out`` is 0 in the RTL
+     - chains, nine in ``clk_smp`` and one in ``clk_ring``; ``scan_out`` is
+       0 in the RTL
 
 4 Port timing
 =============
@@ -308,9 +311,10 @@ count for partition p, in ``clk_ring`` edges:
      - r0 + p + 1
    * - the crossing raises its request level
      - r0 + p + 2
-   * - ``clk_smp`` side: 2 synchroniser stages, the access, up to 4 cycles
-       waiting for a free walk SRAM cycle, acknowledge: at most
-       8 x 6.451 ns plus one period of phase, 58 ns
+   * - ``clk_smp`` side: 2 synchroniser stages, the capture of the access,
+       the access a cycle later, up to 4 cycles waiting for a free walk SRAM
+       cycle, the SRAM write, acknowledge: at most 10 x 6.451 ns plus one
+       period of phase, 71 ns
      - r0 + p + 4
    * - acknowledge through 2 synchroniser stages
      - r0 + p + 5
@@ -331,9 +335,13 @@ Each node hands an access to its ``clk_smp`` registers through ``tpe_reg_xing``:
 a request level and an acknowledge level, each through a two-stage
 synchroniser, with the address and write data held by the node from before the
 request rises until after the acknowledge is seen, and the read data held from
-before the acknowledge rises until the request falls. A write takes effect at
-the ``clk_smp`` edge that performs it. A read returns the value in the
-``clk_smp`` cycle that performs it.
+before the acknowledge rises until the request falls. In the cycle in which the
+synchronised request is seen, the access (write flag, address and data) is
+captured into ``clk_smp`` registers, and it is performed from those registers
+in the next cycle. Every decode and clock-gate enable behind the crossing
+therefore starts from a ``clk_smp`` flop, and none from a ``clk_ring`` flop. A
+write takes effect at the ``clk_smp`` edge that performs it. A read returns the
+value in the ``clk_smp`` cycle that performs it.
 
 6 Register map
 ==============
@@ -468,7 +476,8 @@ The top is hop 0.
      - STATUS
      - RO
      - [8:0] event FIFO fill (entries reserved and not yet seen as read,
-       0 to 256), [31:16] residuals dropped, saturating; a write clears [31:16]
+       0 to 256), [31:16] residuals dropped, saturating; a write clears
+       [31:16], keeping a residual dropped in the cycle of the write
      - 0
 
 Reads and writes outside the fields and addresses follow the rule of section
@@ -484,10 +493,10 @@ Each event leaves on ``link_evt_data`` as the event word: [63:58] channel
 {partition[1:0], channel[3:0]}, [57:14] link time U=(44,32,12), [13:0] energy
 U=(14,14,0). The link time is T + skew + ``tsc_offset`` * 2^12 modulo 2^44. Every
 trigger gives exactly one of an event, a timeout count or a lost count, and
-every rising edge while the channel is busy a lost count. Events leave in nondecreasing T within a time base, out of order in link
-time by less than 16 samples, and within the latency bound of 1.30 us after the
-crossing sample (specification, sections 8.2 and 8.4). Events of equal T from
-different partitions leave in either order.
+every rising edge while the channel is busy a lost count. Within a time base
+events leave sorted by (T, partition, channel), out of order in link time by
+less than 16 samples, and within the latency bound of 1.30 us after the
+crossing sample (specification, sections 8.2 and 8.4).
 
 At the partition port, events leave in increasing T, equal T in channel order,
 and every event presented after cycle t has T >= ``evt_horizon`` of cycle t
@@ -503,7 +512,8 @@ A residual word carries [15:0] the residual W=(16,3,12) and [21:16] the channel
 logic are out of reset. ``racc`` takes one residual each ``clk_smp`` cycle, so
 ``rfifo`` does not fill in ``func``. Every residual taken is added to its
 channel's accumulator, or, while RACC_CTRL enable is 0, dropped and counted in
-STATUS.
+STATUS[31:16]. A write to STATUS clears the count. A residual dropped in the
+cycle of that write is kept, so the count then reads 1.
 
 7.3 Sync pulse, presets and time base
 -------------------------------------
@@ -619,9 +629,10 @@ resource, or states that their order is free.
      - the write wins; the step is dropped; the accumulator and count of ch
        clear as after a step
    * - write or step of SKEW[ch] while an event of ch is in the skew stage
-     - the event takes the value held in its cycle; events retired before the
-       write's ``clk_smp`` edge take the old value, later ones the new; the
-       order between the write and events around its arrival is free
+     - the event takes the value held in the cycle in which it stands in the
+       merge register; events in the merge register before the write's
+       ``clk_smp`` edge take the old value, later ones the new; the order
+       between the write and events around its arrival is free
    * - walk table write in a cycle an event reads that SRAM
      - the read wins; the write waits for the first cycle without a read of that
        SRAM (at most 4 cycles); no event waits or is lost
@@ -641,12 +652,13 @@ resource, or states that their order is free.
    * - event FIFO full (256 reserved)
      - ``mrg`` retires nothing; the input queues and ``sq`` fill and
        ``evt_ready`` falls
-   * - heads of equal T on two streams
-     - the lower partition first; equal T where one stream's event is not yet
-       at its head: either order
+   * - events of equal T on two streams
+     - the lower partition first, also when the lower partition's event is
+       not yet at its queue's head: a head passes a lower partition's horizon
+       only when its T is strictly before it
    * - ``sync_in`` with events in flight, time-base load
-     - events through the skew stage after the load edge carry the new base,
-       earlier ones the old; no event is lost or reordered in T
+     - events that reach the merge register after the load edge carry the new
+       base, earlier ones the old; no event is lost or reordered in T
    * - ``sync_in`` with events in flight, ``tsc`` preset
      - outside the procedure of section 7.3: no event is duplicated or lost
        without a count,

@@ -106,8 +106,9 @@ states the bound under which these compares are correct.
 3 Parameters
 ============
 
-The sizing and timing constants stand in the package ``tpe_pkg``. The table
-lists each one, and the section that derives or uses it.
+The sizing and timing constants are listed below with the section that
+derives or uses each one. DIV_LAT, WALK_LAT, SYNC_LAT and RST_SMP_STAGES are
+latencies of the RTL's pipeline. The others stand in the package ``tpe_pkg``.
 
 ==============  =========  ====================================================
 name            value      meaning
@@ -122,18 +123,21 @@ CFD_SEARCH      32         y values computed after a trigger (5.5)
 WALK_MAX        8          bound on the walk correction, in samples
 STUCK_LEN       256        above-threshold run that lets the baseline follow
 SQ_DEPTH        NCH + 4    sorting queue entries (section 9.4)
-DIV_LAT         14         cycles from the grant to the quotient (planned)
-WALK_LAT        3          cycles from the quotient to the sorting queue
+DIV_LAT         10         cycles from the grant cycle t_g to the accept edge
+WALK_LAT        4          cycles from the accept edge to the write into ``sq``
 SYNC_LAT        3          edges from sampling ``sync_in`` to the load (7.3)
 RST_SMP_STAGES  4          ``clk_smp`` edges from ``rst_n`` rising to release
 RING_W          50         ring word width
-NSCAN_PART      8          scan chains per partition
+NSCAN_PART      10         scan chains per partition (section 10.2)
 NSCAN_TOP       8          scan chains of the top's own logic
 ==============  =========  ====================================================
 
-DIV_LAT and WALK_LAT are the planned latencies of the divider and the walk
-stage. The RTL confirms them, and the reference model follows the RTL's values,
-since the end of each channel's busy time depends on them (section 5.8).
+The divider has 8 stages (section 6.2). A channel is free from cycle t_g + 10
+and its event is in ``sq`` from cycle t_g + 14, where t_g is the cycle in which
+``arb`` chooses it. The specification bounds the free cycle at t_g + 17
+(section 5.8). The reference model runs every bench case with the free cycle
+at t_g + 3, t_g + 10 and t_g + 17, and a case is used only when all three give
+the same events and counts.
 
 4 Words
 =======
@@ -243,7 +247,9 @@ forms it. x, s and y are per sample; the rest are per event.
 
 The largest accumulator magnitude is 256 * 32767 = 8,388,352 raw, below
 2^23 = 8,388,608, so the 24-bit sum of 2^K clamped residuals never overflows
-for K <= 8.
+for K <= 8. The rounding add of the step, acc + 2^(K+G-1), can pass 2^23
+(8,388,352 + 2^10 at K = 8, G = 3), so it is 25 bits wide, W=(25,12,12). The
+shift by K + G >= 1 brings the result back into W=(24,11,12).
 
 5 Channel
 =========
@@ -258,8 +264,11 @@ hold.
 --------------------
 
 ``cap`` is the ADC port register, 10 bits a channel, on the ungated branch.
-Nothing stands between the ``adc_data`` pin and this register. Channel k of a
-partition takes ``adc_data[10k+9:10k]``. The word captured at edge n is x(n).
+No logic stands between the ``adc_data`` pin and this register. Each pin
+drives one ``sg13g2_buf_4`` port buffer, which the sign-off's electrical check
+asks for at every switching port, and the buffer drives the register. Channel
+k of a partition takes ``adc_data[10k+9:10k]``. The word captured at edge n is
+x(n).
 
 5.2 ``base`` (unit 2)
 ---------------------
@@ -370,16 +379,16 @@ t + 1 and counted as lost.
 
 The channel is busy from cycle n_t + 1 until, and not including, the cycle n_e
 at which it is free again. n_e is fixed by the RTL's pipeline within the bounds
-below.
+below. The last column gives the RTL's n_e where this document derives it.
 
-=========================================  =====================================
-end of the pulse                           n_e at most
-=========================================  =====================================
-y(n_t) < 0                                 n_t + 4
-no crossing in the search                  n_t + 36
-event accepted (grant cycle t_g)           t_g + DIV_LAT + WALK_LAT = t_g + 17
-pending request discarded at age 960       c + 963
-=========================================  =====================================
+=====================================  ============  =======================
+end of the pulse                       n_e at most   n_e of the RTL
+=====================================  ============  =======================
+y(n_t) < 0                             n_t + 4
+no crossing in the search              n_t + 36
+event accepted (choice cycle t_g)      t_g + 17      t_g + DIV_LAT = t_g + 10
+pending request discarded at age 960   c + 963       c + 961
+=====================================  ============  =======================
 
 The exact n_e decides only which samples just after a pulse can enter the
 baseline and whether a rising edge there counts as lost. Bench stimuli are
@@ -406,11 +415,14 @@ enable.
 --------------------
 
 A pending request is released in a cycle in which its age is at least
-LAT_REL = 40. In cycle t, ``arb`` grants one released request: the one with the
-largest age, ties to the lower channel. It grants only when the sorting queue
-has room for every event in ``div`` and ``walk`` plus this one:
-occupancy + in flight + 1 <= SQ_DEPTH. t is then the grant cycle t_g. Events
-therefore enter ``div`` in crossing order.
+LAT_REL = 40 and at most AGE_MAX - 2 = 958. In cycle t, ``arb`` chooses one
+released request: the one with the largest age, ties to the lower channel. It
+chooses only when the sorting queue has room for every event in ``div`` and
+``walk`` plus this one: occupancy + in flight + 1 <= SQ_DEPTH. t is then the
+grant cycle t_g. The choice is registered: the grant register holds it in
+cycle t_g + 1, where it is the input of ``div`` and reaches the channel at age
+959 at most, before the discard at age 960. Events therefore enter ``div`` in
+crossing order.
 
 6.2 ``div`` (unit 9)
 --------------------
@@ -418,8 +430,16 @@ therefore enter ``div`` in crossing order.
 ``div`` is a pipelined restoring divider that accepts one quotient a cycle. It
 computes q13 = floor(y0 * 2^13 / (y0 - y1)) with 13 quotient bits, and rounds it
 to the 12-bit fine time of section 4. Since y0 >= 0 and y1 < 0, y0 - y1 >= 1
-and the quotient lies in [0, 8191]. DIV_LAT = 14 cycles from the grant to the
-quotient.
+and the quotient lies in [0, 8191]. Every partial remainder stays below the
+divisor and fits 15 bits.
+
+The divider has 8 stages. Stage 1 takes y0 and y1 of the granted channel from
+its request register, stage 2 forms 3 * (y0 - y1) and the first quotient bit,
+and stages 3 to 8 form two bits each from the three trial differences
+4 * rem - k * (y0 - y1), k = 1 to 3, in parallel. The grant register feeds
+stage 1 in cycle t_g + 1, so the quotient stands in the last stage in cycle
+t_g + 9. ``walk`` accepts the event there, and the channel is free from cycle
+t_g + DIV_LAT = t_g + 10.
 
 Example: D = 1, f = 0.5 and s = 0, 500, 800, 700 from n_t - 1 give
 y(n_t) = 250 and y(n_t + 1) = -100, raw 2000 and -800. The crossing is at n_t,
@@ -430,8 +450,13 @@ q13 = floor(2000 * 8192 / 2800) = 5851 and fine = 2926, which is 0.714 sample.
 
 ``walk`` forms the bin from the energy, reads the walk entry and forms
 T = c * 2^12 + fine - sext(walk entry) modulo 2^44, with c = ``tsc`` - age.
-WALK_LAT = 3 cycles from the quotient to the write into ``sq``. The channel is
-accepted, and its request register freed, at the edge that writes ``sq``.
+Its stage 0 is the divider's last stage. In cycle t_g + 9 it accepts the event:
+it rounds the fine time, reads the energy and the age from the request
+register, forms the bin and sets the SRAM's input registers. The request
+register is freed at edge t_g + 10. The SRAM reads in stage 1, its data are
+captured at the macro's pins in stage 2, and stage 3 selects the lane and forms
+T, with the age carried along and counted on. The result register writes
+``sq`` at edge t_g + 14, WALK_LAT = 4 cycles after the accept edge.
 
 The tables are 256 bins of W=(16,3,12) for each channel, in NWALK single-port
 SRAMs ``RM_IHPSG13_1P_256x64_c2_bm_bist``. SRAM channel[3:2] holds the channel,
@@ -450,8 +475,10 @@ most once every 128 samples. No event waits or is dropped for a write.
 
 ``sq`` holds up to SQ_DEPTH events keyed on T. In each cycle t it moves its
 smallest T (ties to the lower channel) into the output register when
-T <= H(t) and the output register is empty or being taken. ``evt_valid``,
-``evt_data`` and ``evt_horizon`` leave from registers.
+T <= H and the output register is empty or being taken. H is the registered
+horizon of section 6.5. ``evt_valid``, ``evt_data`` and ``evt_horizon`` leave
+from registers. A second register beside the output register takes a release
+while ``evt_valid`` is held, so that ``evt_ready`` steers only these two.
 
 6.5 Horizon
 -----------
@@ -460,6 +487,11 @@ The horizon H(t) of a partition in cycle t is
 
     H(t) = (t - A(t) - WALK_MAX) * 2^12 modulo 2^44,
     A(t) = max(LAT_REL, largest age of any request held in cycle t, pending or granted).
+
+The RTL registers H. The H that ``sq`` uses in cycle t is formed from ``tsc``
+of cycle t - 1 and from the ages of the events in flight two cycles before
+that, each advanced by two. It is never above H(t - 1), so it only delays a
+release.
 
 ``evt_horizon`` is the modular minimum of H, every T held in ``sq`` and the T
 of the output register while it holds an event, taken from the state of a cycle
@@ -498,23 +530,39 @@ delivered by the top. The clock gates are listed in section 11.3.
 --------------------------------------
 
 Each partition's events enter an input queue ``tpe_inq`` registered at the
-top's side. The queues of partitions 0 and 3 have one more register stage.
-``evt_ready`` to each partition leaves a register, and each queue holds enough
-entries that no event is lost to that register. Each queue passes on the
-modular minimum of the partition's horizon and the T of every event it holds.
+top's side. An event passes one register stage (partitions 1 and 2) or two
+(partitions 0 and 3) and then enters the queue proper, which holds 3 entries
+for partitions 1 and 2 and 5 for partitions 0 and 3. These are the fewest
+entries that still take one event a cycle from a single stream. ``evt_ready``
+to each partition leaves a register, one more on the way to partitions 0 and
+3. Each queue issues a ready cycle only while it has an entry for every event
+that can still arrive, so no event is lost to these registers. Each queue
+passes on the modular minimum of the partition's horizon and the T of every
+event in its stages.
 
-``mrg`` retires the head of stream i when every other stream j either has a
-head with T_i <= T_j (ties to the lower partition) or has no head and
-T_i <= horizon_j. It retires at most one event a cycle and can retire one in
-every cycle. It retires only when the event FIFO has a free entry.
+``mrg`` retires the head of stream i when every other stream j meets one of
+these conditions:
+
+- j has a head, and T_i <= T_j with i < j, or T_i before T_j with i > j;
+- j has no head, and T_i <= horizon_j with i < j, or T_i before horizon_j with
+  i > j.
+
+A head passes a lower-numbered stream's horizon only when it is strictly
+before it, since that stream can still deliver an event with T equal to its
+horizon, and that event wins the tie. The merger retires at most one event a
+cycle and can retire one in every cycle. It retires only when the event FIFO
+has a free entry.
 
 7.2 ``skew`` and ``tsc_offset`` (unit 14)
 -----------------------------------------
 
 The skew table holds 64 entries W=(16,3,12) in flops, indexed by the event's
-channel field. One stage after the merge the skew stage forms the link time
-T + sext(skew[ch]) + tsc_offset * 2^12 modulo 2^44, with the skew value held in
-that cycle. A write or step of skew[ch] at the end of that cycle applies from
+channel field. The skew stage takes two cycles after the merge register. In
+the first it reads skew[ch] and forms T + tsc_offset * 2^12 beside it, and in
+the second it adds sext(skew[ch]), so that the link time is
+T + sext(skew[ch]) + tsc_offset * 2^12 modulo 2^44. The event takes the skew
+value and ``tsc_offset`` held in the cycle in which it stands in the merge
+register. A write or step of skew[ch] at the end of that cycle applies from
 the next event on.
 
 7.3 ``sync`` and the time base (unit 18)
@@ -532,11 +580,14 @@ block's ``sync_in`` high after one that sampled it low. At that edge:
   tsc(new) is the top's ``tsc`` value after that edge;
 - each arm that applied clears.
 
-A ``sync_in`` level held for several cycles applies once. The time-base load moves no key. Events that pass the skew stage after the load
-carry the new time base, earlier ones the old. It may be used under full
-traffic. A ``tsc`` preset moves every key, so it is used only with every channel
-disabled and no event in the block, and with the same value in the top and all
-four partitions (interface specification, section 7).
+A ``sync_in`` level held for several cycles applies once. The time-base load
+moves no key. An event takes the ``tsc_offset`` held in the cycle in which it
+stands in the merge register (section 7.2), so events that reach the merge
+register after the load carry the new time base, earlier ones the old. The
+load may be used under full traffic. A ``tsc`` preset moves every key, so it
+is used only with every channel disabled and no event in the block, and with
+the same value in the top and all four partitions (interface specification,
+section 7).
 
 7.4 ``efifo`` (unit 15)
 -----------------------
@@ -568,8 +619,14 @@ clear. K (0 to 8) and G (0 to 3) stand in RACC_CTRL.
 
 The residual is the channel's link time minus the reference, so a late channel
 gets a smaller skew. While RACC_CTRL enable is 0 every residual is dropped and
-counted in STATUS, and every accumulator and count is held at 0. K and G are
-changed only while the enable is 0.
+counted in STATUS[31:16], saturating at 65535. A write to STATUS clears the
+count. A residual dropped in the cycle of that write is kept, so the count then
+reads 1. The accumulators and counts keep their values while the enable is 0.
+K and G are changed only while the enable is 0.
+
+The step is formed two stages after the loop: the block sum is registered,
+rounded by a 25-bit add (section 4), shifted and registered, and then applied
+to skew[ch].
 
 A ring write to skew[ch] in the cycle of a step of ch wins. That step is
 dropped, and the entry and count of ch clear as after a step.
@@ -600,9 +657,10 @@ leave in channel order.
 --------------
 
 Since a stream without a head has no later event below its horizon, the merger
-retires events in nondecreasing T. Events of equal T from different partitions
-leave in either order. Within one time base the link stream is in
-nondecreasing T.
+retires events in nondecreasing T. A head passes a lower-numbered stream only
+when its T is strictly before that stream's head or horizon, so events of equal
+T leave in partition order and, within a partition, in channel order. Within
+one time base the link stream is sorted exactly by (T, partition, channel).
 
 The skew is added after the merge and lies in +/-(8 - 2^-12). Two events with
 T_a <= T_b have link times that differ by
@@ -624,21 +682,26 @@ long can break this.
 
 The bound below holds while ``link_evt_ready`` is high and every channel pulses
 at most once every 128 samples. Cycles are counted from edge c of the crossing
-sample.
+sample, with the RTL's latencies.
 
-=============================================  ==========  =====================
+=============================================  ==========  ========================
 step                                           cycle       reason
-=============================================  ==========  =====================
+=============================================  ==========  ========================
 request released (age = LAT_REL)               c + 40      section 6.1
-grant, after at most NCH - 1 older requests    c + 55      NCH - 1 = 15
-event in ``sq``                                c + 72      DIV_LAT + WALK_LAT
-T <= H: A(t) <= 72, T < (c + 9) * 2^12         c + 89      t - 80 >= c + 9
-``evt_valid`` with the event, nothing ahead    c + 90      output register
-``evt_valid``, up to NCH - 1 events ahead      c + 105     one a cycle
-at the merger's head (partitions 0 and 3)      c + 92      two queue stages
-other streams' horizons >= T                   c + 93      lag of 2 + 2 stages
-written into ``efifo``, k events merged ahead  c + 95 + k  retire, skew stage
-=============================================  ==========  =====================
+chosen, after at most NCH - 1 older requests   c + 55      NCH - 1 = 15
+channel free (accept edge)                     c + 65      DIV_LAT = 10
+event in ``sq``                                c + 69      WALK_LAT = 4
+T <= H, T < (c + 9) * 2^12, held ages <= 69    c + 87      H >= (t - 78) * 2^12
+``evt_valid`` with the event, nothing ahead    c + 88      output register
+``evt_valid``, up to NCH - 1 events ahead      c + 103     one a cycle
+at the merger's head, partitions 1 and 2       c + 90      one stage, then queue
+at the merger's head, partitions 0 and 3       c + 91      two stages, then queue
+other streams' horizons >= T                   c + 90      ``evt_horizon`` lag 1,
+                                                           up to 2 stages
+retired, nothing merged ahead                  c + 91      ``mrg``
+written into ``efifo``, k events merged ahead  c + 95 + k  merge register, skew
+                                                           read, skew add
+=============================================  ==========  ========================
 
 A burst in which all 64 channels cross together gives k <= 63. The link takes
 one event each 10 ns, more slowly than the merger, and ``efifo`` shows a write
@@ -648,7 +711,11 @@ to read, 1 into the output register). The last event of such a burst leaves by
 
 An event appears on ``link_evt_data`` at most 1.30 us after edge c of its
 crossing sample. At the partition port it appears at most 105 cycles after
-edge c, with ``evt_ready`` high.
+edge c, with ``evt_ready`` high. The RTL's count above gives 103 cycles and
+1,293 ns. The benches check these bounds on every event that the conditions
+above cover. The longest figures
+seen are 87 cycles in the partition run ``latest`` and 1,205.3 ns in the top
+run ``workload`` (section 14).
 
 The link's 100 MHz carries the sustained rate of 64 channels x 155 MHz / 128 =
 77.5 million events a second with 22% to spare.
@@ -660,14 +727,15 @@ The link's 100 MHz carries the sustained rate of 64 channels x 155 MHz / 128 =
 -------------
 
 A channel's worst busy time is the latest crossing plus the release latency,
-the arbitration wait, and the divider and walk latencies:
+the arbitration wait and the divider's latency up to the accept edge:
 
-    (n_t + 30) + LAT_REL + (NCH - 1) + DIV_LAT + WALK_LAT
-    = n_t + 30 + 40 + 15 + 14 + 3 = n_t + 102.
+    (n_t + 30) + LAT_REL + (NCH - 1) + DIV_LAT
+    = n_t + 30 + 40 + 15 + 10 = n_t + 95.
 
-The channel is free from cycle n_t + 102. The budget holds for any
-DIV_LAT + WALK_LAT up to 42. The next pulse, 128 samples later,
-needs it free in cycle n_t + 128, so 25 cycles remain. The bound holds while
+The RTL's channel is free from cycle n_t + 95. At the bound of section 5.8
+(t_g + 17) it is free from cycle n_t + 102. The next pulse, 128 samples later,
+needs it free by cycle n_t + 127, so 32 cycles remain in the RTL and 25 at the
+bound. The budget holds for any free cycle up to t_g + 42. The bound holds while
 ``evt_ready`` is high, because only then is the wait at most NCH - 1 cycles:
 each other channel holds at most one request, and a channel granted ahead of
 this one gets its next crossing later than this one's. The partition bench runs
@@ -685,20 +753,25 @@ t therefore has c > t - LAT_REL, which the horizon (section 6.5) relies on.
 9.3 AGE_MAX
 -----------
 
-A pending request is discarded at age 960, so it is granted at age 959 at most,
-and ``walk`` reads it at age 959 + 17 = 976 at most. 976 < 2^10 - 1 = 1023, so
-the 10-bit age never wraps: AGE_MAX = 960 < 2^10 - (DIV_LAT + WALK_LAT) = 1007.
-AGE_MAX is far above the release age plus the worst wait (72), so a discard
-occurs only under back-pressure.
+A pending request is discarded at age 960. ``arb`` chooses it at age
+AGE_MAX - 2 = 958 at most, so that the grant register reaches the channel at
+age 959. The channel's age counts on until the accept edge, at most
+958 + 10 = 968, and ``walk`` carries the age with the event to its stage 3,
+where T is formed at age 958 + 12 = 970 at most. At the free-cycle bound of
+section 5.8 the channel's age reaches 958 + 17 = 975 at most. Every one of
+these is below 2^10 - 1 = 1023, so the 10-bit age never wraps:
+AGE_MAX - 2 + 17 < 1023 holds for AGE_MAX = 960. AGE_MAX is far above the
+release age plus the worst wait (69), so a discard occurs only under
+back-pressure.
 
 9.4 SQ_DEPTH
 ------------
 
-A channel's next event reaches ``sq`` no sooner than 128 + 40 + 17 cycles
-after c - 30, at c + 155. With ``evt_ready`` high the previous one has left
-``sq`` by c + 105, so each channel has at most one event in ``div``, ``walk``
+A channel's next event reaches ``sq`` no sooner than 128 + 40 + 14 cycles
+after c - 30, at c + 152. With ``evt_ready`` high the previous one has left
+``sq`` by c + 103, so each channel has at most one event in ``div``, ``walk``
 and ``sq``, and NCH entries suffice. Behind a full burst at the merger the
-previous event can stay until about c + 105 + 63 = c + 168, so a few channels
+previous event can stay until about c + 103 + 63 = c + 166, so a few channels
 can have two events in ``sq``. The four more entries cover these, so that the
 room rule of section 6.1 does not hold back a grant in a full burst.
 SQ_DEPTH = NCH + 4 = 20. The throughput benches measure this.
@@ -709,8 +782,13 @@ SQ_DEPTH = NCH + 4 = 20. The throughput benches measure this.
 The regional gate enable has one cycle less the branch latency from the
 partition's clock entry to the channel flops, about 1 ns (estimate): 6.451 -
 1.0 - 0.194 (uncertainty) leaves about 5.2 ns for the enable flop, the OR of
-the channel enables and the gate's setup. The ring response bound is derived
-in the interface specification, section 5.3.
+the channel enables and the gate's setup. The enable is the OR of the 16
+registered ``chan_clk_en`` flags and one registered pipeline activity flag.
+Sign-off times every gate enable as an ordinary setup and hold path. In the
+partition's sign-off run (run part-layout-1, section 12.1) every path met
+setup and hold at every corner, with 0.071 ns of worst setup slack at the slow
+corner, on the divider. The ring response bound is derived in the interface
+specification, section 5.3.
 
 9.6 Skew loop stability
 -----------------------
@@ -797,11 +875,11 @@ The block has two modes. In ``func``, ``scan_en`` = 0 and ``test_mode`` = 0, and
 the clocks run at the rates of section 11. In ``shift`` every clock runs at
 25 MHz (40 ns), ``scan_en`` = 1 opens every clock gate through its test enable,
 and ``test_mode`` = 1 bypasses the reset synchronisers so that ``rst_n`` drives
-every reset directly. Each partition has NSCAN_PART = 8 chains and the top's own
-logic NSCAN_TOP = 8, each in one clock domain or joined by a lockup latch, and
-none ends on a synchroniser's first stage. The scan outputs are tied to 0 in the
-RTL and the chains are stitched after placement. At the flop estimate of section
-12.2 a partition chain holds about 1,180 flops.
+every reset directly. Each partition has NSCAN_PART = 10 chains: nine in
+``clk_smp`` of about 930 flops each, and one in ``clk_ring``. The top's own
+logic has NSCAN_TOP = 8 chains: six in ``clk_smp``, one in ``clk_link`` and one
+in ``clk_ring``. No chain ends on a synchroniser's first stage. The scan
+outputs are tied to 0 in the RTL and the chains are stitched after placement.
 
 11 Clocks
 =========
@@ -845,18 +923,38 @@ period, hold uncertainty 50 ps.
 11.2 Clock trunk
 ----------------
 
-``clk_smp`` enters at the southwest corner. The trunk rises in the west channel
-to the top's strip and runs east to the tree's centre, then splits as a balanced
-binary tree: the centre, the two quarter points, and the four partition clock
-pins on the partitions' north edges. The vertical segments run on TopMetal1 and
-the horizontal ones on Metal5, with double width and spacing. Every branch has
-equal wire and buffers. The top's own ``clk_smp`` sinks hang from the tree's
-leaf taps, not its root, so that they see the partitions' latency.
+``clk_smp`` enters at its pin on the west edge, 20 um above the southwest
+corner. The trunk is built and placed by the top's clock script. Its cells are
+``sg13g2_buf_16``, fixed in place. The root stands beside the pin. The trunk
+rises in the 40 um west channel through three repeaters, about 490 um apart, to
+the top's strip, and runs east through three repeaters, about 680 um apart, to
+the tree's centre. There it splits as a balanced binary tree: the centre, the
+two quarter points midway between the clock pins of partitions 0 and 1 and of
+partitions 2 and 3, and the four leaves over the partitions' clock pins in the
+middle of their north edges. Every branch has the same cells, and the nodes of
+each level stand at equal distances, so every branch has the same length of
+wire between nodes.
 
-Each partition's clock pin sits at the same offset in every partition (section
-12.3), so the four branch lengths are equal by construction. The path is about
-1,480 um up the west channel, 2,330 um east to the centre, 1,360 um to a quarter
-point, 680 um to a partition pin and 100 um down: about 5.95 mm (estimate).
+Each leaf has three buffers. One drops to the partition's clock pin. One
+drives the tap of the top's clock gates, and one the tap of the top's
+registers and the event FIFO's write clock. The top's own ``clk_smp`` sinks are
+split among the four leaves at the quarter points and the centre, so that they
+see the partitions' latency. A chain of ``sg13g2_buf_8`` ahead of each
+register tap brings the top's free registers to the mean arrival of its gated
+ones at that leaf. A chain ahead of both taps, the same at every leaf, brings
+the top's mean arrival to the partitions' mean. The tree builder makes the
+trees below the taps with clusters of at most 8 sinks, the kit's fanout limit
+on clocks.
+
+The trunk nets carry the routing rule ``clk_trunk`` (twice the width and
+spacing) on Metal5 and TopMetal1. TopMetal1 runs north-south in this kit, so
+the router takes the rise on TopMetal1 and the east run and the tree's
+branches on Metal5. Held to TopMetal1 alone, the branches had no tracks and
+lost their rule. In the routed top of run top-layout-1 the rise has 1,473 um of
+its 1,533 um on TopMetal1, the east run 2,800 of its 3,061 um on Metal5, and
+each drop about 15 um on Metal3 to TopMetal1. The path from the pin to a
+partition pin is about 1,470 um up, 2,720 um east, 1,360 um to a quarter point
+and 680 um to a leaf: about 6.3 mm.
 
 The targets, at the slow corner (1.08 V, 125 C, with OCV), are below.
 
@@ -873,16 +971,42 @@ forwarded ADC clock to its ADC port registers         0.3 ns
 ====================================================  =========
 
 A partition has 5.1 - 2.4 = 2.7 ns from its clock pin to its farthest sink,
-about 2.4 mm away (section 12.3).
+about 2.1 mm away (section 12.3).
+
+The table below gives the block's clock figures measured so far, at the slow
+corner. The trunk figures come from the top's own clock figures
+(``make top-final`` of run top-layout-1, after the scan-mode repair, with
+placement wire estimates and the partition's Liberty views). The top's layout
+is not final, so these figures are not sign-off figures.
+
+===============================================  ==============================
+figure                                           value
+===============================================  ==============================
+trunk latency to u_part0 to u_part3              1.926, 1.925, 1.929, 1.928 ns
+spread of the four trunk latencies               0.004 ns
+insertion delay, block pin to any sink           4.000 ns
+skew across ``clk_smp``                          0.632 ns
+``clk_smp`` flops behind a gate (block)          92.6%
+===============================================  ==============================
+
+The gated share is counted by ``make gate-share`` on the synthesized netlists
+of the top and the partition (RTL of commit 591a587): 36,133 of the block's
+39,033 ``clk_smp`` flops are behind a regional or local gate. Sign-off's clocks
+check of the routed top passed all its 22 items in run top-layout-1. It reads
+0.729 ns of skew among the top's own registers, which leaves the partitions'
+registers out.
 
 11.3 Partition clock
 --------------------
 
 In each partition the root buffer and the regional gate sit at the clock entry.
-The ungated branch feeds ``cap``, ``base``, ``trig``, the s(n-1) register, the
-history row gates, the configuration gates, ``tsc``, the horizon path, the
-register crossing and the ``clk_adc`` forward. The regional gate's branch feeds
-the channels' local gates and the shared pipeline's stage gates.
+The root (``sg13g2_buf_16``) stands three rows under the ``clk_smp`` pin in the
+middle of the north edge, and the regional gate beside it. The ungated branch
+feeds ``cap``, ``base``, ``trig``, the s(n-1) register, the history row gates,
+the configuration gates, ``tsc``, the horizon path, the register crossing and
+the ``clk_adc`` forward. The regional gate's branch feeds the channels' local
+gates and the shared pipeline's stage gates. The tree below is made of buffers
+alone, with clusters of at most 8 sinks.
 
 .. list-table::
    :header-rows: 1
@@ -892,8 +1016,9 @@ the channels' local gates and the shared pipeline's stage gates.
      - enable
      - clocks
    * - regional, one a partition
-     - OR of all ``chan_clk_en``, or any event in ``arb``, ``div``, ``walk``,
-       ``sq`` or the output register
+     - OR of all ``chan_clk_en`` and a registered flag that is 1 while any
+       event is in ``arb``, ``div``, ``walk``, ``sq`` or the output register,
+       or a walk table write is pending
      - channel local gates, shared pipeline gates
    * - channel, one a channel
      - ``chan_clk_en``
@@ -914,15 +1039,43 @@ regional and local gates pass edge n_t + 2, which computes y(n_t). The regional
 gate sees the edge about 1 ns before the channel flops that drive its enable
 (section 9.5). No gate enable has a timing exception.
 
-The ``clk_adc`` forward is taken from the ungated branch's ADC-edge subtree at
-the depth of the ADC port registers. The ADC data are valid 1.0 to 3.2 ns after
-``clk_adc`` leaves its pin and are captured at the next edge, which leaves
-6.451 - 3.2 - 0.3 - 0.194 = 2.76 ns of setup margin and 1.0 - 0.3 - 0.05 =
-0.65 ns of hold margin before wire.
+The ADC port registers and the ``clk_adc`` driver share one branch of the
+ungated tree. Its root, an ``sg13g2_buf_8``, stands in the middle of the south
+band beside the ``clk_adc`` pin. The clock script takes its input from the net
+above it that puts the ADC port registers about 0.15 ns ahead of the
+partition's mean arrival. The reason is scan shift: there the ADC data change
+at the mean arrival with no minimum delay, and with only the port buffer
+between pin and register the capture missed hold at the fast corner by about
+70 ps. The lead lies within the partition's skew limit. The ``clk_adc`` driver,
+also an ``sg13g2_buf_8``, stands at the pin and takes its input from the net
+above it that brings the pin nearest the ADC port registers' mean arrival.
 
-The gated share is estimated at about 78%: the history rows, the triggered
-channel parts, the configuration, the shared pipeline, the skew and
-accumulator entries and the FIFO rows are gated (estimate from section 12.2).
+The ADC data are valid 1.0 to 3.2 ns after ``clk_adc`` leaves its pin and are
+captured at the next edge, which leaves 6.451 - 3.2 - 0.3 - 0.194 = 2.76 ns of
+setup margin and 1.0 - 0.3 - 0.05 = 0.65 ns of hold margin before the port
+buffer and wire.
+
+Each walk SRAM is clocked ahead of its capture registers, so that its read
+keeps that lead at the registers' edge. The clock script aims at a lead of
+0.25 to 0.5 ns. A buffer before the capture gate's clock pin delays the
+registers, and one before the SRAM's clock pin delays the SRAM.
+
+The partition's clock figures at the slow corner are below. They come from its
+sign-off run (``signoff run signoff/tpe_part.toml --out build/signoff/tpe_part``
+on the layout of run part-layout-1), except the SRAM leads, which are the
+flow's on the routed and extracted layout (``make part-layout``).
+
+==============================================  =============================
+figure                                          value
+==============================================  =============================
+``clk_smp`` register arrival from the pin       1.911 to 2.322 ns, mean 2.072
+skew inside the partition, registers            0.411 ns
+skew at the port registers                      0.193 ns
+``clk_adc`` pin against the ADC registers       -0.048 ns (pin earlier)
+ADC registers against the partition's mean      0.148 ns earlier
+walk SRAM clock ahead of its capture registers  0.272 to 0.322 ns
+worst clock slew (typical corner)               67.7 ps
+==============================================  =============================
 
 11.4 Top clocks
 ---------------
@@ -930,7 +1083,9 @@ accumulator entries and the FIFO rows are gated (estimate from section 12.2).
 ``clk_link`` runs from its north-edge pin to the ``efifo`` read side, the link
 registers and ``rfifo``. ``clk_ring`` is one slow tree through the top and all
 four partitions. In the top, the skew entries, the accumulator entries, the
-``rfifo`` rows and the input queues are behind local gates.
+``rfifo`` rows and the input queues are behind local gates. The trees of
+``clk_link`` and ``clk_ring`` and those below the trunk's taps are made by the
+tree builder.
 
 12 Floorplan
 ============
@@ -939,96 +1094,130 @@ four partitions. In the top, the skew entries, the accumulator entries, the
 ------------
 
 The block is a long rectangle with the four partitions in a row along the south
-(ADC) edge and the top's strip along the north. The partitions are sized from
-the cell-area estimate below at 62% utilization. The first synthesis of
-``tpe_part`` at NCH = 16 replaces the estimate, and the outline follows the
-measured cell area at 62%.
+(ADC) edge and the top's strip along the north. The partition's outline follows
+its first synthesis at 62% utilization (section 12.2). The table gives the
+outline as built: the partition from its routed layout (run part-layout-1), the
+block from the top's floorplan script as it stands (run top-layout-1). The
+top's layout is not final.
 
-====================================  ===============================  ============
-part                                  size                             area
-====================================  ===============================  ============
-partition (estimate)                  1,320 x 1,380 um                 1.82 mm2
-west channel (trunk, west-edge pins)  60 um wide                       0.08 mm2
-channels between partitions           3 x 40 um                        0.17 mm2
-east margin                           20 um                            0.03 mm2
-top strip                             5,480 x 200 um                   1.10 mm2
-block                                 5,480 x 1,580 um, 3.47:1         8.66 mm2
-====================================  ===============================  ============
+====================================  ================================  =========
+part                                  size                              area
+====================================  ================================  =========
+partition                             1,321.44 x 1,436.40 um            1.90 mm2
+west channel (trunk rise)             40 um wide                        0.06 mm2
+channels between partitions           3 x 40 um                         0.17 mm2
+east margin                           40 um                             0.06 mm2
+band under the partitions             26.46 um tall                     0.15 mm2
+top strip                             5,485.44 x 275.94 um              1.51 mm2
+block                                 5,485.44 x 1,738.80 um, 3.16:1    9.54 mm2
+====================================  ================================  =========
 
 The requirements estimate the partition at about 1.2 mm2 and the block at
-5.7 mm2. The flop count of section 12.2 gives about 1.5 times that partition
-area. The outline keeps the 3.5:1 shape and follows the first synthesis.
+5.7 mm2, about 3.5:1. The measured partition is 1.90 mm2. Its outline is shaped
+so that four partitions under a strip of about 194 um give 3.4:1. The strip is
+about 276 um because at 190 to 212 um the strip's wires overflowed global
+routing (run top-layout-1), and the block is 3.16:1. No function is cut to fit
+the estimate.
 
-12.2 Cell estimate
-------------------
+12.2 Cell count
+---------------
 
-The flop count per unit sets the partition area, since a scan flop with reset
-(``sg13g2_sdfrbpq_1``) takes 63.5 um2. All figures in this table are
-estimates.
+The flops set most of the partition's area, since a scan flop with reset
+(``sg13g2_sdfrbpq_1``) takes 63.5 um2. The first synthesis of ``tpe_part`` at
+NCH = 16 (run part-synth-1, ``make part-synth part-count`` at commit 16a5082)
+gave the counts below, against the plan's estimates.
+
+==========================  ==========  ==========
+figure                      measured    estimate
+==========================  ==========  ==========
+standard cells              47,437      28,000
+flops                       8,446       6,500
+clock gates                 432
+other logic cells           38,547      21,500
+cell area with scan flops   0.909 mm2
+==========================  ==========  ==========
+
+The flops of the present RTL, which is unchanged in the partition since commit
+fe33632, are counted by unit below, from the synthesis of ``make part-synth``
+(47,356 cells and 8,493 flops).
 
 =========================================  ===================  ==========
 unit                                       flops                total
 =========================================  ===================  ==========
-``cap``, ``base`` with run count           10 + 27 a channel    592
+``cap``                                    10 a channel         160
+``base`` with run count                    26 a channel         416
 ``hist`` rows and s(n-1)                   187 a channel        2,992
-``trig``, ``cfd``, ``energy``              65 a channel         1,040
-request register                           57 a channel         912
-configuration and counters                 70 a channel         1,120
-``arb``, ``div``                           10 + 672             682
-``walk`` with 4 x 64 read registers        361 + 29 write       390
-``sq`` and output register                 20 x 63 + 63         1,323
-horizon, ``tsc``, registers                98 + 68              166
-ring node, crossing, synchronisers         140                  140
-partition                                                       about 9,400
+``trig``, ``cfd``, ``energy``              35 a channel         560
+request register and pulse sequencing      35 a channel         560
+configuration and counters                 66 a channel         1,056
+``arb``, ``div``                           50 + 401             451
+``walk`` with 4 x 64 read registers        512                  512
+``sq`` and output registers                1,386                1,386
+horizon, ``tsc``, registers, others        142 + 32 + 36 + 5    215
+ring node, crossing, reset synchroniser    97 + 86 + 2          185
+partition                                                       8,493
 =========================================  ===================  ==========
 
-With about 22,000 other cells at about 10 um2 each, the partition's cells take
-9,400 x 63.5 + 22,000 x 10 = 0.82 mm2, and 1.32 mm2 of rows at 62%. The four
-SRAMs with halos block 0.40 mm2 (section 12.3), so the partition comes to about
-1.72 mm2 of core, rounded up to 1,320 x 1,380 um for the stack and the column.
+The partition's cell area with scan flops, 0.909 mm2 at the first synthesis,
+takes 1.466 mm2 of rows at 62%. The four SRAMs with their 5 um halos block
+4 x 794.48 x 128.78 um = 0.409 mm2, so the core is 1.875 mm2. The floorplan
+script sets the width so that four partitions, three 40 um channels, a 40 um
+west channel and a 40 um east margin under a strip of about 194 um give 3.4:1,
+which gives 1,321.4 um, and the height from the area with two rows of margin,
+1,436.4 um. The routed partition (run part-layout-1) holds 1.002 mm2 of cells
+after the clock tree, repair and scan, and 0.373 mm2 of SRAMs: 73.4% of the
+core.
 
-The top's own logic holds about 4,700 flops (skew 1,024, accumulators and counts
-2,112, input queues, FIFO pointers and registers, ring node) and about 9,300
-other cells: 0.39 mm2, or 0.63 mm2 at 62%, with the two FIFO SRAMs (0.19 mm2).
+The top's own logic counted 22,370 cells at its first synthesis against an
+estimate of 14,000. The present synthesis of the top (``make top-synth``, RTL
+of commit 591a587) counts 22,980 cells and 5,928 flops. The block holds
+4 x 47,356 + 22,980 = 212,404 synthesized cells and 18 SRAMs.
 
 12.3 Partition
 --------------
 
-The partition is 1,320 um wide and 1,380 um tall (estimate). It has three
-regions:
+The partition is 1,321.44 um wide and 1,436.40 um tall. The floorplan script
+places its parts as follows, and the figures below are those of the routed
+layout of run part-layout-1.
 
-- the channel band, along the south edge, 1,320 x 715 um: the NCH channel
-  slices side by side, each fed from its ``adc_data`` pins below it, with the
-  ADC port registers in a row along the south edge;
-- the SRAM stack, in the northeast corner: the four walk SRAMs
-  (784.48 x 118.78 um each) in two mirrored pairs whose pin edges face a shared
-  80 um interface channel that holds the read registers;
-- the pipeline column, west of the stack, 525 um wide, with ``arb``, ``div``,
-  ``walk``, ``sq``, ``tsc`` and the ring node, under the event pins and the clock
-  pin on the north edge.
+- The channel band lies along the south edge, 706.9 um tall, under the SRAM
+  stack and the column. It holds the NCH channel slices side by side, about
+  82 um wide each, each fed from its ``adc_data`` pins below it. The ADC port
+  registers of a channel are fenced in four rows (15.12 um) along the south
+  edge under the channel's own pins. The rest of each channel is left to the
+  placer, which draws it toward its port registers and the shared pipeline.
+- The SRAM stack lies in the northwest: the four walk SRAMs
+  (784.48 x 118.78 um each) at x = 14.4 um, in two mirrored pairs. In each
+  pair the upper SRAM is placed R0 (pins down) and the lower one MX (pins up),
+  so that their pin edges face an 80 um channel (81.56 um on the row grid)
+  that holds the read-data registers. The pairs are 40 um apart (43.76 um on
+  the row grid). A soft blockage keeps logic out of that gap, which carries the
+  pipeline's wires into the stack from the east. The stack spans
+  y = 706.9 to 1,388.9 um and leaves about 40 um of rows free along the north
+  edge. The SRAMs have 5 um halos.
+- The pipeline column lies east of the stack, about 517 um wide, with ``arb``,
+  ``div``, ``walk``, ``sq``, ``tsc``, the horizon and the registers, under the
+  event pins.
 
-The stack's height is two pairs of 118.78 + 80 + 118.78 = 317.56 um, 20 um
-between the pairs (their backs, which hold no pins), and a 10 um halo on its
-south side: 2 x 317.56 + 20 + 10 = 665.12 um. Its width is 784.48 um plus a
-10 um halo on its west side: 794.48 um. The stack is flush with the north and
-east core edges, so no row narrower than 14 um is left beside it. In each pair
-the upper SRAM is placed R0 (pins down) and the lower one MX (pins up). The
-column is 1,320 - 794.48 = 525.5 um wide. The channel band is 1,380 - 665.12 =
-714.9 um tall and 0.94 mm2, which holds the channel cells (about 0.58 mm2) at
-62%.
-
-The clock pin and the event pins sit at the middle of the column's north edge,
-263 um from the partition's west edge. Its farthest sink, at the southeast
-corner, is 1,057 + 1,380 = 2,437 um away. The ``clk_adc`` pin sits on the south
-edge among the ADC data pins. The ring, ``sync_in``, reset and scan pins sit on
-the north edge beside the column. Partitions route signals on Metal1 to Metal5,
-with their grid on Metal5 and TopMetal1.
+Every pin is on Metal4. The ``clk_smp`` pin sits in the middle of the north
+edge, at x = 660.48 um, with ``rst_smp_n`` and ``sync_in`` 40 um east of it.
+The event pins are centred over the column, from x = 955 to 1,161 um. The
+ring, ``clk_ring``, ``rst_n``, test and scan pins sit on the north edge over the
+stack, from x = 20 um. The ADC pins are on the south edge, ten under each
+channel's slice, and ``clk_adc`` is in the middle of the south edge, at
+x = 660.48 um. The farthest sinks from the clock pin, at the south corners, are
+about 660 + 1,436 = 2,097 um away. Partitions route signals on Metal2 to
+Metal5. Their grid is on Metal1, TopMetal1 and, over the SRAMs, Metal5
+(section 13).
 
 12.4 Block
 ----------
 
-Partition k lies at x = 60 + 1,360k um, flush with the south edge. The table
-gives the pins by edge.
+The partitions stand 26.46 um above the south edge, at x = 39.84, 1,401.12,
+2,762.88 and 4,124.16 um. The band under them holds the hold-delay cells of the
+ADC inputs beside their pins, and puts the partitions' north edges just above
+a boundary of the global router's 7.2 um cells. The table gives the pins by
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -1039,35 +1228,41 @@ gives the pins by edge.
      - place
    * - south
      - ``adc0_data`` to ``adc3_data``, ``clk_adc[3:0]``
-     - under partition N, 161 pins each, about 8 um pitch
+     - each straight below its partition's pin
    * - north
      - ``link_*``, ``clk_link``
-     - by the event FIFO, east of its SRAMs
+     - just west of the event FIFO, on Metal4
    * - west
-     - ``ring_*``, ``sync_in``, ``rst_n``, ``clk_ring``
-     - along the top strip's west end
+     - ``ring_*``, ``clk_ring``, ``sync_in``, ``rst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - along the top strip, 1.26 um pitch, on Metal3
    * - west
-     - ``scan_*``, ``scan_en``, ``test_mode``
-     - along the west channel, routed north in it
-   * - southwest corner
      - ``clk_smp``
-     - at the foot of the west channel
+     - 20 um above the southwest corner, on Metal3
 
-The partitions' clock pins lie at x = 323, 1,683, 3,043 and 4,403 um, so the
-tree's centre is at x = 2,363 um and its quarter points at 1,003 and 3,723 um.
-The merger sits at the centre: the event pins of partitions 0 and 3 are
-2,040 um from it, and those of partitions 1 and 2 680 um, which is why
-partitions 0 and 3 have one more register stage. The skew table and ``racc`` sit
-beside the merger. The two event FIFO SRAMs (702.83 x 136.97 um each) sit side
-by side around x = 2,363 um, flush with the north edge, with their pin edges
-facing south into the strip's rows. 200 - 136.97 - 10 (halo) = 53 um of rows lie
-under them. The ring node and the ``sync`` register sit at the west end.
+No port stands by the west channel, which the partition walls in on every
+layer. The partitions' clock pins lie at x = 700.32, 2,061.60, 3,423.36 and
+4,784.64 um, so the tree's quarter points are at about 1,381 and 4,104 um and
+its centre at about 2,743 um.
 
-The west channel is 60 um wide. It carries the trunk's rise on TopMetal1 and the
-82 scan and test signals north, on Metal2 and Metal4 at 0.48 um pitch (250
-tracks). The channels between partitions are 40 um, within the 50 um limit, and
-carry no signals. The top routes to TopMetal1, where the trunk runs.
-TopMetal2 carries chip power.
+The merger, the skew stage and the time base stand at the strip's centre, over
+the channel between partitions 1 and 2, and ``racc`` stands beside them to the
+west. Each group is fenced with the logic that serves it alone, at 62% of its
+fence, since the loop of ``racc`` spans its whole fence. The fences leave the
+strip's ten lowest rows to the trunk's nodes, the sync stages and the repeater
+chains of the test ports, and keep 5 um from the north edge. The routed top of
+run top-layout-1 was placed before these fences, with ``racc`` at the west
+end. The two event FIFO SRAMs (702.83 x 136.97 um each) stand side by side
+against the north edge at the east end, at x = 4,045 and 4,767 um, placed R0
+so that their pins face the band below. That band holds partition 3's input
+queue and the FIFO's registers. The ring node is held at the west end by its
+pins. The last reset and sync stages for partition p stand over that
+partition's pins.
+
+The west channel is 40 um wide and carries the trunk's rise. The channels
+between partitions are 40 um, within the 50 um limit, and hold no cells. The
+top routes signals on Metal2 to TopMetal1, where the trunk runs. TopMetal2
+carries chip power.
 
 13 Power
 ========
@@ -1085,29 +1280,37 @@ partition     2.0%    24 mV   TopMetal1 pins to the Metal1 rails of every cell
 ============  ======  ======  =====================================================
 
 The chip's supply reaches the block on TopMetal2 (0.0145 ohm/sq, horizontal).
-The block's TopMetal2 straps, 10 um wide, run east-west over its full width in
-VDD and VSS pairs at 50 um pitch (31 pairs). The feed points are both ends of
-every strap, on the block's west and east edges. The straps cross each
-partition's TopMetal1 straps and join them by TopVia2. Adjacent TopMetal2
-straps are 15 um apart, above the 5 um that the kit asks between lines wider
-than 5 um that run side by side for over 50 um.
+The block's TopMetal2 straps, 4 um wide, run east-west over its full width, VDD
+and VSS each every 40 um and 16 um apart. They are the block's supply pins. The
+straps stay under 5 um wide, so the kit's rule of 5 um between TopMetal2 lines
+wider than 5 um that run side by side for over 50 um (TM2.bR) does not apply
+to them. The floorplan step measures the rule on the grid as built and stops
+on a breach: 88 TopMetal2 shapes, none wider than 5 um, no breach
+(``make top-floorplan``). The top's cells take Metal1 rails and Metal4 straps
+(1.2 um, every 50.4 um). Each partition's TopMetal1 straps (2.2 um, every
+50.4 um) are its supply pins, joined to the TopMetal2 straps by TopVia2. In
+both levels the SRAMs' Metal4 supply pins are crossed by Metal5 straps every
+20 um.
 
-At about 120 mW (estimate, typical corner, full rate), 100 mA a rail, each strap
-carries 3.2 mA spread over 5,480 um, with 0.0145 x 5,480 / 10 = 7.9 ohm end to
-end. Fed from both ends, its largest drop is 3.2 mA x 7.9 ohm / 8 = 3.2 mV,
-0.27% (estimate).
+At about 120 mW (estimate, typical corner, full rate), 100 mA a rail spread
+over 44 straps of each net, each strap carries 2.3 mA over 5,485 um, with
+0.0145 x 5,485 / 4 = 19.9 ohm end to end. Fed from both ends, its largest drop
+is 2.3 mA x 19.9 ohm / 8 = 5.7 mV, 0.48% (estimate).
 
 The partition takes the larger share because its current passes through the
-via stacks from TopMetal1 down to Metal1 and along Metal1 rails (0.135 ohm/sq)
-and Metal5 straps (0.103 ohm/sq), where the resistance per unit current is
-highest. The top's path is TopMetal2 and TopMetal1, 3 um and 2 um thick, over
-short distances. Each level's own check reads its drop against its pins or feed
-points. A script of the project adds the top's worst drop at any partition pin
-to the partition's worst drop and compares the sum with 3%.
+via stacks from TopMetal1 down to Metal1 and along the Metal1 rails
+(0.135 ohm/sq), where the resistance per unit current is highest. The top's
+path is TopMetal2 and TopMetal1, 3 um and 2 um thick, over short distances.
+Each level's own check reads its drop against its pins or feed points. A script
+of the project adds the top's worst drop at any partition pin to the
+partition's worst drop and compares the sum with 3%.
 
-In the partition the SRAMs' supply pins (Metal4, vertical) are crossed by Metal5
-straps in a macro grid. The workload run of the top bench gives the activity
-for the power figure that replaces the estimate.
+The partition's sign-off (``signoff run signoff/tpe_part.toml --only
+gatesim,crossings,power,ir`` on the layout of run part-layout-1) gives 22.9 mW
+a partition for the partition bench's workload run, and a static drop within
+the partition's limit with the partition fed at its TopMetal1 pins. The top's
+power and drop have not been run. The top bench's workload run gives the
+activity for the block's figure.
 
 14 Test plan
 ============
@@ -1118,131 +1321,185 @@ for the power figure that replaces the estimate.
 A self-checking bench at each level drives the ports, checks every event
 against the reference model event by event, and checks the guarantees of
 sections 8 and 9. Each bench ends with ``BENCH PASS`` or ``BENCH FAIL``. Runs
-are chosen with ``+test=NAME``. The partition bench has the runs below.
+are chosen with ``+test=NAME``. The partition bench has the twelve runs below.
+Their cases come from the reference model's vector generator, which keeps a
+case only when it gives the same events and counts at every free cycle that
+section 5.8 allows. Every event is checked against the latency bound of 105
+cycles wherever ``evt_ready`` is high from its crossing on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 70 14
 
    * - run
      - content
+     - length (cycles)
    * - ``workload``
-     - every channel pulses every 128 samples with random amplitude and phase
-       for 20,000 cycles; prints ``FIGURE accepted_pulse_fraction`` (events out
-       over pulses in, 1.0 required); activity for power
+     - every channel pulses every 128 samples; prints
+       ``FIGURE accepted_pulse_fraction`` (events out over pulses in, 1.0
+       required); activity for power
+     - 30,296
    * - ``latest``
      - all channels cross late (n_t + 30) together, L = 32, P = 0, D = 14, every
-       128 samples: no pulse lost, busy ends by n_t + 102, event by c + 105
+       128 samples: no pulse lost; a rising edge at n_t + 102, the latest free
+       cycle of the last channel granted, triggers
+     - 12,500
    * - ``wrap``
      - ``tsc`` preset to 2^32 - 5,000, all channels at full rate across the wrap:
        order kept, no stall, no pulse lost
+     - 14,172
    * - ``pulses``
      - hand-worked pulses: the example of section 6.2 after a pulse ending with
        positive y and after one ending with negative y; flat x = 100, shift 4,
        x(n_t) = 420 with the energy against the hand sum at B = 100; two channels
-       crossing in one sample with fine 0.75 and 0.25; y(n_t) < 0; no crossing;
-       a rising edge while busy
+       crossing in one sample with fine 0.75 and 0.25, two with equal T, and
+       pairs whose crossings differ but whose walk entries make T equal;
+       y(n_t) < 0; no crossing; a rising edge while busy; the end of each kind of
+       pulse at its earliest and latest free cycle; fields clamped where used;
+       fine time saturated
+     - 31,990
    * - ``baseline``
-     - pedestal steps above threshold: the channel retriggers with timeout
-       counts, the baseline follows after 256 free samples above threshold and
-       the triggers stop; a disabled channel updates every sample
+     - baselines climb from 0 while disabled; pedestal steps above threshold:
+       the channel retriggers with timeout counts, the baseline follows after
+       256 free samples above threshold and the triggers stop; a disabled
+       channel follows every sample
+     - 16,924
    * - ``walk_write``
      - walk table writes in every ring cycle while channels 0 to 7 pulse
        together every 128 samples: one event per pulse, each with the table
        value from before or after the write as section 6.3 allows
+     - 13,810
    * - ``backpressure``
      - ``evt_ready`` low for 2,000 cycles under full rate, then random: discards
-       at AGE_MAX counted as lost, no event below a horizon shown earlier,
-       horizon nondecreasing
+       at AGE_MAX counted as lost, a rising edge in the cycle of a discard
+       counted twice, no event below a horizon shown earlier, horizon
+       nondecreasing
+     - 22,569
    * - ``reset_smp``
-     - ``rst_smp_n`` alone in mid-traffic at the minimum length, then a ring
-       access and a pulse in the first cycle after release
+     - ``rst_smp_n`` alone in mid-traffic for 20 ns, then a ring access and a
+       pulse in the first cycle after release; the reset in each cycle of a ring
+       write, also with ``clk_smp`` held still
+     - 36,881
    * - ``reset_ring``
-     - ``rst_n`` alone in each cycle of a ring access, at the minimum length;
-       a ring access in the first ``clk_ring`` cycle after release
+     - ``rst_n`` alone for 20 ns in each cycle of a ring access; a ring access in
+       the first ``clk_ring`` cycle after release, also with ``test_mode`` high
+     - 12,210
    * - ``reset_both``
-     - both resets together from a random start state, at the minimum length
+     - both resets together for 20 ns in mid-traffic, twice
+     - 13,934
    * - ``random``
      - random pulses, configuration and walk tables, checked against the model
+     - 34,728
    * - ``registers``
-     - every register: reset value, write, read back, counter clear in the
-       cycle of an increment, unused addresses
+     - every register: reset value, write, read back, read-only registers,
+       unused addresses; ring forwarding and a request dropped while an access
+       is held; counters cleared in the cycle of an increment
+     - 33,176
 
-The top bench has the runs below.
+The top bench has the seven runs below. Its lengths are set by plusargs, with
+the defaults given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 70 14
 
    * - run
      - content
+     - length
    * - ``workload``
-     - all 64 channels pulse every 128 samples with the link ready; prints
-       ``FIGURE merge_events_per_cycle`` (events retired per cycle while every
-       stream holds an event and the FIFO has room, 1.0 required); activity for
-       power
-   * - ``quiet``
-     - one pulse on ``u_part0`` with three partitions silent; each partition
-       alone at full rate for 20,000 cycles: no pulse lost, each event within
-       the latency of section 8.4
+     - 9 bursts in which every channel triggers on one edge, with a time-base
+       load swept across each burst: prints ``FIGURE merge_events_per_cycle``
+       (events retired per cycle while every stream holds an event and the FIFO
+       has room, 1.0 required) and checks the time base of every event; all 64
+       channels crossing together every 128 samples, each event within 1.30 us;
+       sustained traffic with residuals, the activity for power
+     - 18,923 cycles (1,200 sustained)
    * - ``wrap``
-     - across the 32-bit wrap by the ``tsc`` preset, all channels at full rate
-   * - ``sync``
-     - ``sync_in`` with the time-base load at a random cycle under full traffic:
-       no channel busy past its bound, every event after the load in the new time
-       base; a preset with all channels disabled and the block empty
+     - one pulse in each partition with the three others silent; each
+       partition alone at full rate; every channel at full rate across the
+       32-bit wrap of ``tsc`` with a time-base load at a random cycle; a ``tsc``
+       preset by the procedure of the interface specification, section 7.3,
+       once the block is empty
+     - 400 cycles for each partition alone (``+alone``)
    * - ``link_stall``
-     - ``link_evt_ready`` low for 600 ``clk_link`` cycles under full traffic,
-       then high: every event exactly once and in order; the write-lead
-       assertion holds
+     - ``link_evt_ready`` low for 380 ``clk_link`` cycles under full traffic:
+       the FIFO fills, the queues hold the rest, every event exactly once and
+       in order; then low for 600 ``clk_link`` cycles: STATUS reads a fill of
+       256 late in the stall, and the lost counts account for every missing
+       event
+     - 25,160 cycles
    * - ``order``
-     - 10^5 random events with random walk tables and skew 0: link time never
-       decreases; equal crossings across partitions; with random skew, no event
-       more than 16 samples out of order
+     - equal crossings across partitions with walk tables loaded, against the
+       model's link words; random traffic with random walk entries and random
+       skews, including both extremes: link time out of order by less than 16
+       samples
+     - 1,000 cycles random (``+random``)
    * - ``racc``
-     - back-to-back residuals to one channel at full scale; closed loop at the
-       settling delay of section 9.6 for K = 2, G = 1 (R = 4) settles into the
-       dead band within 2 x 34 blocks; K = 0, G = 0, R = 1 oscillates; a skew
-       write in the cycle of a step
+     - batches of back-to-back residuals at full scale against the model, the
+       skew read after each; residuals dropped while the enable is 0, counted in
+       STATUS, and cleared by a write; closed loop at the settling delay for
+       K = 0, G = 1 (R = 1) settles into the dead band; K = 0, G = 0 at R = 1
+       oscillates
+     - 4,200 cycles closed loop (``+loop``)
    * - ``resets``
-     - ``rst_n`` in mid-traffic at the minimum length from a random start state,
-       in each cycle of a ring access and of an ``efifo`` and ``rfifo`` transfer;
+     - ``rst_n`` at the minimum length in mid-traffic with residuals and events
+       crossing the clocks, and in each ``clk_ring`` cycle of a ring access;
        ``clk_link`` held still after release, so that its domain stays in reset
        alone; an access on every port in the first cycle after release
+     - 11,986 cycles
    * - ``ring``
-     - every register through the ring, the response bound, an unanswered
-       request with hop 5
-   * - ``latency``
-     - all 64 channels crossing together every 128 samples: every event within
-       1.30 us of its crossing
+     - every top register, one channel's and the shared registers of each
+       partition through the ring, every SKEW entry at varying ``clk_ring``
+       phases, unused addresses, the response bound of 12 edges, a request with
+       hop 5 left unanswered, a lost and a timeout count cleared by a write
+     - 39,311 cycles
+
+Two cases that this document states have no run of their own: a ring write
+to SKEW[ch] in the cycle of a step of ch (section 7.6), and a residual dropped
+in the cycle of a STATUS write. The ``wrap`` run holds each partition alone for
+400 cycles by default, where the design review asks for 20,000, and the
+``order`` run checks about 300 events with random skews, where the review asks
+for 10^5 random events with skew 0. Both are set longer by their plusargs.
+
+The latest result of both benches is a pass of every run:
+``signoff run signoff/tpe_part.toml --only design,bench`` and
+``signoff run signoff/tpe_top.toml --only design,bench`` at commit 591a587. The
+longest latencies seen in those runs are 87 cycles at the partition port
+(``latest``) and 1,205.3 ns on the link (``workload``).
 
 14.2 Review findings
 --------------------
 
-Each finding of the design review is covered by the runs below.
+Each finding of the design review is covered by the runs below, with the
+result of the latest run.
 
-==================  ==================================================
-finding             runs
-==================  ==================================================
-DR-01               top ``quiet``
-DR-02               partition ``wrap``, top ``wrap``
-DR-03               top ``sync``
-DR-04               top ``link_stall``
-DR-05               partition ``walk_write``
-DR-06               partition ``pulses``, top ``order``
-DR-07, DR-08        partition ``pulses``
-DR-09               first synthesis of ``tpe_part``, area by cell class
-DR-10               placed ``racc`` path at slow; top ``racc``
-DR-11               partition ``baseline``
-DR-12               partition ``backpressure``
-DR-13               partition ``backpressure``, top ``link_stall``
-DR-14               partition ``pulses``
-DR-15               partition ``latest``, top ``latency``
-DR-16               top ``racc``
-==================  ==================================================
+==========  ===================================================  ==================
+finding     runs                                                 result
+==========  ===================================================  ==================
+DR-01       top ``wrap``                                         pass
+DR-02       partition ``wrap``, top ``wrap``                     pass
+DR-03       top ``workload``, top ``wrap``                       pass
+DR-04       top ``link_stall``                                   pass
+DR-05       partition ``walk_write``                             pass
+DR-06       partition ``pulses``, top ``order``                  pass
+DR-07       partition ``pulses``                                 pass
+DR-08       partition ``pulses``                                 pass
+DR-09       run part-synth-1, cell count by class                outline follows it
+DR-10       top timing at slow, ``racc`` loop; top ``racc``      timing open;
+                                                                 bench pass
+DR-11       partition ``baseline``                               pass
+DR-12       partition ``backpressure``                           pass
+DR-13       partition ``backpressure``, top ``link_stall``       pass
+DR-14       partition ``pulses``                                 pass
+DR-15       partition ``latest``, top ``workload``               pass
+DR-16       top ``racc``                                         pass
+==========  ===================================================  ==================
+
+The design review gives each finding's figures and the state of DR-09 and
+DR-10.
 
 14.3 Other runs
-----------------
+---------------
 
 A four-state simulation shows no unknown control output after reset. A scan
 shift simulation passes a pattern through every chain. The project's scripts
@@ -1250,3 +1507,14 @@ measure the insertion delay, trunk latency and balance, the skews, the forwarded
 clocks' offset, the gated share, the drop summed over both levels, flat timing
 across the hierarchy and utilization. Each of these figures names the run that
 made it.
+
+The partition's first whole sign-off run (run part-layout-1,
+``signoff run signoff/tpe_part.toml --out build/signoff/tpe_part``) passed every
+layout check and failed on gatesim, crossings, power, ir and record. The bench
+compared ``scan_out`` with 0, which holds on the RTL only, and 82 crossings were
+not listed. Both were mended, and ``signoff run signoff/tpe_part.toml --only
+gatesim,crossings,power,ir`` then passed. The partition's next whole run is in
+progress. The top's layout passed placement, routing, antenna and clocks in a
+sign-off run of those checks alone (run top-layout-1), and failed setup at the
+slow corner by 0.985 ns and the slew limit on 3 pins. Neither level is signed
+off.

@@ -23,7 +23,7 @@ registers (1,056) hold most of the flops. The top's own logic counted 22,370
 cells against 14,000. The partition stays under its limit of 56,000 cells.
 
 The outline follows the measured cell area with scan flops at 62% plus the
-four walk SRAMs with halos: 1,321.4 x 1,437.4 um, against the plan's
+four walk SRAMs with halos: 1,321.4 x 1,436.4 um, against the plan's
 1,060 x 1,100 um. NCH stays 16. At NCH = 12 a trial in a scratch copy gave
 37,200 cells and 6,663 flops a partition; that variant was not adopted, since
 it cuts the channel count and the SRAM count of the block.
