@@ -5,12 +5,14 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON     ?= python3
 SIGNOFF    ?= signoff
+SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include scripts/scripts.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci lock model-test scripts-test bench mutants early gate-share
+.PHONY: $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level))
 
 # ------------------------------------------------------------------------------
 # Everything that the committed files rebuild
@@ -18,9 +20,39 @@ include scripts/scripts.mk
 all: part-place top-place
 
 # ------------------------------------------------------------------------------
-# Continuous integration
+# Continuous integration: every step runs, cheap ones first, and a step is
+# left out only when one that it needs failed. Each entry is STEP or
+# STEP:NEEDED,NEEDED. The run fails if any step failed or was left out.
 # ------------------------------------------------------------------------------
-ci: lock model-test scripts-test bench part-place early gate-share fp-check
+CI_LOGS  := $(BUILD)/ci
+CI_STEPS := lock model-test scripts-test bench-tpe_part bench-tpe_top \
+            part-layout early-tpe_part:part-layout part-equiv-final:part-layout tpe_part-gate:part-layout \
+            top-final:part-layout early-tpe_top:top-final top-equiv-final:top-final tpe_top-gate:top-final \
+            fp-check:top-final gate-share:top-final \
+            mutants-tpe_part mutants-tpe_top
+
+ci:
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log; \
+	 passed=0; failed=0; failures=" "; summary=""; begin=$$(date +%s); \
+	 for entry in $(CI_STEPS); do \
+	   step=$${entry%%:*}; needs=""; [ "$$entry" != "$$step" ] && needs=$${entry#*:}; \
+	   missing=""; \
+	   for need in $${needs//,/ }; do case "$$failures" in *" $$need "*) missing=$$need;; esac; done; \
+	   if [ -n "$$missing" ]; then \
+	     echo "ci: $$step NOT RUN, $$missing failed"; \
+	     failed=$$((failed + 1)); failures="$$failures$$step "; summary="$$summary\n  NOT RUN $$step (needs $$missing)"; \
+	     continue; \
+	   fi; \
+	   echo "ci: $$step"; start=$$(date +%s); \
+	   if $(MAKE) --no-print-directory $$step < /dev/null 2>&1 | tee $(CI_LOGS)/$$step.log; then result=PASS; passed=$$((passed + 1)); \
+	   else result=FAIL; failed=$$((failed + 1)); failures="$$failures$$step "; fi; \
+	   seconds=$$(( $$(date +%s) - start )); \
+	   echo "ci: $$step $$result in $$seconds s"; summary="$$summary\n  $$result $$step $$seconds s"; \
+	 done; \
+	 echo -e "ci: steps$$summary"; \
+	 echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
+	 echo "$$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
 
 lock:
 	$(SIGNOFF) lock
@@ -30,19 +62,26 @@ model-test:
 
 # A check of the project's own is seen to fail on a bad input.
 scripts-test:
-	scripts/test_scripts.sh
+	BUILD=$(BUILD) scripts/test_scripts.sh
 
-bench:
-	$(SIGNOFF) run signoff/tpe_part.toml --only lock,design,bench --out $(BUILD)/signoff/bench_tpe_part
-	$(SIGNOFF) run signoff/tpe_top.toml  --only lock,design,bench --out $(BUILD)/signoff/bench_tpe_top
+# ------------------------------------------------------------------------------
+# Sign-off by level: design and bench, then coverage and mutants, then the
+# constraints and taps of the placed layout
+# ------------------------------------------------------------------------------
+bench:   $(foreach level,$(LEVELS),bench-$(level))
+mutants: $(foreach level,$(LEVELS),mutants-$(level))
+early:   $(foreach level,$(LEVELS),early-$(level))
 
-mutants:
-	$(SIGNOFF) run signoff/tpe_part.toml --only mutants,coverage --out $(BUILD)/signoff/mutants_tpe_part
-	$(SIGNOFF) run signoff/tpe_top.toml  --only mutants,coverage --out $(BUILD)/signoff/mutants_tpe_top
+$(foreach level,$(LEVELS),bench-$(level)):
+	$(SIGNOFF) run signoff/$(@:bench-%=%).toml --only lock,design,bench --out $(BUILD)/signoff/bench_$(@:bench-%=%)
 
-early: $(BUILD)/tpe_part/place.def
-	$(SIGNOFF) run signoff/tpe_part.toml --early $(BUILD)/tpe_part/place.def
-	$(SIGNOFF) run signoff/tpe_top.toml  --early $(BUILD)/tpe_top/synth.v
+$(foreach level,$(LEVELS),mutants-$(level)):
+	$(SIGNOFF) run signoff/$(@:mutants-%=%).toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/covmut_$(@:mutants-%=%)
+
+early-tpe_part: $(BUILD)/tpe_part/place.def
+early-tpe_top:  $(BUILD)/tpe_top/place.def
+$(foreach level,$(LEVELS),early-$(level)):
+	$(SIGNOFF) run signoff/$(@:early-%=%).toml --early $< --out $(BUILD)/signoff/early_$(@:early-%=%)
 
 # the block: the top's netlist with the partition's netlist behind each of its four instances
 gate-share: $(BUILD)/tpe_part/synth.v $(BUILD)/tpe_top/synth.v

@@ -11,6 +11,7 @@ KIT_REF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LEVELS   := tpe_part tpe_top
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # ------------------------------------------------------------------------------
 # Sources of each level, as its design description lists them
@@ -261,6 +262,45 @@ top-part-interim:
 	 done
 
 # ------------------------------------------------------------------------------
+# Final database of each level, as CI judges it: the last netlist of the flow
+# (scan chains, buffers and clock tree included) proved equal to the RTL,
+# and the checks that scripts/flow_gate.py reads. The scan outputs, which the
+# RTL ties to 0, are cut from the reference and from a copy of the netlist;
+# the functional mode holds scan_en and test_mode at 0.
+# ------------------------------------------------------------------------------
+SCAN_OUTPUTS := scan_out
+SCAN_HOLD    := {scan_en: 0, test_mode: 0}
+
+define final_rules
+$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_cut.v &: $(BUILD)/$(1)/final.odb scripts/write_netlist.tcl
+	$$(call final_netlist,$(1),$(SCAN_OUTPUTS))
+
+$(BUILD)/$(1)/equiv_final/pass: $(BUILD)/$(1)/final_cut.v $$(RTL_$(1)) designs/$(1).json
+	$$(call equiv_netlist,$(1),final,$(SCAN_OUTPUTS),SCAN_HOLD)
+
+$(BUILD)/$(1)/reports/final_checks_%.txt: $(BUILD)/$(1)/final.odb flow/steps/checks.tcl $$(CONSTRAINTS_$(1))
+	$$(call layout_step,$(1),checks,_$$*,FLOW_MODE=$$*)
+
+$(1)-gate: $(foreach mode,func shift,$(BUILD)/$(1)/reports/final_checks_$(mode).txt $(BUILD)/$(1)/reports/final_$(mode)_summary.txt)
+	python3 scripts/flow_gate.py $(1) $(BUILD)/$(1) --pending signoff/pending
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
+
+# The final step writes the functional summary beside the database.
+$(BUILD)/tpe_part/reports/final_func_summary.txt: $(PART)/final.odb
+	@test -f $@
+$(BUILD)/tpe_top/reports/final_func_summary.txt: $(BUILD)/tpe_top/final.odb
+	@test -f $@
+
+# Both levels are judged, then the gate fails if either failed.
+flow-gate:
+	@status=0; \
+	 $(MAKE) --no-print-directory tpe_part-gate || status=1; \
+	 $(MAKE) --no-print-directory tpe_top-gate || status=1; \
+	 exit $$status
+
+# ------------------------------------------------------------------------------
 # Pictures of a step's DEF, drawn by OpenROAD without a display
 # ------------------------------------------------------------------------------
 define picture
@@ -283,6 +323,7 @@ $(BUILD)/tpe_top/reports/%.png: $(BUILD)/tpe_top/%.def flow/steps/picture.tcl
 .PHONY: part-cts part-route part-eco part-final part-final-shift part-gds part-views part-layout
 .PHONY: top-synth top-count top-equiv top-floorplan top-place top-shift top-picture flow-clean FORCE
 .PHONY: top-part-interim top-cts top-repair top-route top-eco top-final top-gds top-final-picture top-signoff-quick
+.PHONY: part-equiv-final top-equiv-final tpe_part-gate tpe_top-gate flow-gate
 
 part-synth:     $(BUILD)/tpe_part/synth.v
 part-count:     $(BUILD)/tpe_part/reports/synth_count.txt
@@ -314,6 +355,8 @@ top-eco:        $(BUILD)/tpe_top/eco.odb
 top-final:      $(BUILD)/tpe_top/final.odb $(BUILD)/tpe_top/reports/final_shift_summary.txt
 top-gds:        $(BUILD)/tpe_top/final.gds
 top-final-picture: $(BUILD)/tpe_top/reports/final.png
+part-equiv-final: $(BUILD)/tpe_part/equiv_final/pass
+top-equiv-final:  $(BUILD)/tpe_top/equiv_final/pass
 
 # Sign-off of the layout alone, between layouts
 top-signoff-quick: $(BUILD)/tpe_top/final.def

@@ -44,14 +44,14 @@ if [ "$$stage_$(1)" = final ] && [ -d $(SIGNOFF_OUT)/$(1)/parasitics ]; then spe
 endef
 
 # ------------------------------------------------------------------------------
-# Floorplan and scan targets: the placed partition, and the placed top once
-# it exists
+# Floorplan and scan targets of both placed levels; both are judged, then
+# the target fails if either failed
 # ------------------------------------------------------------------------------
-fp-check: $(BUILD)/tpe_part/place.odb
-	LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_part $(BUILD)/tpe_part/floorplan.odb $(BUILD)/tpe_part/place.odb
-	@if [ -f $(BUILD)/tpe_top/place.odb ]; then \
-	  LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_top $(BUILD)/tpe_top/floorplan.odb $(BUILD)/tpe_top/place.odb; \
-	else echo "check_floorplan: tpe_top has no placed database yet and is not checked"; fi
+fp-check: $(BUILD)/tpe_part/place.odb $(BUILD)/tpe_top/place.odb
+	@status=0; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_part $(BUILD)/tpe_part/floorplan.odb $(BUILD)/tpe_part/place.odb || status=1; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_top $(BUILD)/tpe_top/floorplan.odb $(BUILD)/tpe_top/place.odb || status=1; \
+	 exit $$status
 
 # ------------------------------------------------------------------------------
 # Scan flush: the partition alone, then the block with the partition's

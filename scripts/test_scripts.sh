@@ -99,5 +99,38 @@ flat_case() {
 expect      "flat timing passes with light parasitics"   0 flat_case light
 expect_fail "flat timing fails on a 5 pF net in each copy" "func  slow  setup worst  -20" flat_case heavy
 
+# flow gate: final-stage reports of a routed partition, as written and with one fault each
+gate_case() {
+  local dir=$scratch/gate_$1
+  rm -rf "$dir"
+  cp -r $cases/flow_gate/good "$dir"
+  case $1 in
+    hold)      sed -i 's/^fast  setup worst    1.465 tns      0.000  hold worst    0.064/fast  setup worst    1.465 tns      0.000  hold worst   -0.064/' "$dir/reports/final_func_summary.txt" ;;
+    endpoint)  sed -i 's/^count unconstrained 0/count unconstrained 1\nitem unconstrained evt_valid/' "$dir/reports/final_checks_shift.txt" ;;
+    sdc)       sed -i 's/^checks: sdc end/[WARNING STA-0363] pin '"'"'u_nothing\/D'"'"' not found.\nchecks: sdc end/' "$dir/checks_func.log" ;;
+    macro)     sed -i 's/^count macro 0/count macro 1\nitem macro u_walk.g_ram[0].u_ram.u_sram:outside_core/' "$dir/reports/final_checks_func.txt" ;;
+    supply)    sed -i 's/^count supply_pin 0/count supply_pin 1\nitem supply_pin fill_1\/VDD/' "$dir/reports/final_checks_func.txt" ;;
+    unrouted)  sed -i 's/^count unrouted 0/count unrouted 1\nitem unrouted net42/' "$dir/reports/final_checks_func.txt" ;;
+    markers)   sed -i 's/^count router_markers 0/count router_markers 3/' "$dir/reports/final_checks_func.txt" ;;
+    miscount)  sed -i 's/^count unrouted 0/count unrouted 2\nitem unrouted net42/' "$dir/reports/final_checks_func.txt" ;;
+    garbled)   echo "slow  setup worst    n/a" >> "$dir/reports/final_shift_summary.txt" ;;
+    missing)   rm "$dir/reports/final_checks_shift.txt" ;;
+  esac
+  python3 scripts/flow_gate.py tpe_part "$dir" --pending "${2:-/dev/null}"
+}
+expect      "flow gate passes on a clean routed partition"            0 gate_case good
+expect_fail "flow gate fails on negative hold at the fast corner"     "FAIL    tpe_part:slack:hold/func/fast_1p32V_m40C" gate_case hold
+expect      "flow gate passes on that hold when pending lists it"     0 gate_case hold $cases/flow_gate/pending
+expect      "flow gate passes on that warning when pending lists it"  0 gate_case sdc $cases/flow_gate/pending
+expect_fail "flow gate fails on an unconstrained endpoint"            "FAIL    tpe_part:constrained:endpoints/shift  unconstrained endpoint evt_valid" gate_case endpoint
+expect_fail "flow gate fails on a constraint that matches nothing"    "FAIL    tpe_part:sdc:read/func  [WARNING STA-0363]" gate_case sdc
+expect_fail "flow gate fails on a macro outside the core"             "FAIL    tpe_part:macros:legal" gate_case macro
+expect_fail "flow gate fails on a supply pin on no net"               "FAIL    tpe_part:grid:pins  supply pin on no net fill_1/VDD" gate_case supply
+expect_fail "flow gate fails on a net without wire"                   "FAIL    tpe_part:routing:opens  net without wire net42" gate_case unrouted
+expect_fail "flow gate fails on router markers"                       "3 router markers" gate_case markers
+expect_fail "flow gate fails on a count that its items do not match"  "cannot judge" gate_case miscount
+expect_fail "flow gate fails on a summary line it cannot read"        "unparsed line" gate_case garbled
+expect_fail "flow gate fails without the shift mode's checks"         "missing report" gate_case missing
+
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]
