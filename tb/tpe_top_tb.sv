@@ -1984,6 +1984,15 @@ module tpe_top_tb;
       cl_target[ch] = 0;
     end
     load_templates();
+    // Power-on: test_mode bypasses every reset synchroniser, so the fall of rst_n reaches every
+    // reset of the block at once, before the first clock edge. A two-state simulator then applies
+    // every asynchronous reset, and no register runs from its start state while unreset.
+    test_mode = 1'b1;
+    #(0.2);
+    rst_n = 1'b0;
+    #(0.2);
+    test_mode = 1'b0;
+    #(0.2);
     start_clocks();
     info($sformatf("seed %0d, clk_smp %0.3f ns, NCH %0d", seed, per_smp, NCH));
 

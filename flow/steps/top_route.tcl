@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 report_stage_timing route_global func global_routing
 
 global_route -start_incremental
-repair_stage_timing func
+repair_stage_timing func global_routing
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

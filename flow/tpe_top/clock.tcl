@@ -197,7 +197,7 @@ set drop_nets {}
 set gate_nets {}
 set reg_nets  {}
 foreach p {0 1 2 3} {
-  lappend drop_nets [trunk_net clk_trunk_drop$p [lindex $drops $p] {}]
+  lappend drop_nets [trunk_net clk_trunk_pin$p [lindex $drops $p] {}]
   lappend gate_nets [tap_net clk_gtap$p [lindex $gate_taps $p]]
   lappend reg_nets  [tap_net clk_rtap$p [lindex $reg_taps $p]]
 }

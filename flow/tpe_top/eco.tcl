@@ -8,8 +8,18 @@
 # ------------------------------------------------------------------------------
 # Repair settings
 # ------------------------------------------------------------------------------
+# Wires estimated as extraction will read them (setup.tcl): by the platform's
+# wire values, global routes read the strip's long nets 0.7 ns faster than
+# extraction, and repair left them.
+estimate_as_extracted
+
 # No limit asks for buffers against crosstalk, and at a top they crowd the strip.
 set_signoff_parts -noise_cures 0
+
+# The estimates read the test ports' repeater chains about 0.5 ns slower than
+# sign-off, and repair may not touch them: repair closes every end within
+# reach instead of stopping at the worst.
+set_opt_config -close_reachable 1
 
 # Hold into the event FIFO SRAMs needs 0.1 ns in hand; 0.05 ns elsewhere leaves
 # room for the extracted wires.
@@ -18,8 +28,9 @@ set setup_margin 0.05
 
 # ------------------------------------------------------------------------------
 # Nets between the partitions and the block's west-edge test ports cross up to
-# 5.4 mm within half a period: they route on Metal5 and TopMetal1, whose
-# wires are the fastest, and the repeaters that repair adds keep that rule.
+# 5.4 mm within half a period through the repeater chains of the placement.
+# Their runs along the strip keep to Metal5, the fastest layer along x that
+# the strip has (TopMetal1 runs along y only), with Metal4 to turn.
 # ------------------------------------------------------------------------------
 proc route_long_port_nets {} {
   set block [ord::get_db_block]
@@ -36,8 +47,8 @@ proc route_long_port_nets {} {
     }
     foreach net [buffered_nets $start] { lappend nets [get_nets [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} [$net getName]]]] }
   }
-  if {[llength $nets]} { set_net_routing -layers Metal5-TopMetal1 $nets }
-  puts "repair: [llength $nets] nets between partitions and test ports on Metal5 and TopMetal1"
+  if {[llength $nets]} { set_net_routing -layers Metal4-Metal5 $nets }
+  puts "repair: [llength $nets] nets between partitions and test ports on Metal4 and Metal5"
 }
 
 # ------------------------------------------------------------------------------
@@ -45,13 +56,24 @@ proc route_long_port_nets {} {
 # session read. Scan shift gets hold repair alone, in a session of its own:
 # the functional mode does not time the chains.
 # ------------------------------------------------------------------------------
-proc repair_stage_timing {mode} {
+proc repair_stage_timing {mode {wires placement}} {
   if {$mode eq "func"} {
     route_long_port_nets
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -hold -hold_margin $::hold_margin
+    return
   }
+  # Scan shift: hold on the platform's wire values. The rules read short wires
+  # heavier, and hold repaired on them missed by 0.04 ns at sign-off (ADC
+  # inputs into the partitions). In the functional mode the lighter values
+  # let hold cells onto paths that missed setup at sign-off.
+  set_estimate_model openroad
+  estimate_parasitics -$wires
   repair_timing -hold -hold_margin $::hold_margin
+  set_estimate_model forecast
+  estimate_as_extracted
+  estimate_parasitics -$wires
 }
 
 # ------------------------------------------------------------------------------
@@ -65,18 +87,4 @@ proc repair_routed_stage {} {
   repair_routed_timing -setup_margin 0.0 -hold_margin $::hold_margin \
     -design_args "-slew_margin 20 -cap_margin 10" \
     -extract_args "-ext_model_file $::top_rcx_rules"
-}
-
-# ------------------------------------------------------------------------------
-# Extraction as sign-off does it: the kit's openRCX rules, and the kit's
-# resistance of each cut in ohms. The platform's rules and cut values read the
-# clock trunk 0.9 ns faster than sign-off.
-# ------------------------------------------------------------------------------
-set top_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-proc extraction_setup {} {
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
 }

@@ -84,17 +84,23 @@ proc cells_area {insts} {
 }
 
 # ------------------------------------------------------------------------------
-# Centre: the merger, skew stage and time base stand over the channel between
-# partitions 1 and 2. Their span is kept free of SRAMs: their registers at a
-# third of the strip's area. They get no region: held in one, their read
-# multiplexers and adders crowded the strip's horizontal layers fourfold at
-# global route, and the placer keeps them at the centre without it.
+# Centre: the merger, skew stage, time base and residual accumulator stand over
+# the channel between partitions 1 and 2. They get no fence: fenced with the
+# logic that serves them alone (mrg, skew and tsc at the centre, racc beside
+# them, 62% full), they walled off the strip between the partitions' event
+# pins and the merger, global routing overflowed by 55,700 tracks and the
+# clk_smp registers spread over 1.45 ns. What drew the skew table to the west
+# end is the register access: its clk_smp side (u_xing, u_regs) writes and
+# reads every entry. Those registers are fenced at the centre instead, a
+# small fence at a third of its area, and the table, the accumulator that
+# steps it and the merger gather round it.
 # ------------------------------------------------------------------------------
 set centre       [expr {$west_channel + 2 * $part_w + 1.5 * $channel}]
 set region_fill  0.33
 set strip_rows   [expr {$core_ury - $strip_y - 10.0}]
-set centre_regs  [registers_matching {u_mrg.* u_skew.* u_tsc.*}]
+set centre_regs  [registers_matching {u_xing.* u_regs.*}]
 set centre_width [expr {[cells_area $centre_regs] / $region_fill / $strip_rows}]
+set centre_west  [expr {$centre - $centre_width / 2.0}]
 set centre_east  [expr {$centre + $centre_width / 2.0}]
 
 # ------------------------------------------------------------------------------
@@ -149,6 +155,7 @@ set ring_width [expr {[cells_area $ring_regs] / $region_fill / $strip_rows}]
 set box [list $core_llx [expr {$strip_y + 5.0}] [expr {$core_llx + $ring_width}] [expr {$core_ury - 5.0}]]
 puts "region ring: [fence_instances ring $box $ring_regs] registers"
 
+
 foreach part $parts index {0 1 2 3} {
   lassign [[[$db_block findInst $part] findITerm rst_smp_n] getAvgXY] found x y
   set x    [expr {$x / double($dbu)}]
@@ -190,7 +197,20 @@ pins_on_side west {clk_smp} 20.0 0 Metal3
 set west [port_names {ring_in[*] ring_out[*] clk_ring sync_in rst_n scan_en test_mode scan_in[*] scan_out[*]}]
 set west_pitch 1.26
 if {[llength $west] * $west_pitch > $core_ury - $strip_y - 12.0} { error "west-edge ports do not fit along the strip" }
-set y [pins_on_side west [port_names {ring_in[*]}] [expr {$strip_y + 6.0}] $west_pitch Metal3]
-set y [pins_on_side west [port_names {ring_out[*]}] $y $west_pitch Metal3]
+# The partitions' scan ports lowest, the far partition's first: their nets
+# cross the strip within half a period, and each port's rise to the strip's
+# lowest rows counts.
+set y [expr {$strip_y + 6.0}]
+set part_scan [expr {([llength [port_names {scan_in[*]}]] - 8) / 4}]
+foreach index {3 2 1 0} {
+  set names {}
+  foreach dir {in out} {
+    for {set k 0} {$k < $part_scan} {incr k} { lappend names "scan_${dir}\[[expr {8 + $index * $part_scan + $k}]\]" }
+  }
+  set y [pins_on_side west $names $y $west_pitch Metal3]
+}
+set y [pins_on_side west [port_names {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] $y $west_pitch Metal3]
+set y [pins_on_side west [port_names {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}] $y $west_pitch Metal3]
 set y [pins_on_side west [port_names {clk_ring sync_in rst_n scan_en test_mode}] $y $west_pitch Metal3]
-pins_on_side west [port_names {scan_in[*] scan_out[*]}] $y $west_pitch Metal3
+set y [pins_on_side west [port_names {ring_in[*]}] $y $west_pitch Metal3]
+pins_on_side west [port_names {ring_out[*]}] $y $west_pitch Metal3
