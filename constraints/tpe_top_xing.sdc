@@ -42,16 +42,14 @@ if {$tpe_mode eq "func"} {
 }
 
 # ------------------------------------------------------------------------------
-# Shift: the tester drives rst_n through the synchroniser bypass with one
-# input delay for each clock. Each delay times the registers of its own
-# clock; the pairs of a delay with another clock's registers are no paths.
+# Shift: the tester drives rst_n through the synchroniser bypass, with an input
+# delay on each clock. rst_n stays an asynchronous input: its paths keep a
+# bound of 25 ns, inside the 40 ns period after the tester's 10 ns, and no
+# hold relation.
 # ------------------------------------------------------------------------------
 if {$tpe_mode eq "shift"} {
-  foreach launch {clk_smp clk_link clk_ring} {
-    foreach capture {clk_smp clk_link clk_ring} {
-      if {$launch eq $capture} continue
-      # rst_n's delay on one clock against another clock's registers: not a path of the tester
-      set_false_path -from [get_clocks $launch] -through [get_ports rst_n] -to [get_clocks $capture]
-    }
-  }
+  # asynchronous reset input in shift: assertion bounded inside the period
+  set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_n]
+  # asynchronous reset input in shift: no hold relation to any clock
+  set_false_path -hold -from [get_ports rst_n]
 }

@@ -65,7 +65,7 @@ endef
 
 # Port buffers, clock tree and routing procedures serve only the stages after placement.
 FLOW_LIB_LATE := flow/lib/ports.tcl flow/lib/cts.tcl flow/lib/route.tcl
-FLOW_LIB      := $(filter-out $(FLOW_LIB_LATE),$(wildcard flow/lib/*.tcl)) flow/steps/common.tcl tools/tools.mk
+FLOW_LIB      := $(filter-out $(FLOW_LIB_LATE),$(wildcard flow/lib/*.tcl)) flow/steps/common.tcl tools/tools.mk tools/layout_ext.tcl
 
 # ------------------------------------------------------------------------------
 # Per level: synthesis, floorplan, placement

@@ -38,3 +38,53 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ---- clock-domain crossings ---------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_efifo.free_gray", "u_efifo.wr_gray", "u_link.u_rfifo.rd_gray", "u_link.u_rfifo.wr_gray", "u_xing.ack", "u_xing.req"]
+reason = "Gray pointers of the event FIFO (clk_smp to clk_link and back) and of the residual FIFO (clk_link to clk_smp and back), and the levels of the register access handshake, each bit through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_link.meta", "u_rst_link.sync", "u_rst_ring.meta", "u_rst_ring.sync", "u_rst_smp.meta", "u_rst_smp.sync"]
+modes  = ["func"]
+reason = "rst_n asserts each domain's reset asynchronously and is released through that domain's two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_link.u_rfifo.smp_alive"]
+modes  = ["func"]
+reason = "the residual FIFO's read side is out of reset; the clk_smp level rises once after rst_smp_n and reaches clk_link only through a two-stage synchroniser, which gates the link's ready"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.acc_write", "u_ring.acc_addr", "u_ring.acc_wdata"]
+to     = ["u_xing.held_write", "u_xing.held_addr", "u_xing.held_wdata"]
+reason = "the ring node holds the access from before the request rises until the acknowledge is seen; clk_smp captures it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_xing.rdata_hold"]
+to     = ["u_ring.ring_out"]
+reason = "read data are held from before the acknowledge rises until the request falls; the ring node takes them on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link.u_rfifo.mem"]
+to     = ["u_racc.c_ch", "u_racc.c_res", "u_racc.c_sel"]
+reason = "residual FIFO words, written on clk_link before the write pointer moves; clk_smp reads a word only once the synchronised write pointer shows it"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_part*.rst_n"]
+modes  = ["func"]
+reason = "each partition takes rst_n as its asynchronous clk_ring reset and releases it through its own reset synchroniser, which the partition's own sign-off checks"
+
+# ---- structure ----------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["link_res_data[22]", "link_res_data[23]", "link_res_data[24]", "link_res_data[25]", "link_res_data[26]", "link_res_data[27]", "link_res_data[28]", "link_res_data[29]", "link_res_data[30]", "link_res_data[31]"]
+reason = "bits 31:22 of the residual word carry nothing; the interface specification says they are ignored"

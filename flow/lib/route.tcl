@@ -47,7 +47,7 @@ proc route_check {stage} {
   set markers  [expr {[file exists $dir/${stage}_drc.rpt] ? [llength [regexp -all -inline -line {^violation type} [read_file $dir/${stage}_drc.rpt]]] : 0}]
   check_antennas -report_file $dir/${stage}_antenna.rpt
   set antennas [ant::antenna_violation_count]
-  set opens    [check_wiring]
+  set opens    [layout_wiring_faults]
   set out [open $dir/${stage}_route_check.txt w]
   puts $out [format "router markers %d  antenna violations %d  wiring faults %d" $markers $antennas $opens]
   close $out

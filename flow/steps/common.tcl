@@ -9,4 +9,6 @@ set build    $::env(FLOW_BUILD)
 foreach part {kit design floorplan macros pins regions pdn scan place ports cts route timing} {
   source $flow_dir/lib/$part.tcl
 }
+# the layout tool's commands beyond OpenROAD's
+source [file join [file dirname $flow_dir] tools layout_ext.tcl]
 source $flow_dir/$level/setup.tcl

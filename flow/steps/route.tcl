@@ -33,7 +33,7 @@ report_stage_timing groute func global_routing
 # keeps 0.15 ns for sign-off's own extraction.
 # ------------------------------------------------------------------------------
 route_detailed route
-repair_routed_timing -setup_margin 0.15 -hold_margin 0.02 \
+layout_repair_routed -setup_margin 0.15 -hold_margin 0.02 \
   -extract_args [list -ext_model_file $kit_rcx_rules] \
   -hold_args [list -hold_margin 0.02]
 global_connect

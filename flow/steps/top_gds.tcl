@@ -9,6 +9,6 @@ load_stage final $macros
 set cells [list $kit_platform/gds/sg13g2_stdcell.gds \
                 {*}[lmap macro $macros { kit_macro_view $macro gds .gds }] \
                 $::env(FLOW_PART_GDS)]
-write_gds -tech $kit_platform/sg13g2.lyt -cells $cells \
+layout_write_gds -tech $kit_platform/sg13g2.lyt -cells $cells \
   -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
   $build/final.gds

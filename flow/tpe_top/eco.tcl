@@ -14,12 +14,12 @@
 estimate_as_extracted
 
 # No limit asks for buffers against crosstalk, and at a top they crowd the strip.
-set_signoff_parts -noise_cures 0
+layout_no_noise_repair
 
 # The estimates read the test ports' repeater chains about 0.5 ns slower than
 # sign-off, and repair may not touch them: repair closes every end within
 # reach instead of stopping at the worst.
-set_opt_config -close_reachable 1
+layout_close_reachable
 
 # Hold into the event FIFO SRAMs needs 0.1 ns in hand; 0.05 ns elsewhere leaves
 # room for the extracted wires.
@@ -47,7 +47,7 @@ proc route_long_port_nets {} {
     }
     foreach net [buffered_nets $start] { lappend nets [get_nets [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} [$net getName]]]] }
   }
-  if {[llength $nets]} { set_net_routing -layers Metal4-Metal5 $nets }
+  if {[llength $nets]} { layout_net_layers Metal4-Metal5 $nets }
   puts "repair: [llength $nets] nets between partitions and test ports on Metal4 and Metal5"
 }
 
@@ -68,10 +68,10 @@ proc repair_stage_timing {mode {wires placement}} {
   # heavier, and hold repaired on them missed by 0.04 ns at sign-off (ADC
   # inputs into the partitions). In the functional mode the lighter values
   # let hold cells onto paths that missed setup at sign-off.
-  set_estimate_model openroad
+  layout_estimates_plain
   estimate_parasitics -$wires
   repair_timing -hold -hold_margin $::hold_margin
-  set_estimate_model forecast
+  layout_estimates_forecast
   estimate_as_extracted
   estimate_parasitics -$wires
 }
@@ -84,7 +84,7 @@ proc repair_stage_timing {mode {wires placement}} {
 # ------------------------------------------------------------------------------
 proc repair_routed_stage {} {
   extraction_setup
-  repair_routed_timing -setup_margin 0.0 -hold_margin $::hold_margin \
+  layout_repair_routed -setup_margin 0.0 -hold_margin $::hold_margin \
     -design_args "-slew_margin 20 -cap_margin 10" \
     -extract_args "-ext_model_file $::top_rcx_rules"
 }

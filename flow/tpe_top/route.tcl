@@ -49,7 +49,7 @@ proc route_trunk_rule {} {
   create_ndr -name clk_trunk -width *2 -spacing *2
   set nets [trunk_nets]
   foreach net $nets { assign_ndr -ndr clk_trunk -net $net }
-  set_net_routing -layers Metal5-TopMetal1 [get_nets $nets]
+  layout_net_layers Metal5-TopMetal1 [get_nets $nets]
   puts "route: [llength $nets] trunk nets on Metal5 and TopMetal1 with rule clk_trunk"
 }
 
