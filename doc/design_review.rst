@@ -137,10 +137,11 @@ lists the runs.
      - Residuals are clamped a stage ahead and K <= 8, so the add cannot
        overflow and has no saturation; an assertion holds the range; the array
        is bit-sliced around the adder (sections 4, 7.6).
-     - run top-layout-1: routed top, ``racc`` loop at slow with OCV; top
-       ``racc``
-     - open: the loop misses setup by 0.404 ns on 128 endpoints, with the
-       accumulator placed at the west end; bench pass
+     - runs top-layout-1 and top-layout-2: routed top, ``racc`` loop at slow
+       with OCV; top ``racc``
+     - pass: the loop meets with 0.33 ns in top-layout-2 (it missed by
+       0.404 ns in top-layout-1 with the accumulator at the west end); bench
+       pass
    * - DR-11
      - The pedestal steps from 100 to 140 with thr = 20: every sample is above
        threshold, the baseline never updates, and later pulses are mismeasured
@@ -205,9 +206,10 @@ lists the runs.
      - pass
 
 The figures of DR-10 come from ``signoff run signoff/tpe_top.toml --only
-slack,electrical,clocks,placement,routing,antenna`` on the routed top of run
-top-layout-1 (flow of commit a5384da). In that run the loop's worst endpoint
-is ``u_racc.g_entry[63].acc_value[7]`` at -0.404 ns, from ``u_racc.c_ch``. The
-top's floorplan script as it stands fences ``racc`` beside the merger, the skew
-stage and the time base at the strip's centre. The loop has not been timed on
-a layout with that fence.
+slack,electrical,clocks,placement,routing,antenna`` on the routed tops of runs
+top-layout-1 (flow of commit a5384da) and top-layout-2 (flow of commit
+61633ee). In top-layout-1 the loop's worst endpoint was
+``u_racc.g_entry[63].acc_value[7]`` at -0.404 ns, from ``u_racc.c_ch``, with
+the accumulator at the strip's west end. In top-layout-2 the accumulator lies
+0.6 mm west of the strip's centre, with no fence, and the loop from
+``u_racc.c_ch`` to the entries meets with 0.33 ns.

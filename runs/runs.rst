@@ -57,6 +57,15 @@ marker count (and the kit's deck where the run had one). Area is the die.
      - 0
      - 0
      - 9.54
+   * - top-layout-2
+     - 61633ee
+     - whole sign-off
+     - -0.130
+     - -0.192
+     - 0.088
+     - 0 (645 over derated)
+     - 0 / deck in run
+     - 9.56
 
 The records:
 
@@ -64,3 +73,4 @@ The records:
 - `part-place-1 <records/part_place_1.rst>`_: placed timing of the partition.
 - `part-layout-1 <records/part_layout_1.rst>`_: the routed partition and its first whole sign-off run.
 - `top-layout-1 <records/top_layout_1.rst>`_: the first routed top and its setup misses.
+- `top-layout-2 <records/top_layout_2.rst>`_: the top's closure round and its whole sign-off run.
