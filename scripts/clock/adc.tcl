@@ -35,7 +35,8 @@ proc sta_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
-# Registers whose D pin a net reaches, across buffers that the layout added
+# Registers whose D pin a net reaches, across the buffers and delay cells
+# that the layout added (in the flat netlist the top's input cells are delay cells)
 proc data_registers {net} {
   set found {}
   set todo [list $net]
@@ -46,7 +47,7 @@ proc data_registers {net} {
       set master [$inst getMaster]
       if {[[$iterm getMTerm] getName] eq "D" && [$master isSequential]} {
         lappend found $inst
-      } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
         foreach out [$inst getITerms] { if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] } }
       }
     }

@@ -26,14 +26,34 @@ proc cf_note {name reason} {
   puts "clock_figures: $name not measured at this level: $reason"
 }
 
-# Clock pins of registers and macros on a clock; clock gates are tree nodes
+# Clock pins of the registers on a clock, gated ones included. A register is
+# a standard cell that the timer finds sequential and whose clock pin carries
+# the clock. Left out: clock gates (tree nodes), macro pins (masters of LEF
+# class BLOCK: the SRAMs, and at the top the partitions, whose registers the
+# flat run reads), and any pin that carries only other clocks, such as the
+# event FIFO SRAMs' clk_link port B_CLK, which the timer lists with the
+# clk_smp registers because the same SRAM's A_CLK is on clk_smp. One line
+# states what was counted.
 proc clock_sinks {clock} {
+  if {[info exists ::cf_sinks($clock)]} { return $::cf_sinks($clock) }
   set sinks {}
+  set left [dict create "clock gate pins" 0 "macro pins" 0 "pins of other clocks" 0]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[regexp {lgcp} [get_property $cell ref_name]]} continue
-    lappend sinks $pin
+    set clocks [lmap on [get_property $pin clocks] { get_property $on name }]
+    if {$clock ni $clocks} {
+      dict incr left "pins of other clocks"
+    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict incr left "macro pins"
+    } elseif {[regexp {lgcp} [get_property $cell ref_name]]} {
+      dict incr left "clock gate pins"
+    } else {
+      lappend sinks $pin
+    }
   }
+  set out [join [lmap {kind n} $left { format "%d %s" $n $kind }] ", "]
+  puts "clock_figures: $clock sinks: [llength $sinks] register clock pins (sequential standard cells on $clock, behind clock gates too); left out $out"
+  set ::cf_sinks($clock) $sinks
   return $sinks
 }
 
@@ -44,23 +64,24 @@ proc arrival {pin} {
   return $value
 }
 
-# {min max mean count worst_pin} of the arrivals at pins
+# {min max mean count latest_pin earliest_pin} of the arrivals at pins
 proc arrival_stats {pins} {
   set min 1e30
   set max -1e30
   set sum 0.0
   set n 0
   set worst ""
+  set best ""
   foreach pin $pins {
     set a [arrival $pin]
     if {$a eq ""} continue
-    if {$a < $min} { set min $a }
+    if {$a < $min} { set min $a; set best [get_full_name $pin] }
     if {$a > $max} { set max $a; set worst [get_full_name $pin] }
     set sum [expr {$sum + $a}]
     incr n
   }
   if {$n == 0} { return {} }
-  list $min $max [expr {$sum / $n}] $n $worst
+  list $min $max [expr {$sum / $n}] $n $worst $best
 }
 
 # Sinks of clk_smp inside one partition copy (flat) or all of them
