@@ -1,8 +1,7 @@
 # =============================================================================
 # equiv.mk  Commands of the equivalence check and of the final netlist
 # =============================================================================
-# Included by flow/flow.mk after tools/tools.mk. Kept apart from tools.mk,
-# whose content counts in every step's stamp.
+# Included by flow/flow.mk after tools/tools.mk.
 
 # ------------------------------------------------------------------------------
 # Equivalence of a netlist of level $(1) with its RTL: $(2) names the
