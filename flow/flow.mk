@@ -83,7 +83,7 @@ $(BUILD)/$(1)/reports/synth_count.txt: $(BUILD)/$(1)/synth.v flow/steps/count.tc
 	$$(call layout_step,$(1),count)
 
 $(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/synth.v
-	$$(call equiv_level,$(1))
+	$$(call equiv_netlist,$(1),synth)
 
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth.v FORCE
 	$$(call stamp,$$< $(FLOOR_DEPS_$(1)) $$(FLOW_LIB) $$(CONSTRAINTS_$(1)) flow/steps/floorplan.tcl $$(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),$$(TOOL_VERSIONS))
