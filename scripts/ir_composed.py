@@ -33,8 +33,9 @@ def ir_check(folder):
     check = report.get("checks", {}).get("ir")
     if not check or check.get("status") not in ("pass", "fail"):
         fail(f"{path} holds no finished ir check")
-    figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    # the run's own figures are numbers; the check's may be kept by rail, so they only fill gaps
+    figures = {k: v for k, v in check.get("figures", {}).items() if isinstance(v, (int, float))}
+    figures.update({k: v for k, v in report.get("figures", {}).items() if isinstance(v, (int, float))})
     if not figures.get("ir_drop_pct") or not figures.get("ir_drop_mv"):
         fail(f"{path} holds no ir_drop_pct and ir_drop_mv")
     return path, check, figures

@@ -31,7 +31,7 @@ netlists of both levels with the whole runs' extracted wires, slow corner, regis
 | forwarded ADC clock against its ADC port registers | within 0.3 ns | 0.120 ns (flat, slow); partition alone 0.048 ns (slow), 0.032 ns (typ), 0.024 ns (fast) | met |
 | clk_smp flops behind a regional or local gate | >= 55% | 92.6% (36,133 of 39,033, `make gate-share`) | met |
 | gate enables at both corners, no exception | met | partition: slack check passed at three corners; top: 160 of 160 met (setup +0.399 ns slow, hold +0.380 ns fast), no exception names an enable | met |
-| static IR drop per rail | <= 3% | partition 0.045% at its TopMetal1 pins; top: see Status | partition met |
+| static IR drop per rail | <= 3% | 0.065% composed (top 0.020% at the partition pins plus partition 0.044%), `make ir-composed`; both levels fed over their top straps and pins, not at bump feed points | met, feed points open |
 | accepted pulse fraction, every channel every 128 cycles | 1.0 | 1.0 (partition bench, run workload) | met |
 | merger events per cycle | 1.0 | 1.0 (top bench, run workload) | met |
 
@@ -54,7 +54,8 @@ Closed:
 
 Open (each row in `signoff/pending` with its figure and cause):
 
-- `tpe_top` is not signed off. @@TOPRUN@@
+- `tpe_top` is not signed off. Its whole run of commit 43e4242 gives SIGNOFF OPEN: 29 checks pass (DRC, LVS,
+  levels, gate simulation, equivalence, crossings, power, drop, clocks, electrical and the rest), slack is open.
 - Top setup in the functional mode at slow: -0.130 ns on three scan inputs of partition 3 and -0.058 ns on one of
   its scan outputs. The scan ports are on the west edge, 4.3 mm from partition 3, with half a period each way.
 - The partition grid has Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs; the requirements
@@ -65,8 +66,11 @@ Open (each row in `signoff/pending` with its figure and cause):
 - Size: the block has about 212,000 cells and 9.56 mm2 against the estimates of 130,000 cells and 5.7 mm2, and a
   shape of 3.15:1 against about 3.5:1 (a 282 um strip, since narrower strips overflowed global routing).
 
-Not run in full: the static drop composed over both levels (`make ir-composed`) and flat timing across the
-hierarchy with both levels' extracted wires (`make flat-timing`) are given below where their runs finished.
+- Flat timing across both levels with their extracted wires (`make flat-timing`, `reports/tpe_top/flat_timing.txt`):
+  setup -0.344 ns at slow on the same scan path into partition 3, and hold -0.042 ns (slow) and -0.053 ns (fast) at
+  the top's ring input, where flat the clk_ring mean arrival takes in the partitions' registers.
+- The supplies are fed over the top's TopMetal2 straps and the partition's pins, as sign-off does by default; the
+  specification states no bump feed points yet, so `[power] sources` is not set.
 RTL freeze candidate: commit 591a587 (the last RTL change, the two-cycle skew stage); later commits change
 benches, constraints and flow only.
 
