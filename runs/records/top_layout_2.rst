@@ -4,7 +4,9 @@ top-layout-2: top closure round
 
 Run: ``make top-synth`` to ``make top-gds`` with the flow of commit 61633ee on
 the RTL of commit 591a587, then ``signoff run signoff/tpe_top.toml -j 8
---record`` (commit 43e4242; the excerpt is in ``reports/tpe_top/``).
+--record`` (commit b0800bd, pending list of 43e4242; the excerpt is in
+``reports/tpe_top/signoff.txt``). The verdict is SIGNOFF OPEN: 29 checks pass,
+DRC and LVS among them, and slack is open.
 
 Three changes followed top-layout-1. The skew stage was split in the RTL
 (591a587). Inverter chains of ``sg13g2_inv_16`` in steps of at most 1 mm now

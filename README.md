@@ -15,7 +15,7 @@ The partition alone is in `reports/tpe_part/tpe_part_layout.png`.
 The table holds the requirements' targets (slow corner 1.08 V 125 C with 5% OCV; hold at the fast corner too)
 against the measured results. Partition timing comes from its whole sign-off run of commit ce6cbfd
 (`signoff run signoff/tpe_part.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_part/signoff.txt`). Top timing comes
-from the whole sign-off run of commit 43e4242 on the layout of commit 61633ee (`signoff run signoff/tpe_top.toml -j 8
+from the whole sign-off run of commit b0800bd (pending list of 43e4242) on the layout of commit 61633ee (`signoff run signoff/tpe_top.toml -j 8
 --record`; `reports/tpe_top/`). Clock figures come from `make clock-figures` at commit 4953d7d: the flat
 netlists of both levels with the whole runs' extracted wires, slow corner, register clock pins of clk_smp.
 
@@ -35,8 +35,8 @@ netlists of both levels with the whole runs' extracted wires, slow corner, regis
 | accepted pulse fraction, every channel every 128 cycles | 1.0 | 1.0 (partition bench, run workload) | met |
 | merger events per cycle | 1.0 | 1.0 (top bench, run workload) | met |
 
-Size, as measured: partition 47,352 synthesized cells (estimate 28,000) and 8,493 registers; the top's own logic about
-22,400 cells (estimate 14,000); the block about 212,000 cells and 18 SRAMs. The partition is 1,321.4 x 1,436.4 um,
+Size, as measured: partition 47,352 synthesized cells (estimate 28,000) and 8,493 registers; the top's own logic
+22,974 cells (estimate 14,000); the block 208,624 cells over both levels (sign-off's all_levels_cells) and 18 SRAMs. The partition is 1,321.4 x 1,436.4 um,
 the block 5,485.4 x 1,742.6 um (3.15:1). The outline follows the measured cell area at 62% utilization; NCH stays 16.
 
 ## Status
@@ -46,15 +46,15 @@ Closed:
 - `tpe_part` is signed off: the whole run of commit ce6cbfd gives SIGNOFF PASS in both modes at three corners,
   with DRC (main and extra rules) and LVS clean and 0.045% static drop.
 - Both benches pass at full size in sign-off (partition 12 runs, top 7 runs). Coverage and mutants meet the bars:
-  partition lines 99.2%, branches 99.0%, mutants 29 of 30 and 16 of 20; top lines 97.3%, branches 95.3%,
-  mutants 26 of 30 and 17 of 20 (`signoff run ... --only coverage,mutants`, commit ce6cbfd).
+  partition lines 99.2%, branches 99.0%, mutants 29 of 30 and 16 of 20; top lines 97.3%, branches 96.0%,
+  mutants 26 of 30 and 17 of 20 (the whole runs of both levels).
 - The final routed netlists of both levels are proved equal to the RTL (`make part-equiv-final top-equiv-final`).
   The scan chains of the partition (10) and of the block (48) shift a pattern through at 25 MHz (`make scan-flush`).
 - Design review findings DR-01 to DR-16 each have a run; their results stand in `doc/design_review.rst`.
 
 Open (each row in `signoff/pending` with its figure and cause):
 
-- `tpe_top` is not signed off. Its whole run of commit 43e4242 gives SIGNOFF OPEN: 29 checks pass (DRC, LVS,
+- `tpe_top` is not signed off. Its whole run of commit b0800bd gives SIGNOFF OPEN: 29 checks pass (DRC, LVS,
   levels, gate simulation, equivalence, crossings, power, drop, clocks, electrical and the rest), slack is open.
 - Top setup in the functional mode at slow: -0.130 ns on three scan inputs of partition 3 and -0.058 ns on one of
   its scan outputs. The scan ports are on the west edge, 4.3 mm from partition 3, with half a period each way.
@@ -63,14 +63,14 @@ Open (each row in `signoff/pending` with its figure and cause):
 - The skew table and the accumulator are not at the strip's centre; the residual loop meets where they are.
 - The flow's own final report at the top disagrees with sign-off on hold at the event FIFO's SRAM pins and on the
   partitions' rst_n endpoints; CI's gate lists these as pending.
-- Size: the block has about 212,000 cells and 9.56 mm2 against the estimates of 130,000 cells and 5.7 mm2, and a
+- Size: the block has 208,624 cells and 9.56 mm2 against the estimates of 130,000 cells and 5.7 mm2, and a
   shape of 3.15:1 against about 3.5:1 (a 282 um strip, since narrower strips overflowed global routing).
-
 - Flat timing across both levels with their extracted wires (`make flat-timing`, `reports/tpe_top/flat_timing.txt`):
   setup -0.344 ns at slow on the same scan path into partition 3, and hold -0.042 ns (slow) and -0.053 ns (fast) at
   the top's ring input, where flat the clk_ring mean arrival takes in the partitions' registers.
 - The supplies are fed over the top's TopMetal2 straps and the partition's pins, as sign-off does by default; the
   specification states no bump feed points yet, so `[power] sources` is not set.
+
 RTL freeze candidate: commit 591a587 (the last RTL change, the two-cycle skew stage); later commits change
 benches, constraints and flow only.
 
@@ -78,10 +78,11 @@ benches, constraints and flow only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, own-check tests, both benches in sign-off, the partition and top through placement, early sign-off, gate share, floorplan and scan check |
-| `make` | synthesis and layout of both levels, as far as the flow goes |
-| `make signoff` | every level rebuilt from a clean checkout to GDS, whole sign-off runs and the own checks |
-| `make part-place`, `make top-place` | one level through placement; other stages are named in `flow/flow.mk` |
+| `make ci` | the test command: lock, model tests, own-check tests, both benches, both levels through detailed routing to GDS, early sign-off of both placed levels, final netlists proved equal to the RTL, the gate on the flow's final checks, floorplan and scan check, gate share, coverage and mutants of both levels; a summary line `N passed, M failed` closes it (about 20 minutes here) |
+| `make` | both levels through routing to GDS, with the partition's views |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of each level, the own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff/` |
+| `make part-place`, `make top-final` | one level to a stage; every stage is named in `flow/flow.mk` |
 | `make own-checks` | the own figures of `scripts/`: floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing |
 
 `.ci/run` installs what the build uses and calls `make ci`.
