@@ -137,11 +137,10 @@ lists the runs.
      - Residuals are clamped a stage ahead and K <= 8, so the add cannot
        overflow and has no saturation; an assertion holds the range; the array
        is bit-sliced around the adder (sections 4, 7.6).
-     - runs top-layout-1 and top-layout-2: routed top, ``racc`` loop at slow
-       with OCV; top ``racc``
-     - pass: the loop meets with 0.33 ns in top-layout-2 (it missed by
-       0.404 ns in top-layout-1 with the accumulator at the west end); bench
-       pass
+     - run top-layout-2 and the top's whole sign-off run: routed top,
+       ``racc`` loop at slow with OCV; top ``racc``
+     - pass: the loop meets with 0.33 ns in top-layout-2; the whole run misses
+       setup only at scan ports of ``u_part3``; bench pass
    * - DR-11
      - The pedestal steps from 100 to 140 with thr = 20: every sample is above
        threshold, the baseline never updates, and later pulses are mismeasured
@@ -205,11 +204,12 @@ lists the runs.
        K = 0, G = 0 at R = 1 oscillates
      - pass
 
-The figures of DR-10 come from ``signoff run signoff/tpe_top.toml --only
-slack,electrical,clocks,placement,routing,antenna`` on the routed tops of runs
-top-layout-1 (flow of commit a5384da) and top-layout-2 (flow of commit
-61633ee). In top-layout-1 the loop's worst endpoint was
-``u_racc.g_entry[63].acc_value[7]`` at -0.404 ns, from ``u_racc.c_ch``, with
-the accumulator at the strip's west end. In top-layout-2 the accumulator lies
-0.6 mm west of the strip's centre, with no fence, and the loop from
-``u_racc.c_ch`` to the entries meets with 0.33 ns.
+The loop figure of DR-10 comes from ``signoff run signoff/tpe_top.toml --only
+slack,electrical,clocks,placement,routing,antenna`` on the routed top of run
+top-layout-2 (flow of commit 61633ee), the final layout. There the
+accumulator lies 0.6 mm west of the strip's centre, with no fence, and the
+loop from ``u_racc.c_ch`` to the entries meets with 0.33 ns. The top's whole
+sign-off run on the same layout (``signoff run signoff/tpe_top.toml -j 8
+--record`` at commit b0800bd) gives SIGNOFF OPEN with slack open: setup at the
+slow corner misses by 0.130 ns at worst on 3 scan inputs of ``u_part3`` and by
+0.058 ns on one scan output, and on no other endpoint.

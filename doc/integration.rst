@@ -6,14 +6,18 @@ Steinbach-CFD time-pickoff engine: integration notes
 =======
 
 ``tpe_top`` is a hard block for the readout chip's core, with four hardened
-``tpe_part`` partitions inside. Its outline is 5,485.44 x 1,738.80 um, as the
-top's floorplan script builds it on the partition's routed outline of
-1,321.44 x 1,436.40 um (specification, section 12). The top's layout is not
-final and the block is not signed off. The ADC banks lie along the south edge,
-the readout link on the north edge and the host side on the west edge. The
-block routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart
-from its own supply straps. Figures marked as estimates are replaced by those
-of the signed-off layout.
+``tpe_part`` partitions inside. Its outline is 5,485.44 x 1,742.58 um
+(9.56 mm2, 3.15:1), as the top's floorplan script builds it on the partition's
+routed outline of 1,321.44 x 1,436.40 um (specification, section 12). The
+figures of these notes are those of the top's whole sign-off run (``signoff run
+signoff/tpe_top.toml -j 8 --record`` at commit b0800bd, layout of commit
+61633ee) unless a sentence names another run. That run gives SIGNOFF OPEN:
+29 checks pass and slack is open, with setup at the slow corner missed by
+0.130 ns on 3 scan inputs of ``u_part3`` and by 0.058 ns on one scan output.
+The block is not signed off. The ADC banks lie along the south edge, the
+readout link on the north edge and the host side on the west edge. The block
+routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart from
+its own supply straps.
 
 2 Pins
 ======
@@ -47,7 +51,10 @@ forwards ``clk_adc[3:0]`` at 155 MHz to the ADC banks, each within 0.3 ns of its
 partition's ADC port registers. The ADC must drive its data 1.0 to 3.2 ns after
 that clock leaves the block's pin. The insertion delay from the ``clk_smp`` pin
 to any sink is at most 5.1 ns, which the chip's clock plan takes as the block's
-latency. In scan shift every clock runs at 25 MHz with ``scan_en`` = 1 and
+latency. On the final layout it is 4.356 ns at the slow corner, with 0.747 ns
+of skew over the block's 39,033 ``clk_smp`` registers and each forwarded
+``clk_adc`` within 0.120 ns of its port registers (``make clock-figures`` at
+commit 4953d7d, flat, with sign-off's extracted wires). In scan shift every clock runs at 25 MHz with ``scan_en`` = 1 and
 ``test_mode`` = 1.
 
 4 Reset and start-up
@@ -79,9 +86,11 @@ block's supply pins, and the chip's grid joins them. They stay under 5 um wide,
 so the kit's TM2.bR spacing rule for wide lines does not apply to them. The
 block holds its static drop within 3% of the supply from its pins, 1.0% in the
 top and 2.0% in the partitions. The chip's own drop up to the pins is the
-chip's. The power at full rate is about 120 mW at the typical corner
-(estimate). The partition's sign-off gives 22.9 mW a partition for its
-workload run; the block's figure follows from the top bench's workload run.
+chip's. ``make ir-composed`` gives 0.065% per rail over both levels, 0.020% in
+the top at the partition pins and 0.044% in the partition, with both levels fed
+as sign-off feeds them by default; no bump or pad feed points are given. The
+top's whole sign-off run gives 104.9 mW for the block. The partition's
+sign-off gives 22.9 mW a partition for its workload run.
 
 6 Hand-off views
 ================

@@ -950,9 +950,10 @@ The trunk nets carry the routing rule ``clk_trunk`` (twice the width and
 spacing) on Metal5 and TopMetal1. TopMetal1 runs north-south in this kit, so
 the router takes the rise on TopMetal1 and the east run and the tree's
 branches on Metal5. Held to TopMetal1 alone, the branches had no tracks and
-lost their rule. In the routed top of run top-layout-1 the rise has 1,473 um of
-its 1,533 um on TopMetal1, the east run 2,800 of its 3,061 um on Metal5, and
-each drop about 15 um on Metal3 to TopMetal1. The path from the pin to a
+lost their rule. In the final routed top (flow of commit 61633ee, trunk wire by
+layer in its final DEF, the top's clock figures report) the rise has 1,468 um of
+its 1,521 um on TopMetal1, the east run 2,784 of its 3,016 um on Metal5, and
+each drop about 12 um on Metal4 to TopMetal1. The path from the pin to a
 partition pin is about 1,470 um up, 2,720 um east, 1,360 um to a quarter point
 and 680 um to a leaf: about 6.3 mm.
 
@@ -973,27 +974,34 @@ forwarded ADC clock to its ADC port registers         0.3 ns
 A partition has 5.1 - 2.4 = 2.7 ns from its clock pin to its farthest sink,
 about 2.1 mm away (section 12.3).
 
-The table below gives the block's clock figures measured so far, at the slow
-corner. The trunk figures come from the top's own clock figures
-(``make top-final`` of run top-layout-1, after the scan-mode repair, with
-placement wire estimates and the partition's Liberty views). The top's layout
-is not final, so these figures are not sign-off figures.
+The table below gives the block's clock figures on the final layout (flow of
+commit 61633ee), at the slow corner. They come from ``make clock-figures`` at
+commit 4953d7d on the flat block, the final netlists of both levels with
+the wires that sign-off extracted for each level. The gated share comes from
+``make gate-share`` (below).
 
 ===============================================  ==============================
 figure                                           value
 ===============================================  ==============================
-trunk latency to u_part0 to u_part3              1.926, 1.925, 1.929, 1.928 ns
-spread of the four trunk latencies               0.004 ns
-insertion delay, block pin to any sink           4.000 ns
-skew across ``clk_smp``                          0.632 ns
+trunk latency to u_part0 to u_part3              1.951, 1.945, 1.950, 1.950 ns
+spread of the four trunk latencies               0.007 ns
+insertion delay, block pin to any sink           4.356 ns
+skew inside each partition                       0.433 ns
+skew across ``clk_smp`` (39,033 registers)       0.747 ns
+forwarded ``clk_adc`` to its port registers      0.119 to 0.120 ns
 ``clk_smp`` flops behind a gate (block)          92.6%
 ===============================================  ==============================
+
+The same run meets setup and hold at every gate enable of the block at the
+slow and the fast corner: 1,968 enables, worst setup slack 0.399 ns (slow) and
+worst hold slack 0.303 ns (fast).
 
 The gated share is counted by ``make gate-share`` on the synthesized netlists
 of the top and the partition (RTL of commit 591a587): 36,133 of the block's
 39,033 ``clk_smp`` flops are behind a regional or local gate. Sign-off's clocks
-check of the routed top passed all its 22 items in run top-layout-1. It reads
-0.729 ns of skew among the top's own registers, which leaves the partitions'
+check passed in the top's whole run (``signoff run signoff/tpe_top.toml -j 8
+--record`` at commit b0800bd on the layout of commit 61633ee). It reads
+0.388 ns of skew among the top's own registers, which leaves the partitions'
 registers out.
 
 11.3 Partition clock
@@ -1097,8 +1105,8 @@ The block is a long rectangle with the four partitions in a row along the south
 (ADC) edge and the top's strip along the north. The partition's outline follows
 its first synthesis at 62% utilization (section 12.2). The table gives the
 outline as built: the partition from its routed layout (run part-layout-1), the
-block from the top's floorplan script as it stands (run top-layout-1). The
-top's layout is not final.
+block from the top's final layout (``make top-floorplan`` with the flow of
+commit 61633ee, the layout of the whole run at commit b0800bd).
 
 ====================================  ================================  =========
 part                                  size                              area
@@ -1108,16 +1116,17 @@ west channel (trunk rise)             40 um wide                        0.06 mm2
 channels between partitions           3 x 40 um                         0.17 mm2
 east margin                           40 um                             0.06 mm2
 band under the partitions             26.46 um tall                     0.15 mm2
-top strip                             5,485.44 x 275.94 um              1.51 mm2
-block                                 5,485.44 x 1,738.80 um, 3.16:1    9.54 mm2
+top strip                             5,485.44 x 279.72 um              1.53 mm2
+block                                 5,485.44 x 1,742.58 um, 3.15:1    9.56 mm2
 ====================================  ================================  =========
 
 The requirements estimate the partition at about 1.2 mm2 and the block at
 5.7 mm2, about 3.5:1. The measured partition is 1.90 mm2. Its outline is shaped
-so that four partitions under a strip of about 194 um give 3.4:1. The strip is
-about 276 um because at 190 to 212 um the strip's wires overflowed global
-routing (run top-layout-1), and the block is 3.16:1. No function is cut to fit
-the estimate.
+so that four partitions under a strip of about 194 um give 3.4:1. The
+floorplan script asks for a strip of 282.2 um, the top's cell area with scan
+flops at 40% plus the event FIFO, and the outline on the row grid gives
+279.72 um. At 190 to 212 um the strip's wires overflowed global routing (run
+top-layout-1). The block is 3.15:1. No function is cut to fit the estimate.
 
 12.2 Cell count
 ---------------
@@ -1169,9 +1178,10 @@ after the clock tree, repair and scan, and 0.373 mm2 of SRAMs: 73.4% of the
 core.
 
 The top's own logic counted 22,370 cells at its first synthesis against an
-estimate of 14,000. The present synthesis of the top (``make top-synth``, RTL
-of commit 591a587) counts 22,980 cells and 5,928 flops. The block holds
-4 x 47,356 + 22,980 = 212,404 synthesized cells and 18 SRAMs.
+estimate of 14,000. In the top's whole sign-off run (``signoff run
+signoff/tpe_top.toml -j 8 --record`` at commit b0800bd) the top's own synthesis
+counts 22,974 cells and 5,928 registers, and sign-off counts 208,624 cells in
+the block over both levels (all_levels_cells). The block holds 18 SRAMs.
 
 12.3 Partition
 --------------
@@ -1245,14 +1255,23 @@ layer. The partitions' clock pins lie at x = 700.32, 2,061.60, 3,423.36 and
 4,784.64 um, so the tree's quarter points are at about 1,381 and 4,104 um and
 its centre at about 2,743 um.
 
-The merger, the skew stage and the time base stand at the strip's centre, over
-the channel between partitions 1 and 2, and ``racc`` stands beside them to the
-west. Each group is fenced with the logic that serves it alone, at 62% of its
-fence, since the loop of ``racc`` spans its whole fence. The fences leave the
-strip's ten lowest rows to the trunk's nodes, the sync stages and the repeater
-chains of the test ports, and keep 5 um from the north edge. The routed top of
-run top-layout-1 was placed before these fences, with ``racc`` at the west
-end. The two event FIFO SRAMs (702.83 x 136.97 um each) stand side by side
+The architecture places the merger, the skew stage and the time base at the
+strip's centre, over the channel between partitions 1 and 2, with ``racc``
+beside them to the west. The final layout (flow of commit 61633ee) does not
+meet this: it has no fence for ``mrg``, ``skew`` or ``racc``. In its final DEF
+(x of the 10th to 90th percentile of each module's registers; the channel
+between partitions 1 and 2 at x = 2,742 um) ``u_racc`` spans 1,668 to
+2,576 um, ``u_mrg`` 3,217 to 4,322 um, the input queues 2,733 to 4,642 um and
+``u_skew`` 402 to 3,228 um, with its 64-entry table at the west end beside the
+register access (269 to 1,202 um). Fences for the merger, the skew stage and
+the time base at the centre and for ``racc`` beside them, 62% full,
+overflowed global routing by 55,700 tracks. A fence for the register access
+alone at the centre drew the skew table there but sent ``racc`` to the west
+end, and register access to ``racc`` missed setup by 0.45 ns. With no fence
+the residual loop meets with 0.33 ns, the skew step with 0.23 ns and the
+merger to the skew read with 0.31 ns (run top-layout-2, flow of commit
+61633ee). The strip's ten lowest rows hold the trunk's nodes, the sync stages
+and the repeater chains of the test ports. The two event FIFO SRAMs (702.83 x 136.97 um each) stand side by side
 against the north edge at the east end, at x = 4,045 and 4,767 um, placed R0
 so that their pins face the band below. That band holds partition 3's input
 queue and the FIFO's registers. The ring node is held at the west end by its
@@ -1309,8 +1328,13 @@ The partition's sign-off (``signoff run signoff/tpe_part.toml --only
 gatesim,crossings,power,ir`` on the layout of run part-layout-1) gives 22.9 mW
 a partition for the partition bench's workload run, and a static drop within
 the partition's limit with the partition fed at its TopMetal1 pins. The top's
-power and drop have not been run. The top bench's workload run gives the
-activity for the block's figure.
+whole sign-off run (``signoff run signoff/tpe_top.toml -j 8 --record`` at
+commit b0800bd, layout of commit 61633ee) passes power and ir and gives
+104.9 mW for the block.
+``make ir-composed`` adds the top's drop at the partition pins, 0.020%, to the
+partition's own, 0.044%, for 0.065% per rail against 3%. Both levels are fed
+there as sign-off feeds them by default, the top over its TopMetal2 straps and
+the partition over its TopMetal1 pins; no bump or pad feed points are given.
 
 14 Test plan
 ============
@@ -1508,13 +1532,24 @@ clocks' offset, the gated share, the drop summed over both levels, flat timing
 across the hierarchy and utilization. Each of these figures names the run that
 made it.
 
-The partition's first whole sign-off run (run part-layout-1,
-``signoff run signoff/tpe_part.toml --out build/signoff/tpe_part``) passed every
-layout check and failed on gatesim, crossings, power, ir and record. The bench
-compared ``scan_out`` with 0, which holds on the RTL only, and 82 crossings were
-not listed. Both were mended, and ``signoff run signoff/tpe_part.toml --only
-gatesim,crossings,power,ir`` then passed. The partition's next whole run is in
-progress. The top's layout passed placement, routing, antenna and clocks in a
-sign-off run of those checks alone (run top-layout-1), and failed setup at the
-slow corner by 0.985 ns and the slew limit on 3 pins. Neither level is signed
-off.
+The partition's whole sign-off run (``signoff run signoff/tpe_part.toml -j 8
+--record`` at commit ce6cbfd, layout with the flow of commit a5384da) gives
+SIGNOFF PASS.
+
+The top's whole sign-off run (``signoff run signoff/tpe_top.toml -j 8
+--record`` at commit b0800bd, layout of commit 61633ee) gives SIGNOFF OPEN:
+29 checks pass, among them drc, lvs, levels, gatesim, equiv, crossings, power,
+ir and clocks, and slack is open. In mode ``func`` at the slow corner, setup
+misses by 0.130 ns at worst on 3 of 13,018 endpoints, scan inputs of
+``u_part3`` (worst ``scan_in[41]`` to ``u_part3/scan_in[3]``), and output
+setup misses by 0.058 ns on one scan output (``u_part3/scan_out[0]`` to
+``scan_out[38]``). The worst hold slack is +0.088 ns at the fast corner. The
+block is not signed off.
+
+Flat timing across both levels (``make flat-timing`` at commit 43e4242, the
+final netlists of both levels with the wires that sign-off extracted) fails.
+In mode ``func`` at the slow corner the worst setup slack is -0.344 ns
+(total -4.053 ns) at ``u_part3/u_tsc.tsc[30]`` scan data input. Hold fails in
+both modes at ``u_ring.acc_wdata[26]`` from ``ring_in[26]``: -0.042 ns at the
+slow corner and -0.053 ns at the fast corner. Setup at the fast corner and in
+mode ``shift`` passes. Sign-off does not judge flat timing.
