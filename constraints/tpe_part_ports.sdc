@@ -65,15 +65,18 @@ if {$tpe_mode eq "func"} {
   set_output_delay {*}$ring -min 0.0  [get_ports {ring_out[*]}]
 
   # ----------------------------------------------------------------------------
-  # Scan ports carry nothing here: half a period each way
+  # Scan ports carry nothing here. The block's pins give each clk_smp chain
+  # half a period each way, and 4.3 mm of strip lie between the west-edge
+  # scan ports and partition 3: its repeaters take 1.1 to 1.3 ns at the slow
+  # corner. The top keeps 4.8 ns of each clk_smp scan input and 4.6 ns of
+  # each output; the clk_ring chain keeps half its period.
   # ----------------------------------------------------------------------------
-  set smp_half  [expr {$smp_period / 2.0}]
   set ring_half [expr {$ring_period / 2.0}]
-  set_input_delay  {*}$smp  -max $smp_half  [concat $smp_scan_in [get_ports scan_en]]
+  set_input_delay  {*}$smp  -max 4.8        [concat $smp_scan_in [get_ports scan_en]]
   set_input_delay  {*}$smp  -min 0.0        [concat $smp_scan_in [get_ports scan_en]]
   set_input_delay  {*}$ring -max $ring_half $ring_scan_in
   set_input_delay  {*}$ring -min 0.0        $ring_scan_in
-  set_output_delay {*}$smp  -max $smp_half  $smp_scan_out
+  set_output_delay {*}$smp  -max 4.6        $smp_scan_out
   set_output_delay {*}$smp  -min 0.0        $smp_scan_out
   set_output_delay {*}$ring -max $ring_half $ring_scan_out
   set_output_delay {*}$ring -min 0.0        $ring_scan_out

@@ -133,7 +133,10 @@ The table lists the ports of ``tpe_part``. Every output leaves a register and
 every data input enters a register. ``evt_ready`` enables the output register,
 and ``rst_n``, ``rst_smp_n``, ``scan_en`` and ``test_mode`` are static or
 asynchronous. In the layout each signal port meets one ``sg13g2_buf_4`` port
-buffer, and no logic stands between a port and its register. The port budgets of the partition follow the top's budgeting.
+buffer, and no logic stands between a port and its register. The port budgets of the partition follow the top's budgeting. Of each
+clk_smp scan port in ``func`` the top keeps 4.8 ns (inputs) and 4.6 ns
+(outputs), since 4.3 mm of strip lie between the west-edge scan ports and
+``u_part3``.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +250,9 @@ is a delay outside the block, from the clock at the named point.
    * - ``sync_in``
      - ``clk_smp``
      - input 2.6 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the chain's clock
+     - half a period each way; the ports carry nothing in ``func``
    * - every port in ``shift``
      - 25 MHz
      - 10 ns each way

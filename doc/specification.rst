@@ -1217,8 +1217,8 @@ stack, from x = 20 um. The ADC pins are on the south edge, ten under each
 channel's slice, and ``clk_adc`` is in the middle of the south edge, at
 x = 660.48 um. The farthest sinks from the clock pin, at the south corners, are
 about 660 + 1,436 = 2,097 um away. Partitions route signals on Metal2 to
-Metal5. Their grid is on Metal1, TopMetal1 and, over the SRAMs, Metal5
-(section 13).
+Metal5. Their grid has Metal1 rails, TopMetal1 straps and Metal5 straps, with
+denser Metal5 straps over the SRAMs (section 13).
 
 12.4 Block
 ----------

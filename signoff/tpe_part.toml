@@ -1,7 +1,7 @@
 # =============================================================================
 # tpe_part.toml  Sign-off configuration of one partition
 # =============================================================================
-include = "signoff/tpe_part.limits.toml"
+include = ["signoff/tpe_part.limits.toml", "signoff/tpe_part.sources.toml"]
 design  = "designs/tpe_part.json"
 
 [files]
@@ -61,12 +61,14 @@ modes     = ["func"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# Scan data ports carry nothing in the functional mode.
+# Scan data ports carry nothing in the functional mode. The top keeps 4.8 ns of
+# each clk_smp scan input and 4.6 ns of each output for 4.3 mm of strip from
+# the west-edge ports to partition 3; the clk_ring chain keeps half its period.
 [[timing.port]]
-name       = ["scan_*"]
-modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.8]
+output_ns = [0.0, 4.6]
 
 # Scan shift: 12 ns of the 40 ns period each way, the top's wires included in the tester's 10 ns.
 [[timing.port]]
