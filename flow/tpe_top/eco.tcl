@@ -52,6 +52,32 @@ proc route_long_port_nets {} {
 }
 
 # ------------------------------------------------------------------------------
+# Register ring inputs: the ring ports count from the mean clk_ring arrival.
+# Flat across both levels that mean takes in the partitions' clk_ring
+# registers, about 0.14 ns (fast) earlier than the top's own, and hold from
+# ring_in to the top's ring node then missed by 0.05 ns where the top alone
+# met it by 0.09 ns. One sg13g2_dlygate4sd3_1 after each ring_in port buffer
+# adds 0.24 ns of hold at the fast corner (estimated on the placed top); the
+# ring's 20 ns input budget leaves setup far met.
+# ------------------------------------------------------------------------------
+proc delay_ring_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^ring_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} { error "ring_in\[$bit\]: [llength $iterms] loads, where one port buffer stands" }
+    set buffer [[lindex $iterms 0] getInst]
+    set net    [[$buffer findITerm X] getNet]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+      -buffer_name ring_in_hold_$bit -net_name ring_in_hold_$bit
+    incr count
+  }
+  if {$count == 0} { error "no ring_in port found" }
+  puts "repair: $count delay cells after the ring_in port buffers"
+}
+
+# ------------------------------------------------------------------------------
 # Electrical limits, then setup and hold, in the mode whose constraints the
 # session read. Scan shift gets hold repair alone, in a session of its own:
 # the functional mode does not time the chains.
@@ -62,6 +88,7 @@ proc repair_stage_timing {mode {wires placement}} {
     repair_design -slew_margin 20 -cap_margin 10
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
+    delay_ring_inputs
     return
   }
   # Scan shift: hold on the platform's wire values. The rules read short wires
