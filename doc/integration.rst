@@ -88,9 +88,20 @@ block holds its static drop within 3% of the supply from its pins, 1.0% in the
 top and 2.0% in the partitions. The chip's own drop up to the pins is the
 chip's. ``make ir-composed`` gives 0.065% per rail over both levels, 0.020% in
 the top at the partition pins and 0.044% in the partition, with both levels fed
-as sign-off feeds them by default; no bump or pad feed points are given. The
+as sign-off feeds them by default, over the whole length of their pins. The
 top's whole sign-off run gives 104.9 mW for the block. The partition's
 sign-off gives 22.9 mW a partition for its workload run.
+
+The block's sign-off feeds it at both ends of each TopMetal2 strap, on the west
+and east edges of the core (x = 4.8 um and x = 5,480.64 um), 86 points on VDD
+and 88 on VSS (specification, section 13.1). The chip's grid must continue
+every VDD and VSS strap across both edges at the block's strap positions, VDD
+at y = 33.78 + 40k um (k = 0 to 42) and VSS at y = 13.78 + 40k um (k = 0 to
+43), 4 um wide, on TopMetal2, and join each strap's end over the 4.8 um
+between the die edge and the core edge. The 2 um VDD piece at y = 6 um reaches
+neither edge and needs no joint. Fed this way, on the top's layout of commit
+317af59, the top's drop is 0.401% on VDD and 0.426% on VSS at 106.2 mW, the
+partitions counted at their own run's 22.91 mW (specification, section 13.1).
 
 6 Hand-off views
 ================

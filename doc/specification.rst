@@ -1332,9 +1332,73 @@ whole sign-off run (``signoff run signoff/tpe_top.toml -j 8 --record`` at
 commit b0800bd, layout of commit 61633ee) passes power and ir and gives
 104.9 mW for the block.
 ``make ir-composed`` adds the top's drop at the partition pins, 0.020%, to the
-partition's own, 0.044%, for 0.065% per rail against 3%. Both levels are fed
-there as sign-off feeds them by default, the top over its TopMetal2 straps and
-the partition over its TopMetal1 pins; no bump or pad feed points are given.
+partition's own, 0.044%, for 0.065% per rail against 3%. Those runs fed both
+levels as sign-off does by default, the top over the whole length of its
+TopMetal2 straps and the partition over the whole length of its TopMetal1
+pins. Section 13.1 gives the feed points that the configurations state now.
+
+13.1 Feed points
+----------------
+
+Each level's static drop is computed from feed points that its sign-off
+configuration states (``power.sources``). ``make power-sources`` writes them
+from the top's final layout and the partition's LEF into one generated file a
+level, which the configuration includes. The script stops, and writes
+nothing, on a missing input, a line that it cannot read, a net without a
+point, a crossing without a via, or partition copies whose points differ.
+
+The top is fed at both ends of every TopMetal2 strap, where the strap meets
+the west or east edge of the core (x = 4.8 um and x = 5,480.64 um). The chip's
+TopMetal2 straps continue the block's straps across these edges. Each point
+lies on its strap's centre line. The grid generator also leaves a VDD
+TopMetal2 piece, 2 um wide, at y = 6 um from x = 35.05 to 5,480.15 um. It
+reaches neither edge, takes no feed point and is supplied through the top's
+grid.
+
+A partition is fed where a TopMetal2 strap of the top crosses a TopMetal1 pin
+of the same net, at the TopVia2 array that joins them. Each point is the
+centre of its crossing, in the partition's frame. The four copies stand
+unflipped at y = 26.46 um, so their points are the same. The partition's
+points follow the top's layout, and ``make power-sources`` is run again when
+the top's straps or the partitions' placement change.
+
+The feed points of each level are listed below.
+
+=========  =========  ====  ====  ========================================================
+level      layer      VDD   VSS   positions (um)
+=========  =========  ====  ====  ========================================================
+top        TopMetal2  86    88    x = 4.8 and 5,480.64, VDD y = 33.78 + 40k (k = 0 to 42),
+                                  VSS y = 13.78 + 40k (k = 0 to 43)
+partition  TopMetal1  936   936   VDD x = 42.6 + 50.4i, y = 7.32 + 40k, VSS x = 17.4 + 50.4i,
+                                  y = 27.32 + 40k (i = 0 to 25, k = 0 to 35)
+=========  =========  ====  ====  ========================================================
+
+With these points the top's drop was computed on the top's layout of commit
+317af59 (``signoff run signoff/tpe_top.toml --only power,ir -j 4``, typical
+corner, 1.2 V). That run counted the partitions with no power, since the
+partition's own sign-off run no longer matched its rebuilt GDS, and gives
+14.6 mW with a drop of 0.371% on VDD and 0.394% on VSS. The same run was
+repeated with each partition counted at 22.91 mW, its own run's figure, set as
+``power.macro_mw.tpe_part`` in a configuration kept outside the repository,
+once with these feed points and once with the default feed over the whole
+length of the TopMetal2 straps. Both give 106.2 mW. The table below sets the
+feed points (first pair of columns) against the default feed (second pair).
+
+==================================================  ======  ======  ======  ======  =====
+figure (typical corner, 106.2 mW)                   VDD     VSS     VDD     VSS     bound
+==================================================  ======  ======  ======  ======  =====
+top, worst drop                                     0.401%  0.426%  0.095%  0.109%  1.0%
+top, worst at the pins of ``u_part1``, ``u_part2``  0.326%  0.326%  0.020%  0.020%  1.0%
+top, worst at the pins of ``u_part0``, ``u_part3``  0.180%  0.182%  0.020%  0.020%  1.0%
+``make ir-composed``, worst of four copies          0.371%  0.371%  0.065%  0.065%  3.0%
+==================================================  ======  ======  ======  ======  =====
+
+The top's figures are bounded by its 1.0% share and the composed figure by the
+3% limit per rail. The top's worst drop lies in its strip at x = 3,385 um,
+y = 1,471 um, among the top's own cells and over 2,000 um from either end of
+the straps. The composed figure takes the partition's 0.044% from its
+default-fed run on the layout of run part-layout-1. The partition's drop with
+its own feed points has not been run, because its layout was being rebuilt.
 
 14 Test plan
 ============

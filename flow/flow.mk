@@ -226,9 +226,27 @@ $(eval $(call top_stage,route,repair_shift,flow/tpe_top/route.tcl flow/tpe_top/e
 $(eval $(call top_stage,eco,route,flow/tpe_top/eco.tcl flow/tpe_top/route.tcl))
 $(eval $(call top_stage,final,eco,flow/tpe_top/figures.tcl))
 
-# The final timing in scan shift; the final step reports the functional mode.
-$(BUILD)/tpe_top/reports/final_shift_summary.txt: $(BUILD)/tpe_top/final.odb flow/steps/top_report.tcl $(CONSTRAINTS_tpe_top)
-	$(call layout_step,tpe_top,top_report,_shift,FLOW_MODE=shift)
+# Extracted timing of the final top: each mode and corner in an OpenROAD
+# session of its own, on the final DEF, as sign-off times it; the mode's
+# summary joins the corners' lines.
+TOP_CORNERS := slow fast
+TOP_REPORT_DEPS = $(BUILD)/tpe_top/final.def flow/steps/top_report.tcl $(FLOW_LIB) $(CONSTRAINTS_tpe_top) \
+                  flow/tpe_top/setup.tcl $(TOP_PART_FILES)
+
+define top_report
+$(BUILD)/tpe_top/reports/final_$(1)_summary_$(2).txt: $$(TOP_REPORT_DEPS)
+	@mkdir -p $(BUILD)/tpe_top/reports
+	@echo "timing: tpe_top final $(1) $(2)"
+	@FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_LEVEL=tpe_top FLOW_BUILD=$(BUILD)/tpe_top \
+	 openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/steps/top_report.tcl \
+	 > $(BUILD)/tpe_top/top_report_$(1)_$(2).log 2>&1 \
+	 || { tail -30 $(BUILD)/tpe_top/top_report_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call top_report,$(mode),$(corner)))))
+
+$(BUILD)/tpe_top/reports/final_%_summary.txt: $(foreach corner,$(TOP_CORNERS),$(BUILD)/tpe_top/reports/final_%_summary_$(corner).txt)
+	cat $^ > $@
 
 # Repair after the trees: setup and hold in the functional mode, then hold
 # in scan shift, each in a session with its own mode's constraints alone
@@ -287,10 +305,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
-# The final step writes the functional summary beside the database.
+# The partition's final step writes the functional summary beside the database.
 $(BUILD)/tpe_part/reports/final_func_summary.txt: $(PART)/final.odb
-	@test -f $@
-$(BUILD)/tpe_top/reports/final_func_summary.txt: $(BUILD)/tpe_top/final.odb
 	@test -f $@
 
 # Both levels are judged, then the gate fails if either failed.
@@ -352,7 +368,7 @@ top-cts:        $(BUILD)/tpe_top/cts.odb
 top-repair:     $(BUILD)/tpe_top/repair_shift.odb
 top-route:      $(BUILD)/tpe_top/route.odb
 top-eco:        $(BUILD)/tpe_top/eco.odb
-top-final:      $(BUILD)/tpe_top/final.odb $(BUILD)/tpe_top/reports/final_shift_summary.txt
+top-final:      $(BUILD)/tpe_top/final.odb $(foreach mode,func shift,$(BUILD)/tpe_top/reports/final_$(mode)_summary.txt)
 top-gds:        $(BUILD)/tpe_top/final.gds
 top-final-picture: $(BUILD)/tpe_top/reports/final.png
 part-equiv-final: $(BUILD)/tpe_part/equiv_final/pass

@@ -129,6 +129,13 @@ def findings(level_dir):
         counts, items = read_checks(os.path.join(reports, f"final_checks_{mode}.txt"), kinds)
         for name in items.get("unconstrained", []):
             found.append(("constrained", f"endpoints/{mode}", f"unconstrained endpoint {name}"))
+        # endpoints that only a set_max_delay bounds: 'NAME SLACK'
+        for entry in items.get("bounded", []):
+            words = entry.split()
+            if len(words) != 2 or not re.match(r"^-?[0-9.]+$", words[1]):
+                raise GateError(f"final_checks_{mode}.txt: unparsed bounded endpoint '{entry}'")
+            if float(words[1]) < 0:
+                found.append(("slack", f"max_delay/{mode}", f"{words[0]} misses its bound by {words[1]} ns"))
         for warning in sdc_warnings(os.path.join(level_dir, f"checks_{mode}.log")):
             found.append(("sdc", f"read/{mode}", warning))
         if mode == "func":

@@ -3,8 +3,9 @@
 # =============================================================================
 # Included by the root Makefile after flow/flow.mk. Each target reads the
 # latest database of each level, the first of SCRIPTS_STAGES that exists,
-# and writes under build/scripts/. Only fp-check builds what it reads; the
-# others read the layouts as they stand and fail where none exists.
+# and writes under build/scripts/; power-sources writes the feed points under
+# signoff/. Only fp-check builds what it reads; the others read the layouts
+# as they stand and fail where none exists.
 
 SCRIPTS_STAGES ?= final route groute repair cts place
 SCRIPTS_OUT    := $(BUILD)/scripts
@@ -12,7 +13,7 @@ SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
 SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
 
-.PHONY: own-checks fp-check scan-flush clock-figures ir-composed flat-timing
+.PHONY: own-checks fp-check scan-flush clock-figures ir-composed flat-timing power-sources
 
 own-checks: fp-check scan-flush clock-figures ir-composed flat-timing
 
@@ -84,6 +85,14 @@ clock-figures:
 # ------------------------------------------------------------------------------
 ir-composed:
 	python3 scripts/ir_composed.py --top $(SIGNOFF_OUT)/tpe_top --part $(SIGNOFF_OUT)/tpe_part
+
+# ------------------------------------------------------------------------------
+# Power feed points of both levels, from the top's final layout and the
+# partition's LEF; the sign-off configurations include the files it writes
+# ------------------------------------------------------------------------------
+power-sources:
+	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/tpe_top/final.def --part-lef $(BUILD)/tpe_part/tpe_part.lef \
+	  --top-out signoff/tpe_top.sources.toml --part-out signoff/tpe_part.sources.toml
 
 # ------------------------------------------------------------------------------
 # Flat timing of the block, both modes, slow and fast

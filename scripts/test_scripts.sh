@@ -113,6 +113,7 @@ gate_case() {
     unrouted)  sed -i 's/^count unrouted 0/count unrouted 1\nitem unrouted net42/' "$dir/reports/final_checks_func.txt" ;;
     markers)   sed -i 's/^count router_markers 0/count router_markers 3/' "$dir/reports/final_checks_func.txt" ;;
     miscount)  sed -i 's/^count unrouted 0/count unrouted 2\nitem unrouted net42/' "$dir/reports/final_checks_func.txt" ;;
+    bounded)   sed -i 's/^count unconstrained 0/count unconstrained 0\ncount bounded 1\nitem bounded u_part0\/rst_n -0.120/' "$dir/reports/final_checks_func.txt" ;;
     garbled)   echo "slow  setup worst    n/a" >> "$dir/reports/final_shift_summary.txt" ;;
     missing)   rm "$dir/reports/final_checks_shift.txt" ;;
   esac
@@ -124,6 +125,7 @@ expect      "flow gate passes on that hold when pending lists it"     0 gate_cas
 expect      "flow gate passes on that warning when pending lists it"  0 gate_case sdc $cases/flow_gate/pending
 expect_fail "flow gate fails on an unconstrained endpoint"            "FAIL    tpe_part:constrained:endpoints/shift  unconstrained endpoint evt_valid" gate_case endpoint
 expect_fail "flow gate fails on a constraint that matches nothing"    "FAIL    tpe_part:sdc:read/func  [WARNING STA-0363]" gate_case sdc
+expect_fail "flow gate fails on an endpoint that misses its max delay" "FAIL    tpe_part:slack:max_delay/func  u_part0/rst_n misses its bound by -0.120 ns" gate_case bounded
 expect_fail "flow gate fails on a macro outside the core"             "FAIL    tpe_part:macros:legal" gate_case macro
 expect_fail "flow gate fails on a supply pin on no net"               "FAIL    tpe_part:grid:pins  supply pin on no net fill_1/VDD" gate_case supply
 expect_fail "flow gate fails on a net without wire"                   "FAIL    tpe_part:routing:opens  net without wire net42" gate_case unrouted
@@ -131,6 +133,31 @@ expect_fail "flow gate fails on router markers"                       "3 router 
 expect_fail "flow gate fails on a count that its items do not match"  "cannot judge" gate_case miscount
 expect_fail "flow gate fails on a summary line it cannot read"        "unparsed line" gate_case garbled
 expect_fail "flow gate fails without the shift mode's checks"         "missing report" gate_case missing
+
+# power feed points: two partition copies under one strap of each net, as written and with one fault each
+sources_case() {
+  local dir=$scratch/sources_$1
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp $cases/power_sources/top.def $cases/power_sources/part.lef "$dir/"
+  case $1 in
+    moved)    sed -i 's/u_part1 tpe_part + FIXED ( 110000 10000 )/u_part1 tpe_part + FIXED ( 110000 12000 )/' "$dir/top.def" ;;
+    garbled)  sed -i 's/( 4800 45000 ) ( 204800 45000 )/( 4800 45000 ) 204800 45000/' "$dir/top.def" ;;
+    nostrap)  sed -i '/TopMetal2 4000 + SHAPE STRIPE ( 4800 45000 )/d; s/NEW TopMetal1 0 + SHAPE STRIPE ( 51100 45000 )/+ ROUTED TopMetal1 0 + SHAPE STRIPE ( 51100 45000 )/' "$dir/top.def" ;;
+    novia)    sed -i '/( 141100 45000 ) via6_7/d' "$dir/top.def" ;;
+    nolef)    rm "$dir/part.lef" ;;
+  esac
+  python3 scripts/power_sources.py --top-def "$dir/top.def" --part-lef "$dir/part.lef" \
+    --top-out "$dir/top.sources.toml" --part-out "$dir/part.sources.toml" || return 1
+  grep -qF '["TopMetal2", 204.800, 45.000]' "$dir/top.sources.toml" || { echo "no east VSS point"; return 1; }
+  grep -qF '["TopMetal1", 11.100, 15.000]' "$dir/part.sources.toml" || { echo "no VDD crossing"; return 1; }
+}
+expect      "feed points pass on two copies under one strap of each net" 0 sources_case good
+expect_fail "feed points fail on copies at different heights"   "VDD feed points of u_part1 differ" sources_case moved
+expect_fail "feed points fail on a strap line they cannot read" "unparsed TopMetal2 wire of VSS" sources_case garbled
+expect_fail "feed points fail on a net without a strap"         "VSS has no TopMetal2 strap end" sources_case nostrap
+expect_fail "feed points fail on a crossing without a via"      "without a TopMetal1-TopMetal2 via" sources_case novia
+expect_fail "feed points fail without the partition's LEF"      "no such file" sources_case nolef
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

@@ -1,7 +1,7 @@
 # =============================================================================
 # tpe_top.toml  Sign-off configuration of the block
 # =============================================================================
-include = "signoff/tpe_top.limits.toml"
+include = ["signoff/tpe_top.limits.toml", "signoff/tpe_top.sources.toml"]
 design  = "designs/tpe_top.json"
 
 [files]

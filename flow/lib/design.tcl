@@ -37,6 +37,7 @@ proc block_views {kind} {
 proc read_timing_views {macros {corners {}}} {
   if {![llength $corners]} { set corners $::kit_corners }
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
     read_liberty -corner $corner $::kit_cell_lib($corner)
     foreach macro $macros { read_liberty -corner $corner [kit_macro_lib $macro $corner] }

@@ -53,9 +53,25 @@ set kit_site_width  0.48
 set kit_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ------------------------------------------------------------------------------
-# Routing: extraction rules, antenna diode and row fill of the platform. Fill
-# has no decap cells, which break Metal1 spacing (M1.b) in the kit's deck.
+# Routing: extraction rules, antenna diode and row fill. Fill has no decap
+# cells, which break Metal1 spacing (M1.b) in the kit's deck.
+# Extraction as sign-off does it: the kit's openRCX rules and the kit's
+# resistance of each cut in ohms. With the platform's rules and cut values,
+# sign-off read the routed partition up to 0.23 ns slower in setup and 0.11 ns
+# tighter in hold than the flow.
 # ------------------------------------------------------------------------------
-set kit_rcx_rules $kit_platform/rcx_patterns.rules
+set kit_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set kit_cut_ohms  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Sign-off extracts once and scales the wire capacitance by corner: 1.12 at
+# the slow corner (max RC), 0.88 at the fast one (min RC).
+array set kit_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc kit_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::kit_cut_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
 set kit_diode     sg13g2_antennanp
 set kit_fill      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -55,8 +55,30 @@ proc route_check {stage} {
 }
 
 # ------------------------------------------------------------------------------
-# Wire values from the extraction rules of the open flow's platform
+# Wire values as sign-off reads them: the kit's extraction rules and cut
+# resistances (kit.tcl), one extraction, and each loaded corner's wire
+# capacitance scaled by kit_cap_scale through the SPEF's C_UNIT. Unscaled,
+# the slow corner read the partition's longest wires 0.2 ns faster than
+# sign-off.
 # ------------------------------------------------------------------------------
 proc extract_routed {} {
-  extract_parasitics -ext_model_file $::kit_rcx_rules -for_timing
+  kit_cut_resistance
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+  set spef [file join $::build extracted.spef]
+  write_spef $spef
+  set channel [open $spef]
+  set nominal [read $channel]
+  close $channel
+  file delete $spef
+  foreach corner $::loaded_corners {
+    set text $nominal
+    if {![regsub -line {^\*C_UNIT +1(\.0*)? +PF *$} $text "*C_UNIT $::kit_cap_scale($corner) PF" text]} {
+      error "extract_routed: the extracted SPEF has no *C_UNIT 1 PF line"
+    }
+    set channel [open $spef.$corner w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
+  }
 }

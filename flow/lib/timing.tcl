@@ -34,6 +34,28 @@ proc report_stage_timing {stage mode {wires placement}} {
 }
 
 # ------------------------------------------------------------------------------
+# The same reports at the one corner that the session loaded, with wires
+# already read; the summary line goes to <stage>_<mode>_summary_<corner>.txt
+# ------------------------------------------------------------------------------
+proc report_corner_timing {stage mode corner} {
+  set dir $::build/reports
+  file mkdir $dir
+  set base $dir/${stage}_$mode
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > ${base}_setup_$corner.txt
+  report_checks -path_delay max -group_path_count 1000 -sort_by_slack -format end -digits 3 > ${base}_setup_ends_$corner.txt
+  report_checks -path_delay min -group_path_count 1000 -sort_by_slack -format end -digits 3 > ${base}_hold_ends_$corner.txt
+  write_worst_ends ${base}_setup_ends_$corner.txt ${base}_setup_worst10_$corner.txt 10
+  set summary [open ${base}_summary_$corner.txt w]
+  puts $summary [format "%-5s setup worst %8.3f tns %10.3f  hold worst %8.3f tns %10.3f" $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  close $summary
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${base}_electrical_$corner.txt
+  puts [read_file ${base}_summary_$corner.txt]
+  puts [read_file ${base}_setup_worst10_$corner.txt]
+}
+
+# ------------------------------------------------------------------------------
 # The count worst endpoint lines of an end report, over all path groups
 # ------------------------------------------------------------------------------
 proc write_worst_ends {ends out count} {

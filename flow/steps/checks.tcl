@@ -50,7 +50,23 @@ foreach line [split [read_file $dir/final_checks_${mode}_setup.txt] "\n"] {
     lappend endpoints $name
   }
 }
-finding unconstrained $endpoints
+# An endpoint that only a set_max_delay reaches (an asynchronous input's
+# bound, with no clock at its port) is timed against that bound, which
+# check_setup does not count; it is listed apart with its slack.
+set open {}
+set bounded {}
+foreach name $endpoints {
+  set ends {}
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} { set ends [sta::find_timing_paths -to $pins -path_delay max] }
+  if {[llength $ends] == 1 && [[lindex $ends 0] is_path_delay]} {
+    lappend bounded "$name [format %.3f [expr {[[lindex $ends 0] slack] * 1e9}]]"
+  } else {
+    lappend open $name
+  }
+}
+finding unconstrained $open
+finding bounded $bounded
 puts $out "count clock_ports [llength $clock_ports]"
 puts $out "count unread_inputs [llength $unread]"
 puts $out "count listed_endpoints $counted"

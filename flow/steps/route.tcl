@@ -29,11 +29,14 @@ write_stage groute
 report_stage_timing groute func global_routing
 
 # ------------------------------------------------------------------------------
-# Detailed route, then repair on extracted wires, which routes again. Setup
-# keeps 0.15 ns for sign-off's own extraction.
+# Detailed route, then repair on extracted wires, which routes again. The
+# repair's extraction has nominal wire capacitance; sign-off's slow corner
+# has 1.12 times that, which costs the longest wires up to 0.28 ns. Setup
+# keeps 0.3 ns in hand for that and the ECO.
 # ------------------------------------------------------------------------------
 route_detailed route
-layout_repair_routed -setup_margin 0.15 -hold_margin 0.02 \
+kit_cut_resistance
+layout_repair_routed -setup_margin 0.3 -hold_margin 0.02 \
   -extract_args [list -ext_model_file $kit_rcx_rules] \
   -hold_args [list -hold_margin 0.02]
 global_connect
