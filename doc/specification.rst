@@ -1307,9 +1307,12 @@ to them. The floorplan step measures the rule on the grid as built and stops
 on a breach: 88 TopMetal2 shapes, none wider than 5 um, no breach
 (``make top-floorplan``). The top's cells take Metal1 rails and Metal4 straps
 (1.2 um, every 50.4 um). Each partition's TopMetal1 straps (2.2 um, every
-50.4 um) are its supply pins, joined to the TopMetal2 straps by TopVia2. In
-both levels the SRAMs' Metal4 supply pins are crossed by Metal5 straps every
-20 um.
+50.4 um) are its supply pins, joined to the TopMetal2 straps by TopVia2. The
+partition's Metal5 straps, 0.8 um wide, run east-west, a VDD and VSS pair
+every 105.84 um (28 rows), each midway between two Metal1 rails, and join the
+TopMetal1 straps at every crossing. The partition's Metal1 rails join the
+TopMetal1 straps directly, since Metal5 runs parallel to them. In both levels
+the SRAMs' Metal4 supply pins are crossed by Metal5 straps every 20 um.
 
 At about 120 mW (estimate, typical corner, full rate), 100 mA a rail spread
 over 44 straps of each net, each strap carries 2.3 mA over 5,485 um, with

@@ -159,5 +159,19 @@ expect_fail "feed points fail on a net without a strap"         "VSS has no TopM
 expect_fail "feed points fail on a crossing without a via"      "without a TopMetal1-TopMetal2 via" sources_case novia
 expect_fail "feed points fail without the partition's LEF"      "no such file" sources_case nolef
 
+# sign-off excerpt: a small report with one failing item, and one without slack items
+excerpt_case() {
+  local dir=$scratch/excerpt_$1
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp $cases/signoff_excerpt/report.json "$dir/"
+  [ "$1" = noslack ] && sed -i 's/"slack"/"timing"/' "$dir/report.json"
+  python3 scripts/signoff_excerpt.py "$dir/report.json" "signoff run" "commit 0000000" "$dir/excerpt.txt" || return 1
+  grep -qF "slack: setup/func/slow_1p08V_125C  -0.012 ns" "$dir/excerpt.txt" || { echo "no failing item"; return 1; }
+  grep -qF "Verdict: SIGNOFF OPEN" "$dir/excerpt.txt" || { echo "no verdict"; return 1; }
+}
+expect      "excerpt lists the verdict and the failing item" 0 excerpt_case good
+expect_fail "excerpt fails on a report without slack items"  "no slack items" excerpt_case noslack
+
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]
