@@ -139,8 +139,8 @@ lists the runs.
        is bit-sliced around the adder (sections 4, 7.6).
      - run top-layout-2 and the top's whole sign-off run: routed top,
        ``racc`` loop at slow with OCV; top ``racc``
-     - pass: the loop meets with 0.33 ns in top-layout-2; the whole run misses
-       setup only at scan ports of ``u_part3``; bench pass
+     - pass: the loop meets with 0.33 ns in top-layout-2; the whole run of
+       top-layout-3 passes (setup +0.095 ns); bench pass
    * - DR-11
      - The pedestal steps from 100 to 140 with thr = 20: every sample is above
        threshold, the baseline never updates, and later pulses are mismeasured
@@ -206,10 +206,9 @@ lists the runs.
 
 The loop figure of DR-10 comes from ``signoff run signoff/tpe_top.toml --only
 slack,electrical,clocks,placement,routing,antenna`` on the routed top of run
-top-layout-2 (flow of commit 61633ee), the final layout. There the
-accumulator lies 0.6 mm west of the strip's centre, with no fence, and the
-loop from ``u_racc.c_ch`` to the entries meets with 0.33 ns. The top's whole
-sign-off run on the same layout (``signoff run signoff/tpe_top.toml -j 8
---record`` at commit b0800bd) gives SIGNOFF OPEN with slack open: setup at the
-slow corner misses by 0.130 ns at worst on 3 scan inputs of ``u_part3`` and by
-0.058 ns on one scan output, and on no other endpoint.
+top-layout-2 (flow of commit 61633ee). There the accumulator lies 0.6 mm west
+of the strip's centre, with no fence, and the loop from ``u_racc.c_ch`` to the
+entries meets with 0.33 ns. The top's whole sign-off run on the final layout
+(``signoff run signoff/tpe_top.toml -j 8 --record`` at commit 4d978d1, run
+top-layout-3) gives SIGNOFF PASS, with setup +0.095 ns at the slow corner
+and hold +0.101 ns at the fast corner over the whole top.

@@ -10,11 +10,10 @@ Steinbach-CFD time-pickoff engine: integration notes
 (9.56 mm2, 3.15:1), as the top's floorplan script builds it on the partition's
 routed outline of 1,321.44 x 1,436.40 um (specification, section 12). The
 figures of these notes are those of the top's whole sign-off run (``signoff run
-signoff/tpe_top.toml -j 8 --record`` at commit b0800bd, layout of commit
-61633ee) unless a sentence names another run. That run gives SIGNOFF OPEN:
-29 checks pass and slack is open, with setup at the slow corner missed by
-0.130 ns on 3 scan inputs of ``u_part3`` and by 0.058 ns on one scan output.
-The block is not signed off. The ADC banks lie along the south edge, the
+signoff/tpe_top.toml -j 8 --record`` at commit 4d978d1, run top-layout-3)
+unless a sentence names another run. That run gives SIGNOFF PASS: 30 checks
+pass, with setup +0.095 ns at the slow corner and hold +0.101 ns at the fast
+corner. The ADC banks lie along the south edge, the
 readout link on the north edge and the host side on the west edge. The block
 routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart from
 its own supply straps.
@@ -86,11 +85,7 @@ block's supply pins, and the chip's grid joins them. They stay under 5 um wide,
 so the kit's TM2.bR spacing rule for wide lines does not apply to them. The
 block holds its static drop within 3% of the supply from its pins, 1.0% in the
 top and 2.0% in the partitions. The chip's own drop up to the pins is the
-chip's. ``make ir-composed`` gives 0.065% per rail over both levels, 0.020% in
-the top at the partition pins and 0.044% in the partition, with both levels fed
-as sign-off feeds them by default, over the whole length of their pins. The
-top's whole sign-off run gives 104.9 mW for the block. The partition's
-sign-off gives 22.9 mW a partition for its workload run.
+chip's.
 
 The block's sign-off feeds it at both ends of each TopMetal2 strap, on the west
 and east edges of the core (x = 4.8 um and x = 5,480.64 um), 86 points on VDD
@@ -99,9 +94,11 @@ every VDD and VSS strap across both edges at the block's strap positions, VDD
 at y = 33.78 + 40k um (k = 0 to 42) and VSS at y = 13.78 + 40k um (k = 0 to
 43), 4 um wide, on TopMetal2, and join each strap's end over the 4.8 um
 between the die edge and the core edge. The 2 um VDD piece at y = 6 um reaches
-neither edge and needs no joint. Fed this way, on the top's layout of commit
-317af59, the top's drop is 0.401% on VDD and 0.426% on VSS at 106.2 mW, the
-partitions counted at their own run's 22.91 mW (specification, section 13.1).
+neither edge and needs no joint. Fed this way, the top's whole sign-off run
+gives 103.6 mW for the block and a drop of 0.385% on its worst rail, and
+``make ir-composed`` gives 0.364% per rail over both levels at worst (top at
+the pins of ``u_part2`` plus the partition's own 0.045%). The partition's
+whole sign-off run gives 22.4 mW a partition for its workload run.
 
 6 Hand-off views
 ================

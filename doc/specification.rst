@@ -950,7 +950,7 @@ The trunk nets carry the routing rule ``clk_trunk`` (twice the width and
 spacing) on Metal5 and TopMetal1. TopMetal1 runs north-south in this kit, so
 the router takes the rise on TopMetal1 and the east run and the tree's
 branches on Metal5. Held to TopMetal1 alone, the branches had no tracks and
-lost their rule. In the final routed top (flow of commit 61633ee, trunk wire by
+lost their rule. In the routed top of run top-layout-2 (flow of commit 61633ee, trunk wire by
 layer in its final DEF, the top's clock figures report) the rise has 1,468 um of
 its 1,521 um on TopMetal1, the east run 2,784 of its 3,016 um on Metal5, and
 each drop about 12 um on Metal4 to TopMetal1. The path from the pin to a
@@ -974,35 +974,35 @@ forwarded ADC clock to its ADC port registers         0.3 ns
 A partition has 5.1 - 2.4 = 2.7 ns from its clock pin to its farthest sink,
 about 2.1 mm away (section 12.3).
 
-The table below gives the block's clock figures on the final layout (flow of
-commit 61633ee), at the slow corner. They come from ``make clock-figures`` at
-commit 4953d7d on the flat block, the final netlists of both levels with
-the wires that sign-off extracted for each level. The gated share comes from
-``make gate-share`` (below).
+The table below gives the block's clock figures on the final layout (run
+top-layout-3, flow of commit a8b581f), at the slow corner. They come from
+``make clock-figures`` after the whole sign-off runs of both levels, on the
+flat block, the final netlists of both levels with the wires that sign-off
+extracted for each level. The gated share comes from ``make gate-share``
+(below).
 
 ===============================================  ==============================
 figure                                           value
 ===============================================  ==============================
-trunk latency to u_part0 to u_part3              1.951, 1.945, 1.950, 1.950 ns
-spread of the four trunk latencies               0.007 ns
-insertion delay, block pin to any sink           4.356 ns
-skew inside each partition                       0.433 ns
-skew across ``clk_smp`` (39,033 registers)       0.747 ns
-forwarded ``clk_adc`` to its port registers      0.119 to 0.120 ns
+trunk latency to u_part0 to u_part3              1.892, 1.910, 1.894, 1.897 ns
+spread of the four trunk latencies               0.018 ns
+insertion delay, block pin to any sink           4.302 ns
+skew inside each partition                       0.453 ns
+skew across ``clk_smp`` (39,033 registers)       0.791 ns
+forwarded ``clk_adc`` to its port registers      0.116 to 0.117 ns
 ``clk_smp`` flops behind a gate (block)          92.6%
 ===============================================  ==============================
 
 The same run meets setup and hold at every gate enable of the block at the
-slow and the fast corner: 1,968 enables, worst setup slack 0.399 ns (slow) and
-worst hold slack 0.303 ns (fast).
+slow and the fast corner: 1,968 enables, worst setup slack 0.304 ns (slow) and
+worst hold slack 0.300 ns (fast).
 
 The gated share is counted by ``make gate-share`` on the synthesized netlists
 of the top and the partition (RTL of commit 591a587): 36,133 of the block's
 39,033 ``clk_smp`` flops are behind a regional or local gate. Sign-off's clocks
 check passed in the top's whole run (``signoff run signoff/tpe_top.toml -j 8
---record`` at commit b0800bd on the layout of commit 61633ee). It reads
-0.388 ns of skew among the top's own registers, which leaves the partitions'
-registers out.
+--record`` at commit 4d978d1, run top-layout-3). It reads 0.642 ns of skew
+among the top's own registers, which leaves the partitions' registers out.
 
 11.3 Partition clock
 --------------------
@@ -1104,9 +1104,9 @@ tree builder.
 The block is a long rectangle with the four partitions in a row along the south
 (ADC) edge and the top's strip along the north. The partition's outline follows
 its first synthesis at 62% utilization (section 12.2). The table gives the
-outline as built: the partition from its routed layout (run part-layout-1), the
-block from the top's final layout (``make top-floorplan`` with the flow of
-commit 61633ee, the layout of the whole run at commit b0800bd).
+outline as built: the partition from its routed layout (run part-layout-2), the
+block from the top's final layout (run top-layout-3, the layout of the whole
+run at commit 4d978d1).
 
 ====================================  ================================  =========
 part                                  size                              area
@@ -1179,7 +1179,7 @@ core.
 
 The top's own logic counted 22,370 cells at its first synthesis against an
 estimate of 14,000. In the top's whole sign-off run (``signoff run
-signoff/tpe_top.toml -j 8 --record`` at commit b0800bd) the top's own synthesis
+signoff/tpe_top.toml -j 8 --record`` at commit 4d978d1) the top's own synthesis
 counts 22,974 cells and 5,928 registers, and sign-off counts 208,624 cells in
 the block over both levels (all_levels_cells). The block holds 18 SRAMs.
 
@@ -1257,8 +1257,9 @@ its centre at about 2,743 um.
 
 The architecture places the merger, the skew stage and the time base at the
 strip's centre, over the channel between partitions 1 and 2, with ``racc``
-beside them to the west. The final layout (flow of commit 61633ee) does not
-meet this: it has no fence for ``mrg``, ``skew`` or ``racc``. In its final DEF
+beside them to the west. The layouts of runs top-layout-2 and top-layout-3 do
+not meet this: they have no fence for ``mrg``, ``skew`` or ``racc``. In the
+final DEF of top-layout-2
 (x of the 10th to 90th percentile of each module's registers; the channel
 between partitions 1 and 2 at x = 2,742 um) ``u_racc`` spans 1,668 to
 2,576 um, ``u_mrg`` 3,217 to 4,322 um, the input queues 2,733 to 4,642 um and
@@ -1327,18 +1328,17 @@ Each level's own check reads its drop against its pins or feed points. A script
 of the project adds the top's worst drop at any partition pin to the
 partition's worst drop and compares the sum with 3%.
 
-The partition's sign-off (``signoff run signoff/tpe_part.toml --only
-gatesim,crossings,power,ir`` on the layout of run part-layout-1) gives 22.9 mW
-a partition for the partition bench's workload run, and a static drop within
-the partition's limit with the partition fed at its TopMetal1 pins. The top's
-whole sign-off run (``signoff run signoff/tpe_top.toml -j 8 --record`` at
-commit b0800bd, layout of commit 61633ee) passes power and ir and gives
-104.9 mW for the block.
-``make ir-composed`` adds the top's drop at the partition pins, 0.020%, to the
-partition's own, 0.044%, for 0.065% per rail against 3%. Those runs fed both
-levels as sign-off does by default, the top over the whole length of its
-TopMetal2 straps and the partition over the whole length of its TopMetal1
-pins. Section 13.1 gives the feed points that the configurations state now.
+The whole sign-off runs of both levels feed each level at the points of
+section 13.1. The partition's run (recorded at commit 4d978d1, run
+part-layout-2) gives 22.4 mW a partition for the partition bench's workload
+and a drop of 0.045% on its worst rail. The top's run (commit 4d978d1, run
+top-layout-3) gives 103.6 mW for the block and a drop of 0.380% on VDD and
+0.385% on VSS, worst in the strip at x = 3,384 um, y = 1,475 um, over
+2,000 um from either end of the straps. ``make ir-composed`` adds the top's
+drop at each partition copy's pins, 0.17% to 0.32%, to the partition's own,
+for 0.364% per rail at worst (u_part2) against 3%. Fed as sign-off feeds by
+default, over the whole length of the straps and pins, the same figures were
+0.020% and 0.044% (runs top-layout-2 and part-layout-1).
 
 13.1 Feed points
 ----------------
@@ -1376,32 +1376,12 @@ partition  TopMetal1  936   936   VDD x = 42.6 + 50.4i, y = 7.32 + 40k, VSS x = 
                                   y = 27.32 + 40k (i = 0 to 25, k = 0 to 35)
 =========  =========  ====  ====  ========================================================
 
-With these points the top's drop was computed on the top's layout of commit
-317af59 (``signoff run signoff/tpe_top.toml --only power,ir -j 4``, typical
-corner, 1.2 V). That run counted the partitions with no power, since the
-partition's own sign-off run no longer matched its rebuilt GDS, and gives
-14.6 mW with a drop of 0.371% on VDD and 0.394% on VSS. The same run was
-repeated with each partition counted at 22.91 mW, its own run's figure, set as
-``power.macro_mw.tpe_part`` in a configuration kept outside the repository,
-once with these feed points and once with the default feed over the whole
-length of the TopMetal2 straps. Both give 106.2 mW. The table below sets the
-feed points (first pair of columns) against the default feed (second pair).
-
-==================================================  ======  ======  ======  ======  =====
-figure (typical corner, 106.2 mW)                   VDD     VSS     VDD     VSS     bound
-==================================================  ======  ======  ======  ======  =====
-top, worst drop                                     0.401%  0.426%  0.095%  0.109%  1.0%
-top, worst at the pins of ``u_part1``, ``u_part2``  0.326%  0.326%  0.020%  0.020%  1.0%
-top, worst at the pins of ``u_part0``, ``u_part3``  0.180%  0.182%  0.020%  0.020%  1.0%
-``make ir-composed``, worst of four copies          0.371%  0.371%  0.065%  0.065%  3.0%
-==================================================  ======  ======  ======  ======  =====
-
-The top's figures are bounded by its 1.0% share and the composed figure by the
-3% limit per rail. The top's worst drop lies in its strip at x = 3,385 um,
-y = 1,471 um, among the top's own cells and over 2,000 um from either end of
-the straps. The composed figure takes the partition's 0.044% from its
-default-fed run on the layout of run part-layout-1. The partition's drop with
-its own feed points has not been run, because its layout was being rebuilt.
+The whole sign-off runs of both levels use these points (section 13). A run
+of ``--only power,ir`` with the default feed, on the top's layout of commit
+317af59 with each partition counted at 22.91 mW through a configuration kept
+outside the repository, read 0.109% on VSS; the points give 0.385% on the
+signed-off layout. The composed figure moves from 0.065% to 0.364%. Both stay
+within the top's 1.0% share and the 3% limit.
 
 14 Test plan
 ============
@@ -1600,23 +1580,23 @@ across the hierarchy and utilization. Each of these figures names the run that
 made it.
 
 The partition's whole sign-off run (``signoff run signoff/tpe_part.toml -j 8
---record`` at commit ce6cbfd, layout with the flow of commit a5384da) gives
-SIGNOFF PASS.
+--record``, recorded at commit 4d978d1, run part-layout-2) gives SIGNOFF PASS:
+setup +0.140 ns at the slow corner, hold +0.054 ns at the fast corner.
 
 The top's whole sign-off run (``signoff run signoff/tpe_top.toml -j 8
---record`` at commit b0800bd, layout of commit 61633ee) gives SIGNOFF OPEN:
-29 checks pass, among them drc, lvs, levels, gatesim, equiv, crossings, power,
-ir and clocks, and slack is open. In mode ``func`` at the slow corner, setup
-misses by 0.130 ns at worst on 3 of 13,018 endpoints, scan inputs of
-``u_part3`` (worst ``scan_in[41]`` to ``u_part3/scan_in[3]``), and output
-setup misses by 0.058 ns on one scan output (``u_part3/scan_out[0]`` to
-``scan_out[38]``). The worst hold slack is +0.088 ns at the fast corner. The
-block is not signed off.
+--record`` at commit 4d978d1, run top-layout-3) gives SIGNOFF PASS: 30
+checks pass, among them levels, drc, lvs, gatesim, equiv, crossings, power and
+ir. Setup is +0.095 ns at the slow corner and hold +0.101 ns at the fast
+corner. The scan paths between the west-edge ports and ``u_part3`` meet with
++0.116 ns (inputs) and +0.160 ns (outputs).
 
-Flat timing across both levels (``make flat-timing`` at commit 43e4242, the
-final netlists of both levels with the wires that sign-off extracted) fails.
-In mode ``func`` at the slow corner the worst setup slack is -0.344 ns
-(total -4.053 ns) at ``u_part3/u_tsc.tsc[30]`` scan data input. Hold fails in
-both modes at ``u_ring.acc_wdata[26]`` from ``ring_in[26]``: -0.042 ns at the
-slow corner and -0.053 ns at the fast corner. Setup at the fast corner and in
-mode ``shift`` passes. Sign-off does not judge flat timing.
+Flat timing across both levels (``make flat-timing`` after both whole runs,
+the final netlists of both levels with the wires that sign-off extracted)
+fails in two places. In mode ``func`` at the slow corner setup misses by
+0.006 ns at ``u_part3/u_sq.g_entry[17].key_q[2]`` scan data input from
+``scan_in[46]``: flat, the port budget counts from the mean arrival over all
+clk_smp registers, 0.11 ns later than over the top's own. In mode ``shift``
+at the slow corner ``rst_n`` through the synchronisers' bypass reaches the
+reset pins of ``u_part3`` 0.371 ns after its 25 ns bound (total -63.9 ns).
+Hold passes in both modes at both corners. Sign-off does not judge flat
+timing.

@@ -66,6 +66,24 @@ marker count (and the kit's deck where the run had one). Area is the die.
      - 0 (645 over derated)
      - 0 / deck in run
      - 9.56
+   * - part-layout-2
+     - a8b581f
+     - whole sign-off
+     - 0.140
+     - 0.000
+     - 0.054
+     - 0 (5,724 over derated)
+     - 0 / deck 0
+     - 1.90
+   * - top-layout-3
+     - a8b581f
+     - whole sign-off
+     - 0.095
+     - 0.000
+     - 0.101
+     - 0 (798 over derated)
+     - 0 / deck 0
+     - 9.56
 
 The records:
 
@@ -74,3 +92,5 @@ The records:
 - `part-layout-1 <records/part_layout_1.rst>`_: the routed partition and its first whole sign-off run.
 - `top-layout-1 <records/top_layout_1.rst>`_: the first routed top and its setup misses.
 - `top-layout-2 <records/top_layout_2.rst>`_: the top's closure round and its whole sign-off run.
+- `part-layout-2 <records/part_layout_2.rst>`_: partition grid on Metal5 and TopMetal1, the top's share of the scan ports, extraction as sign-off's.
+- `top-layout-3 <records/top_layout_3.rst>`_: the top on that partition, its whole sign-off run, flat timing and two changes not kept.

@@ -17,16 +17,16 @@ tpe_top,bench_cycles,18923
 tpe_top,bench_merge_events_per_cycle,1
 tpe_top,bench_sustained_from_ns,112412
 tpe_top,bench_sustained_to_ns,120153
-tpe_top,cell_area_um2,700291
+tpe_top,cell_area_um2,704535
 tpe_top,core_area_um2,9.50069e+06
 tpe_top,die_area_um2,9.55882e+06
 tpe_top,excepted_endpoints,24750
 tpe_top,exceptions,16
-tpe_top,hold_slack_ns,0.08765
+tpe_top,hold_slack_ns,0.101176
 tpe_top,max_delays_ns,41
 tpe_top,period_ns,6.451
-tpe_top,power_mw,104.916
-tpe_top,setup_slack_ns,-0.130242
+tpe_top,power_mw,103.635
+tpe_top,setup_slack_ns,0.094593
 tpe_top,synth_cells,22974
 tpe_top,timed_endpoints,34508
-tpe_top,wire_length_um,3.86236e+06
+tpe_top,wire_length_um,3.8931e+06

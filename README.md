@@ -13,25 +13,27 @@ The partition alone is in `reports/tpe_part/tpe_part_layout.png`.
 ## Targets and results
 
 The table holds the requirements' targets (slow corner 1.08 V 125 C with 5% OCV; hold at the fast corner too)
-against the measured results. Partition timing comes from its whole sign-off run of commit ce6cbfd
-(`signoff run signoff/tpe_part.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_part/signoff.txt`). Top timing comes
-from the whole sign-off run of commit b0800bd (pending list of 43e4242) on the layout of commit 61633ee (`signoff run signoff/tpe_top.toml -j 8
---record`; `reports/tpe_top/`). Clock figures come from `make clock-figures` at commit 4953d7d: the flat
-netlists of both levels with the whole runs' extracted wires, slow corner, register clock pins of clk_smp.
+against the measured results. Partition timing comes from its whole sign-off run recorded at commit 4d978d1
+(run part-layout-2, `signoff run signoff/tpe_part.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_part/signoff.txt`).
+Top timing comes from the whole sign-off run at commit 4d978d1 on the layout of run top-layout-3
+(`signoff run signoff/tpe_top.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_top/`). Clock figures, flat timing
+and the composed drop come from `make clock-figures`, `make flat-timing` and `make ir-composed` after those two
+runs: the flat netlists of both levels with the whole runs' extracted wires, slow corner, register clock pins of
+clk_smp (`reports/tpe_top/clock_figures_flat.txt`, `flat_timing.txt`, `ir_composed.txt`).
 
 | target | limit | measured | state |
 |---|---|---|---|
-| clk_smp at 155 MHz, all modes closed: partition | slack >= 0 | setup +0.071 ns (func, slow), hold +0.056 ns (fast), shift setup +3.386 ns | met |
-| clk_smp at 155 MHz, all modes closed: top | slack >= 0 | setup -0.130 ns on 3 scan endpoints of partition 3 and -0.058 ns on one scan output (func, slow); every other path met; hold +0.088 ns (fast) | open |
-| insertion delay, clock pin to any sink | <= 5.1 ns | 4.356 ns (flat; partition alone 2.440 ns) | met |
-| trunk latency to each partition clock pin | <= 2.4 ns | 1.945 to 1.951 ns | met |
-| trunk latencies of the four partitions | within 0.1 ns | 0.007 ns | met |
-| skew inside a partition | <= 0.5 ns | 0.433 ns (each of u_part0 to u_part3, flat); sign-off's clock_skew_ns 0.411 ns | met |
-| skew across clk_smp | <= 0.8 ns | 0.747 ns (39,033 registers, 3.609 to 4.356 ns, flat) | met |
-| forwarded ADC clock against its ADC port registers | within 0.3 ns | 0.120 ns (flat, slow); partition alone 0.048 ns (slow), 0.032 ns (typ), 0.024 ns (fast) | met |
+| clk_smp at 155 MHz, all modes closed: partition | slack >= 0 | setup +0.140 ns (func, slow), hold +0.054 ns (fast), shift setup +3.529 ns | met |
+| clk_smp at 155 MHz, all modes closed: top | slack >= 0 | setup +0.095 ns (func, slow), hold +0.101 ns (fast), shift setup +1.317 ns | met |
+| insertion delay, clock pin to any sink | <= 5.1 ns | 4.302 ns (flat; partition alone 2.427 ns) | met |
+| trunk latency to each partition clock pin | <= 2.4 ns | 1.892 to 1.910 ns | met |
+| trunk latencies of the four partitions | within 0.1 ns | 0.018 ns | met |
+| skew inside a partition | <= 0.5 ns | 0.453 ns (each of u_part0 to u_part3, flat); sign-off's clock_skew_ns 0.431 ns | met |
+| skew across clk_smp | <= 0.8 ns | 0.791 ns (39,033 registers, 3.510 to 4.302 ns, flat) | met |
+| forwarded ADC clock against its ADC port registers | within 0.3 ns | 0.116 to 0.117 ns (flat, slow); partition alone 0.054 ns (slow) | met |
 | clk_smp flops behind a regional or local gate | >= 55% | 92.6% (36,133 of 39,033, `make gate-share`) | met |
-| gate enables at both corners, no exception | met | partition: slack check passed at three corners; top: 160 of 160 met (setup +0.399 ns slow, hold +0.380 ns fast), no exception names an enable | met |
-| static IR drop per rail | <= 3% | 0.065% composed (top 0.020% at the partition pins plus partition 0.044%), `make ir-composed`; both levels fed over their top straps and pins, not at bump feed points | met, feed points open |
+| gate enables at both corners, no exception | met | 1,968 of 1,968 met flat (setup +0.304 ns slow, hold +0.300 ns fast), no exception names an enable | met |
+| static IR drop per rail | <= 3% | 0.364% composed at worst (top 0.319% at the pins of u_part2 plus partition 0.045%), both levels fed at their stated feed points; top alone 0.385% | met |
 | accepted pulse fraction, every channel every 128 cycles | 1.0 | 1.0 (partition bench, run workload) | met |
 | merger events per cycle | 1.0 | 1.0 (top bench, run workload) | met |
 
@@ -43,8 +45,13 @@ the block 5,485.4 x 1,742.6 um (3.15:1). The outline follows the measured cell a
 
 Closed:
 
-- `tpe_part` is signed off: the whole run of commit ce6cbfd gives SIGNOFF PASS in both modes at three corners,
-  with DRC (main and extra rules) and LVS clean and 0.045% static drop.
+- `tpe_part` is signed off: the whole run recorded at commit 4d978d1 gives SIGNOFF PASS in both modes at three
+  corners, with DRC (main and extra rules) and LVS clean. Its grid has Metal1 rails, Metal5 and TopMetal1 straps.
+- `tpe_top` is signed off: the whole run at commit 4d978d1 gives SIGNOFF PASS, 30 checks, with levels, DRC, LVS,
+  gate simulation, equivalence, crossings, power and drop among them.
+- Both levels are fed at feed points that the specification states (section 13.1): the top at both ends of each
+  TopMetal2 strap, the partition where the top's straps cross its TopMetal1 pins (`make power-sources`).
+- The flow's final report of the top runs each mode and corner as sign-off does and reads its slacks.
 - Both benches pass at full size in sign-off (partition 12 runs, top 7 runs). Coverage and mutants meet the bars:
   partition lines 99.2%, branches 99.0%, mutants 29 of 30 and 16 of 20; top lines 97.3%, branches 96.0%,
   mutants 26 of 30 and 17 of 20 (the whole runs of both levels).
@@ -54,22 +61,17 @@ Closed:
 
 Open (each row in `signoff/pending` with its figure and cause):
 
-- `tpe_top` is not signed off. Its whole run of commit b0800bd gives SIGNOFF OPEN: 29 checks pass (DRC, LVS,
-  levels, gate simulation, equivalence, crossings, power, drop, clocks, electrical and the rest), slack is open.
-- Top setup in the functional mode at slow: -0.130 ns on three scan inputs of partition 3 and -0.058 ns on one of
-  its scan outputs. The scan ports are on the west edge, 4.3 mm from partition 3, with half a period each way.
-- The partition grid has Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs; the requirements
-  place it on Metal5 and TopMetal1.
+- Flat timing across both levels (`make flat-timing`, `reports/tpe_top/flat_timing.txt`): func setup at slow
+  -0.006 ns on one scan input of partition 3, since flat the port budget counts from the mean arrival over all
+  clk_smp registers; shift recovery at slow -0.371 ns from rst_n through the synchronisers' bypass to partition 3's
+  reset pins under the 25 ns bound. Hold passes flat. Sign-off passes both levels; it does not judge flat timing.
 - The skew table and the accumulator are not at the strip's centre; the residual loop meets where they are.
-- The flow's own final report at the top disagrees with sign-off on hold at the event FIFO's SRAM pins and on the
-  partitions' rst_n endpoints; CI's gate lists these as pending.
+- Reading the shift constraints at the top, the layout tool warns that the partition views cannot tell that
+  rst_n and rst_smp_n switch together; CI's gate lists it as pending.
+- The scan chains between the west-edge ports and partition 3 route with jogs across the strip; their slack moves
+  by about 0.15 ns between layouts of the same flow (run top-layout-3).
 - Size: the block has 208,624 cells and 9.56 mm2 against the estimates of 130,000 cells and 5.7 mm2, and a
   shape of 3.15:1 against about 3.5:1 (a 282 um strip, since narrower strips overflowed global routing).
-- Flat timing across both levels with their extracted wires (`make flat-timing`, `reports/tpe_top/flat_timing.txt`):
-  setup -0.344 ns at slow on the same scan path into partition 3, and hold -0.042 ns (slow) and -0.053 ns (fast) at
-  the top's ring input, where flat the clk_ring mean arrival takes in the partitions' registers.
-- The supplies are fed over the top's TopMetal2 straps and the partition's pins, as sign-off does by default; the
-  specification states no bump feed points yet, so `[power] sources` is not set.
 
 RTL freeze candidate: commit 591a587 (the last RTL change, the two-cycle skew stage); later commits change
 benches, constraints and flow only.
