@@ -31,6 +31,7 @@ clk_smp (`reports/tpe_top/clock_figures_flat.txt`, `flat_timing.txt`, `ir_compos
 | skew inside a partition | <= 0.5 ns | 0.453 ns (each of u_part0 to u_part3, flat); sign-off's clock_skew_ns 0.431 ns | met |
 | skew across clk_smp | <= 0.8 ns | 0.791 ns (39,033 registers, 3.510 to 4.302 ns, flat) | met |
 | forwarded ADC clock against its ADC port registers | within 0.3 ns | 0.116 to 0.117 ns (flat, slow); partition alone 0.054 ns (slow) | met |
+| partition utilization at the start of placement | 62% | 62.70% (`make fp-check`); 69.27% of the rows with the final cells (`make clock-figures`) | met |
 | clk_smp flops behind a regional or local gate | >= 55% | 92.6% (36,133 of 39,033, `make gate-share`) | met |
 | gate enables at both corners, no exception | met | 1,968 of 1,968 met flat (setup +0.304 ns slow, hold +0.300 ns fast), no exception names an enable | met |
 | static IR drop per rail | <= 3% | 0.364% composed at worst (top 0.319% at the pins of u_part2 plus partition 0.045%), both levels fed at their stated feed points; top alone 0.385% | met |
@@ -58,6 +59,8 @@ Closed:
 - The final routed netlists of both levels are proved equal to the RTL (`make part-equiv-final top-equiv-final`).
   The scan chains of the partition (10) and of the block (48) shift a pattern through at 25 MHz (`make scan-flush`).
 - Design review findings DR-01 to DR-16 each have a run; their results stand in `doc/design_review.rst`.
+- `.ci/run` on a clean export of commit 63dcacf, empty HOME: 17 steps passed in 1,166 s. The partition and top
+  DEFs that it built equal those of the signed-off runs byte for byte.
 
 Open (each row in `signoff/pending` with its figure and cause):
 
