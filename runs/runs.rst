@@ -93,4 +93,4 @@ The records:
 - `top-layout-1 <records/top_layout_1.rst>`_: the first routed top and its setup misses.
 - `top-layout-2 <records/top_layout_2.rst>`_: the top's closure round and its whole sign-off run.
 - `part-layout-2 <records/part_layout_2.rst>`_: partition grid on Metal5 and TopMetal1, the top's share of the scan ports, extraction as sign-off's.
-- `top-layout-3 <records/top_layout_3.rst>`_: the top on that partition, its whole sign-off run, flat timing and two changes not kept.
+- `top-layout-3 <records/top_layout_3.rst>`_: the top on that partition, its whole sign-off run, flat timing and three changes not kept.

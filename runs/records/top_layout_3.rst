@@ -47,7 +47,7 @@ after the 25 ns bound: the partition's view counts its own clock latency
 into its reset arcs, the partition's ECO put a delay cell after
 ``rst_smp_n``, and the top's reset buffers are ``sg13g2_buf_1``.
 
-Two flow changes were tried against these and not kept (layouts in
+Three flow changes were tried against these and not kept (layouts in
 ``/var/cache/tpe-topB``, judged by the flow's final report, which equals
 sign-off's timing):
 
@@ -58,6 +58,17 @@ sign-off's timing):
   partitions' reset pins, with setup repair. The repair rebuffered nets that
   the top's own reset synchronisers share, which then missed their recovery
   by 0.520 ns in shift; the functional setup read -0.109 ns.
+
+- An ECO on the routed top that sized the 53 weak drivers of both paths in
+  place (the port buffers of the scan chains and the buffers of the rst_n
+  tree, to ``sg13g2_buf_8``, then to ``sg13g2_buf_4``), with an incremental
+  route of their nets. The placement and routes before the ECO stayed; the
+  incremental route rerouted 247 nets, and a net of the skew stage
+  (``u_skew.read_skew[1]``, 0.50 pF) came out long enough that
+  ``u_skew.evt_data[57]`` missed setup by 0.003 ns at the slow corner. The
+  ECO's repair read that path at +0.007 to +0.061 ns with the layout tool's
+  extraction and stopped; setup margins of 0.05 and 0.1 ns in that repair
+  did not change the outcome. Flat timing was not run on these layouts.
 
 The scan chains between the west-edge ports and partition 3 take 1.6 to
 2.0 ns for 4.3 mm: their routes jog by up to 240 um across the strip, with a
