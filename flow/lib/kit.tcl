@@ -55,10 +55,11 @@ set kit_dont_use    {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ------------------------------------------------------------------------------
 # Routing: extraction rules, antenna diode and row fill. Fill has no decap
 # cells, which break Metal1 spacing (M1.b) in the kit's deck.
-# Extraction as sign-off does it: the kit's openRCX rules and the kit's
-# resistance of each cut in ohms. With the platform's rules and cut values,
-# sign-off read the routed partition up to 0.23 ns slower in setup and 0.11 ns
-# tighter in hold than the flow.
+# Extraction as sign-off does it, at both levels: the kit's openRCX rules and
+# the kit's resistance of each cut in ohms. With the platform's rules and cut
+# values the flow read the top's clock trunk 0.9 ns faster than sign-off, and
+# the routed partition up to 0.23 ns faster in setup and 0.11 ns looser in
+# hold.
 # ------------------------------------------------------------------------------
 set kit_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set kit_cut_ohms  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

@@ -32,3 +32,15 @@ proc buffer_signal_ports {cell keep} {
   }
   detailed_placement
 }
+
+# ------------------------------------------------------------------------------
+# A delay cell after an input port's own buffer, ahead of all its loads, for
+# hold; label names the new cell and net. The port must meet one buffer.
+# ------------------------------------------------------------------------------
+proc delay_port_buffer {port cell label} {
+  set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+  if {[llength $iterms] != 1} { error "$port: [llength $iterms] loads, where one port buffer stands" }
+  set net [[[[lindex $iterms 0] getInst] findITerm X] getNet]
+  insert_buffer -buffer_cell $cell -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+    -buffer_name $label -net_name $label
+}

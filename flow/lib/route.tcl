@@ -66,19 +66,24 @@ proc extract_routed {} {
   extract_parasitics -ext_model_file $::kit_rcx_rules
   set spef [file join $::build extracted.spef]
   write_spef $spef
-  set channel [open $spef]
-  set nominal [read $channel]
-  close $channel
-  file delete $spef
   foreach corner $::loaded_corners {
-    set text $nominal
-    if {![regsub -line {^\*C_UNIT +1(\.0*)? +PF *$} $text "*C_UNIT $::kit_cap_scale($corner) PF" text]} {
-      error "extract_routed: the extracted SPEF has no *C_UNIT 1 PF line"
-    }
-    set channel [open $spef.$corner w]
-    puts -nonewline $channel $text
-    close $channel
+    scale_spef $spef $corner $spef.$corner
     read_spef -corner $corner $spef.$corner
     file delete $spef.$corner
   }
+  file delete $spef
+}
+
+# A copy of a nominal SPEF at one corner: its *C_UNIT of 1 PF becomes the
+# corner's kit_cap_scale in PF
+proc scale_spef {nominal corner out} {
+  set channel [open $nominal]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^\*C_UNIT +1(\.0*)? +PF *$} $text "*C_UNIT $::kit_cap_scale($corner) PF" text]} {
+    error "scale_spef: $nominal has no *C_UNIT 1 PF line"
+  }
+  set channel [open $out w]
+  puts -nonewline $channel $text
+  close $channel
 }

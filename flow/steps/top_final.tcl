@@ -16,8 +16,8 @@ write_stage final
 # heavier than the OpenRCX extraction that sign-off and top_report.tcl use.
 set ::clock_tree_built 1
 read_constraints $sdc(func)
-extraction_setup
-extract_parasitics -ext_model_file $top_rcx_rules
+kit_cut_resistance
+extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $build/final_layout_tool.spef
 read_spef $build/final_layout_tool.spef
 file delete $build/final_layout_tool.spef

@@ -17,25 +17,17 @@ read_def $build/final.def
 
 # ------------------------------------------------------------------------------
 # Extraction as sign-off does it: OpenRCX with the kit's rules and cut values,
-# then wire capacitance at 1.12 of nominal at the slow corner (max RC) and
-# 0.88 at the fast one (min RC). The layout tool's own extraction reads the
-# clock trunk's centre net 1.8 times heavier than OpenRCX.
+# then the corner's wire capacitance (kit.tcl, scale_spef in route.tcl). The
+# layout tool's own extraction reads the clock trunk's centre net 1.8 times
+# heavier than OpenRCX.
 # ------------------------------------------------------------------------------
-array set cap_scale {slow 1.12 fast 0.88 typ 1.0}
-extraction_setup
+kit_cut_resistance
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $top_rcx_rules
+extract_parasitics -ext_model_file $kit_rcx_rules
 set spef $build/final_${mode}_$corner.spef
 write_spef $spef.nominal
-set channel [open $spef.nominal]
-set text [read $channel]
-close $channel
-if {![regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $cap_scale($corner) PF" text]} { error "$spef.nominal: no C_UNIT line" }
-set channel [open $spef w]
-puts -nonewline $channel $text
-close $channel
+scale_spef $spef.nominal $corner $spef
 file delete $spef.nominal
-unset text
 
 # The wires are read ahead of the constraints, whose port delays count from
 # the register nearest the mean clock arrival, and again after them, since

@@ -34,14 +34,8 @@ proc weak_input_ports {} {
 }
 
 proc delay_input_port {port} {
-  set name  [get_full_name $port]
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set iterms [[$bterm getNet] getITerms]
-  if {[llength $iterms] != 1} { error "$name: [llength $iterms] loads, where one port buffer stands" }
-  set net [[[[lindex $iterms 0] getInst] findITerm X] getNet]
-  set tag [string map {[ _ ] _} $name]
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-    -buffer_name port_hold_$tag -net_name port_hold_$tag
+  set name [get_full_name $port]
+  delay_port_buffer $name sg13g2_dlygate4sd1_1 port_hold_[string map {[ _ ] _} $name]
 }
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {

@@ -65,12 +65,7 @@ proc delay_ring_inputs {} {
   set count 0
   foreach bterm [$block getBTerms] {
     if {![regexp {^ring_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
-    set iterms [[$bterm getNet] getITerms]
-    if {[llength $iterms] != 1} { error "ring_in\[$bit\]: [llength $iterms] loads, where one port buffer stands" }
-    set buffer [[lindex $iterms 0] getInst]
-    set net    [[$buffer findITerm X] getNet]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-      -buffer_name ring_in_hold_$bit -net_name ring_in_hold_$bit
+    delay_port_buffer [$bterm getName] sg13g2_dlygate4sd3_1 ring_in_hold_$bit
     incr count
   }
   if {$count == 0} { error "no ring_in port found" }
@@ -110,8 +105,8 @@ proc repair_stage_timing {mode {wires placement}} {
 # extracts again.
 # ------------------------------------------------------------------------------
 proc repair_routed_stage {} {
-  extraction_setup
+  kit_cut_resistance
   layout_repair_routed -setup_margin 0.0 -hold_margin $::hold_margin \
     -design_args "-slew_margin 20 -cap_margin 10" \
-    -extract_args "-ext_model_file $::top_rcx_rules"
+    -extract_args "-ext_model_file $::kit_rcx_rules"
 }

@@ -20,22 +20,9 @@ if {[info exists ::env(FLOW_PART_VIEWS)] && $::env(FLOW_PART_VIEWS) ne ""} {
   set block_dir(tpe_part) $::env(FLOW_PART_VIEWS)
 }
 
-# ------------------------------------------------------------------------------
-# Extraction as sign-off does it: the kit's openRCX rules, and the kit's
-# resistance of each cut in ohms. The platform's rules and cut values read the
-# clock trunk 0.9 ns faster than sign-off.
-# ------------------------------------------------------------------------------
-set top_rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-proc extraction_setup {} {
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-}
-
-# Estimates that foretell that extraction, for repair ahead of routing
+# Estimates that foretell sign-off's extraction (kit.tcl), for repair ahead
+# of routing
 proc estimate_as_extracted {} {
-  set_extraction_rules_file $::top_rcx_rules
-  extraction_setup
+  set_extraction_rules_file $::kit_rcx_rules
+  kit_cut_resistance
 }
