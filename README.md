@@ -62,7 +62,7 @@ Closed:
 - `.ci/run` on a clean export of commit 63dcacf, empty HOME: 17 steps passed in 1,166 s. The partition and top
   DEFs that it built equal those of the signed-off runs byte for byte.
 
-Open (each row in `signoff/pending` with its figure and cause):
+Open: the first three items are rows of `signoff/pending`, each with its figure and cause; the last two are weaknesses that fail no check.
 
 - Flat timing across both levels (`make flat-timing`, `reports/tpe_top/flat_timing.txt`): func setup at slow
   -0.006 ns on one scan input of partition 3, since flat the port budget counts from the mean arrival over all
