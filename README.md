@@ -59,7 +59,7 @@ Closed:
 - The final routed netlists of both levels are proved equal to the RTL (`make part-equiv-final top-equiv-final`).
   The scan chains of the partition (10) and of the block (48) shift a pattern through at 25 MHz (`make scan-flush`).
 - Design review findings DR-01 to DR-16 each have a run; their results stand in `doc/design_review.rst`.
-- `.ci/run` on a clean export of commit 63dcacf, empty HOME: 17 steps passed in 1,166 s. The partition and top
+- `.ci/run` on a clean export of commit b9f5119, empty HOME: 17 steps passed in 1,148 s. The partition and top
   DEFs that it built equal those of the signed-off runs byte for byte.
 
 Open: the first three items are rows of `signoff/pending`, each with its figure and cause; the last two are weaknesses that fail no check.
