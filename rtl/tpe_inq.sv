@@ -13,11 +13,11 @@ module tpe_inq
   // partition side
   input  logic              evt_valid,
   output logic              evt_ready,
-  input  logic [61:0]       evt_data,     // [61:58] channel, [57:14] T U=(44,32,12), [13:0] energy
+  input  logic [EVT_W-1:0]  evt_data,     // [EVT_W-1:58] local channel, [57:14] T U=(44,32,12), [13:0] energy
   input  logic [TW-1:0]     evt_horizon,  // U=(44,32,12)
   // merger side
   output logic              head_valid,
-  output logic [61:0]       head_data,
+  output logic [EVT_W-1:0]  head_data,
   output logic [TW-1:0]     horizon,      // U=(44,32,12)
   input  logic              pop
 );
@@ -43,19 +43,19 @@ module tpe_inq
   assign take_time    = evt_data[57:14];
   assign take_horizon = (take && time_le(take_time, evt_horizon)) ? take_time : evt_horizon;
 
-  logic [NSTAGE-1:0]           st_valid;
-  logic [NSTAGE-1:0][61:0]     st_data;
-  logic [NSTAGE-1:0][TW-1:0]   st_horizon;   // U=(44,32,12)
+  logic [NSTAGE-1:0]            st_valid;
+  logic [NSTAGE-1:0][EVT_W-1:0] st_data;
+  logic [NSTAGE-1:0][TW-1:0]    st_horizon;   // U=(44,32,12)
 
   // The horizon passed on by a stage is the min of the horizon in and the T held there. The
   // first stage takes the min; each later stage receives a horizon already at or below the T
   // of the event it takes over, so it passes its input on.
   for (genvar k = 0; k < NSTAGE; k++) begin : g_stage
-    logic          load;
-    logic [61:0]   load_data;
-    logic [TW-1:0] load_horizon;
-    logic          clk_stage;
-    logic [61:0]   data;
+    logic             load;
+    logic [EVT_W-1:0] load_data;
+    logic [TW-1:0]    load_horizon;
+    logic             clk_stage;
+    logic [EVT_W-1:0] data;
 
     if (k == 0) begin : g_first
       assign load         = take;
@@ -94,23 +94,23 @@ module tpe_inq
   // ---------------------------------------------------------------------------
   // queue: entry 0 is the head, entries shift down on a pop
   // ---------------------------------------------------------------------------
-  logic                      push;
-  logic [61:0]               push_data;
-  logic [DEPTH-1:0]          q_valid;
-  logic [DEPTH-1:0]          q_valid_up;   // the entry above is valid
-  logic [DEPTH-1:0][61:0]    q_data;
-  logic [DEPTH-1:0]          q_load;       // entry takes the pushed event
-  logic [DEPTH-1:0]          q_en;
+  logic                        push;
+  logic [EVT_W-1:0]            push_data;
+  logic [DEPTH-1:0]            q_valid;
+  logic [DEPTH-1:0]            q_valid_up;   // the entry above is valid
+  logic [DEPTH-1:0][EVT_W-1:0] q_data;
+  logic [DEPTH-1:0]            q_load;       // entry takes the pushed event
+  logic [DEPTH-1:0]            q_en;
 
   assign push        = st_valid[NSTAGE-1];
   assign push_data   = st_data[NSTAGE-1];
   assign q_valid_up  = {1'b0, q_valid[DEPTH-1:1]};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic        below;               // every entry below this one is valid
-    logic        clk_entry;
-    logic [61:0] next_data;
-    logic [61:0] data;
+    logic             below;          // every entry below this one is valid
+    logic             clk_entry;
+    logic [EVT_W-1:0] next_data;
+    logic [EVT_W-1:0] data;
 
     if (i == 0) begin : g_head
       assign below = 1'b1;

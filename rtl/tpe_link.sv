@@ -15,7 +15,7 @@ module tpe_link (
   input  logic        link_res_valid,
   input  logic [31:0] link_res_data,
   output logic        link_res_ready,
-  // residuals on clk_smp: [21:16] channel, [15:0] residual W=(16,3,12)
+  // residuals on clk_smp: [21:16] block channel, [15:0] residual W=(16,3,12)
   input  logic        clk_smp,
   input  logic        rst_smp_n,
   output logic        res_valid,

@@ -9,7 +9,7 @@ module tpe_mrg
   input  logic                        scan_en,
   // input queues
   input  logic [NPART-1:0]            head_valid,
-  input  logic [NPART-1:0][61:0]      head_data,
+  input  logic [NPART-1:0][EVT_W-1:0] head_data,   // local channel, T, energy
   input  logic [NPART-1:0][TW-1:0]    horizon,     // U=(44,32,12)
   output logic [NPART-1:0]            pop,
   // event FIFO reservation
@@ -18,7 +18,7 @@ module tpe_mrg
   output logic                        retire,
   // merged event
   output logic                        mrg_valid,
-  output logic [63:0]                 mrg_data,    // [63:58] channel, [57:14] T U=(44,32,12), [13:0] energy
+  output logic [63:0]                 mrg_data,    // [63:58] block channel, [57:14] T U=(44,32,12), [13:0] energy
   output logic [7:0]                  mrg_addr
 );
 
@@ -30,9 +30,13 @@ module tpe_mrg
   endfunction
 
   logic [NPART-1:0][TW-1:0] head_time;   // U=(44,32,12)
+  logic [NPART-1:0][63:0]   head_word;   // event word with the block channel
 
+  // The block channel p * NCH + c is formed beside the compares, off the pop path: it is
+  // wiring at NCH = 8 and 16 and a 4-bit constant add at 12.
   for (genvar i = 0; i < NPART; i++) begin : g_time
-    assign head_time[i] = head_data[i][57:14];
+    assign head_time[i] = head_data[i][EW +: TW];
+    assign head_word[i] = {6'(i * NCH) + 6'(head_data[i][EVT_W-1 -: CHW]), head_data[i][TW+EW-1:0]};
   end
 
   // pairwise order of the heads, ties to the lower partition
@@ -77,14 +81,14 @@ module tpe_mrg
   assign pop    = room ? eligible : '0;
   assign retire = |pop;
 
-  // selected event with its partition number
+  // selected event
   logic [63:0] pick;
 
   always_comb begin
     pick = '0;
     for (int i = 0; i < NPART; i++) begin
       if (pop[i]) begin
-        pick = pick | {2'(i), head_data[i]};
+        pick = pick | head_word[i];
       end
     end
   end

@@ -17,7 +17,7 @@ module tpe_part
   output logic [RING_W-1:0]     ring_out,
   output logic                  evt_valid,
   input  logic                  evt_ready,
-  output logic [EVT_W-1:0]      evt_data,       // [61:58] channel, [57:14] T, [13:0] energy
+  output logic [EVT_W-1:0]      evt_data,       // [EVT_W-1:58] local channel, [57:14] T, [13:0] energy
   output logic [TW-1:0]         evt_horizon,    // U=(44,32,12)
   input  logic                  scan_en,
   input  logic                  test_mode,

@@ -34,19 +34,21 @@ module tpe_part_regs
   localparam logic [12:0] TSC        = 13'h103;
 
   logic            chan_space;
-  logic [4:0]      chan_index;
+  logic [4:0]      chan_index;     // 0 to 31; NCH and above read 0 and ignore writes
+  logic            walk_chan_valid;
   logic            hit_ctrl;
   logic            hit_preset;
   logic            clk_cfg;
   logic [31:0]     chan_rdata;
 
   // address decode
-  assign chan_space    = (cfg_addr[12:8] == 5'd0);
-  assign chan_index    = cfg_addr[7:3];
-  assign chan_cfg_reg  = cfg_addr[2:0];
-  assign walk_wr_start = cfg_wr && cfg_addr[12];
-  assign hit_ctrl      = cfg_wr && (cfg_addr == PART_CTRL);
-  assign hit_preset    = cfg_wr && (cfg_addr == TSC_PRESET);
+  assign chan_space      = (cfg_addr[12:8] == 5'd0);
+  assign chan_index      = cfg_addr[7:3];
+  assign chan_cfg_reg    = cfg_addr[2:0];
+  assign walk_chan_valid = ({1'b0, cfg_addr[11:8]} < 5'(NCH));
+  assign walk_wr_start   = cfg_wr && cfg_addr[12] && walk_chan_valid;
+  assign hit_ctrl        = cfg_wr && (cfg_addr == PART_CTRL);
+  assign hit_preset      = cfg_wr && (cfg_addr == TSC_PRESET);
 
   for (genvar c = 0; c < NCH; c++) begin : g_chan_wr
     assign chan_cfg_wr[c] = cfg_wr && chan_space && (chan_index == 5'(c));

@@ -4,10 +4,11 @@
 package tpe_pkg;
 
   // size
-  localparam int NCH        = 16;          // channels per partition: 8, 12 or 16
-  localparam int CHW        = 4;           // channel number width
+  localparam int NCH        = 8;           // channels per partition: 8, 12 or 16
+  localparam int CHW        = $clog2(NCH); // local channel number width
   localparam int NWALK      = NCH / 4;     // walk SRAMs: one word holds four channels
   localparam int NPART      = 4;
+  localparam int NCH_BLOCK  = NPART * NCH; // block channels p * NCH + c, below 64
 
   // timing of the pickoff, in sample periods
   localparam int LAT_REL    = 40;          // release latency, longer than any crossing-to-request time
@@ -22,11 +23,11 @@ package tpe_pkg;
   localparam int TW         = 44;          // time U=(44,32,12)
   localparam int EW         = 14;          // energy U=(14,14,0)
   localparam int YW         = 15;          // y W=(15,11,3)
-  localparam int EVT_W      = CHW + TW + EW;
+  localparam int EVT_W      = CHW + TW + EW; // partition event: local channel, T, energy
 
   // ring and scan
   localparam int RING_W     = 50;          // op[49:48] hop[47:45] addr[44:32] data[31:0]
-  localparam int NSCAN_PART = 10;          // nine clk_smp chains of about 930 flops, one clk_ring chain
+  localparam int NSCAN_PART = 7;           // six clk_smp chains of about 800 flops, one clk_ring chain
   localparam int NSCAN_TOP  = 8;
   localparam int NSCAN      = NSCAN_TOP + NPART * NSCAN_PART;
 

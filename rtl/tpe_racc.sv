@@ -1,11 +1,13 @@
 // =============================================================================
 // tpe_racc.sv  Per-channel residual accumulator and skew step
 // =============================================================================
-module tpe_racc (
+module tpe_racc
+  import tpe_pkg::*;
+(
   input  logic               clk_smp,
   input  logic               rst_n,
   input  logic               scan_en,
-  // residuals: [21:16] channel, [15:0] residual W=(16,3,12)
+  // residuals: [21:16] block channel, [15:0] residual W=(16,3,12)
   input  logic               res_valid,
   input  logic [21:0]        res_data,
   output logic               res_ready,
@@ -15,38 +17,45 @@ module tpe_racc (
   input  logic               enable,
   // skew step
   output logic               step_valid,
-  output logic [5:0]         step_ch,
+  output logic [5:0]         step_ch,          // below NCH_BLOCK
   output logic signed [23:0] step,             // W=(24,11,12)
-  output logic [15:0]        dropped,          // U=(16,16,0)
+  output logic [15:0]        dropped,          // U=(16,16,0) while disabled or channel NCH_BLOCK and above
   input  logic               dropped_clear
 );
 
-  localparam int NCHAN = 64;
+  localparam int NCHAN = NCH_BLOCK;
+  localparam int IW    = $clog2(NCHAN);          // entry index width
 
   // ---------------------------------------------------------------------------
   // clamp stage, with the loop's write enables decoded a cycle early
   // ---------------------------------------------------------------------------
   logic               take;
+  logic [5:0]         res_ch;
+  logic               res_ch_valid;            // the channel has an entry
   logic               use_res;
+  logic               drop;
   logic signed [15:0] res_in;                  // W=(16,3,12)
   logic [NCHAN-1:0]   sel_next;
 
   logic               c_valid;
-  logic [5:0]         c_ch;
+  logic [IW-1:0]      c_ch;
   logic signed [15:0] c_res;                   // W=(16,3,12), within +/-(8 - 2^-12)
   logic [NCHAN-1:0]   c_sel;
   logic               clk_clamp;
 
-  assign take    = res_valid && res_ready;
-  assign use_res = take && enable;
-  assign res_in  = res_data[15:0];
+  assign take         = res_valid && res_ready;
+  assign res_ch       = res_data[21:16];
+  assign res_ch_valid = ({1'b0, res_ch} < 7'(NCHAN));
+  assign use_res      = take && enable && res_ch_valid;
+  assign drop         = take && !(enable && res_ch_valid);
+  assign res_in       = res_data[15:0];
 
-  always_comb begin
-    sel_next = '0;
-    sel_next[res_data[21:16]] = use_res;
+  // A channel with no entry selects none, so that it is never folded onto another.
+  for (genvar c = 0; c < NCHAN; c++) begin : g_sel
+    assign sel_next[c] = use_res && (res_ch == 6'(c));
   end
 
-  // taken whenever a residual comes; dropped while disabled
+  // taken whenever a residual comes; dropped while disabled or for a channel with no entry
   always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       res_ready <= 1'b0;
@@ -59,8 +68,8 @@ module tpe_racc (
       c_sel     <= sel_next;
       // a clear keeps the residual dropped in its own cycle
       if (dropped_clear) begin
-        dropped <= {15'd0, take && !enable};
-      end else if (take && !enable && (dropped != 16'hFFFF)) begin
+        dropped <= {15'd0, drop};
+      end else if (drop && (dropped != 16'hFFFF)) begin
         dropped <= dropped + 16'd1;
       end
     end
@@ -74,7 +83,7 @@ module tpe_racc (
   );
 
   always_ff @(posedge clk_clamp) begin
-    c_ch  <= res_data[21:16];
+    c_ch  <= res_ch[IW-1:0];
     c_res <= (res_in == 16'sh8000) ? 16'sh8001 : res_in;
   end
 
@@ -136,7 +145,7 @@ module tpe_racc (
   // step: (acc + 2^(K+G-1)) >>> (K+G), acc itself for K+G = 0
   // ---------------------------------------------------------------------------
   logic               p_valid;
-  logic [5:0]         p_ch;
+  logic [IW-1:0]      p_ch;
   logic signed [23:0] p_sum;                   // W=(24,11,12)
   logic               clk_sum;
 
@@ -188,7 +197,7 @@ module tpe_racc (
   );
 
   always_ff @(posedge clk_step) begin
-    step_ch <= p_ch;
+    step_ch <= 6'(p_ch);
     step    <= shifted[23:0];
   end
 

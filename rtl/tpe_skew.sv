@@ -9,7 +9,7 @@ module tpe_skew
   input  logic               scan_en,
   // merged event
   input  logic               mrg_valid,
-  input  logic [63:0]        mrg_data,     // [63:58] channel, [57:14] T U=(44,32,12), [13:0] energy
+  input  logic [63:0]        mrg_data,     // [63:58] block channel, [57:14] T U=(44,32,12), [13:0] energy
   input  logic [7:0]         mrg_addr,
   input  logic [31:0]        tsc_offset,   // U=(32,32,0)
   // event with link time, toward the event FIFO
@@ -18,17 +18,18 @@ module tpe_skew
   output logic [7:0]         evt_addr,
   // ring access
   input  logic               ring_wr,
-  input  logic [5:0]         ring_ch,
+  input  logic [5:0]         ring_ch,      // NCH_BLOCK and above: ignored
   input  logic [15:0]        ring_wdata,   // W=(16,3,12)
   input  logic [5:0]         read_ch,
-  output logic [15:0]        read_data,    // W=(16,3,12)
+  output logic [15:0]        read_data,    // W=(16,3,12), 0 for NCH_BLOCK and above
   // step from the residual accumulator
   input  logic               step_valid,
-  input  logic [5:0]         step_ch,
+  input  logic [5:0]         step_ch,      // below NCH_BLOCK
   input  logic signed [23:0] step          // W=(24,11,12)
 );
 
-  localparam int NSKEW = NPART * 16;      // channel field {partition, channel[3:0]}
+  localparam int NSKEW = NCH_BLOCK;
+  localparam int IW    = $clog2(NSKEW);  // entry index width
   localparam logic signed [24:0] SKEW_MAX = 25'sd32767;   // 8 - 2^-12
 
   logic signed [15:0] skew [NSKEW];       // W=(16,3,12)
@@ -40,7 +41,7 @@ module tpe_skew
   logic signed [24:0] step_diff;          // W=(25,12,12)
   logic signed [15:0] step_new;           // W=(16,3,12)
 
-  assign step_old  = skew[step_ch];
+  assign step_old  = skew[step_ch[IW-1:0]];
   assign step_diff = {{9{step_old[15]}}, step_old} - {step[23], step};
 
   always_comb begin
@@ -85,14 +86,14 @@ module tpe_skew
     assign skew[c] = value;
   end
 
-  assign read_data = skew[read_ch];
+  assign read_data = ({1'b0, read_ch} < 7'(NSKEW)) ? skew[read_ch[IW-1:0]] : 16'd0;
 
   // ---------------------------------------------------------------------------
   // link time = T + sext(skew[ch]) + tsc_offset * 2^12, modulo 2^44, in two stages:
   // the skew read beside T + tsc_offset * 2^12, then the skew add
   // ---------------------------------------------------------------------------
   logic               read_valid;
-  logic [5:0]         read_chan;
+  logic [5:0]         read_chan;          // block channel
   logic [13:0]        read_energy;        // U=(14,14,0)
   logic [7:0]         read_addr;
   logic [TW-1:0]      read_base;          // U=(44,32,12) T + tsc_offset * 2^12
@@ -123,7 +124,7 @@ module tpe_skew
     read_energy <= mrg_data[13:0];
     read_addr   <= mrg_addr;
     read_base   <= mrg_data[57:14] + {tsc_offset, 12'd0};
-    read_skew   <= skew[mrg_data[63:58]];
+    read_skew   <= skew[mrg_data[58 +: IW]];
   end
 
   assign link_time = read_base + {{(TW-16){read_skew[15]}}, read_skew};
@@ -139,5 +140,9 @@ module tpe_skew
     evt_data <= {read_chan, link_time, read_energy};
     evt_addr <= read_addr;
   end
+
+  // the merger and the accumulator send only channels that have an entry
+  assert property (@(posedge clk_smp) disable iff (!rst_n) mrg_valid |-> ({1'b0, mrg_data[63:58]} < 7'(NSKEW)));
+  assert property (@(posedge clk_smp) disable iff (!rst_n) step_valid |-> ({1'b0, step_ch} < 7'(NSKEW)));
 
 endmodule

@@ -27,7 +27,7 @@ module tpe_sq
 );
 
   // Entries are kept in order, smallest key at entry 0, valid entries packed from entry 0.
-  // Key = {T, channel}: (b - a) mod 2^48 in [1, 2^47) orders T modulo 2^44, then the channel.
+  // Key = {T, channel}: (b - a) mod 2^KW in [1, 2^(KW-1)) orders T modulo 2^44, then the channel.
   localparam int N  = SQ_DEPTH;
   localparam int KW = TW + CHW;
 

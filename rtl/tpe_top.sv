@@ -143,10 +143,10 @@ module tpe_top
   // ---------------------------------------------------------------------------
   // partitions
   // ---------------------------------------------------------------------------
-  logic [NPART-1:0]         part_evt_valid;
-  logic [NPART-1:0]         part_evt_ready;
-  logic [NPART-1:0][61:0]   part_evt_data;
-  logic [NPART-1:0][TW-1:0] part_evt_horizon;
+  logic [NPART-1:0]            part_evt_valid;
+  logic [NPART-1:0]            part_evt_ready;
+  logic [NPART-1:0][EVT_W-1:0] part_evt_data;      // local channel, T, energy
+  logic [NPART-1:0][TW-1:0]    part_evt_horizon;   // U=(44,32,12)
 
   tpe_part u_part0 (
     .clk_smp     (clk_smp),
@@ -237,10 +237,10 @@ module tpe_top
   // ---------------------------------------------------------------------------
   // input queues and merge
   // ---------------------------------------------------------------------------
-  logic [NPART-1:0]         head_valid;
-  logic [NPART-1:0][61:0]   head_data;
-  logic [NPART-1:0][TW-1:0] horizon;
-  logic [NPART-1:0]         pop;
+  logic [NPART-1:0]            head_valid;
+  logic [NPART-1:0][EVT_W-1:0] head_data;
+  logic [NPART-1:0][TW-1:0]    horizon;            // U=(44,32,12)
+  logic [NPART-1:0]            pop;
 
   for (genvar p = 0; p < NPART; p++) begin : g_inq
     localparam int FAR = ((p == 0) || (p == NPART - 1)) ? 1 : 0;

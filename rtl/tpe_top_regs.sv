@@ -55,7 +55,8 @@ module tpe_top_regs (
   // STATUS: a write clears the dropped-residual count
   assign dropped_clear = cfg_wr && (cfg_addr == ADDR_STATUS);
 
-  // skew write port
+  // skew write port: SKEW spans 0x000 to 0x03F, and the table holds only the block
+  // channels below NCH_BLOCK; it ignores a write above them and reads 0 there
   // The raw value -32768 lies outside the symmetric range and is stored as -32767.
   assign skew_wr    = cfg_wr && hit_skew;
   assign skew_ch    = cfg_addr[5:0];

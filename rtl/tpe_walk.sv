@@ -20,7 +20,7 @@ module tpe_walk
   input  logic [31:0]               tsc,            // U=(32,32,0)
   // table write from the register ring
   input  logic                      wr_start,
-  input  logic [11:0]               wr_addr,        // channel*256 + bin
+  input  logic [11:0]               wr_addr,        // channel*256 + bin, channel below NCH
   input  logic [15:0]               wr_data,        // W=(16,3,12)
   output logic                      wr_pend,
   // to the sorting queue
@@ -39,6 +39,7 @@ module tpe_walk
   // captured at the end of stage 2 with no logic in between, and stage 3 selects the lane and
   // forms T.
   localparam int NR = NWALK;
+  localparam int SW = CHW - 2;                      // SRAM select: channel / 4
 
   // table write request
   logic                  wr_clk;
@@ -96,7 +97,7 @@ module tpe_walk
   );
 
   always_ff @(posedge wr_clk) begin
-    wr_ch   <= wr_addr[11:8];
+    wr_ch   <= wr_addr[8 +: CHW];
     wr_bin  <= wr_addr[7:0];
     wr_word <= wr_data;
   end
@@ -136,8 +137,8 @@ module tpe_walk
     logic [7:0]  addr_q;
     logic [63:0] cap_q;
 
-    assign rd_hit[r] = in_valid && (in_ch[CHW-1:2] == 2'(r));
-    assign wr_hit[r] = wr_go && (wr_ch[CHW-1:2] == 2'(r));
+    assign rd_hit[r] = in_valid && (in_ch[CHW-1:2] == SW'(r));
+    assign wr_hit[r] = wr_go && (wr_ch[CHW-1:2] == SW'(r));
 
     tpe_cg u_cg_ram (
       .clk     (clk),
@@ -178,7 +179,7 @@ module tpe_walk
     // read data straight into registers at the macro pins
     tpe_cg u_cg_cap (
       .clk     (clk),
-      .en      (valid[2] && (ch[2][CHW-1:2] == 2'(r))),
+      .en      (valid[2] && (ch[2][CHW-1:2] == SW'(r))),
       .scan_en (scan_en),
       .gclk    (cap_clk[r])
     );
@@ -190,7 +191,7 @@ module tpe_walk
     assign cap[r] = cap_q;
   end
 
-  // lane channel[1:0] of the word
+  // lane channel mod 4 of the word
   assign ram_din = {4{wr_word}};
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
@@ -270,5 +271,8 @@ module tpe_walk
   end
 
   assign busy = (|valid) || ins_valid || wr_pend || wr_done;
+
+  // the register decode starts no table write for a channel at or above NCH
+  assert property (@(posedge clk_smp) disable iff (!rst_n) wr_start |-> ({1'b0, wr_addr[11:8]} < 5'(NCH)));
 
 endmodule

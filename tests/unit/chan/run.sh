@@ -6,7 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=tests/unit/chan
-build=$root/build/chan
+build=${BUILD_DIR:-$root/build/chan}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl=$(grep '^rtl/' "$root/$here/files.f")
 status=0

@@ -20,32 +20,32 @@ module tpe_part_load_tb;
     logic [EW-1:0]  energy;
   } event_t;
 
-  logic                 clk_smp = 1'b0;
-  logic                 clk_ring = 1'b0;
-  logic                 rst_n;
-  logic                 rst_smp_n;
-  logic                 clk_adc;
-  logic [10*NCH-1:0]    adc_data;
-  logic [RING_W-1:0]    ring_in = '0;
-  logic [RING_W-1:0]    ring_out;
-  logic                 evt_valid;
-  logic                 evt_ready = 1'b1;
-  logic [EVT_W-1:0]     evt_data;
-  logic [TW-1:0]        evt_horizon;
-  logic [7:0]           scan_out;
+  logic                  clk_smp = 1'b0;
+  logic                  clk_ring = 1'b0;
+  logic                  rst_n;
+  logic                  rst_smp_n;
+  logic                  clk_adc;
+  logic [10*NCH-1:0]     adc_data;
+  logic [RING_W-1:0]     ring_in = '0;
+  logic [RING_W-1:0]     ring_out;
+  logic                  evt_valid;
+  logic                  evt_ready = 1'b1;
+  logic [EVT_W-1:0]      evt_data;
+  logic [TW-1:0]         evt_horizon;
+  logic [NSCAN_PART-1:0] scan_out;
 
-  int                   errors = 0;
-  int                   delivered = 0;
-  int                   pulses = 0;
-  int                   table_writes = 0;
-  logic                 writing = 1'b1;
-  int                   amp [NCH];
-  logic [15:0]          walk_entry [NCH];
-  logic [31:0]          start [NCH][ROUNDS];
-  logic                 running = 1'b0;
-  event_t               pending [$];
-  logic [TW-1:0]        last_time;
-  logic                 have_last = 1'b0;
+  int                    errors = 0;
+  int                    delivered = 0;
+  int                    pulses = 0;
+  int                    table_writes = 0;
+  logic                  writing = 1'b1;
+  int                    amp [NCH];
+  logic [15:0]           walk_entry [NCH];
+  logic [31:0]           start [NCH][ROUNDS];
+  logic                  running = 1'b0;
+  event_t                pending [$];
+  logic [TW-1:0]         last_time;
+  logic                  have_last = 1'b0;
 
   always #3.2255 clk_smp = ~clk_smp;
   always #25 clk_ring = ~clk_ring;
@@ -66,7 +66,7 @@ module tpe_part_load_tb;
     .evt_horizon (evt_horizon),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (8'd0),
+    .scan_in     ('0),
     .scan_out    (scan_out)
   );
 
@@ -163,7 +163,7 @@ module tpe_part_load_tb;
     return e;
   endfunction
 
-  logic [31:0]          base = '0;
+  logic [31:0]           base = '0;
 
   initial begin
     rst_n     = 1'b1;

@@ -5,8 +5,9 @@
 module tpe_part_smoke_tb;
   import tpe_pkg::*;
 
-  localparam int CH_A = 5;
-  localparam int CH_B = 9;
+  localparam int CH_A = 5;                   // walk SRAM 1, lane 1
+  localparam int CH_B = 2;                   // walk SRAM 0, lane 2
+  localparam int CH_GHOST = CH_A + 8;        // absent below NCH = 16; at NCH = 8 its low three bits are CH_A
   localparam int LEVEL = 100;                // flat ADC level; level + pulse stays below 1024
   localparam int NP = 12;
 
@@ -14,27 +15,27 @@ module tpe_part_smoke_tb;
   localparam int PULSE_A [NP] = '{0, 300, 800, 900, 700, 400, 200, 100, 50, 0, 0, 0};
   localparam int PULSE_B [NP] = '{0, 0, 0, 200, 600, 800, 600, 300, 150, 60, 0, 0};
 
-  logic                 clk_smp = 1'b0;
-  logic                 clk_ring = 1'b0;
-  logic                 rst_n;
-  logic                 rst_smp_n;
-  logic                 clk_adc;
-  logic [10*NCH-1:0]    adc_data;
-  logic [RING_W-1:0]    ring_in = '0;
-  logic [RING_W-1:0]    ring_out;
-  logic                 evt_valid;
-  logic [EVT_W-1:0]     evt_data;
-  logic [TW-1:0]        evt_horizon;
-  logic [7:0]           scan_out;
-  logic                 sync_in = 1'b0;
+  logic                  clk_smp = 1'b0;
+  logic                  clk_ring = 1'b0;
+  logic                  rst_n;
+  logic                  rst_smp_n;
+  logic                  clk_adc;
+  logic [10*NCH-1:0]     adc_data;
+  logic [RING_W-1:0]     ring_in = '0;
+  logic [RING_W-1:0]     ring_out;
+  logic                  evt_valid;
+  logic [EVT_W-1:0]      evt_data;
+  logic [TW-1:0]         evt_horizon;
+  logic [NSCAN_PART-1:0] scan_out;
+  logic                  sync_in = 1'b0;
 
-  int                   errors = 0;
-  int                   delivered = 0;
-  logic [31:0]          start;               // first sample of the pulses
-  logic                 pulsing = 1'b0;
-  logic [TW-1:0]        exp_time [2];
-  logic [CHW-1:0]       exp_ch [2];
-  logic [EW-1:0]        exp_energy [2];
+  int                    errors = 0;
+  int                    delivered = 0;
+  logic [31:0]           start;               // first sample of the pulses
+  logic                  pulsing = 1'b0;
+  logic [TW-1:0]         exp_time [2];
+  logic [CHW-1:0]        exp_ch [2];
+  logic [EW-1:0]         exp_energy [2];
 
   always #3.2255 clk_smp = ~clk_smp;
   always #25 clk_ring = ~clk_ring;
@@ -55,7 +56,7 @@ module tpe_part_smoke_tb;
     .evt_horizon (evt_horizon),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (8'd0),
+    .scan_in     ('0),
     .scan_out    (scan_out)
   );
 
@@ -165,11 +166,25 @@ module tpe_part_smoke_tb;
     ring(RING_WRITE, 13'h100, 32'd4, rdata);
     ring(RING_WRITE, 13'h1000 + 13'(CH_A * 256 + (pulse_energy(CH_A) >> 4)), 32'h0000_0800, rdata);
     ring(RING_WRITE, 13'h1000 + 13'(CH_B * 256 + (pulse_energy(CH_B) >> 4)), 32'h0000_F000, rdata);
+    // A table write for a channel that the partition does not have is ignored; CH_A's
+    // event shows it when CH_GHOST would alias onto CH_A.
+    if (CH_GHOST >= NCH) begin
+      ring(RING_WRITE, 13'h1000 + 13'(CH_GHOST * 256 + (pulse_energy(CH_A) >> 4)), 32'h0000_7000, rdata);
+    end
 
     // enable both channels once the baseline has settled, and read one back
     repeat (400) @(negedge clk_smp);
     ring(RING_WRITE, 13'(CH_A * 8), 32'h41, rdata);
     ring(RING_WRITE, 13'(CH_B * 8), 32'h41, rdata);
+    // channel registers above NCH read 0 and ignore writes
+    if (CH_GHOST >= NCH) begin
+      ring(RING_WRITE, 13'(CH_GHOST * 8), 32'h40, rdata);
+      ring(RING_READ, 13'(CH_GHOST * 8), 32'd0, rdata);
+      if (rdata != 32'd0) begin
+        $error("CH_CTRL of channel %0d read %h", CH_GHOST, rdata);
+        errors++;
+      end
+    end
     ring(RING_READ, 13'(CH_A * 8), 32'd0, rdata);
     if (rdata != 32'h41) begin
       $error("CH_CTRL read %h", rdata);
@@ -244,7 +259,7 @@ module tpe_part_smoke_tb;
           $error("event %h, expected ch %0d T %h energy %0d", evt_data, exp_ch[delivered], exp_time[delivered], exp_energy[delivered]);
           errors++;
         end else begin
-          $display("event ch %0d T %h energy %0d at tsc %0d", evt_data[61:58], evt_data[57:14], evt_data[13:0], dut.tsc);
+          $display("event ch %0d T %h energy %0d at tsc %0d", evt_data[EVT_W-1 -: CHW], evt_data[EW +: TW], evt_data[EW-1:0], dut.tsc);
         end
         delivered++;
       end

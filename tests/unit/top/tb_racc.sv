@@ -3,6 +3,9 @@
 // =============================================================================
 `timescale 1ns/1ps
 module tb_racc;
+  import tpe_pkg::*;
+
+  localparam int NB = NCH_BLOCK;          // channels with an entry; the field reaches 63
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -20,6 +23,7 @@ module tb_racc;
   logic [5:0]         step_ch;
   logic signed [23:0] step;
   logic [15:0]        dropped;
+  logic               dropped_clear = 1'b0;
 
   tpe_racc u_racc (
     .clk_smp    (clk),
@@ -34,7 +38,8 @@ module tb_racc;
     .step_valid (step_valid),
     .step_ch    (step_ch),
     .step       (step),
-    .dropped    (dropped)
+    .dropped       (dropped),
+    .dropped_clear (dropped_clear)
   );
 
   // skew table
@@ -93,7 +98,9 @@ module tb_racc;
     int shift;
     res_valid = 1'b1;
     res_data  = {ch[5:0], value[15:0]};
-    if (!enable) begin
+    if (dropped_clear) begin
+      model_dropped = (!enable || ch >= NB) ? 1 : 0;
+    end else if (!enable || ch >= NB) begin
       if (model_dropped < 65535) model_dropped++;
     end else begin
       r = (value == -32768) ? -32767 : value;
@@ -149,11 +156,12 @@ module tb_racc;
     end
   end
 
+  // every address of the field: the channels without an entry read 0
   task automatic check_skew(input string what);
     for (int c = 0; c < 64; c++) begin
       read_ch = 6'(c);
       #0.1;
-      if (int'($signed(read_data)) != model_skew[c]) begin
+      if (int'($signed(read_data)) != ((c < NB) ? model_skew[c] : 0)) begin
         $error("%s: skew[%0d] = %0d, expected %0d", what, c, $signed(read_data), model_skew[c]);
         errors++;
       end
@@ -197,7 +205,7 @@ module tb_racc;
         end
         idle(2);
         // leave every entry empty before K changes
-        for (int c = 0; c < 64; c++) begin
+        for (int c = 0; c < NB; c++) begin
           while (model_count[c] != 0) send(c, int'($urandom_range(0, 65535)) - 32768);
         end
         idle(6);
@@ -205,7 +213,7 @@ module tb_racc;
     end
     check_skew("all shifts");
 
-    // random residuals, random channels, a step that meets a ring write
+    // random residuals over the whole channel field, a step that meets a ring write
     k = 4'd1;
     g = 2'd2;
     for (int n = 0; n < 3000; n++) begin
@@ -218,6 +226,61 @@ module tb_racc;
     end
     idle(6);
     check_skew("random");
+
+    // Residuals for channels NB and 63, which have no entry, amid valid ones: each is counted
+    // as dropped and leaves every entry as it was. With K = 1, channels 0 and NB - 1 wait one
+    // residual short of a step, so that at NCH = 8 channel 32 or 63 folded onto its low five
+    // bits would step them at once. At NCH = 16 every channel number has an entry.
+    for (int c = 0; c < NB; c++) begin
+      while (model_count[c] != 0) send(c, int'($urandom_range(0, 65535)) - 32768);
+    end
+    idle(6);
+    k = 4'd1;
+    g = 2'd0;
+    check_skew("before the absent channels");
+    if (NB < 64) begin
+      int dropped_before;
+      int steps_before;
+      dropped_before = int'(dropped);
+      steps_before   = steps_seen;
+      send(0, 4000);
+      send(NB - 1, -4000);
+      send(NB, 32767);
+      send(5, 100);
+      send(63, -32768);
+      send(NB, 32767);
+      send(63, 32767);
+      send(5, 100);
+      idle(6);
+      if (steps_seen != steps_before + 1) begin
+        $error("%0d steps amid the absent channels, expected 1 (channel 5)", steps_seen - steps_before);
+        errors++;
+      end
+      // four residuals went to channels without an entry
+      if (int'(dropped) != dropped_before + 4 || int'(dropped) != model_dropped) begin
+        $error("dropped %0d, expected %0d", dropped, dropped_before + 4);
+        errors++;
+      end
+      check_skew("absent channels");
+      send(0, 4000);
+      send(NB - 1, -4000);
+      idle(6);
+      if (steps_seen != steps_before + 3) begin
+        $error("channels 0 and %0d did not step after their second residual", NB - 1);
+        errors++;
+      end
+      check_skew("after the absent channels");
+
+      // a clear in the cycle of a dropped residual leaves a count of one
+      dropped_clear = 1'b1;
+      send(63, 1);
+      dropped_clear = 1'b0;
+      idle(2);
+      if (dropped != 16'd1 || model_dropped != 1) begin
+        $error("dropped %0d after a clear with a dropped residual, expected 1", dropped);
+        errors++;
+      end
+    end
 
     // disabled: taken and dropped
     enable = 1'b0;
