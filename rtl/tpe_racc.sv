@@ -75,9 +75,12 @@ module tpe_racc
     end
   end
 
+  // The gate opens on every residual taken while enabled, whatever its channel: the channel
+  // comes from the residual FIFO's words, a clk_link crossing under a path delay bound,
+  // and no gate enable may sit under an exception.
   tpe_cg u_cg_clamp (
     .clk     (clk_smp),
-    .en      (use_res),
+    .en      (take && enable),
     .scan_en (scan_en),
     .gclk    (clk_clamp)
   );
