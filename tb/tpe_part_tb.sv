@@ -36,7 +36,14 @@ module tpe_part_tb;
   // stimulus record kinds, [63:60]
   localparam logic [3:0] S_PULSE = 4'h1;
   localparam logic [3:0] S_PED   = 4'h2;
+  localparam logic [3:0] S_TRAIN = 4'h3;    // the template repeated until the channel's next record
   localparam logic [3:0] S_END   = 4'hF;
+
+  // expected event record: {alt T, flags, crossing, 2'b0, channel[3:0], T, energy}
+  localparam int EXP_W   = 144;
+  localparam int F_OPT   = 96;              // optional: passed over when it does not come
+  localparam int F_LAT   = 97;              // the latency bound applies
+  localparam int F_ALT   = 98;              // the alternative T in [143:100] is accepted too
 
   // horizon of an idle partition: LAT_REL + WALK_MAX samples behind tsc, from a state up to 2 cycles old;
   // in reset the H of tsc = 0 less that lag
@@ -54,7 +61,7 @@ module tpe_part_tb;
   logic [11:0]  tmpl [0:TMPL_COUNT*TMPL_LEN-1];   // W=(12,11,0)
   logic [63:0]  stim [0:MAX_STIM-1];
   logic [159:0] ctl  [0:MAX_CTL-1];
-  logic [95:0]  expv [0:MAX_EXP-1];               // {crossing, latency flag, optional flag, evt_data}
+  logic [EXP_W-1:0] expv [0:MAX_EXP-1];
 
   string test;
   bit    trace;                                   // +trace prints every event handed over
@@ -129,6 +136,8 @@ module tpe_part_tb;
   int          ring_max_edges;
   int          lat_checked;
   int          lat_max;
+  int          alt_exp;             // expected events with two values of T
+  int          alt_taken;           // of those, events that took the entry from before the write
   bit          smp_in_reset;        // rst_smp_n low at the last edge, or low since the edge before
   bit          held_valid;          // evt_valid high and evt_ready low in the previous cycle
   realtime     smp_rst_ns;          // last fall of rst_smp_n
@@ -139,7 +148,7 @@ module tpe_part_tb;
   realtime     ring_edge_ns;        // last clk_ring rising edge
   realtime     wr_taken_ns;         // clk_ring edge that sampled the last write
   realtime     wr_resp_ns;          // clk_ring edge that registered its response
-  logic [61:0] held_data;
+  logic [EVT_W-1:0] held_data;
 
   // timed controls, in cycle order
   logic [3:0]  tm_kind [MAX_CTL];
@@ -160,7 +169,9 @@ module tpe_part_tb;
   int          ptmpl  [NCH];
   int          pamp   [NCH];
   bit          pact   [NCH];
+  bit          ptrain [NCH];
   int          sp;
+  int          case_nch;            // NCH that the case files were made for
 
   function automatic void miss(input string msg);
     misses++;
@@ -188,6 +199,7 @@ module tpe_part_tb;
     v = ped[ch];
     if (pact[ch]) begin
       k = n - pstart[ch];
+      if (ptrain[ch] && k >= 0) k = k % TMPL_LEN;
       if (k >= 0 && k < TMPL_LEN) begin
         tv = int'($signed(tmpl[ptmpl[ch] * TMPL_LEN + k]));
         v = v + ((pamp[ch] * tv + 128) >>> 8);
@@ -251,6 +263,8 @@ module tpe_part_tb;
     ring_max_edges = 0;
     lat_checked    = 0;
     lat_max        = 0;
+    alt_exp        = 0;
+    alt_taken      = 0;
     smp_in_reset   = 1;
     held_valid     = 0;
     held_data      = '0;
@@ -273,13 +287,10 @@ module tpe_part_tb;
     for (int ch = 0; ch < NCH; ch++) begin
       ped[ch]    = 100;
       pact[ch]   = 0;
+      ptrain[ch] = 0;
       pstart[ch] = 0;
       ptmpl[ch]  = 0;
       pamp[ch]   = 0;
-    end
-    if (NCH != 16) begin
-      $display("BENCH FAIL: the cases are written for NCH = 16, the package has %0d", NCH);
-      $finish;
     end
     $readmemh("tests/cases/part/templates.hex", tmpl);
     path = {"tests/cases/part/", test, "_stim.hex"};
@@ -290,6 +301,7 @@ module tpe_part_tb;
     $readmemh(path, expv);
 
     end_cycle = -1;
+    case_nch  = -1;
     tm_n = 0;
     sy_n = 0;
     ih_n = 0;
@@ -297,6 +309,7 @@ module tpe_part_tb;
       if ($isunknown(ctl[i][159:100])) break;
       if (ctl[i][159:156] == K_END) begin
         end_cycle = int'(ctl[i][155:128]);
+        case_nch  = int'(ctl[i][63:32]);
         break;
       end
       case (ctl[i][159:156])
@@ -324,20 +337,29 @@ module tpe_part_tb;
     bad_files = (end_cycle <= 0) || $isunknown(tmpl[0]);
     for (int i = 0; i < MAX_STIM && !bad_files; i++) begin
       if (stim[i][63:60] === S_END) break;
-      if (stim[i][63:60] === S_PULSE) begin
+      if ($isunknown(stim[i]) || int'(stim[i][31:28]) >= NCH) begin
+        bad_files = 1;
+      end else if (stim[i][63:60] === S_PULSE) begin
         pulses_in++;
-      end else if (stim[i][63:60] !== S_PED) begin
+      end else if (stim[i][63:60] !== S_PED && stim[i][63:60] !== S_TRAIN) begin
         bad_files = 1;
       end
     end
     for (int i = 0; i < MAX_EXP && !bad_files; i++) begin
-      if (expv[i] === {96{1'b1}}) break;
-      if ($isunknown(expv[i])) bad_files = 1;
+      if (expv[i] === {EXP_W{1'b1}}) break;
+      if ($isunknown(expv[i]) || int'(expv[i][61:58]) >= NCH || expv[i][63:62] != 2'b00) bad_files = 1;
+      if (expv[i][F_ALT]) alt_exp++;
       events_exp++;
     end
     if (bad_files) begin
       $display("BENCH FAIL: case files of run %s missing or unreadable", test);
       $error("run %s has no case files", test);
+      $finish;
+    end
+    if (case_nch != NCH) begin
+      $display("BENCH FAIL: the cases of run %s are made for NCH = %0d, the package has NCH = %0d", test,
+               case_nch, NCH);
+      $error("run %s made for another NCH", test);
       $finish;
     end
     $display("run %s: %0d cycles, %0d pulses, %0d expected events, clk_smp %0.3f ns", test, end_cycle,
@@ -381,8 +403,9 @@ module tpe_part_tb;
 
     // ADC words for the sample taken at the next edge
     while (stim[sp][63:60] != S_END && int'(stim[sp][59:32]) <= cyc + 1) begin
-      if (stim[sp][63:60] == S_PULSE) begin
+      if (stim[sp][63:60] == S_PULSE || stim[sp][63:60] == S_TRAIN) begin
         pact[stim[sp][31:28]]   = 1;
+        ptrain[stim[sp][31:28]] = (stim[sp][63:60] == S_TRAIN);
         pstart[stim[sp][31:28]] = int'(stim[sp][59:32]);
         ptmpl[stim[sp][31:28]]  = int'(stim[sp][27:22]);
         pamp[stim[sp][31:28]]   = int'(stim[sp][21:10]);
@@ -468,8 +491,8 @@ module tpe_part_tb;
         if (evt_valid !== 1'b0 && evt_valid !== 1'b1) miss("evt_valid unknown");
         // while valid is 1 and ready is 0, valid stays 1 and the data do not change
         if (held_valid && (evt_valid !== 1'b1 || evt_data !== held_data)) begin
-          miss($sformatf("event ch %0d T %011h withdrawn or changed while evt_ready was low", held_data[61:58],
-                         held_data[57:14]));
+          miss($sformatf("event ch %0d T %011h withdrawn or changed while evt_ready was low",
+                         held_data[58 +: CHW], held_data[57:14]));
         end
         held_valid = (evt_valid === 1'b1) && (evt_ready !== 1'b1);
         held_data  = evt_data;
@@ -513,53 +536,70 @@ module tpe_part_tb;
     end
   endtask
 
+  // evt_data of an expected record, and the same with its alternative T
+  function automatic logic [EVT_W-1:0] exp_word(input int i);
+    return {expv[i][58 +: CHW], expv[i][57:0]};
+  endfunction
+
+  function automatic logic [EVT_W-1:0] exp_alt(input int i);
+    return {expv[i][58 +: CHW], expv[i][143:100], expv[i][13:0]};
+  endfunction
+
+  function automatic bit exp_match(input int i, input logic [EVT_W-1:0] data);
+    return (data == exp_word(i)) || (expv[i][F_ALT] && data == exp_alt(i));
+  endfunction
+
   task automatic take_event();
-    logic [61:0] want;
-    bit          optional;
-    bit          latency;
-    logic [31:0] crossing;
-    int          lat;
+    logic [EVT_W-1:0] want;
+    bit               latency;
+    logic [31:0]      crossing;
+    int               lat;
     if ($isunknown(evt_data)) begin
       miss("evt_data unknown on a handshake");
       return;
     end
     events_out++;
-    if (trace) $display("event cycle %0d tsc %08h: ch %0d T %011h E %0d", cyc, tsc_b, evt_data[61:58],
+    if (trace) $display("event cycle %0d tsc %08h: ch %0d T %011h E %0d", cyc, tsc_b, evt_data[58 +: CHW],
                         evt_data[57:14], evt_data[13:0]);
     if (hvalid && !t_le(hmax, evt_data[57:14])) begin
-      miss($sformatf("event ch %0d T %011h below an earlier evt_horizon %011h", evt_data[61:58],
+      miss($sformatf("event ch %0d T %011h below an earlier evt_horizon %011h", evt_data[58 +: CHW],
                      evt_data[57:14], hmax));
     end
     // optional events that did not come are passed over
-    while (ep < events_exp) begin
-      want     = expv[ep][61:0];
-      optional = expv[ep][62];
-      if (evt_data == want || !optional) break;
-      ep++;
-    end
+    while (ep < events_exp && expv[ep][F_OPT] && !exp_match(ep, evt_data)) ep++;
     if (ep >= events_exp) begin
-      miss($sformatf("event %0d not expected: ch %0d T %011h E %0d", events_out, evt_data[61:58],
+      miss($sformatf("event %0d not expected: ch %0d T %011h E %0d", events_out, evt_data[58 +: CHW],
                      evt_data[57:14], evt_data[13:0]));
       return;
     end
-    latency  = expv[ep][63];
+    want     = exp_word(ep);
+    latency  = expv[ep][F_LAT];
     crossing = expv[ep][95:64];
-    if (evt_data == want) begin
+    if (exp_match(ep, evt_data)) begin
       events_ok++;
+      if (expv[ep][F_ALT]) alt_taken += (evt_data == want) ? 0 : 1;
       if (latency) begin
         lat = int'(tsc_b - crossing);
         lat_checked++;
         if (lat > lat_max) lat_max = lat;
         if (lat > LATENCY_MAX) begin
-          miss($sformatf("event ch %0d crossing %08h out %0d cycles after its crossing", want[61:58], crossing, lat));
+          miss($sformatf("event ch %0d crossing %08h out %0d cycles after its crossing", want[58 +: CHW],
+                         crossing, lat));
         end
       end
     end else begin
-      miss($sformatf("event %0d: ch %0d T %011h E %0d, expected ch %0d T %011h E %0d", ep, evt_data[61:58],
-                     evt_data[57:14], evt_data[13:0], want[61:58], want[57:14], want[13:0]));
+      if (expv[ep][F_ALT]) begin
+        miss($sformatf("event %0d: ch %0d T %011h E %0d, expected ch %0d T %011h or %011h E %0d", ep,
+                       evt_data[58 +: CHW], evt_data[57:14], evt_data[13:0], want[58 +: CHW], want[57:14],
+                       expv[ep][143:100], want[13:0]));
+      end else begin
+        miss($sformatf("event %0d: ch %0d T %011h E %0d, expected ch %0d T %011h E %0d", ep,
+                       evt_data[58 +: CHW], evt_data[57:14], evt_data[13:0], want[58 +: CHW], want[57:14],
+                       want[13:0]));
+      end
       // go on from the expected event that matches, if any
       for (int j = ep + 1; j < events_exp && j < ep + 64; j++) begin
-        if (expv[j][61:0] == evt_data) begin
+        if (exp_match(j, evt_data)) begin
           ep = j;
           break;
         end
@@ -808,7 +848,7 @@ module tpe_part_tb;
     wait (started);
     wait (cyc >= end_cycle && ring_done);
     repeat (4) @(posedge clk_smp);
-    while (ep < events_exp && expv[ep][62]) ep++;
+    while (ep < events_exp && expv[ep][F_OPT]) ep++;
     if (ep < events_exp) begin
       miss($sformatf("%0d expected events never came, first ch %0d T %011h", events_exp - ep,
                      expv[ep][61:58], expv[ep][57:14]));
@@ -819,6 +859,10 @@ module tpe_part_tb;
     $display("run %s: %0d events out, %0d pulses in, %0d checked against %0d cycles of latency (longest %0d),",
              test, events_out, pulses_in, lat_checked, LATENCY_MAX, lat_max);
     $display("run %s: %0d ring accesses, longest response %0d clk_ring edges", test, ring_acc, ring_max_edges);
+    if (alt_exp > 0) begin
+      $display("run %s: %0d events may take a walk entry from before or after a write, %0d took it from before",
+               test, alt_exp, alt_taken);
+    end
     if (test == "workload") begin
       $display("FIGURE accepted_pulse_fraction %0.6f", real'(events_ok) / real'(pulses_in));
     end

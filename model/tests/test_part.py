@@ -223,28 +223,28 @@ class EarlyNegativeCase4(unittest.TestCase):
     def test_first_y_negative(self):
         f = Feed()
         settle(f)
-        f.enable([9], d=1, f=0x80)
+        f.enable([5], d=1, f=0x80)
         settle(f, 20)
-        b = f.p.channels[9].base
+        b = f.p.channels[5].base
         x = [100] * w.NCH
         # s = 20 (at threshold, not above) enters the baseline
-        x[9] = 120
+        x[5] = 120
         f.p.step(x)
-        self.assertEqual(f.p.channels[9].base, w.base_update(b, 120, 4))
-        b = f.p.channels[9].base
+        self.assertEqual(f.p.channels[5].base, w.base_update(b, 120, 4))
+        b = f.p.channels[5].base
         # s = 30 triggers, y(n_t) = 15 - 20 < 0, and the trigger sample stays out of the baseline
-        x[9] = 130
+        x[5] = 130
         f.p.step(x)
-        self.assertEqual(f.p.channels[9].base, b)
+        self.assertEqual(f.p.channels[5].base, b)
         evs = settle(f, 200)
         self.assertEqual(evs, [])
-        self.assertEqual(f.p.timeouts[9], 1)
-        self.assertEqual(f.p.lost[9], 0)
-        self.assertEqual(f.p.pulses_triggered[9], 1)
+        self.assertEqual(f.p.timeouts[5], 1)
+        self.assertEqual(f.p.lost[5], 0)
+        self.assertEqual(f.p.pulses_triggered[5], 1)
         # a later pulse is taken as usual
-        evs = f.pulse({9: [600, 900, 800, 600, 400, 250, 160, 120]})
+        evs = f.pulse({5: [600, 900, 800, 600, 400, 250, 160, 120]})
         self.assertEqual(len(evs), 1)
-        self.assertEqual(f.p.timeouts[9], 1)
+        self.assertEqual(f.p.timeouts[5], 1)
 
 
 class BusyEnd(unittest.TestCase):
@@ -330,15 +330,15 @@ class Latency(unittest.TestCase):
     def test_full_burst_within_105(self):
         fd = Feed()
         settle(fd)
-        fd.enable(range(16))
+        fd.enable(range(w.NCH))
         settle(fd, 20)
         shape = [600, 900, 800, 600, 400, 250, 160, 120]
         t0 = fd.p.cycle
         tsc0 = fd.p.tsc
         out = []
         for r in range(6):
-            out += fd.pulse({ch: shape for ch in range(16)}, tail=120)
-        self.assertEqual(len(out), 96)
+            out += fd.pulse({ch: shape for ch in range(w.NCH)}, tail=120)
+        self.assertEqual(len(out), 6 * w.NCH)
         for e in out:
             crossing_cycle = t0 + (e.crossing - tsc0)
             self.assertLessEqual(e.out_cycle - crossing_cycle, 105)
@@ -346,17 +346,17 @@ class Latency(unittest.TestCase):
     def test_horizon_nondecreasing_and_kept(self):
         fd = Feed()
         settle(fd)
-        fd.enable(range(16))
-        fd.p.walk = [[(ch * 2000 - 16000) & 0xFFFF] * 256 for ch in range(16)]
+        fd.enable(range(w.NCH))
+        fd.p.walk = [[(ch * 4000 - 16000) & 0xFFFF] * 256 for ch in range(w.NCH)]
         settle(fd, 20)
         shape = [600, 900, 800, 600, 400, 250, 160, 120]
         hs = []
         evs = []
-        for k in range(1200):
+        for k in range(2200):
             x = list(fd.ped)
-            for ch in range(16):
+            for ch in range(w.NCH):
                 j = (k - 3 * ch) % 128
-                if j < len(shape) and k < 1000:
+                if j < len(shape) and k < 2000:
                     x[ch] = shape[j]
             ev = fd.p.step(x, ready=(k % 7 != 3))
             hs.append(fd.p.horizon)
@@ -407,32 +407,33 @@ class LostAndDiscard(unittest.TestCase):
     def test_discard_at_age_max(self):
         f = Feed()
         settle(f)
-        f.enable(range(16))
+        f.enable(range(w.NCH))
         settle(f, 20)
         f.ready = False
         shape = [600, 900, 800, 600, 400, 250, 160, 120]
-        f.pulse({ch: shape for ch in range(16)}, tail=128)
-        f.pulse({ch: shape for ch in range(16)}, tail=1200)
+        for _ in range(3):
+            f.pulse({ch: shape for ch in range(w.NCH)}, tail=128)
+        f.flat(1200)
         # queue and output register hold SQ_DEPTH + 1 events; the rest are discarded at AGE_MAX
         held = w.SQ_DEPTH + 1
-        self.assertEqual(sum(f.p.lost), 32 - held)
+        self.assertEqual(sum(f.p.lost), 3 * w.NCH - held)
         f.ready = True
         evs = settle(f, 200)
         self.assertEqual(len(evs), held)
         self.assertEqual([e.key() for e in evs], [e.key() for e in expected_order(evs)])
-        evs = f.pulse({ch: shape for ch in range(16)})
-        self.assertEqual(len(evs), 16)
+        evs = f.pulse({ch: shape for ch in range(w.NCH)})
+        self.assertEqual(len(evs), w.NCH)
 
 
 class Order(unittest.TestCase):
     def test_equal_crossings_dr06(self):
         f = Feed()
         settle(f)
-        f.enable(range(16))
+        f.enable(range(w.NCH))
         settle(f, 20)
         shape = [600, 900, 800, 600, 400, 250, 160, 120]
-        evs = f.pulse({ch: shape for ch in (9, 3, 12)})
-        self.assertEqual([e.ch for e in evs], [3, 9, 12])
+        evs = f.pulse({ch: shape for ch in (5, 3, 7)})
+        self.assertEqual([e.ch for e in evs], [3, 5, 7])
         self.assertEqual(len({e.t for e in evs}), 1)
 
     def test_walk_reorders(self):
@@ -454,14 +455,14 @@ class Order(unittest.TestCase):
         f.p.write(0x102, 1)
         f.flat(1, sync=True)
         self.assertEqual(f.p.tsc, 0xFFFFFFFF - 60)
-        f.enable(range(16))
+        f.enable(range(w.NCH))
         settle(f, 20)
         shape = [600, 900, 800, 600, 400, 250, 160, 120]
         evs = []
         for r in range(4):
-            evs += f.pulse({ch: [100] * (ch % 5) + shape for ch in range(16)}, tail=120)
+            evs += f.pulse({ch: [100] * (ch % 5) + shape for ch in range(w.NCH)}, tail=120)
         evs += settle(f, 200)
-        self.assertEqual(len(evs), 64)
+        self.assertEqual(len(evs), 4 * w.NCH)
         self.assertEqual([e.key() for e in evs], [e.key() for e in expected_order(evs)])
         crossings = [e.crossing for e in evs]
         self.assertTrue(any(c > 0xFFFFFF00 for c in crossings) and any(c < 0x100 for c in crossings))
@@ -490,6 +491,23 @@ class Registers(unittest.TestCase):
         p.step([100] * w.NCH)
         p.reset()
         self.assertEqual(p.horizon, 0xFFFFFFCE000)
+
+    def test_addresses_of_absent_channels(self):
+        # channel registers and walk entries of a channel at or above NCH read 0 and ignore writes
+        p = Partition(walk_fill=0)
+        p.write(8 * w.NCH + 1, 55)
+        p.write(0x1000 + 256 * w.NCH + 3, 0x1234)
+        p.write(0x1000 + 256 * 15 + 255, 0x4321)
+        self.assertEqual(p.read(8 * w.NCH + 1), 0)
+        self.assertEqual(p.read(1), 20)
+        self.assertEqual([p.walk[ch][3] for ch in range(w.NCH)], [0] * w.NCH)
+        self.assertEqual([p.walk[ch][255] for ch in range(w.NCH)], [0] * w.NCH)
+
+    def test_queue_depth_follows_the_size(self):
+        self.assertEqual(Partition().sq_depth, w.NCH + 4)
+        self.assertEqual(Partition(nch=16).sq_depth, 20)
+        self.assertEqual(w.CHW, 3 if w.NCH == 8 else 4)
+        self.assertEqual(w.NWALK, w.NCH // 4)
 
     def test_counter_clear_and_saturate(self):
         p = Partition()

@@ -115,13 +115,76 @@ class Evaluation(unittest.TestCase):
         sc = self.small()
         base, _ = S.evaluate(sc)
         e = base.delivered[0]
-        lines = S.exp_lines(base.delivered, set(), {id(e)})
+        lines = S.exp_lines(base.delivered, set(), {id(e)}, {id(e): 0x123456789AB})
         v = int(lines[0], 16)
-        self.assertEqual(v >> 64, e.crossing)
-        self.assertEqual((v >> 62) & 3, S.E_LATENCY)
-        self.assertEqual(v & ((1 << 62) - 1), (e.ch << 58) | (e.t << 14) | e.energy)
-        self.assertEqual(lines[-1], "f" * 24)
+        self.assertEqual(len(lines[0]), S.EXP_DIGITS)
+        self.assertEqual((v >> 64) & 0xFFFFFFFF, e.crossing)
+        self.assertEqual((v >> 96) & 0xF, S.E_LATENCY | S.E_ALT)
+        self.assertEqual(v >> 100, 0x123456789AB)
+        self.assertEqual(v & ((1 << 64) - 1), (e.ch << 58) | (e.t << 14) | e.energy)
+        plain = int(S.exp_lines(base.delivered, set())[1], 16)
+        self.assertEqual(plain >> 96, 0)
+        self.assertEqual(lines[-1], "f" * S.EXP_DIGITS)
         self.assertLess(e.t, 1 << w.TW)
+
+    def test_end_record_names_nch(self):
+        sc = self.small()
+        base, _ = S.evaluate(sc)
+        end = int(S.ctl_lines(sc, base)[-1], 16)
+        self.assertEqual(end >> 156, S.K_END)
+        self.assertEqual((end >> 32) & 0xFFFFFFFF, w.NCH)
+
+
+class Trains(unittest.TestCase):
+    def test_train_repeats_until_the_next_record(self):
+        sc = S.Scenario("t", 300)
+        sc.train(10, 2, S.T_TOGGLE_GAP)
+        sc.train(10 + 2 * S.TMPL_LEN + 5, 2, S.T_TOGGLE_GAP, 0)
+        x = sc.adc()[2]
+        tm = S.TEMPLATES[S.T_TOGGLE_GAP]
+        for k in range(2 * S.TMPL_LEN + 5):
+            self.assertEqual(x[10 + k], 100 + tm[k % S.TMPL_LEN])
+        self.assertEqual(x[10 + 2 * S.TMPL_LEN + 5:], [100] * (len(x) - 10 - 2 * S.TMPL_LEN - 5))
+        recs = [int(r, 16) for r in S.stim_lines(sc)]
+        self.assertEqual([r >> 60 for r in recs], [S.S_PED] * w.NCH + [S.S_TRAIN, S.S_TRAIN, S.S_END])
+
+    def test_gap_template_restarts_the_run(self):
+        tm = S.TEMPLATES[S.T_TOGGLE_GAP]
+        # four samples at or below threshold after the last high one, the last of them 20
+        self.assertEqual(tm[59], 50)
+        self.assertEqual(tm[60:], [0, 0, 0, 20])
+        self.assertEqual(sum(1 for v in tm if v == 50), 30)
+
+
+class WalkEither(unittest.TestCase):
+    def case(self, write_at):
+        # every channel pulses on bin 255 (walk_shift 0); a write to channel 3's entry lands near its read
+        sc = S.Scenario("either", 1400)
+        t = sc.group([(0x1000 + 256 * ch + 255, 0x100 * (ch + 1)) for ch in range(w.NCH)]
+                     + [(ch * 8, 0x41) for ch in range(w.NCH)], 200)
+        for ch in range(w.NCH):
+            sc.pulse(t + 100 + 9 * ch, ch, 0, 400)
+        sc.write(0x1000 + 256 * 3 + 255, 0x7FF, write_at, write_at + 150)
+        return sc
+
+    def test_write_far_from_the_read_gives_one_value(self):
+        sc = self.case(1100)
+        base, _ = S.evaluate(sc, walk_either=True)
+        self.assertEqual(base.alt_t, {})
+        self.assertEqual(len(base.delivered), w.NCH)
+
+    def test_write_across_the_read_gives_two_values(self):
+        sc = self.case(0)
+        t = sc.ops[0].deadline
+        sc.ops[-1].start = t + 100 + 27 + 30
+        sc.ops[-1].deadline = sc.ops[-1].start + 150
+        base, _ = S.evaluate(sc, walk_either=True)
+        (k, alt), = base.alt_t.items()
+        e = [e for e in base.delivered if id(e) == k][0]
+        self.assertEqual(e.ch, 3)
+        self.assertEqual(abs(alt - e.t), 0x7FF - 0x400)
+        with self.assertRaises(ValueError):
+            S.evaluate(sc)
 
 
 if __name__ == "__main__":

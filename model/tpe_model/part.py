@@ -33,7 +33,7 @@ Stable API (imported by the top model):
         .lost[ch], .timeouts[ch], .pulses_triggered[ch]
         .busy_channels(), .idle()
     expected_order(events) -> events in T order, ties to the lower channel
-    evt_data(event) -> 62-bit evt_data word
+    evt_data(event) -> evt_data word of CHW + 58 bits
 """
 
 from dataclasses import dataclass, field
@@ -113,7 +113,7 @@ class Event:
 
 
 def evt_data(ev):
-    """Partition evt_data: [61:58] channel, [57:14] T, [13:0] energy."""
+    """Partition evt_data: [CHW+57:58] local channel, [57:14] T, [13:0] energy."""
     return (ev.ch << 58) | (ev.t << 14) | ev.energy
 
 
@@ -186,6 +186,7 @@ class Partition:
         if nch not in (8, 12, 16):
             raise ValueError("NCH is 8, 12 or 16")
         self.nch = nch
+        self.sq_depth = nch + 4
         self.timing = timing
         self.channels = [Channel(i) for i in range(nch)]
         # SRAM content survives a reset; None marks an entry never written
@@ -423,7 +424,7 @@ class Partition:
                 p.end_cycle = t + self.timing.discard_end
 
     def _arbitrate(self, t, tsc):
-        room = len(self.sq) + len(self._pending_sq) + len(self.inflight) + 1 <= w.SQ_DEPTH
+        room = len(self.sq) + len(self._pending_sq) + len(self.inflight) + 1 <= self.sq_depth
         best = None
         for ch, p in self._held(t):
             if p.granted or p.discarded:
@@ -468,7 +469,7 @@ class Partition:
             self.sq.append(ev)
         self._pending_sq = self._entering
         self._entering = []
-        if len(self.sq) > w.SQ_DEPTH:
+        if len(self.sq) > self.sq_depth:
             raise AssertionError("sorting queue overflow")
 
         # H(t): the largest age of a request held in cycle t, pending or granted

@@ -11,8 +11,10 @@ cycle c-1's successor, so that evt_ready of cycle c is set after edge c.
 
 ADC words.  x(ch, c) = clamp(ped(ch, c) + delta, 0, 1023), where delta is
 (amp * tmpl[k] + 128) >>> 8 for the latest pulse of that channel, started at
-cycle c - k, while 0 <= k < TMPL_LEN, else 0.  Templates are W=(12,11,0) integers;
-with amp = 256 a template gives its own values.
+cycle c - k, while 0 <= k < TMPL_LEN, else 0.  A train repeats its template
+every TMPL_LEN samples (k taken modulo TMPL_LEN) until the channel's next pulse
+or train.  Templates are W=(12,11,0) integers; with amp = 256 a template gives
+its own values.
 
 Ring accesses run one at a time in list order.  An access starts at the first
 clk_ring edge after cycle `start` and after the previous access's response,
@@ -25,7 +27,7 @@ import math
 from dataclasses import dataclass
 
 from . import words as w
-from .part import Partition, TIMING_SWEEP, expected_order, evt_data
+from .part import Partition, TIMING_SWEEP, expected_order
 
 TMPL_LEN = 64
 TMPL_COUNT = 32
@@ -55,10 +57,12 @@ K_READ_AFTER = 0xF
 S_END = 0xF
 S_PULSE = 0x1
 S_PED = 0x2
+S_TRAIN = 0x3
 
-# expected-event flags (bits [63:62] of the event record)
+# expected-event flags (bits [99:96] of the event record)
 E_OPTIONAL = 0x1
 E_LATENCY = 0x2
+E_ALT = 0x4                  # the alternative T in bits [143:100] is accepted too
 LATENCY_MAX = 105            # cycles from edge c to evt_valid, evt_ready high, pulses 128 apart
 
 
@@ -137,6 +141,10 @@ def build_templates():
     # 30: fine time at its saturation on a pedestal of FINE_SAT_PED, baseline exact, shift 4, D = 2,
     # f = 255/256: s = -500, 20, s(n_t), 20 gives y0 >= 8191 raw and y1 = -1 raw, so q13 = 8191
     t.append(_pad(_fine_sat()[0]))
+    # 31: 27 with four low samples at its end: a channel that retriggers every 3 or 4 samples has a
+    # free sample at or below threshold in each repeat, which restarts its run; the last sample, 20,
+    # makes y(n_t) of the first trigger of the next repeat negative with D = 2 and f = 1/8
+    t.append([50 if k % 2 and k < 60 else 20 if k == TMPL_LEN - 1 else 0 for k in range(TMPL_LEN)])
     while len(t) < TMPL_COUNT:
         t.append([0] * TMPL_LEN)
     for tm in t:
@@ -160,6 +168,7 @@ T_TOGGLE = 27
 T_SPIKE = 28
 T_RETRIG = 29
 T_FINE_SAT = 30
+T_TOGGLE_GAP = 31
 FINE_SAT_PED_AFTER = _fine_sat()[1]
 
 
@@ -194,6 +203,7 @@ class Scenario:
         self.ped0 = [ped] * nch
         self.peds = []           # (cycle, ch, value)
         self.pulses = []         # (cycle, ch, tmpl, amp)
+        self.trains = []         # (cycle, ch, tmpl, amp): the template repeated until the next pulse or train
         self.ops = []            # RingOp, in issue order
         self.timed = []          # (cycle, kind, value)
         self.comment = []
@@ -201,6 +211,9 @@ class Scenario:
     # stimulus
     def pulse(self, cycle, ch, tmpl, amp=256):
         self.pulses.append((cycle, ch, tmpl, amp))
+
+    def train(self, cycle, ch, tmpl, amp=256):
+        self.trains.append((cycle, ch, tmpl, amp))
 
     def set_ped(self, cycle, ch, value):
         self.peds.append((cycle, ch, value))
@@ -275,7 +288,7 @@ class Scenario:
                 ped[ch][i] = v
         x = [row[:] for row in ped]
         starts = {}
-        for c, ch, tm, amp in self.pulses:
+        for c, ch, tm, amp in self.pulses + self.trains:
             starts.setdefault(ch, []).append(c)
         for ch in starts:
             if len(set(starts[ch])) != len(starts[ch]):
@@ -286,6 +299,12 @@ class Scenario:
             stop = min(c + TMPL_LEN, later[0] if later else n, n)
             for i in range(c, stop):
                 x[ch][i] = ped[ch][i] + pulse_delta(tm, amp, i - c)
+        for c, ch, tm, amp in self.trains:
+            later = [s for s in starts[ch] if s > c]
+            stop = min(later[0] if later else n, n)
+            delta = [pulse_delta(tm, amp, k) for k in range(TMPL_LEN)]
+            for i in range(c, stop):
+                x[ch][i] = ped[ch][i] + delta[(i - c) % TMPL_LEN]
         for ch in range(self.nch):
             x[ch] = [max(0, min(1023, v)) for v in x[ch]]
         return x
@@ -383,13 +402,21 @@ def tsc_window(sc, result, op_index):
     return result.tsc_trace[op.start + RING_MIN_CYCLES], result.tsc_trace[op.deadline]
 
 
-def evaluate(sc, sync_offset=0, sweep=TIMING_SWEEP, allow_optional=False):
+def evaluate(sc, sync_offset=0, sweep=TIMING_SWEEP, allow_optional=False, walk_either=False):
     """Run every timing corner; return the first run, the optional-event set and the read values.
 
     The read values map each K_READ op to the sorted list of values that the corners
     give.  Raises ValueError when the corners disagree on a mandatory result.  With
     allow_optional, events that only some corners deliver are optional, and the first
-    run is a corner that delivers every one of them."""
+    run is a corner that delivers every one of them.
+
+    With walk_either, an event whose walk read falls inside the window of a table write
+    to its entry may take the entry from before or after the write: the corners must
+    agree on every event's channel, crossing, energy and place in the order, and may
+    give two values of T, which differ in the walk entry alone.  base.alt_t maps such an
+    event (by id) to its other T."""
+    if walk_either and allow_optional:
+        raise ValueError("walk_either and allow_optional do not go together")
     runs = []
     for timing in sweep:
         for mode in ("early", "late"):
@@ -397,7 +424,7 @@ def evaluate(sc, sync_offset=0, sweep=TIMING_SWEEP, allow_optional=False):
                 continue
             runs.append(((timing, mode), run_model(sc, timing, mode, sync_offset)))
     def sig(ev):
-        return (ev.ch, ev.t, ev.energy)
+        return (ev.ch, ev.crossing, ev.energy) if walk_either else (ev.ch, ev.t, ev.energy)
 
     if allow_optional:
         # the expected list is that of a corner whose events include every other corner's
@@ -439,6 +466,18 @@ def evaluate(sc, sync_offset=0, sweep=TIMING_SWEEP, allow_optional=False):
             mand = [s for s in base_list if s not in optional]
             if lst != mand:
                 raise ValueError(f"{sc.name}: mandatory events differ in {key}")
+    base.alt_t = {}
+    if walk_either:
+        for k, e in enumerate(base.delivered):
+            times = {r.delivered[k].t for _, r in runs}
+            raws = {r.delivered[k].walk_raw for _, r in runs}
+            if len(times) > 2:
+                raise ValueError(f"{sc.name}: event of channel {e.ch} at crossing {e.crossing:#x} takes "
+                                 f"{len(times)} values of T over the corners")
+            if len(times) == 2:
+                if len(raws) != 2:
+                    raise ValueError(f"{sc.name}: two values of T from one walk entry")
+                base.alt_t[id(e)] = (times - {e.t}).pop()
     base.values = values
     return base, optional
 
@@ -467,6 +506,8 @@ def stim_lines(sc):
     recs = []
     for c, ch, tm, amp in sc.pulses:
         recs.append((c, 0, (S_PULSE << 60) | (c << 32) | (ch << 28) | (tm << 22) | (amp << 10)))
+    for c, ch, tm, amp in sc.trains:
+        recs.append((c, 0, (S_TRAIN << 60) | (c << 32) | (ch << 28) | (tm << 22) | (amp << 10)))
     for ch, v in enumerate(sc.ped0):
         recs.append((0, 1, (S_PED << 60) | (ch << 28) | v))
     for c, ch, v in sc.peds:
@@ -531,19 +572,30 @@ def ctl_lines(sc, result):
             lines.append(f"{ctl_word(op.kind, op.start, op.deadline, 0, op.addr, op.data, 0):040x}")
     for c, kind, v in sorted(sc.timed):
         lines.append(f"{ctl_word(kind, c, c, 0, 0, v, 0):040x}")
-    lines.append(f"{ctl_word(K_END, sc.cycles, sc.cycles):040x}")
+    # the end record carries the NCH that the case was made for
+    lines.append(f"{ctl_word(K_END, sc.cycles, sc.cycles, 0, 0, sc.nch, 0):040x}")
     return lines
 
 
-def exp_lines(events, optional, latency=frozenset()):
-    """{crossing[31:0], flags[1:0], evt_data[61:0]}: bit 63 asks for the latency check, bit 62 optional."""
+EXP_DIGITS = 36
+
+
+def exp_lines(events, optional, latency=frozenset(), alt_t=None):
+    """{alt_t[43:0], flags[3:0], crossing[31:0], 2'b0, channel[3:0], T[43:0], energy[13:0]}.
+
+    Flags: bit 96 optional, bit 97 latency check, bit 98 the alternative T is accepted too.
+    The channel field is four bits wide at every NCH."""
     lines = []
     for e in events:
         flag = E_OPTIONAL if (e.ch, e.t, e.energy) in optional else 0
         if id(e) in latency:
             flag |= E_LATENCY
-        lines.append(f"{(e.crossing << 64) | (flag << 62) | evt_data(e):024x}")
-    lines.append("f" * 24)
+        alt = (alt_t or {}).get(id(e))
+        if alt is not None:
+            flag |= E_ALT
+        rec = ((alt or 0) << 100) | (flag << 96) | (e.crossing << 64) | (e.ch << 58) | (e.t << 14) | e.energy
+        lines.append(f"{rec:0{EXP_DIGITS}x}")
+    lines.append("f" * EXP_DIGITS)
     return lines
 
 

@@ -11,7 +11,7 @@ unsigned ones as non-negative integers.  A value out of its word's range is a
 fault of the caller and raises ValueError.
 
 Stable API (imported by the top model):
-    constants  NCH CHW LAT_REL AGE_W AGE_MAX CFD_SEARCH WALK_MAX STUCK_LEN
+    constants  NCH CHW NWALK LAT_REL AGE_W AGE_MAX CFD_SEARCH WALK_MAX STUCK_LEN
                SQ_DEPTH RING_W TW EW TSC_W T_MOD TSC_MOD FINE_ONE
     sext(v, bits), to_unsigned(v, bits), check_signed(v, bits), check_unsigned(v, bits)
     sat_sym(v, bits)
@@ -25,10 +25,10 @@ Stable API (imported by the top model):
     clamp_shift(cfg), clamp_d(cfg), clamp_l(cfg)
 """
 
-# sizes and constants
-NCH = 16
-CHW = 4
-NWALK = NCH // 4
+# sizes and constants; NCH is the package's channels per partition (8, 12 or 16)
+NCH = 8
+CHW = (NCH - 1).bit_length()        # $clog2(NCH)
+NWALK = NCH // 4                    # walk SRAM c / 4 holds channel c in lane c mod 4
 LAT_REL = 40
 AGE_W = 10
 AGE_MAX = 960
