@@ -66,9 +66,9 @@ if {$tpe_mode eq "func"} {
 
   # ----------------------------------------------------------------------------
   # Scan ports carry nothing here. The block's pins give each clk_smp chain
-  # half a period each way, and 4.3 mm of strip lie between the west-edge
-  # scan ports and partition 3: its repeaters take 1.1 to 1.3 ns at the slow
-  # corner. The top keeps 4.8 ns of each clk_smp scan input and 4.6 ns of
+  # half a period each way, and up to 3.5 mm of strip lie between the
+  # west-edge scan ports and partition 3's scan pins, a chain of repeaters.
+  # The top keeps 4.8 ns of each clk_smp scan input and 4.6 ns of
   # each output; the clk_ring chain keeps half its period.
   # ----------------------------------------------------------------------------
   set ring_half [expr {$ring_period / 2.0}]

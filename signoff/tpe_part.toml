@@ -62,7 +62,7 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 # Scan data ports carry nothing in the functional mode. The top keeps 4.8 ns of
-# each clk_smp scan input and 4.6 ns of each output for 4.3 mm of strip from
+# each clk_smp scan input and 4.6 ns of each output for 3.5 mm of strip from
 # the west-edge ports to partition 3; the clk_ring chain keeps half its period.
 [[timing.port]]
 name      = ["scan_*"]

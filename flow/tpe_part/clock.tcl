@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 lassign [core_box] core_llx core_lly core_urx core_ury
 
 # ------------------------------------------------------------------------------
-# Clock entry: the root buffer three rows under the clk_smp pin in the middle
-# of the north edge, the regional gate beside it
+# Clock entry: the root buffer three rows under the clk_smp pin, at the west
+# end of the column beside the SRAM pair, the regional gate beside it
 # ------------------------------------------------------------------------------
 lassign [pin_centre clk_smp] entry_x entry_y
 set entry_y [expr {$core_ury - 3 * $kit_row_height}]

@@ -4,16 +4,17 @@
 
 # ------------------------------------------------------------------------------
 # Outline. The rows give the standard cells, scan flops included, 62% of the
-# area that the SRAMs and their halos leave. The width makes the block about
-# 3.4:1: four partitions with three 40 um channels, a 40 um west channel and
-# a 40 um east margin, under the top's strip of about 194 um, so that
-# (4 w + 200) / (area / w + 194) = 3.4. The width never falls below the SRAM
-# stack with a 200 um column beside it, nor the height below the stack with a
+# area that the SRAMs and their halos leave. The width makes the block 3.5:1:
+# four partitions with three 40 um channels, a 40 um west channel and a 40 um
+# east margin, under the top's strip and over its south gap, together about
+# 295 um (section Floorplan of the specification), so that
+# (4 w + 200) / (area / w + 295) = 3.5. The width never falls below the SRAM
+# pair with a 200 um column beside it, nor the height below the pair with a
 # 200 um channel band under it.
 # ------------------------------------------------------------------------------
 set utilization  0.62
-set block_aspect 3.4
-set top_strip    194.0
+set block_aspect 3.5
+set top_strip    295.0
 set sram         RM_IHPSG13_1P_256x64_c2_bm_bist
 lassign [macro_size $sram] sram_w sram_h
 
@@ -46,10 +47,12 @@ lassign [core_box] core_llx core_lly core_urx core_ury
 set_routing_layers -signal $signal_layers
 
 # ------------------------------------------------------------------------------
-# Walk SRAMs: two mirrored pairs stacked at the west of the north part. In each
-# pair the pin edges face an 80 um channel that holds the read-data registers;
-# the upper SRAM is upright (pins down), the lower one mirrored (pins up). The
-# shared pipeline takes the column east of the stack, under the event pins.
+# Walk SRAMs: mirrored pairs stacked against the west wall of the north part
+# (one pair at NCH = 8). In each pair the pin edges face an 80 um channel that
+# holds the read-data registers; the upper SRAM is upright (pins down), the
+# lower one mirrored (pins up). A 784 um SRAM covers the middle of the north
+# edge wherever it stands, so the clock entry, the event pins and the head of
+# the shared pipeline take the column east of the stack.
 # ------------------------------------------------------------------------------
 set walk     [macro_instances $sram]
 set stack_x  [expr {$core_llx + 2 * $halo}]
@@ -103,14 +106,20 @@ for {set c 0} {$c < $nch} {incr c} {
 pins_on_edge south {clk_adc} [expr {$die_width / 2.0}] 0 Metal4
 
 # ------------------------------------------------------------------------------
-# North edge, west to east: ring and test ports over the stack, clk_smp in the
-# middle, then reset and sync, and the event ports over the shared pipeline
+# North edge, west to east: ring and test ports over the stack; in the column
+# east of it clk_smp, then reset and sync, then the event ports. The clock pin
+# stands 12 um into the column, so the root buffer and regional gate under it
+# sit beside the stack and the trunk drops at the same offset in every
+# partition. The event pins take every third Metal4 track to fit the column.
 # ------------------------------------------------------------------------------
 set x [pins_on_edge north [port_names {ring_in[*]}] 20.0 1.92 Metal4]
 set x [pins_on_edge north [port_names {rst_n clk_ring test_mode scan_en}] [expr {$x + 8.0}] 3.84 Metal4]
 set x [pins_on_edge north [port_names {scan_in[*] scan_out[*]}] [expr {$x + 8.0}] 1.92 Metal4]
 set x [pins_on_edge north [port_names {ring_out[*]}] [expr {$x + 8.0}] 1.92 Metal4]
-pins_on_edge north {clk_smp} [expr {$die_width / 2.0}] 0 Metal4
-pins_on_edge north {rst_smp_n sync_in} [expr {$die_width / 2.0 + 40.0}] 3.84 Metal4
+if {$x > $stack_east} { error "ring and test pins reach past the SRAM stack" }
+set clock_x [expr {$stack_east + 12.0}]
+pins_on_edge north {clk_smp} $clock_x 0 Metal4
+set x [pins_on_edge north {rst_smp_n sync_in} [expr {$clock_x + 11.52}] 3.84 Metal4]
 set events [port_names {evt_valid evt_ready evt_data[*] evt_horizon[*]}]
-pins_on_edge north $events [expr {($stack_east + $core_urx) / 2.0}] 1.92 Metal4 centre
+set x [pins_on_edge north $events [expr {$x + 7.68}] 1.44 Metal4]
+if {$x > $core_urx} { error "event pins reach past the core" }

@@ -84,24 +84,15 @@ proc cells_area {insts} {
 }
 
 # ------------------------------------------------------------------------------
-# Centre: the merger, skew stage, time base and residual accumulator stand over
-# the channel between partitions 1 and 2. They get no fence: fenced with the
-# logic that serves them alone (mrg, skew and tsc at the centre, racc beside
-# them, 62% full), they walled off the strip between the partitions' event
-# pins and the merger, global routing overflowed by 55,700 tracks and the
-# clk_smp registers spread over 1.45 ns. What drew the skew table to the west
-# end is the register access: its clk_smp side (u_xing, u_regs) writes and
-# reads every entry. Those registers are fenced at the centre instead, a
-# small fence at a third of its area, and the table, the accumulator that
-# steps it and the merger gather round it.
+# Centre: the plan puts the merger, skew table and residual accumulator over
+# the channel between partitions 1 and 2. They get no region: held there with
+# the logic that serves them alone (8,436 cells in 1,194 um, 55% full), they
+# overflowed global routing by 57,000 tracks; their registers alone in
+# 1,213 um left their logic hundreds of microns away (run top-layout-4). The
+# placer sets them where their wires are shortest, and the event FIFO stands
+# clear of the centre.
 # ------------------------------------------------------------------------------
-set centre       [expr {$west_channel + 2 * $part_w + 1.5 * $channel}]
-set region_fill  0.33
-set strip_rows   [expr {$core_ury - $strip_y - 10.0}]
-set centre_regs  [registers_matching {u_xing.* u_regs.*}]
-set centre_width [expr {[cells_area $centre_regs] / $region_fill / $strip_rows}]
-set centre_west  [expr {$centre - $centre_width / 2.0}]
-set centre_east  [expr {$centre + $centre_width / 2.0}]
+set centre [expr {$west_channel + 2 * $part_w + 1.5 * $channel}]
 
 # ------------------------------------------------------------------------------
 # Event FIFO: the two SRAMs side by side against the north edge at the east
@@ -117,7 +108,7 @@ set fifo_gap  20.0
 set fifo_x    [expr {$core_urx - 10.0 - 2 * $fifo_w - $fifo_gap}]
 set fifo_west $fifo_x
 set fifo_y    [snap_down [expr {$core_ury - 2 * $kit_row_height - $fifo_h}] $kit_row_height]
-if {$fifo_west < $centre_east + 200.0} { error "event FIFO reaches the centre" }
+if {$fifo_west < $centre + 200.0} { error "event FIFO reaches the centre" }
 foreach ram [macro_instances $fifo] {
   place_macro_at $ram $fifo_x $fifo_y R0
   set fifo_x [expr {$fifo_x + $fifo_w + $fifo_gap}]
@@ -150,7 +141,9 @@ puts "floorplan: $dropped rows dropped from the channels"
 # the west end and the partition. The ring node stands at the west end by its
 # pins, its registers at a third of the region's area.
 # ------------------------------------------------------------------------------
-set ring_regs  [registers_matching {u_ring.*}]
+set region_fill 0.33
+set strip_rows  [expr {$core_ury - $strip_y - 10.0}]
+set ring_regs   [registers_matching {u_ring.*}]
 set ring_width [expr {[cells_area $ring_regs] / $region_fill / $strip_rows}]
 set box [list $core_llx [expr {$strip_y + 5.0}] [expr {$core_llx + $ring_width}] [expr {$core_ury - 5.0}]]
 puts "region ring: [fence_instances ring $box $ring_regs] registers"

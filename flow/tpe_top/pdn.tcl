@@ -9,10 +9,52 @@ connect_supplies
 # chip power over the whole block. TopMetal2 straps stay under 5 um wide, so
 # that the 2 um spacing of the kit holds between them.
 # ------------------------------------------------------------------------------
+# A TopMetal2 strap joins a partition's TopMetal1 pin only where it crosses
+# the pin in full, since the via must fit under both. The straps' offset is
+# the first from 10 um, in 0.42 um steps, that lets no strap (centres every
+# 20 um from the core's edge, VDD and VSS in turn) overhang a pin's end.
+proc partition_pin_span {} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster tpe_part]
+  set inst   [lindex [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst getMaster] eq $master ? $inst : [continue]} }] 0]
+  set low  {}
+  set high {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+        lappend low  [$box yMin]
+        lappend high [$box yMax]
+      }
+    }
+  }
+  set y0 [lindex [$inst getLocation] 1]
+  list [expr {($y0 + [tcl::mathfunc::min {*}$low]) / double($dbu)}] [expr {($y0 + [tcl::mathfunc::max {*}$high]) / double($dbu)}]
+}
+
+set strap_width 4.0
+set via_room    0.5
+lassign [partition_pin_span] pin_low pin_high
+lassign [core_box] core_llx core_lly core_urx core_ury
+set strap_offset {}
+for {set step 0} {$step < 48} {incr step} {
+  set offset [expr {10.0 + 0.42 * $step}]
+  set clear 1
+  for {set centre [expr {$core_lly + $offset}]} {$centre < $core_ury} {set centre [expr {$centre + 20.0}]} {
+    foreach end [list $pin_low $pin_high] {
+      if {abs($centre - $end) < $strap_width / 2.0 + $via_room} { set clear 0 }
+    }
+  }
+  if {$clear} { set strap_offset $offset; break }
+}
+if {$strap_offset eq ""} { error "no TopMetal2 strap offset clears the partitions' pin ends" }
+puts [format "pdn: TopMetal2 straps from %.2f um, partition pins %.2f to %.2f um" $strap_offset $pin_low $pin_high]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer Metal4    -width 1.2 -pitch 50.4 -offset 6.0 -spacing 24.0
-add_pdn_stripe  -grid core -layer TopMetal2 -width 4.0 -pitch 40.0 -offset 10.0 -spacing 16.0
+add_pdn_stripe  -grid core -layer TopMetal2 -width $strap_width -pitch 40.0 -offset $strap_offset -spacing 16.0
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 

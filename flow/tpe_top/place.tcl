@@ -193,8 +193,18 @@ foreach region [$block getRegions] {
   }
 }
 # Rows above the strip's edge, as the trunk counts them, less those that its
-# nodes (1) and run (7) take
+# nodes (1) and run (7) take. Those two rows hold no chain cell at all, ends
+# included: a chain's end beside a partition pin would take the site of a
+# trunk node, which the clock step places later at the same fixed status.
 set chain_rows {2 3 4 5 6 8 9}
+foreach k {1 7} {
+  set trunk_y [expr {$kit_row_height * floor(($strip_y + 5.0 + $k * $kit_row_height) / $kit_row_height + 1e-9)}]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {abs([$rbox yMin] / double($dbu) - $trunk_y) > 0.01} continue
+    dict lappend chain_taken [expr {[$rbox yMin] / double($dbu)}] [list [expr {[$rbox xMin] / double($dbu)}] [expr {[$rbox xMax] / double($dbu)}]]
+  }
+}
 foreach part $parts {
   set inst [$block findInst $part]
   foreach iterm [$inst getITerms] {
