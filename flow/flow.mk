@@ -224,13 +224,13 @@ endef
 $(eval $(call top_stage,cts,place,flow/tpe_top/clock.tcl flow/tpe_top/figures.tcl))
 $(eval $(call top_stage,route,repair_shift,flow/tpe_top/route.tcl flow/tpe_top/eco.tcl))
 $(eval $(call top_stage,eco,route,flow/tpe_top/eco.tcl flow/tpe_top/route.tcl))
-$(eval $(call top_stage,final,eco,flow/tpe_top/figures.tcl))
+$(eval $(call top_stage,final,eco,))
 
 # Extracted timing of the final top: each mode and corner in an OpenROAD
 # session of its own, on the final DEF, as sign-off times it; the mode's
 # summary joins the corners' lines.
 TOP_CORNERS := slow fast
-TOP_REPORT_DEPS = $(BUILD)/tpe_top/final.def flow/steps/top_report.tcl $(FLOW_LIB) $(CONSTRAINTS_tpe_top) \
+TOP_REPORT_DEPS = $(BUILD)/tpe_top/final.def flow/steps/top_report.tcl flow/tpe_top/figures.tcl $(FLOW_LIB) $(CONSTRAINTS_tpe_top) \
                   flow/tpe_top/setup.tcl $(TOP_PART_FILES)
 
 define top_report

@@ -7,6 +7,7 @@
 # register by its early arrival for setup and its late one for hold, less
 # reconvergence; sign-off's does the reverse, 0.24 ns (slow) apart.
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/tpe_top/figures.tcl
 
 set mode   $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
@@ -43,3 +44,8 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 report_corner_timing final $mode $corner
+
+# Clock figures of the final top: the functional mode at the slow corner
+if {$mode eq "func" && $corner eq "slow"} {
+  report_clock_figures final [lindex [block_views slow.lib] 0]
+}

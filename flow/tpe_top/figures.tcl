@@ -40,10 +40,9 @@ proc report_clock_figures {stage lib} {
   puts $out [format "partition tree (view)    %6.3f .. %6.3f ns" $inner_min $inner_max]
 
   set top {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    if {![get_property $cell is_sequential] || [string match *lgcp* [get_property $cell name]]} continue
-    if {"clk_smp" ni [lmap clock [get_property $pin clocks] { get_property $clock name }]} continue
+  # flops of the top on clk_smp: the SRAMs' and partitions' clock pins are no flops
+  foreach pin [all_registers -clock clk_smp -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] ne "[get_full_name [get_cells -of_objects $pin]]/CLK"} continue
     lappend top [get_property $pin arrival_max_rise]
   }
   set top_min [tcl::mathfunc::min {*}$top]
