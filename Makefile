@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/scripts.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci lock model-test scripts-test bench mutants early gate-share handoff signoff
+.PHONY: all ci lock model-test unit scripts-test bench mutants early gate-share handoff signoff
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level))
 
 # ------------------------------------------------------------------------------
@@ -51,7 +51,7 @@ signoff: part-layout top-gds
 # STEP:NEEDED,NEEDED. The run fails if any step failed or was left out.
 # ------------------------------------------------------------------------------
 CI_LOGS  := $(BUILD)/ci
-CI_STEPS := lock model-test scripts-test bench-tpe_part bench-tpe_top \
+CI_STEPS := lock model-test unit scripts-test bench-tpe_part bench-tpe_top \
             part-layout early-tpe_part:part-layout part-equiv-final:part-layout tpe_part-gate:part-layout \
             top-final:part-layout early-tpe_top:top-final top-equiv-final:top-final tpe_top-gate:top-final \
             fp-check:top-final gate-share:top-final \
@@ -85,6 +85,12 @@ lock:
 
 model-test:
 	$(PYTHON) -m unittest discover -s model/tests -t . -q
+
+# Unit benches of the channel, the partition's shared units and the top's units
+unit:
+	tests/unit/chan/run.sh
+	tests/unit/part/run.sh
+	tests/unit/top/run.sh
 
 # A check of the project's own is seen to fail on a bad input.
 scripts-test:
