@@ -73,8 +73,8 @@ reason = "read data are held from before the acknowledge rises until the request
 [[crossing]]
 scheme = "qualified"
 from   = ["u_link.u_rfifo.mem"]
-to     = ["u_racc.c_ch", "u_racc.c_res", "u_racc.c_sel"]
-reason = "residual FIFO words, written on clk_link before the write pointer moves; clk_smp reads a word only once the synchronised write pointer shows it"
+to     = ["u_racc.c_ch", "u_racc.c_res", "u_racc.c_sel", "u_racc.c_valid", "u_racc.dropped"]
+reason = "residual FIFO words, written on clk_link before the write pointer moves; clk_smp reads a word, and checks its channel, only once the synchronised write pointer shows it"
 
 [[crossing]]
 scheme = "other"

@@ -73,9 +73,47 @@ proc delay_ring_inputs {} {
 }
 
 # ------------------------------------------------------------------------------
+# Long nets: an inverter or buffer of drive 1 to 4 that drives a net spanning
+# more than long_net_um gets the drive-8 cell of its kind. Setup repair leaves
+# such nets where the path has slack, such as the ring's return from
+# partition 3 (2.55 mm behind an sg13g2_inv_4), and the layout tool read its
+# slew under the repair's 80% of the limit where sign-off read 2.510 ns
+# against 2.507 (run top-layout-5).
+# ------------------------------------------------------------------------------
+set long_net_um 1500.0
+
+proc net_span_um {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
+}
+
+proc strengthen_long_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(inv|buf)_[124]$} [[$inst getMaster] getName] -> kind]} continue
+    if {[$inst isDoNotTouch] || [net_span_um $net] <= $::long_net_um} continue
+    replace_cell [sta_name $inst] sg13g2_${kind}_8
+    incr count
+  }
+  puts "repair: $count drivers of nets over $::long_net_um um raised to drive 8"
+}
+
+# ------------------------------------------------------------------------------
 # Electrical limits, then setup and hold, in the mode whose constraints the
-# session read. Scan shift gets hold repair alone, in a session of its own:
-# the functional mode does not time the chains.
+# session read, then the drivers of long nets. Scan shift gets hold repair
+# alone, in a session of its own: the functional mode does not time the chains.
 # ------------------------------------------------------------------------------
 proc repair_stage_timing {mode {wires placement}} {
   if {$mode eq "func"} {
@@ -84,6 +122,7 @@ proc repair_stage_timing {mode {wires placement}} {
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
     delay_ring_inputs
+    strengthen_long_nets
     return
   }
   # Scan shift: hold on the platform's wire values. The rules read short wires
