@@ -12,8 +12,8 @@ module tpe_top_tb;
   // ===========================================================================
   localparam real    LINK_NS      = 10.0;
   localparam real    RING_NS      = 50.0;
-  localparam int     NTOP         = 64;          // top channel {partition, channel}
-  localparam int     TLEN         = 32;          // template samples
+  localparam int     NTOP         = NPART * NCH; // block channels p * NCH + c
+  localparam int     TLEN         = 96;          // template samples
   localparam longint TMOD         = 64'h1000_0000_0000;   // 2^44
   localparam longint TSC_MOD      = 64'h1_0000_0000;      // 2^32
   localparam longint WALK_LIM     = 32767;       // 8 - 2^-12 in W=(16,3,12)
@@ -155,6 +155,7 @@ module tpe_top_tb;
   // Clocks
   // ===========================================================================
   bit link_run;                       // clk_link stops low while this is 0
+  bit smp_run;                        // clk_smp stops low while this is 0
 
   initial begin
     clk_smp  = 1'b0;
@@ -170,7 +171,7 @@ module tpe_top_tb;
     fork
       forever begin
         #(per_smp / 2.0);
-        clk_smp = ~clk_smp;
+        if (smp_run || clk_smp) clk_smp = ~clk_smp;
       end
       begin
         #(ph_link);
@@ -209,35 +210,42 @@ module tpe_top_tb;
   // ===========================================================================
   // Templates from the reference model
   // ===========================================================================
-  logic [31:0] tmem [0:8 + 16*40 - 1];
+  localparam int TREC = TLEN + 16;    // words per template record
+  localparam int NT   = 24;           // templates at most
+
+  logic [31:0] tmem [0:8 + NT*TREC - 1];
   int          ntmpl;
-  int          tmpl_s      [16][TLEN];
-  int          tmpl_cfd    [16];
-  int          tmpl_win    [16];
-  int          tmpl_thr    [16];
-  int          tmpl_xoff   [16];
-  int          tmpl_fine   [16];
-  int          tmpl_energy [16];
-  int          tmpl_safe   [16];
+  int          tmpl_s      [NT][TLEN];
+  int          tmpl_cfd    [NT];
+  int          tmpl_win    [NT];
+  int          tmpl_thr    [NT];
+  int          tmpl_xoff   [NT];
+  int          tmpl_fine   [NT];
+  int          tmpl_energy [NT];
+  int          tmpl_safe   [NT];
+  int          tmpl_tmo    [NT];        // 1: the pulse ends in a timeout, with no event
+  int          tmpl_ped    [NT];        // baseline the template needs, 0 for any
 
   task automatic load_templates();
     int rec;
     $readmemh("tests/cases/top/templates.hex", tmem);
     ntmpl = int'(tmem[0]);
-    if (ntmpl < 1 || ntmpl > 16 || tmem[1] != 40 || tmem[2] != 8 || tmem[3] != TLEN) begin
+    if (ntmpl < 1 || ntmpl > NT || tmem[1] != TREC || tmem[2] != 8 || tmem[3] != TLEN) begin
       fail("templates.hex unreadable");
       ntmpl = 0;
     end
     for (int i = 0; i < ntmpl; i++) begin
-      rec = 8 + i * 40;
+      rec = 8 + i * TREC;
       for (int k = 0; k < TLEN; k++) tmpl_s[i][k] = int'(tmem[rec + k]);
-      tmpl_cfd[i]    = int'(tmem[rec + 32]);
-      tmpl_win[i]    = int'(tmem[rec + 33]);
-      tmpl_thr[i]    = int'(tmem[rec + 34]);
-      tmpl_xoff[i]   = int'(tmem[rec + 35]);
-      tmpl_fine[i]   = int'(tmem[rec + 36]);
-      tmpl_energy[i] = int'(tmem[rec + 37]);
-      tmpl_safe[i]   = int'(tmem[rec + 38]);
+      tmpl_cfd[i]    = int'(tmem[rec + TLEN + 0]);
+      tmpl_win[i]    = int'(tmem[rec + TLEN + 1]);
+      tmpl_thr[i]    = int'(tmem[rec + TLEN + 2]);
+      tmpl_xoff[i]   = int'(tmem[rec + TLEN + 3]);
+      tmpl_fine[i]   = int'(tmem[rec + TLEN + 4]);
+      tmpl_energy[i] = int'(tmem[rec + TLEN + 5]);
+      tmpl_safe[i]   = int'(tmem[rec + TLEN + 6]);
+      tmpl_tmo[i]    = int'(tmem[rec + TLEN + 8]);
+      tmpl_ped[i]    = int'(tmem[rec + TLEN + 9]);
     end
   endtask
 
@@ -246,12 +254,14 @@ module tpe_top_tb;
   int tset [$];                       // templates that fit it
   int tset_safe [$];                  // of those, the ones safe against a retrigger
 
-  task automatic select_templates(int cfd_word);
+  // with_tmo also takes the templates that end in a timeout, with no event
+  task automatic select_templates(int cfd_word, bit with_tmo = 1'b0);
     cfg_cfd = cfd_word;
     tset.delete();
     tset_safe.delete();
     for (int i = 0; i < ntmpl; i++) begin
-      if (tmpl_cfd[i] == cfd_word && tmpl_win[i] == 'h1002 && tmpl_thr[i] == 20) begin
+      if (tmpl_cfd[i] == cfd_word && tmpl_win[i] == 'h1002 && tmpl_thr[i] == 20 && (with_tmo || tmpl_tmo[i] == 0) &&
+          tmpl_ped[i] == 0) begin
         tset.push_back(i);
         if (tmpl_safe[i] != 0) tset_safe.push_back(i);
       end
@@ -316,6 +326,11 @@ module tpe_top_tb;
     return skew_h[ch][skew_h[ch].size() - 1].val;
   endfunction
 
+  // SKEW register as read: the 16 bits of the entry, zero above them
+  function automatic logic [31:0] skew_word(int ch);
+    return {16'h0, 16'(skew_now(ch))};
+  endfunction
+
   function automatic void skew_push(int ch, longint v, longint eff, longint late);
     hist_t h;
     h.val  = v;
@@ -368,13 +383,14 @@ module tpe_top_tb;
     end
   endfunction
 
-  // one residual as the loop takes it; returns 1 when the skew steps
+  // one residual as the loop takes it; returns 1 when the skew steps. A residual for a
+  // channel above the block is dropped and counted like one taken with the enable at 0.
   function automatic bit racc_take(logic [31:0] word, longint at);
     int ch;
     ch = int'(word[21:16]);
     res_taken++;
-    if (!ren) begin
-      res_dropped++;
+    if (!ren || ch >= n_top) begin
+      if (res_dropped < 65535) res_dropped++;
       return 1'b0;
     end
     racc_acc[ch] += longint'(walk_val(word[15:0]));
@@ -409,6 +425,10 @@ module tpe_top_tb;
   pulse_t pq [NTOP][$];
   int     base_x [NTOP];
   longint last_pulse [NTOP];
+  // a pedestal of step_amp on every channel for edges step_from to step_to - 1
+  int     step_amp;
+  longint step_from;
+  longint step_to;
 
   function automatic void drive_adc(longint e);
     int                x;
@@ -417,9 +437,12 @@ module tpe_top_tb;
     logic [10*NCH-1:0] bus;
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < NCH; c++) begin
-        ch = p * 16 + c;
+        ch = p * NCH + c;
         x = base_x[ch];
-        while (pq[ch].size() > 0 && pq[ch][0].at + TLEN <= e) void'(pq[ch].pop_front());
+        if (e >= step_from && e < step_to) x += step_amp;
+        // the latest pulse started replaces the one before it
+        while (pq[ch].size() > 0 && (pq[ch][0].at + TLEN <= e || (pq[ch].size() > 1 && pq[ch][1].at <= e)))
+          void'(pq[ch].pop_front());
         if (pq[ch].size() > 0 && pq[ch][0].at <= e) begin
           k = int'(e - pq[ch][0].at);
           x += tmpl_s[pq[ch][0].tmpl][k];
@@ -462,8 +485,13 @@ module tpe_top_tb;
   int     n_seen [NTOP];
   int     n_missing [NTOP];
   int     n_events;
-  longint last_t;                     // T of the last event
+  longint last_t;                     // T and partition of the last event
+  int     last_p;
   bit     have_last;
+  bit     mono_check;                 // link time of the words must not decrease
+  bit     mono_have;
+  longint mono_last;
+  longint mono_count;
   longint last_pt [4];                // T and channel of each partition's last event
   int     last_pc [4];
   longint link_max;                   // largest T + skew in the current time base
@@ -484,7 +512,7 @@ module tpe_top_tb;
 
   function automatic int bin_of(int ch, int tmpl);
     int b;
-    b = tmpl_energy[tmpl] >> wshift[ch / 16];
+    b = tmpl_energy[tmpl] >> wshift[ch / NCH];
     return (b > 255) ? 255 : b;
   endfunction
 
@@ -507,12 +535,13 @@ module tpe_top_tb;
     pulse_t pu;
     int     b;
     if (at <= cyc + 1) fail($sformatf("bench: pulse on channel %0d scheduled too late", ch));
-    b = bin_of(ch, tmpl);
-    if (walk_st[ch][b] == W_NONE) fail($sformatf("bench: walk entry %0d of channel %0d unknown", b, ch));
     pu.at = at;
     pu.tmpl = tmpl;
     pq[ch].push_back(pu);
-    if (grp == -2) return;
+    // grp -2 and timeout templates give no event
+    if (grp == -2 || tmpl_tmo[tmpl] != 0) return;
+    b = bin_of(ch, tmpl);
+    if (walk_st[ch][b] == W_NONE) fail($sformatf("bench: walk entry %0d of channel %0d unknown", b, ch));
     e.xedge  = at + tmpl_xoff[tmpl];
     e.t      = tsc_at(e.xedge) * 4096 + tmpl_fine[tmpl];
     e.learn  = (walk_st[ch][b] == W_LEARN);
@@ -528,7 +557,7 @@ module tpe_top_tb;
   function automatic bit surely_ahead(exp_t d, int dch, longint t, int ch);
     // an entry still to be learned lies within the walk range of its T without walk
     if (d.learn) return d.t + WALK_LIM < t;
-    return d.t < t || (d.t == t && dch / 16 == ch / 16 && dch < ch);
+    return d.t < t || (d.t == t && dch < ch);
   endfunction
 
   function automatic void check_event(logic [63:0] w, longint seen, real seen_ns);
@@ -547,14 +576,14 @@ module tpe_top_tb;
     longint      lt;
 
     ch = int'(w[63:58]);
-    p = ch / 16;
-    c = ch % 16;
+    p = ch / NCH;
+    c = ch % NCH;
     tw = w[57:14];
     energy = int'(w[13:0]);
     n_events++;
     if (log_words) seen_log.push_back(w);
-    if (c >= NCH) begin
-      fail($sformatf("event of channel %0d, which does not exist: %016h", ch, w));
+    if (ch >= n_top) begin
+      fail($sformatf("event of block channel %0d, above the block's %0d: %016h", ch, n_top, w));
       return;
     end
     if (expq[ch].size() == 0) begin
@@ -639,16 +668,29 @@ module tpe_top_tb;
       else grp_new[e.grp]++;
     end
 
-    // link order: nondecreasing T; equal T in channel order within a partition
+    // link order: exactly (T, partition, channel)
     if (have_last && e.t < last_t)
       fail($sformatf("order: p%0d ch%0d T %011h after T %011h", p, c, 44'(e.t), 44'(last_t)));
+    if (have_last && e.t == last_t && p < last_p)
+      fail($sformatf("order: p%0d ch%0d after p%0d, both at T %011h", p, c, last_p, 44'(e.t)));
     if (last_pc[p] >= 0 && (e.t < last_pt[p] || (e.t == last_pt[p] && c <= last_pc[p])))
       fail($sformatf("partition order: p%0d ch%0d T %011h after ch%0d T %011h", p, c, 44'(e.t),
                      last_pc[p], 44'(last_pt[p])));
     have_last = 1'b1;
     last_t = e.t;
+    last_p = p;
     last_pt[p] = e.t;
     last_pc[p] = c;
+
+    // with every skew 0 and one time base, the time field of the link words never decreases;
+    // this reads the words alone, not the expected T
+    if (mono_check) begin
+      if (mono_have && sx44(longint'(tw) - mono_last) < 0)
+        fail($sformatf("p%0d ch%0d: link time %011h after %011h", p, c, tw, 44'(mono_last)));
+      mono_have = 1'b1;
+      mono_last = longint'(tw);
+      mono_count++;
+    end
 
     // link time out of order by less than 16 samples within a time base
     lt = e.t + skew_h[ch][fs].val;
@@ -664,7 +706,7 @@ module tpe_top_tb;
     if (!loss_mode) begin
       for (int d = 0; d < n_top; d++) begin
         if (d != ch && expq[d].size() > 0 && surely_ahead(expq[d][0], d, e.t, ch))
-          fail($sformatf("event p%0d ch%0d T %011h passed by p%0d ch%0d T %011h", d / 16, d % 16,
+          fail($sformatf("event p%0d ch%0d T %011h passed by p%0d ch%0d T %011h", d / NCH, d % NCH,
                          44'(expq[d][0].t), p, c, 44'(e.t)));
       end
     end
@@ -769,6 +811,8 @@ module tpe_top_tb;
   // ===========================================================================
   logic [RING_W-1:0] resp_word;
   int                resp_count;
+  bit                resp_logging;
+  logic [RING_W-1:0] resp_log [$];
   bit                ring_busy;
   longint            fwd_seen;        // requests that came back unanswered, expected ones
   bit                fwd_expect;
@@ -782,6 +826,7 @@ module tpe_top_tb;
       if (!ring_busy) fail($sformatf("ring response with no request outstanding: %013h", ring_out));
       resp_word = ring_out;
       resp_count++;
+      if (resp_logging) resp_log.push_back(ring_out);
     end else if (ring_out[49:48] != RING_IDLE) begin
       if (!fwd_expect) fail($sformatf("ring request came back unanswered: %013h", ring_out));
       resp_word = ring_out;
@@ -886,7 +931,7 @@ module tpe_top_tb;
 
   // register writes that the mirrors follow
   task automatic walk_wr(int ch, int b, logic [15:0] raw);
-    part_wr(ch / 16, A_WALK + (ch % 16) * 256 + b, {16'd0, raw});
+    part_wr(ch / NCH, A_WALK + (ch % NCH) * 256 + b, {16'd0, raw});
     walk_v[ch][b] = walk_val(raw);
     walk_st[ch][b] = W_KNOWN;
   endtask
@@ -996,38 +1041,47 @@ module tpe_top_tb;
   endtask
 
   // walk bins that the templates in use reach: 0 written as 0, 1 written random,
-  // 2 written to interleave the partitions, 3 learned from the first event
+  // 2 written to interleave the partitions, 4 written (2c - 7) samples for channel c of each
+  // group of eight, so that T falls from channel to channel across a chain of crossings,
+  // 3 learned from the first event
   task automatic setup_walk(bit chmask [NTOP], int walk_mode);
     int b;
     for (int ch = 0; ch < n_top; ch++) begin
-      if (!chmask[ch] || ch % 16 >= NCH) continue;
+      if (!chmask[ch]) continue;
       for (int i = 0; i < tset.size(); i++) begin
+        if (tmpl_tmo[tset[i]] != 0) continue;
         b = bin_of(ch, tset[i]);
         if (walk_st[ch][b] != W_NONE) continue;
         case (walk_mode)
           0: walk_wr(ch, b, 16'h0000);
           1: walk_wr(ch, b, 16'(rnd(-32768, 32767)));
-          2: walk_wr(ch, b, 16'(-(((ch % 16) * 4 + ch / 16) * 64)));
+          2: walk_wr(ch, b, 16'(-(((ch % NCH) * 4 + ch / NCH) * 64)));
+          4: walk_wr(ch, b, 16'((2 * (ch % NCH % 8) - 7) * 4096));
           default: walk_st[ch][b] = W_LEARN;
         endcase
       end
     end
   endtask
 
+  // a channel already enabled with the configuration in use is not written again
+  bit ch_on [NTOP];
+
   task automatic enable_channels(bit chmask [NTOP], bit on);
     for (int ch = 0; ch < n_top; ch++) begin
-      if (!chmask[ch] || ch % 16 >= NCH) continue;
-      if (on && cfg_cfd != 'h480) part_wr(ch / 16, (ch % 16) * 8 + 2, 32'(cfg_cfd));
-      part_wr(ch / 16, (ch % 16) * 8, on ? 32'h41 : 32'h40);
+      if (!chmask[ch]) continue;
+      if (on && ch_on[ch] && cfg_cfd == 'h480) continue;
+      if (on && cfg_cfd != 'h480) part_wr(ch / NCH, (ch % NCH) * 8 + 2, 32'(cfg_cfd));
+      part_wr(ch / NCH, (ch % NCH) * 8, on ? 32'h41 : 32'h40);
+      ch_on[ch] = on && cfg_cfd == 'h480;
     end
   endtask
 
   function automatic void all_channels(output bit m [NTOP]);
-    for (int ch = 0; ch < n_top; ch++) m[ch] = (ch % 16) < NCH;
+    for (int ch = 0; ch < n_top; ch++) m[ch] = 1'b1;
   endfunction
 
   function automatic void some_channels(output bit m [NTOP], input int per_part);
-    for (int ch = 0; ch < n_top; ch++) m[ch] = (ch % 16) < NCH && (ch % 16) < per_part;
+    for (int ch = 0; ch < n_top; ch++) m[ch] = (ch % NCH) < per_part;
   endfunction
 
   function automatic void bench_clear();
@@ -1035,6 +1089,7 @@ module tpe_top_tb;
       pq[ch].delete();
       expq[ch].delete();
       last_pulse[ch] = -1000;
+      ch_on[ch] = 1'b0;
     end
     for (int p = 0; p < 4; p++) last_pc[p] = -1;
     mirrors_reset();
@@ -1069,19 +1124,21 @@ module tpe_top_tb;
   // ===========================================================================
   // Traffic
   // ===========================================================================
-  // every channel of the mask pulses every `period` samples in [from, to), random phase
+  // every channel of the mask pulses in [from, to) from a random phase: every 128 samples for
+  // a period of 128, else 128 to `period` samples apart at random, so that the channels' pulses
+  // meet at every distance
   task automatic traffic(bit chmask [NTOP], longint from, longint to, int period, bit safe_only, int grp);
     longint e;
     int     t;
     for (int ch = 0; ch < n_top; ch++) begin
-      if (!chmask[ch] || ch % 16 >= NCH) continue;
+      if (!chmask[ch]) continue;
       e = from + rnd(0, period - 1);
       if (e < last_pulse[ch] + 128) e = last_pulse[ch] + 128;
       while (e < to) begin
         if (safe_only) t = tset_safe[rnd(0, tset_safe.size() - 1)];
         else t = tset[rnd(0, tset.size() - 1)];
         schedule_pulse(ch, e, t, grp);
-        e += period;
+        e += (period > 128) ? rnd(128, period) : period;
       end
     end
   endtask
@@ -1104,7 +1161,7 @@ module tpe_top_tb;
       for (int ch = 0; ch < n_top; ch++) begin
         if (expq[ch].size() > 0)
           fail($sformatf("%s: %0d events of p%0d ch%0d never left, first crossing at cycle %0d",
-                         what, expq[ch].size(), ch / 16, ch % 16, expq[ch][0].xedge));
+                         what, expq[ch].size(), ch / NCH, ch % NCH, expq[ch][0].xedge));
         expq[ch].delete();
       end
     end
@@ -1119,22 +1176,22 @@ module tpe_top_tb;
     others = 0;
     tmo_reads = 0;
     for (int ch = 0; ch < n_top; ch++) begin
-      if (!chmask[ch] || ch % 16 >= NCH) continue;
+      if (!chmask[ch]) continue;
       n_missing[ch] += expq[ch].size();
       expq[ch].delete();
       // every channel that missed an event, and a few that did not
       if (n_missing[ch] == 0 && (others >= 4 || rnd(0, 3) != 0)) continue;
       if (n_missing[ch] == 0) others++;
-      part_rd(ch / 16, (ch % 16) * 8 + 4, lost);
+      part_rd(ch / NCH, (ch % NCH) * 8 + 4, lost);
       if (int'(lost) != n_missing[ch])
         fail($sformatf("p%0d ch%0d: %0d pulses, %0d events, %0d missing, lost count %0d",
-                       ch / 16, ch % 16, n_sched[ch], n_seen[ch], n_missing[ch], lost));
+                       ch / NCH, ch % NCH, n_sched[ch], n_seen[ch], n_missing[ch], lost));
       // the timeout count of a few channels that missed events
       if (n_missing[ch] > 0 && tmo_reads < 4) begin
         tmo_reads++;
-        part_rd(ch / 16, (ch % 16) * 8 + 5, tmo);
+        part_rd(ch / NCH, (ch % NCH) * 8 + 5, tmo);
         if (int'(tmo) > int'(lost))
-          fail($sformatf("p%0d ch%0d: timeout count %0d above lost count %0d", ch / 16, ch % 16, tmo, lost));
+          fail($sformatf("p%0d ch%0d: timeout count %0d above lost count %0d", ch / NCH, ch % NCH, tmo, lost));
       end
     end
   endtask
@@ -1208,28 +1265,37 @@ module tpe_top_tb;
     int          len;
     int          kbase;
     longint      first_seen;
+    int          n_before;
     all_channels(m);
     select_templates('h480);
-    // one template for the bursts, so that events of equal walk entries have equal T
+    // one template for the bursts, with walk entries that interleave the partitions: the
+    // burst's T rises with c * 4 + p, so every stream holds an event until the burst ends
     tset.delete();
     tset.push_back(0);
-    bring_up_call(200.0, 1'b0, 0, m, walk_pick);
+    bring_up_call(200.0, 1'b0, 0, m, 2);
     rdy_pct = 100;
     lat_check = 1'b1;
-    lat_from = cyc;
+    lat_from = 64'h7FFF_FFFF_FFFF_FFFF;
 
     // bursts: every channel triggers on one edge, and a time-base switch at a swept
     // cycle shows how many of the burst's events the merger has retired by then; the
-    // first burst switches before the crossing and finds where the link sees the burst
-    if (!$value$plusargs("bursts=%d", nb)) nb = 9;
+    // first burst switches before the crossing and finds where the link sees the burst.
+    // The link is stalled across every later burst, so that the link plays no part: the
+    // FIFO has room for the whole burst.
+    if (!$value$plusargs("bursts=%d", nb)) nb = 11;
     kbase = 0;
     for (int b = 0; b < nb; b++) begin
       s = cyc + 260;
-      k[b] = (b == 0) ? 0 : kbase + 8 * (b - 1);
+      k[b] = (b == 0) ? 0 : kbase + 4 * (b - 1);
       grp_oldidx[b] = off_h.size() - 1;
       grp_old[b] = 0;
       grp_new[b] = 0;
-      for (int ch = 0; ch < n_top; ch++) if (m[ch] && ch % 16 < NCH) schedule_pulse(ch, s, 0, b);
+      if (b > 0) begin
+        stall_from = lcyc + 2;
+        stall_to = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+      for (int ch = 0; ch < n_top; ch++) if (m[ch]) schedule_pulse(ch, s, 0, b);
+      n_before = n_events;
       tb = rnd32();
       top_wr(A_TB_START, tb);
       top_wr(A_SYNC_ARM, 32'd2);
@@ -1237,14 +1303,19 @@ module tpe_top_tb;
       until_cyc(s + k[b] - SYNC_LAT - 2);
       pulse_sync(e_act);
       off_push((longint'(tb) - tsc_at(e_act)) & (TSC_MOD - 1), e_act, e_act);
+      if (b > 0) begin
+        until_cyc(s + 200);
+        if (n_events != n_before) fail("burst left on a stalled link");
+        stall_to = lcyc + 2;
+      end
       first_seen = -1;
       while (outstanding() > 0 && cyc < s + 2000) begin
         @(posedge clk_smp);
         if (first_seen < 0 && n_events > 0 && outstanding() < 4 * NCH) first_seen = cyc;
       end
       drain_call(10, "burst");
-      // the link shows an event some cycles after its retire: start the sweep 24 before
-      if (b == 0) kbase = int'(first_seen - s) - 24;
+      // the link shows an event about 9 cycles after its retire: start the sweep 16 before
+      if (b == 0) kbase = int'(first_seen - s) - 16;
     end
     kfirst = -1;
     npts = 0;
@@ -1271,9 +1342,10 @@ module tpe_top_tb;
     if (rate < 1.0) fail($sformatf("the merger retires %0.3f events a cycle, under 1.0", rate));
 
     // every channel crossing together every 128 samples: each event within the latency
+    lat_from = cyc;
     s = cyc + 40;
     for (int r = 0; r < 6; r++)
-      for (int ch = 0; ch < n_top; ch++) if (m[ch] && ch % 16 < NCH) schedule_pulse(ch, s + r * 128, 0, -1);
+      for (int ch = 0; ch < n_top; ch++) if (m[ch]) schedule_pulse(ch, s + r * 128, 0, -1);
     until_cyc(s + 6 * 128);
     drain_call(2000, "bursts every 128 samples");
     info($sformatf("bursts every 128 samples: latency at most %0.1f ns", lat_max_seen));
@@ -1288,22 +1360,28 @@ module tpe_top_tb;
     t0 = edge_ns(s);
     traffic(m, s, s + len, 128, 1'b0, -1);
     for (int i = 0; i < len / 16; i++)
-      res_send({10'd0, 6'(rnd(0, 63)), 16'(rnd(-400, 400))}, t0 + real'(i) * 16.0 * per_smp);
+      res_send({10'd0, 6'(rnd(0, n_top - 1)), 16'(rnd(-400, 400))}, t0 + real'(i) * 16.0 * per_smp);
     until_cyc(s + len);
     $display("FIGURE sustained_from_ns %0.1f", t0);
     $display("FIGURE sustained_to_ns %0.1f", edge_ns(s + len));
     drain_call(2000, "sustained traffic");
     while (resq.size() > 0) @(posedge clk_link);
     smp_cycles(RES_LAT);
-    expect_top(5, 32'(16'(skew_now(5))), "SKEW[5] after the residuals");
+    expect_top(5, skew_word(5), "SKEW[5] after the residuals");
     expect_top(A_STATUS, 32'h0, "STATUS after the workload");
+
+    // DR-19: every block channel p * NCH + c reached the link under its own number, which
+    // check_event matched against that channel's pulses
+    for (int ch = 0; ch < n_top; ch++)
+      if (n_seen[ch] == 0) fail($sformatf("block channel %0d: no event on the link", ch));
+    info($sformatf("every one of the %0d block channels seen on the link", n_top));
     $display("FIGURE cycles %0d", cyc);
   endtask
 
-  // wrap: one pulse in each partition with the three others silent, each partition alone at
-  // full rate, then every channel at full rate across the 32-bit wrap of tsc with a time-base
-  // load at a random cycle, and a preset once the block is empty. The three cases share one
-  // bring-up to keep the runs within their time.
+  // wrap: every channel at full rate across the 32-bit wrap of tsc with a time-base load at a
+  // random cycle (DR-02, DR-03); one pulse in each partition with the three others silent, and
+  // each partition alone at full rate for 20,000 cycles (DR-01); a preset once the block is
+  // empty. The cases share one bring-up to keep the runs within their time.
   task automatic run_wrap();
     bit     m [NTOP];
     bit     one [NTOP];
@@ -1313,34 +1391,18 @@ module tpe_top_tb;
     int     len;
     all_channels(m);
     select_templates('h480);
-    if (!$value$plusargs("alone=%d", len)) len = 400;
-    // the wrap falls in the full-rate traffic that follows the quiet cases
-    bring_up_call(200.0, 1'b1, TSC_MOD - 64'd8000 - 4 * (len + 300), m, walk_pick);
+    if (!$value$plusargs("alone=%d", len)) len = 20000;
+    // the preset leaves time for the rest of the bring-up, about 110 cycles a channel enable
+    bring_up_call(200.0, 1'b1, TSC_MOD - 64'd3000 - 130 * n_top, m, walk_pick);
     rdy_pct = 100;
     lat_check = 1'b1;
     lat_from = cyc;
     wrap = tsc_e0 + (TSC_MOD - tsc_v0);
 
-    // quiet: a single pulse in each partition, the others silent
-    for (int p = 0; p < 4; p++) begin
-      s = cyc + 20;
-      schedule_pulse(p * 16 + rnd(0, NCH - 1), s, tset[rnd(0, tset.size() - 1)], -1);
-      drain_call(400, "single pulse");
-      info($sformatf("single pulse in partition %0d alone: latency at most %0.1f ns", p, lat_max_seen));
-    end
-    // quiet: each partition alone at full rate
-    for (int p = 0; p < 4; p++) begin
-      for (int ch = 0; ch < n_top; ch++) one[ch] = m[ch] && (ch / 16 == p);
-      s = cyc + 20;
-      traffic(one, s, s + len, 128, 1'b0, -1);
-      until_cyc(s + len);
-      drain_call(400, "partition alone");
-      info($sformatf("partition %0d alone for %0d cycles: %0d events so far", p, len, n_events));
-    end
-
-    // every channel across the wrap, with a time-base load at a random cycle
+    // every channel across the wrap, which falls 1,600 cycles into the traffic
     info($sformatf("tsc wraps at cycle %0d", wrap));
     s = cyc + 20;
+    if (s < wrap - 1600) s = wrap - 1600;
     if (wrap < s + 800 || wrap > s + 2400) fail("bench: the wrap falls outside the full-rate traffic");
     traffic(m, s, s + 3200, 128, 1'b0, -1);
     until_cyc(s + rnd(400, 2800));
@@ -1350,6 +1412,25 @@ module tpe_top_tb;
     drain_call(400, "across the wrap");
     if (off_lo != off_h.size() - 1) fail("no event carried the new time base");
     check_tsc(rnd(0, 3));
+
+    // quiet: a single pulse in each partition, the others silent
+    for (int p = 0; p < 4; p++) begin
+      s = cyc + 20;
+      schedule_pulse(p * NCH + rnd(0, NCH - 1), s, tset[rnd(0, tset.size() - 1)], -1);
+      drain_call(400, "single pulse");
+      info($sformatf("single pulse in partition %0d alone: latency at most %0.1f ns", p, lat_max_seen));
+    end
+    // quiet: each partition alone at full rate, every event within the latency bound
+    for (int p = 0; p < 4; p++) begin
+      for (int ch = 0; ch < n_top; ch++) one[ch] = m[ch] && (ch / NCH == p);
+      s = cyc + 20;
+      traffic(one, s, s + len, 128, 1'b0, -1);
+      until_cyc(s + len);
+      drain_call(400, "partition alone");
+      check_lost_counters(one);
+      info($sformatf("partition %0d alone for %0d cycles: %0d events so far, latency at most %0.1f ns",
+                     p, len, n_events, lat_max_seen));
+    end
 
     // preset by the procedure of the interface specification once every event has left:
     // no pulse for 2,000 cycles, then every tsc to a new value, and traffic in it
@@ -1361,88 +1442,128 @@ module tpe_top_tb;
     drain_call(400, "after the preset");
   endtask
 
-  // link_stall: link ready low for 600 clk_link cycles under full traffic
+  // link_stall: link ready low under full traffic, first long enough to fill the FIFO with the
+  // queues holding the rest and nothing lost, then long enough to lose pulses. The events that
+  // arrive in a stall scale with 4 x NCH channels, so the stalls scale with 16 / NCH: 760 and
+  // 1,200 clk_link cycles at NCH = 8, 380 and 600 at NCH = 16. In the second stall the
+  // channels of each partition pulse in chains of crossings one sample apart whose T falls
+  // along the chain, so that the full sorting queues take each new event ahead of the others.
   task automatic run_link_stall();
     bit          m [NTOP];
     longint      s;
+    longint      len;
     logic [31:0] st;
     int          fill;
+    int          stall_short;
+    int          stall_long;
+    stall_short = 6080 / NCH;
+    stall_long = 9600 / NCH;
+    // clk_smp cycles: 400 before the first stall, each stall, 1,100 after the first and 1,200
+    // after the second for the backlog to leave
+    len = 400 + longint'(real'(stall_short + stall_long) * LINK_NS / per_smp) + 2300;
     all_channels(m);
     select_templates('h480);
-    bring_up_call(200.0, 1'b0, 0, m, walk_pick);
+    bring_up_call(200.0, 1'b0, 0, m, 4);
     rdy_pct = 100;
     loss_mode = 1'b1;
     lat_check = 1'b1;
     lat_from = cyc;
     s = cyc + 20;
-    traffic(m, s, s + 4200, 128, 1'b1, -1);
-    // about 300 events arrive in a stall of 380 cycles: the FIFO fills, the queues hold the
-    // rest and nothing is lost; the merger must not pass an event held in a queue stage
+    traffic(m, s, s + 400 + longint'(real'(stall_short) * LINK_NS / per_smp) + 1400, 128, 1'b1, -1);
+    // the first stall: the FIFO fills, the queues hold the rest and nothing is lost; the
+    // merger must not pass an event held in a queue stage
     loss_mode = 1'b0;
     until_cyc(s + 400);
     stall_from = lcyc + 2;
-    stall_to = stall_from + 380;
+    stall_to = stall_from + stall_short;
     lat_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    info($sformatf("link stalled for %0d cycles from clk_link cycle %0d", stall_short, stall_from));
+    // STATUS is sampled about 20 clk_link cycles after the access starts
+    while (lcyc < stall_to - 40) @(posedge clk_link);
+    top_rd(A_STATUS, st);
+    fill = int'(st[8:0]);
+    if (fill != FIFO_DEPTH) fail($sformatf("FIFO fill %0d at the end of the first stall, expected %0d", fill, FIFO_DEPTH));
     while (lcyc < stall_to) @(posedge clk_link);
     resume_latency();
     info($sformatf("backlog of the first stall gone at cycle %0d", cyc));
-    until_cyc(s + 1900);
+    smp_cycles(300);
     for (int ch = 0; ch < n_top; ch++)
-      if (expq[ch].size() > 0 && expq[ch][0].xedge < cyc - 1000) fail($sformatf("p%0d ch%0d: event held after the stall", ch / 16, ch % 16));
-    // the 600-cycle stall loses pulses: the lost counters account for every missing event
+      if (expq[ch].size() > 0 && expq[ch][0].xedge < cyc - 1000) fail($sformatf("p%0d ch%0d: event held after the stall", ch / NCH, ch % NCH));
+    // the second stall loses pulses: the lost counters account for every missing event
     loss_mode = 1'b1;
+    chain_traffic(s + len);
     stall_from = lcyc + 2;
-    stall_to = stall_from + 600;
+    stall_to = stall_from + stall_long;
     lat_from = 64'h7FFF_FFFF_FFFF_FFFF;
-    info($sformatf("link stalled for 600 cycles from clk_link cycle %0d", stall_from));
+    info($sformatf("link stalled for %0d cycles from clk_link cycle %0d", stall_long, stall_from));
     // the FIFO fills late in the stall and never holds more than 256
-    while (lcyc < stall_from + 520) @(posedge clk_link);
+    while (lcyc < stall_to - 80) @(posedge clk_link);
     top_rd(A_STATUS, st);
     fill = int'(st[8:0]);
     if (fill != FIFO_DEPTH) fail($sformatf("FIFO fill %0d late in the stall, expected %0d", fill, FIFO_DEPTH));
     while (lcyc < stall_to) @(posedge clk_link);
     resume_latency();
     info($sformatf("backlog of the second stall gone at cycle %0d", cyc));
-    until_cyc(s + 4200);
+    if (cyc > s + len - 400) fail("bench: the traffic ends before the backlog of the second stall has left");
+    until_cyc(s + len);
     drain_call(1500, "after the stall");
     smp_cycles(200);
     check_lost_counters(m);
   endtask
 
-  // order: equal crossings across partitions with walk tables loaded, against the
-  // model's link words; random traffic with random walk entries and skews
+  // channel c of partition p pulses at 32p + c every 128 samples until `to`, from the first
+  // edge at which every channel is free of its last pulse
+  task automatic chain_traffic(longint to);
+    longint from;
+    longint e;
+    from = cyc + 20;
+    for (int ch = 0; ch < n_top; ch++) if (last_pulse[ch] + 128 > from) from = last_pulse[ch] + 128;
+    for (int ch = 0; ch < n_top; ch++) begin
+      e = from + 32 * (ch / NCH) + ch % NCH;
+      while (e < to) begin
+        schedule_pulse(ch, e, tset_safe[rnd(0, tset_safe.size() - 1)], -1);
+        e += 128;
+      end
+    end
+  endtask
+
+  // order: three cases of the model against its link words, exactly in (T, partition, channel)
+  // order: equal crossings across partitions with walk tables loaded (DR-06), equal T from
+  // every pair of partitions in each arrival order (DR-21), and in each partition eight
+  // events whose T falls as their crossings rise, each inserted ahead of all that wait. Then
+  // random traffic with random walk entries and every skew 0, in which the time field of the
+  // link words never decreases (DR-06), and random traffic with random skews.
   logic [31:0] dmem [0:1023];
 
-  task automatic run_order();
+  task automatic run_case(string file, string what);
     bit          m [NTOP];
-    bit          none [NTOP];
     int          nw;
     int          np;
     int          ne;
     int          ix;
     int          ch;
-    int          len;
+    int          e0;
     longint      p0;
     longint      s;
-    logic [63:0] want [$];
-    logic [63:0] got [$];
     longint      shift;
-    int          i0;
-    $readmemh("tests/cases/top/dr06.hex", dmem);
+    logic [63:0] want;
+    for (int i = 0; i < 1024; i++) dmem[i] = '0;
+    $readmemh(file, dmem);
     nw = int'(dmem[0]);
     np = int'(dmem[1]);
     ne = int'(dmem[2]);
     p0 = longint'(dmem[3]);
-    select_templates('h480);
-    for (int c = 0; c < n_top; c++) none[c] = 1'b0;
-    bring_up_call(200.0, 1'b0, 0, none, 0);
+    if (int'(dmem[8]) != NCH || nw == 0 || np == 0 || ne != np) begin
+      fail($sformatf("%s: %s made for NCH = %0d, or unreadable", what, file, dmem[8]));
+      return;
+    end
     for (int p = 0; p < 4; p++) begin
       wshift[p] = int'(dmem[4 + p]);
       part_wr(p, A_PART_CTRL, 32'(wshift[p]));
     end
-    ix = 8;
+    ix = 9;
     for (int i = 0; i < nw; i++) begin
-      if (int'(dmem[ix][29:24]) % 16 < NCH) walk_wr(int'(dmem[ix][29:24]), int'(dmem[ix][23:16]), dmem[ix][15:0]);
+      walk_wr(int'(dmem[ix][29:24]), int'(dmem[ix][23:16]), dmem[ix][15:0]);
       ix++;
     end
     for (int c = 0; c < n_top; c++) m[c] = 1'b0;
@@ -1454,61 +1575,86 @@ module tpe_top_tb;
     shift = ((tsc_at(s) - p0) * 4096) & (TMOD - 1);
     for (int i = 0; i < np; i++) begin
       ch = int'(dmem[ix][29:24]);
-      if (ch % 16 < NCH) schedule_pulse(ch, s + longint'(dmem[ix][19:0]), int'(dmem[ix][23:20]), -1);
+      schedule_pulse(ch, s + longint'(dmem[ix][19:0]), int'(dmem[ix][23:20]), -1);
       ix++;
     end
+    seen_log.delete();
+    e0 = errors;
+    log_words = 1'b1;
+    drain_call(2000, what);
+    log_words = 1'b0;
+    if (seen_log.size() != ne) fail($sformatf("%s: %0d link words, the model gives %0d", what, seen_log.size(), ne));
+    for (int i = 0; i < ne && i < seen_log.size(); i++) begin
+      want = {dmem[ix + 2 * i], dmem[ix + 2 * i + 1]};
+      want[57:14] = 44'((longint'(want[57:14]) + shift) & (TMOD - 1));
+      if (seen_log[i] != want)
+        fail($sformatf("%s: link word %0d is %016h, the model gives %016h", what, i, seen_log[i], want));
+    end
+    if (errors == e0) info($sformatf("%s: %0d link words in the model's order", what, ne));
+  endtask
+
+  task automatic run_order();
+    bit          m [NTOP];
+    bit          none [NTOP];
+    int          ch;
+    int          len;
+    longint      s;
+    select_templates('h480);
+    for (int c = 0; c < n_top; c++) none[c] = 1'b0;
+    bring_up_call(200.0, 1'b0, 0, none, 0);
     rdy_pct = 100;
     lat_check = 1'b1;
     lat_from = cyc;
-    log_words = 1'b1;
-    drain_call(2000, "equal crossings");
-    log_words = 1'b0;
-    // the model's words; within a run of equal time the partitions may leave in either order
-    if (NCH == 16) begin
-      for (int i = 0; i < ne; i++) begin
-        want.push_back({dmem[ix + 2 * i], dmem[ix + 2 * i + 1]});
-        want[i][57:14] = 44'((longint'(want[i][57:14]) + shift) & (TMOD - 1));
-      end
-      if (seen_log.size() != ne) fail($sformatf("equal crossings: %0d link words, the model gives %0d", seen_log.size(), ne));
-      i0 = 0;
-      while (i0 < ne && i0 < seen_log.size()) begin
-        int i1;
-        i1 = i0;
-        while (i1 + 1 < ne && want[i1 + 1][57:14] == want[i0][57:14]) i1++;
-        got.delete();
-        for (int i = i0; i <= i1 && i < seen_log.size(); i++) got.push_back(seen_log[i]);
-        for (int i = i0; i <= i1; i++) begin
-          int hit;
-          hit = -1;
-          foreach (got[j]) if (got[j] == want[i]) hit = j;
-          if (hit < 0) fail($sformatf("equal crossings: the model's word %0d, %016h, not seen in its place", i, want[i]));
-          else got.delete(hit);
-        end
-        i0 = i1 + 1;
-      end
-    end
+    run_case("tests/cases/top/dr06.hex", "equal crossings");
+    run_case("tests/cases/top/dr21.hex", "equal T from pairs of partitions");
+    run_case("tests/cases/top/swap.hex", "the events of each partition reversed by walk");
 
-    // random traffic on the same channels with their walk tables, written or learned, and
-    // random skews: link time out of order by less than 16 samples
-    for (int c = 0; c < n_top; c++) m[c] = m[c] && (c % 16 < NCH);
+    // random traffic on every channel with fresh random walk entries and every skew 0: the
+    // link time never decreases. Each partition takes a random walk_shift from 3 to 7, so that
+    // each channel reads a bin of its own for each template.
+    all_channels(m);
     for (int p = 0; p < 4; p++) begin
-      wshift[p] = 0;
-      part_wr(p, A_PART_CTRL, 32'd0);
+      wshift[p] = rnd(3, 7);
+      part_wr(p, A_PART_CTRL, 32'(wshift[p]));
     end
+    for (int ch = 0; ch < n_top; ch++)
+      for (int b = 0; b < n_bins; b++) walk_st[ch][b] = W_NONE;
     setup_walk(m, walk_pick);
-    for (int i = 0; i < 6; i++) begin
-      ch = rnd(0, 63);
-      if (ch % 16 < NCH) skew_wr(ch, (i < 2) ? ((i == 0) ? 16'h7FFF : 16'h8001) : 16'(rnd(-32768, 32767)));
-    end
-    if (!$value$plusargs("random=%d", len)) len = 1000;
+    enable_channels(m, 1'b1);
+    for (int c = 0; c < n_top; c++)
+      if (skew_now(c) != 0) fail("bench: a skew is not 0 for the monotonic link-time case");
+    if (!$value$plusargs("random0=%d", len)) len = 40000;
+    mono_check = 1'b1;
+    mono_have = 1'b0;
+    mono_count = 0;
     s = cyc + 20;
-    traffic(m, s, s + len, 128, 1'b0, -1);
+    traffic(m, s, s + len, 144, 1'b0, -1);
+    until_cyc(s + len);
+    drain_call(400, "random traffic with skew 0");
+    mono_check = 1'b0;
+    info($sformatf("skew 0: %0d events, link time never decreasing", mono_count));
+    if (mono_count < longint'(len) * n_top / 144 - n_top)
+      fail($sformatf("skew 0: %0d events checked for %0d cycles of traffic", mono_count, len));
+    $display("FIGURE monotonic_events %0d", mono_count);
+
+    // random traffic with random skews: link time out of order by less than 16 samples. The
+    // channels take D = 1 and pulses with y(n_t) < 0 among the others, which end in timeouts.
+    for (int i = 0; i < 6; i++) begin
+      ch = rnd(0, n_top - 1);
+      skew_wr(ch, (i < 2) ? ((i == 0) ? 16'h7FFF : 16'h8001) : 16'(rnd(-32768, 32767)));
+    end
+    select_templates('h180, 1'b1);
+    setup_walk(m, walk_pick);
+    enable_channels(m, 1'b1);
+    if (!$value$plusargs("random=%d", len)) len = 1500;
+    s = cyc + 20;
+    traffic(m, s, s + len, 144, 1'b0, -1);
     until_cyc(s + len);
     drain_call(400, "random traffic");
   endtask
 
   // racc: back-to-back residuals at full scale against the model; closed loop
-  logic [31:0] rmem [0:4095];
+  logic [31:0] rmem [0:16383];
 
   task automatic run_racc();
     bit          m [NTOP];
@@ -1524,7 +1670,7 @@ module tpe_top_tb;
     longint      err;
     bit          settled;
     $readmemh("tests/cases/top/racc.hex", rmem);
-    for (int ch = 0; ch < n_top; ch++) m[ch] = (ch % 16 < NCH) && (ch == 5 || ch == 63 || ch % 16 == 2);
+    for (int ch = 0; ch < n_top; ch++) m[ch] = (ch == 5 || ch == n_top - 1 || ch % NCH == 2);
     select_templates('h480);
     // walk entries written: the skews move too fast to learn them from events
     bring_up_call(200.0, 1'b0, 0, m, 1);
@@ -1545,7 +1691,7 @@ module tpe_top_tb;
       skew_wr(ca, rmem[ix + 3][15:0]);
       skew_wr(cb, rmem[ix + 6][15:0]);
       for (int i = 0; i < nres; i++) res_send(rmem[ix + 8 + i], 0.0);
-      if (b % 3 == 0 && ca % 16 < NCH && cb % 16 < NCH) begin
+      if (b % 3 == 0) begin
         s = cyc + 20;
         schedule_pulse(ca, s + rnd(0, 100), tset[rnd(0, tset.size() - 1)], -1);
         schedule_pulse(cb, s + rnd(0, 100), tset[rnd(0, tset.size() - 1)], -1);
@@ -1561,6 +1707,37 @@ module tpe_top_tb;
     drain_call(400, "residual batches");
     expect_top(A_STATUS, 32'h0, "STATUS after the batches");
 
+    // DR-20: residuals for channels 4 x NCH to 63 amid valid ones for the channels they would
+    // fold onto: the dropped count rises by exactly those, and every skew is the model's
+    $readmemh("tests/cases/top/dr20.hex", rmem);
+    nb = int'(rmem[0]);
+    if (int'(rmem[1]) != n_top) fail($sformatf("dr20.hex made for %0d block channels", rmem[1]));
+    ix = 2;
+    for (int b = 0; b < nb && int'(rmem[1]) == n_top; b++) begin
+      ctrl = rmem[ix];
+      nres = int'(rmem[ix + 1]);
+      racc_ctrl_wr(int'(ctrl[3:0]), int'(ctrl[5:4]), ctrl[8]);
+      top_wr(A_STATUS, 32'h0);
+      res_dropped = 0;
+      for (int ch = 0; ch < n_top; ch++)
+        if (skew_now(ch) != walk_val(rmem[ix + 2 + ch][15:0])) skew_wr(ch, rmem[ix + 2 + ch][15:0]);
+      ix += 2 + n_top;
+      for (int i = 0; i < nres; i++) res_send(rmem[ix + i], 0.0);
+      ix += nres;
+      while (resq.size() > 0) @(posedge clk_link);
+      smp_cycles(RES_LAT);
+      for (int ch = 0; ch < n_top; ch++) begin
+        if (skew_now(ch) != walk_val(rmem[ix + ch][15:0]))
+          fail($sformatf("bench: accumulator mirror disagrees with the model on channel %0d", ch));
+        expect_top(ch, 32'(rmem[ix + ch][15:0]), $sformatf("SKEW[%0d] after residuals above the block", ch));
+      end
+      ix += n_top;
+      if (res_dropped != int'(rmem[ix])) fail("bench: dropped count of the mirror disagrees with the model");
+      expect_top(A_STATUS, {rmem[ix][15:0], 16'h0}, $sformatf("STATUS after %0d residuals above the block", rmem[ix]));
+      ix++;
+    end
+    top_wr(A_STATUS, 32'h0);
+
     // dropped while the enable is 0, counted, and a write clears the count
     racc_ctrl_wr(0, 0, 1'b0);
     for (int i = 0; i < 5; i++) res_send({10'd0, 6'd5, 16'h0100}, 0.0);
@@ -1569,11 +1746,11 @@ module tpe_top_tb;
     expect_top(A_STATUS, 32'h0005_0000, "STATUS with five residuals dropped");
     top_wr(A_STATUS, 32'hFFFF_FFFF);
     expect_top(A_STATUS, 32'h0, "STATUS after a write");
-    expect_top(5, 32'(16'(skew_now(5))), "SKEW[5] after dropped residuals");
+    expect_top(5, skew_word(5), "SKEW[5] after dropped residuals");
 
     // closed loop at the settling delay: K = 0, G = 1, one residual late (R = 1)
     for (int ch = 0; ch < n_top; ch++) begin
-      if (!m[ch] || ch % 16 != 2) continue;
+      if (!m[ch] || ch % NCH != 2) continue;
       cl_target[ch] = rnd(-3000, 3000);
       skew_wr(ch, 16'(cl_target[ch] + rnd(-4000, 4000)));
       cl_on[ch] = 1'b1;
@@ -1619,7 +1796,7 @@ module tpe_top_tb;
     for (int i = skew_h[ca].size() - 6; i < skew_h[ca].size(); i++)
       if (i >= 0 && (skew_h[ca][i].val > 100 || skew_h[ca][i].val < -100)) settled = 1'b0;
     if (settled) fail("K = 0, G = 0 one residual late settled; the specification gives an oscillation");
-    expect_top(ca, 32'(16'(skew_now(ca))), "SKEW[2] after the oscillating loop");
+    expect_top(ca, skew_word(ca), "SKEW[2] after the oscillating loop");
   endtask
 
   task automatic traffic_one(int ch, longint from, longint to);
@@ -1733,6 +1910,55 @@ module tpe_top_tb;
     end
     all_channels(m);
     info($sformatf("%0d resets in ring accesses", 12));
+
+    // the clk_smp domain held in reset alone, its clock stopped: a write to a top register and
+    // one to a partition register wait in their nodes and are done after the release, applied
+    // to the registers as they stand after the reset; the waits differ by one clk_ring cycle
+    for (int w = 0; w < 4; w++) begin
+      @(negedge clk_smp);
+      smp_run = 1'b0;
+      in_reset = 1'b1;
+      rst_n = 1'b0;
+      bench_clear();
+      #(RST_MIN_NS);
+      release_reset();
+      repeat (RING_WAIT) @(posedge clk_ring);
+      d = rnd32() | 32'h0000_0800;
+      if (w < 2) begin
+        ring_held_access(0, 5 + w, d, 6 + w);
+        skew_push(5 + w, walk_val(d[15:0]), cyc, cyc);
+        expect_top(5 + w, skew_word(5 + w), "SKEW written while the clk_smp domain was in reset");
+      end else begin
+        ring_held_access(4, 8 * w + 1, d, 6 + w);
+        expect_part(3, 8 * w + 1, {22'd0, d[9:0]}, "CH_THR written while the clk_smp domain was in reset");
+        part_wr(3, 8 * w + 1, 32'd20);
+      end
+    end
+    info("ring writes held through a clk_smp reset alone");
+  endtask
+
+  // A write that reaches its node while the clk_smp domain is held in reset: no response
+  // until clk_smp runs again, `hold` clk_ring cycles after the request, then the response
+  // within the bound.
+  task automatic ring_held_access(int hop, int addr, logic [31:0] wdata, int hold);
+    int     n0;
+    longint r0;
+    n0 = resp_count;
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    ring_in = {RING_WRITE, 3'(hop), 13'(addr), wdata};
+    @(negedge clk_ring);
+    ring_in = '0;
+    repeat (hold) @(negedge clk_ring);
+    if (resp_count != n0) fail("ring response while the clk_smp domain is in reset");
+    smp_run = 1'b1;
+    r0 = rcyc;
+    while (resp_count == n0 && rcyc < r0 + 40) @(negedge clk_ring);
+    ring_busy = 1'b0;
+    if (resp_count == n0) fail($sformatf("no response to a write held through a clk_smp reset, hop %0d", hop));
+    else if (resp_word != {RING_RESP, 3'd0, 13'(addr), wdata})
+      fail($sformatf("response %013h to a write held through a clk_smp reset, hop %0d addr %03h data %08h",
+                     resp_word, hop, addr, wdata));
   endtask
 
   // a ring access whose request word is put on ring_in at once
@@ -1772,7 +1998,7 @@ module tpe_top_tb;
 
     // top: reset values, then write and read back
     for (int i = 0; i < 2; i++) begin
-      c = (i == 0) ? 0 : 63;
+      c = (i == 0) ? 0 : n_top - 1;
       expect_top(c, 32'h0, $sformatf("SKEW[%0d] reset", c));
       v = rnd32();
       // bits above the field are ignored; the skew mirror follows every write
@@ -1827,8 +2053,8 @@ module tpe_top_tb;
       expect_part(p, c * 8 + 4, 32'h0, "CH_LOST reset");
       expect_part(p, c * 8 + 5, 32'h0, "CH_TMO reset");
       part_rd(p, c * 8 + 6, d);
-      if (d[31:18] != 0 || (int'(d[17:0]) >> 8) > base_x[p * 16 + c] || (int'(d[17:0]) + 255) >> 8 < base_x[p * 16 + c])
-        fail($sformatf("CH_BASE of p%0d ch%0d %08h with the input at %0d", p, c, d, base_x[p * 16 + c]));
+      if (d[31:18] != 0 || (int'(d[17:0]) >> 8) > base_x[p * NCH + c] || (int'(d[17:0]) + 255) >> 8 < base_x[p * NCH + c])
+        fail($sformatf("CH_BASE of p%0d ch%0d %08h with the input at %0d", p, c, d, base_x[p * NCH + c]));
       expect_part(p, c * 8 + 7, 32'h0, "unused channel address");
       part_wr(p, c * 8 + 0, 32'hFFFF_FFF0);
       expect_part(p, c * 8 + 0, 32'h0000_0080, "CH_CTRL with the shift clamped");
@@ -1838,6 +2064,12 @@ module tpe_top_tb;
       expect_part(p, c * 8 + 2, 32'h0000_0EFF, "CH_CFD with D clamped");
       part_wr(p, c * 8 + 3, 32'hFFFF_FFFF);
       expect_part(p, c * 8 + 3, 32'h0000_2007, "CH_WIN with L clamped");
+      part_wr(p, c * 8 + 0, 32'h0);
+      expect_part(p, c * 8 + 0, 32'h0000_0010, "CH_CTRL with the shift 0 clamped");
+      part_wr(p, c * 8 + 2, 32'h0);
+      expect_part(p, c * 8 + 2, 32'h0000_0100, "CH_CFD with D = 0 clamped");
+      part_wr(p, c * 8 + 3, 32'h0);
+      expect_part(p, c * 8 + 3, 32'h0000_0100, "CH_WIN with L = 0 clamped");
       part_wr(p, c * 8 + 6, 32'hFFFF_FFFF);
       part_rd(p, c * 8 + 6, d);
       if (d[31:18] != 0) fail("CH_BASE written");
@@ -1873,11 +2105,17 @@ module tpe_top_tb;
       for (int k = 0; k < n_top / 4; k++) part_wr(p, k * 8 + 0, 32'h40);
     end
 
-    // every SKEW entry written and read back, at the varying phases of clk_ring to clk_smp
+    // every SKEW entry written, then every SKEW address above the block, which holds no entry;
+    // all 64 addresses read back, at the varying phases of clk_ring to clk_smp: each write
+    // reached its own entry and no other
     for (int k = 0; k < n_top; k++) begin
       v = rnd32();
       skew_wr(k, v[15:0]);
-      expect_top(k, 32'(v[15:0] == 16'h8000 ? 16'h8001 : v[15:0]), $sformatf("SKEW[%0d]", k));
+    end
+    for (int k = n_top; k < 64; k++) top_wr(k, rnd32() | 32'h0000_0001);
+    for (int k = 0; k < 64; k++) begin
+      if (k < n_top) expect_top(k, skew_word(k), $sformatf("SKEW[%0d]", k));
+      else expect_top(k, 32'h0, $sformatf("SKEW address %0d above the block", k));
     end
 
     // a request with hop 5 passes every node and leaves with hop 0
@@ -1894,6 +2132,34 @@ module tpe_top_tb;
       fail($sformatf("hop 5 request: %0d words back, last %013h", fwd_seen, resp_word));
     if (resp_count != n0) fail("hop 5 request answered");
 
+    // while the top's node holds a write to SKEW[3], a request for it is dropped and one for
+    // u_part1 passes on: two responses, SKEW[4] unchanged
+    resp_log.delete();
+    resp_logging = 1'b1;
+    ring_busy = 1'b1;
+    v = rnd32();
+    d = skew_word(4);
+    @(negedge clk_ring);
+    ring_in = {RING_WRITE, 3'd0, 13'd3, v};
+    @(negedge clk_ring);
+    ring_in = {RING_WRITE, 3'd0, 13'd4, ~d};
+    @(negedge clk_ring);
+    ring_in = {RING_READ, 3'd2, 13'd1, 32'h0};
+    @(negedge clk_ring);
+    ring_in = '0;
+    repeat (30) @(negedge clk_ring);
+    ring_busy = 1'b0;
+    resp_logging = 1'b0;
+    skew_push(3, walk_val(v[15:0]), cyc, cyc);
+    // the two responses may leave in either order
+    if (resp_log.size() != 2 ||
+        !((resp_log[0] == {RING_RESP, 3'd0, 13'd3, v} && resp_log[1] == {RING_RESP, 3'd0, 13'd1, 32'd20}) ||
+          (resp_log[1] == {RING_RESP, 3'd0, 13'd3, v} && resp_log[0] == {RING_RESP, 3'd0, 13'd1, 32'd20})))
+      fail($sformatf("requests while the top's node holds an access: %0d responses, first %013h",
+                     resp_log.size(), resp_log.size() > 0 ? resp_log[0] : '0));
+    expect_top(3, skew_word(3), "SKEW[3] written while a second request came");
+    expect_top(4, d, "SKEW[4] after a request dropped while the node held an access");
+
     // a lost and a timeout count, cleared by a write, with events checked
     m = none;
     m[rnd(0, NCH - 1)] = 1'b1;
@@ -1906,10 +2172,136 @@ module tpe_top_tb;
       schedule_pulse(ch, last_pulse[ch] + 40, 5, -2);
       drain_call(400, "counter pulse");
       smp_cycles(200);
-      expect_part(0, (ch % 16) * 8 + 4, 32'h1, "CH_LOST after a rising edge while busy");
-      part_wr(0, (ch % 16) * 8 + 4, 32'h0);
-      expect_part(0, (ch % 16) * 8 + 4, 32'h0, "CH_LOST after a write");
+      expect_part(0, ch * 8 + 4, 32'h1, "CH_LOST after a rising edge while busy");
+      part_wr(0, ch * 8 + 4, 32'h0);
+      expect_part(0, ch * 8 + 4, 32'h0, "CH_LOST after a write");
     end
+    pedestal_step();
+    edge_pulses();
+  endtask
+
+  // Every channel enabled, and the input of every channel steps up by a pedestal above the
+  // threshold: one event, then a pulse on each free sample, each ending in a timeout, until
+  // 256 free samples above the threshold let the baseline follow. Each channel counts the
+  // model's number of timeouts and no lost pulse.
+  logic [31:0] pmem [0:7];
+
+  task automatic pedestal_step();
+    bit          m [NTOP];
+    exp_t        e;
+    int          b;
+    longint      s;
+    $readmemh("tests/cases/top/pedestal.hex", pmem);
+    all_channels(m);
+    select_templates('h480);
+    enable_channels(m, 1'b1);
+    s = cyc + 40;
+    for (int ch = 0; ch < n_top; ch++) begin
+      b = int'(pmem[4]) >> wshift[ch / NCH];
+      if (b > 255) b = 255;
+      if (walk_st[ch][b] == W_NONE) walk_wr(ch, b, 16'(rnd(-32768, 32767)));
+      if (cyc + 20 > s) s = cyc + 20;
+    end
+    for (int ch = 0; ch < n_top; ch++) begin
+      if (s < last_pulse[ch] + 128) s = last_pulse[ch] + 128;
+    end
+    for (int ch = 0; ch < n_top; ch++) begin
+      e.xedge  = s + longint'(pmem[2]);
+      e.t      = tsc_at(e.xedge) * 4096 + longint'(pmem[3]);
+      b        = int'(pmem[4]) >> wshift[ch / NCH];
+      e.bin    = (b > 255) ? 255 : b;
+      e.t     -= walk_v[ch][e.bin];
+      e.learn  = 1'b0;
+      e.energy = int'(pmem[4]);
+      e.grp    = -1;
+      expq[ch].push_back(e);
+      n_sched[ch]++;
+      last_pulse[ch] = s + longint'(pmem[1]);
+    end
+    step_amp = int'(pmem[0]);
+    step_from = s;
+    step_to = s + longint'(pmem[1]);
+    until_cyc(step_to);
+    drain_call(400, "pedestal step");
+    smp_cycles(100);
+    for (int ch = 0; ch < n_top; ch++) begin
+      expect_part(ch / NCH, (ch % NCH) * 8 + 5, pmem[5], $sformatf("CH_TMO of channel %0d after the pedestal step", ch % NCH));
+      if (ch % NCH == 0) expect_part(ch / NCH, (ch % NCH) * 8 + 4, pmem[6], "CH_LOST after the pedestal step");
+      part_wr(ch / NCH, (ch % NCH) * 8 + 5, 32'h0);
+    end
+    info($sformatf("pedestal step on every channel: %0d timeouts each", pmem[5]));
+  endtask
+
+  // Templates of the other channel configurations: D = 1, P = 0 (the energy window starts at
+  // the trigger sample), y(n_t) < 0 on the first search step, the crossing on the last search
+  // step, no crossing in the search, energy sums above 16383 and below 0, an odd window, and
+  // the fine time saturated on its own pedestal. In each of two passes every channel takes one
+  // of them, rotated so that each template runs in every partition, and pulses twice, 200
+  // samples apart. Events are checked; a timeout template's channel counts exactly two
+  // timeouts, and a write clears the count. CH_THR is written after CH_CTRL, so that a write
+  // that reached another register of the channel shows in its events.
+  function automatic bit edge_template(int i);
+    return !(tmpl_cfd[i] == 'h480 && tmpl_win[i] == 'h1002 && tmpl_tmo[i] == 0 && tmpl_ped[i] == 0);
+  endfunction
+
+  task automatic edge_pulses();
+    int          etmpl [$];
+    int          pick [NTOP];
+    int          ch_cfd [NTOP];
+    int          ch_win [NTOP];
+    int          ch_ped [NTOP];
+    int          t;
+    int          ne;
+    bit          settle;
+    longint      s;
+    for (int i = 0; i < ntmpl; i++) if (edge_template(i)) etmpl.push_back(i);
+    ne = etmpl.size();
+    for (int ch = 0; ch < n_top; ch++) begin
+      ch_cfd[ch] = 'h480;
+      ch_win[ch] = 'h1002;
+      ch_ped[ch] = 0;
+    end
+    for (int q = 0; q < 2; q++) begin
+      // a channel whose pedestal changes is disabled, so that its baseline follows at once
+      settle = 1'b0;
+      for (int ch = 0; ch < n_top; ch++) begin
+        pick[ch] = etmpl[(2 + 5 * q + ne * n_top - ch) % ne];
+        if (tmpl_ped[pick[ch]] != ch_ped[ch]) begin
+          part_wr(ch / NCH, (ch % NCH) * 8, 32'h40);
+          ch_on[ch] = 1'b0;
+          base_x[ch] = (tmpl_ped[pick[ch]] != 0) ? tmpl_ped[pick[ch]] : rnd(40, 200);
+          ch_ped[ch] = tmpl_ped[pick[ch]];
+          settle = 1'b1;
+        end
+      end
+      if (settle) smp_cycles(300);
+      for (int ch = 0; ch < n_top; ch++) begin
+        t = pick[ch];
+        if (!ch_on[ch]) part_wr(ch / NCH, (ch % NCH) * 8, 32'h41);
+        ch_on[ch] = 1'b0;
+        part_wr(ch / NCH, (ch % NCH) * 8 + 1, 32'(tmpl_thr[t]));
+        if (tmpl_cfd[t] != ch_cfd[ch]) part_wr(ch / NCH, (ch % NCH) * 8 + 2, 32'(tmpl_cfd[t]));
+        if (tmpl_win[t] != ch_win[ch]) part_wr(ch / NCH, (ch % NCH) * 8 + 3, 32'(tmpl_win[t]));
+        ch_cfd[ch] = tmpl_cfd[t];
+        ch_win[ch] = tmpl_win[t];
+        if (tmpl_tmo[t] == 0 && walk_st[ch][bin_of(ch, t)] == W_NONE) walk_wr(ch, bin_of(ch, t), 16'(rnd(-32768, 32767)));
+      end
+      s = cyc + 40;
+      for (int ch = 0; ch < n_top; ch++) begin
+        schedule_pulse(ch, s + ch, pick[ch], -1);
+        schedule_pulse(ch, s + 200 + ch, pick[ch], -1);
+      end
+      drain_call(1000, "edge pulses");
+      smp_cycles(100);
+      for (int ch = 0; ch < n_top; ch++) begin
+        t = pick[ch];
+        if (tmpl_tmo[t] == 0) continue;
+        expect_part(ch / NCH, (ch % NCH) * 8 + 5, 32'd2, $sformatf("CH_TMO after two pulses of template %0d", t));
+        part_wr(ch / NCH, (ch % NCH) * 8 + 5, 32'h0);
+        expect_part(ch / NCH, (ch % NCH) * 8 + 5, 32'd0, "CH_TMO after a write");
+      end
+    end
+    info($sformatf("edge pulses: %0d templates of other configurations on every channel, two passes", ne));
   endtask
 
   // ===========================================================================
@@ -1946,6 +2338,7 @@ module tpe_top_tb;
     armed = 1'b0;
     link_in_reset = 1'b0;
     link_run = 1'b1;
+    smp_run = 1'b1;
     sync_in = 1'b0;
     ring_in = '0;
     link_evt_ready = 1'b0;
@@ -1961,6 +2354,9 @@ module tpe_top_tb;
     rdy_pct = 100;
     stall_from = 0;
     stall_to = 0;
+    step_amp = 0;
+    step_from = 0;
+    step_to = 0;
     res_on = 1'b0;
     res_steps = 0;
     loss_mode = 1'b0;
@@ -1968,8 +2364,13 @@ module tpe_top_tb;
     lat_from = 0;
     lat_max_seen = 0.0;
     log_words = 1'b0;
+    mono_check = 1'b0;
+    mono_have = 1'b0;
+    mono_count = 0;
+    last_p = 0;
     closed_loop = 1'b0;
     fwd_expect = 1'b0;
+    resp_logging = 1'b0;
     n_events = 0;
     res_taken = 0;
     learned = 0;

@@ -21,7 +21,7 @@ class TopModelTest(unittest.TestCase):
     # event word
     def test_event_word_fields(self):
         word = top.event_word(2, 5, 0x123_4567_89AB, 0x2ABC)
-        assert word >> 58 == (2 << 4) | 5
+        assert word >> 58 == 2 * top.NCH + 5
         assert (word >> 14) & (top.TMOD - 1) == 0x123_4567_89AB
         assert word & 0x3FFF == 0x2ABC
         assert top.split_event_word(word) == (2, 5, 0x123_4567_89AB, 0x2ABC)
@@ -69,7 +69,7 @@ class TopModelTest(unittest.TestCase):
         assert r.residual(top.residual_word(1, 11)) == (1, 11)
         assert r.skew[2] == 0
         assert r.residual(top.residual_word(2, 0xFFFF)) == (2, 10)
-        assert r.skew == [0, -11, -10] + [0] * 61
+        assert r.skew == [0, -11, -10] + [0] * (top.NCH_TOP - 3)
 
     def test_racc_saturates_symmetrically(self):
         r = top.Racc(k=0, g=0, enable=True)
@@ -97,6 +97,36 @@ class TopModelTest(unittest.TestCase):
         r = top.Racc(k=0, g=0, enable=False)
         assert r.residual(top.residual_word(0, 100)) is None
         assert r.skew[0] == 0
+        assert r.dropped == 1
+
+    def test_racc_drops_channels_above_the_block(self):
+        # channels NCH_TOP..63 are dropped and counted, never folded onto a lower channel
+        r = top.Racc(k=0, g=0, enable=True)
+        above = sorted({ch for ch in (top.NCH_TOP, 63, top.NCH_TOP + 5) if top.NCH_TOP <= ch < 64})
+        for ch in above:
+            assert r.residual(top.residual_word(ch, 0x0100)) is None
+        assert r.dropped == len(above)
+        assert r.skew == [0] * top.NCH_TOP
+        assert r.residual(top.residual_word(top.NCH_TOP - 1, 0x0100)) == (top.NCH_TOP - 1, 0x100)
+        assert r.dropped == len(above)
+        r.clear_dropped()
+        assert r.dropped == 0
+
+    def test_racc_dropped_count_saturates(self):
+        r = top.Racc(k=0, g=0, enable=False)
+        r.dropped = top.DROP_MAX - 1
+        for _ in range(3):
+            r.residual(top.residual_word(1, 1))
+        assert r.dropped == 0xFFFF
+
+    def test_skew_addresses_above_the_block(self):
+        r = top.Racc()
+        for ch in range(top.NCH_TOP, 64):
+            r.write_skew(ch, 0x1234)
+            assert r.read_skew(ch) == 0
+        assert r.skew == [0] * top.NCH_TOP
+        r.write_skew(top.NCH_TOP - 1, 0x8000)
+        assert r.read_skew(top.NCH_TOP - 1) == 0x8001
 
     def test_skew_write_reads_minus_full_scale_as_symmetric(self):
         r = top.Racc()
@@ -123,7 +153,8 @@ class TopModelTest(unittest.TestCase):
     def test_merge_pick_waits_for_horizon(self):
         assert top.merge_pick([100, None, None, None], [0, 99, 500, 500]) is None
         assert top.merge_pick([100, None, None, None], [0, 100, 500, 500]) == 0
-        assert top.merge_pick([None, 100, None, None], [100, 0, 500, 500]) == 1
+        assert top.merge_pick([None, 100, None, None], [100, 0, 500, 500]) is None
+        assert top.merge_pick([None, 100, None, None], [101, 0, 500, 500]) == 1
         assert top.merge_pick([None, None, None, None], [0, 0, 0, 0]) is None
         assert top.merge_pick([200, 100, None, None], [0, 0, 500, 500]) == 1
 
@@ -131,24 +162,95 @@ class TopModelTest(unittest.TestCase):
         assert top.merge_pick([100, 100, 100, 100], [0] * 4) == 0
         assert top.merge_pick([101, 100, 100, 100], [0] * 4) == 1
 
+    def test_merge_tie_waits_for_lower_horizon(self):
+        # a lower stream with no head and horizon equal to T can still deliver T: wait
+        t = 1000 * 4096
+        for i in range(4):
+            for j in range(i + 1, 4):
+                heads = [None] * 4
+                hor = [t + 4096] * 4
+                heads[j] = t
+                hor[i] = t
+                assert top.merge_pick(heads, hor) is None, (i, j)
+                hor[i] = t + 1
+                assert top.merge_pick(heads, hor) == j, (i, j)
+                heads[i] = t
+                assert top.merge_pick(heads, hor) == i, (i, j)
+                # a higher stream's horizon equal to T lets the lower head go
+                heads = [None] * 4
+                heads[i] = t
+                hor = [t + 4096] * 4
+                hor[j] = t
+                assert top.merge_pick(heads, hor) == i, (i, j)
+
     def test_top_words_apply_skew_after_merge(self):
         racc = top.Racc()
         racc.write_skew(0, 0x7FFF)                  # +8 samples on partition 0, channel 0
+        racc.write_skew(top.NCH + 1, 0x0010)        # partition 1, channel 1
         t = top.Top(racc=racc, tsc_offset=2)
-        s = [[ev(0, 1000)], [ev(0, 2000)], [], []]
+        s = [[ev(0, 1000)], [ev(0, 2000), ev(1, 3000)], [], []]
         words = t.words(s)
-        assert [top.split_event_word(x)[0] for x in words] == [0, 1]
+        assert [top.split_event_word(x)[0] for x in words] == [0, 1, 1]
         assert top.split_event_word(words[0])[2] == 1000 + 32767 + 2 * 4096
         assert top.split_event_word(words[1])[2] == 2000 + 2 * 4096
+        assert top.split_event_word(words[2])[2] == 3000 + 0x10 + 2 * 4096
+        assert words[2] >> 58 == top.NCH + 1
 
     def test_event_word_rejects_bad_fields(self):
-        for args in ((4, 0, 0, 0), (0, 0, 0, 1 << 14)):
+        for args in ((4, 0, 0, 0), (0, top.NCH, 0, 0), (0, 0, 0, 1 << 14)):
             try:
                 top.event_word(*args)
             except AssertionError:
                 continue
             raise AssertionError(f"event_word{args} accepted")
 
+
+
+class TopCaseTest(unittest.TestCase):
+    """The generator's cases hold what the bench relies on."""
+
+    def test_dr21_pairs_in_both_arrival_orders(self):
+        import gen_top_vectors as gen
+        case = gen.dr21_case()
+        # each pair's two pulses share T: the one with the later trigger has the larger walk entry
+        pairs = {}
+        groups = {}
+        for p, c, t, off in case.pulses:
+            raw = case.walk[(p, c, case.bin_of(p, t))]
+            groups.setdefault(off * 4096 - raw, []).append((p, off))
+        for members in groups.values():
+            assert len(members) == 2
+            (pa, oa), (pb, ob) = sorted(members)
+            pairs.setdefault((pa, pb), set()).add(oa > ob)
+        assert sorted(pairs) == [(i, j) for i in range(4) for j in range(i + 1, 4)]
+        assert all(late == {True, False} for late in pairs.values())
+
+    def test_fine_time_template_saturates(self):
+        import gen_top_vectors as gen
+        (xoff, fine, energy, q13), tmo = gen.template_result(gen.T_FINE_SAT)
+        assert tmo == 0 and q13 == 8191 and fine == 4095
+
+    def test_timeout_templates_give_no_event(self):
+        import gen_top_vectors as gen
+        for t in (gen.T_NEG_FIRST, gen.T_RAMP):
+            assert gen.template_result(t) == (None, 1)
+        assert gen.template_event(gen.T_LATE)[0] == 30
+
+    def test_dr20_counts_every_residual_above_the_block(self):
+        import gen_top_vectors as gen
+        words = [int(x, 16) for x in gen.gen_dr20().splitlines() if not x.startswith("//")]
+        nb, nch = words[0], words[1]
+        assert nch == top.NCH_TOP
+        ix = 2
+        for b in range(nb):
+            nres = words[ix + 1]
+            ix += 2 + nch
+            res = words[ix:ix + nres]
+            ix += nres + nch
+            above = sum(1 for r in res if ((r >> 16) & 0x3F) >= nch)
+            assert words[ix] == above and (above > 0) == (nch < 64)
+            ix += 1
+        assert ix == len(words)
 
 
 class TopVectorTest(unittest.TestCase):

@@ -20,7 +20,9 @@ ACC_LIMIT = 1 << (ACC_W - 1)
 K_MAX = 8
 G_MAX = 3
 NPART = 4
-NCH_TOP = 64
+NCH = w.NCH                           # channels per partition, the partition model's size
+NCH_TOP = NPART * NCH                 # block channels p * NCH + c
+DROP_MAX = 0xFFFF                     # STATUS[31:16] saturates
 
 sext = w.sext
 before = w.mod_before
@@ -41,16 +43,22 @@ def clamp_residual(raw16):
 # -----------------------------------------------------------------------------
 # event word and residual word
 # -----------------------------------------------------------------------------
+def block_channel(part, chan):
+    """Block channel p * NCH + c of partition `part`'s channel `chan`."""
+    assert 0 <= part < NPART and 0 <= chan < NCH
+    return part * NCH + chan
+
+
 def event_word(part, chan, time, energy):
-    """Link event word: [63:58] {partition, channel}, [57:14] time, [13:0] energy."""
-    assert 0 <= part < NPART and 0 <= chan < 16
+    """Link event word: [63:58] block channel p * NCH + c, [57:14] time, [13:0] energy."""
     assert 0 <= energy < (1 << 14)
-    return (part << 62) | (chan << 58) | ((time % TMOD) << 14) | energy
+    return (block_channel(part, chan) << 58) | ((time % TMOD) << 14) | energy
 
 
 def split_event_word(word):
     """(partition, channel, time, energy) of a link event word."""
-    return (word >> 62) & 0x3, (word >> 58) & 0xF, (word >> 14) & (TMOD - 1), word & 0x3FFF
+    ch = (word >> 58) & 0x3F
+    return ch // NCH, ch % NCH, (word >> 14) & (TMOD - 1), word & 0x3FFF
 
 
 def residual_word(chan, raw16):
@@ -71,9 +79,10 @@ def merge_pick(heads, horizons):
 
     heads[i] is the T of stream i's head or None; horizons[i] is stream i's horizon,
     or None for a stream that has ended and holds nothing back.
-    Stream i retires when, for every other stream j, j has a head and T_i <= T_j
-    (ties to the lower partition), or j has no head and T_i <= horizon_j.
-    Returns the retiring stream or None.
+    Stream i retires when every other stream j has a head T_j or a horizon H_j that
+    i does not undercut: T_i <= T_j (or H_j) for a higher-numbered j, and T_i strictly
+    before T_j (or H_j) for a lower-numbered j, which can still deliver T equal to its
+    horizon and wins that tie.  Returns the retiring stream or None.
     """
     for i, ti in enumerate(heads):
         if ti is None:
@@ -82,13 +91,10 @@ def merge_pick(heads, horizons):
         for j, tj in enumerate(heads):
             if j == i:
                 continue
-            if tj is not None:
-                if j < i:
-                    ok = before(ti, tj)
-                else:
-                    ok = not_after(ti, tj)
-            elif horizons[j] is not None:
-                ok = not_after(ti, horizons[j])
+            bound = tj if tj is not None else horizons[j]
+            if bound is None:
+                continue
+            ok = before(ti, bound) if j < i else not_after(ti, bound)
             if not ok:
                 break
         if ok:
@@ -102,9 +108,9 @@ def merge(streams):
     streams[p] is a list of events in partition order, each with the attribute t.
     With every stream complete, each stream's horizon lies beyond its last event,
     so the merger takes the smallest head, ties to the lower partition.
-    Returns (partition, event) pairs in link order.  On the link, events of equal T
-    from different partitions may leave in either order, since one of them may not
-    yet be at its stream's head when the other retires.
+    Returns (partition, event) pairs in link order.  A head passes a lower-numbered
+    stream's head or horizon only when its T is strictly before it, so the link
+    order is exactly (T, partition, channel) whatever the streams' arrival times.
     """
     pos = [0] * len(streams)
     out = []
@@ -130,16 +136,20 @@ def skew_step(acc, k, g):
 
 
 class Racc:
-    """Per-channel residual accumulator and skew table.
+    """Per-channel residual accumulator and skew table of NCH_TOP entries.
 
     Residuals are taken in the order the loop receives them.  After 2^K residuals of
     one channel its skew steps: skew' = sat(skew - step), and its entry clears.
+    A residual taken while the enable is 0, or one whose channel field is NCH_TOP or
+    more, is dropped and counted in `dropped` (STATUS[31:16], saturating at 65535).
     """
 
     def __init__(self, k=0, g=0, enable=False, nch=NCH_TOP):
+        self.nch = nch
         self.skew = [0] * nch
         self.acc = [0] * nch
         self.count = [0] * nch
+        self.dropped = 0
         self.set_ctrl(k, g, enable)
 
     def set_ctrl(self, k, g, enable):
@@ -149,14 +159,24 @@ class Racc:
         self.enable = enable
 
     def write_skew(self, chan, raw16):
-        """Ring write of SKEW[chan]; raw -32768 is read as -32767."""
-        self.skew[chan] = sat_skew(sext(raw16, 16))
+        """Ring write of SKEW[chan]; raw -32768 is read as -32767; no entry above NCH_TOP."""
+        if chan < self.nch:
+            self.skew[chan] = sat_skew(sext(raw16, 16))
+
+    def read_skew(self, chan):
+        """Ring read of SKEW[chan] for chan 0..63: the 16 stored bits, 0 above NCH_TOP."""
+        return self.skew[chan] & 0xFFFF if chan < self.nch else 0
+
+    def clear_dropped(self):
+        """Ring write of STATUS."""
+        self.dropped = 0
 
     def residual(self, word):
         """Take one residual word. Returns (chan, step) when the skew stepped, else None."""
-        if not self.enable:
-            return None
         chan, r = split_residual_word(word)
+        if not self.enable or chan >= self.nch:
+            self.dropped = min(self.dropped + 1, DROP_MAX)
+            return None
         self.acc[chan] += r
         assert -ACC_LIMIT <= self.acc[chan] < ACC_LIMIT
         self.count[chan] += 1
@@ -181,7 +201,7 @@ class Top:
 
     def word(self, part, ev):
         """Link word of partition `part`'s event (attributes ch, t, energy)."""
-        lt = link_time(ev.t, self.racc.skew[part * 16 + ev.ch], self.tsc_offset)
+        lt = link_time(ev.t, self.racc.skew[block_channel(part, ev.ch)], self.tsc_offset)
         return event_word(part, ev.ch, lt, ev.energy)
 
     def words(self, streams):
