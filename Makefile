@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/scripts.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci lock model-test unit scripts-test bench mutants early gate-share handoff signoff
+.PHONY: all ci lock model-test unit long-order scripts-test bench mutants early gate-share handoff signoff
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level))
 
 # ------------------------------------------------------------------------------
@@ -43,7 +43,7 @@ handoff: part-layout top-gds $(BUILD)/tpe_part/final.v $(BUILD)/tpe_top/final.v
 signoff: part-layout top-gds
 	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks handoff
+	$(MAKE) --no-print-directory own-checks gate-share handoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration: every step runs, cheap ones first, and a step is
@@ -55,7 +55,7 @@ CI_STEPS := lock model-test unit scripts-test bench-tpe_part bench-tpe_top \
             part-layout early-tpe_part:part-layout part-equiv-final:part-layout tpe_part-gate:part-layout \
             top-final:part-layout early-tpe_top:top-final top-equiv-final:top-final tpe_top-gate:top-final \
             fp-check:top-final gate-share:top-final \
-            mutants-tpe_part mutants-tpe_top
+            mutants-tpe_part mutants-tpe_top long-order
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log; \
@@ -91,6 +91,10 @@ unit:
 	tests/unit/chan/run.sh
 	tests/unit/part/run.sh
 	tests/unit/top/run.sh
+
+# The top bench's link-order run at full length: 10^5 random events, link time never decreasing
+long-order:
+	tests/long/top_order.sh $(BUILD)/long/top_order
 
 # A check of the project's own is seen to fail on a bad input.
 scripts-test:

@@ -13,20 +13,21 @@ tpe_part,setup_slack_ns,0.321135
 tpe_part,synth_cells,26460
 tpe_part,timed_endpoints,24781
 tpe_part,wire_length_um,1.67226e+06
-tpe_top,bench_cycles,18923
+tpe_top,bench_cycles,14405
 tpe_top,bench_merge_events_per_cycle,1
-tpe_top,bench_sustained_from_ns,112412
-tpe_top,bench_sustained_to_ns,120153
-tpe_top,cell_area_um2,704535
-tpe_top,core_area_um2,9.50069e+06
-tpe_top,die_area_um2,9.55882e+06
-tpe_top,excepted_endpoints,24750
+tpe_top,bench_monotonic_events,9415
+tpe_top,bench_sustained_from_ns,83266.3
+tpe_top,bench_sustained_to_ns,91007.5
+tpe_top,cell_area_um2,496420
+tpe_top,core_area_um2,5.65716e+06
+tpe_top,die_area_um2,5.70304e+06
+tpe_top,excepted_endpoints,15278
 tpe_top,exceptions,16
-tpe_top,hold_slack_ns,0.101176
+tpe_top,hold_slack_ns,0.06764
 tpe_top,max_delays_ns,41
 tpe_top,period_ns,6.451
-tpe_top,power_mw,103.635
-tpe_top,setup_slack_ns,0.094593
-tpe_top,synth_cells,22974
-tpe_top,timed_endpoints,34508
-tpe_top,wire_length_um,3.8931e+06
+tpe_top,power_mw,62.8677
+tpe_top,setup_slack_ns,0.207851
+tpe_top,synth_cells,17157
+tpe_top,timed_endpoints,24184
+tpe_top,wire_length_um,2.63995e+06

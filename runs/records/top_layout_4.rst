@@ -11,17 +11,17 @@ The architecture puts the merger, the skew table and the residual
 accumulator at the strip's centre, over the channel between partitions 1
 and 2 (x = 2,226 um). With no region the placer spreads them. The table
 gives the x of the 10th, 50th and 90th percentile of each unit's registers
-in the final layout with no region (um).
+in the final layout with no region (run top-layout-5, um).
 
 ==============  =========  =====  =====  =====
 unit            registers  p10    p50    p90
 ==============  =========  =====  =====  =====
-``u_mrg``       73         2,472  2,628  3,453
-``u_skew``      674        504    735    2,871
-``u_racc``      1,156      1,044  1,293  1,528
-``u_regs``      106        331    396    453
-``u_xing``      86         290    328    408
-input queues    1,634      1,861  2,584  3,836
+``u_mrg``       73         2,321  2,458  2,957
+``u_skew``      674        444    685    2,727
+``u_racc``      1,156      1,014  1,281  1,528
+``u_regs``      106        318    371    875
+``u_xing``      86         270    309    352
+``u_tsc``       64         372    812    1,046
 ==============  =========  =====  =====  =====
 
 The skew table is drawn to the west end by the register access
