@@ -7,6 +7,8 @@ names the commit of its inputs and the record that explains it. Slacks are the
 worst of the functional mode at the slow corner (setup) and at any corner
 (hold), in ns. Overflow is the global router's, DRC the detailed router's
 marker count (and the kit's deck where the run had one). Area is the die.
+The rows up to top-layout-3 are at NCH = 16; the rows from part-synth-2 on
+are at NCH = 8.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +86,42 @@ marker count (and the kit's deck where the run had one). Area is the die.
      - 0 (798 over derated)
      - 0 / deck 0
      - 9.56
+   * - part-synth-2
+     - e55cbf3
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - part-layout-3
+     - 1792cf4
+     - whole sign-off
+     - 0.321
+     - 0.000
+     - 0.052
+     - 0 (1,002 over derated)
+     - 0 / deck 0
+     - 1.05
+   * - top-layout-4
+     - e55cbf3
+     - placement, global route
+     - -23.321
+     - --
+     - --
+     - 57,369
+     - --
+     - 5.70
+   * - top-layout-5
+     - 297bf29
+     - whole sign-off
+     - 0.208
+     - 0.000
+     - 0.068
+     - 0 (761 over derated)
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -94,3 +132,10 @@ The records:
 - `top-layout-2 <records/top_layout_2.rst>`_: the top's closure round and its whole sign-off run.
 - `part-layout-2 <records/part_layout_2.rst>`_: partition grid on Metal5 and TopMetal1, the top's share of the scan ports, extraction as sign-off's.
 - `top-layout-3 <records/top_layout_3.rst>`_: the top on that partition, its whole sign-off run, flat timing and three changes not kept.
+
+The runs above are at NCH = 16 and decided the size. The runs below are at NCH = 8.
+
+- `part-synth-2 <records/part_synth_2.rst>`_: first synthesis at NCH = 8 against the corrected estimates.
+- `part-layout-3 <records/part_layout_3.rst>`_: the partition at NCH = 8, its whole sign-off run, no delay cells after input ports.
+- `top-layout-4 <records/top_layout_4.rst>`_: two regions for the top's centre, neither kept.
+- `top-layout-5 <records/top_layout_5.rst>`_: the top at NCH = 8, its whole sign-off run, flat timing and clock margins.
