@@ -5,14 +5,11 @@
 connect_supplies
 
 # ------------------------------------------------------------------------------
-# Top cells: Metal1 rails, Metal4 straps across the rows, TopMetal2 straps of
-# chip power over the whole block. TopMetal2 straps stay under 5 um wide, so
-# that the 2 um spacing of the kit holds between them.
-# ------------------------------------------------------------------------------
 # A TopMetal2 strap joins a partition's TopMetal1 pin only where it crosses
 # the pin in full, since the via must fit under both. The straps' offset is
 # the first from 10 um, in 0.42 um steps, that lets no strap (centres every
 # 20 um from the core's edge, VDD and VSS in turn) overhang a pin's end.
+# ------------------------------------------------------------------------------
 proc partition_pin_span {} {
   set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster tpe_part]
@@ -51,6 +48,11 @@ for {set step 0} {$step < 48} {incr step} {
 if {$strap_offset eq ""} { error "no TopMetal2 strap offset clears the partitions' pin ends" }
 puts [format "pdn: TopMetal2 straps from %.2f um, partition pins %.2f to %.2f um" $strap_offset $pin_low $pin_high]
 
+# ------------------------------------------------------------------------------
+# Top cells: Metal1 rails, Metal4 straps across the rows, TopMetal2 straps of
+# chip power over the whole block. TopMetal2 straps stay under 5 um wide, so
+# that the 2 um spacing of the kit holds between them.
+# ------------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer Metal4    -width 1.2 -pitch 50.4 -offset 6.0 -spacing 24.0
