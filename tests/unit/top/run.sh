@@ -41,6 +41,14 @@ files tb_mrg   tpe_inq tpe_mrg
 files tb_efifo tpe_efifo_ram tpe_efifo tpe_rfifo tpe_link
 for f in $ram; do printf '%s\n' "$f" >> "$BUILD/tb_efifo.f"; done
 
+# the whole block: the design's file list, the kit's cells and both SRAMs
+list="$BUILD/tb_top_smoke.f"
+python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/designs/tpe_top.json"))["files"]))' "$ROOT" > "$list"
+for f in $kit $ram "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+         "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$HERE/tb_top_smoke.sv"; do
+  printf '%s\n' "$f" >> "$list"
+done
+
 # pass only on the bench's own pass line, with no error printed
 judge() {
   log=$1
@@ -53,7 +61,7 @@ judge() {
   fi
 }
 
-for bench in tb_racc tb_mrg tb_efifo; do
+for bench in tb_racc tb_mrg tb_efifo tb_top_smoke; do
   # Verilator
   obj="$BUILD/vl_$bench"
   rm -rf "$obj"
