@@ -8,6 +8,8 @@ Steinbach-CFD time-pickoff engine: design review
 The plan was reviewed against the requirements by working concrete cases
 through it. DR-01 to DR-10 are the findings of the first review. DR-11 to DR-16
 are those of the second review, made on the plan with the first fixes in place.
+DR-17 to DR-22 are those of the review of the size change to NCH = 8, made on
+the plan with its size, memories, channel numbering and floorplan amended.
 Each finding names its failing case, its severity, the fix now in the
 specification, the bench run or flow run that covers it, and the result of
 the latest such run. Severity is one of:
@@ -18,12 +20,12 @@ the latest such run. Severity is one of:
   stalls;
 - minor: a margin or an estimate only.
 
-Bench runs are named by level and ``+test`` name. A bench result of "pass" is
-that of ``signoff run signoff/tpe_part.toml --only design,bench`` and
-``signoff run signoff/tpe_top.toml --only design,bench`` at commit 591a587, in
-which every run of both benches passed. Flow runs are named as in the project's
-table of runs. Sections cited are those of the specification, whose section 14
-lists the runs.
+Bench runs are named by level and ``+test`` name, unit benches by their file.
+A unit bench result of "pass" is that of the unit bench on the RTL of commit
+e55cbf3. A bench result at NCH = 8 is that of the whole sign-off run of its
+level: run part-layout-3 for the partition bench, run top-layout-5 for the top
+bench. Flow runs are named as in the project's table of runs. Sections cited
+are those of the specification, whose section 14 lists the runs.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +45,10 @@ lists the runs.
      - The horizon path is clocked every cycle from the ungated branch, so a
        quiet partition's horizon follows ``tsc`` (section 6.5).
      - top ``wrap``: one pulse in each partition with the others silent, then
-       each partition alone at full rate
-     - pass; each partition alone for 400 cycles, not the 20,000 the review
-       asks for
+       each partition alone at full rate for 20,000 cycles
+     - pass: a single pulse in each partition alone leaves within 566.1 ns;
+       each partition alone at full rate for 20,000 cycles gives about 1,250
+       events, none lost, each within 600.5 ns
    * - DR-02
      - At the ``tsc`` wrap, key 0xFFFF_FFF0 waits behind 0x0000_0020 for
        27.7 s; a 32-bit crossing + LAT_REL releases early and a 33-bit one
@@ -54,7 +57,9 @@ lists the runs.
      - Every compare is modular; the release tests the age; no event stays
        2^31 - 2^10 cycles (sections 2.3, 8.3).
      - partition ``wrap``, top ``wrap``
-     - pass
+     - pass: partition ``wrap``, 352 events from 352 pulses across the wrap;
+       top ``wrap``, every channel at full rate across the wrap, 5,900 events
+       checked, none lost
    * - DR-03
      - A ``sync_in`` load moves ``tsc`` from 1,000,000 to 0: a pending crossing
        at 999,990 is released 10^6 cycles late, and the merger holds events
@@ -65,7 +70,9 @@ lists the runs.
        the ``clk_smp`` reset on one edge (sections 7.3, 10.1).
      - top ``workload``: time-base load swept across bursts; top ``wrap``:
        load at a random cycle, preset with the block empty
-     - pass
+     - pass: ``workload`` sweeps the load across 10 bursts of 32 events, and
+       every event is in its time base; ``wrap`` loads the time base at edge
+       12,108
    * - DR-04
      - Link stalled with 255 entries held, one event in the skew stage and a
        further retire: the write overruns an unread entry, and the full test
@@ -74,9 +81,10 @@ lists the runs.
      - An entry is reserved at the retire and the event carries its address
        through the two skew stages; the merger stops at 256 reserved; an
        assertion holds the write lead (section 7.4).
-     - top ``link_stall``: ready low for 380 ``clk_link`` cycles, every event
-       once and in order; then 600 cycles, fill 256, losses counted
-     - pass
+     - top ``link_stall``: ready low for 760 ``clk_link`` cycles, every event
+       once and in order; then 1,200 cycles, fill 256, losses counted
+     - pass: stalls of 760 and 1,200 ``clk_link`` cycles, fill 256 in each,
+       1,290 events checked, every event once and in order, losses counted
    * - DR-05
      - A ring write to walk SRAM 1 in the cycle an event of channel 5 reads
        it: the event waits, the next one from ``div`` overwrites it, uncounted.
@@ -85,7 +93,9 @@ lists the runs.
        free of reads of that SRAM; the ring holds address and data
        (section 6.3).
      - partition ``walk_write``
-     - pass
+     - pass: 544 events from 544 pulses, all eight channels together on both
+       SRAMs while the ring writes back to back, each channel with its own
+       walk band; 106 events could take an entry from before or after a write
    * - DR-06
      - Two channels cross in sample 1,000 with fine 0.75 and 0.25: ordering on
        the crossing sample sends 1,000.75 first; walk can swap events by up to
@@ -94,9 +104,12 @@ lists the runs.
      - Order on T after ``walk``: ``sq`` of NCH + 4 released at T <= H, horizon
        and merger on T, equal T in partition order, skew after the merge with
        a reorder bound under 16 samples (sections 6.4, 7.1, 8).
-     - partition ``pulses``, top ``order``
-     - pass; about 300 random events with random skews, not the 10^5 with
-       skew 0 that the review asks for
+     - partition ``pulses``, top ``order``: equal crossings across partitions,
+       random events with random walk tables, link time never decreasing at
+       skew 0
+     - pass: equal crossings and equal T in the model's order; 9,415 events
+       at skew 0 in link-time order; 103,509 in the long link-order run
+       (``make long-order``)
    * - DR-07
      - D = 1, f = 0.5, s = 0, 500, 800, 700: y(n_t) = 250 and
        y(n_t + 1) = -100, but the first y computed is y(n_t + 1), tested
@@ -117,30 +130,36 @@ lists the runs.
      - partition ``pulses``
      - pass
    * - DR-09
-     - The partition does not fit 1.2 mm2 at 62%. The count by unit gives
-       about 9,400 scan flops (0.60 mm2) and 22,000 other cells: 1.82 mm2 with
-       the SRAM stack, the block about 8.7 mm2.
+     - At NCH = 16 the partition does not fit 1.2 mm2 at 62%. The count by
+       unit gives about 9,400 scan flops (0.60 mm2) and 22,000 other cells:
+       1.82 mm2 with the four walk SRAMs, the block about 8.7 mm2.
      - major
      - Stored fields stay narrow (crossing as an age, only the channel number
        through ``div`` and ``walk``); the outline follows the measured cell
-       area at 62% (section 12). No function is cut.
-     - run part-synth-1: first synthesis of ``tpe_part`` at NCH = 16, cells
-       by class, cell area with scan flops
-     - partition 47,437 cells and 8,446 flops against 28,000 and 6,500; top
-       22,370 cells against 14,000; outline 1,321.44 x 1,436.40 um from the
-       measured area
+       area at 62%; the first synthesis at NCH = 16 sets the size, and NCH is
+       8, the accepted size nearest the estimated 130,000 cells
+       (section 12.2). No function is cut.
+     - run part-synth-1: first synthesis at NCH = 16; run part-synth-2:
+       synthesis at NCH = 8; cells by class, cell area with scan flops
+     - NCH = 16: 47,437 cells and 8,446 flops a partition, about 212,000
+       cells for the block. NCH = 8: 26,408 standard cells and 4,898 flops a
+       partition, 0.517 mm2 with scan flops, a core of 1.04 mm2 at 62% with
+       the SRAM pair; 122,789 standard cells for the block
    * - DR-10
      - Back-to-back residuals to one channel with saturation in the loop:
-       clock to Q, select, 64:1 read, 24-bit add, saturation, clear, fan-out and
-       setup take about 6.52 ns against 6.257 ns.
+       clock to Q, select, 4 x NCH to 1 read (64:1 at NCH = 16), 24-bit add,
+       saturation, clear, fan-out and setup take about 6.52 ns against
+       6.257 ns at NCH = 16.
      - major
      - Residuals are clamped a stage ahead and K <= 8, so the add cannot
        overflow and has no saturation; an assertion holds the range; the array
        is bit-sliced around the adder (sections 4, 7.6).
-     - run top-layout-2 and the top's whole sign-off run: routed top,
-       ``racc`` loop at slow with OCV; top ``racc``
-     - pass: the loop meets with 0.33 ns in top-layout-2; the whole run of
-       top-layout-3 passes (setup +0.095 ns); bench pass
+     - routed top, ``racc`` loop at slow with OCV (run top-layout-2 at
+       NCH = 16; the top's layout at NCH = 8, 32:1 read); unit bench
+       ``tests/unit/top/tb_racc.sv``; top ``racc``
+     - NCH = 16: the loop met with 0.33 ns in run top-layout-2. NCH = 8:
+       the loop meets with 0.504 ns in run top-layout-5; ``tb_racc`` and top
+       ``racc`` pass
    * - DR-11
      - The pedestal steps from 100 to 140 with thr = 20: every sample is above
        threshold, the baseline never updates, and later pulses are mismeasured
@@ -161,7 +180,7 @@ lists the runs.
        AGE_MAX = 960, so the largest age is 970 in the RTL and 975 at the
        free-cycle bound, both below 1023 (sections 5.7, 9.3).
      - partition ``backpressure``
-     - pass
+     - pass: 283 events from 389 pulses, as the model gives
    * - DR-13
      - ``evt_ready`` low for 300 cycles while a request of age 200 is pending:
        H = ``tsc`` - LAT_REL - WALK_MAX passes its T, and later events leave
@@ -187,11 +206,12 @@ lists the runs.
        comes by n_t + 70, the release latency must exceed 40, and the busy time
        passes 128 cycles, so pulses every 128 samples are lost.
      - major
-     - L is limited to 32; the busy time is at most n_t + 102 at the bound of
-       section 5.8, 25 cycles inside the 128, and n_t + 95 in the RTL
+     - L is limited to 32; the busy time is at most n_t + 94 at the bound of
+       section 5.8, 33 cycles inside the 128, and n_t + 87 in the RTL
        (section 9.1).
      - partition ``latest``, top ``workload``
-     - pass
+     - pass: partition ``latest``, 200 events from 200 pulses, the longest
+       71 cycles; top ``workload``, every event within 830.4 ns
    * - DR-16
      - K = 0, G = 0 and residuals one block late: e[j+1] = e[j] - e[j-1] has
        roots on the unit circle, and the skew oscillates with a period of six
@@ -203,12 +223,113 @@ lists the runs.
      - top ``racc``: K = 0, G = 1 at R = 1 settles into the dead band;
        K = 0, G = 0 at R = 1 oscillates
      - pass
+   * - DR-17
+     - The walk SRAM pair covers the middle of the partition's north edge,
+       where the plan put the clock entry, the event pins and the shared
+       pipeline. One 256x64 SRAM is 784.5 um wide. In a partition about
+       1,100 um wide every position of the pair covers x = 315 to 785 um,
+       which holds the edge's middle at 550 um. The SRAM blocks Metal1 to
+       Metal4, so signals from the channel band cannot cross it northward,
+       and a full-width north band with slices and pipeline needs about
+       1,096 um of height against 1,000.
+     - major
+     - The pair stands against the partition's west wall. The clock pin with
+       the root buffer and regional gate, ``rst_smp_n``, ``sync_in``, the
+       event pins and the head of the shared pipeline stand in the column east
+       of it, at the same offset in all four partitions, so the trunk stays
+       balanced. The rest of the pipeline may use the north part of the
+       channel band (sections 11.2, 11.3, 12.3).
+     - partition floorplan, placement and routing at NCH = 8: layout picture,
+       congestion, the regional gate enable path and the walk read path with
+       their slack; top: trunk balance and the partition 3 to merger path
+     - met. Partition (run part-layout-3): layout picture
+       ``reports/tpe_part/tpe_part_layout.png``; global route 1,002 tracks
+       over the derated capacity on 250 edges, each with free tracks; 0
+       router and DRC violations; at slow in sign-off the regional gate
+       enable meets setup with 1.659 ns and the walk read with 0.599 ns; the
+       SRAM clocks lead their capture registers by 0.374 and 0.385 ns (flow).
+       Block (run top-layout-5): trunk spread 0.035 ns; at slow in sign-off
+       partition 3's event pins reach its input queue with 0.718 ns, the
+       queue's worst endpoint has 0.598 ns and the merger's 0.512 ns; flat,
+       the gate enables meet setup with 0.511 ns and hold with 0.308 ns
+   * - DR-18
+     - A block 4,500 um wide does not hold four partitions of 1,100 um:
+       40 + 4 x 1,100 + 3 x 40 = 4,560 um. At 4,500 um a partition is
+       1,085 um wide and starts at 63.8%.
+     - minor
+     - The outline follows the measured cell area at 62%. The partition's
+       width comes from (4 w + 200) / (A / w + 295) = 3.5 with a 40 um east
+       margin: about 1,063 x 993 um from run part-synth-2, a block of about
+       4,450 x 1,290 um (section 12.1).
+     - floorplan check at NCH = 8: utilization, channel widths, aspect
+     - ``make fp-check`` passes: 62.74% at the start of placement. Read from
+       the layout, not checked by a script: channels 39.84 um, block 3.47:1
+   * - DR-19
+     - Bit selects and field labels assume 16 channels a partition. At
+       NCH = 8 the local channel has 3 bits, so an SRAM select of
+       channel[3:2] reads a bit that does not exist. A field [63:58] read as
+       {partition, channel[3:0]} puts partition 3 channel 7 (block channel 31,
+       011111) at [63:62] = 01.
+     - critical
+     - SRAM c / 4, lane c mod 4, with CHW = $clog2(NCH); the event word's
+       field holds the block channel p x NCH + c, formed in the merger; the
+       skew and accumulator tables hold 4 x NCH entries (sections 6.3, 7.1,
+       7.2).
+     - unit benches ``tests/unit/part/tpe_part_smoke_tb.sv`` (channels on
+       both walk SRAMs, a write to absent channel 13 ignored) and
+       ``tests/unit/top/tb_mrg.sv`` (block channel in the merged word);
+       partition bench: channels 0 to 7 through both SRAMs; top
+       ``workload``: every block channel 0 to 31 on the link with its number
+     - pass: the two unit benches check the numbering at NCH = 8; partition
+       ``walk_write`` takes channels 0 to 7 through both SRAMs; top
+       ``workload`` sees every one of the 32 block channels on the link
+   * - DR-20
+     - A residual for block channel 32 or more has no stated outcome. Channel
+       40, indexed by its low 5 bits, steps channel 8's skew.
+     - critical
+     - A residual whose channel field is 4 x NCH or more is dropped and
+       counted in STATUS[31:16], in the count of residuals dropped while the
+       enable is 0. It never steps or changes a skew or accumulator entry
+       (section 7.6).
+     - unit bench ``tests/unit/top/tb_racc.sv``: residuals for channels 32
+       and 63 amid valid ones; top ``racc``: residuals for channels 32 and 63
+       amid valid ones for channels 0 and 31, in three batches
+     - pass: in both, the residuals for 32 and 63 are dropped and counted, and
+       no skew moves; in top ``racc`` STATUS rises by exactly those and all 32
+       SKEW entries read back as the model's
+   * - DR-21
+     - Partition 0 has no head and horizon 1000.0, and partition 1's head
+       T = 1000.0 retires. Partition 0 then delivers T = 1000.0, which its
+       horizon allowed, so partition 1's event leaves first and breaks the
+       tie rule.
+     - critical
+     - The merger retires the smallest (T, partition) pair: a lower-numbered
+       stream's horizon must exceed T, a higher-numbered one's reach it
+       (section 7.1).
+     - unit bench ``tests/unit/top/tb_mrg.sv``: that case, and equal times in
+       every pair of partitions; top ``order``: equal T from every pair of
+       partitions in both arrival orders
+     - pass: in top ``order`` the 24 link words come in the model's
+       (T, partition, channel) order
+   * - DR-22
+     - ``sync_in`` can miss hold at its capture register. The register hangs
+       from a leaf tap of the trunk, about 2.4 ns plus 0.3 ns of branch with
+       5% OCV. With a minimum input delay of 0 ns the data arrive about
+       0.3 ns before the clock edge's hold window ends.
+     - major
+     - Hold is repaired at the port and read at both corners, and the figure
+       is stated.
+     - sign-off hold on the ``sync_in`` path at NCH = 8, fast and slow
+       corners
+     - pass: hold +0.194 ns at fast and +0.765 ns at slow, ``sync_in`` to
+       ``u_sync_pipe.sync_reg``, in both modes
 
-The loop figure of DR-10 comes from ``signoff run signoff/tpe_top.toml --only
-slack,electrical,clocks,placement,routing,antenna`` on the routed top of run
-top-layout-2 (flow of commit 61633ee). There the accumulator lies 0.6 mm west
-of the strip's centre, with no fence, and the loop from ``u_racc.c_ch`` to the
-entries meets with 0.33 ns. The top's whole sign-off run on the final layout
-(``signoff run signoff/tpe_top.toml -j 8 --record`` at commit 4d978d1, run
-top-layout-3) gives SIGNOFF PASS, with setup +0.095 ns at the slow corner
-and hold +0.101 ns at the fast corner over the whole top.
+The loop figure of DR-10 at NCH = 16 comes from ``signoff run
+signoff/tpe_top.toml --only slack,electrical,clocks,placement,routing,antenna``
+on the routed top of run top-layout-2 (flow of commit 61633ee), with 64
+accumulator entries. There the accumulator lay 0.6 mm west of the strip's
+centre, with no region, and the loop from ``u_racc.c_ch`` to the entries met
+with 0.33 ns. At NCH = 8 the loop reads 32 entries. Its figure comes from the
+top's whole sign-off run of run top-layout-5, again with no region for the
+accumulator: the worst setup of any ``u_racc`` endpoint at the slow corner is
+0.504 ns, from ``u_racc.c_ch[3]`` to ``u_racc.g_entry[28].acc_value[20]``.

@@ -6,17 +6,17 @@ Steinbach-CFD time-pickoff engine: integration notes
 =======
 
 ``tpe_top`` is a hard block for the readout chip's core, with four hardened
-``tpe_part`` partitions inside. Its outline is 5,485.44 x 1,742.58 um
-(9.56 mm2, 3.15:1), as the top's floorplan script builds it on the partition's
-routed outline of 1,321.44 x 1,436.40 um (specification, section 12). The
-figures of these notes are those of the top's whole sign-off run (``signoff run
-signoff/tpe_top.toml -j 8 --record`` at commit 4d978d1, run top-layout-3)
-unless a sentence names another run. That run gives SIGNOFF PASS: 30 checks
-pass, with setup +0.095 ns at the slow corner and hold +0.101 ns at the fast
-corner. The ADC banks lie along the south edge, the
-readout link on the north edge and the host side on the west edge. The block
-routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart from
-its own supply straps.
+``tpe_part`` partitions inside. It is the 32-channel variant: four partitions
+of NCH = 8 channels. The top's floorplan script builds its outline on the
+partition's routed outline, with the partitions in a row and the top's strip
+along the north, at about 3.5:1 (specification, section 12). As built it is
+4,450.56 x 1,281.42 um, 5.703 mm2 and 3.47:1 (run top-layout-5). The whole
+sign-off runs give SIGNOFF PASS at both levels: the partition's (``signoff run
+signoff/tpe_part.toml -j 8 --record``, run part-layout-3) and the top's
+(``signoff run signoff/tpe_top.toml -j 8 --record``, run top-layout-5). The
+ADC banks lie along the south edge, the readout link on the north edge and the
+host side on the west edge. The block routes signals up to TopMetal1 and leaves
+TopMetal2 to chip power, apart from its own supply straps.
 
 2 Pins
 ======
@@ -26,13 +26,13 @@ The table gives the pins by edge.
 ==============  ==================================================================
 edge            pins
 ==============  ==================================================================
-south           ``adc0_data`` to ``adc3_data`` and ``clk_adc[3:0]``, each bank under
-                its partition, on Metal4
+south           ``adc0_data`` to ``adc3_data`` (80 bits each) and ``clk_adc[3:0]``,
+                each bank under its partition, on Metal4
 north           ``link_evt_*``, ``link_res_*``, ``clk_link``, just west of the event
                 FIFO at the east end, on Metal4
 west            ``ring_in``, ``ring_out``, ``sync_in``, ``rst_n``, ``clk_ring``,
-                ``scan_*``, ``scan_en``, ``test_mode``, along the top strip, on
-                Metal3
+                ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en``, ``test_mode``,
+                along the top strip, 1.26 um apart, on Metal3
 west            ``clk_smp``, 20 um above the southwest corner, on Metal3
 ==============  ==================================================================
 
@@ -50,11 +50,12 @@ forwards ``clk_adc[3:0]`` at 155 MHz to the ADC banks, each within 0.3 ns of its
 partition's ADC port registers. The ADC must drive its data 1.0 to 3.2 ns after
 that clock leaves the block's pin. The insertion delay from the ``clk_smp`` pin
 to any sink is at most 5.1 ns, which the chip's clock plan takes as the block's
-latency. On the final layout it is 4.356 ns at the slow corner, with 0.747 ns
-of skew over the block's 39,033 ``clk_smp`` registers and each forwarded
-``clk_adc`` within 0.120 ns of its port registers (``make clock-figures`` at
-commit 4953d7d, flat, with sign-off's extracted wires). In scan shift every clock runs at 25 MHz with ``scan_en`` = 1 and
-``test_mode`` = 1.
+latency. On the final layout (``make clock-figures`` after both whole sign-off
+runs, flat, with sign-off's extracted wires, slow corner) the insertion delay
+is 3.861 ns and the skew over the block's 23,061 ``clk_smp`` registers is
+0.620 ns. Each forwarded ``clk_adc`` leaves its pin 0.148 to 0.149 ns after the
+mean arrival at its partition's ADC port registers. In scan shift every clock
+runs at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
 
 4 Reset and start-up
 ====================
@@ -88,17 +89,21 @@ top and 2.0% in the partitions. The chip's own drop up to the pins is the
 chip's.
 
 The block's sign-off feeds it at both ends of each TopMetal2 strap, on the west
-and east edges of the core (x = 4.8 um and x = 5,480.64 um), 86 points on VDD
-and 88 on VSS (specification, section 13.1). The chip's grid must continue
-every VDD and VSS strap across both edges at the block's strap positions, VDD
-at y = 33.78 + 40k um (k = 0 to 42) and VSS at y = 13.78 + 40k um (k = 0 to
-43), 4 um wide, on TopMetal2, and join each strap's end over the 4.8 um
-between the die edge and the core edge. The 2 um VDD piece at y = 6 um reaches
-neither edge and needs no joint. Fed this way, the top's whole sign-off run
-gives 103.6 mW for the block and a drop of 0.385% on its worst rail, and
-``make ir-composed`` gives 0.364% per rail over both levels at worst (top at
-the pins of ``u_part2`` plus the partition's own 0.045%). The partition's
-whole sign-off run gives 22.4 mW a partition for its workload run.
+and east edges of the core (x = 4.8 um and the core's east edge), as the
+specification's section 13.1 states. The chip's grid must continue every VDD
+and VSS strap across both edges at the block's strap positions, 4 um wide, on
+TopMetal2, and join each strap's end over the 4.8 um between the die edge and
+the core edge. On the layout of run top-layout-5 there are 32 VSS straps
+centred at y = 16.3 + 40 k um and 32 VDD straps at y = 36.3 + 40 k um
+(k = 0 to 31), each fed at x = 4.8 and 4,445.76 um. A TopMetal2 piece that
+reaches neither edge needs no joint. One VDD piece, at y = 6.0 um from
+x = 35.05 to 4,421.75 um, is such a piece.
+
+The block takes 62.9 mW for the top bench's workload at the typical corner,
+with each partition at 12.8 mW for the partition bench's workload (runs
+part-layout-3 and top-layout-5). Its worst static drop is 0.323% (3.88 mV) in
+the top alone and 0.244% composed over both levels (``make ir-composed``),
+against 3%.
 
 6 Hand-off views
 ================

@@ -17,7 +17,7 @@ title are sections of this document.
 2 Top ports
 ===========
 
-The table lists the ports of ``tpe_top``. NCH is 16, so each ADC bus is 160
+The table lists the ports of ``tpe_top``. NCH is 8, so each ADC bus is 80
 bits wide.
 
 .. list-table::
@@ -116,13 +116,13 @@ bits wide.
      - bypasses the reset synchronisers
    * - ``scan_in``
      - in
-     - 48
+     - 36
      -
-     - chain inputs: bits 7:0 the top's chains, bits 10p+17:10p+8 partition
-       p's
+     - chain inputs: bits 7:0 the top's chains, bits 7p+14:7p+8 partition
+       p's (NSCAN = 8 + 4 x NSCAN_PART)
    * - ``scan_out``
      - out
-     - 48
+     - 36
      -
      - chain outputs, same order; 0 in the RTL
 
@@ -133,10 +133,11 @@ The table lists the ports of ``tpe_part``. Every output leaves a register and
 every data input enters a register. ``evt_ready`` enables the output register,
 and ``rst_n``, ``rst_smp_n``, ``scan_en`` and ``test_mode`` are static or
 asynchronous. In the layout each signal port meets one ``sg13g2_buf_4`` port
-buffer, and no logic stands between a port and its register. The port budgets of the partition follow the top's budgeting. Of each
-clk_smp scan port in ``func`` the top keeps 4.8 ns (inputs) and 4.6 ns
-(outputs), since 4.3 mm of strip lie between the west-edge scan ports and
-``u_part3``.
+buffer, and no logic stands between a port and its register. The port
+budgets of the partition follow the top's budgeting. Of each ``clk_smp`` scan
+port in ``func`` the top keeps 4.8 ns (inputs) and 4.6 ns (outputs), since the
+repeater chains from the west-edge scan ports to ``u_part3`` run most of the
+strip's length.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +202,10 @@ clk_smp scan port in ``func`` the top keeps 4.8 ns (inputs) and 4.6 ns
      - the top takes the event
    * - ``evt_data``
      - out
-     - 62
+     - 61
      - ``clk_smp``
-     - [61:58] channel, [57:14] T U=(44,32,12), [13:0] energy U=(14,14,0)
+     - [60:58] local channel c, 0 to NCH - 1, [57:14] T U=(44,32,12), [13:0]
+       energy U=(14,14,0)
    * - ``evt_horizon``
      - out
      - 44
@@ -216,10 +218,10 @@ clk_smp scan port in ``func`` the top keeps 4.8 ns (inputs) and 4.6 ns
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10 each
+     - 7 each
      -
-     - chains, nine in ``clk_smp`` and one in ``clk_ring``; ``scan_out`` is
-       0 in the RTL
+     - chains 0 to 5 in ``clk_smp`` and chain 6 in ``clk_ring``; ``scan_out``
+       is 0 in the RTL
 
 4 Port timing
 =============
@@ -355,9 +357,9 @@ value in the ``clk_smp`` cycle that performs it.
 6.1 Partition registers
 -----------------------
 
-Partition p is hop p + 1. Its registers are below, where ch is the channel, 0
-to NCH - 1. Access is RW (read and write), RO (read only, writes ignored), RC (read,
-a write clears) or WO (write only, reads return 0).
+Partition p is hop p + 1. Its registers are below, where ch is the local
+channel, 0 to NCH - 1 (0 to 7). Access is RW (read and write), RO (read only,
+writes ignored), RC (read, a write clears) or WO (write only, reads return 0).
 
 .. list-table::
    :header-rows: 1
@@ -431,11 +433,14 @@ a write clears) or WO (write only, reads return 0).
 
 Reads return 0 in bits outside the fields. Writes ignore those bits. A clamped
 field (baseline shift, D, L) is stored clamped and reads back the value in use:
-CH_CFD written 0xFFFFFFFF reads 0xEFF. Other RW fields read back as written. Every other
-address, and every channel address with ch >= NCH, reads 0 and ignores writes.
-The walk tables are SRAM and keep their contents through a reset. After
-power-up they are undefined, and the host writes every entry of a channel
-before enabling it.
+CH_CFD written 0xFFFFFFFF reads 0xEFF. Other RW fields read back as written.
+The layout of the map is the same at every NCH. Every other address reads 0 and
+ignores writes. Among them are the channel addresses with ch >= NCH (0x040 to
+0x0FF at NCH = 8) and the WALK addresses with ch >= NCH (0x1800 to 0x1FFF at
+NCH = 8). A write to such a WALK address starts no SRAM write and is
+acknowledged at once. The walk tables are SRAM and keep their contents through
+a reset. After power-up they are undefined, and the host writes every entry of
+a channel before enabling it.
 
 6.2 Top registers
 -----------------
@@ -454,8 +459,8 @@ The top is hop 0.
    * - 0x000 + ch
      - SKEW
      - RW
-     - [15:0] skew of channel ch = 16 * partition + channel, W=(16,3,12); a
-       written 0x8000 is stored as 0x8001
+     - [15:0] skew of block channel ch = p x NCH + c, W=(16,3,12), for
+       ch < 4 x NCH (0x000 to 0x01F); a written 0x8000 is stored as 0x8001
      - 0
    * - 0x040
      - RACC_CTRL
@@ -482,12 +487,14 @@ The top is hop 0.
      - STATUS
      - RO
      - [8:0] event FIFO fill (entries reserved and not yet seen as read,
-       0 to 256), [31:16] residuals dropped, saturating; a write clears
-       [31:16], keeping a residual dropped in the cycle of the write
+       0 to 256), [31:16] residuals dropped while the enable is 0 or for a
+       channel of 4 x NCH or more, saturating; a write clears [31:16],
+       keeping a residual dropped in the cycle of the write
      - 0
 
-Reads and writes outside the fields and addresses follow the rule of section
-6.1.
+The skew table holds exactly 4 x NCH = 32 entries. The SKEW addresses with
+ch >= 4 x NCH, 0x020 to 0x03F, read 0 and ignore writes. Reads and writes
+outside the fields and addresses follow the rule of section 6.1.
 
 7 Streams and time base
 =======================
@@ -495,14 +502,16 @@ Reads and writes outside the fields and addresses follow the rule of section
 7.1 Event stream
 ----------------
 
-Each event leaves on ``link_evt_data`` as the event word: [63:58] channel
-{partition[1:0], channel[3:0]}, [57:14] link time U=(44,32,12), [13:0] energy
-U=(14,14,0). The link time is T + skew + ``tsc_offset`` * 2^12 modulo 2^44. Every
-trigger gives exactly one of an event, a timeout count or a lost count, and
-every rising edge while the channel is busy a lost count. Within a time base
-events leave sorted by (T, partition, channel), out of order in link time by
-less than 16 samples, and within the latency bound of 1.30 us after the
-crossing sample (specification, sections 8.2 and 8.4).
+Each event leaves on ``link_evt_data`` as the event word: [63:58] block channel
+p x NCH + c, [57:14] link time U=(44,32,12), [13:0] energy U=(14,14,0).
+Partition p's local channel c is block channel p x NCH + c, 0 to 31 at NCH = 8.
+The field is 6 bits at every NCH, and its values from 4 x NCH up are never
+sent, so at NCH = 8 bit 63 is 0. The link time is T + skew + ``tsc_offset`` *
+2^12 modulo 2^44. Every trigger gives exactly one of an event, a timeout count
+or a lost count, and every rising edge while the channel is busy a lost count.
+Within a time base events leave sorted by (T, partition, channel), out of order
+in link time by less than 16 samples, and within the latency bound of 1.30 us
+after the crossing sample (specification, sections 8.2 and 8.4).
 
 At the partition port, events leave in increasing T, equal T in channel order,
 and every event presented after cycle t has T >= ``evt_horizon`` of cycle t
@@ -512,14 +521,17 @@ presets.
 7.2 Residual stream
 -------------------
 
-A residual word carries [15:0] the residual W=(16,3,12) and [21:16] the channel
-(16 * partition + channel). Other bits are ignored. ``link_res_ready`` is 1 while
-``rfifo`` holds fewer than 8 words and both the ``clk_link`` and the ``clk_smp``
-logic are out of reset. ``racc`` takes one residual each ``clk_smp`` cycle, so
-``rfifo`` does not fill in ``func``. Every residual taken is added to its
-channel's accumulator, or, while RACC_CTRL enable is 0, dropped and counted in
-STATUS[31:16]. A write to STATUS clears the count. A residual dropped in the
-cycle of that write is kept, so the count then reads 1.
+A residual word carries [15:0] the residual W=(16,3,12) and [21:16] the block
+channel p x NCH + c. Other bits are ignored. ``link_res_ready`` is 1 while
+``rfifo`` holds fewer than 8 words and both the ``clk_link`` and the
+``clk_smp`` logic are out of reset. ``racc`` takes one residual each
+``clk_smp`` cycle, so ``rfifo`` does not fill in ``func``. Every residual taken
+is added to its channel's accumulator, or dropped and counted in STATUS[31:16].
+A residual is dropped while RACC_CTRL enable is 0, and at any enable when its
+channel field is 4 x NCH or more (32 to 63). A residual for such a channel
+never steps or changes a skew or accumulator entry. A write to STATUS clears
+the count. A residual dropped in the cycle of that write is kept, so the count
+then reads 1.
 
 7.3 Sync pulse, presets and time base
 -------------------------------------
@@ -660,8 +672,9 @@ resource, or states that their order is free.
        ``evt_ready`` falls
    * - events of equal T on two streams
      - the lower partition first, also when the lower partition's event is
-       not yet at its queue's head: a head passes a lower partition's horizon
-       only when its T is strictly before it
+       not yet at its queue's head: the merger retires the smallest
+       (T, partition) pair, and a head passes a lower partition's horizon only
+       when its T is strictly before it
    * - ``sync_in`` with events in flight, time-base load
      - events that reach the merge register after the load edge carry the new
        base, earlier ones the old; no event is lost or reordered in T
@@ -687,6 +700,12 @@ resource, or states that their order is free.
      - the request is dropped (the host keeps one request on the ring)
    * - residual while RACC_CTRL enable is 0
      - dropped and counted in STATUS
+   * - residual with channel field 4 x NCH or more (32 to 63)
+     - dropped and counted in STATUS, in the same count; no skew or accumulator
+       entry changes
+   * - ring write to a SKEW address 0x020 to 0x03F, or to a channel register
+       or WALK address of a channel NCH or above
+     - ignored; a read returns 0; a WALK write is acknowledged at once
    * - reset of one domain during an access or transfer
      - section 8.3
 

@@ -5,23 +5,23 @@ Steinbach-CFD time-pickoff engine: specification
 1 Design
 ========
 
-Steinbach-CFD is the time-pickoff and timestamp engine of a 64-channel SiPM PET
-readout chip in IHP SG13G2. It takes 10-bit samples from four ADC banks at
-155 MHz, finds each pulse with a leading-edge trigger, times it with a digital
-constant-fraction discriminator, measures its energy, corrects the time for walk
-and channel skew, and sends 64-bit events in time order over a 100 MHz readout
-link. Coincidence residuals from the scanner return on the same link and steer
-each channel's skew.
+Steinbach-CFD is the time-pickoff and timestamp engine of a SiPM PET readout
+chip in IHP SG13G2, in its 32-channel variant. It takes 10-bit samples from
+four ADC banks at 155 MHz, finds each pulse with a leading-edge trigger, times
+it with a digital constant-fraction discriminator, measures its energy,
+corrects the time for walk and channel skew, and sends 64-bit events in time
+order over a 100 MHz readout link. Coincidence residuals from the scanner
+return on the same link and steer each channel's skew.
 
-The block has two levels. ``tpe_part`` serves NCH channels and is hardened once
-and placed four times, west to east, as ``u_part0`` to ``u_part3``. ``tpe_top``
-holds the four partitions, the merger, the skew and residual loop, the event
-FIFO and the link. The table below gives the main figures.
+The block has two levels. ``tpe_part`` serves NCH = 8 channels and is hardened
+once and placed four times, west to east, as ``u_part0`` to ``u_part3``.
+``tpe_top`` holds the four partitions, the merger, the skew and residual loop,
+the event FIFO and the link. The table below gives the main figures.
 
 =============================  ==============================================
 figure                         value
 =============================  ==============================================
-channels                       4 partitions x NCH = 64 at NCH = 16 (32 at 8)
+channels                       4 partitions x NCH = 32 (NCH = 8)
 sample clock ``clk_smp``       155 MHz (6.451 ns)
 link clock ``clk_link``        100 MHz, asynchronous
 ring clock ``clk_ring``        20 MHz, asynchronous
@@ -29,7 +29,7 @@ pulse rate per channel         at most one pulse every 128 samples
 merger rate                    one event per ``clk_smp`` cycle, back to back
 event word                     64 bits, time U=(44,32,12) in sample periods
 fine-time step                 2^-12 sample = 1.57 ps
-SRAMs                          4 x 4 walk tables, 2 event FIFO (18 in all)
+SRAMs                          4 x 2 walk tables, 2 event FIFO (10 in all)
 =============================  ==============================================
 
 An event passes these units:
@@ -52,6 +52,9 @@ What is seen at the ports and registers, the register map and the ring protocol
 are given in the interface specification. This document gives the behaviour,
 the words, the derived figures, the clocks, the floorplan, the power plan and
 the test plan.
+
+A figure measured on a layout or in a run names the run that made it. A figure
+that no run measures is marked "not measured".
 
 2 Conventions
 =============
@@ -88,11 +91,11 @@ top. It is 0 in reset and adds 1 at every ``clk_smp`` rising edge after the
 ``clk_smp`` reset is released. A preset replaces the increment on the edge that
 applies it (section 7.3).
 
-Edge k is the ``clk_smp`` rising edge at which ``tsc`` takes the value k. Cycle k
-is the clock period that follows edge k. The ADC word captured by ``cap`` at edge
-k is sample k, written x(k). A condition "at sample n" is evaluated in cycle n,
-with register values as they stand in that cycle. A register loaded at edge k
-shows its new value in cycle k.
+Edge k is the ``clk_smp`` rising edge at which ``tsc`` takes the value k. Cycle
+k is the clock period that follows edge k. The ADC word captured by ``cap`` at
+edge k is sample k, written x(k). A condition "at sample n" is evaluated in
+cycle n, with register values as they stand in that cycle. A register loaded at
+edge k shows its new value in cycle k.
 
 2.3 Modular order
 -----------------
@@ -110,27 +113,45 @@ The sizing and timing constants are listed below with the section that
 derives or uses each one. DIV_LAT, WALK_LAT, SYNC_LAT and RST_SMP_STAGES are
 latencies of the RTL's pipeline. The others stand in the package ``tpe_pkg``.
 
-==============  =========  ====================================================
-name            value      meaning
-==============  =========  ====================================================
-NCH             16         channels per partition; 8, 12 or 16 accepted
-CHW             4          width of a channel number in a partition
-NWALK           NCH/4      walk SRAMs per partition (one word: four channels)
-LAT_REL         40         release latency in cycles (section 9.2)
-AGE_W           10         width of a held event's age
-AGE_MAX         960        age at which a pending event is discarded (9.3)
-CFD_SEARCH      32         y values computed after a trigger (5.5)
-WALK_MAX        8          bound on the walk correction, in samples
-STUCK_LEN       256        above-threshold run that lets the baseline follow
-SQ_DEPTH        NCH + 4    sorting queue entries (section 9.4)
-DIV_LAT         10         cycles from the grant cycle t_g to the accept edge
-WALK_LAT        4          cycles from the accept edge to the write into ``sq``
-SYNC_LAT        3          edges from sampling ``sync_in`` to the load (7.3)
-RST_SMP_STAGES  4          ``clk_smp`` edges from ``rst_n`` rising to release
-RING_W          50         ring word width
-NSCAN_PART      10         scan chains per partition (section 10.2)
-NSCAN_TOP       8          scan chains of the top's own logic
-==============  =========  ====================================================
+==============  ==================  ===========================================
+name            value               meaning
+==============  ==================  ===========================================
+NCH             8                   channels per partition; 8, 12 or 16
+                                    accepted
+CHW             $clog2(NCH) = 3     width of a local channel number
+NWALK           NCH / 4 = 2         walk SRAMs per partition (one word: four
+                                    channels)
+NCH_BLOCK       4 x NCH = 32        block channels, p x NCH + c (section 7.1)
+EVT_W           CHW + 58 = 61       width of the partition's ``evt_data``
+LAT_REL         40                  release latency in cycles (section 9.2)
+AGE_W           10                  width of a held event's age
+AGE_MAX         960                 age at which a pending event is discarded
+                                    (9.3)
+CFD_SEARCH      32                  y values computed after a trigger (5.5)
+WALK_MAX        8                   bound on the walk correction, in samples
+STUCK_LEN       256                 above-threshold run that lets the baseline
+                                    follow
+SQ_DEPTH        NCH + 4 = 12        sorting queue entries (section 9.4)
+DIV_LAT         10                  cycles from the grant cycle t_g to the
+                                    accept edge
+WALK_LAT        4                   cycles from the accept edge to the write
+                                    into ``sq``
+SYNC_LAT        3                   edges from sampling ``sync_in`` to the load
+                                    (7.3)
+RST_SMP_STAGES  4                   ``clk_smp`` edges from ``rst_n`` rising to
+                                    release
+RING_W          50                  ring word width
+NSCAN_PART      7                   scan chains per partition (section 10.2)
+NSCAN_TOP       8                   scan chains of the top's own logic
+NSCAN           NSCAN_TOP + 4 x     scan chains of the block
+                NSCAN_PART = 36
+==============  ==================  ===========================================
+
+NCH is set in ``tpe_pkg`` alone, and the partitions are instantiated with no
+parameter override. The RTL stays correct at NCH = 12 and 16, where only this
+value changes. CHW, NWALK, NCH_BLOCK, EVT_W and SQ_DEPTH follow from NCH, and
+NSCAN from NSCAN_PART. This document gives each figure at NCH = 8 together
+with the rule that derives it from NCH.
 
 The divider has 8 stages (section 6.2). A channel is free from cycle t_g + 10
 and its event is in ``sq`` from cycle t_g + 14, where t_g is the cycle in which
@@ -232,18 +253,20 @@ forms it. x, s and y are per sample; the rest are per event.
      - W=(16,3,12)
      - sat(skew - step), symmetric saturation
    * - evt_data
-     - 62 bits
-     - [61:58] channel in the partition, [57:14] T, [13:0] energy
+     - 61 bits (EVT_W)
+     - [60:58] local channel c, 0 to NCH - 1, [57:14] T, [13:0] energy
    * - evt_horizon
      - U=(44,32,12)
      - section 6.5
    * - event word
      - 64 bits
-     - [63:58] channel {partition[1:0], channel[3:0]}, [57:14] link time,
-       [13:0] energy
+     - [63:58] block channel p x NCH + c, 0 to 31, [57:14] link time,
+       [13:0] energy. Channel values from 4 x NCH up are never sent, so bit
+       63 is 0.
    * - residual word
      - 32 bits
-     - [15:0] residual, [21:16] channel 0 to 63, other bits ignored
+     - [15:0] residual, [21:16] block channel, other bits ignored. A channel
+       of 4 x NCH or more is dropped and counted (section 7.6).
 
 The largest accumulator magnitude is 256 * 32767 = 8,388,352 raw, below
 2^23 = 8,388,608, so the 24-bit sum of 2^K clamped residuals never overflows
@@ -458,11 +481,13 @@ captured at the macro's pins in stage 2, and stage 3 selects the lane and forms
 T, with the age carried along and counted on. The result register writes
 ``sq`` at edge t_g + 14, WALK_LAT = 4 cycles after the accept edge.
 
-The tables are 256 bins of W=(16,3,12) for each channel, in NWALK single-port
-SRAMs ``RM_IHPSG13_1P_256x64_c2_bm_bist``. SRAM channel[3:2] holds the channel,
-at address bin, in lane channel[1:0], bits [16 * lane + 15 : 16 * lane]. A
-table write from the ring writes one lane through the bit mask. The read data
-go straight into registers at the macro's pins.
+The tables are 256 bins of W=(16,3,12) for each channel, in NWALK = 2
+single-port SRAMs ``RM_IHPSG13_1P_256x64_c2_bm_bist``. SRAM c / 4 holds channel
+c at address bin, in lane c mod 4, bits [16 * lane + 15 : 16 * lane]. At
+NCH = 8 SRAM 0 holds channels 0 to 3 and SRAM 1 channels 4 to 7. A table write
+from the ring writes one lane through the bit mask. A table write addressed to
+a channel of NCH or more starts no SRAM write (interface specification,
+section 6.1). The read data go straight into registers at the macro's pins.
 
 A read always wins its SRAM. A table write waits for the first cycle in which
 no event reads that SRAM, which ``div``'s last stage shows a cycle ahead. The
@@ -519,8 +544,8 @@ every cycle from the ungated branch, so a quiet partition's horizon follows
 The partition has its own ring node on ``clk_ring`` and a register crossing to
 ``clk_smp`` (interface specification, section 5). ``tsc`` counts as in section
 2.2 and takes TSC_PRESET at the edge that samples ``sync_in`` high while
-TSC_ARM is set, and the arm then clears. The ``clk_ring`` logic has its own reset
-synchroniser on ``rst_n``. The ``clk_smp`` logic uses ``rst_smp_n`` as
+TSC_ARM is set, and the arm then clears. The ``clk_ring`` logic has its own
+reset synchroniser on ``rst_n``. The ``clk_smp`` logic uses ``rst_smp_n`` as
 delivered by the top. The clock gates are listed in section 11.3.
 
 7 Top
@@ -547,23 +572,30 @@ these conditions:
 - j has no head, and T_i <= horizon_j with i < j, or T_i before horizon_j with
   i > j.
 
-A head passes a lower-numbered stream's horizon only when it is strictly
-before it, since that stream can still deliver an event with T equal to its
-horizon, and that event wins the tie. The merger retires at most one event a
-cycle and can retire one in every cycle. It retires only when the event FIFO
-has a free entry.
+The merger therefore retires the head with the smallest (T, partition) pair. A
+head passes a lower-numbered stream's horizon only when it is strictly before
+it, since that stream can still deliver an event with T equal to its horizon,
+and that event wins the tie. A higher-numbered stream's horizon need only reach
+T. The merger retires at most one event a cycle and can retire one in every
+cycle. It retires only when the event FIFO has a free entry.
+
+The merger forms the event word's channel field from the stream number p and
+the local channel c of ``evt_data``: the block channel p x NCH + c, 0 to 31 at
+NCH = 8. The field is 6 bits wide at every NCH, and its values from
+4 x NCH up are never sent. The sum is formed beside the compares, off the pop
+path. It is wiring at NCH = 8 and 16 and a 4-bit constant add at NCH = 12.
 
 7.2 ``skew`` and ``tsc_offset`` (unit 14)
 -----------------------------------------
 
-The skew table holds 64 entries W=(16,3,12) in flops, indexed by the event's
-channel field. The skew stage takes two cycles after the merge register. In
-the first it reads skew[ch] and forms T + tsc_offset * 2^12 beside it, and in
-the second it adds sext(skew[ch]), so that the link time is
-T + sext(skew[ch]) + tsc_offset * 2^12 modulo 2^44. The event takes the skew
-value and ``tsc_offset`` held in the cycle in which it stands in the merge
-register. A write or step of skew[ch] at the end of that cycle applies from
-the next event on.
+The skew table holds exactly 4 x NCH = 32 entries W=(16,3,12) in flops, one for
+each block channel, indexed by the event's channel field. The skew stage takes
+two cycles after the merge register. In the first it reads skew[ch] and forms T
++ tsc_offset * 2^12 beside it, and in the second it adds sext(skew[ch]), so
+that the link time is T + sext(skew[ch]) + tsc_offset * 2^12 modulo 2^44. The
+event takes the skew value and ``tsc_offset`` held in the cycle in which it
+stands in the merge register. A write or step of skew[ch] at the end of that
+cycle applies from the next event on.
 
 7.3 ``sync`` and the time base (unit 18)
 ----------------------------------------
@@ -613,16 +645,20 @@ words enter from ``link_res_*`` into ``rfifo``, a flop FIFO of 8 words from
 ``racc`` takes one residual a cycle. A stage ahead of the loop clamps the
 residual to +/-(8 - 2^-12). The loop then reads the channel's accumulator,
 adds the residual and writes it back in one cycle, with no bypass and no second
-cycle. The accumulator is 64 x W=(24,11,12) with a count per channel. When the
-count reaches 2^K, skew[ch] takes sat(skew - step) and the entry and count
-clear. K (0 to 8) and G (0 to 3) stand in RACC_CTRL.
+cycle. The accumulator holds exactly 4 x NCH = 32 entries W=(24,11,12), one for
+each block channel, each with a count. When the count reaches 2^K, skew[ch]
+takes sat(skew - step) and the entry and count clear. K (0 to 8) and G (0 to 3)
+stand in RACC_CTRL.
 
 The residual is the channel's link time minus the reference, so a late channel
 gets a smaller skew. While RACC_CTRL enable is 0 every residual is dropped and
-counted in STATUS[31:16], saturating at 65535. A write to STATUS clears the
-count. A residual dropped in the cycle of that write is kept, so the count then
-reads 1. The accumulators and counts keep their values while the enable is 0.
-K and G are changed only while the enable is 0.
+counted in STATUS[31:16], saturating at 65535. A residual whose channel field
+[21:16] is 4 x NCH or more (32 to 63) has no entry. It is dropped and counted
+in the same STATUS[31:16] count, at any enable. It never steps or changes a
+skew or accumulator entry, and it is never folded onto another channel. A write
+to STATUS clears the count. A residual dropped in the cycle of that write is
+kept, so the count then reads 1. The accumulators and counts keep their values
+while the enable is 0. K and G are changed only while the enable is 0.
 
 The step is formed two stages after the loop: the block sum is registered,
 rounded by a 25-bit add (section 4), shifted and registered, and then applied
@@ -682,43 +718,50 @@ long can break this.
 
 The bound below holds while ``link_evt_ready`` is high and every channel pulses
 at most once every 128 samples. Cycles are counted from edge c of the crossing
-sample, with the RTL's latencies.
+sample, with the RTL's latencies, at NCH = 8.
 
 =============================================  ==========  ========================
 step                                           cycle       reason
 =============================================  ==========  ========================
 request released (age = LAT_REL)               c + 40      section 6.1
-chosen, after at most NCH - 1 older requests   c + 55      NCH - 1 = 15
-channel free (accept edge)                     c + 65      DIV_LAT = 10
-event in ``sq``                                c + 69      WALK_LAT = 4
-T <= H, T < (c + 9) * 2^12, held ages <= 69    c + 87      H >= (t - 78) * 2^12
-``evt_valid`` with the event, nothing ahead    c + 88      output register
-``evt_valid``, up to NCH - 1 events ahead      c + 103     one a cycle
-at the merger's head, partitions 1 and 2       c + 90      one stage, then queue
-at the merger's head, partitions 0 and 3       c + 91      two stages, then queue
-other streams' horizons >= T                   c + 90      ``evt_horizon`` lag 1,
+chosen, after at most NCH - 1 older requests   c + 47      NCH - 1 = 7
+channel free (accept edge)                     c + 57      DIV_LAT = 10
+event in ``sq``                                c + 61      WALK_LAT = 4
+T <= H, T < (c + 9) * 2^12, held ages <= 61    c + 79      H >= (t - 70) * 2^12
+``evt_valid`` with the event, nothing ahead    c + 80      output register
+``evt_valid``, up to NCH - 1 events ahead      c + 87      one a cycle
+at the merger's head, partitions 1 and 2       c + 82      one stage, then queue
+at the merger's head, partitions 0 and 3       c + 83      two stages, then queue
+other streams' horizons >= T                   c + 82      ``evt_horizon`` lag 1,
                                                            up to 2 stages
-retired, nothing merged ahead                  c + 91      ``mrg``
-written into ``efifo``, k events merged ahead  c + 95 + k  merge register, skew
+retired, nothing merged ahead                  c + 83      ``mrg``
+written into ``efifo``, k events merged ahead  c + 87 + k  merge register, skew
                                                            read, skew add
 =============================================  ==========  ========================
 
-A burst in which all 64 channels cross together gives k <= 63. The link takes
-one event each 10 ns, more slowly than the merger, and ``efifo`` shows a write
-on ``link_evt_*`` within 5 ``clk_link`` cycles (3 to synchronise the pointer, 1
-to read, 1 into the output register). The last event of such a burst leaves by
-(c + 95) * 6.451 ns + 50 ns + 63 * 10 ns = c * 6.451 ns + 1,293 ns.
+The largest age held is LAT_REL + (NCH - 1) + DIV_LAT + WALK_LAT = 53 + NCH,
+61 at NCH = 8. The event is therefore released by c + 71 + NCH and shown at the
+port by c + 71 + 2 x NCH.
+
+A burst in which all 4 x NCH = 32 channels cross together gives k <= 31. It
+takes at most 32 of the event FIFO's 256 entries. The link takes one event each
+10 ns, more slowly than the merger, and ``efifo`` shows a write on
+``link_evt_*`` within 5 ``clk_link`` cycles (3 to synchronise the pointer, 1 to
+read, 1 into the output register). The last event of such a burst leaves by
+(c + 87) * 6.451 ns + 50 ns + 31 * 10 ns = c * 6.451 ns + 921 ns.
 
 An event appears on ``link_evt_data`` at most 1.30 us after edge c of its
 crossing sample. At the partition port it appears at most 105 cycles after
-edge c, with ``evt_ready`` high. The RTL's count above gives 103 cycles and
-1,293 ns. The benches check these bounds on every event that the conditions
-above cover. The longest figures
-seen are 87 cycles in the partition run ``latest`` and 1,205.3 ns in the top
-run ``workload`` (section 14).
+edge c, with ``evt_ready`` high. Both bounds hold at every accepted NCH. The
+count above gives 71 + 2 x NCH cycles at the port and
+(c + 79 + NCH) * 6.451 ns + 50 ns + (4 x NCH - 1) * 10 ns on the link: 87
+cycles and 921 ns at NCH = 8, 103 cycles and 1,293 ns at NCH = 16. The benches
+check the bounds on every event that the conditions above cover. Section 14.1
+gives the longest latencies seen.
 
-The link's 100 MHz carries the sustained rate of 64 channels x 155 MHz / 128 =
-77.5 million events a second with 22% to spare.
+The link's 100 MHz carries the sustained rate of 32 channels x 155 MHz / 128 =
+38.75 million events a second, 0.25 events a ``clk_smp`` cycle, with 61% to
+spare.
 
 9 Derived figures
 =================
@@ -730,12 +773,13 @@ A channel's worst busy time is the latest crossing plus the release latency,
 the arbitration wait and the divider's latency up to the accept edge:
 
     (n_t + 30) + LAT_REL + (NCH - 1) + DIV_LAT
-    = n_t + 30 + 40 + 15 + 10 = n_t + 95.
+    = n_t + 30 + 40 + 7 + 10 = n_t + 87.
 
-The RTL's channel is free from cycle n_t + 95. At the bound of section 5.8
-(t_g + 17) it is free from cycle n_t + 102. The next pulse, 128 samples later,
-needs it free by cycle n_t + 127, so 32 cycles remain in the RTL and 25 at the
-bound. The budget holds for any free cycle up to t_g + 42. The bound holds while
+The RTL's channel is free from cycle n_t + 87. At the bound of section 5.8
+(t_g + 17) it is free from cycle n_t + 94. The next pulse, 128 samples later,
+needs it free by cycle n_t + 127, so 40 cycles remain in the RTL and 33 at the
+bound. The budget holds for any free cycle up to t_g + 50. At NCH = 16 the
+same sum gives n_t + 95, with 32 cycles left. The bound holds while
 ``evt_ready`` is high, because only then is the wait at most NCH - 1 cycles:
 each other channel holds at most one request, and a channel granted ahead of
 this one gets its next crossing later than this one's. The partition bench runs
@@ -761,20 +805,22 @@ where T is formed at age 958 + 12 = 970 at most. At the free-cycle bound of
 section 5.8 the channel's age reaches 958 + 17 = 975 at most. Every one of
 these is below 2^10 - 1 = 1023, so the 10-bit age never wraps:
 AGE_MAX - 2 + 17 < 1023 holds for AGE_MAX = 960. AGE_MAX is far above the
-release age plus the worst wait (69), so a discard occurs only under
-back-pressure.
+release age plus the worst wait (53 + NCH = 61, section 8.4), so a discard
+occurs only under back-pressure.
 
 9.4 SQ_DEPTH
 ------------
 
 A channel's next event reaches ``sq`` no sooner than 128 + 40 + 14 cycles
 after c - 30, at c + 152. With ``evt_ready`` high the previous one has left
-``sq`` by c + 103, so each channel has at most one event in ``div``, ``walk``
-and ``sq``, and NCH entries suffice. Behind a full burst at the merger the
-previous event can stay until about c + 103 + 63 = c + 166, so a few channels
-can have two events in ``sq``. The four more entries cover these, so that the
-room rule of section 6.1 does not hold back a grant in a full burst.
-SQ_DEPTH = NCH + 4 = 20. The throughput benches measure this.
+``sq`` by c + 71 + 2 x NCH = c + 87, so each channel has at most one event in
+``div``, ``walk`` and ``sq``, and NCH entries suffice. Behind a full burst at
+the merger the previous event can stay until about c + 87 + 31 = c + 118,
+still before c + 152. At NCH = 16 the same burst holds it until about
+c + 103 + 63 = c + 166, so a few channels can then have two events in ``sq``.
+The four more entries cover these, so that the room rule of section 6.1 does
+not hold back a grant in a full burst. At NCH = 8 they are margin.
+SQ_DEPTH = NCH + 4 = 12. The throughput benches measure this.
 
 9.5 Gate enable and ring figures
 --------------------------------
@@ -782,12 +828,12 @@ SQ_DEPTH = NCH + 4 = 20. The throughput benches measure this.
 The regional gate enable has one cycle less the branch latency from the
 partition's clock entry to the channel flops, about 1 ns (estimate): 6.451 -
 1.0 - 0.194 (uncertainty) leaves about 5.2 ns for the enable flop, the OR of
-the channel enables and the gate's setup. The enable is the OR of the 16
+the channel enables and the gate's setup. The enable is the OR of the NCH = 8
 registered ``chan_clk_en`` flags and one registered pipeline activity flag.
 Sign-off times every gate enable as an ordinary setup and hold path. In the
-partition's sign-off run (run part-layout-1, section 12.1) every path met
-setup and hold at every corner, with 0.071 ns of worst setup slack at the slow
-corner, on the divider. The ring response bound is derived in the interface
+partition's whole sign-off run (run part-layout-3) the regional gate enable
+meets setup with 1.659 ns at the slow corner, from ``g_chan[0]``'s busy flag
+to ``u_cg_region``. The ring response bound is derived in the interface
 specification, section 5.3.
 
 9.6 Skew loop stability
@@ -875,11 +921,14 @@ The block has two modes. In ``func``, ``scan_en`` = 0 and ``test_mode`` = 0, and
 the clocks run at the rates of section 11. In ``shift`` every clock runs at
 25 MHz (40 ns), ``scan_en`` = 1 opens every clock gate through its test enable,
 and ``test_mode`` = 1 bypasses the reset synchronisers so that ``rst_n`` drives
-every reset directly. Each partition has NSCAN_PART = 10 chains: nine in
-``clk_smp`` of about 930 flops each, and one in ``clk_ring``. The top's own
-logic has NSCAN_TOP = 8 chains: six in ``clk_smp``, one in ``clk_link`` and one
-in ``clk_ring``. No chain ends on a synchroniser's first stage. The scan
-outputs are tied to 0 in the RTL and the chains are stitched after placement.
+every reset directly. Each partition has NSCAN_PART = 7 chains: six in
+``clk_smp`` of about 800 flops each, and the last one in ``clk_ring``. The
+number follows the partition's 4,898 registers at its synthesis (run
+part-synth-2, section 12.2) and the limit of about 1,000 flops a chain. The
+top's own logic has NSCAN_TOP = 8 chains: six in ``clk_smp``, one in
+``clk_link`` and one in ``clk_ring``. The block has NSCAN = 8 + 4 x 7 = 36
+chains. No chain ends on a synchroniser's first stage. The scan outputs are
+tied to 0 in the RTL and the chains are stitched after placement.
 
 11 Clocks
 =========
@@ -925,15 +974,21 @@ period, hold uncertainty 50 ps.
 
 ``clk_smp`` enters at its pin on the west edge, 20 um above the southwest
 corner. The trunk is built and placed by the top's clock script. Its cells are
-``sg13g2_buf_16``, fixed in place. The root stands beside the pin. The trunk
-rises in the 40 um west channel through three repeaters, about 490 um apart, to
-the top's strip, and runs east through three repeaters, about 680 um apart, to
-the tree's centre. There it splits as a balanced binary tree: the centre, the
-two quarter points midway between the clock pins of partitions 0 and 1 and of
-partitions 2 and 3, and the four leaves over the partitions' clock pins in the
-middle of their north edges. Every branch has the same cells, and the nodes of
-each level stand at equal distances, so every branch has the same length of
-wire between nodes.
+``sg13g2_buf_16``, fixed in place. The root stands beside the pin, 6 um inside
+the core's west edge. The trunk rises in the 40 um west channel through three
+repeaters at equal steps to the top's strip, and runs east through three
+repeaters at equal steps to the tree's centre. There it splits as a balanced
+binary tree: the centre, the two quarter points midway between the clock pins
+of partitions 0 and 1 and of partitions 2 and 3, and the four leaves over the
+partitions' clock pins. The clock pin stands at the same offset in every
+partition, in the column east of its walk SRAM pair (section 12.3). The
+centre therefore lies midway between the four pins, east of the channel
+between partitions 1 and 2 by the pin's offset from the partition's middle.
+Every branch has the same cells, and the nodes of each level stand at equal
+distances, so every branch has the same length of wire between nodes. The
+tree's nodes stand in the strip's row just above the partitions. The east run
+stands six rows higher, so that its wire runs beside the tree's west half and
+not on it.
 
 Each leaf has three buffers. One drops to the partition's clock pin. One
 drives the tap of the top's clock gates, and one the tap of the top's
@@ -949,13 +1004,9 @@ on clocks.
 The trunk nets carry the routing rule ``clk_trunk`` (twice the width and
 spacing) on Metal5 and TopMetal1. TopMetal1 runs north-south in this kit, so
 the router takes the rise on TopMetal1 and the east run and the tree's
-branches on Metal5. Held to TopMetal1 alone, the branches had no tracks and
-lost their rule. In the routed top of run top-layout-2 (flow of commit 61633ee, trunk wire by
-layer in its final DEF, the top's clock figures report) the rise has 1,468 um of
-its 1,521 um on TopMetal1, the east run 2,784 of its 3,016 um on Metal5, and
-each drop about 12 um on Metal4 to TopMetal1. The path from the pin to a
-partition pin is about 1,470 um up, 2,720 um east, 1,360 um to a quarter point
-and 680 um to a leaf: about 6.3 mm.
+branches on Metal5. Held to TopMetal1 alone, the branches have no tracks and
+lose their rule. The trunk wire by layer and the length of the path from the
+pin to a partition's clock pin are not measured.
 
 The targets, at the slow corner (1.08 V, 125 C, with OCV), are below.
 
@@ -971,50 +1022,53 @@ forwarded ADC clock to its ADC port registers         0.3 ns
 ``clk_smp`` flops behind a regional or local gate     55%
 ====================================================  =========
 
-A partition has 5.1 - 2.4 = 2.7 ns from its clock pin to its farthest sink,
-about 2.1 mm away (section 12.3).
+A partition has 5.1 - 2.4 = 2.7 ns from its clock pin to its farthest sink.
+The farthest sinks stand at the partition's southwest corner, about 810 um west
+of the clock pin and the partition's height south of it (section 12.3).
 
-The table below gives the block's clock figures on the final layout (run
-top-layout-3, flow of commit a8b581f), at the slow corner. They come from
-``make clock-figures`` after the whole sign-off runs of both levels, on the
-flat block, the final netlists of both levels with the wires that sign-off
+The table below gives the block's clock figures on the final layout at the
+slow corner (runs part-layout-3 and top-layout-5). They come from ``make
+clock-figures`` after the whole sign-off runs of both levels, on the flat
+block, the final netlists of both levels with the wires that sign-off
 extracted for each level. The gated share comes from ``make gate-share``
 (below).
 
 ===============================================  ==============================
 figure                                           value
 ===============================================  ==============================
-trunk latency to u_part0 to u_part3              1.892, 1.910, 1.894, 1.897 ns
-spread of the four trunk latencies               0.018 ns
-insertion delay, block pin to any sink           4.302 ns
-skew inside each partition                       0.453 ns
-skew across ``clk_smp`` (39,033 registers)       0.791 ns
-forwarded ``clk_adc`` to its port registers      0.116 to 0.117 ns
-``clk_smp`` flops behind a gate (block)          92.6%
+trunk latency to u_part0 to u_part3              1.870, 1.866, 1.844, 1.834 ns
+spread of the four trunk latencies               0.035 ns
+insertion delay, block pin to any sink           3.861 ns
+skew inside each partition                       0.296 ns
+skew across ``clk_smp`` (23,061 registers)       0.620 ns
+forwarded ``clk_adc`` to its port registers      0.148 to 0.149 ns
+``clk_smp`` flops behind a gate (block)          91.3% (21,049 of 23,061)
 ===============================================  ==============================
 
-The same run meets setup and hold at every gate enable of the block at the
-slow and the fast corner: 1,968 enables, worst setup slack 0.304 ns (slow) and
-worst hold slack 0.300 ns (fast).
+Each forwarded ``clk_adc`` leaves its pin 0.148 to 0.149 ns after the mean
+arrival at its partition's 80 ADC port registers. The block's 1,152 gate
+enables meet setup with 0.511 ns at the slow corner (``u_mrg``'s merge gate)
+and hold with 0.308 ns at the fast corner, flat, and no timing exception
+reaches one.
 
 The gated share is counted by ``make gate-share`` on the synthesized netlists
-of the top and the partition (RTL of commit 591a587): 36,133 of the block's
-39,033 ``clk_smp`` flops are behind a regional or local gate. Sign-off's clocks
-check passed in the top's whole run (``signoff run signoff/tpe_top.toml -j 8
---record`` at commit 4d978d1, run top-layout-3). It reads 0.642 ns of skew
-among the top's own registers, which leaves the partitions' registers out.
+of the top and the partition. It counts the ``clk_smp`` flops of the block
+that stand behind a regional or local gate. Sign-off's clocks check reads the
+skew among the top's own registers, which leaves the partitions' registers
+out. It reads 0.516 ns in run top-layout-5.
 
 11.3 Partition clock
 --------------------
 
 In each partition the root buffer and the regional gate sit at the clock entry.
-The root (``sg13g2_buf_16``) stands three rows under the ``clk_smp`` pin in the
-middle of the north edge, and the regional gate beside it. The ungated branch
-feeds ``cap``, ``base``, ``trig``, the s(n-1) register, the history row gates,
-the configuration gates, ``tsc``, the horizon path, the register crossing and
-the ``clk_adc`` forward. The regional gate's branch feeds the channels' local
-gates and the shared pipeline's stage gates. The tree below is made of buffers
-alone, with clusters of at most 8 sinks.
+The ``clk_smp`` pin stands on the north edge in the column east of the walk
+SRAM pair, 12 um east of the pair (section 12.3). The root (``sg13g2_buf_16``)
+stands three rows under the pin, and the regional gate beside it to the east.
+The ungated branch feeds ``cap``, ``base``, ``trig``, the s(n-1) register, the
+history row gates, the configuration gates, ``tsc``, the horizon path, the
+register crossing and the ``clk_adc`` forward. The regional gate's branch feeds
+the channels' local gates and the shared pipeline's stage gates. The tree below
+is made of buffers alone, with clusters of at most 8 sinks.
 
 .. list-table::
    :header-rows: 1
@@ -1053,10 +1107,10 @@ band beside the ``clk_adc`` pin. The clock script takes its input from the net
 above it that puts the ADC port registers about 0.15 ns ahead of the
 partition's mean arrival. The reason is scan shift: there the ADC data change
 at the mean arrival with no minimum delay, and with only the port buffer
-between pin and register the capture missed hold at the fast corner by about
-70 ps. The lead lies within the partition's skew limit. The ``clk_adc`` driver,
-also an ``sg13g2_buf_8``, stands at the pin and takes its input from the net
-above it that brings the pin nearest the ADC port registers' mean arrival.
+between pin and register the capture misses hold at the fast corner. The lead
+lies within the partition's skew limit. The ``clk_adc`` driver, also an
+``sg13g2_buf_8``, stands at the pin and takes its input from the net above it
+that brings the pin nearest the ADC port registers' mean arrival.
 
 The ADC data are valid 1.0 to 3.2 ns after ``clk_adc`` leaves its pin and are
 captured at the next edge, which leaves 6.451 - 3.2 - 0.3 - 0.194 = 2.76 ns of
@@ -1068,22 +1122,27 @@ keeps that lead at the registers' edge. The clock script aims at a lead of
 0.25 to 0.5 ns. A buffer before the capture gate's clock pin delays the
 registers, and one before the SRAM's clock pin delays the SRAM.
 
-The partition's clock figures at the slow corner are below. They come from its
-sign-off run (``signoff run signoff/tpe_part.toml --out build/signoff/tpe_part``
-on the layout of run part-layout-1), except the SRAM leads, which are the
-flow's on the routed and extracted layout (``make part-layout``).
+The partition's clock figures at the slow corner are below, all of run
+part-layout-3. The source of each is one of these: its whole sign-off run
+(``signoff run signoff/tpe_part.toml -j 8 --record``), ``make clock-figures``
+on the partition alone with the wires that sign-off extracted, or the flow's
+own report on the routed and extracted layout (``make part-layout``).
 
-==============================================  =============================
-figure                                          value
-==============================================  =============================
-``clk_smp`` register arrival from the pin       1.911 to 2.322 ns, mean 2.072
-skew inside the partition, registers            0.411 ns
-skew at the port registers                      0.193 ns
-``clk_adc`` pin against the ADC registers       -0.048 ns (pin earlier)
-ADC registers against the partition's mean      0.148 ns earlier
-walk SRAM clock ahead of its capture registers  0.272 to 0.322 ns
-worst clock slew (typical corner)               67.7 ps
-==============================================  =============================
+==============================================  ======================  ==============
+figure                                          value                   source
+==============================================  ======================  ==============
+``clk_smp`` register arrival from the pin       1.731 to 2.027 ns       clock figures
+mean arrival at the 1,851 port registers        1.776 ns                sign-off
+skew inside the partition, registers            0.282 ns                sign-off
+skew at the port registers                      0.141 ns                sign-off
+``clk_adc`` pin ahead of the ADC registers      0.023 ns                clock figures
+ADC registers ahead of the partition's mean     0.120 ns                flow
+walk SRAM clock ahead of its capture registers  0.374 and 0.385 ns      flow
+worst clock slew (typical corner)               64.9 ps                 sign-off
+==============================================  ======================  ==============
+
+The flow reads the ADC registers' mean arrival as 1.758 ns and the mean over
+the partition's 4,796 ``clk_smp`` registers as 1.878 ns.
 
 11.4 Top clocks
 ---------------
@@ -1102,132 +1161,157 @@ tree builder.
 ------------
 
 The block is a long rectangle with the four partitions in a row along the south
-(ADC) edge and the top's strip along the north. The partition's outline follows
-its first synthesis at 62% utilization (section 12.2). The table gives the
-outline as built: the partition from its routed layout (run part-layout-2), the
-block from the top's final layout (run top-layout-3, the layout of the whole
-run at commit 4d978d1).
+(ADC) edge and the top's strip along the north. The partition's outline
+follows its synthesis at 62% utilization (section 12.2). The partition's
+floorplan script sets the width w so that the block comes to 3.5:1. Across,
+the block holds four partitions, three 40 um channels between them, a 40 um
+west channel and a 40 um east margin. Over the partition's height it adds the
+top's strip and the band under the partitions, together about 295 um
+(estimate). With A the partition's core area, the rule is
+(4 w + 200) / (A / w + 295) = 3.5. The width never falls below the walk SRAM
+pair and its halos with a 200 um column beside it, and the height never below
+the pair with a 200 um channel band under it.
 
-====================================  ================================  =========
-part                                  size                              area
-====================================  ================================  =========
-partition                             1,321.44 x 1,436.40 um            1.90 mm2
-west channel (trunk rise)             40 um wide                        0.06 mm2
-channels between partitions           3 x 40 um                         0.17 mm2
-east margin                           40 um                             0.06 mm2
-band under the partitions             26.46 um tall                     0.15 mm2
-top strip                             5,485.44 x 279.72 um              1.53 mm2
-block                                 5,485.44 x 1,742.58 um, 3.15:1    9.56 mm2
-====================================  ================================  =========
+The table gives the parts of the outline. The plan's estimates stand beside
+the values of the layout as built (runs part-layout-3 and top-layout-5).
 
-The requirements estimate the partition at about 1.2 mm2 and the block at
-5.7 mm2, about 3.5:1. The measured partition is 1.90 mm2. Its outline is shaped
-so that four partitions under a strip of about 194 um give 3.4:1. The
-floorplan script asks for a strip of 282.2 um, the top's cell area with scan
-flops at 40% plus the event FIFO, and the outline on the row grid gives
-279.72 um. At 190 to 212 um the strip's wires overflowed global routing (run
-top-layout-1). The block is 3.15:1. No function is cut to fit the estimate.
+===========================  ================================  =====================================
+part                         plan                              as built
+===========================  ================================  =====================================
+partition                    about 1,063 x 993 um, 1.06 mm2    1,062.72 x 990.36 um, 1.0525 mm2
+west channel (trunk rise)    40 um wide                        39.84 um wide
+channels between partitions  3 x 40 um                         3 x 39.84 um
+east margin                  40 um                             39.84 um
+band under the partitions    7 rows (26.46 um) or more         7 rows (26.46 um)
+top strip                    190 um or more                    264.60 um
+block                        about 4,450 x 1,290 um, 5.7 mm2   4,450.56 x 1,281.42 um, 5.703 mm2,
+                                                               3.47:1
+===========================  ================================  =====================================
+
+The floorplan script asks for 40 um. The partitions stand at
+x = 39.84 + p x 1,102.56 um, so every channel and the east margin are
+39.84 um wide. The script asks for a strip of 268.2 um, the top's cell area of
+393,629 um2 at 40% beside the event FIFO SRAMs. The outline is cut down to a
+whole number of rows, which leaves 264.60 um. The band and the strip together
+take 291.06 um against the 295 um estimate.
+
+The partition's plan figure follows from the rule and the cell area of run
+part-synth-2 (section 12.2). The block's plan figure takes the 295 um estimate
+for the strip and the band, and comes to 3.5:1. The requirements estimate the
+partition at about 1.2 mm2 and the block at 5.7 mm2, about 3.5:1. The top's
+floorplan script gives the strip the top's cell area with scan flops at 40% of
+its rows beside the event FIFO SRAMs, and at least 190 um. Routing sets that
+floor, not area: the strip's wires run along it on Metal3 and Metal5 alone. No
+function is cut to fit an estimate.
 
 12.2 Cell count
 ---------------
 
 The flops set most of the partition's area, since a scan flop with reset
 (``sg13g2_sdfrbpq_1``) takes 63.5 um2. The first synthesis of ``tpe_part`` at
-NCH = 16 (run part-synth-1, ``make part-synth part-count`` at commit 16a5082)
-gave the counts below, against the plan's estimates.
+NCH = 16 decided the size (run part-synth-1, ``make part-synth part-count`` at
+commit 16a5082). It gave 47,437 cells and 8,446 flops a partition, 0.909 mm2
+of cells with scan flops, and about 212,000 cells for the block with the
+top's 22,370. A trial at NCH = 12 gave about 37,200 cells a partition. The
+requirements estimate the block at about 130,000 cells, and NCH = 8 gives the
+nearest count of the accepted sizes. NCH is therefore 8.
 
-==========================  ==========  ==========
-figure                      measured    estimate
-==========================  ==========  ==========
-standard cells              47,437      28,000
-flops                       8,446       6,500
-clock gates                 432
-other logic cells           38,547      21,500
-cell area with scan flops   0.909 mm2
-==========================  ==========  ==========
+The synthesis at NCH = 8 (run part-synth-2, ``make part-synth part-count``
+at commit e55cbf3, and ``make top-count`` at commit dec9a01) gives the counts
+below.
 
-The flops of the present RTL, which is unchanged in the partition since commit
-fe33632, are counted by unit below, from the synthesis of ``make part-synth``
-(47,356 cells and 8,493 flops).
+==========================================  ================
+figure                                      run part-synth-2
+==========================================  ================
+partition standard cells                    26,408
+walk SRAMs                                  2
+partition flops                             4,898
+partition clock gates                       264
+partition other logic cells                 21,246
+partition cell area with scan flops         516,721 um2
+partition rows at 62% utilization           833,421 um2
+top's own standard cells                    17,157
+top's own registers                         4,336
+block cells, 4 x 26,408 + 17,157            122,789
+==========================================  ================
 
-=========================================  ===================  ==========
-unit                                       flops                total
-=========================================  ===================  ==========
-``cap``                                    10 a channel         160
-``base`` with run count                    26 a channel         416
-``hist`` rows and s(n-1)                   187 a channel        2,992
-``trig``, ``cfd``, ``energy``              35 a channel         560
-request register and pulse sequencing      35 a channel         560
-configuration and counters                 66 a channel         1,056
-``arb``, ``div``                           50 + 401             451
-``walk`` with 4 x 64 read registers        512                  512
-``sq`` and output registers                1,386                1,386
-horizon, ``tsc``, registers, others        142 + 32 + 36 + 5    215
-ring node, crossing, reset synchroniser    97 + 86 + 2          185
-partition                                                       8,493
-=========================================  ===================  ==========
+The block's 122,789 standard cells stand against the requirements' estimate of about
+130,000 and the plan's estimate at NCH = 8 of about 125,000. The partition's
+rows at 62% take 0.833 mm2. The two walk SRAMs with their 5 um halos block
+2 x 794.48 x 128.78 um = 0.205 mm2, so the core is 1.038 mm2. The block holds
+10 SRAMs.
 
-The partition's cell area with scan flops, 0.909 mm2 at the first synthesis,
-takes 1.466 mm2 of rows at 62%. The four SRAMs with their 5 um halos block
-4 x 794.48 x 128.78 um = 0.409 mm2, so the core is 1.875 mm2. The floorplan
-script sets the width so that four partitions, three 40 um channels, a 40 um
-west channel and a 40 um east margin under a strip of about 194 um give 3.4:1,
-which gives 1,321.4 um, and the height from the area with two rows of margin,
-1,436.4 um. The routed partition (run part-layout-1) holds 1.002 mm2 of cells
-after the clock tree, repair and scan, and 0.373 mm2 of SRAMs: 73.4% of the
-core.
+As built, the partition's core is 1,053.12 x 982.80 um, 1.035 mm2 (run
+part-layout-3). The floorplan check (``make fp-check``) reads 62.74% of its
+rows in cells at the start of placement, 516,716 um2 over 823,538 um2, within
+the 60 to 64% that it allows. At sign-off 72.6% of the core is in cells and
+SRAMs. The table gives the cell counts of both levels as sign-off counts them,
+at synthesis and as placed in the routed layout.
 
-The top's own logic counted 22,370 cells at its first synthesis against an
-estimate of 14,000. In the top's whole sign-off run (``signoff run
-signoff/tpe_top.toml -j 8 --record`` at commit 4d978d1) the top's own synthesis
-counts 22,974 cells and 5,928 registers, and sign-off counts 208,624 cells in
-the block over both levels (all_levels_cells). The block holds 18 SRAMs.
+==========================================  ==============  ==============
+figure                                      partition       top's own
+==========================================  ==============  ==============
+run                                         part-layout-3   top-layout-5
+synthesized cells                           26,460          17,157
+synthesized cells, buffers and ties aside   26,062          16,598
+placed cells                                31,526          25,315
+==========================================  ==============  ==============
+
+Sign-off counts 120,846 cells over both levels, 4 x 26,062 + 16,598, buffers
+and ties aside.
 
 12.3 Partition
 --------------
 
-The partition is 1,321.44 um wide and 1,436.40 um tall. The floorplan script
-places its parts as follows, and the figures below are those of the routed
-layout of run part-layout-1.
+The partition's floorplan script places its parts as follows.
 
-- The channel band lies along the south edge, 706.9 um tall, under the SRAM
-  stack and the column. It holds the NCH channel slices side by side, about
-  82 um wide each, each fed from its ``adc_data`` pins below it. The ADC port
+- The channel band lies along the south edge, under the SRAM pair and the
+  column. It holds the NCH = 8 channel slices side by side, each an eighth of
+  the core's width, each fed from its ``adc_data`` pins below it. The ADC port
   registers of a channel are fenced in four rows (15.12 um) along the south
   edge under the channel's own pins. The rest of each channel is left to the
   placer, which draws it toward its port registers and the shared pipeline.
-- The SRAM stack lies in the northwest: the four walk SRAMs
-  (784.48 x 118.78 um each) at x = 14.4 um, in two mirrored pairs. In each
-  pair the upper SRAM is placed R0 (pins down) and the lower one MX (pins up),
-  so that their pin edges face an 80 um channel (81.56 um on the row grid)
-  that holds the read-data registers. The pairs are 40 um apart (43.76 um on
-  the row grid). A soft blockage keeps logic out of that gap, which carries the
-  pipeline's wires into the stack from the east. The stack spans
-  y = 706.9 to 1,388.9 um and leaves about 40 um of rows free along the north
-  edge. The SRAMs have 5 um halos.
-- The pipeline column lies east of the stack, about 517 um wide, with ``arb``,
-  ``div``, ``walk``, ``sq``, ``tsc``, the horizon and the registers, under the
-  event pins.
+- The walk SRAM pair (784.48 x 118.78 um each) stands against the west wall of
+  the north part, 10 um inside the core's west edge, its top 40 um under the
+  core's north edge. The upper SRAM is placed R0 (pins down) and the lower one
+  MX (pins up), so that their pin edges face an 80 um channel, on the row
+  grid, that holds the read-data registers. The SRAMs have 5 um halos. One SRAM
+  is as wide as about three quarters of the partition, so it covers the middle
+  of the north edge wherever it stands. The pair therefore goes against one
+  wall, and the clock entry cannot stand in the middle of the north edge.
+- The column east of the pair holds the clock entry (root buffer and regional
+  gate), the event pins and the head of the shared pipeline. The placer draws
+  the rest of the shared pipeline (``arb``, ``div``, ``walk``, ``sq``, ``tsc``,
+  the horizon and the registers) between the column, the SRAM pins and the
+  north part of the channel band. No region holds it.
 
-Every pin is on Metal4. The ``clk_smp`` pin sits in the middle of the north
-edge, at x = 660.48 um, with ``rst_smp_n`` and ``sync_in`` 40 um east of it.
-The event pins are centred over the column, from x = 955 to 1,161 um. The
-ring, ``clk_ring``, ``rst_n``, test and scan pins sit on the north edge over the
-stack, from x = 20 um. The ADC pins are on the south edge, ten under each
-channel's slice, and ``clk_adc`` is in the middle of the south edge, at
-x = 660.48 um. The farthest sinks from the clock pin, at the south corners, are
-about 660 + 1,436 = 2,097 um away. Partitions route signals on Metal2 to
-Metal5. Their grid has Metal1 rails, TopMetal1 straps and Metal5 straps, with
-denser Metal5 straps over the SRAMs (section 13).
+Every pin is on Metal4. The ring, ``clk_ring``, ``rst_n``, test and scan pins
+sit on the north edge over the SRAM pair, from x = 20 um, and the script stops
+if they reach past the pair's east edge. In the column east of the pair the
+``clk_smp`` pin stands 12 um east of the pair, at the same offset in all four
+partitions, so that the trunk drops to the same point of each. In run
+part-layout-3 the pair's east edge is at x = 798.88 um and the pin at
+x = 811.20 um. ``rst_smp_n``
+and ``sync_in`` stand 11.52 um east of the clock pin, and the event pins
+(``evt_valid``, ``evt_ready``, ``evt_data``, ``evt_horizon``, 107 pins) follow
+east of them on every third Metal4 track, 1.44 um apart. The script stops if
+they reach past the core's east edge. The ADC pins are on the south edge, ten
+under each channel's slice, and ``clk_adc`` is in the middle of the south edge.
+The farthest sinks from the clock pin, at the southwest corner, are about 810
+um west of the pin plus the partition's height away. Partitions route signals
+on Metal2 to Metal5. Their grid has Metal1 rails, TopMetal1 straps and Metal5
+straps, with denser Metal5 straps over the SRAMs (section 13).
 
 12.4 Block
 ----------
 
-The partitions stand 26.46 um above the south edge, at x = 39.84, 1,401.12,
-2,762.88 and 4,124.16 um. The band under them holds the hold-delay cells of the
-ADC inputs beside their pins, and puts the partitions' north edges just above
-a boundary of the global router's 7.2 um cells. The table gives the pins by
-edge.
+The partitions stand in a row at x = 40 + p x (w + 40) um, west to east, with
+their south edges a band of 7 rows or more above the die's south edge. The
+band holds the hold-delay cells of the ADC inputs beside their pins. Its
+height is the least number of rows that puts the partitions' north edges
+0.45 to 2.0 um above a boundary of the global router's 7.2 um cells, so that
+the partition pins just under that edge do not fall in a cell that the
+partition fills. The table gives the pins by edge.
 
 .. list-table::
    :header-rows: 1
@@ -1238,7 +1322,7 @@ edge.
      - place
    * - south
      - ``adc0_data`` to ``adc3_data``, ``clk_adc[3:0]``
-     - each straight below its partition's pin
+     - each straight below its partition's pin, on Metal4
    * - north
      - ``link_*``, ``clk_link``
      - just west of the event FIFO, on Metal4
@@ -1251,33 +1335,28 @@ edge.
      - 20 um above the southwest corner, on Metal3
 
 No port stands by the west channel, which the partition walls in on every
-layer. The partitions' clock pins lie at x = 700.32, 2,061.60, 3,423.36 and
-4,784.64 um, so the tree's quarter points are at about 1,381 and 4,104 um and
-its centre at about 2,743 um.
+layer. The partitions' scan ports stand lowest on the west edge, the far
+partition's first, and the top's own chains and the other ports above them.
+The partitions' clock pins lie at the same offset in each partition, so the
+tree's quarter points and centre follow from the partition's width
+(section 11.2).
 
-The architecture places the merger, the skew stage and the time base at the
-strip's centre, over the channel between partitions 1 and 2, with ``racc``
-beside them to the west. The layouts of runs top-layout-2 and top-layout-3 do
-not meet this: they have no fence for ``mrg``, ``skew`` or ``racc``. In the
-final DEF of top-layout-2
-(x of the 10th to 90th percentile of each module's registers; the channel
-between partitions 1 and 2 at x = 2,742 um) ``u_racc`` spans 1,668 to
-2,576 um, ``u_mrg`` 3,217 to 4,322 um, the input queues 2,733 to 4,642 um and
-``u_skew`` 402 to 3,228 um, with its 64-entry table at the west end beside the
-register access (269 to 1,202 um). Fences for the merger, the skew stage and
-the time base at the centre and for ``racc`` beside them, 62% full,
-overflowed global routing by 55,700 tracks. A fence for the register access
-alone at the centre drew the skew table there but sent ``racc`` to the west
-end, and register access to ``racc`` missed setup by 0.45 ns. With no fence
-the residual loop meets with 0.33 ns, the skew step with 0.23 ns and the
-merger to the skew read with 0.31 ns (run top-layout-2, flow of commit
-61633ee). The strip's ten lowest rows hold the trunk's nodes, the sync stages
-and the repeater chains of the test ports. The two event FIFO SRAMs (702.83 x 136.97 um each) stand side by side
-against the north edge at the east end, at x = 4,045 and 4,767 um, placed R0
-so that their pins face the band below. That band holds partition 3's input
-queue and the FIFO's registers. The ring node is held at the west end by its
-pins. The last reset and sync stages for partition p stand over that
-partition's pins.
+The plan puts the merger, the skew table and the residual accumulator at the
+strip's centre, over the channel between partitions 1 and 2. The top's
+floorplan script gives them no region. Held there with the logic that serves
+them alone, they overflowed global routing, and a region for their registers
+alone left their logic far from them (run top-layout-4). The placer sets them
+where their wires are shortest. The event FIFO stands clear of the centre, and
+the script stops if it comes within 200 um of it. The two event FIFO SRAMs
+(702.83 x 136.97 um each) stand side by side, 20 um apart, against the north
+edge at the east end, placed R0 so that their pins face the band below. That
+band holds partition 3's input queue and the FIFO's registers. The ring node is
+fenced at the west end by its pins, its registers at a third of the region's
+area. The last reset and sync stages for partition p are fenced in a region 40
+um wide and six rows tall over that partition's ``rst_smp_n`` pin. The strip's
+ten lowest rows hold the trunk's nodes (row 1, counted from the strip's edge),
+its east run (row 7), the sync stages and the repeater chains of the test ports
+(rows 2 to 6, 8 and 9).
 
 The west channel is 40 um wide and carries the trunk's rise. The channels
 between partitions are 40 um, within the 50 um limit, and hold no cells. The
@@ -1303,22 +1382,25 @@ The chip's supply reaches the block on TopMetal2 (0.0145 ohm/sq, horizontal).
 The block's TopMetal2 straps, 4 um wide, run east-west over its full width, VDD
 and VSS each every 40 um and 16 um apart. They are the block's supply pins. The
 straps stay under 5 um wide, so the kit's rule of 5 um between TopMetal2 lines
-wider than 5 um that run side by side for over 50 um (TM2.bR) does not apply
-to them. The floorplan step measures the rule on the grid as built and stops
-on a breach: 88 TopMetal2 shapes, none wider than 5 um, no breach
-(``make top-floorplan``). The top's cells take Metal1 rails and Metal4 straps
-(1.2 um, every 50.4 um). Each partition's TopMetal1 straps (2.2 um, every
-50.4 um) are its supply pins, joined to the TopMetal2 straps by TopVia2. The
-partition's Metal5 straps, 0.8 um wide, run east-west, a VDD and VSS pair
+wider than 5 um that run side by side for over 50 um (TM2.bR) does not apply to
+them. The floorplan step measures the rule on the grid as built and stops on a
+breach (``make top-floorplan``). The top's cells take Metal1 rails and Metal4
+straps (1.2 um, every 50.4 um). Each partition's TopMetal1 straps (2.2 um,
+every 50.4 um) are its supply pins, joined to the TopMetal2 straps by TopVia2.
+The partition's Metal5 straps, 0.8 um wide, run east-west, a VDD and VSS pair
 every 105.84 um (28 rows), each midway between two Metal1 rails, and join the
 TopMetal1 straps at every crossing. The partition's Metal1 rails join the
 TopMetal1 straps directly, since Metal5 runs parallel to them. In both levels
 the SRAMs' Metal4 supply pins are crossed by Metal5 straps every 20 um.
 
-At about 120 mW (estimate, typical corner, full rate), 100 mA a rail spread
-over 44 straps of each net, each strap carries 2.3 mA over 5,485 um, with
-0.0145 x 5,485 / 4 = 19.9 ohm end to end. Fed from both ends, its largest drop
-is 2.3 mA x 19.9 ohm / 8 = 5.7 mV, 0.48% (estimate).
+A strap fed from both ends, with its current I drawn evenly along it, drops
+I x R / 8 at its middle, where R is its end-to-end resistance. Over the
+4,440.96 um between its feed points (run top-layout-5) a strap has
+R = 0.0145 x 4,440.96 / 4 = 16.1 ohm (estimate). The top's share of 12 mV then
+allows up to 12 mV x 8 / 16.1 ohm = 6.0 mA a strap. The block takes 62.9 mW
+for the top bench's workload at the typical corner (run top-layout-5), that is
+52.4 mA at 1.2 V, or 1.6 mA on each of the 32 VDD straps if it is shared
+evenly.
 
 The partition takes the larger share because its current passes through the
 via stacks from TopMetal1 down to Metal1 and along the Metal1 rails
@@ -1329,16 +1411,25 @@ of the project adds the top's worst drop at any partition pin to the
 partition's worst drop and compares the sum with 3%.
 
 The whole sign-off runs of both levels feed each level at the points of
-section 13.1. The partition's run (recorded at commit 4d978d1, run
-part-layout-2) gives 22.4 mW a partition for the partition bench's workload
-and a drop of 0.045% on its worst rail. The top's run (commit 4d978d1, run
-top-layout-3) gives 103.6 mW for the block and a drop of 0.380% on VDD and
-0.385% on VSS, worst in the strip at x = 3,384 um, y = 1,475 um, over
-2,000 um from either end of the straps. ``make ir-composed`` adds the top's
-drop at each partition copy's pins, 0.17% to 0.32%, to the partition's own,
-for 0.364% per rail at worst (u_part2) against 3%. Fed as sign-off feeds by
-default, over the whole length of the straps and pins, the same figures were
-0.020% and 0.044% (runs top-layout-2 and part-layout-1).
+section 13.1. The table gives their power for the benches' workloads at the
+typical corner and their worst static drop, and the drop composed over both
+levels by ``make ir-composed`` after both runs.
+
+======================  ========================  ==============  =====
+figure                  value                     run             limit
+======================  ========================  ==============  =====
+partition power         12.76 mW                  part-layout-3   --
+block power             62.87 mW                  top-layout-5    --
+partition drop, worst   0.036% (0.433 mV, VSS)    part-layout-3   2.0%
+top drop, worst         0.323% (3.88 mV, VSS)     top-layout-5    1.0%
+composed drop, worst    0.244% (u_part2, VSS)     both runs       3.0%
+======================  ========================  ==============  =====
+
+The block's power counts each partition at 12.76 mW from the partition
+bench's workload, and the event FIFO SRAMs and the top's own cells from the
+top bench's workload. The composed drop adds the top's drop at each
+partition's pins (0.104% to 0.208%) to the partition's own drop (0.035% VDD,
+0.036% VSS).
 
 13.1 Feed points
 ----------------
@@ -1351,37 +1442,36 @@ nothing, on a missing input, a line that it cannot read, a net without a
 point, a crossing without a via, or partition copies whose points differ.
 
 The top is fed at both ends of every TopMetal2 strap, where the strap meets
-the west or east edge of the core (x = 4.8 um and x = 5,480.64 um). The chip's
-TopMetal2 straps continue the block's straps across these edges. Each point
-lies on its strap's centre line. The grid generator also leaves a VDD
-TopMetal2 piece, 2 um wide, at y = 6 um from x = 35.05 to 5,480.15 um. It
-reaches neither edge, takes no feed point and is supplied through the top's
-grid.
+the west or east edge of the core (x = 4.8 um and the core's east edge). The
+chip's TopMetal2 straps continue the block's straps across these edges. Each
+point lies on its strap's centre line. A TopMetal2 piece that the grid
+generator leaves reaching neither edge takes no feed point and is supplied
+through the top's grid.
 
 A partition is fed where a TopMetal2 strap of the top crosses a TopMetal1 pin
 of the same net, at the TopVia2 array that joins them. Each point is the
 centre of its crossing, in the partition's frame. The four copies stand
-unflipped at y = 26.46 um, so their points are the same. The partition's
-points follow the top's layout, and ``make power-sources`` is run again when
-the top's straps or the partitions' placement change.
+unflipped at one height, so their points are the same. The partition's points
+follow the top's layout, and ``make power-sources`` is run again when the
+top's straps or the partitions' placement change.
 
-The feed points of each level are listed below.
+The feed points of each level on the layout of run top-layout-5 are listed
+below (``make power-sources``).
 
 =========  =========  ====  ====  ========================================================
 level      layer      VDD   VSS   positions (um)
 =========  =========  ====  ====  ========================================================
-top        TopMetal2  86    88    x = 4.8 and 5,480.64, VDD y = 33.78 + 40k (k = 0 to 42),
-                                  VSS y = 13.78 + 40k (k = 0 to 43)
-partition  TopMetal1  936   936   VDD x = 42.6 + 50.4i, y = 7.32 + 40k, VSS x = 17.4 + 50.4i,
-                                  y = 27.32 + 40k (i = 0 to 25, k = 0 to 35)
+top        TopMetal2  64    64    both ends of each strap, x = 4.8 and 4,445.76; VSS
+                                  straps at y = 16.3 + 40 k, VDD at y = 36.3 + 40 k,
+                                  k = 0 to 31
+partition  TopMetal1  525   504   each crossing of a TopMetal1 pin with a TopMetal2 strap
+                                  of the same net, the same in every copy
 =========  =========  ====  ====  ========================================================
 
-The whole sign-off runs of both levels use these points (section 13). A run
-of ``--only power,ir`` with the default feed, on the top's layout of commit
-317af59 with each partition counted at 22.91 mW through a configuration kept
-outside the repository, read 0.109% on VSS; the points give 0.385% on the
-signed-off layout. The composed figure moves from 0.065% to 0.364%. Both stay
-within the top's 1.0% share and the 3% limit.
+One VDD piece of TopMetal2, at y = 6.0 um from x = 35.05 to 4,421.75 um,
+reaches neither edge and takes no feed point.
+
+The whole sign-off runs of both levels use these points (section 13).
 
 14 Test plan
 ============
@@ -1396,7 +1486,8 @@ are chosen with ``+test=NAME``. The partition bench has the twelve runs below.
 Their cases come from the reference model's vector generator, which keeps a
 case only when it gives the same events and counts at every free cycle that
 section 5.8 allows. Every event is checked against the latency bound of 105
-cycles wherever ``evt_ready`` is high from its crossing on.
+cycles wherever ``evt_ready`` is high from its crossing on. The lengths are
+those of the whole sign-off run of run part-layout-3.
 
 .. list-table::
    :header-rows: 1
@@ -1409,16 +1500,16 @@ cycles wherever ``evt_ready`` is high from its crossing on.
      - every channel pulses every 128 samples; prints
        ``FIGURE accepted_pulse_fraction`` (events out over pulses in, 1.0
        required); activity for power
-     - 30,296
+     - 25,496
    * - ``latest``
      - all channels cross late (n_t + 30) together, L = 32, P = 0, D = 14, every
-       128 samples: no pulse lost; a rising edge at n_t + 102, the latest free
-       cycle of the last channel granted, triggers
-     - 12,500
+       128 samples: no pulse lost; a rising edge at n_t + 94, the latest free
+       cycle of the last channel granted (section 9.1), triggers
+     - 8,180
    * - ``wrap``
      - ``tsc`` preset to 2^32 - 5,000, all channels at full rate across the wrap:
        order kept, no stall, no pulse lost
-     - 14,172
+     - 11,292
    * - ``pulses``
      - hand-worked pulses: the example of section 6.2 after a pulse ending with
        positive y and after one ending with negative y; flat x = 100, shift 4,
@@ -1428,47 +1519,50 @@ cycles wherever ``evt_ready`` is high from its crossing on.
        y(n_t) < 0; no crossing; a rising edge while busy; the end of each kind of
        pulse at its earliest and latest free cycle; fields clamped where used;
        fine time saturated
-     - 31,990
+     - 26,110
    * - ``baseline``
      - baselines climb from 0 while disabled; pedestal steps above threshold:
        the channel retriggers with timeout counts, the baseline follows after
        256 free samples above threshold and the triggers stop; a disabled
        channel follows every sample
-     - 16,924
+     - 13,700
    * - ``walk_write``
-     - walk table writes in every ring cycle while channels 0 to 7 pulse
-       together every 128 samples: one event per pulse, each with the table
-       value from before or after the write as section 6.3 allows
-     - 13,810
+     - walk table writes in every ring cycle while all eight channels, on
+       both walk SRAMs, pulse together every 128 samples: one event per pulse,
+       each with the table value from before or after the write as section 6.3
+       allows
+     - 13,734
    * - ``backpressure``
      - ``evt_ready`` low for 2,000 cycles under full rate, then random: discards
        at AGE_MAX counted as lost, a rising edge in the cycle of a discard
        counted twice, no event below a horizon shown earlier, horizon
        nondecreasing
-     - 22,569
+     - 17,055
    * - ``reset_smp``
      - ``rst_smp_n`` alone in mid-traffic for 20 ns, then a ring access and a
        pulse in the first cycle after release; the reset in each cycle of a ring
        write, also with ``clk_smp`` held still
-     - 36,881
+     - 33,281
    * - ``reset_ring``
      - ``rst_n`` alone for 20 ns in each cycle of a ring access; a ring access in
        the first ``clk_ring`` cycle after release, also with ``test_mode`` high
-     - 12,210
+     - 8,130
    * - ``reset_both``
      - both resets together for 20 ns in mid-traffic, twice
-     - 13,934
+     - 10,274
    * - ``random``
      - random pulses, configuration and walk tables, checked against the model
-     - 34,728
+     - 30,968
    * - ``registers``
      - every register: reset value, write, read back, read-only registers,
-       unused addresses; ring forwarding and a request dropped while an access
+       unused addresses; channel registers and walk addresses of channels NCH
+       and above read 0; ring forwarding and a request dropped while an access
        is held; counters cleared in the cycle of an increment
-     - 33,176
+     - 327,410
 
-The top bench has the seven runs below. Its lengths are set by plusargs, with
-the defaults given.
+The top bench has the seven runs below. Its lengths are set by plusargs. The
+lengths given, in ``clk_smp`` cycles, are those of the whole sign-off run of
+run top-layout-5, which uses the defaults given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -1478,71 +1572,111 @@ the defaults given.
      - content
      - length
    * - ``workload``
-     - 9 bursts in which every channel triggers on one edge, with a time-base
+     - bursts in which every channel triggers on one edge, with a time-base
        load swept across each burst: prints ``FIGURE merge_events_per_cycle``
        (events retired per cycle while every stream holds an event and the FIFO
-       has room, 1.0 required) and checks the time base of every event; all 64
+       has room, 1.0 required) and checks the time base of every event; all 32
        channels crossing together every 128 samples, each event within 1.30 us;
+       every block channel 0 to 31 seen on the link under its own number;
        sustained traffic with residuals, the activity for power
-     - 18,923 cycles (1,200 sustained)
+     - 14,504 (11 bursts, ``+bursts``; 1,200 sustained, ``+sustain``)
    * - ``wrap``
      - one pulse in each partition with the three others silent; each
        partition alone at full rate; every channel at full rate across the
        32-bit wrap of ``tsc`` with a time-base load at a random cycle; a ``tsc``
        preset by the procedure of the interface specification, section 7.3,
        once the block is empty
-     - 400 cycles for each partition alone (``+alone``)
+     - 98,181 (20,000 for each partition alone, ``+alone``)
    * - ``link_stall``
-     - ``link_evt_ready`` low for 380 ``clk_link`` cycles under full traffic:
-       the FIFO fills, the queues hold the rest, every event exactly once and
-       in order; then low for 600 ``clk_link`` cycles: STATUS reads a fill of
-       256 late in the stall, and the lost counts account for every missing
-       event
-     - 25,160 cycles
+     - ``link_evt_ready`` low for 6,080 / NCH = 760 ``clk_link`` cycles under
+       full traffic: the FIFO fills, the queues hold the rest, every event
+       exactly once and in order; then low for 9,600 / NCH = 1,200 ``clk_link``
+       cycles: STATUS reads a fill of 256 late in the stall, and the lost
+       counts account for every missing event
+     - 15,806
    * - ``order``
-     - equal crossings across partitions with walk tables loaded, against the
-       model's link words; random traffic with random walk entries and random
+     - equal crossings across partitions with walk tables loaded, and equal T
+       from every pair of partitions in both arrival orders, against the
+       model's link words; random traffic with random walk entries at skew 0:
+       link time never decreases, and ``FIGURE monotonic_events`` gives the
+       events checked; random traffic with random walk entries and random
        skews, including both extremes: link time out of order by less than 16
        samples
-     - 1,000 cycles random (``+random``)
+     - 88,028 (40,000 at skew 0, ``+random0``; 1,500 with random skews,
+       ``+random``)
    * - ``racc``
      - batches of back-to-back residuals at full scale against the model, the
-       skew read after each; residuals dropped while the enable is 0, counted in
-       STATUS, and cleared by a write; closed loop at the settling delay for
-       K = 0, G = 1 (R = 1) settles into the dead band; K = 0, G = 0 at R = 1
-       oscillates
-     - 4,200 cycles closed loop (``+loop``)
+       skew read after each; residuals for channels 32 and 63 amid valid ones
+       for channels 0 and 31, which they would fold onto, in three batches: the
+       dropped count rises by exactly those and every skew is the model's; residuals dropped while the
+       enable is 0, counted in STATUS, and cleared by a write; closed loop at
+       the settling delay for K = 0, G = 1 (R = 1) settles into the dead band;
+       K = 0, G = 0 at R = 1 oscillates
+     - 40,396 (4,200 closed loop, ``+loop``)
    * - ``resets``
      - ``rst_n`` at the minimum length in mid-traffic with residuals and events
        crossing the clocks, and in each ``clk_ring`` cycle of a ring access;
        ``clk_link`` held still after release, so that its domain stays in reset
        alone; an access on every port in the first cycle after release
-     - 11,986 cycles
+     - 12,911
    * - ``ring``
      - every top register, one channel's and the shared registers of each
        partition through the ring, every SKEW entry at varying ``clk_ring``
-       phases, unused addresses, the response bound of 12 edges, a request with
-       hop 5 left unanswered, a lost and a timeout count cleared by a write
-     - 39,311 cycles
+       phases, the SKEW addresses 0x020 to 0x03F reading 0 and ignoring writes,
+       unused addresses, the response bound of 12 edges, a request with hop 5
+       left unanswered, a lost and a timeout count cleared by a write
+     - 67,124
 
-Two cases that this document states have no run of their own: a ring write
-to SKEW[ch] in the cycle of a step of ch (section 7.6), and a residual dropped
-in the cycle of a STATUS write. The ``wrap`` run holds each partition alone for
-400 cycles by default, where the design review asks for 20,000, and the
-``order`` run checks about 300 events with random skews, where the review asks
-for 10^5 random events with skew 0. Both are set longer by their plusargs.
+Two cases that this document states have no run of the top bench: a ring
+write to SKEW[ch] in the cycle of a step of ch (section 7.6), which the unit
+bench ``tb_racc`` drives, and a residual dropped in the cycle of a STATUS
+write.
 
-The latest result of both benches is a pass of every run:
-``signoff run signoff/tpe_part.toml --only design,bench`` and
-``signoff run signoff/tpe_top.toml --only design,bench`` at commit 591a587. The
-longest latencies seen in those runs are 87 cycles at the partition port
-(``latest``) and 1,205.3 ns on the link (``workload``).
+The unit benches in ``tests/unit`` check single units at NCH = 8. Each prints
+``UNIT PASS`` or ``UNIT FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bench
+     - content
+   * - ``tests/unit/part/tpe_part_smoke_tb.sv``
+     - events of channels on both walk SRAMs with their local channel numbers;
+       a walk table write to channel 13, which the partition does not have and
+       whose low three bits are those of channel 5, ignored; channel registers
+       of channels NCH and above read 0 and ignore writes
+   * - ``tests/unit/top/tb_mrg.sv``
+     - the merger with the input queues: every event once, in (T, partition)
+       order; the block channel p x NCH + c in the merged word; a head of
+       partition 1 at T = 1000.0 held while partition 0 has no head and horizon
+       1000.0, and partition 0's own T = 1000.0 leaving first; equal times in
+       every pair of partitions, higher first, lower first and both together;
+       a higher stream's horizon that reaches T is enough
+   * - ``tests/unit/top/tb_racc.sv``
+     - the accumulator and skew step against a model; residuals for channels 32
+       and 63 amid valid ones, with channels 0 and 31 one residual short of a
+       step: each counted as dropped, no skew or accumulator entry moves; every
+       SKEW read address of the 6-bit field, 32 to 63 reading 0
+
+Every run of both benches passes in the whole sign-off runs at NCH = 8: the
+partition's twelve in run part-layout-3 and the top's seven in run
+top-layout-5. The partition's ``workload`` prints
+``FIGURE accepted_pulse_fraction 1.000000`` (1,248 events from 1,248 pulses),
+and the top's prints ``FIGURE merge_events_per_cycle 1.000``, measured from
+83,266 to 91,008 ns. The longest latencies seen there are 75 cycles at the
+partition port (``registers``) against 105, and 846.8 ns on the link
+(``ring``) against 1.30 us. The long link-order run (``make long-order``, the
+top's ``order`` at 440,000 cycles of traffic at skew 0) passes with 103,509
+events in link-time order and a longest latency of 1,056.2 ns.
 
 14.2 Review findings
 --------------------
 
 Each finding of the design review is covered by the runs below, with the
-result of the latest run.
+result of the latest run at NCH = 8. Bench results are those of the whole
+sign-off runs: run part-layout-3 for the partition, run top-layout-5 for the
+top.
 
 ==========  ===================================================  ==================
 finding     runs                                                 result
@@ -1552,51 +1686,115 @@ DR-02       partition ``wrap``, top ``wrap``                     pass
 DR-03       top ``workload``, top ``wrap``                       pass
 DR-04       top ``link_stall``                                   pass
 DR-05       partition ``walk_write``                             pass
-DR-06       partition ``pulses``, top ``order``                  pass
+DR-06       partition ``pulses``, top ``order``, long            pass
+            link-order run
 DR-07       partition ``pulses``                                 pass
 DR-08       partition ``pulses``                                 pass
-DR-09       run part-synth-1, cell count by class                outline follows it
-DR-10       top timing at slow, ``racc`` loop; top ``racc``      timing open;
-                                                                 bench pass
+DR-09       runs part-synth-1 and part-synth-2, cells by class   NCH = 8 chosen
+DR-10       top timing at slow, ``racc`` loop; ``tb_racc``;      loop +0.504 ns;
+            top ``racc``                                         benches pass
 DR-11       partition ``baseline``                               pass
 DR-12       partition ``backpressure``                           pass
 DR-13       partition ``backpressure``, top ``link_stall``       pass
 DR-14       partition ``pulses``                                 pass
 DR-15       partition ``latest``, top ``workload``               pass
 DR-16       top ``racc``                                         pass
+DR-17       partition and top layouts at NCH = 8                 met
+DR-18       floorplan check at NCH = 8                           utilization pass
+DR-19       unit benches ``tpe_part_smoke_tb``, ``tb_mrg``;      pass
+            partition bench; top ``workload``
+DR-20       unit bench ``tb_racc``; top ``racc``                 pass
+DR-21       unit bench ``tb_mrg``; top ``order``                 pass
+DR-22       sign-off hold on the ``sync_in`` path, both corners  +0.194 ns fast,
+                                                                 +0.765 ns slow
 ==========  ===================================================  ==================
 
-The design review gives each finding's figures and the state of DR-09 and
-DR-10.
+The design review gives each finding's failing case and fix, and the detail of
+each result.
 
 14.3 Other runs
 ---------------
 
-A four-state simulation shows no unknown control output after reset. A scan
-shift simulation passes a pattern through every chain. The project's scripts
-measure the insertion delay, trunk latency and balance, the skews, the forwarded
-clocks' offset, the gated share, the drop summed over both levels, flat timing
-across the hierarchy and utilization. Each of these figures names the run that
-made it.
+A four-state simulation of the block (``tests/unit/top/tb_top_smoke.sv`` in
+the four-state simulator, ``make unit``) holds every domain in reset for
+2 us, then watches 4,000 ``clk_smp`` cycles with flat ADC samples:
+``link_evt_valid``, ``link_res_ready``, ``ring_out`` and ``clk_adc`` are never
+unknown. Run with ``+no_reset``, the same bench fails from the first cycle
+watched. The partition's smoke bench checks ``evt_valid``, ``evt_horizon``
+and ``ring_out`` the same way. A scan shift simulation passes a pattern
+through every one of the 36 chains. The
+project's scripts measure the insertion delay, trunk latency and balance, the
+skews, the forwarded clocks' offset, the gated share, the drop summed over
+both levels, flat timing across the hierarchy and utilization. Each of these
+figures names the run that made it.
 
-The partition's whole sign-off run (``signoff run signoff/tpe_part.toml -j 8
---record``, recorded at commit 4d978d1, run part-layout-2) gives SIGNOFF PASS:
-setup +0.140 ns at the slow corner, hold +0.054 ns at the fast corner.
+After both whole sign-off runs, the scan shift simulation of ``make
+own-checks`` passes on every chain: the 4,898 flops of the partition's 7
+chains and the 23,928 flops of the block's 36 chains (runs part-layout-3 and
+top-layout-5).
 
-The top's whole sign-off run (``signoff run signoff/tpe_top.toml -j 8
---record`` at commit 4d978d1, run top-layout-3) gives SIGNOFF PASS: 30
-checks pass, among them levels, drc, lvs, gatesim, equiv, crossings, power and
-ir. Setup is +0.095 ns at the slow corner and hold +0.101 ns at the fast
-corner. The scan paths between the west-edge ports and ``u_part3`` meet with
-+0.116 ns (inputs) and +0.160 ns (outputs).
+The whole sign-off runs of both levels at NCH = 8 give SIGNOFF PASS: ``signoff
+run signoff/tpe_part.toml -j 8 --record`` in run part-layout-3, recorded at
+commit 5278002, and ``signoff run signoff/tpe_top.toml -j 8 --record`` in run
+top-layout-5, recorded at commit 1b972c1. The table gives their results. Slacks
+are in ns, setup at the slow corner and hold at the fast one.
 
-Flat timing across both levels (``make flat-timing`` after both whole runs,
-the final netlists of both levels with the wires that sign-off extracted)
-fails in two places. In mode ``func`` at the slow corner setup misses by
-0.006 ns at ``u_part3/u_sq.g_entry[17].key_q[2]`` scan data input from
-``scan_in[46]``: flat, the port budget counts from the mean arrival over all
-clk_smp registers, 0.11 ns later than over the top's own. In mode ``shift``
-at the slow corner ``rst_n`` through the synchronisers' bypass reaches the
-reset pins of ``u_part3`` 0.371 ns after its 25 ns bound (total -63.9 ns).
-Hold passes in both modes at both corners. Sign-off does not judge flat
-timing.
+==================================  ===============  ===============
+figure                              partition        top
+==================================  ===============  ===============
+run                                 part-layout-3    top-layout-5
+checks passed                       29               30
+setup, ``func``                     +0.321           +0.208
+hold, ``func``                      +0.052           +0.068
+setup, ``shift``                    +4.168           +2.380
+hold, ``shift``                     +0.030           +0.068
+lines and branches covered          100%, 100%       99.5%, 99.4%
+mutants killed, all                 28 of 30         28 of 30
+mutants killed, control             20 of 20         18 of 20
+DRC and router violations           0, 0             0, 0
+==================================  ===============  ===============
+
+The partition's worst hold in ``shift`` runs from ``adc_data[37]`` to
+``g_chan[3].u_chan.u_cap.x[7]``, where the ADC data change at the mean clock
+arrival with no minimum delay. The top's worst setup in ``func`` runs from
+``scan_in[34]`` to ``u_part3/scan_in[5]``. The top's coverage misses the 16-bit saturation of
+the lost and timeout counters in ``tpe_chan_regs`` (lines 169 and 181), which
+the partition bench's ``registers`` run reaches.
+
+The mutants that survive in the two runs are these:
+
+- partition, mutant 21: the first stage of the acknowledge synchroniser
+  (``u_xing.u_ack_sync.meta``) is never reset. The first access after a ring
+  reset can then finish one ``clk_ring`` edge later, inside the response
+  bound.
+- partition, mutant 27: the energy window's ``done`` is stuck at 1 in one
+  channel. It is held to be equivalent in function by argument, not by a run.
+- top, mutant 0: a bit of the discard age constant in ``tpe_req`` is
+  inverted. The channel is freed two cycles later, inside the bound.
+- top, mutant 17: ``near_next`` in ``tpe_horizon`` is stuck at 1. The effect
+  is one cycle of delay, inside the bound.
+- top, mutant 102: ``u_xing.pend`` is never reset. A run would need a reset in
+  the cycles in which a walk table write waits.
+- top, mutant 108: the term ``!prev_ahead`` of ``take_new`` in ``tpe_sq`` is
+  stuck at 1. A run would need an insertion deep in a full queue.
+
+The flow's final timing report of the top equals sign-off's slack. The
+partition's flow reads setup +0.274 ns and hold +0.046 ns against sign-off's
++0.321 ns and +0.052 ns, and the layout tool's own reading of the top after
+its routed repair is +0.324 ns and +0.087 ns.
+
+Flat timing across both levels (``make flat-timing`` after both runs) reads
+the final netlists of both levels with the wires that sign-off extracted. The
+table gives its worst slacks in ns. Sign-off does not judge flat timing.
+
+==========  ==============  ==============
+mode        setup (slow)    hold (fast)
+==========  ==============  ==============
+``func``    +0.080          +0.039
+``shift``   +2.381          +0.039
+==========  ==============  ==============
+
+The worst flat setup in ``func`` runs from a scan input to
+``u_part3/u_horizon.evt_horizon[9]``, and the worst flat hold ends at the ring
+node's ``u_ring.acc_write``. In ``shift``, recovery from ``rst_n`` through the
+synchronisers' bypass meets its 25 ns bound with 3.652 ns to spare.

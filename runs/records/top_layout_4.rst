@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 top-layout-4: a region for the top's centre at NCH = 8
-=====================================================
+======================================================
 
 Run: ``make top-place`` and ``make top-gds top-final`` with the flow of commit
 e55cbf3 and two trial versions of ``flow/tpe_top/floorplan.tcl``, on the
@@ -42,7 +42,7 @@ Two regions were tried, both INCLUSIVE (other cells may stand in them):
   extraction of the routed top failed on 4,640 shorts.
 
 At NCH = 16 fences at the centre had overflowed by 55,700 tracks
-(top-layout-2). The strip is 268 um tall and the event FIFO takes its east
+(top-layout-2). The strip is 265 um tall and the event FIFO takes its east
 end, so a region at the density that routing needs would span 1,900 um and
 reach the FIFO. The pending row ``top_centre_placement`` stays, with these
 figures. With no region the top meets setup and hold (top-layout-5).

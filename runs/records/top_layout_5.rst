@@ -12,7 +12,7 @@ after it (``make own-checks gate-share``).
 
 The block is 4,450.56 x 1,281.42 um (3.47:1, 5.70 mm2): four partitions of
 1,062.72 x 990.36 um with 40 um channels, a 40 um west channel, a 40 um east
-margin, a 26.46 um band under the partitions and a strip of 268.2 um.
+margin, a 26.46 um band under the partitions and a strip of 264.6 um.
 
 Three faults of earlier layouts of this round were mended at their cause:
 

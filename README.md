@@ -44,7 +44,7 @@ Size, as measured: the partition has 26,408 synthesized cells (corrected estimat
 top's own logic 17,157 cells (estimate 16,500); the block 120,846 cells over both levels (sign-off's
 all_levels_cells) and 10 SRAMs, against the estimate of about 130,000 cells (run part-synth-2). The partition is
 1,062.72 x 990.36 um (1.05 mm2), the block 4,450.56 x 1,281.42 um (5.70 mm2, 3.47:1) against the estimates of
-about 5.7 mm2 and 3.5:1. The top's strip is 268.2 um tall.
+about 5.7 mm2 and 3.5:1. The top's strip is 264.6 um tall.
 
 ## Status
 
