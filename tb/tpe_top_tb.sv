@@ -478,6 +478,8 @@ module tpe_top_tb;
     int     bin;
     bit     learn;                    // walk entry still to be learned
     int     grp;
+    bit     alt;                      // in flight at a preset of its partition's tsc: T or t_alt
+    longint t_alt;
   } exp_t;
 
   exp_t   expq [NTOP][$];
@@ -506,6 +508,8 @@ module tpe_top_tb;
   int     grp_new [64];
   int     grp_oldidx [64];
   bit     closed_loop;
+  bit     order_free;                 // events may leave in any order; each is matched alone
+  longint part_shift [4];             // a partition's tsc less the bench's time base
   longint cl_target [NTOP];
   bit     cl_on [NTOP];
   real    cl_delay_ns;
@@ -543,7 +547,8 @@ module tpe_top_tb;
     b = bin_of(ch, tmpl);
     if (walk_st[ch][b] == W_NONE) fail($sformatf("bench: walk entry %0d of channel %0d unknown", b, ch));
     e.xedge  = at + tmpl_xoff[tmpl];
-    e.t      = tsc_at(e.xedge) * 4096 + tmpl_fine[tmpl];
+    e.t      = (tsc_at(e.xedge) + part_shift[ch / NCH]) * 4096 + tmpl_fine[tmpl];
+    e.alt    = 1'b0;
     e.learn  = (walk_st[ch][b] == W_LEARN);
     if (!e.learn) e.t -= walk_v[ch][b];
     e.energy = tmpl_energy[tmpl];
@@ -565,6 +570,7 @@ module tpe_top_tb;
     int          p;
     int          c;
     int          found;
+    bit          fa;
     int          fs;
     int          fo;
     int          lim;
@@ -614,9 +620,17 @@ module tpe_top_tb;
           wv = sx44(e.t + skew_h[ch][si].val + off_h[oi].val * 4096 - longint'(tw));
           if ((!e.learn && wv == 0) || (e.learn && wv >= -WALK_LIM && wv <= WALK_LIM)) begin
             found = i;
+            fa = 1'b0;
             fs = si;
             fo = oi;
             fw = wv;
+          end else if (e.alt && !e.learn &&
+                       sx44(e.t_alt + skew_h[ch][si].val + off_h[oi].val * 4096 - longint'(tw)) == 0) begin
+            found = i;
+            fa = 1'b1;
+            fs = si;
+            fo = oi;
+            fw = 0;
           end
         end
       end
@@ -652,14 +666,20 @@ module tpe_top_tb;
     end
 
     e = expq[ch][found];
+    if (fa) e.t = e.t_alt;
     if (e.learn) begin
       walk_v[ch][e.bin] = int'(fw);
       walk_st[ch][e.bin] = W_KNOWN;
       e.t -= fw;
       learned++;
     end
-    for (int i = 0; i <= found; i++) void'(expq[ch].pop_front());
-    n_missing[ch] += found;
+    // in free order only the matched event leaves the list; the rest count at the end
+    if (order_free) begin
+      expq[ch].delete(found);
+    end else begin
+      for (int i = 0; i <= found; i++) void'(expq[ch].pop_front());
+      n_missing[ch] += found;
+    end
     n_seen[ch]++;
     skew_lo[ch] = fs;
     off_lo = fo;
@@ -669,11 +689,11 @@ module tpe_top_tb;
     end
 
     // link order: exactly (T, partition, channel)
-    if (have_last && e.t < last_t)
+    if (!order_free && have_last && e.t < last_t)
       fail($sformatf("order: p%0d ch%0d T %011h after T %011h", p, c, 44'(e.t), 44'(last_t)));
-    if (have_last && e.t == last_t && p < last_p)
+    if (!order_free && have_last && e.t == last_t && p < last_p)
       fail($sformatf("order: p%0d ch%0d after p%0d, both at T %011h", p, c, last_p, 44'(e.t)));
-    if (last_pc[p] >= 0 && (e.t < last_pt[p] || (e.t == last_pt[p] && c <= last_pc[p])))
+    if (!order_free && last_pc[p] >= 0 && (e.t < last_pt[p] || (e.t == last_pt[p] && c <= last_pc[p])))
       fail($sformatf("partition order: p%0d ch%0d T %011h after ch%0d T %011h", p, c, 44'(e.t),
                      last_pc[p], 44'(last_pt[p])));
     have_last = 1'b1;
@@ -698,7 +718,7 @@ module tpe_top_tb;
       link_max_off = fo;
       link_max = lt;
     end
-    if (lt <= link_max - REORDER)
+    if (!order_free && lt <= link_max - REORDER)
       fail($sformatf("p%0d ch%0d: link time 16 samples or more behind an earlier event", p, c));
     if (lt > link_max) link_max = lt;
 
@@ -1011,6 +1031,7 @@ module tpe_top_tb;
     pulse_sync(e_act);
     tsc_e0 = e_act;
     tsc_v0 = value;
+    for (int p = 0; p < 4; p++) part_shift[p] = 0;
     // a preset moves every key: the link order starts anew
     have_last = 1'b0;
     for (int p = 0; p < 4; p++) last_pc[p] = -1;
@@ -1091,7 +1112,10 @@ module tpe_top_tb;
       last_pulse[ch] = -1000;
       ch_on[ch] = 1'b0;
     end
-    for (int p = 0; p < 4; p++) last_pc[p] = -1;
+    for (int p = 0; p < 4; p++) begin
+      last_pc[p] = -1;
+      part_shift[p] = 0;
+    end
     mirrors_reset();
     racc_reset();
     have_last = 1'b0;
@@ -1448,6 +1472,7 @@ module tpe_top_tb;
   // 1,200 clk_link cycles at NCH = 8, 380 and 600 at NCH = 16. In the second stall the
   // channels of each partition pulse in chains of crossings one sample apart whose T falls
   // along the chain, so that the full sorting queues take each new event ahead of the others.
+  // Last, a preset of partition 3 alone in a stall strands its full sorting queue.
   task automatic run_link_stall();
     bit          m [NTOP];
     longint      s;
@@ -1509,6 +1534,82 @@ module tpe_top_tb;
     drain_call(1500, "after the stall");
     smp_cycles(200);
     check_lost_counters(m);
+    stranded_preset();
+  endtask
+
+  // A tsc preset of partition 3 alone, PRE_BACK cycles back, while a stalled link holds its
+  // sorting queue full: the events in the queue keep their T and wait for the new horizon, so
+  // that once the link runs again each new event is taken ahead of all 11 of them. Only
+  // partition 3 pulses. The order is free until the block is empty; no event may be lost
+  // without a count or duplicated. A full preset then brings the partitions back to one time.
+  localparam longint PRE_BACK = 2400;
+
+  task automatic stranded_preset();
+    bit          one [NTOP];
+    bit          m [NTOP];
+    longint      s;
+    longint      e_plan;
+    longint      e_act;
+    logic [31:0] st;
+    logic [31:0] pre_value;
+    longint      back;
+    exp_t        e;
+    for (int ch = 0; ch < n_top; ch++) one[ch] = (ch / NCH == 3);
+    // 8 pulses every 128 cycles fill the FIFO, the top's queue, the output pair and 11 entries
+    // of the sorting queue in about 4,600 cycles
+    s = cyc + 20;
+    e_plan = s + 5600;
+    stall_from = lcyc + 2;
+    stall_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    lat_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    traffic(one, s, e_plan + 1200, 128, 1'b1, -1);
+    until_cyc(e_plan - 1000);
+    top_rd(A_STATUS, st);
+    if (int'(st[8:0]) != FIFO_DEPTH)
+      fail($sformatf("FIFO fill %0d before the preset of partition 3, expected %0d", st[8:0], FIFO_DEPTH));
+    pre_value = 32'(tsc_at(e_plan + 1 + SYNC_LAT) - PRE_BACK);
+    part_wr(3, A_PTSC_PRE, pre_value);
+    part_wr(3, A_TSC_ARM, 32'd1);
+    if (cyc >= e_plan) fail("bench: the preset of partition 3 armed too late");
+    until_cyc(e_plan);
+    pulse_sync(e_act);
+    back = tsc_at(e_act) - longint'(pre_value);
+    if (back < PRE_BACK - 2 || back > PRE_BACK + 2) fail("bench: the preset of partition 3 missed its edge");
+    // crossings from the preset edge on carry the new tsc; events in flight at it carry either
+    part_shift[3] = -back;
+    order_free = 1'b1;
+    for (int ch = 3 * NCH; ch < 4 * NCH; ch++) begin
+      for (int i = 0; i < expq[ch].size(); i++) begin
+        e = expq[ch][i];
+        if (e.xedge >= e_act) begin
+          e.t -= back * 4096;
+        end else begin
+          e.alt = 1'b1;
+          e.t_alt = e.t - back * 4096;
+        end
+        expq[ch][i] = e;
+      end
+    end
+    info($sformatf("partition 3 preset %0d cycles back at edge %0d, link stalled since clk_link cycle %0d",
+                   back, e_act, stall_from));
+    smp_cycles(100);
+    stall_to = lcyc + 2;
+    until_cyc(e_plan + 1200);
+    drain_call(PRE_BACK + 2000, "after the preset of partition 3");
+    smp_cycles(200);
+    check_lost_counters(one);
+    order_free = 1'b0;
+
+    // every tsc back to one time base by the procedure
+    smp_cycles(2000);
+    preset_tsc(longint'(rnd32()));
+    loss_mode = 1'b0;
+    lat_from = cyc;
+    s = cyc + 20;
+    all_channels(m);
+    traffic(m, s, s + 400, 128, 1'b0, -1);
+    until_cyc(s + 400);
+    drain_call(400, "after the preset of every partition");
   endtask
 
   // channel c of partition p pulses at 32p + c every 128 samples until `to`, from the first
