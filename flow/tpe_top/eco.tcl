@@ -54,11 +54,12 @@ proc route_long_port_nets {} {
 # ------------------------------------------------------------------------------
 # Register ring inputs: the ring ports count from the mean clk_ring arrival.
 # Flat across both levels that mean takes in the partitions' clk_ring
-# registers, about 0.14 ns (fast) earlier than the top's own, and hold from
-# ring_in to the top's ring node then missed by 0.05 ns where the top alone
-# met it by 0.09 ns. One sg13g2_dlygate4sd3_1 after each ring_in port buffer
-# adds 0.24 ns of hold at the fast corner (estimated on the placed top); the
-# ring's 20 ns input budget leaves setup far met.
+# registers, about 0.14 ns (fast) earlier than the top's own. Sign-off alone
+# does not need these cells: without them it read ring_in hold at +0.117 ns
+# (fast) and flat timing +0.009 ns; with them +0.564 ns and +0.039 ns (run
+# top-layout-5). They are kept for the flat check's margin. One
+# sg13g2_dlygate4sd3_1 after each ring_in port buffer; the ring's 20 ns input
+# budget leaves setup far met.
 # ------------------------------------------------------------------------------
 proc delay_ring_inputs {} {
   set block [ord::get_db_block]

@@ -56,6 +56,14 @@ Shift recovery from ``rst_n`` through the synchronisers' bypass meets its
 ``rst_smp_n`` in the partition, and partition 3's reset pins are 3.4 mm from
 the port.
 
+The 50 delay cells after the ``ring_in`` port buffers were judged on a copy
+of this layout built without them (the same flow with the call left out,
+``signoff run signoff/tpe_top.toml --only slack`` and ``make flat-timing`` in
+that copy). Sign-off alone read the worst ``ring_in`` hold at +0.117 ns
+(fast) without them and +0.564 ns with them; flat timing read +0.009 ns
+without them and +0.039 ns with them. Sign-off does not need them; they are
+kept for the margin of the flat check.
+
 Clock figures of the flat block with sign-off's wires (``make
 clock-figures``), with their margins:
 

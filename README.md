@@ -65,7 +65,8 @@ Closed:
   reading after the top's routed repair is 0.116 ns (setup) and 0.019 ns (hold) looser; the partition's flow reads
   setup 0.047 ns and hold 0.006 ns tighter than sign-off (records part-layout-3 and top-layout-5).
 - No delay cell stands after a partition's input port: sign-off read the worst input-port hold at +0.062 ns without
-  them (run part-layout-3).
+  them (run part-layout-3). The top keeps one after each `ring_in` port buffer for the flat check's margin: without
+  them sign-off reads +0.117 ns and flat timing +0.009 ns of hold there (run top-layout-5).
 - Both levels are fed at feed points that the specification states (section 13.1): the top at both ends of each
   TopMetal2 strap, the partition where the top's straps cross its TopMetal1 pins (`make power-sources`).
 - The final routed netlists of both levels are proved equal to the RTL in CI (`make part-equiv-final
