@@ -1592,8 +1592,11 @@ run top-layout-5, which uses the defaults given in parentheses.
        full traffic: the FIFO fills, the queues hold the rest, every event
        exactly once and in order; then low for 9,600 / NCH = 1,200 ``clk_link``
        cycles: STATUS reads a fill of 256 late in the stall, and the lost
-       counts account for every missing event
-     - 15,806
+       counts account for every missing event; then partition 3 alone pulses
+       behind a stall until its sorting queue is full, takes a ``tsc`` preset
+       2,401 cycles back, and every new event is inserted ahead of the 11
+       held ones: no event lost without a count, one time base restored after
+     - 31,946
    * - ``order``
      - equal crossings across partitions with walk tables loaded, and equal T
        from every pair of partitions in both arrival orders, against the
@@ -1736,7 +1739,7 @@ top-layout-5).
 The whole sign-off runs of both levels at NCH = 8 give SIGNOFF PASS: ``signoff
 run signoff/tpe_part.toml -j 8 --record`` in run part-layout-3, recorded at
 commit 5278002, and ``signoff run signoff/tpe_top.toml -j 8 --record`` in run
-top-layout-5, recorded at commit 1b972c1. The table gives their results. Slacks
+top-layout-5, on the inputs of commit b1459fe. The table gives their results. Slacks
 are in ns, setup at the slow corner and hold at the fast one.
 
 ==================================  ===============  ===============
@@ -1750,7 +1753,7 @@ setup, ``shift``                    +4.168           +2.380
 hold, ``shift``                     +0.030           +0.068
 lines and branches covered          100%, 100%       99.5%, 99.4%
 mutants killed, all                 28 of 30         28 of 30
-mutants killed, control             20 of 20         18 of 20
+mutants killed, control             20 of 20         19 of 20
 DRC and router violations           0, 0             0, 0
 ==================================  ===============  ===============
 
@@ -1773,10 +1776,16 @@ The mutants that survive in the two runs are these:
   inverted. The channel is freed two cycles later, inside the bound.
 - top, mutant 17: ``near_next`` in ``tpe_horizon`` is stuck at 1. The effect
   is one cycle of delay, inside the bound.
-- top, mutant 102: ``u_xing.pend`` is never reset. A run would need a reset in
-  the cycles in which a walk table write waits.
-- top, mutant 108: the term ``!prev_ahead`` of ``take_new`` in ``tpe_sq`` is
-  stuck at 1. A run would need an insertion deep in a full queue.
+- top, mutant 102: ``u_xing.pend`` of partition 3 is never reset. In the
+  functional mode ``rst_smp_n`` is released at least four ``clk_smp`` edges
+  after ``rst_n`` (the reset synchroniser and two stages of the sync
+  pipeline); at each of those edges the held walk write is itself in reset,
+  so ``pend`` clears before the release. It is held to be equivalent at the
+  block's ports by that argument; a probe of 24 resets around a waiting walk
+  write saw ``pend`` high at none of the releases.
+
+The survivor of the earlier top run at ``take_new`` in ``tpe_sq`` (entry 11
+of partition 3's sorting queue) is caught by ``link_stall``'s preset case.
 
 The flow's final timing report of the top equals sign-off's slack. The
 partition's flow reads setup +0.274 ns and hold +0.046 ns against sign-off's

@@ -81,10 +81,15 @@ gate enables, setup (slow) and hold (fast)        0.511,    0       0.511,
                                                   0.308             0.308
 ================================================  ========  ======  ========
 
+The top bench then gained a case in ``link_stall`` (partition 3 alone preset
+with its sorting queue full) that catches a mutant of ``tpe_sq``'s
+``take_new``. The whole run was repeated on the inputs of commit b1459fe:
+SIGNOFF PASS with the same layout figures, mutants 28 of 30 and 19 of 20.
+
 Sign-off's other figures: 62.9 mW for the workload (the four partitions at
 12.8 mW each and the event FIFO SRAMs), a static drop of 0.323% at worst in
 the top alone, fed at its 128 feed points, and 0.244% composed over both
 levels at worst (u_part2, VSS; ``make ir-composed``), 120,846 cells over both levels, coverage
-99.5% of lines and 99.4% of branches, mutants 28 of 30 and 18 of 20. Global
+99.5% of lines and 99.4% of branches. Global
 routing left 761 tracks over the adjusted capacity on 674 gcell edges, none
 short of tracks; detailed routing and the kit's deck left 0 violations.

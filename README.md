@@ -15,7 +15,7 @@ The partition alone is in `reports/tpe_part/tpe_part_layout.png`.
 The table holds the requirements' targets (slow corner 1.08 V 125 C with 5% OCV; hold at the fast corner too)
 against the measured results at NCH = 8. Partition timing comes from its whole sign-off run recorded at commit
 5278002 (run part-layout-3, `signoff run signoff/tpe_part.toml -j 8 --record`, SIGNOFF PASS;
-`reports/tpe_part/signoff.txt`). Top timing comes from the whole sign-off run recorded at commit 1b972c1 on the layout
+`reports/tpe_part/signoff.txt`). Top timing comes from the whole sign-off run on the inputs of commit b1459fe, on the layout
 of run top-layout-5 (`signoff run signoff/tpe_top.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_top/`). Clock
 figures, flat timing and the composed drop come from `make own-checks` after those two runs: the flat netlists of
 both levels with the whole runs' extracted wires, slow corner, register clock pins of clk_smp
@@ -55,9 +55,10 @@ Closed:
 
 - `tpe_part` is signed off at NCH = 8: the whole run recorded at commit 5278002 gives SIGNOFF PASS, 29 checks, with
   DRC (main and extra rules) and LVS clean, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20.
-- `tpe_top` is signed off at NCH = 8: the whole run recorded at commit 1b972c1 gives SIGNOFF PASS, 30 checks, with
-  levels, DRC, LVS, gate simulation, equivalence, crossings, power and drop among them; coverage 99.5% of lines and
-  99.4% of branches, mutants 28 of 30 and 18 of 20.
+- `tpe_top` is signed off at NCH = 8: the whole run on the inputs of commit b1459fe gives SIGNOFF PASS, 30 checks,
+  with levels, DRC, LVS, gate simulation, equivalence, crossings, power and drop among them; coverage 99.5% of lines
+  and 99.4% of branches, mutants 28 of 30 and 19 of 20. An earlier whole run at commit 1b972c1, before the bench's
+  preset case, recorded the same layout figures.
 - The own scripts that `make signoff` runs all pass after those runs: floorplan and scan targets, scan flush of the
   7 partition chains and the 36 block chains, clock figures, gate share, composed drop and flat timing.
 - The flow's final timing of the top equals sign-off's: one extraction (OpenRCX on the kit's rules, corner scaling
@@ -86,9 +87,9 @@ Weaknesses that fail no check:
 
 - Hold margins are small: +0.030 ns on the partition's ADC inputs in scan shift at the fast corner, and +0.039 ns
   flat at the ring node's scan input.
-- Mutant survivors: 2 in the partition's draw (one argued equivalent, one inside the response bound) and 4 in the
-  top's (each shifts timing inside a stated bound or needs a reset in one narrow window); each is listed with its
-  reason in the specification's test section.
+- Mutant survivors: 2 in the partition's draw (one argued equivalent, one inside the response bound) and 3 in the
+  top's (two shift timing inside a stated bound, one is argued equivalent at the block's ports); each is listed with
+  its reason in the specification's test section.
 - The scan repeater chains in the strip still route with vertical runs of up to 250 um (90% of their nets under
   72 um); the scan paths to partition 3 meet with +0.208 ns.
 
