@@ -73,6 +73,8 @@ Closed:
 - The final routed netlists of both levels are proved equal to the RTL in CI (`make part-equiv-final
   top-equiv-final`). The top bench's link-order run at full length passes 10^5 random events (`make long-order`).
 - Design review findings DR-01 to DR-22 each have a run or test; their results stand in `doc/design_review.rst`.
+- `.ci/run` on a clean clone of commit ce05cf3, empty HOME: 19 passed, 0 failed in 999 s. The partition and top DEFs
+  that it built equal those of the signed-off runs byte for byte.
 
 Open:
 
@@ -97,7 +99,7 @@ Weaknesses that fail no check:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, unit benches, own-check tests, both benches, both levels through detailed routing to GDS, early sign-off of both placed levels, final netlists proved equal to the RTL, the gate on the flow's final checks, floorplan and scan check, gate share, coverage and mutants of both levels, the long link-order run; a summary line `N passed, M failed` closes it |
+| `make ci` | the test command: lock, model tests, unit benches, own-check tests, both benches, both levels through detailed routing to GDS, early sign-off of both placed levels, final netlists proved equal to the RTL, the gate on the flow's final checks, floorplan and scan check, gate share, coverage and mutants of both levels, the long link-order run; a summary line `N passed, M failed` closes it (about 17 minutes here) |
 | `make` | both levels through routing to GDS, with the partition's views |
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off run of each level, the own checks, gate share and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff/` |
