@@ -13,9 +13,9 @@ SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
 SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
 
-.PHONY: own-checks fp-check scan-flush clock-figures ir-composed flat-timing power-sources
+.PHONY: own-checks fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict power-sources
 
-own-checks: fp-check scan-flush clock-figures ir-composed flat-timing
+own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict
 
 # ------------------------------------------------------------------------------
 # Shell: db_$(1) is the latest database of level $(1), stage_$(1) its stage
@@ -85,6 +85,17 @@ clock-figures:
 # ------------------------------------------------------------------------------
 ir-composed:
 	python3 scripts/ir_composed.py --top $(SIGNOFF_OUT)/tpe_top --part $(SIGNOFF_OUT)/tpe_part
+
+# ------------------------------------------------------------------------------
+# Antenna ratios over both levels' GDS with protection counted only by
+# diffusion (the top's GDS holds the partitions). The top takes about 13
+# minutes at 8 threads. Both are judged, then the target fails if either failed.
+# ------------------------------------------------------------------------------
+antenna-strict: $(BUILD)/tpe_part/final.gds $(BUILD)/tpe_top/final.gds
+	@status=0; \
+	 scripts/antenna_strict.sh $(BUILD)/tpe_part/final.gds tpe_part $(SCRIPTS_OUT)/tpe_part/antenna || status=1; \
+	 scripts/antenna_strict.sh $(BUILD)/tpe_top/final.gds tpe_top $(SCRIPTS_OUT)/tpe_top/antenna || status=1; \
+	 exit $$status
 
 # ------------------------------------------------------------------------------
 # Power feed points of both levels, from the top's final layout and the

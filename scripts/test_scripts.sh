@@ -173,5 +173,18 @@ excerpt_case() {
 expect      "excerpt lists the verdict and the failing item" 0 excerpt_case good
 expect_fail "excerpt fails on a report without slack items"  "no slack items" excerpt_case noslack
 
+# strict antenna check: one gate on a long wire, with and without a diffusion
+# joined to it; the case is drawn at test time by the klayout module
+antenna_case() {
+  local dir=$scratch/antenna_$1
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  "${PYTHON_EXE:-python3}" $cases/antenna_strict/build.py "$dir/case.gds" "$1" || { echo "case $1 was not built"; return 2; }
+  ANTENNA_THREADS=1 scripts/antenna_strict.sh "$dir/case.gds" antenna_case "$dir"
+}
+expect      "antenna check passes on a long wire with a diode" 0 antenna_case protected
+expect_fail "antenna check fails on a long wire without one"   "Ant.b_Metal1: 1" antenna_case bare
+expect_fail "antenna check fails without a GDS"                "no GDS at" scripts/antenna_strict.sh $scratch/none.gds antenna_case $scratch/antenna_none
+
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

@@ -104,7 +104,7 @@ Weaknesses that fail no check:
 | `make signoff` | both levels rebuilt to GDS, the whole sign-off run of each level, the own checks, gate share and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff/` |
 | `make part-place`, `make top-final` | one level to a stage; every stage is named in `flow/flow.mk` |
-| `make own-checks` | the own figures of `scripts/`: floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing |
+| `make own-checks` | the own figures of `scripts/`: floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing, antenna ratios over both GDS with hierarchy crossings |
 | `make unit`, `make long-order` | the unit benches; the top bench's link-order run with 10^5 events |
 
 `.ci/run` installs what the build uses and calls `make ci`.
