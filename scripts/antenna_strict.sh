@@ -14,14 +14,15 @@
 # a missing report, a deck edit that no longer applies or a crash fails.
 set -euo pipefail
 
-gds=$1
 topcell=$2
-out=$3
 threads=${ANTENNA_THREADS:-8}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-mkdir -p "$out"
+test -f "$1" || { echo "antenna: no GDS at $1"; exit 1; }
+# absolute paths: the deck resolves a relative report path from the GDS's folder
+gds=$(realpath "$1")
+mkdir -p "$3"
+out=$(realpath "$3")
 rm -f "$out/antenna.lyrdb" "$out/antenna.log"
-test -f "$gds" || { echo "antenna: no GDS at $gds"; exit 1; }
 test -f "$decks/antenna.drc" || { echo "antenna: no kit deck at $decks/antenna.drc"; exit 1; }
 
 # The three edits: no net is flagged as protected by the deck's own test; a
