@@ -1736,6 +1736,21 @@ own-checks`` passes on every chain: the 4,898 flops of the partition's 7
 chains and the 23,928 flops of the block's 36 chains (runs part-layout-3 and
 top-layout-5).
 
+The partition's abstract carries no antenna values, so the layout tool cannot
+see the gates behind a partition pin. The top places an antenna diode beside
+each partition input that the strip reaches and beside each gate that a
+partition output drives: 1,382 diodes in run top-layout-5. ``make
+antenna-strict`` runs the kit's antenna deck with one change: a net counts
+as protected only where a diffusion of more than 0.16 um2 joins it. On the
+GDS of both levels (the top's holds the partitions) it finds 0 items (run
+signoff-clean-1). Its test draws one gate on a 200 um Metal1 wire: it passes
+with a diffusion joined to the wire and fails without.
+
+``make signoff`` from a clean clone of commit 845db12 rebuilds both levels to
+the same DEF and GDS byte for byte, gives SIGNOFF PASS at both levels with
+the same figures, and passes every own check in 2,352 s (run
+signoff-clean-1).
+
 The whole sign-off runs of both levels at NCH = 8 give SIGNOFF PASS: ``signoff
 run signoff/tpe_part.toml -j 8 --record`` in run part-layout-3, recorded at
 commit 5278002, and ``signoff run signoff/tpe_top.toml -j 8 --record`` in run

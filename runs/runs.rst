@@ -122,6 +122,15 @@ are at NCH = 8.
      - 0 (761 over derated)
      - 0 / deck 0
      - 5.70
+   * - signoff-clean-1
+     - 845db12
+     - make signoff
+     - 0.208
+     - 0.000
+     - 0.068
+     - 0 (761 over derated)
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -139,3 +148,4 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `part-layout-3 <records/part_layout_3.rst>`_: the partition at NCH = 8, its whole sign-off run, no delay cells after input ports.
 - `top-layout-4 <records/top_layout_4.rst>`_: two regions for the top's centre, neither kept.
 - `top-layout-5 <records/top_layout_5.rst>`_: the top at NCH = 8, its whole sign-off run, flat timing and clock margins.
+- `signoff-clean-1 <records/signoff_clean_1.rst>`_: ``make signoff`` from a clean clone, and the strict antenna check on its GDS.

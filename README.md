@@ -59,8 +59,16 @@ Closed:
   with levels, DRC, LVS, gate simulation, equivalence, crossings, power and drop among them; coverage 99.5% of lines
   and 99.4% of branches, mutants 28 of 30 and 19 of 20. An earlier whole run at commit 1b972c1, before the bench's
   preset case, recorded the same layout figures.
+- `make signoff` from a clean clone of commit 845db12 passes end to end in 2,352 s (run signoff-clean-1): it rebuilds
+  both levels to DEF and GDS equal byte for byte to the signed-off ones, both whole sign-off runs give SIGNOFF PASS
+  with the same figures item for item, and every own script that it runs passes.
 - The own scripts that `make signoff` runs all pass after those runs: floorplan and scan targets, scan flush of the
   7 partition chains and the 36 block chains, clock figures, gate share, composed drop and flat timing.
+- Antenna ratios across the partition edges: the partition's abstract carries no antenna values, so the top places
+  1,382 diodes at the partitions' edges. `make antenna-strict` runs the kit's antenna deck with protection counted
+  only by a joined diffusion over 0.16 um2, on the GDS of both levels (the top's holds the partitions): 0 items at
+  both levels (run signoff-clean-1, script of commit fa3281e, `reports/tpe_top/antenna_strict.txt`). Sign-off's own
+  antenna check passes at both levels too.
 - The flow's final timing of the top equals sign-off's: one extraction (OpenRCX on the kit's rules, corner scaling
   1.12 and 0.88) and the same port references, in the report session of each mode and corner. The layout tool's own
   reading after the top's routed repair is 0.116 ns (setup) and 0.019 ns (hold) looser; the partition's flow reads
@@ -92,6 +100,8 @@ Weaknesses that fail no check:
 - Mutant survivors: 2 in the partition's draw (one argued equivalent, one inside the response bound) and 3 in the
   top's (two shift timing inside a stated bound, one is argued equivalent at the block's ports); each is listed with
   its reason in the specification's test section.
+- `make antenna-strict` is not a CI step (about 20 minutes at 8 threads); `make signoff` runs it, and CI runs its
+  test on a drawn gate.
 - The scan repeater chains in the strip still route with vertical runs of up to 250 um (90% of their nets under
   72 um); the scan paths to partition 3 meet with +0.208 ns.
 
