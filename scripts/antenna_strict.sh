@@ -25,7 +25,7 @@ out=$(realpath "$3")
 rm -f "$out/antenna.lyrdb" "$out/antenna.log"
 test -f "$decks/antenna.drc" || { echo "antenna: no kit deck at $decks/antenna.drc"; exit 1; }
 
-# The three edits: no net is flagged as protected by the deck's own test; a
+# The edits: no net is flagged as protected by the deck's own test; a
 # ratio is zero where diffusion over 0.16 um2 joins the net; the deck's own
 # includes are found in the kit.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \

@@ -88,8 +88,9 @@ ir-composed:
 
 # ------------------------------------------------------------------------------
 # Antenna ratios over both levels' GDS with protection counted only by
-# diffusion (the top's GDS holds the partitions). The top takes about 13
-# minutes at 8 threads. Both are judged, then the target fails if either failed.
+# diffusion (the top's GDS holds the partitions). At 8 threads the partition
+# takes about 5 minutes and the top 15 (run signoff-clean-1). Both are judged,
+# then the target fails if either failed.
 # ------------------------------------------------------------------------------
 antenna-strict: $(BUILD)/tpe_part/final.gds $(BUILD)/tpe_top/final.gds
 	@status=0; \

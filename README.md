@@ -81,8 +81,8 @@ Closed:
 - The final routed netlists of both levels are proved equal to the RTL in CI (`make part-equiv-final
   top-equiv-final`). The top bench's link-order run at full length passes 10^5 random events (`make long-order`).
 - Design review findings DR-01 to DR-22 each have a run or test; their results stand in `doc/design_review.rst`.
-- `.ci/run` on a clean clone of commit ce05cf3, empty HOME: 19 passed, 0 failed in 999 s. The partition and top DEFs
-  that it built equal those of the signed-off runs byte for byte.
+- `.ci/run` on a clean clone of commit b661fe0, empty HOME: 19 passed, 0 failed in 1,045 s. The partition and top
+  DEFs that it built equal those of the signed-off runs byte for byte.
 
 Open:
 
