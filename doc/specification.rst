@@ -1204,6 +1204,10 @@ its rows beside the event FIFO SRAMs, and at least 190 um. Routing sets that
 floor, not area: the strip's wires run along it on Metal3 and Metal5 alone. No
 function is cut to fit an estimate.
 
+The outline as built is frozen with the RTL. Each level's sign-off
+configuration holds it as a goal: die_area_um2 at most 1,052,476 um2 for the
+partition and 5,703,037 um2 for the block.
+
 12.2 Cell count
 ---------------
 
@@ -1752,9 +1756,12 @@ the same figures, and passes every own check in 2,352 s (run
 signoff-clean-1).
 
 The whole sign-off runs of both levels at NCH = 8 give SIGNOFF PASS: ``signoff
-run signoff/tpe_part.toml -j 8 --record`` in run part-layout-3, recorded at
-commit 5278002, and ``signoff run signoff/tpe_top.toml -j 8 --record`` in run
-top-layout-5, on the inputs of commit b1459fe. The table gives their results. Slacks
+run signoff/tpe_part.toml -j 8 --record`` on the layout of run part-layout-3
+and ``signoff run signoff/tpe_top.toml -j 8 --record`` on the layout of run
+top-layout-5, both recorded at commit 18b1111, where each level's
+configuration bounds its die area at the outline of the RTL freeze. The
+runs recorded at 5278002 and on the inputs of b1459fe gave the same figures.
+The table gives their results. Slacks
 are in ns, setup at the slow corner and hold at the fast one.
 
 ==================================  ===============  ===============

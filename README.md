@@ -14,9 +14,10 @@ The partition alone is in `reports/tpe_part/tpe_part_layout.png`.
 
 The table holds the requirements' targets (slow corner 1.08 V 125 C with 5% OCV; hold at the fast corner too)
 against the measured results at NCH = 8. Partition timing comes from its whole sign-off run recorded at commit
-5278002 (run part-layout-3, `signoff run signoff/tpe_part.toml -j 8 --record`, SIGNOFF PASS;
-`reports/tpe_part/signoff.txt`). Top timing comes from the whole sign-off run on the inputs of commit b1459fe, on the layout
-of run top-layout-5 (`signoff run signoff/tpe_top.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_top/`). Clock
+18b1111 on the layout of run part-layout-3 (`signoff run signoff/tpe_part.toml -j 8 --record`, SIGNOFF PASS;
+`reports/tpe_part/signoff.txt`). Top timing comes from the whole sign-off run recorded at commit 18b1111 on the layout
+of run top-layout-5 (`signoff run signoff/tpe_top.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_top/`). The
+runs recorded at 5278002 (partition) and on the inputs of b1459fe (top) gave the same figures. Clock
 figures, flat timing and the composed drop come from `make own-checks` after those two runs: the flat netlists of
 both levels with the whole runs' extracted wires, slow corner, register clock pins of clk_smp
 (`reports/tpe_top/clock_figures_flat.txt`, `flat_timing.txt`, `ir_composed.txt`). The margin is the limit less the
@@ -53,12 +54,14 @@ commits change benches, constraints, flow, scripts and documents only.
 
 Closed:
 
-- `tpe_part` is signed off at NCH = 8: the whole run recorded at commit 5278002 gives SIGNOFF PASS, 29 checks, with
+- `tpe_part` is signed off at NCH = 8: the whole run recorded at commit 18b1111 gives SIGNOFF PASS, 29 checks, with
   DRC (main and extra rules) and LVS clean, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20.
-- `tpe_top` is signed off at NCH = 8: the whole run on the inputs of commit b1459fe gives SIGNOFF PASS, 30 checks,
+- `tpe_top` is signed off at NCH = 8: the whole run recorded at commit 18b1111 gives SIGNOFF PASS, 30 checks,
   with levels, DRC, LVS, gate simulation, equivalence, crossings, power and drop among them; coverage 99.5% of lines
-  and 99.4% of branches, mutants 28 of 30 and 19 of 20. An earlier whole run at commit 1b972c1, before the bench's
-  preset case, recorded the same layout figures.
+  and 99.4% of branches, mutants 28 of 30 and 19 of 20.
+- The outline at RTL freeze is a sign-off goal at each level (`signoff/tpe_part.toml`, `signoff/tpe_top.toml`):
+  die_area_um2 at most 1,052,476 um2 for the partition and 5,703,037 um2 for the block. Both whole runs at 18b1111
+  pass it. The locked limits bound no area.
 - `make signoff` from a clean clone of commit 845db12 passes end to end in 2,352 s (run signoff-clean-1): it rebuilds
   both levels to DEF and GDS equal byte for byte to the signed-off ones, both whole sign-off runs give SIGNOFF PASS
   with the same figures item for item, and every own script that it runs passes.
