@@ -84,7 +84,7 @@ Closed:
 - The final routed netlists of both levels are proved equal to the RTL in CI (`make part-equiv-final
   top-equiv-final`). The top bench's link-order run at full length passes 10^5 random events (`make long-order`).
 - Design review findings DR-01 to DR-22 each have a run or test; their results stand in `doc/design_review.rst`.
-- `.ci/run` on a clean clone of commit b661fe0, empty HOME: 19 passed, 0 failed in 1,045 s. The partition and top
+- `.ci/run` on a clean clone of commit 99d9ba1, empty HOME: 19 passed, 0 failed in 1,038 s. The partition and top
   DEFs that it built equal those of the signed-off runs byte for byte.
 
 Open:
