@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 56000                     # ceiling: twice the estimate of 28,000 cells at NCH = 16
+cells = 54000                     # ceiling: twice the estimate of 27,000 cells at NCH = 8
 
 [limits]
 ir_drop_pct = 3.0                 # static drop within 3% per rail
@@ -37,3 +37,8 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_accepted_pulse_fraction"
 min = 1.0
+
+# Outline at RTL freeze: 1,062.72 x 990.36 um, the cells at 62% beside the two walk SRAMs.
+[[goal]]
+figure = "die_area_um2"
+max = 1052476

@@ -111,10 +111,3 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n asserts the clk_ring reset asynchronously and is released through a two-stage reset synchroniser"
-
-# ---- outline -------------------------------------------------------------------
-# The partition's outline at RTL freeze: 1,062.72 x 990.36 um (run part-layout-3).
-# The locked limits bound no area; this goal keeps the outline from growing.
-[[goal]]
-figure = "die_area_um2"
-max    = 1052476

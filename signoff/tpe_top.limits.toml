@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000                     # ceiling: twice the top's own estimate of 14,000 cells
+cells = 28000                     # ceiling: under twice the top's own estimate of 16,500 cells at NCH = 8
 
 [limits]
 ir_drop_pct = 3.0                 # static drop within 3% per rail
@@ -95,3 +95,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_merge_events_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 4,450.56 x 1,281.42 um, 3.47:1, the four partitions in a row under the strip.
+[[goal]]
+figure = "die_area_um2"
+max = 5703037

@@ -88,10 +88,3 @@ reason = "each partition takes rst_n as its asynchronous clk_ring reset and rele
 what   = "unread_input"
 names  = ["link_res_data[22]", "link_res_data[23]", "link_res_data[24]", "link_res_data[25]", "link_res_data[26]", "link_res_data[27]", "link_res_data[28]", "link_res_data[29]", "link_res_data[30]", "link_res_data[31]"]
 reason = "bits 31:22 of the residual word carry nothing; the interface specification says they are ignored"
-
-# ---- outline -------------------------------------------------------------------
-# The block's outline at RTL freeze: 4,450.56 x 1,281.42 um (run top-layout-5).
-# The locked limits bound no area; this goal keeps the outline from growing.
-[[goal]]
-figure = "die_area_um2"
-max    = 5703037

@@ -59,9 +59,9 @@ Closed:
 - `tpe_top` is signed off at NCH = 8: the whole run recorded at commit 18b1111 gives SIGNOFF PASS, 30 checks,
   with levels, DRC, LVS, gate simulation, equivalence, crossings, power and drop among them; coverage 99.5% of lines
   and 99.4% of branches, mutants 28 of 30 and 19 of 20.
-- The outline at RTL freeze is a sign-off goal at each level (`signoff/tpe_part.toml`, `signoff/tpe_top.toml`):
-  die_area_um2 at most 1,052,476 um2 for the partition and 5,703,037 um2 for the block. Both whole runs at 18b1111
-  pass it. The locked limits bound no area.
+- The outline at RTL freeze is a goal of the locked limits at each level (`signoff/tpe_part.limits.toml`,
+  `signoff/tpe_top.limits.toml`): die_area_um2 at most 1,052,476 um2 for the partition and 5,703,037 um2 for the
+  block. Both whole runs at 18b1111 pass it, where each level's own configuration carried the same bound.
 - `make signoff` from a clean clone of commit 845db12 passes end to end in 2,352 s (run signoff-clean-1): it rebuilds
   both levels to DEF and GDS equal byte for byte to the signed-off ones, both whole sign-off runs give SIGNOFF PASS
   with the same figures item for item, and every own script that it runs passes.
