@@ -163,110 +163,423 @@ the same events and counts.
 4 Words
 =======
 
-Every word of the datapath is listed below with its format and the rule that
-forms it. x, s and y are per sample; the rest are per event.
+Every word of the datapath is listed below with its format, its word length,
+integer bits and fraction bits, the rounding and saturation that form it where
+it narrows, and its rule. W marks a two's complement word and U an unsigned
+one, with the word lengths of section 2.1. A packed word holds the fields that
+its rule lists, and its other columns read n/a. x, s and y are per sample, and
+the rest are per event. The configuration words (sh, D, P, L, walk_shift, K, G,
+TSC_PRESET and TB_START) stand in the registers of the interface specification,
+section 6, and are used as their rules state. Rounding "exact" means that the
+word holds its value with no lost bit. Saturation "none" means that the stated
+bound keeps the value inside the format.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 14 11 4 4 4 9 14 40
 
    * - word
      - format
+     - wl
+     - iwl
+     - fwl
+     - rounding
+     - saturation
      - rule
    * - sample x
      - U=(10,10,0)
+     - 10
+     - 10
+     - 0
+     - exact
+     - none
      - from the ADC pin, through ``cap``
+   * - baseline shift sh
+     - U=(4,4,0)
+     - 4
+     - 4
+     - 0
+     - exact
+     - clamp to [1, 8]
+     - CH_CTRL [7:4], used as clamp(value, 1, 8)
+   * - baseline difference
+     - W=(19,10,8)
+     - 19
+     - 10
+     - 8
+     - exact
+     - none
+     - x * 2^8 - B
    * - baseline B
      - U=(18,10,8)
-     - reset 0; B' = B + ((x * 2^8 - B) >>> sh), the difference in W=(19,10,8),
-       floor. B moves toward x * 2^8 and never passes it, so B stays in
-       [0, 1023 * 2^8] and needs no saturation.
+     - 18
+     - 10
+     - 8
+     - floor
+     - none: B stays in [0, 1023 * 2^8]
+     - reset 0; B' = B + ((x * 2^8 - B) >>> sh). B moves toward x * 2^8 and
+       never passes it, so B needs no saturation.
    * - round(B)
      - U=(11,11,0)
-     - (B + 128) >> 8, round half up; reaches 0 to 1023
+     - 11
+     - 11
+     - 0
+     - round half up
+     - none: reaches 0 to 1023
+     - (B + 128) >> 8
    * - s
      - W=(11,10,0)
-     - x - round(B), exact; reaches -1023 to 1023
+     - 11
+     - 10
+     - 0
+     - exact
+     - none: reaches -1023 to 1023
+     - x - round(B)
+   * - ``hist`` row and s(n-1)
+     - W=(11,10,0)
+     - 11
+     - 10
+     - 0
+     - exact
+     - none
+     - s as written, 16 rows and the s(n-1) register (section 5.4)
    * - threshold thr
      - U=(10,10,0)
-     - comparator: s > thr, signed compare
+     - 10
+     - 10
+     - 0
+     - exact
+     - none
+     - CH_THR [9:0]; comparator s > thr, signed compare
    * - fraction f
      - U=(8,0,8)
-     - 0 to 255/256
+     - 8
+     - 0
+     - 8
+     - exact
+     - none
+     - CH_CFD [7:0], 0 to 255/256
+   * - CFD delay D
+     - U=(4,4,0)
+     - 4
+     - 4
+     - 0
+     - exact
+     - clamp to [1, 14]
+     - CH_CFD [11:8], used as clamp(value, 1, 14)
    * - f * s
      - W=(19,10,8)
-     - exact product
+     - 19
+     - 10
+     - 8
+     - exact
+     - none
+     - exact product p
    * - round(f * s)
      - W=(14,10,3)
-     - (p + 16) >>> 5, round half up
+     - 14
+     - 10
+     - 3
+     - round half up
+     - none
+     - (p + 16) >>> 5
    * - y
      - W=(15,11,3)
-     - y(n) = round(f * s(n)) - 8 * s(n-D) in raw units, exact; abs(y) <= 16344
-       raw
+     - 15
+     - 11
+     - 3
+     - exact
+     - none: abs(y) <= 16344 raw
+     - y(n) = round(f * s(n)) - 8 * s(n-D) in raw units
+   * - divisor y0 - y1
+     - U=(15,12,3)
+     - 15
+     - 12
+     - 3
+     - exact
+     - none: 1 to 32688 raw
+     - y0 - y1 with y0 >= 0 and y1 < 0 (section 6.2)
+   * - 3 * (y0 - y1)
+     - U=(17,14,3)
+     - 17
+     - 14
+     - 3
+     - exact
+     - none
+     - formed by the divider's stage 2 (section 6.2)
+   * - partial remainder rem
+     - U=(15,12,3)
+     - 15
+     - 12
+     - 3
+     - exact
+     - none: below the divisor
+     - restoring division, one remainder a stage (section 6.2)
+   * - trial difference
+     - W=(18,14,3)
+     - 18
+     - 14
+     - 3
+     - exact
+     - none
+     - 4 * rem - k * (y0 - y1), k = 1 to 3, in parallel (section 6.2)
+   * - quotient q13
+     - U=(13,0,13)
+     - 13
+     - 0
+     - 13
+     - floor
+     - none: 0 to 8191 raw
+     - q13 = floor(y0 * 2^13 / (y0 - y1)), raw values, 13 quotient bits
    * - fine time
      - U=(12,0,12)
-     - q13 = floor(y0 * 2^13 / (y0 - y1)), raw values; fine = min((q13 + 1) >> 1,
-       4095): round half up, saturated at 4095/4096
+     - 12
+     - 0
+     - 12
+     - round half up
+     - saturated at 4095/4096
+     - fine = min((q13 + 1) >> 1, 4095), raw values
+   * - energy window start P
+     - U=(3,3,0)
+     - 3
+     - 3
+     - 0
+     - exact
+     - none
+     - CH_WIN [2:0], 0 to 7 (section 5.6)
+   * - energy window length L
+     - U=(6,6,0)
+     - 6
+     - 6
+     - 0
+     - exact
+     - clamp to [1, 32]
+     - CH_WIN [13:8], used as clamp(value, 1, 32) (section 5.6)
    * - energy sum
      - W=(17,16,0)
-     - sum of s(n_t - P + k) for k = 0 to L-1, exact
+     - 17
+     - 16
+     - 0
+     - exact
+     - none
+     - sum of s(n_t - P + k) for k = 0 to L-1
    * - energy
      - U=(14,14,0)
-     - clamp: 0 if the sum is negative, 16383 if it is above 16383, else the sum
+     - 14
+     - 14
+     - 0
+     - exact
+     - clamp to [0, 16383]
+     - 0 if the sum is negative, 16383 if it is above 16383, else the sum
+   * - walk_shift
+     - U=(3,3,0)
+     - 3
+     - 3
+     - 0
+     - exact
+     - none
+     - PART_CTRL [2:0]
    * - walk bin
      - U=(8,8,0)
+     - 8
+     - 8
+     - 0
+     - floor
+     - clamp to [0, 255]
      - min(energy >> walk_shift, 255)
    * - walk entry
      - W=(16,3,12)
-     - table value, symmetric range +/-(8 - 2^-12); a stored raw -32768 is read
-       as -32767
+     - 16
+     - 3
+     - 12
+     - exact
+     - symmetric: a stored raw -32768 is read as -32767
+     - table value, symmetric range +/-(8 - 2^-12)
+   * - ``tsc``
+     - U=(32,32,0)
+     - 32
+     - 32
+     - 0
+     - exact
+     - modulo 2^32
+     - counts ``clk_smp`` edges, 0 in reset (section 2.2)
+   * - TSC_PRESET
+     - U=(32,32,0)
+     - 32
+     - 32
+     - 0
+     - exact
+     - none
+     - value that ``tsc`` takes at a preset (section 7.3)
    * - crossing c
      - U=(32,32,0)
+     - 32
+     - 32
+     - 0
+     - exact
+     - modulo 2^32
      - sample index of the crossing, held as the age ``tsc`` - c
    * - age
      - U=(10,10,0)
+     - 10
+     - 10
+     - 0
+     - exact
+     - none: discarded at AGE_MAX = 960
      - ``tsc`` - c, counts every cycle while the event is held
    * - T
      - U=(44,32,12)
-     - c * 2^12 + fine - sext(walk entry), modulo 2^44
-   * - skew
-     - W=(16,3,12)
-     - symmetric saturation at +/-(8 - 2^-12)
-   * - tsc_offset
-     - U=(32,32,0)
-     - time-base offset of the top (section 7.3)
-   * - link time
+     - 44
+     - 32
+     - 12
+     - exact
+     - modulo 2^44
+     - c * 2^12 + fine - sext(walk entry)
+   * - horizon H
      - U=(44,32,12)
-     - T + sext(skew[ch]) + tsc_offset * 2^12, modulo 2^44
-   * - residual
-     - W=(16,3,12)
-     - residual word bits [15:0]; clamped to +/-(8 - 2^-12) a stage ahead of the
-       loop (raw -32768 becomes -32767)
-   * - accumulator
-     - W=(24,11,12)
-     - acc + r, no saturation: 2^8 * (8 - 2^-12) < 2^11
-   * - average and skew step
-     - W=(24,11,12)
-     - the block average acc / 2^K shifted right by G, rounded half up once:
-       step = (acc + 2^(K+G-1)) >>> (K+G) for K + G >= 1, else acc
-   * - new skew
-     - W=(16,3,12)
-     - sat(skew - step), symmetric saturation
-   * - evt_data
-     - 61 bits (EVT_W)
-     - [60:58] local channel c, 0 to NCH - 1, [57:14] T, [13:0] energy
+     - 44
+     - 32
+     - 12
+     - exact
+     - modulo 2^44
+     - (t - A(t) - WALK_MAX) * 2^12 (section 6.5)
    * - evt_horizon
      - U=(44,32,12)
-     - section 6.5
+     - 44
+     - 32
+     - 12
+     - exact
+     - modulo 2^44
+     - modular minimum of H and the T held in ``sq`` and its output register
+       (section 6.5)
+   * - evt_data
+     - packed
+     - 61
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - [60:58] local channel c, 0 to NCH - 1, [57:14] T, [13:0] energy; 61 bits
+       (EVT_W)
+   * - skew
+     - W=(16,3,12)
+     - 16
+     - 3
+     - 12
+     - exact
+     - symmetric: +/-(8 - 2^-12)
+     - one entry for each block channel; a written raw -32768 is stored as
+       -32767
+   * - TB_START
+     - U=(32,32,0)
+     - 32
+     - 32
+     - 0
+     - exact
+     - none
+     - time-base start (section 7.3)
+   * - tsc_offset
+     - U=(32,32,0)
+     - 32
+     - 32
+     - 0
+     - exact
+     - modulo 2^32
+     - time-base offset of the top, TB_START - tsc(new) at a time-base load
+       (section 7.3)
+   * - link time
+     - U=(44,32,12)
+     - 44
+     - 32
+     - 12
+     - exact
+     - modulo 2^44
+     - T + sext(skew[ch]) + tsc_offset * 2^12
    * - event word
-     - 64 bits
+     - packed
+     - 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - [63:58] block channel p x NCH + c, 0 to 31, [57:14] link time,
        [13:0] energy. Channel values from 4 x NCH up are never sent, so bit
        63 is 0.
    * - residual word
-     - 32 bits
+     - packed
+     - 32
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - [15:0] residual, [21:16] block channel, other bits ignored. A channel
        of 4 x NCH or more is dropped and counted (section 7.6).
+   * - residual
+     - W=(16,3,12)
+     - 16
+     - 3
+     - 12
+     - exact
+     - symmetric: raw -32768 becomes -32767
+     - residual word bits [15:0], clamped to +/-(8 - 2^-12) a stage ahead of
+       the loop
+   * - accumulator
+     - W=(24,11,12)
+     - 24
+     - 11
+     - 12
+     - exact
+     - none: 2^8 * (8 - 2^-12) < 2^11
+     - acc + r
+   * - K
+     - U=(4,4,0)
+     - 4
+     - 4
+     - 0
+     - exact
+     - clamp to [0, 8]
+     - RACC_CTRL [3:0], a written value above 8 stored as 8
+   * - G
+     - U=(2,2,0)
+     - 2
+     - 2
+     - 0
+     - exact
+     - none
+     - RACC_CTRL [5:4], 0 to 3
+   * - step rounding sum
+     - W=(25,12,12)
+     - 25
+     - 12
+     - 12
+     - exact
+     - none
+     - acc + 2^(K+G-1), which can pass 2^23 (below)
+   * - average and skew step
+     - W=(24,11,12)
+     - 24
+     - 11
+     - 12
+     - round half up
+     - none
+     - the block average acc / 2^K shifted right by G, rounded half up once:
+       step = (acc + 2^(K+G-1)) >>> (K+G) for K + G >= 1, else acc
+   * - skew difference
+     - W=(25,12,12)
+     - 25
+     - 12
+     - 12
+     - exact
+     - none
+     - sext(skew) - step
+   * - new skew
+     - W=(16,3,12)
+     - 16
+     - 3
+     - 12
+     - exact
+     - symmetric: +/-(8 - 2^-12)
+     - sat(skew - step)
 
 The largest accumulator magnitude is 256 * 32767 = 8,388,352 raw, below
 2^23 = 8,388,608, so the 24-bit sum of 2^K clamped residuals never overflows

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# clock_figures.sh  Clock figures at the slow corner, gate enables at both
+# clock_figures.sh  Clock figures at three corners, judged at slow
 # =============================================================================
 # Usage: scripts/clock_figures.sh LEVEL DB [PARASITICS]
 #        scripts/clock_figures.sh flat TOP_NETLIST PART_NETLIST [TOP_PARASITICS PART_PARASITICS]
@@ -14,9 +14,19 @@ tool=${LAYOUT:-openroad}
 level=${1:?usage: $0 LEVEL DB [PARASITICS]}
 status=0
 
-for corner in slow fast; do
-  figures="insertion skew trunk adc gates utilization"
-  [ $corner = fast ] && figures="gates"
+# Every figure at slow, where the targets stand; at typ and fast the
+# latencies that the chip's clock plan needs, from the flat block and from
+# the top alone for the trunk, and the gate enables at fast.
+for corner in slow typ fast; do
+  case $level:$corner in
+    *:slow)       figures="insertion skew trunk adc gates utilization" ;;
+    flat:typ)     figures="insertion skew trunk adc" ;;
+    flat:fast)    figures="gates insertion skew trunk adc" ;;
+    tpe_top:typ)  figures="trunk" ;;
+    tpe_top:fast) figures="gates trunk" ;;
+    *:fast)       figures="gates" ;;
+    *)            continue ;;
+  esac
   if [ "$level" = flat ]; then
     export TM_NETLISTS="$2 $3" TM_TREE=${TM_TREE:-$(tree_of "$2")}
     unset TM_SPEF

@@ -3,7 +3,9 @@
 # =============================================================================
 # Environment: as scripts/timing/load.tcl, and CF_FIGURES, the figures to
 # print (insertion skew trunk adc gates utilization). Each figure prints its
-# value, limit and PASS or FAIL; exit 1 on any FAIL.
+# value, limit and PASS or FAIL, or at typ and fast its value and limit
+# without a verdict (gate enables are judged at every corner); exit 1 on any
+# FAIL, an unread figure included.
 set tm_name clock_figures
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/timing/load.tcl
@@ -31,5 +33,10 @@ if {$::cf_failures} {
   puts "clock_figures: FAIL $::cf_failures figure(s) over the limit or unread; $tm_source"
   exit 1
 }
-puts "clock_figures: PASS $figures; $tm_source"
+if {$::cf_judged || $figures eq "gates"} {
+  puts "clock_figures: PASS $figures; $tm_source"
+} else {
+  set judged [expr {"gates" in $figures ? "gate enables judged, other limits at the slow corner only" : "limits judged at the slow corner only"}]
+  puts "clock_figures: PASS $figures: every figure read, $judged; $tm_source"
+}
 exit 0

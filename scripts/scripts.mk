@@ -13,7 +13,7 @@ SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
 SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
 
-.PHONY: own-checks fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict power-sources
+.PHONY: own-checks fp-check scan-flush clock-figures clock-report ir-composed flat-timing antenna-strict power-sources
 
 own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict
 
@@ -66,8 +66,9 @@ scan-flush:
 
 # ------------------------------------------------------------------------------
 # Clock figures: the partition's database, the top's database with the
-# partition's views, then the block flat. A step that fails does not stop
-# the next one.
+# partition's views, then the block flat, each at the slow, typical and fast
+# corners (clock_figures.sh says which figures at which). A step that fails
+# does not stop the next one.
 # ------------------------------------------------------------------------------
 clock-figures:
 	@status=0; \
@@ -79,6 +80,14 @@ clock-figures:
 	 spefs=""; if [ -n "$$spef_tpe_top" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_tpe_top $$spef_tpe_part"; fi; \
 	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh flat $$net_tpe_top $$net_tpe_part $$spefs || status=1; \
 	 exit $$status
+
+# ------------------------------------------------------------------------------
+# Clock report for the chip's clock plan: the clock figures' whole output at
+# the slow, typical and fast corners, kept in one file. Fails where they fail.
+# ------------------------------------------------------------------------------
+clock-report:
+	@mkdir -p $(SCRIPTS_OUT)
+	@set -o pipefail; $(MAKE) --no-print-directory clock-figures 2>&1 | tee $(SCRIPTS_OUT)/clock_report.txt
 
 # ------------------------------------------------------------------------------
 # Static drop over both levels, from the sign-off's reports

@@ -4,11 +4,17 @@
 
 set ::cf_failures 0
 
+# The targets stand at the slow corner. At typ and fast a figure is printed
+# with its limit and no verdict; one that cannot be read still fails.
+set ::cf_judged [expr {$::tm_corner eq "slow"}]
+
 # One figure line: name, value in ns, limit in ns (empty: none), comparison
 proc cf_report {name value limit {detail ""}} {
   set text [format "%-34s %8.3f ns" $name $value]
   if {$limit eq ""} {
     puts "clock_figures: $text  (no limit) $detail"
+  } elseif {!$::cf_judged} {
+    puts "clock_figures: $text  limit $limit at slow, no verdict at $::tm_corner; $detail"
   } elseif {$value <= $limit} {
     puts "clock_figures: $text  limit $limit PASS $detail"
   } else {
@@ -64,7 +70,15 @@ proc arrival {pin} {
   return $value
 }
 
-# {min max mean count latest_pin earliest_pin} of the arrivals at pins
+# Early arrival of the rising edge at a pin, or "" where none
+proc early_arrival {pin} {
+  set value [get_property $pin arrival_min_rise]
+  if {![string is double -strict $value] || abs($value) > 1e20} { return "" }
+  return $value
+}
+
+# {min max mean count latest_name earliest_name latest_pin earliest_pin} of
+# the arrivals at pins
 proc arrival_stats {pins} {
   set min 1e30
   set max -1e30
@@ -75,13 +89,13 @@ proc arrival_stats {pins} {
   foreach pin $pins {
     set a [arrival $pin]
     if {$a eq ""} continue
-    if {$a < $min} { set min $a; set best [get_full_name $pin] }
-    if {$a > $max} { set max $a; set worst [get_full_name $pin] }
+    if {$a < $min} { set min $a; set best $pin }
+    if {$a > $max} { set max $a; set worst $pin }
     set sum [expr {$sum + $a}]
     incr n
   }
   if {$n == 0} { return {} }
-  list $min $max [expr {$sum / $n}] $n $worst $best
+  list $min $max [expr {$sum / $n}] $n [get_full_name $worst] [get_full_name $best] $worst $best
 }
 
 # Sinks of clk_smp inside one partition copy (flat) or all of them

@@ -5,7 +5,7 @@
 #   TM_LEVEL   tpe_part or tpe_top (a database), or flat (netlists)
 #   TM_DB      the level's database, or TM_NETLISTS: the level's netlist
 #   TM_NETLISTS  flat: the top's netlist, then the partition's
-#   TM_CORNER  slow or fast
+#   TM_CORNER  slow, typ or fast (a corner with a cell Liberty in kit.tcl)
 #   TM_MODE    func or shift
 #   TM_SPEF    optional; level: its SPEF; flat: the top's SPEF, then the
 #              partition's, read once for each of u_part0 to u_part3
@@ -36,7 +36,7 @@ set tm_mode   [tm_env TM_MODE func]
 set tm_tree   [tm_env TM_TREE 0]
 set tm_spef   [expr {[info exists ::env(TM_SPEF)] ? $::env(TM_SPEF) : ""}]
 set tm_srams  {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-if {$tm_corner ni $kit_corners} { tm_fail "no corner $tm_corner" }
+if {![info exists kit_cell_lib($tm_corner)]} { tm_fail "no corner $tm_corner" }
 
 # Liberty of the cells, SRAMs and, at the top, the partition's view
 proc tm_read_liberty {corner with_partition} {
