@@ -9,9 +9,10 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include scripts/scripts.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci lock model-test unit long-order scripts-test bench mutants early gate-share handoff signoff
+.PHONY: all ci lock model-test unit long-order scripts-test bench mutants early gate-share signoff
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level))
 
 # ------------------------------------------------------------------------------
@@ -20,30 +21,13 @@ include scripts/scripts.mk
 all: part-layout top-gds
 
 # ------------------------------------------------------------------------------
-# Hand-off views under build/handoff: GDS, LEF, Liberty, netlists, SPEF of the
-# last whole sign-off run of each level, and the constraints of both modes
-# ------------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-
-handoff: part-layout top-gds $(BUILD)/tpe_part/final.v $(BUILD)/tpe_top/final.v
-	@mkdir -p $(HANDOFF)/tpe_part $(HANDOFF)/tpe_top
-	cp $(BUILD)/tpe_part/final.gds $(BUILD)/tpe_part/tpe_part.lef $(BUILD)/tpe_part/views/*.lib $(BUILD)/tpe_part/final.v $(HANDOFF)/tpe_part/
-	cp $(BUILD)/tpe_top/final.gds $(BUILD)/tpe_top/final.v $(HANDOFF)/tpe_top/
-	cp constraints/tpe_part_*.sdc $(HANDOFF)/tpe_part/
-	cp constraints/tpe_top_*.sdc $(HANDOFF)/tpe_top/
-	@for level in $(LEVELS); do \
-	   if [ -d $(BUILD)/signoff/$$level/parasitics ]; then cp $(BUILD)/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/; \
-	   else echo "handoff: no SPEF of $$level: the whole sign-off run (make signoff) extracts it"; exit 1; fi; \
-	 done
-
-# ------------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run of each level,
-# the partition first, then the project's own checks
+# the partition first, then the project's own checks and the hand-off views
 # ------------------------------------------------------------------------------
 signoff: part-layout top-gds
 	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks gate-share handoff
+	$(MAKE) --no-print-directory own-checks handoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration: every step runs, cheap ones first, and a step is
@@ -121,4 +105,5 @@ $(foreach level,$(LEVELS),early-$(level)):
 
 # the block: the top's netlist with the partition's netlist behind each of its four instances
 gate-share: $(BUILD)/tpe_part/synth.v $(BUILD)/tpe_top/synth.v
-	scripts/gate_share.sh tpe_top $(BUILD)/tpe_top/synth.v $(BUILD)/tpe_part/synth.v
+	@mkdir -p $(BUILD)/scripts
+	scripts/gate_share.sh tpe_top $(BUILD)/tpe_top/synth.v $(BUILD)/tpe_part/synth.v | tee $(BUILD)/scripts/gate_share.txt

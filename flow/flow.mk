@@ -268,6 +268,15 @@ TOP_PART_GDS ?= $(BUILD)/tpe_part/final.gds
 $(BUILD)/tpe_top/final.gds: $(BUILD)/tpe_top/final.odb flow/steps/top_gds.tcl $(TOP_PART_GDS)
 	$(call layout_step,tpe_top,top_gds,,FLOW_PART_GDS=$(TOP_PART_GDS))
 
+# The block's abstract for the chip: outline, pins, supply straps and
+# obstructions, each signal pin with the gate and diffusion areas behind it
+# through the partitions, held to the final DEF
+$(BUILD)/tpe_top/stamps/abstract: $(BUILD)/tpe_top/final.odb $(BUILD)/tpe_top/final.def $(PART)/final.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_LIB) $(FLOW_LIB_LATE) flow/tpe_top/setup.tcl flow/steps/top_abstract.tcl scripts/abstract_check.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/tpe_top/tpe_top.lef: $(BUILD)/tpe_top/stamps/abstract
+	$(call layout_step,tpe_top,top_abstract)
+
 # Stand-in partition views, one corner a session, from a placed partition.
 top-part-interim:
 	@test -f $(PART_INTERIM_SOURCE)/place.odb || { echo "no placed partition in $(PART_INTERIM_SOURCE)"; exit 1; }
@@ -338,7 +347,7 @@ $(BUILD)/tpe_top/reports/%.png: $(BUILD)/tpe_top/%.def flow/steps/picture.tcl
 .PHONY: part-synth part-count part-equiv part-floorplan part-place part-shift part-abstract part-picture
 .PHONY: part-cts part-route part-eco part-final part-final-shift part-gds part-views part-layout
 .PHONY: top-synth top-count top-equiv top-floorplan top-place top-shift top-picture flow-clean FORCE
-.PHONY: top-part-interim top-cts top-repair top-route top-eco top-final top-gds top-final-picture top-signoff-quick
+.PHONY: top-part-interim top-cts top-repair top-route top-eco top-final top-gds top-abstract top-final-picture top-signoff-quick
 .PHONY: part-equiv-final top-equiv-final tpe_part-gate tpe_top-gate flow-gate
 
 part-synth:     $(BUILD)/tpe_part/synth.v
@@ -370,6 +379,7 @@ top-route:      $(BUILD)/tpe_top/route.odb
 top-eco:        $(BUILD)/tpe_top/eco.odb
 top-final:      $(BUILD)/tpe_top/final.odb $(foreach mode,func shift,$(BUILD)/tpe_top/reports/final_$(mode)_summary.txt)
 top-gds:        $(BUILD)/tpe_top/final.gds
+top-abstract:   $(BUILD)/tpe_top/tpe_top.lef
 top-final-picture: $(BUILD)/tpe_top/reports/final.png
 part-equiv-final: $(BUILD)/tpe_part/equiv_final/pass
 top-equiv-final:  $(BUILD)/tpe_top/equiv_final/pass
