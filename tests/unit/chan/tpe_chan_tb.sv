@@ -119,6 +119,8 @@ module tpe_chan_tb;
   int m_l;
   int m_lost;
   int m_tmo;
+  int m_lost_add;              // increments of the last modelled cycle
+  int m_tmo_add;
 
   int  p_nt;                   // trigger sample
   bit  p_found;
@@ -209,6 +211,11 @@ module tpe_chan_tb;
     int  y;
     int  diff;
     bit  base_read;
+    int  lost_start;
+    int  tmo_start;
+
+    lost_start = m_lost;
+    tmo_start  = m_tmo;
 
     // sample and comparator
     s = m_x - ((m_base + 128) >>> 8);
@@ -308,6 +315,8 @@ module tpe_chan_tb;
     if (lost_trig) begin
       m_lost++;
     end
+    m_lost_add = m_lost - lost_start;
+    m_tmo_add  = m_tmo - tmo_start;
 
     // state for the next cycle
     if (update) begin
@@ -342,7 +351,8 @@ module tpe_chan_tb;
 
   endtask
 
-  // a write in cycle c acts from cycle c+1, as the model's state now stands for c+1
+  // A write in cycle c acts from cycle c+1, as the model's state now stands for c+1.
+  // A counter write clears the counter and keeps the increments of cycle c.
   task automatic apply_write(input logic [2:0] r, input logic [31:0] d);
     case (r)
       3'd0: begin
@@ -358,8 +368,8 @@ module tpe_chan_tb;
         m_p = int'(d[2:0]);
         m_l = clampi(int'(d[13:8]), 1, 32);
       end
-      3'd4: m_lost = 0;
-      3'd5: m_tmo = 0;
+      3'd4: m_lost = m_lost_add;
+      3'd5: m_tmo = m_tmo_add;
       default: ;
     endcase
   endtask
@@ -441,6 +451,9 @@ module tpe_chan_tb;
   int pulses_before;
   int seed;
   int quiet;
+  int stim [0:7];
+  int sample;
+  int wait_cycles;
 
   initial begin
     errors        = 0;
@@ -474,6 +487,8 @@ module tpe_chan_tb;
     m_l           = 16;
     m_lost        = 0;
     m_tmo         = 0;
+    m_lost_add    = 0;
+    m_tmo_add     = 0;
     p_nt          = 0;
     p_found       = 1'b0;
     p_found_cycle = 0;
@@ -658,6 +673,96 @@ module tpe_chan_tb;
     read_reg(3'd4, 100, value);
     check("discard at AGE_MAX: CH_LOST", value - lost_before, 1);
     check("discards", discards, 1);
+
+    // ---- CH_LOST write in the cycle of a lost trigger ----
+    // Call i below models cycle t0 + 1 + i and drives stim[i] as the sample of cycle
+    // t0 + 2 + i. stim[3] is a rising edge while busy, counted in the cycle that call 4
+    // models. The write lands in that cycle + offset.
+    stim = '{500, 300, 100, 400, 100, 100, 100, 100};
+    for (int offset = -2; offset <= 2; offset++) begin
+      hold(100, 20);
+      for (int i = 0; i < 8; i++) begin
+        if (i == 4 + offset) begin
+          write_reg(3'd4, 32'd0, stim[i]);
+          if (offset == 0) begin
+            expect_true("lost trigger in the cycle of the CH_LOST write", m_lost_add == 1);
+          end
+        end else if (offset == 0 && i == 5) begin
+          read_reg(3'd4, stim[i], value);
+          check("CH_LOST written in the cycle of a lost trigger", value, 1);
+        end else begin
+          tick(stim[i]);
+        end
+      end
+      drain(100);
+      read_reg(3'd4, 100, value);
+      check($sformatf("CH_LOST written %0d cycles from a lost trigger", offset), value, m_lost);
+    end
+
+    // ---- CH_LOST write in a cycle that adds 2 ----
+    // A held request reaches AGE_MAX in cycle c, and a rising edge while busy counts in
+    // the same cycle. Calls 0, 1 and 2 below model cycles c - 1, c and c + 1. The write
+    // lands in cycle c + offset.
+    for (int offset = -1; offset <= 1; offset++) begin
+      grant_off = 1'b1;
+      hold(100, 20);
+      tick(500);
+      tick(300);
+      wait_cycles = 0;
+      while (!(p_found && tsc + 2 == p_cross + AGE_MAX) && wait_cycles < 2000) begin
+        tick(100);
+        wait_cycles++;
+      end
+      expect_true("held request two cycles before AGE_MAX", wait_cycles < 2000);
+      for (int i = 0; i < 3; i++) begin
+        sample = (i == 0) ? 500 : 100;
+        if (i == 1 + offset) begin
+          write_reg(3'd4, 32'd0, sample);
+          if (offset == 0) begin
+            expect_true("discard and lost trigger in the cycle of the CH_LOST write",
+                        m_lost_add == 2);
+          end
+        end else if (offset == 0 && i == 2) begin
+          read_reg(3'd4, sample, value);
+          check("CH_LOST written in a cycle that adds 2", value, 2);
+        end else begin
+          tick(sample);
+        end
+      end
+      grant_off = 1'b0;
+      drain(100);
+      read_reg(3'd4, 100, value);
+      check($sformatf("CH_LOST written %0d cycles from a cycle that adds 2", offset), value,
+            m_lost);
+    end
+
+    // ---- CH_TMO write in the cycle of a timeout ----
+    // f = 1/16 and D = 4 give y(n_t) < 0. stim[0] is the trigger sample n_t, and the
+    // timeout counts in cycle n_t + 2, which call 3 models. The write lands in that
+    // cycle + offset.
+    write_reg(3'd2, 32'h410, 100);
+    stim = '{135, 105, 100, 100, 100, 100, 100, 100};
+    for (int offset = -2; offset <= 2; offset++) begin
+      hold(100, 20);
+      hold(105, 6);
+      for (int i = 0; i < 8; i++) begin
+        if (i == 3 + offset) begin
+          write_reg(3'd5, 32'd0, stim[i]);
+          if (offset == 0) begin
+            expect_true("timeout in the cycle of the CH_TMO write", m_tmo_add == 1);
+          end
+        end else if (offset == 0 && i == 4) begin
+          read_reg(3'd5, stim[i], value);
+          check("CH_TMO written in the cycle of a timeout", value, 1);
+        end else begin
+          tick(stim[i]);
+        end
+      end
+      drain(100);
+      read_reg(3'd5, 100, value);
+      check($sformatf("CH_TMO written %0d cycles from a timeout", offset), value, m_tmo);
+    end
+    write_reg(3'd2, 32'h480, 100);
 
     // ---- pedestal moves above threshold: stuck rule ----
     read_reg(3'd5, 100, tmo_before);
