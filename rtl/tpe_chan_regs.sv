@@ -139,7 +139,7 @@ module tpe_chan_regs (
     end
   end
 
-  // counters, 16-bit saturating; a write clears, and wins over a count in the same cycle
+  // counters, 16-bit saturating; a write clears them and keeps the increments of its own cycle
   assign clr_lost = cfg_wr && (cfg_reg == CH_LOST);
   assign clr_tmo  = cfg_wr && (cfg_reg == CH_TMO);
   assign en_lost  = clr_lost || lost_trigger || lost_discard;
@@ -165,7 +165,7 @@ module tpe_chan_regs (
     if (!rst_n) begin
       lost <= 16'd0;
     end else if (clr_lost) begin
-      lost <= 16'd0;
+      lost <= 16'(lost_trigger) + 16'(lost_discard);
     end else if (lost_sum[16]) begin
       lost <= 16'hffff;
     end else begin
@@ -177,7 +177,7 @@ module tpe_chan_regs (
     if (!rst_n) begin
       tmo <= 16'd0;
     end else if (clr_tmo) begin
-      tmo <= 16'd0;
+      tmo <= 16'(timeout);
     end else if (tmo_sum[16]) begin
       tmo <= 16'hffff;
     end else begin
