@@ -277,6 +277,20 @@ $(BUILD)/tpe_top/stamps/abstract: $(BUILD)/tpe_top/final.odb $(BUILD)/tpe_top/fi
 $(BUILD)/tpe_top/tpe_top.lef: $(BUILD)/tpe_top/stamps/abstract
 	$(call layout_step,tpe_top,top_abstract)
 
+# The block's timing views for the chip, one corner a session, on the final
+# top with the partition's views and sign-off's extracted wires of the top.
+# The SPEFs are prerequisites, since a stamp hashes a missing file silently.
+TOP_VIEW_CORNERS := slow typ fast
+TOP_VIEW_SPEFS   := $(foreach name,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/signoff/tpe_top/parasitics/$(name).spef)
+TOP_VIEW_PARTS    = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PART_VIEWS)/views/tpe_part_$(corner).lib)
+TOP_VIEWS        := $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/tpe_top/views/tpe_top_$(corner).lib)
+
+$(BUILD)/tpe_top/stamps/views: $(BUILD)/tpe_top/final.odb $(TOP_VIEW_SPEFS) FORCE
+	$(call stamp,$(BUILD)/tpe_top/final.odb $(TOP_VIEW_SPEFS) $(TOP_VIEW_PARTS) $(FLOW_LIB) $(CONSTRAINTS_tpe_top) flow/tpe_top/setup.tcl flow/steps/top_views.tcl,$(TOOL_VERSIONS))
+
+$(TOP_VIEWS): $(BUILD)/tpe_top/stamps/views
+	$(call layout_step,tpe_top,top_views,_$(patsubst tpe_top_%.lib,%,$(@F)),FLOW_CORNER=$(patsubst tpe_top_%.lib,%,$(@F)))
+
 # Stand-in partition views, one corner a session, from a placed partition.
 top-part-interim:
 	@test -f $(PART_INTERIM_SOURCE)/place.odb || { echo "no placed partition in $(PART_INTERIM_SOURCE)"; exit 1; }
@@ -347,7 +361,7 @@ $(BUILD)/tpe_top/reports/%.png: $(BUILD)/tpe_top/%.def flow/steps/picture.tcl
 .PHONY: part-synth part-count part-equiv part-floorplan part-place part-shift part-abstract part-picture
 .PHONY: part-cts part-route part-eco part-final part-final-shift part-gds part-views part-layout
 .PHONY: top-synth top-count top-equiv top-floorplan top-place top-shift top-picture flow-clean FORCE
-.PHONY: top-part-interim top-cts top-repair top-route top-eco top-final top-gds top-abstract top-final-picture top-signoff-quick
+.PHONY: top-part-interim top-cts top-repair top-route top-eco top-final top-gds top-abstract top-views top-final-picture top-signoff-quick
 .PHONY: part-equiv-final top-equiv-final tpe_part-gate tpe_top-gate flow-gate
 
 part-synth:     $(BUILD)/tpe_part/synth.v
@@ -380,6 +394,7 @@ top-eco:        $(BUILD)/tpe_top/eco.odb
 top-final:      $(BUILD)/tpe_top/final.odb $(foreach mode,func shift,$(BUILD)/tpe_top/reports/final_$(mode)_summary.txt)
 top-gds:        $(BUILD)/tpe_top/final.gds
 top-abstract:   $(BUILD)/tpe_top/tpe_top.lef
+top-views:      $(TOP_VIEWS)
 top-final-picture: $(BUILD)/tpe_top/reports/final.png
 part-equiv-final: $(BUILD)/tpe_part/equiv_final/pass
 top-equiv-final:  $(BUILD)/tpe_top/equiv_final/pass

@@ -13,7 +13,7 @@ SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
 SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
 
-.PHONY: own-checks fp-check scan-flush clock-figures clock-report ir-composed flat-timing antenna-strict power-sources
+.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat ir-composed flat-timing antenna-strict power-sources
 
 own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict
 
@@ -88,6 +88,14 @@ clock-figures:
 clock-report:
 	@mkdir -p $(SCRIPTS_OUT)
 	@set -o pipefail; $(MAKE) --no-print-directory clock-figures 2>&1 | tee $(SCRIPTS_OUT)/clock_report.txt
+
+# ------------------------------------------------------------------------------
+# The block's timing views against flat timing at its ports, slow and fast
+# ------------------------------------------------------------------------------
+liberty-vs-flat: $(BUILD)/tpe_top/views/tpe_top_slow.lib $(BUILD)/tpe_top/views/tpe_top_fast.lib
+	@$(call write_netlist,tpe_part); $(call write_netlist,tpe_top); \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" VIEW_TIMER="$(SCRIPTS_LAYOUT)" scripts/liberty_vs_flat.sh $$net_tpe_top $$net_tpe_part \
+	   $(SIGNOFF_OUT)/tpe_top/parasitics $(SIGNOFF_OUT)/tpe_part/parasitics $(BUILD)/tpe_top/views $(SCRIPTS_OUT)/tpe_top/liberty_vs_flat
 
 # ------------------------------------------------------------------------------
 # Static drop over both levels, from the sign-off's reports
