@@ -2053,10 +2053,12 @@ own-checks`` passes on every chain: the 4,898 flops of the partition's 7
 chains and the 23,928 flops of the block's 36 chains (runs part-layout-3 and
 top-layout-5).
 
-The partition's abstract carries no antenna values, so the layout tool cannot
-see the gates behind a partition pin. The top places an antenna diode beside
-each partition input that the strip reaches and beside each gate that a
-partition output drives: 1,382 diodes in run top-layout-5. ``make
+The partition's abstract carries the antenna gate and diffusion areas of its
+pins, with their partial metal areas, and the router's antenna repair at the
+top reads them. The top also places an antenna diode beside each partition
+input that the strip reaches and beside each gate that a partition output
+drives: 1,382 diodes in run top-layout-5. No run has measured how many of
+these the repair alone would need. ``make
 antenna-strict`` runs the kit's antenna deck with one change: a net counts
 as protected only where a diffusion of more than 0.16 um2 joins it. On the
 GDS of both levels (the top's holds the partitions) it finds 0 items (run

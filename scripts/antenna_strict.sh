@@ -4,9 +4,9 @@
 # =============================================================================
 # Usage: scripts/antenna_strict.sh GDS TOPCELL OUTDIR
 #
-# The partition's abstract carries no antenna values, so the layout tool cannot
-# see the gates behind a partition pin, and the kit's antenna deck counts any
-# diffusion that a higher metal joins as a protection diode. This check runs
+# The top's router judges a partition pin's net from the areas in the
+# partition's abstract, and the kit's antenna deck counts any diffusion that
+# a higher metal joins as a protection diode. This check runs
 # the kit's deck with one change: a net counts as protected only where
 # diffusion of more than 0.16 um2 joins it, and every other net is held to the
 # ratio limits without a diode (Ant.b, Ant.d: 200 on metals, 20 on cuts). The

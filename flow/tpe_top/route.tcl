@@ -54,11 +54,12 @@ proc route_trunk_rule {} {
 }
 
 # ------------------------------------------------------------------------------
-# Antenna diodes at the partitions' edges. The partition's abstract states no
-# antenna values, so the router cannot see the gates behind its inputs: a
-# diode stands beside each partition input that the strip above it reaches,
-# and beside each gate that a partition output drives. The trunk's drops are
-# left as built: each is a few microns of wire above the partition's pin.
+# Antenna diodes at the partitions' edges: beside each partition input that
+# the strip above it reaches, and beside each gate that a partition output
+# drives. They stand in addition to the router's own repair, which reads the
+# gate and diffusion areas of the partition's pins from its abstract. The
+# trunk's drops are left as built: each is a few microns of wire above the
+# partition's pin.
 # ------------------------------------------------------------------------------
 proc partition_diodes {diode} {
   set block  [ord::get_db_block]
