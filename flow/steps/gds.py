@@ -43,5 +43,8 @@ if empty:
     print("cells without a layout: " + " ".join(sorted(empty)))
     sys.exit(1)
 
-result.write(out)
+# No time stamp in the header, so that one layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out, options)
 print("wrote %s: %d cells" % (out, result.cells()))
