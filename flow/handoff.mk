@@ -10,8 +10,6 @@
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LIBS    := slow typ fast
-HANDOFF_SDC_tpe_part := $(wildcard constraints/tpe_part_*.sdc)
-HANDOFF_SDC_tpe_top  := $(wildcard constraints/tpe_top_*.sdc)
 HANDOFF_VIEWS   :=
 
 # ------------------------------------------------------------------------------
@@ -22,6 +20,17 @@ $(BUILD)/$(1)/netlists/$(1).v $(BUILD)/$(1)/netlists/$(1)_pg.v &: $(BUILD)/$(1)/
 	$$(call layout_step,$(1),netlists,,FLOW_NETLIST_DIR=$(BUILD)/$(1)/netlists)
 endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rules,$(level))))
+
+# ------------------------------------------------------------------------------
+# Constraints of each level and mode as the timer reads them on the final
+# layout with sign-off's slow wires: port budgets name their reference
+# registers, and no project file or procedure is needed to read them
+# ------------------------------------------------------------------------------
+define sdc_rules
+$(BUILD)/$(1)/sdc/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef $$(CONSTRAINTS_$(1)) flow/steps/sdc.tcl
+	$$(call layout_step,$(1),sdc,_$(2),FLOW_MODE=$(2) FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef FLOW_SDC_OUT=$$@)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call sdc_rules,$(level),$(mode)))))
 
 # ------------------------------------------------------------------------------
 # One view: $(1) its name under the hand-off folder, $(2) its source
@@ -41,7 +50,7 @@ $(foreach corner,$(HANDOFF_LIBS),$(eval $(call view,$(1)/$(1)_$(corner).lib,$(BU
 $(eval $(call view,$(1)/$(1).v,$(BUILD)/$(1)/netlists/$(1).v))
 $(eval $(call view,$(1)/$(1)_pg.v,$(BUILD)/$(1)/netlists/$(1)_pg.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view,$(1)/$(1)_$(corner).spef,$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)))
-$(foreach sdc,$(HANDOFF_SDC_$(1)),$(eval $(call view,$(1)/sdc/$(notdir $(sdc)),$(sdc))))
+$(foreach mode,func shift,$(eval $(call view,$(1)/$(1)_$(mode).sdc,$(BUILD)/$(1)/sdc/$(1)_$(mode).sdc)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 
@@ -53,6 +62,27 @@ $(eval $(call view,reports/clock_report.txt,$(BUILD)/scripts/clock_report.txt))
 $(eval $(call view,reports/gate_share.txt,$(BUILD)/scripts/gate_share.txt))
 $(eval $(call view,reports/word_formats.csv,$(BUILD)/scripts/word_formats.csv))
 $(eval $(call view,reports/readback.txt,$(BUILD)/scripts/readback.txt))
+
+# The views read back as the chip reads them: each level's abstract, slow
+# Liberty and routed netlist in one timing session, then the same with one
+# pin taken out of the abstract, which must fail
+READBACK_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/views/$(level)_slow.lib $(BUILD)/$(level)/netlists/$(level).v)
+
+$(BUILD)/scripts/readback.txt: scripts/handoff_readback.sh scripts/handoff_readback.tcl $(READBACK_INPUTS)
+	@mkdir -p $(@D)/readback
+	@status=0; for level in $(LEVELS); do \
+	   scripts/handoff_readback.sh --report $(@D)/readback/$$level.txt $$level $(BUILD)/$$level/$$level.lef \
+	     $(BUILD)/$$level/views/$${level}_slow.lib $(BUILD)/$$level/netlists/$$level.v || status=1; \
+	 done; test $$status = 0
+	@awk '/^  PIN scan_en$$/ {skip = 1} !skip {print} /^  END scan_en$$/ {skip = 0}' $(BUILD)/tpe_top/tpe_top.lef > $(@D)/readback/tpe_top_no_scan_en.lef
+	@! grep -q "PIN scan_en" $(@D)/readback/tpe_top_no_scan_en.lef
+	@if scripts/handoff_readback.sh --report $(@D)/readback/tpe_top_no_scan_en.txt tpe_top $(@D)/readback/tpe_top_no_scan_en.lef \
+	     $(BUILD)/tpe_top/views/tpe_top_slow.lib $(BUILD)/tpe_top/netlists/tpe_top.v > /dev/null; then \
+	   echo "readback: FAIL the read-back passed an abstract without scan_en"; exit 1; fi
+	@{ cat $(@D)/readback/tpe_part.txt $(@D)/readback/tpe_top.txt; \
+	   echo "The same read-back of tpe_top with PIN scan_en taken out of the abstract, which must fail:"; \
+	   cat $(@D)/readback/tpe_top_no_scan_en.txt; } > $@
+	@echo "readback: PASS both levels; the abstract without scan_en failed as it must"
 
 $(BUILD)/scripts/word_formats.csv: doc/specification.rst scripts/word_formats.py
 	@mkdir -p $(@D)

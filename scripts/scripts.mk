@@ -13,7 +13,7 @@ SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
 SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
 
-.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat ir-composed flat-timing antenna-strict power-sources
+.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat edge-clearance pin-table ir-composed flat-timing antenna-strict power-sources
 
 own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict
 
@@ -96,6 +96,22 @@ liberty-vs-flat: $(BUILD)/tpe_top/views/tpe_top_slow.lib $(BUILD)/tpe_top/views/
 	@$(call write_netlist,tpe_part); $(call write_netlist,tpe_top); \
 	 LAYOUT="$(SCRIPTS_LAYOUT)" VIEW_TIMER="$(SCRIPTS_LAYOUT)" scripts/liberty_vs_flat.sh $$net_tpe_top $$net_tpe_part \
 	   $(SIGNOFF_OUT)/tpe_top/parasitics $(SIGNOFF_OUT)/tpe_part/parasitics $(BUILD)/tpe_top/views $(SCRIPTS_OUT)/tpe_top/liberty_vs_flat
+
+# ------------------------------------------------------------------------------
+# Distance from each die edge to the block's nearest shape on each layer, and
+# the keep-out outside each edge, on the top's GDS with the partitions merged
+# ------------------------------------------------------------------------------
+edge-clearance:
+	@mkdir -p $(SCRIPTS_OUT)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/edge_clearance.py $(BUILD)/tpe_top/final.gds tpe_top --out $(SCRIPTS_OUT)/edge_clearance.txt
+
+# ------------------------------------------------------------------------------
+# The integration notes' pin table, from the top's final DEF; PIN_RUN names
+# the layout run in the generated file's first comment
+# ------------------------------------------------------------------------------
+PIN_RUN ?= top-layout-6
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(BUILD)/tpe_top/final.def doc/integration_pins.rst --run $(PIN_RUN)
 
 # ------------------------------------------------------------------------------
 # Static drop over both levels, from the sign-off's reports

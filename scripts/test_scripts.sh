@@ -75,13 +75,45 @@ expect_fail "scan flush fails on a chain cut before its last flop" "chain 0 FAIL
 
 # clock figures: a small balanced tree, the same with a delay chain, and an exception on the gate enable
 clock_case() {
-  TM_LEVEL=tpe_part TM_NETLISTS=$cases/clock_figures/$1 TM_SDC=$cases/clock_figures/$2 TM_CORNER=slow TM_TREE=1 \
+  TM_LEVEL=tpe_part TM_NETLISTS=$cases/clock_figures/$1 TM_SDC=$cases/clock_figures/$2 TM_CORNER=${3:-slow} TM_TREE=1 \
     CF_FIGURES="insertion skew adc gates" openroad -no_splash -exit scripts/clock_figures.tcl
 }
 expect      "clock figures pass on a balanced tree"                 0 clock_case good.v case.sdc
 expect_fail "clock figures fail on a sink behind a delay chain"     "limit 0.5 FAIL" clock_case skewed.v case.sdc
 expect_fail "clock figures fail on clk_adc behind a delay chain"    "limit 0.3 FAIL" clock_case skewed.v case.sdc
 expect_fail "clock figures fail on a false path to a gate enable"   "gate_enable_exceptions FAIL" clock_case good.v excepted.sdc
+
+# clock report: the delay chain at typ is printed against its limit without a
+# verdict; a figure that cannot be read fails at typ too
+unjudged_case() {
+  local log=$scratch/clock_unjudged.log
+  clock_case skewed.v case.sdc typ > "$log" 2>&1 || { cat "$log"; return 1; }
+  grep -q "partition_skew .* limit 0.5 at slow, no verdict at typ" "$log" || { echo "no unjudged skew line"; return 1; }
+}
+unread_case() {
+  TM_LEVEL=flat TM_NETLISTS="$cases/flat_timing/top.v $cases/flat_timing/part.v" TM_SDC=$cases/flat_timing/case.sdc \
+    TM_CORNER=typ TM_TREE=1 CF_FIGURES=adc openroad -no_splash -exit scripts/clock_figures.tcl
+}
+expect      "clock figures print a skewed tree at typ without a verdict" 0 unjudged_case
+expect_fail "clock figures fail at typ on an ADC clock they cannot read" "adc_clock_offset_0 FAIL cannot be read" unread_case
+
+# clock report over a small flat block at slow, typ and fast, and the same
+# without the typ SPEF of the partition
+report_case() {
+  local dir=$scratch/clock_report_$1 log=$scratch/clock_report_$1.log
+  rm -rf "$dir"
+  cp -r $cases/clock_figures/flat "$dir"
+  [ "$1" = notyp ] && rm "$dir/part/typ.spef"
+  TM_SDC=$dir/case.sdc TM_TREE=1 scripts/clock_figures.sh flat "$dir/top.v" "$dir/part.v" "$dir/top" "$dir/part" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status = 0 ] || return 1
+  [ "$(grep -c '^clock_figures: insertion_delay_earliest ' "$log")" = 3 ] || { echo "not three earliest sinks"; return 1; }
+  grep -q "trunk_latency_spread .* no verdict at typ" "$log" || { echo "no trunk spread at typ"; return 1; }
+  grep -q "adc_clock_offset_3 .* no verdict at fast" "$log" || { echo "no ADC offset at fast"; return 1; }
+}
+expect      "clock report reads every figure at slow, typ and fast"  0 report_case good
+expect_fail "clock report fails without the partition's typ SPEF"   "clock_figures: FAIL no typ SPEF" report_case notyp
 
 # composed static drop: within the limit, over it, and without the partition's report
 expect      "composed drop passes within 3%"          0 \
@@ -185,6 +217,136 @@ antenna_case() {
 expect      "antenna check passes on a long wire with a diode" 0 antenna_case protected
 expect_fail "antenna check fails on a long wire without one"   "Ant.b_Metal1: 1" antenna_case bare
 expect_fail "antenna check fails without a GDS"                "no GDS at" scripts/antenna_strict.sh $scratch/none.gds antenna_case $scratch/antenna_none
+
+# pin table: a small routed DEF, as written and with one fault each
+pin_case() {
+  local dir=$scratch/pins_$1
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp $cases/pin_table/case.def "$dir/"
+  case $1 in
+    moved)    sed -i 's/FIXED ( 360 30240 ) N/FIXED ( 20360 30240 ) N/' "$dir/case.def" ;;
+    nolayer)  sed -i '/LAYER Metal3 ( -360 -100 ) ( 360 100 )/{N;s/.*\n\(.*FIXED ( 360 20160 ) N ;\)/\1/}' "$dir/case.def" ;;
+    empty)    sed -i '/^PINS 10 ;/,/^END PINS/{/^PINS\|^END PINS/!d}; s/^PINS 10 ;/PINS 0 ;/' "$dir/case.def" ;;
+    corner)   sed -i 's/FIXED ( 360 20160 ) N/FIXED ( 360 100 ) N/' "$dir/case.def" ;;
+  esac
+  python3 scripts/pin_table.py "$dir/case.def" "$dir/pins.rst" || return 1
+  grep -qE '^data_out\[1\] +output +north +Metal4 +103\.840 +101\.700 +0\.200 x 0\.720$' "$dir/pins.rst" || { echo "no north row of data_out[1]"; return 1; }
+  grep -qE '^VDD +power +inside +TopMetal2 +100\.800 +7\.000 ' "$dir/pins.rst" || { echo "no inside VDD row"; return 1; }
+}
+expect      "pin table passes on a small routed DEF"        0 pin_case good
+expect_fail "pin table fails on a pin moved off the edges"  "pin rst_n shape on Metal3 at (20.360, 30.240) um touches no edge" pin_case moved
+expect_fail "pin table fails on a pin without a layer"      "pin clk has no layer" pin_case nolayer
+expect_fail "pin table fails on an empty PINS section"      "empty PINS section" pin_case empty
+expect_fail "pin table fails on a pin in a corner"          "touches south and west" pin_case corner
+
+# hand-off read-back: a small block's LEF, Liberty and netlist, as written
+# and with one fault each
+readback_case() {
+  local dir=$scratch/readback_$1
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp $cases/handoff_readback/rb_case.lef $cases/handoff_readback/rb_case.lib $cases/handoff_readback/rb_case.v "$dir/"
+  local switch=""
+  case $1 in
+    nopin)      sed -i '/^  PIN dout$/,/^  END dout$/d' "$dir/rb_case.lef" ;;
+    noantenna)  sed -i '/^  PIN din\[1\]$/,/^  END din\[1\]$/{/ANTENNAGATEAREA/d}' "$dir/rb_case.lef" ;;
+    skipped)    sed -i '/^  PIN din\[1\]$/,/^  END din\[1\]$/{/ANTENNAGATEAREA/d}' "$dir/rb_case.lef"; switch=--no-antenna ;;
+    garbled)    sed -i 's/^    DIRECTION OUTPUT ;$/    DIRECTION OUTPT ;/' "$dir/rb_case.lef" ;;
+    direction)  sed -i '/pin("dout")/,/}/{s/direction : output;/direction : input;/}' "$dir/rb_case.lib" ;;
+    novss)      sed -i '/pg_pin("VSS")/,/}/d' "$dir/rb_case.lib" ;;
+    range)      sed -i 's/^ input \[1:0\] din;$/ input [0:1] din;/' "$dir/rb_case.v" ;;
+    nolib)      rm "$dir/rb_case.lib" ;;
+    zeroed)     sed -i 's/ANTENNADIFFAREA 0.708600 LAYER Metal4/ANTENNADIFFAREA 0.000000 LAYER Metal4/' "$dir/rb_case.lef" ;;
+    unused)     sed -i '/^  PIN din\[1\]$/,/^  END din\[1\]$/{s/ANTENNAGATEAREA 0.180700/ANTENNAGATEAREA 0.000000/}' "$dir/rb_case.lef" ;;
+    concat)     sed -i '/^  PIN din\[1\]$/,/^  END din\[1\]$/{s/ANTENNAGATEAREA 0.180700/ANTENNAGATEAREA 0.000000/}' "$dir/rb_case.lef"
+                sed -i 's/^endmodule$/ rb_sub u_sub (.a({din[1], net1}));\nendmodule/' "$dir/rb_case.v" ;;
+    supplied)   sed -i 's/^module rb_case (clk,$/module rb_case (VDD, VSS, clk,/; s/^ input \[1:0\] din;$/ input [1:0] din;\n inout VDD;\n inout VSS;/' "$dir/rb_case.v" ;;
+    suppin)     sed -i 's/^module rb_case (clk,$/module rb_case (VDD, VSS, clk,/; s/^ input \[1:0\] din;$/ input [1:0] din;\n input VDD;\n inout VSS;/' "$dir/rb_case.v" ;;
+  esac
+  scripts/handoff_readback.sh $switch --report "$dir/readback.txt" rb_case "$dir/rb_case.lef" "$dir/rb_case.lib" "$dir/rb_case.v" || return 1
+  grep -qF "ports PASS 4 signal bits" "$dir/readback.txt" || { echo "no port count in the report"; return 1; }
+  [ -z "$switch" ] || grep -qF "PASS rb_case: LEF, Liberty and netlist agree, antenna check skipped by --no-antenna" "$dir/readback.txt" \
+    || { echo "the report does not say that the antenna check was skipped"; return 1; }
+}
+expect      "read-back passes on a small block's views"              0 readback_case good
+expect_fail "read-back fails on a LEF with one pin removed"          "dout missing from the LEF" readback_case nopin
+expect_fail "read-back fails on a LEF pin without an antenna area"   "din[1] has no ANTENNAGATEAREA or ANTENNADIFFAREA" readback_case noantenna
+expect_fail "read-back fails on a LEF that the reader discards"      "the views were not read" readback_case garbled
+expect_fail "read-back fails on a direction that differs"            "dout directions differ: LEF output, Liberty input, netlist output" readback_case direction
+expect_fail "read-back fails on a Liberty without VSS"               "no supply pin VSS in the Liberty" readback_case novss
+expect_fail "read-back fails on a bus that runs the other way"       "din[0:1] runs din[1] to din[0] in the Liberty" readback_case range
+expect_fail "read-back fails without the Liberty"                    "missing or empty view" readback_case nolib
+expect      "read-back passes that pin with the antenna switch"      0 readback_case skipped
+expect_fail "read-back fails on zero areas on a pin with a driver"   "dout states zero antenna areas, but its net meets 1" readback_case zeroed
+expect      "read-back passes zero areas on a pin that meets no cell" 0 readback_case unused
+expect_fail "read-back fails on zero areas on a bit in a concatenation" "din[1] states zero antenna areas, but its net meets 1" readback_case concat
+expect      "read-back passes a netlist with supply ports"           0 readback_case supplied
+expect_fail "read-back fails on a supply port that is an input"      "VDD is input in the netlist, wanted inout" readback_case suppin
+
+# word formats: the specification's table, a small table, and one fault each
+words_case() {
+  python3 scripts/word_formats.py "$scratch/word_formats_$1.csv" ${2:+--spec $cases/word_formats/$2.rst}
+}
+expect      "word formats pass on the specification"             0 words_case spec
+expect      "word formats pass on a small table"                 0 words_case good good
+expect_fail "word formats fail on a signed word without its sign bit" "W=(16,4,12) breaks wl = 1 + iwl + fwl" words_case sign sign
+expect_fail "word formats fail on a format they cannot read"     "unparsed format 'W=(16,3)'" words_case format format
+expect_fail "word formats fail on a packed field beyond the word" "field [64:58] lies outside 64 bits" words_case packed packed
+expect_fail "word formats fail on a cell out of line"            "unparsed line 39" words_case garbled garbled
+expect_fail "word formats fail on a row with seven cells"        "walk entry: 7 cells, 8 wanted" words_case short short
+expect_fail "word formats fail without the saturation column"    "missing column saturation" words_case column column
+expect_fail "word formats fail on an empty table"                "the word table has no word" words_case empty empty
+
+# edge clearance: a small die drawn at test time, as drawn and with one fault
+# each; the layer-name and rule-value faults sit in a scratch copy of the
+# kit's layer properties and rule decks
+edge_case() {
+  local dir=$scratch/edge_$1 variant=$1 top=edge_case kit=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  case $1 in notop|layername|rulevalue|extrarule) variant=good ;; esac
+  "${PYTHON_EXE:-python3}" $cases/edge_clearance/build.py "$dir/case.gds" $variant || { echo "case $1 was not built"; return 2; }
+  case $1 in
+    notop) top=no_such_cell ;;
+    layername|rulevalue|extrarule)
+      mkdir -p "$dir/kit/drc"
+      cp "$kit/sg13g2.lyp" "$dir/kit/" && cp -r "$kit/drc/rule_decks" "$dir/kit/drc/" || { echo "no kit files under $kit"; return 2; }
+      kit=$dir/kit ;;
+  esac
+  case $1 in
+    layername) sed -i 's|<name>Metal5.drawing</name>|<name>Metal5.unknown</name>|' "$kit/sg13g2.lyp"
+               grep -qF '<name>Metal5.unknown</name>' "$kit/sg13g2.lyp" || { echo "the layer edit did not apply"; return 2; } ;;
+    rulevalue) sed -i 's/"TM1_b": 1.64,/"TM1_b": 1.5,/' "$kit/drc/rule_decks/sg13g2_tech_default.json"
+               grep -qF '"TM1_b": 1.5,' "$kit/drc/rule_decks/sg13g2_tech_default.json" || { echo "the rule edit did not apply"; return 2; } ;;
+    extrarule) sed -i '/output("pSD.b"/s/= 0.31")/= 0.35")/' "$kit/drc/rule_decks/sg13g2_maximal.drc"
+               grep -qF '= 0.35")' "$kit/drc/rule_decks/sg13g2_maximal.drc" || { echo "the rule edit did not apply"; return 2; } ;;
+  esac
+  "${PYTHON_EXE:-python3}" scripts/edge_clearance.py "$dir/case.gds" $top --kit "$kit" --out "$dir/report.txt" || return 1
+  local row
+  for row in 'Metal1 +8/0 +5\.000 +5\.000 +4\.000 +5\.000' \
+             'Metal2 +10/0 +0\.400 +none +none +30\.000' \
+             'Metal4 +50/0 +none +-0\.500 +50\.000 +49\.000' \
+             'TopMetal2 +134/0 +1\.500 +1\.500 +3\.000 +10\.000' \
+             'TopMetal2, edges over 50 um +134/0 +none +8\.000 +3\.000 +none' \
+             'Metal3 +west +0\.000 +shapes 1, at a pin 1, .*' \
+             'Metal3 +M3\.f +0\.600 +0\.000 +0\.000 +0\.000' \
+             'Metal4 +M4\.f +0\.000 +1\.100 +0\.000 +0\.000' \
+             'TopMetal1 +TM1\.b +0\.000 +0\.000 +0\.000 +1\.140' \
+             'TopMetal2 +TM2\.b +0\.500 +0\.500 +0\.000 +0\.000' \
+             'TopMetal2 +TM2\.bR +0\.000 +0\.000 +2\.000 +0\.000'; do
+    grep -qE "^$row\$" "$dir/report.txt" || { echo "no line '$row' in the report"; return 1; }
+  done
+}
+expect      "edge clearance passes on a small die"                0 edge_case good
+expect_fail "edge clearance fails on a GDS without Metal5"        "Metal5 (67/0): no shape under edge_case" edge_case nometal5
+expect_fail "edge clearance fails without the top cell"           "no cell no_such_cell in" edge_case notop
+expect_fail "edge clearance fails without a GDS"                  "no GDS at" "${PYTHON_EXE:-python3}" scripts/edge_clearance.py $scratch/none.gds edge_case
+expect_fail "edge clearance fails without a die outline"          "edge_case holds 0 prBoundary shapes" edge_case noboundary
+expect_fail "edge clearance fails on filler shapes"               "Metal2: filler shapes on 10/22" edge_case filler
+expect_fail "edge clearance fails on a layer the kit does not name" "names no Metal5.drawing" edge_case layername
+expect_fail "edge clearance fails on a spacing unlike the kit's"  "TM1.b: the table holds 1.64, the kit's TM1_b is 1.5" edge_case rulevalue
+expect_fail "edge clearance fails on an extra rule unlike the kit's" "pSD.b: the table holds 0.31, the kit's deck 0.35" edge_case extrarule
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]
