@@ -66,21 +66,42 @@ estimate_parasitics -placement
 # change at the mean arrival with no minimum delay, and only the port buffer
 # stands between pin and register, which misses hold at the fast corner by
 # about 70 ps. The ADC port registers take the edge adc_lead early, inside the
-# port registers' allowed spread; of the nets above the branch's root, the one
-# nearest that lead drives it. The branch root is a buf_8: behind a buf_16 the
+# port registers' allowed spread: of the nets above the branch's root, the one
+# with the least lead of at least adc_lead drives it, and buf_1 cells ahead of
+# the branch take any surplus over adc_window away. A tap chosen by nearness
+# alone gave a lead of 0.295 ns and a partition skew of 0.495 ns when the tree
+# offered 0.005 and 0.295 ns. The branch root is a buf_8: behind a buf_16 the
 # nearest lead was 0.16 ns, and the registers spread over 0.508 ns at sign-off.
 # ------------------------------------------------------------------------------
-set adc_lead 0.15
+set adc_lead   0.15
+set adc_window 0.06
 set adc_pins [lmap reg $adc_regs { sta_pin $reg CLK }]
+
+proc adc_edge_lead {} {
+  estimate_parasitics -placement
+  return [expr {[mean_arrival [register_clock_pins clk_smp]] - [mean_arrival $::adc_pins]}]
+}
+
 set best {}
 foreach net [nets_above $edge A $root] {
   move_pin $edge A $net
-  estimate_parasitics -placement
-  set lead [expr {[mean_arrival [register_clock_pins clk_smp]] - [mean_arrival $adc_pins]}]
+  set lead [adc_edge_lead]
   puts [format "clock: ADC edge from %s, %.3f ns ahead of the mean arrival" [$net getName] $lead]
-  if {![llength $best] || abs($lead - $adc_lead) < abs([lindex $best 1] - $adc_lead)} { set best [list $net $lead] }
+  if {$lead >= $adc_lead && (![llength $best] || $lead < [lindex $best 1])} { set best [list $net $lead] }
 }
+if {![llength $best]} { error "clock: no net above the ADC edge leads the mean arrival by $adc_lead ns" }
 move_pin $edge A [lindex $best 0]
+
+set lead [lindex $best 1]
+for {set step 0} {$step < 4 && $lead > $adc_lead + $adc_window} {incr step} {
+  unset_dont_touch [get_cells [sta_name $edge]]
+  insert_buffer -load_pins [get_full_name [sta_pin $edge A]] -buffer_cell sg13g2_buf_1 \
+    -buffer_name clk_adc_delay -net_name clk_adc_delay
+  set_dont_touch [get_cells [sta_name $edge]]
+  set lead [adc_edge_lead]
+  puts [format "clock: ADC edge behind %d buf_1, %.3f ns ahead of the mean arrival" [expr {$step + 1}] $lead]
+}
+if {$lead > $adc_lead + $adc_window} { error [format "clock: ADC edge lead %.3f ns after four buffers" $lead] }
 
 # ------------------------------------------------------------------------------
 # clk_adc at the depth of the ADC port registers: of the nets above its driver,
