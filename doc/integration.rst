@@ -11,15 +11,19 @@ of NCH = 8 channels. The top's floorplan script builds its outline on the
 partition's routed outline, with the partitions in a row and the top's strip
 along the north, at about 3.5:1 (specification, section 12). As built it is
 4,450.56 x 1,281.42 um, 5.703 mm2 and 3.47:1 (run top-layout-5). The whole
-sign-off runs give SIGNOFF PASS at both levels: the partition's (``signoff run
-signoff/tpe_part.toml -j 8 --record``, run part-layout-3) and the top's
-(``signoff run signoff/tpe_top.toml -j 8 --record``, run top-layout-5). The
-ADC banks lie along the south edge, the readout link on the north edge and the
-host side on the west edge. The block routes signals up to TopMetal1 and leaves
-TopMetal2 to chip power, apart from its own supply straps.
+sign-off runs recorded at commit 18b1111 give SIGNOFF PASS at both levels: the
+partition's (``signoff run signoff/tpe_part.toml -j 8 --record``, run
+part-layout-3) and the top's (``signoff run signoff/tpe_top.toml -j 8
+--record``, run top-layout-5). The ADC banks lie along the south edge, the
+readout link on the north edge and the host side on the west edge. The block
+routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart from
+its own supply straps.
 
 2 Pins
 ======
+
+2.1 Pins by edge
+----------------
 
 The table gives the pins by edge.
 
@@ -37,8 +41,84 @@ west            ``clk_smp``, 20 um above the southwest corner, on Metal3
 ==============  ==================================================================
 
 The interface specification lists every port with its width, clock and
-function. Inputs are timed with a ``sg13g2_buf_4`` driver and 10 fF loads at
-every port, 20 fF on ``clk_adc[3:0]``.
+function. The east edge has no signal pin.
+
+2.2 Pin table
+-------------
+
+The tables below give every pin of the final layout of run top-layout-5 with
+its edge, layer, centre and size. ``scripts/pin_table.py`` writes them from the
+final DEF and fails on a signal pin that does not touch exactly one edge of the
+die area.
+
+.. include:: integration_pins.rst
+
+2.3 Drivers and loads
+---------------------
+
+The block's timing assumed the drivers and loads below at its ports, in both
+modes and at every corner. They are set in the port constraints. No input
+transition is set, so the slew at an input pin is the one that the driving
+cell gives into the pin's net at each corner. No load is set on an input.
+
+==========================================================  =========  ===================  ======
+ports                                                       direction  driving cell, pin    load
+==========================================================  =========  ===================  ======
+``clk_smp``, ``clk_link``, ``clk_ring``                     in         ``sg13g2_buf_4``, X  none
+``adc0_data`` to ``adc3_data``                              in         ``sg13g2_buf_4``, X  none
+``link_evt_ready``, ``link_res_valid``, ``link_res_data``   in         ``sg13g2_buf_4``, X  none
+``ring_in``, ``sync_in``, ``rst_n``                         in         ``sg13g2_buf_4``, X  none
+``scan_in``, ``scan_en``, ``test_mode``                     in         ``sg13g2_buf_4``, X  none
+``clk_adc[3:0]``                                            out        none                 20 fF
+``link_evt_data``, ``link_evt_valid``, ``link_res_ready``   out        none                 10 fF
+``ring_out``, ``scan_out``                                  out        none                 10 fF
+==========================================================  =========  ===================  ======
+
+The Liberty views are written from the same constraints without the driving
+cell (the port file skips it when the Tcl variable ``tpe_no_drivers`` exists),
+so that their tables take the chip's own input slew and output load. A weaker
+driver, a slower input slew or a larger load than the table's is timed only by
+the chip's timing with those views.
+
+2.4 Antenna areas
+-----------------
+
+The LEF gives each signal pin the gate area (ANTENNAGATEAREA) and the diffusion
+area (ANTENNADIFFAREA) that the pin's net reaches inside the block. Each figure
+is summed over the cells on the net, the partitions' cells included through
+the partition's own pin areas. The chip's antenna check counts them with the
+metal that the chip draws on the net. The areas of ``link_res_data[31:22]``
+are zero, since the block ignores those bits (interface specification, section
+7.2) and their nets meet no cell. The table gives the range of each figure by
+pin group in the abstract of run top-layout-6 (``make top-abstract``, which
+prints every pin's figures). No input has a diode at the pin. The one diode on an
+input's net is on ``test_mode``, which reaches ``u_part0`` directly and has
+one of the diodes that the top places at the partitions' edges. The chip's
+router adds a diode where its own wire on an input needs one.
+
+================================================  =========  ==========================  ==========================
+pins                                              direction  ANTENNAGATEAREA (um2)       ANTENNADIFFAREA (um2)
+================================================  =========  ==========================  ==========================
+``adc0_data`` to ``adc3_data``                    in         0.1807                      0.0000
+``clk_smp``                                       in         1.4508                      0.0000
+``clk_link``                                      in         0.9672                      0.0000
+``clk_ring``                                      in         1.9344                      0.0000
+``rst_n``                                         in         0.1807                      0.0000
+``sync_in``                                       in         0.1092                      0.0000
+``scan_en``                                       in         0.2418                      0.0000
+``test_mode``                                     in         1.6887                      2.0154
+``scan_in``                                       in         0.1092 to 0.1807            0.0000
+``ring_in``                                       in         0.1807                      0.0000
+``link_evt_ready``                                in         0.1807                      0.0000
+``link_res_valid``                                in         0.2132                      0.0000
+``link_res_data[21:0]``                           in         0.1807                      0.0000
+``link_res_data[31:22]``                          in         0.0000                      0.0000
+``clk_adc[3:0]``                                  out        0.0000                      0.7086
+``link_evt_data``, ``link_evt_valid``             out        0.0000                      0.7086
+``link_res_ready``                                out        0.0000                      0.7086
+``ring_out``                                      out        0.0000                      0.7086
+``scan_out``                                      out        0.0000                      0.7068 to 5.6544
+================================================  =========  ==========================  ==========================
 
 3 Clocks
 ========
@@ -50,12 +130,20 @@ forwards ``clk_adc[3:0]`` at 155 MHz to the ADC banks, each within 0.3 ns of its
 partition's ADC port registers. The ADC must drive its data 1.0 to 3.2 ns after
 that clock leaves the block's pin. The insertion delay from the ``clk_smp`` pin
 to any sink is at most 5.1 ns, which the chip's clock plan takes as the block's
-latency. On the final layout (``make clock-figures`` after both whole sign-off
-runs, flat, with sign-off's extracted wires, slow corner) the insertion delay
-is 3.861 ns and the skew over the block's 23,061 ``clk_smp`` registers is
-0.620 ns. Each forwarded ``clk_adc`` leaves its pin 0.148 to 0.149 ns after the
-mean arrival at its partition's ADC port registers. In scan shift every clock
-runs at 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1.
+latency. On the final layouts of runs part-layout-3 and top-layout-5, timed
+flat with the wires extracted by the whole sign-off runs recorded at commit
+18b1111 (``make clock-figures``, slow corner), the insertion delay is 3.861 ns
+and the skew over the block's 23,061 ``clk_smp`` registers is 0.620 ns. Each
+forwarded ``clk_adc`` leaves its pin 0.148 to 0.149 ns after the mean arrival
+at its partition's ADC port registers. In scan shift every clock runs at
+25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1 (section 8).
+
+3.1 Clock latency for the chip's clock plan
+-------------------------------------------
+
+The table gives the latency from each clock pin to the block's registers and
+from ``clk_smp`` to each ``clk_adc`` pin at the slow, typical and fast corners,
+as the chip's clock plan takes them.
 
 4 Reset and start-up
 ====================
@@ -101,25 +189,283 @@ x = 35.05 to 4,421.75 um, is such a piece.
 
 The block takes 62.9 mW for the top bench's workload at the typical corner,
 with each partition at 12.8 mW for the partition bench's workload (runs
-part-layout-3 and top-layout-5). Its worst static drop is 0.323% (3.88 mV) in
-the top alone and 0.244% composed over both levels (``make ir-composed``),
-against 3%.
+part-layout-3 and top-layout-5). Its worst static drop, from the whole sign-off
+runs recorded at commit 18b1111, is 0.323% (3.88 mV) in the top alone and
+0.244% composed over both levels (``make ir-composed``), against 3%.
 
 6 Hand-off views
 ================
 
-=================  ===============================================================
-view               content
-=================  ===============================================================
-GDS                the block with the four partitions merged
-LEF                abstract with pins, obstructions and the TopMetal2 supply straps
-Liberty            slow (1.08 V, 125 C), typical and fast views, one corner a file
-netlist            Verilog of the top and of ``tpe_part``
-SPEF               parasitics of each level at each corner
-SDC                ``func`` and ``shift`` constraints at the block's ports
-reports            trunk latency and skew, gated share, word formats
-                   (specification, section 4)
-=================  ===============================================================
+``make handoff`` writes the views below under ``build/handoff/``, laying the
+folder anew each time. They come from the layouts that the last whole
+sign-off run of each level judged, and the parasitics are that run's. The
+manifest fails, and with it ``make handoff``, where a view is missing or
+empty, where a sign-off run is not PASS, or where a layout or a partition
+view differs from the file that sign-off judged. The first table lists the
+block's folder ``tpe_top/``.
 
-The Liberty views are written from constraints without the driving-cell lines
-of the block's own SDC, so that the chip's timing counts its own drivers.
+==================================  ==========================================================
+file                                content
+==================================  ==========================================================
+``tpe_top.gds``                     layout of the block with the four partitions merged
+``tpe_top.lef``                     abstract: pins with their antenna areas, obstructions and
+                                    the TopMetal2 supply straps
+``tpe_top_slow.lib``                timing view at slow, 1.08 V, 125 C
+``tpe_top_typ.lib``                 timing view at typical, 1.20 V, 25 C
+``tpe_top_fast.lib``                timing view at fast, 1.32 V, -40 C
+``tpe_top.v``                       routed netlist, ``tpe_part`` as four instances, no fill
+                                    cells
+``tpe_top_pg.v``                    routed netlist with every cell and the supply connections
+``tpe_top_slow_1p08V_125C.spef``    parasitics of the top at the slow corner
+``tpe_top_typ_1p20V_25C.spef``      parasitics of the top at the typical corner
+``tpe_top_fast_1p32V_m40C.spef``    parasitics of the top at the fast corner
+``tpe_top_func.sdc``                constraints of ``func``
+``tpe_top_shift.sdc``               constraints of ``shift``
+==================================  ==========================================================
+
+The second table lists the partition's folder ``tpe_part/``, which the chip
+needs to time the block flat, with each of ``u_part0`` to ``u_part3`` read from
+the partition's netlist and parasitics.
+
+==================================  ==========================================================
+file                                content
+==================================  ==========================================================
+``tpe_part.gds``                    layout of the partition
+``tpe_part.lef``                    abstract of the partition, with antenna areas on its pins
+``tpe_part_slow.lib``               timing view at slow, 1.08 V, 125 C
+``tpe_part_typ.lib``                timing view at typical, 1.20 V, 25 C
+``tpe_part_fast.lib``               timing view at fast, 1.32 V, -40 C
+``tpe_part.v``                      routed netlist, no fill cells
+``tpe_part_pg.v``                   routed netlist with every cell and the supply connections
+``tpe_part_slow_1p08V_125C.spef``   parasitics of the partition at the slow corner
+``tpe_part_typ_1p20V_25C.spef``     parasitics of the partition at the typical corner
+``tpe_part_fast_1p32V_m40C.spef``   parasitics of the partition at the fast corner
+``tpe_part_func.sdc``               constraints of ``func``
+``tpe_part_shift.sdc``              constraints of ``shift``
+==================================  ==========================================================
+
+The third table lists ``reports/`` and the manifest.
+
+==================================  ==========================================================
+file                                content
+==================================  ==========================================================
+``reports/clock_report.txt``        clock latency and skew at the slow, typical and fast
+                                    corners
+``reports/gate_share.txt``          share of the ``clk_smp`` flops behind a regional or local
+                                    gate
+``reports/word_formats.csv``        word formats (specification, section 4)
+``reports/readback.txt``            the read-back of section 6.1
+``MANIFEST``                        every file above with its size, hash and source, the
+                                    commit of the checkout and the sign-off run of each level
+==================================  ==========================================================
+
+The project's port constraints count each port budget from the clock's
+arrival at one register, the register nearest the mean arrival of that clock
+in the layout, which they choose through the procedure ``at_mean_arrival`` of
+the sign-off command's installation. The SDC views are written by the timer
+(``write_sdc``) after reading those constraints on the final layout with the
+slow corner's extracted wires and propagated clocks. Each port budget names
+its register by ``-reference_pin``, so the views need neither the project's
+files nor that procedure. A block timed by its netlist and parasitics reads
+them as they stand. Section 6.2 gives what the budgets mean for a chip that
+times the block from its Liberty views.
+
+6.1 Read-back
+-------------
+
+``scripts/handoff_readback.sh`` reads a level's views together as the chip
+reads them: one OpenROAD session reads the kit's technology LEF, the LEF, the
+Liberty view at one corner and a one-instance chip wrapper made from the
+netlist's port list, and links. It then checks that the LEF, the Liberty and
+the netlist have the same pins, bit for bit, with the same directions and bus
+ranges, that every pin of the instance is on the wrapper's net of its name,
+that VDD (power) and VSS (ground) stand in the LEF and the Liberty, and that
+every signal pin in the LEF states its antenna areas, zero only on a net that
+meets no cell. A view that is missing, or that the session cannot read without
+a warning, fails the check. The table gives its result on the views of each
+level, with the netlists with and without supply ports.
+
+=========  ==============================================  ===========  =================
+level      views                                           signal bits  result
+=========  ==============================================  ===========  =================
+tpe_part   LEF, Liberty and routed netlists written from   309          PASS at slow,
+           the layout of run part-layout-3                              typical and fast
+tpe_top    LEF, Liberty and routed netlists written from   603          PASS at slow,
+           the layout of run top-layout-5                               typical and fast
+=========  ==============================================  ===========  =================
+
+6.2 Liberty against flat timing
+-------------------------------
+
+The table compares the slack at each group of ports in the block's Liberty
+views with the slack that flat timing of both levels' netlists and parasitics
+gives at the same ports, in both modes at the slow and fast corners.
+
+7 Keep-out
+==========
+
+The block's outline is its die area, 4,450.56 x 1,281.42 um, the LEF's SIZE.
+The core, where the rows stand, lies 4.8 um inside the west and east edges and
+3.78 um inside the south and north edges. The chip draws nothing inside the
+outline except the wires that land on the pins and the TopMetal2 joints of
+section 5, which the LEF leaves free of obstruction in each strap's row. Outside the outline the chip keeps its own
+shapes far enough from the block's that the kit's spacing rules hold across the
+edge.
+
+The first table gives the distance from each die edge to the block's nearest
+shape on each layer. ``scripts/edge_clearance.py`` (``make edge-clearance``)
+measured it on the GDS of the top's release layout (run top-layout-7), partitions merged, over a
+band of 60 um along each edge. It takes the die outline from the top cell's
+prBoundary shape and each layer's drawing shapes through the whole hierarchy.
+The block draws no metal fill.
+
+==============  =======  =======  =======  =======  =============================================
+layer           west     east     south    north    nearest shapes
+==============  =======  =======  =======  =======  =============================================
+Metal1          4.800    4.800    3.560    3.560    rails of the rows
+Metal2          0.375    11.895   0.695    0.695    wires at the pins
+Metal3          0.000    11.855   0.735    0.320    west pins, wires at the south and north pins
+Metal4          0.375    14.295   0.000    0.000    south and north pins, wires at the west pins
+Metal5          0.335    14.255   4.220    0.320    signal wires near the west and north pins
+TopMetal1       9.850    18.730   4.070    0.860    supply via landings, signal wires (east, north)
+TopMetal2       4.800    4.800    4.000    3.120    supply straps (section 5)
+Via1            5.120    11.905   3.685    3.685    vias on the rails and of the wires above
+Via2            0.385    11.905   0.745    0.745    vias of the wires at the pins
+Via3            0.385    15.265   0.745    0.745    vias of the wires at the pins
+Via4            0.385    14.305   4.225    0.325    vias of the wires at the pins, supply vias (south)
+TopVia1         10.590   19.470   4.530    1.470    supply vias, vias of signal wires (east, north)
+TopVia2         10.350   19.230   4.570    3.690    supply strap vias
+NWell           4.560    4.560    5.530    3.390    cells of the rows
+Activ           4.800    4.800    3.630    3.630    cells of the rows
+GatPoly         4.960    4.960    4.170    4.125    cells of the rows
+pSD             4.730    4.730    3.600    3.960    cells of the rows
+==============  =======  =======  =======  =======  =============================================
+
+The keep-out on a layer is the largest spacing that the kit's rules can ask
+between two shapes of that layer, less the block's distance from the edge, and
+zero where that is negative. The script holds these spacings with their rule
+names and checks each against the kit's DRC rule deck on every run. The largest
+spacings are 0.60 um on Metal1 to Metal5 (M1.f and Mn.f, a line over 10 um wide
+with over 10 um of parallel run), 1.64 um on TopMetal1 (TM1.b), and on
+TopMetal2 2.00 um (TM2.b) or 5.00 um for a line over 5 um wide with over 50 um
+of parallel run (TM2.bR). TM2.bR is measured only to the block's TopMetal2
+edges that face the die edge over more than 50 um. The vias and the front end
+need no keep-out. The cut spacings are 0.29 um on Via1 to Via4 (V1.b1 to V4.b1,
+in arrays of more than 3 x 3 cuts), 0.42 um on TopVia1 (TV1.b) and 1.06 um on
+TopVia2 (TV2.b). The largest front-end spacings are 1.80 um between NWell
+regions of different nets (NW.b1), 0.21 um on Activ (Act.b), 0.25 um on GatPoly
+(Gat.b1) and 0.31 um on pSD (pSD.b). Each is below the block's distance on its
+layer. V1.b1 to V4.b1, Gat.b1 and pSD.b belong to the kit's extra rules. The
+second table gives the keep-out outside each edge. The wire that joins a pin,
+on the pin's layer, and the TopMetal2 joints of section 5 are the exceptions.
+
+==============  =======  =======  =======  =======  =============================================
+layer           west     east     south    north    reason
+==============  =======  =======  =======  =======  =============================================
+Metal1          0        0        0        0        rails 3.56 um or more inside
+Metal2          0.225    0        0        0        wires 0.375 um inside the west edge
+Metal3          0.600    0        0        0.280    west pins on the edge, wires 0.320 um inside
+                                                    the north edge
+Metal4          0.225    0        0.600    0.600    south and north pins on the edge, wires 0.375
+                                                    um inside the west edge
+Metal5          0.265    0        0        0.280    wires 0.335 and 0.320 um inside
+TopMetal1       0        0        0        0.780    wire 0.860 um inside the north edge
+TopMetal2       0        0        1.000    1.880    wide lines only: the strap 3.12 um and the
+                                                    VDD piece 4.00 um inside (TM2.bR)
+==============  =======  =======  =======  =======  =============================================
+
+On the west and east edges the TopMetal2 straps meet the edge end on, so a chip
+line along those edges faces only the 4 um strap ends, under the 50 um of
+parallel run that TM2.bR needs. The script finds no TopMetal2 edge over 50 um
+within 60 um of those edges. TM2.b keeps a chip line 2.00 um from the strap
+ends, less than their 4.80 um. On the south and north edges a chip TopMetal2
+line up to 5 um wide needs no keep-out.
+
+8 Scan test
+===========
+
+8.1 Chains
+----------
+
+The block has NSCAN = 36 scan chains, stitched after placement. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]`` in one clock domain. Bits 7:0 are the
+top's own chains, and bits 7p+14:7p+8 are chains 0 to 6 of partition p
+(interface specification, section 2). Every flop of the block is on a chain,
+and the SRAMs are not. The table gives each chain's length, from the scan
+flush simulation of the routed netlists of runs part-layout-3 and top-layout-5
+(``make scan-flush``). The lengths add up to the block's 23,928 scan flops, and
+no chain inverts its data.
+
+=======================================  ==========  ================
+``scan_in`` and ``scan_out`` bits        clock       flops per chain
+=======================================  ==========  ================
+0 to 4                                   clk_smp     646
+5                                        clk_smp     647
+6                                        clk_link    307
+7                                        clk_ring    152
+7p+8, 7p+9, 7p+11, 7p+12 (p = 0 to 3)    clk_smp     799
+7p+10, 7p+13 (p = 0 to 3)                clk_smp     800
+7p+14 (p = 0 to 3)                       clk_ring    102
+=======================================  ==========  ================
+
+The longest chains hold 800 flops, so one load takes 800 shift cycles, 32 us at
+25 MHz. The next load unloads the chains at the same time.
+
+8.2 Test ports
+--------------
+
+``scan_en`` = 1 selects each scan flop's scan input and opens every clock gate
+through its test enable. ``test_mode`` = 1 bypasses the reset synchronisers of
+all three clocks, in the top and in each partition, and the ``clk_smp`` reset
+stages to the partitions and to the top's own logic. ``rst_n`` then drives
+every asynchronous reset of the block directly, with no clock edge needed for
+its release. Both ports are 0 in ``func``, where the constraints hold them
+constant.
+
+8.3 Shift
+---------
+
+In ``shift``, ``clk_smp``, ``clk_link`` and ``clk_ring`` run at 25 MHz (40 ns),
+and ``clk_adc[3:0]`` forward the 25 MHz ``clk_smp``. The shift constraints
+give the tester 10 ns each way on every port, on the port's own clock and
+counted from the clock's mean arrival at the block's registers. The tester
+changes each input at most 10 ns after that edge and reads each output in the
+last 10 ns before the next one. ``rst_n`` is timed on all three clocks, with
+its paths bounded to 25 ns and no hold relation, so a change of ``rst_n`` at
+most 10 ns after an edge reaches every reset pin before the next edge. The
+tester holds ``rst_n`` high while it shifts and captures.
+
+8.4 Capture
+-----------
+
+With ``scan_en`` = 0 and ``test_mode`` = 1, a rising edge of a clock loads each
+of its flops from its functional input, and each clock gate follows its
+functional enable. The constraints hold no capture mode. The flop-to-flop paths
+of ``clk_smp`` and ``clk_link`` are those of ``func``, timed there at 155 and
+100 MHz, so a capture edge 40 ns after the last shift edge meets them. Those of
+``clk_ring`` are timed at 20 MHz, so its capture edge comes at least 50 ns
+after the last shift edge. The paths between the three clocks have no hold
+relation in the constraints, so a capture pulses one clock at a time.
+``scan_en`` is held constant in both modes, so the delay of its tree is timed
+in neither. The project simulates no capture and the hand-off holds no test
+patterns. Its own scan test is the flush simulation of section 8.1.
+
+8.5 Order of operations
+-----------------------
+
+The tester:
+
+1. stops every clock, sets ``test_mode`` = 1 and ``scan_en`` = 1, and holds
+   ``rst_n`` high;
+2. may pulse ``rst_n`` low for at least 20 ns to clear the control flops before
+   the first load, with no clock running;
+3. shifts for 800 cycles with the three clocks in phase at 25 MHz, driving
+   ``scan_in`` and reading ``scan_out`` as section 8.3 states;
+4. stops the clocks low, sets ``scan_en`` = 0 and waits at least one 40 ns
+   period, since the delay of the ``scan_en`` tree is not timed;
+5. gives one rising edge of the clock under test, 50 ns or more after the last
+   shift edge for ``clk_ring``;
+6. stops the clocks, sets ``scan_en`` = 1, waits at least one 40 ns period and
+   shifts again, which unloads this capture and loads the next pattern;
+7. at the end stops the clocks, sets ``scan_en`` = 0 and ``test_mode`` = 0, and
+   then resets and starts the block as section 4 states.

@@ -1417,11 +1417,13 @@ gate sees the edge about 1 ns before the channel flops that drive its enable
 The ADC port registers and the ``clk_adc`` driver share one branch of the
 ungated tree. Its root, an ``sg13g2_buf_8``, stands in the middle of the south
 band beside the ``clk_adc`` pin. The clock script takes its input from the net
-above it that puts the ADC port registers about 0.15 ns ahead of the
-partition's mean arrival. The reason is scan shift: there the ADC data change
+above it with the least lead of at least 0.15 ns over the partition's mean
+arrival, and puts ``sg13g2_buf_1`` cells ahead of the branch until the lead is
+at most 0.21 ns. The reason for the lead is scan shift: there the ADC data change
 at the mean arrival with no minimum delay, and with only the port buffer
-between pin and register the capture misses hold at the fast corner. The lead
-lies within the partition's skew limit. The ``clk_adc`` driver, also an
+between pin and register the capture misses hold at the fast corner. The upper
+bound keeps the ADC port registers within the partition's skew limit: a lead
+of 0.295 ns put them 0.495 ns ahead of the latest register. The ``clk_adc`` driver, also an
 ``sg13g2_buf_8``, stands at the pin and takes its input from the net above it
 that brings the pin nearest the ADC port registers' mean arrival.
 
@@ -1659,11 +1661,32 @@ tree's quarter points and centre follow from the partition's width
 (section 11.2).
 
 The plan puts the merger, the skew table and the residual accumulator at the
-strip's centre, over the channel between partitions 1 and 2. The top's
-floorplan script gives them no region. Held there with the logic that serves
-them alone, they overflowed global routing, and a region for their registers
-alone left their logic far from them (run top-layout-4). The placer sets them
-where their wires are shortest. The event FIFO stands clear of the centre, and
+strip's centre (x = 2,226 um), over the channel between partitions 1 and 2.
+The top's floorplan script gives them no region. Held there with the logic
+that serves them alone, they overflowed global routing, and a region for their
+registers alone left their logic far from them (run top-layout-4). The placer
+sets them where their wires are shortest. The table gives where their
+registers stand in the released layout (run top-layout-7, ``make
+unit-spread``), as the 10th, 50th and 90th percentiles of x, and the worst
+setup slack of an endpoint inside each unit in the functional mode at the
+slow corner (the flow's final report of that run, which equals sign-off's).
+
+=============================  =========  =========================  ==============
+unit                           registers  x at 10/50/90% (um)        setup slack
+=============================  =========  =========================  ==============
+merger ``u_mrg``               73         2,327 / 2,489 / 2,973      +0.580 ns
+skew table ``u_skew``          674        460 / 695 / 2,780          +0.436 ns
+accumulator ``u_racc``         1,156      1,032 / 1,300 / 1,541      +0.574 ns
+register access ``u_xing``     86         253 / 302 / 357            --
+=============================  =========  =========================  ==============
+
+The merger stands east of the centre, near partition 2's queue. The skew
+table spreads from the register access at the west end, which writes it, to
+the merger, which reads it. The accumulator stands between them. Each unit's
+loops meet with at least 0.436 ns, against +0.190 ns for the top as a whole,
+so the placement away from the centre costs no target. Its cost is in wire:
+the skew table's registers spread over 2.3 mm of the strip (10th to 90th
+percentile), and its read reaches the merger within one cycle. The event FIFO stands clear of the centre, and
 the script stops if it comes within 200 um of it. The two event FIFO SRAMs
 (702.83 x 136.97 um each) stand side by side, 20 um apart, against the north
 edge at the east end, placed R0 so that their pins face the band below. That

@@ -13,7 +13,7 @@ SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
 SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
 
-.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat edge-clearance pin-table ir-composed flat-timing antenna-strict power-sources
+.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat edge-clearance pin-table unit-spread ir-composed flat-timing antenna-strict power-sources
 
 own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict
 
@@ -109,9 +109,16 @@ edge-clearance:
 # The integration notes' pin table, from the top's final DEF; PIN_RUN names
 # the layout run in the generated file's first comment
 # ------------------------------------------------------------------------------
-PIN_RUN ?= top-layout-6
+PIN_RUN ?= top-layout-7
 pin-table:
 	$(PYTHON) scripts/pin_table.py $(BUILD)/tpe_top/final.def doc/integration_pins.rst --run $(PIN_RUN)
+
+# ------------------------------------------------------------------------------
+# Where the merger, skew table, accumulator and register access stand in the
+# top's final layout
+# ------------------------------------------------------------------------------
+unit-spread:
+	$(PYTHON) scripts/unit_spread.py $(BUILD)/tpe_top/final.def u_mrg u_skew u_racc u_xing
 
 # ------------------------------------------------------------------------------
 # Static drop over both levels, from the sign-off's reports
