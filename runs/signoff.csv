@@ -1,18 +1,18 @@
 name,figure,value
 tpe_part,bench_accepted_pulse_fraction,1
-tpe_part,cell_area_um2,565180
+tpe_part,cell_area_um2,564142
 tpe_part,core_area_um2,1.03501e+06
 tpe_part,die_area_um2,1.05248e+06
 tpe_part,excepted_endpoints,326
 tpe_part,exceptions,10
-tpe_part,hold_slack_ns,0.029662
+tpe_part,hold_slack_ns,0.044175
 tpe_part,max_delays_ns,16
 tpe_part,period_ns,6.451
-tpe_part,power_mw,12.7594
-tpe_part,setup_slack_ns,0.321135
-tpe_part,synth_cells,26460
+tpe_part,power_mw,12.6253
+tpe_part,setup_slack_ns,0.28879
+tpe_part,synth_cells,26493
 tpe_part,timed_endpoints,24781
-tpe_part,wire_length_um,1.67226e+06
+tpe_part,wire_length_um,1.78228e+06
 tpe_top,bench_cycles,14405
 tpe_top,bench_merge_events_per_cycle,1
 tpe_top,bench_monotonic_events,9415
