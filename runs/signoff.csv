@@ -18,16 +18,16 @@ tpe_top,bench_merge_events_per_cycle,1
 tpe_top,bench_monotonic_events,9415
 tpe_top,bench_sustained_from_ns,83266.3
 tpe_top,bench_sustained_to_ns,91007.5
-tpe_top,cell_area_um2,496420
+tpe_top,cell_area_um2,497024
 tpe_top,core_area_um2,5.65716e+06
 tpe_top,die_area_um2,5.70304e+06
 tpe_top,excepted_endpoints,15278
 tpe_top,exceptions,16
-tpe_top,hold_slack_ns,0.06764
+tpe_top,hold_slack_ns,0.075541
 tpe_top,max_delays_ns,41
 tpe_top,period_ns,6.451
-tpe_top,power_mw,62.8677
-tpe_top,setup_slack_ns,0.207851
+tpe_top,power_mw,62.5999
+tpe_top,setup_slack_ns,0.190446
 tpe_top,synth_cells,17157
 tpe_top,timed_endpoints,24184
-tpe_top,wire_length_um,2.63995e+06
+tpe_top,wire_length_um,2.61053e+06
