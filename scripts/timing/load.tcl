@@ -70,12 +70,16 @@ proc tm_load_level {} {
   if {![file exists $db]} { tm_fail "no database $db" }
   read_db $db
   tm_read_liberty $::tm_corner [expr {$::tm_level eq "tpe_top"}]
-  set sdc [tm_constraints]
   if {$::tm_spef ne ""} {
     if {![file exists $::tm_spef]} { tm_fail "no SPEF $::tm_spef" }
+    # wires ahead of the constraints and again after them, as for the flat block
+    read_spef $::tm_spef
+    set sdc [tm_constraints]
     read_spef $::tm_spef
     set wires "extracted ($::tm_spef)"
   } else {
+    estimate_parasitics -placement
+    set sdc [tm_constraints]
     estimate_parasitics -placement
     set wires "estimated from the placement, no SPEF"
   }
@@ -103,6 +107,11 @@ proc tm_read_lefs {} {
 # ------------------------------------------------------------------------------
 # Flat: the top's netlist with the partition's netlist behind each copy
 # ------------------------------------------------------------------------------
+proc tm_read_flat_spef {top_spef part_spef} {
+  read_spef $top_spef
+  foreach part {u_part0 u_part1 u_part2 u_part3} { read_spef -path $part $part_spef }
+}
+
 proc tm_load_flat {} {
   set netlists [tm_env TM_NETLISTS]
   if {[llength $netlists] != 2} { tm_fail "TM_NETLISTS wants the top's netlist and the partition's" }
@@ -111,15 +120,21 @@ proc tm_load_flat {} {
   tm_read_liberty $::tm_corner 0
   foreach netlist $netlists { read_verilog $netlist }
   link_design -hier tpe_top
-  set sdc [tm_constraints]
   if {$::tm_spef ne ""} {
     if {[llength $::tm_spef] != 2} { tm_fail "TM_SPEF wants the top's SPEF and the partition's" }
     lassign $::tm_spef top_spef part_spef
     foreach spef $::tm_spef { if {![file exists $spef]} { tm_fail "no SPEF $spef" } }
+    # Wires ahead of the constraints, whose port budgets count from the
+    # register nearest the mean clock arrival of the layout. The top's are
+    # read again after them, since set_load reaches a net's reduced model only
+    # by a new read; a second read with -path adds to the first, so the
+    # partitions' are read once.
+    tm_read_flat_spef $top_spef $part_spef
+    set sdc [tm_constraints]
     read_spef $top_spef
-    foreach part {u_part0 u_part1 u_part2 u_part3} { read_spef -path $part $part_spef }
     set wires "extracted ($top_spef; $part_spef in each partition)"
   } else {
+    set sdc [tm_constraints]
     set wires "none: no SPEF yet, so every wire delay is left out"
   }
   set ::tm_source "flat [join $netlists { + }], $::tm_corner corner, mode $::tm_mode, [file tail $sdc], wires $wires"
