@@ -57,9 +57,10 @@ proc route_long_port_nets {} {
 # registers, about 0.14 ns (fast) earlier than the top's own. Sign-off alone
 # does not need these cells: without them it read ring_in hold at +0.117 ns
 # (fast) and flat timing +0.009 ns; with them +0.564 ns and +0.039 ns (run
-# top-layout-5). They are kept for the flat check's margin. One
-# sg13g2_dlygate4sd3_1 after each ring_in port buffer; the ring's 20 ns input
-# budget leaves setup far met.
+# top-layout-5). They are kept for the flat check's margin. Each call puts
+# one sg13g2_dlygate4sd3_1 after each ring_in port buffer, and the functional
+# repair after the trees and after global routing each call it, so each
+# ring_in has two; the ring's 20 ns input budget leaves setup far met.
 # ------------------------------------------------------------------------------
 proc delay_ring_inputs {} {
   set block [ord::get_db_block]
