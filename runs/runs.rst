@@ -131,6 +131,42 @@ are at NCH = 8.
      - 0 (761 over derated)
      - 0 / deck 0
      - 5.70
+   * - part-layout-4
+     - f41db90
+     - release sign-off
+     - 0.289
+     - 0.000
+     - 0.043
+     - 0 (not kept)
+     - 0 / deck 0
+     - 1.05
+   * - top-layout-6
+     - f41db90
+     - routed, not signed off
+     - 0.254
+     - 0.000
+     - 0.061
+     - 0
+     - 0 / --
+     - 5.70
+   * - part-layout-5
+     - 64684a8
+     - release sign-off
+     - 0.289
+     - 0.000
+     - 0.044
+     - 0 (1,169 over derated)
+     - 0 / deck 0
+     - 1.05
+   * - top-layout-7
+     - 64684a8
+     - release sign-off
+     - 0.190
+     - 0.000
+     - 0.076
+     - 0 (666 over derated)
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -149,3 +185,5 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `top-layout-4 <records/top_layout_4.rst>`_: two regions for the top's centre, neither kept.
 - `top-layout-5 <records/top_layout_5.rst>`_: the top at NCH = 8, its whole sign-off run, flat timing and clock margins.
 - `signoff-clean-1 <records/signoff_clean_1.rst>`_: ``make signoff`` from a clean clone, and the strict antenna check on its GDS.
+- `part-layout-4 <records/part_layout_4.rst>`_: the counter fix, and the ADC edge's tap that took the partition skew to 0.495 ns.
+- `release-1 <records/release_1.rst>`_: runs part-layout-5 and top-layout-7, the release sign-off runs of both levels, the own checks and the hand-off views.
