@@ -21,11 +21,12 @@ the latest such run. Severity is one of:
 - minor: a margin or an estimate only.
 
 Bench runs are named by level and ``+test`` name, unit benches by their file.
-A unit bench result of "pass" is that of the unit bench on the RTL of commit
-e55cbf3. A bench result at NCH = 8 is that of the whole sign-off run of its
-level: run part-layout-3 for the partition bench, run top-layout-5 for the top
-bench. Flow runs are named as in the project's table of runs. Sections cited
-are those of the specification, whose section 14 lists the runs.
+A unit bench result of "pass" is that of ``make unit`` on the release RTL of
+commit f41db90. A bench result at NCH = 8 is that of the release sign-off run
+of its level: run part-layout-5 for the partition bench, run top-layout-7 for
+the top bench. Flow runs are named as in the project's table of runs.
+Sections cited are those of the specification, whose section 14 lists the
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +85,7 @@ are those of the specification, whose section 14 lists the runs.
      - top ``link_stall``: ready low for 760 ``clk_link`` cycles, every event
        once and in order; then 1,200 cycles, fill 256, losses counted
      - pass: stalls of 760 and 1,200 ``clk_link`` cycles, fill 256 in each,
-       1,290 events checked, every event once and in order, losses counted
+       1,684 events checked, every event once and in order, losses counted
    * - DR-05
      - A ring write to walk SRAM 1 in the cycle an event of channel 5 reads
        it: the event waits, the next one from ``div`` overwrites it, uncounted.
@@ -109,7 +110,7 @@ are those of the specification, whose section 14 lists the runs.
        skew 0
      - pass: equal crossings and equal T in the model's order; 9,415 events
        at skew 0 in link-time order; 103,509 in the long link-order run
-       (``make long-order``)
+       (``make long-order`` on the release RTL)
    * - DR-07
      - D = 1, f = 0.5, s = 0, 500, 800, 700: y(n_t) = 250 and
        y(n_t + 1) = -100, but the first y computed is y(n_t + 1), tested
@@ -158,7 +159,7 @@ are those of the specification, whose section 14 lists the runs.
        NCH = 16; the top's layout at NCH = 8, 32:1 read); unit bench
        ``tests/unit/top/tb_racc.sv``; top ``racc``
      - NCH = 16: the loop met with 0.33 ns in run top-layout-2. NCH = 8:
-       the loop meets with 0.504 ns in run top-layout-5; ``tb_racc`` and top
+       the loop meets with 0.574 ns in run top-layout-7; ``tb_racc`` and top
        ``racc`` pass
    * - DR-11
      - The pedestal steps from 100 to 140 with thr = 20: every sample is above
@@ -242,16 +243,16 @@ are those of the specification, whose section 14 lists the runs.
      - partition floorplan, placement and routing at NCH = 8: layout picture,
        congestion, the regional gate enable path and the walk read path with
        their slack; top: trunk balance and the partition 3 to merger path
-     - met. Partition (run part-layout-3): layout picture
-       ``reports/tpe_part/tpe_part_layout.png``; global route 1,002 tracks
-       over the derated capacity on 250 edges, each with free tracks; 0
+     - met. Partition (run part-layout-5): layout picture
+       ``reports/tpe_part/tpe_part_layout.png``; global route 1,169 tracks
+       over the derated capacity on 404 edges, each with free tracks; 0
        router and DRC violations; at slow in sign-off the regional gate
-       enable meets setup with 1.659 ns and the walk read with 0.599 ns; the
-       SRAM clocks lead their capture registers by 0.374 and 0.385 ns (flow).
-       Block (run top-layout-5): trunk spread 0.035 ns; at slow in sign-off
-       partition 3's event pins reach its input queue with 0.718 ns, the
-       queue's worst endpoint has 0.598 ns and the merger's 0.512 ns; flat,
-       the gate enables meet setup with 0.511 ns and hold with 0.308 ns
+       enable meets setup with 1.650 ns and the walk read with 0.586 ns; the
+       SRAM clocks lead their capture registers by 0.394 and 0.398 ns (flow).
+       Block (run top-layout-7): trunk spread 0.029 ns; at slow in sign-off
+       partition 3's event pins reach its input queue with 0.739 ns, the
+       queue's worst endpoint has 0.644 ns and the merger's 0.580 ns; flat,
+       the gate enables meet setup with 0.503 ns and hold with 0.298 ns
    * - DR-18
      - A block 4,500 um wide does not hold four partitions of 1,100 um:
        40 + 4 x 1,100 + 3 x 40 = 4,560 um. At 4,500 um a partition is
@@ -321,7 +322,7 @@ are those of the specification, whose section 14 lists the runs.
        is stated.
      - sign-off hold on the ``sync_in`` path at NCH = 8, fast and slow
        corners
-     - pass: hold +0.194 ns at fast and +0.765 ns at slow, ``sync_in`` to
+     - pass: hold +0.140 ns at fast and +0.540 ns at slow, ``sync_in`` to
        ``u_sync_pipe.sync_reg``, in both modes
 
 The loop figure of DR-10 at NCH = 16 comes from ``signoff run
@@ -330,6 +331,6 @@ on the routed top of run top-layout-2 (flow of commit 61633ee), with 64
 accumulator entries. There the accumulator lay 0.6 mm west of the strip's
 centre, with no region, and the loop from ``u_racc.c_ch`` to the entries met
 with 0.33 ns. At NCH = 8 the loop reads 32 entries. Its figure comes from the
-top's whole sign-off run of run top-layout-5, again with no region for the
+top's release sign-off run of run top-layout-7, again with no region for the
 accumulator: the worst setup of any ``u_racc`` endpoint at the slow corner is
-0.504 ns, from ``u_racc.c_ch[3]`` to ``u_racc.g_entry[28].acc_value[20]``.
+0.574 ns, from ``u_racc.c_ch[2]`` to ``u_racc.g_entry[21].acc_value[23]``.

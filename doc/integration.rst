@@ -10,11 +10,12 @@ Steinbach-CFD time-pickoff engine: integration notes
 of NCH = 8 channels. The top's floorplan script builds its outline on the
 partition's routed outline, with the partitions in a row and the top's strip
 along the north, at about 3.5:1 (specification, section 12). As built it is
-4,450.56 x 1,281.42 um, 5.703 mm2 and 3.47:1 (run top-layout-5). The whole
-sign-off runs recorded at commit 18b1111 give SIGNOFF PASS at both levels: the
-partition's (``signoff run signoff/tpe_part.toml -j 8 --record``, run
-part-layout-3) and the top's (``signoff run signoff/tpe_top.toml -j 8
---record``, run top-layout-5). The ADC banks lie along the south edge, the
+4,450.56 x 1,281.42 um, 5.703 mm2 and 3.47:1 (run top-layout-7). The release
+sign-off runs give SIGNOFF PASS at both levels: the partition's (``signoff run
+signoff/tpe_part.toml --release -j 8``, run part-layout-5, 30 checks) and the
+top's (``signoff run signoff/tpe_top.toml --release -j 8``, run top-layout-7,
+31 checks). Each follows a run with ``--record`` on the same layout, which
+also gave SIGNOFF PASS. The ADC banks lie along the south edge, the
 readout link on the north edge and the host side on the west edge. The block
 routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart from
 its own supply straps.
@@ -46,7 +47,7 @@ function. The east edge has no signal pin.
 2.2 Pin table
 -------------
 
-The tables below give every pin of the final layout of run top-layout-5 with
+The tables below give every pin of the final layout of run top-layout-7 with
 its edge, layer, centre and size. ``scripts/pin_table.py`` writes them from the
 final DEF and fails on a signal pin that does not touch exactly one edge of the
 die area.
@@ -90,24 +91,25 @@ the partition's own pin areas. The chip's antenna check counts them with the
 metal that the chip draws on the net. The areas of ``link_res_data[31:22]``
 are zero, since the block ignores those bits (interface specification, section
 7.2) and their nets meet no cell. The table gives the range of each figure by
-pin group in the abstract of run top-layout-6 (``make top-abstract``, which
-prints every pin's figures). No input has a diode at the pin. The one diode on an
-input's net is on ``test_mode``, which reaches ``u_part0`` directly and has
-one of the diodes that the top places at the partitions' edges. The chip's
-router adds a diode where its own wire on an input needs one.
+pin group in the abstract of run top-layout-7 that ``make handoff`` delivers
+(``make top-abstract``, which prints every pin's figures). No input has a
+diode at the pin. The one diode on an input's net is on ``test_mode``, which
+reaches ``u_part0`` directly and has one of the diodes that the top places at
+the partitions' edges. The chip's router adds a diode where its own wire on an
+input needs one.
 
 ================================================  =========  ==========================  ==========================
 pins                                              direction  ANTENNAGATEAREA (um2)       ANTENNADIFFAREA (um2)
 ================================================  =========  ==========================  ==========================
-``adc0_data`` to ``adc3_data``                    in         0.1807                      0.0000
+``adc0_data`` to ``adc3_data``                    in         0.1092 to 0.1807            0.0000
 ``clk_smp``                                       in         1.4508                      0.0000
 ``clk_link``                                      in         0.9672                      0.0000
 ``clk_ring``                                      in         1.9344                      0.0000
-``rst_n``                                         in         0.1807                      0.0000
-``sync_in``                                       in         0.1092                      0.0000
+``rst_n``                                         in         0.2132                      0.0000
+``sync_in``                                       in         0.1807                      0.0000
 ``scan_en``                                       in         0.2418                      0.0000
 ``test_mode``                                     in         1.6887                      2.0154
-``scan_in``                                       in         0.1092 to 0.1807            0.0000
+``scan_in``                                       in         0.1092 to 0.2132            0.0000
 ``ring_in``                                       in         0.1807                      0.0000
 ``link_evt_ready``                                in         0.1807                      0.0000
 ``link_res_valid``                                in         0.2132                      0.0000
@@ -117,7 +119,7 @@ pins                                              direction  ANTENNAGATEAREA (um
 ``link_evt_data``, ``link_evt_valid``             out        0.0000                      0.7086
 ``link_res_ready``                                out        0.0000                      0.7086
 ``ring_out``                                      out        0.0000                      0.7086
-``scan_out``                                      out        0.0000                      0.7068 to 5.6544
+``scan_out``                                      out        0.0000                      0.7086
 ================================================  =========  ==========================  ==========================
 
 3 Clocks
@@ -130,20 +132,59 @@ forwards ``clk_adc[3:0]`` at 155 MHz to the ADC banks, each within 0.3 ns of its
 partition's ADC port registers. The ADC must drive its data 1.0 to 3.2 ns after
 that clock leaves the block's pin. The insertion delay from the ``clk_smp`` pin
 to any sink is at most 5.1 ns, which the chip's clock plan takes as the block's
-latency. On the final layouts of runs part-layout-3 and top-layout-5, timed
-flat with the wires extracted by the whole sign-off runs recorded at commit
-18b1111 (``make clock-figures``, slow corner), the insertion delay is 3.861 ns
-and the skew over the block's 23,061 ``clk_smp`` registers is 0.620 ns. Each
-forwarded ``clk_adc`` leaves its pin 0.148 to 0.149 ns after the mean arrival
-at its partition's ADC port registers. In scan shift every clock runs at
+latency. On the final layouts of runs part-layout-5 and top-layout-7, timed
+flat with the wires extracted by the release sign-off runs (``make
+clock-report``, slow corner), the insertion delay is 3.888 ns and the skew
+over the block's 23,061 ``clk_smp`` registers is 0.618 ns. Each forwarded
+``clk_adc`` leaves its pin 0.123 to 0.126 ns after the mean arrival at its
+partition's ADC port registers. In scan shift every clock runs at
 25 MHz with ``scan_en`` = 1 and ``test_mode`` = 1 (section 8).
 
 3.1 Clock latency for the chip's clock plan
 -------------------------------------------
 
-The table gives the latency from each clock pin to the block's registers and
-from ``clk_smp`` to each ``clk_adc`` pin at the slow, typical and fast corners,
-as the chip's clock plan takes them.
+The table gives the latency of ``clk_smp`` from the block's pin to its
+registers and to each ``clk_adc`` pin at the slow, typical and fast corners, in
+ns. The figures are late arrivals of the rising edge with 5% OCV, timed flat on
+the layouts of runs part-layout-5 and top-layout-7 with the wires extracted by
+the release sign-off runs (``make clock-report``). The earliest sink's early
+arrival stands in parentheses. The limits are the specification's and are
+judged at the slow corner.
+
+==============================================  ==============  ==============  ==============  =====
+figure                                          slow            typical         fast            limit
+==============================================  ==============  ==============  ==============  =====
+least latency, earliest sink                    3.270 (2.958)   2.121 (1.919)   1.481 (1.340)   --
+greatest latency, insertion delay               3.888           2.530           1.761           5.1
+trunk latency to ``u_part0``                    1.845           1.212           0.858           2.4
+trunk latency to ``u_part1``                    1.846           1.213           0.859           2.4
+trunk latency to ``u_part2``                    1.874           1.231           0.874           2.4
+trunk latency to ``u_part3``                    1.866           1.224           0.867           2.4
+spread of the four trunk latencies              0.029           0.019           0.016           0.1
+skew inside each partition                      0.396           0.284           0.212           0.5
+skew across ``clk_smp`` (23,061 registers)      0.618           0.410           0.280           0.8
+``clk_adc[0]`` arrival at its pin               3.600           2.313           1.589           --
+``clk_adc[1]`` arrival at its pin               3.604           2.315           1.591           --
+``clk_adc[2]`` arrival at its pin               3.630           2.332           1.605           --
+``clk_adc[3]`` arrival at its pin               3.622           2.325           1.598           --
+``clk_adc[0]`` after its ADC port registers     0.123           0.077           0.050           0.3
+``clk_adc[1]`` after its ADC port registers     0.126           0.078           0.051           0.3
+``clk_adc[2]`` after its ADC port registers     0.123           0.077           0.050           0.3
+``clk_adc[3]`` after its ADC port registers     0.123           0.077           0.050           0.3
+==============================================  ==============  ==============  ==============  =====
+
+The earliest sink is a register of the top's input queue 3 and the latest one
+a walk read register of ``u_part2``. The ``clk_adc`` offset is the pin's
+arrival less the mean arrival at the partition's 80 ADC port registers. The
+chip's clock plan takes the greatest latency of each corner as the block's
+insertion delay on ``clk_smp``, with the 5.1 ns limit as its bound, and each
+``clk_adc`` arrival as the source latency of that forwarded clock at its pin.
+The least latency and the skews bound the spread of the block's sinks below
+it. ``clk_link`` and ``clk_ring`` are asynchronous to ``clk_smp`` and to each
+other and need no balance with it. The top's release sign-off run reads their
+mean arrival at the top's port registers as 0.859, 0.549 and 0.379 ns
+(``clk_link``) and 1.743, 1.134 and 0.783 ns (``clk_ring``) at the slow,
+typical and fast corners.
 
 4 Reset and start-up
 ====================
@@ -181,17 +222,17 @@ and east edges of the core (x = 4.8 um and the core's east edge), as the
 specification's section 13.1 states. The chip's grid must continue every VDD
 and VSS strap across both edges at the block's strap positions, 4 um wide, on
 TopMetal2, and join each strap's end over the 4.8 um between the die edge and
-the core edge. On the layout of run top-layout-5 there are 32 VSS straps
+the core edge. On the layout of run top-layout-7 there are 32 VSS straps
 centred at y = 16.3 + 40 k um and 32 VDD straps at y = 36.3 + 40 k um
 (k = 0 to 31), each fed at x = 4.8 and 4,445.76 um. A TopMetal2 piece that
 reaches neither edge needs no joint. One VDD piece, at y = 6.0 um from
 x = 35.05 to 4,421.75 um, is such a piece.
 
-The block takes 62.9 mW for the top bench's workload at the typical corner,
-with each partition at 12.8 mW for the partition bench's workload (runs
-part-layout-3 and top-layout-5). Its worst static drop, from the whole sign-off
-runs recorded at commit 18b1111, is 0.323% (3.88 mV) in the top alone and
-0.244% composed over both levels (``make ir-composed``), against 3%.
+The block takes 62.6 mW for the top bench's workload at the typical corner,
+with each partition at 12.6 mW for the partition bench's workload (runs
+part-layout-5 and top-layout-7). Its worst static drop, from the release
+sign-off runs, is 0.345% (4.14 mV) in the top alone and 0.246% composed over
+both levels (``make ir-composed``), against 3%.
 
 6 Hand-off views
 ================
@@ -267,8 +308,11 @@ the sign-off command's installation. The SDC views are written by the timer
 slow corner's extracted wires and propagated clocks. Each port budget names
 its register by ``-reference_pin``, so the views need neither the project's
 files nor that procedure. A block timed by its netlist and parasitics reads
-them as they stand. Section 6.2 gives what the budgets mean for a chip that
-times the block from its Liberty views.
+them as they stand. Read on the final top with sign-off's extracted wires at
+the slow corner, the ``func`` SDC view gives worst setup +0.190 ns and hold
++0.283 ns, the figures of the top's release sign-off run in ``func`` at that
+corner (run release-1). Section 6.2 gives what the budgets mean for a chip
+that times the block from its Liberty views.
 
 6.1 Read-back
 -------------
@@ -282,24 +326,104 @@ ranges, that every pin of the instance is on the wrapper's net of its name,
 that VDD (power) and VSS (ground) stand in the LEF and the Liberty, and that
 every signal pin in the LEF states its antenna areas, zero only on a net that
 meets no cell. A view that is missing, or that the session cannot read without
-a warning, fails the check. The table gives its result on the views of each
-level, with the netlists with and without supply ports.
+a warning, fails the check. ``make handoff`` reads back each level's views at
+the slow, typical and fast corners, each with the netlist without and with
+supply ports, twelve sessions in all, and fails if one fails. It then reads
+back the top's abstract with ``scan_en`` taken out, which must fail, and
+fails if it passes. The results stand in ``reports/readback.txt`` of the
+hand-off. The table gives them on the release views.
 
 =========  ==============================================  ===========  =================
 level      views                                           signal bits  result
 =========  ==============================================  ===========  =================
 tpe_part   LEF, Liberty and routed netlists written from   309          PASS at slow,
-           the layout of run part-layout-3                              typical and fast
+           the layout of run part-layout-5                              typical and fast
 tpe_top    LEF, Liberty and routed netlists written from   603          PASS at slow,
-           the layout of run top-layout-5                               typical and fast
+           the layout of run top-layout-7                               typical and fast
 =========  ==============================================  ===========  =================
 
 6.2 Liberty against flat timing
 -------------------------------
 
-The table compares the slack at each group of ports in the block's Liberty
-views with the slack that flat timing of both levels' netlists and parasitics
-gives at the same ports, in both modes at the slow and fast corners.
+The block's timing views are written from the final layout, the partition's
+own views and sign-off's extracted wires of the top, in the functional mode and
+one corner a session. They model the functional mode alone. No view of the
+shift mode is written, and ``scan_en`` and ``test_mode`` have no timing arcs
+in them. The chip times scan shift from the netlists, parasitics and ``shift``
+SDC views of section 6.
+
+The table compares the worst slack at each group of ports in the block's
+Liberty views with the slack that flat timing of both levels' netlists and
+parasitics gives at the same ports, in the functional mode at the slow and fast
+corners, in ns. For ``clk_adc`` it gives the late and early arrival of the
+forwarded clock at its pin. The figures come from ``make liberty-vs-flat`` on
+the layouts of runs part-layout-5 and top-layout-7.
+
+===========  ======  =========  =========  ==========  =========  =========  ==========
+port group   check        view       flat   view-flat       view       flat   view-flat
+                          slow       slow        slow       fast       fast        fast
+===========  ======  =========  =========  ==========  =========  =========  ==========
+adc0_data    setup       1.868      2.168      -0.300      2.571      2.703      -0.132
+adc0_data    hold        1.213      1.529      -0.316      1.051      1.191      -0.140
+adc1_data    setup       1.887      2.185      -0.298      2.576      2.708      -0.132
+adc1_data    hold        1.219      1.520      -0.301      1.045      1.178      -0.133
+adc2_data    setup       1.865      2.177      -0.312      2.569      2.706      -0.137
+adc2_data    hold        1.223      1.541      -0.318      1.054      1.195      -0.141
+adc3_data    setup       1.866      2.177      -0.311      2.570      2.706      -0.136
+adc3_data    hold        1.208      1.527      -0.319      1.050      1.190      -0.140
+link_in      setup       3.826      2.923      +0.903      4.952      4.554      +0.398
+link_in      hold       -0.309      0.510      -0.819     -0.196      0.164      -0.360
+link_out     setup       2.889      3.766      -0.877      4.256      4.642      -0.386
+link_out     hold        1.330      0.484      +0.846      0.530      0.157      +0.373
+sync_in      setup       5.734      2.085      +3.649      4.705      3.081      +1.624
+sync_in      hold       -2.742      0.559      -3.301     -1.349      0.121      -1.470
+ring_in      setup      25.340     23.729      +1.611     27.338     26.597      +0.741
+ring_in      hold       -0.229      1.229      -1.458     -0.181      0.490      -0.671
+ring_out     setup      25.820     27.326      -1.506     27.357     28.051      -0.694
+ring_out     hold        2.178      0.614      +1.564      0.918      0.198      +0.720
+clk_adc[0]   late        3.610      3.602      +0.008      1.594      1.591      +0.003
+clk_adc[0]   early       3.263      3.259      +0.004      1.441      1.439      +0.002
+clk_adc[1]   late        3.614      3.605      +0.009      1.595      1.592      +0.003
+clk_adc[1]   early       3.266      3.262      +0.004      1.442      1.440      +0.002
+clk_adc[2]   late        3.640      3.631      +0.009      1.609      1.606      +0.003
+clk_adc[2]   early       3.290      3.286      +0.004      1.455      1.453      +0.002
+clk_adc[3]   late        3.632      3.623      +0.009      1.602      1.599      +0.003
+clk_adc[3]   early       3.282      3.278      +0.004      1.448      1.447      +0.001
+===========  ======  =========  =========  ==========  =========  =========  ==========
+
+Each view is a model without context. It holds the block's paths to and from
+its pins, but not the port budgets of the specification. The view counts its
+port timing from the clock edge at the block's pin. The block's budgets on the
+link, sync and ring ports count from the register nearest the mean clock
+arrival. At the slow corner that register sees the clock at 3.305 to 3.653 ns
+on ``clk_smp``, 0.816 to 0.902 ns on ``clk_link`` and 1.455 to 1.608 ns on
+``clk_ring`` (early to late arrival). Applied at the block's pins with an ideal
+clock there, the budgets give the inputs setup slack larger by that latency
+and hold slack smaller by it, and the outputs the reverse. The chip must
+therefore count these budgets from the block's clock arrival. Once that latency
+is taken off, the view agrees with flat timing within 0.004 ns on those
+inputs. On those outputs it stays pessimistic by 0.044 to 0.061 ns at the slow
+corner and 0.019 to 0.027 ns at the fast corner. That is the flat analysis's
+credit for the clock path that the launching register shares with the
+reference register (0.058 ns on ``clk_link`` and 0.047 ns on ``clk_ring`` at
+the slow corner).
+
+The forwarded clocks reach ``clk_adc`` through a combinational arc from
+``clk_smp``, and their arrival agrees with flat timing within 0.009 ns. The
+clocks themselves are not in the view, so the chip must create each
+``clk_adc`` clock at the block's pin with ``clk_smp`` as its source. On the ADC
+data the view is pessimistic by 0.30 to 0.32 ns at the slow corner and 0.13 to
+0.14 ns at the fast corner, in both setup and hold. The flat analysis credits
+the part of the ``clk_smp`` path that the forwarded clock shares with the
+capture registers (0.296 ns on the worst ``adc0_data`` setup path at the slow
+corner), which the view cannot do because it keeps the forwarded clock arc and
+the capture checks apart. The reconvergence credits are read with
+``report_checks`` in sessions of ``scripts/timing/load.tcl`` on the same flat
+inputs.
+
+The reset input ``rst_n`` has recovery checks written as setup arcs on its
+rising edge to each clock, and no removal arcs. The 10 ns bound on ``rst_n``
+is not in the view.
 
 7 Keep-out
 ==========
@@ -392,7 +516,7 @@ from ``scan_in[k]`` to ``scan_out[k]`` in one clock domain. Bits 7:0 are the
 top's own chains, and bits 7p+14:7p+8 are chains 0 to 6 of partition p
 (interface specification, section 2). Every flop of the block is on a chain,
 and the SRAMs are not. The table gives each chain's length, from the scan
-flush simulation of the routed netlists of runs part-layout-3 and top-layout-5
+flush simulation of the routed netlists of runs part-layout-5 and top-layout-7
 (``make scan-flush``). The lengths add up to the block's 23,928 scan flops, and
 no chain inverts its data.
 

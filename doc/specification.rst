@@ -1144,8 +1144,8 @@ partition's clock entry to the channel flops, about 1 ns (estimate): 6.451 -
 the channel enables and the gate's setup. The enable is the OR of the NCH = 8
 registered ``chan_clk_en`` flags and one registered pipeline activity flag.
 Sign-off times every gate enable as an ordinary setup and hold path. In the
-partition's whole sign-off run (run part-layout-3) the regional gate enable
-meets setup with 1.659 ns at the slow corner, from ``g_chan[0]``'s busy flag
+partition's release sign-off run (run part-layout-5) the regional gate enable
+meets setup with 1.650 ns at the slow corner, from ``g_chan[6]``'s busy flag
 to ``u_cg_region``. The ring response bound is derived in the interface
 specification, section 5.3.
 
@@ -1340,8 +1340,8 @@ The farthest sinks stand at the partition's southwest corner, about 810 um west
 of the clock pin and the partition's height south of it (section 12.3).
 
 The table below gives the block's clock figures on the final layout at the
-slow corner (runs part-layout-3 and top-layout-5). They come from ``make
-clock-figures`` after the whole sign-off runs of both levels, on the flat
+slow corner (runs part-layout-5 and top-layout-7). They come from ``make
+clock-report`` after the release sign-off runs of both levels, on the flat
 block, the final netlists of both levels with the wires that sign-off
 extracted for each level. The gated share comes from ``make gate-share``
 (below).
@@ -1349,26 +1349,26 @@ extracted for each level. The gated share comes from ``make gate-share``
 ===============================================  ==============================
 figure                                           value
 ===============================================  ==============================
-trunk latency to u_part0 to u_part3              1.870, 1.866, 1.844, 1.834 ns
-spread of the four trunk latencies               0.035 ns
-insertion delay, block pin to any sink           3.861 ns
-skew inside each partition                       0.296 ns
-skew across ``clk_smp`` (23,061 registers)       0.620 ns
-forwarded ``clk_adc`` to its port registers      0.148 to 0.149 ns
+trunk latency to u_part0 to u_part3              1.845, 1.846, 1.874, 1.866 ns
+spread of the four trunk latencies               0.029 ns
+insertion delay, block pin to any sink           3.888 ns
+skew inside each partition                       0.396 ns
+skew across ``clk_smp`` (23,061 registers)       0.618 ns
+forwarded ``clk_adc`` to its port registers      0.123 to 0.126 ns
 ``clk_smp`` flops behind a gate (block)          91.3% (21,049 of 23,061)
 ===============================================  ==============================
 
-Each forwarded ``clk_adc`` leaves its pin 0.148 to 0.149 ns after the mean
+Each forwarded ``clk_adc`` leaves its pin 0.123 to 0.126 ns after the mean
 arrival at its partition's 80 ADC port registers. The block's 1,152 gate
-enables meet setup with 0.511 ns at the slow corner (``u_mrg``'s merge gate)
-and hold with 0.308 ns at the fast corner, flat, and no timing exception
-reaches one.
+enables meet setup with 0.503 ns at the slow corner (an entry gate of
+``g_inq[1]``) and hold with 0.298 ns at the fast corner, flat, and no timing
+exception reaches one.
 
 The gated share is counted by ``make gate-share`` on the synthesized netlists
 of the top and the partition. It counts the ``clk_smp`` flops of the block
 that stand behind a regional or local gate. Sign-off's clocks check reads the
 skew among the top's own registers, which leaves the partitions' registers
-out. It reads 0.516 ns in run top-layout-5.
+out. It reads 0.439 ns in the release sign-off run of run top-layout-7.
 
 11.3 Partition clock
 --------------------
@@ -1422,10 +1422,14 @@ arrival, and puts ``sg13g2_buf_1`` cells ahead of the branch until the lead is
 at most 0.21 ns. The reason for the lead is scan shift: there the ADC data change
 at the mean arrival with no minimum delay, and with only the port buffer
 between pin and register the capture misses hold at the fast corner. The upper
-bound keeps the ADC port registers within the partition's skew limit: a lead
-of 0.295 ns put them 0.495 ns ahead of the latest register. The ``clk_adc`` driver, also an
-``sg13g2_buf_8``, stands at the pin and takes its input from the net above it
-that brings the pin nearest the ADC port registers' mean arrival.
+bound keeps the ADC port registers within the partition's skew limit: in run
+part-layout-4 a lead of 0.295 ns put them 0.495 ns ahead of the latest
+register. In run part-layout-5 one ``sg13g2_buf_1`` stands ahead of the
+branch, and the ADC port registers lead the partition's mean arrival by
+0.161 ns on placement estimates and by 0.170 ns routed and extracted (the
+flow's report). The ``clk_adc`` driver, also an ``sg13g2_buf_8``, stands at
+the pin and takes its input from the net above it that brings the pin nearest
+the ADC port registers' mean arrival.
 
 The ADC data are valid 1.0 to 3.2 ns after ``clk_adc`` leaves its pin and are
 captured at the next edge, which leaves 6.451 - 3.2 - 0.3 - 0.194 = 2.76 ns of
@@ -1438,26 +1442,27 @@ keeps that lead at the registers' edge. The clock script aims at a lead of
 registers, and one before the SRAM's clock pin delays the SRAM.
 
 The partition's clock figures at the slow corner are below, all of run
-part-layout-3. The source of each is one of these: its whole sign-off run
-(``signoff run signoff/tpe_part.toml -j 8 --record``), ``make clock-figures``
+part-layout-5. The source of each is one of these: its release sign-off run
+(``signoff run signoff/tpe_part.toml --release -j 8``), ``make clock-report``
 on the partition alone with the wires that sign-off extracted, or the flow's
 own report on the routed and extracted layout (``make part-layout``).
 
 ==============================================  ======================  ==============
 figure                                          value                   source
 ==============================================  ======================  ==============
-``clk_smp`` register arrival from the pin       1.731 to 2.027 ns       clock figures
-mean arrival at the 1,851 port registers        1.776 ns                sign-off
-skew inside the partition, registers            0.282 ns                sign-off
-skew at the port registers                      0.141 ns                sign-off
-``clk_adc`` pin ahead of the ADC registers      0.023 ns                clock figures
-ADC registers ahead of the partition's mean     0.120 ns                flow
-walk SRAM clock ahead of its capture registers  0.374 and 0.385 ns      flow
-worst clock slew (typical corner)               64.9 ps                 sign-off
+``clk_smp`` register arrival from the pin       1.655 to 2.051 ns       clock figures
+mean arrival at the 1,852 port registers        1.751 ns                sign-off
+skew inside the partition, registers            0.377 ns                sign-off
+skew at the port registers                      0.190 ns                sign-off
+``clk_adc`` pin ahead of the ADC registers      0.048 ns                clock figures
+ADC registers ahead of the partition's mean     0.170 ns                flow
+walk SRAM clock ahead of its capture registers  0.394 and 0.398 ns      flow
+worst clock slew (typical corner)               65.8 ps                 sign-off
 ==============================================  ======================  ==============
 
-The flow reads the ADC registers' mean arrival as 1.758 ns and the mean over
-the partition's 4,796 ``clk_smp`` registers as 1.878 ns.
+The flow reads the ADC registers' mean arrival as 1.678 ns and the mean over
+the partition's 4,796 ``clk_smp`` registers as 1.848 ns. The clock figures
+read the skew over those registers as 0.396 ns, against sign-off's 0.377 ns.
 
 11.4 Top clocks
 ---------------
@@ -1488,7 +1493,7 @@ pair and its halos with a 200 um column beside it, and the height never below
 the pair with a 200 um channel band under it.
 
 The table gives the parts of the outline. The plan's estimates stand beside
-the values of the layout as built (runs part-layout-3 and top-layout-5).
+the values of the layout as built (runs part-layout-5 and top-layout-7).
 
 ===========================  ================================  =====================================
 part                         plan                              as built
@@ -1561,22 +1566,22 @@ rows at 62% take 0.833 mm2. The two walk SRAMs with their 5 um halos block
 10 SRAMs.
 
 As built, the partition's core is 1,053.12 x 982.80 um, 1.035 mm2 (run
-part-layout-3). The floorplan check (``make fp-check``) reads 62.74% of its
-rows in cells at the start of placement, 516,716 um2 over 823,538 um2, within
-the 60 to 64% that it allows. At sign-off 72.6% of the core is in cells and
+part-layout-5). The floorplan check (``make fp-check``) reads 62.74% of its
+rows in cells at the start of placement, 516,718 um2 over 823,538 um2, within
+the 60 to 64% that it allows. At sign-off 72.5% of the core is in cells and
 SRAMs. The table gives the cell counts of both levels as sign-off counts them,
 at synthesis and as placed in the routed layout.
 
 ==========================================  ==============  ==============
 figure                                      partition       top's own
 ==========================================  ==============  ==============
-run                                         part-layout-3   top-layout-5
-synthesized cells                           26,460          17,157
-synthesized cells, buffers and ties aside   26,062          16,598
-placed cells                                31,526          25,315
+run                                         part-layout-5   top-layout-7
+synthesized cells                           26,493          17,157
+synthesized cells, buffers and ties aside   26,171          16,598
+placed cells                                31,624          25,703
 ==========================================  ==============  ==============
 
-Sign-off counts 120,846 cells over both levels, 4 x 26,062 + 16,598, buffers
+Sign-off counts 121,282 cells over both levels, 4 x 26,171 + 16,598, buffers
 and ties aside.
 
 12.3 Partition
@@ -1609,7 +1614,7 @@ sit on the north edge over the SRAM pair, from x = 20 um, and the script stops
 if they reach past the pair's east edge. In the column east of the pair the
 ``clk_smp`` pin stands 12 um east of the pair, at the same offset in all four
 partitions, so that the trunk drops to the same point of each. In run
-part-layout-3 the pair's east edge is at x = 798.88 um and the pin at
+part-layout-5 the pair's east edge is at x = 798.88 um and the pin at
 x = 811.20 um. ``rst_smp_n``
 and ``sync_in`` stand 11.52 um east of the clock pin, and the event pins
 (``evt_valid``, ``evt_ready``, ``evt_data``, ``evt_horizon``, 107 pins) follow
@@ -1735,11 +1740,11 @@ the SRAMs' Metal4 supply pins are crossed by Metal5 straps every 20 um.
 
 A strap fed from both ends, with its current I drawn evenly along it, drops
 I x R / 8 at its middle, where R is its end-to-end resistance. Over the
-4,440.96 um between its feed points (run top-layout-5) a strap has
+4,440.96 um between its feed points (run top-layout-7) a strap has
 R = 0.0145 x 4,440.96 / 4 = 16.1 ohm (estimate). The top's share of 12 mV then
-allows up to 12 mV x 8 / 16.1 ohm = 6.0 mA a strap. The block takes 62.9 mW
-for the top bench's workload at the typical corner (run top-layout-5), that is
-52.4 mA at 1.2 V, or 1.6 mA on each of the 32 VDD straps if it is shared
+allows up to 12 mV x 8 / 16.1 ohm = 6.0 mA a strap. The block takes 62.6 mW
+for the top bench's workload at the typical corner (run top-layout-7), that is
+52.2 mA at 1.2 V, or 1.6 mA on each of the 32 VDD straps if it is shared
 evenly.
 
 The partition takes the larger share because its current passes through the
@@ -1750,7 +1755,7 @@ Each level's own check reads its drop against its pins or feed points. A script
 of the project adds the top's worst drop at any partition pin to the
 partition's worst drop and compares the sum with 3%.
 
-The whole sign-off runs of both levels feed each level at the points of
+The release sign-off runs of both levels feed each level at the points of
 section 13.1. The table gives their power for the benches' workloads at the
 typical corner and their worst static drop, and the drop composed over both
 levels by ``make ir-composed`` after both runs.
@@ -1758,18 +1763,18 @@ levels by ``make ir-composed`` after both runs.
 ======================  ========================  ==============  =====
 figure                  value                     run             limit
 ======================  ========================  ==============  =====
-partition power         12.76 mW                  part-layout-3   --
-block power             62.87 mW                  top-layout-5    --
-partition drop, worst   0.036% (0.433 mV, VSS)    part-layout-3   2.0%
-top drop, worst         0.323% (3.88 mV, VSS)     top-layout-5    1.0%
-composed drop, worst    0.244% (u_part2, VSS)     both runs       3.0%
+partition power         12.63 mW                  part-layout-5   --
+block power             62.60 mW                  top-layout-7    --
+partition drop, worst   0.040% (0.483 mV, VSS)    part-layout-5   2.0%
+top drop, worst         0.345% (4.14 mV, VSS)     top-layout-7    1.0%
+composed drop, worst    0.246% (u_part2, VSS)     both runs       3.0%
 ======================  ========================  ==============  =====
 
-The block's power counts each partition at 12.76 mW from the partition
+The block's power counts each partition at 12.63 mW from the partition
 bench's workload, and the event FIFO SRAMs and the top's own cells from the
 top bench's workload. The composed drop adds the top's drop at each
-partition's pins (0.104% to 0.208%) to the partition's own drop (0.035% VDD,
-0.036% VSS).
+partition's pins (0.103% to 0.206%) to the partition's own drop (0.034% VDD,
+0.040% VSS).
 
 13.1 Feed points
 ----------------
@@ -1795,8 +1800,10 @@ unflipped at one height, so their points are the same. The partition's points
 follow the top's layout, and ``make power-sources`` is run again when the
 top's straps or the partitions' placement change.
 
-The feed points of each level on the layout of run top-layout-5 are listed
-below (``make power-sources``).
+The feed points of each level on the layout of run top-layout-7 are listed
+below (``make power-sources``). The headers of the committed points files name
+the DEF and LEF of an earlier layout. ``scripts/power_sources.py`` run on the
+release layout's DEF and LEF gives the same points for both levels.
 
 =========  =========  ====  ====  ========================================================
 level      layer      VDD   VSS   positions (um)
@@ -1811,7 +1818,7 @@ partition  TopMetal1  525   504   each crossing of a TopMetal1 pin with a TopMet
 One VDD piece of TopMetal2, at y = 6.0 um from x = 35.05 to 4,421.75 um,
 reaches neither edge and takes no feed point.
 
-The whole sign-off runs of both levels use these points (section 13).
+The release sign-off runs of both levels use these points (section 13).
 
 14 Test plan
 ============
@@ -1827,7 +1834,7 @@ Their cases come from the reference model's vector generator, which keeps a
 case only when it gives the same events and counts at every free cycle that
 section 5.8 allows. Every event is checked against the latency bound of 105
 cycles wherever ``evt_ready`` is high from its crossing on. The lengths are
-those of the whole sign-off run of run part-layout-3.
+those of the release sign-off run of run part-layout-5.
 
 .. list-table::
    :header-rows: 1
@@ -1901,8 +1908,8 @@ those of the whole sign-off run of run part-layout-3.
      - 327,410
 
 The top bench has the seven runs below. Its lengths are set by plusargs. The
-lengths given, in ``clk_smp`` cycles, are those of the whole sign-off run of
-run top-layout-5, which uses the defaults given in parentheses.
+lengths given, in ``clk_smp`` cycles, are those of the release sign-off run of
+run top-layout-7, which uses the defaults given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -2002,23 +2009,24 @@ The unit benches in ``tests/unit`` check single units at NCH = 8. Each prints
        step: each counted as dropped, no skew or accumulator entry moves; every
        SKEW read address of the 6-bit field, 32 to 63 reading 0
 
-Every run of both benches passes in the whole sign-off runs at NCH = 8: the
-partition's twelve in run part-layout-3 and the top's seven in run
-top-layout-5. The partition's ``workload`` prints
+Every run of both benches passes in the release sign-off runs at NCH = 8: the
+partition's twelve in run part-layout-5 and the top's seven in run
+top-layout-7. The partition's ``workload`` prints
 ``FIGURE accepted_pulse_fraction 1.000000`` (1,248 events from 1,248 pulses),
 and the top's prints ``FIGURE merge_events_per_cycle 1.000``, measured from
 83,266 to 91,008 ns. The longest latencies seen there are 75 cycles at the
 partition port (``registers``) against 105, and 846.8 ns on the link
 (``ring``) against 1.30 us. The long link-order run (``make long-order``, the
-top's ``order`` at 440,000 cycles of traffic at skew 0) passes with 103,509
-events in link-time order and a longest latency of 1,056.2 ns.
+top's ``order`` at 440,000 cycles of traffic at skew 0) passes on the release
+RTL (commit f41db90) with 103,509 events in link-time order and a longest
+latency of 1,056.2 ns.
 
 14.2 Review findings
 --------------------
 
 Each finding of the design review is covered by the runs below, with the
-result of the latest run at NCH = 8. Bench results are those of the whole
-sign-off runs: run part-layout-3 for the partition, run top-layout-5 for the
+result of the latest run at NCH = 8. Bench results are those of the release
+sign-off runs: run part-layout-5 for the partition, run top-layout-7 for the
 top.
 
 ==========  ===================================================  ==================
@@ -2034,7 +2042,7 @@ DR-06       partition ``pulses``, top ``order``, long            pass
 DR-07       partition ``pulses``                                 pass
 DR-08       partition ``pulses``                                 pass
 DR-09       runs part-synth-1 and part-synth-2, cells by class   NCH = 8 chosen
-DR-10       top timing at slow, ``racc`` loop; ``tb_racc``;      loop +0.504 ns;
+DR-10       top timing at slow, ``racc`` loop; ``tb_racc``;      loop +0.574 ns;
             top ``racc``                                         benches pass
 DR-11       partition ``baseline``                               pass
 DR-12       partition ``backpressure``                           pass
@@ -2048,8 +2056,8 @@ DR-19       unit benches ``tpe_part_smoke_tb``, ``tb_mrg``;      pass
             partition bench; top ``workload``
 DR-20       unit bench ``tb_racc``; top ``racc``                 pass
 DR-21       unit bench ``tb_mrg``; top ``order``                 pass
-DR-22       sign-off hold on the ``sync_in`` path, both corners  +0.194 ns fast,
-                                                                 +0.765 ns slow
+DR-22       sign-off hold on the ``sync_in`` path, both corners  +0.140 ns fast,
+                                                                 +0.540 ns slow
 ==========  ===================================================  ==================
 
 The design review gives each finding's failing case and fix, and the detail of
@@ -2071,58 +2079,68 @@ skews, the forwarded clocks' offset, the gated share, the drop summed over
 both levels, flat timing across the hierarchy and utilization. Each of these
 figures names the run that made it.
 
-After both whole sign-off runs, the scan shift simulation of ``make
+After both release sign-off runs, the scan shift simulation of ``make
 own-checks`` passes on every chain: the 4,898 flops of the partition's 7
-chains and the 23,928 flops of the block's 36 chains (runs part-layout-3 and
-top-layout-5).
+chains and the 23,928 flops of the block's 36 chains (runs part-layout-5 and
+top-layout-7).
 
 The partition's abstract carries the antenna gate and diffusion areas of its
 pins, with their partial metal areas, and the router's antenna repair at the
 top reads them. The top also places an antenna diode beside each partition
 input that the strip reaches and beside each gate that a partition output
-drives: 1,382 diodes in run top-layout-5. No run has measured how many of
-these the repair alone would need. ``make
-antenna-strict`` runs the kit's antenna deck with one change: a net counts
-as protected only where a diffusion of more than 0.16 um2 joins it. On the
-GDS of both levels (the top's holds the partitions) it finds 0 items (run
-signoff-clean-1). Its test draws one gate on a 200 um Metal1 wire: it passes
-with a diffusion joined to the wire and fails without.
+drives: 1,391 diodes in run top-layout-7, beside 2 that the router's repair
+adds. No run has measured how many of these the repair alone would need.
+``make antenna-strict`` runs the kit's antenna deck with one change: a net
+counts as protected only where a diffusion of more than 0.16 um2 joins it. On
+the GDS of both levels of the release (runs part-layout-5 and top-layout-7,
+the top's holding the partitions) it finds 0 items. Its test draws one gate on
+a 200 um Metal1 wire: it passes with a diffusion joined to the wire and fails
+without.
 
-``make signoff`` from a clean clone of commit 845db12 rebuilds both levels to
-the same DEF and GDS byte for byte, gives SIGNOFF PASS at both levels with
-the same figures, and passes every own check in 2,352 s (run
-signoff-clean-1).
+``make signoff`` from a clean clone of commit 845db12 rebuilt both levels to
+the same DEF and GDS byte for byte, gave SIGNOFF PASS at both levels with the
+same figures, and passed every own check in 2,352 s (run signoff-clean-1).
+Those were the layouts of runs part-layout-3 and top-layout-5. No run of
+``make signoff`` from a clean clone is recorded for the release inputs.
 
-The whole sign-off runs of both levels at NCH = 8 give SIGNOFF PASS: ``signoff
-run signoff/tpe_part.toml -j 8 --record`` on the layout of run part-layout-3
-and ``signoff run signoff/tpe_top.toml -j 8 --record`` on the layout of run
-top-layout-5, both recorded at commit 18b1111, where each level's
-configuration bounds its die area at the outline of the RTL freeze. The
-runs recorded at 5278002 and on the inputs of b1459fe gave the same figures.
-The table gives their results. Slacks
-are in ns, setup at the slow corner and hold at the fast one.
+The release sign-off runs of both levels at NCH = 8 give SIGNOFF PASS:
+``signoff run signoff/tpe_part.toml --release -j 8`` on the layout of run
+part-layout-5 and ``signoff run signoff/tpe_top.toml --release -j 8`` on the
+layout of run top-layout-7. Each follows a run with ``--record`` on the same
+layout, which also gave SIGNOFF PASS and recorded the figures at commit
+49c9e21 (partition) and 7a17734 (top). Each level's configuration bounds its
+die area at the outline of the RTL freeze. The table gives the release runs'
+results. Slacks are in ns, setup at the slow corner and hold at the fast one.
 
 ==================================  ===============  ===============
 figure                              partition        top
 ==================================  ===============  ===============
-run                                 part-layout-3    top-layout-5
-checks passed                       29               30
-setup, ``func``                     +0.321           +0.208
-hold, ``func``                      +0.052           +0.068
-setup, ``shift``                    +4.168           +2.380
-hold, ``shift``                     +0.030           +0.068
+run                                 part-layout-5    top-layout-7
+checks passed                       30               31
+setup, ``func``                     +0.289           +0.190
+hold, ``func``                      +0.044           +0.076
+setup, ``shift``                    +3.968           +2.412
+hold, ``shift``                     +0.044           +0.076
 lines and branches covered          100%, 100%       99.5%, 99.4%
 mutants killed, all                 28 of 30         28 of 30
 mutants killed, control             20 of 20         19 of 20
 DRC and router violations           0, 0             0, 0
 ==================================  ===============  ===============
 
-The partition's worst hold in ``shift`` runs from ``adc_data[37]`` to
-``g_chan[3].u_chan.u_cap.x[7]``, where the ADC data change at the mean clock
-arrival with no minimum delay. The top's worst setup in ``func`` runs from
-``scan_in[34]`` to ``u_part3/scan_in[5]``. The top's coverage misses the 16-bit saturation of
-the lost and timeout counters in ``tpe_chan_regs`` (lines 169 and 181), which
-the partition bench's ``registers`` run reaches.
+The release runs' DRC ran the kit's deck of 590 rules without the kit's extra
+rules, which the sign-off command leaves out of a release of over 10,000
+cells, and did not check density. The SRAMs are black boxes in it, and so is
+the partition in the top's run, which its own run checks.
+
+The partition's worst hold in both modes runs from ``u_walk.g_ram[1].wen_q``
+to the write enable of its walk SRAM at the fast corner. Its ADC port
+registers hold with 0.078 ns in ``shift`` at the fast corner (``adc_data[75]``
+to ``g_chan[7].u_chan.u_cap.x[5]``), where the ADC data change at the mean
+clock arrival with no minimum delay. The top's worst setup in ``func`` runs
+from ``u_efifo.g_free_sync[7].u_sync.q`` to ``u_regs.cfg_rdata[7]``. The top's
+coverage misses the 16-bit saturation of the lost and timeout counters in
+``tpe_chan_regs`` (lines 169 and 181), which the partition bench's
+``registers`` run reaches.
 
 The mutants that survive in the two runs are these:
 
@@ -2147,23 +2165,27 @@ The mutants that survive in the two runs are these:
 The survivor of the earlier top run at ``take_new`` in ``tpe_sq`` (entry 11
 of partition 3's sorting queue) is caught by ``link_stall``'s preset case.
 
-The flow's final timing report of the top equals sign-off's slack. The
-partition's flow reads setup +0.274 ns and hold +0.046 ns against sign-off's
-+0.321 ns and +0.052 ns, and the layout tool's own reading of the top after
-its routed repair is +0.324 ns and +0.087 ns.
+The flow's final timing report of the top equals sign-off's slack in
+``func`` (setup +0.190 ns at slow, hold +0.076 ns at fast). The partition's
+flow reads setup +0.216 ns and hold +0.050 ns against sign-off's +0.289 ns and
++0.044 ns.
 
-Flat timing across both levels (``make flat-timing`` after both runs) reads
-the final netlists of both levels with the wires that sign-off extracted. The
-table gives its worst slacks in ns. Sign-off does not judge flat timing.
+Flat timing across both levels (``make flat-timing`` after both release
+runs) reads the final netlists of both levels with the wires that sign-off
+extracted, ahead of the constraints. The table gives its worst slacks in ns.
+Sign-off does not judge flat timing.
 
 ==========  ==============  ==============
 mode        setup (slow)    hold (fast)
 ==========  ==============  ==============
-``func``    +0.080          +0.039
-``shift``   +2.381          +0.039
+``func``    +0.190          +0.044
+``shift``   +2.411          +0.044
 ==========  ==============  ==============
 
-The worst flat setup in ``func`` runs from a scan input to
-``u_part3/u_horizon.evt_horizon[9]``, and the worst flat hold ends at the ring
-node's ``u_ring.acc_write``. In ``shift``, recovery from ``rst_n`` through the
-synchronisers' bypass meets its 25 ns bound with 3.652 ns to spare.
+The worst flat setup in ``func`` ends at ``u_regs.cfg_rdata[7]``, the
+endpoint and slack of the top's sign-off. The worst flat hold in both modes
+ends at the write enable of ``u_part0``'s second walk SRAM. In ``shift``,
+recovery from ``rst_n`` through the synchronisers' bypass meets its 25 ns
+bound with 3.120 ns to spare at the slow corner, at ``u_part3``'s counter
+registers (a session of ``scripts/timing/load.tcl`` on the same flat inputs
+with ``report_checks -through rst_n``).

@@ -63,26 +63,30 @@ $(eval $(call view,reports/gate_share.txt,$(BUILD)/scripts/gate_share.txt))
 $(eval $(call view,reports/word_formats.csv,$(BUILD)/scripts/word_formats.csv))
 $(eval $(call view,reports/readback.txt,$(BUILD)/scripts/readback.txt))
 
-# The views read back as the chip reads them: each level's abstract, slow
-# Liberty and routed netlist in one timing session, then the same with one
-# pin taken out of the abstract, which must fail
-READBACK_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/views/$(level)_slow.lib $(BUILD)/$(level)/netlists/$(level).v)
+# The views read back as the chip reads them: each level's abstract, Liberty
+# at one corner and routed netlist in one timing session, at each corner and
+# with each netlist, then the block's with one pin taken out of the abstract,
+# which must fail
+READBACK_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(HANDOFF_LIBS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
+                    $(BUILD)/$(level)/netlists/$(level).v $(BUILD)/$(level)/netlists/$(level)_pg.v)
 
 $(BUILD)/scripts/readback.txt: scripts/handoff_readback.sh scripts/handoff_readback.tcl $(READBACK_INPUTS)
 	@mkdir -p $(@D)/readback
-	@status=0; for level in $(LEVELS); do \
-	   scripts/handoff_readback.sh --report $(@D)/readback/$$level.txt $$level $(BUILD)/$$level/$$level.lef \
-	     $(BUILD)/$$level/views/$${level}_slow.lib $(BUILD)/$$level/netlists/$$level.v || status=1; \
-	 done; test $$status = 0
+	@status=0; for level in $(LEVELS); do for corner in $(HANDOFF_LIBS); do for netlist in $$level $${level}_pg; do \
+	   echo "== $$level, $$corner Liberty, netlist $$netlist.v" > $(@D)/readback/$$level.$$corner.$$netlist.head; \
+	   scripts/handoff_readback.sh --report $(@D)/readback/$$level.$$corner.$$netlist.txt $$level $(BUILD)/$$level/$$level.lef \
+	     $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/netlists/$$netlist.v || status=1; \
+	   cat $(@D)/readback/$$level.$$corner.$$netlist.head $(@D)/readback/$$level.$$corner.$$netlist.txt > $(@D)/readback/$$level.$$corner.$$netlist.out; \
+	 done; done; done; test $$status = 0
 	@awk '/^  PIN scan_en$$/ {skip = 1} !skip {print} /^  END scan_en$$/ {skip = 0}' $(BUILD)/tpe_top/tpe_top.lef > $(@D)/readback/tpe_top_no_scan_en.lef
 	@! grep -q "PIN scan_en" $(@D)/readback/tpe_top_no_scan_en.lef
 	@if scripts/handoff_readback.sh --report $(@D)/readback/tpe_top_no_scan_en.txt tpe_top $(@D)/readback/tpe_top_no_scan_en.lef \
 	     $(BUILD)/tpe_top/views/tpe_top_slow.lib $(BUILD)/tpe_top/netlists/tpe_top.v > /dev/null; then \
 	   echo "readback: FAIL the read-back passed an abstract without scan_en"; exit 1; fi
-	@{ cat $(@D)/readback/tpe_part.txt $(@D)/readback/tpe_top.txt; \
+	@{ cat $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_LIBS),$(foreach netlist,$(level) $(level)_pg,$(@D)/readback/$(level).$(corner).$(netlist).out))); \
 	   echo "The same read-back of tpe_top with PIN scan_en taken out of the abstract, which must fail:"; \
 	   cat $(@D)/readback/tpe_top_no_scan_en.txt; } > $@
-	@echo "readback: PASS both levels; the abstract without scan_en failed as it must"
+	@echo "readback: PASS both levels, three corners, both netlists; the abstract without scan_en failed as it must"
 
 $(BUILD)/scripts/word_formats.csv: doc/specification.rst scripts/word_formats.py
 	@mkdir -p $(@D)

@@ -9,6 +9,10 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/part/unit}
 which=${1:-all}
+case $which in
+  sim4|verilator|all) ;;
+  *) echo "usage: $0 [sim4|verilator|all]"; exit 2 ;;
+esac
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=$root/rtl

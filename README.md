@@ -13,109 +13,113 @@ The partition alone is in `reports/tpe_part/tpe_part_layout.png`.
 ## Targets and results
 
 The table holds the requirements' targets (slow corner 1.08 V 125 C with 5% OCV; hold at the fast corner too)
-against the measured results at NCH = 8. Partition timing comes from its whole sign-off run recorded at commit
-18b1111 on the layout of run part-layout-3 (`signoff run signoff/tpe_part.toml -j 8 --record`, SIGNOFF PASS;
-`reports/tpe_part/signoff.txt`). Top timing comes from the whole sign-off run recorded at commit 18b1111 on the layout
-of run top-layout-5 (`signoff run signoff/tpe_top.toml -j 8 --record`, SIGNOFF PASS; `reports/tpe_top/`). The
-runs recorded at 5278002 (partition) and on the inputs of b1459fe (top) gave the same figures. Clock
-figures, flat timing and the composed drop come from `make own-checks` after those two runs: the flat netlists of
-both levels with the whole runs' extracted wires, slow corner, register clock pins of clk_smp
-(`reports/tpe_top/clock_figures_flat.txt`, `flat_timing.txt`, `ir_composed.txt`). The margin is the limit less the
-measured figure.
+against the measured results of release 1.0 at NCH = 8. Partition and top timing come from the release sign-off runs
+on the layouts of runs part-layout-5 and top-layout-7 (`signoff run signoff/<level>.toml --release -j 8`, SIGNOFF PASS;
+`reports/tpe_part/signoff.txt`, `reports/tpe_top/signoff.txt`, `reports/tpe_top/worst_paths.txt`). Clock figures, flat
+timing, the composed drop and the gated share come from the own checks after those runs: the flat netlists of both
+levels with the release runs' extracted wires, register clock pins of clk_smp (`reports/tpe_top/clock_report.txt`,
+`clock_figures_flat.txt`, `flat_timing.txt`, `ir_composed.txt`, `gate_share.txt`). The margin is the limit less the
+measured figure. Run record: `runs/records/release_1.rst`.
 
 | target | limit | measured | margin | state |
 |---|---|---|---|---|
-| clk_smp at 155 MHz, all modes closed: partition | slack >= 0 | setup +0.321 ns (func, slow), hold +0.052 ns (func, fast); shift setup +4.168 ns, hold +0.030 ns (fast) | 0.030 ns | met |
-| clk_smp at 155 MHz, all modes closed: top | slack >= 0 | setup +0.208 ns (func, slow), hold +0.068 ns (fast); shift setup +2.380 ns | 0.068 ns | met |
-| clk_smp at 155 MHz, flat across both levels | slack >= 0 | setup +0.080 ns (func, slow), hold +0.039 ns (fast); shift setup +2.381 ns, recovery through `rst_n` +3.652 ns | 0.039 ns | met |
-| insertion delay, clock pin to any sink | <= 5.1 ns | 3.861 ns (flat) | 1.239 ns | met |
-| trunk latency to each partition clock pin | <= 2.4 ns | 1.834 to 1.870 ns | 0.530 ns | met |
-| trunk latencies of the four partitions | within 0.1 ns | 0.035 ns | 0.065 ns | met |
-| skew inside a partition | <= 0.5 ns | 0.296 ns (each of u_part0 to u_part3, flat); sign-off's clock_skew_ns 0.282 ns | 0.204 ns | met |
-| skew across clk_smp | <= 0.8 ns | 0.620 ns (23,061 registers, 3.241 to 3.861 ns, flat) | 0.180 ns | met |
-| forwarded ADC clock against its ADC port registers | within 0.3 ns | 0.148 to 0.149 ns (flat, slow) | 0.151 ns | met |
-| partition utilization at the start of placement | 62% | 62.74% (`make fp-check`); 72.6% of the core in cells and SRAMs at sign-off | -- | met |
+| clk_smp at 155 MHz, all modes closed: partition | slack >= 0 | setup +0.289 ns (func, slow), hold +0.044 ns (func and shift, fast); shift setup +3.968 ns | 0.044 ns | met |
+| clk_smp at 155 MHz, all modes closed: top | slack >= 0 | setup +0.190 ns (func, slow), hold +0.076 ns (fast); shift setup +2.412 ns, recovery +0.495 ns (func, slow) | 0.076 ns | met |
+| clk_smp at 155 MHz, flat across both levels | slack >= 0 | setup +0.190 ns (func, slow), hold +0.044 ns (fast); shift setup +2.411 ns, shift hold +0.215 ns (slow) | 0.044 ns | met |
+| insertion delay, clock pin to any sink | <= 5.1 ns | 3.888 ns (flat); earliest sink 3.270 ns | 1.212 ns | met |
+| trunk latency to each partition clock pin | <= 2.4 ns | 1.845 to 1.874 ns | 0.526 ns | met |
+| trunk latencies of the four partitions | within 0.1 ns | 0.029 ns | 0.071 ns | met |
+| skew inside a partition | <= 0.5 ns | 0.396 ns (each of u_part0 to u_part3, flat); sign-off's clock_skew_ns 0.377 ns | 0.104 ns | met |
+| skew across clk_smp | <= 0.8 ns | 0.618 ns (23,061 registers, 3.270 to 3.888 ns, flat) | 0.182 ns | met |
+| forwarded ADC clock against its ADC port registers | within 0.3 ns | 0.123 to 0.126 ns (flat, slow) | 0.174 ns | met |
+| partition utilization at the start of placement | 62% | 62.74% (`make fp-check`); 72.5% of the core in cells and SRAMs at sign-off | -- | met |
 | clk_smp flops behind a regional or local gate | >= 55% | 91.3% (21,049 of 23,061, `make gate-share`) | 36.3 points | met |
-| gate enables at both corners, no exception | met | 1,152 of 1,152 met flat (setup +0.511 ns slow, hold +0.308 ns fast), no exception names an enable | 0.308 ns | met |
-| static IR drop per rail | <= 3% | 0.244% composed at worst (top 0.208% at the pins of u_part2 plus partition 0.036%), both levels fed at their stated feed points; top alone 0.323% | 2.756 points | met |
-| accepted pulse fraction, every channel every 128 cycles | 1.0 | 1.0 (partition bench, run workload: 1,248 events from 1,248 pulses) | -- | met |
+| gate enables at both corners, no exception | met | 1,152 of 1,152 met flat (setup +0.503 ns slow, hold +0.298 ns fast), no exception names an enable | 0.298 ns | met |
+| static IR drop per rail | <= 3% | 0.246% composed at worst (top 0.206% at the pins of u_part2 plus partition 0.040%), both levels fed at their stated feed points; top alone 0.345% | 2.754 points | met |
+| accepted pulse fraction, every channel every 128 cycles | 1.0 | 1.0 (partition bench, run workload) | -- | met |
 | merger events per cycle | 1.0 | 1.0 (top bench, run workload) | -- | met |
 
-Size, as measured: the partition has 26,408 synthesized cells (corrected estimate 27,000) and 4,898 registers; the
-top's own logic 17,157 cells (estimate 16,500); the block 120,846 cells over both levels (sign-off's
+Size, as measured: the partition has 26,493 synthesized cells (corrected estimate 27,000) and 4,898 registers; the
+top's own logic 17,157 cells (estimate 16,500); the block 121,282 cells over both levels (sign-off's
 all_levels_cells) and 10 SRAMs, against the estimate of about 130,000 cells (run part-synth-2). The partition is
 1,062.72 x 990.36 um (1.05 mm2), the block 4,450.56 x 1,281.42 um (5.70 mm2, 3.47:1) against the estimates of
 about 5.7 mm2 and 3.5:1. The top's strip is 264.6 um tall.
 
 ## Status
 
-RTL freeze: commit e7fb2b3, the last RTL change. Both benches pass on it and both levels have routed on it; later
-commits change benches, constraints, flow, scripts and documents only.
+Release 1.0 is the commit whose message starts with "Release 1.0". It holds the RTL of commit f41db90 and the flow of commit 64684a8, and the
+README, runs and reports of the release. RTL freeze was commit e7fb2b3; f41db90 changed one thing after it, named in its
+commit: a ring write to CH_LOST or CH_TMO keeps the increments of its own cycle, as the specification's section 5.8
+and the interface specification's special cases state. The frozen RTL let the clear win; the channel unit bench's
+same-cycle cases failed on it and pass now.
 
-Closed:
+Signed off:
 
-- `tpe_part` is signed off at NCH = 8: the whole run recorded at commit 18b1111 gives SIGNOFF PASS, 29 checks, with
-  DRC (main and extra rules) and LVS clean, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20.
-- `tpe_top` is signed off at NCH = 8: the whole run recorded at commit 18b1111 gives SIGNOFF PASS, 30 checks,
-  with levels, DRC, LVS, gate simulation, equivalence, crossings, power and drop among them; coverage 99.5% of lines
-  and 99.4% of branches, mutants 28 of 30 and 19 of 20.
-- The outline at RTL freeze is a goal of the locked limits at each level (`signoff/tpe_part.limits.toml`,
-  `signoff/tpe_top.limits.toml`): die_area_um2 at most 1,052,476 um2 for the partition and 5,703,037 um2 for the
-  block. Both whole runs at 18b1111 pass it, where each level's own configuration carried the same bound.
-- `make signoff` from a clean clone of commit 845db12 passes end to end in 2,352 s (run signoff-clean-1): it rebuilds
-  both levels to DEF and GDS equal byte for byte to the signed-off ones, both whole sign-off runs give SIGNOFF PASS
-  with the same figures item for item, and every own script that it runs passes.
-- The own scripts that `make signoff` runs all pass after those runs: floorplan and scan targets, scan flush of the
-  7 partition chains and the 36 block chains, clock figures, gate share, composed drop and flat timing.
-- Antenna ratios across the partition edges: the partition's abstract carries no antenna values, so the top places
-  1,382 diodes at the partitions' edges. `make antenna-strict` runs the kit's antenna deck with protection counted
-  only by a joined diffusion over 0.16 um2, on the GDS of both levels (the top's holds the partitions): 0 items at
-  both levels (run signoff-clean-1, script of commit fa3281e, `reports/tpe_top/antenna_strict.txt`). Sign-off's own
-  antenna check passes at both levels too.
-- The flow's final timing of the top equals sign-off's: one extraction (OpenRCX on the kit's rules, corner scaling
-  1.12 and 0.88) and the same port references, in the report session of each mode and corner. The layout tool's own
-  reading after the top's routed repair is 0.116 ns (setup) and 0.019 ns (hold) looser; the partition's flow reads
-  setup 0.047 ns and hold 0.006 ns tighter than sign-off (records part-layout-3 and top-layout-5).
-- No delay cell stands after a partition's input port: sign-off read the worst input-port hold at +0.062 ns without
-  them (run part-layout-3). The top keeps one after each `ring_in` port buffer for the flat check's margin: without
-  them sign-off reads +0.117 ns and flat timing +0.009 ns of hold there (run top-layout-5).
-- Both levels are fed at feed points that the specification states (section 13.1): the top at both ends of each
-  TopMetal2 strap, the partition where the top's straps cross its TopMetal1 pins (`make power-sources`).
-- The final routed netlists of both levels are proved equal to the RTL in CI (`make part-equiv-final
-  top-equiv-final`). The top bench's link-order run at full length passes 10^5 random events (`make long-order`).
-- Design review findings DR-01 to DR-22 each have a run or test; their results stand in `doc/design_review.rst`.
-- `.ci/run` on a clean clone of commit 99d9ba1, empty HOME: 19 passed, 0 failed in 1,038 s. The partition and top
-  DEFs that it built equal those of the signed-off runs byte for byte.
+- `tpe_part` (run part-layout-5): `signoff run signoff/tpe_part.toml --release -j 8` gives SIGNOFF PASS, 30 checks,
+  with DRC and LVS clean, coverage 100% of lines and branches, mutants 28 of 30 and 20 of 20.
+- `tpe_top` (run top-layout-7): `signoff run signoff/tpe_top.toml --release -j 8` gives SIGNOFF PASS, 31 checks, with
+  levels, DRC, LVS, gate simulation, equivalence, crossings, power and drop among them; coverage 99.5% of lines and
+  99.4% of branches, mutants 28 of 30 and 19 of 20.
+- Each release run follows a run with `--record` on the same layout, whose figures stand in `runs/signoff.csv`.
+  The release runs note that the kit's extra DRC rules were not run (the tool leaves them out of a release of over
+  10,000 cells) and that density was not checked. The record runs' DRC passed in 725 s and 1,525 s; their notes were
+  not kept, since the release runs emptied the same folders.
+- The outline at RTL freeze is a goal of the locked limits (die_area_um2 at most 1,052,476 um2 and 5,703,037 um2);
+  both release runs pass it.
+- The own scripts all pass after the release runs (`make fp-check scan-flush clock-report ir-composed flat-timing
+  gate-share antenna-strict`): floorplan and scan targets, scan flush of the 7 partition chains and the 36 block
+  chains, clock figures at three corners, composed drop, flat timing in both modes, gated share, and 0 antenna items
+  on both GDS with protection counted only by a joined diffusion over 0.16 um2.
 
-Open:
+Hand-off views: `make handoff` writes under `build/handoff/` the block's GDS with the partitions merged, its LEF
+abstract (pins, TopMetal2 supply pins, obstructions, gate and diffusion antenna areas on every signal pin), its
+Liberty at the slow, typical and fast corners, both levels' routed netlists with and without supply connections,
+their SPEF at three corners and their SDC of both modes as the timer writes them, the clock report at three corners,
+the gate-share report, the word-format table and a read-back of the views, with a manifest. The manifest fails on a
+missing or empty view, on a sign-off run that is not PASS, and on a layout other than the one that sign-off judged.
+`make signoff` ends with it. The integration notes (`doc/integration.rst`) list each file and give the pin table, the
+clock latencies for the chip's clock plan, the drivers and loads that the timing assumed, the keep-out, the antenna
+areas and the scan test protocol.
 
-- `top_centre_placement` (a row of `signoff/pending`): the merger, skew table and accumulator are not at the strip's
-  centre. Two regions there were tried at NCH = 8: registers alone left their logic far off, and registers with their
-  own logic overflowed global routing by 57,369 tracks (run top-layout-4). The top meets timing without a region.
-- `flow_gate/tpe_top/sdc/read/shift` (a row of `signoff/pending`): reading the shift constraints at the top, the
-  layout tool warns that the partition views cannot tell that `rst_n` and `rst_smp_n` switch together. Sign-off's sdc
-  check reads the constraints clean.
+Open, in `signoff/pending` (each row is true on the release layouts):
+
+- `top_centre_placement`: the merger, skew table and accumulator are not at the strip's centre (x = 2,226 um). Their
+  registers stand at x = 2,327 to 2,973 um, 460 to 2,780 um and 1,032 to 1,541 um (10th to 90th percentile,
+  `make unit-spread`), and their endpoints meet setup by 0.436 ns or more. Three attempts to hold them at the centre
+  failed (fences at NCH = 16, a region for their registers alone, a region with their own logic; runs top-layout-2
+  and top-layout-4).
+- `flow_gate/tpe_top/sdc/read/shift`: reading the shift constraints at the top, the layout tool warns that the
+  partition views cannot tell that `rst_n` and `rst_smp_n` switch together. Sign-off's sdc check reads them clean.
 
 Weaknesses that fail no check:
 
-- Hold margins are small: +0.030 ns on the partition's ADC inputs in scan shift at the fast corner, and +0.039 ns
-  flat at the ring node's scan input.
-- Mutant survivors: 2 in the partition's draw (one argued equivalent, one inside the response bound) and 3 in the
-  top's (two shift timing inside a stated bound, one is argued equivalent at the block's ports); each is listed with
-  its reason in the specification's test section.
-- `make antenna-strict` is not a CI step (about 20 minutes at 8 threads); `make signoff` runs it, and CI runs its
-  test on a drawn gate.
-- The scan repeater chains in the strip still route with vertical runs of up to 250 um (90% of their nets under
-  72 um); the scan paths to partition 3 meet with +0.208 ns.
+- Hold margins are small: +0.044 ns at the partition's walk SRAM write enable (fast corner, both modes) and
+  +0.076 ns at the event FIFO's data pins in the top (fast).
+- The block's Liberty views are of the functional mode only; `scan_en` and `test_mode` have no arcs. They count port
+  timing from the clock at the block's pin, while the block's budgets count from its registers' clock arrival; the
+  integration notes (section 6.2) give the differences against flat timing.
+- `sync_in` has little antenna headroom on TopMetal1 (the abstract's ANTENNAMAXAREACAR is 197.6 against the kit's
+  200); the chip's router must add a diode there if its own wire on that net reaches the limit. The next pins are
+  `ring_in[25]` and `ring_in[19]` at 144.2 and 142.2 on Metal4.
+- The block draws no metal fill, and sign-off did not check density; the chip's fill over the merged GDS must meet
+  the kit's density rules (TopMetal2 holds 20% from the supply straps alone).
+- The top keeps 1,391 antenna diodes at the partitions' edges beside the router's own repair; no run has measured how
+  many the repair alone would need.
+- Mutant survivors: 2 in the partition's draw and 3 in the top's, each with its reason in the specification's test
+  section.
+- `make antenna-strict` is not a CI step (about 20 minutes); `make signoff` runs it, and CI runs its test.
+- The scan outputs from partition 3 are the top's worst output paths, +0.501 ns in the functional mode at the slow
+  corner. The scan repeater chains in the strip routed with vertical runs of up to 250 um in run top-layout-5; the
+  release layout was not measured for them.
 
 ## Build and test
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, unit benches, own-check tests, both benches, both levels through detailed routing to GDS, early sign-off of both placed levels, final netlists proved equal to the RTL, the gate on the flow's final checks, floorplan and scan check, gate share, coverage and mutants of both levels, the long link-order run; a summary line `N passed, M failed` closes it (about 17 minutes here) |
+| `make ci` | the test command: lock, model tests, unit benches, own-check tests, both benches, both levels through detailed routing to GDS, early sign-off of both placed levels, final netlists proved equal to the RTL, the gate on the flow's final checks, floorplan and scan check, gate share, coverage and mutants of both levels, the long link-order run; a summary line `N passed, M failed` closes it (about 20 minutes here) |
 | `make` | both levels through routing to GDS, with the partition's views |
-| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of each level, the own checks, gate share and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff/` |
+| `make signoff` | both levels rebuilt to GDS, the whole sign-off run of each level, the own checks and the hand-off views |
+| `make handoff` | the hand-off views under `build/handoff/` from the last whole sign-off run of each level, with the reports and the manifest (integration notes, section 6) |
 | `make part-place`, `make top-final` | one level to a stage; every stage is named in `flow/flow.mk` |
 | `make own-checks` | the own figures of `scripts/`: floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing, antenna ratios over both GDS with hierarchy crossings |
 | `make unit`, `make long-order` | the unit benches; the top bench's link-order run with 10^5 events |
