@@ -2100,8 +2100,11 @@ without.
 ``make signoff`` from a clean clone of commit 845db12 rebuilt both levels to
 the same DEF and GDS byte for byte, gave SIGNOFF PASS at both levels with the
 same figures, and passed every own check in 2,352 s (run signoff-clean-1).
-Those were the layouts of runs part-layout-3 and top-layout-5. No run of
-``make signoff`` from a clean clone is recorded for the release inputs.
+Those were the layouts of runs part-layout-3 and top-layout-5. ``make
+signoff`` from a clean clone of release 1.0 (commit e69acb2) rebuilt the DEF
+and GDS of runs part-layout-5 and top-layout-7 byte for byte, gave SIGNOFF
+PASS at both levels with the release runs' figures, passed every own check
+and built the hand-off views in 3,673 s (run signoff-clean-2).
 
 The release sign-off runs of both levels at NCH = 8 give SIGNOFF PASS:
 ``signoff run signoff/tpe_part.toml --release -j 8`` on the layout of run

@@ -167,6 +167,15 @@ are at NCH = 8.
      - 0 (666 over derated)
      - 0 / deck 0
      - 5.70
+   * - signoff-clean-2
+     - e69acb2
+     - make signoff
+     - 0.190
+     - 0.000
+     - 0.076
+     - 0 (666 over derated)
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -187,3 +196,4 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `signoff-clean-1 <records/signoff_clean_1.rst>`_: ``make signoff`` from a clean clone, and the strict antenna check on its GDS.
 - `part-layout-4 <records/part_layout_4.rst>`_: the counter fix, and the ADC edge's tap that took the partition skew to 0.495 ns.
 - `release-1 <records/release_1.rst>`_: runs part-layout-5 and top-layout-7, the release sign-off runs of both levels, the own checks and the hand-off views.
+- `signoff-clean-2 <records/signoff_clean_2.rst>`_: ``make signoff`` from a clean clone of release 1.0.

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 part-layout-4: the counter fix and the ADC edge's lead
-=====================================================
+======================================================
 
 Run: ``make part-layout top-gds top-final`` with the flow of commit dbb8d9e
 on the RTL of commit f41db90, then ``signoff run signoff/tpe_part.toml

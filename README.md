@@ -47,7 +47,7 @@ about 5.7 mm2 and 3.5:1. The top's strip is 264.6 um tall.
 
 ## Status
 
-Release 1.0 is the commit whose message starts with "Release 1.0". It holds the RTL of commit f41db90 and the flow of commit 64684a8, and the
+Release 1.0 is commit e69acb2, whose message starts with "Release 1.0". It holds the RTL of commit f41db90 and the flow of commit 64684a8, and the
 README, runs and reports of the release. RTL freeze was commit e7fb2b3; f41db90 changed one thing after it, named in its
 commit: a ring write to CH_LOST or CH_TMO keeps the increments of its own cycle, as the specification's section 5.8
 and the interface specification's special cases state. The frozen RTL let the clear win; the channel unit bench's
@@ -70,6 +70,12 @@ Signed off:
   gate-share antenna-strict`): floorplan and scan targets, scan flush of the 7 partition chains and the 36 block
   chains, clock figures at three corners, composed drop, flat timing in both modes, gated share, and 0 antenna items
   on both GDS with protection counted only by a joined diffusion over 0.16 um2.
+- `make signoff` from a clean clone of commit e69acb2 passes end to end in 3,673 s (run signoff-clean-2): it rebuilds
+  both levels to DEF and GDS equal byte for byte to the release layouts, both whole sign-off runs give SIGNOFF PASS
+  with the release runs' figures one for one, every own script passes with the figures above, and `make handoff`
+  builds the 28 views with a manifest that names the clean commit.
+- `.ci/run` on a clean clone of commit e69acb2, empty HOME: 19 passed, 0 failed in 1,071 s. The partition and top
+  DEFs that it built equal those of the release layouts byte for byte.
 
 Hand-off views: `make handoff` writes under `build/handoff/` the block's GDS with the partitions merged, its LEF
 abstract (pins, TopMetal2 supply pins, obstructions, gate and diffusion antenna areas on every signal pin), its
@@ -123,6 +129,7 @@ Weaknesses that fail no check:
 | `make part-place`, `make top-final` | one level to a stage; every stage is named in `flow/flow.mk` |
 | `make own-checks` | the own figures of `scripts/`: floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing, antenna ratios over both GDS with hierarchy crossings |
 | `make unit`, `make long-order` | the unit benches; the top bench's link-order run with 10^5 events |
+| `make clock-report`, `make liberty-vs-flat`, `make edge-clearance`, `make pin-table`, `make unit-spread` | the clock figures at three corners; the block's Liberty against flat timing at its ports; distance and keep-out at each die edge; the integration notes' pin table; where the top's centre units stand |
 
 `.ci/run` installs what the build uses and calls `make ci`.
 Results go under `build/`, which is never committed. Each stage saves its database and runs again only when the
