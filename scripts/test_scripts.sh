@@ -348,5 +348,33 @@ expect_fail "edge clearance fails on a layer the kit does not name" "names no Me
 expect_fail "edge clearance fails on a spacing unlike the kit's"  "TM1.b: the table holds 1.64, the kit's TM1_b is 1.5" edge_case rulevalue
 expect_fail "edge clearance fails on an extra rule unlike the kit's" "pSD.b: the table holds 0.31, the kit's deck 0.35" edge_case extrarule
 
+# hand-off manifest: a small folder of views and a sign-off report, as built or with one fault
+manifest_case() {
+  local dir=$scratch/manifest_$1
+  rm -rf "$dir"
+  mkdir -p "$dir/out/lvl" "$dir/build"
+  printf 'layout\n' > "$dir/build/final.def"
+  printf 'view\n' > "$dir/build/lvl.lef"
+  local verdict=PASS
+  [ "$1" = verdict ] && verdict=FAIL
+  printf '{"version": "x", "verdict": "%s", "release": false, "inputs": {"%s": "%s"}}\n' \
+    "$verdict" "$dir/build/final.def" "$(sha256sum "$dir/build/final.def" | cut -c1-64)" > "$dir/report.json"
+  case $1 in
+    empty)    : > "$dir/build/lvl.lef" ;;
+    layout)   printf 'changed\n' > "$dir/build/final.def" ;;
+  esac
+  cp "$dir/build/lvl.lef" "$dir/out/lvl/lvl.lef"
+  [ "$1" = unlisted ] && printf 'stray\n' > "$dir/out/lvl/stray.txt"
+  [ "$1" = missing ] && rm "$dir/out/lvl/lvl.lef"
+  python3 scripts/handoff_manifest.py --dir "$dir/out" --report lvl="$dir/report.json" \
+    --layout lvl="$dir/build/final.def" lvl/lvl.lef="$dir/build/lvl.lef"
+}
+expect      "manifest passes on a listed view from a judged layout" 0 manifest_case good
+expect_fail "manifest fails on a missing view"                     "view lvl/lvl.lef missing" manifest_case missing
+expect_fail "manifest fails on an empty view"                      "view lvl/lvl.lef is empty" manifest_case empty
+expect_fail "manifest fails on a file that is not a listed view"   "lvl/stray.txt in the hand-off folder is not a listed view" manifest_case unlisted
+expect_fail "manifest fails on a sign-off run that is not PASS"    "sign-off verdict FAIL" manifest_case verdict
+expect_fail "manifest fails on a layout other than the judged one" "differs from the file that sign-off judged" manifest_case layout
+
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]
