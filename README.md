@@ -62,8 +62,8 @@ Signed off:
   99.4% of branches, mutants 28 of 30 and 19 of 20.
 - Each release run follows a run with `--record` on the same layout, whose figures stand in `runs/signoff.csv`.
   The release runs note that the kit's extra DRC rules were not run (the tool leaves them out of a release of over
-  10,000 cells) and that density was not checked. The record runs' DRC passed in 725 s and 1,525 s; their notes were
-  not kept, since the release runs emptied the same folders.
+  10,000 cells) and that density was not checked. The plain runs of signoff-clean-2 ran the extra rules (862 rules
+  against 590) and passed at both levels; no run checked density.
 - The outline at RTL freeze is a goal of the locked limits (die_area_um2 at most 1,052,476 um2 and 5,703,037 um2);
   both release runs pass it.
 - The own scripts all pass after the release runs (`make fp-check scan-flush clock-report ir-composed flat-timing
