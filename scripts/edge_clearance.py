@@ -25,7 +25,6 @@ spacing, and a spacing that differs from the kit's deck.
 """
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -33,6 +32,8 @@ import sys
 import xml.etree.ElementTree as ET
 
 import klayout.db as db
+
+from file_hash import sha256
 
 EDGES = ("west", "east", "south", "north")
 RULE_JSON = "drc/rule_decks/sg13g2_tech_default.json"
@@ -254,13 +255,9 @@ def main():
 
     # report
     out = []
-    digest = hashlib.sha256()
-    with open(args.gds, "rb") as handle:
-        for chunk in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(chunk)
     outline = names["prBoundary.boundary"]
     out.append(f"edge_clearance: {args.top} in {args.gds}")
-    out.append(f"GDS sha256:     {digest.hexdigest()}")
+    out.append(f"GDS sha256:     {sha256(args.gds)}")
     out.append(f"Die outline:    prBoundary.boundary ({outline[0]}/{outline[1]}) of {args.top}, "
                f"({um(die.left, dbu)}, {um(die.bottom, dbu)}) to ({um(die.right, dbu)}, {um(die.top, dbu)}) um")
     out.append(f"Layer numbers:  {lyp}, drawing purpose")

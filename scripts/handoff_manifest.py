@@ -14,19 +14,13 @@ a layout other than the one in the build folder.
 """
 
 import argparse
-import hashlib
 import json
 import os
 import subprocess
 import sys
 
+from file_hash import sha256
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def commit_of(root):

@@ -14,11 +14,12 @@ anything is written.
 """
 
 import argparse
-import hashlib
 import os
 import re
 import sys
 import textwrap
+
+from file_hash import sha256
 
 EDGE_ORDER = ("south", "north", "west", "east")
 SUPPLY_USES = ("POWER", "GROUND")
@@ -28,13 +29,6 @@ def fail(message):
     print(f"pin_table: FAIL {message}", file=sys.stderr)
     sys.exit(1)
 
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 # ------------------------------------------------------------------------------

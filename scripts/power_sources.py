@@ -14,10 +14,11 @@ disagreement between copies stops the script before anything is written.
 """
 
 import argparse
-import hashlib
 import os
 import re
 import sys
+
+from file_hash import sha256
 
 TOP_LAYER = "TopMetal2"
 PART_LAYER = "TopMetal1"
@@ -34,13 +35,6 @@ def read_text(path):
     with open(path) as handle:
         return handle.read()
 
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 # ------------------------------------------------------------------------------
