@@ -75,8 +75,9 @@ Signed off:
   with the release runs' figures one for one, every own script passes with the figures above, and `make handoff`
   builds the 28 views with a manifest that names the clean commit.
 - `.ci/run` on a clean clone of commit e69acb2, empty HOME: 19 passed, 0 failed in 1,071 s, and again on commit
-  9df7911 (after the manifest's tests joined scripts-test): 19 passed, 0 failed in 1,150 s. Both built partition and
-  top DEFs equal to those of the release layouts byte for byte. Later commits change only the README.
+  9df7911 (after the manifest's tests joined scripts-test): 19 passed, 0 failed in 1,150 s, and on commit dd135d8
+  (one file-hash helper for four scripts): 19 passed, 0 failed in 1,176 s. Each built partition and top DEFs equal to
+  those of the release layouts byte for byte. Later commits change only the README.
 
 Hand-off views: `make handoff` writes under `build/handoff/` the block's GDS with the partitions merged, its LEF
 abstract (pins, TopMetal2 supply pins, obstructions, gate and diffusion antenna areas on every signal pin), its
