@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include scripts/scripts.mk
+include flow/eco1.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
