@@ -17,7 +17,7 @@
 define equiv_netlist
 	@echo "equivalence: $(1) $(or $(2),synth)"
 	@dir=$$(realpath -m $(BUILD))/$(1)/$(if $(filter final,$(2)),equiv_final,equiv); rm -rf $$dir; mkdir -p $$dir/in; \
-	 $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS_$(1)),--lib $(lib)) \
+	 $(SYNTH_TOOL) ref --top $(call level_of,$(1)) $(foreach lib,$(SYNTH_LIBS_$(1)),--lib $(lib)) \
 	   $(foreach box,$(BLACKBOX_$(1)),--blackbox $(box)) $(foreach port,$(3),--remove-port $(port)) \
 	   -o $$dir/in/ref.v --findings $$dir/in/ref.found $(RTL_$(1)) > $$dir/ref.log 2>&1 \
 	   || { tail -20 $$dir/ref.log; exit 1; }; \
@@ -27,8 +27,8 @@ define equiv_netlist
 	 { echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	   echo "verilog_design1_top: $(1)"; \
-	   echo "verilog_design2_top: $(1)"; \
+	   echo "verilog_design1_top: $(call level_of,$(1))"; \
+	   echo "verilog_design2_top: $(call level_of,$(1))"; \
 	   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS_$(1)),'$(lib)'))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: $$xs"; \

@@ -14,13 +14,17 @@ LAYOUT_TOOL  := laypnr
 # ------------------------------------------------------------------------------
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1)
 
+# The design and flow setup of a level: its own name, or LEVEL_OF_<level>
+# for a level that is another's layout after an ECO
+level_of = $(or $(LEVEL_OF_$(1)),$(1))
+
 # ------------------------------------------------------------------------------
 # Synthesis of level $(1): netlist, reports, stages and hints under build/$(1)
 # ------------------------------------------------------------------------------
 define synth_level
 	@mkdir -p $(BUILD)/$(1)
 	@echo "synthesis: $(1)"
-	@SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) \
+	@SYNTH_TOP=$(call level_of,$(1)) SYNTH_OUT=$(BUILD)/$(1) \
 	 SYNTH_RTL="$(RTL_$(1))" SYNTH_SDC="$(SDC_$(1))" \
 	 SYNTH_LIBS="$(SYNTH_LIBS_$(1))" SYNTH_LEFS="$(SYNTH_LEFS_$(1))" \
 	 SYNTH_BLACKBOX="$(BLACKBOX_$(1))" SYNTH_RESETS="$(RESETS_$(1))" \
@@ -37,7 +41,7 @@ endef
 define layout_step
 	@mkdir -p $(BUILD)/$(1)/reports
 	@echo "layout: $(1) $(2)$(3)"
-	@$(4) FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) \
+	@$(4) FLOW_LEVEL=$(call level_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) \
 	 $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/steps/$(2).tcl \
 	 > $(BUILD)/$(1)/$(2)$(3).log 2>&1 \
 	 || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; exit 1; }
