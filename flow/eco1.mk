@@ -29,3 +29,138 @@ $(ECO1_SRC)/.applied: $(ECO1)/stamps/src
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/.applied
+
+# ------------------------------------------------------------------------------
+# The level: the top's design and flow setup, its sources patched
+# ------------------------------------------------------------------------------
+LEVEL_OF_tpe_top_eco1 := tpe_top
+SDC_tpe_top_eco1         := $(SDC_tpe_top)
+CONSTRAINTS_tpe_top_eco1 := $(CONSTRAINTS_tpe_top)
+SYNTH_LIBS_tpe_top_eco1  := $(SYNTH_LIBS_tpe_top)
+SYNTH_LEFS_tpe_top_eco1  := $(SYNTH_LEFS_tpe_top)
+BLACKBOX_tpe_top_eco1    := $(BLACKBOX_tpe_top)
+RESETS_tpe_top_eco1      := $(RESETS_tpe_top)
+CLOCKS_tpe_top_eco1      := $(CLOCKS_tpe_top)
+GATING_tpe_top_eco1      := $(GATING_tpe_top)
+
+# ------------------------------------------------------------------------------
+# Release 1.0 as signed off (runs part-layout-5 and top-layout-7): the top's
+# final DEF that the ECO starts from, and the partition's views, which the
+# ECO keeps. make rebuilds them from the committed flow; the ECO stops if
+# one differs.
+# ------------------------------------------------------------------------------
+define RELEASE_1_0
+61d1472eff74a1722843a0f30467c967c55c8f92891610b1af3fb33c0c58150f  tpe_part/final.def
+1fe470d95040e315781d4e69c929b1a839a48f316ed3e76e81b96f070b48bbaf  tpe_part/final.gds
+f086f0c50cc29e2d7c7243432259b1d4f8cac94b2d7adfa9cd8d192cf5daf86b  tpe_part/tpe_part.lef
+34a8b6dbc7f2de42eed07f0adaf6ff812cfac9c85b3890ef204175f164acd7d3  tpe_part/views/tpe_part_slow.lib
+9fba583a2c0f9d79bfcd1982a4e8976e509917e1b090c1e55c04444c034daa6e  tpe_part/views/tpe_part_typ.lib
+424c5fb94f0c6708159865de1beba40889b68a5e1e843a00ee6cdc87bb4ac09e  tpe_part/views/tpe_part_fast.lib
+b2ea709714625b6428cd1963260c67f1df20ba9c478fd0badfa47bbe4e86b4d5  tpe_top/final.def
+endef
+export RELEASE_1_0
+
+$(ECO1)/release.ok: $(BUILD)/tpe_top/final.def $(PART)/final.def $(PART)/final.gds $(PART)/tpe_part.lef $(PART_VIEWS)
+	@mkdir -p $(ECO1)
+	@cd $(BUILD) && echo "$$RELEASE_1_0" | sha256sum --quiet --strict -c - \
+	 || { echo "eco1: the rebuilt release 1.0 differs from the one signed off"; exit 1; }
+	@echo "eco1: release 1.0 rebuilt as signed off"
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL with the release settings
+# ------------------------------------------------------------------------------
+$(ECO1)/stamps/synth: $(ECO1_SRC)/.applied FORCE
+	$(call stamp,$(RTL_tpe_top_eco1) $(CONSTRAINTS_tpe_top) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS_tpe_top),$(TOOL_VERSIONS) $(BLACKBOX_tpe_top) $(RESETS_tpe_top) $(GATING_tpe_top))
+
+$(ECO1)/synth.v: $(ECO1)/stamps/synth
+	$(call synth_level,tpe_top_eco1)
+
+$(ECO1)/equiv/pass: $(ECO1)/synth.v
+	$(call equiv_netlist,tpe_top_eco1,synth)
+
+# ------------------------------------------------------------------------------
+# Sign-off's extracted wires of the released top, at each corner
+# ------------------------------------------------------------------------------
+ECO1_SPEF := $(ECO1)/start/parasitics
+
+$(ECO1_SPEF)/slow_1p08V_125C.spef: $(ECO1)/release.ok
+	$(SIGNOFF) run signoff/tpe_top.toml --only parasitics -j 4 --out $(ECO1)/start > $(ECO1)/start.log 2>&1 \
+	 || { tail -20 $(ECO1)/start.log; exit 1; }
+	@test -s $(ECO1_SPEF)/fast_1p32V_m40C.spef
+
+# ------------------------------------------------------------------------------
+# The changed cone: the patched synthesis against the netlist of the released
+# layout, nets matched by function
+# ------------------------------------------------------------------------------
+$(ECO1)/cone.tcl: $(BUILD)/tpe_top/final.v $(ECO1)/synth.v $(PART)/views/tpe_part_slow.lib scripts/eco_cone.py
+	python3 scripts/eco_cone.py --released $(BUILD)/tpe_top/final.v --patched $(ECO1)/synth.v \
+	  --liberty $(CELL_LIB_SLOW) --block-liberty $(PART)/views/tpe_part_slow.lib \
+	  --block-liberty $(KIT_REF)/sg13g2_sram/lib/$(FIFO_SRAM)_slow_1p08V_125C.lib \
+	  --module u_regs. --exhaustive u_xing.held_addr --out $@
+
+# ------------------------------------------------------------------------------
+# The ECO on the released database, one part a session
+# ------------------------------------------------------------------------------
+ECO1_SCRIPT_INPUTS = flow/tpe_top/eco1.tcl flow/tpe_top/eco.tcl flow/tpe_top/route.tcl flow/tpe_top/setup.tcl \
+                     $(FLOW_LIB) $(FLOW_LIB_LATE) $(CONSTRAINTS_tpe_top) $(TOP_PART_FILES)
+
+define eco1_part
+	@echo "layout: tpe_top_eco1 $(1)"
+	@ECO_PART=$(1) ECO_START=$(BUILD)/tpe_top/final.odb ECO_CONE=$(ECO1)/cone.tcl ECO_SPEF=$(ECO1_SPEF) \
+	 FLOW_LEVEL=tpe_top FLOW_BUILD=$(ECO1) \
+	 $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/tpe_top/eco1.tcl > $(ECO1)/eco1_$(1).log 2>&1 \
+	 || { tail -30 $(ECO1)/eco1_$(1).log; exit 1; }
+endef
+
+$(ECO1)/stamps/edit: $(ECO1)/release.ok $(ECO1)/cone.tcl $(ECO1_SPEF)/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(BUILD)/tpe_top/final.odb $(ECO1)/cone.tcl $(ECO1_SPEF)/slow_1p08V_125C.spef $(ECO1_SPEF)/fast_1p32V_m40C.spef $(ECO1_SCRIPT_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO1)/eco_edit.odb: $(ECO1)/stamps/edit
+	$(call eco1_part,edit)
+
+$(ECO1)/stamps/shift: $(ECO1)/eco_edit.odb FORCE
+	$(call stamp,$< $(ECO1_SCRIPT_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO1)/eco_shift.odb: $(ECO1)/stamps/shift
+	$(call eco1_part,shift)
+
+$(ECO1)/stamps/route: $(ECO1)/eco_shift.odb FORCE
+	$(call stamp,$< $(ECO1_SCRIPT_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO1)/final.odb: $(ECO1)/stamps/route
+	$(call eco1_part,route)
+
+$(ECO1)/final.def: $(ECO1)/final.odb
+	@test -f $@
+
+$(ECO1)/final.gds: $(ECO1)/final.odb flow/steps/top_gds.tcl $(TOP_PART_GDS)
+	$(call layout_step,tpe_top_eco1,top_gds,,FLOW_PART_GDS=$(TOP_PART_GDS))
+
+# Extracted timing of the ECO's layout, each mode and corner in a session of
+# its own, as the top's own final timing
+define eco1_report
+$(ECO1)/reports/final_$(1)_summary_$(2).txt: $(ECO1)/final.def flow/steps/top_report.tcl flow/tpe_top/figures.tcl $$(FLOW_LIB) $$(CONSTRAINTS_tpe_top) flow/tpe_top/setup.tcl $$(TOP_PART_FILES)
+	@mkdir -p $(ECO1)/reports
+	@echo "timing: tpe_top_eco1 final $(1) $(2)"
+	@FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_LEVEL=tpe_top FLOW_BUILD=$(ECO1) \
+	 openroad -threads $$(FLOW_THREADS) -no_init -no_splash -exit flow/steps/top_report.tcl \
+	 > $(ECO1)/top_report_$(1)_$(2).log 2>&1 \
+	 || { tail -30 $(ECO1)/top_report_$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call eco1_report,$(mode),$(corner)))))
+
+$(ECO1)/reports/final_%_summary.txt: $(foreach corner,$(TOP_CORNERS),$(ECO1)/reports/final_%_summary_$(corner).txt)
+	cat $^ > $@
+
+# Final netlist, its proof against the patched RTL, and the gate on the final checks
+$(eval $(call final_rules,tpe_top_eco1))
+
+.PHONY: eco1-synth eco1-cone eco1-edit eco1-final eco1-gds eco1-equiv eco1-equiv-final
+eco1-synth:       $(ECO1)/synth.v
+eco1-equiv:       $(ECO1)/equiv/pass
+eco1-cone:        $(ECO1)/cone.tcl
+eco1-edit:        $(ECO1)/eco_edit.odb
+eco1-final:       $(ECO1)/final.odb $(ECO1)/final.gds $(ECO1)/final.v
+eco1-equiv-final: $(ECO1)/equiv_final/pass
