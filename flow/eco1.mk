@@ -27,8 +27,25 @@ $(ECO1_SRC)/.applied: $(ECO1)/stamps/src
 	 done
 	@touch $@
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-model-test eco1-unit bench-tpe_top_eco1 mutants-tpe_top_eco1
 eco1-src: $(ECO1_SRC)/.applied
+
+# The patched model's tests, from the root, so that tests/cases is found
+eco1-model-test: $(ECO1_SRC)/.applied
+	$(PYTHON) -m unittest discover -s $(ECO1_SRC)/model/tests -t $(ECO1_SRC) -q
+
+# The register block's cycle-exact bench, and the patched top bench at
+# three seeds in both simulators
+eco1-unit: $(ECO1_SRC)/.applied
+	tests/eco1/run.sh
+	tests/eco1/bench.sh
+
+# Sign-off's function checks of the patched design
+bench-tpe_top_eco1: $(ECO1_SRC)/.applied
+	$(SIGNOFF) run signoff/tpe_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/bench_tpe_top_eco1
+
+mutants-tpe_top_eco1: $(ECO1_SRC)/.applied
+	$(SIGNOFF) run signoff/tpe_top_eco1.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/covmut_tpe_top_eco1
 
 # ------------------------------------------------------------------------------
 # The level: the top's design and flow setup, its sources patched
@@ -164,3 +181,8 @@ eco1-cone:        $(ECO1)/cone.tcl
 eco1-edit:        $(ECO1)/eco_edit.odb
 eco1-final:       $(ECO1)/final.odb $(ECO1)/final.gds $(ECO1)/final.v
 eco1-equiv-final: $(ECO1)/equiv_final/pass
+
+# The frozen table's exceptions, from the cells that the ECO added and removed
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO1)/final.odb
+	python3 scripts/eco_frozen.py --cells $(ECO1)/reports/eco_cells.txt --out signoff/tpe_top_eco1.frozen.toml

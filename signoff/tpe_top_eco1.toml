@@ -1,7 +1,7 @@
 # =============================================================================
 # tpe_top_eco1.toml  Sign-off configuration of the block after ECO 1
 # =============================================================================
-include = ["signoff/tpe_top_eco1.limits.toml", "signoff/tpe_top_eco1.sources.toml"]
+include = ["signoff/tpe_top_eco1.limits.toml", "signoff/tpe_top_eco1.sources.toml", "signoff/tpe_top_eco1.frozen.toml"]
 design  = "designs/tpe_top_eco1.json"
 
 # The ECO's layout, and the netlist of the patched RTL synthesised with the release settings
@@ -98,3 +98,12 @@ reason = "bits 31:22 of the residual word carry nothing; the interface specifica
 start  = "build/tpe_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 adds FIFO_PEAK to the released top by a script on its database; ports, pins, outline, placement of every start cell and the clock tree stay as signed off"
+
+# The ECO's own goals: at most 300 cells added, and no start cell moved.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -49,6 +49,18 @@ proc release_start_cells {} {
   set ::start_free_nets {}
 }
 
+# Names as the database holds those of the start: brackets escaped, so that
+# the netlist and parasitics written from it name the new objects as the old
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+  return $inst
+}
+
 # A pin onto a net; the clock tree's nets are dont_touch and are opened for it
 proc join_net {iterm net} {
   set touch [$net isDoNotTouch]
@@ -159,14 +171,15 @@ proc reference_net {reference} {
   set values [lrange $reference 1 end]
   switch -- $kind {
     new {
-      set net [$::block findNet [lindex $values 0]]
-      if {$net eq "NULL"} { set net [odb::dbNet_create $::block [lindex $values 0]] }
+      set name [db_name [lindex $values 0]]
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
       return $net
     }
     driver {
       foreach candidate $values {
         lassign $candidate name pin invert
-        set inst [$::block findInst $name]
+        set inst [find_inst $name]
         if {$inst eq "NULL"} continue
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL"} continue
@@ -189,7 +202,7 @@ proc reference_net {reference} {
     }
     pin {
       lassign [lindex $values 0] name pin
-      set net [[[$::block findInst $name] findITerm $pin] getNet]
+      set net [[[find_inst $name] findITerm $pin] getNet]
       if {$net eq "NULL"} { error "eco: $name/$pin has no net" }
       return $net
     }
@@ -280,6 +293,9 @@ if {$part eq "edit"} {
   file mkdir $build/reports
   report_eco_paths start
   write_net_pins $build/eco_start_pins.txt
+  set channel [open $build/eco_start_cells.txt w]
+  foreach inst [$block getInsts] { puts $channel [list [$inst getName] [[$inst getMaster] getName]] }
+  close $channel
   route_layers
   route_over_srams RM_IHPSG13_2P_256x32_c2_bm_bist
   global_route -start_incremental
@@ -308,7 +324,7 @@ if {$part eq "edit"} {
   foreach entry $eco_registers {
     lassign $entry name master pins
     set twin [dict get $scan_twins $master]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] [db_name $name]]
     $inst setLocation $target_x $target_y
     $inst setPlacementStatus PLACED
     lappend added $inst
@@ -317,7 +333,8 @@ if {$part eq "edit"} {
       if {[lindex $reference 0] eq "out"} { set reference [list new [lindex $reference 1]] }
       join_net [$inst findITerm [lindex $pin 0]] [reference_net $reference]
       if {[lindex $pin 0] eq "CLK"} {
-        set neighbour [$block findInst [lindex $reference 1 0]]
+        set clock_twin [lindex $reference 1 0]
+        set neighbour [find_inst $clock_twin]
         join_net [$inst findITerm SCE] [[$neighbour findITerm SCE] getNet]
       }
     }
@@ -326,7 +343,7 @@ if {$part eq "edit"} {
   # gates of the cone
   foreach entry $eco_gates {
     lassign $entry name master pins
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
     $inst setLocation $target_x $target_y
     $inst setPlacementStatus PLACED
     lappend added $inst
@@ -341,7 +358,7 @@ if {$part eq "edit"} {
   set freed {}
   foreach entry $eco_rewired {
     lassign $entry name pin
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[find_inst $name] findITerm $pin]
     lappend freed [$iterm getNet]
     $iterm disconnect
     join_net $iterm [reference_net [lrange $entry 2 end]]
@@ -371,11 +388,44 @@ if {$part eq "edit"} {
   detailed_placement
   check_placement -verbose
 
-  # ---- scan: the new flops join the top chain that passes nearest
+  # ---- clock: each new flop onto the nearest leaf of its neighbour's tap
+  # that has room under the fanout limit of 8, so that the tree keeps its
+  # depth and no leaf drives more than the kit allows
+  set clock_net [[[find_inst $clock_twin] findITerm CLK] getNet]
+  if {![regexp {(_clk_rtap\d+)$} [$clock_net getName] -> tap]} { error "eco: [$clock_net getName] is not a leaf of a tap" }
   set new_flops {}
   foreach inst $added {
     if {[$inst findITerm SCD] ne "NULL"} { lappend new_flops $inst }
   }
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*$tap" [$net getName]]} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [lsearch -exact $new_flops [$iterm getInst]] < 0} { incr sinks }
+    }
+    lappend leaves [list $net [[[$net getFirstOutput] getInst] getLocation] [expr {8 - $sinks}]]
+  }
+  foreach inst $new_flops {
+    lassign [$inst getLocation] x y
+    set pick -1
+    set pick_distance ""
+    for {set i 0} {$i < [llength $leaves]} {incr i} {
+      lassign [lindex $leaves $i] net place room
+      if {$room <= 0} continue
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$pick_distance eq "" || $distance < $pick_distance} { set pick $i; set pick_distance $distance }
+    }
+    if {$pick < 0} { error "eco: no leaf of $tap has room for [$inst getName]" }
+    lassign [lindex $leaves $pick] net place room
+    lset leaves $pick 2 [expr {$room - 1}]
+    set clk [$inst findITerm CLK]
+    $clk disconnect
+    join_net $clk $net
+    puts "eco: [$inst getName] on [$net getName], [expr {$pick_distance / double($dbu)}] um from its buffer"
+  }
+
+  # ---- scan: the new flops join the top chain that passes nearest
   set best ""
   set best_distance ""
   foreach inst [$block getInsts] {
@@ -447,15 +497,6 @@ if {$part eq "edit"} {
   estimate_parasitics -global_routing
   report_eco_paths edit
 
-  # ---- lists for the record and the sign-off configuration
-  set channel [open $build/reports/eco_cells.txt w]
-  puts $channel "added [llength $added]"
-  foreach inst $added { puts $channel "  [$inst getName] [[$inst getMaster] getName]" }
-  puts $channel "removed [llength $removed]"
-  foreach name $removed { puts $channel "  $name" }
-  puts $channel "fill removed [llength $fill_removed]"
-  foreach name $fill_removed { puts $channel "  $name" }
-  close $channel
   write_db $build/eco_edit.odb
 }
 
@@ -528,4 +569,32 @@ if {$part eq "route"} {
   check_placement -verbose
   route_check eco
   write_stage final
+
+  # ---- cells added and removed against the start, for the record and the
+  # sign-off configuration's exceptions
+  set start [dict create]
+  set channel [open $build/eco_start_cells.txt]
+  while {[gets $channel line] >= 0} { dict set start [lindex $line 0] [lindex $line 1] }
+  close $channel
+  set added {}
+  set fill_added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} { dict unset start $name; continue }
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr fill_added; continue }
+    lappend added "$name [[$inst getMaster] getName]"
+  }
+  set removed {}
+  set fill_removed {}
+  dict for {name master} $start {
+    if {[string match sg13g2_fill_* $master]} { lappend fill_removed $name } else { lappend removed "$name $master" }
+  }
+  set channel [open $build/reports/eco_cells.txt w]
+  foreach {title names} [list added $added removed $removed "fill removed" $fill_removed] {
+    puts $channel "$title [llength $names]"
+    foreach name $names { puts $channel "  $name" }
+  }
+  puts $channel "fill added $fill_added"
+  close $channel
+  puts "eco: [llength $added] cells added and [llength $removed] removed against the start; fill [llength $fill_removed] taken out, $fill_added laid"
 }
