@@ -13,7 +13,7 @@ include flow/eco1.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci lock model-test unit long-order scripts-test bench mutants early gate-share signoff
+.PHONY: all ci lock model-test unit long-order scripts-test bench mutants early gate-share signoff signoff-1.0
 .PHONY: $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level))
 
 # ------------------------------------------------------------------------------
@@ -22,13 +22,20 @@ include flow/handoff.mk
 all: part-layout top-gds
 
 # ------------------------------------------------------------------------------
-# Sign-off: every level rebuilt to GDS, the whole sign-off run of each level,
-# the partition first, then the project's own checks and the hand-off views
+# Sign-off: both levels of release 1.0 rebuilt to GDS and ECO 1 built on the
+# released top, the whole sign-off run of the partition and of the ECO's
+# layout, then the project's own checks and the hand-off views of the ECO.
+# signoff-1.0 signs off the released top in the same way.
 # ------------------------------------------------------------------------------
-signoff: part-layout top-gds
+signoff: part-layout top-gds eco1-final
+	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tpe_top_eco1.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks handoff TOP_LEVEL=tpe_top_eco1
+
+signoff-1.0: part-layout top-gds
 	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks handoff
+	$(MAKE) --no-print-directory own-checks handoff TOP_LEVEL=tpe_top
 
 # ------------------------------------------------------------------------------
 # Continuous integration: every step runs, cheap ones first, and a step is
@@ -37,10 +44,12 @@ signoff: part-layout top-gds
 # ------------------------------------------------------------------------------
 CI_LOGS  := $(BUILD)/ci
 CI_STEPS := lock model-test unit scripts-test bench-tpe_part bench-tpe_top \
+            eco1-src eco1-model-test:eco1-src eco1-unit:eco1-src bench-tpe_top_eco1:eco1-src \
             part-layout early-tpe_part:part-layout part-equiv-final:part-layout tpe_part-gate:part-layout \
             top-final:part-layout early-tpe_top:top-final top-equiv-final:top-final tpe_top-gate:top-final \
             fp-check:top-final gate-share:top-final \
-            mutants-tpe_part mutants-tpe_top long-order
+            eco1-final:top-final,eco1-src eco1-equiv-final:eco1-final tpe_top_eco1-gate:eco1-final \
+            mutants-tpe_part mutants-tpe_top mutants-tpe_top_eco1:eco1-src long-order
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log; \
@@ -104,7 +113,17 @@ early-tpe_top:  $(BUILD)/tpe_top/place.def
 $(foreach level,$(LEVELS),early-$(level)):
 	$(SIGNOFF) run signoff/$(@:early-%=%).toml --early $< --out $(BUILD)/signoff/early_$(@:early-%=%)
 
-# the block: the top's netlist with the partition's netlist behind each of its four instances
-gate-share: $(BUILD)/tpe_part/synth.v $(BUILD)/tpe_top/synth.v
-	@mkdir -p $(BUILD)/scripts
-	scripts/gate_share.sh tpe_top $(BUILD)/tpe_top/synth.v $(BUILD)/tpe_part/synth.v | tee $(BUILD)/scripts/gate_share.txt
+# The block: the top's netlist with the partition's netlist behind each of
+# its four instances. The report keeps the figures alone and the log keeps
+# the tool's own lines; a failed count leaves no report for the hand-off. An
+# ECO's added flops are counted again on lines of their own.
+GATE_SHARE_FLOPS_tpe_top_eco1 := u_regs.fill_copy u_regs.fifo_peak
+
+gate-share: $(BUILD)/tpe_part/synth.v $(BUILD)/$(TOP_LEVEL)/synth.v
+	@mkdir -p $(SCRIPTS_TOP)
+	@echo "gate share: $(TOP_LEVEL), $(BUILD)/$(TOP_LEVEL)/synth.v with $(BUILD)/tpe_part/synth.v"
+	@status=0; \
+	 GS_FLOPS="$(GATE_SHARE_FLOPS_$(TOP_LEVEL))" scripts/gate_share.sh $(TOP_DESIGN) $(BUILD)/$(TOP_LEVEL)/synth.v $(BUILD)/tpe_part/synth.v \
+	   > $(SCRIPTS_TOP)/gate_share.log 2>&1 || status=1; \
+	 grep '^gate_share:' $(SCRIPTS_TOP)/gate_share.log | tee $(SCRIPTS_TOP)/gate_share.txt || { tail -5 $(SCRIPTS_TOP)/gate_share.log; status=1; }; \
+	 if [ $$status != 0 ]; then rm -f $(SCRIPTS_TOP)/gate_share.txt; exit 1; fi

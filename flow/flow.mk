@@ -268,28 +268,45 @@ TOP_PART_GDS ?= $(BUILD)/tpe_part/final.gds
 $(BUILD)/tpe_top/final.gds: $(BUILD)/tpe_top/final.odb flow/steps/top_gds.tcl $(TOP_PART_GDS)
 	$(call layout_step,tpe_top,top_gds,,FLOW_PART_GDS=$(TOP_PART_GDS))
 
-# The block's abstract for the chip: outline, pins, supply straps and
-# obstructions, each signal pin with the gate and diffusion areas behind it
-# through the partitions, held to the final DEF
-$(BUILD)/tpe_top/stamps/abstract: $(BUILD)/tpe_top/final.odb $(BUILD)/tpe_top/final.def $(PART)/final.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_LIB) $(FLOW_LIB_LATE) flow/tpe_top/setup.tcl flow/steps/top_abstract.tcl scripts/abstract_check.tcl,$(TOOL_VERSIONS))
+# ------------------------------------------------------------------------------
+# Views of the block for the chip, from the final database of each layout of
+# the top: the release's (tpe_top) and each ECO's on it, whose steps run with
+# the top's setup (LEVEL_OF_<level>)
+# ------------------------------------------------------------------------------
+TOP_LEVELS := tpe_top tpe_top_eco1
 
-$(BUILD)/tpe_top/tpe_top.lef: $(BUILD)/tpe_top/stamps/abstract
-	$(call layout_step,tpe_top,top_abstract)
-
-# The block's timing views for the chip, one corner a session, on the final
-# top with the partition's views and sign-off's extracted wires of the top.
-# The SPEFs are prerequisites, since a stamp hashes a missing file silently.
+# The block's timing views, one corner a session, on the final top with the
+# partition's views and sign-off's extracted wires of that layout. The SPEFs
+# are prerequisites, since a stamp hashes a missing file silently.
 TOP_VIEW_CORNERS := slow typ fast
-TOP_VIEW_SPEFS   := $(foreach name,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/signoff/tpe_top/parasitics/$(name).spef)
+SPEF_NAME_slow   := slow_1p08V_125C
+SPEF_NAME_typ    := typ_1p20V_25C
+SPEF_NAME_fast   := fast_1p32V_m40C
 TOP_VIEW_PARTS    = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_PART_VIEWS)/views/tpe_part_$(corner).lib)
-TOP_VIEWS        := $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/tpe_top/views/tpe_top_$(corner).lib)
+top_view_spefs    = $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(SPEF_NAME_$(corner)).spef)
+top_views         = $(foreach corner,$(TOP_VIEW_CORNERS),$(BUILD)/$(1)/views/tpe_top_$(corner).lib)
+view_corner       = $(patsubst tpe_top_%.lib,%,$(@F))
+TOP_VIEW_SPEFS   := $(call top_view_spefs,tpe_top)
+TOP_VIEWS        := $(call top_views,tpe_top)
 
-$(BUILD)/tpe_top/stamps/views: $(BUILD)/tpe_top/final.odb $(TOP_VIEW_SPEFS) FORCE
-	$(call stamp,$(BUILD)/tpe_top/final.odb $(TOP_VIEW_SPEFS) $(TOP_VIEW_PARTS) $(FLOW_LIB) $(CONSTRAINTS_tpe_top) flow/tpe_top/setup.tcl flow/steps/top_views.tcl,$(TOOL_VERSIONS))
+define top_view_rules
+# The abstract: outline, pins, supply straps and obstructions, each signal
+# pin with the gate and diffusion areas behind it through the partitions,
+# held to the final DEF
+$(BUILD)/$(1)/stamps/abstract: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(PART)/final.odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(FLOW_LIB) $$(FLOW_LIB_LATE) flow/tpe_top/setup.tcl flow/steps/top_abstract.tcl scripts/abstract_check.tcl,$$(TOOL_VERSIONS))
 
-$(TOP_VIEWS): $(BUILD)/tpe_top/stamps/views
-	$(call layout_step,tpe_top,top_views,_$(patsubst tpe_top_%.lib,%,$(@F)),FLOW_CORNER=$(patsubst tpe_top_%.lib,%,$(@F)))
+$(BUILD)/$(1)/tpe_top.lef: $(BUILD)/$(1)/stamps/abstract
+	$$(call layout_step,$(1),top_abstract)
+
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.odb $(call top_view_spefs,$(1)) FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(call top_view_spefs,$(1)) $$(TOP_VIEW_PARTS) $$(FLOW_LIB) $$(CONSTRAINTS_tpe_top) flow/tpe_top/setup.tcl flow/steps/top_views.tcl,$$(TOOL_VERSIONS))
+
+$(call top_views,$(1)): $(BUILD)/$(1)/stamps/views
+	$$(call layout_step,$(1),top_views,_$$(view_corner),FLOW_CORNER=$$(view_corner) FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$(SPEF_NAME_$$(view_corner)).spef)
+endef
+
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_view_rules,$(level))))
 
 # Stand-in partition views, one corner a session, from a placed partition.
 top-part-interim:

@@ -5,21 +5,27 @@
 # Every view comes from the layouts that the last whole sign-off run of each
 # level judged; the manifest fails where a layout or a partition view differs
 # from the judged one, where a run is not PASS, or where a view is missing or
-# empty.
+# empty. The block's views come from the layout that TOP_LEVEL names
+# (scripts/scripts.mk) and keep the design's names, tpe_top, at every level.
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LIBS    := slow typ fast
 HANDOFF_VIEWS   :=
 
+# Layout folders handed off, and the target that builds the block's layout
+HANDOFF_LEVELS             := tpe_part $(TOP_LEVEL)
+LAYOUT_TARGET_tpe_top      := top-gds
+LAYOUT_TARGET_tpe_top_eco1 := eco1-final
+
 # ------------------------------------------------------------------------------
 # Routed netlists of each level, with and without supply connections
 # ------------------------------------------------------------------------------
 define netlist_rules
-$(BUILD)/$(1)/netlists/$(1).v $(BUILD)/$(1)/netlists/$(1)_pg.v &: $(BUILD)/$(1)/final.odb flow/steps/netlists.tcl
+$(BUILD)/$(1)/netlists/$(2).v $(BUILD)/$(1)/netlists/$(2)_pg.v &: $(BUILD)/$(1)/final.odb flow/steps/netlists.tcl
 	$$(call layout_step,$(1),netlists,,FLOW_NETLIST_DIR=$(BUILD)/$(1)/netlists)
 endef
-$(foreach level,$(LEVELS),$(eval $(call netlist_rules,$(level))))
+$(foreach level,$(sort $(LEVELS) $(TOP_LEVELS)),$(eval $(call netlist_rules,$(level),$(call level_of,$(level)))))
 
 # ------------------------------------------------------------------------------
 # Constraints of each level and mode as the timer reads them on the final
@@ -27,10 +33,10 @@ $(foreach level,$(LEVELS),$(eval $(call netlist_rules,$(level))))
 # registers, and no project file or procedure is needed to read them
 # ------------------------------------------------------------------------------
 define sdc_rules
-$(BUILD)/$(1)/sdc/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef $$(CONSTRAINTS_$(1)) flow/steps/sdc.tcl
-	$$(call layout_step,$(1),sdc,_$(2),FLOW_MODE=$(2) FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef FLOW_SDC_OUT=$$@)
+$(BUILD)/$(1)/sdc/$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef $$(CONSTRAINTS_$(2)) flow/steps/sdc.tcl
+	$$(call layout_step,$(1),sdc,_$(3),FLOW_MODE=$(3) FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef FLOW_SDC_OUT=$$@)
 endef
-$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call sdc_rules,$(level),$(mode)))))
+$(foreach level,$(sort $(LEVELS) $(TOP_LEVELS)),$(foreach mode,func shift,$(eval $(call sdc_rules,$(level),$(call level_of,$(level)),$(mode)))))
 
 # ------------------------------------------------------------------------------
 # One view: $(1) its name under the hand-off folder, $(2) its source
@@ -43,50 +49,56 @@ $(HANDOFF)/$(1): $(2)
 HANDOFF_VIEWS += $(1)=$(2)
 endef
 
+# Views of design $(1) from the layout folder of level $(2)
 define level_views
-$(eval $(call view,$(1)/$(1).gds,$(BUILD)/$(1)/final.gds))
-$(eval $(call view,$(1)/$(1).lef,$(BUILD)/$(1)/$(1).lef))
-$(foreach corner,$(HANDOFF_LIBS),$(eval $(call view,$(1)/$(1)_$(corner).lib,$(BUILD)/$(1)/views/$(1)_$(corner).lib)))
-$(eval $(call view,$(1)/$(1).v,$(BUILD)/$(1)/netlists/$(1).v))
-$(eval $(call view,$(1)/$(1)_pg.v,$(BUILD)/$(1)/netlists/$(1)_pg.v))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view,$(1)/$(1)_$(corner).spef,$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)))
-$(foreach mode,func shift,$(eval $(call view,$(1)/$(1)_$(mode).sdc,$(BUILD)/$(1)/sdc/$(1)_$(mode).sdc)))
+$(eval $(call view,$(1)/$(1).gds,$(BUILD)/$(2)/final.gds))
+$(eval $(call view,$(1)/$(1).lef,$(BUILD)/$(2)/$(1).lef))
+$(foreach corner,$(HANDOFF_LIBS),$(eval $(call view,$(1)/$(1)_$(corner).lib,$(BUILD)/$(2)/views/$(1)_$(corner).lib)))
+$(eval $(call view,$(1)/$(1).v,$(BUILD)/$(2)/netlists/$(1).v))
+$(eval $(call view,$(1)/$(1)_pg.v,$(BUILD)/$(2)/netlists/$(1)_pg.v))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view,$(1)/$(1)_$(corner).spef,$(BUILD)/signoff/$(2)/parasitics/$(corner).spef)))
+$(foreach mode,func shift,$(eval $(call view,$(1)/$(1)_$(mode).sdc,$(BUILD)/$(2)/sdc/$(1)_$(mode).sdc)))
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_views,$(call level_of,$(level)),$(level))))
 
 # ------------------------------------------------------------------------------
 # Reports that the hand-over names: clock latency and skew at three corners,
 # the gated share, the word formats, and the read-back of the block's views
 # ------------------------------------------------------------------------------
-$(eval $(call view,reports/clock_report.txt,$(BUILD)/scripts/clock_report.txt))
-$(eval $(call view,reports/gate_share.txt,$(BUILD)/scripts/gate_share.txt))
+$(eval $(call view,reports/clock_report.txt,$(SCRIPTS_TOP)/clock_report.txt))
+$(eval $(call view,reports/gate_share.txt,$(SCRIPTS_TOP)/gate_share.txt))
 $(eval $(call view,reports/word_formats.csv,$(BUILD)/scripts/word_formats.csv))
-$(eval $(call view,reports/readback.txt,$(BUILD)/scripts/readback.txt))
+$(eval $(call view,reports/readback.txt,$(SCRIPTS_TOP)/readback.txt))
 
 # The views read back as the chip reads them: each level's abstract, Liberty
 # at one corner and routed netlist in one timing session, at each corner and
 # with each netlist, then the block's with one pin taken out of the abstract,
 # which must fail
-READBACK_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(HANDOFF_LIBS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
-                    $(BUILD)/$(level)/netlists/$(level).v $(BUILD)/$(level)/netlists/$(level)_pg.v)
+# Each entry is DESIGN:FOLDER, the design's name and its layout folder.
+READBACK_PAIRS  = $(foreach level,$(HANDOFF_LEVELS),$(call level_of,$(level)):$(BUILD)/$(level))
+READBACK_TOP    = $(BUILD)/$(TOP_LEVEL)
+READBACK_INPUTS = $(foreach pair,$(READBACK_PAIRS),$(foreach design,$(firstword $(subst :, ,$(pair))),$(foreach folder,$(lastword $(subst :, ,$(pair))), \
+                    $(folder)/$(design).lef $(foreach corner,$(HANDOFF_LIBS),$(folder)/views/$(design)_$(corner).lib) \
+                    $(folder)/netlists/$(design).v $(folder)/netlists/$(design)_pg.v)))
 
-$(BUILD)/scripts/readback.txt: scripts/handoff_readback.sh scripts/handoff_readback.tcl $(READBACK_INPUTS)
+$(SCRIPTS_TOP)/readback.txt: scripts/handoff_readback.sh scripts/handoff_readback.tcl $(READBACK_INPUTS)
 	@mkdir -p $(@D)/readback
-	@status=0; for level in $(LEVELS); do for corner in $(HANDOFF_LIBS); do for netlist in $$level $${level}_pg; do \
+	@status=0; for pair in $(READBACK_PAIRS); do level=$${pair%%:*}; folder=$${pair#*:}; \
+	 for corner in $(HANDOFF_LIBS); do for netlist in $$level $${level}_pg; do \
 	   echo "== $$level, $$corner Liberty, netlist $$netlist.v" > $(@D)/readback/$$level.$$corner.$$netlist.head; \
-	   scripts/handoff_readback.sh --report $(@D)/readback/$$level.$$corner.$$netlist.txt $$level $(BUILD)/$$level/$$level.lef \
-	     $(BUILD)/$$level/views/$${level}_$$corner.lib $(BUILD)/$$level/netlists/$$netlist.v || status=1; \
+	   scripts/handoff_readback.sh --report $(@D)/readback/$$level.$$corner.$$netlist.txt $$level $$folder/$$level.lef \
+	     $$folder/views/$${level}_$$corner.lib $$folder/netlists/$$netlist.v || status=1; \
 	   cat $(@D)/readback/$$level.$$corner.$$netlist.head $(@D)/readback/$$level.$$corner.$$netlist.txt > $(@D)/readback/$$level.$$corner.$$netlist.out; \
 	 done; done; done; test $$status = 0
-	@awk '/^  PIN scan_en$$/ {skip = 1} !skip {print} /^  END scan_en$$/ {skip = 0}' $(BUILD)/tpe_top/tpe_top.lef > $(@D)/readback/tpe_top_no_scan_en.lef
+	@awk '/^  PIN scan_en$$/ {skip = 1} !skip {print} /^  END scan_en$$/ {skip = 0}' $(READBACK_TOP)/tpe_top.lef > $(@D)/readback/tpe_top_no_scan_en.lef
 	@! grep -q "PIN scan_en" $(@D)/readback/tpe_top_no_scan_en.lef
 	@if scripts/handoff_readback.sh --report $(@D)/readback/tpe_top_no_scan_en.txt tpe_top $(@D)/readback/tpe_top_no_scan_en.lef \
-	     $(BUILD)/tpe_top/views/tpe_top_slow.lib $(BUILD)/tpe_top/netlists/tpe_top.v > /dev/null; then \
+	     $(READBACK_TOP)/views/tpe_top_slow.lib $(READBACK_TOP)/netlists/tpe_top.v > /dev/null; then \
 	   echo "readback: FAIL the read-back passed an abstract without scan_en"; exit 1; fi
-	@{ cat $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_LIBS),$(foreach netlist,$(level) $(level)_pg,$(@D)/readback/$(level).$(corner).$(netlist).out))); \
+	@{ cat $(foreach pair,$(READBACK_PAIRS),$(foreach level,$(firstword $(subst :, ,$(pair))),$(foreach corner,$(HANDOFF_LIBS),$(foreach netlist,$(level) $(level)_pg,$(@D)/readback/$(level).$(corner).$(netlist).out)))); \
 	   echo "The same read-back of tpe_top with PIN scan_en taken out of the abstract, which must fail:"; \
 	   cat $(@D)/readback/tpe_top_no_scan_en.txt; } > $@
-	@echo "readback: PASS both levels, three corners, both netlists; the abstract without scan_en failed as it must"
+	@echo "readback: PASS both levels ($(TOP_LEVEL) for the block), three corners, both netlists; the abstract without scan_en failed as it must"
 
 $(BUILD)/scripts/word_formats.csv: doc/specification.rst scripts/word_formats.py
 	@mkdir -p $(@D)
@@ -98,7 +110,8 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(foreach entry,$(HANDOFF_VIEWS),$(first
 # The folder is laid anew, so that no view of an earlier run stays
 # ------------------------------------------------------------------------------
 .PHONY: handoff handoff-views handoff-reports
-handoff: part-layout top-gds
+handoff: part-layout $(LAYOUT_TARGET_$(TOP_LEVEL))
+	@test -n "$(LAYOUT_TARGET_$(TOP_LEVEL))" || { echo "handoff: FAIL no target builds the layout of $(TOP_LEVEL)"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-reports
 	$(MAKE) --no-print-directory handoff-views
@@ -107,7 +120,7 @@ handoff-reports: clock-report gate-share
 
 handoff-views: $(HANDOFF_FILES)
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) \
-	  $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json \
+	  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json \
 	    --layout $(level)=$(BUILD)/$(level)/final.def --layout $(level)=$(BUILD)/$(level)/final.gds) \
-	  $(foreach view,tpe_part.lef $(foreach corner,$(HANDOFF_LIBS),views/tpe_part_$(corner).lib),--layout tpe_top=$(BUILD)/tpe_part/$(view)) \
+	  $(foreach view,tpe_part.lef $(foreach corner,$(HANDOFF_LIBS),views/tpe_part_$(corner).lib),--layout $(TOP_LEVEL)=$(BUILD)/tpe_part/$(view)) \
 	  $(HANDOFF_VIEWS)

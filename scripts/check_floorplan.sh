@@ -4,7 +4,8 @@
 # =============================================================================
 # Usage: scripts/check_floorplan.sh LEVEL START_DB PLACED_DB
 # START_DB is the database at the start of placement (utilization); PLACED_DB
-# the placed one (everything else). LAYOUT names the layout tool that reads
+# the placed one (everything else). An ECO level has neither of its own and
+# gives its final database for both. LAYOUT names the layout tool that reads
 # the databases (default openroad).
 set -uo pipefail
 

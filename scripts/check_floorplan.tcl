@@ -1,8 +1,9 @@
 # =============================================================================
 # check_floorplan.tcl  Layout held to the floorplan and scan targets
 # =============================================================================
-# Environment: FP_LEVEL (tpe_part or tpe_top), FP_DB (database of the layout
-# tool), FP_CHECKS (any of utilization keepout pins macros scan layers).
+# Environment: FP_LEVEL (a level of targets.tcl), FP_DB (database of the
+# layout tool), FP_CHECKS (any of utilization keepout pins macros scan
+# layers), FP_TARGETS (optional: a targets file in place of targets.tcl).
 # Each check prints PASS or FAIL with its figures; exit 1 on any FAIL.
 
 set script_dir [file dirname [file normalize [info script]]]
@@ -21,15 +22,22 @@ if {![file exists $db]} {
   exit 1
 }
 
-source $script_dir/floorplan/targets.tcl
+set targets_file $script_dir/floorplan/targets.tcl
+if {[info exists ::env(FP_TARGETS)] && $::env(FP_TARGETS) ne ""} { set targets_file $::env(FP_TARGETS) }
+source $targets_file
 if {![dict exists $targets $level]} {
   puts "check_floorplan: FAIL no targets for level $level"
   exit 1
 }
 set target [dict get $targets $level]
+set design [expr {[dict exists $target design] ? [dict get $target design] : $level}]
 
 read_db $db
 puts "check_floorplan: $level, database $db"
+if {[[ord::get_db_block] getName] ne $design} {
+  puts "check_floorplan: FAIL $db holds [[ord::get_db_block] getName], not $design"
+  exit 1
+}
 
 foreach check $::env(FP_CHECKS) {
   if {![file exists $script_dir/floorplan/$check.tcl]} {

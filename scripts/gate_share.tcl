@@ -2,7 +2,8 @@
 # gate_share.tcl  Share of a clock's flops behind a clock gate
 # =============================================================================
 # Environment: GS_LEFS (technology LEF first, then cells and macros), GS_LIBS (Liberty files), GS_NETLISTS (Verilog netlists), GS_TOP (top module),
-# GS_CLOCK (clock port, default clk_smp), GS_MIN (least share in percent, default 55).
+# GS_CLOCK (clock port, default clk_smp), GS_MIN (least share in percent, default 55),
+# GS_FLOPS (optional instance name prefixes, each reported on its own line).
 # Each flop's clock pin is traced back through buffers and inverters to a port. A flop counts as
 # gated when a clock gate cell lies on that trace. Exit 1 below GS_MIN, or when nothing was found.
 
@@ -18,6 +19,7 @@ foreach name {GS_LEFS GS_LIBS GS_NETLISTS GS_TOP} {
 }
 set clock_port [expr {[info exists ::env(GS_CLOCK)] ? $::env(GS_CLOCK) : "clk_smp"}]
 set least      [expr {[info exists ::env(GS_MIN)] ? $::env(GS_MIN) : 55.0}]
+set prefixes   [expr {[info exists ::env(GS_FLOPS)] ? $::env(GS_FLOPS) : ""}]
 
 # design
 foreach lef $::env(GS_LEFS) {
@@ -92,10 +94,25 @@ proc trace_clock {iterm} {
   return [list "" $gated]
 }
 
+# The prefix that an instance name starts with, as a whole word, or ""
+proc named_by {name} {
+  set name [string map {\\ {}} $name]
+  foreach prefix $::prefixes {
+    set length [string length $prefix]
+    if {[string equal -length $length $prefix $name] && [string index $name $length] in {\[ $ . {}}} {
+      return $prefix
+    }
+  }
+  return ""
+}
+
 # count
 set total 0
 set gated 0
 set other 0
+foreach prefix $prefixes {
+  set named($prefix) {0 0 0}
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![is_flop $master]} {
@@ -106,6 +123,13 @@ foreach inst [$block getInsts] {
     fail "flop [$inst getName] ($master) has no CLK pin"
   }
   lassign [trace_clock $clk] port behind_gate
+  set prefix [named_by [$inst getName]]
+  if {$prefix ne ""} {
+    lassign $named($prefix) flops on_clock behind
+    set on_clock [expr {$on_clock + ($port eq $clock_port)}]
+    set behind [expr {$behind + ($port eq $clock_port && $behind_gate)}]
+    set named($prefix) [list [incr flops] $on_clock $behind]
+  }
   if {$port ne $clock_port} {
     incr other
     continue
@@ -120,6 +144,13 @@ if {$total == 0} {
 set share [expr {100.0 * $gated / $total}]
 puts [format "gate_share: %s flops %d, behind a gate %d, share %.1f%% (least %.1f%%); flops of other clocks %d" \
   $clock_port $total $gated $share $least $other]
+foreach prefix $prefixes {
+  lassign $named($prefix) flops on_clock behind
+  puts "gate_share: $prefix flops $flops, on $clock_port $on_clock, behind a gate $behind, counted above"
+  if {$flops == 0} {
+    fail "no flop named $prefix"
+  }
+}
 if {$share < $least} {
   fail [format "share %.1f%% is below %.1f%%" $share $least]
 }

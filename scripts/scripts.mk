@@ -6,9 +6,17 @@
 # and writes under build/scripts/; power-sources writes the feed points under
 # signoff/. Only fp-check builds what it reads; the others read the layouts
 # as they stand and fail where none exists.
+#
+# TOP_LEVEL names the block's layout: its folder under build/ and under
+# build/signoff/. The default is release 1.0's top; TOP_LEVEL=tpe_top_eco1
+# judges the ECO's layout with the partition of 1.0. Names of the design
+# (module tpe_top, its constraints and views) stay the same at every level.
 
+TOP_LEVEL      ?= tpe_top
+TOP_DESIGN     := tpe_top
 SCRIPTS_STAGES ?= final route groute repair cts place
 SCRIPTS_OUT    := $(BUILD)/scripts
+SCRIPTS_TOP    := $(SCRIPTS_OUT)/$(TOP_LEVEL)
 SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
 SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
@@ -46,12 +54,18 @@ endef
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of both placed levels; both are judged, then
-# the target fails if either failed
+# the target fails if either failed. An ECO has no floorplan or placement of
+# its own, so its final database stands for both.
 # ------------------------------------------------------------------------------
-fp-check: $(BUILD)/tpe_part/place.odb $(BUILD)/tpe_top/place.odb
+FP_START_tpe_top  := floorplan
+FP_PLACED_tpe_top := place
+FP_START          := $(BUILD)/$(TOP_LEVEL)/$(or $(FP_START_$(TOP_LEVEL)),final).odb
+FP_PLACED         := $(BUILD)/$(TOP_LEVEL)/$(or $(FP_PLACED_$(TOP_LEVEL)),final).odb
+
+fp-check: $(BUILD)/tpe_part/place.odb $(FP_PLACED)
 	@status=0; \
 	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_part $(BUILD)/tpe_part/floorplan.odb $(BUILD)/tpe_part/place.odb || status=1; \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_top $(BUILD)/tpe_top/floorplan.odb $(BUILD)/tpe_top/place.odb || status=1; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh $(TOP_LEVEL) $(FP_START) $(FP_PLACED) || status=1; \
 	 exit $$status
 
 # ------------------------------------------------------------------------------
@@ -61,8 +75,8 @@ fp-check: $(BUILD)/tpe_part/place.odb $(BUILD)/tpe_top/place.odb
 scan-flush:
 	@$(call write_netlist,tpe_part); \
 	 python3 scripts/scan_flush.py --top tpe_part --netlist $$net_tpe_part --out $(SCRIPTS_OUT)/tpe_part/scan_flush
-	@$(call write_netlist,tpe_part); $(call write_netlist,tpe_top); \
-	 python3 scripts/scan_flush.py --top tpe_top --netlist $$net_tpe_top --netlist $$net_tpe_part --out $(SCRIPTS_OUT)/tpe_top/scan_flush
+	@$(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); \
+	 python3 scripts/scan_flush.py --top $(TOP_DESIGN) --netlist $$net_$(TOP_LEVEL) --netlist $$net_tpe_part --out $(SCRIPTS_TOP)/scan_flush
 
 # ------------------------------------------------------------------------------
 # Clock figures: the partition's database, the top's database with the
@@ -70,61 +84,71 @@ scan-flush:
 # corners (clock_figures.sh says which figures at which). A step that fails
 # does not stop the next one.
 # ------------------------------------------------------------------------------
+define clock_figures_run
+status=0; \
+ $(call find_db,tpe_part); $(call find_spef,tpe_part); \
+ LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh tpe_part $$db_tpe_part $$spef_tpe_part || status=1; \
+ $(call find_db,$(TOP_LEVEL)); $(call find_spef,$(TOP_LEVEL)); \
+ TM_PART_VIEWS=$(SCRIPTS_PART_VIEWS) LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh $(TOP_DESIGN) $$db_$(TOP_LEVEL) $$spef_$(TOP_LEVEL) || status=1; \
+ $(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); \
+ spefs=""; if [ -n "$$spef_$(TOP_LEVEL)" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_$(TOP_LEVEL) $$spef_tpe_part"; fi; \
+ LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh flat $$net_$(TOP_LEVEL) $$net_tpe_part $$spefs || status=1; \
+ exit $$status
+endef
+
 clock-figures:
-	@status=0; \
-	 $(call find_db,tpe_part); $(call find_spef,tpe_part); \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh tpe_part $$db_tpe_part $$spef_tpe_part || status=1; \
-	 $(call find_db,tpe_top); $(call find_spef,tpe_top); \
-	 TM_PART_VIEWS=$(SCRIPTS_PART_VIEWS) LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh tpe_top $$db_tpe_top $$spef_tpe_top || status=1; \
-	 $(call write_netlist,tpe_part); $(call write_netlist,tpe_top); \
-	 spefs=""; if [ -n "$$spef_tpe_top" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_tpe_top $$spef_tpe_part"; fi; \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh flat $$net_tpe_top $$net_tpe_part $$spefs || status=1; \
-	 exit $$status
+	@$(clock_figures_run)
 
 # ------------------------------------------------------------------------------
 # Clock report for the chip's clock plan: the clock figures' whole output at
-# the slow, typical and fast corners, kept in one file. Fails where they fail.
+# the slow, typical and fast corners, kept in one file. Fails where they fail,
+# and then leaves no report for the hand-off.
 # ------------------------------------------------------------------------------
 clock-report:
-	@mkdir -p $(SCRIPTS_OUT)
-	@set -o pipefail; $(MAKE) --no-print-directory clock-figures 2>&1 | tee $(SCRIPTS_OUT)/clock_report.txt
+	@mkdir -p $(SCRIPTS_TOP)
+	@set -o pipefail; { $(clock_figures_run); } 2>&1 | tee $(SCRIPTS_TOP)/clock_report.txt \
+	 || { rm -f $(SCRIPTS_TOP)/clock_report.txt; exit 1; }
 
 # ------------------------------------------------------------------------------
 # The block's timing views against flat timing at its ports, slow and fast
 # ------------------------------------------------------------------------------
-liberty-vs-flat: $(BUILD)/tpe_top/views/tpe_top_slow.lib $(BUILD)/tpe_top/views/tpe_top_fast.lib
-	@$(call write_netlist,tpe_part); $(call write_netlist,tpe_top); \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" VIEW_TIMER="$(SCRIPTS_LAYOUT)" scripts/liberty_vs_flat.sh $$net_tpe_top $$net_tpe_part \
-	   $(SIGNOFF_OUT)/tpe_top/parasitics $(SIGNOFF_OUT)/tpe_part/parasitics $(BUILD)/tpe_top/views $(SCRIPTS_OUT)/tpe_top/liberty_vs_flat
+liberty-vs-flat: $(BUILD)/$(TOP_LEVEL)/views/$(TOP_DESIGN)_slow.lib $(BUILD)/$(TOP_LEVEL)/views/$(TOP_DESIGN)_fast.lib
+	@$(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" VIEW_TIMER="$(SCRIPTS_LAYOUT)" scripts/liberty_vs_flat.sh $$net_$(TOP_LEVEL) $$net_tpe_part \
+	   $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics $(SIGNOFF_OUT)/tpe_part/parasitics $(BUILD)/$(TOP_LEVEL)/views $(SCRIPTS_TOP)/liberty_vs_flat
 
 # ------------------------------------------------------------------------------
 # Distance from each die edge to the block's nearest shape on each layer, and
 # the keep-out outside each edge, on the top's GDS with the partitions merged
 # ------------------------------------------------------------------------------
 edge-clearance:
-	@mkdir -p $(SCRIPTS_OUT)
-	$(or $(PYTHON_EXE),$(PYTHON)) scripts/edge_clearance.py $(BUILD)/tpe_top/final.gds tpe_top --out $(SCRIPTS_OUT)/edge_clearance.txt
+	@mkdir -p $(SCRIPTS_TOP)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/edge_clearance.py $(BUILD)/$(TOP_LEVEL)/final.gds $(TOP_DESIGN) --out $(SCRIPTS_TOP)/edge_clearance.txt
 
 # ------------------------------------------------------------------------------
 # The integration notes' pin table, from the top's final DEF; PIN_RUN names
-# the layout run in the generated file's first comment
+# the layout run in the generated file's first comment, and a level other
+# than the release's must name its own
 # ------------------------------------------------------------------------------
-PIN_RUN ?= top-layout-7
+PIN_RUN_tpe_top ?= top-layout-7
+PIN_RUN         ?= $(PIN_RUN_$(TOP_LEVEL))
+PIN_TABLE       ?= doc/integration_pins.rst
 pin-table:
-	$(PYTHON) scripts/pin_table.py $(BUILD)/tpe_top/final.def doc/integration_pins.rst --run $(PIN_RUN)
+	@test -n "$(PIN_RUN)" || { echo "pin-table: FAIL no PIN_RUN names the layout run of $(TOP_LEVEL)"; exit 1; }
+	$(PYTHON) scripts/pin_table.py $(BUILD)/$(TOP_LEVEL)/final.def $(PIN_TABLE) --run $(PIN_RUN)
 
 # ------------------------------------------------------------------------------
 # Where the merger, skew table, accumulator and register access stand in the
 # top's final layout
 # ------------------------------------------------------------------------------
 unit-spread:
-	$(PYTHON) scripts/unit_spread.py $(BUILD)/tpe_top/final.def u_mrg u_skew u_racc u_xing
+	$(PYTHON) scripts/unit_spread.py $(BUILD)/$(TOP_LEVEL)/final.def u_mrg u_skew u_racc u_xing
 
 # ------------------------------------------------------------------------------
 # Static drop over both levels, from the sign-off's reports
 # ------------------------------------------------------------------------------
 ir-composed:
-	python3 scripts/ir_composed.py --top $(SIGNOFF_OUT)/tpe_top --part $(SIGNOFF_OUT)/tpe_part
+	python3 scripts/ir_composed.py --top $(SIGNOFF_OUT)/$(TOP_LEVEL) --part $(SIGNOFF_OUT)/tpe_part
 
 # ------------------------------------------------------------------------------
 # Antenna ratios over both levels' GDS with protection counted only by
@@ -132,24 +156,30 @@ ir-composed:
 # takes about 5 minutes and the top 15 (run signoff-clean-1). Both are judged,
 # then the target fails if either failed.
 # ------------------------------------------------------------------------------
-antenna-strict: $(BUILD)/tpe_part/final.gds $(BUILD)/tpe_top/final.gds
+antenna-strict: $(BUILD)/tpe_part/final.gds $(BUILD)/$(TOP_LEVEL)/final.gds
 	@status=0; \
 	 scripts/antenna_strict.sh $(BUILD)/tpe_part/final.gds tpe_part $(SCRIPTS_OUT)/tpe_part/antenna || status=1; \
-	 scripts/antenna_strict.sh $(BUILD)/tpe_top/final.gds tpe_top $(SCRIPTS_OUT)/tpe_top/antenna || status=1; \
+	 scripts/antenna_strict.sh $(BUILD)/$(TOP_LEVEL)/final.gds $(TOP_DESIGN) $(SCRIPTS_TOP)/antenna || status=1; \
 	 exit $$status
 
 # ------------------------------------------------------------------------------
 # Power feed points of both levels, from the top's final layout and the
-# partition's LEF; the sign-off configurations include the files it writes
+# partition's LEF; the sign-off configurations include the files it writes.
+# The partition's points go to its sign-off only from the release's top; an
+# ECO's are written beside its other results, and the partition keeps its own.
 # ------------------------------------------------------------------------------
+SOURCES_TOP           ?= signoff/$(TOP_LEVEL).sources.toml
+SOURCES_PART_tpe_top  := signoff/tpe_part.sources.toml
+SOURCES_PART          ?= $(or $(SOURCES_PART_$(TOP_LEVEL)),$(SCRIPTS_TOP)/tpe_part.sources.toml)
 power-sources:
-	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/tpe_top/final.def --part-lef $(BUILD)/tpe_part/tpe_part.lef \
-	  --top-out signoff/tpe_top.sources.toml --part-out signoff/tpe_part.sources.toml
+	@mkdir -p $(dir $(SOURCES_TOP)) $(dir $(SOURCES_PART))
+	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/$(TOP_LEVEL)/final.def --part-lef $(BUILD)/tpe_part/tpe_part.lef \
+	  --top-out $(SOURCES_TOP) --part-out $(SOURCES_PART)
 
 # ------------------------------------------------------------------------------
 # Flat timing of the block, both modes, slow and fast
 # ------------------------------------------------------------------------------
 flat-timing:
-	@$(call write_netlist,tpe_part); $(call write_netlist,tpe_top); $(call find_spef,tpe_part); $(call find_spef,tpe_top); \
-	 spefs=""; if [ -n "$$spef_tpe_top" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_tpe_top $$spef_tpe_part"; fi; \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/flat_timing.sh $$net_tpe_top $$net_tpe_part $$spefs
+	@$(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); $(call find_spef,tpe_part); $(call find_spef,$(TOP_LEVEL)); \
+	 spefs=""; if [ -n "$$spef_$(TOP_LEVEL)" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_$(TOP_LEVEL) $$spef_tpe_part"; fi; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/flat_timing.sh $$net_$(TOP_LEVEL) $$net_tpe_part $$spefs

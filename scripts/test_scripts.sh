@@ -51,6 +51,18 @@ mkdir -p "$scratch"
 expect "gate share passes on two of three flops gated" 0 scripts/gate_share.sh t $cases/gate_share/gated.v
 expect "gate share fails on one of three flops gated"  1 scripts/gate_share.sh t $cases/gate_share/ungated.v
 
+# gate share of named flops, as an ECO's added flops are counted
+named_case() {
+  local log=$scratch/gate_share_named.log
+  GS_FLOPS="$1" scripts/gate_share.sh t $cases/gate_share/gated.v > "$log" 2>&1
+  local status=$?
+  grep '^gate_share:' "$log"
+  [ $status = 0 ] || return 1
+  grep -qF "gate_share: f3 flops 1, on clk_smp 1, behind a gate 0, counted above" "$log" || { echo "no line of f3"; return 1; }
+}
+expect      "gate share counts a named flop outside the gate" 0 named_case "f1 f3"
+expect_fail "gate share fails on a name that no flop has"    "FAIL no flop named f9" named_case "f3 f9"
+
 # floorplan check: a small placed partition, built as it is or with one fault
 floorplan_case() {
   local odb=$scratch/floorplan_$1.odb
@@ -66,6 +78,24 @@ expect_fail "floorplan check fails on signals allowed to TopMetal1" "layers FAIL
 expect_fail "floorplan check fails on a signal wire on TopMetal1"   "layers FAIL above Metal5: net gclk" floorplan_case wire
 expect_fail "floorplan check fails on a cell in an SRAM's halo"     "keepout FAIL" floorplan_case keepout
 expect_fail "floorplan check fails on rows filled to 70%"          "utilization FAIL" floorplan_case util
+
+# floorplan check of an ECO level: the partition's targets with chain 0's
+# u_cap.q flops, or flops of both chains, named as added
+eco_floorplan_case() {
+  local odb=$scratch/floorplan_good.odb targets=$scratch/floorplan_eco_targets.tcl log=$scratch/floorplan_eco.log
+  [ -f "$odb" ] || { echo "no good case at $odb"; return 2; }
+  { echo "source scripts/floorplan/targets.tcl"
+    echo "dict set targets case_eco [dict merge [dict get \$targets tpe_part] [dict create design tpe_part added {{$1} $2}]]"; } > "$targets"
+  FP_TARGETS=$targets LAYOUT=openroad scripts/check_floorplan.sh ${3:-case_eco} "$odb" "$odb" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status = 0 ] || return 1
+  grep -qF "chain 0 took the 2 added flops (u_cap.q) and holds 5" "$log" || { echo "no line of the chain that took them"; return 1; }
+}
+expect      "floorplan check names the chain that took two added flops" 0 eco_floorplan_case u_cap.q 2
+expect_fail "floorplan check fails on added flops in two chains"        "spread over chains 0, 1" eco_floorplan_case "u_cap.q u_ring.q" 3
+expect_fail "floorplan check fails on fewer added flops than named"     "2 flops named u_cap.q, not 3" eco_floorplan_case u_cap.q 3
+expect_fail "floorplan check fails on a database of another design"    "holds tpe_part, not tpe_top" eco_floorplan_case u_cap.q 2 tpe_top
 
 # scan flush: two chains across a clock gate and buffers, and the same with chain 0 cut
 expect      "scan flush passes on two stitched chains" 0 \

@@ -18,7 +18,7 @@ proc check_layers {target} {
     lappend bad "highest routing layer [[$tech findRoutingLayer $max] getName]"
   }
 
-  uplevel #0 [list source [file join [file dirname $::script_dir] flow $::level setup.tcl]]
+  uplevel #0 [list source [file join [file dirname $::script_dir] flow $::design setup.tcl]]
   set flow_top [lindex [split $::signal_layers -] end]
   if {[layer_level $flow_top] > $top} { lappend bad "flow setting signal_layers $::signal_layers" }
 

@@ -30,7 +30,7 @@ proc pin_side {inst} {
 }
 
 proc check_macros {target} {
-  if {$::level eq "tpe_top"} {
+  if {$::design eq "tpe_top"} {
     set parts [instances_of tpe_part]
     set bad {}
     foreach part $parts { if {[$part getOrient] ne "R0"} { lappend bad "[$part getName] [$part getOrient]" } }

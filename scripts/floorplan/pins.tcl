@@ -44,7 +44,7 @@ proc required_side {level name} {
 
 proc check_pins {target} {
   set block [ord::get_db_block]
-  set level $::level
+  set level $::design
   set die   [box_um [$block getDieArea]]
   set bad   {}
   set count 0

@@ -6,6 +6,8 @@
 # partition, from its scan_in[j] pin to its scan_out[j] pin. Every chain
 # arrives, holds 1 to chain_max flops of one clock, and does not end on a
 # synchroniser's first stage; every scan flop of the level is in one chain.
+# An ECO level names the flops that it added: every one of them is a scan
+# flop in one and the same chain, which is reported with its length.
 
 proc is_repeater {inst} {
   regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
@@ -55,12 +57,23 @@ proc chain_next {net} {
   return $found
 }
 
+# Whether an instance name starts with one of the prefixes, as a whole word
+proc named_by {name prefixes} {
+  set name [string map {\\ {}} $name]
+  foreach prefix $prefixes {
+    set length [string length $prefix]
+    if {[string equal -length $length $prefix $name] && [string index $name $length] in {\[ $ . {}}} { return 1 }
+  }
+  return 0
+}
+
 proc check_scan {target} {
   set block    [ord::get_db_block]
   set limit    [dict get $target chain_max]
   set patterns [dict get $target sync_first]
   set bad      {}
   set chained  [dict create]
+  set lengths  [dict create]
   set report   {}
   set ports    [lsort -dictionary [lmap b [$block getBTerms] { if {[string match {scan_in\[*} [$b getName]]} { $b getName } else continue }]]
   if {![llength $ports]} { fail scan "no scan_in port"; return }
@@ -106,13 +119,36 @@ proc check_scan {target} {
       foreach pattern $patterns { if {[string match $pattern $last]} { lappend bad "chain $k ends on $last" } }
     }
     lappend report "$k: $n on [join $clocks /]"
+    dict set lengths $k $n
   }
   set loose 0
   foreach inst [$block getInsts] {
     if {[is_scan_flop $inst] && ![dict exists $chained [$inst getName]]} { incr loose }
   }
   if {$loose} { lappend bad "$loose scan flops in no chain" }
-  set summary "[llength $ports] chains ([join $report {; }])"
+
+  # Flops added by an ECO
+  set added ""
+  if {[dict exists $target added]} {
+    lassign [dict get $target added] prefixes wanted
+    set flops 0
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm CLK] eq "NULL" || ![named_by [$inst getName] $prefixes]} continue
+      incr flops
+      if {[dict exists $chained [$inst getName]]} { dict lappend taken [dict get $chained [$inst getName]] [$inst getName] }
+    }
+    set stitched [llength [concat {*}[dict values $taken]]]
+    if {$flops != $wanted} { lappend bad "$flops flops named [join $prefixes {, }], not $wanted" }
+    if {$stitched != $flops} { lappend bad "[expr {$flops - $stitched}] of the flops named [join $prefixes {, }] in no chain" }
+    if {[dict size $taken] > 1} {
+      lappend bad "the flops named [join $prefixes {, }] spread over chains [join [dict keys $taken] {, }]"
+    } elseif {[dict size $taken] == 1} {
+      set k [lindex [dict keys $taken] 0]
+      set added "; chain $k took the $stitched added flops ([join $prefixes {, }]) and holds [dict get $lengths $k]"
+    }
+  }
+  set summary "[llength $ports] chains ([join $report {; }])$added"
   if {[llength $bad]} {
     fail scan "[join [lrange $bad 0 7] {; }]; $summary"
   } else {

@@ -1,6 +1,8 @@
 # =============================================================================
 # targets.tcl  Floorplan and scan targets of each level
 # =============================================================================
+# design: the level's top module, whose side, orientation and layer rules
+#   apply; a level is named after its design unless it says otherwise.
 # utilization: band in percent of the rows at the start of placement. The
 #   specification starts the partitions at 62%. The outline is sized for
 #   exactly that and moves only by rounding to rows and sites (well under a
@@ -12,6 +14,9 @@
 # chain_max: most flops in one scan chain.
 # sync_first: instance names of synchronisers' first stages, which no chain
 #   may end on.
+# added: ECO levels only. Name prefixes of the flops that the ECO stitched
+#   in, and their count; all of them must sit in one chain, which the check
+#   names with its length.
 set targets [dict create \
   tpe_part [dict create \
     utilization {60.0 64.0} \
@@ -30,3 +35,8 @@ set targets [dict create \
     chain_max   1000 \
     sync_first  {*.meta$*}] \
 ]
+
+# ECO 1 keeps the top's targets on the top's layout with FIFO_PEAK's flops
+# stitched in: fill_copy and fifo_peak, 9 flops each.
+dict set targets tpe_top_eco1 [dict merge [dict get $targets tpe_top] \
+  [dict create design tpe_top added {{u_regs.fill_copy u_regs.fifo_peak} 18}]]

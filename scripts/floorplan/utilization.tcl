@@ -2,7 +2,8 @@
 # utilization.tcl  Standard-cell area over row area
 # =============================================================================
 # Read on the database at the start of placement (the floorplan with scan
-# flops swapped in), before repair adds buffers.
+# flops swapped in), before repair adds buffers. On an ECO's final database
+# the fill and decap cells (class CORE SPACER) are left out and counted.
 
 proc check_utilization {target} {
   set block [ord::get_db_block]
@@ -13,9 +14,11 @@ proc check_utilization {target} {
   }
   set cells 0.0
   set count 0
+  set spacers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isPad]} continue
+    if {[$master getType] eq "CORE_SPACER"} { incr spacers; continue }
     set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
     incr count
   }
@@ -25,6 +28,7 @@ proc check_utilization {target} {
   }
   set percent [expr {100.0 * $cells / $rows}]
   set figure [format "%.2f%% (%d cells, %.0f um2 over %.0f um2 of rows)" $percent $count $cells $rows]
+  if {$spacers} { append figure ", $spacers fill and decap cells left out" }
   set band [dict get $target utilization]
   if {![llength $band]} {
     note utilization "$figure; no target at this level"
