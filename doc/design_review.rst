@@ -334,3 +334,67 @@ with 0.33 ns. At NCH = 8 the loop reads 32 entries. Its figure comes from the
 top's release sign-off run of run top-layout-7, again with no region for the
 accumulator: the worst setup of any ``u_racc`` endpoint at the slow corner is
 0.574 ns, from ``u_racc.c_ch[2]`` to ``u_racc.g_entry[21].acc_value[23]``.
+
+2 Review of ECO 1
+=================
+
+The change of ECO 1, the register FIFO_PEAK of release 1.1, was reviewed
+against the requirements, the plan of the change and the released top by
+working cases through it. The cases used the register map, resets and meeting
+cases of the interface specification, the top's register block, event FIFO
+and register crossing, its sign-off configuration and its worst paths. The
+table gives the findings in the form of section 1. Severity follows the scale
+of section 1. DR-24 loses no event and misses no target, so it is rated minor.
+The results come from the ECO's runs, and none of them has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 29 17 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - DR-23
+     - The peak compare lengthens the top's worst setup path. That path runs
+       from ``u_efifo.g_free_sync[7].u_sync.q`` to ``u_regs.cfg_rdata[7]``
+       with +0.190 ns at the slow corner in run top-layout-7, through the
+       synchroniser, the Gray decode, ``res_ptr - free_smp``, about 3.5 mm of
+       wire across the strip and the STATUS leg of the read multiplexer. A
+       9-bit compare and a 9-way load select on the same ``fifo_fill`` word
+       add about five logic levels at its far end, about -0.3 ns (estimate).
+       Every driver of that wire is a locked start cell, and the ECO had no
+       repair step.
+     - major
+     - ``fifo_fill`` is registered once beside ``u_regs`` (``fill_copy``),
+       the compare reads the copy, a write clears the peak to 0, and the read
+       term sits on a leg of the read multiplexer without ``fifo_fill``. The
+       ECO repairs timing on its new cells (sections 7.8, 15.2).
+     - sign-off of the ECO layout: setup at slow and hold at fast, both
+       modes, on the paths into ``fill_copy``, ``fifo_peak`` and
+       ``cfg_rdata``, against release 1.0's figures (run record eco-1); flat
+       timing on the ECO layout
+     - not run (figure from the ECO run)
+   * - DR-24
+     - A read does not see a peak reached in its own cycle. The link is
+       stalled and one event retires each cycle, so the fill is 40 in cycle
+       r - 1 and 41 in cycle r. A STATUS read in cycle r gives 41. A peak
+       register loaded at the end of each cycle gives 40 in cycle r, and with
+       the registered copy of DR-23 it lags two cycles. A bench that models
+       the largest fill since the last write flags the read.
+     - minor
+     - The window of a read is stated exactly, with the two cycles of lag
+       that the copy gives and the outcome of a read in the cycle after the
+       write (interface specification, sections 6.2, 8.4 and 9; section 7.8).
+     - FIFO_PEAK cases of the patched top bench: reads through a link stall
+       up to a fill of 256, a write in the cycle of a new peak, reads after
+       the ``clk_smp`` reset and at fill 0; unit bench
+       ``tests/eco1/tb_top_regs.sv`` of the patched register block, cycle by
+       cycle: reads in the first two cycles after a write and after the
+       release, a write in the cycle of a new peak, fills of 0 and 256; both
+       against the model's rule. The ring cannot read in the first two
+       cycles after a write or the release, nor in every cycle of a stall,
+       so only the unit bench reaches those cases (section 15.4).
+     - not run (figure from the ECO run)

@@ -445,7 +445,8 @@ a channel before enabling it.
 6.2 Top registers
 -----------------
 
-The top is hop 0.
+The top is hop 0. The table gives the registers of release 1.1. FIFO_PEAK is
+added in release 1.1 by ECO 1, and every other register is that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +492,28 @@ The top is hop 0.
        channel of 4 x NCH or more, saturating; a write clears [31:16],
        keeping a residual dropped in the cycle of the write
      - 0
+   * - 0x045
+     - FIFO_PEAK
+     - RC
+     - [8:0] peak event FIFO fill U=(9,9,0), 0 to 256, over the window given
+       below; a write clears it (release 1.1)
+     - 0
 
 The skew table holds exactly 4 x NCH = 32 entries. The SKEW addresses with
 ch >= 4 x NCH, 0x020 to 0x03F, read 0 and ignore writes. Reads and writes
-outside the fields and addresses follow the rule of section 6.1.
+outside the fields and addresses follow the rule of section 6.1. In release
+1.0, 0x045 is one of those addresses, so it reads 0 and ignores writes. In
+release 1.1 it holds FIFO_PEAK, and no other address changes.
+
+FIFO_PEAK gives the largest fill of the event FIFO over a window of ``clk_smp``
+cycles, from which the readout sizes the link's bandwidth. The fill of a cycle
+is the value of STATUS[8:0] that a read performed in that cycle returns. A read
+of FIFO_PEAK performed in cycle r returns the largest fill of cycles w to
+r - 2, or 0 when that range is empty, where w is the cycle that performed the
+last write to FIFO_PEAK. When no write has been performed since the ``clk_smp``
+reset, w is the first cycle after the release, the one that ends at the edge
+capturing sample 1 (section 8.4). A write clears the peak whatever its data,
+and bits [31:9] read 0.
 
 7 Streams and time base
 =======================
@@ -631,6 +650,16 @@ is taken. A residual offered in the first ``clk_link`` cycle with
 disabled, every register holds its reset value and the walk tables keep their
 contents.
 
+The ``clk_smp`` reset clears FIFO_PEAK in release 1.1, also when it comes alone
+in mid-traffic, and the peak reached before it is lost. The event FIFO is empty
+at the release, and FIFO_PEAK's window starts in the first cycle after it
+(section 6.2). A read in either of the first two cycles after the release
+returns 0, and every read returns 0 until the second cycle after the fill first
+rises above 0. The ring cannot reach those two cycles, since its first access
+after the release waits for the crossing's two synchroniser stages and the
+capture (section 5.4). A FIFO_PEAK read or write that waited in the top's node
+during the reset is performed after the release, as section 8.3 states.
+
 9 Where requests meet
 =====================
 
@@ -690,6 +719,25 @@ resource, or states that their order is free.
        so a written arm stays set
    * - ring write clearing CH_LOST, CH_TMO or STATUS in the cycle of an increment
      - the counter holds that cycle's increments
+   * - ring write to FIFO_PEAK in the cycle w of a new peak fill (release 1.1)
+     - the peak clears and the new peak is kept, since the fill of cycle w is
+       the first of the new window (section 6.2); every read from cycle w + 2
+       on returns at least that fill, and the peak of the cycles before w is
+       lost
+   * - read of FIFO_PEAK in cycle w + 1 or w + 2 after a write in cycle w
+     - cycle w + 1 returns 0, cycle w + 2 the fill of cycle w; the ring reaches
+       neither, because the host keeps one request on the ring and a response
+       passes the four partition nodes and the output register before it
+       leaves ``ring_out``, so two accesses to the top's registers are
+       performed more than 5 ``clk_ring`` periods (250 ns) apart
+   * - read of FIFO_PEAK in the first two cycles after the ``clk_smp`` reset,
+       and that reset alone in mid-traffic
+     - section 8.4
+   * - FIFO_PEAK with the event FIFO empty (fill 0) or full (fill 256)
+     - a window whose fill is 0 in every cycle returns 0; a window that holds
+       a cycle with 256 entries reserved returns 256 (0x0000_0100) from the
+       read two cycles later up to the next write or reset; the fill never
+       exceeds 256, so the 9-bit field needs no saturation
    * - configuration write to a busy channel
      - takes effect at its edge; that pulse's event fields are unspecified, its
        count and end rules hold

@@ -56,6 +56,11 @@ the test plan.
 A figure measured on a layout or in a run names the run that made it. A figure
 that no run measures is marked "not measured".
 
+Release 1.0 (commit e69acb2) is the signed-off design, and no figure here
+comes from a later run. Release 1.1 adds the top register FIFO_PEAK
+(section 7.8) as a change to the released layout, ECO 1, whose plan stands in
+section 15. Its parts are marked with their release.
+
 2 Conventions
 =============
 
@@ -580,6 +585,16 @@ bound keeps the value inside the format.
      - exact
      - symmetric: +/-(8 - 2^-12)
      - sat(skew - step)
+   * - FIFO_PEAK
+     - U=(9,9,0)
+     - 9
+     - 9
+     - 0
+     - exact
+     - none: the fill is at most 256
+     - release 1.1: FIFO_PEAK [8:0] and its fill copy, the largest event FIFO
+       fill of STATUS [8:0] over the window of the interface specification,
+       section 6.2 (section 7.8)
 
 The largest accumulator magnitude is 256 * 32767 = 8,388,352 raw, below
 2^23 = 8,388,608, so the 24-bit sum of 2^K clamped residuals never overflows
@@ -990,6 +1005,49 @@ for each of ``clk_smp``, ``clk_link`` and ``clk_ring``. The ``clk_smp`` reset
 passes two further register stages, reset asynchronously by ``rst_n``, to the
 top's own ``clk_smp`` logic and to each partition's ``rst_smp_n``, so all enter
 reset at once and leave it on one edge (section 10).
+
+7.8 ``FIFO_PEAK`` (release 1.1)
+-------------------------------
+
+Release 1.1 adds FIFO_PEAK to the top's register block ``tpe_top_regs``
+(``u_regs``), on ``clk_smp`` beside STATUS. The register and the window of
+cycles that a read covers stand in the interface specification, section 6.2.
+The logic has four parts:
+
+- fill copy: ``fill_copy``, 9 flops U=(9,9,0), takes ``fifo_fill`` at every
+  edge;
+- peak: ``fifo_peak``, 9 flops U=(9,9,0), takes ``fill_copy`` at an edge where
+  ``fill_copy`` is the larger, by a 9-bit unsigned compare;
+- clear: a write to 0x045 sets ``fifo_peak`` to 0 at the edge that ends the
+  cycle performing it, whatever the write data, and the clear wins over the
+  compare;
+- read leg: address 0x045 in the read multiplexer selects ``fifo_peak``, with
+  bits [31:9] at 0, into the read-data register ``cfg_rdata``.
+
+Both registers are 0 in reset. The change adds 18 flops, one compare and one
+leg of the read multiplexer. It adds no clock gate, port or crossing, and a read
+of FIFO_PEAK passes the register access crossing as every other status read
+does.
+
+The compare reads a registered copy of ``fifo_fill`` and never ``fifo_fill``
+itself. ``fifo_fill`` crosses the strip from the event FIFO at the east end and
+already ends the top's worst setup path, ``u_efifo.g_free_sync[7].u_sync.q`` to
+``u_regs.cfg_rdata[7]``, with +0.190 ns at the slow corner in run top-layout-7.
+That path holds the synchroniser, the Gray decode, the subtraction, about
+3.5 mm of wire and the STATUS leg of the read multiplexer. A compare and load
+select on ``fifo_fill`` would add about five logic levels at its far end, about
+-0.3 ns (estimate, design review DR-23), and every driver of that wire is a
+locked cell of the released layout. The copy starts a new path of one cycle
+beside ``u_regs``, and the read leg of FIFO_PEAK carries no ``fifo_fill`` term.
+
+With the copy, a read lags the fill by two cycles, and the window of the
+interface specification states that lag (design review DR-24). With f(k) the fill of
+cycle k, ``fill_copy`` holds f(k - 1) in cycle k. After a write performed in
+cycle w, ``fifo_peak`` is 0 in cycle w + 1, and in each later cycle k it holds
+the larger of its value in cycle k - 1 and f(k - 2). A read performed in cycle
+r loads ``fifo_peak`` of cycle r into ``cfg_rdata``, so it returns the largest f
+of cycles w to r - 2, or 0 at r = w + 1. The reset clears both registers, so
+the first cycle after the release acts as the cycle w of a write.
 
 8 Order and latency
 ===================
@@ -2027,11 +2085,12 @@ latency of 1,056.2 ns.
 Each finding of the design review is covered by the runs below, with the
 result of the latest run at NCH = 8. Bench results are those of the release
 sign-off runs: run part-layout-5 for the partition, run top-layout-7 for the
-top.
+top. DR-23 and DR-24 are findings of the review of ECO 1. The ECO's runs
+(section 15) cover them, and none of those runs has been made.
 
-==========  ===================================================  ==================
+==========  ===================================================  =========================
 finding     runs                                                 result
-==========  ===================================================  ==================
+==========  ===================================================  =========================
 DR-01       top ``wrap``                                         pass
 DR-02       partition ``wrap``, top ``wrap``                     pass
 DR-03       top ``workload``, top ``wrap``                       pass
@@ -2058,7 +2117,16 @@ DR-20       unit bench ``tb_racc``; top ``racc``                 pass
 DR-21       unit bench ``tb_mrg``; top ``order``                 pass
 DR-22       sign-off hold on the ``sync_in`` path, both corners  +0.140 ns fast,
                                                                  +0.540 ns slow
-==========  ===================================================  ==================
+DR-23       sign-off of the ECO layout: setup at slow and hold   not run
+            at fast, both modes, on the paths into               (figure from the ECO run)
+            ``fill_copy``, ``fifo_peak`` and ``cfg_rdata``,
+            against release 1.0's figures (run record eco-1);
+            flat timing on the ECO layout
+DR-24       FIFO_PEAK cases of the patched top bench; unit       not run
+            bench ``tests/eco1/tb_top_regs.sv`` of the patched   (figure from the ECO run)
+            register block, cycle by cycle; both against the
+            model's rule
+==========  ===================================================  =========================
 
 The design review gives each finding's failing case and fix, and the detail of
 each result.
@@ -2192,3 +2260,160 @@ recovery from ``rst_n`` through the synchronisers' bypass meets its 25 ns
 bound with 3.120 ns to spare at the slow corner, at ``u_part3``'s counter
 registers (a session of ``scripts/timing/load.tcl`` on the same flat inputs
 with ``report_checks -through rst_n``).
+
+15 ECO 1: release 1.1
+=====================
+
+Release 1.1 adds the top register FIFO_PEAK (section 7.8) to release 1.0 as a
+functional ECO on the released top's database. Nothing else changes at the
+ports or in the register map, and the partition is not touched. This section
+is the ECO's plan. None of its runs has been made, and each figure that they
+will give is marked "(figure from the ECO run)".
+
+15.1 Sources
+------------
+
+The RTL, benches and model of release 1.0 stay as they are, so make still
+rebuilds the release's databases from them. The changes to them are patches in
+``eco/``. ``make eco1-src`` applies every patch to a copy of ``rtl``, ``tb`` and
+``model`` under ``build/tpe_top_eco1/src`` and fails when one does not apply.
+The RTL patch, ``eco/fifo_peak_rtl.patch``, changes ``tpe_top_regs`` alone. It
+adds the address 0x045, its write decode, the fill copy, the peak and the read
+leg of section 7.8.
+
+15.2 Layout
+-----------
+
+The ECO starts from the final database of the released top (run top-layout-7)
+and takes the steps below.
+
+1. The patched RTL is synthesized with the release settings. The changed cone
+   is taken from that netlist: the 18 new flops, their compare and the new
+   input logic of the read-data registers ``cfg_rdata``.
+2. The cone is copied into the database, and the cells of the read logic that
+   it replaces are removed. Every cell of the start database is locked in
+   placement.
+3. The new flops are scan flops. They are stitched into the top's ``clk_smp``
+   chain that passes nearest ``u_regs``, which grows by 18 flops.
+4. The new cells go into free sites next to the register block, and fill
+   cells are removed where they need the room.
+5. Timing repair works on the new cells alone, with sizing and buffers on
+   their nets, and hold repair at the fast corner.
+6. Incremental global routing, detailed routing, antenna repair, fill, the GDS
+   and extraction follow.
+
+The outline, the pins, the clock tree, the partitions and every released cell
+outside the replaced read logic keep their place. The partition's DEF, GDS,
+abstract and Liberty stay those of release 1.0. The block keeps its 36 scan
+chains.
+
+15.3 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, tpe_top_eco1
+(``signoff/tpe_top_eco1.toml``). Its limits are the top's, locked and
+unchanged. Its ``[frozen]`` table starts from the released top and keeps the
+ports, the pins and their order, the outline, the placement and the clock tree.
+The ECO's new cells, the cells that it removes and the fill cells that made
+room are listed there as exceptions, each with its reason. The configuration
+adds two goals of its own, ``cells_added`` at most 300 and ``cells_moved`` 0.
+It judges the netlist of the patched RTL and the ECO layout with every check of
+the top's sign-off, the patched top bench, coverage and mutants included. The
+project's own scripts run on the ECO layout as on release 1.0, among them the
+scan shift simulation through every chain, flat timing across both levels, the
+clock figures, the gated share and the composed drop. The hand-off views of
+release 1.1 come from the ECO layout.
+
+Timing on the changed cone is read at the slow corner for setup and at the fast
+corner for hold, in both modes, on the paths into ``fill_copy``, ``fifo_peak``
+and ``cfg_rdata``. The run record eco-1 compares those paths with release 1.0's
+figures on the same endpoints. Flat timing is run again on the ECO layout with
+the partition of release 1.0 (design review DR-23).
+
+15.4 Verification
+-----------------
+
+The patched top bench will read FIFO_PEAK as often as the ring allows, through
+a link stall up to a fill of 256, after a write made in the cycle of a new
+peak, after the ``clk_smp`` reset and with the event FIFO empty. It will check
+each read against the reference model's rule at the cycle that performed it.
+In its ``ring`` run 0x045 is no longer among the unused addresses. The ring
+performs two accesses to the top's registers more than 5 ``clk_ring`` periods
+apart (interface specification, section 9), so the top bench cannot read
+FIFO_PEAK in the first two cycles after a write or after the release, nor in
+every cycle of a stall. The unit bench ``tests/eco1/tb_top_regs.sv`` will drive
+the patched register block at its access port cycle by cycle to reach those
+cases. It will read in cycles w + 1 and w + 2 after a write and in the first
+cycles after the release, write in the cycle of a new peak, and hold the fill
+at 0 and at 256, each against the model's rule (design review DR-24).
+
+15.5 Figures
+------------
+
+The table lists the figures that the ECO's runs will give, beside those of
+release 1.0 from sections 11.2 and 14.3. Slacks are in ns, setup at the slow corner and
+hold at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (run top-layout-7)
+     - release 1.1
+   * - cells added
+     - --
+     - at most 300 (figure from the ECO run)
+   * - cells removed
+     - --
+     - (figure from the ECO run)
+   * - cells moved
+     - --
+     - 0 required (figure from the ECO run)
+   * - flops added, scan flops
+     - --
+     - 18 planned (figure from the ECO run)
+   * - chain that takes them, its length in flops
+     - (figure from the ECO run)
+     - (figure from the ECO run)
+   * - flops in the block's 36 chains
+     - 23,928
+     - (figure from the ECO run)
+   * - setup, ``func``
+     - +0.190
+     - (figure from the ECO run)
+   * - hold, ``func``
+     - +0.076
+     - (figure from the ECO run)
+   * - setup, ``shift``
+     - +2.412
+     - (figure from the ECO run)
+   * - hold, ``shift``
+     - +0.076
+     - (figure from the ECO run)
+   * - worst setup into ``cfg_rdata``, ``func``
+     - +0.190 (``cfg_rdata[7]``)
+     - (figure from the ECO run)
+   * - worst setup into ``fill_copy`` and ``fifo_peak``, ``func``
+     - --
+     - (figure from the ECO run)
+   * - worst hold into ``fill_copy``, ``fifo_peak`` and ``cfg_rdata``,
+       both modes
+     - (figure from the ECO run)
+     - (figure from the ECO run)
+   * - flat timing, setup and hold, ``func``
+     - +0.190, +0.044
+     - (figure from the ECO run)
+   * - flat timing, setup and hold, ``shift``
+     - +2.411, +0.044
+     - (figure from the ECO run)
+   * - ``clk_smp`` flops behind a gate (block)
+     - 91.3% (21,049 of 23,061)
+     - (figure from the ECO run)
+   * - DRC and router violations
+     - 0, 0
+     - (figure from the ECO run)
+
+The release 1.0 figures of the chain length and of the hold into the changed
+cone's endpoints are not stated elsewhere in this document. The run record
+eco-1 will read them from the released layout.
