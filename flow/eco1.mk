@@ -27,18 +27,20 @@ $(ECO1_SRC)/.applied: $(ECO1)/stamps/src
 	 done
 	@touch $@
 
-.PHONY: eco1-src eco1-model-test eco1-unit bench-tpe_top_eco1 mutants-tpe_top_eco1
+.PHONY: eco1-src eco1-model-test eco1-unit eco1-bench bench-tpe_top_eco1 mutants-tpe_top_eco1
 eco1-src: $(ECO1_SRC)/.applied
 
 # The patched model's tests, from the root, so that tests/cases is found
 eco1-model-test: $(ECO1_SRC)/.applied
 	$(PYTHON) -m unittest discover -s $(ECO1_SRC)/model/tests -t $(ECO1_SRC) -q
 
-# The register block's cycle-exact bench, and the patched top bench at
-# three seeds in both simulators
+# The register block's cycle-exact bench; the patched top bench at three
+# seeds in both simulators (about 3 minutes, outside CI)
 eco1-unit: $(ECO1_SRC)/.applied
-	tests/eco1/run.sh
-	tests/eco1/bench.sh
+	tests/eco1/run.sh $(abspath $(ECO1))/unit
+
+eco1-bench: $(ECO1_SRC)/.applied
+	tests/eco1/bench.sh $(abspath $(ECO1))/bench
 
 # Sign-off's function checks of the patched design
 bench-tpe_top_eco1: $(ECO1_SRC)/.applied
@@ -186,3 +188,26 @@ eco1-equiv-final: $(ECO1)/equiv_final/pass
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO1)/final.odb
 	python3 scripts/eco_frozen.py --cells $(ECO1)/reports/eco_cells.txt --out signoff/tpe_top_eco1.frozen.toml
+
+# ------------------------------------------------------------------------------
+# Timing into the registers that the ECO touches, against release 1.0's, both
+# on sign-off's extracted wires: setup at slow, hold at fast, in both modes
+# ------------------------------------------------------------------------------
+ECO1_GROUPS := u_regs.cfg_rdata* u_regs.fill_copy* u_regs.fifo_peak*
+ECO1_PATHS  := $(BUILD)/scripts/tpe_top_eco1/eco1_paths.txt
+
+.PHONY: eco1-paths
+eco1-paths: $(ECO1)/final.odb $(ECO1_SPEF)/slow_1p08V_125C.spef
+	@test -s $(BUILD)/signoff/tpe_top_eco1/parasitics/slow_1p08V_125C.spef || { echo "eco1-paths: no sign-off run of tpe_top_eco1"; exit 1; }
+	@mkdir -p $(dir $(ECO1_PATHS)); rm -f $(ECO1_PATHS); status=0; \
+	 for layout in release eco; do \
+	   if [ $$layout = release ]; then db=$(BUILD)/tpe_top/final.odb; spef=$(ECO1_SPEF); groups="u_regs.cfg_rdata*"; \
+	   else db=$(ECO1)/final.odb; spef=$(BUILD)/signoff/tpe_top_eco1/parasitics; groups="$(ECO1_GROUPS)"; fi; \
+	   for mode in func shift; do for corner in slow fast; do \
+	     name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
+	     echo "$$layout $$db" >> $(ECO1_PATHS); \
+	     TM_LEVEL=tpe_top TM_DB=$$db TM_SPEF=$$spef/$$name.spef TM_CORNER=$$corner TM_MODE=$$mode TM_TREE=1 ET_GROUPS="$$groups" \
+	       $(SCRIPTS_LAYOUT) -no_splash -exit scripts/endpoint_timing.tcl 2>&1 | grep '^endpoint_timing:' >> $(ECO1_PATHS) || status=1; \
+	   done; done; \
+	 done; \
+	 cat $(ECO1_PATHS); ! grep -q FAIL $(ECO1_PATHS) && test $$status = 0
