@@ -211,3 +211,15 @@ eco1-paths: $(ECO1)/final.odb $(ECO1_SPEF)/slow_1p08V_125C.spef
 	   done; done; \
 	 done; \
 	 cat $(ECO1_PATHS); ! grep -q FAIL $(ECO1_PATHS) && test $$status = 0
+
+# ------------------------------------------------------------------------------
+# Picture of the ECO's layout
+# ------------------------------------------------------------------------------
+$(ECO1)/reports/final.png: $(ECO1)/final.def flow/steps/picture.tcl
+	@mkdir -p $(ECO1)/reports
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=tpe_top FLOW_BUILD=$(ECO1) FLOW_STAGE=final \
+	 openroad -no_init -no_splash -exit flow/steps/picture.tcl > $(ECO1)/picture_final.log 2>&1 \
+	 || { tail -20 $(ECO1)/picture_final.log; exit 1; }
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/reports/final.png
