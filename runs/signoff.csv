@@ -31,3 +31,21 @@ tpe_top,setup_slack_ns,0.190446
 tpe_top,synth_cells,17157
 tpe_top,timed_endpoints,24184
 tpe_top,wire_length_um,2.61053e+06
+tpe_top_eco1,bench_cycles,14405
+tpe_top_eco1,bench_merge_events_per_cycle,1
+tpe_top_eco1,bench_monotonic_events,9415
+tpe_top_eco1,bench_sustained_from_ns,83266.3
+tpe_top_eco1,bench_sustained_to_ns,91007.5
+tpe_top_eco1,cell_area_um2,498837
+tpe_top_eco1,core_area_um2,5.65716e+06
+tpe_top_eco1,die_area_um2,5.70304e+06
+tpe_top_eco1,excepted_endpoints,15386
+tpe_top_eco1,exceptions,16
+tpe_top_eco1,hold_slack_ns,0.075575
+tpe_top_eco1,max_delays_ns,41
+tpe_top_eco1,period_ns,6.451
+tpe_top_eco1,power_mw,62.7422
+tpe_top_eco1,setup_slack_ns,0.13582
+tpe_top_eco1,synth_cells,17182
+tpe_top_eco1,timed_endpoints,24292
+tpe_top_eco1,wire_length_um,2.62802e+06
