@@ -30,7 +30,7 @@ all: part-layout top-gds
 signoff: part-layout top-gds eco1-final
 	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top_eco1.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks handoff TOP_LEVEL=tpe_top_eco1
+	$(MAKE) --no-print-directory own-checks handoff eco1-paths TOP_LEVEL=tpe_top_eco1
 
 signoff-1.0: part-layout top-gds
 	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)

@@ -345,7 +345,7 @@ cases of the interface specification, the top's register block, event FIFO
 and register crossing, its sign-off configuration and its worst paths. The
 table gives the findings in the form of section 1. Severity follows the scale
 of section 1. DR-24 loses no event and misses no target, so it is rated minor.
-The results come from the ECO's runs, and none of them has been made.
+The results come from run eco-1 and its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,10 @@ The results come from the ECO's runs, and none of them has been made.
        modes, on the paths into ``fill_copy``, ``fifo_peak`` and
        ``cfg_rdata``, against release 1.0's figures (run record eco-1); flat
        timing on the ECO layout
-     - not run (figure from the ECO run)
+     - pass (run eco-1): setup at slow into ``cfg_rdata``, ``fill_copy``
+       and ``fifo_peak`` +0.135, +0.872 and +1.211 ns (``cfg_rdata``
+       +0.190 ns in release 1.0), hold at fast +0.212, +0.512 and +0.281 ns
+       in both modes; sign-off setup +0.136 ns, flat +0.135 ns
    * - DR-24
      - A read does not see a peak reached in its own cycle. The link is
        stalled and one event retires each cycle, so the fill is 40 in cycle
@@ -389,12 +392,15 @@ The results come from the ECO's runs, and none of them has been made.
        that the copy gives and the outcome of a read in the cycle after the
        write (interface specification, sections 6.2, 8.4 and 9; section 7.8).
      - FIFO_PEAK cases of the patched top bench: reads through a link stall
-       up to a fill of 256, a write in the cycle of a new peak, reads after
-       the ``clk_smp`` reset and at fill 0; unit bench
+       up to a fill of 256, reads after the ``clk_smp`` reset and at fill 0;
+       unit bench
        ``tests/eco1/tb_top_regs.sv`` of the patched register block, cycle by
        cycle: reads in the first two cycles after a write and after the
        release, a write in the cycle of a new peak, fills of 0 and 256; both
        against the model's rule. The ring cannot read in the first two
        cycles after a write or the release, nor in every cycle of a stall,
        so only the unit bench reaches those cases (section 15.4).
-     - not run (figure from the ECO run)
+     - pass: unit bench at seeds 1 to 3 in both simulators, patched top
+       bench at seeds 1 to 3 in both simulators (48 runs), sign-off's bench
+       and gate simulation; a copy that loads the peak without the fill copy
+       fails the unit bench and passes the top bench

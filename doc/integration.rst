@@ -20,6 +20,24 @@ readout link on the north edge and the host side on the west edge. The block
 routes signals up to TopMetal1 and leaves TopMetal2 to chip power, apart from
 its own supply straps.
 
+1.1 Release 1.1
+---------------
+
+Release 1.1 is release 1.0 with ECO 1, made on the released top's database
+(run eco-1) and signed off as ``tpe_top_eco1`` (``signoff run
+signoff/tpe_top_eco1.toml --release -j 8``, SIGNOFF PASS, 32 checks). For the
+chip it adds one register, FIFO_PEAK at top address 0x045 (interface
+specification, section 6.2), read and cleared through the register ring as
+every other top register. No pin, port, clock, view format or timing budget
+changes. The partition's views are release 1.0's, byte for byte, and the
+block's outline, pins, pin order and clock tree are those of release 1.0, as
+the frozen table of the ECO's sign-off checks. The top's timing views come
+from the ECO's layout; against flat timing at the ports they differ from
+release 1.0's by at most 1 ps (section 6.2). The figures of the sections below
+are release 1.0's where the section names its runs; the ECO did not move
+them by more than 1 ps, apart from the top's worst setup, +0.136 ns against
++0.190 ns at the slow corner.
+
 2 Pins
 ======
 
@@ -239,7 +257,10 @@ both levels (``make ir-composed``), against 3%.
 
 ``make handoff`` writes the views below under ``build/handoff/``, laying the
 folder anew each time. They come from the layouts that the last whole
-sign-off run of each level judged, and the parasitics are that run's. The
+sign-off run of each level judged, and the parasitics are that run's. For
+release 1.1 the top's are those of ``tpe_top_eco1`` (``make handoff
+TOP_LEVEL=tpe_top_eco1``, which ``make signoff`` runs); the folder keeps the
+name ``tpe_top/``, the block's module name. The
 manifest fails, and with it ``make handoff``, where a view is missing or
 empty, where a sign-off run is not PASS, or where a layout or a partition
 view differs from the file that sign-off judged. The first table lists the
@@ -357,7 +378,10 @@ Liberty views with the slack that flat timing of both levels' netlists and
 parasitics gives at the same ports, in the functional mode at the slow and fast
 corners, in ns. For ``clk_adc`` it gives the late and early arrival of the
 forwarded clock at its pin. The figures come from ``make liberty-vs-flat`` on
-the layouts of runs part-layout-5 and top-layout-7.
+the layouts of runs part-layout-5 and top-layout-7. The same comparison on the
+ECO's layout of release 1.1 (``make liberty-vs-flat TOP_LEVEL=tpe_top_eco1``,
+run eco-1) gives every figure within 1 ps of the table's
+(``reports/tpe_top_eco1/liberty_vs_flat.txt``).
 
 ===========  ======  =========  =========  ==========  =========  =========  ==========
 port group   check        view       flat   view-flat       view       flat   view-flat

@@ -2117,13 +2117,13 @@ DR-20       unit bench ``tb_racc``; top ``racc``                 pass
 DR-21       unit bench ``tb_mrg``; top ``order``                 pass
 DR-22       sign-off hold on the ``sync_in`` path, both corners  +0.140 ns fast,
                                                                  +0.540 ns slow
-DR-23       sign-off of the ECO layout: setup at slow and hold   not run
-            at fast, both modes, on the paths into               (figure from the ECO run)
-            ``fill_copy``, ``fifo_peak`` and ``cfg_rdata``,
-            against release 1.0's figures (run record eco-1);
+DR-23       sign-off of the ECO layout: setup at slow and hold   pass: setup +0.135,
+            at fast, both modes, on the paths into               +0.872, +1.211 ns;
+            ``fill_copy``, ``fifo_peak`` and ``cfg_rdata``,      hold +0.512, +0.281,
+            against release 1.0's figures (run record eco-1);    +0.212 ns (run eco-1)
             flat timing on the ECO layout
-DR-24       FIFO_PEAK cases of the patched top bench; unit       not run
-            bench ``tests/eco1/tb_top_regs.sv`` of the patched   (figure from the ECO run)
+DR-24       FIFO_PEAK cases of the patched top bench; unit       pass, seeds 1 to 3 in
+            bench ``tests/eco1/tb_top_regs.sv`` of the patched   both simulators
             register block, cycle by cycle; both against the
             model's rule
 ==========  ===================================================  =========================
@@ -2266,9 +2266,8 @@ with ``report_checks -through rst_n``).
 
 Release 1.1 adds the top register FIFO_PEAK (section 7.8) to release 1.0 as a
 functional ECO on the released top's database. Nothing else changes at the
-ports or in the register map, and the partition is not touched. This section
-is the ECO's plan. None of its runs has been made, and each figure that they
-will give is marked "(figure from the ECO run)".
+ports or in the register map, and the partition is not touched. The figures
+of this section come from run eco-1 and its sign-off runs (run record eco-1).
 
 15.1 Sources
 ------------
@@ -2284,23 +2283,33 @@ leg of section 7.8.
 15.2 Layout
 -----------
 
-The ECO starts from the final database of the released top (run top-layout-7)
-and takes the steps below.
+The ECO starts from the final database of the released top (run top-layout-7),
+which make rebuilds and checks against the SHA-256 of the signed-off files,
+and takes the steps below (``flow/tpe_top/eco1.tcl``, run eco-1).
 
-1. The patched RTL is synthesized with the release settings. The changed cone
-   is taken from that netlist: the 18 new flops, their compare and the new
-   input logic of the read-data registers ``cfg_rdata``.
+1. The patched RTL is synthesized with the release settings. Synthesis maps
+   the whole block anew, so the changed cone is found by function
+   (``scripts/eco_cone.py``): both netlists are simulated with equal values on
+   every register, block and port, the held address bus taking all its
+   values, and a net of the new netlist takes the released layout's net with
+   the same values. The cone is the 18 new flops, their compare and the new
+   input logic of ``cfg_rdata[8:0]``: 96 gates, and 11 inverters where only
+   the complement of a signal exists in the layout.
 2. The cone is copied into the database, and the cells of the read logic that
-   it replaces are removed. Every cell of the start database is locked in
-   placement.
-3. The new flops are scan flops. They are stitched into the top's ``clk_smp``
-   chain that passes nearest ``u_regs``, which grows by 18 flops.
-4. The new cells go into free sites next to the register block, and fill
-   cells are removed where they need the room.
-5. Timing repair works on the new cells alone, with sizing and buffers on
-   their nets, and hold repair at the fast corner.
+   it replaces, with the buffers that served only them, are removed (67
+   cells). Every cell of the start database is held in place.
+3. The rows around the register block are full, so the new cells go into the
+   strip's top rows 130 to 155 um north of it, where 307 fill cells are taken
+   out to make room.
+4. The new flops are scan flops on the nearest ``clk_rtap0`` leaves that have
+   room under the fanout limit of 8. They are stitched into the top's
+   ``clk_smp`` chain that passes nearest ``u_regs``, chain 0, which grows from
+   646 to 664 flops.
+5. Timing repair works on the new cells and their nets alone, on global
+   routes: setup at slow and hold at fast in ``func``, then hold in ``shift``
+   in a session of its own.
 6. Incremental global routing, detailed routing, antenna repair, fill, the GDS
-   and extraction follow.
+   and the netlist follow.
 
 The outline, the pins, the clock tree, the partitions and every released cell
 outside the replaced read logic keep their place. The partition's DEF, GDS,
@@ -2314,8 +2323,11 @@ The ECO has its own sign-off configuration, tpe_top_eco1
 (``signoff/tpe_top_eco1.toml``). Its limits are the top's, locked and
 unchanged. Its ``[frozen]`` table starts from the released top and keeps the
 ports, the pins and their order, the outline, the placement and the clock tree.
-The ECO's new cells, the cells that it removes and the fill cells that made
-room are listed there as exceptions, each with its reason. The configuration
+The cells that the ECO removes and its new flops, new sinks of the clock tree,
+are listed there as exceptions (``signoff/tpe_top_eco1.frozen.toml``, written
+by ``scripts/eco_frozen.py`` from the ECO's cell list). The fill cells taken
+out to make room are not listed: the frozen check does not count fill as a
+change, and an exception that matches no change fails. The configuration
 adds two goals of its own, ``cells_added`` at most 300 and ``cells_moved`` 0.
 It judges the netlist of the patched RTL and the ECO layout with every check of
 the top's sign-off, the patched top bench, coverage and mutants included. The
@@ -2333,25 +2345,32 @@ the partition of release 1.0 (design review DR-23).
 15.4 Verification
 -----------------
 
-The patched top bench will read FIFO_PEAK as often as the ring allows, through
-a link stall up to a fill of 256, after a write made in the cycle of a new
-peak, after the ``clk_smp`` reset and with the event FIFO empty. It will check
-each read against the reference model's rule at the cycle that performed it.
-In its ``ring`` run 0x045 is no longer among the unused addresses. The ring
-performs two accesses to the top's registers more than 5 ``clk_ring`` periods
-apart (interface specification, section 9), so the top bench cannot read
-FIFO_PEAK in the first two cycles after a write or after the release, nor in
-every cycle of a stall. The unit bench ``tests/eco1/tb_top_regs.sv`` will drive
-the patched register block at its access port cycle by cycle to reach those
-cases. It will read in cycles w + 1 and w + 2 after a write and in the first
-cycles after the release, write in the cycle of a new peak, and hold the fill
-at 0 and at 256, each against the model's rule (design review DR-24).
+The patched top bench's ``fifo_peak`` run reads FIFO_PEAK through the ring
+with the fill held at 0, at a count N of events and at 256 while the link is
+stalled, through a rising and a falling fill, after writes, and after a
+``clk_smp`` reset in mid-traffic in the first ``clk_ring`` cycle after the
+release. Reads with the fill held are checked exactly against the model's
+rule; reads while the fill moves are checked against the bounds that the
+STATUS reads around them give. Its ``ring`` run checks 0x045 as FIFO_PEAK and
+keeps 0x046 among the unused addresses. The ring performs two accesses to the
+top's registers more than 5 ``clk_ring`` periods apart (interface
+specification, section 9), so the top bench cannot read FIFO_PEAK in the first
+two cycles after a write or after the release, nor write in the cycle of a new
+peak; a copy of the RTL that loads the peak without the fill copy passes the
+``fifo_peak`` run. The unit bench ``tests/eco1/tb_top_regs.sv`` drives the
+patched register block at its access port cycle by cycle. It reads in cycles
+w + 1 and w + 2 after a write and in the first cycles after the release,
+writes in the cycle of a new peak, holds the fill at 0 and at 256, and runs a
+random sequence, each read checked against the bench's reference and the
+model's vectors (design review DR-24). It fails on the copy without the fill
+copy. Both benches pass at seeds 1 to 3 in Verilator and in the four-state
+simulator (run eco-1).
 
 15.5 Figures
 ------------
 
-The table lists the figures that the ECO's runs will give, beside those of
-release 1.0 from sections 11.2 and 14.3. Slacks are in ns, setup at the slow corner and
+The table lists the figures of run eco-1 and its release sign-off run, beside
+those of release 1.0 from sections 11.2 and 14.3. Slacks are in ns, setup at the slow corner and
 hold at the fast one.
 
 .. list-table::
@@ -2363,57 +2382,57 @@ hold at the fast one.
      - release 1.1
    * - cells added
      - --
-     - at most 300 (figure from the ECO run)
+     - 182 (at most 300)
    * - cells removed
      - --
-     - (figure from the ECO run)
+     - 67
    * - cells moved
      - --
-     - 0 required (figure from the ECO run)
+     - 0 (0 required)
    * - flops added, scan flops
      - --
-     - 18 planned (figure from the ECO run)
+     - 18
    * - chain that takes them, its length in flops
-     - (figure from the ECO run)
-     - (figure from the ECO run)
+     - chain 0, 646
+     - chain 0, 664
    * - flops in the block's 36 chains
      - 23,928
-     - (figure from the ECO run)
+     - 23,946
    * - setup, ``func``
      - +0.190
-     - (figure from the ECO run)
+     - +0.136
    * - hold, ``func``
      - +0.076
-     - (figure from the ECO run)
+     - +0.076
    * - setup, ``shift``
      - +2.412
-     - (figure from the ECO run)
+     - +2.416
    * - hold, ``shift``
      - +0.076
-     - (figure from the ECO run)
+     - +0.076
    * - worst setup into ``cfg_rdata``, ``func``
      - +0.190 (``cfg_rdata[7]``)
-     - (figure from the ECO run)
+     - +0.135 (``cfg_rdata[7]``)
    * - worst setup into ``fill_copy`` and ``fifo_peak``, ``func``
      - --
-     - (figure from the ECO run)
+     - +0.872, +1.211
    * - worst hold into ``fill_copy``, ``fifo_peak`` and ``cfg_rdata``,
        both modes
-     - (figure from the ECO run)
-     - (figure from the ECO run)
+     - --, --, +0.231
+     - +0.512, +0.281, +0.212
    * - flat timing, setup and hold, ``func``
      - +0.190, +0.044
-     - (figure from the ECO run)
+     - +0.135, +0.044
    * - flat timing, setup and hold, ``shift``
      - +2.411, +0.044
-     - (figure from the ECO run)
+     - +2.414, +0.044
    * - ``clk_smp`` flops behind a gate (block)
      - 91.3% (21,049 of 23,061)
-     - (figure from the ECO run)
+     - 91.2% (21,049 of 23,079)
    * - DRC and router violations
      - 0, 0
-     - (figure from the ECO run)
+     - 0, 0
 
-The release 1.0 figures of the chain length and of the hold into the changed
-cone's endpoints are not stated elsewhere in this document. The run record
-eco-1 will read them from the released layout.
+The release 1.0 figures of the chain length and of the hold into the read
+data come from the released layout (``make fp-check`` and ``make
+eco1-paths``, run record eco-1).
