@@ -13,15 +13,17 @@ ECO1_PATCH := $(sort $(wildcard eco/fifo_peak_*.patch))
 RTL_tpe_top_eco1 = $(addprefix $(ECO1_SRC)/,$(call design_files,tpe_top))
 
 # ------------------------------------------------------------------------------
-# Patched copy of the released sources
+# Patched copy of the released sources, with the vectors that the model's
+# tests read
 # ------------------------------------------------------------------------------
 $(ECO1)/stamps/src: FORCE
-	$(call stamp,$(ECO1_PATCH) $(shell git ls-files rtl tb model 2>/dev/null || find rtl tb model -type f),)
+	$(call stamp,$(ECO1_PATCH) $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f),)
 
 $(ECO1_SRC)/.applied: $(ECO1)/stamps/src
 	@echo "eco1: patching a copy of rtl, tb and model"
-	@rm -rf $(ECO1_SRC); mkdir -p $(ECO1_SRC)
+	@rm -rf $(ECO1_SRC); mkdir -p $(ECO1_SRC)/tests
 	@cp -r rtl tb model $(ECO1_SRC)/
+	@cp -r tests/cases $(ECO1_SRC)/tests/
 	@for patch in $(ECO1_PATCH); do \
 	   patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
 	 done
@@ -30,9 +32,9 @@ $(ECO1_SRC)/.applied: $(ECO1)/stamps/src
 .PHONY: eco1-src eco1-model-test eco1-unit eco1-bench bench-tpe_top_eco1 mutants-tpe_top_eco1
 eco1-src: $(ECO1_SRC)/.applied
 
-# The patched model's tests, from the root, so that tests/cases is found
+# The patched model's tests in the copy, with the project's vectors beside it
 eco1-model-test: $(ECO1_SRC)/.applied
-	$(PYTHON) -m unittest discover -s $(ECO1_SRC)/model/tests -t $(ECO1_SRC) -q
+	cd $(ECO1_SRC) && $(PYTHON) -m unittest discover -s model/tests -t . -q
 
 # The register block's cycle-exact bench; the patched top bench at three
 # seeds in both simulators (about 3 minutes, outside CI)
