@@ -185,6 +185,15 @@ are at NCH = 8.
      - 0 (4 over derated)
      - 0 / deck 0
      - 5.70
+   * - signoff-clean-3
+     - 88e67c3
+     - make signoff
+     - 0.136
+     - 0.000
+     - 0.076
+     - 0 (4 over derated)
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -207,3 +216,4 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `release-1 <records/release_1.rst>`_: runs part-layout-5 and top-layout-7, the release sign-off runs of both levels, the own checks and the hand-off views.
 - `signoff-clean-2 <records/signoff_clean_2.rst>`_: ``make signoff`` from a clean clone of release 1.0.
 - `eco-1 <records/eco_1.rst>`_: ECO 1 (FIFO_PEAK) on the released top, its sign-off runs as tpe_top_eco1, the own checks and the hand-off views of release 1.1.
+- `signoff-clean-3 <records/signoff_clean_3.rst>`_: ``make signoff`` from a clean clone of release 1.1.

@@ -76,6 +76,11 @@ Signed off:
   met +0.190 and +0.231 ns in release 1.0 (`reports/tpe_top_eco1/eco1_paths.txt`).
 - The release run notes that the kit's extra DRC rules were not run (the tool leaves them out of a release of over
   10,000 cells) and that density was not checked; the record run ran the extra rules (862) and passed.
+- `make signoff` from a clean clone of commit 88e67c3 (release 1.1) passes end to end in 4,146 s (run
+  signoff-clean-3): it rebuilds release 1.0 and checks it against the signed-off files, applies the ECO to a DEF and
+  GDS equal byte for byte to those of run eco-1, both whole sign-off runs give SIGNOFF PASS (29 and 31 checks) with
+  the figures of run eco-1 one for one, every own script passes with the figures above, and `make handoff` builds
+  the 28 views with a manifest that names the clean commit.
 - `.ci/run` on a clean clone of commit b8f6a2b, empty HOME: 27 passed, 0 failed in 1,761 s, with the ECO's final
   DEF equal byte for byte to that of run eco-1; CI's aim is 30 minutes.
 
