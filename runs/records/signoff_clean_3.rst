@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 signoff-clean-3: make signoff from a clean clone of release 1.1
-==============================================================
+===============================================================
 
 Run: ``git clone`` of commit 88e67c3 (release 1.1) into an empty folder,
 then ``make signoff`` with ``SIGNOFF_JOBS=8``, an empty HOME and no build
