@@ -160,20 +160,7 @@ $(ECO1)/final.gds: $(ECO1)/final.odb flow/steps/top_gds.tcl $(TOP_PART_GDS)
 
 # Extracted timing of the ECO's layout, each mode and corner in a session of
 # its own, as the top's own final timing
-define eco1_report
-$(ECO1)/reports/final_$(1)_summary_$(2).txt: $(ECO1)/final.def flow/steps/top_report.tcl flow/tpe_top/figures.tcl $$(FLOW_LIB) $$(CONSTRAINTS_tpe_top) flow/tpe_top/setup.tcl $$(TOP_PART_FILES)
-	@mkdir -p $(ECO1)/reports
-	@echo "timing: tpe_top_eco1 final $(1) $(2)"
-	@FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_LEVEL=tpe_top FLOW_BUILD=$(ECO1) \
-	 openroad -threads $$(FLOW_THREADS) -no_init -no_splash -exit flow/steps/top_report.tcl \
-	 > $(ECO1)/top_report_$(1)_$(2).log 2>&1 \
-	 || { tail -30 $(ECO1)/top_report_$(1)_$(2).log; exit 1; }
-endef
-
-$(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call eco1_report,$(mode),$(corner)))))
-
-$(ECO1)/reports/final_%_summary.txt: $(foreach corner,$(TOP_CORNERS),$(ECO1)/reports/final_%_summary_$(corner).txt)
-	cat $^ > $@
+$(eval $(call top_reports,tpe_top_eco1))
 
 # Final netlist, its proof against the patched RTL, and the gate on the final checks
 $(eval $(call final_rules,tpe_top_eco1))
@@ -218,10 +205,7 @@ eco1-paths: $(ECO1)/final.odb $(ECO1_SPEF)/slow_1p08V_125C.spef
 # Picture of the ECO's layout
 # ------------------------------------------------------------------------------
 $(ECO1)/reports/final.png: $(ECO1)/final.def flow/steps/picture.tcl
-	@mkdir -p $(ECO1)/reports
-	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=tpe_top FLOW_BUILD=$(ECO1) FLOW_STAGE=final \
-	 openroad -no_init -no_splash -exit flow/steps/picture.tcl > $(ECO1)/picture_final.log 2>&1 \
-	 || { tail -20 $(ECO1)/picture_final.log; exit 1; }
+	$(call picture,tpe_top_eco1,final)
 
 .PHONY: eco1-picture
 eco1-picture: $(ECO1)/reports/final.png

@@ -230,23 +230,28 @@ $(eval $(call top_stage,final,eco,))
 # session of its own, on the final DEF, as sign-off times it; the mode's
 # summary joins the corners' lines.
 TOP_CORNERS := slow fast
-TOP_REPORT_DEPS = $(BUILD)/tpe_top/final.def flow/steps/top_report.tcl flow/tpe_top/figures.tcl $(FLOW_LIB) $(CONSTRAINTS_tpe_top) \
+TOP_REPORT_DEPS = flow/steps/top_report.tcl flow/tpe_top/figures.tcl $(FLOW_LIB) $(CONSTRAINTS_tpe_top) \
                   flow/tpe_top/setup.tcl $(TOP_PART_FILES)
 
+# $(1) mode, $(2) corner, $(3) the top's layout folder (tpe_top, or an ECO's)
 define top_report
-$(BUILD)/tpe_top/reports/final_$(1)_summary_$(2).txt: $$(TOP_REPORT_DEPS)
-	@mkdir -p $(BUILD)/tpe_top/reports
-	@echo "timing: tpe_top final $(1) $(2)"
-	@FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_LEVEL=tpe_top FLOW_BUILD=$(BUILD)/tpe_top \
+$(BUILD)/$(3)/reports/final_$(1)_summary_$(2).txt: $(BUILD)/$(3)/final.def $$(TOP_REPORT_DEPS)
+	@mkdir -p $(BUILD)/$(3)/reports
+	@echo "timing: $(3) final $(1) $(2)"
+	@FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_LEVEL=tpe_top FLOW_BUILD=$(BUILD)/$(3) \
 	 openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/steps/top_report.tcl \
-	 > $(BUILD)/tpe_top/top_report_$(1)_$(2).log 2>&1 \
-	 || { tail -30 $(BUILD)/tpe_top/top_report_$(1)_$(2).log; exit 1; }
+	 > $(BUILD)/$(3)/top_report_$(1)_$(2).log 2>&1 \
+	 || { tail -30 $(BUILD)/$(3)/top_report_$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call top_report,$(mode),$(corner)))))
+define top_reports
+$(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(eval $(call top_report,$(mode),$(corner),$(1)))))
 
-$(BUILD)/tpe_top/reports/final_%_summary.txt: $(foreach corner,$(TOP_CORNERS),$(BUILD)/tpe_top/reports/final_%_summary_$(corner).txt)
-	cat $^ > $@
+$(BUILD)/$(1)/reports/final_%_summary.txt: $(foreach corner,$(TOP_CORNERS),$(BUILD)/$(1)/reports/final_%_summary_$(corner).txt)
+	cat $$^ > $$@
+endef
+
+$(eval $(call top_reports,tpe_top))
 
 # Repair after the trees: setup and hold in the functional mode, then hold
 # in scan shift, each in a session with its own mode's constraints alone
@@ -361,7 +366,7 @@ flow-gate:
 # ------------------------------------------------------------------------------
 define picture
 	@mkdir -p $(BUILD)/$(1)/reports
-	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_STAGE=$(2) \
+	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(call level_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_STAGE=$(2) \
 	 openroad -no_init -no_splash -exit flow/steps/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
 	 || { tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
 endef

@@ -10,9 +10,9 @@ patched one comes from synthesis with the release settings, which maps the
 whole block anew, so unchanged logic rarely keeps its gates. Nets are therefore matched by function: every register, macro or
 block output and every port gets the same random values in both netlists,
 each gate is evaluated from its Liberty function, and a patched net matches a
-released one with the same values. Values that are almost always 0 or 1
-(address decodes) do not tell functions apart, so such nets match only by
-structure. An address bus that the patched module decodes is given all its
+released one with the same values. A net that keeps one value over every
+pattern tells functions apart no better than a constant, so such nets match
+only by structure. An address bus that the patched module decodes is given all its
 values in turn (--exhaustive), so that each decode is seen in every pattern
 block. A net whose inputs reach a new register is never matched.
 
@@ -28,7 +28,9 @@ import re
 import sys
 
 PATTERNS = 1 << 16
+PATTERN_BITS = 16
 MASK = (1 << PATTERNS) - 1
+RARE = 1
 
 
 
@@ -152,6 +154,8 @@ class Netlist:
         if match and match.group(1) in self.exhaustive:
             # bit k of the pattern index: every value of the bus, repeated
             bit = int(match.group(2))
+            if bit >= PATTERN_BITS:
+                sys.exit("eco_cone: %s is wider than the %d bits that the patterns enumerate" % (match.group(1), PATTERN_BITS))
             return sum(1 << p for p in range(PATTERNS) if (p >> bit) & 1)
         seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "big")
         return random.Random(seed).getrandbits(PATTERNS)
@@ -226,9 +230,6 @@ def rare(value):
     return count < RARE or count > PATTERNS - RARE
 
 
-RARE = 1
-
-
 def tcl(text):
     return "{" + text + "}"
 
@@ -246,7 +247,7 @@ def main():
     parser.add_argument("--module", action="append", required=True,
                         help="instance prefix of a changed module (u_regs.)")
     parser.add_argument("--exhaustive", action="append", default=[],
-                        help="register bus given every value (u_xing.held_addr), 16 bits at most")
+                        help="register bus given every value (u_xing.held_addr), %d bits at most" % PATTERN_BITS)
     parser.add_argument("--prefix", default="eco1_", help="name prefix of new gates and nets")
     parser.add_argument("--out", required=True, help="Tcl file of the edit")
     args = parser.parse_args()

@@ -175,17 +175,18 @@ proc scan_stitch {plan not_last} {
 }
 
 # ------------------------------------------------------------------------------
-# Nets that a net reaches across repair buffers and inverters, itself first,
-# breadth first; repair can string dozens of them on one side path
+# Nets that a net reaches across repair buffers and inverters, or the cells
+# that the pattern names, itself first, breadth first; repair can string
+# dozens of them on one side path
 # ------------------------------------------------------------------------------
-proc buffered_nets {net} {
+proc buffered_nets {net {cells {^sg13g2_(buf|inv|dlygate)}}} {
   set found [list $net]
   set seen  [dict create [$net getName] 1]
   for {set i 0} {$i < [llength $found] && $i < 5000} {incr i} {
     foreach iterm [[lindex $found $i] getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+      if {![regexp $cells [[$inst getMaster] getName]]} continue
       foreach out [$inst getITerms] {
         if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
         set next [$out getNet]

@@ -71,8 +71,17 @@ proc join_net {iterm net} {
 set start_free_nets {}
 set eco_prefix eco1_
 
-# the top's chains, as its placement stitched them
-set scan_plan {clk_smp {0 1 2 3 4 5} clk_link {6} clk_ring {7}}
+# A part's database with the views, a mode's constraints and the top's repair
+# and routing procedures
+proc load_part {db mode} {
+  read_db $db
+  read_timing_views $::macros
+  set ::clock_tree_built 1
+  read_constraints $::sdc($mode)
+  uplevel #0 [list source $::flow_dir/$::level/eco.tcl]
+  uplevel #0 [list source $::flow_dir/$::level/route.tcl]
+  set ::block [ord::get_db_block]
+}
 
 # ------------------------------------------------------------------------------
 # Gates left without a load, swept from the given nets back through their
@@ -122,24 +131,11 @@ proc sweep_dead {nets} {
 
 # ------------------------------------------------------------------------------
 # The net that carries a reference of the cone file. A released signal is
-# taken at the copy of its buffer tree whose driver stands nearest the
-# register block, so that a new gate does not hang a long branch on a net
-# that the start's repair has already buffered.
+# taken at the copy of its buffer tree (buffers alone, so that the polarity
+# holds) whose driver stands nearest the register block, so that a new gate
+# does not hang a long branch on a net that the start's repair has already
+# buffered.
 # ------------------------------------------------------------------------------
-proc net_copies {net} {
-  set found [list $net]
-  for {set i 0} {$i < [llength $found] && $i < 2000} {incr i} {
-    foreach iterm [[lindex $found $i] getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-      set out [[$inst findITerm X] getNet]
-      if {$out ne "NULL" && [lsearch -exact $found $out] < 0} { lappend found $out }
-    }
-  }
-  return $found
-}
-
 proc net_place {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
@@ -154,7 +150,7 @@ proc net_place {net} {
 proc nearest_copy {net} {
   set best $net
   set best_distance ""
-  foreach copy [net_copies $net] {
+  foreach copy [buffered_nets $net {^sg13g2_buf_}] {
     set place [net_place $copy]
     if {![llength $place]} continue
     set distance [expr {abs([lindex $place 0] - $::target_x) + abs([lindex $place 1] - $::target_y)}]
@@ -281,15 +277,9 @@ proc report_eco_paths {name} {
 if {$part eq "edit"} {
 
   # ---- released database, views and sign-off's extracted wires
-  read_db $::env(ECO_START)
-  read_timing_views $macros
-  set ::clock_tree_built 1
-  read_constraints $sdc(func)
-  source $flow_dir/$level/eco.tcl
-  source $flow_dir/$level/route.tcl
+  load_part $::env(ECO_START) func
   read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
   read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
-  set block [ord::get_db_block]
   file mkdir $build/reports
   report_eco_paths start
   write_net_pins $build/eco_start_pins.txt
@@ -504,13 +494,7 @@ if {$part eq "edit"} {
 # Shift: hold of the scan shift mode on the new cells, at fast
 # ==============================================================================
 if {$part eq "shift"} {
-  read_db $build/eco_edit.odb
-  read_timing_views $macros
-  set ::clock_tree_built 1
-  read_constraints $sdc(shift)
-  source $flow_dir/$level/eco.tcl
-  source $flow_dir/$level/route.tcl
-  set block [ord::get_db_block]
+  load_part $build/eco_edit.odb shift
   route_layers
   route_over_srams RM_IHPSG13_2P_256x32_c2_bm_bist
   global_route -start_incremental
@@ -536,13 +520,7 @@ if {$part eq "shift"} {
 # route, fill
 # ==============================================================================
 if {$part eq "route"} {
-  read_db $build/eco_shift.odb
-  read_timing_views $macros
-  set ::clock_tree_built 1
-  read_constraints $sdc(func)
-  source $flow_dir/$level/eco.tcl
-  source $flow_dir/$level/route.tcl
-  set block [ord::get_db_block]
+  load_part $build/eco_shift.odb func
 
   route_layers
   route_over_srams RM_IHPSG13_2P_256x32_c2_bm_bist

@@ -7,10 +7,6 @@
 # global-route overflow from 8% to 14% of the die.
 set density 0.70
 
-# Scan: the top's own eight chains, each in one clock domain, as the
-# constraints time them; the partitions stitch their own.
-set scan_plan {clk_smp {0 1 2 3 4 5} clk_link {6} clk_ring {7}}
-
 place_rough $density
 scan_stitch $scan_plan $scan_not_last
 

@@ -15,6 +15,10 @@ set signal_layers Metal2-TopMetal1
 # First stages of tpe_sync and tpe_rst_sync, which no chain may end on.
 set scan_not_last {*.meta$*}
 
+# Scan: the top's own eight chains, each in one clock domain, as the
+# constraints time them; the partitions stitch their own.
+set scan_plan {clk_smp {0 1 2 3 4 5} clk_link {6} clk_ring {7}}
+
 # Partition views: the partition's own, or stand-ins of the placed partition.
 if {[info exists ::env(FLOW_PART_VIEWS)] && $::env(FLOW_PART_VIEWS) ne ""} {
   set block_dir(tpe_part) $::env(FLOW_PART_VIEWS)
