@@ -81,10 +81,11 @@ Signed off:
   GDS equal byte for byte to those of run eco-1, both whole sign-off runs give SIGNOFF PASS (29 and 31 checks) with
   the figures of run eco-1 one for one, every own script passes with the figures above, and `make handoff` builds
   the 28 views with a manifest that names the clean commit.
-- `.ci/run` on a clean clone of commit e6e6454, empty HOME: 27 passed, 0 failed in 1,887 s, over CI's aim of
-  30 minutes by 87 s (the ECO's steps take about 10 minutes, its mutants 6 of them); on commit b8f6a2b 27 passed in
-  1,761 s. Each built the ECO's final DEF equal byte for byte to that of run eco-1. Later commits change only the
-  README.
+- `.ci/run` on a clean clone of commit 182bfd6, empty HOME: 27 passed, 0 failed in 1,767 s, within CI's aim of
+  30 minutes by 33 s (the ECO's steps take about 10 minutes, its mutants 6 of them); on commit e6e6454 it took
+  1,887 s and on b8f6a2b 1,761 s, both passing. Each built the ECO's final DEF equal byte for byte to that of run
+  eco-1. Commit 182bfd6 (a review of the ECO's scripts, behaviour kept) rebuilt release 1.0 as signed off and the
+  ECO's DEF and GDS byte for byte; later commits change only the README.
 
 Release 1.0 (commit e69acb2) stays buildable: `make` and `make signoff-1.0` rebuild and sign off its top as before.
 
