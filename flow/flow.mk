@@ -238,7 +238,7 @@ define top_report
 $(BUILD)/$(3)/reports/final_$(1)_summary_$(2).txt: $(BUILD)/$(3)/final.def $$(TOP_REPORT_DEPS)
 	@mkdir -p $(BUILD)/$(3)/reports
 	@echo "timing: $(3) final $(1) $(2)"
-	@FLOW_MODE=$(1) FLOW_CORNER=$(2) FLOW_LEVEL=tpe_top FLOW_BUILD=$(BUILD)/$(3) \
+	@FLOW_MODE=$(1) FLOW_CORNER=$(2) $(call part_views_of,$(3)) FLOW_LEVEL=tpe_top FLOW_BUILD=$(BUILD)/$(3) \
 	 openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/steps/top_report.tcl \
 	 > $(BUILD)/$(3)/top_report_$(1)_$(2).log 2>&1 \
 	 || { tail -30 $(BUILD)/$(3)/top_report_$(1)_$(2).log; exit 1; }
@@ -338,7 +338,7 @@ define final_rules
 $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_cut.v &: $(BUILD)/$(1)/final.odb scripts/write_netlist.tcl
 	$$(call final_netlist,$(1),$(SCAN_OUTPUTS))
 
-$(BUILD)/$(1)/equiv_final/pass: $(BUILD)/$(1)/final_cut.v $$(RTL_$(1)) designs/$(1).json
+$(BUILD)/$(1)/equiv_final/pass: $(BUILD)/$(1)/final_cut.v $$(RTL_$(1)) $(or $(DESIGN_FILE_$(1)),designs/$(1).json)
 	$$(call equiv_netlist,$(1),final,$(SCAN_OUTPUTS),SCAN_HOLD)
 
 $(BUILD)/$(1)/reports/final_checks_%.txt: $(BUILD)/$(1)/final.odb flow/steps/checks.tcl $$(CONSTRAINTS_$(1))
@@ -366,7 +366,7 @@ flow-gate:
 # ------------------------------------------------------------------------------
 define picture
 	@mkdir -p $(BUILD)/$(1)/reports
-	@QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(call level_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_STAGE=$(2) \
+	@QT_QPA_PLATFORM=offscreen $(call part_views_of,$(1)) FLOW_LEVEL=$(call level_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_STAGE=$(2) \
 	 openroad -no_init -no_splash -exit flow/steps/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
 	 || { tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
 endef

@@ -12,7 +12,8 @@
 # inputs one folder below. Where the reference holds an x (findings x,
 # undriven, full_case, parallel_case), any value of the netlist may stand
 # there. Only exit 0 passes: 1 is a difference, 2 no answer, 3 to 5 a
-# refused input or a failed run.
+# refused input or a failed run. A level that keeps another's synthesis
+# (SYNTH_OF_<level>) takes that one's hints.
 # ------------------------------------------------------------------------------
 define equiv_netlist
 	@echo "equivalence: $(1) $(or $(2),synth)"
@@ -23,7 +24,7 @@ define equiv_netlist
 	   || { tail -20 $$dir/ref.log; exit 1; }; \
 	 cp $(BUILD)/$(1)/$(if $(filter final,$(2)),final_cut.v,synth.v) $$dir/in/net.v; \
 	 xs=free; grep -qE '^(x|undriven|full_case|parallel_case)\b' $$dir/in/ref.found && xs=dont_care; \
-	 cp -r $(BUILD)/$(1)/$(if $(filter 1,$(GATING_$(1))),hints,stages) $$dir/in/hints; \
+	 cp -r $(BUILD)/$(or $(SYNTH_OF_$(1)),$(1))/$(if $(filter 1,$(GATING_$(1))),hints,stages) $$dir/in/hints; \
 	 { echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \

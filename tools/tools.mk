@@ -18,6 +18,10 @@ TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -
 # for a level that is another's layout after an ECO
 level_of = $(or $(LEVEL_OF_$(1)),$(1))
 
+# The partition views that a top level reads, where PART_VIEWS_OF_<level>
+# names others than the release's
+part_views_of = $(if $(PART_VIEWS_OF_$(1)),FLOW_PART_VIEWS=$(PART_VIEWS_OF_$(1)))
+
 # ------------------------------------------------------------------------------
 # Synthesis of level $(1): netlist, reports, stages and hints under build/$(1)
 # ------------------------------------------------------------------------------
@@ -41,7 +45,7 @@ endef
 define layout_step
 	@mkdir -p $(BUILD)/$(1)/reports
 	@echo "layout: $(1) $(2)$(3)"
-	@$(4) FLOW_LEVEL=$(call level_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) \
+	@$(4) $(call part_views_of,$(1)) FLOW_LEVEL=$(call level_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) \
 	 $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/steps/$(2).tcl \
 	 > $(BUILD)/$(1)/$(2)$(3).log 2>&1 \
 	 || { tail -30 $(BUILD)/$(1)/$(2)$(3).log; exit 1; }
