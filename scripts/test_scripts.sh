@@ -406,5 +406,97 @@ expect_fail "manifest fails on a file that is not a listed view"   "lvl/stray.tx
 expect_fail "manifest fails on a sign-off run that is not PASS"    "sign-off verdict FAIL" manifest_case verdict
 expect_fail "manifest fails on a layout other than the judged one" "differs from the file that sign-off judged" manifest_case layout
 
+# spare coverage: a small level with three spare groups, drawn at test time,
+# as built and with one fault each
+spare_case() {
+  local odb=$scratch/spare_$1.odb
+  CASE_VARIANT=$1 CASE_OUT=$odb openroad -no_splash -exit $cases/spare_coverage/build.tcl > "${odb%.odb}.log" 2>&1 \
+    || { echo "case $1 was not built"; return 2; }
+  LAYOUT=openroad scripts/spare_coverage.sh tpe_part "$odb" "$scratch/spare_$1"
+}
+spare_good() {
+  local dir=$scratch/spare_good log=$scratch/spare_good.out line
+  spare_case good > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status = 0 ] || return 1
+  for line in "cells PASS 7 standard cells; left out: spares 51, fill cells 2, blocks 1" \
+              "distance_xor2 PASS worst 240.000 um at u_probe (636.000, 107.730), nearest spare_g02_xor2_0" \
+              "distance_inv PASS worst 216.000 um at u_probe" \
+              "distance PASS worst 240.000 um (xor2) at u_probe"; do
+    grep -qF "spare_coverage: $line" "$log" || { echo "no line '$line'"; return 1; }
+  done
+  grep -qE '^02 +17 +64\.260 ' "$dir/spare_coverage.txt" || { echo "no spread of group 02 in the report"; return 1; }
+  [ "$(head -1 "$dir/spare_cells.csv")" = "level,group,kind,instance,master,x_um,y_um" ] || { echo "no header in the spare list"; return 1; }
+  [ "$(wc -l < "$dir/spare_cells.csv")" = 52 ] || { echo "not 51 spares in the list"; return 1; }
+  grep -qxF "tpe_part,02,xor2,spare_g02_xor2_0,sg13g2_xor2_1,396.000,107.730" "$dir/spare_cells.csv" || { echo "no row of spare_g02_xor2_0"; return 1; }
+}
+# A fault that fails without printing each further line named is a miss:
+# the function then returns 0.
+spare_fault() {
+  local variant=$1 log=$scratch/spare_$1.out line
+  shift
+  spare_case $variant > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  for line in "$@"; do
+    grep -qF -- "$line" "$log" || { echo "no line '$line'"; return 0; }
+  done
+  return $status
+}
+expect      "spare coverage passes on three groups within reach"     0 spare_good
+expect_fail "spare coverage fails on a kind missing from every group" "kinds FAIL no spare of kind xor2" \
+  spare_fault nokind "distance_xor2 FAIL no spare of this kind" "distance FAIL no spare of kind xor2"
+expect_fail "spare coverage fails on a spare output on a net"        "outputs FAIL 1 finding: spare output spare_g01_inv_0/Y on net eco_fix" spare_fault output
+expect_fail "spare coverage fails on an input left off its tie"      "inputs FAIL 1 finding: spare input spare_g02_nand2_1/B on no net" spare_fault offtie
+expect_fail "spare coverage fails on a flop clock on a design net"   "flops FAIL 1 finding: spare flop spare_g00_dfrbp_1 CLK on net clk_smp with port clk_smp" spare_fault clock
+expect_fail "spare coverage fails on a cell 260 um from every xor2"  "distance_xor2 FAIL worst 260.160 um at u_probe (656.160, 107.730)" \
+  spare_fault far "distance_inv PASS worst 236.160 um" "distance FAIL worst 260.160 um (xor2)"
+expect_fail "spare coverage fails on a level without spares"         "kinds FAIL no spare cells in the level" spare_fault none "groups FAIL no group"
+expect_fail "spare coverage fails on a group without one cell"       "groups FAIL 1 finding: group 01 lacks spare_g01_o21ai_0" spare_fault group
+expect_fail "spare coverage fails on a group number left out"        "groups FAIL 1 finding: group 01 has no cell" spare_fault gap
+expect_fail "spare coverage fails on a spare of another master"      "spare_g01_inv_1 is sg13g2_inv_1, not sg13g2_inv_2" spare_fault master
+expect_fail "spare coverage fails on a spare name out of range"      "spare_g02_inv_2 is not a spare name" spare_fault name
+expect_fail "spare coverage fails on an unplaced spare"              "spare_g02_buf_0 is not placed" spare_fault unplaced
+expect_fail "spare coverage fails on a level without placed cells"   "no placed standard cell in the level" \
+  spare_fault empty "standard cell u_probe is not placed" "distance FAIL no standard cell to measure from"
+expect_fail "spare coverage fails on an input on a design tie"       "spare_g00_mux2_0/S on net n_low driven by u_tie/L_LO, not by a spare tie" spare_fault designtie
+expect_fail "spare coverage fails on a flop reset on a logic net"    "spare flop spare_g01_dfrbp_0 RESET_B on net n_inv driven by u_inv/Y, not by a tielo's L_LO" spare_fault driver
+expect_fail "spare coverage fails on a spare output on a tie net"    "on net spare_g02_low_3 driven by 2 pins" \
+  spare_fault shorted "spare output spare_g02_buf_0/X on net spare_g02_low_3" "loads spare_g02_buf_0/X, not a spare input"
+expect_fail "spare coverage fails on a tie net with a design load"   "tie net spare_g00_low_0 of spare_g00_tielo_0 loads u_nand/B, not a spare input" spare_fault tieload
+expect_fail "spare coverage fails on a tie net with a port"          "tie net spare_g01_low_2 of spare_g01_tielo_2 loads port probe_out" \
+  spare_fault tieport "on net spare_g01_low_2 with port probe_out"
+
+# spare coverage run on the good case's database with a wrong level, a
+# folder in place of a report, or a layout tool that fails
+spare_run() {
+  local odb=$scratch/spare_good.odb out=$scratch/spare_run_$1 tool=openroad level=tpe_part
+  [ -f "$odb" ] || { echo "no good case at $odb"; return 2; }
+  rm -rf "$out"
+  mkdir -p "$out"
+  case $1 in
+    level)    level=tpe_top ;;
+    folder)   mkdir "$out/spare_cells.csv" ;;
+    absent)   tool=$scratch/spare_no_such_tool ;;
+    silent)   tool=$out/tool; printf '#!/bin/sh\nexit 0\n' > "$tool" ;;
+    status)   tool=$out/tool; printf '#!/bin/sh\necho "spare_coverage: PASS tpe_part"\nexit 3\n' > "$tool" ;;
+    item)     tool=$out/tool; printf '#!/bin/sh\necho "spare_coverage: ties FAIL 1 finding"\necho "spare_coverage: PASS tpe_part"\n' > "$tool" ;;
+    noreport) tool=$out/tool; printf '#!/bin/sh\necho "spare_coverage: PASS tpe_part"\n' > "$tool" ;;
+  esac
+  [ -f "$out/tool" ] && chmod +x "$out/tool"
+  LAYOUT=$tool scripts/spare_coverage.sh $level "$odb" "$out"
+}
+expect_fail "spare coverage fails on a database of another design"  "holds tpe_part, not tpe_top" spare_run level
+expect_fail "spare coverage fails without a database"               "no database at" \
+  scripts/spare_coverage.sh tpe_part $scratch/none.odb $scratch/spare_none
+expect_fail "spare coverage fails without its settings"             "FAIL SPARE_LEVEL is not set" openroad -no_splash -exit scripts/spare_coverage.tcl
+expect_fail "spare coverage fails on a report it cannot write"      "FAIL reports not written" spare_run folder
+expect_fail "spare coverage fails without the layout tool"          "exited 127 without a verdict" spare_run absent
+expect_fail "spare coverage fails on a tool that prints nothing"    "exited 0 without a verdict" spare_run silent
+expect_fail "spare coverage fails on a tool that exits 3 after PASS" "exited 3 after a PASS" spare_run status
+expect_fail "spare coverage fails on a failed item under PASS"      "an item failed under a PASS verdict" spare_run item
+expect_fail "spare coverage fails on a PASS without its reports"    "no spare_coverage.txt in" spare_run noreport
+
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]
