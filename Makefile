@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include scripts/scripts.mk
 include flow/eco1.mk
+include flow/eco2.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
@@ -22,20 +23,29 @@ include flow/handoff.mk
 all: part-layout top-gds
 
 # ------------------------------------------------------------------------------
-# Sign-off: both levels of release 1.0 rebuilt to GDS and ECO 1 built on the
-# released top, the whole sign-off run of the partition and of the ECO's
-# layout, then the project's own checks and the hand-off views of the ECO.
-# signoff-1.0 signs off the released top in the same way.
+# Sign-off of release 1.2: both levels of release 1.0 rebuilt to GDS, ECO 1
+# built on 1.0's top, ECO 2 built on 1.0's partition and 1.1's top, the
+# whole sign-off run of both layouts of ECO 2, then the project's own checks
+# and the hand-off views of 1.2. signoff-1.1 and signoff-1.0 sign off the
+# earlier releases in the same way, 1.1 with the timing of the paths that
+# ECO 1 changed.
 # ------------------------------------------------------------------------------
-signoff: part-layout top-gds eco1-final
+.PHONY: signoff-1.1
+
+signoff: part-layout top-gds eco1-final eco2-part-final eco2-top-final
+	$(SIGNOFF) run signoff/tpe_part_eco2.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tpe_top_eco2.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks handoff TOP_LEVEL=tpe_top_eco2 PART_LEVEL=tpe_part_eco2
+
+signoff-1.1: part-layout top-gds eco1-final
 	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top_eco1.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks handoff eco1-paths TOP_LEVEL=tpe_top_eco1
+	$(MAKE) --no-print-directory own-checks handoff eco1-paths TOP_LEVEL=tpe_top_eco1 PART_LEVEL=tpe_part
 
 signoff-1.0: part-layout top-gds
 	$(SIGNOFF) run signoff/tpe_part.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks handoff TOP_LEVEL=tpe_top
+	$(MAKE) --no-print-directory own-checks handoff TOP_LEVEL=tpe_top PART_LEVEL=tpe_part
 
 # ------------------------------------------------------------------------------
 # Continuous integration: every step runs, cheap ones first, and a step is
@@ -116,14 +126,48 @@ $(foreach level,$(LEVELS),early-$(level)):
 # The block: the top's netlist with the partition's netlist behind each of
 # its four instances. The report keeps the figures alone and the log keeps
 # the tool's own lines; a failed count leaves no report for the hand-off. An
-# ECO's added flops are counted again on lines of their own.
-GATE_SHARE_FLOPS_tpe_top_eco1 := u_regs.fill_copy u_regs.fifo_peak
+# ECO's added flops are counted again on lines of their own. A level that
+# keeps another's synthesis (SYNTH_OF_<level>, ECO 2's) counts on that one's
+# netlist.
+GATE_SHARE_FLOPS_tpe_top_eco1  := u_regs.fill_copy u_regs.fifo_peak
+GATE_SHARE_FLOPS_tpe_top_eco2  := $(GATE_SHARE_FLOPS_tpe_top_eco1)
+gate_share_netlist = $(BUILD)/$(or $(SYNTH_OF_$(1)),$(1))/synth.v
+GATE_SHARE_TOP    := $(call gate_share_netlist,$(TOP_LEVEL))
+GATE_SHARE_PART   := $(call gate_share_netlist,$(PART_LEVEL))
+GATE_SHARE_SPARES := $(filter $(PART_LEVEL) $(TOP_LEVEL),$(SPARE_LEVELS))
+SPARE_NAME        := spare_g[0-9]{2}_(dfrbp|mux2|nand2|nor2|inv|xor2|a21oi|o21ai|buf|tielo|low)_
 
-gate-share: $(BUILD)/tpe_part/synth.v $(BUILD)/$(TOP_LEVEL)/synth.v
+# Shell: the report's first lines where a level has spare cells. The count
+# reads synthesized netlists, which must name no spare; each spare flop of
+# the final netlists must have its CLK on a net driven by a tielo cell.
+define gate_share_spare_notes
+if grep -qE '$(SPARE_NAME)' $(GATE_SHARE_TOP) $(GATE_SHARE_PART); then \
+  echo "gate_share: FAIL a synthesized netlist names a spare cell: $$(grep -lE '$(SPARE_NAME)' $(GATE_SHARE_TOP) $(GATE_SHARE_PART) | tr '\n' ' ')"; status=1; \
+else \
+  echo "gate_share: note: the synthesized netlists hold no spare cell (no spare_gNN_ name in $(GATE_SHARE_TOP) or $(GATE_SHARE_PART))"; \
+fi; \
+for level in $(GATE_SHARE_SPARES); do \
+  netlist=$(BUILD)/$$level/final.v; \
+  if [ ! -f $$netlist ]; then echo "gate_share: FAIL no final netlist $$netlist to read the spare flops from"; status=1; continue; fi; \
+  if flops=$$(awk -v RS=';' \
+       '$$1 == "sg13g2_tielo" && match($$0, /\.L_LO\([^)]*\)/) { net = substr($$0, RSTART + 6, RLENGTH - 7); gsub(/[ \t\n]/, "", net); tied[net] = 1 } \
+        $$1 == "sg13g2_dfrbp_1" && $$2 ~ /^spare_g[0-9][0-9]_dfrbp_/ { clock[$$2] = ""; if (match($$0, /\.CLK\([^)]*\)/)) { net = substr($$0, RSTART + 5, RLENGTH - 6); gsub(/[ \t\n]/, "", net); clock[$$2] = net } } \
+        END { for (flop in clock) { count++; if (!(clock[flop] in tied)) { bad++; first = flop " on " (clock[flop] == "" ? "no net" : clock[flop]) } } \
+              if (!count) { print "no spare flop"; exit 1 } \
+              if (bad) { print bad " spare flops with CLK not tied low, such as " first; exit 1 } \
+              print count }' $$netlist); then \
+    copies=""; [ $$level = $(PART_LEVEL) ] && copies=", in each of the four partitions"; \
+    echo "gate_share: note: the $$flops spare flops (sg13g2_dfrbp_1) of $$netlist$$copies are not clk_smp flops: the CLK of each is on a net driven low by a tielo cell"; \
+  else echo "gate_share: FAIL $$netlist: $$flops"; status=1; fi; \
+done
+endef
+
+gate-share: $(GATE_SHARE_PART) $(GATE_SHARE_TOP)
 	@mkdir -p $(SCRIPTS_TOP)
-	@echo "gate share: $(TOP_LEVEL), $(BUILD)/$(TOP_LEVEL)/synth.v with $(BUILD)/tpe_part/synth.v"
-	@status=0; \
-	 GS_FLOPS="$(GATE_SHARE_FLOPS_$(TOP_LEVEL))" scripts/gate_share.sh $(TOP_DESIGN) $(BUILD)/$(TOP_LEVEL)/synth.v $(BUILD)/tpe_part/synth.v \
+	@echo "gate share: $(TOP_LEVEL), $(GATE_SHARE_TOP) with $(GATE_SHARE_PART)"
+	@status=0; rm -f $(SCRIPTS_TOP)/gate_share.txt; \
+	 $(if $(GATE_SHARE_SPARES),{ $(gate_share_spare_notes); } > $(SCRIPTS_TOP)/gate_share.txt; cat $(SCRIPTS_TOP)/gate_share.txt;) \
+	 GS_FLOPS="$(GATE_SHARE_FLOPS_$(TOP_LEVEL))" scripts/gate_share.sh $(TOP_DESIGN) $(GATE_SHARE_TOP) $(GATE_SHARE_PART) \
 	   > $(SCRIPTS_TOP)/gate_share.log 2>&1 || status=1; \
-	 grep '^gate_share:' $(SCRIPTS_TOP)/gate_share.log | tee $(SCRIPTS_TOP)/gate_share.txt || { tail -5 $(SCRIPTS_TOP)/gate_share.log; status=1; }; \
+	 grep '^gate_share:' $(SCRIPTS_TOP)/gate_share.log | tee -a $(SCRIPTS_TOP)/gate_share.txt || { tail -5 $(SCRIPTS_TOP)/gate_share.log; status=1; }; \
 	 if [ $$status != 0 ]; then rm -f $(SCRIPTS_TOP)/gate_share.txt; exit 1; fi

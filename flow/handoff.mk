@@ -5,18 +5,23 @@
 # Every view comes from the layouts that the last whole sign-off run of each
 # level judged; the manifest fails where a layout or a partition view differs
 # from the judged one, where a run is not PASS, or where a view is missing or
-# empty. The block's views come from the layout that TOP_LEVEL names
-# (scripts/scripts.mk) and keep the design's names, tpe_top, at every level.
+# empty. The views come from the layouts that TOP_LEVEL and PART_LEVEL name
+# (scripts/scripts.mk) and keep the design's names, tpe_top and tpe_part, at
+# every level.
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LIBS    := slow typ fast
 HANDOFF_VIEWS   :=
 
-# Layout folders handed off, and the target that builds the block's layout
-HANDOFF_LEVELS             := tpe_part $(TOP_LEVEL)
-LAYOUT_TARGET_tpe_top      := top-gds
-LAYOUT_TARGET_tpe_top_eco1 := eco1-final
+# Layout folders handed off, and the target that builds each layout
+HANDOFF_LEVELS              := $(PART_LEVEL) $(TOP_LEVEL)
+LAYOUT_TARGET_tpe_part      := part-layout
+LAYOUT_TARGET_tpe_part_eco2 := eco2-part-final
+LAYOUT_TARGET_tpe_top       := top-gds
+LAYOUT_TARGET_tpe_top_eco1  := eco1-final
+LAYOUT_TARGET_tpe_top_eco2  := eco2-top-final
+HANDOFF_ALL_LEVELS          := $(sort $(LEVELS) $(TOP_LEVELS) $(PART_LEVELS))
 
 # ------------------------------------------------------------------------------
 # Routed netlists of each level, with and without supply connections
@@ -25,18 +30,22 @@ define netlist_rules
 $(BUILD)/$(1)/netlists/$(2).v $(BUILD)/$(1)/netlists/$(2)_pg.v &: $(BUILD)/$(1)/final.odb flow/steps/netlists.tcl
 	$$(call layout_step,$(1),netlists,,FLOW_NETLIST_DIR=$(BUILD)/$(1)/netlists)
 endef
-$(foreach level,$(sort $(LEVELS) $(TOP_LEVELS)),$(eval $(call netlist_rules,$(level),$(call level_of,$(level)))))
+$(foreach level,$(HANDOFF_ALL_LEVELS),$(eval $(call netlist_rules,$(level),$(call level_of,$(level)))))
 
 # ------------------------------------------------------------------------------
 # Constraints of each level and mode as the timer reads them on the final
 # layout with sign-off's slow wires: port budgets name their reference
-# registers, and no project file or procedure is needed to read them
+# registers, and no project file or procedure is needed to read them. A top
+# whose partition views are not the release's (PART_VIEWS_OF_<level>) waits
+# for those.
 # ------------------------------------------------------------------------------
+sdc_part_views = $(if $(PART_VIEWS_OF_$(1)),$(PART_VIEWS_OF_$(1))/tpe_part.lef $(PART_VIEWS_OF_$(1))/views/tpe_part_slow.lib)
+
 define sdc_rules
-$(BUILD)/$(1)/sdc/$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef $$(CONSTRAINTS_$(2)) flow/steps/sdc.tcl
+$(BUILD)/$(1)/sdc/$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef $$(CONSTRAINTS_$(2)) flow/steps/sdc.tcl $(call sdc_part_views,$(1))
 	$$(call layout_step,$(1),sdc,_$(3),FLOW_MODE=$(3) FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/slow_1p08V_125C.spef FLOW_SDC_OUT=$$@)
 endef
-$(foreach level,$(sort $(LEVELS) $(TOP_LEVELS)),$(foreach mode,func shift,$(eval $(call sdc_rules,$(level),$(call level_of,$(level)),$(mode)))))
+$(foreach level,$(HANDOFF_ALL_LEVELS),$(foreach mode,func shift,$(eval $(call sdc_rules,$(level),$(call level_of,$(level)),$(mode)))))
 
 # ------------------------------------------------------------------------------
 # One view: $(1) its name under the hand-off folder, $(2) its source
@@ -63,12 +72,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_views,$(call level_of,$(le
 
 # ------------------------------------------------------------------------------
 # Reports that the hand-over names: clock latency and skew at three corners,
-# the gated share, the word formats, and the read-back of the block's views
+# the gated share, the word formats, the read-back of the block's views and,
+# where the layouts have spare cells, the spare-cell report of both levels
 # ------------------------------------------------------------------------------
 $(eval $(call view,reports/clock_report.txt,$(SCRIPTS_TOP)/clock_report.txt))
 $(eval $(call view,reports/gate_share.txt,$(SCRIPTS_TOP)/gate_share.txt))
 $(eval $(call view,reports/word_formats.csv,$(BUILD)/scripts/word_formats.csv))
 $(eval $(call view,reports/readback.txt,$(SCRIPTS_TOP)/readback.txt))
+$(if $(SPARE_CHECK),$(eval $(call view,reports/spare_cells.csv,$(SPARE_REPORT))))
 
 # The views read back as the chip reads them: each level's abstract, Liberty
 # at one corner and routed netlist in one timing session, at each corner and
@@ -110,17 +121,18 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(foreach entry,$(HANDOFF_VIEWS),$(first
 # The folder is laid anew, so that no view of an earlier run stays
 # ------------------------------------------------------------------------------
 .PHONY: handoff handoff-views handoff-reports
-handoff: part-layout $(LAYOUT_TARGET_$(TOP_LEVEL))
+handoff: $(LAYOUT_TARGET_$(PART_LEVEL)) $(LAYOUT_TARGET_$(TOP_LEVEL))
+	@test -n "$(LAYOUT_TARGET_$(PART_LEVEL))" || { echo "handoff: FAIL no target builds the layout of $(PART_LEVEL)"; exit 1; }
 	@test -n "$(LAYOUT_TARGET_$(TOP_LEVEL))" || { echo "handoff: FAIL no target builds the layout of $(TOP_LEVEL)"; exit 1; }
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-reports
 	$(MAKE) --no-print-directory handoff-views
 
-handoff-reports: clock-report gate-share
+handoff-reports: clock-report gate-share $(SPARE_CHECK)
 
 handoff-views: $(HANDOFF_FILES)
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) \
 	  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json \
 	    --layout $(level)=$(BUILD)/$(level)/final.def --layout $(level)=$(BUILD)/$(level)/final.gds) \
-	  $(foreach view,tpe_part.lef $(foreach corner,$(HANDOFF_LIBS),views/tpe_part_$(corner).lib),--layout $(TOP_LEVEL)=$(BUILD)/tpe_part/$(view)) \
+	  $(foreach view,tpe_part.lef $(foreach corner,$(HANDOFF_LIBS),views/tpe_part_$(corner).lib),--layout $(TOP_LEVEL)=$(BUILD)/$(PART_LEVEL)/$(view)) \
 	  $(HANDOFF_VIEWS)

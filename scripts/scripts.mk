@@ -7,23 +7,34 @@
 # signoff/. Only fp-check builds what it reads; the others read the layouts
 # as they stand and fail where none exists.
 #
-# TOP_LEVEL names the block's layout: its folder under build/ and under
-# build/signoff/. The default is release 1.0's top; TOP_LEVEL=tpe_top_eco1
-# judges the ECO's layout with the partition of 1.0. Names of the design
-# (module tpe_top, its constraints and views) stay the same at every level.
+# TOP_LEVEL and PART_LEVEL name the layouts of the block and of its
+# partition: their folders under build/ and under build/signoff/. The
+# defaults are release 1.0's; TOP_LEVEL=tpe_top_eco1 judges release 1.1,
+# whose partition is 1.0's, and TOP_LEVEL=tpe_top_eco2
+# PART_LEVEL=tpe_part_eco2 judges release 1.2. Names of the design (modules
+# tpe_top and tpe_part, their constraints and views) stay the same at every
+# level.
 
 TOP_LEVEL      ?= tpe_top
+PART_LEVEL     ?= tpe_part
 TOP_DESIGN     := tpe_top
+PART_DESIGN    := tpe_part
 SCRIPTS_STAGES ?= final route groute repair cts place
 SCRIPTS_OUT    := $(BUILD)/scripts
 SCRIPTS_TOP    := $(SCRIPTS_OUT)/$(TOP_LEVEL)
+SCRIPTS_PART   := $(SCRIPTS_OUT)/$(PART_LEVEL)
 SCRIPTS_LAYOUT := $(LAYOUT_TOOL) -threads 4
 SIGNOFF_OUT    := $(BUILD)/signoff
-SCRIPTS_PART_VIEWS ?= $(BUILD)/tpe_part/views
+SCRIPTS_PART_VIEWS ?= $(BUILD)/$(PART_LEVEL)/views
 
-.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat edge-clearance pin-table unit-spread ir-composed flat-timing antenna-strict power-sources
+# Levels whose layouts hold spare cells (ECO 2); the spare check joins the
+# own checks when the partition is one of them
+SPARE_LEVELS := tpe_part_eco2 tpe_top_eco2
+SPARE_CHECK  := $(if $(filter $(PART_LEVEL),$(SPARE_LEVELS)),spare-coverage)
 
-own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict
+.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat edge-clearance pin-table unit-spread ir-composed flat-timing antenna-strict power-sources spare-coverage
+
+own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict $(SPARE_CHECK)
 
 # ------------------------------------------------------------------------------
 # Shell: db_$(1) is the latest database of level $(1), stage_$(1) its stage
@@ -55,17 +66,22 @@ endef
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of both placed levels; both are judged, then
 # the target fails if either failed. An ECO has no floorplan or placement of
-# its own, so its final database stands for both.
+# its own, so its final database stands for both. The partition's
+# utilization target holds at the start of placement, which ECO 2 keeps:
+# its level reads it on release 1.0's partition floorplan.
 # ------------------------------------------------------------------------------
-FP_START_tpe_top  := floorplan
-FP_PLACED_tpe_top := place
-FP_START          := $(BUILD)/$(TOP_LEVEL)/$(or $(FP_START_$(TOP_LEVEL)),final).odb
-FP_PLACED         := $(BUILD)/$(TOP_LEVEL)/$(or $(FP_PLACED_$(TOP_LEVEL)),final).odb
+FP_START_tpe_part  := floorplan
+FP_PLACED_tpe_part := place
+FP_START_tpe_top   := floorplan
+FP_PLACED_tpe_top  := place
+FP_START_DB_tpe_part_eco2 := $(BUILD)/tpe_part/floorplan.odb
+fp_start  = $(or $(FP_START_DB_$(1)),$(BUILD)/$(1)/$(or $(FP_START_$(1)),final).odb)
+fp_placed = $(BUILD)/$(1)/$(or $(FP_PLACED_$(1)),final).odb
 
-fp-check: $(BUILD)/tpe_part/place.odb $(FP_PLACED)
+fp-check: $(call fp_placed,$(PART_LEVEL)) $(call fp_placed,$(TOP_LEVEL)) $(call fp_start,$(PART_LEVEL))
 	@status=0; \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh tpe_part $(BUILD)/tpe_part/floorplan.odb $(BUILD)/tpe_part/place.odb || status=1; \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh $(TOP_LEVEL) $(FP_START) $(FP_PLACED) || status=1; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh $(PART_LEVEL) $(call fp_start,$(PART_LEVEL)) $(call fp_placed,$(PART_LEVEL)) || status=1; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/check_floorplan.sh $(TOP_LEVEL) $(call fp_start,$(TOP_LEVEL)) $(call fp_placed,$(TOP_LEVEL)) || status=1; \
 	 exit $$status
 
 # ------------------------------------------------------------------------------
@@ -73,10 +89,10 @@ fp-check: $(BUILD)/tpe_part/place.odb $(FP_PLACED)
 # netlist behind each copy
 # ------------------------------------------------------------------------------
 scan-flush:
-	@$(call write_netlist,tpe_part); \
-	 python3 scripts/scan_flush.py --top tpe_part --netlist $$net_tpe_part --out $(SCRIPTS_OUT)/tpe_part/scan_flush
-	@$(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); \
-	 python3 scripts/scan_flush.py --top $(TOP_DESIGN) --netlist $$net_$(TOP_LEVEL) --netlist $$net_tpe_part --out $(SCRIPTS_TOP)/scan_flush
+	@$(call write_netlist,$(PART_LEVEL)); \
+	 python3 scripts/scan_flush.py --top $(PART_DESIGN) --netlist $$net_$(PART_LEVEL) --out $(SCRIPTS_PART)/scan_flush
+	@$(call write_netlist,$(PART_LEVEL)); $(call write_netlist,$(TOP_LEVEL)); \
+	 python3 scripts/scan_flush.py --top $(TOP_DESIGN) --netlist $$net_$(TOP_LEVEL) --netlist $$net_$(PART_LEVEL) --out $(SCRIPTS_TOP)/scan_flush
 
 # ------------------------------------------------------------------------------
 # Clock figures: the partition's database, the top's database with the
@@ -86,13 +102,13 @@ scan-flush:
 # ------------------------------------------------------------------------------
 define clock_figures_run
 status=0; \
- $(call find_db,tpe_part); $(call find_spef,tpe_part); \
- LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh tpe_part $$db_tpe_part $$spef_tpe_part || status=1; \
+ $(call find_db,$(PART_LEVEL)); $(call find_spef,$(PART_LEVEL)); \
+ LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh $(PART_DESIGN) $$db_$(PART_LEVEL) $$spef_$(PART_LEVEL) || status=1; \
  $(call find_db,$(TOP_LEVEL)); $(call find_spef,$(TOP_LEVEL)); \
  TM_PART_VIEWS=$(SCRIPTS_PART_VIEWS) LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh $(TOP_DESIGN) $$db_$(TOP_LEVEL) $$spef_$(TOP_LEVEL) || status=1; \
- $(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); \
- spefs=""; if [ -n "$$spef_$(TOP_LEVEL)" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_$(TOP_LEVEL) $$spef_tpe_part"; fi; \
- LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh flat $$net_$(TOP_LEVEL) $$net_tpe_part $$spefs || status=1; \
+ $(call write_netlist,$(PART_LEVEL)); $(call write_netlist,$(TOP_LEVEL)); \
+ spefs=""; if [ -n "$$spef_$(TOP_LEVEL)" ] && [ -n "$$spef_$(PART_LEVEL)" ]; then spefs="$$spef_$(TOP_LEVEL) $$spef_$(PART_LEVEL)"; fi; \
+ LAYOUT="$(SCRIPTS_LAYOUT)" scripts/clock_figures.sh flat $$net_$(TOP_LEVEL) $$net_$(PART_LEVEL) $$spefs || status=1; \
  exit $$status
 endef
 
@@ -113,9 +129,9 @@ clock-report:
 # The block's timing views against flat timing at its ports, slow and fast
 # ------------------------------------------------------------------------------
 liberty-vs-flat: $(BUILD)/$(TOP_LEVEL)/views/$(TOP_DESIGN)_slow.lib $(BUILD)/$(TOP_LEVEL)/views/$(TOP_DESIGN)_fast.lib
-	@$(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" VIEW_TIMER="$(SCRIPTS_LAYOUT)" scripts/liberty_vs_flat.sh $$net_$(TOP_LEVEL) $$net_tpe_part \
-	   $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics $(SIGNOFF_OUT)/tpe_part/parasitics $(BUILD)/$(TOP_LEVEL)/views $(SCRIPTS_TOP)/liberty_vs_flat
+	@$(call write_netlist,$(PART_LEVEL)); $(call write_netlist,$(TOP_LEVEL)); \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" VIEW_TIMER="$(SCRIPTS_LAYOUT)" scripts/liberty_vs_flat.sh $$net_$(TOP_LEVEL) $$net_$(PART_LEVEL) \
+	   $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics $(SIGNOFF_OUT)/$(PART_LEVEL)/parasitics $(BUILD)/$(TOP_LEVEL)/views $(SCRIPTS_TOP)/liberty_vs_flat
 
 # ------------------------------------------------------------------------------
 # Distance from each die edge to the block's nearest shape on each layer, and
@@ -148,7 +164,7 @@ unit-spread:
 # Static drop over both levels, from the sign-off's reports
 # ------------------------------------------------------------------------------
 ir-composed:
-	python3 scripts/ir_composed.py --top $(SIGNOFF_OUT)/$(TOP_LEVEL) --part $(SIGNOFF_OUT)/tpe_part
+	python3 scripts/ir_composed.py --top $(SIGNOFF_OUT)/$(TOP_LEVEL) --part $(SIGNOFF_OUT)/$(PART_LEVEL)
 
 # ------------------------------------------------------------------------------
 # Antenna ratios over both levels' GDS with protection counted only by
@@ -156,30 +172,68 @@ ir-composed:
 # takes about 5 minutes and the top 15 (run signoff-clean-1). Both are judged,
 # then the target fails if either failed.
 # ------------------------------------------------------------------------------
-antenna-strict: $(BUILD)/tpe_part/final.gds $(BUILD)/$(TOP_LEVEL)/final.gds
+antenna-strict: $(BUILD)/$(PART_LEVEL)/final.gds $(BUILD)/$(TOP_LEVEL)/final.gds
 	@status=0; \
-	 scripts/antenna_strict.sh $(BUILD)/tpe_part/final.gds tpe_part $(SCRIPTS_OUT)/tpe_part/antenna || status=1; \
+	 scripts/antenna_strict.sh $(BUILD)/$(PART_LEVEL)/final.gds $(PART_DESIGN) $(SCRIPTS_PART)/antenna || status=1; \
 	 scripts/antenna_strict.sh $(BUILD)/$(TOP_LEVEL)/final.gds $(TOP_DESIGN) $(SCRIPTS_TOP)/antenna || status=1; \
 	 exit $$status
 
 # ------------------------------------------------------------------------------
 # Power feed points of both levels, from the top's final layout and the
 # partition's LEF; the sign-off configurations include the files it writes.
-# The partition's points go to its sign-off only from the release's top; an
-# ECO's are written beside its other results, and the partition keeps its own.
+# The partition's points go to its sign-off only from release 1.0's two
+# levels; an ECO's are written beside its other results, and the partition
+# keeps its own.
 # ------------------------------------------------------------------------------
-SOURCES_TOP           ?= signoff/$(TOP_LEVEL).sources.toml
-SOURCES_PART_tpe_top  := signoff/tpe_part.sources.toml
-SOURCES_PART          ?= $(or $(SOURCES_PART_$(TOP_LEVEL)),$(SCRIPTS_TOP)/tpe_part.sources.toml)
+SOURCES_TOP                    ?= signoff/$(TOP_LEVEL).sources.toml
+SOURCES_PART_tpe_top_tpe_part  := signoff/tpe_part.sources.toml
+SOURCES_PART                   ?= $(or $(SOURCES_PART_$(TOP_LEVEL)_$(PART_LEVEL)),$(SCRIPTS_TOP)/tpe_part.sources.toml)
 power-sources:
 	@mkdir -p $(dir $(SOURCES_TOP)) $(dir $(SOURCES_PART))
-	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/$(TOP_LEVEL)/final.def --part-lef $(BUILD)/tpe_part/tpe_part.lef \
+	$(PYTHON) scripts/power_sources.py --top-def $(BUILD)/$(TOP_LEVEL)/final.def --part-lef $(BUILD)/$(PART_LEVEL)/$(PART_DESIGN).lef \
 	  --top-out $(SOURCES_TOP) --part-out $(SOURCES_PART)
 
 # ------------------------------------------------------------------------------
 # Flat timing of the block, both modes, slow and fast
 # ------------------------------------------------------------------------------
 flat-timing:
-	@$(call write_netlist,tpe_part); $(call write_netlist,$(TOP_LEVEL)); $(call find_spef,tpe_part); $(call find_spef,$(TOP_LEVEL)); \
-	 spefs=""; if [ -n "$$spef_$(TOP_LEVEL)" ] && [ -n "$$spef_tpe_part" ]; then spefs="$$spef_$(TOP_LEVEL) $$spef_tpe_part"; fi; \
-	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/flat_timing.sh $$net_$(TOP_LEVEL) $$net_tpe_part $$spefs
+	@$(call write_netlist,$(PART_LEVEL)); $(call write_netlist,$(TOP_LEVEL)); $(call find_spef,$(PART_LEVEL)); $(call find_spef,$(TOP_LEVEL)); \
+	 spefs=""; if [ -n "$$spef_$(TOP_LEVEL)" ] && [ -n "$$spef_$(PART_LEVEL)" ]; then spefs="$$spef_$(TOP_LEVEL) $$spef_$(PART_LEVEL)"; fi; \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/flat_timing.sh $$net_$(TOP_LEVEL) $$net_$(PART_LEVEL) $$spefs
+
+# ------------------------------------------------------------------------------
+# Spare cells: the distance from every standard cell to a spare of each
+# logic kind, and the list of spares, at both levels. Both are judged, then
+# the target fails if either failed. A level outside SPARE_LEVELS holds no
+# spares and fails without a run. Once both pass, their lists are joined
+# under one header into the hand-off's spare-cell report.
+# ------------------------------------------------------------------------------
+SPARE_HEADER := level,group,kind,instance,master,x_um,y_um
+SPARE_REPORT := $(SCRIPTS_TOP)/spare_cells.csv
+
+# Shell: judge level $(1) of design $(2); status=1 on failure
+define spare_level
+if [ -z "$(filter $(1),$(SPARE_LEVELS))" ]; then \
+  echo "spare-coverage: FAIL $(1) has no spare cells; only $(SPARE_LEVELS) have them"; status=1; \
+elif [ ! -f $(BUILD)/$(1)/final.odb ]; then \
+  echo "spare-coverage: FAIL no database $(BUILD)/$(1)/final.odb"; status=1; \
+else \
+  rm -rf $(SCRIPTS_OUT)/$(1)/spares; \
+  if LAYOUT="$(SCRIPTS_LAYOUT)" scripts/spare_coverage.sh $(2) $(BUILD)/$(1)/final.odb $(SCRIPTS_OUT)/$(1)/spares; then \
+    awk -F, -v header="$(SPARE_HEADER)" -v design=$(2) \
+      'NR == 1 && $$0 != header { print "spare-coverage: FAIL " FILENAME " starts with " $$0 ", not " header; bad = 1 } \
+       NR > 1 && $$1 != design { print "spare-coverage: FAIL " FILENAME " line " NR " gives level " $$1 ", not " design; bad = 1; exit } \
+       END { if (NR < 2) print "spare-coverage: FAIL " FILENAME " lists no spare"; exit bad || NR < 2 }' \
+      $(SCRIPTS_OUT)/$(1)/spares/spare_cells.csv || status=1; \
+  else status=1; fi; \
+fi
+endef
+
+spare-coverage:
+	@rm -f $(SPARE_REPORT); status=0; \
+	 $(call spare_level,$(PART_LEVEL),$(PART_DESIGN)); \
+	 $(call spare_level,$(TOP_LEVEL),$(TOP_DESIGN)); \
+	 test $$status = 0 || exit 1; \
+	 mkdir -p $(dir $(SPARE_REPORT)); \
+	 { echo "$(SPARE_HEADER)"; for level in $(PART_LEVEL) $(TOP_LEVEL); do tail -n +2 $(SCRIPTS_OUT)/$$level/spares/spare_cells.csv; done; } > $(SPARE_REPORT); \
+	 echo "spare-coverage: PASS $(PART_LEVEL) and $(TOP_LEVEL), $$(( $$(wc -l < $(SPARE_REPORT)) - 1 )) spares listed in $(SPARE_REPORT)"

@@ -40,3 +40,11 @@ set targets [dict create \
 # stitched in: fill_copy and fifo_peak, 9 flops each.
 dict set targets tpe_top_eco1 [dict merge [dict get $targets tpe_top] \
   [dict create design tpe_top added {{u_regs.fill_copy u_regs.fifo_peak} 18}]]
+
+# ECO 2 keeps each level's targets on its layout with the spare groups
+# placed. The spare flops (sg13g2_dfrbp_1) have no scan pins, so the chains
+# stay those of 1.0's partition and of 1.1's top, ECO 1's flops included.
+# The partition's utilization band is read where it holds, at the start of
+# placement, which ECO 2 keeps from release 1.0.
+dict set targets tpe_part_eco2 [dict merge [dict get $targets tpe_part] [dict create design tpe_part]]
+dict set targets tpe_top_eco2 [dict get $targets tpe_top_eco1]
