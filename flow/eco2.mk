@@ -137,6 +137,17 @@ $(ECO2_TOP)/reports/final.png: $(ECO2_TOP)/final.def flow/steps/picture.tcl $(EC
 	$(call picture,tpe_top_eco2,final)
 
 # ------------------------------------------------------------------------------
+# Maps of the spare groups over each level's rows and macros
+# ------------------------------------------------------------------------------
+SRAM_LEF = $(KIT_REF)/sg13g2_sram/lef/$(1).lef
+
+$(ECO2_PART)/reports/spares.png: $(ECO2_PART)/final.def scripts/spare_picture.py
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/spare_picture.py $< $@ --width 800 --lef $(call SRAM_LEF,$(WALK_SRAM))
+
+$(ECO2_TOP)/reports/spares.png: $(ECO2_TOP)/final.def scripts/spare_picture.py $(ECO2_PART)/tpe_part.lef
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/spare_picture.py $< $@ --lef $(call SRAM_LEF,$(FIFO_SRAM)) --lef $(ECO2_PART)/tpe_part.lef
+
+# ------------------------------------------------------------------------------
 # Named targets
 # ------------------------------------------------------------------------------
 .PHONY: eco2-part-final eco2-top-final eco2-part-equiv-final eco2-top-equiv-final eco2-picture eco2-final
@@ -146,7 +157,7 @@ eco2-top-final:  $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v
 eco2-final:      eco2-part-final eco2-top-final
 eco2-part-equiv-final: $(ECO2_PART)/equiv_final/pass
 eco2-top-equiv-final:  $(ECO2_TOP)/equiv_final/pass
-eco2-picture:    $(ECO2_PART)/reports/final.png $(ECO2_TOP)/reports/final.png
+eco2-picture:    $(ECO2_PART)/reports/final.png $(ECO2_TOP)/reports/final.png $(ECO2_PART)/reports/spares.png $(ECO2_TOP)/reports/spares.png
 
 # Sign-off's design checks of each configuration of ECO 2, whose RTL and
 # bench are those of 1.1
