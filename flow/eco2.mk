@@ -137,6 +137,26 @@ $(ECO2_TOP)/reports/final.png: $(ECO2_TOP)/final.def flow/steps/picture.tcl $(EC
 	$(call picture,tpe_top_eco2,final)
 
 # ------------------------------------------------------------------------------
+# The final DEF read anew by OpenROAD and extracted: every net's resistor
+# network must join all its pins. Three tie nets of a first layout came
+# apart there, while the layout tool's own extraction joined them.
+# ------------------------------------------------------------------------------
+define def_joined
+	@echo "extraction: $(1) final.def read anew"
+	@$(call part_views_of,$(1)) FLOW_LEVEL=$(call level_of,$(1)) FLOW_BUILD=$(BUILD)/$(1) FLOW_SPEF=$(BUILD)/$(1)/def_extract.spef \
+	 openroad -threads $(FLOW_THREADS) -no_init -no_splash -exit flow/steps/def_extract.tcl > $(BUILD)/$(1)/def_extract.log 2>&1 \
+	 || { tail -20 $(BUILD)/$(1)/def_extract.log; exit 1; }
+	@python3 scripts/spef_joined.py $(BUILD)/$(1)/def_extract.spef > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@; tail -1 $@
+endef
+
+$(ECO2_PART)/reports/def_joined.txt: $(ECO2_PART)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py
+	$(call def_joined,tpe_part_eco2)
+
+$(ECO2_TOP)/reports/def_joined.txt: $(ECO2_TOP)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py $(ECO2_PART)/tpe_part.lef
+	$(call def_joined,tpe_top_eco2)
+
+# ------------------------------------------------------------------------------
 # Maps of the spare groups over each level's rows and macros
 # ------------------------------------------------------------------------------
 SRAM_LEF = $(KIT_REF)/sg13g2_sram/lef/$(1).lef
@@ -152,8 +172,9 @@ $(ECO2_TOP)/reports/spares.png: $(ECO2_TOP)/final.def scripts/spare_picture.py $
 # ------------------------------------------------------------------------------
 .PHONY: eco2-part-final eco2-top-final eco2-part-equiv-final eco2-top-equiv-final eco2-picture eco2-final
 .PHONY: design-tpe_part_eco2 design-tpe_top_eco2
-eco2-part-final: $(ECO2_PART)/final.odb $(ECO2_PART)/final.gds $(ECO2_PART)/tpe_part.lef $(ECO2_PART_VIEWS) $(ECO2_PART)/final.v
-eco2-top-final:  $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v
+eco2-part-final: $(ECO2_PART)/final.odb $(ECO2_PART)/final.gds $(ECO2_PART)/tpe_part.lef $(ECO2_PART_VIEWS) $(ECO2_PART)/final.v \
+                 $(ECO2_PART)/reports/def_joined.txt
+eco2-top-final:  $(ECO2_TOP)/final.odb $(ECO2_TOP)/final.gds $(ECO2_TOP)/final.v $(ECO2_TOP)/reports/def_joined.txt
 eco2-final:      eco2-part-final eco2-top-final
 eco2-part-equiv-final: $(ECO2_PART)/equiv_final/pass
 eco2-top-equiv-final:  $(ECO2_TOP)/equiv_final/pass

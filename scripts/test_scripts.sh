@@ -498,5 +498,14 @@ expect_fail "spare coverage fails on a tool that exits 3 after PASS" "exited 3 a
 expect_fail "spare coverage fails on a failed item under PASS"      "an item failed under a PASS verdict" spare_run item
 expect_fail "spare coverage fails on a PASS without its reports"    "no spare_coverage.txt in" spare_run noreport
 
+# extracted nets joined: a tie net whole, the same with one resistor cut
+# away from the tree, a pattern that matches no net, and a short resistor line
+spef_case_dir=tests/cases/spef_joined
+expect      "spef joined passes on a whole tie net"            0 python3 scripts/spef_joined.py $spef_case_dir/joined.spef
+expect_fail "spef joined fails on a tie net in two pieces"     "tie_net in 2 pieces over its 3 pins" python3 scripts/spef_joined.py $spef_case_dir/apart.spef
+expect_fail "spef joined fails on a pattern that matches none" "FAIL no net" python3 scripts/spef_joined.py $spef_case_dir/joined.spef --nets 'spare_*'
+sed 's/^2 \*1:1 \*1:2 1.5$/2 *1:1/' $spef_case_dir/joined.spef > $scratch/short_line.spef
+expect_fail "spef joined fails on a resistor line it cannot read" "cannot be read" python3 scripts/spef_joined.py $scratch/short_line.spef
+
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

@@ -10,9 +10,8 @@ source $flow_dir/$level/spares.tcl
 # The group: nine logic kinds and the ties of their inputs. The flops go
 # first, since the wide cells find room close to the point only while the
 # gaps there are whole; then the first cell of each other kind, since
-# coverage counts the nearest cell of a kind; then the second cells and the
-# ties.
-# ------------------------------------------------------------------------------
+# coverage counts the nearest cell of a kind; then the second cells. Each
+# tie then stands at the middle of the cells that it holds low.
 set spare_masters [dict create \
   dfrbp sg13g2_dfrbp_1  mux2 sg13g2_mux2_1  nand2 sg13g2_nand2_1  nor2 sg13g2_nor2_1 \
   inv   sg13g2_inv_2    xor2 sg13g2_xor2_1  a21oi sg13g2_a21oi_1  o21ai sg13g2_o21ai_1 \
@@ -21,7 +20,16 @@ set spare_order {
   dfrbp_0 dfrbp_1
   mux2_0 xor2_0 buf_0 a21oi_0 o21ai_0 nand2_0 nor2_0 inv_0
   nand2_1 nor2_1 inv_1
-  tielo_0 tielo_1 tielo_2 tielo_3
+}
+
+# Seven inputs a tie, each tie on whole cells of one or two kinds. A tie net
+# that joined a flop, a multiplexer and an exclusive-or in one tree came
+# apart in three groups of the top when the DEF was read back and extracted.
+set tie_cells {
+  {dfrbp_0 dfrbp_1 buf_0}
+  {mux2_0 xor2_0 inv_0 inv_1}
+  {a21oi_0 nand2_0 nand2_1}
+  {o21ai_0 nor2_0 nor2_1}
 }
 set tie_fanout 7
 set search_reach 60.0
@@ -152,6 +160,11 @@ proc free_place {width target_x target_y} {
   return $best
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ------------------------------------------------------------------------------
 # Groups: cells placed and fixed at the nearest free sites of their point
 # ------------------------------------------------------------------------------
@@ -178,12 +191,27 @@ foreach site $sites {
     dict lappend occupied $row_y [list $x [expr {$x + $width}]]
     lappend cells $inst
   }
+  set tie_master [[ord::get_db] findMaster [dict get $spare_masters tielo]]
+  for {set index 0} {$index < [llength $tie_cells]} {incr index} {
+    set held [lmap cell [lindex $tie_cells $index] { $block findInst spare_${name}_$cell }]
+    set tie_x [expr {round([tcl::mathop::+ {*}[lmap inst $held { lindex [centre $inst] 0 }]] / double([llength $held]))}]
+    set tie_y [expr {round([tcl::mathop::+ {*}[lmap inst $held { lindex [centre $inst] 1 }]] / double([llength $held]))}]
+    set place [free_place [$tie_master getWidth] $tie_x $tie_y]
+    if {![llength $place]} { error "spares: no free place for spare_${name}_tielo_$index within $search_reach um" }
+    lassign $place row_y orient x
+    set inst [odb::dbInst_create $block $tie_master spare_${name}_tielo_$index]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend occupied $row_y [list $x [expr {$x + [$tie_master getWidth]}]]
+    lappend cells $inst
+  }
   lappend groups [list $name $area [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $cells]
   incr group
 }
 set areas [dict create]
 foreach entry $groups { dict incr areas [lindex $entry 1] }
-puts "spares: [llength $groups] groups ([join [lmap {area count} $areas { list $area $count }] {, }]), [expr {[llength $groups] * [llength $spare_order]}] cells"
+puts "spares: [llength $groups] groups ([join [lmap {area count} $areas { list $area $count }] {, }]), [expr {[llength $groups] * ([llength $spare_order] + [llength $tie_cells])}] cells"
 
 # Fill under a spare comes out; the gaps are filled again at the end.
 set fill_removed 0
@@ -202,40 +230,22 @@ foreach inst $fills {
 puts "spares: $fill_removed fill cells taken out"
 
 # ------------------------------------------------------------------------------
-# Ties: every input of a group on one of its four ties, the nearest with room
+# Ties: every input of a cell on its tie's net
 # ------------------------------------------------------------------------------
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 foreach entry $groups {
   lassign $entry name area x y cells
-  set ties {}
-  foreach index {0 1 2 3} {
-    set tie  [$block findInst spare_${name}_tielo_$index]
+  for {set index 0} {$index < [llength $tie_cells]} {incr index} {
     set net  [odb::dbNet_create $block spare_${name}_low_$index]
-    [$tie findITerm L_LO] connect $net
-    lappend ties [list $tie $net 0]
-  }
-  foreach inst $cells {
-    if {[[$inst getMaster] getName] eq [dict get $spare_masters tielo]} continue
-    lassign [centre $inst] cell_x cell_y
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
-      set pick -1
-      set pick_distance 0
-      for {set index 0} {$index < 4} {incr index} {
-        lassign [lindex $ties $index] tie net loads
-        if {$loads >= $tie_fanout} continue
-        lassign [centre $tie] tie_x tie_y
-        set distance [expr {abs($tie_x - $cell_x) + abs($tie_y - $cell_y)}]
-        if {$pick < 0 || $distance < $pick_distance} { set pick $index; set pick_distance $distance }
+    [[$block findInst spare_${name}_tielo_$index] findITerm L_LO] connect $net
+    set loads 0
+    foreach cell [lindex $tie_cells $index] {
+      foreach iterm [[$block findInst spare_${name}_$cell] getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+        $iterm connect $net
+        incr loads
       }
-      if {$pick < 0} { error "spares: group $name has more inputs than its ties take" }
-      $iterm connect [lindex $ties $pick 1]
-      lset ties $pick 2 [expr {[lindex $ties $pick 2] + 1}]
     }
+    if {$loads > $tie_fanout} { error "spares: spare_${name}_low_$index holds $loads inputs, over $tie_fanout" }
   }
 }
 global_connect
