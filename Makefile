@@ -48,41 +48,72 @@ signoff-1.0: part-layout top-gds
 	$(MAKE) --no-print-directory own-checks handoff TOP_LEVEL=tpe_top PART_LEVEL=tpe_part
 
 # ------------------------------------------------------------------------------
-# Continuous integration: every step runs, cheap ones first, and a step is
-# left out only when one that it needs failed. Each entry is STEP or
-# STEP:NEEDED,NEEDED. The run fails if any step failed or was left out.
+# Continuous integration: independent steps run side by side within a budget
+# of threads, and a step is left out when one that it needs did not pass.
+# Each entry is STEP or STEP:NEEDED,NEEDED, and the list's order is the
+# priority. The run fails if any step failed or was left out.
 # ------------------------------------------------------------------------------
-CI_LOGS  := $(BUILD)/ci
-CI_STEPS := lock model-test unit scripts-test bench-tpe_part bench-tpe_top \
-            eco1-src eco1-model-test:eco1-src eco1-unit:eco1-src bench-tpe_top_eco1:eco1-src \
-            part-layout early-tpe_part:part-layout part-equiv-final:part-layout tpe_part-gate:part-layout \
-            top-final:part-layout early-tpe_top:top-final top-equiv-final:top-final tpe_top-gate:top-final \
-            fp-check:top-final gate-share:top-final \
-            eco1-final:top-final,eco1-src eco1-equiv-final:eco1-final tpe_top_eco1-gate:eco1-final \
-            mutants-tpe_part mutants-tpe_top mutants-tpe_top_eco1:eco1-src long-order
+CI_LOGS   := $(BUILD)/ci
+CI_BUDGET ?= 14
+
+# Steps that build layouts, or the release checks that they read, reach the
+# same files through make's own prerequisites, so each names the ones before
+# it and no two run at once.
+CI_STEPS := part-layout \
+            top-final:part-layout \
+            release-1.0-check:part-layout,top-final \
+            eco1-final:top-final,release-1.0-check,eco1-src \
+            release-1.1-check:eco1-final \
+            eco2-part-final:part-layout,release-1.0-check \
+            eco2-top-final:eco1-final,release-1.1-check,eco2-part-final \
+            tpe_top_eco2-gate:eco2-top-final \
+            eco2-top-equiv-final:eco2-top-final \
+            tpe_part_eco2-gate:eco2-part-final \
+            eco2-part-equiv-final:eco2-part-final \
+            spare-coverage:eco2-part-final,eco2-top-final \
+            eco1-src \
+            mutants-tpe_top_eco1:eco1-src \
+            mutants-tpe_top \
+            lock \
+            model-test \
+            eco1-model-test:eco1-src \
+            scripts-test \
+            design-tpe_part_eco2 \
+            design-tpe_top_eco2:eco1-src \
+            gate-share:top-final \
+            mutants-tpe_part \
+            long-order \
+            unit \
+            bench-tpe_top \
+            bench-tpe_top_eco1:eco1-src \
+            bench-tpe_part \
+            eco1-unit:eco1-src \
+            early-tpe_part:part-layout \
+            early-tpe_top:top-final \
+            fp-check:eco2-part-final,eco2-top-final
+
+# Threads of each step, which it gets as FLOW_THREADS and SIGNOFF_JOBS; a
+# step not named takes one. The layouts keep the default of 8, with which the
+# signed-off DEFs were made, since their results are compared by hash. Each
+# mutant run takes 3, so that two fit beside a layout. The bench and early
+# sign-off runs take no thread count and are counted at 4, above their mean use.
+CI_THREADS := part-layout=8 top-final=8 eco1-final=8 eco2-part-final=8 eco2-top-final=8 \
+              tpe_top_eco2-gate=4 eco2-top-equiv-final=4 tpe_part_eco2-gate=4 eco2-part-equiv-final=4 \
+              spare-coverage=4 fp-check=4 \
+              mutants-tpe_top_eco1=3 mutants-tpe_top=3 mutants-tpe_part=3 \
+              long-order=4 unit=4 eco1-unit=4 \
+              bench-tpe_top=4 bench-tpe_top_eco1=4 bench-tpe_part=4 early-tpe_part=4 early-tpe_top=4
+
+# Other make variables of a step, as STEP:NAME=VALUE
+CI_SETTINGS := spare-coverage:TOP_LEVEL=tpe_top_eco2 spare-coverage:PART_LEVEL=tpe_part_eco2 \
+               fp-check:TOP_LEVEL=tpe_top_eco2 fp-check:PART_LEVEL=tpe_part_eco2
+
+# make is named through a variable, so that make -n prints this line and runs no step.
+CI_MAKE = $(MAKE)
 
 ci:
-	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*.log; \
-	 passed=0; failed=0; failures=" "; summary=""; begin=$$(date +%s); \
-	 for entry in $(CI_STEPS); do \
-	   step=$${entry%%:*}; needs=""; [ "$$entry" != "$$step" ] && needs=$${entry#*:}; \
-	   missing=""; \
-	   for need in $${needs//,/ }; do case "$$failures" in *" $$need "*) missing=$$need;; esac; done; \
-	   if [ -n "$$missing" ]; then \
-	     echo "ci: $$step NOT RUN, $$missing failed"; \
-	     failed=$$((failed + 1)); failures="$$failures$$step "; summary="$$summary\n  NOT RUN $$step (needs $$missing)"; \
-	     continue; \
-	   fi; \
-	   echo "ci: $$step"; start=$$(date +%s); \
-	   if $(MAKE) --no-print-directory $$step < /dev/null 2>&1 | tee $(CI_LOGS)/$$step.log; then result=PASS; passed=$$((passed + 1)); \
-	   else result=FAIL; failed=$$((failed + 1)); failures="$$failures$$step "; fi; \
-	   seconds=$$(( $$(date +%s) - start )); \
-	   echo "ci: $$step $$result in $$seconds s"; summary="$$summary\n  $$result $$step $$seconds s"; \
-	 done; \
-	 echo -e "ci: steps$$summary"; \
-	 echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
-	 echo "$$passed passed, $$failed failed"; \
-	 test $$failed -eq 0
+	@$(PYTHON) .ci/steps.py --logs $(CI_LOGS) --budget $(CI_BUDGET) --make "$(CI_MAKE)" \
+	  --threads "$(CI_THREADS)" --settings "$(CI_SETTINGS)" $(CI_STEPS)
 
 lock:
 	$(SIGNOFF) lock
