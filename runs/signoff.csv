@@ -13,6 +13,20 @@ tpe_part,setup_slack_ns,0.28879
 tpe_part,synth_cells,26493
 tpe_part,timed_endpoints,24781
 tpe_part,wire_length_um,1.78228e+06
+tpe_part_eco2,bench_accepted_pulse_fraction,1
+tpe_part_eco2,cell_area_um2,569977
+tpe_part_eco2,core_area_um2,1.03501e+06
+tpe_part_eco2,die_area_um2,1.05248e+06
+tpe_part_eco2,excepted_endpoints,326
+tpe_part_eco2,exceptions,10
+tpe_part_eco2,hold_slack_ns,0.044173
+tpe_part_eco2,max_delays_ns,16
+tpe_part_eco2,period_ns,6.451
+tpe_part_eco2,power_mw,12.6263
+tpe_part_eco2,setup_slack_ns,0.288777
+tpe_part_eco2,synth_cells,26493
+tpe_part_eco2,timed_endpoints,24781
+tpe_part_eco2,wire_length_um,1.78652e+06
 tpe_top,bench_cycles,14405
 tpe_top,bench_merge_events_per_cycle,1
 tpe_top,bench_monotonic_events,9415
@@ -49,3 +63,21 @@ tpe_top_eco1,setup_slack_ns,0.13582
 tpe_top_eco1,synth_cells,17182
 tpe_top_eco1,timed_endpoints,24292
 tpe_top_eco1,wire_length_um,2.62802e+06
+tpe_top_eco2,bench_cycles,14405
+tpe_top_eco2,bench_merge_events_per_cycle,1
+tpe_top_eco2,bench_monotonic_events,9415
+tpe_top_eco2,bench_sustained_from_ns,83266.3
+tpe_top_eco2,bench_sustained_to_ns,91007.5
+tpe_top_eco2,cell_area_um2,507103
+tpe_top_eco2,core_area_um2,5.65716e+06
+tpe_top_eco2,die_area_um2,5.70304e+06
+tpe_top_eco2,excepted_endpoints,15386
+tpe_top_eco2,exceptions,16
+tpe_top_eco2,hold_slack_ns,0.075903
+tpe_top_eco2,max_delays_ns,41
+tpe_top_eco2,period_ns,6.451
+tpe_top_eco2,power_mw,62.7491
+tpe_top_eco2,setup_slack_ns,0.135726
+tpe_top_eco2,synth_cells,17182
+tpe_top_eco2,timed_endpoints,24292
+tpe_top_eco2,wire_length_um,2.63338e+06
