@@ -404,3 +404,125 @@ The results come from run eco-1 and its sign-off runs.
        bench at seeds 1 to 3 in both simulators (48 runs), sign-off's bench
        and gate simulation; a copy that loads the peak without the fill copy
        fails the unit bench and passes the top bench
+
+3 Review of ECO 2
+=================
+
+The plan of ECO 2, the spare-cell groups of release 1.2, was reviewed against
+the requirements, the plan and the released layouts of both levels by working
+cases through it. The cases used the rows, macros and halos of release 1.0's
+partition and release 1.1's top, the kit's cell sizes, the project's
+floorplan and scan check and scan flush, the sign-off's structure check and
+CI's time at release 1.1. The table gives the findings in the form of
+section 1, and severity follows the scale of section 1. DR-25 to DR-28 lose,
+misorder or mistime no event, but each leaves a target of the specification
+unmet or a check of the project or of sign-off failing, so they are rated
+major, the scale's word for such a fault. DR-29 and DR-30 touch an estimate
+and a margin only, so they are rated minor. The results come from run
+eco-2 and its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 29 17 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - DR-25
+     - Groups along the strip's centre line alone leave most of the top's
+       cells out of reach. The strip spans y = 1,016.8 to 1,281.4 um, and the
+       FIFO SRAMs cover x = 3,010 to 4,436 um across its centre line, so the
+       groups end near x = 3,005 um. A cell under the SRAMs at
+       (4,400, 1,030) um is about 1,510 um from a spare. The ADC hold cells
+       and port buffers in the band under the partitions are 1,120 um or more
+       away, and the trunk's root and rise buffers in the west channel 850 to
+       1,130 um.
+     - major
+     - Groups in every row area of the top, each on the area's centre line:
+       the strip west of the FIFO SRAMs at a pitch of at most 214 um, the
+       rows under the SRAMs at most 300 um, the band under the partitions at
+       most 420 um and the west channel at most 400 um. The channels between
+       partitions hold rows only at their ends, which the band's and the
+       strip's groups reach. That gives 34 groups of 17 cells, 578 cells,
+       against a cells_added goal of at most 650 (sections 16.2, 16.3, 16.6).
+     - ``make spare-coverage`` on the 1.2 top: the worst distance to a spare
+       of each of the nine kinds, with the cell where it occurs, at most
+       250 um
+     - pass (run eco-2): worst 243.5 um, to a ``buf`` spare from
+       ``antenna_part_529`` at (1,216.08, 1,026.27) um; every kind within
+       250 um
+   * - DR-26
+     - The partition's 5 x 4 grid leaves the rows beside the walk SRAM stack
+       out of reach. The upper walk SRAM with its halo spans x = 9.8 to
+       804.3 um and y = 819.0 to 947.8 um, and holds four points of the
+       plan's grid (about 212 x 248 um) at y = 867 um. Moved to the nearest
+       free sites they land in the read-data channel at y = 818 um, and the
+       north band's rows (y = 948 to 986.6 um) are 273 um from a spare at
+       (425, 985) um. Moved north, they leave the channel 281 um away at
+       (425, 792) um.
+     - major
+     - Each of those four points gives two groups at its x, one in the
+       read-data channel between the walk SRAMs and one in the north band.
+       That gives 24 groups, 408 cells, against a cells_added goal of at most
+       450 (sections 16.3, 16.6).
+     - ``make spare-coverage`` on the 1.2 partition, as for DR-25
+     - pass (run eco-2): worst 233.3 um, to an ``inv`` spare from
+       ``rebuffer1237`` at (6.72, 258.93) um; every kind within 250 um
+   * - DR-27
+     - A spare scan flop fails the project's own scan checks.
+       ``sg13g2_sdfrbp_1`` has an SCD pin. The floorplan and scan check takes
+       every cell with that pin as a scan flop and fails with 40 flops in no
+       chain at the partition, and the scan flush requires the chains to hold
+       every ``sg13g2_sdf*`` cell.
+     - major
+     - The spare flop is ``sg13g2_dfrbp_1``, with the same D, CLK and
+       RESET_B pins, no scan pins and 52.6 um2 (section 16.2).
+     - ``make fp-check`` and ``make scan-flush`` on both 1.2 levels with the
+       spares in place
+     - pass (run eco-2): floorplan and scan check on both 1.2 levels; scan
+       flush of 7 chains (4,898 flops) and 36 chains (23,946 flops), each as
+       in release 1.1
+   * - DR-28
+     - A structure exception for the spares' outputs matches nothing and
+       fails the check. The structure check's constant outputs are output
+       ports on constant nets. The spares' open output pins have no net and
+       give no finding, so an ``[[allow]]`` entry for ``spare_*`` fails as a
+       name that matches no finding.
+     - major
+     - No structure entry names a spare. Only what the check reports is
+       listed, each with its reason (section 16.6).
+     - the sign-off's structure check on both 1.2 layouts: pass with no
+       entry naming a spare
+     - pass (run eco-2): structure passes at both levels with the released
+       entries alone
+   * - DR-29
+     - A group may not fit in 30 um. A group needs about 243 um2 of sites by
+       the kit's cell sizes, against the plan's estimate of 276 um2. The
+       partition's rows are about 68% used, so a 30 x 30 um box holds about
+       289 um2 of fill, and ECO 1 found no place within 60 um of ``u_regs``
+       for 15 of its flops.
+     - minor
+     - The cells of a group within about 50 um of each other. Each cell takes
+       the nearest free sites to its group's point, and the step stops where
+       a cell finds none within 60 um (section 16.3).
+     - ``make spare-coverage``: each group's spread, which it gives but does
+       not judge. The coverage figure stands on the placed cells.
+     - spread 36.8 to 89.2 um in the partition (median 47.3) and 21.5 to
+       184.3 um in the top (median 24.8); 12 and 9 groups over 50 um (run
+       eco-2)
+   * - DR-30
+     - CI runs over its 30 minutes. CI on a clean clone of commit 182bfd6
+       took 1,767 s at release 1.1, and ECO 2 adds two layouts, the
+       partition's views, two proofs and two gates.
+     - minor
+     - Each level's newest layout is the one proved and gated. The layouts
+       of releases 1.0 and 1.1, rebuilt on the way, are held to their
+       signed-off DEFs by hash. Mutants and coverage run once for each RTL,
+       and independent steps run side by side at fixed thread counts
+       (section 16.7).
+     - CI's time on a clean clone, against 30 minutes
+     - pass: 32 steps in 715 s on a clean clone of commit f42a829, beside
+       two sign-off runs (run eco-2)

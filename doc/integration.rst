@@ -38,6 +38,36 @@ are release 1.0's where the section names its runs; the ECO did not move
 them by more than 1 ps, apart from the top's worst setup, +0.136 ns against
 +0.190 ns at the slow corner.
 
+1.2 Release 1.2
+---------------
+
+Release 1.2 is release 1.1 with ECO 2, which puts groups of spare cells into
+the base layers of both levels by a script on their released databases
+(specification, section 16), so that a later fix needs new metal and via
+layers alone. Its layouts are judged by the sign-off configurations
+``tpe_part_eco2`` and ``tpe_top_eco2``, both SIGNOFF PASS in release mode
+(run eco-2). For the chip it changes the GDS of both levels and the
+partition's Liberty views, whose leakage rises by 0.86% (7.386 uW against
+7.323 uW at the typical corner); the top's rises by 1.25%. No pin, port, clock,
+register, view format or timing budget changes. The outline, pins, pin order
+and clock tree of both levels are those of release 1.1, as the frozen tables
+of the ECO's sign-off check, and the partition's abstract is written again
+and must equal release 1.0's. The block's LEF, Liberty views, netlists and SDC
+views are written again from the 1.2 layouts.
+
+The routed netlists of release 1.2 hold the spare cells and their tie cells.
+Every input of a spare is on a tie net and every output has no net, so a chip
+check that lists open outputs lists the spares' Q, Q_N, X and Y pins. The
+spare flops have no scan pins and are on no chain (section 8.1). The hand-off
+gains the spare-cell report, which gives each spare with its level, group,
+kind, instance and location (section 6). The comparison of the Liberty views
+with flat timing (section 6.2) is made again on the 1.2 layouts, and every
+figure lies within 1 ps of release 1.1's. The edge clearances of section 7,
+measured again on the 1.2 GDS, equal release 1.0's. The other figures of the
+sections below are those of the runs that each section names; on the 1.2
+layouts the timing and clock figures move by at most 3 ps (specification,
+section 16.8).
+
 2 Pins
 ======
 
@@ -258,9 +288,11 @@ both levels (``make ir-composed``), against 3%.
 ``make handoff`` writes the views below under ``build/handoff/``, laying the
 folder anew each time. They come from the layouts that the last whole
 sign-off run of each level judged, and the parasitics are that run's. For
-release 1.1 the top's are those of ``tpe_top_eco1`` (``make handoff
-TOP_LEVEL=tpe_top_eco1``, which ``make signoff`` runs); the folder keeps the
-name ``tpe_top/``, the block's module name. The
+release 1.2 both levels' views come from the layouts of ECO 2 (``make handoff
+TOP_LEVEL=tpe_top_eco2 PART_LEVEL=tpe_part_eco2``, which ``make signoff``
+runs). For release 1.1 the top's views come from ``tpe_top_eco1`` and the
+partition's from release 1.0 (``make signoff-1.1``). The folders keep the
+names ``tpe_top/`` and ``tpe_part/``, the modules' names. The
 manifest fails, and with it ``make handoff``, where a view is missing or
 empty, where a sign-off run is not PASS, or where a layout or a partition
 view differs from the file that sign-off judged. The first table lists the
@@ -317,6 +349,8 @@ file                                content
                                     gate
 ``reports/word_formats.csv``        word formats (specification, section 4)
 ``reports/readback.txt``            the read-back of section 6.1
+``reports/spare_cells.csv``         release 1.2: each spare cell with its level, group, kind,
+                                    instance and location
 ``MANIFEST``                        every file above with its size, hash and source, the
                                     commit of the checkout and the sign-off run of each level
 ==================================  ==========================================================
@@ -381,7 +415,11 @@ forwarded clock at its pin. The figures come from ``make liberty-vs-flat`` on
 the layouts of runs part-layout-5 and top-layout-7. The same comparison on the
 ECO's layout of release 1.1 (``make liberty-vs-flat TOP_LEVEL=tpe_top_eco1``,
 run eco-1) gives every figure within 1 ps of the table's
-(``reports/tpe_top_eco1/liberty_vs_flat.txt``).
+(``reports/tpe_top_eco1/liberty_vs_flat.txt``). For release 1.2 the
+comparison is made again on the layouts of ECO 2 (``make liberty-vs-flat
+TOP_LEVEL=tpe_top_eco2 PART_LEVEL=tpe_part_eco2``), whose partition views
+differ in leakage. Every figure lies within 1 ps of release 1.1's (run
+eco-2, ``reports/tpe_top_eco2/liberty_vs_flat.txt``).
 
 ===========  ======  =========  =========  ==========  =========  =========  ==========
 port group   check        view       flat   view-flat       view       flat   view-flat
@@ -538,10 +576,12 @@ line up to 5 um wide needs no keep-out.
 The block has NSCAN = 36 scan chains, stitched after placement. Chain k runs
 from ``scan_in[k]`` to ``scan_out[k]`` in one clock domain. Bits 7:0 are the
 top's own chains, and bits 7p+14:7p+8 are chains 0 to 6 of partition p
-(interface specification, section 2). Every flop of the block is on a chain,
-and the SRAMs are not. The table gives each chain's length, from the scan
-flush simulation of the routed netlists of runs part-layout-5 and top-layout-7
-(``make scan-flush``). The lengths add up to the block's 23,928 scan flops, and
+(interface specification, section 2). Every flop of the block's function is on
+a chain, and the SRAMs are not. The spare flops of release 1.2
+(``sg13g2_dfrbp_1``, 48 in each partition and 68 in the top) have no scan
+pins and are on no chain, used or not. The table gives each chain's length,
+from the scan flush simulation of the routed netlists of runs part-layout-5
+and top-layout-7 (``make scan-flush``). The lengths add up to the block's 23,928 scan flops, and
 no chain inverts its data.
 
 =======================================  ==========  ================

@@ -56,10 +56,12 @@ the test plan.
 A figure measured on a layout or in a run names the run that made it. A figure
 that no run measures is marked "not measured".
 
-Release 1.0 (commit e69acb2) is the signed-off design, and no figure here
-comes from a later run. Release 1.1 adds the top register FIFO_PEAK
-(section 7.8) as a change to the released layout, ECO 1, whose plan stands in
-section 15. Its parts are marked with their release.
+Release 1.0 (commit e69acb2) is the signed-off design. A figure of sections 1
+to 14 comes from its runs unless it names a run of an ECO. Release 1.1 adds the
+top register FIFO_PEAK (section 7.8) as a change to the released layout, ECO 1,
+whose plan stands in section 15. Release 1.2 adds groups of spare cells to the
+base layers of both levels, ECO 2, whose plan stands in section 16, and
+changes no function. The parts of each change are marked with their release.
 
 2 Conventions
 =============
@@ -2085,8 +2087,9 @@ latency of 1,056.2 ns.
 Each finding of the design review is covered by the runs below, with the
 result of the latest run at NCH = 8. Bench results are those of the release
 sign-off runs: run part-layout-5 for the partition, run top-layout-7 for the
-top. DR-23 and DR-24 are findings of the review of ECO 1. The ECO's runs
-(section 15) cover them, and none of those runs has been made.
+top. DR-23 and DR-24 are findings of the review of ECO 1, which run eco-1
+(section 15) covers. DR-25 to DR-30 are findings of the review of ECO 2,
+which run eco-2 (section 16) covers.
 
 ==========  ===================================================  =========================
 finding     runs                                                 result
@@ -2126,6 +2129,18 @@ DR-24       FIFO_PEAK cases of the patched top bench; unit       pass, seeds 1 t
             bench ``tests/eco1/tb_top_regs.sv`` of the patched   both simulators
             register block, cycle by cycle; both against the
             model's rule
+DR-25       ``make spare-coverage`` on the 1.2 top: worst        pass: 243.5 um (buf),
+            distance to each of the nine kinds, with its cell    run eco-2
+DR-26       ``make spare-coverage`` on the 1.2 partition         pass: 233.3 um (inv),
+                                                                 run eco-2
+DR-27       ``make fp-check`` and ``make scan-flush`` on both    pass, both levels, 7 and
+            1.2 levels with the spares in place                  36 chains (run eco-2)
+DR-28       sign-off's structure check on both 1.2 layouts,      pass, no entry names a
+            with no entry naming a spare                         spare (run eco-2)
+DR-29       ``make spare-coverage``: each group's spread,        37 to 89 um (partition),
+            given and not judged                                 22 to 184 um (top); 12
+                                                                 and 9 groups over 50 um
+DR-30       CI's time on a clean clone against 30 minutes        pass: 715 s (run eco-2)
 ==========  ===================================================  =========================
 
 The design review gives each finding's failing case and fix, and the detail of
@@ -2260,6 +2275,25 @@ recovery from ``rst_n`` through the synchronisers' bypass meets its 25 ns
 bound with 3.120 ns to spare at the slow corner, at ``u_part3``'s counter
 registers (a session of ``scripts/timing/load.tcl`` on the same flat inputs
 with ``report_checks -through rst_n``).
+
+On the layouts of release 1.2, ``make own-checks TOP_LEVEL=tpe_top_eco2
+PART_LEVEL=tpe_part_eco2`` runs the checks above on both ECO 2 layouts and
+adds the spare-coverage script (``make spare-coverage``). At each level that
+script gives, for each of the nine logic kinds of the spare group, the worst
+distance from a standard cell to the nearest spare of that kind, with the
+cell where it occurs, against the 250 um of section 16.3. It also holds the
+groups to section 16.2: their numbers, cells and masters, every input on a
+tie net of the spares, the flops' CLK and RESET_B tied low, and every output
+on no net. It lists each spare with its level, group, kind, instance, master
+and place, and gives each group's spread without judging it. Its test in
+``make scripts-test`` draws a small level with three groups, which passes as
+drawn and must fail with each of its faults, among them a kind missing from
+every group, a spare output on a net, an input off its tie, a flop clock on a
+design net and a cell 260 um from every spare of one kind. On the same levels
+``make gate-share`` also checks that the clock pin of every spare flop in the
+final netlists is on a net driven by a tie cell. Section 16.7 gives what
+covers each part of ECO 2. None of these checks has been run on the 1.2
+layouts.
 
 15 ECO 1: release 1.1
 =====================
@@ -2436,3 +2470,385 @@ hold at the fast one.
 The release 1.0 figures of the chain length and of the hold into the read
 data come from the released layout (``make fp-check`` and ``make
 eco1-paths``, run record eco-1).
+
+16 ECO 2: release 1.2
+=====================
+
+Release 1.2 is release 1.1 with groups of spare cells in the base layers of
+both levels, put in as an ECO on the released databases. The geometry of the
+groups' areas is that of the released layouts, release 1.0's partition (run
+part-layout-5) and release 1.1's top (run eco-1). The figures of section 16.8
+come from run eco-2.
+
+16.1 Purpose
+------------
+
+Releases 1.0 and 1.1 hold no spare cell, so a fix made after their base layers
+would need a new mask set. Release 1.2 puts spare groups into the base layers
+of the partition and of the top, so that a later fix needs new metal and via
+layers alone. The function is exactly that of release 1.1. No RTL, bench or
+model changes, and no patch joins ``eco/``.
+
+16.2 Spare group
+----------------
+
+Every group holds the 17 cells below: 13 cells of nine logic kinds and 4 tie
+cells. The kind is the name that the cell's instance carries. Areas are the
+kit's cell sizes, and a group takes 243.1 um2 of sites.
+
+=======  ==================  =====  ===============  ==========  ==========
+kind     cell                count  input pins       outputs     area (um2)
+=======  ==================  =====  ===============  ==========  ==========
+dfrbp    ``sg13g2_dfrbp_1``  2      D, CLK, RESET_B  Q, Q_N      52.6
+mux2     ``sg13g2_mux2_1``   1      A0, A1, S        X           18.1
+nand2    ``sg13g2_nand2_1``  2      A, B             Y           7.3
+nor2     ``sg13g2_nor2_1``   2      A, B             Y           7.3
+inv      ``sg13g2_inv_2``    2      A                Y           7.3
+xor2     ``sg13g2_xor2_1``   1      A, B             X           14.5
+a21oi    ``sg13g2_a21oi_1``  1      A1, A2, B1       Y           9.1
+o21ai    ``sg13g2_o21ai_1``  1      A1, A2, B1       Y           9.1
+buf      ``sg13g2_buf_4``    1      A                X           14.5
+tielo    ``sg13g2_tielo``    4      none             L_LO        7.3
+=======  ==================  =====  ===============  ==========  ==========
+
+The spare flop is ``sg13g2_dfrbp_1``, a flop with reset and no scan pins. Its
+D, CLK and RESET_B are those of the design's scan flop, and the scan checks
+and chains are untouched by it (design review DR-27). The ties are not a kind
+for the coverage of section 16.3.
+
+Every input pin of a spare is tied low. A group has 28 inputs, seven on each
+of its four ties, the flops' D, CLK and RESET_B among them. A spare flop is
+therefore held in reset, loads no clock net and never switches. Each tie
+holds whole cells of one or two kinds, as the table below gives, and stands at
+the middle of the cells that it holds. Every output pin (Q, Q_N, X, Y) has no
+net. VDD and VSS are connected on every cell.
+
+=====  ====================================  ======
+tie    cells held low                        inputs
+=====  ====================================  ======
+0      dfrbp_0, dfrbp_1, buf_0               7
+1      mux2_0, xor2_0, inv_0, inv_1          7
+2      a21oi_0, nand2_0, nand2_1             7
+3      o21ai_0, nor2_0, nor2_1               7
+=====  ====================================  ======
+
+A first layout gave each input the nearest tie with room. Three tie nets of
+the top's band then joined a flop, a multiplexer and an exclusive-or in one
+tree, and sign-off's extraction of the DEF left each of them in two pieces,
+although the layout tool's own extraction joined them (run eco-2). With the
+ties by kind every net extracts whole, and the step's DEF check of section
+16.4 holds it so.
+
+The cells are named ``spare_g<NN>_<kind>_<i>`` and the tie nets
+``spare_g<NN>_low_<i>``, with NN the two-digit group number from 00 and i the
+cell's or tie's number in its group from 0. Net ``spare_g<NN>_low_<i>`` is
+driven by pin L_LO of ``spare_g<NN>_tielo_<i>``. The pattern ``spare_*``
+covers every cell and net of the groups, and no name of the released layouts
+begins with ``spare_``. The sorting queue's second output register
+(``u_sq.spare_data``, ``u_sq.spare_valid``) begins with ``u_sq.``, and in
+the sign-off's names ``*`` is the only wildcard, so the pattern does not reach
+that register.
+
+16.3 Placement
+--------------
+
+Groups stand in every row area of a level that holds standard cells, in free
+sites where fill stood, and no start cell moves. The step finds each group's
+point by query from the rows, macros and halos of the start database. The
+settings are the grid of the partition and the pitches of the top, in each
+level's spares file (``flow/tpe_part/spares.tcl``,
+``flow/tpe_top/spares.tcl``).
+
+The target is that every standard cell of a level lies within 250 um of a
+spare of each of the nine logic kinds, measured Manhattan from centre to
+centre. Its figure is the worst such distance at each level, with the cell
+where it occurs, from the spare-coverage script (``make spare-coverage``).
+The partition's groups serve all four of its instances, which share one
+layout.
+
+The partition's rows span x = 4.8 to 1,057.92 um and y = 3.78 to 986.58 um. A
+5 x 4 grid over them has a pitch of 210.6 x 245.7 um, with its points at the
+tiles' centres. A cell at a tile's corner lies 105.3 + 122.9 = 228.2 um from
+the point, which leaves about 22 um of the 250 um for the spread of a group.
+The four points of the grid's top line at x = 110.1 to 742.0 um
+(y = 863.7 um) fall on the upper walk SRAM and its 5 um halo, which span
+x = 9.8 to 804.3 um and y = 819.0 to 947.8 um. Each of them gives two groups
+at its x instead: one in the middle of the read-data channel between the two
+walk SRAMs and one in the middle of the north band. With the grid alone the
+north band's rows would lie about 273 um, or the channel about 281 um, from a
+spare (design review DR-26). The table gives the partition's groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - area
+     - points
+     - groups
+   * - rows clear of the walk SRAMs
+     - 5 x 4 grid, 210.6 x 245.7 um, at the tiles' centres
+     - 16
+   * - read-data channel, rows y = 748.44 to 816.48 um
+     - the x of each grid point on the upper walk SRAM, y = 782.46 um
+     - 4
+   * - north band, rows y = 948.78 to 986.58 um
+     - the same x, y = 967.68 um
+     - 4
+   * - partition
+     -
+     - 24 groups, 408 cells
+
+Each area of the top is a band of rows, and its groups stand on the band's
+long centre line, as few as keep the area's pitch. In a band h high with
+groups at a pitch p, a cell lies at most p/2 + h/2 from a point. The strip's
+rows west of the FIFO SRAMs are 260.8 um high, so the pitch of at most 214 um
+gives 107 + 130.4 = 237.4 um, about 13 um inside the target. The other areas
+are lower, and their pitches leave more. The channels between partitions and
+the east margin hold rows only at their ends, in the band and in the strip,
+which those areas' groups reach. They get no group of their own. The table
+gives the top's groups on the rows of release 1.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 18 10 14
+
+   * - area
+     - rows (um)
+     - pitch limit
+     - groups
+     - pitch
+   * - strip west of the FIFO SRAMs
+     - x = 4.8 to 3,005.08, y = 1,016.82 to 1,277.64
+     - 214 um
+     - 15
+     - 200.0 um
+   * - rows under the FIFO SRAMs
+     - x = 3,005.08 to 4,445.76, y = 1,020.6 to 1,122.66
+     - 300 um
+     - 5
+     - 288.1 um
+   * - band under the partitions
+     - x = 4.8 to 4,445.76, y = 3.78 to 26.46
+     - 420 um
+     - 11
+     - 403.7 um
+   * - west channel, with the trunk's root and rise buffers
+     - x = 4.8 to 34.56, y = 26.46 to 1,016.82
+     - 400 um
+     - 3
+     - 330.1 um
+   * - channels between partitions, east margin
+     - at their ends only, in the band and the strip
+     - --
+     - 0
+     - --
+   * - top
+     -
+     -
+     - 34
+     - 578 cells
+
+The plan puts the cells of a group within about 50 um of each other (design
+review DR-29). Each cell takes the nearest free sites to its group's point,
+the two flops first, since the wide cells find room close to the point only
+while the gaps there are whole. The first cell of each other kind follows,
+then the second cells and the ties. A cell searches the rows within 60 um of
+its point, above and below, and takes the free sites nearest to the point in
+Manhattan distance; the step stops when those rows hold none. Where the rows
+near the point are full, a wide cell can land farther along its row. The
+spare-coverage script gives each group's
+spread, the largest Manhattan distance between the centres of two of its
+cells, but does not judge it, so the 50 um is not checked.
+
+16.4 Layout
+-----------
+
+The partition's ECO starts from release 1.0's final database, and the top's
+from release 1.1's. make rebuilds each and checks it by SHA-256 against the
+files that were signed off: the DEF of each level, and the partition's GDS,
+abstract and Liberty views. The ECO stops if one differs. One step,
+``flow/steps/spares.tcl``, then works on each level with that level's spares
+file:
+
+1. The groups' points are found from the rows, macros and halos
+   (section 16.3).
+2. Each spare and tie is placed at the nearest free sites, fill counted as
+   free, and held in place. The fill under a spare is taken out.
+3. The tie nets are made, every input goes onto a tie of its group, and the
+   supplies are connected.
+4. The tie nets are routed by incremental global routing and detailed
+   routing, on the level's signal layers.
+5. The antennas are checked. Where a tie net has a violation, a diode goes
+   in, placed with every start cell held, and the nets are routed again.
+6. Fill goes into the gaps, placement and routing are checked, and the final
+   database and DEF are written.
+
+The level's GDS and netlist follow in steps of their own. The step writes
+each group's point and each cell's master and centre, and the cells added and
+removed against the start with the fill taken out and laid. The final DEF is
+then read anew by OpenROAD, which rebuilds each net's wire tree from the DEF's
+segments as sign-off's extraction does, and extracted; every net's resistor
+network must join all its pins (``scripts/spef_joined.py``, in
+``make eco2-part-final`` and ``make eco2-top-final`` and so in CI).
+
+The partition keeps its pins and abstract. The abstract is written again from
+the 1.2 layout and must equal release 1.0's line for line, since the spares
+sit under the partition's own obstructions. Its Liberty views are written
+again at the slow, typical and fast corners, each in a session of its own,
+because the spares add leakage. The top reads these views and merges the
+partition's 1.2 GDS into its own. The top's start cells, clock tree and the
+routes of its existing nets stay as they are.
+
+16.5 Metal-only fixes
+---------------------
+
+A later fix changes only routing and vias, on Metal1 to Metal5 with Via1 to
+Via4 in the partition and on Metal1 to TopMetal1 with Via1 to TopVia1 at the
+top. No base layer changes, and no cell is added, moved or removed. A fix
+inside the partition changes its one layout, and so all four instances alike.
+
+A fix takes an input of a spare off its tie by routing that input to its new
+net. The inputs that the fix does not use stay on their ties, and the outputs
+that it uses get their nets.
+
+A spare flop that a fix uses joins the nearest leaf of its domain's clock tree
+that drives fewer than 8 sinks, the kit's fanout limit on clocks, which binds
+the tree (section 11.2). Its RESET_B joins its domain's synchronised reset net
+(``clk_smp``, ``clk_link`` or ``clk_ring`` at the top, ``clk_smp`` or
+``clk_ring`` in the partition). Hold at the fast corner is met by the length
+of the route or by spare buffers and inverter pairs of the same or a
+neighbouring group in the path. The fix's sign-off shows it.
+
+The spare-coverage script judges the groups as ECO 2 lays them, unused, so on
+a fix's layout it reports the pins of the used spares as findings. A used
+spare flop has no scan pins, so it is in no chain. The floorplan and
+scan check and the scan flush count only scan flops, and pass as before. The
+fix's run record lists the flop as not scanned.
+
+Each fix has its own sign-off configuration. Its ``[frozen]`` table starts
+from the 1.2 layout and keeps ``base_layers`` (the same cells in the same
+places, fill too) with the rest of the list of section 16.6.
+
+16.6 Sign-off
+-------------
+
+Each level of ECO 2 has its own sign-off configuration, tpe_part_eco2
+(``signoff/tpe_part_eco2.toml``) and tpe_top_eco2
+(``signoff/tpe_top_eco2.toml``). Each includes its locked limits file, which
+holds the level's released limits unchanged. The ``[frozen]`` table starts
+from the level's start DEF and keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``placement``, ``clock_tree`` and ``logic``. It excepts
+``spare_*``, with the reason that the spare groups are the cells and tie nets
+that the ECO adds. The fill taken out is not listed, because the frozen check
+does not count fill as a change (section 15.3). The configurations add the
+goals below, beside the counts that the plan gives.
+
+==================  ==================  ==================
+figure              partition           top
+==================  ==================  ==================
+cells_moved         0                   0
+cells_removed       0                   0
+cells_resized       0                   0
+cells_added         at most 450         at most 650
+planned spares      408                 578
+nets_rerouted       recorded            recorded
+==================  ==================  ==================
+
+No structure entry names a spare. The structure check lists output ports on
+constant nets, and the spares' open output pins have no net, so they give it
+no finding. An entry for them would fail as a name that matches nothing
+(design review DR-28).
+
+The final netlists of both levels are proved equal to the RTL of release 1.1
+by the equivalence checker: the partition's to its released RTL and the top's
+to the RTL that ECO 1 patched. CI runs the same proofs.
+
+16.7 Verification
+-----------------
+
+The table gives the test or run that covers each part of ECO 2. On the 1.2
+levels ``make`` takes ``TOP_LEVEL=tpe_top_eco2 PART_LEVEL=tpe_part_eco2``, and
+``make signoff`` runs both configurations, every own check and the hand-off
+on them. Section 16.8 gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - part
+     - test or run
+   * - coverage
+     - ``make spare-coverage`` on both levels: the worst distance to a spare of
+       each of the nine kinds, with its cell, at most 250 um (design review
+       DR-25, DR-26)
+   * - groups as placed
+     - ``make spare-coverage``: each group's cells, masters, ties and open
+       outputs; the spare-cell report with each spare's level, group, kind,
+       instance and place; each group's spread, not judged (DR-29)
+   * - floorplan and scan targets
+     - ``make fp-check`` on both final databases, with the chains of release
+       1.0's partition and release 1.1's top (DR-27)
+   * - scan chains
+     - ``make scan-flush``: a pattern through every chain, and every
+       ``sg13g2_sdf*`` cell on a chain (DR-27)
+   * - function, frozen layout, structure and goals
+     - sign-off of tpe_part_eco2 and tpe_top_eco2, the proofs of both final
+       netlists against release 1.1's RTL (DR-28)
+   * - timing across the hierarchy
+     - ``make flat-timing`` on both final netlists with sign-off's extracted
+       wires
+   * - clock figures
+     - ``make clock-report``: insertion delay, trunk latency, skews and the
+       forwarded clocks
+   * - gated share
+     - ``make gate-share`` on the synthesized netlists of release 1.1's top
+       and release 1.0's partition, which hold no spare. Spare flops are not
+       ``clk_smp`` flops: the count traces each flop's clock pin back to the
+       ``clk_smp`` port, and the clock pin of every spare flop in the final
+       netlists must be on a net driven by a tie cell.
+   * - static drop
+     - ``make ir-composed`` after both sign-off runs
+   * - antennas
+     - ``make antenna-strict`` on the GDS of both levels
+   * - hand-off views
+     - the partition's abstract held to release 1.0's as it is written
+       (section 16.4); ``make handoff``: the read-back of both levels' views
+       and the spare-cell report
+   * - CI
+     - CI's time on a clean clone against its 30 minutes (DR-30)
+
+CI proves and gates the newest layout of each level. ECO 2's final netlists
+are proved equal to the RTL and its final checks gated, while the layouts of
+releases 1.0 and 1.1, rebuilt on the way, are held to their signed-off DEFs by
+hash. Mutants and coverage run once for each RTL, and independent steps run
+side by side at fixed thread counts.
+
+16.8 Figures
+------------
+
+The table gives the figures of run eco-2 (layouts of commit 48cfc41, sign-off
+record runs) against release 1.0's partition and release 1.1's top, at the
+slow corner unless named.
+
+=====================================  ===========  ===========  ===========  ===========
+figure                                 part 1.0     part 1.2     top 1.1      top 1.2
+=====================================  ===========  ===========  ===========  ===========
+groups, cells added                    --           24, 408      --           34, 578
+worst distance to a spare of a kind    --           233.3 um     --           243.5 um
+group spread, most                     --           89.2 um      --           184.3 um
+nets rerouted (tie nets among them)    --           202 (96)     --           222 (136)
+setup, func                            +0.28879 ns  +0.28878 ns  +0.13582 ns  +0.13573 ns
+hold, func (fast)                      +0.04418 ns  +0.04417 ns  +0.07558 ns  +0.07590 ns
+clock latency (sign-off)               1.75091 ns   1.75099 ns   3.45498 ns   3.45543 ns
+leakage (typ)                          7.323 uW     7.386 uW     7.172 uW     7.261 uW
+power (typ, workload)                  12.6253 mW   12.6263 mW   62.7422 mW   62.7491 mW
+static drop                            0.040%       0.040%       0.345%       0.346%
+=====================================  ===========  ===========  ===========  ===========
+
+Leakage rises by 0.86% in the partition and 1.25% in the top. The other
+figures move by at most 3 ps, since the detailed router rerouted 106 start
+nets of the partition and 86 of the top beside the new cells, 7 and 8 of them
+clock nets; a route that held every start wire left pins of the new cells
+without access. Flat timing, the clock figures, the scan chains, the gated
+share and the block's Liberty against flat timing are those of release 1.1
+within 3 ps. Both whole sign-off runs pass with ``--release``.
