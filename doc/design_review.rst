@@ -510,8 +510,8 @@ eco-2 and its sign-off runs.
        a cell finds none within 60 um (section 16.3).
      - ``make spare-coverage``: each group's spread, which it gives but does
        not judge. The coverage figure stands on the placed cells.
-     - spread 36.8 to 89.2 um in the partition (median 47.3) and 21.5 to
-       184.3 um in the top (median 24.8); 12 and 9 groups over 50 um (run
+     - spread 36.8 to 89.2 um in the partition (median 48.8) and 21.5 to
+       184.3 um in the top (median 25.6); 12 and 9 groups over 50 um (run
        eco-2)
    * - DR-30
      - CI runs over its 30 minutes. CI on a clean clone of commit 182bfd6

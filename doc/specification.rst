@@ -2292,8 +2292,7 @@ every group, a spare output on a net, an input off its tie, a flop clock on a
 design net and a cell 260 um from every spare of one kind. On the same levels
 ``make gate-share`` also checks that the clock pin of every spare flop in the
 final netlists is on a net driven by a tie cell. Section 16.7 gives what
-covers each part of ECO 2. None of these checks has been run on the 1.2
-layouts.
+covers each part of ECO 2, and section 16.8 the results of run eco-2.
 
 15 ECO 1: release 1.1
 =====================
@@ -2519,7 +2518,7 @@ for the coverage of section 16.3.
 Every input pin of a spare is tied low. A group has 28 inputs, seven on each
 of its four ties, the flops' D, CLK and RESET_B among them. A spare flop is
 therefore held in reset, loads no clock net and never switches. Each tie
-holds whole cells of one or two kinds, as the table below gives, and stands at
+holds whole cells of one to three kinds, as the table below gives, and stands at
 the middle of the cells that it holds. Every output pin (Q, Q_N, X, Y) has no
 net. VDD and VSS are connected on every cell.
 
@@ -2536,7 +2535,7 @@ A first layout gave each input the nearest tie with room. Three tie nets of
 the top's band then joined a flop, a multiplexer and an exclusive-or in one
 tree, and sign-off's extraction of the DEF left each of them in two pieces,
 although the layout tool's own extraction joined them (run eco-2). With the
-ties by kind every net extracts whole, and the step's DEF check of section
+ties by kind no tie joins a flop to other kinds, and every net extracts whole, and the step's DEF check of section
 16.4 holds it so.
 
 The cells are named ``spare_g<NN>_<kind>_<i>`` and the tie nets
@@ -2786,7 +2785,8 @@ on them. Section 16.8 gives their results.
        outputs; the spare-cell report with each spare's level, group, kind,
        instance and place; each group's spread, not judged (DR-29)
    * - floorplan and scan targets
-     - ``make fp-check`` on both final databases, with the chains of release
+     - ``make fp-check`` on both final databases (the partition's utilization
+       on release 1.0's floorplan, which ECO 2 keeps), with the chains of release
        1.0's partition and release 1.1's top (DR-27)
    * - scan chains
      - ``make scan-flush``: a pattern through every chain, and every

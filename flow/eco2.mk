@@ -150,10 +150,10 @@ define def_joined
 	@mv $@.tmp $@; tail -1 $@
 endef
 
-$(ECO2_PART)/reports/def_joined.txt: $(ECO2_PART)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py
+$(ECO2_PART)/reports/def_joined.txt: $(ECO2_PART)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py $(FLOW_LIB)
 	$(call def_joined,tpe_part_eco2)
 
-$(ECO2_TOP)/reports/def_joined.txt: $(ECO2_TOP)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py $(ECO2_PART)/tpe_part.lef
+$(ECO2_TOP)/reports/def_joined.txt: $(ECO2_TOP)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py $(FLOW_LIB) $(ECO2_PART)/tpe_part.lef
 	$(call def_joined,tpe_top_eco2)
 
 # ------------------------------------------------------------------------------

@@ -22,9 +22,10 @@ set spare_order {
   nand2_1 nor2_1 inv_1
 }
 
-# Seven inputs a tie, each tie on whole cells of one or two kinds. A tie net
-# that joined a flop, a multiplexer and an exclusive-or in one tree came
-# apart in three groups of the top when the DEF was read back and extracted.
+# Seven inputs a tie, each tie on whole cells, the flops with the buffer
+# alone. A tie net that joined a flop, a multiplexer and an exclusive-or in
+# one tree came apart in three groups of the top when OpenROAD read the DEF
+# back and extracted it.
 set tie_cells {
   {dfrbp_0 dfrbp_1 buf_0}
   {mux2_0 xor2_0 inv_0 inv_1}

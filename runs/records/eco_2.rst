@@ -54,7 +54,7 @@ nets rerouted (nets_rerouted)                 202                     222
 of which tie nets                             96                      136
 of which start nets, clock nets among them    106, 7                  86, 8
 fill taken out / laid                         643 / 232               840 / 433
-group spread, least / median / most           36.8 / 47.3 / 89.2 um   21.5 / 24.8 / 184.3 um
+group spread, least / median / most           36.8 / 48.8 / 89.2 um   21.5 / 25.6 / 184.3 um
 worst distance to a spare of a kind           233.3 um                243.5 um
 ============================================  ======================  ======================
 
@@ -90,8 +90,8 @@ the multiplexer. LVS passed, and the layout tool's own extraction, on its
 database and on the DEF read back, joined each net in one piece; OpenROAD
 reading the same DEF, as sign-off does, left each in two (``RES`` sections
 with no resistor between the multiplexer's and the flop's pins). The cause
-was not found further. Ties now hold whole cells of one or two kinds and
-stand at their cells' middle, the patterns are gone, and each level's final
+was not found further. Ties now hold whole cells, the flops with the buffer
+alone, and stand at their cells' middle, the patterns are gone, and each level's final
 DEF is read anew by OpenROAD and extracted in the ECO's own targets, with
 ``scripts/spef_joined.py`` failing any net whose resistor network leaves a
 pin apart. It reproduced the three nets of the first layout, and passes on
@@ -172,5 +172,3 @@ equal those of release 1.0.
   figures moved by up to 3 ps (section 3).
 - Why OpenROAD's reading of the DEF split three tie nets of the first layout
   was not found; the DEF extraction check guards each 1.2 layout against it.
-- The group of 13 logic cells has 28 inputs, not the 32 that the plan gives;
-  the four ties hold seven each.
