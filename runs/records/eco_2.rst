@@ -113,8 +113,10 @@ ECO's level reads it there and its chains on the final database.
 
 ``signoff run signoff/tpe_part_eco2.toml --record -j 8`` gave SIGNOFF PASS,
 30 checks, in 15 minutes, and ``--release`` SIGNOFF PASS, 31 checks. The
-top's ``--record`` run gave SIGNOFF PASS, 31 checks, and ``--release``
-SIGNOFF PASS, 32 checks (excerpts in ``reports/tpe_part_eco2/signoff.txt``
+top's ``--record`` run gave SIGNOFF PASS, 31 checks, in 28 minutes, and
+``--release`` SIGNOFF PASS, 32 checks, in 14 minutes; the release runs leave
+out the kit's extra DRC rules (a release of over 10,000 cells), which the
+record runs ran and passed (excerpts in ``reports/tpe_part_eco2/signoff.txt``
 and ``reports/tpe_top_eco2/signoff.txt``). Each frozen table starts from the
 level's start DEF and keeps ports, pins, pin order, outline, placement,
 clock tree and logic, with ``spare_*`` excepted: the check reports 0 changes

@@ -80,6 +80,8 @@ Signed off:
   chains (23,946 flops, as in release 1.1), clock figures at three corners, composed drop, flat timing in both
   modes, gated share, spare coverage, and 0 antenna items on both GDS with protection counted only by a joined
   diffusion (`make antenna-strict`). The block's Liberty against flat timing lies within 1 ps of release 1.1's.
+- The release runs note that the kit's extra DRC rules were not run (the tool leaves them out of a release of over
+  10,000 cells) and that density was not checked; the record runs ran the extra rules and passed.
 - Each level's final DEF read anew by OpenROAD and extracted joins every net in one piece (`make eco2-part-final`,
   `make eco2-top-final`, and CI). A first layout failed sign-off's parasitics check on three tie nets that
   OpenROAD's reading of the DEF left in two pieces; the ties now hold whole cells (run record eco-2, section 2).
