@@ -112,7 +112,7 @@ ECO's level reads it there and its chains on the final database.
 ==========
 
 ``signoff run signoff/tpe_part_eco2.toml --record -j 8`` gave SIGNOFF PASS,
-30 checks, in 15 minutes, and ``--release`` SIGNOFF PASS, 31 checks. The
+30 checks, in 13 minutes, and ``--release`` SIGNOFF PASS, 31 checks. The
 top's ``--record`` run gave SIGNOFF PASS, 31 checks, in 28 minutes, and
 ``--release`` SIGNOFF PASS, 32 checks, in 14 minutes; the release runs leave
 out the kit's extra DRC rules (a release of over 10,000 cells), which the
