@@ -174,3 +174,12 @@ equal those of release 1.0.
   figures moved by up to 3 ps (section 3).
 - Why OpenROAD's reading of the DEF split three tie nets of the first layout
   was not found; the DEF extraction check guards each 1.2 layout against it.
+- The notes that ``make gate-share`` adds on levels with spares (no spare
+  named in the synthesized netlists, each spare flop's clock on a tie) were
+  seen to fail by hand on a spare flop clocked from ``clk_smp``, on a spare
+  name in a synthesized netlist and on a missing final netlist; no case of
+  ``make scripts-test`` holds them.
+- The spare-coverage script does not check that the spares' supply pins are
+  connected (sign-off's grid and LVS checks do), nor the tie nets' names and
+  the seven inputs of each tie; it requires each input to be driven by a
+  spare tie alone.
