@@ -200,12 +200,21 @@ are at NCH = 8.
      - 0.289
      - 0.000
      - 0.044
-     - 0
+     - 0 (1 over derated)
      - 0 / deck 0
      - 1.05
    * - eco-2 (top)
      - 48cfc41
      - ECO 2, release sign-off
+     - 0.136
+     - 0.000
+     - 0.076
+     - 0
+     - 0 / deck 0
+     - 5.70
+   * - signoff-clean-4
+     - 874068a
+     - make signoff
      - 0.136
      - 0.000
      - 0.076
@@ -236,3 +245,4 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `eco-1 <records/eco_1.rst>`_: ECO 1 (FIFO_PEAK) on the released top, its sign-off runs as tpe_top_eco1, the own checks and the hand-off views of release 1.1.
 - `signoff-clean-3 <records/signoff_clean_3.rst>`_: ``make signoff`` from a clean clone of release 1.1.
 - `eco-2 <records/eco_2.rst>`_: ECO 2 (spare cells) on release 1.0's partition and release 1.1's top, its sign-off runs as tpe_part_eco2 and tpe_top_eco2, the own checks and the hand-off views of release 1.2.
+- `signoff-clean-4 <records/signoff_clean_4.rst>`_: ``make signoff`` from a clean clone of release 1.2.

@@ -86,6 +86,13 @@ Signed off:
   `make eco2-top-final`, and CI). A first layout failed sign-off's parasitics check on three tie nets that
   OpenROAD's reading of the DEF left in two pieces; the ties now hold whole cells (run record eco-2, section 2).
 
+- `make signoff` from a clean clone of commit 874068a (release 1.2) passes end to end in 4,246 s (run
+  signoff-clean-4): it rebuilds release 1.0 and ECO 1 and checks them against the signed-off files, lays ECO 2's
+  layouts equal byte for byte to those of run eco-2, both whole sign-off runs give SIGNOFF PASS (30 and 31 checks)
+  with the figures of run eco-2 one for one, every own script passes with the figures above, and `make handoff`
+  builds the 29 views with a manifest that names the clean commit. Later commits change documents, a comment of the
+  spares step and a prerequisite of the DEF extraction check.
+
 Release 1.1 (commit 88e67c3, run eco-1) and release 1.0 (commit e69acb2) stay buildable: `make signoff-1.1` and
 `make signoff-1.0` rebuild and sign them off as before; their figures stand in their run records.
 
