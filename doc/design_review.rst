@@ -524,5 +524,5 @@ eco-2 and its sign-off runs.
        and independent steps run side by side at fixed thread counts
        (section 16.7).
      - CI's time on a clean clone, against 30 minutes
-     - pass: 32 steps in 715 s on a clean clone of commit f42a829, beside
-       two sign-off runs (run eco-2)
+     - pass: 32 steps in 669 s on a clean clone of commit 3e4a705, and in
+       715 s on commit f42a829 beside two sign-off runs (run eco-2)

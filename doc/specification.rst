@@ -2140,7 +2140,7 @@ DR-28       sign-off's structure check on both 1.2 layouts,      pass, no entry 
 DR-29       ``make spare-coverage``: each group's spread,        37 to 89 um (partition),
             given and not judged                                 22 to 184 um (top); 12
                                                                  and 9 groups over 50 um
-DR-30       CI's time on a clean clone against 30 minutes        pass: 715 s (run eco-2)
+DR-30       CI's time on a clean clone against 30 minutes        pass: 669 s (run eco-2)
 ==========  ===================================================  =========================
 
 The design review gives each finding's failing case and fix, and the detail of

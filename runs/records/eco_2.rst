@@ -163,6 +163,13 @@ clocks tied low and are not clk_smp flops); antenna-strict with 0 items on
 both GDS; the spare coverage above; the edge clearances of the top's GDS
 equal those of release 1.0.
 
+CI on clean clones (``.ci/run``, empty HOME, no standard input): commit
+f42a829 passed its 32 steps in 715 s beside two sign-off runs, and commit
+3e4a705 in 669 s on an otherwise idle machine, against the aim of 30
+minutes; the mutant runs of the two tops are the longest steps (about
+10 minutes each, side by side with the layouts). Each rebuilt ECO 2's DEFs
+equal to those of this record.
+
 4 Not run or not met
 ====================
 

@@ -93,6 +93,11 @@ Signed off:
   builds the 29 views with a manifest that names the clean commit. Later commits change documents, a comment of the
   spares step and a prerequisite of the DEF extraction check.
 
+- `.ci/run` on a clean clone of commit 3e4a705, empty HOME: 32 passed, 0 failed in 669 s, within CI's aim of 30
+  minutes (1,767 s at release 1.1, when the steps ran one after another); the steps run side by side within 14
+  threads, and ECO 2's DEFs came out equal byte for byte to those of run eco-2. Later commits change only the
+  README, the documents and the run records.
+
 Release 1.1 (commit 88e67c3, run eco-1) and release 1.0 (commit e69acb2) stay buildable: `make signoff-1.1` and
 `make signoff-1.0` rebuild and sign them off as before; their figures stand in their run records.
 
