@@ -233,15 +233,19 @@ def show_log(step, logs):
         say("\n".join(f"{step.name} | {line}" for line in lines))
 
 
-# Every process of a step is stopped, since make leaves its recipes running.
-def stop_steps(running):
+def signal_steps(running, number):
     table = process_table()
     for step in running.values():
         for pid in members(step.pid, table):
             try:
-                os.kill(pid, signal.SIGTERM)
+                os.kill(pid, number)
             except ProcessLookupError:
                 pass
+
+
+# Every process of a step is stopped, since make leaves its recipes running.
+def stop_steps(running):
+    signal_steps(running, signal.SIGTERM)
     deadline = time.monotonic() + 20
     while running and time.monotonic() < deadline:
         try:
@@ -251,13 +255,7 @@ def stop_steps(running):
         if pid == 0:
             time.sleep(POLL_SECONDS)
         running.pop(pid, None)
-    table = process_table()
-    for step in running.values():
-        for pid in members(step.pid, table):
-            try:
-                os.kill(pid, signal.SIGKILL)
-            except ProcessLookupError:
-                pass
+    signal_steps(running, signal.SIGKILL)
 
 
 # ------------------------------------------------------------------------------

@@ -77,10 +77,7 @@ $(ECO2_PART)/stamps/gds: $(ECO2_PART)/final.def FORCE
 	$(call stamp,$< flow/steps/gds.py $(PART_GDS_CELLS) $(PART_LEFS) $(PART_LYT),$(shell klayout -v))
 
 $(ECO2_PART)/final.gds: $(ECO2_PART)/stamps/gds
-	@echo "layout: tpe_part_eco2 gds"
-	@klayout -zz -r flow/steps/gds.py -rd lyt=$(PART_LYT) -rd lefs="$(PART_LEFS)" \
-	 -rd cells="$(PART_GDS_CELLS)" -rd layout_def=$(ECO2_PART)/final.def -rd top=tpe_part -rd out=$@ \
-	 > $(ECO2_PART)/gds.log 2>&1 || { tail -20 $(ECO2_PART)/gds.log; exit 1; }
+	$(call part_gds,tpe_part_eco2)
 
 $(ECO2_PART)/stamps/views: $(ECO2_PART)/final.odb FORCE
 	$(call stamp,$< $(PART_STAGE_INPUTS) flow/steps/views.tcl,$(TOOL_VERSIONS))

@@ -179,11 +179,16 @@ PART_LYT       := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 $(PART)/stamps/gds: $(PART)/final.def FORCE
 	$(call stamp,$< flow/steps/gds.py $(PART_GDS_CELLS) $(PART_LEFS) $(PART_LYT),$(shell klayout -v))
 
-$(PART)/final.gds: $(PART)/stamps/gds
-	@echo "layout: tpe_part gds"
+# $(1) the partition's layout folder under build/
+define part_gds
+	@echo "layout: $(1) gds"
 	@klayout -zz -r flow/steps/gds.py -rd lyt=$(PART_LYT) -rd lefs="$(PART_LEFS)" \
-	 -rd cells="$(PART_GDS_CELLS)" -rd layout_def=$(PART)/final.def -rd top=tpe_part -rd out=$@ \
-	 > $(PART)/gds.log 2>&1 || { tail -20 $(PART)/gds.log; exit 1; }
+	 -rd cells="$(PART_GDS_CELLS)" -rd layout_def=$(BUILD)/$(1)/final.def -rd top=tpe_part -rd out=$@ \
+	 > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+
+$(PART)/final.gds: $(PART)/stamps/gds
+	$(call part_gds,tpe_part)
 
 # Views for the top: the abstract and one timing view per corner, each corner
 # in a session of its own

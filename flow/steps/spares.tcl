@@ -166,6 +166,20 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A spare placed and fixed at the free sites nearest a point, in dbu
+proc place_spare {name master_name target_x target_y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set place  [free_place [$master getWidth] $target_x $target_y]
+  if {![llength $place]} { error "spares: no free place for $name within $::search_reach um" }
+  lassign $place row_y orient x
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend ::occupied $row_y [list $x [expr {$x + [$master getWidth]}]]
+  return $inst
+}
+
 # ------------------------------------------------------------------------------
 # Groups: cells placed and fixed at the nearest free sites of their point
 # ------------------------------------------------------------------------------
@@ -180,32 +194,13 @@ foreach site $sites {
   set cells {}
   foreach cell $spare_order {
     lassign [split $cell _] kind index
-    set master [[ord::get_db] findMaster [dict get $spare_masters $kind]]
-    set width  [$master getWidth]
-    set place  [free_place $width $target_x $target_y]
-    if {![llength $place]} { error "spares: no free place for spare_${name}_$cell within $search_reach um" }
-    lassign $place row_y orient x
-    set inst [odb::dbInst_create $block $master spare_${name}_$cell]
-    $inst setOrient $orient
-    $inst setLocation $x $row_y
-    $inst setPlacementStatus FIRM
-    dict lappend occupied $row_y [list $x [expr {$x + $width}]]
-    lappend cells $inst
+    lappend cells [place_spare spare_${name}_$cell [dict get $spare_masters $kind] $target_x $target_y]
   }
-  set tie_master [[ord::get_db] findMaster [dict get $spare_masters tielo]]
   for {set index 0} {$index < [llength $tie_cells]} {incr index} {
     set held [lmap cell [lindex $tie_cells $index] { $block findInst spare_${name}_$cell }]
     set tie_x [expr {round([tcl::mathop::+ {*}[lmap inst $held { lindex [centre $inst] 0 }]] / double([llength $held]))}]
     set tie_y [expr {round([tcl::mathop::+ {*}[lmap inst $held { lindex [centre $inst] 1 }]] / double([llength $held]))}]
-    set place [free_place [$tie_master getWidth] $tie_x $tie_y]
-    if {![llength $place]} { error "spares: no free place for spare_${name}_tielo_$index within $search_reach um" }
-    lassign $place row_y orient x
-    set inst [odb::dbInst_create $block $tie_master spare_${name}_tielo_$index]
-    $inst setOrient $orient
-    $inst setLocation $x $row_y
-    $inst setPlacementStatus FIRM
-    dict lappend occupied $row_y [list $x [expr {$x + [$tie_master getWidth]}]]
-    lappend cells $inst
+    lappend cells [place_spare spare_${name}_tielo_$index [dict get $spare_masters tielo] $tie_x $tie_y]
   }
   lappend groups [list $name $area [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $cells]
   incr group
