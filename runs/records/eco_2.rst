@@ -165,8 +165,8 @@ equal those of release 1.0.
 
 CI on clean clones (``.ci/run``, empty HOME, no standard input): commit
 f42a829 passed its 32 steps in 715 s beside two sign-off runs, and commit
-3e4a705 in 669 s on an otherwise idle machine, against the aim of 30
-minutes; the mutant runs of the two tops are the longest steps (about
+3e4a705 in 669 s and commit 0bb8130 in 685 s, each on an otherwise idle
+machine, against the aim of 30 minutes; the mutant runs of the two tops are the longest steps (about
 10 minutes each, side by side with the layouts). Each rebuilt ECO 2's DEFs
 equal to those of this record.
 

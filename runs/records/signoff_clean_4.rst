@@ -39,5 +39,8 @@ TOP_LEVEL=tpe_top_eco2 PART_LEVEL=tpe_part_eco2``.
 
 The figures of the README and of ``reports/tpe_part_eco2/`` and
 ``reports/tpe_top_eco2/`` stand as written: each one that this run measured
-came out the same. The commits after 874068a change documents, a comment of
-the spares step and a prerequisite of the DEF extraction check.
+came out the same. The commits after 874068a change documents, the spares
+step's comments and code layout, a prerequisite of the DEF extraction check,
+the partition's GDS rule (one macro for both partitions) and the CI runner;
+CI on a clean clone of 0bb8130 rebuilt the layouts of releases 1.0 to 1.2 byte
+for byte.

@@ -90,13 +90,15 @@ Signed off:
   signoff-clean-4): it rebuilds release 1.0 and ECO 1 and checks them against the signed-off files, lays ECO 2's
   layouts equal byte for byte to those of run eco-2, both whole sign-off runs give SIGNOFF PASS (30 and 31 checks)
   with the figures of run eco-2 one for one, every own script passes with the figures above, and `make handoff`
-  builds the 29 views with a manifest that names the clean commit. Later commits change documents, a comment of the
-  spares step and a prerequisite of the DEF extraction check.
+  builds the 29 views with a manifest that names the clean commit. Later commits change documents, the spares
+  step's comments and code layout (same layouts byte for byte), a prerequisite of the DEF extraction check, a make
+  macro and the CI runner.
 
-- `.ci/run` on a clean clone of commit 3e4a705, empty HOME: 32 passed, 0 failed in 669 s, within CI's aim of 30
-  minutes (1,767 s at release 1.1, when the steps ran one after another); the steps run side by side within 14
-  threads, and ECO 2's DEFs came out equal byte for byte to those of run eco-2. Later commits change only the
-  README, the documents and the run records.
+- `.ci/run` on a clean clone of commit 0bb8130, empty HOME: 32 passed, 0 failed in 685 s, within CI's aim of 30
+  minutes (1,767 s at release 1.1, when the steps ran one after another; 669 s on commit 3e4a705); the steps run
+  side by side within 14 threads, and ECO 2's DEFs came out equal byte for byte to those of run eco-2. Commit
+  0bb8130 folds repeated lines of the spares step, the partition's GDS rule and the CI runner, with the layouts
+  byte for byte; later commits change only the README.
 
 Release 1.1 (commit 88e67c3, run eco-1) and release 1.0 (commit e69acb2) stay buildable: `make signoff-1.1` and
 `make signoff-1.0` rebuild and sign them off as before; their figures stand in their run records.
