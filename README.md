@@ -10,7 +10,7 @@ both levels, so that a later fix needs new metal and via layers alone. The RTL i
 
 ![Block layout of release 1.2: four partitions along the south edge under the top strip](reports/tpe_top_eco2/layout_final.png)
 
-The partition alone is in `reports/tpe_part/tpe_part_layout.png`; the spare groups of each level are mapped in
+The partition alone is in `reports/tpe_part_eco2/tpe_part_layout.png`; the spare groups of each level are mapped in
 `reports/tpe_top_eco2/spares.png` and `reports/tpe_part_eco2/spares.png`.
 
 ## Targets and results
