@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/scripts.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
