@@ -55,3 +55,152 @@ $(ECO3)/equiv/pass: $(ECO3)/synth.v
 .PHONY: eco3-synth eco3-equiv
 eco3-synth: $(ECO3)/synth.v
 eco3-equiv: $(ECO3)/equiv/pass
+
+TOP_LEVELS += tpe_top_eco3
+
+# ------------------------------------------------------------------------------
+# Release 1.2 as signed off (run eco-2): the top's final DEF and GDS that the
+# fix starts from, and the partition's files and views, which 1.3 keeps.
+# make rebuilds them from the committed flow; the fix stops if one differs.
+# ------------------------------------------------------------------------------
+define RELEASE_1_2
+f85562a0c9aa083b3d8aaf808b6c68073b73e4fa68dfc6fb1aaf9b46b7c5b02f  tpe_top_eco2/final.def
+3ba6d92827078f6e4b30cd00dedf4182611e008288dea8e71e468d5e4099f874  tpe_top_eco2/final.gds
+29c2b5fdc0f4058e9173e3121ff0a8ade616ebe28455ac5900d21cf011f9c9a8  tpe_part_eco2/final.def
+5e500b091c96913275f97384ba414e8c4773918104d1405a99db16857d3bf18e  tpe_part_eco2/final.gds
+f086f0c50cc29e2d7c7243432259b1d4f8cac94b2d7adfa9cd8d192cf5daf86b  tpe_part_eco2/tpe_part.lef
+867ea08746d4d7556b644c7aac3b199cd0abab9d91f4b6fdbeac2f5167ecab17  tpe_part_eco2/views/tpe_part_slow.lib
+6473898083062ecb23107e5b4bf0f9e46d29a73578ca639e186f964d39665e03  tpe_part_eco2/views/tpe_part_typ.lib
+1633f695e3ef27b7e127ae3c43997e65b15d716c37a4c15b19bcb259bf1bfafa  tpe_part_eco2/views/tpe_part_fast.lib
+endef
+export RELEASE_1_2
+
+$(ECO3)/release_1_2.ok: $(ECO2_TOP)/final.def $(ECO2_TOP)/final.gds $(ECO2_PART)/final.def $(ECO2_PART)/final.gds \
+                        $(ECO2_PART)/tpe_part.lef $(ECO2_PART_VIEWS)
+	@mkdir -p $(@D)
+	@cd $(BUILD) && echo "$$RELEASE_1_2" | sha256sum --quiet --strict -c - \
+	 || { echo "eco3: the rebuilt release 1.2 differs from the one signed off"; exit 1; }
+	@echo "eco3: release 1.2 rebuilt as signed off"
+	@touch $@
+
+.PHONY: release-1.2-check
+release-1.2-check: $(ECO3)/release_1_2.ok
+
+# ------------------------------------------------------------------------------
+# The fix in spare kinds: the patched synthesis against the netlist of
+# release 1.2's layout, nets matched by function
+# ------------------------------------------------------------------------------
+ECO3_REGISTERS := u_skew.step_saturated$$_DFF_PP0_ u_regs.skew_sat$$_DFF_PP0_ u_regs.cfg_rdata[9]$$_DFF_PP0_
+
+$(ECO3)/fix.tcl: $(ECO2_TOP)/final.v $(ECO3)/synth.v $(ECO2_PART)/views/tpe_part_slow.lib scripts/eco_spare_map.py scripts/eco_cone.py
+	python3 scripts/eco_spare_map.py --released $(ECO2_TOP)/final.v --patched $(ECO3)/synth.v \
+	  --liberty $(CELL_LIB_SLOW) --block-liberty $(ECO2_PART)/views/tpe_part_slow.lib \
+	  --block-liberty $(KIT_REF)/sg13g2_sram/lib/$(FIFO_SRAM)_slow_1p08V_125C.lib \
+	  $(foreach register,$(ECO3_REGISTERS),--register '$(register)') \
+	  --exhaustive u_xing.held_addr --out $@
+
+# ------------------------------------------------------------------------------
+# The fix on release 1.2's database, one part a session: edit, route in a
+# scratch copy, splice of the routed nets into the edited DEF, final
+# ------------------------------------------------------------------------------
+ECO3_SCRIPT_INPUTS = flow/tpe_top/eco3.tcl flow/tpe_top/setup.tcl $(FLOW_LIB) $(FLOW_LIB_LATE) $(ECO2_PART)/tpe_part.lef
+
+define eco3_part
+	@mkdir -p $(ECO3)/reports
+	@echo "layout: tpe_top_eco3 $(1)"
+	@ECO_PART=$(1) ECO_START=$(ECO2_TOP)/final.odb ECO_FIX=$(ECO3)/fix.tcl \
+	 FLOW_LEVEL=tpe_top FLOW_BUILD=$(ECO3) $(call part_views_of,tpe_top_eco3) \
+	 $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/tpe_top/eco3.tcl > $(ECO3)/eco3_$(1).log 2>&1 \
+	 || { tail -30 $(ECO3)/eco3_$(1).log; exit 1; }
+	@grep -h "^eco3:" $(ECO3)/eco3_$(1).log || true
+endef
+
+$(ECO3)/stamps/edit: $(ECO3)/release_1_2.ok $(ECO3)/fix.tcl FORCE
+	$(call stamp,$(ECO2_TOP)/final.odb $(ECO3)/fix.tcl $(ECO3_SCRIPT_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO3)/eco_edit.odb $(ECO3)/eco_edit.def &: $(ECO3)/stamps/edit
+	$(call eco3_part,edit)
+
+$(ECO3)/stamps/route: $(ECO3)/eco_edit.odb FORCE
+	$(call stamp,$< $(ECO3_SCRIPT_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO3)/eco_route.def: $(ECO3)/stamps/route
+	$(call eco3_part,route)
+
+$(ECO3)/eco_spliced.def: $(ECO3)/eco_route.def $(ECO3)/eco_edit.def scripts/def_splice.py
+	python3 scripts/def_splice.py --start $(ECO3)/eco_edit.def --routed $(ECO3)/eco_route.def \
+	  --nets $(ECO3)/reports/eco3_nets.txt --nets $(ECO3)/reports/eco3_window_nets.txt \
+	  --out $@ --report $(ECO3)/reports/eco3_rerouted.txt
+
+$(ECO3)/stamps/final: $(ECO3)/eco_spliced.def FORCE
+	$(call stamp,$< $(ECO3_SCRIPT_INPUTS),$(TOOL_VERSIONS))
+
+$(ECO3)/final.odb $(ECO3)/final.def &: $(ECO3)/stamps/final
+	$(call eco3_part,final)
+	@grep -q "router markers 0  antenna violations 0  wiring faults 0" $(ECO3)/reports/final_route_check.txt \
+	 || { echo "eco3: the fix's layout has markers, antenna violations or wiring faults"; exit 1; }
+
+$(ECO3)/final.gds: $(ECO3)/final.odb flow/steps/top_gds.tcl $(ECO2_PART)/final.gds $(ECO2_PART_FILES)
+	$(call layout_step,tpe_top_eco3,top_gds,,FLOW_PART_GDS=$(ECO2_PART)/final.gds)
+
+# Extracted timing, one mode and corner a session, with the partition's 1.2 views
+$(eval $(call top_reports,tpe_top_eco3))
+$(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(ECO3)/reports/final_$(mode)_summary_$(corner).txt)): $(ECO2_PART_FILES)
+
+# Final netlist, its proof against the patched RTL, and the gate on the final checks
+$(eval $(call final_rules,tpe_top_eco3))
+$(ECO3)/reports/final_checks_func.txt $(ECO3)/reports/final_checks_shift.txt: $(ECO2_PART_FILES)
+$(ECO3)/equiv_final/pass: $(ECO3_SRC)/.applied
+
+$(eval $(call top_view_rules,tpe_top_eco3))
+
+$(ECO3)/reports/final.png: $(ECO3)/final.def flow/steps/picture.tcl $(ECO2_PART_FILES)
+	$(call picture,tpe_top_eco3,final)
+
+$(ECO3)/reports/def_joined.txt: $(ECO3)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py $(FLOW_LIB) $(ECO2_PART)/tpe_part.lef
+	$(call def_joined,tpe_top_eco3)
+
+.PHONY: eco3-fix eco3-edit eco3-final eco3-equiv-final eco3-picture
+eco3-fix:         $(ECO3)/fix.tcl
+eco3-edit:        $(ECO3)/eco_edit.odb
+eco3-final:       $(ECO3)/final.odb $(ECO3)/final.gds $(ECO3)/final.v $(ECO3)/reports/def_joined.txt
+eco3-equiv-final: $(ECO3)/equiv_final/pass
+eco3-picture:     $(ECO3)/reports/final.png
+
+# ------------------------------------------------------------------------------
+# Sign-off's extracted wires of release 1.2's top, at each corner
+# ------------------------------------------------------------------------------
+ECO3_START_SPEF := $(ECO3)/start/parasitics
+
+$(ECO3_START_SPEF)/slow_1p08V_125C.spef: $(ECO3)/release_1_2.ok
+	$(SIGNOFF) run signoff/tpe_top_eco2.toml --only parasitics -j 4 --out $(ECO3)/start > $(ECO3)/start.log 2>&1 \
+	 || { tail -20 $(ECO3)/start.log; exit 1; }
+	@test -s $(ECO3_START_SPEF)/fast_1p32V_m40C.spef
+
+# ------------------------------------------------------------------------------
+# Timing of the paths that ECO 3 changes, on 1.2 and on 1.3, both on
+# sign-off's extracted wires: setup at slow, hold at fast, in both modes.
+# Into the read data (bit 9 and the word), into the fix's flops (1.3), and
+# through each tapped net and the loads that it had in 1.2.
+# ------------------------------------------------------------------------------
+ECO3_PATHS := $(BUILD)/scripts/tpe_top_eco3/eco3_paths.txt
+ECO3_READ  := u_regs.cfg_rdata?9?* u_regs.cfg_rdata*
+
+.PHONY: eco3-paths
+eco3-paths: $(ECO3)/final.odb $(ECO3_START_SPEF)/slow_1p08V_125C.spef
+	@test -s $(BUILD)/signoff/tpe_top_eco3/parasitics/slow_1p08V_125C.spef || { echo "eco3-paths: no sign-off run of tpe_top_eco3"; exit 1; }
+	@mkdir -p $(dir $(ECO3_PATHS)); rm -f $(ECO3_PATHS); status=0; \
+	 flops=$$(awk '!/^#/ && $$2 ~ /dfrbp/ { printf "%s ", $$1 }' $(ECO3)/reports/spares_used.txt); \
+	 test -n "$$flops" || { echo "eco3-paths: FAIL no spare flop in $(ECO3)/reports/spares_used.txt"; exit 1; }; \
+	 for layout in release eco; do \
+	   if [ $$layout = release ]; then db=$(ECO2_TOP)/final.odb; spef=$(ECO3_START_SPEF); groups="$(ECO3_READ)"; \
+	   else db=$(ECO3)/final.odb; spef=$(BUILD)/signoff/tpe_top_eco3/parasitics; groups="$(ECO3_READ) $$flops"; fi; \
+	   for mode in func shift; do for corner in slow fast; do \
+	     name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
+	     echo "$$layout $$db" >> $(ECO3_PATHS); \
+	     TM_LEVEL=tpe_top TM_DB=$$db TM_SPEF=$$spef/$$name.spef TM_CORNER=$$corner TM_MODE=$$mode TM_TREE=1 \
+	     TM_PART_VIEWS=$(ECO2_PART)/views ET_GROUPS="$$groups" ET_THROUGH=$(ECO3)/reports/eco3_taps.txt \
+	       $(SCRIPTS_LAYOUT) -no_splash -exit scripts/endpoint_timing.tcl 2>&1 | grep '^endpoint_timing:' >> $(ECO3_PATHS) || status=1; \
+	   done; done; \
+	 done; \
+	 cat $(ECO3_PATHS); ! grep -q FAIL $(ECO3_PATHS) && test $$status = 0

@@ -1,0 +1,604 @@
+# =============================================================================
+# eco3.tcl  ECO 3: SKEW_SAT by spare cells, metal only
+# =============================================================================
+# One session a part, as ECO_PART says: edit (the fix's spares chosen and
+# joined on release 1.2's database), route (the nets that the fix makes or
+# rewires, in a scratch copy where every other start net is held as special
+# wiring) and final (the spliced DEF read back and checked). ECO_FIX names
+# the fix in spare kinds (scripts/eco_spare_map.py). No cell is added, moved,
+# removed or resized, and the start files stay as they are.
+source [file join [file dirname [file dirname [file normalize [info script]]]] steps common.tcl]
+
+set part  $::env(ECO_PART)
+set block ""
+set dbu   1000
+
+# Spare kinds and pins; a group's second cell of a kind is its _1
+set spare_master [dict create dfrbp sg13g2_dfrbp_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 \
+  inv sg13g2_inv_2 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 xor2 sg13g2_xor2_1]
+set spare_outputs {Y Q Q_N X}
+set fanout_limit 8
+
+# Choice of spares, in um: the price of a group's last cell of a kind, and
+# of each cell already taken from a group, against wire length
+set price_last_of_kind 80.0
+set price_group_use    10.0
+
+# The rip-up window around each used spare, in um
+set window_margin 12.0
+
+proc um {value} { expr {$value / double($::dbu)} }
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Names as the database holds them: brackets escaped
+proc find_inst {name} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} { set inst [$::block findInst $name] }
+  if {$inst eq "NULL"} { error "eco3: no instance $name" }
+  return $inst
+}
+
+proc loads_of {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+# A dictionary's value, or a default
+proc dict_value {dictionary key default} {
+  if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
+  return $default
+}
+
+# ------------------------------------------------------------------------------
+# Edit: spares chosen by query and joined to the nets of the fix
+# ------------------------------------------------------------------------------
+proc spare_inventory {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    if {![regexp {^spare_g(\d+)_([a-z0-9]+)_(\d)$} [$inst getName] -> group kind index]} continue
+    if {![dict exists $::spare_master $kind]} continue
+    # free: every input on a tie net of its group, every output open
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in $::spare_outputs} {
+        if {$net ne "NULL"} { set free 0 }
+      } elseif {$net eq "NULL" || ![string match spare_g${group}_low_* [$net getName]]} {
+        set free 0
+      }
+    }
+    if {!$free} { error "eco3: spare [$inst getName] is not tied and open in the start" }
+    dict set found [$inst getName] [list $group $kind $index [inst_centre $inst]]
+  }
+  return $found
+}
+
+# Metal2 and Via1 shapes of start nets near the spares, for the access check
+proc access_shapes {spares} {
+  set boxes {}
+  dict for {name info} $spares {
+    lassign [lindex $info 3] x y
+    lappend boxes [list [expr {$x - 10}] [expr {$y - 10}] [expr {$x + 10}] [expr {$y + 10}]]
+  }
+  set shapes {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [string match spare_g*_low_* [$net getName]]} continue
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} continue
+      } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+        continue
+      }
+      set box [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+      foreach window $boxes {
+        if {[lindex $box 2] < [lindex $window 0] || [lindex $box 0] > [lindex $window 2] ||
+            [lindex $box 3] < [lindex $window 1] || [lindex $box 1] > [lindex $window 3]} continue
+        lappend shapes $box
+        break
+      }
+    }
+  }
+  return $shapes
+}
+
+# Vertical Metal2 tracks over an output pin that no start wire or via holds
+proc free_access {inst shapes} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+  set xs [$grid getGridX]
+  set free 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $::spare_outputs} continue
+    set box [$iterm getBBox]
+    set x0 [um [$box xMin]]; set y0 [um [$box yMin]]; set x1 [um [$box xMax]]; set y1 [um [$box yMax]]
+    foreach track $xs {
+      set x [um $track]
+      if {$x < $x0 || $x > $x1} continue
+      set open 1
+      foreach shape $shapes {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx1 < $x - 0.31 || $sx0 > $x + 0.31 || $sy1 < $y0 - 0.21 || $sy0 > $y1 + 0.21} continue
+        set open 0
+        break
+      }
+      incr free $open
+    }
+  }
+  return $free
+}
+
+# The released nets that a pin's source names, each with its place
+proc source_nets {source} {
+  set kind [lindex $source 0]
+  set found {}
+  if {$kind eq "driver"} {
+    foreach driver [lrange $source 1 end] {
+      lassign $driver name pin
+      set inst [find_inst $name]
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} { lappend found [list $net [inst_centre $inst]] }
+    }
+  } elseif {$kind eq "pin"} {
+    lassign [lindex $source 1] name pin
+    set inst [find_inst $name]
+    lappend found [list [[$inst findITerm $pin] getNet] [inst_centre $inst] fixed]
+  }
+  return $found
+}
+
+# Leaves of the ungated clk_smp branch: nets that clock registers and reach
+# the port through buffers and inverters alone
+proc clock_root_net {net} {
+  set seen 0
+  while {$net ne "NULL" && [incr seen] < 64} {
+    if {[llength [$net getBTerms]]} { return $net }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} { return NULL }
+    set net [pin_net $driver A]
+  }
+  return NULL
+}
+
+proc clock_leaves {port} {
+  set found {}
+  foreach net [$::block getNets] {
+    set sinks 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![regexp {lgcp} [$master getName]]} {
+        incr sinks
+      } else {
+        incr others
+      }
+    }
+    if {!$sinks || $others} continue
+    set root [clock_root_net $net]
+    if {$root ne "NULL" && [[lindex [$root getBTerms] 0] getName] eq $port} { lappend found $net }
+  }
+  return $found
+}
+
+# Nets of the reset tree that reaches a register's RESET_B: buffers alone
+proc reset_root {net} {
+  set chain [list $net]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set net [pin_net $driver A]
+    lappend chain $net
+  }
+  return [lindex $chain end]
+}
+
+proc reset_nets {reference} {
+  set root [reset_root [pin_net [find_inst $reference] RESET_B]]
+  set found {}
+  foreach net [$::block getNets] {
+    set resets 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+    }
+    if {$resets && [reset_root $net] eq $root} { lappend found $net }
+  }
+  return $found
+}
+
+proc net_places {net} {
+  set places {}
+  foreach iterm [$net getITerms] { lappend places [inst_centre [$iterm getInst]] }
+  return $places
+}
+
+# The nearest of several nets with room for one more load, and its distance
+proc nearest_with_room {nets place} {
+  set best ""
+  set best_distance 1e12
+  foreach net $nets {
+    set room [expr {$::fanout_limit - [loads_of $net] - [dict_value $::joins [$net getName] 0]}]
+    if {$room < 1} continue
+    foreach other [net_places $net] {
+      set d [distance $place $other]
+      if {$d < $best_distance} { set best $net; set best_distance $d }
+    }
+  }
+  list $best $best_distance
+}
+
+proc edit {} {
+  global block fix_registers fix_gates fix_rewired
+  read_db $::env(ECO_START)
+  set block [ord::get_db_block]
+  set ::dbu [$block getDbUnitsPerMicron]
+  source $::env(ECO_FIX)
+  set start_cells [llength [$block getInsts]]
+
+  # ---- the fix's cells: gates, then the registers on spare flops
+  set cells {}
+  foreach gate $fix_gates {
+    lassign $gate name kind pins out
+    lappend cells [list $name $kind $pins [list Y $out]]
+  }
+  foreach register $fix_registers {
+    lassign $register name d q qn twin
+    lappend cells [list $name dfrbp [list [list D new [lindex $d 1]]] [list Q [lindex $q 1] Q_N [lindex $qn 1]]]
+  }
+  set rewired_out [dict create]
+  foreach entry $fix_rewired {
+    lassign $entry name pin net
+    dict set rewired_out $net [list $name $pin]
+  }
+
+  # ---- the spares, free and with their output pins' access
+  set spares [spare_inventory]
+  set shapes [access_shapes $spares]
+  set taken [dict create]
+  set used_in_group [dict create]
+  set left [dict create]
+  dict for {name info} $spares {
+    lassign $info group kind
+    dict incr left $group,$kind
+  }
+  # the registers' clock and reset: those of a kept register on the same nets
+  set twin [lindex [lindex [lindex $fix_registers 0] 4] 1]
+  set root [clock_root_net [pin_net [find_inst $twin] CLK]]
+  if {$root eq "NULL"} { error "eco3: $twin is not on an ungated branch" }
+  set leaves [clock_leaves [[lindex [$root getBTerms] 0] getName]]
+  set resets [reset_nets $twin]
+  set ::joins [dict create]
+  puts "eco3: [dict size $spares] free spares, [llength $leaves] leaves of the ungated clk_smp branch, [llength $resets] reset nets"
+
+  # ---- each cell to the spare of least price, the best anchored first
+  set placed [dict create]
+  set net_places [dict create]
+  while {[llength $cells]} {
+    set best_index -1
+    set best_anchors -1
+    for {set i 0} {$i < [llength $cells]} {incr i} {
+      lassign [lindex $cells $i] name kind pins outs
+      set anchors 0
+      foreach entry $pins {
+        set source [lrange $entry 1 end]
+        if {[lindex $source 0] ne "new" || [dict exists $net_places [lindex $source 1]]} { incr anchors }
+      }
+      dict for {pin net} $outs {
+        if {[dict exists $net_places $net] || [dict exists $rewired_out $net]} { incr anchors }
+      }
+      if {$anchors > $best_anchors} { set best_anchors $anchors; set best_index $i }
+    }
+    lassign [lindex $cells $best_index] name kind pins outs
+    set cells [lreplace $cells $best_index $best_index]
+
+    set best ""
+    set best_price 1e12
+    dict for {spare info} $spares {
+      lassign $info group spare_kind index place
+      if {$spare_kind ne $kind || [dict exists $taken $spare]} continue
+      if {[free_access [find_inst $spare] $shapes] < 1} continue
+      set price [expr {[dict_value $used_in_group $group 0] * $::price_group_use}]
+      if {[dict get $left $group,$kind] == 1} { set price [expr {$price + $::price_last_of_kind}] }
+      foreach entry $pins {
+        set source [lrange $entry 1 end]
+        if {[lindex $source 0] eq "new"} {
+          foreach other [dict_value $net_places [lindex $source 1] {}] { set price [expr {$price + [distance $place $other]}] }
+        } else {
+          set nearest 1e12
+          foreach candidate [source_nets $source] {
+            set nearest [expr {min($nearest, [distance $place [lindex $candidate 1]])}]
+          }
+          set price [expr {$price + $nearest}]
+        }
+      }
+      dict for {pin net} $outs {
+        foreach other [dict_value $net_places $net {}] { set price [expr {$price + [distance $place $other]}] }
+        if {[dict exists $rewired_out $net]} {
+          set price [expr {$price + [distance $place [inst_centre [find_inst [lindex [dict get $rewired_out $net] 0]]]]}]
+        }
+      }
+      if {$kind eq "dfrbp"} {
+        set price [expr {$price + [lindex [nearest_with_room $leaves $place] 1]}]
+      }
+      if {$price < $best_price} { set best $spare; set best_price $price }
+    }
+    if {$best eq ""} { error "eco3: no free $kind spare with output access for $name" }
+    lassign [dict get $spares $best] group spare_kind index place
+    dict set taken $best $name
+    dict incr used_in_group $group
+    dict incr left $group,$kind -1
+    dict set placed $name [list $best $kind $pins $outs $place]
+    foreach entry $pins {
+      set source [lrange $entry 1 end]
+      if {[lindex $source 0] eq "new"} { dict lappend net_places [lindex $source 1] $place }
+    }
+    dict for {pin net} $outs { dict lappend net_places $net $place }
+    puts [format "eco3: %-8s %-6s on %-20s at %8.2f %8.2f, price %.1f um" $name $kind $best {*}$place $best_price]
+  }
+
+  # ---- joins: inputs off their ties, outputs onto the fix's nets
+  set out [open $::build/reports/spares_used.txt w]
+  puts $out "# Generated by flow/tpe_top/eco3.tcl (make eco3-edit); do not edit."
+  puts $out "# Spare cells that ECO 3 uses: instance, master, origin x and y in um, pin=net."
+  set changed [dict create]
+  set made [dict create]
+  proc net_of {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $::block $name]
+      dict set ::made_nets $name 1
+    }
+    return $net
+  }
+  set ::made_nets [dict create]
+  set taps [dict create]
+  set used_nets [dict create]
+  dict for {name info} $placed {
+    foreach entry [lindex $info 2] {
+      if {[lindex $entry 1] eq "new"} { dict set used_nets [lindex $entry 2] 1 }
+    }
+  }
+  foreach entry $fix_rewired { dict set used_nets [lindex $entry 2] 1 }
+  dict for {name info} $placed {
+    lassign $info spare kind pins outs place
+    set inst [find_inst $spare]
+    $inst setDoNotTouch 0
+    set pin_nets {}
+    foreach entry $pins {
+      set pin [lindex $entry 0]
+      set source [lrange $entry 1 end]
+      if {[lindex $source 0] eq "new"} {
+        set net [net_of [lindex $source 1]]
+      } else {
+        lassign [nearest_with_room [lmap c [source_nets $source] { lindex $c 0 }] $place] net
+        if {[lindex $source 0] eq "pin"} { set net [lindex [lindex [source_nets $source] 0] 0] }
+        if {$net eq ""} { error "eco3: no net of [list $source] has room for $spare/$pin" }
+        dict incr ::joins [$net getName]
+        if {[lindex $source 0] eq "driver" && ![dict exists $taps [$net getName]]} {
+          set loads {}
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads "[sta_name [$iterm getInst]]/[[$iterm getMTerm] getName]" }
+          }
+          dict set taps [$net getName] $loads
+        }
+      }
+      lappend pin_nets $pin $net
+    }
+    if {$kind eq "dfrbp"} {
+      lassign [nearest_with_room $leaves $place] clock
+      lassign [nearest_with_room $resets $place] reset
+      if {$clock eq "" || $reset eq ""} { error "eco3: no clock leaf or reset net with room for $spare" }
+      dict incr ::joins [$clock getName]
+      dict incr ::joins [$reset getName]
+      lappend pin_nets CLK $clock RESET_B $reset
+    }
+    # an output that nothing of the fix reads stays open
+    dict for {pin netname} $outs {
+      if {[dict exists $used_nets $netname]} { lappend pin_nets $pin [net_of $netname] }
+    }
+    set line [format "%s %s %.3f %.3f" $spare [[$inst getMaster] getName] \
+      [um [lindex [$inst getOrigin] 0]] [um [lindex [$inst getOrigin] 1]]]
+    foreach {pin net} $pin_nets {
+      set iterm [$inst findITerm $pin]
+      set old [$iterm getNet]
+      if {$old ne "NULL"} { dict set changed [$old getName] 1; $iterm disconnect }
+      set touch [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm connect $net
+      $net setDoNotTouch $touch
+      dict set changed [$net getName] 1
+      append line " $pin=[$net getName]"
+    }
+    puts $out $line
+  }
+  close $out
+
+  # ---- kept registers whose data pin takes a net of the fix
+  foreach entry $fix_rewired {
+    lassign $entry name pin netname
+    set iterm [[find_inst $name] findITerm $pin]
+    dict set changed [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect [$block findNet $netname]
+    dict set changed $netname 1
+  }
+
+  # ---- leaves and loads within the limit
+  foreach netname [dict keys $changed] {
+    set net [$block findNet $netname]
+    if {[string match spare_g*_low_* $netname]} continue
+    if {[loads_of $net] > $::fanout_limit} { error "eco3: net $netname ends with [loads_of $net] loads" }
+  }
+  if {[llength [$block getInsts]] != $start_cells} { error "eco3: the cell count changed" }
+
+  set out [open $::build/reports/eco3_nets.txt w]
+  puts $out "# Generated by flow/tpe_top/eco3.tcl (make eco3-edit); do not edit."
+  puts $out "# Nets that ECO 3 makes or rewires."
+  foreach netname [lsort [dict keys $changed]] { puts $out $netname }
+  close $out
+  set out [open $::build/reports/eco3_taps.txt w]
+  puts $out "# Generated by flow/tpe_top/eco3.tcl (make eco3-edit); do not edit."
+  puts $out "# Released nets that the fix taps, each with the load pins it had in the start."
+  dict for {netname loads} $taps { puts $out "[string map {\\ {}} $netname] $loads" }
+  close $out
+  puts "eco3: [dict size $placed] spares used, [dict size $changed] nets made or rewired ([dict size $::made_nets] made)"
+  write_db $::build/eco_edit.odb
+  write_def $::build/eco_edit.def
+}
+
+
+# ------------------------------------------------------------------------------
+# Route: in a scratch copy, every start net outside the window, with
+# TopMetal1 or TopVia1 shapes, or of the clock tree becomes special wiring,
+# which the router holds;
+# the nets of the fix lose their wires and are routed on Metal2 to Metal5,
+# and the window's nets may make way for them. The router moves held wires
+# otherwise, whatever their wire type or dont_touch.
+# ------------------------------------------------------------------------------
+proc read_list {path} {
+  set found {}
+  foreach line [split [read_file $path] \n] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    lappend found $line
+  }
+  return $found
+}
+
+proc used_windows {} {
+  set boxes {}
+  foreach line [read_list $::build/reports/spares_used.txt] {
+    set inst [find_inst [lindex $line 0]]
+    set box [$inst getBBox]
+    set m [expr {round($::window_margin * $::dbu)}]
+    lappend boxes [list [expr {[$box xMin] - $m}] [expr {[$box yMin] - $m}] [expr {[$box xMax] + $m}] [expr {[$box yMax] + $m}]]
+  }
+  return $boxes
+}
+
+proc route {} {
+  global block
+  read_db $::build/eco_edit.odb
+  set block [ord::get_db_block]
+  set ::dbu [$block getDbUnitsPerMicron]
+  set start_cells [llength [$block getInsts]]
+  set changed [read_list $::build/reports/eco3_nets.txt]
+  set windows [used_windows]
+  set top_layers {TopMetal1 TopMetal2}
+
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set free {}
+  set held 0
+  set held_nets {}
+  set held_shapes 0
+  set out [open $::build/reports/eco3_window_nets.txt w]
+  puts $out "# Generated by flow/tpe_top/eco3.tcl (make eco3-route); do not edit."
+  puts $out "# Start nets in the rip-up window, which the router may move."
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$name in $changed} {
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      lappend free $name
+      continue
+    }
+    if {$wire eq "NULL"} continue
+    # the net's shapes: on a top layer, or in a window
+    set on_top 0
+    set in_window 0
+    set boxes {}
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[[$shape getVia] getTopLayer] getName] : [[$via getTopLayer] getName]}]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in $top_layers} { set on_top 1 }
+      if {!$in_window} {
+        foreach box $windows {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} { set in_window 1; break }
+        }
+      }
+    }
+    # the clock tree's nets stay as signed off, but for the leaves that the fix joins
+    if {$in_window && !$on_top && [$net getSigType] ne "CLOCK"} {
+      lappend free $name
+      puts $out $name
+      continue
+    }
+    # held: the same shapes as special wiring
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held_nets $net
+    incr held
+  }
+  close $out
+  puts "eco3: [llength $free] nets free to route ([llength $changed] of the fix), $held start nets held with $held_shapes shapes"
+
+  set_routing_layers -signal $::signal_layers
+  set_net_routing -layers Metal2-Metal5 [get_nets $free]
+  global_route -congestion_report_file $::build/reports/eco3_congestion.rpt -verbose
+  detailed_route -no_timing -bridge_antennas -output_drc $::build/reports/eco3_drc.rpt -verbose 1
+  if {[llength [$block getInsts]] != $start_cells} { error "eco3: routing changed the cell count" }
+
+  # The held nets leave the scratch DEF, which gives only the free nets'
+  # wires: the splice takes every other net from the start.
+  foreach net $held_nets {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  }
+  write_def $::build/eco_route.def
+}
+
+# ------------------------------------------------------------------------------
+# Final: the spliced DEF read back, written as the layout's database and DEF,
+# and checked for markers, antennas and opens
+# ------------------------------------------------------------------------------
+proc final {} {
+  global block
+  read_physical_views $::macros
+  read_def $::build/eco_spliced.def
+  set block [ord::get_db_block]
+  write_db  $::build/final.odb
+  write_def $::build/final.def
+  route_check final
+}
+
+switch $part {
+  edit    { edit }
+  route   { route }
+  final   { final }
+  default { error "eco3: no part $part" }
+}
