@@ -28,8 +28,35 @@ $(ECO3_SRC)/.applied: $(ECO3)/stamps/src
 	 done
 	@touch $@
 
-.PHONY: eco3-src
+.PHONY: eco3-src eco3-model-test eco3-unit eco3-unit-mutated eco3-bench bench-tpe_top_eco3 mutants-tpe_top_eco3 design-tpe_top_eco3
 eco3-src: $(ECO3_SRC)/.applied
+
+# The patched model's tests in the copy, with the project's vectors beside it
+eco3-model-test: $(ECO3_SRC)/.applied
+	cd $(ECO3_SRC) && $(PYTHON) -m unittest discover -s model/tests -t . -q
+
+# The cycle-exact bench of the skew unit and the register block; the patched
+# top bench at three seeds in both simulators (outside CI)
+eco3-unit: $(ECO3_SRC)/.applied
+	tests/eco3/run.sh $(abspath $(ECO3))/unit
+
+# The unit bench against two wrong copies of the patched RTL (a clear before
+# the set; no pulse for a dropped step); passes only when every run fails
+eco3-unit-mutated: $(ECO3_SRC)/.applied
+	tests/eco3/mutated.sh $(abspath $(ECO3))/mutated
+
+eco3-bench: $(ECO3_SRC)/.applied
+	tests/eco3/bench.sh $(abspath $(ECO3))/bench
+
+# Sign-off's function checks of the patched design
+bench-tpe_top_eco3: $(ECO3_SRC)/.applied
+	$(SIGNOFF) run signoff/tpe_top_eco3.toml --only lock,design,bench --out $(BUILD)/signoff/bench_tpe_top_eco3
+
+mutants-tpe_top_eco3: $(ECO3_SRC)/.applied
+	$(SIGNOFF) run signoff/tpe_top_eco3.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/covmut_tpe_top_eco3
+
+design-tpe_top_eco3: $(ECO3_SRC)/.applied
+	$(SIGNOFF) run signoff/tpe_top_eco3.toml --only lock,design --out $(BUILD)/signoff/design_tpe_top_eco3
 
 # ------------------------------------------------------------------------------
 # The level: the top's design and flow setup, its sources patched
@@ -157,15 +184,36 @@ $(eval $(call top_view_rules,tpe_top_eco3))
 $(ECO3)/reports/final.png: $(ECO3)/final.def flow/steps/picture.tcl $(ECO2_PART_FILES)
 	$(call picture,tpe_top_eco3,final)
 
+# The fix's cells and wires around the used spares
+$(ECO3)/reports/fix.png: $(ECO3)/final.def $(ECO3)/eco_spliced.def scripts/fix_picture.py
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/fix_picture.py $< $@ --used $(ECO3)/reports/spares_used.txt \
+	  --rerouted $(ECO3)/reports/eco3_rerouted.txt --lef $(CELL_LEF)
+
 $(ECO3)/reports/def_joined.txt: $(ECO3)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py $(FLOW_LIB) $(ECO2_PART)/tpe_part.lef
 	$(call def_joined,tpe_top_eco3)
+
+# The mask report: 1.3's top GDS against 1.2's, layer by layer, and the
+# partition's cell in both; only metal and via layers up to Metal5 may change
+ECO3_MASKS := $(BUILD)/scripts/tpe_top_eco3/mask_report.txt
+
+$(ECO3_MASKS): $(ECO3)/final.gds $(ECO2_TOP)/final.gds scripts/mask_report.py
+	@mkdir -p $(@D)
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/mask_report.py $(ECO2_TOP)/final.gds $(ECO3)/final.gds \
+	  --part-cell tpe_part --threads 4 --out $@.part && mv $@.part $@
+
+.PHONY: mask-report spare-coverage-eco3
+mask-report: $(ECO3_MASKS)
+
+# Spare coverage on 1.3's layout, for CI beside that of 1.2, which judges the target
+spare-coverage-eco3: $(ECO3)/final.odb
+	$(MAKE) --no-print-directory spare-coverage TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2
 
 .PHONY: eco3-fix eco3-edit eco3-final eco3-equiv-final eco3-picture
 eco3-fix:         $(ECO3)/fix.tcl
 eco3-edit:        $(ECO3)/eco_edit.odb
 eco3-final:       $(ECO3)/final.odb $(ECO3)/final.gds $(ECO3)/final.v $(ECO3)/reports/def_joined.txt
 eco3-equiv-final: $(ECO3)/equiv_final/pass
-eco3-picture:     $(ECO3)/reports/final.png
+eco3-picture:     $(ECO3)/reports/final.png $(ECO3)/reports/fix.png
 
 # ------------------------------------------------------------------------------
 # Sign-off's extracted wires of release 1.2's top, at each corner

@@ -21,6 +21,7 @@ LAYOUT_TARGET_tpe_part_eco2 := eco2-part-final
 LAYOUT_TARGET_tpe_top       := top-gds
 LAYOUT_TARGET_tpe_top_eco1  := eco1-final
 LAYOUT_TARGET_tpe_top_eco2  := eco2-top-final
+LAYOUT_TARGET_tpe_top_eco3  := eco3-final
 HANDOFF_ALL_LEVELS          := $(sort $(LEVELS) $(TOP_LEVELS) $(PART_LEVELS))
 
 # ------------------------------------------------------------------------------
@@ -72,14 +73,17 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_views,$(call level_of,$(le
 
 # ------------------------------------------------------------------------------
 # Reports that the hand-over names: clock latency and skew at three corners,
-# the gated share, the word formats, the read-back of the block's views and,
-# where the layouts have spare cells, the spare-cell report of both levels
+# the gated share, the word formats, the read-back of the block's views,
+# where the layouts have spare cells, the spare-cell report of both levels,
+# and after a metal-only fix the mask report
 # ------------------------------------------------------------------------------
 $(eval $(call view,reports/clock_report.txt,$(SCRIPTS_TOP)/clock_report.txt))
 $(eval $(call view,reports/gate_share.txt,$(SCRIPTS_TOP)/gate_share.txt))
 $(eval $(call view,reports/word_formats.csv,$(BUILD)/scripts/word_formats.csv))
 $(eval $(call view,reports/readback.txt,$(SCRIPTS_TOP)/readback.txt))
 $(if $(SPARE_CHECK),$(eval $(call view,reports/spare_cells.csv,$(SPARE_REPORT))))
+MASK_CHECK := $(if $(filter tpe_top_eco3,$(TOP_LEVEL)),mask-report)
+$(if $(MASK_CHECK),$(eval $(call view,reports/mask_report.txt,$(ECO3_MASKS))))
 
 # The views read back as the chip reads them: each level's abstract, Liberty
 # at one corner and routed netlist in one timing session, at each corner and
@@ -128,7 +132,7 @@ handoff: $(LAYOUT_TARGET_$(PART_LEVEL)) $(LAYOUT_TARGET_$(TOP_LEVEL))
 	$(MAKE) --no-print-directory handoff-reports
 	$(MAKE) --no-print-directory handoff-views
 
-handoff-reports: clock-report gate-share $(SPARE_CHECK)
+handoff-reports: clock-report gate-share $(SPARE_CHECK) $(MASK_CHECK)
 
 handoff-views: $(HANDOFF_FILES)
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF) \

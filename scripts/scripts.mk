@@ -207,9 +207,23 @@ flat-timing:
 # the target fails if either failed. A level outside SPARE_LEVELS holds no
 # spares and fails without a run. Once both pass, their lists are joined
 # under one header into the hand-off's spare-cell report.
+#
+# A level that a fix made from spares (ECO 3's top) is judged against the
+# fix's list of used spares, SPARE_USED_<level>: the listed spares must
+# match the layout, every other spare must still be tied and open, and the
+# reach of the unused spares is a figure, since the reach target is judged
+# on the base layout that the fix keeps. Its spare list and the joined
+# report then carry a used column; the other level's rows join it as unused,
+# because that level passes only with every spare tied and open.
 # ------------------------------------------------------------------------------
-SPARE_HEADER := level,group,kind,instance,master,x_um,y_um
+SPARE_LEVELS            += tpe_top_eco3
+SPARE_USED_tpe_top_eco3 := $(BUILD)/tpe_top_eco3/reports/spares_used.txt
+
+spare_comma  := ,
+SPARE_FIELDS := level,group,kind,instance,master,x_um,y_um
+SPARE_HEADER := $(SPARE_FIELDS)$(if $(SPARE_USED_$(PART_LEVEL))$(SPARE_USED_$(TOP_LEVEL)),$(spare_comma)used)
 SPARE_REPORT := $(SCRIPTS_TOP)/spare_cells.csv
+spare_header  = $(SPARE_FIELDS)$(if $(SPARE_USED_$(1)),$(spare_comma)used)
 
 # Shell: judge level $(1) of design $(2); status=1 on failure
 define spare_level
@@ -219,8 +233,8 @@ elif [ ! -f $(BUILD)/$(1)/final.odb ]; then \
   echo "spare-coverage: FAIL no database $(BUILD)/$(1)/final.odb"; status=1; \
 else \
   rm -rf $(SCRIPTS_OUT)/$(1)/spares; \
-  if LAYOUT="$(SCRIPTS_LAYOUT)" scripts/spare_coverage.sh $(2) $(BUILD)/$(1)/final.odb $(SCRIPTS_OUT)/$(1)/spares; then \
-    awk -F, -v header="$(SPARE_HEADER)" -v design=$(2) \
+  if LAYOUT="$(SCRIPTS_LAYOUT)" scripts/spare_coverage.sh $(2) $(BUILD)/$(1)/final.odb $(SCRIPTS_OUT)/$(1)/spares $(SPARE_USED_$(1)); then \
+    awk -F, -v header="$(call spare_header,$(1))" -v design=$(2) \
       'NR == 1 && $$0 != header { print "spare-coverage: FAIL " FILENAME " starts with " $$0 ", not " header; bad = 1 } \
        NR > 1 && $$1 != design { print "spare-coverage: FAIL " FILENAME " line " NR " gives level " $$1 ", not " design; bad = 1; exit } \
        END { if (NR < 2) print "spare-coverage: FAIL " FILENAME " lists no spare"; exit bad || NR < 2 }' \
@@ -229,11 +243,15 @@ else \
 fi
 endef
 
+# Shell: the rows of level $(1) for the joined report
+spare_rows = tail -n +2 $(SCRIPTS_OUT)/$(1)/spares/spare_cells.csv$(if $(findstring $(spare_comma)used,$(SPARE_HEADER)),$(if $(SPARE_USED_$(1)),, | sed 's/$$/$(spare_comma)no/'))
+
 spare-coverage:
 	@rm -f $(SPARE_REPORT); status=0; \
 	 $(call spare_level,$(PART_LEVEL),$(PART_DESIGN)); \
 	 $(call spare_level,$(TOP_LEVEL),$(TOP_DESIGN)); \
 	 test $$status = 0 || exit 1; \
 	 mkdir -p $(dir $(SPARE_REPORT)); \
-	 { echo "$(SPARE_HEADER)"; for level in $(PART_LEVEL) $(TOP_LEVEL); do tail -n +2 $(SCRIPTS_OUT)/$$level/spares/spare_cells.csv; done; } > $(SPARE_REPORT); \
-	 echo "spare-coverage: PASS $(PART_LEVEL) and $(TOP_LEVEL), $$(( $$(wc -l < $(SPARE_REPORT)) - 1 )) spares listed in $(SPARE_REPORT)"
+	 { echo "$(SPARE_HEADER)"; $(call spare_rows,$(PART_LEVEL)); $(call spare_rows,$(TOP_LEVEL)); } > $(SPARE_REPORT); \
+	 used=$$(grep -c ',yes$$' $(SPARE_REPORT) || true); \
+	 echo "spare-coverage: PASS $(PART_LEVEL) and $(TOP_LEVEL), $$(( $$(wc -l < $(SPARE_REPORT)) - 1 )) spares listed in $(SPARE_REPORT)$(if $(findstring $(spare_comma)used,$(SPARE_HEADER)),$(spare_comma) $$used of them used)"

@@ -2,18 +2,20 @@
 # =============================================================================
 # spare_coverage.sh  Spare cells of one level's final layout
 # =============================================================================
-# Usage: scripts/spare_coverage.sh LEVEL DB OUT
+# Usage: scripts/spare_coverage.sh LEVEL DB OUT [USED]
 # LAYOUT names the layout tool that reads the database (default openroad).
 # OUT receives spare_coverage.txt, spare_cells.csv and the tool's log.
+# USED is a fix's list of the spares that it used.
 set -uo pipefail
 
-if [ $# -ne 3 ]; then
-  echo "usage: $0 LEVEL DB OUT"
+if [ $# -ne 3 ] && [ $# -ne 4 ]; then
+  echo "usage: $0 LEVEL DB OUT [USED]"
   exit 2
 fi
 level=$1
 db=$2
 out=$3
+used=${4:-}
 tool=${LAYOUT:-openroad}
 script=$(dirname "$0")/spare_coverage.tcl
 log=$out/spare_coverage.log
@@ -21,7 +23,7 @@ log=$out/spare_coverage.log
 mkdir -p "$out" || exit 1
 rm -f "$out/spare_coverage.txt" "$out/spare_cells.csv" "$log"
 
-SPARE_LEVEL=$level SPARE_DB=$db SPARE_OUT=$out \
+SPARE_LEVEL=$level SPARE_DB=$db SPARE_OUT=$out SPARE_USED=$used \
   $tool -no_splash -exit "$script" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 

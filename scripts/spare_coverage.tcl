@@ -2,8 +2,14 @@
 # spare_coverage.tcl  Spare groups, their ties and their reach
 # =============================================================================
 # Environment: SPARE_LEVEL (the level's design), SPARE_DB (its final
-# database), SPARE_OUT (folder of spare_coverage.txt and spare_cells.csv).
+# database), SPARE_OUT (folder of spare_coverage.txt and spare_cells.csv),
+# SPARE_USED (optional: a fix's list of the spares that it used).
 # Each item prints PASS or FAIL with its figures; exit 1 on any FAIL.
+#
+# With a list, the listed spares must match the layout and be connected,
+# every other spare must still be tied and open, and the reach of the unused
+# spares is printed as a figure: the reach target belongs to the base layout,
+# which a metal-only fix keeps.
 
 # Spare group by kind, master and count
 set logic_kinds {
@@ -23,6 +29,9 @@ set group_size 17
 
 # Reach target of the specification, centre to centre
 set limit_um 250
+
+# A fix lists placements to 0.01 um
+set place_tolerance_um 0.005
 
 set ::failures 0
 set ::lines {}
@@ -170,6 +179,133 @@ proc check_groups {} {
 }
 
 # -----------------------------------------------------------------------------
+# Used spares: the fix's list against the layout
+# -----------------------------------------------------------------------------
+# A line: instance, master, x and y of its placement in um, then pin=net for
+# every connected signal pin. Lines starting with # are comments.
+proc read_used {path} {
+  set ::used [dict create]
+  if {![file readable $path]} {
+    fail used "no list of used spares at $path"
+    return
+  }
+  set stream [open $path]
+  set number 0
+  set bad {}
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    # Split on blanks alone: the layout's names keep their backslashes
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] < 5} {
+      lappend bad "line $number unparsed: $line"
+      continue
+    }
+    lassign $fields name master x y
+    set pins [dict create]
+    set parsed [expr {[string is double -strict $x] && [string is double -strict $y]}]
+    foreach field [lrange $fields 4 end] {
+      if {![regexp {^([^=\s]+)=(\S+)$} $field -> pin net] || [dict exists $pins $pin]} { set parsed 0; break }
+      dict set pins $pin $net
+    }
+    if {!$parsed} {
+      lappend bad "line $number unparsed: $line"
+    } elseif {[dict exists $::used $name]} {
+      lappend bad "line $number lists $name again"
+    } else {
+      dict set ::used $name [list $master $x $y $pins $number]
+    }
+  }
+  close $stream
+  if {[llength $bad]} {
+    fail used "$path: [findings $bad]"
+  } elseif {![dict size $::used]} {
+    fail used "$path lists no spare"
+  }
+}
+
+# Why a listed spare's connections differ from the list, or nothing
+proc connection_faults {name inst pins} {
+  set faults {}
+  set connected [dict create]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set connected [$mterm getName] [$net getName] }
+  }
+  dict for {pin net} $pins {
+    if {[$inst findITerm $pin] eq "NULL"} {
+      lappend faults "$name has no pin $pin"
+    } elseif {![dict exists $connected $pin]} {
+      lappend faults "$name/$pin is listed on $net but on no net in the layout"
+    } elseif {[dict get $connected $pin] ne $net} {
+      lappend faults "$name/$pin is listed on $net but on [dict get $connected $pin] in the layout"
+    }
+  }
+  dict for {pin net} $connected {
+    if {![dict exists $pins $pin]} { lappend faults "$name/$pin on $net is not in the list" }
+  }
+  return $faults
+}
+
+# Whether a spare is still as laid: every input on a spare tie, every output open
+proc still_spare {inst kind} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$kind eq "tielo"} {
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other ne $inst && ([dict exists $::used [$other getName]] || ![is_spare_of $other $::logic_names])} { return 0 }
+      }
+      if {[llength [$net getBTerms]]} { return 0 }
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL"} { return 0 }
+    } elseif {[tie_fault $net] ne ""} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc check_used {} {
+  read_used $::used_path
+  set bad {}
+  set ::used_rows {}
+  dict for {name entry} $::used {
+    lassign $entry master x y pins number
+    if {![dict exists $::spares $name]} {
+      lappend bad "line $number: $name is not a spare cell of the level"
+      continue
+    }
+    lassign [dict get $::spares $name] group kind index wanted cx cy inst
+    if {$master ne $wanted} { lappend bad "line $number: $name is listed as $master, but is $wanted" }
+    set location [$inst getLocation]
+    set lx [expr {[lindex $location 0] / double($::dbu)}]
+    set ly [expr {[lindex $location 1] / double($::dbu)}]
+    if {abs($lx - $x) > $::place_tolerance_um || abs($ly - $y) > $::place_tolerance_um} {
+      lappend bad "line $number: $name is listed at ($x, $y), but placed at ([format %.3f $lx], [format %.3f $ly])"
+    }
+    lappend bad {*}[lmap fault [connection_faults $name $inst $pins] { set fault "line $number: $fault" }]
+    if {[still_spare $inst $kind]} {
+      lappend bad "line $number: $name is listed as used, but all its inputs are on spare ties and its outputs open"
+    }
+    set nets [join [lmap {pin net} $pins { set pin "$pin=$net" }] " "]
+    lappend ::used_rows [list $name $master [format %.3f $lx] [format %.3f $ly] $nets]
+    say "used $name $master ([format %.3f $lx], [format %.3f $ly]) $nets"
+  }
+  if {[llength $bad]} {
+    fail used "[findings $bad]"
+  } elseif {[dict size $::used]} {
+    pass used "[dict size $::used] spares listed as used, each placed, connected and wired as listed"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Pins: outputs open, inputs on spare ties, tie nets load spare inputs only
 # -----------------------------------------------------------------------------
 proc is_spare_of {inst kinds} {
@@ -208,6 +344,7 @@ proc check_pins {} {
   set tie_nets [dict create]
   dict for {name spare} $::spares {
     lassign $spare group kind index master x y inst
+    if {[dict exists $::used $name]} continue
     if {$kind eq "dfrbp"} { incr flops }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -240,6 +377,7 @@ proc check_pins {} {
 
   foreach {net_name tie} $tie_nets {
     lassign $tie net tie_name
+    if {[dict exists $::used $tie_name]} continue
     foreach bterm [$net getBTerms] { lappend ties_bad "tie net $net_name of $tie_name loads port [$bterm getName]" }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -251,8 +389,14 @@ proc check_pins {} {
     }
   }
 
+  set unused [expr {[dict size $::used] ? " of the unused spares" : ""}]
+  if {$::used_path ne ""} {
+    foreach list {outputs_bad inputs_bad flops_bad} {
+      set $list [lmap finding [set $list] { set finding "$finding, and the spare is not in the used list" }]
+    }
+  }
   foreach {item bad summary} [list \
-      outputs $outputs_bad "$outputs spare output pins on no net" \
+      outputs $outputs_bad "$outputs spare output pins$unused on no net" \
       inputs  $inputs_bad  "$inputs spare inputs (flop clock and reset apart) on nets driven by a spare tie alone" \
       flops   $flops_bad   "$flops spare flops with CLK and RESET_B tied low by a spare tie" \
       ties    $ties_bad    "[dict size $tie_nets] spare tie nets load spare inputs only"] {
@@ -297,11 +441,11 @@ proc check_reach {} {
   foreach {kind master count} $::logic_kinds {
     set sorted {}
     dict for {name spare} $::spares {
-      if {[lindex $spare 1] eq $kind} { lappend sorted [list [lindex $spare 4] [lindex $spare 5] $name] }
+      if {[lindex $spare 1] eq $kind && ![dict exists $::used $name]} { lappend sorted [list [lindex $spare 4] [lindex $spare 5] $name] }
     }
     set sorted [lsort -real -index 0 $sorted]
     if {![llength $sorted]} {
-      fail distance_$kind "no spare of this kind"
+      fail distance_$kind "no [expr {$::used_path ne {} ? {unused } : {}}]spare of this kind"
       lappend ::reach_rows [list $kind none]
       lappend missing $kind
       continue
@@ -317,14 +461,20 @@ proc check_reach {} {
     }
     lappend ::reach_rows $row
     lassign $row kind d name x y spare
-    set line "worst [um $d] um at $name ([um $x], [um $y]), nearest $spare, limit $::limit_um um"
-    if {$d > $limit} { fail distance_$kind $line } else { pass distance_$kind $line }
+    if {$::used_path ne ""} {
+      say "distance_$kind figure worst [um $d] um at $name ([um $x], [um $y]), nearest unused $spare, not judged"
+    } else {
+      set line "worst [um $d] um at $name ([um $x], [um $y]), nearest $spare, limit $::limit_um um"
+      if {$d > $limit} { fail distance_$kind $line } else { pass distance_$kind $line }
+    }
     if {$overall eq "" || $d > [lindex $overall 1]} { set overall $row }
   }
 
   lassign $overall kind d name x y spare
   if {[llength $missing]} {
-    fail distance "no spare of kind [join $missing {, }]"
+    fail distance "no [expr {$::used_path ne {} ? {unused } : {}}]spare of kind [join $missing {, }]"
+  } elseif {$::used_path ne ""} {
+    say "distance figure worst [um $d] um ($kind) at $name ([um $x], [um $y]) over [expr {[llength $::cells] / 3}] standard cells, unused spares only, not judged against $::limit_um um"
   } elseif {$d > $limit} {
     fail distance "worst [um $d] um ($kind) at $name ([um $x], [um $y]), limit $::limit_um um"
   } else {
@@ -337,7 +487,8 @@ proc check_reach {} {
 # -----------------------------------------------------------------------------
 proc write_reports {} {
   set csv [open $::out/spare_cells.csv w]
-  puts $csv "level,group,kind,instance,master,x_um,y_um"
+  set used_column [expr {$::used_path ne "" ? ",used" : ""}]
+  puts $csv "level,group,kind,instance,master,x_um,y_um$used_column"
   set order [dict create]
   foreach {kind master count} [concat $::logic_kinds $::tie_kinds] { dict set order $kind [dict size $order] }
   set rows {}
@@ -347,7 +498,8 @@ proc write_reports {} {
   }
   foreach row [lsort -dictionary $rows] {
     lassign $row group rank index kind name master x y
-    puts $csv "$::level,$group,$kind,$name,$master,[um $x],[um $y]"
+    set used_value [expr {$::used_path eq "" ? "" : [dict exists $::used $name] ? ",yes" : ",no"}]
+    puts $csv "$::level,$group,$kind,$name,$master,[um $x],[um $y]$used_value"
   }
   close $csv
 
@@ -375,10 +527,29 @@ proc write_reports {} {
     puts $txt [format "%-5s %5d %10s %12s %12s" $group $n [um $spread] [um $x] [um $y]]
   }
   puts $txt ""
-  puts $txt "3. Reach by kind"
+  set section 3
+  if {$::used_path ne ""} {
+    puts $txt "3. Used spares"
+    puts $txt ""
+    puts $txt "The fix's list $::used_path names [dict size $::used] spares. Each row gives"
+    puts $txt "the cell's placement and its nets as the layout holds them."
+    puts $txt ""
+    puts $txt [format "%-24s %-16s %10s %10s  %s" instance master x_um y_um nets]
+    foreach row $::used_rows {
+      puts $txt [format "%-24s %-16s %10s %10s  %s" {*}$row]
+    }
+    puts $txt ""
+    set section 4
+  }
+  puts $txt "$section. Reach by kind"
   puts $txt ""
   puts $txt "Each row gives the standard cell farthest from its nearest spare of the kind,"
-  puts $txt "as a Manhattan distance between cell centres, against $::limit_um um."
+  if {$::used_path ne ""} {
+    puts $txt "as a Manhattan distance between cell centres, over the unused spares only."
+    puts $txt "It is a figure: the $::limit_um um target is judged on the base layout."
+  } else {
+    puts $txt "as a Manhattan distance between cell centres, against $::limit_um um."
+  }
   puts $txt ""
   puts $txt [format "%-6s %10s  %-40s %10s %10s  %s" kind worst_um cell x_um y_um nearest_spare]
   foreach row $::reach_rows {
@@ -390,12 +561,12 @@ proc write_reports {} {
     }
   }
   puts $txt ""
-  puts $txt "4. Checks"
+  puts $txt "[incr section]. Checks"
   puts $txt ""
   foreach line $::lines { puts $txt $line }
   if {[llength $::details]} {
     puts $txt ""
-    puts $txt "5. Findings"
+    puts $txt "[incr section]. Findings"
     puts $txt ""
     puts $txt "Every finding of the failed items, one a line."
     puts $txt ""
@@ -416,6 +587,7 @@ foreach name {SPARE_LEVEL SPARE_DB SPARE_OUT} {
 set level $::env(SPARE_LEVEL)
 set db    $::env(SPARE_DB)
 set out   $::env(SPARE_OUT)
+set used_path [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
 if {![file exists $db]} {
   puts "spare_coverage: FAIL no database at $db"
   exit 1
@@ -437,8 +609,11 @@ set groups [dict create]
 set group_rows {}
 set reach_rows {}
 set count_by_kind [dict create]
+set used [dict create]
+set used_rows {}
 set started [clock milliseconds]
-foreach check {cells kinds groups pins reach} {
+set checks [expr {$used_path ne "" ? {cells used kinds groups pins reach} : {cells kinds groups pins reach}}]
+foreach check $checks {
   if {[catch {check_$check} message]} { fail $check "stopped: $message" }
 }
 set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
@@ -446,7 +621,8 @@ set seconds [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {$failures} {
   say "FAIL $failures item(s) on $level, $db"
 } else {
-  say "PASS $level, [dict size $spares] spares in [dict size $groups] groups, $db ($seconds s)"
+  set listed [expr {$used_path ne "" ? ", [dict size $used] used as $used_path lists" : ""}]
+  say "PASS $level, [dict size $spares] spares in [dict size $groups] groups$listed, $db ($seconds s)"
 }
 if {[catch write_reports message]} {
   puts "spare_coverage: FAIL reports not written: $message"

@@ -63,6 +63,38 @@ named_case() {
 expect      "gate share counts a named flop outside the gate" 0 named_case "f1 f3"
 expect_fail "gate share fails on a name that no flop has"    "FAIL no flop named f9" named_case "f3 f9"
 
+# gate share of a fix that used spares: the used flop counted as ungated,
+# the tied ones left out, and faulty copies of the list or the netlist
+spares_case() {
+  local name=$1 list_edit=$2 netlist_edit=$3 list=$scratch/gate_share_used_$1.txt netlist=$scratch/gate_share_spares_$1.v
+  local log=$scratch/gate_share_spares_$1.log
+  sed "$list_edit" $cases/gate_share/spares_used.txt > "$list"
+  sed "$netlist_edit" $cases/gate_share/spares.v > "$netlist"
+  [ "$name" = nolist ] && rm -f "$list"
+  GS_SPARES_USED=$list scripts/gate_share.sh t "$netlist" > "$log" 2>&1
+  local status=$?
+  grep '^gate_share:' "$log"
+  [ $status = 0 ] || return 1
+  for line in "clk_smp flops 5, behind a gate 3, share 60.0% (least 55.0%); flops of other clocks 2" \
+              "used spare flops 1 (spare_g00_dfrbp_0), each clocked from clk_smp through no gate, counted above as ungated" \
+              "unused spare flops 2, each with CLK on a net driven by a tielo cell, not counted"; do
+    grep -qF "gate_share: $line" "$log" || { echo "no line '$line'"; return 1; }
+  done
+}
+expect      "gate share counts a used spare flop as ungated"          0 spares_case good "" ""
+expect_fail "gate share fails on a list that leaves out a used flop"  \
+  "spare flop spare_g00_dfrbp_0 has its CLK on net b_used driven by u_bu (sg13g2_buf_1), and the used list does not name it" \
+  spares_case leftout "/^spare_g00_dfrbp_0 /d" ""
+expect_fail "gate share fails on a listed spare flop that is tied"    "used spare flop spare_g00_dfrbp_1 is clocked from no port" \
+  spares_case tied '$a spare_g00_dfrbp_1 sg13g2_dfrbp_1 12.00 11.34 CLK=low D=low RESET_B=low' ""
+expect_fail "gate share fails on a listed flop that is not there"     "the used list names spare_g07_dfrbp_0, which is no spare flop" \
+  spares_case absent '$a spare_g07_dfrbp_0 sg13g2_dfrbp_1 12.00 11.34 CLK=b_used' ""
+expect_fail "gate share fails on a used spare flop behind a gate"     "used spare flop spare_g00_dfrbp_0 is clocked from clk_smp through a clock gate" \
+  spares_case gated "" "s/u_bu (.A(clk_smp)/u_bu (.A(g)/"
+expect_fail "gate share fails on a list line it cannot read"          "gate_share_used_unparsed.txt line 4 unparsed" \
+  spares_case unparsed "s/ 10.08 11.34 / 10.08 /" ""
+expect_fail "gate share fails without the list"                       "FAIL no list of used spares at" spares_case nolist "" ""
+
 # floorplan check: a small placed partition, built as it is or with one fault
 floorplan_case() {
   local odb=$scratch/floorplan_$1.odb
@@ -497,6 +529,124 @@ expect_fail "spare coverage fails on a tool that prints nothing"    "exited 0 wi
 expect_fail "spare coverage fails on a tool that exits 3 after PASS" "exited 3 after a PASS" spare_run status
 expect_fail "spare coverage fails on a failed item under PASS"      "an item failed under a PASS verdict" spare_run item
 expect_fail "spare coverage fails on a PASS without its reports"    "no spare_coverage.txt in" spare_run noreport
+
+# spare coverage of a fix: the used variant with used.txt, the list against
+# other layouts, and faulty copies of the list; EDIT is a sed expression on
+# used.txt, or "none" for no list at all
+used_case() {
+  local name=$1 variant=$2 edit=$3 odb=$scratch/spare_used_$1.odb list=$scratch/spare_used_$1.txt
+  CASE_VARIANT=$variant CASE_OUT=$odb openroad -no_splash -exit $cases/spare_coverage/build.tcl > "${odb%.odb}.log" 2>&1 \
+    || { echo "case $variant was not built"; return 2; }
+  if [ "$edit" = none ]; then
+    rm -f "$list"
+  else
+    sed "$edit" $cases/spare_coverage/used.txt > "$list"
+  fi
+  LAYOUT=openroad scripts/spare_coverage.sh tpe_part "$odb" "$scratch/spare_used_$1" "$list"
+}
+used_good() {
+  local dir=$scratch/spare_used_good log=$scratch/spare_used_good.out line
+  used_case good used "" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status = 0 ] || return 1
+  for line in "used PASS 3 spares listed as used, each placed, connected and wired as listed" \
+              "used spare_g01_dfrbp_0 sg13g2_dfrbp_1 (226.080, 102.060) CLK=clk_smp D=n_inv RESET_B=rst_n Q=eco_flag\[0\]" \
+              "used spare_g02_xor2_0 sg13g2_xor2_1 (394.080, 105.840) A=q B=n_inv X=eco_diff" \
+              "outputs PASS 41 spare output pins of the unused spares on no net" \
+              "flops PASS 5 spare flops with CLK and RESET_B tied low by a spare tie" \
+              "distance_xor2 figure worst 428.160 um at u_probe (656.160, 107.730), nearest unused spare_g01_xor2_0, not judged" \
+              "distance figure worst 428.160 um (xor2) at u_probe (656.160, 107.730) over 7 standard cells, unused spares only"; do
+    grep -qF "spare_coverage: $line" "$log" || { echo "no line '$line'"; return 1; }
+  done
+  [ "$(head -1 "$dir/spare_cells.csv")" = "level,group,kind,instance,master,x_um,y_um,used" ] || { echo "no used column in the spare list"; return 1; }
+  grep -qxF "tpe_part,02,xor2,spare_g02_xor2_0,sg13g2_xor2_1,396.000,107.730,yes" "$dir/spare_cells.csv" || { echo "no used row of spare_g02_xor2_0"; return 1; }
+  grep -qxF "tpe_part,01,xor2,spare_g01_xor2_0,sg13g2_xor2_1,228.000,107.730,no" "$dir/spare_cells.csv" || { echo "no unused row of spare_g01_xor2_0"; return 1; }
+  [ "$(grep -c ',yes$' "$dir/spare_cells.csv")" = 3 ] || { echo "not 3 used rows"; return 1; }
+  grep -qE '^spare_g01_inv_0 +sg13g2_inv_2 +229\.920 +105\.840  A=q Y=eco_fix$' "$dir/spare_coverage.txt" || { echo "no used row in the report"; return 1; }
+}
+expect      "spare coverage passes a fix whose used spares are listed" 0 used_good
+expect_fail "spare coverage fails on a used spare left out of the list" \
+  "spare output spare_g01_inv_0/Y on net eco_fix, and the spare is not in the used list" used_case noinv used "/^spare_g01_inv_0 /d"
+expect_fail "spare coverage fails on a listed spare still tied and open" \
+  "spare_g01_dfrbp_0 is listed as used, but all its inputs are on spare ties and its outputs open" used_case tied good ""
+expect_fail "spare coverage fails on an unused spare input off its tie" \
+  "spare input spare_g02_nand2_1/B on no net, and the spare is not in the used list" used_case offtie usedofftie ""
+expect_fail "spare coverage fails on a listed net unlike the layout's" \
+  "spare_g01_dfrbp_0/Q is listed on eco_other\[0\] but on eco_flag\[0\] in the layout" used_case net used "s/Q=eco_flag/Q=eco_other/"
+expect_fail "spare coverage fails on a connected pin left out of the list" \
+  "spare_g01_dfrbp_0/D on n_inv is not in the list" used_case pin used "s/ D=n_inv//"
+expect_fail "spare coverage fails on a listed place unlike the layout's" \
+  "spare_g01_dfrbp_0 is listed at (226.56, 102.06), but placed at (226.080, 102.060)" used_case moved used "s/226.08 102.06/226.56 102.06/"
+expect_fail "spare coverage fails on a listed master unlike the layout's" \
+  "spare_g01_inv_0 is listed as sg13g2_inv_1, but is sg13g2_inv_2" used_case master used "s/sg13g2_inv_2/sg13g2_inv_1/"
+expect_fail "spare coverage fails on a listed cell that is no spare" \
+  "u_inv is not a spare cell of the level" used_case design used '$a u_inv sg13g2_inv_1 173.28 86.94 A=q Y=n_inv'
+expect_fail "spare coverage fails on a list line it cannot read" \
+  "line 5 unparsed: spare_g01_inv_0 sg13g2_inv_2 229.92 105.84 A=q Y" used_case unparsed used "s/ A=q Y=eco_fix$/ A=q Y/"
+expect_fail "spare coverage fails on a spare listed twice"        "line 7 lists spare_g01_inv_0 again" used_case twice used '$a spare_g01_inv_0 sg13g2_inv_2 229.92 105.84 A=q Y=eco_fix'
+expect_fail "spare coverage fails on a list that names no spare"  "lists no spare" used_case emptylist used "/^spare/d"
+expect_fail "spare coverage fails without the list"              "no list of used spares at" used_case nolist used none
+
+# mask report: small GDS pairs drawn at test time, the base against itself,
+# against a metal-only change and against one fault each
+mask=$scratch/mask
+mask_case() {
+  local new=$1 variant
+  shift
+  mkdir -p "$mask"
+  for variant in base "$new"; do
+    case $variant in missing|text) continue ;; esac
+    "${PYTHON_EXE:-python3}" $cases/mask_report/build.py "$mask/$variant.gds" $variant || { echo "case $variant was not built"; return 2; }
+  done
+  case $new in
+    missing) rm -f "$mask/missing.gds" ;;
+    text)    printf 'not a layout\n' > "$mask/text.gds" ;;
+  esac
+  "${PYTHON_EXE:-python3}" scripts/mask_report.py "$mask/base.gds" "$mask/$new.gds" "$@"
+}
+# mask_good NEW ARGS... -- ROW...: the report passes and holds each ROW (a regular expression)
+mask_good() {
+  local new=$1 report=$scratch/mask_$1.txt args=() row
+  shift
+  while [ $# -gt 0 ] && [ "$1" != -- ]; do args+=("$1"); shift; done
+  shift
+  mask_case "$new" --out "$report" "${args[@]}" || return 1
+  for row in "$@"; do
+    grep -qE "^$row" "$report" || { echo "no line '$row' in the report"; return 1; }
+  done
+}
+expect      "mask report passes Metal2 and Via1 changes and lists them" 0 mask_good metal --part-cell mask_part -- \
+  'GatPoly\.drawing +5/0 +base +18 +18 +same' 'Metal2\.drawing +10/0 +routing +3 +4 +changed +XOR 1 polygons, 5\.600 um2' \
+  'Via1\.drawing +19/0 +routing +2 +3 +changed' 'TopMetal1\.drawing +126/0 +upper +1 +1 +same' \
+  '16 layers, 2 changed: Metal2\.drawing, Via1\.drawing' 'mask_report: PASS 2 routing layers changed'
+expect      "mask report passes a base layer drawn otherwise"         0 mask_good redrawn -- \
+  'Activ\.drawing +1/0 +base +18 +36 +same +drawn otherwise, XOR empty' 'mask_report: PASS 0 routing layers changed'
+expect      "mask report passes a layout against itself with equal partitions" 0 mask_good base \
+  --part-cell mask_part --part-a $mask/base.gds --part-b $mask/base.gds -- \
+  'Partition GDS, new: +[0-9a-f]{64} ' 'mask_report: PASS 0 routing layers changed'
+expect_fail "mask report fails on a GatPoly change three levels down" "GatPoly.drawing (5/0) changed, a base layer" mask_case gatpoly
+expect_fail "mask report fails on a TopMetal1 change"            "TopMetal1.drawing (126/0) changed, a layer above Metal5" mask_case topmetal1
+expect_fail "mask report fails on a layer the kit does not name" "unnamed (255/0) changed, a layer that the kit does not name" mask_case unnamed
+expect_fail "mask report fails on a partition cell that changed" "the cell mask_part differs as written on Metal2.drawing (10/0)" \
+  mask_case partcell --part-cell mask_part
+expect_fail "mask report fails on partition GDS files that differ" "the partition GDS files differ" \
+  mask_case metal --part-a $mask/base.gds --part-b $mask/metal.gds
+expect_fail "mask report fails without a partition GDS"          "no partition GDS at" \
+  mask_case metal --part-a $mask/base.gds --part-b $scratch/none.gds
+expect_fail "mask report fails on a partition cell that is not there" "holds no cell no_such_part" \
+  mask_case metal --part-cell no_such_part
+expect_fail "mask report fails without a GDS"                    "no GDS at" mask_case missing
+expect_fail "mask report fails on a file that is not GDS"        "does not start with a GDS header record" mask_case text
+expect_fail "mask report fails on an empty layout"               "empty layout:" mask_case empty
+expect_fail "mask report fails without the kit's layer names"    "cannot read the kit's layer properties" \
+  mask_case metal --kit $scratch/no_such_kit
+cut_case() {
+  mask_case base > /dev/null 2>&1 || return 2
+  head -c 300 "$mask/base.gds" > "$mask/cut.gds"
+  "${PYTHON_EXE:-python3}" scripts/mask_report.py "$mask/base.gds" "$mask/cut.gds"
+}
+expect_fail "mask report fails on a GDS cut short"               "cannot read $mask/cut.gds" cut_case
 
 # extracted nets joined: a tie net whole, the same with one resistor cut
 # away from the tree, a pattern that matches no net, and a short resistor line

@@ -3,7 +3,9 @@
 # =============================================================================
 # CASE_VARIANT: good, or one fault: nokind, output, offtie, clock, far, none,
 # group, gap, master, name, unplaced, empty, designtie, driver, shorted,
-# tieload, tieport.
+# tieload, tieport; or a fix that uses the three spares that used.txt lists,
+# with u_probe moved as in far: used, and the same with one more fault,
+# usedofftie.
 # CASE_OUT: database written. Run from the repository's root.
 set variant $::env(CASE_VARIANT)
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -133,6 +135,23 @@ switch -- $variant {
   shorted   { connect spare_g02_buf_0 X spare_g02_low_3 }
   tieload   { connect u_nand B spare_g00_low_0 }
   tieport   { [$block findBTerm probe_out] connect [$block findNet spare_g01_low_2] }
+  used - usedofftie {
+    place_at u_probe 1344 25
+    odb::dbNet_create $block eco_fix
+    odb::dbNet_create $block {eco_flag\[0\]}
+    odb::dbNet_create $block eco_diff
+    connect spare_g01_inv_0 A q
+    connect spare_g01_inv_0 Y eco_fix
+    connect u_probe A eco_fix
+    connect spare_g01_dfrbp_0 CLK clk_smp
+    connect spare_g01_dfrbp_0 RESET_B rst_n
+    connect spare_g01_dfrbp_0 D n_inv
+    connect spare_g01_dfrbp_0 Q {eco_flag\[0\]}
+    connect spare_g02_xor2_0 A q
+    connect spare_g02_xor2_0 B n_inv
+    connect spare_g02_xor2_0 X eco_diff
+    if {$variant eq "usedofftie"} { connect spare_g02_nand2_1 B "" }
+  }
   default   { error "no variant $variant" }
 }
 
