@@ -9,6 +9,7 @@
 ECO3       := $(BUILD)/tpe_top_eco3
 ECO3_SRC   := $(ECO3)/src
 ECO3_PATCH := $(ECO1_PATCH) $(sort $(wildcard eco/skew_sat_*.patch))
+ECO3_START_SPEF := $(ECO3)/start/parasitics
 
 RTL_tpe_top_eco3 = $(addprefix $(ECO3_SRC)/,$(call design_files,tpe_top))
 
@@ -135,15 +136,15 @@ ECO3_SCRIPT_INPUTS = flow/tpe_top/eco3.tcl flow/tpe_top/setup.tcl $(FLOW_LIB) $(
 define eco3_part
 	@mkdir -p $(ECO3)/reports
 	@echo "layout: tpe_top_eco3 $(1)"
-	@ECO_PART=$(1) ECO_START=$(ECO2_TOP)/final.odb ECO_FIX=$(ECO3)/fix.tcl \
+	@ECO_PART=$(1) ECO_START=$(ECO2_TOP)/final.odb ECO_FIX=$(ECO3)/fix.tcl ECO_SPEF=$(ECO3_START_SPEF) \
 	 FLOW_LEVEL=tpe_top FLOW_BUILD=$(ECO3) $(call part_views_of,tpe_top_eco3) \
 	 $(LAYOUT_TOOL) -threads $(FLOW_THREADS) -no_splash -exit flow/tpe_top/eco3.tcl > $(ECO3)/eco3_$(1).log 2>&1 \
 	 || { tail -30 $(ECO3)/eco3_$(1).log; exit 1; }
 	@grep -h "^eco3:" $(ECO3)/eco3_$(1).log || true
 endef
 
-$(ECO3)/stamps/edit: $(ECO3)/release_1_2.ok $(ECO3)/fix.tcl FORCE
-	$(call stamp,$(ECO2_TOP)/final.odb $(ECO3)/fix.tcl $(ECO3_SCRIPT_INPUTS),$(TOOL_VERSIONS))
+$(ECO3)/stamps/edit: $(ECO3)/release_1_2.ok $(ECO3)/fix.tcl $(ECO3_START_SPEF)/slow_1p08V_125C.spef FORCE
+	$(call stamp,$(ECO2_TOP)/final.odb $(ECO3)/fix.tcl $(ECO3_START_SPEF)/slow_1p08V_125C.spef $(CONSTRAINTS_tpe_top) $(ECO2_PART_FILES) $(ECO3_SCRIPT_INPUTS),$(TOOL_VERSIONS))
 
 $(ECO3)/eco_edit.odb $(ECO3)/eco_edit.def &: $(ECO3)/stamps/edit
 	$(call eco3_part,edit)
@@ -218,8 +219,6 @@ eco3-picture:     $(ECO3)/reports/final.png $(ECO3)/reports/fix.png
 # ------------------------------------------------------------------------------
 # Sign-off's extracted wires of release 1.2's top, at each corner
 # ------------------------------------------------------------------------------
-ECO3_START_SPEF := $(ECO3)/start/parasitics
-
 $(ECO3_START_SPEF)/slow_1p08V_125C.spef: $(ECO3)/release_1_2.ok
 	$(SIGNOFF) run signoff/tpe_top_eco2.toml --only parasitics -j 4 --out $(ECO3)/start > $(ECO3)/start.log 2>&1 \
 	 || { tail -20 $(ECO3)/start.log; exit 1; }

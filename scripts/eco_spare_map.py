@@ -33,6 +33,13 @@ import eco_cone  # noqa: E402
 
 # Cost of a gate of each kind: paired kinds first
 COST = {"inv": 1.0, "nand2": 1.0, "nor2": 1.0, "a21oi": 2.5, "o21ai": 2.5, "xor2": 2.5}
+# Each gate between a released net and the register counts as much as a
+# gate more, since the taps are late: the read data, the address decode of
+# the clearing write and the step compare end the top's longest paths.
+DEPTH = 1.0
+# Plans of a register's data within TOLERANCE of the best are all offered,
+# so that the layout chooses among them with the spares at hand.
+TOLERANCE = 1.0
 PINS = {"inv": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "a21oi": ["A1", "A2", "B1"],
         "o21ai": ["A1", "A2", "B1"], "xor2": ["A", "B"]}
 
@@ -74,6 +81,10 @@ class Mapper:
         self.prefix = prefix
         self.count = 0
         self.gates = []
+        self.used = {}
+
+    def cost(self, kind):
+        return COST[kind]
 
     def options(self, tree, positive):
         """(cost, plan) pairs; a plan is ('leaf', ref) or (kind, [plans])."""
@@ -86,7 +97,7 @@ class Mapper:
             if have:
                 found.append((0.0, ("leaf", have)))
             if other:
-                found.append((COST["inv"], ("inv", [("leaf", other)])))
+                found.append((self.cost("inv"), ("inv", [("leaf", other)])))
             return found
         if kind == "not":
             return self.options(tree[1], not positive)
@@ -99,12 +110,12 @@ class Mapper:
             want = (kind == "and") if direct == "nand2" else (kind == "or")
             for ca, pa in self.best(a, want):
                 for cb, pb in self.best(b, want):
-                    found.append((COST[direct] + ca + cb, (direct, [pa, pb])))
+                    found.append((self.cost(direct) + ca + cb, (direct, [pa, pb])))
             other = "nor2" if direct == "nand2" else "nand2"
             want = (kind == "and") if other == "nand2" else (kind == "or")
             for ca, pa in self.best(a, want):
                 for cb, pb in self.best(b, want):
-                    found.append((COST[other] + COST["inv"] + ca + cb, ("inv", [(other, [pa, pb])])))
+                    found.append((self.cost(other) + self.cost("inv") + ca + cb, ("inv", [(other, [pa, pb])])))
             # AOI and OAI: a low output of (x & y) | z and of (x | y) & z
             if not positive:
                 for inner, gate in (("and", "a21oi"), ("or", "o21ai")):
@@ -114,7 +125,7 @@ class Mapper:
                                 for c1, p1 in self.best(first[1], True):
                                     for c2, p2 in self.best(first[2], True):
                                         for c3, p3 in self.best(second, True):
-                                            found.append((COST[gate] + c1 + c2 + c3, (gate, [p1, p2, p3])))
+                                            found.append((self.cost(gate) + c1 + c2 + c3, (gate, [p1, p2, p3])))
             return found
         if kind == "xor":
             found = []
@@ -122,21 +133,51 @@ class Mapper:
                 for cb, pb in self.best(tree[2], True):
                     plan = ("xor2", [pa, pb])
                     if positive:
-                        found.append((COST["xor2"] + ca + cb, plan))
+                        found.append((self.cost("xor2") + ca + cb, plan))
                     else:
-                        found.append((COST["xor2"] + COST["inv"] + ca + cb, ("inv", [plan])))
+                        found.append((self.cost("xor2") + self.cost("inv") + ca + cb, ("inv", [plan])))
             return found
         sys.exit("eco_spare_map: node %s is not mapped" % kind)
+
+    def depth(self, plan):
+        if plan[0] == "leaf":
+            return 0
+        return 1 + max(self.depth(p) for p in plan[1])
+
+    def score(self, item):
+        return item[0] + DEPTH * self.depth(item[1])
 
     def best(self, tree, positive):
         found = self.options(tree, positive)
         if not found:
             sys.exit("eco_spare_map: a net has neither polarity in the released netlist")
-        found.sort(key=lambda item: item[0])
+        found.sort(key=self.score)
         return [found[0]]
 
+    def plans(self, tree):
+        """Plans of a tree's high output within TOLERANCE of the best, one of
+        each set of gate kinds."""
+        found = sorted(self.options(tree, True), key=self.score)
+        if not found:
+            sys.exit("eco_spare_map: a net has neither polarity in the released netlist")
+        chosen = []
+        kinds = []
+        for item in found:
+            if self.score(item) > self.score(found[0]) + TOLERANCE:
+                break
+            these = sorted(self.kinds(item[1]))
+            if these not in kinds:
+                kinds.append(these)
+                chosen.append(item)
+        return chosen
+
+    def kinds(self, plan):
+        if plan[0] == "leaf":
+            return []
+        return [plan[0]] + [k for p in plan[1] for k in self.kinds(p)]
+
     def emit(self, plan, out=None):
-        """Gates of a plan; returns the reference of its output."""
+        """Gates of a plan into self.gates; returns the reference of its output."""
         if plan[0] == "leaf":
             return plan[1]
         kind, inputs = plan
@@ -275,7 +316,18 @@ def main():
     mapper = Mapper(args.prefix + "g")
     lines = []
     rewired = []
-    total = 0.0
+    targets = []
+
+    def emit_plans(name, alternatives, out):
+        """Each plan's gates, one Tcl list a plan, under the register's name."""
+        entries = []
+        for _, plan in alternatives:
+            mapper.gates = []
+            mapper.emit(plan, out)
+            entries.append("   {\n" + "\n".join("  " + g for g in mapper.gates) + "\n   }")
+            kinds = sorted(mapper.kinds(plan))
+            print("eco_spare_map: %s: plan %d, %s" % (name, len(entries), " ".join(kinds)))
+        targets.append("  {%s\n%s\n  }" % (name, "\n".join(entries)))
     for name in sorted(registers):
         inst = new.insts[name]
         d_net = inst["pins"]["D"]
@@ -284,11 +336,10 @@ def main():
         if registers[name]:
             tree = cone(d_net)
             out = "%s%s_d" % (args.prefix, clean(name))
-            cost, plan = mapper.best(tree, True)[0]
-            if plan[0] == "leaf":
+            alternatives = mapper.plans(tree)
+            if alternatives[0][1][0] == "leaf":
                 sys.exit("eco_spare_map: the data of %s is a released net; no gate needed" % name)
-            mapper.emit(plan, out)
-            total += cost
+            emit_plans(name, alternatives, out)
             # a kept register on the same clock and reset net leads to the layout's tree and reset
             twin = next((n for n, i in sorted(new.insts.items())
                          if n in old.insts and lib.get(i["cell"], {}).get("sequential")
@@ -317,32 +368,25 @@ def main():
                     candidates.append(("or", net, polarity))
                 if (before & v) == target:
                     candidates.append(("and", net, polarity))
-        best_cost = None
+        best_score = None
         for join, net, polarity in candidates:
             term = cone(net)
             if not polarity:
                 term = ("not", term)
             tree = (join, ("leaf", {"pos": "pin {%s D}" % name, "neg": None}), term)
-            cost, plan = mapper.best(tree, True)[0]
-            if best_cost is None or cost < best_cost:
-                best_cost, choice = cost, (join, net, polarity, plan)
+            alternatives = mapper.plans(tree)
+            score = mapper.score(alternatives[0])
+            if best_score is None or score < best_score:
+                best_score, choice = score, (join, net, polarity, alternatives)
         if choice is None:
-            tree = cone(d_net)
-            cost, plan = mapper.best(tree, True)[0]
-            choice = ("rebuilt", d_net, True, plan)
-            best_cost = cost
+            choice = ("rebuilt", d_net, True, mapper.plans(cone(d_net)))
         out = "%s%s_d" % (args.prefix, clean(name))
-        mapper.emit(choice[3], out)
-        total += best_cost
+        emit_plans(name, choice[3], out)
         rewired.append("  {%s D %s}" % (name, out))
         print("eco_spare_map: %s D: released data %s %s a term (%s%s)" % (
             name, released, "joined by " + choice[0].upper() + " to" if choice[0] != "rebuilt" else "replaced by",
             "" if choice[2] else "not ", choice[1]))
 
-    kinds = {}
-    for line in mapper.gates:
-        kind = line.split()[1]
-        kinds[kind] = kinds.get(kind, 0) + 1
     text = [
         "# Generated by scripts/eco_spare_map.py; do not edit.",
         "#   released %s" % args.released,
@@ -357,17 +401,18 @@ def main():
     ] + lines + [
         "}",
         "",
-        "# gates in spare kinds: name, kind, input pins, output net",
-        "set fix_gates {",
-    ] + mapper.gates + [
+        "# the data of each register in spare kinds: the register, then each plan",
+        "# that the layout may choose, as gates: name, kind, input pins, output net",
+        "set fix_plans {",
+    ] + targets + [
         "}",
         "",
         "# data pins of kept registers that take a net of the fix",
         "set fix_rewired {",
     ] + rewired + ["}"]
     open(args.out, "w").write("\n".join(text) + "\n")
-    print("eco_spare_map: %d registers, %d gates (%s), %d register pins rewired" % (
-        len(lines), len(mapper.gates), ", ".join("%d %s" % (kinds[k], k) for k in sorted(kinds)), len(rewired)))
+    print("eco_spare_map: %d registers, %d data plans for %d registers, %d register pins rewired" % (
+        len(lines), sum(t.count("   {") for t in targets), len(targets), len(rewired)))
 
 
 if __name__ == "__main__":

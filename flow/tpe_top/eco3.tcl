@@ -19,10 +19,22 @@ set spare_master [dict create dfrbp sg13g2_dfrbp_1 nand2 sg13g2_nand2_1 nor2 sg1
 set spare_outputs {Y Q Q_N X}
 set fanout_limit 8
 
-# Choice of spares, in um: the price of a group's last cell of a kind, and
-# of each cell already taken from a group, against wire length
-set price_last_of_kind 80.0
-set price_group_use    10.0
+# Choice of spares, in um of wire. A group's last cell of a kind costs
+# coverage_weight times what the coverage of that kind then misses the
+# target by near the group, over a sample of the standard cells; each cell
+# already taken from a group costs a little, so that the fix spreads over
+# groups. A cell
+# whose released inputs had less than critical_slack of setup slack in the
+# start (ns, slow corner, sign-off's wires), or that such a cell feeds,
+# weighs its wire critical_weight times: a spare gate of the smallest size
+# lost 0.35 ns to 400 um of extra wire on the clearing write's path.
+set price_group_use 10.0
+set coverage_target 250.0
+set coverage_weight 20.0
+set coverage_sample 10
+set critical_slack  1.5
+set critical_weight 5.0
+set tap_weight      20.0
 
 # The rip-up window around each used spare, in um
 set window_margin 12.0
@@ -145,6 +157,10 @@ proc free_access {inst shapes} {
 }
 
 # The released nets that a pin's source names, each with its place
+# Each with the weight of its wire: a driver whose paths in the start had
+# less than critical_slack weighs tap_weight, since a new branch loads them:
+# a branch of 110 um on a small NOR gate's output took 0.66 ns from its
+# paths.
 proc source_nets {source} {
   set kind [lindex $source 0]
   set found {}
@@ -153,14 +169,42 @@ proc source_nets {source} {
       lassign $driver name pin
       set inst [find_inst $name]
       set net [[$inst findITerm $pin] getNet]
-      if {$net ne "NULL"} { lappend found [list $net [inst_centre $inst]] }
+      if {$net eq "NULL"} continue
+      set weight [expr {[driver_slack $name $pin] < $::critical_slack ? $::tap_weight : 1.0}]
+      lappend found [list $net [inst_centre $inst] $weight]
     }
   } elseif {$kind eq "pin"} {
     lassign [lindex $source 1] name pin
     set inst [find_inst $name]
-    lappend found [list [[$inst findITerm $pin] getNet] [inst_centre $inst] fixed]
+    lappend found [list [[$inst findITerm $pin] getNet] [inst_centre $inst] 1.0]
   }
   return $found
+}
+
+# Worst setup slack of the start's paths through a driver's pin, once each
+proc driver_slack {name pin} {
+  if {![dict exists $::driver_slacks $name/$pin]} {
+    set paths [find_timing_paths -path_delay max -through [get_pins [sta_name [find_inst $name]]/$pin] -group_path_count 1]
+    dict set ::driver_slacks $name/$pin [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 1e9}]
+  }
+  return [dict get $::driver_slacks $name/$pin]
+}
+set driver_slacks [dict create]
+
+# The source's net with room for one more load whose nearest pin, by the
+# weight of its driver, lies nearest
+proc choose_tap {source place} {
+  set best ""
+  set best_price 1e12
+  foreach candidate [source_nets $source] {
+    lassign $candidate net centre weight
+    if {$::fanout_limit - [loads_of $net] - [dict_value $::joins [$net getName] 0] < 1} continue
+    foreach other [net_places $net] {
+      set price [expr {$weight * [distance $place $other]}]
+      if {$price < $best_price} { set best $net; set best_price $price }
+    }
+  }
+  return $best
 }
 
 # Leaves of the ungated clk_smp branch: nets that clock registers and reach
@@ -243,70 +287,191 @@ proc nearest_with_room {nets place} {
   list $best $best_distance
 }
 
-proc edit {} {
-  global block fix_registers fix_gates fix_rewired
-  read_db $::env(ECO_START)
-  set block [ord::get_db_block]
-  set ::dbu [$block getDbUnitsPerMicron]
-  source $::env(ECO_FIX)
-  set start_cells [llength [$block getInsts]]
+# Setup slack of a source in the start: the worst path through a driver of
+# its function, the best of the drivers that it lists, or through the driver
+# of the net at the pin that it names
+proc source_slack {source} {
+  if {[lindex $source 0] eq "driver"} {
+    set best -1e9
+    foreach driver [lrange $source 1 end] {
+      set best [expr {max($best, [driver_slack {*}$driver])}]
+    }
+    return $best
+  } else {
+    lassign [lindex $source 1] name pin
+    set net [[[find_inst $name] findITerm $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set name [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
+        break
+      }
+    }
+  }
+  set paths [find_timing_paths -path_delay max -through [get_pins [sta_name [find_inst $name]]/$pin] -group_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
 
-  # ---- the fix's cells: gates, then the registers on spare flops
-  set cells {}
-  foreach gate $fix_gates {
-    lassign $gate name kind pins out
-    lappend cells [list $name $kind $pins [list Y $out]]
+# Standard cells that sample the coverage, every coverage_sample-th
+proc coverage_samples {} {
+  set found {}
+  set count 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    if {[incr count] % $::coverage_sample} continue
+    lappend found [inst_centre $inst]
   }
-  foreach register $fix_registers {
-    lassign $register name d q qn twin
-    lappend cells [list $name dfrbp [list [list D new [lindex $d 1]]] [list Q [lindex $q 1] Q_N [lindex $qn 1]]]
+  return $found
+}
+
+# What the coverage of a spare's kind misses the target by near its group
+# once the spare is taken: the farthest sample within 600 um from the
+# nearest free spare of that kind left
+proc coverage_miss {spares taken spare samples} {
+  lassign [dict get $spares $spare] group kind index place
+  set keepers {}
+  dict for {other info} $spares {
+    if {[lindex $info 1] ne $kind || $other eq $spare || [dict exists $taken $other]} continue
+    lappend keepers [lindex $info 3]
   }
-  set rewired_out [dict create]
-  foreach entry $fix_rewired {
-    lassign $entry name pin net
-    dict set rewired_out $net [list $name $pin]
+  set worst 0.0
+  foreach sample $samples {
+    if {[distance $sample $place] > 600.0} continue
+    set nearest 1e12
+    foreach keeper $keepers { set nearest [expr {min($nearest, [distance $sample $keeper])}] }
+    set worst [expr {max($worst, $nearest)}]
+  }
+  return [expr {max(0.0, $worst - $::coverage_target)}]
+}
+
+# Places of a fix net's other cells: placed, or at their aim
+proc net_neighbours {net name placed estimate net_cells} {
+  set found {}
+  foreach other [dict_value $net_cells $net {}] {
+    if {$other eq $name} continue
+    if {[dict exists $placed $other]} {
+      lappend found [lindex [dict get $placed $other] 4]
+    } elseif {[dict exists $estimate $other]} {
+      lappend found [dict get $estimate $other]
+    }
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------------------
+# The spare of each cell of a plan of the fix, and the plan's total price
+# ------------------------------------------------------------------------------
+proc choose {cells verbose} {
+  foreach name {spares shapes samples leaves rewired_out} { upvar #0 fix_$name $name }
+
+  # ---- a place to aim at for each cell: the mean of its released anchors
+  # and of its neighbours in the fix, found by repeated averaging
+  set net_cells [dict create]
+  set anchors [dict create]
+  foreach cell $cells {
+    lassign $cell name kind pins outs
+    set fixed {}
+    foreach entry $pins {
+      set source [lrange $entry 1 end]
+      if {[lindex $source 0] eq "new"} {
+        dict lappend net_cells [lindex $source 1] $name
+      } else {
+        lappend fixed [lindex [lindex [source_nets $source] 0] 1]
+      }
+    }
+    dict for {pin net} $outs {
+      dict lappend net_cells $net $name
+      if {[dict exists $rewired_out $net]} {
+        lappend fixed [inst_centre [find_inst [lindex [dict get $rewired_out $net] 0]]]
+      }
+    }
+    dict set anchors $name $fixed
+  }
+  set estimate [dict create]
+  for {set round 0} {$round < 50} {incr round} {
+    foreach cell $cells {
+      lassign $cell name kind pins outs
+      set points [dict get $anchors $name]
+      dict for {net members} $net_cells {
+        if {$name ni $members} continue
+        foreach other $members {
+          if {$other ne $name && [dict exists $estimate $other]} { lappend points [dict get $estimate $other] }
+        }
+      }
+      if {![llength $points]} continue
+      set x 0.0; set y 0.0
+      foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+      dict set estimate $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
   }
 
-  # ---- the spares, free and with their output pins' access
-  set spares [spare_inventory]
-  set shapes [access_shapes $spares]
+  # ---- setup slack of each cell's released inputs in the start, carried
+  # along the fix's nets to the gates and registers that they feed; a
+  # register ends the path
+  set slack [dict create]
+  foreach cell $cells {
+    lassign $cell name kind pins outs
+    set worst 1e9
+    foreach entry $pins {
+      set source [lrange $entry 1 end]
+      if {[lindex $source 0] ni {driver pin}} continue
+      set worst [expr {min($worst, [source_slack $source])}]
+    }
+    if {$kind eq "dfrbp"} { set worst 1e9 }
+    dict set slack $name $worst
+  }
+  for {set round 0} {$round < [llength $cells]} {incr round} {
+    foreach cell $cells {
+      lassign $cell name kind pins outs
+      if {$kind eq "dfrbp"} continue
+      dict for {pin net} $outs {
+        foreach other [dict_value $net_cells $net {}] {
+          if {$other ne $name && [dict get $slack $name] < [dict get $slack $other]} { dict set slack $other [dict get $slack $name] }
+        }
+      }
+    }
+  }
+  if {$verbose} {
+    foreach cell $cells {
+      set name [lindex $cell 0]
+      puts [format "eco3: %-8s input slack in the start %s" $name [expr {[dict get $slack $name] > 1e8 ? "none" : [format "%.3f ns" [dict get $slack $name]]}]]
+    }
+  }
+
+  # ---- each cell to the spare of least price, the least slack first, then
+  # the best anchored; a neighbour not yet placed counts at its aim
+  set placed [dict create]
+  set net_places [dict create]
+  set total 0.0
   set taken [dict create]
   set used_in_group [dict create]
   set left [dict create]
-  dict for {name info} $spares {
+  dict for {spare info} $spares {
     lassign $info group kind
     dict incr left $group,$kind
   }
-  # the registers' clock and reset: those of a kept register on the same nets
-  set twin [lindex [lindex [lindex $fix_registers 0] 4] 1]
-  set root [clock_root_net [pin_net [find_inst $twin] CLK]]
-  if {$root eq "NULL"} { error "eco3: $twin is not on an ungated branch" }
-  set leaves [clock_leaves [[lindex [$root getBTerms] 0] getName]]
-  set resets [reset_nets $twin]
-  set ::joins [dict create]
-  puts "eco3: [dict size $spares] free spares, [llength $leaves] leaves of the ungated clk_smp branch, [llength $resets] reset nets"
-
-  # ---- each cell to the spare of least price, the best anchored first
-  set placed [dict create]
-  set net_places [dict create]
   while {[llength $cells]} {
     set best_index -1
-    set best_anchors -1
+    set best_key 0
     for {set i 0} {$i < [llength $cells]} {incr i} {
       lassign [lindex $cells $i] name kind pins outs
-      set anchors 0
+      set anchored 0
       foreach entry $pins {
         set source [lrange $entry 1 end]
-        if {[lindex $source 0] ne "new" || [dict exists $net_places [lindex $source 1]]} { incr anchors }
+        if {[lindex $source 0] ne "new" || [dict exists $net_places [lindex $source 1]]} { incr anchored }
       }
       dict for {pin net} $outs {
-        if {[dict exists $net_places $net] || [dict exists $rewired_out $net]} { incr anchors }
+        if {[dict exists $net_places $net] || [dict exists $rewired_out $net]} { incr anchored }
       }
-      if {$anchors > $best_anchors} { set best_anchors $anchors; set best_index $i }
+      set key [expr {-[dict get $slack $name] * 1000.0 + $anchored}]
+      if {$best_index < 0 || $key > $best_key} { set best_key $key; set best_index $i }
     }
     lassign [lindex $cells $best_index] name kind pins outs
     set cells [lreplace $cells $best_index $best_index]
 
+    set weight [expr {[dict get $slack $name] < $::critical_slack ? $::critical_weight : 1.0}]
     set best ""
     set best_price 1e12
     dict for {spare info} $spares {
@@ -314,28 +479,32 @@ proc edit {} {
       if {$spare_kind ne $kind || [dict exists $taken $spare]} continue
       if {[free_access [find_inst $spare] $shapes] < 1} continue
       set price [expr {[dict_value $used_in_group $group 0] * $::price_group_use}]
-      if {[dict get $left $group,$kind] == 1} { set price [expr {$price + $::price_last_of_kind}] }
+      if {[dict get $left $group,$kind] == 1} {
+        set price [expr {$price + $::coverage_weight * [coverage_miss $spares $taken $spare $samples]}]
+      }
+      set wire 0.0
       foreach entry $pins {
         set source [lrange $entry 1 end]
         if {[lindex $source 0] eq "new"} {
-          foreach other [dict_value $net_places [lindex $source 1] {}] { set price [expr {$price + [distance $place $other]}] }
+          foreach other [net_neighbours [lindex $source 1] $name $placed $estimate $net_cells] { set wire [expr {$wire + [distance $place $other]}] }
         } else {
           set nearest 1e12
           foreach candidate [source_nets $source] {
-            set nearest [expr {min($nearest, [distance $place [lindex $candidate 1]])}]
+            set nearest [expr {min($nearest, [lindex $candidate 2] * [distance $place [lindex $candidate 1]])}]
           }
-          set price [expr {$price + $nearest}]
+          set wire [expr {$wire + $nearest}]
         }
       }
       dict for {pin net} $outs {
-        foreach other [dict_value $net_places $net {}] { set price [expr {$price + [distance $place $other]}] }
+        foreach other [net_neighbours $net $name $placed $estimate $net_cells] { set wire [expr {$wire + [distance $place $other]}] }
         if {[dict exists $rewired_out $net]} {
-          set price [expr {$price + [distance $place [inst_centre [find_inst [lindex [dict get $rewired_out $net] 0]]]]}]
+          set wire [expr {$wire + [distance $place [inst_centre [find_inst [lindex [dict get $rewired_out $net] 0]]]]}]
         }
       }
       if {$kind eq "dfrbp"} {
-        set price [expr {$price + [lindex [nearest_with_room $leaves $place] 1]}]
+        set wire [expr {$wire + [lindex [nearest_with_room $leaves $place] 1]}]
       }
+      set price [expr {$price + $weight * $wire}]
       if {$price < $best_price} { set best $spare; set best_price $price }
     }
     if {$best eq ""} { error "eco3: no free $kind spare with output access for $name" }
@@ -349,8 +518,84 @@ proc edit {} {
       if {[lindex $source 0] eq "new"} { dict lappend net_places [lindex $source 1] $place }
     }
     dict for {pin net} $outs { dict lappend net_places $net $place }
-    puts [format "eco3: %-8s %-6s on %-20s at %8.2f %8.2f, price %.1f um" $name $kind $best {*}$place $best_price]
+    set total [expr {$total + $best_price}]
+    if {$verbose} { puts [format "eco3: %-8s %-6s on %-20s at %8.2f %8.2f, price %.1f um" $name $kind $best {*}$place $best_price] }
   }
+  return [list $placed $total]
+}
+
+# The cells of the fix for a choice of one plan a register: the plans'
+# gates, then the registers on spare flops
+proc fix_cells {indices} {
+  set cells {}
+  foreach target $::fix_plans index $indices {
+    foreach gate [lindex $target [expr {$index + 1}]] {
+      lassign $gate name kind pins out
+      lappend cells [list $name $kind $pins [list Y $out]]
+    }
+  }
+  foreach register $::fix_registers {
+    lassign $register name d q qn twin
+    lappend cells [list $name dfrbp [list [list D new [lindex $d 1]]] [list Q [lindex $q 1] Q_N [lindex $qn 1]]]
+  }
+  return $cells
+}
+
+proc edit {} {
+  global block fix_registers fix_plans fix_rewired
+  read_db $::env(ECO_START)
+  set block [ord::get_db_block]
+  set ::dbu [$block getDbUnitsPerMicron]
+  source $::env(ECO_FIX)
+
+  # timing of the start at the slow corner, on sign-off's extracted wires
+  read_timing_views $::macros slow
+  set ::clock_tree_built 1
+  read_constraints $::sdc(func)
+  read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
+  set start_cells [llength [$block getInsts]]
+
+  set ::fix_rewired_out [dict create]
+  foreach entry $fix_rewired {
+    lassign $entry name pin net
+    dict set ::fix_rewired_out $net [list $name $pin]
+  }
+
+  # ---- the spares, free and with their output pins' access
+  set ::fix_spares  [spare_inventory]
+  set ::fix_shapes  [access_shapes $::fix_spares]
+  set ::fix_samples [coverage_samples]
+  set spares $::fix_spares
+  # the registers' clock and reset: those of a kept register on the same nets
+  set twin [lindex [lindex [lindex $fix_registers 0] 4] 1]
+  set root [clock_root_net [pin_net [find_inst $twin] CLK]]
+  if {$root eq "NULL"} { error "eco3: $twin is not on an ungated branch" }
+  set leaves [clock_leaves [[lindex [$root getBTerms] 0] getName]]
+  set ::fix_leaves $leaves
+  set resets [reset_nets $twin]
+  set ::joins [dict create]
+  puts "eco3: [dict size $spares] free spares, [llength $leaves] leaves of the ungated clk_smp branch, [llength $resets] reset nets"
+
+  # ---- the plan of each register's data that costs least in spares and wire
+  set best_total 1e12
+  set indices [lrepeat [llength $fix_plans] 0]
+  while {1} {
+    set cells [fix_cells $indices]
+    lassign [choose $cells 0] placed total
+    puts [format "eco3: plans %s, price %.1f um" $indices $total]
+    if {$total < $best_total} { set best_total $total; set best_indices $indices }
+    # next combination
+    set position 0
+    while {$position < [llength $indices]} {
+      set value [expr {[lindex $indices $position] + 1}]
+      if {$value < [llength [lindex $fix_plans $position]] - 1} { lset indices $position $value; break }
+      lset indices $position 0
+      incr position
+    }
+    if {$position == [llength $indices]} break
+  }
+  puts "eco3: plans $best_indices chosen"
+  lassign [choose [fix_cells $best_indices] 1] placed total
 
   # ---- joins: inputs off their ties, outputs onto the fix's nets
   set out [open $::build/reports/spares_used.txt w]
@@ -386,7 +631,7 @@ proc edit {} {
       if {[lindex $source 0] eq "new"} {
         set net [net_of [lindex $source 1]]
       } else {
-        lassign [nearest_with_room [lmap c [source_nets $source] { lindex $c 0 }] $place] net
+        set net [choose_tap $source $place]
         if {[lindex $source 0] eq "pin"} { set net [lindex [lindex [source_nets $source] 0] 0] }
         if {$net eq ""} { error "eco3: no net of [list $source] has room for $spare/$pin" }
         dict incr ::joins [$net getName]
