@@ -836,6 +836,8 @@ proc final {} {
   read_physical_views $::macros
   read_def $::build/eco_spliced.def
   set block [ord::get_db_block]
+  # the start's routing layers, which a DEF does not carry
+  set_routing_layers -signal $::signal_layers
   write_db  $::build/final.odb
   write_def $::build/final.def
   route_check final

@@ -148,6 +148,20 @@ proc check_scan {target} {
       set added "; chain $k took the $stitched added flops ([join $prefixes {, }]) and holds [dict get $lengths $k]"
     }
   }
+  # Spare flops that a metal-only fix took off their ties
+  if {[dict exists $target not_scanned]} {
+    lassign [dict get $target not_scanned] pattern wanted
+    set used {}
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL" || [string match spare_g*_low_* [$clock getName]]} continue
+      if {[is_scan_flop $inst]} { lappend bad "used spare flop [$inst getName] has scan pins" }
+      lappend used [$inst getName]
+    }
+    if {[llength $used] != $wanted} { lappend bad "[llength $used] spare flops named $pattern off their ties, not $wanted" }
+    append added "; not scanned: [llength $used] spare flops that the fix uses ([join [lsort $used] {, }])"
+  }
   set summary "[llength $ports] chains ([join $report {; }])$added"
   if {[llength $bad]} {
     fail scan "[join [lrange $bad 0 7] {; }]; $summary"

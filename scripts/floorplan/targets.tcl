@@ -17,6 +17,9 @@
 # added: ECO levels only. Name prefixes of the flops that the ECO stitched
 #   in, and their count; all of them must sit in one chain, which the check
 #   names with its length.
+# not_scanned: metal-only ECO levels. Pattern of the spare flops and the
+#   count that the fix takes off their ties; those have no scan pins and are
+#   listed as not scanned.
 set targets [dict create \
   tpe_part [dict create \
     utilization {60.0 64.0} \
@@ -48,3 +51,8 @@ dict set targets tpe_top_eco1 [dict merge [dict get $targets tpe_top] \
 # placement, which ECO 2 keeps from release 1.0.
 dict set targets tpe_part_eco2 [dict merge [dict get $targets tpe_part] [dict create design tpe_part]]
 dict set targets tpe_top_eco2 [dict get $targets tpe_top_eco1]
+
+# ECO 3 keeps 1.2's top targets and chains; the two spare flops that the fix
+# takes (SKEW_SAT's pulse and sticky bit) are listed as not scanned.
+dict set targets tpe_top_eco3 [dict merge [dict get $targets tpe_top_eco2] \
+  [dict create not_scanned {spare_g*_dfrbp_* 2}]]
