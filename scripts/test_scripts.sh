@@ -129,6 +129,21 @@ expect_fail "floorplan check fails on added flops in two chains"        "spread 
 expect_fail "floorplan check fails on fewer added flops than named"     "2 flops named u_cap.q, not 3" eco_floorplan_case u_cap.q 3
 expect_fail "floorplan check fails on a database of another design"    "holds tpe_part, not tpe_top" eco_floorplan_case u_cap.q 2 tpe_top
 
+# floorplan check of a metal-only fix: flops named as taken off their ties
+# must have no scan pins and match the count
+unscanned_floorplan_case() {
+  local odb=$scratch/floorplan_good.odb targets=$scratch/floorplan_unscanned_targets.tcl log=$scratch/floorplan_unscanned.log
+  [ -f "$odb" ] || { echo "no good case at $odb"; return 2; }
+  { echo "source scripts/floorplan/targets.tcl"
+    echo "dict set targets case_unscanned [dict merge [dict get \$targets tpe_part] [dict create design tpe_part not_scanned {$1 $2}]]"; } > "$targets"
+  FP_TARGETS=$targets LAYOUT=openroad scripts/check_floorplan.sh case_unscanned "$odb" "$odb" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  return $status
+}
+expect_fail "floorplan check fails on a taken flop with scan pins"     "used spare flop u_ring.r" unscanned_floorplan_case 'u_ring.r*' 1
+expect_fail "floorplan check fails on fewer taken flops than named"    "0 spare flops named spare_g*_dfrbp_* off their ties, not 2" unscanned_floorplan_case 'spare_g*_dfrbp_*' 2
+
 # scan flush: two chains across a clock gate and buffers, and the same with chain 0 cut
 expect      "scan flush passes on two stitched chains" 0 \
   python3 scripts/scan_flush.py --top flush_case --netlist $cases/scan_flush/good.v --out $scratch/flush_good --longest 40
