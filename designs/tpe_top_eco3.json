@@ -80,7 +80,8 @@
       "+test=racc",
       "+test=resets",
       "+test=ring",
-      "+test=fifo_peak"
+      "+test=fifo_peak",
+      "+test=skew_sat"
     ],
     "timescale": "1ns/1ps"
   },
