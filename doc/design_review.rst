@@ -526,3 +526,136 @@ eco-2 and its sign-off runs.
      - CI's time on a clean clone, against 30 minutes
      - pass: 32 steps in 669 s on a clean clone of commit 3e4a705, and in
        715 s on commit f42a829 beside two sign-off runs (run eco-2)
+
+4 Review of ECO 3
+=================
+
+The plan of ECO 3, the status bit SKEW_SAT of release 1.3 made as a
+metal-only fix with the spare cells of release 1.2, was reviewed against the
+requirements, the plan and the landed release 1.2 by working cases through
+it. The cases used the RTL of the skew unit, the register block and the
+accumulator, the interface's top registers and resets, the specification's
+section on ECO 2 with its rules for metal-only fixes, the 1.2 top's sign-off,
+flat timing and spare-group list, and the gated-share rule. The table gives
+the findings in the form of section 1, and severity follows the scale of
+section 1. DR-31, DR-32, DR-33 and DR-35 lose, misorder or mistime no event,
+but each leaves a check of the project or of sign-off failing, so they are
+rated major, as DR-25 to DR-28 are. DR-31 and DR-32 are the plan's two
+serious findings. DR-34 loses no event and misses no target, so it is rated minor.
+The results come from run eco-3 and its sign-off record run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 8 29 17 13
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - DR-31
+     - Using spares breaks the base's own spare checks on the fix's layout.
+       The fix takes about 8 gates, and from one or two groups it uses up
+       kinds that a group holds once. With the ``a21oi`` of group 01, the
+       group nearest the read data registers of ``u_regs``, in use, a cell of
+       the strip's top row at (306, 1,275.8) um lies 198 + 121 = 319 um from
+       ``spare_g00_a21oi_0`` and 335 um from ``spare_g02_a21oi_0``, against
+       250 um. Release 1.2's worst is 243.5 um (run eco-2). The gated-share
+       script requires the clock pin of every spare flop on a tie net, which
+       both used flops break.
+     - major
+     - Paired kinds are taken first, and the fix is spread over three or four
+       groups. The spare-coverage script on 1.3 lists the used spares with
+       their nets, checks that the unused ones are tied and open, and
+       reports their coverage by kind as a figure. The 250 um target stays
+       judged on the 1.2 base, which 1.3 keeps. The gated-share script
+       exempts the used flops by the fix's list and counts them as ungated
+       (sections 17.4, 17.5).
+     - ``make spare-coverage`` and ``make gate-share`` on the 1.3 layout;
+       the coverage of 1.2 unchanged
+     - pass (run eco-3): the fix takes 6 ``nand2``, 2 ``inv`` and 2 flops
+       from five groups (00 to 04) and no kind that a group holds once. The
+       spare-coverage script lists the 10 used spares with their nets and finds every unused spare tied and open;
+       the gated share is 91.2%, with the 2 used flops counted as ungated and
+       the 258 unused spare flops' clocks tied. The coverage of the unused
+       spares rose to 320.3 um for ``nand2``, at ``antenna_part_225``
+       (299.28, 1,026.27) um below group 01, near the register block. It is a
+       figure and is not judged. The fix takes both ``nand2`` of group 01,
+       because their cells lie on the clearing write's path, which had
+       0.667 ns of setup slack in 1.2. Layouts that kept every group's last
+       cell of a kind missed setup by 0.351 and 0.909 ns. The 250 um target
+       stays judged on the 1.2 layout, 243.5 um (run eco-2).
+   * - DR-32
+     - Routing only the fix's nets repeats what failed in ECO 2. There a
+       route that held every start wire left pins of the new cells without
+       access, and the router then rerouted 86 start nets of the top, 8 of
+       them clock nets (run eco-2). Spare outputs have never had a net, and
+       the rows near ``u_regs`` are full. Held neighbours leave the fix's
+       nets unrouted, and freed ones may move wires on the frozen TopMetal1
+       and TopVia1. About 28 nets are made or rewired, and at ECO 2's rate
+       about 45 are rerouted in all.
+     - major
+     - The access of each candidate output pin is checked before the spare is
+       chosen. The router rips up start nets only in a window around the
+       used groups and on Metal1 to Metal5, with every net that has a
+       TopMetal1 or TopVia1 shape locked. ``nets_rerouted`` is at most 60
+       (sections 17.4, 17.5).
+     - the fix's layout: 0 unrouted nets and 0 router markers; sign-off's
+       frozen check with its layers; ``nets_rerouted`` against 60; the mask
+       report (``make mask-report``)
+     - pass (run eco-3): 0 unrouted nets, 0 router markers and 0 wiring
+       faults; the frozen check reports 0 changes in every kept item and in
+       TopMetal1, TopVia1, TopMetal2 and TopVia2; ``nets_rerouted`` 31, the
+       29 nets of the fix and 2 start nets of the window; the mask report
+       lists Metal2 to Metal5 and Via1 to Via4 as changed and every other
+       layer the same
+   * - DR-33
+     - Clock-leaf fanout counted one flop at a time can overrun. In 17 of the
+       top's 34 groups the two spare flops stand one row (3.78 um) apart and
+       share a nearest leaf. A leaf with 7 sinks passes "fewer than 8" for
+       each flop and ends with 9. ECO 1's first layout put all 18 of its
+       flops on one leaf, and sign-off read a fanout of 23 and a clock slew
+       of 172 ps (run record eco-1).
+     - major
+     - The fix's own joins are counted, and no leaf ends above 8 sinks
+       (section 17.4).
+     - sign-off's electrical and clocks checks on 1.3; ``make
+       clock-figures`` at the slow, typical and fast corners
+     - pass (run eco-3): the two used leaves end with 4 and 6 sinks; the
+       electrical check's worst fanout is 8 (at most 8) and the clock slew
+       68.10 ps at the typical corner; the ``clk_smp`` skew is 0.618, 0.409
+       and 0.280 ns at the slow, typical and fast corners (flat)
+   * - DR-34
+     - The clear window is one cycle off from "as the dropped count". With
+       the detection registered, a STATUS write in cycle w gives a flag in
+       cycle w + 1 equal to the pulse of cycle w, the saturation of a step in
+       cycle w - 1, so that step survives the clear, while the dropped count
+       clears a drop of cycle w - 1. A bench written from "as the dropped
+       count" fails.
+     - minor
+     - The window is stated in step cycles. A write in cycle w clears the
+       saturations of steps up to w - 2 and keeps those of w - 1 and w, and
+       the first read to return a step of cycle s is performed in cycle
+       s + 2 (interface specification, section 6.3; section 17.2).
+     - unit bench ``tests/eco3/run.sh`` (``make eco3-unit``): saturated
+       steps in cycles w - 2, w - 1 and w around a clearing write, against
+       the model, and the copy that clears before it sets, which must fail
+     - pass (run eco-3): the unit bench passes at seeds 1 to 3 in both
+       simulators, with every case of the window; the copy that clears
+       before it sets fails 6 of 6 runs (``make eco3-unit-mutated``)
+   * - DR-35
+     - A spare buffer at the far end of a new wire does not meet the antenna
+       rule. The kit's cumulative area ratio is 200, and a buffer at the
+       driven gate's end leaves the whole wire on an input. The A pin of
+       ``sg13g2_buf_4`` has 0.3146 um2 of gate against 0.2418 um2 for an
+       input of ``sg13g2_nand2_1``, so the allowed metal rises only from
+       about 48 to 63 um2, about 73 um more of 0.2 um wire.
+     - major
+     - A jump to a higher layer next to the driven gate, or a spare buffer
+       placed where it splits the wire. No diode is added, since a diode is
+       a base-layer cell (section 17.4).
+     - sign-off's antenna check and ``make antenna-strict`` on 1.3
+     - pass (run eco-3): sign-off's antenna check finds 0 nets and ``make
+       antenna-strict`` 0 items on both GDS. The router met the rule by
+       layer changes alone, with no diode and no spare buffer.

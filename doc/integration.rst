@@ -68,6 +68,58 @@ sections below are those of the runs that each section names; on the 1.2
 layouts the timing and clock figures move by at most 3 ps (specification,
 section 16.8).
 
+1.3 Release 1.3
+---------------
+
+Release 1.3 is release 1.2 with ECO 3, which adds one status bit, STATUS[9]
+SKEW_SAT (interface specification, section 6.3), as a metal-only fix on
+release 1.2's top with its spare cells (specification, section 17). Its
+layout is judged by the sign-off configuration ``tpe_top_eco3``. The record
+run (``signoff run signoff/tpe_top_eco3.toml --record -j 8``) gives SIGNOFF
+PASS, 31 checks, and the release run (``signoff run
+signoff/tpe_top_eco3.toml --release -j 8``) SIGNOFF PASS, 32 checks (run
+eco-3).
+
+For the chip the change is one status bit, read and cleared through the
+register ring as every other top register. No pin, port, clock, view format
+or timing budget changes, and the partition's views are release 1.2's, byte
+for byte. The block's outline, pins, pin order, placement, base layers and
+clock tree are those of release 1.2, as the frozen table of the fix's
+sign-off checks, with the two used spare flops as the clock tree's only new
+sinks. The mask report (``make mask-report``) compares release 1.3's top GDS
+with release 1.2's layer by layer. The table gives the masks that it finds
+changed.
+
+=========================================  ==========================================
+layers                                     release 1.3 against release 1.2
+=========================================  ==========================================
+Metal2, Metal3, Metal4, Metal5             changed (drawing)
+Via1, Via2, Via3, Via4                     changed
+Metal1                                     the same (drawn otherwise, XOR empty)
+TopMetal1, TopVia1, TopMetal2, TopVia2     the same
+base layers (wells, implants, active,      the same
+poly, contact) and every other layer
+=========================================  ==========================================
+
+The partition's cell is the same in both GDS. The fix uses 10 spare cells of
+the top, 8 gates and 2 flops in groups 00 to 04, so their used inputs leave
+the tie nets and their used outputs get nets. A chip check that lists open
+outputs therefore lists fewer spare pins than on release 1.2. The two used
+flops are clocked by the ungated ``clk_smp`` branch, reset by the
+``clk_smp`` reset, and on no scan chain. The chains are release 1.2's
+(section 8.1). After scan test the flag is unspecified until the ``clk_smp``
+reset, which the closing step of section 8.5 gives.
+
+The hand-off of release 1.3 comes from ``make handoff TOP_LEVEL=tpe_top_eco3
+PART_LEVEL=tpe_part_eco2``. The top's LEF, Liberty views, netlists,
+parasitics and SDC views are written again from the 1.3 layout. The hand-off
+adds the mask report as ``reports/mask_report.txt``, and the spare-cell
+report ``reports/spare_cells.csv`` gains a column ``used``, which marks the
+10 spares that the fix uses. The clock latencies of section 3.1, the
+comparison of section 6.2 and the other figures of the sections below are
+those of the runs that each section names. On the 1.3 layout the timing and
+clock figures move by less than 4 ps (specification, section 17.7).
+
 2 Pins
 ======
 

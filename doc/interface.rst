@@ -445,8 +445,10 @@ a channel before enabling it.
 6.2 Top registers
 -----------------
 
-The top is hop 0. The table gives the registers of release 1.1. FIFO_PEAK is
-added in release 1.1 by ECO 1, and every other register is that of release 1.0.
+The top is hop 0. The table gives the registers of release 1.3. FIFO_PEAK is
+added in release 1.1 by ECO 1 and STATUS[9] SKEW_SAT in release 1.3 by ECO 3.
+Release 1.2 changes no register. Every other register, bit and address is that
+of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +490,11 @@ added in release 1.1 by ECO 1, and every other register is that of release 1.0.
      - STATUS
      - RO
      - [8:0] event FIFO fill (entries reserved and not yet seen as read,
-       0 to 256), [31:16] residuals dropped while the enable is 0 or for a
-       channel of 4 x NCH or more, saturating; a write clears [31:16],
-       keeping a residual dropped in the cycle of the write
+       0 to 256), [9] SKEW_SAT U=(1,1,0), set by a saturated skew step
+       (release 1.3), [31:16] residuals dropped while the enable is 0 or for
+       a channel of 4 x NCH or more, saturating; a write clears [31:16],
+       keeping a residual dropped in the cycle of the write, and clears [9]
+       in the window of section 6.3
      - 0
    * - 0x045
      - FIFO_PEAK
@@ -503,7 +507,9 @@ The skew table holds exactly 4 x NCH = 32 entries. The SKEW addresses with
 ch >= 4 x NCH, 0x020 to 0x03F, read 0 and ignore writes. Reads and writes
 outside the fields and addresses follow the rule of section 6.1. In release
 1.0, 0x045 is one of those addresses, so it reads 0 and ignores writes. In
-release 1.1 it holds FIFO_PEAK, and no other address changes.
+release 1.1 it holds FIFO_PEAK, and no other address changes. STATUS[15:9]
+reads 0 in releases 1.0 to 1.2. In release 1.3 bit 9 is SKEW_SAT, bits
+[15:10] still read 0, and every other bit and address is that of release 1.2.
 
 FIFO_PEAK gives the largest fill of the event FIFO over a window of ``clk_smp``
 cycles, from which the readout sizes the link's bandwidth. The fill of a cycle
@@ -514,6 +520,69 @@ last write to FIFO_PEAK. When no write has been performed since the ``clk_smp``
 reset, w is the first cycle after the release, the one that ends at the edge
 capturing sample 1 (section 8.4). A write clears the peak whatever its data,
 and bits [31:9] read 0.
+
+6.3 SKEW_SAT (release 1.3)
+--------------------------
+
+SKEW_SAT, STATUS[9], tells the host that the residual loop has asked for a
+skew outside the range of the skew table. A skew step of block channel ch is
+performed in the ``clk_smp`` cycle at whose end skew[ch] takes
+sat(skew - step), or in which a ring write to SKEW[ch] drops it (section 9).
+The step saturates when sext(skew[ch]) - step, W=(25,12,12), lies above
+2^15 - 1 or below -(2^15 - 1) raw, that is outside +/-(8 - 2^-12). A
+difference of exactly +/-(2^15 - 1) raw is stored as it stands and does not
+saturate. The flag does not name the channel. A channel whose saturated step
+was stored reads 0x7FFF or 0x8001 in its SKEW register until a later step or
+write moves it.
+
+A saturated step sets the flag, and a write to STATUS clears it, whatever the
+write data, together with bits [31:16]. A read returns the flag as it stands
+in the ``clk_smp`` cycle that performs the read (section 5.4). The flag is
+set from the second cycle after the step, and a clearing write keeps the
+saturations of its own cycle and of the cycle before. The table gives the
+window for a saturated step performed in cycle s and a write to STATUS
+performed in cycle w.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - saturated step in cycle s
+     - every read performed from cycle s + 2 on returns bit 9 = 1, up to the
+       first write to STATUS performed in cycle s + 2 or later; a read in
+       cycle s + 1 or earlier does not yet show that step
+   * - saturated steps only in cycles up to w - 2
+     - cleared by the write: every read from cycle w + 1 on returns 0 until a
+       later saturated step sets the flag
+   * - saturated step in cycle w - 1
+     - kept: every read from cycle w + 1 on returns 1
+   * - saturated step in cycle w, none in w - 1
+     - kept: a read in cycle w + 1 returns 0, and every read from cycle w + 2
+       on returns 1
+   * - saturated step dropped by a ring write to SKEW[ch] in its cycle
+     - sets the flag as a stored step does, since the flag reports the loop's
+       demand and not the value stored
+   * - step whose difference is exactly +/-(2^15 - 1) raw, or within it
+     - does not set the flag
+
+After a clearing write, a read that returns 1 therefore reports a saturated
+step performed in the cycle before the write or later. The ring performs two
+accesses to the top's registers more than 5 ``clk_ring`` periods (250 ns)
+apart (section 9), so the host can neither read in a chosen cycle after a
+step nor place a write against the cycle of a step. The window above is that
+of the registers, and the host meets it as its accesses fall.
+
+On a set flag the host widens K (RACC_CTRL[3:0]), so that each step averages
+more residuals, or re-centres the skew of the channel at its rail, and then
+clears the flag with a write to STATUS. K is changed only while the RACC_CTRL
+enable is 0 (specification, section 7.6). The write also clears the count of
+dropped residuals, so the host reads STATUS before it writes.
+
+The ``clk_smp`` reset clears SKEW_SAT (section 8.4). The ``clk_link`` and
+``clk_ring`` resets leave it as it is. The flag is on no scan chain, and in
+scan shift it follows its function (section 10).
 
 7 Streams and time base
 =======================
@@ -550,7 +619,8 @@ A residual is dropped while RACC_CTRL enable is 0, and at any enable when its
 channel field is 4 x NCH or more (32 to 63). A residual for such a channel
 never steps or changes a skew or accumulator entry. A write to STATUS clears
 the count. A residual dropped in the cycle of that write is kept, so the count
-then reads 1.
+then reads 1. In release 1.3 a step that saturates a skew sets STATUS[9]
+(section 6.3).
 
 7.3 Sync pulse, presets and time base
 -------------------------------------
@@ -660,6 +730,20 @@ after the release waits for the crossing's two synchroniser stages and the
 capture (section 5.4). A FIFO_PEAK read or write that waited in the top's node
 during the reset is performed after the release, as section 8.3 states.
 
+The ``clk_smp`` reset clears SKEW_SAT in release 1.3, also when it comes alone
+in mid-traffic, and a saturation seen before it is lost. A read performed in
+the first cycle after the release returns bit 9 = 0, although the ring cannot
+reach that cycle, as stated above for FIFO_PEAK. A saturated step performed in
+that first cycle would show in reads from the third cycle after the release on,
+as from any cycle s (section 6.3), but RACC_CTRL resets with its enable at 0,
+so the loop makes no step until the host sets the enable. Every STATUS read
+after the reset therefore returns bit 9 = 0 up to the second cycle after the
+first saturated step that follows the enable. A STATUS write that waited in the top's node during the reset is
+performed after the release and clears the flag as any write does. The
+``clk_link`` and ``clk_ring`` resets alone leave SKEW_SAT as it is. A STATUS
+write whose node is reset by ``clk_ring`` after the access reached the
+``clk_smp`` side still clears it (section 8.3).
+
 9 Where requests meet
 =====================
 
@@ -719,6 +803,19 @@ resource, or states that their order is free.
        so a written arm stays set
    * - ring write clearing CH_LOST, CH_TMO or STATUS in the cycle of an increment
      - the counter holds that cycle's increments
+   * - ring write to STATUS in cycle w with saturated steps in cycles w - 2,
+       w - 1 or w (release 1.3)
+     - the saturation of w - 2 is cleared, and those of w - 1 and w are kept:
+       SKEW_SAT reads 1 from cycle w + 1 on after a step in w - 1, and from
+       cycle w + 2 on after a step in w (section 6.3)
+   * - ring write to SKEW[ch] in the cycle of a saturated step of ch
+       (release 1.3)
+     - the write wins and the step is dropped, as for any step; the step
+       still sets SKEW_SAT (section 6.3)
+   * - read of STATUS in cycle s + 1 or s + 2 after a saturated step in
+       cycle s (release 1.3)
+     - cycle s + 1 does not show the step, cycle s + 2 returns bit 9 = 1; the
+       ring cannot choose either cycle (section 6.3)
    * - ring write to FIFO_PEAK in the cycle w of a new peak fill (release 1.1)
      - the peak clears and the new peak is kept, since the fill of cycle w is
        the first of the new window (section 6.2); every read from cycle w + 2
@@ -764,3 +861,11 @@ In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` every clock runs
 at 25 MHz, ``scan_en`` is 1 and opens every clock gate, ``test_mode`` is 1 and
 ``rst_n`` drives every reset directly, and ``clk_adc[3:0]`` forward the 25 MHz
 ``clk_smp``. The scan chains run from ``scan_in`` to ``scan_out`` bit for bit.
+
+In release 1.3 the two registers behind SKEW_SAT, the saturation pulse and the
+flag, are on no scan chain, and the chains are those of release 1.2. A scan
+pattern neither loads nor observes them. In ``shift`` they take their
+functional next state at each ``clk_smp`` edge, and the scan flops behind that
+logic change as the chains shift, so shifting can set or clear the flag.
+After scan test SKEW_SAT is unspecified until the ``clk_smp`` reset or a
+write to STATUS.

@@ -61,7 +61,9 @@ to 14 comes from its runs unless it names a run of an ECO. Release 1.1 adds the
 top register FIFO_PEAK (section 7.8) as a change to the released layout, ECO 1,
 whose plan stands in section 15. Release 1.2 adds groups of spare cells to the
 base layers of both levels, ECO 2, whose plan stands in section 16, and
-changes no function. The parts of each change are marked with their release.
+changes no function. Release 1.3 adds the status bit STATUS[9] SKEW_SAT as a
+metal-only change to release 1.2's top, ECO 3, whose plan stands in
+section 17. The parts of each change are marked with their release.
 
 2 Conventions
 =============
@@ -578,7 +580,8 @@ bound keeps the value inside the format.
      - 12
      - exact
      - none
-     - sext(skew) - step
+     - sext(skew) - step; outside +/-(2^15 - 1) raw the step saturates, which
+       sets SKEW_SAT from release 1.3 (section 17.2)
    * - new skew
      - W=(16,3,12)
      - 16
@@ -597,6 +600,27 @@ bound keeps the value inside the format.
      - release 1.1: FIFO_PEAK [8:0] and its fill copy, the largest event FIFO
        fill of STATUS [8:0] over the window of the interface specification,
        section 6.2 (section 7.8)
+   * - STATUS
+     - packed
+     - 32
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - [31:16] residuals dropped U=(16,16,0), saturating at 65535, [9]
+       SKEW_SAT (release 1.3), [8:0] event FIFO fill U=(9,9,0), 0 to 256;
+       bits [15:10] read 0, and bit 9 too in releases 1.0 to 1.2 (interface
+       specification, section 6.2)
+   * - SKEW_SAT
+     - U=(1,1,0)
+     - 1
+     - 1
+     - 0
+     - exact
+     - none
+     - release 1.3: STATUS[9], set by a skew step whose skew difference lies
+       outside +/-(2^15 - 1) raw and cleared by a write to STATUS, in the
+       window of the interface specification, section 6.3 (section 17.2)
 
 The largest accumulator magnitude is 256 * 32767 = 8,388,352 raw, below
 2^23 = 8,388,608, so the 24-bit sum of 2^K clamped residuals never overflows
@@ -995,7 +1019,9 @@ rounded by a 25-bit add (section 4), shifted and registered, and then applied
 to skew[ch].
 
 A ring write to skew[ch] in the cycle of a step of ch wins. That step is
-dropped, and the entry and count of ch clear as after a step.
+dropped, and the entry and count of ch clear as after a step. In release 1.3
+a step that saturates sets STATUS[9] SKEW_SAT, also when a ring write drops
+it (section 17).
 
 The loop is stable only for return delays up to the bound of section 9.6.
 
@@ -2089,7 +2115,8 @@ result of the latest run at NCH = 8. Bench results are those of the release
 sign-off runs: run part-layout-5 for the partition, run top-layout-7 for the
 top. DR-23 and DR-24 are findings of the review of ECO 1, which run eco-1
 (section 15) covers. DR-25 to DR-30 are findings of the review of ECO 2,
-which run eco-2 (section 16) covers.
+which run eco-2 (section 16) covers. DR-31 to DR-35 are findings of the review
+of ECO 3, which run eco-3 (section 17) covers.
 
 ==========  ===================================================  =========================
 finding     runs                                                 result
@@ -2141,6 +2168,33 @@ DR-29       ``make spare-coverage``: each group's spread,        37 to 89 um (pa
             given and not judged                                 22 to 184 um (top); 12
                                                                  and 9 groups over 50 um
 DR-30       CI's time on a clean clone against 30 minutes        pass: 669 s (run eco-2)
+DR-31       ``make spare-coverage`` and ``make gate-share`` on   pass: 10 used spares
+            the 1.3 top: used spares with their nets, unused     listed, unused ones tied
+            ones tied and open, their coverage by kind; the      and open; gated share
+            coverage of 1.2 unchanged                            91.2% (run eco-3). The
+                                                                 unused spares' coverage
+                                                                 rose to 320.3 um (nand2,
+                                                                 run eco-3), a figure not
+                                                                 judged, for timing on
+                                                                 the clearing write's
+                                                                 path; the target is
+                                                                 judged on 1.2: 243.5 um
+                                                                 (run eco-2)
+DR-32       the fix's layout: 0 unrouted nets, 0 router          pass: 0 and 0; frozen
+            markers; sign-off's frozen check with its layers;    check 0 changes; 31 nets
+            ``nets_rerouted`` against 60; ``make mask-report``   rerouted; Metal2 to
+                                                                 Metal5 and Via1 to Via4
+                                                                 changed (run eco-3)
+DR-33       sign-off's electrical and clocks checks on 1.3;      pass: leaves of 4 and 6
+            ``make clock-figures`` at three corners              sinks; skew 0.618 ns
+                                                                 flat (run eco-3)
+DR-34       unit bench ``tests/eco3/run.sh``                     pass, seeds 1 to 3 in
+            (``make eco3-unit``): saturated steps in cycles      both simulators; the copy
+            w - 2, w - 1 and w around a clearing write,          that clears before it
+            against the model                                    sets fails 6 of 6 runs
+                                                                 (run eco-3)
+DR-35       sign-off's antenna check and                         pass: 0 nets, 0 items,
+            ``make antenna-strict`` on 1.3                       no diode (run eco-3)
 ==========  ===================================================  =========================
 
 The design review gives each finding's failing case and fix, and the detail of
@@ -2852,3 +2906,519 @@ clock nets; a route that held every start wire left pins of the new cells
 without access. Flat timing, the clock figures, the scan chains, the gated
 share and the block's Liberty against flat timing are those of release 1.1
 within 3 ps. Both whole sign-off runs pass with ``--release``.
+
+17 ECO 3: skew saturation flag (release 1.3)
+============================================
+
+Release 1.3 is release 1.2 with one status bit, STATUS[9] SKEW_SAT, made as a
+metal-only fix on release 1.2's top with the spare cells of ECO 2
+(section 16.5). No base layer changes, and no cell is added, moved, removed
+or resized. The partition is release 1.2's, and its layout and views are used
+as they stand. The figures of this section come from run eco-3, the layout
+that ``make eco3-final`` built at commit 38ee265 (``final.def`` sha256
+1cde82ed, ``final.gds`` 3f4a20a4), which every later commit rebuilds byte for
+byte, and its sign-off record run.
+
+17.1 Function
+-------------
+
+Without the flag the host has no sign that the residual loop has driven a
+channel's skew into its rail. A step whose result lies outside
++/-(8 - 2^-12) is saturated silently (section 7.6), and the calibration goes
+on with a skew that no longer follows the residuals. SKEW_SAT is set by a
+step that ``racc`` presents and that saturates, whether skew[ch] stores it or
+a ring write of the same channel in that cycle drops it. It reports the
+loop's demand, so that the host widens K or re-centres the skew. A write to
+STATUS clears it together with bits [31:16]. The register, its window in
+cycles, its reset and its behaviour in scan shift stand in the interface
+specification, sections 6.3, 8.4 and 10. Every other bit and address is that
+of release 1.2.
+
+17.2 Registers
+--------------
+
+The change adds two registers and one term of the read multiplexer. Both
+registers are clocked by ``clk_smp`` on its ungated branch and reset by the
+``clk_smp`` reset of the top's own logic. The table gives each part with its
+place in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - part
+     - unit
+     - function
+   * - pulse ``step_saturated``
+     - ``u_skew``
+     - takes step_valid and (step_diff above SKEW_MAX or below -SKEW_MAX),
+       with SKEW_MAX = 2^15 - 1 raw, at every edge; 1 for one cycle after a
+       saturated step
+   * - flag ``skew_sat``
+     - ``u_regs``
+     - takes ``step_saturated``, or its own value while the cycle holds no
+       write to STATUS (``dropped_clear``), at every edge; the set wins over
+       the clear
+   * - read term
+     - ``u_regs``
+     - bit 9 of the STATUS leg of the read multiplexer, which read 0 before;
+       STATUS reads {dropped count, 6 zero bits, ``skew_sat``, ``fifo_fill``}
+       into ``cfg_rdata``
+
+The pulse stands in the skew unit beside the step's saturation compare. That
+compare ends the step path, which reads skew[step_ch] from the 32 entries,
+subtracts the step in 25 bits and selects the saturated value. Registered
+there, the step path drives one more flop input near its own logic, and the
+wire toward the register block starts at a flop with a whole cycle for its
+length. The flag stands in the register block beside the decode of the
+dropped-count clear, which it shares, and beside the STATUS leg of the read
+multiplexer. The change adds no clock gate, port or crossing. A read of
+STATUS passes the register access crossing as before.
+
+With p(k) the pulse in cycle k, f(k) the flag and c(k) a write to STATUS
+performed in cycle k, the registers give p(k + 1) = 1 for a saturated step in
+cycle k, and f(k + 1) = p(k) or (f(k) and not c(k)). A saturated step in cycle
+s therefore gives p(s + 1) = 1 and f(s + 2) = 1, and a read performed in cycle
+s + 2 is the first to return it. A write in cycle w gives f(w + 1) = p(w), the
+saturation of a step in cycle w - 1, and a step in cycle w sets p(w + 1) and
+so f(w + 2). The write clears the saturations of steps up to cycle w - 2 and
+keeps those of w - 1 and w. The dropped count takes a drop at the edge that
+ends the drop's own cycle, so the same write clears the drops up to cycle w -
+1. The flag passes the pulse register first, and its window ends one cycle
+earlier than the count's (design review DR-34). A copy that clears before it
+sets, f(k + 1) = 0 at a write and p(k) or f(k) otherwise, loses the step of
+cycle w - 1, and the unit bench of section 17.6 fails on it.
+
+17.3 Sources
+------------
+
+The RTL, benches and model of release 1.2, which are those of release 1.1,
+stay as they are, so make still rebuilds the released databases from them.
+Three patches in ``eco/`` hold the change. The RTL patch
+``eco/skew_sat_rtl.patch`` changes ``tpe_skew``, which gains the output
+``step_saturated``, ``tpe_top_regs``, which gains the flag and bit 9 of the
+read multiplexer, and ``tpe_top``, which joins them. The model patch
+``eco/skew_sat_model.patch`` adds the saturating step with its flag and
+window (``step_skew``, ``skew_sat_reads``, ``SkewSat``, ``SkewUnit``) and 18
+tests. The bench patch ``eco/skew_sat_bench.patch`` models bit 9 in every run
+of the top bench and adds the run ``skew_sat``. ``make eco3-src`` applies ECO
+1's patches and then ECO 3's to a copy of ``rtl``, ``tb`` and ``model`` under
+``build/tpe_top_eco3/src`` and fails when one does not apply. ``make
+eco3-synth`` synthesizes that copy with the release settings.
+
+17.4 Layout
+-----------
+
+The fix starts from release 1.2's final top database (run eco-2). make
+rebuilds it and holds its DEF to the signed-off one by SHA-256 (f85562a0)
+before the fix, and holds the partition's files to release 1.2's the same
+way. The layout script ``flow/tpe_top/eco3.tcl`` then runs in three sessions
+(edit, route and final), and takes the steps below.
+
+1. The patched cone is mapped onto spare kinds by ``scripts/eco_spare_map.py``.
+   Nets are matched by function against the synthesis of the patched RTL, as
+   ECO 1's cone was (section 15.2). The read data of ``cfg_rdata[9]`` is kept
+   as its released net ``_05589_`` ORed with one term, the STATUS read decode
+   AND ``skew_sat``, so the read logic is not rebuilt. Each cone is written in
+   the kinds that a group holds twice (``nand2``, ``nor2``, ``inv``), and
+   every plan within one gate of the best is offered (first table below).
+2. The spares are found by query. Each must be tied and open in the start,
+   and each candidate output pin must have a free Metal2 track over it
+   (design review DR-32). The script prices every combination of plans, four
+   in all, and takes the cheapest (second table below).
+3. The inputs that the fix uses are taken off their ties, and the outputs that
+   it reads get their nets. Every other input stays on its tie and every other
+   output stays open, so the pulse flop's Q is open and its Q_N drives the
+   flag's gate. Each used flop's CLK joins the nearest leaf of the ungated
+   ``clk_smp`` branch that has room under 8 sinks, with the fix's own joins
+   counted (DR-33). Its RESET_B joins the nearest net of the ``clk_smp``
+   reset tree of the top's own logic with room. The D pin of the kept
+   register ``cfg_rdata[9]`` moves to the fix's net. The script fails where a
+   changed net ends above 8 loads or the cell count changes.
+4. The route runs in a scratch copy of the edited database. Every start net
+   outside a 12 um window around the used spares, every net with a TopMetal1
+   or TopVia1 shape and every clock net but the two joined leaves is turned
+   into special wiring, which the router holds (25,027 nets). The 29 nets that
+   the fix makes or rewires, 10 of them new, are routed anew on Metal2 to
+   Metal5, and the 672 start nets of the window may make way for them.
+   Detailed routing runs without timing and bridges antennas by a change of
+   layer. No diode and no repeater is inserted (DR-35).
+5. ``scripts/def_splice.py`` takes the nets whose wires changed from the
+   routed scratch DEF into the edited start DEF, and every other line is the
+   start's. Held wires therefore come back exactly as they were signed off.
+   The splice lists 31 nets as rerouted, the 29 of the fix and 2 start nets
+   of the window (``_01038_``, ``net1135``). The other 670 window nets keep
+   their start wires.
+6. The spliced DEF is read back, the start's routing layers are set again,
+   since a DEF does not carry them, and the final database and DEF are
+   written and checked. The GDS, the netlist and the extraction follow. The
+   final DEF, read anew by OpenROAD and extracted, joins every net whole
+   (0 of 25,728 nets apart, ``scripts/spef_joined.py``).
+
+Hold at the fast corner is met by the length of the route. No spare buffer or
+inverter pair is used, and the worst hold into a used flop is +0.210 ns. No
+fill cell is touched.
+
+The table gives the plans that the spare map offers for each register's data
+and the plan that was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - register
+     - plans offered
+     - plan taken
+   * - read data ``cfg_rdata[9]`` (kept register)
+     - 0: ``inv``, ``nand2``, ``nand2``; 1: ``inv``, ``nor2``, ``nor2``
+     - 0
+   * - flag ``skew_sat``
+     - 0: ``nand2``, ``nand2``
+     - 0
+   * - pulse ``step_saturated``
+     - 0: ``inv``, ``nor2``, ``nor2``; 1: ``inv``, ``nand2``, ``nand2``
+     - 1
+
+A spare's price is the wire that it would take, in um of Manhattan distance
+to the other pins of its nets, with three additions. Each cell that the fix
+already takes from the same group adds 10 um, so that the fix spreads over
+groups. A group's last cell of a kind adds 20 times the distance by which the
+coverage of that kind then exceeds 250 um near the group, over every tenth
+standard cell within 600 um. A cell whose released inputs had less than
+1.5 ns of setup slack in the start, or that such a cell feeds, weighs its wire
+5 times, because a spare gate of the smallest size lost 0.35 ns to 400 um of
+extra wire on the clearing write's path. A tapped driver with less than
+1.5 ns weighs its wire to the tap 20 times, because a 110 um branch on the
+output of a small NOR gate took 0.66 ns from its paths. Cells are chosen in
+order of their input slack, least first. The table gives the price of each
+combination in the edit session of run eco-3.
+
+==================  ==================================================  ===========
+plans               gates                                               price (um)
+==================  ==================================================  ===========
+0 0 0               read inv+nand2+nand2, flag nand2+nand2,             36,987.5
+                    pulse inv+nor2+nor2
+1 0 0               read inv+nor2+nor2, flag nand2+nand2,               42,376.7
+                    pulse inv+nor2+nor2
+0 0 1 (taken)       read inv+nand2+nand2, flag nand2+nand2,             36,049.0
+                    pulse nand2+nand2+inv
+1 0 1               read inv+nor2+nor2, flag nand2+nand2,               41,354.5
+                    pulse nand2+nand2+inv
+==================  ==================================================  ===========
+
+The fix uses 10 spares of five groups, 8 gates (6 ``nand2``, 2 ``inv``) and
+2 flops, in groups 00 to 04 near ``u_regs`` and ``u_skew``. It uses no kind
+that a group holds once (``mux2``, ``xor2``, ``a21oi``, ``o21ai``, ``buf``).
+The table gives each spare with its placement, as the DEF's placement point,
+its function and the nets on its pins (``reports/tpe_top_eco3/spares_used.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 25 40
+
+   * - spare
+     - place (um)
+     - function
+     - nets
+   * - ``spare_g00_nand2_0``
+     - 108.96, 1,152.90
+     - STATUS read and flag, inverted
+     - A ``net4590``, B ``eco3_u_regs_skew_sat_q``, Y ``eco3_g1_y``
+   * - ``spare_g01_inv_1``
+     - 312.48, 1,137.78
+     - released read data of bit 9, inverted
+     - A ``_05589_``, Y ``eco3_g0_y``
+   * - ``spare_g01_nand2_0``
+     - 297.60, 1,137.78
+     - read data of bit 9
+     - A ``eco3_g0_y``, B ``eco3_g1_y``, Y ``eco3_u_regs_cfg_rdata_9_d``
+   * - ``spare_g01_nand2_1``
+     - 315.84, 1,141.56
+     - flag held, inverted
+     - A ``_07155_``, B ``eco3_u_regs_skew_sat_q``, Y ``eco3_g6_y``
+   * - ``spare_g02_nand2_0``
+     - 506.40, 1,137.78
+     - flag's next state
+     - A ``eco3_g6_y``, B ``eco3_u_skew_step_saturated_q_n``, Y
+       ``eco3_u_regs_skew_sat_d``
+   * - ``spare_g02_dfrbp_0``
+     - 505.92, 1,122.66
+     - flag ``skew_sat``
+     - D ``eco3_u_regs_skew_sat_d``, CLK ``clknet_leaf_23_clk_rtap0``,
+       RESET_B ``net5795``, Q ``eco3_u_regs_skew_sat_q``
+   * - ``spare_g03_nand2_1``
+     - 718.08, 1,145.34
+     - step beyond either rail
+     - A ``_05839_``, B ``_05832_``, Y ``eco3_g11_y``
+   * - ``spare_g04_nand2_1``
+     - 895.68, 1,141.56
+     - saturated step, inverted
+     - A ``eco3_g11_y``, B ``u_racc.step_valid``, Y ``eco3_g12_y``
+   * - ``spare_g04_inv_0``
+     - 897.60, 1,141.56
+     - pulse's next state
+     - A ``eco3_g12_y``, Y ``eco3_u_skew_step_saturated_d``
+   * - ``spare_g04_dfrbp_0``
+     - 882.24, 1,122.66
+     - pulse ``step_saturated``
+     - D ``eco3_u_skew_step_saturated_d``, CLK ``clknet_leaf_25_clk_rtap0``,
+       RESET_B ``net5663``, Q_N ``eco3_u_skew_step_saturated_q_n``
+
+The fix taps the released nets below. Each tapped net takes one load more
+and none ends above 8. The loads are those of the 1.2 and the 1.3 layout, and
+the slacks are the worst setup through the net at the slow corner in
+``func``, on sign-off's extracted wires (``make eco3-paths``). For
+``_05589_``, whose load ``cfg_rdata[9]`` gives way to the inverter, they are
+the slacks into ``cfg_rdata[9]``.
+
+==============================  ==========================================  =====  ========  ========
+net                             function                                    loads  1.2 (ns)  1.3 (ns)
+==============================  ==========================================  =====  ========  ========
+``_05589_``                     released read data of ``cfg_rdata[9]``      1, 1   +1.231    +0.771
+``net4590``                     STATUS read decode, a buffered copy         7, 8   +1.606    +1.245
+``_07155_``                     no write to STATUS, a ``nand2`` output      7, 8   +0.667    +0.568
+``_05839_``                     upper saturation of the step, inverted      3, 4   +0.864    +0.790
+``_05832_``                     lower saturation of the step, inverted      6, 7   +0.618    +0.567
+``u_racc.step_valid``           the step's valid                            3, 4   +2.877    +2.798
+``clknet_leaf_23_clk_rtap0``    leaf of the ungated ``clk_smp`` branch      3, 4   --        --
+``clknet_leaf_25_clk_rtap0``    leaf of the ungated ``clk_smp`` branch      5, 6   --        --
+``net5795``                     ``clk_smp`` reset of the top's own logic    4, 5   --        --
+``net5663``                     ``clk_smp`` reset of the top's own logic    5, 6   --        --
+==============================  ==========================================  =====  ========  ========
+
+The fix changes 8 layers of the top's GDS, the drawing layers of Metal2 to
+Metal5 and Via1 to Via4 (``make mask-report``). Every other layer is release
+1.2's, the base layers, TopMetal1, TopVia1, TopMetal2 and TopVia2 among them.
+Metal1's drawing is written otherwise, with 20 more shapes, but its XOR with
+release 1.2's is empty. The partition's cell is the same in both GDS. The
+table gives each changed layer with the XOR of the two GDS.
+
+==============  ==============  ==============
+layer           XOR polygons    XOR area (um2)
+==============  ==============  ==============
+Metal2          623             87.040
+Via1            45              0.734
+Via2            128             4.621
+Metal3          359             167.236
+Via3            48              1.733
+Metal4          162             84.952
+Via4            41              1.480
+Metal5          102             427.156
+==============  ==============  ==============
+
+The read data registers ``cfg_rdata`` hold the top's worst setup endpoint,
+``cfg_rdata[7]`` (sections 14.3 and 15.5). The new term of bit 9 joins the
+input of ``cfg_rdata[9]`` through two gates, and its worst setup falls from
++1.231 to +0.771 ns. The top's worst endpoint, ``cfg_rdata[7]``, moves from
++0.135 to +0.138 ns, and the tapped net that loses most is ``_07155_``, by
+0.099 ns on the clearing write's path into ``u_racc.dropped[1]``. Every hold
+on the changed paths is +0.210 ns or more at the fast corner. The run record
+eco-3 gives each path in both modes.
+
+The leaves are taken from the ungated branch alone, because a spare flop on a
+gated leaf would be clocked only while its gate is open. The used spare flops
+have no scan pins and are on no chain. The chains are those of release 1.2,
+and the floorplan and scan check and the scan flush count only scan flops
+(section 16.5). The floorplan and scan check lists the two used flops as not
+scanned.
+
+17.5 Sign-off
+-------------
+
+The fix has its own sign-off configuration, tpe_top_eco3
+(``signoff/tpe_top_eco3.toml``). It includes its locked limits file, which
+holds the top's released limits unchanged, names the synthesis of the patched
+RTL (``build/tpe_top_eco3/synth.v``) as its synthesized netlist, and takes
+release 1.2's partition views with that partition's sign-off run. Its
+``[frozen]`` table starts from release 1.2's top DEF and keeps ``ports``,
+``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and
+``clock_tree``, with TopMetal1, TopVia1, TopMetal2 and TopVia2 under its
+``layers`` key. Its ``except`` key names the two used spare flops,
+``spare_g02_dfrbp_0`` and ``spare_g04_dfrbp_0``, which leave their tie for a
+leaf of the ungated ``clk_smp`` branch. The frozen check on the first layout
+reported them as the clock tree's only changes ("was on
+spare_gNN_tielo_0.L_LO, is on clkbuf_leaf_23_clk_rtap0.Y" and
+"clkbuf_leaf_25_clk_rtap0.Y"), and the exception allows those 2 changes
+alone. The configuration adds the goals below, met in run eco-3.
+
+=================  ===========  ==========  =====================================================
+figure             goal         run eco-3   reason
+=================  ===========  ==========  =====================================================
+cells_added        0            0           spares alone
+cells_removed      0            0           base layers unchanged
+cells_moved        0            0           base layers unchanged
+cells_resized      0            0           base layers unchanged
+nets_rerouted      at most 60   31          the fix's nets and the start nets ripped beside
+                                            them, estimated at about 45 from ECO 2's rate
+=================  ===========  ==========  =====================================================
+
+The record run (``signoff run signoff/tpe_top_eco3.toml --record -j 8``)
+gives SIGNOFF PASS, 31 checks (run eco-3). The final netlist is proved equal
+to the patched RTL by the equivalence checker (``make eco3-equiv-final``), in
+CI too. The project's own scripts run
+on the 1.3 layout as on release 1.2, with ``TOP_LEVEL=tpe_top_eco3
+PART_LEVEL=tpe_part_eco2``. On it the spare-coverage script lists the used
+spares with their nets, checks that every unused spare is still tied and
+open, and reports the coverage of the unused spares by kind with the worst
+cell, as a figure. The 250 um target of section 16.3 belongs to the base
+layers and stays judged on the 1.2 layout, which 1.3 keeps (243.5 um, run
+eco-2). The gated-share script exempts the used spare flops by the fix's list
+and counts them as ungated ``clk_smp`` flops. Every other spare flop's clock
+must still be on a tie net.
+
+The project's mask report (``make mask-report``) compares release 1.3's top
+GDS with release 1.2's layer by layer and lists the layers that differ. It
+fails if a layer below Metal1 (wells, implants, active, poly, contact) or a
+frozen layer differs. Its list goes into the hand-off and the integration
+notes.
+
+17.6 Verification
+-----------------
+
+The table gives the test or run that covers each part of ECO 3 and its
+result in run eco-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - part
+     - test or run
+     - result
+   * - model
+     - ``make eco3-model-test``: the patched model's tests
+     - pass: 122 tests, 18 of them new
+   * - window, cycle by cycle
+     - unit bench ``tests/eco3/tb_skew_sat.sv`` (``make eco3-unit``) of the
+       patched skew unit and register block, against the model's vectors: 19
+       directed cases (a saturation up and down, a difference exactly at the
+       rail and one beyond it, a step dropped by a ring write in its cycle, a
+       clearing write with saturated steps in cycles w - 2, w - 1 and w, the
+       ``clk_smp`` reset in mid-traffic and in the cycle of a pending pulse,
+       and reads in the first cycle after it) and random traffic. ``make
+       eco3-unit-mutated`` runs it on the copy that clears before it sets and
+       on a copy that misses the dropped step, each of which must fail
+       (section 17.2, design review DR-34).
+     - pass at seeds 1, 2 and 3 in Verilator and the four-state simulator
+       (seed 1: 20,644 cycles, 2,028 saturated steps, 74 of them dropped,
+       1,042 clearing writes, 14,403 STATUS reads). Each mutated copy fails 6
+       of 6 runs.
+   * - function through the ring
+     - the patched top bench (``tests/eco3/bench.sh``, ``make eco3-bench``):
+       bit 9 modelled in every run, and the run ``skew_sat``, which drives one
+       channel's skew into each rail through the link's residuals, reads SKEW
+       and STATUS through the ring, clears and sets the flag again, and resets
+       with the flag set
+     - pass: 54 runs (9 runs, 3 seeds, 2 simulators), merge rate 1.000.
+       Release 1.2's bench fails on the 1.3 RTL (a STATUS read of 00000200 in
+       the run ``racc``, which saturates 3 steps).
+   * - coverage and mutants
+     - sign-off's coverage and mutants; a second draw (``make
+       mutants-tpe_top_eco3-draw2``, seed 2)
+     - pass: lines 99.52%, branches 99.40%; mutants 28 of 30, control 19 of
+       20, none in the new logic. Second draw 27 of 30, control 16 of 20; its
+       mutant ``step_diff > SKEW_MAX`` stuck at 0 in ``u_skew.step_saturated``
+       is caught by the run ``skew_sat``.
+   * - equivalence
+     - the final netlist against the patched RTL (``make eco3-equiv-final``),
+       and sign-off's ``equiv`` and ``rtl`` checks
+     - pass: equivalent
+   * - frozen layout, goals and routing
+     - sign-off of tpe_top_eco3 with its frozen layers and goals; the fix's
+       route check on the final layout (DR-32)
+     - pass: 0 changes in every kept item and frozen layer; 31 nets rerouted;
+       0 unrouted nets, 0 router markers, 0 antenna violations, 0 wiring
+       faults
+   * - masks
+     - ``make mask-report`` on the 1.3 and 1.2 top GDS (DR-32)
+     - pass: 8 routing layers changed, every other layer the same
+   * - spares and gated share
+     - ``make spare-coverage`` and ``make gate-share`` on the 1.3 top (DR-31)
+     - pass: 10 spares used as listed, every unused spare tied and open;
+       coverage of the unused spares 320.3 um at worst (``nand2``), a figure;
+       gated share 91.2%
+   * - clock leaves
+     - sign-off's electrical and clocks checks on 1.3; ``make clock-figures``
+       at the slow, typical and fast corners (DR-33)
+     - pass: leaves of 4 and 6 sinks; fanout 8 at most; clock slew 68.10 ps
+       (typical); ``clk_smp`` skew 0.618, 0.409 and 0.280 ns (flat)
+   * - antennas
+     - sign-off's antenna check and ``make antenna-strict`` on 1.3 (DR-35)
+     - pass: 0 nets; 0 items on the partition's and the 1.3 top's GDS
+   * - timing of the changed paths
+     - ``make eco3-paths``: setup at slow and hold at fast, both modes, on the
+       paths into ``cfg_rdata[9]`` and both used flops and through each
+       tapped net, on the 1.2 and 1.3 layouts; flat timing on the 1.3 layout
+     - pass: setup +0.567 ns at worst, hold +0.210 ns at worst (section
+       17.4); flat timing +0.138 ns setup, +0.044 ns hold
+   * - scan
+     - ``make fp-check`` and ``make scan-flush`` with release 1.2's chains
+     - pass: 36 chains, 23,946 flops shifted; the 2 used spare flops listed
+       as not scanned
+
+The ring performs two accesses to the top's registers more than 5
+``clk_ring`` periods apart (interface specification, section 9), so the top
+bench cannot place a read or a write against the cycle of a step, and it
+passes on the copy that clears before it sets. The cycle-exact cases run in
+the unit bench alone.
+
+A third draw of mutants (seed 3) fails the bar with 22 of 30 caught. Its 8
+survivors all lie in release 1.0 logic: missing resets of ``u_hist.s_prev``,
+``u_horizon.bound_age``, ``u_cfd.y``, ``u_rfifo.smp_alive`` and
+``u_cap.x``, ``u_div.lead_valid`` stuck at 1, ``u_req.step[3]`` stuck at 0
+and the enable of ``u_trig`` inverted. It also leaves the control mutant
+``u_sq.busy`` stuck at 1. These survivors are listed and have no better test
+yet.
+
+17.7 Figures
+------------
+
+The table gives the main figures of release 1.2's top (run eco-2, sign-off
+record run) and release 1.3's (run eco-3, sign-off record run), at the slow
+corner unless named. The partition is release 1.2's.
+
+=========================================  ==================  ==================
+figure                                     top 1.2             top 1.3
+=========================================  ==================  ==================
+cells added, removed, moved, resized       --                  0, 0, 0, 0
+spares used                                --                  10 (8 gates, 2 flops)
+nets rerouted against the start            222 (ECO 2)         31
+setup, func                                +0.13573 ns         +0.13910 ns
+hold, func (fast)                          +0.07590 ns         +0.07590 ns
+setup, shift                               +2.41590 ns         +2.41590 ns
+clock latency (sign-off)                   3.45543 ns          3.45645 ns
+clock skew (sign-off)                      0.42869 ns          0.43024 ns
+clock slew (typical)                       68.06 ps            68.10 ps
+power (typ, workload)                      62.749 mW           62.772 mW
+leakage (typ)                              7.261 uW            7.262 uW
+static drop                                0.346%              0.346%
+placed cells                               26,396              26,396
+cell area                                  0.5071 mm2          0.5071 mm2
+wire length                                2.633 m             2.635 m
+mutants all, control (sign-off's draw)     93.3%, 95%          93.3%, 95%
+lines, branches covered                    99.52%, 99.39%      99.52%, 99.40%
+``clk_smp`` register clock pins (flat)     23,079              23,081
+gated share                                91.2%               91.2% (21,049 of
+                                                               23,081)
+worst distance to an unused spare          243.5 um (buf)      320.3 um (nand2),
+                                                               not judged
+=========================================  ==================  ==================
+
+Flat timing, the clock figures and the composed drop on the 1.3 layout are
+those of release 1.2 within 3 ps. Flat timing gives +0.138 ns setup
+(``cfg_rdata[7]``) and +0.044 ns hold in ``func``, +2.414 and +0.044 ns in
+``shift``. The clock figures (flat, slow) give an insertion delay of
+3.888 ns, a ``clk_smp`` skew of 0.618 ns, 0.396 ns inside each partition,
+trunk latencies of 1.845 to 1.874 ns and ADC clock offsets of 0.123 to
+0.126 ns. Every one of the 1,152 gate enables is met at
+both corners. The composed drop is 0.246% at worst.
+
+The coverage of the unused spares rises to 320.3 um for ``nand2``, at
+``antenna_part_225`` (299.28, 1,026.27) um below group 01, from
+``spare_g02_nand2_1``. The fix takes both ``nand2`` of
+group 01, because the cells there lie on the clearing write's path, which had
+0.667 ns of setup slack in release 1.2. Layouts that left every group's last
+cell of a kind missed setup by 0.351 and 0.909 ns (run record eco-3). Every
+other kind stays within 243.5 um. The figure is not judged, and the 250 um
+target stays judged on the 1.2 layout, which 1.3 keeps. The run record eco-3
+gives the paths, the wires and the attempts that failed.
