@@ -230,6 +230,15 @@ are at NCH = 8.
      - 0
      - 0 / deck 0
      - 5.70
+   * - signoff-clean-5
+     - c6f537c
+     - make signoff
+     - 0.139
+     - 0.000
+     - 0.076
+     - 0
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -256,3 +265,4 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `eco-2 <records/eco_2.rst>`_: ECO 2 (spare cells) on release 1.0's partition and release 1.1's top, its sign-off runs as tpe_part_eco2 and tpe_top_eco2, the own checks and the hand-off views of release 1.2.
 - `signoff-clean-4 <records/signoff_clean_4.rst>`_: ``make signoff`` from a clean clone of release 1.2.
 - `eco-3 <records/eco_3.rst>`_: ECO 3 (SKEW_SAT) as a metal-only fix with the spare cells of release 1.2's top, its sign-off runs as tpe_top_eco3, the function checks and the own checks of release 1.3.
+- `signoff-clean-5 <records/signoff_clean_5.rst>`_: ``make signoff`` from a clean clone of release 1.3.

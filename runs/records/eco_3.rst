@@ -325,8 +325,9 @@ PART_LEVEL=tpe_part_eco2``.
 CI on a clean clone of commit 503eac5, before the bench patch, took 842 s and
 rebuilt ECO 3's layout byte for byte. Its ECO 3 steps passed but for the
 bench, the mutants and the flow gate, which lacked the bench patch and the
-pending row that later commits added. The final CI run and the
-clean-checkout ``make signoff`` of release 1.3 are not part of this record.
+pending row that later commits added. CI on a clean clone of the release commit c6f537c passed
+its 44 steps in 1,278 s, and ``make signoff`` from another clean clone of it
+passed end to end in 4,151 s (run signoff-clean-5).
 
 7 Not run or not met
 ====================
@@ -344,5 +345,3 @@ clean-checkout ``make signoff`` of release 1.3 are not part of this record.
   and have no better test yet.
 - The top bench cannot see the copy that clears before it sets, because the
   ring places its accesses 250 ns apart; the unit bench does.
-- The final CI run and the clean-checkout ``make signoff`` of release 1.3
-  are not given in this record; the README gives them.

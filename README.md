@@ -103,12 +103,17 @@ Signed off:
   runs, merge rate 1.0 (`make eco3-bench`, outside CI); sign-off's bench, coverage (99.52% of lines) and mutants
   (28 of 30, 19 of 20 control).
 
-- `make signoff` from a clean clone of the release commit has not yet been run; its run record follows the
-  release (release 1.2's, run signoff-clean-4 on commit 874068a, passed end to end in 4,246 s).
+- `make signoff` from a clean clone of commit c6f537c (release 1.3) passes end to end in 4,151 s (run
+  signoff-clean-5): it rebuilds releases 1.0 to 1.2 and checks them against the signed-off files, lays ECO 3's
+  layout equal byte for byte to run eco-3's, both whole sign-off runs give SIGNOFF PASS (30 and 31 checks) with the
+  figures of runs eco-2 and eco-3 one for one, every own script and the changed paths' timing pass with the figures
+  above, and `make handoff` builds the 30 views with a manifest that names the clean commit. Later commits change
+  only the README and the run records.
 
-- `.ci/run` on a clean clone of commit 503eac5, empty HOME, before the top bench's patch and the flow gate's
-  pending row: 842 s, ECO 3's layout byte for byte; its bench, mutants and flow-gate steps of ECO 3 failed for those
-  two missing files, which later commits add. The run at the release commit follows.
+- `.ci/run` on a clean clone of commit c6f537c, empty HOME: 44 passed, 0 failed in 1,278 s, within CI's aim of
+  30 minutes, beside the clean `make signoff` above (842 s on commit 503eac5 alone, before the top bench's patch,
+  when ECO 3's bench, mutants and flow-gate steps failed for want of it and of the pending row); ECO 3's layout came
+  out byte for byte. The longest chain is the three mutant runs of the top's RTLs, which share the thread budget.
 
 Release 1.2 (commit 874068a, run eco-2), release 1.1 (commit 88e67c3, run eco-1) and release 1.0 (commit e69acb2)
 stay buildable: `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` rebuild and sign them off as before;
