@@ -16,18 +16,35 @@ RTL_tpe_top_eco1 = $(addprefix $(ECO1_SRC)/,$(call design_files,tpe_top))
 # Patched copy of the released sources, with the vectors that the model's
 # tests read
 # ------------------------------------------------------------------------------
-$(ECO1)/stamps/src: FORCE
-	$(call stamp,$(ECO1_PATCH) $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f),)
+# An ECO level's patched sources and their synthesis: $(1) the level, $(2)
+# its patches in the order they apply, $(3) the label of its messages. The
+# copy takes rtl/, tb/, model/ and tests/cases/; synthesis keeps the top's
+# release settings.
+define eco_sources
+$(BUILD)/$(1)/stamps/src: FORCE
+	$$(call stamp,$(2) $$(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f),)
 
-$(ECO1_SRC)/.applied: $(ECO1)/stamps/src
-	@echo "eco1: patching a copy of rtl, tb and model"
-	@rm -rf $(ECO1_SRC); mkdir -p $(ECO1_SRC)/tests
-	@cp -r rtl tb model $(ECO1_SRC)/
-	@cp -r tests/cases $(ECO1_SRC)/tests/
-	@for patch in $(ECO1_PATCH); do \
-	   patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+$(BUILD)/$(1)/src/.applied: $(BUILD)/$(1)/stamps/src
+	@echo "$(3): patching a copy of rtl, tb and model"
+	@rm -rf $(BUILD)/$(1)/src; mkdir -p $(BUILD)/$(1)/src/tests
+	@cp -r rtl tb model $(BUILD)/$(1)/src/
+	@cp -r tests/cases $(BUILD)/$(1)/src/tests/
+	@for patch in $(2); do \
+	   patch -d $(BUILD)/$(1)/src -p1 --no-backup-if-mismatch -s < $$$$patch || { echo "$(3): $$$$patch does not apply"; exit 1; }; \
 	 done
-	@touch $@
+	@touch $$@
+
+$(BUILD)/$(1)/stamps/synth: $(BUILD)/$(1)/src/.applied FORCE
+	$$(call stamp,$$(RTL_$(1)) $$(CONSTRAINTS_tpe_top) tools/synth.tcl tools/tools.mk $$(SYNTH_LIBS_tpe_top),$$(TOOL_VERSIONS) $$(BLACKBOX_tpe_top) $$(RESETS_tpe_top) $$(GATING_tpe_top))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
+	$$(call synth_level,$(1))
+
+$(BUILD)/$(1)/equiv/pass: $(BUILD)/$(1)/synth.v
+	$$(call equiv_netlist,$(1),synth)
+endef
+
+$(eval $(call eco_sources,tpe_top_eco1,$(ECO1_PATCH),eco1))
 
 .PHONY: eco1-src eco1-model-test eco1-unit eco1-bench bench-tpe_top_eco1 mutants-tpe_top_eco1
 eco1-src: $(ECO1_SRC)/.applied
@@ -91,14 +108,7 @@ $(ECO1)/release.ok: $(BUILD)/tpe_top/final.def $(PART)/final.def $(PART)/final.g
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL with the release settings
 # ------------------------------------------------------------------------------
-$(ECO1)/stamps/synth: $(ECO1_SRC)/.applied FORCE
-	$(call stamp,$(RTL_tpe_top_eco1) $(CONSTRAINTS_tpe_top) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS_tpe_top),$(TOOL_VERSIONS) $(BLACKBOX_tpe_top) $(RESETS_tpe_top) $(GATING_tpe_top))
-
-$(ECO1)/synth.v: $(ECO1)/stamps/synth
-	$(call synth_level,tpe_top_eco1)
-
-$(ECO1)/equiv/pass: $(ECO1)/synth.v
-	$(call equiv_netlist,tpe_top_eco1,synth)
+# (its rules are those of eco_sources, above)
 
 # ------------------------------------------------------------------------------
 # Sign-off's extracted wires of the released top, at each corner
@@ -182,24 +192,32 @@ eco1-frozen: $(ECO1)/final.odb
 # Timing into the registers that the ECO touches, against release 1.0's, both
 # on sign-off's extracted wires: setup at slow, hold at fast, in both modes
 # ------------------------------------------------------------------------------
+# Shell: the timing of an ECO's register groups on the release and on the
+# ECO's layout, one mode and corner a session. $(1) the output file; $(2),
+# $(3) and $(4) the release's database, SPEF folder and groups; $(5), $(6)
+# and $(7) the ECO's; $(8) more of endpoint_timing.tcl's environment.
+define eco_paths
+@mkdir -p $(dir $(1)); rm -f $(1); status=0; \
+	 for layout in release eco; do \
+	   if [ $$layout = release ]; then db=$(2); spef=$(3); groups="$(4)"; \
+	   else db=$(5); spef=$(6); groups="$(7)"; fi; \
+	   for mode in func shift; do for corner in slow fast; do \
+	     name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
+	     echo "$$layout $$db" >> $(1); \
+	     $(8) TM_LEVEL=tpe_top TM_DB=$$db TM_SPEF=$$spef/$$name.spef TM_CORNER=$$corner TM_MODE=$$mode TM_TREE=1 ET_GROUPS="$$groups" \
+	       $(SCRIPTS_LAYOUT) -no_splash -exit scripts/endpoint_timing.tcl 2>&1 | grep '^endpoint_timing:' >> $(1) || status=1; \
+	   done; done; \
+	 done; \
+	 cat $(1); ! grep -q FAIL $(1) && test $$status = 0
+endef
+
 ECO1_GROUPS := u_regs.cfg_rdata* u_regs.fill_copy* u_regs.fifo_peak*
 ECO1_PATHS  := $(BUILD)/scripts/tpe_top_eco1/eco1_paths.txt
 
 .PHONY: eco1-paths
 eco1-paths: $(ECO1)/final.odb $(ECO1_SPEF)/slow_1p08V_125C.spef
 	@test -s $(BUILD)/signoff/tpe_top_eco1/parasitics/slow_1p08V_125C.spef || { echo "eco1-paths: no sign-off run of tpe_top_eco1"; exit 1; }
-	@mkdir -p $(dir $(ECO1_PATHS)); rm -f $(ECO1_PATHS); status=0; \
-	 for layout in release eco; do \
-	   if [ $$layout = release ]; then db=$(BUILD)/tpe_top/final.odb; spef=$(ECO1_SPEF); groups="u_regs.cfg_rdata*"; \
-	   else db=$(ECO1)/final.odb; spef=$(BUILD)/signoff/tpe_top_eco1/parasitics; groups="$(ECO1_GROUPS)"; fi; \
-	   for mode in func shift; do for corner in slow fast; do \
-	     name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
-	     echo "$$layout $$db" >> $(ECO1_PATHS); \
-	     TM_LEVEL=tpe_top TM_DB=$$db TM_SPEF=$$spef/$$name.spef TM_CORNER=$$corner TM_MODE=$$mode TM_TREE=1 ET_GROUPS="$$groups" \
-	       $(SCRIPTS_LAYOUT) -no_splash -exit scripts/endpoint_timing.tcl 2>&1 | grep '^endpoint_timing:' >> $(ECO1_PATHS) || status=1; \
-	   done; done; \
-	 done; \
-	 cat $(ECO1_PATHS); ! grep -q FAIL $(ECO1_PATHS) && test $$status = 0
+	$(call eco_paths,$(ECO1_PATHS),$(BUILD)/tpe_top/final.odb,$(ECO1_SPEF),u_regs.cfg_rdata*,$(ECO1)/final.odb,$(BUILD)/signoff/tpe_top_eco1/parasitics,$(ECO1_GROUPS),)
 
 # ------------------------------------------------------------------------------
 # Picture of the ECO's layout

@@ -14,20 +14,10 @@ ECO3_START_SPEF := $(ECO3)/start/parasitics
 RTL_tpe_top_eco3 = $(addprefix $(ECO3_SRC)/,$(call design_files,tpe_top))
 
 # ------------------------------------------------------------------------------
-# Patched copy of the released sources: ECO 1's patches, then ECO 3's
+# Patched copy of the released sources, ECO 1's patches, then ECO 3's, by the
+# rules of eco_sources (flow/eco1.mk)
 # ------------------------------------------------------------------------------
-$(ECO3)/stamps/src: FORCE
-	$(call stamp,$(ECO3_PATCH) $(shell git ls-files rtl tb model tests/cases 2>/dev/null || find rtl tb model tests/cases -type f),)
-
-$(ECO3_SRC)/.applied: $(ECO3)/stamps/src
-	@echo "eco3: patching a copy of rtl, tb and model"
-	@rm -rf $(ECO3_SRC); mkdir -p $(ECO3_SRC)/tests
-	@cp -r rtl tb model $(ECO3_SRC)/
-	@cp -r tests/cases $(ECO3_SRC)/tests/
-	@for patch in $(ECO3_PATCH); do \
-	   patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "eco3: $$patch does not apply"; exit 1; }; \
-	 done
-	@touch $@
+$(eval $(call eco_sources,tpe_top_eco3,$(ECO3_PATCH),eco3))
 
 .PHONY: eco3-src eco3-model-test eco3-unit eco3-unit-mutated eco3-bench bench-tpe_top_eco3 mutants-tpe_top_eco3 mutants-tpe_top_eco3-draw2 design-tpe_top_eco3
 eco3-src: $(ECO3_SRC)/.applied
@@ -73,18 +63,8 @@ PART_VIEWS_OF_tpe_top_eco3 := $(ECO2_PART)
 $(foreach setting,SDC CONSTRAINTS SYNTH_LIBS SYNTH_LEFS BLACKBOX RESETS CLOCKS GATING, \
   $(eval $(setting)_tpe_top_eco3 := $($(setting)_tpe_top)))
 
-# ------------------------------------------------------------------------------
-# Synthesis of the patched RTL with the release settings
-# ------------------------------------------------------------------------------
-$(ECO3)/stamps/synth: $(ECO3_SRC)/.applied FORCE
-	$(call stamp,$(RTL_tpe_top_eco3) $(CONSTRAINTS_tpe_top) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS_tpe_top),$(TOOL_VERSIONS) $(BLACKBOX_tpe_top) $(RESETS_tpe_top) $(GATING_tpe_top))
-
-$(ECO3)/synth.v: $(ECO3)/stamps/synth
-	$(call synth_level,tpe_top_eco3)
-
-$(ECO3)/equiv/pass: $(ECO3)/synth.v
-	$(call equiv_netlist,tpe_top_eco3,synth)
-
+# Synthesis of the patched RTL with the release settings: the rules of
+# eco_sources, with the copy above
 .PHONY: eco3-synth eco3-equiv
 eco3-synth: $(ECO3)/synth.v
 eco3-equiv: $(ECO3)/equiv/pass
@@ -237,22 +217,11 @@ $(ECO3_START_SPEF)/slow_1p08V_125C.spef: $(ECO3)/release_1_2.ok
 # ------------------------------------------------------------------------------
 ECO3_PATHS := $(BUILD)/scripts/tpe_top_eco3/eco3_paths.txt
 ECO3_READ  := u_regs.cfg_rdata?9?* u_regs.cfg_rdata*
+# the fix's spare flops, from its list, read when the recipe runs
+ECO3_FLOPS  = $(shell awk '!/^\#/ && $$2 ~ /dfrbp/ { printf "%s ", $$1 }' $(ECO3)/reports/spares_used.txt 2>/dev/null)
 
 .PHONY: eco3-paths
 eco3-paths: $(ECO3)/final.odb $(ECO3_START_SPEF)/slow_1p08V_125C.spef
 	@test -s $(BUILD)/signoff/tpe_top_eco3/parasitics/slow_1p08V_125C.spef || { echo "eco3-paths: no sign-off run of tpe_top_eco3"; exit 1; }
-	@mkdir -p $(dir $(ECO3_PATHS)); rm -f $(ECO3_PATHS); status=0; \
-	 flops=$$(awk '!/^#/ && $$2 ~ /dfrbp/ { printf "%s ", $$1 }' $(ECO3)/reports/spares_used.txt); \
-	 test -n "$$flops" || { echo "eco3-paths: FAIL no spare flop in $(ECO3)/reports/spares_used.txt"; exit 1; }; \
-	 for layout in release eco; do \
-	   if [ $$layout = release ]; then db=$(ECO2_TOP)/final.odb; spef=$(ECO3_START_SPEF); groups="$(ECO3_READ)"; \
-	   else db=$(ECO3)/final.odb; spef=$(BUILD)/signoff/tpe_top_eco3/parasitics; groups="$(ECO3_READ) $$flops"; fi; \
-	   for mode in func shift; do for corner in slow fast; do \
-	     name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
-	     echo "$$layout $$db" >> $(ECO3_PATHS); \
-	     TM_LEVEL=tpe_top TM_DB=$$db TM_SPEF=$$spef/$$name.spef TM_CORNER=$$corner TM_MODE=$$mode TM_TREE=1 \
-	     TM_PART_VIEWS=$(ECO2_PART)/views ET_GROUPS="$$groups" ET_THROUGH=$(ECO3)/reports/eco3_taps.txt \
-	       $(SCRIPTS_LAYOUT) -no_splash -exit scripts/endpoint_timing.tcl 2>&1 | grep '^endpoint_timing:' >> $(ECO3_PATHS) || status=1; \
-	   done; done; \
-	 done; \
-	 cat $(ECO3_PATHS); ! grep -q FAIL $(ECO3_PATHS) && test $$status = 0
+	@test -n "$(ECO3_FLOPS)" || { echo "eco3-paths: FAIL no spare flop in $(ECO3)/reports/spares_used.txt"; exit 1; }
+	$(call eco_paths,$(ECO3_PATHS),$(ECO2_TOP)/final.odb,$(ECO3_START_SPEF),$(ECO3_READ),$(ECO3)/final.odb,$(BUILD)/signoff/tpe_top_eco3/parasitics,$(ECO3_READ) $(ECO3_FLOPS),TM_PART_VIEWS=$(ECO2_PART)/views ET_THROUGH=$(ECO3)/reports/eco3_taps.txt)

@@ -235,6 +235,37 @@ def tcl(text):
 
 
 # ------------------------------------------------------------------------------
+# Both netlists with their cells' functions
+# ------------------------------------------------------------------------------
+def load(released, patched, liberty, block_liberty, exhaustive):
+    """The Liberty cells, each combinational output's function text, and the
+    released and patched netlists, the patched one's new registers named."""
+    lib = read_liberty(liberty)
+    if not lib:
+        sys.exit("eco_cone: no cell read from %s" % liberty)
+    for path in block_liberty:
+        blocks = read_liberty(path, blocks=True)
+        if not blocks:
+            sys.exit("eco_cone: no cell read from %s" % path)
+        lib.update(blocks)
+    functions = {}
+    texts = {}
+    for cell, info in lib.items():
+        for pin, text in info["outputs"].items():
+            if text and not info["sequential"]:
+                functions[(cell, pin)] = compile_function(text)
+                texts[(cell, pin)] = text
+
+    old = Netlist(released, lib, functions)
+    new = Netlist(patched, lib, functions)
+    old.exhaustive = new.exhaustive = set(exhaustive)
+    old.new_registers = set()
+    new.new_registers = {n for n, i in new.insts.items()
+                         if n not in old.insts and lib.get(i["cell"], {}).get("sequential")}
+    return lib, texts, old, new
+
+
+# ------------------------------------------------------------------------------
 # The edit
 # ------------------------------------------------------------------------------
 def main():
@@ -252,26 +283,7 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl file of the edit")
     args = parser.parse_args()
 
-    lib = read_liberty(args.liberty)
-    if not lib:
-        sys.exit("eco_cone: no cell read from %s" % args.liberty)
-    for path in args.block_liberty:
-        blocks = read_liberty(path, blocks=True)
-        if not blocks:
-            sys.exit("eco_cone: no cell read from %s" % path)
-        lib.update(blocks)
-    functions = {}
-    for cell, info in lib.items():
-        for pin, text in info["outputs"].items():
-            if text and not info["sequential"]:
-                functions[(cell, pin)] = compile_function(text)
-
-    old = Netlist(args.released, lib, functions)
-    new = Netlist(args.patched, lib, functions)
-    old.exhaustive = new.exhaustive = set(args.exhaustive)
-    old.new_registers = set()
-    new.new_registers = {n for n, i in new.insts.items()
-                         if n not in old.insts and lib.get(i["cell"], {}).get("sequential")}
+    lib, _, old, new = load(args.released, args.patched, args.liberty, args.block_liberty, args.exhaustive)
     gone = [n for n, i in old.insts.items()
             if n not in new.insts and lib.get(i["cell"], {}).get("sequential")
             and any(n.startswith(p) for p in args.module)]

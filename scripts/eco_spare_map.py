@@ -81,10 +81,6 @@ class Mapper:
         self.prefix = prefix
         self.count = 0
         self.gates = []
-        self.used = {}
-
-    def cost(self, kind):
-        return COST[kind]
 
     def options(self, tree, positive):
         """(cost, plan) pairs; a plan is ('leaf', ref) or (kind, [plans])."""
@@ -97,7 +93,7 @@ class Mapper:
             if have:
                 found.append((0.0, ("leaf", have)))
             if other:
-                found.append((self.cost("inv"), ("inv", [("leaf", other)])))
+                found.append((COST["inv"], ("inv", [("leaf", other)])))
             return found
         if kind == "not":
             return self.options(tree[1], not positive)
@@ -110,12 +106,12 @@ class Mapper:
             want = (kind == "and") if direct == "nand2" else (kind == "or")
             for ca, pa in self.best(a, want):
                 for cb, pb in self.best(b, want):
-                    found.append((self.cost(direct) + ca + cb, (direct, [pa, pb])))
+                    found.append((COST[direct] + ca + cb, (direct, [pa, pb])))
             other = "nor2" if direct == "nand2" else "nand2"
             want = (kind == "and") if other == "nand2" else (kind == "or")
             for ca, pa in self.best(a, want):
                 for cb, pb in self.best(b, want):
-                    found.append((self.cost(other) + self.cost("inv") + ca + cb, ("inv", [(other, [pa, pb])])))
+                    found.append((COST[other] + COST["inv"] + ca + cb, ("inv", [(other, [pa, pb])])))
             # AOI and OAI: a low output of (x & y) | z and of (x | y) & z
             if not positive:
                 for inner, gate in (("and", "a21oi"), ("or", "o21ai")):
@@ -125,7 +121,7 @@ class Mapper:
                                 for c1, p1 in self.best(first[1], True):
                                     for c2, p2 in self.best(first[2], True):
                                         for c3, p3 in self.best(second, True):
-                                            found.append((self.cost(gate) + c1 + c2 + c3, (gate, [p1, p2, p3])))
+                                            found.append((COST[gate] + c1 + c2 + c3, (gate, [p1, p2, p3])))
             return found
         if kind == "xor":
             found = []
@@ -133,9 +129,9 @@ class Mapper:
                 for cb, pb in self.best(tree[2], True):
                     plan = ("xor2", [pa, pb])
                     if positive:
-                        found.append((self.cost("xor2") + ca + cb, plan))
+                        found.append((COST["xor2"] + ca + cb, plan))
                     else:
-                        found.append((self.cost("xor2") + self.cost("inv") + ca + cb, ("inv", [plan])))
+                        found.append((COST["xor2"] + COST["inv"] + ca + cb, ("inv", [plan])))
             return found
         sys.exit("eco_spare_map: node %s is not mapped" % kind)
 
@@ -216,23 +212,8 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl file of the fix")
     args = parser.parse_args()
 
-    lib = eco_cone.read_liberty(args.liberty)
-    for path in args.block_liberty:
-        lib.update(eco_cone.read_liberty(path, blocks=True))
-    functions = {}
-    texts = {}
-    for cell, info in lib.items():
-        for pin, text in info["outputs"].items():
-            if text and not info["sequential"]:
-                functions[(cell, pin)] = eco_cone.compile_function(text)
-                texts[(cell, pin)] = text
-
-    old = eco_cone.Netlist(args.released, lib, functions)
-    new = eco_cone.Netlist(args.patched, lib, functions)
-    old.exhaustive = new.exhaustive = set(args.exhaustive)
-    old.new_registers = set()
-    new.new_registers = {n for n, i in new.insts.items()
-                         if n not in old.insts and lib.get(i["cell"], {}).get("sequential")}
+    lib, texts, old, new = eco_cone.load(args.released, args.patched, args.liberty,
+                                         args.block_liberty, args.exhaustive)
     for net in list(old.driver) + list(old.assigns):
         old.resolve(net)
 
@@ -309,9 +290,6 @@ def main():
                 for p, n in new.insts[name]["pins"].items():
                     if p not in info["outputs"] and n is not None:
                         cone_nets(n, found)
-
-    def size(tree):
-        return 0 if tree[0] == "leaf" else 1 + sum(size(t) for t in tree[1:])
 
     mapper = Mapper(args.prefix + "g")
     lines = []

@@ -23,11 +23,13 @@ set fanout_limit 8
 # coverage_weight times what the coverage of that kind then misses the
 # target by near the group, over a sample of the standard cells; each cell
 # already taken from a group costs a little, so that the fix spreads over
-# groups. A cell
-# whose released inputs had less than critical_slack of setup slack in the
-# start (ns, slow corner, sign-off's wires), or that such a cell feeds,
-# weighs its wire critical_weight times: a spare gate of the smallest size
-# lost 0.35 ns to 400 um of extra wire on the clearing write's path.
+# groups. A cell whose released inputs had less than critical_slack of setup
+# slack in the start (ns, slow corner, sign-off's wires), or that such a cell
+# feeds, weighs its wire critical_weight times: a spare gate of the smallest
+# size lost 0.35 ns to 400 um of extra wire on the clearing write's path. A
+# tapped driver with less than critical_slack weighs its wire tap_weight
+# times, since a new branch loads its paths: a branch of 110 um on a small
+# NOR gate's output took 0.66 ns from them.
 set price_group_use 10.0
 set coverage_target 250.0
 set coverage_weight 20.0
@@ -156,11 +158,8 @@ proc free_access {inst shapes} {
   return $free
 }
 
-# The released nets that a pin's source names, each with its place
-# Each with the weight of its wire: a driver whose paths in the start had
-# less than critical_slack weighs tap_weight, since a new branch loads them:
-# a branch of 110 um on a small NOR gate's output took 0.66 ns from its
-# paths.
+# The released nets that a pin's source names, each with its place and the
+# weight of a wire to it
 proc source_nets {source} {
   set kind [lindex $source 0]
   set found {}
@@ -194,17 +193,7 @@ set driver_slacks [dict create]
 # The source's net with room for one more load whose nearest pin, by the
 # weight of its driver, lies nearest
 proc choose_tap {source place} {
-  set best ""
-  set best_price 1e12
-  foreach candidate [source_nets $source] {
-    lassign $candidate net centre weight
-    if {$::fanout_limit - [loads_of $net] - [dict_value $::joins [$net getName] 0] < 1} continue
-    foreach other [net_places $net] {
-      set price [expr {$weight * [distance $place $other]}]
-      if {$price < $best_price} { set best $net; set best_price $price }
-    }
-  }
-  return $best
+  lindex [nearest_with_room [lmap candidate [source_nets $source] { list [lindex $candidate 0] [lindex $candidate 2] }] $place] 0
 }
 
 # Leaves of the ungated clk_smp branch: nets that clock registers and reach
@@ -272,15 +261,18 @@ proc net_places {net} {
   return $places
 }
 
-# The nearest of several nets with room for one more load, and its distance
-proc nearest_with_room {nets place} {
+# The nearest of several nets with room for one more load, each given as
+# {net weight} or as a net of weight 1, and its weighted distance
+proc nearest_with_room {candidates place} {
   set best ""
   set best_distance 1e12
-  foreach net $nets {
+  foreach candidate $candidates {
+    lassign $candidate net weight
+    if {$weight eq ""} { set weight 1.0 }
     set room [expr {$::fanout_limit - [loads_of $net] - [dict_value $::joins [$net getName] 0]}]
     if {$room < 1} continue
     foreach other [net_places $net] {
-      set d [distance $place $other]
+      set d [expr {$weight * [distance $place $other]}]
       if {$d < $best_distance} { set best $net; set best_distance $d }
     }
   }
@@ -297,20 +289,13 @@ proc source_slack {source} {
       set best [expr {max($best, [driver_slack {*}$driver])}]
     }
     return $best
-  } else {
-    lassign [lindex $source 1] name pin
-    set net [[[find_inst $name] findITerm $pin] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set name [[$iterm getInst] getName]
-        set pin [[$iterm getMTerm] getName]
-        break
-      }
-    }
   }
-  set paths [find_timing_paths -path_delay max -through [get_pins [sta_name [find_inst $name]]/$pin] -group_path_count 1]
-  if {![llength $paths]} { return 1e9 }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+  lassign [lindex $source 1] name pin
+  set net [[[find_inst $name] findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [driver_slack [[$iterm getInst] getName] [[$iterm getMTerm] getName]] }
+  }
+  return 1e9
 }
 
 # Standard cells that sample the coverage, every coverage_sample-th
@@ -541,6 +526,16 @@ proc fix_cells {indices} {
   return $cells
 }
 
+# A net of the fix, made at its first use
+proc net_of {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    dict set ::made_nets $name 1
+  }
+  return $net
+}
+
 proc edit {} {
   global block fix_registers fix_plans fix_rewired
   read_db $::env(ECO_START)
@@ -565,7 +560,6 @@ proc edit {} {
   set ::fix_spares  [spare_inventory]
   set ::fix_shapes  [access_shapes $::fix_spares]
   set ::fix_samples [coverage_samples]
-  set spares $::fix_spares
   # the registers' clock and reset: those of a kept register on the same nets
   set twin [lindex [lindex [lindex $fix_registers 0] 4] 1]
   set root [clock_root_net [pin_net [find_inst $twin] CLK]]
@@ -574,7 +568,7 @@ proc edit {} {
   set ::fix_leaves $leaves
   set resets [reset_nets $twin]
   set ::joins [dict create]
-  puts "eco3: [dict size $spares] free spares, [llength $leaves] leaves of the ungated clk_smp branch, [llength $resets] reset nets"
+  puts "eco3: [dict size $::fix_spares] free spares, [llength $leaves] leaves of the ungated clk_smp branch, [llength $resets] reset nets"
 
   # ---- the plan of each register's data that costs least in spares and wire
   set best_total 1e12
@@ -602,15 +596,6 @@ proc edit {} {
   puts $out "# Generated by flow/tpe_top/eco3.tcl (make eco3-edit); do not edit."
   puts $out "# Spare cells that ECO 3 uses: instance, master, placement x and y in um (as the DEF), pin=net."
   set changed [dict create]
-  set made [dict create]
-  proc net_of {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $::block $name]
-      dict set ::made_nets $name 1
-    }
-    return $net
-  }
   set ::made_nets [dict create]
   set taps [dict create]
   set used_nets [dict create]
@@ -711,10 +696,10 @@ proc edit {} {
 # ------------------------------------------------------------------------------
 # Route: in a scratch copy, every start net outside the window, with
 # TopMetal1 or TopVia1 shapes, or of the clock tree becomes special wiring,
-# which the router holds;
-# the nets of the fix lose their wires and are routed on Metal2 to Metal5,
-# and the window's nets may make way for them. The router moves held wires
-# otherwise, whatever their wire type or dont_touch.
+# which the router holds; the nets of the fix lose their wires and are
+# routed on Metal2 to Metal5, and the window's nets may make way for them.
+# The router moves held wires otherwise, whatever their wire type or
+# dont_touch.
 # ------------------------------------------------------------------------------
 proc read_list {path} {
   set found {}
@@ -768,7 +753,6 @@ proc route {} {
     # the net's shapes: on a top layer, or in a window
     set on_top 0
     set in_window 0
-    set boxes {}
     $itr begin $wire
     while {[$itr next $shape]} {
       if {[$shape isVia]} {
