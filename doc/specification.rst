@@ -3304,7 +3304,7 @@ result in run eco-3.
        1,042 clearing writes, 14,403 STATUS reads). Each mutated copy fails 6
        of 6 runs.
    * - function through the ring
-     - the patched top bench (``tests/eco3/bench.sh``, ``make eco3-bench``):
+     - the patched top bench (``tests/eco_bench.sh``, ``make eco3-bench``):
        bit 9 modelled in every run, and the run ``skew_sat``, which drives one
        channel's skew into each rail through the link's residuals, reads SKEW
        and STATUS through the ring, clears and sets the flag again, and resets

@@ -59,7 +59,7 @@ eco1-unit: $(ECO1_SRC)/.applied
 	tests/eco1/run.sh $(abspath $(ECO1))/unit
 
 eco1-bench: $(ECO1_SRC)/.applied
-	tests/eco1/bench.sh $(abspath $(ECO1))/bench
+	tests/eco_bench.sh designs/tpe_top_eco1.json $(abspath $(ECO1))/bench
 
 # Sign-off's function checks of the patched design
 bench-tpe_top_eco1: $(ECO1_SRC)/.applied

@@ -37,7 +37,7 @@ eco3-unit-mutated: $(ECO3_SRC)/.applied
 	tests/eco3/mutated.sh $(abspath $(ECO3))/mutated
 
 eco3-bench: $(ECO3_SRC)/.applied
-	tests/eco3/bench.sh $(abspath $(ECO3))/bench
+	tests/eco_bench.sh $(DESIGN_FILE_tpe_top_eco3) $(abspath $(ECO3))/bench
 
 # Sign-off's function checks of the patched design
 bench-tpe_top_eco3: $(ECO3_SRC)/.applied
@@ -171,7 +171,7 @@ $(ECO3)/reports/final.png: $(ECO3)/final.def flow/steps/picture.tcl $(ECO2_PART_
 	$(call picture,tpe_top_eco3,final)
 
 # The fix's cells and wires around the used spares
-$(ECO3)/reports/fix.png: $(ECO3)/final.def $(ECO3)/eco_spliced.def scripts/fix_picture.py
+$(ECO3)/reports/fix.png: $(ECO3)/final.def $(ECO3)/eco_spliced.def scripts/fix_picture.py scripts/spare_picture.py
 	$(or $(PYTHON_EXE),$(PYTHON)) scripts/fix_picture.py $< $@ --used $(ECO3)/reports/spares_used.txt \
 	  --rerouted $(ECO3)/reports/eco3_rerouted.txt --lef $(CELL_LEF)
 

@@ -11,22 +11,10 @@ import re
 import sys
 
 import klayout.db as kdb
-import klayout.lay as klay
+
+from spare_picture import lef_sizes, save_picture
 
 WIDTH = {"Metal1": 0.16, "Metal2": 0.2, "Metal3": 0.2, "Metal4": 0.2, "Metal5": 0.2, "TopMetal1": 1.64}
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def main():
@@ -106,27 +94,9 @@ def main():
         sys.exit("fix_picture: no wire of the rerouted nets drawn")
     top.shapes(layers["cells"]).insert(kdb.DBox(*window))
 
-    view = klay.LayoutView()
-    view.show_layout(layout, True)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
     colours = {"cells": (0xc8c8c8, 1), "spares": (0xff9f40, 1), "used": (0xd62728, 0),
                "fix": (0x1f4fd0, 0), "ties": (0x808080, 0), "start": (0x2ca02c, 0)}
-    numbers = {layout.get_info(index).layer: name for name, index in layers.items()}
-    walker = view.begin_layers()
-    while not walker.at_end():
-        properties = walker.current().dup()
-        colour, pattern = colours[numbers[properties.source_layer]]
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = pattern
-        view.set_layer_properties(walker, properties)
-        walker.next()
-    view.max_hier()
-    view.zoom_box(kdb.DBox(*window))
-    height = int(args.width * (window[3] - window[1]) / (window[2] - window[0])) + 1
-    view.save_image(args.out, args.width, max(height, 200))
+    save_picture(layout, layers, colours, args.out, args.width, window, fit=False)
     print("fix_picture: %d spares used, %d nets, %d wire segments, %s" % (len(used), len(nets), drawn, args.out))
 
 

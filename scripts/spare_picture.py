@@ -26,6 +26,34 @@ def lef_sizes(paths):
     return sizes
 
 
+def save_picture(layout, layers, colours, out, width, box, fit=True):
+    """A PNG of a layout, each named layer in its (colour, dither pattern),
+    over the box given as x0 y0 x1 y1 in um, the whole layout where fit."""
+    view = klay.LayoutView()
+    view.show_layout(layout, True)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-text-font", "0")
+    numbers = {layout.get_info(index).layer: name for name, index in layers.items()}
+    walker = view.begin_layers()
+    while not walker.at_end():
+        properties = walker.current().dup()
+        colour, pattern = colours[numbers[properties.source_layer]]
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = pattern
+        view.set_layer_properties(walker, properties)
+        walker.next()
+    view.max_hier()
+    if fit:
+        view.zoom_fit()
+    else:
+        view.zoom_box(kdb.DBox(*box))
+    height = int(width * (box[3] - box[1]) / (box[2] - box[0])) + 1
+    view.save_image(out, width, max(height, 200))
+
+
 def read_def(path):
     units = 1000.0
     die = None
@@ -88,27 +116,8 @@ def main():
     if not spares:
         sys.exit("spare_picture: no spare cell in " + args.def_file)
 
-    view = klay.LayoutView()
-    view.show_layout(layout, True)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.set_config("cell-box-text-font", "0")
     colours = {"die": (0x000000, 1), "rows": (0xd8d8d8, 0), "macros": (0x7fa7d9, 0), "spares": (0xd62728, 0)}
-    numbers = {layout.get_info(index).layer: name for name, index in layers.items()}
-    walker = view.begin_layers()
-    while not walker.at_end():
-        properties = walker.current().dup()
-        colour, pattern = colours[numbers[properties.source_layer]]
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = pattern
-        view.set_layer_properties(walker, properties)
-        walker.next()
-    view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0])) + 1
-    view.save_image(args.out, args.width, max(height, 200))
+    save_picture(layout, layers, colours, args.out, args.width, die)
     print("spare_picture: %d spares drawn, %s" % (spares, args.out))
 
 

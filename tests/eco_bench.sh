@@ -1,21 +1,26 @@
 #!/bin/sh
 # =============================================================================
-# bench.sh  Top testbench after ECO 3, both simulators, three seeds
+# eco_bench.sh  Top testbench after an ECO, both simulators, three seeds
 # =============================================================================
-# Usage: tests/eco3/bench.sh [build folder]
-# Needs make eco3-src. Every run of the ECO's design (DESIGN=file takes another description)
-# at seeds 1, 2 and 3, in Verilator and in the four-state simulator. A run passes on its last
+# Usage: tests/eco_bench.sh DESIGN BUILD
+# DESIGN is the ECO's design description (designs/tpe_top_eco1.json or tpe_top_eco3.json),
+# whose patched sources make eco1-src or eco3-src writes. Every run of its bench at seeds 1,
+# 2 and 3, in Verilator and in the four-state simulator. A run passes on its last
 # line BENCH PASS with no error printed, and a workload run also needs its merge rate line at
 # 1.0 or more. The script fails on any other outcome, a missing source or a failed build.
 set -u
 
+if [ $# -ne 2 ]; then
+  echo "usage: $0 DESIGN BUILD"
+  exit 2
+fi
 HERE=$(cd "$(dirname "$0")" && pwd)
-ROOT=$(cd "$HERE/../.." && pwd)
-BUILD=${1:-$ROOT/build/tpe_top_eco3/bench}
+ROOT=$(cd "$HERE/.." && pwd)
+DESIGN=$1
+BUILD=$2
 SEEDS=${SEEDS:-"1 2 3"}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-DESIGN=${DESIGN:-designs/tpe_top_eco3.json}
 
 mkdir -p "$BUILD"
 cd "$ROOT" || exit 1
@@ -33,7 +38,7 @@ list="$BUILD/files.f"
 } > "$list" || exit 1
 while read -r f; do
   if [ ! -f "$f" ]; then
-    echo "FAIL $f is missing; make eco3-src writes the patched sources"
+    echo "FAIL $f is missing; make eco1-src or eco3-src writes the patched sources"
     exit 1
   fi
 done < "$list"

@@ -108,7 +108,8 @@ Signed off:
   layout equal byte for byte to run eco-3's, both whole sign-off runs give SIGNOFF PASS (30 and 31 checks) with the
   figures of runs eco-2 and eco-3 one for one, every own script and the changed paths' timing pass with the figures
   above, and `make handoff` builds the 30 views with a manifest that names the clean commit. Later commits change
-  only the README and the run records.
+  the README and the run records, and fold repeated code of the ECO flows, scripts and bench runner with ECO 3's
+  layout byte for byte (commit a852381 and the one after it).
 
 - `.ci/run` on a clean clone of commit c6f537c, empty HOME: 44 passed, 0 failed in 1,278 s, within CI's aim of
   30 minutes, beside the clean `make signoff` above (842 s on commit 503eac5 alone, before the top bench's patch,
@@ -212,7 +213,7 @@ tools Verilator, OpenROAD, KLayout and Python 3. The IHP SG13G2 kit is read from
 | `model/` | the bit-true reference model, its tests and the vector generators |
 | `tests/cases/` | vectors and inputs that the project writes (generated files name their generator) |
 | `tests/unit/` | unit benches of the channel, the partition's shared units and the top's units |
-| `tests/eco1/`, `tests/eco3/` | ECO 1's unit bench of the register block, ECO 3's of the skew unit and register block, and their bench scripts |
+| `tests/eco1/`, `tests/eco3/`, `tests/eco_bench.sh` | ECO 1's unit bench of the register block, ECO 3's of the skew unit and register block, their run scripts, and the patched top bench's runner of both ECOs |
 | `tests/long/` | the top bench's link-order run at full length |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow library, per-level setup, floorplan, clock, ECO and spare scripts, `flow.mk` and `eco1.mk` to `eco3.mk` |
