@@ -170,6 +170,24 @@ $(foreach level,$(LEVELS),bench-$(level)):
 $(foreach level,$(LEVELS),mutants-$(level)):
 	$(SIGNOFF) run signoff/$(@:mutants-%=%).toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/covmut_$(@:mutants-%=%)
 
+# Further draws of mutants (--seed 2 to 5) of the released partition and
+# the patched top, outside CI. The second draw of the top holds a mutant in
+# ECO 3's logic, which the default draw does not.
+DRAW_SEEDS  := 2 3 4 5
+DRAW_LEVELS := tpe_part tpe_top_eco3
+DRAWS       := $(foreach level,$(DRAW_LEVELS),$(foreach seed,$(DRAW_SEEDS),mutants-$(level)-draw$(seed)))
+draw_level   = $(firstword $(subst -draw, ,$(1:mutants-%=%)))
+draw_seed    = $(lastword $(subst -draw, ,$(1:mutants-%=%)))
+.PHONY: draws $(DRAWS)
+
+draws: $(DRAWS)
+
+$(filter mutants-tpe_top_eco3-%,$(DRAWS)): $(ECO3_SRC)/.applied
+
+$(DRAWS):
+	$(SIGNOFF) run signoff/$(call draw_level,$@).toml --only mutants --seed $(call draw_seed,$@) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/draw$(call draw_seed,$@)_$(call draw_level,$@)
+
 early-tpe_part: $(BUILD)/tpe_part/place.def
 early-tpe_top:  $(BUILD)/tpe_top/place.def
 $(foreach level,$(LEVELS),early-$(level)):

@@ -19,7 +19,7 @@ RTL_tpe_top_eco3 = $(addprefix $(ECO3_SRC)/,$(call design_files,tpe_top))
 # ------------------------------------------------------------------------------
 $(eval $(call eco_sources,tpe_top_eco3,$(ECO3_PATCH),eco3))
 
-.PHONY: eco3-src eco3-model-test eco3-unit eco3-unit-mutated eco3-bench bench-tpe_top_eco3 mutants-tpe_top_eco3 mutants-tpe_top_eco3-draw2 design-tpe_top_eco3
+.PHONY: eco3-src eco3-model-test eco3-unit eco3-unit-mutated eco3-bench bench-tpe_top_eco3 mutants-tpe_top_eco3 design-tpe_top_eco3
 eco3-src: $(ECO3_SRC)/.applied
 
 # The patched model's tests in the copy, with the project's vectors beside it
@@ -45,11 +45,6 @@ bench-tpe_top_eco3: $(ECO3_SRC)/.applied
 
 mutants-tpe_top_eco3: $(ECO3_SRC)/.applied
 	$(SIGNOFF) run signoff/tpe_top_eco3.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/covmut_tpe_top_eco3
-
-# A second draw of mutants (--seed 2), whose 30 hold one in the new logic;
-# the sign-off's own draw holds none there
-mutants-tpe_top_eco3-draw2: $(ECO3_SRC)/.applied
-	$(SIGNOFF) run signoff/tpe_top_eco3.toml --only coverage,mutants --seed 2 -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/covmut2_tpe_top_eco3
 
 design-tpe_top_eco3: $(ECO3_SRC)/.applied
 	$(SIGNOFF) run signoff/tpe_top_eco3.toml --only lock,design --out $(BUILD)/signoff/design_tpe_top_eco3

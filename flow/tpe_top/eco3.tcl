@@ -1,12 +1,6 @@
 # =============================================================================
 # eco3.tcl  ECO 3: SKEW_SAT by spare cells, metal only
 # =============================================================================
-# One session a part, as ECO_PART says: edit (the fix's spares chosen and
-# joined on release 1.2's database), route (the nets that the fix makes or
-# rewires, in a scratch copy where every other start net is held as special
-# wiring) and final (the spliced DEF read back and checked). ECO_FIX names
-# the fix in spare kinds (scripts/eco_spare_map.py). No cell is added, moved,
-# removed or resized, and the start files stay as they are.
 source [file join [file dirname [file dirname [file normalize [info script]]]] steps common.tcl]
 
 set part  $::env(ECO_PART)
@@ -541,6 +535,8 @@ proc edit {} {
   read_db $::env(ECO_START)
   set block [ord::get_db_block]
   set ::dbu [$block getDbUnitsPerMicron]
+
+  # the fix in spare kinds, from scripts/eco_spare_map.py
   source $::env(ECO_FIX)
 
   # timing of the start at the slow corner, on sign-off's extracted wires
@@ -849,6 +845,8 @@ proc final {} {
   close $out
 }
 
+# One session a part. The route part works in a scratch copy where every
+# other start net is held as special wiring, so that only the fix's nets move.
 switch $part {
   edit    { edit }
   route   { route }
