@@ -404,7 +404,8 @@ file                                content
 ``reports/spare_cells.csv``         release 1.2: each spare cell with its level, group, kind,
                                     instance and location
 ``MANIFEST``                        every file above with its size, hash and source, the
-                                    commit of the checkout and the sign-off run of each level
+                                    commit of the checkout, the sign-off run of each level,
+                                    and the mode and corner of each Liberty view
 ==================================  ==========================================================
 
 The project's port constraints count each port budget from the clock's
@@ -434,8 +435,9 @@ that VDD (power) and VSS (ground) stand in the LEF and the Liberty, and that
 every signal pin in the LEF states its antenna areas, zero only on a net that
 meets no cell. A view that is missing, or that the session cannot read without
 a warning, fails the check. ``make handoff`` reads back each level's views at
-the slow, typical and fast corners, each with the netlist without and with
-supply ports, twelve sessions in all, and fails if one fails. It then reads
+the slow, typical and fast corners, in the functional and the shift views
+(section 6.3), each with the netlist without and with supply ports,
+twenty-four sessions in all, and fails if one fails. It then reads
 back the top's abstract with ``scan_en`` taken out, which must fail, and
 fails if it passes. The results stand in ``reports/readback.txt`` of the
 hand-off. The table gives them on the release views.
@@ -454,10 +456,9 @@ tpe_top    LEF, Liberty and routed netlists written from   603          PASS at 
 
 The block's timing views are written from the final layout, the partition's
 own views and sign-off's extracted wires of the top, in the functional mode and
-one corner a session. They model the functional mode alone. No view of the
-shift mode is written, and ``scan_en`` and ``test_mode`` have no timing arcs
-in them. The chip times scan shift from the netlists, parasitics and ``shift``
-SDC views of section 6.
+one corner a session. They model the functional mode alone, in which
+``scan_en`` and ``test_mode`` have no timing arcs. Section 6.3 gives the
+views of the shift mode.
 
 The table compares the worst slack at each group of ports in the block's
 Liberty views with the slack that flat timing of both levels' netlists and
@@ -538,6 +539,158 @@ inputs.
 The reset input ``rst_n`` has recovery checks written as setup arcs on its
 rising edge to each clock, and no removal arcs. The 10 ns bound on ``rst_n``
 is not in the view.
+
+6.3 Shift-mode views
+--------------------
+
+From release 1.4 the hand-off holds timing views of the ``shift`` mode of both
+levels, so that the chip can time scan shift with the block as one Liberty
+cell. Each is written by ``flow/steps/shift_views.tcl`` from the level's final
+database, in a session of its own with one corner loaded, with the level's
+``shift`` constraints and the parasitics of the level's release sign-off run.
+The block's views read the partition's shift views for ``u_part0`` to
+``u_part3``. ``make handoff`` writes them beside the functional views, and the
+manifest names them. The table lists them as written for release 1.4 from the
+layouts of runs eco-2 (``tpe_part``) and eco-3 (``tpe_top``).
+
+=====================================  =============  =========================  ===========
+file                                   library        corner                     bytes
+=====================================  =============  =========================  ===========
+``tpe_part/tpe_part_shift_slow.lib``   tpe_part       slow, 1.08 V, 125 C        1,002,175
+``tpe_part/tpe_part_shift_typ.lib``    tpe_part       typical, 1.20 V, 25 C      1,004,067
+``tpe_part/tpe_part_shift_fast.lib``   tpe_part       fast, 1.32 V, -40 C        994,097
+``tpe_top/tpe_top_shift_slow.lib``     tpe_top        slow, 1.08 V, 125 C        2,021,341
+``tpe_top/tpe_top_shift_typ.lib``      tpe_top        typical, 1.20 V, 25 C      2,033,793
+``tpe_top/tpe_top_shift_fast.lib``     tpe_top        fast, 1.32 V, -40 C        2,040,230
+=====================================  =============  =========================  ===========
+
+Each library is named after its file (``tpe_top_shift_slow`` and so on), and
+its cell keeps the design's name, so the chip links the shift view in place of
+the functional one. The views hold every clock at 40 ns, a setup and a hold arc
+on each ``scan_in`` bit to the clock of its chain (section 8.1), a
+clock-to-output arc on each ``scan_out`` bit from that clock, the forwarded
+``clk_adc`` as a combinational arc from ``clk_smp``, and the other ports as the
+``shift`` constraints time them. ``scan_en`` and ``test_mode`` carry no arc,
+since the mode holds both at 1. The chip must hold them constant in its own
+shift mode (``set_case_analysis 1`` on the block's ``scan_en`` and
+``test_mode`` pins, or on the chip nets that drive them), as section 8.5 has
+the tester do. A shift view is not valid with either pin at 0. The chip times
+shift at the slow corner for setup and at the slow and fast corners for hold,
+as the block was signed off. As in section 6.2, the chip must create each
+``clk_adc`` clock at the block's pin with ``clk_smp`` as its source, and count
+the tester's port budgets of section 8.3 from the block's clock arrival, which
+is given below as the reference registers' arrival.
+
+The partition's functional views were written with the flow's own extraction
+of the partition. Its shift views are written with the parasitics of the
+partition's sign-off run, as the block's views of both modes are, because
+those are the parasitics that sign-off judged and that the chip reads for flat
+timing (section 6). The functional views stay as released.
+
+``make shift-vs-flat`` holds each level's shift views to flat timing in
+``shift`` at the slow and fast corners. The view is timed as one instance in a
+wrapper, and the level flat from its netlists and sign-off's parasitics, the
+block with the partition's netlist and parasitics behind each of its four
+instances. Because a view counts its port timing from the clock edge at the
+block's pin, the flat sessions time each port group twice. The first count
+follows the ``shift`` constraints, from the register nearest the mean clock
+arrival. The second counts the same budgets from the clock's edge at the
+block's pin, as the view does. The check fails where a view and the second
+count differ by more than 0.010 ns, the largest difference of section 6.2
+where view and flat count from the same clock edge (0.009 ns on the forwarded
+clocks), rounded up. It also fails on a ``scan_in`` bit without a setup and
+a hold arc, a ``scan_out`` bit without a clock-to-output arc, a missing view,
+a group timed in one session alone, or a session line that it cannot read.
+``make own-checks`` runs it, and ``make scripts-test`` sees it fail on a view
+with the arcs of one scan input or one scan output removed and on a missing
+view.
+
+The block's ``rst_n`` is listed and not held. In ``shift`` its paths have a
+25 ns bound without clock latency and no hold relation (section 8.3), which no
+Liberty arc carries. The view holds recovery checks on ``rst_n`` as setup arcs
+to each clock, and no removal arc. When the block's views were written, the
+layout tool also noted that the partition's view cannot know that its
+``rst_n`` and ``rst_smp_n`` pins switch together. Every held row stays within
+the tolerance.
+
+The first table gives the worst difference of each level and corner, from
+``make shift-vs-flat TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2`` on the
+layouts of runs eco-2 and eco-3 (run release-1.4). Every scan bit of both
+levels has its arcs, 14 bits of the partition and 72 of the block.
+
+==========  ======  ==========  ==========================  ============================
+level       corner  rows held   worst abs(view - flat), ns  at
+==========  ======  ==========  ==========================  ============================
+tpe_part    slow    26          0.003                       ``evt_out`` setup
+tpe_part    fast    26          0.002                       ``evt_out`` setup
+tpe_top     slow    32          0.007                       ``scan_out`` (clk_smp) setup
+tpe_top     fast    32          0.003                       ``sync_in`` setup
+==========  ======  ==========  ==========================  ============================
+
+The second table gives the block's rows in ns, slack for the port groups and
+the late and early arrival for ``clk_adc``, with flat timing counted from the
+clock's edge at the block's pin. The scan groups are named by the clock of
+their chains.
+
+================  ======  ========  ========  ==========  ========  ========  ==========
+port group        check       view      flat   view-flat      view      flat   view-flat
+                              slow      slow        slow      fast      fast        fast
+================  ======  ========  ========  ==========  ========  ========  ==========
+adc_data          setup     31.219    31.217      +0.002    29.906    29.905      +0.001
+adc_data          hold      -3.068    -3.066      -0.002    -1.399    -1.398      -0.001
+link_in           setup     26.927    26.926      +0.001    28.052    28.051      +0.001
+link_in           hold      -0.310    -0.307      -0.003    -0.197    -0.195      -0.002
+link_out          setup     26.488    26.491      -0.003    27.856    27.857      -0.001
+link_out          hold       1.330     1.328      +0.002     0.530     0.529      +0.001
+sync_in           setup     30.885    30.890      -0.005    29.851    29.854      -0.003
+sync_in           hold      -2.750    -2.753      +0.003    -1.351    -1.354      +0.003
+rst_n             setup      8.766     6.774      +1.992    12.628    11.820      +0.808
+rst_n             hold        none      none                  none      none
+ring_in           setup     25.661    25.657      +0.004    27.648    27.645      +0.003
+ring_in           hold      -0.253    -0.250      -0.003    -0.192    -0.189      -0.003
+ring_out          setup     26.095    26.101      -0.006    27.646    27.649      -0.003
+ring_out          hold       2.199     2.196      +0.003     0.927     0.925      +0.002
+scan_in smp       setup     29.708    29.707      +0.001    29.099    29.098      +0.001
+scan_in smp       hold      -2.753    -2.752      -0.001    -1.276    -1.275      -0.001
+scan_out smp      setup     22.653    22.660      -0.007    26.011    26.014      -0.003
+scan_out smp      hold       4.389     4.390      -0.001     1.860     1.861      -0.001
+scan_in link      setup     28.100    28.099      +0.001    28.411    28.410      +0.001
+scan_in link      hold       0.305     0.306      -0.001     0.186     0.187      -0.001
+scan_out link     setup     26.111    26.114      -0.003    27.527    27.528      -0.001
+scan_out link     hold       2.330     2.330      +0.000     1.084     1.084      +0.000
+scan_in ring      setup     27.965    27.961      +0.004    28.277    28.275      +0.002
+scan_in ring      hold      -1.251    -1.248      -0.003    -0.627    -0.625      -0.002
+scan_out ring     setup     24.296    24.303      -0.007    26.671    26.674      -0.003
+scan_out ring     hold       2.373     2.370      +0.003     0.984     0.982      +0.002
+clk_adc[0]        late       3.605     3.602      +0.003     1.592     1.591      +0.001
+clk_adc[0]        early      3.258     3.259      -0.001     1.439     1.439      +0.000
+clk_adc[1]        late       3.608     3.605      +0.003     1.593     1.592      +0.001
+clk_adc[1]        early      3.261     3.262      -0.001     1.440     1.440      +0.000
+clk_adc[2]        late       3.635     3.631      +0.004     1.608     1.606      +0.002
+clk_adc[2]        early      3.285     3.286      -0.001     1.454     1.453      +0.001
+clk_adc[3]        late       3.626     3.623      +0.003     1.601     1.599      +0.002
+clk_adc[3]        early      3.277     3.278      -0.001     1.447     1.447      +0.000
+================  ======  ========  ========  ==========  ========  ========  ==========
+
+Counted from the pin, hold slack at the inputs is negative, because the budgets
+then start before the block's clock reaches its registers. As the ``shift``
+constraints count them, from the reference register, every held row of both
+levels has positive slack, with the least setup slack 24.026 ns (``ring_in``)
+and hold slack 0.229 ns (``scan_in`` on clk_ring) at the slow corner, and
+26.896 ns and 0.054 ns at the fast corner, for the block. The reference
+registers see the clock at the slow corner at 3.305 to 3.653 ns on
+``clk_smp``, 0.817 to 0.903 ns on ``clk_link`` and 1.476 to 1.632 ns on
+``clk_ring``, and at the fast corner at 1.472 to 1.627 ns, 0.360 to 0.398 ns
+and 0.678 to 0.750 ns (early to late arrival). In the partition they see
+``clk_smp`` at 1.663 to 1.838 ns and ``clk_ring`` at 0.588 to 0.650 ns at the
+slow corner, and at 0.700 to 0.774 ns and 0.249 to 0.275 ns at the fast corner.
+
+The check's own test case, a small partition and top written for it, showed
+where such views lose accuracy. An output port whose driver also drives another
+output port got a view 1.6 ns pessimistic at the slow corner, and a register
+input fed through one gate from two input ports 0.017 ns pessimistic. The
+test case was drawn without both shapes. The block's held rows stay within
+0.007 ns of flat timing.
 
 7 Keep-out
 ==========

@@ -49,6 +49,33 @@ endef
 $(foreach level,$(HANDOFF_ALL_LEVELS),$(foreach mode,func shift,$(eval $(call sdc_rules,$(level),$(call level_of,$(level)),$(mode)))))
 
 # ------------------------------------------------------------------------------
+# Timing views of scan shift, one corner a session, from each level's final
+# database with sign-off's extracted wires of that layout and the level's
+# shift constraints. A top reads the shift views of its partition: those of
+# the folder that PART_VIEWS_OF_<level> names, else the release's. The
+# functional views and their stamps are left as they are.
+# ------------------------------------------------------------------------------
+SHIFT_CORNERS = $(TOP_VIEW_CORNERS)
+shift_views   = $(foreach corner,$(SHIFT_CORNERS),$(BUILD)/$(1)/views_shift/$(call level_of,$(1))_shift_$(corner).lib)
+shift_part_of = $(if $(filter tpe_top,$(call level_of,$(1))),$(or $(PART_VIEWS_OF_$(1)),$(TOP_PART_VIEWS)))
+shift_inputs  = $(BUILD)/$(1)/final.odb $(call top_view_spefs,$(1)) $(if $(call shift_part_of,$(1)),$(call shift_views,$(notdir $(call shift_part_of,$(1)))))
+
+define shift_view_rules
+$(BUILD)/$(1)/stamps/views_shift: $(call shift_inputs,$(1)) FORCE
+	$$(call stamp,$(call shift_inputs,$(1)) $$(FLOW_LIB) $$(CONSTRAINTS_$(call level_of,$(1))) flow/$(call level_of,$(1))/setup.tcl flow/steps/shift_views.tcl,$$(TOOL_VERSIONS))
+
+$(call shift_views,$(1)): $(BUILD)/$(1)/stamps/views_shift
+	$$(call layout_step,$(1),shift_views,_$$(shift_corner),FLOW_CORNER=$$(shift_corner) FLOW_VIEW=$$@ \
+	  FLOW_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$(SPEF_NAME_$$(shift_corner)).spef \
+	  $(if $(call shift_part_of,$(1)),FLOW_PART_SHIFT_VIEWS=$(call shift_part_of,$(1))/views_shift))
+endef
+shift_corner = $(lastword $(subst _, ,$(basename $(@F))))
+$(foreach level,$(HANDOFF_ALL_LEVELS),$(eval $(call shift_view_rules,$(level))))
+
+.PHONY: shift-views
+shift-views: $(foreach level,$(HANDOFF_LEVELS),$(call shift_views,$(level)))
+
+# ------------------------------------------------------------------------------
 # One view: $(1) its name under the hand-off folder, $(2) its source
 # ------------------------------------------------------------------------------
 define view
@@ -64,6 +91,7 @@ define level_views
 $(eval $(call view,$(1)/$(1).gds,$(BUILD)/$(2)/final.gds))
 $(eval $(call view,$(1)/$(1).lef,$(BUILD)/$(2)/$(1).lef))
 $(foreach corner,$(HANDOFF_LIBS),$(eval $(call view,$(1)/$(1)_$(corner).lib,$(BUILD)/$(2)/views/$(1)_$(corner).lib)))
+$(foreach corner,$(HANDOFF_LIBS),$(eval $(call view,$(1)/$(1)_shift_$(corner).lib,$(BUILD)/$(2)/views_shift/$(1)_shift_$(corner).lib)))
 $(eval $(call view,$(1)/$(1).v,$(BUILD)/$(2)/netlists/$(1).v))
 $(eval $(call view,$(1)/$(1)_pg.v,$(BUILD)/$(2)/netlists/$(1)_pg.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view,$(1)/$(1)_$(corner).spef,$(BUILD)/signoff/$(2)/parasitics/$(corner).spef)))
@@ -86,34 +114,38 @@ MASK_CHECK := $(if $(filter tpe_top_eco3,$(TOP_LEVEL)),mask-report)
 $(if $(MASK_CHECK),$(eval $(call view,reports/mask_report.txt,$(ECO3_MASKS))))
 
 # The views read back as the chip reads them: each level's abstract, Liberty
-# at one corner and routed netlist in one timing session, at each corner and
-# with each netlist, then the block's with one pin taken out of the abstract,
-# which must fail
+# at one corner and routed netlist in one timing session, at each corner, in
+# the functional and the shift view and with each netlist, then the block's
+# with one pin taken out of the abstract, which must fail
 # Each entry is DESIGN:FOLDER, the design's name and its layout folder.
 READBACK_PAIRS  = $(foreach level,$(HANDOFF_LEVELS),$(call level_of,$(level)):$(BUILD)/$(level))
 READBACK_TOP    = $(BUILD)/$(TOP_LEVEL)
 READBACK_INPUTS = $(foreach pair,$(READBACK_PAIRS),$(foreach design,$(firstword $(subst :, ,$(pair))),$(foreach folder,$(lastword $(subst :, ,$(pair))), \
                     $(folder)/$(design).lef $(foreach corner,$(HANDOFF_LIBS),$(folder)/views/$(design)_$(corner).lib) \
+                    $(foreach corner,$(HANDOFF_LIBS),$(folder)/views_shift/$(design)_shift_$(corner).lib) \
                     $(folder)/netlists/$(design).v $(folder)/netlists/$(design)_pg.v)))
+READBACK_VIEWS  = $(foreach corner,$(HANDOFF_LIBS),$(corner) shift_$(corner))
 
 $(SCRIPTS_TOP)/readback.txt: scripts/handoff_readback.sh scripts/handoff_readback.tcl $(READBACK_INPUTS)
 	@mkdir -p $(@D)/readback
 	@status=0; for pair in $(READBACK_PAIRS); do level=$${pair%%:*}; folder=$${pair#*:}; \
-	 for corner in $(HANDOFF_LIBS); do for netlist in $$level $${level}_pg; do \
-	   echo "== $$level, $$corner Liberty, netlist $$netlist.v" > $(@D)/readback/$$level.$$corner.$$netlist.head; \
-	   scripts/handoff_readback.sh --report $(@D)/readback/$$level.$$corner.$$netlist.txt $$level $$folder/$$level.lef \
-	     $$folder/views/$${level}_$$corner.lib $$folder/netlists/$$netlist.v || status=1; \
-	   cat $(@D)/readback/$$level.$$corner.$$netlist.head $(@D)/readback/$$level.$$corner.$$netlist.txt > $(@D)/readback/$$level.$$corner.$$netlist.out; \
+	 for view in $(READBACK_VIEWS); do for netlist in $$level $${level}_pg; do \
+	   case $$view in shift_*) lib=$$folder/views_shift/$${level}_$$view.lib; name="$${view#shift_} shift";; \
+	                  *) lib=$$folder/views/$${level}_$$view.lib; name=$$view;; esac; \
+	   echo "== $$level, $$name Liberty, netlist $$netlist.v" > $(@D)/readback/$$level.$$view.$$netlist.head; \
+	   scripts/handoff_readback.sh --report $(@D)/readback/$$level.$$view.$$netlist.txt $$level $$folder/$$level.lef \
+	     $$lib $$folder/netlists/$$netlist.v || status=1; \
+	   cat $(@D)/readback/$$level.$$view.$$netlist.head $(@D)/readback/$$level.$$view.$$netlist.txt > $(@D)/readback/$$level.$$view.$$netlist.out; \
 	 done; done; done; test $$status = 0
 	@awk '/^  PIN scan_en$$/ {skip = 1} !skip {print} /^  END scan_en$$/ {skip = 0}' $(READBACK_TOP)/tpe_top.lef > $(@D)/readback/tpe_top_no_scan_en.lef
 	@! grep -q "PIN scan_en" $(@D)/readback/tpe_top_no_scan_en.lef
 	@if scripts/handoff_readback.sh --report $(@D)/readback/tpe_top_no_scan_en.txt tpe_top $(@D)/readback/tpe_top_no_scan_en.lef \
 	     $(READBACK_TOP)/views/tpe_top_slow.lib $(READBACK_TOP)/netlists/tpe_top.v > /dev/null; then \
 	   echo "readback: FAIL the read-back passed an abstract without scan_en"; exit 1; fi
-	@{ cat $(foreach pair,$(READBACK_PAIRS),$(foreach level,$(firstword $(subst :, ,$(pair))),$(foreach corner,$(HANDOFF_LIBS),$(foreach netlist,$(level) $(level)_pg,$(@D)/readback/$(level).$(corner).$(netlist).out)))); \
+	@{ cat $(foreach pair,$(READBACK_PAIRS),$(foreach level,$(firstword $(subst :, ,$(pair))),$(foreach view,$(READBACK_VIEWS),$(foreach netlist,$(level) $(level)_pg,$(@D)/readback/$(level).$(view).$(netlist).out)))); \
 	   echo "The same read-back of tpe_top with PIN scan_en taken out of the abstract, which must fail:"; \
 	   cat $(@D)/readback/tpe_top_no_scan_en.txt; } > $@
-	@echo "readback: PASS both levels ($(TOP_LEVEL) for the block), three corners, both netlists; the abstract without scan_en failed as it must"
+	@echo "readback: PASS both levels ($(TOP_LEVEL) for the block), three corners, functional and shift views, both netlists; the abstract without scan_en failed as it must"
 
 $(BUILD)/scripts/word_formats.csv: doc/specification.rst scripts/word_formats.py
 	@mkdir -p $(@D)

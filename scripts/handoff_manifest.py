@@ -7,15 +7,18 @@
 Each FILE=SOURCE pair names a view under the hand-off folder and the build
 file that it was copied or written from. The manifest lists each view with
 its size, hash and source, the commit of the checkout, and the whole
-sign-off run of each level whose layout the views come from. It fails when
-a view is missing or empty, when a file in the folder is not listed, when a
-level's sign-off report is missing or not PASS, or when that report judged
-a layout other than the one in the build folder.
+sign-off run of each level whose layout the views come from, and the mode
+and corner of each Liberty view. It fails when a view is missing or empty,
+when a file in the folder is not listed, when a Liberty view's library is
+not the one that its file name gives, when a level's sign-off report is
+missing or not PASS, or when that report judged a layout other than the one
+in the build folder.
 """
 
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -32,6 +35,15 @@ def commit_of(root):
     except (OSError, subprocess.CalledProcessError) as error:
         return None, f"no commit: {error}"
     return head, "clean" if not status else "with uncommitted changes to tracked files"
+
+
+def liberty_library(path):
+    """The library name of a Liberty file, from its first statement."""
+    with open(path, errors="replace") as stream:
+        head = stream.read(4096)
+    head = re.sub(r"/\*.*?\*/", "", head, flags=re.S)
+    found = re.match(r"\s*library\s*\(\s*\"?([\w.]+)\"?\s*\)\s*\{", head)
+    return found.group(1) if found else None
 
 
 def main():
@@ -79,6 +91,7 @@ def main():
 
     # ---- views --------------------------------------------------------------
     rows = []
+    libraries = []
     listed = set()
     for entry in args.views:
         name, _, source = entry.partition("=")
@@ -95,6 +108,14 @@ def main():
             errors.append(f"view {name} is empty")
             continue
         rows.append((name, size, sha256(path), source))
+        if name.endswith(".lib"):
+            stem = os.path.splitext(os.path.basename(name))[0]
+            library = liberty_library(path)
+            if library != stem:
+                errors.append(f"view {name} holds library {library or 'none that can be read'}, not {stem}")
+            else:
+                mode = "shift" if "_shift_" in stem else "func"
+                libraries.append(f"{name:<44} {mode:<6} {stem.rsplit('_', 1)[1]}")
 
     for folder, _, files in os.walk(root):
         for file in files:
@@ -122,9 +143,14 @@ def main():
     lines += ["", f"{'file':<44} {'bytes':>12}  {'sha256':<64}  source"]
     for name, size, digest, source in rows:
         lines.append(f"{name:<44} {size:>12}  {digest}  {source}")
+    if libraries:
+        lines += ["", "Liberty views by mode (func, or shift with scan_en = 1 and test_mode = 1) and corner",
+                  f"{'file':<44} {'mode':<6} corner"] + libraries
     with open(os.path.join(root, "MANIFEST"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"handoff_manifest: PASS {len(rows)} views in {args.dir}, commit {head} ({state})")
+    shift = sum(1 for line in libraries if line.split()[1] == "shift")
+    print(f"handoff_manifest: PASS {len(rows)} views in {args.dir}, {len(libraries)} of them Liberty "
+          f"({shift} of the shift mode), commit {head} ({state})")
     return 0
 
 

@@ -34,7 +34,7 @@ for corner in slow fast; do
   rm -f "$out/liberty_$corner.log" "$out/flat_$corner.log"
   view=$views/tpe_top_$corner.lib
   [ -f "$view" ] || { echo "liberty_vs_flat: FAIL no block view $view"; status=1; continue; }
-  LVF_VIEW=liberty TM_CORNER=$corner LVF_BLOCK_VIEWS=$views LVF_TOP_NETLIST=$top_netlist LVF_OUT=$out \
+  LVF_VIEW=liberty TM_CORNER=$corner LVF_BLOCK_VIEWS=$views LVF_NETLIST=$top_netlist LVF_OUT=$out \
     $timer -no_splash -exit "$here/liberty_vs_flat.tcl" > "$out/liberty_$corner.log" 2>&1 || status=1
 
   top_spef=$(spef_of "$top_spefs" $corner) && part_spef=$(spef_of "$part_spefs" $corner) \

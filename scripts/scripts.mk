@@ -32,9 +32,9 @@ SCRIPTS_PART_VIEWS ?= $(BUILD)/$(PART_LEVEL)/views
 SPARE_LEVELS := tpe_part_eco2 tpe_top_eco2
 SPARE_CHECK  := $(if $(filter $(PART_LEVEL),$(SPARE_LEVELS)),spare-coverage)
 
-.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat edge-clearance pin-table unit-spread ir-composed flat-timing antenna-strict power-sources spare-coverage
+.PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat shift-vs-flat shift-pair edge-clearance pin-table unit-spread ir-composed flat-timing antenna-strict power-sources spare-coverage
 
-own-checks: fp-check scan-flush clock-figures ir-composed flat-timing antenna-strict $(SPARE_CHECK)
+own-checks: fp-check scan-flush clock-figures ir-composed flat-timing shift-vs-flat antenna-strict $(SPARE_CHECK)
 
 # ------------------------------------------------------------------------------
 # Shell: db_$(1) is the latest database of level $(1), stage_$(1) its stage
@@ -132,6 +132,26 @@ liberty-vs-flat: $(BUILD)/$(TOP_LEVEL)/views/$(TOP_DESIGN)_slow.lib $(BUILD)/$(T
 	@$(call write_netlist,$(PART_LEVEL)); $(call write_netlist,$(TOP_LEVEL)); \
 	 LAYOUT="$(SCRIPTS_LAYOUT)" VIEW_TIMER="$(SCRIPTS_LAYOUT)" scripts/liberty_vs_flat.sh $$net_$(TOP_LEVEL) $$net_$(PART_LEVEL) \
 	   $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics $(SIGNOFF_OUT)/$(PART_LEVEL)/parasitics $(BUILD)/$(TOP_LEVEL)/views $(SCRIPTS_TOP)/liberty_vs_flat
+
+# ------------------------------------------------------------------------------
+# Both levels' shift-mode views against flat timing at their ports, slow and
+# fast. The block's views must have been written from the shift views of
+# PART_LEVEL's partition, whose layout the flat timing reads; the rules of
+# the views are in flow/handoff.mk.
+# ------------------------------------------------------------------------------
+SHIFT_COMPARED = $(foreach corner,slow fast,$(BUILD)/$(PART_LEVEL)/views_shift/$(PART_DESIGN)_shift_$(corner).lib \
+                   $(BUILD)/$(TOP_LEVEL)/views_shift/$(TOP_DESIGN)_shift_$(corner).lib)
+
+shift-vs-flat: shift-pair $(SHIFT_COMPARED)
+	@$(call write_netlist,$(PART_LEVEL)); $(call write_netlist,$(TOP_LEVEL)); \
+	 LAYOUT="$(SCRIPTS_LAYOUT)" scripts/shift_vs_flat.sh $$net_$(TOP_LEVEL) $$net_$(PART_LEVEL) $(BUILD)/$(PART_LEVEL)/final.odb \
+	   $(SIGNOFF_OUT)/$(TOP_LEVEL)/parasitics $(SIGNOFF_OUT)/$(PART_LEVEL)/parasitics \
+	   $(BUILD)/$(TOP_LEVEL)/views_shift $(BUILD)/$(PART_LEVEL)/views_shift $(SCRIPTS_TOP)/shift_vs_flat
+
+shift-pair:
+	@test "$(notdir $(call shift_part_of,$(TOP_LEVEL)))" = "$(PART_LEVEL)" || { echo "shift-vs-flat: FAIL the shift views of" \
+	   "$(TOP_LEVEL) read the partition's views from $(or $(call shift_part_of,$(TOP_LEVEL)),no folder), so PART_LEVEL must be" \
+	   "$(or $(notdir $(call shift_part_of,$(TOP_LEVEL))),a partition level), not $(PART_LEVEL)"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Distance from each die edge to the block's nearest shape on each layer, and

@@ -361,6 +361,56 @@ expect_fail "read-back fails on zero areas on a bit in a concatenation" "din[1] 
 expect      "read-back passes a netlist with supply ports"           0 readback_case supplied
 expect_fail "read-back fails on a supply port that is an input"      "VDD is input in the netlist, wanted inout" readback_case suppin
 
+# shift views against flat timing: a small partition and a top with four
+# copies, their shift views written at test time by the layout tool that
+# tools/tools.mk names, as written and with one fault each
+shift_tool=$(awk '$1 == "LAYOUT_TOOL" {print $3}' tools/tools.mk)
+shift_built=0
+shift_views() {
+  local dir=$scratch/shift_views design corner
+  [ $shift_built = 1 ] && return 0
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  CASE_STEP=database CASE_DESIGN=tpe_part CASE_OUT=$dir $shift_tool -no_splash -exit $cases/shift_vs_flat/build.tcl > "$dir/part_odb.log" 2>&1 \
+    || { echo "the case's database was not built"; return 2; }
+  for corner in slow fast; do
+    for design in tpe_part tpe_top; do
+      CASE_STEP=view CASE_DESIGN=$design CASE_CORNER=$corner CASE_OUT=$dir $shift_tool -no_splash -exit $cases/shift_vs_flat/build.tcl \
+        > "$dir/${design}_$corner.log" 2>&1 || { echo "the case's $design view at $corner was not built"; return 2; }
+    done
+  done
+  shift_built=1
+}
+# shift_cut_arcs VIEW PIN: the view without the timing groups of PIN
+shift_cut_arcs() {
+  awk -v pin="pin(\"$2\") {" 'index($0, pin) { inside = 1 }
+    inside && /^      timing\(\) \{$/ { skip = 1 }
+    !skip { print }
+    skip && /^      \}$/ { skip = 0 }
+    inside && /^    \}$/ { inside = 0 }' "$1" > "$1.cut" && mv "$1.cut" "$1"
+  ! awk -v pin="pin(\"$2\") {" 'index($0, pin) { inside = 1 } inside && /timing\(\)/ { found = 1 } inside && /^    \}$/ { inside = 0 } END { exit !found }' "$1" \
+    || { echo "the arcs of $2 are still in $1"; return 2; }
+}
+shift_case() {
+  local dir=$scratch/shift_$1 case=$cases/shift_vs_flat
+  shift_views || return 2
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp $scratch/shift_views/*.lib "$dir/"
+  case $1 in
+    scanin)  shift_cut_arcs "$dir/tpe_part_shift_slow.lib" "scan_in[1]" || return 2 ;;
+    scanout) shift_cut_arcs "$dir/tpe_top_shift_fast.lib" "scan_out[5]" || return 2 ;;
+    noview)  rm "$dir/tpe_top_shift_fast.lib" ;;
+  esac
+  LAYOUT=$shift_tool SHIFT_SDC=$case scripts/shift_vs_flat.sh $case/top.v $case/part.v $scratch/shift_views/part.odb \
+    $case/top $case/part "$dir" "$dir" "$dir/out" || return 1
+  grep -q "^Worst |view - flat| [0-9.]* ns (.*), tolerance 0.010 ns$" "$dir/out/shift_vs_flat.txt" || { echo "no worst difference in the table"; return 1; }
+}
+expect      "shift views pass against flat timing of a small case"        0 shift_case good
+expect_fail "shift views fail on a scan input without its arcs"           "scan port scan_in[1] has no setup arc" shift_case scanin
+expect_fail "shift views fail on a scan output without its arc"           "scan port scan_out[5] has no setup arc" shift_case scanout
+expect_fail "shift views fail without the block's fast view"              "no shift view $scratch/shift_noview/tpe_top_shift_fast.lib" shift_case noview
+
 # word formats: the specification's table, a small table, and one fault each
 words_case() {
   python3 scripts/word_formats.py "$scratch/word_formats_$1.csv" ${2:+--spec $cases/word_formats/$2.rst}
@@ -432,6 +482,7 @@ manifest_case() {
   mkdir -p "$dir/out/lvl" "$dir/build"
   printf 'layout\n' > "$dir/build/final.def"
   printf 'view\n' > "$dir/build/lvl.lef"
+  printf '/* case */\nlibrary (lvl_shift_slow) {\n}\n' > "$dir/build/lvl_shift_slow.lib"
   local verdict=PASS
   [ "$1" = verdict ] && verdict=FAIL
   printf '{"version": "x", "verdict": "%s", "release": false, "inputs": {"%s": "%s"}}\n' \
@@ -439,12 +490,15 @@ manifest_case() {
   case $1 in
     empty)    : > "$dir/build/lvl.lef" ;;
     layout)   printf 'changed\n' > "$dir/build/final.def" ;;
+    library)  sed -i 's/lvl_shift_slow/lvl_slow/' "$dir/build/lvl_shift_slow.lib" ;;
   esac
   cp "$dir/build/lvl.lef" "$dir/out/lvl/lvl.lef"
+  cp "$dir/build/lvl_shift_slow.lib" "$dir/out/lvl/lvl_shift_slow.lib"
   [ "$1" = unlisted ] && printf 'stray\n' > "$dir/out/lvl/stray.txt"
   [ "$1" = missing ] && rm "$dir/out/lvl/lvl.lef"
   python3 scripts/handoff_manifest.py --dir "$dir/out" --report lvl="$dir/report.json" \
-    --layout lvl="$dir/build/final.def" lvl/lvl.lef="$dir/build/lvl.lef"
+    --layout lvl="$dir/build/final.def" lvl/lvl.lef="$dir/build/lvl.lef" lvl/lvl_shift_slow.lib="$dir/build/lvl_shift_slow.lib" || return 1
+  grep -qE '^lvl/lvl_shift_slow.lib +shift +slow$' "$dir/out/MANIFEST" || { echo "the manifest names no shift view"; return 1; }
 }
 expect      "manifest passes on a listed view from a judged layout" 0 manifest_case good
 expect_fail "manifest fails on a missing view"                     "view lvl/lvl.lef missing" manifest_case missing
@@ -452,6 +506,7 @@ expect_fail "manifest fails on an empty view"                      "view lvl/lvl
 expect_fail "manifest fails on a file that is not a listed view"   "lvl/stray.txt in the hand-off folder is not a listed view" manifest_case unlisted
 expect_fail "manifest fails on a sign-off run that is not PASS"    "sign-off verdict FAIL" manifest_case verdict
 expect_fail "manifest fails on a layout other than the judged one" "differs from the file that sign-off judged" manifest_case layout
+expect_fail "manifest fails on a shift view holding another library" "view lvl/lvl_shift_slow.lib holds library lvl_slow, not lvl_shift_slow" manifest_case library
 
 # spare coverage: a small level with three spare groups, drawn at test time,
 # as built and with one fault each
