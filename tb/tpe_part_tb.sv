@@ -57,6 +57,11 @@ module tpe_part_tb;
 
   // shortest reset pulse
   localparam real         RST_NS      = 20.0;
+  localparam real         RING_NS     = 50.0;
+
+  // cycles after a clk_smp release in which no request can yet be 39 cycles old, so that the
+  // partition is idle and its outputs have one value
+  localparam int          FIRST_CYCLES = 32;
 
   logic [11:0]  tmpl [0:TMPL_COUNT*TMPL_LEN-1];   // W=(12,11,0)
   logic [63:0]  stim [0:MAX_STIM-1];
@@ -146,9 +151,28 @@ module tpe_part_tb;
   int          resets_neg;          // smp_resets as the event checks last saw it
   realtime     smp_pause_ns;        // low phase stretched by this much before the next clk_smp edge
   realtime     ring_edge_ns;        // last clk_ring rising edge
-  realtime     wr_taken_ns;         // clk_ring edge that sampled the last write
   realtime     wr_resp_ns;          // clk_ring edge that registered its response
+  realtime     release_edge_ns;     // first clk_smp edge after the last release of rst_smp_n
   logic [EVT_W-1:0] held_data;
+  int          since_release;       // clk_smp edges since the clk_smp reset was last released
+  logic [31:0] tsc_back1;           // tsc one and two cycles back, 0 where the reset cleared it
+  logic [31:0] tsc_back2;
+  bit          shown_valid;         // an event has been presented since power-up
+  logic [EVT_W-1:0] shown_data;     // the last event presented
+  int          watchdog_cycle;
+
+  // closing cases, driven by the bench after the case files' run
+  bit          closing;             // events are counted here, not matched against the case
+  bit          idle_check;          // the partition holds nothing: outputs checked exactly
+  int          closing_sync;        // cycle whose edge samples sync_in high
+  int          closing_events [NCH];
+  bit          closing_seen   [NCH];
+  logic [43:0] closing_last_t [NCH];
+  bit          order_valid;
+  logic [43:0] order_t;
+  logic [CHW-1:0] order_ch;
+  int          base_model [NCH];    // B of a disabled channel at shift 4, U=(18,10,8)
+  int          x_model    [NCH];
 
   // timed controls, in cycle order
   logic [3:0]  tm_kind [MAX_CTL];
@@ -268,14 +292,25 @@ module tpe_part_tb;
     smp_in_reset   = 1;
     held_valid     = 0;
     held_data      = '0;
+    since_release  = 0;
+    tsc_back1      = '0;
+    tsc_back2      = '0;
+    shown_valid    = 0;
+    shown_data     = '0;
     smp_rst_ns     = 0.0;
     smp_resets     = 0;
     resets_pos     = 0;
     resets_neg     = 0;
     smp_pause_ns   = 0.0;
     ring_edge_ns   = 0.0;
-    wr_taken_ns    = 0.0;
     wr_resp_ns     = 0.0;
+    release_edge_ns = 0.0;
+    closing        = 0;
+    idle_check     = 0;
+    closing_sync   = -1;
+    order_valid    = 0;
+    order_t        = '0;
+    order_ch       = '0;
     sp             = 0;
     adc_data       = '0;
     sync_in        = 1'b0;
@@ -285,6 +320,11 @@ module tpe_part_tb;
     test_mode      = 1'b0;
     scan_in        = '0;
     for (int ch = 0; ch < NCH; ch++) begin
+      closing_events[ch] = 0;
+      closing_seen[ch]   = 0;
+      closing_last_t[ch] = '0;
+      base_model[ch]     = 0;
+      x_model[ch]        = 0;
       ped[ch]    = 100;
       pact[ch]   = 0;
       ptrain[ch] = 0;
@@ -364,6 +404,7 @@ module tpe_part_tb;
     end
     $display("run %s: %0d cycles, %0d pulses, %0d expected events, clk_smp %0.3f ns", test, end_cycle,
              pulses_in, events_exp, period_ns);
+    watchdog_cycle = end_cycle + 20000;
     #1.0;
     rst_n     = 1'b0;
     rst_smp_n = 1'b0;
@@ -378,6 +419,33 @@ module tpe_part_tb;
 
     // tsc as the partition holds it after this edge; a reset between two edges counts as well
     smp_in_reset = !rst_smp_n || (smp_resets != resets_pos);
+    if (smp_in_reset) begin
+      tsc_back2 = '0;
+      tsc_back1 = '0;
+    end else begin
+      tsc_back2 = tsc_back1;
+      tsc_back1 = tsc_b;
+    end
+    if (!rst_smp_n) begin
+      since_release = 0;
+    end else if (smp_in_reset) begin
+      since_release = 1;
+    end else if (since_release < 1000000) begin
+      since_release++;
+    end
+    if (since_release == 1) release_edge_ns = $realtime;
+
+    // B and x of each channel as section 5.2 gives them while it is disabled at shift 4
+    for (int ch = 0; ch < NCH; ch++) begin
+      if (smp_in_reset) begin
+        base_model[ch] = 0;
+        x_model[ch]    = 0;
+      end
+      if (rst_smp_n) begin
+        base_model[ch] = base_model[ch] + ((x_model[ch] * 256 - base_model[ch]) >>> 4);
+        x_model[ch]    = int'(adc_data[10*ch +: 10]);
+      end
+    end
     if (smp_in_reset) begin
       tsc_b   = '0;
       armed_b = 0;
@@ -424,6 +492,7 @@ module tpe_part_tb;
       if (sy_at[sy_p] == cyc + 1) sync_in = 1'b1;
       sy_p++;
     end
+    if (closing_sync == cyc + 1) sync_in = 1'b1;
 
     // timed controls of this cycle
     while (tm_p < tm_n && tm_at[tm_p] <= cyc) begin
@@ -481,6 +550,14 @@ module tpe_part_tb;
   // ---------------------------------------------------------------------------
   always @(negedge clk_smp) begin
     if (started) begin
+      // evt_data changes only with a new event, and a reset leaves it as it is
+      if (evt_valid === 1'b1) begin
+        shown_valid = 1;
+        shown_data  = evt_data;
+      end else if (shown_valid && evt_data !== shown_data) begin
+        miss($sformatf("evt_data %016h while evt_valid is 0, after the event ch %0d T %011h", evt_data,
+                       shown_data[58 +: CHW], shown_data[57:14]));
+      end
       if (smp_resets != resets_neg) held_valid = 0;
       resets_neg = smp_resets;
       if (rst_smp_n !== 1'b1) begin
@@ -489,6 +566,15 @@ module tpe_part_tb;
         held_valid = 0;
       end else begin
         if (evt_valid !== 1'b0 && evt_valid !== 1'b1) miss("evt_valid unknown");
+        // idle: the first cycles after a release, and closing cases without traffic
+        if (idle_check || (since_release >= 1 && since_release <= FIRST_CYCLES)) begin
+          if (evt_valid !== 1'b0) miss($sformatf("evt_valid high in an idle partition, %0d cycles after the release",
+                                                 since_release));
+          if (evt_horizon !== idle_horizon()) begin
+            miss($sformatf("evt_horizon %011h of an idle partition %0d cycles after the release, expected %011h",
+                           evt_horizon, since_release, idle_horizon()));
+          end
+        end
         // while valid is 1 and ready is 0, valid stays 1 and the data do not change
         if (held_valid && (evt_valid !== 1'b1 || evt_data !== held_data)) begin
           miss($sformatf("event ch %0d T %011h withdrawn or changed while evt_ready was low",
@@ -501,7 +587,13 @@ module tpe_part_tb;
         end else begin
           check_horizon();
         end
-        if (evt_valid === 1'b1 && evt_ready === 1'b1) take_event();
+        if (evt_valid === 1'b1 && evt_ready === 1'b1) begin
+          if (closing) begin
+            take_closing_event();
+          end else begin
+            take_event();
+          end
+        end
         while (ih_p < ih_n && ih_at[ih_p] <= cyc) begin
           if (ih_at[ih_p] == cyc) check_idle_horizon();
           ih_p++;
@@ -509,6 +601,11 @@ module tpe_part_tb;
       end
     end
   end
+
+  // horizon of a partition that holds nothing: H formed from tsc two cycles back
+  function automatic logic [43:0] idle_horizon();
+    return {tsc_back2 - 32'(HOR_LAG), 12'd0};
+  endfunction
 
   // evt_horizon never ahead of H(t) with A(t) = LAT_REL, never decreasing between presets
   task automatic check_horizon();
@@ -619,6 +716,13 @@ module tpe_part_tb;
   int ring_edges_up = 0;
   always @(posedge clk_ring) begin
     ring_edge_ns = $realtime;
+  end
+
+  // the node sends idle words in reset and up to its release
+  always @(negedge clk_ring) begin
+    if ((rst_n !== 1'b1 || ring_edges_up <= 2) && ring_out !== '0) begin
+      miss($sformatf("ring_out %013h with the node in reset", ring_out));
+    end
   end
 
   always @(posedge clk_ring or negedge rst_n) begin
@@ -739,7 +843,6 @@ module tpe_part_tb;
     end else begin
       ring_present(word);
     end
-    if (kind == K_WRITE) wr_taken_ns = ring_edge_ns;
     if (kind == K_WRITE_NORESP) return;
 
     // the word was sampled at the edge before ring_in returned to idle: that is edge 0
@@ -796,18 +899,25 @@ module tpe_part_tb;
         end
       end
       K_READ_AFTER: begin
-        // after a write and a rst_smp_n pulse: data if the write was done before the reset, mask if
-        // after it. A write answered before the reset fell was done before it and is not done again;
-        // one that the node took after the reset fell waits for the release.
-        if (smp_rst_ns > wr_resp_ns) begin
+        if (trace) begin
+          $display("ring cycle %0d: read %04h = %08h, reset at %0.1f ns, first edge after it %0.1f ns, response %0.1f ns",
+                   cyc, addr, ring_out[31:0], smp_rst_ns, release_edge_ns, wr_resp_ns);
+        end
+        // After a write and a rst_smp_n pulse: data if the write was done only before the reset, mask
+        // if it was done after it. The node drops its request level at the edge that registers the
+        // response. If the first clk_smp edge after the release comes later, the level is low and the
+        // write is not done again. If it comes earlier, the synchroniser takes the level, which the
+        // reset cleared on the clk_smp side together with any acknowledge, and the write is done after
+        // the release. Within 1 ns of the response edge either is taken.
+        if (release_edge_ns > wr_resp_ns + 1.0) begin
           if (ring_out[31:0] !== data) begin
-            miss($sformatf("read %04h = %08h after a reset that followed the write's response, expected %08h",
+            miss($sformatf("read %04h = %08h after a release that followed the write's response, expected %08h",
                            addr, ring_out[31:0], data));
           end
-        end else if (smp_rst_ns < wr_taken_ns) begin
+        end else if (release_edge_ns < wr_resp_ns - 1.0) begin
           if (ring_out[31:0] !== mask) begin
-            miss($sformatf("read %04h = %08h after a write sent during a reset, expected %08h", addr,
-                           ring_out[31:0], mask));
+            miss($sformatf("read %04h = %08h after a release that came before the write's response, expected %08h",
+                           addr, ring_out[31:0], mask));
           end
         end else if (ring_out[31:0] !== data && ring_out[31:0] !== mask) begin
           miss($sformatf("read %04h = %08h, expected %08h or %08h", addr, ring_out[31:0], data, mask));
@@ -842,6 +952,362 @@ module tpe_part_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // closing cases
+  // ---------------------------------------------------------------------------
+  // Five runs go on after their case files with cases that the bench drives and checks itself,
+  // from the specification's rules rather than the model. Their events are checked for order,
+  // repeats and the horizon, and counted per channel against the counters.
+
+  task automatic take_closing_event();
+    logic [CHW-1:0] ch;
+    logic [43:0]    t;
+    if ($isunknown(evt_data)) begin
+      miss("evt_data unknown on a handshake");
+      return;
+    end
+    ch = evt_data[58 +: CHW];
+    t  = evt_data[57:14];
+    events_out++;
+    if (trace) $display("event cycle %0d tsc %08h: ch %0d T %011h E %0d", cyc, tsc_b, ch, t, evt_data[13:0]);
+    if (hvalid && !t_le(hmax, t)) miss($sformatf("event ch %0d T %011h below an earlier evt_horizon %011h", ch, t, hmax));
+    if (order_valid && !(t_before(order_t, t) || (t == order_t && ch > order_ch))) begin
+      miss($sformatf("event ch %0d T %011h after ch %0d T %011h", ch, t, order_ch, order_t));
+    end
+    // one channel's pulses are at least 128 samples apart
+    if (closing_seen[ch] && !t_before(closing_last_t[ch] + 44'(64 << 12), t)) begin
+      miss($sformatf("event ch %0d T %011h again or too soon after T %011h", ch, t, closing_last_t[ch]));
+    end
+    order_valid        = 1;
+    order_t            = t;
+    order_ch           = ch;
+    closing_seen[ch]   = 1;
+    closing_last_t[ch] = t;
+    closing_events[ch]++;
+  endtask
+
+  task automatic closing_wait(input int cycles);
+    repeat (cycles) @(posedge clk_smp);
+  endtask
+
+  // one access from the idle ring; a long clk_smp reset may hold it
+  task automatic closing_access(input bit write, input logic [12:0] addr, input logic [31:0] data,
+                                output logic [31:0] value);
+    logic [RING_W-1:0] word;
+    int                edges;
+    word  = {write ? RING_WRITE : RING_READ, 3'd0, addr, write ? data : 32'd0};
+    value = '0;
+    ring_present(word);
+    edges = 0;
+    forever begin
+      @(negedge clk_ring);
+      if (ring_out[49:48] === RING_RESP) break;
+      if (ring_out !== '0) miss($sformatf("ring word %013h while waiting for the response to %04h", ring_out, addr));
+      edges++;
+      if (edges > 200) begin
+        miss($sformatf("no ring response to %04h", addr));
+        return;
+      end
+    end
+    ring_acc++;
+    if (ring_out[47:32] !== {3'd0, addr}) miss($sformatf("ring response %013h to address %04h", ring_out, addr));
+    value = ring_out[31:0];
+    if (write && value !== data) miss($sformatf("write response %08h to %04h, wrote %08h", value, addr, data));
+    if (write && addr == 13'h101) preset_b = data;
+    if (write && addr == 13'h102) armed_b = data[0];
+  endtask
+
+  task automatic closing_write(input logic [12:0] addr, input logic [31:0] data);
+    logic [31:0] value;
+    closing_access(1, addr, data, value);
+  endtask
+
+  task automatic closing_read(input logic [12:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    closing_access(0, addr, 32'd0, value);
+    if (value !== expected) miss($sformatf("read %04h = %08h, expected %08h: %s", addr, value, expected, what));
+  endtask
+
+  task automatic closing_read_range(input logic [12:0] addr, input logic [31:0] low, input logic [31:0] high,
+                                    input string what);
+    logic [31:0] value;
+    closing_access(0, addr, 32'd0, value);
+    if ((value - low) > (high - low)) begin
+      miss($sformatf("read %04h = %08h, expected %08h to %08h: %s", addr, value, low, high, what));
+    end
+  endtask
+
+  // a 20 ns rst_smp_n pulse, the clock running or held still, and the first cycles after it
+  task automatic closing_reset(input bit still);
+    @(posedge clk_smp);
+    #(drive_ns);
+    smp_reset(still ? 0 : 3, 0, still);
+    closing_wait(FIRST_CYCLES + 4);
+  endtask
+
+  // the energies of the closing pulses saturate the walk bin at 255
+  task automatic enable_channels();
+    for (int ch = 0; ch < NCH; ch++) closing_write(13'h1000 + 13'(ch * 256 + 255), 32'd0);
+    for (int ch = 0; ch < NCH; ch++) closing_write(13'(ch * 8), 32'h41);
+  endtask
+
+  task automatic set_pedestal(input int value);
+    for (int ch = 0; ch < NCH; ch++) begin
+      ped[ch]  = value;
+      pact[ch] = 0;
+    end
+  endtask
+
+  // Long rst_smp_n with the samples high, then flat and low: x must leave the reset at 0, so
+  // that B of every channel climbs from 0 to the value that section 5.2 gives. A TSC read that
+  // waits through the reset passes both synchroniser stages and the capture after the release,
+  // and is done in cycle 3, where tsc = 3.
+  task automatic closing_resets();
+    logic [31:0] value;
+    bit          answered;
+    int          settled [NCH];
+    set_pedestal(700);
+    closing_wait(4);
+    #(drive_ns);
+    rst_smp_n  = 1'b0;
+    smp_rst_ns = $realtime;
+    smp_resets++;
+    answered = 0;
+    fork
+      begin
+        closing_access(0, 13'h103, 32'd0, value);
+        answered = 1;
+      end
+    join_none
+    closing_wait(60);
+    #(drive_ns / 2.0);
+    set_pedestal(20);
+    #(drive_ns / 2.0);
+    rst_smp_n = 1'b1;
+    wait (answered);
+    if (value !== 32'd3) miss($sformatf("TSC read through a clk_smp reset = %08h, expected 00000003", value));
+    closing_wait(400);
+    for (int ch = 0; ch < NCH; ch++) begin
+      settled[ch] = base_model[ch];
+      closing_read(13'(ch * 8 + 6), 32'(settled[ch]), $sformatf("CH_BASE of ch %0d after a reset with x high", ch));
+      if (base_model[ch] != settled[ch]) miss($sformatf("bench: B of ch %0d not settled", ch));
+    end
+
+    // The clk_smp reset with the clock held still, while requests older than LAT_REL are held and
+    // no event has yet reached sq: the first outputs after it show every lost reset there.
+    enable_channels();
+    @(posedge clk_smp);
+    for (int ch = 0; ch < NCH; ch++) begin
+      pstart[ch] = cyc + 4 + ch;
+      ptmpl[ch]  = 0;
+      pamp[ch]   = 600;
+      ptrain[ch] = 0;
+      pact[ch]   = 1;
+    end
+    closing_wait(4 + 46);
+    closing_reset(1);
+    set_pedestal(20);
+  endtask
+
+  // Presets that set and clear every bit of tsc, in an idle partition whose horizon follows them.
+  task automatic closing_presets();
+    logic [31:0] values [4] = '{32'hAAAA_AAAA, 32'h5555_5555, 32'hFFFF_FFF0, 32'h0000_000F};
+    closing_reset(0);
+    idle_check = 1;
+    foreach (values[i]) begin
+      closing_write(13'h101, values[i]);
+      closing_write(13'h102, 32'd1);
+      closing_sync = cyc + 4;
+      closing_wait(8);
+      closing_read_range(13'h103, values[i] + 32'd4, values[i] + 32'd400, "TSC after a preset");
+      closing_read(13'h102, 32'd0, "TSC_ARM after its preset");
+      closing_wait(20);
+    end
+    idle_check = 0;
+  endtask
+
+  // every value of every clamped field, in every channel
+  task automatic closing_clamps();
+    int shift;
+    int delay;
+    int length;
+    logic [7:0] fraction;
+    closing_reset(0);
+    for (int ch = 0; ch < NCH; ch++) begin
+      for (int v = 0; v < 16; v++) begin
+        shift = (v < 1) ? 1 : ((v > 8) ? 8 : v);
+        closing_write(13'(ch * 8), 32'(v << 4));
+        closing_read(13'(ch * 8), 32'(shift << 4), $sformatf("CH_CTRL of ch %0d written shift %0d", ch, v));
+      end
+      for (int v = 0; v < 16; v++) begin
+        delay    = (v < 1) ? 1 : ((v > 14) ? 14 : v);
+        fraction = 8'(v * 37 + ch);
+        closing_write(13'(ch * 8 + 2), {20'd0, 4'(v), fraction});
+        closing_read(13'(ch * 8 + 2), {20'd0, 4'(delay), fraction}, $sformatf("CH_CFD of ch %0d written D %0d", ch, v));
+      end
+      for (int v = 0; v < 64; v++) begin
+        length = (v < 1) ? 1 : ((v > 32) ? 32 : v);
+        closing_write(13'(ch * 8 + 3), {18'd0, 6'(v), 5'd0, 3'(v)});
+        closing_read(13'(ch * 8 + 3), {18'd0, 6'(length), 5'd0, 3'(v)}, $sformatf("CH_WIN of ch %0d written L %0d", ch, v));
+      end
+    end
+  endtask
+
+  // Every channel enabled while its signal stands above threshold: armed because it was disabled
+  // in the cycle before, it triggers on its first enabled sample, and the flat top times out.
+  task automatic closing_enable_above();
+    closing_reset(0);
+    for (int ch = 0; ch < NCH; ch++) closing_write(13'(ch * 8), 32'h80);
+    closing_wait(200);
+    set_pedestal(600);
+    closing_wait(20);
+    for (int ch = 0; ch < NCH; ch++) closing_write(13'(ch * 8), 32'h81);
+    closing_wait(100);
+    set_pedestal(20);
+    closing_wait(100);
+    for (int ch = 0; ch < NCH; ch++) begin
+      closing_read_range(13'(ch * 8 + 5), 32'd1, 32'hFFFF, $sformatf("CH_TMO of ch %0d enabled above threshold", ch));
+      closing_read(13'(ch * 8 + 4), 32'd0, $sformatf("CH_LOST of ch %0d enabled above threshold", ch));
+    end
+  endtask
+
+  // evt_ready as the case drives it, after the bench's drive point
+  task automatic closing_ready(input bit value);
+    @(posedge clk_smp);
+    #(drive_ns);
+    evt_ready = value;
+  endtask
+
+  task automatic start_pulse(input int ch, input int at);
+    pstart[ch] = at;
+    ptmpl[ch]  = 0;
+    pamp[ch]   = 600;
+    ptrain[ch] = 0;
+    pact[ch]   = 1;
+  endtask
+
+  // Every trigger gives one event, one timeout or one lost count, and every rising edge while
+  // busy a lost count: per channel, the events since `events0` and both counters (read and
+  // cleared here) account for exactly `pulses` rising edges of an enabled channel.
+  task automatic account(input int events0 [NCH], input int pulses [NCH], input string what);
+    logic [31:0] lost;
+    logic [31:0] timeouts;
+    for (int ch = 0; ch < NCH; ch++) begin
+      closing_access(0, 13'(ch * 8 + 4), 32'd0, lost);
+      closing_access(0, 13'(ch * 8 + 5), 32'd0, timeouts);
+      if (closing_events[ch] - events0[ch] + int'(lost) + int'(timeouts) != pulses[ch]) begin
+        miss($sformatf("%s: ch %0d gave %0d events, %0d lost and %0d timeouts for %0d pulses", what, ch,
+                       closing_events[ch] - events0[ch], lost, timeouts, pulses[ch]));
+      end
+      closing_write(13'(ch * 8 + 4), 32'd0);
+      closing_write(13'(ch * 8 + 5), 32'd0);
+    end
+  endtask
+
+  // Behind a long stall the sorting queue is full and two channels of one group wait with
+  // requests two samples apart; one transfer makes room for one grant, which the older takes, and
+  // the younger is discarded at AGE_MAX. Both are disabled while they wait and pulse again: a
+  // rising edge of a disabled channel is not counted. Each pair runs with either channel older and
+  // at two phases of the ages, four samples apart.
+  task automatic closing_contention();
+    int events0 [NCH];
+    int pulses  [NCH];
+    int start;
+    int older;
+    int younger;
+    int first;
+    int second;
+    closing_reset(0);
+    closing_wait(300);
+    enable_channels();
+    for (int k = 0; k < 8; k++) begin
+      first   = (k < 4) ? 0 : 1;
+      second  = (k < 4) ? 3 : 2;
+      older   = (k % 2 == 0) ? first : second;
+      younger = (k % 2 == 0) ? second : first;
+      for (int ch = 0; ch < NCH; ch++) begin
+        events0[ch] = closing_events[ch];
+        pulses[ch]  = (ch == first || ch == second) ? 1 : 3;
+      end
+      closing_ready(0);
+      start = cyc;
+      for (int r = 0; r < 3; r++) begin
+        for (int ch = 0; ch < NCH; ch++) begin
+          if (ch != first && ch != second) start_pulse(ch, cyc + 4 + ch);
+        end
+        closing_wait(128);
+      end
+      wait (cyc >= start + 400);
+      start_pulse(older, cyc + 4);
+      start_pulse(younger, cyc + 6);
+      start = cyc + 4;
+      closing_wait(70);
+      closing_write(13'(older * 8), 32'h40);
+      closing_write(13'(younger * 8), 32'h40);
+      start_pulse(older, cyc + 4);
+      start_pulse(younger, cyc + 4);
+      wait (cyc >= start + 905 + 4 * ((k / 2) % 2));
+      closing_ready(1);
+      closing_ready(0);
+      wait (cyc >= start + 2 + 980);
+      closing_ready(1);
+      closing_wait(400);
+      if (closing_events[older] - events0[older] != 1 || closing_events[younger] - events0[younger] != 0) begin
+        miss($sformatf("one grant for ch %0d and ch %0d, two samples younger: %0d and %0d events", older,
+                       younger, closing_events[older] - events0[older], closing_events[younger] - events0[younger]));
+      end
+      account(events0, pulses, $sformatf("contention case %0d", k));
+      closing_write(13'(older * 8), 32'h41);
+      closing_write(13'(younger * 8), 32'h41);
+    end
+
+    // Full rate behind stalls, each followed by evt_ready high for one cycle in every 12 to 15:
+    // the queue holds about ten events and takes a new one in the cycle in which it releases one.
+    for (int ch = 0; ch < NCH; ch++) begin
+      events0[ch] = closing_events[ch];
+      pulses[ch]  = 0;
+    end
+    start = cyc;
+    for (int r = 0; r < 24; r++) begin
+      for (int ch = 0; ch < NCH; ch++) begin
+        start_pulse(ch, start + r * 128 + 4 + 16 * ch);
+        pulses[ch]++;
+      end
+      for (int i = 0; i < 128; i++) begin
+        @(posedge clk_smp);
+        #(drive_ns);
+        evt_ready = (r % 6 >= 4) && ((cyc - start) % (12 + (r / 6)) == 0);
+      end
+    end
+    closing_ready(1);
+    closing_wait(1200);
+    account(events0, pulses, "stall with one transfer in every 12 to 15 cycles");
+  endtask
+
+  task automatic run_closing();
+    if (test != "reset_smp" && test != "wrap" && test != "registers" && test != "baseline"
+        && test != "backpressure") return;
+    closing        = 1;
+    hvalid         = 0;
+    watchdog_cycle = cyc + 200000;
+    set_pedestal(100);
+    case (test)
+      "reset_smp": closing_resets();
+      "wrap":      closing_presets();
+      "registers": closing_clamps();
+      "baseline":  closing_enable_above();
+      "backpressure": closing_contention();
+      default: ;
+    endcase
+    closing_wait(50);
+    if (test != "backpressure") begin
+      for (int ch = 0; ch < NCH; ch++) begin
+        if (closing_events[ch] != 0) miss($sformatf("%0d events of ch %0d in the closing cases", closing_events[ch], ch));
+      end
+    end
+    $display("run %s: closing cases done at cycle %0d", test, cyc);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // end of run and watchdog
   // ---------------------------------------------------------------------------
   initial begin
@@ -853,6 +1319,7 @@ module tpe_part_tb;
       miss($sformatf("%0d expected events never came, first ch %0d T %011h", events_exp - ep,
                      expv[ep][61:58], expv[ep][57:14]));
     end
+    run_closing();
     if (adc_edges < smp_edges - 16 || adc_edges > smp_edges) begin
       miss($sformatf("clk_adc gave %0d edges against %0d of clk_smp", adc_edges, smp_edges));
     end
@@ -876,7 +1343,7 @@ module tpe_part_tb;
 
   initial begin
     wait (started);
-    wait (cyc >= end_cycle + 20000);
+    wait (cyc >= watchdog_cycle);
     $display("BENCH FAIL: watchdog at cycle %0d (ring %s, %0d of %0d events)", cyc, ring_done ? "done" : "busy",
              ep, events_exp);
     $error("run %s stopped by the watchdog", test);
