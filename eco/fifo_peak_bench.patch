@@ -8,7 +8,7 @@
    // partition registers
    localparam int     A_PART_CTRL  = 'h100;
    localparam int     A_PTSC_PRE   = 'h101;
-@@ -2130,7 +2131,11 @@
+@@ -2267,7 +2268,11 @@
      expect_top(A_STATUS, 32'h0, "STATUS reset");
      top_wr(A_STATUS, 32'hFFFF_FFFF);
      expect_top(A_STATUS, 32'h0, "STATUS after a write");
@@ -21,7 +21,7 @@
      top_wr('h1FFF, 32'hFFFF_FFFF);
      expect_top('h1FFF, 32'h0, "unused top address after a write");
  
-@@ -2406,6 +2411,242 @@
+@@ -2673,6 +2678,242 @@
    endtask
  
    // ===========================================================================
@@ -264,7 +264,7 @@
    // Main
    // ===========================================================================
    initial begin : watchdog
-@@ -2506,6 +2747,7 @@
+@@ -2782,6 +3023,7 @@
        "racc":       run_racc();
        "resets":     run_resets();
        "ring":       run_ring();

@@ -1,6 +1,6 @@
 --- a/tb/tpe_top_tb.sv
 +++ b/tb/tpe_top_tb.sv
-@@ -373,6 +373,32 @@
+@@ -374,6 +374,32 @@
      return (acc + (longint'(1) << (k + g - 1))) >>> (k + g);
    endfunction
  
@@ -33,7 +33,7 @@
    function automatic void racc_reset();
      rk = 0;
      rg = 0;
-@@ -387,7 +413,8 @@
+@@ -388,7 +414,8 @@
    // one residual as the loop takes it; returns 1 when the skew steps. A residual for a
    // channel above the block is dropped and counted like one taken with the enable at 0.
    function automatic bit racc_take(logic [31:0] word, longint at);
@@ -43,7 +43,7 @@
      ch = int'(word[21:16]);
      res_taken++;
      if (!ren || ch >= n_top) begin
-@@ -398,7 +425,12 @@
+@@ -399,7 +426,12 @@
      racc_cnt[ch]++;
      if (racc_acc[ch] >= 64'sd8388608 || racc_acc[ch] < -64'sd8388608) fail("accumulator out of its word");
      if (racc_cnt[ch] < (1 << rk)) return 1'b0;
@@ -57,7 +57,7 @@
      racc_acc[ch] = 0;
      racc_cnt[ch] = 0;
      return 1'b1;
-@@ -950,6 +982,34 @@
+@@ -995,6 +1027,34 @@
      if (d != want) fail($sformatf("%s of partition %0d: read %08h, expected %08h", what, p, d, want));
    endtask
  
@@ -92,7 +92,7 @@
    // register writes that the mirrors follow
    task automatic walk_wr(int ch, int b, logic [15:0] raw);
      part_wr(ch / NCH, A_WALK + (ch % NCH) * 256 + b, {16'd0, raw});
-@@ -1119,6 +1179,9 @@
+@@ -1180,6 +1240,9 @@
      end
      mirrors_reset();
      racc_reset();
@@ -102,7 +102,7 @@
      have_last = 1'b0;
      link_max_off = -1;
    endfunction
-@@ -1393,7 +1456,7 @@
+@@ -1455,7 +1518,7 @@
      while (resq.size() > 0) @(posedge clk_link);
      smp_cycles(RES_LAT);
      expect_top(5, skew_word(5), "SKEW[5] after the residuals");
@@ -111,7 +111,7 @@
  
      // DR-19: every block channel p * NCH + c reached the link under its own number, which
      // check_event matched against that channel's pulses
-@@ -1506,7 +1569,7 @@
+@@ -1623,7 +1686,7 @@
      info($sformatf("link stalled for %0d cycles from clk_link cycle %0d", stall_short, stall_from));
      // STATUS is sampled about 20 clk_link cycles after the access starts
      while (lcyc < stall_to - 40) @(posedge clk_link);
@@ -120,7 +120,7 @@
      fill = int'(st[8:0]);
      if (fill != FIFO_DEPTH) fail($sformatf("FIFO fill %0d at the end of the first stall, expected %0d", fill, FIFO_DEPTH));
      while (lcyc < stall_to) @(posedge clk_link);
-@@ -1524,7 +1587,7 @@
+@@ -1641,7 +1704,7 @@
      info($sformatf("link stalled for %0d cycles from clk_link cycle %0d", stall_long, stall_from));
      // the FIFO fills late in the stall and never holds more than 256
      while (lcyc < stall_to - 80) @(posedge clk_link);
@@ -129,7 +129,7 @@
      fill = int'(st[8:0]);
      if (fill != FIFO_DEPTH) fail($sformatf("FIFO fill %0d late in the stall, expected %0d", fill, FIFO_DEPTH));
      while (lcyc < stall_to) @(posedge clk_link);
-@@ -1565,7 +1628,7 @@
+@@ -1682,7 +1745,7 @@
      lat_from = 64'h7FFF_FFFF_FFFF_FFFF;
      traffic(one, s, e_plan + 1200, 128, 1'b1, -1);
      until_cyc(e_plan - 1000);
@@ -138,7 +138,7 @@
      if (int'(st[8:0]) != FIFO_DEPTH)
        fail($sformatf("FIFO fill %0d before the preset of partition 3, expected %0d", st[8:0], FIFO_DEPTH));
      pre_value = 32'(tsc_at(e_plan + 1 + SYNC_LAT) - PRE_BACK);
-@@ -1807,7 +1870,7 @@
+@@ -1925,7 +1988,7 @@
        ix += 8 + nres;
      end
      drain_call(400, "residual batches");
@@ -147,7 +147,7 @@
  
      // DR-20: residuals for channels 4 x NCH to 63 amid valid ones for the channels they would
      // fold onto: the dropped count rises by exactly those, and every skew is the model's
-@@ -1819,7 +1882,7 @@
+@@ -1937,7 +2000,7 @@
        ctrl = rmem[ix];
        nres = int'(rmem[ix + 1]);
        racc_ctrl_wr(int'(ctrl[3:0]), int'(ctrl[5:4]), ctrl[8]);
@@ -156,7 +156,7 @@
        res_dropped = 0;
        for (int ch = 0; ch < n_top; ch++)
          if (skew_now(ch) != walk_val(rmem[ix + 2 + ch][15:0])) skew_wr(ch, rmem[ix + 2 + ch][15:0]);
-@@ -1835,19 +1898,19 @@
+@@ -1953,19 +2016,19 @@
        end
        ix += n_top;
        if (res_dropped != int'(rmem[ix])) fail("bench: dropped count of the mirror disagrees with the model");
@@ -181,7 +181,7 @@
      expect_top(5, skew_word(5), "SKEW[5] after dropped residuals");
  
      // closed loop at the settling delay: K = 0, G = 1, one residual late (R = 1)
-@@ -1966,7 +2029,7 @@
+@@ -2095,7 +2158,7 @@
          s = cyc + 20;
          traffic(m, s, s + 300, 128, 1'b0, -1);
          until_cyc(s + 500);
@@ -190,7 +190,7 @@
          held = int'(d[8:0]);
          if (held == 0) fail("no event reached the FIFO while the clk_link domain was in reset");
          link_in_reset = 1'b0;
-@@ -1977,9 +2040,9 @@
+@@ -2108,9 +2171,9 @@
        while (resq.size() > 0) @(posedge clk_link);
        smp_cycles(RES_LAT);
        expect_top(9, 32'h0, "SKEW[9] after a residual with the accumulator off");
@@ -202,7 +202,7 @@
        racc_reset();
        racc_ctrl_wr(1, 0, 1'b1);
        lat_check = 1'b1;
-@@ -2128,9 +2191,9 @@
+@@ -2265,9 +2328,9 @@
      top_wr(A_SYNC_ARM, 32'hFFFF_FFFE);
      expect_top(A_SYNC_ARM, 32'h2, "SYNC_ARM");
      top_wr(A_SYNC_ARM, 32'h0);
@@ -215,7 +215,7 @@
      // FIFO_PEAK: no event has reached the FIFO in this run, so every fill since the reset is 0
      expect_top(A_FIFO_PEAK, 32'h0, "FIFO_PEAK with the block empty");
      top_wr(A_FIFO_PEAK, 32'hFFFF_FFFF);
-@@ -2432,8 +2495,7 @@
+@@ -2699,8 +2762,7 @@
  
    task automatic fill_rd(output int fill, output logic [15:0] dropped);
      logic [31:0] d;
@@ -225,7 +225,7 @@
      fill = int'(d[8:0]);
      dropped = d[31:16];
      if (fill > FIFO_DEPTH) fail($sformatf("STATUS fill %0d above the FIFO's %0d entries", fill, FIFO_DEPTH));
-@@ -2539,7 +2601,7 @@
+@@ -2806,7 +2868,7 @@
      fill_rd(fill, dropped);
      if (fill != held) fail($sformatf("STATUS fill %0d, held at %0d with the link stalled", fill, held));
      if (dropped != 16'(res_dropped)) fail($sformatf("STATUS dropped count %0d after a FIFO_PEAK write", dropped));
@@ -234,7 +234,7 @@
      res_dropped = 0;
      expect_peak(held, "after a write to STATUS");
      fill_rd(fill, dropped);
-@@ -2647,6 +2709,173 @@
+@@ -2914,6 +2976,173 @@
    endtask
  
    // ===========================================================================
@@ -408,8 +408,8 @@
    // Main
    // ===========================================================================
    initial begin : watchdog
-@@ -2701,6 +2930,10 @@
-     step_to = 0;
+@@ -2975,6 +3204,10 @@
+     evt_last = '0;
      res_on = 1'b0;
      res_steps = 0;
 +    sat_steps = 0;
@@ -419,7 +419,7 @@
      loss_mode = 1'b0;
      lat_check = 1'b0;
      lat_from = 0;
-@@ -2748,13 +2981,14 @@
+@@ -3024,13 +3257,14 @@
        "resets":     run_resets();
        "ring":       run_ring();
        "fifo_peak":  run_fifo_peak();

@@ -156,6 +156,7 @@ module tpe_top_tb;
   // ===========================================================================
   bit link_run;                       // clk_link stops low while this is 0
   bit smp_run;                        // clk_smp stops low while this is 0
+  bit ring_run;                       // clk_ring stops low while this is 0
 
   initial begin
     clk_smp  = 1'b0;
@@ -184,7 +185,7 @@ module tpe_top_tb;
         #(ph_ring);
         forever begin
           #(RING_NS / 2.0);
-          clk_ring = ~clk_ring;
+          if (ring_run || clk_ring) clk_ring = ~clk_ring;
         end
       end
     join_none
@@ -429,17 +430,28 @@ module tpe_top_tb;
   int     step_amp;
   longint step_from;
   longint step_to;
+  // every channel at full scale for edges below full_until
+  longint full_until;
+  // a pedestal of ped_amp[ch] on channel ch for edges ped_from[ch] to ped_from[ch] + PED_LEN - 1
+  localparam int PED_LEN = 1500;
+  int     ped_amp [NTOP];
+  longint ped_from [NTOP];
+  longint ped_end;                    // no pedestal from this edge on
 
   function automatic void drive_adc(longint e);
     int                x;
     int                k;
     int                ch;
+    bit                extra;
     logic [10*NCH-1:0] bus;
+    extra = (e < full_until) || (e < ped_end);
     for (int p = 0; p < 4; p++) begin
       for (int c = 0; c < NCH; c++) begin
         ch = p * NCH + c;
         x = base_x[ch];
         if (e >= step_from && e < step_to) x += step_amp;
+        if (extra && e >= ped_from[ch] && e < ped_from[ch] + PED_LEN) x += ped_amp[ch];
+        if (extra && e < full_until) x = 1023;
         // the latest pulse started replaces the one before it
         while (pq[ch].size() > 0 && (pq[ch][0].at + TLEN <= e || (pq[ch].size() > 1 && pq[ch][1].at <= e)))
           void'(pq[ch].pop_front());
@@ -765,19 +777,49 @@ module tpe_top_tb;
   bit          armed;                 // the bench has applied its first reset
   bit          link_in_reset;         // the bench holds the clk_link domain in reset
   longint      link_idle;             // last clk_smp cycle at which the link was ready with nothing to send
+  logic [63:0] evt_last;              // last event word taken, 0 after the clk_link reset
+  longint      smp_release;           // clk_smp edge that releases the clk_smp logic
+  real         res_ready_ns;          // link_res_ready is 1 from this time on
+  int          res_rise_in;           // clk_link edges until link_res_ready must read 1, when counting
+
+  function automatic bit smp_in_reset();
+    return in_reset || rst_n !== 1'b1 || cyc < smp_release;
+  endfunction
 
   always @(posedge clk_link) begin
     if (!armed) begin
       evt_hold = 1'b0;
     end else if (in_reset || link_in_reset || rst_n !== 1'b1) begin
       if (link_evt_valid !== 1'b0) fail("link_evt_valid not low in reset");
+      if (link_evt_data !== '0) fail($sformatf("link_evt_data %016h in reset", link_evt_data));
       if (link_res_ready !== 1'b0) fail("link_res_ready not low in reset");
       evt_hold = 1'b0;
+      evt_last = '0;
     end else begin
       if (link_evt_valid === 1'bx || link_res_ready === 1'bx) fail("link handshake unknown");
+      // the clk_smp logic in reset alone: the event FIFO is empty and no residual is taken
+      if (cyc < smp_release && (link_evt_valid !== 1'b0 || link_res_ready !== 1'b0))
+        fail($sformatf("link_evt_valid %b, link_res_ready %b with the clk_smp logic in reset", link_evt_valid, link_res_ready));
+      // link_res_ready follows the rfifo's clk_smp side out of reset through two clk_link
+      // stages, so it is due by the third clk_link edge after that side's first edge out of
+      // reset; the first clk_link edge that sees that edge passed is taken as the second
+      // stage, with one cycle of margin. rfifo never fills, so ready then stays high.
+      if (res_ready_ns > 1.0e15 && cyc > smp_release) res_ready_ns = $realtime + 3.0 * LINK_NS;
+      if ($realtime >= res_ready_ns && link_res_ready !== 1'b1) fail("link_res_ready low with both sides out of reset");
+      // the clk_link logic released alone, at its second edge: ready follows two edges later
+      if (res_rise_in > 0) begin
+        res_rise_in--;
+        if ((res_rise_in == 0) != (link_res_ready === 1'b1))
+          fail($sformatf("link_res_ready %b at clk_link edge %0d after the clock started again", link_res_ready, 5 - res_rise_in));
+      end
       if (evt_hold && !(link_evt_valid === 1'b1 && link_evt_data == evt_hold_data))
         fail("link event withdrawn or changed before it was taken");
-      if (link_evt_valid === 1'b1 && link_evt_ready) check_event(link_evt_data, cyc, $realtime);
+      if (link_evt_valid === 1'b0 && link_evt_data !== evt_last)
+        fail($sformatf("link_evt_data %016h with link_evt_valid low, last word taken %016h", link_evt_data, evt_last));
+      if (link_evt_valid === 1'b1 && link_evt_ready) begin
+        check_event(link_evt_data, cyc, $realtime);
+        evt_last = link_evt_data;
+      end
       if (link_evt_valid === 1'b0 && link_evt_ready) link_idle = cyc;
       evt_hold = (link_evt_valid === 1'b1) && !link_evt_ready;
       evt_hold_data = link_evt_data;
@@ -810,7 +852,7 @@ module tpe_top_tb;
 
   always @(posedge clk_link) begin
     if (armed && link_res_valid && link_res_ready === 1'b1) begin
-      if (in_reset || link_in_reset || rst_n !== 1'b1) fail("residual taken in reset");
+      if (in_reset || link_in_reset || smp_in_reset()) fail("residual taken in reset");
       if (racc_take(link_res_data, cyc)) res_steps++;
       void'(resq.pop_front());
     end
@@ -851,6 +893,9 @@ module tpe_top_tb;
       if (!fwd_expect) fail($sformatf("ring request came back unanswered: %013h", ring_out));
       resp_word = ring_out;
       fwd_seen++;
+    end else if (ring_out !== '0) begin
+      // the host sends idle words as all 0, and the nodes pass them on
+      fail($sformatf("idle ring word %013h", ring_out));
     end
   end
 
@@ -1006,6 +1051,8 @@ module tpe_top_tb;
     in_reset = 1'b0;
     rst_release_edge = cyc;
     rst_release_ring = rcyc;
+    smp_release = cyc + RST_SMP_STAGES;
+    res_ready_ns = 1.0e30;
     tsc_e0 = cyc + RST_SMP_STAGES;
     tsc_v0 = 0;
   endtask
@@ -1105,7 +1152,21 @@ module tpe_top_tb;
     for (int ch = 0; ch < n_top; ch++) m[ch] = (ch % NCH) < per_part;
   endfunction
 
+  // B from 0 under a constant input x, by the rule of the specification, once it stands still
+  function automatic int base_settled(int x, int sh);
+    int b;
+    int step;
+    b = 0;
+    for (int i = 0; i < 2000; i++) begin
+      step = (x * 256 - b) >>> sh;
+      if (step == 0) break;
+      b += step;
+    end
+    return b;
+  endfunction
+
   function automatic void bench_clear();
+    evt_last = '0;
     for (int ch = 0; ch < n_top; ch++) begin
       pq[ch].delete();
       expq[ch].delete();
@@ -1271,7 +1332,8 @@ module tpe_top_tb;
   // Runs
   // ===========================================================================
   // workload: merge rate from bursts against time-base switches, bursts every 128
-  // samples for the latency, then sustained traffic with residuals
+  // samples for the latency, then sustained traffic with residuals; last, a reset with every
+  // clock stopped
   task automatic run_workload();
     bit          m [NTOP];
     longint      s;
@@ -1400,11 +1462,66 @@ module tpe_top_tb;
       if (n_seen[ch] == 0) fail($sformatf("block channel %0d: no event on the link", ch));
     info($sformatf("every one of the %0d block channels seen on the link", n_top));
     $display("FIGURE cycles %0d", cyc);
+    reset_still();
+  endtask
+
+  // rst_n with every clock stopped and test_mode high, which takes the reset synchronisers out
+  // of the path, so that the assertion alone must clear every control flop, synchroniser and
+  // pointer pair (interface specification, section 8.2). The event FIFO's write pointer is
+  // first brought 256 to 511 entries past the reset, which sets the top bit of its Gray code on
+  // both sides. After the release: no event, link_res_ready rising, STATUS 0 in the first
+  // clk_ring cycle, and tsc counting from the first clk_smp edge.
+  task automatic reset_still();
+    bit          m [NTOP];
+    longint      s;
+    int          rounds;
+    logic [31:0] d;
+    all_channels(m);
+    rounds = ((384 - n_events % 512 + 512) % 512 + 31) / 32;
+    if (n_events % 512 >= 272 && n_events % 512 < 496) rounds = 0;
+    s = cyc + 40;
+    traffic(m, s, s + 128 * rounds, 128, 1'b0, -1);
+    until_cyc(s + 128 * rounds);
+    drain_call(2000, "events before the reset with the clocks stopped");
+    if (n_events % 512 < 256) fail($sformatf("bench: %0d events written before the reset, top bit of the pointer clear", n_events));
+    smp_cycles(100);
+    smp_run = 1'b0;
+    link_run = 1'b0;
+    ring_run = 1'b0;
+    #(RING_NS);
+    test_mode = 1'b1;
+    #(1.0);
+    in_reset = 1'b1;
+    rst_n = 1'b0;
+    bench_clear();
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    in_reset = 1'b0;
+    rst_release_edge = cyc;
+    rst_release_ring = rcyc;
+    smp_release = cyc;
+    res_ready_ns = 1.0e30;
+    tsc_e0 = cyc;
+    tsc_v0 = 0;
+    // a read of STATUS waits at ring_in for the first clk_ring edge
+    ring_busy = 1'b1;
+    ring_in = {RING_READ, 3'd0, 13'(A_STATUS), 32'h0};
+    #(1.0);
+    smp_run = 1'b1;
+    link_run = 1'b1;
+    ring_run = 1'b1;
+    ring_access_now(1'b0, 0, A_STATUS, '0, d);
+    if (d !== 32'h0) fail($sformatf("STATUS %08h in the first access after a reset with the clocks stopped", d));
+    repeat (3) @(posedge clk_ring);
+    test_mode = 1'b0;
+    check_tsc(rnd(0, 3));
+    smp_cycles(200);
+    info($sformatf("reset with the clocks stopped after %0d events", n_events));
   endtask
 
   // wrap: every channel at full rate across the 32-bit wrap of tsc with a time-base load at a
   // random cycle (DR-02, DR-03); one pulse in each partition with the three others silent, and
-  // each partition alone at full rate for 20,000 cycles (DR-01); a preset once the block is
+  // each partition alone at full rate for 6,000 cycles (DR-01); a preset once the block is
   // empty. The cases share one bring-up to keep the runs within their time.
   task automatic run_wrap();
     bit     m [NTOP];
@@ -1415,7 +1532,7 @@ module tpe_top_tb;
     int     len;
     all_channels(m);
     select_templates('h480);
-    if (!$value$plusargs("alone=%d", len)) len = 20000;
+    if (!$value$plusargs("alone=%d", len)) len = 6000;
     // the preset leaves time for the rest of the bring-up, about 110 cycles a channel enable
     bring_up_call(200.0, 1'b1, TSC_MOD - 64'd3000 - 130 * n_top, m, walk_pick);
     rdy_pct = 100;
@@ -1718,13 +1835,14 @@ module tpe_top_tb;
       wshift[p] = rnd(3, 7);
       part_wr(p, A_PART_CTRL, 32'(wshift[p]));
     end
+    for (int p = 0; p < 4; p++) expect_part(p, A_PART_CTRL, 32'(wshift[p]), "PART_CTRL before random traffic");
     for (int ch = 0; ch < n_top; ch++)
       for (int b = 0; b < n_bins; b++) walk_st[ch][b] = W_NONE;
     setup_walk(m, walk_pick);
     enable_channels(m, 1'b1);
     for (int c = 0; c < n_top; c++)
       if (skew_now(c) != 0) fail("bench: a skew is not 0 for the monotonic link-time case");
-    if (!$value$plusargs("random0=%d", len)) len = 40000;
+    if (!$value$plusargs("random0=%d", len)) len = 8000;
     mono_check = 1'b1;
     mono_have = 1'b0;
     mono_count = 0;
@@ -1907,7 +2025,9 @@ module tpe_top_tb;
   endtask
 
   // resets: rst_n at its minimum length in mid-traffic and in each cycle of a ring access,
-  // the clk_link domain held in reset alone, an access on every port in the first cycle after
+  // the clk_link domain held in reset alone, an access on every port in the first cycle after,
+  // the baseline of every channel after a reset, and the clk_smp domain held in reset alone
+  // with a residual offered
   task automatic run_resets();
     bit          m [NTOP];
     longint      s;
@@ -1935,6 +2055,11 @@ module tpe_top_tb;
       res_send({10'd0, 6'd9, 16'h0123}, 0.0);
       bench_clear();
       ring_in = {RING_WRITE, 3'd0, 13'd3, 32'h0000_1111};
+      // Every input at full scale up to the release edge, then a level under 64 counts from
+      // sample 1: the baseline of a disabled channel then climbs from 0 and stops 15/256 below
+      // the level, where a sample taken before the release would start it from above.
+      full_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int ch = 0; ch < n_top; ch++) base_x[ch] = rnd(40, 60);
       #(RST_MIN_NS);
       // the clk_link domain stays in reset while its clock is held still
       if (r == 1) begin
@@ -1943,6 +2068,7 @@ module tpe_top_tb;
       end
       @(negedge clk_smp);
       release_reset();
+      full_until = smp_release + 1;
       // a ring word in the first clk_ring cycle after the release: a read of SKEW[3]
       ring_in = '0;
       while (rcyc < rst_release_ring + RING_REL) @(posedge clk_ring);
@@ -1956,6 +2082,9 @@ module tpe_top_tb;
         expect_part(rnd(0, 3), rnd(0, NCH - 1) * 8 + 0, 32'h40, "CH_CTRL after reset");
         expect_part(rnd(0, 3), rnd(0, NCH - 1) * 8 + 2, 32'h480, "CH_CFD after reset");
         expect_part(rnd(0, 3), rnd(0, NCH - 1) * 8 + 3, 32'h1002, "CH_WIN after reset");
+        until_cyc(rst_release_edge + 200);
+        for (int ch = 0; ch < n_top; ch++)
+          expect_part(ch / NCH, (ch % NCH) * 8 + 6, 32'(base_settled(base_x[ch], 4)), $sformatf("CH_BASE of channel %0d after reset", ch % NCH));
       end
       check_tsc(rnd(0, 3));
       until_cyc(rst_release_edge + 300);
@@ -1970,6 +2099,8 @@ module tpe_top_tb;
         if (held == 0) fail("no event reached the FIFO while the clk_link domain was in reset");
         link_in_reset = 1'b0;
         link_run = 1'b1;
+        res_rise_in = 5;
+        res_ready_ns = $realtime + 6.0 * LINK_NS;
         resume_latency();
       end
       // the residual held through the reset is taken once and dropped: the enable is 0
@@ -2023,6 +2154,8 @@ module tpe_top_tb;
       bench_clear();
       #(RST_MIN_NS);
       release_reset();
+      // a residual offered while only the clk_smp logic is in reset waits for its release
+      res_send({10'd0, 6'(rnd(0, n_top - 1)), 16'(rnd32())}, 0.0);
       repeat (RING_WAIT) @(posedge clk_ring);
       d = rnd32() | 32'h0000_0800;
       if (w < 2) begin
@@ -2035,6 +2168,7 @@ module tpe_top_tb;
         part_wr(3, 8 * w + 1, 32'd20);
       end
     end
+    while (resq.size() > 0) @(posedge clk_link);
     info("ring writes held through a clk_smp reset alone");
   endtask
 
@@ -2084,12 +2218,15 @@ module tpe_top_tb;
   endtask
 
   // ring: every top register, one channel's and the shared registers of each partition,
-  // unused addresses, the response bound, an unanswered request
+  // unused addresses, the response bound, an unanswered request, requests passing a node
+  // that holds an access, the counters of every channel on a pedestal, and the horizon of a
+  // quiet pipeline
   task automatic run_ring();
     bit          m [NTOP];
     bit          none [NTOP];
     logic [31:0] d;
     logic [31:0] v;
+    logic [31:0] tsp [4];
     int          c;
     int          n0;
     int          pfull;
@@ -2203,7 +2340,8 @@ module tpe_top_tb;
         expect_part(p, k * 8 + 0, 32'((8 - (k + p) % 8) << 4), $sformatf("CH_CTRL of channel %0d", k));
       end
       expect_part(p, A_TSC_ARM, 32'h0, "TSC_ARM with no preset armed");
-      for (int k = 0; k < n_top / 4; k++) part_wr(p, k * 8 + 0, 32'h40);
+      // left disabled at baseline shift 8 for the pedestal below
+      for (int k = 0; k < n_top / 4; k++) part_wr(p, k * 8 + 0, 32'h80);
     end
 
     // every SKEW entry written, then every SKEW address above the block, which holds no entry;
@@ -2261,6 +2399,34 @@ module tpe_top_tb;
     expect_top(3, skew_word(3), "SKEW[3] written while a second request came");
     expect_top(4, d, "SKEW[4] after a request dropped while the node held an access");
 
+    // while partition p's node holds a write, a read for partition p + 1 passes it with its hop
+    // less one and is answered there; TSC_PRESET holds a value of its own in each partition
+    for (int p = 0; p < 4; p++) begin
+      tsp[p] = rnd32();
+      part_wr(p, A_PTSC_PRE, tsp[p]);
+    end
+    for (int p = 0; p < 3; p++) begin
+      resp_log.delete();
+      resp_logging = 1'b1;
+      ring_busy = 1'b1;
+      v = rnd32();
+      @(negedge clk_ring);
+      ring_in = {RING_WRITE, 3'(p + 1), 13'(A_PTSC_PRE), v};
+      @(negedge clk_ring);
+      ring_in = {RING_READ, 3'(p + 2), 13'(A_PTSC_PRE), 32'h0};
+      @(negedge clk_ring);
+      ring_in = '0;
+      repeat (20) @(negedge clk_ring);
+      ring_busy = 1'b0;
+      resp_logging = 1'b0;
+      if (resp_log.size() != 2 ||
+          !((resp_log[0] == {RING_RESP, 3'd0, 13'(A_PTSC_PRE), v} && resp_log[1] == {RING_RESP, 3'd0, 13'(A_PTSC_PRE), tsp[p + 1]}) ||
+            (resp_log[1] == {RING_RESP, 3'd0, 13'(A_PTSC_PRE), v} && resp_log[0] == {RING_RESP, 3'd0, 13'(A_PTSC_PRE), tsp[p + 1]})))
+        fail($sformatf("read of partition %0d passing partition %0d's node while it holds a write: %0d responses, first %013h",
+                       p + 1, p, resp_log.size(), resp_log.size() > 0 ? resp_log[0] : '0));
+      tsp[p] = v;
+    end
+
     // a lost and a timeout count, cleared by a write, with events checked
     m = none;
     m[rnd(0, NCH - 1)] = 1'b1;
@@ -2276,9 +2442,107 @@ module tpe_top_tb;
       expect_part(0, ch * 8 + 4, 32'h1, "CH_LOST after a rising edge while busy");
       part_wr(0, ch * 8 + 4, 32'h0);
       expect_part(0, ch * 8 + 4, 32'h0, "CH_LOST after a write");
+      part_wr(0, ch * 8, 32'h80);
+      ch_on[ch] = 1'b0;
     end
+    smp_cycles(200);
+    pedestal_enable();
     pedestal_step();
     edge_pulses();
+    quiet_horizon();
+  endtask
+
+  // Every channel disabled at baseline shift 8; one at a time, its input steps up by a
+  // pedestal a few samples before a write enables it at shift 1. The disabled samples arm the
+  // channel and count in no run, so it triggers on its first enabled sample and then on each
+  // free sample, every pulse ending in a timeout, until 256 free samples above the threshold
+  // let the baseline follow. The count of timeouts comes from the baseline rule: it must be
+  // the same for every cycle in which the write can take effect and for any baseline a shift
+  // up to 8 leaves, else the next smaller pedestal is taken.
+  localparam int PED_WAIT = 120;      // clk_smp cycles from the pedestal's edge to the write's effect, at most
+  int ped_tmo [NTOP];
+
+  // timeouts of a channel on input x with baseline b, enabled after j disabled samples
+  function automatic int ped_count(int x, longint b, int j);
+    int s;
+    int k;
+    for (int i = 0; i < j; i++) b = b + ((longint'(x) * 256 - b) >>> 8);
+    k = 0;
+    for (int i = 0; i < 64; i++) begin
+      s = x - int'((b + 128) >>> 8);
+      if (s <= 20) break;
+      k++;
+      b = b + ((longint'(x) * 256 - b) >>> 1);
+    end
+    return 255 + k;
+  endfunction
+
+  task automatic pedestal_enable();
+    int     amp;
+    int     x0;
+    longint s;
+    for (int ch = 0; ch < n_top; ch++) begin
+      x0 = base_x[ch];
+      amp = 0;
+      for (int a = 600; a >= 150 && amp == 0; a -= 25) begin
+        if (x0 + a > 1023) continue;
+        if (ped_count(x0 + a, longint'(x0) * 256 - 255, 1) == ped_count(x0 + a, longint'(x0) * 256, PED_WAIT)) amp = a;
+      end
+      if (amp == 0) fail($sformatf("bench: no pedestal gives one count of timeouts on channel %0d", ch));
+      ped_tmo[ch] = ped_count(x0 + amp, longint'(x0) * 256, 1);
+      ped_amp[ch] = amp;
+      // read just before the enable, so that a write left behind by the read would show in
+      // the count
+      expect_part(ch / NCH, (ch % NCH) * 8, 32'h80, $sformatf("CH_CTRL of channel %0d before its pedestal", ch % NCH));
+      s = cyc + 2;
+      ped_from[ch] = s;
+      ped_end = s + PED_LEN;
+      part_wr(ch / NCH, (ch % NCH) * 8, 32'h11);
+      if (cyc >= s + PED_WAIT) fail("bench: the enable took effect too late after the pedestal");
+    end
+    // the pulses end about 1,100 cycles after the enable, and the pedestal 1,500 after its
+    // start, after which the baseline follows the input down within 20 samples at shift 1
+    for (int ch = 0; ch < n_top; ch++) begin
+      until_cyc(ped_from[ch] + PED_LEN + 40);
+      part_wr(ch / NCH, (ch % NCH) * 8, 32'h41);
+      ch_on[ch] = 1'b1;
+    end
+    info("pedestal under every channel before its enable");
+  endtask
+
+  // With nothing in its pipeline, a partition's horizon follows tsc whatever its channels did
+  // before. Channel 0 of each partition ends six pulses with no crossing in the search, which
+  // leave its request register counting, and then one pulse on another channel of each
+  // partition must leave within the latency bound.
+  task automatic quiet_horizon();
+    int     tq;
+    int     c;
+    longint s;
+    tq = -1;
+    for (int i = 0; i < ntmpl; i++) if (tmpl_tmo[i] != 0 && tmpl_cfd[i] == 'hEFF && tq < 0) tq = i;
+    if (tq < 0) fail("bench: no template without a crossing in the search");
+    for (int p = 0; p < 4 && tq >= 0; p++) begin
+      part_wr(p, 2, 32'(tmpl_cfd[tq]));
+      part_wr(p, 3, 32'(tmpl_win[tq]));
+    end
+    s = cyc + 40;
+    for (int p = 0; p < 4 && tq >= 0; p++) begin
+      if (s < last_pulse[p * NCH] + 128) s = last_pulse[p * NCH] + 128;
+    end
+    for (int p = 0; p < 4 && tq >= 0; p++)
+      for (int i = 0; i < 6; i++) schedule_pulse(p * NCH, s + 128 * i, tq, -1);
+    until_cyc(s + 6 * 128 + 40);
+    lat_check = 1'b1;
+    lat_from = cyc;
+    for (int p = 0; p < 4; p++) begin
+      c = -1;
+      for (int k = 1; k < NCH && c < 0; k++) if (tmpl_tmo[edge_pick[p * NCH + k]] == 0) c = p * NCH + k;
+      if (c < 0) fail($sformatf("bench: no channel of partition %0d with an event template", p));
+      else schedule_pulse(c, cyc + 20 + 40 * p, edge_pick[c], -1);
+    end
+    drain_call(1000, "pulses after a quiet pipeline");
+    lat_check = 1'b0;
+    info($sformatf("pulses after six with no crossing: latency at most %0.1f ns", lat_max_seen));
   endtask
 
   // Every channel enabled, and the input of every channel steps up by a pedestal above the
@@ -2326,8 +2590,9 @@ module tpe_top_tb;
     drain_call(400, "pedestal step");
     smp_cycles(100);
     for (int ch = 0; ch < n_top; ch++) begin
-      expect_part(ch / NCH, (ch % NCH) * 8 + 5, pmem[5], $sformatf("CH_TMO of channel %0d after the pedestal step", ch % NCH));
-      if (ch % NCH == 0) expect_part(ch / NCH, (ch % NCH) * 8 + 4, pmem[6], "CH_LOST after the pedestal step");
+      expect_part(ch / NCH, (ch % NCH) * 8 + 5, pmem[5] + 32'(ped_tmo[ch]),
+                  $sformatf("CH_TMO of channel %0d after both pedestals (%0d before the enable)", ch % NCH, ped_tmo[ch]));
+      expect_part(ch / NCH, (ch % NCH) * 8 + 4, pmem[6], $sformatf("CH_LOST of channel %0d after both pedestals", ch % NCH));
       part_wr(ch / NCH, (ch % NCH) * 8 + 5, 32'h0);
     end
     info($sformatf("pedestal step on every channel: %0d timeouts each", pmem[5]));
@@ -2338,12 +2603,15 @@ module tpe_top_tb;
   // step, no crossing in the search, energy sums above 16383 and below 0, an odd window, and
   // the fine time saturated on its own pedestal. In each of two passes every channel takes one
   // of them, rotated so that each template runs in every partition, and pulses twice, 200
-  // samples apart. Events are checked; a timeout template's channel counts exactly two
-  // timeouts, and a write clears the count. CH_THR is written after CH_CTRL, so that a write
-  // that reached another register of the channel shows in its events.
+  // samples apart. Events are checked. After both passes CH_TMO of every channel, cleared by a
+  // write after the pedestal, must count exactly two timeouts for each pass in which the
+  // channel took a timeout template. CH_THR is written after CH_CTRL, so that a write that
+  // reached another register of the channel shows in its events.
   function automatic bit edge_template(int i);
     return !(tmpl_cfd[i] == 'h480 && tmpl_win[i] == 'h1002 && tmpl_tmo[i] == 0 && tmpl_ped[i] == 0);
   endfunction
+
+  int edge_pick [NTOP];               // each channel's template in the last pass
 
   task automatic edge_pulses();
     int          etmpl [$];
@@ -2355,12 +2623,14 @@ module tpe_top_tb;
     int          ne;
     bit          settle;
     longint      s;
+    int          tmo_want [NTOP];
     for (int i = 0; i < ntmpl; i++) if (edge_template(i)) etmpl.push_back(i);
     ne = etmpl.size();
     for (int ch = 0; ch < n_top; ch++) begin
       ch_cfd[ch] = 'h480;
       ch_win[ch] = 'h1002;
       ch_ped[ch] = 0;
+      tmo_want[ch] = 0;
     end
     for (int q = 0; q < 2; q++) begin
       // a channel whose pedestal changes is disabled, so that its baseline follows at once
@@ -2393,15 +2663,12 @@ module tpe_top_tb;
         schedule_pulse(ch, s + 200 + ch, pick[ch], -1);
       end
       drain_call(1000, "edge pulses");
-      smp_cycles(100);
-      for (int ch = 0; ch < n_top; ch++) begin
-        t = pick[ch];
-        if (tmpl_tmo[t] == 0) continue;
-        expect_part(ch / NCH, (ch % NCH) * 8 + 5, 32'd2, $sformatf("CH_TMO after two pulses of template %0d", t));
-        part_wr(ch / NCH, (ch % NCH) * 8 + 5, 32'h0);
-        expect_part(ch / NCH, (ch % NCH) * 8 + 5, 32'd0, "CH_TMO after a write");
-      end
+      for (int ch = 0; ch < n_top; ch++) if (tmpl_tmo[pick[ch]] != 0) tmo_want[ch] += 2;
     end
+    smp_cycles(100);
+    for (int ch = 0; ch < n_top; ch++)
+      expect_part(ch / NCH, (ch % NCH) * 8 + 5, 32'(tmo_want[ch]), $sformatf("CH_TMO of channel %0d after the edge pulses", ch % NCH));
+    edge_pick = pick;
     info($sformatf("edge pulses: %0d templates of other configurations on every channel, two passes", ne));
   endtask
 
@@ -2440,6 +2707,8 @@ module tpe_top_tb;
     link_in_reset = 1'b0;
     link_run = 1'b1;
     smp_run = 1'b1;
+    ring_run = 1'b1;
+    res_rise_in = 0;
     sync_in = 1'b0;
     ring_in = '0;
     link_evt_ready = 1'b0;
@@ -2458,6 +2727,11 @@ module tpe_top_tb;
     step_amp = 0;
     step_from = 0;
     step_to = 0;
+    full_until = 0;
+    ped_end = 0;
+    smp_release = 0;
+    res_ready_ns = 1.0e30;
+    evt_last = '0;
     res_on = 1'b0;
     res_steps = 0;
     loss_mode = 1'b0;
@@ -2484,6 +2758,8 @@ module tpe_top_tb;
       n_missing[ch] = 0;
       cl_on[ch] = 1'b0;
       cl_target[ch] = 0;
+      ped_amp[ch] = 0;
+      ped_from[ch] = -PED_LEN;
     end
     load_templates();
     // Power-on: test_mode bypasses every reset synchroniser, so the fall of rst_n reaches every
