@@ -83,7 +83,7 @@ tpe_top_eco2,timed_endpoints,24292
 tpe_top_eco2,wire_length_um,2.63338e+06
 tpe_top_eco3,bench_cycles,14405
 tpe_top_eco3,bench_merge_events_per_cycle,1
-tpe_top_eco3,bench_monotonic_events,1881
+tpe_top_eco3,bench_monotonic_events,5645
 tpe_top_eco3,bench_sustained_from_ns,83266.3
 tpe_top_eco3,bench_sustained_to_ns,91007.5
 tpe_top_eco3,cell_area_um2,507103

@@ -1842,7 +1842,7 @@ module tpe_top_tb;
     enable_channels(m, 1'b1);
     for (int c = 0; c < n_top; c++)
       if (skew_now(c) != 0) fail("bench: a skew is not 0 for the monotonic link-time case");
-    if (!$value$plusargs("random0=%d", len)) len = 8000;
+    if (!$value$plusargs("random0=%d", len)) len = 24000;
     mono_check = 1'b1;
     mono_have = 1'b0;
     mono_count = 0;
