@@ -24,17 +24,18 @@ include flow/handoff.mk
 all: part-layout top-gds
 
 # ------------------------------------------------------------------------------
-# Sign-off of release 1.3: both levels of release 1.0 rebuilt to GDS, ECO 1
+# Sign-off of release 1.4: both levels of release 1.0 rebuilt to GDS, ECO 1
 # built on 1.0's top, ECO 2 built on 1.0's partition and 1.1's top, ECO 3
 # built on 1.2's top, the whole sign-off run of 1.2's partition and of 1.3's
-# top, then the project's own checks, the timing of the paths that ECO 3
-# changed, and the hand-off views of 1.3. signoff-1.2, signoff-1.1 and
-# signoff-1.0 sign off the earlier releases in the same way, 1.1 with the
-# timing of the paths that ECO 1 changed.
+# top, then the project's own checks (the shift views against flat timing
+# among them), the timing of the paths that ECO 3 changed, and the hand-off
+# views. Release 1.4 keeps the layouts of 1.3, so signoff-1.3 is the same
+# run. signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases
+# in the same way, 1.1 with the timing of the paths that ECO 1 changed.
 # ------------------------------------------------------------------------------
-.PHONY: signoff-1.1 signoff-1.2
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
 
-signoff: part-layout top-gds eco1-final eco2-part-final eco2-top-final eco3-final
+signoff signoff-1.3: part-layout top-gds eco1-final eco2-part-final eco2-top-final eco3-final
 	$(SIGNOFF) run signoff/tpe_part_eco2.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top_eco3.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory own-checks handoff eco3-paths TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2

@@ -46,10 +46,12 @@ runs.
      - The horizon path is clocked every cycle from the ungated branch, so a
        quiet partition's horizon follows ``tsc`` (section 6.5).
      - top ``wrap``: one pulse in each partition with the others silent, then
-       each partition alone at full rate for 20,000 cycles
+       each partition alone at full rate for 6,000 cycles (20,000 up to
+       release 1.3)
      - pass: a single pulse in each partition alone leaves within 566.1 ns;
-       each partition alone at full rate for 20,000 cycles gives about 1,250
-       events, none lost, each within 600.5 ns
+       each partition alone at full rate for 6,000 cycles gives about 375
+       events, none lost, each within 577.7 ns (release 1.4's bench; 1,250
+       events within 600.5 ns at 20,000 cycles)
    * - DR-02
      - At the ``tsc`` wrap, key 0xFFFF_FFF0 waits behind 0x0000_0020 for
        27.7 s; a 32-bit crossing + LAT_REL releases early and a 33-bit one

@@ -120,6 +120,21 @@ comparison of section 6.2 and the other figures of the sections below are
 those of the runs that each section names. On the 1.3 layout the timing and
 clock figures move by less than 4 ps (specification, section 17.7).
 
+1.4 Release 1.4
+---------------
+
+Release 1.4 keeps release 1.3's layouts, RTL and constraints: the GDS, LEF,
+netlists, parasitics, SDC views and functional Liberty views of both levels
+are those of release 1.3. The hand-off gains Liberty views of the ``shift``
+mode for both levels at the slow, typical and fast corners (section 6.3), so
+that the chip can time scan shift with the block as one cell, and the
+manifest names each Liberty view's mode and corner. Both levels were signed
+off again with the benches of release 1.4 (``signoff run ... --release``,
+SIGNOFF PASS, 31 and 32 checks, run release-1.4). The top's workload power
+reads 62.73 mW and its static drop 0.345%, against 62.77 mW and 0.346% in
+release 1.3, because the bench's activity changed; every timing and clock
+figure is release 1.3's.
+
 2 Pins
 ======
 

@@ -205,7 +205,8 @@ strip's length.
      - 61
      - ``clk_smp``
      - [60:58] local channel c, 0 to NCH - 1, [57:14] T U=(44,32,12), [13:0]
-       energy U=(14,14,0)
+       energy U=(14,14,0); holds the last event while ``evt_valid`` is 0
+       (section 7.1)
    * - ``evt_horizon``
      - out
      - 44
@@ -294,6 +295,10 @@ register, ``ring_out``. Each node is one register on ``clk_ring``. A node:
   an idle word;
 - forwards any other request with its hop less 1;
 - forwards every other word unchanged.
+
+An idle word is all 0. A node forwards an idle word unchanged and sends an
+all-0 word in the cycle in which it takes a request, so ``ring_out`` carries
+all-0 words between responses while the host sends all-0 idle words.
 
 A request with hop 5 to 7 passes every node and leaves ``ring_out`` unanswered
 with its hop less 5. A response entering at ``ring_in`` passes unchanged.
@@ -599,12 +604,20 @@ sent, so at NCH = 8 bit 63 is 0. The link time is T + skew + ``tsc_offset`` *
 or a lost count, and every rising edge while the channel is busy a lost count.
 Within a time base events leave sorted by (T, partition, channel), out of order
 in link time by less than 16 samples, and within the latency bound of 1.30 us
-after the crossing sample (specification, sections 8.2 and 8.4).
+after the crossing sample (specification, sections 8.2 and 8.4). While
+``link_evt_valid`` is 0, ``link_evt_data`` holds the last event word taken, and
+it is 0 from the ``clk_link`` reset until the first word is taken.
 
 At the partition port, events leave in increasing T, equal T in channel order,
 and every event presented after cycle t has T >= ``evt_horizon`` of cycle t
 (specification, sections 6.5 and 8.1). ``evt_horizon`` never decreases between
-presets.
+presets. A partition that holds nothing gives the exact idle horizon of the
+specification's section 6.5.
+
+``evt_data`` changes only at an edge after which ``evt_valid`` is 1 with a new
+event. While ``evt_valid`` is 0 it holds the last event presented, and a
+``clk_smp`` reset leaves it as it is. Before the first event after power-up its
+value is undefined.
 
 7.2 Residual stream
 -------------------
@@ -621,6 +634,15 @@ never steps or changes a skew or accumulator entry. A write to STATUS clears
 the count. A residual dropped in the cycle of that write is kept, so the count
 then reads 1. In release 1.3 a step that saturates a skew sets STATUS[9]
 (section 6.3).
+
+``link_res_ready`` follows the release of the ``clk_smp`` logic through a
+two-stage synchroniser on ``clk_link``. It is 0 while the ``clk_smp`` logic is
+in reset, also when that reset lasts alone with ``clk_smp`` stopped, and rises
+by the third ``clk_link`` edge after the first ``clk_smp`` edge that follows
+the ``clk_smp`` release. When the ``clk_link`` logic is released after the
+``clk_smp`` logic, ``link_res_ready`` rises at the second ``clk_link`` edge
+after the ``clk_link`` release. It then reads 1 from the fourth ``clk_link``
+edge after the clock starts again (or after ``rst_n`` rises) on, and 0 before.
 
 7.3 Sync pulse, presets and time base
 -------------------------------------
@@ -709,11 +731,23 @@ In a partition alone, ``rst_smp_n`` low gives the ``clk_smp`` row for the
 partition's ports (``evt_valid`` 0, ``evt_horizon`` at its reset value, ring
 requests waiting), and ``rst_n`` low gives the ``clk_ring`` row.
 
+A write that the node has taken when the ``clk_smp`` reset falls may be done
+again after the release. The node drops its request level at the ``clk_ring``
+edge that registers the response. If the first ``clk_smp`` edge after the
+release comes before that edge, the synchroniser takes the level, and the write
+is done after the release, also when it was done before the reset. If that
+``clk_smp`` edge comes later, the write is not done again. Either way the
+registers end with the written value or with their reset value, as a read then
+shows.
+
 8.4 First access after a reset
 ------------------------------
 
 Every port works from the first cycle after its domain's release. The sample
 captured at the first ``clk_smp`` edge after the release is sample 1. A ring
+access that waited in a partition's node through a ``clk_smp`` reset reaches the
+second synchroniser stage in cycle 2 after the release, is captured at edge 3
+and is done in cycle 3 (section 5.4), so a TSC read that waited returns 3. A ring
 word present at ``ring_in`` in the first ``clk_ring`` cycle after the release
 is taken. A residual offered in the first ``clk_link`` cycle with
 ``link_res_ready`` high is taken. After a ``clk_smp`` reset every channel is

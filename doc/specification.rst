@@ -676,7 +676,10 @@ pulse. A channel on such a pedestal retriggers on each free sample (section
 5.3), so the run has to count across its busy samples. The comparator is that of
 the same cycle, so the trigger sample never enters the baseline.
 
-After reset B = 0. A disabled channel updates on every sample. From B = 0 the
+After reset B = 0, and ``cap`` holds x = 0, so the update at the first edge
+after the release leaves B at 0 whatever the ADC pins carried during the reset.
+With a flat input x from sample 1 on and sh = 4, B then rises to
+x * 2^8 - 15 and stays there. A disabled channel updates on every sample. From B = 0 the
 error to a constant input shrinks by about (1 - 2^-sh) a sample, so B is within
 about one count after ln(1023) / -ln(1 - 2^-sh) samples: 108 at sh = 4 and
 1,771 at sh = 8. A channel is enabled only after that time.
@@ -877,6 +880,15 @@ of the output register while it holds an event, taken from the state of a cycle
 no more than 2 cycles earlier. In reset it is
 (2^32 - LAT_REL - WALK_MAX - 2) * 2^12 = 0xFFFFFFCE000, the H of ``tsc`` = 0
 less that lag.
+
+A partition that holds no event and no request of age LAT_REL - 1 or more in
+cycle t gives ``evt_horizon`` = (tsc(t - 2) - LAT_REL - WALK_MAX) * 2^12
+exactly, where tsc(t - 2) is the ``tsc`` of two cycles earlier, or 0 where a
+``clk_smp`` reset cleared it. An idle horizon so follows ``tsc`` two cycles
+late, through a preset as well. In the first cycle after the release of the
+``clk_smp`` reset it is 0xFFFFFFD0000. No channel is enabled after the reset,
+and an enabling write passes the crossing first, so the partition is idle in
+at least the first 32 cycles after every release.
 
 Every event that the partition presents after cycle t has T >= ``evt_horizon``
 of cycle t. The reason is as follows. An event whose request is not yet loaded
@@ -1328,6 +1340,13 @@ top's own logic has NSCAN_TOP = 8 chains: six in ``clk_smp``, one in
 ``clk_link`` and one in ``clk_ring``. The block has NSCAN = 8 + 4 x 7 = 36
 chains. No chain ends on a synchroniser's first stage. The scan outputs are
 tied to 0 in the RTL and the chains are stitched after placement.
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 the block works as in ``func``,
+except that every domain takes its reset from ``rst_n`` directly. A reset then
+needs no clock edge to assert or to release, each domain leaves reset as
+``rst_n`` rises, ``tsc`` is 1 after the first ``clk_smp`` edge that follows,
+and a ring word present at ``ring_in`` at the first ``clk_ring`` edge after the
+release is taken.
 
 11 Clocks
 =========
@@ -1919,8 +1938,17 @@ are chosen with ``+test=NAME``. The partition bench has the twelve runs below.
 Their cases come from the reference model's vector generator, which keeps a
 case only when it gives the same events and counts at every free cycle that
 section 5.8 allows. Every event is checked against the latency bound of 105
-cycles wherever ``evt_ready`` is high from its crossing on. The lengths are
-those of the release sign-off run of run part-layout-5.
+cycles wherever ``evt_ready`` is high from its crossing on. In every run
+``evt_data`` must hold the last event while ``evt_valid`` is 0, in reset too
+(interface specification, section 7.1), ``evt_valid`` must be 0 and
+``evt_horizon`` exactly the idle horizon of section 6.5 in the first 32 cycles
+after each ``clk_smp`` release, and ``ring_out`` must carry idle words while the
+node is in reset. Five runs go on after their cases with closing cases that the
+bench drives and checks from this document's rules, not from the model: their
+events are checked for order, repeats and the horizon, and each channel's
+events, lost and timeout counts must account for its pulses. The lengths are
+those of the release 1.4 sign-off run (``tpe_part_eco2``, run release-1.4);
+the closing cases came with release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -1941,8 +1969,10 @@ those of the release sign-off run of run part-layout-5.
      - 8,180
    * - ``wrap``
      - ``tsc`` preset to 2^32 - 5,000, all channels at full rate across the wrap:
-       order kept, no stall, no pulse lost
-     - 11,292
+       order kept, no stall, no pulse lost; closing: presets of 0xAAAAAAAA,
+       0x55555555, 0xFFFFFFF0 and 0x0000000F with the idle horizon checked in
+       every cycle
+     - 12,247
    * - ``pulses``
      - hand-worked pulses: the example of section 6.2 after a pulse ending with
        positive y and after one ending with negative y; flat x = 100, shift 4,
@@ -1957,8 +1987,10 @@ those of the release sign-off run of run part-layout-5.
      - baselines climb from 0 while disabled; pedestal steps above threshold:
        the channel retriggers with timeout counts, the baseline follows after
        256 free samples above threshold and the triggers stop; a disabled
-       channel follows every sample
-     - 13,700
+       channel follows every sample; closing: every channel enabled while its
+       samples stand 500 above its baseline, which triggers on the first
+       enabled sample and counts timeouts, no lost count
+     - 15,699
    * - ``walk_write``
      - walk table writes in every ring cycle while all eight channels, on
        both walk SRAMs, pulse together every 128 samples: one event per pulse,
@@ -1969,13 +2001,26 @@ those of the release sign-off run of run part-layout-5.
      - ``evt_ready`` low for 2,000 cycles under full rate, then random: discards
        at AGE_MAX counted as lost, a rising edge in the cycle of a discard
        counted twice, no event below a horizon shown earlier, horizon
-       nondecreasing
-     - 17,055
+       nondecreasing; closing: behind a full sorting queue, channels 0 and 3,
+       and 1 and 2, waiting two samples apart, one transfer, one grant to the
+       older and the younger discarded at AGE_MAX, each pair with either
+       channel older and at two phases of the ages; both disabled while they
+       wait and pulsed again, which counts nothing; full rate behind stalls,
+       each followed by ``evt_ready`` high one cycle in 12 to 15, so that the
+       queue takes an event in the cycle in which it releases one with ten
+       held
+     - 50,913
    * - ``reset_smp``
      - ``rst_smp_n`` alone in mid-traffic for 20 ns, then a ring access and a
        pulse in the first cycle after release; the reset in each cycle of a ring
-       write, also with ``clk_smp`` held still
-     - 33,281
+       write, also with ``clk_smp`` held still, each read after it judged from
+       the first ``clk_smp`` edge after the release (interface specification,
+       section 8.3); closing: a 387 ns reset with every sample at 700, a TSC
+       read waiting through it (3 required), samples at 20 from the release
+       and CH_BASE of every channel against section 5.2 (0x13F1); every
+       channel pulsing and a reset with the clock held still while requests
+       older than LAT_REL are held
+     - 35,022
    * - ``reset_ring``
      - ``rst_n`` alone for 20 ns in each cycle of a ring access; a ring access in
        the first ``clk_ring`` cycle after release, also with ``test_mode`` high
@@ -1990,12 +2035,24 @@ those of the release sign-off run of run part-layout-5.
      - every register: reset value, write, read back, read-only registers,
        unused addresses; channel registers and walk addresses of channels NCH
        and above read 0; ring forwarding and a request dropped while an access
-       is held; counters cleared in the cycle of an increment
-     - 327,410
+       is held; counters cleared in the cycle of an increment; closing: every
+       value of the baseline shift, D and L written to every channel and read
+       back clamped
+     - 398,922
 
-The top bench has the seven runs below. Its lengths are set by plusargs. The
-lengths given, in ``clk_smp`` cycles, are those of the release sign-off run of
-run top-layout-7, which uses the defaults given in parentheses.
+The top bench has the seven runs below, and the patched benches of releases
+1.1 and 1.3 add ``fifo_peak`` and ``skew_sat`` (sections 15.4 and 17.6). Its
+lengths are set by plusargs. The lengths given, in ``clk_smp`` cycles, are the
+simulated time of each run of the release 1.4 sign-off run (``tpe_top_eco3``,
+run release-1.4) over the ``clk_smp`` period, with the defaults given in
+parentheses. In every run the link monitor holds ``link_evt_data`` to the last
+word taken while ``link_evt_valid`` is 0 and to 0 in the ``clk_link`` reset,
+and ``link_res_ready`` to the release rule of the interface specification,
+section 7.2, and the ring monitor requires idle words to be all 0. Release 1.4
+shortened the partitions' runs alone in ``wrap`` from 20,000 to 6,000 cycles
+and the random traffic at skew 0 in ``order`` from 40,000 to 24,000 cycles,
+to keep the runs near the sign-off bench's 40 s (section 18.3); the long
+link-order run keeps 440,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -2011,15 +2068,18 @@ run top-layout-7, which uses the defaults given in parentheses.
        has room, 1.0 required) and checks the time base of every event; all 32
        channels crossing together every 128 samples, each event within 1.30 us;
        every block channel 0 to 31 seen on the link under its own number;
-       sustained traffic with residuals, the activity for power
-     - 14,504 (11 bursts, ``+bursts``; 1,200 sustained, ``+sustain``)
+       sustained traffic with residuals, the activity for power; last,
+       after 256 to 511 events, ``rst_n`` with every clock stopped and
+       ``test_mode`` high (section 10.2): no event after it, STATUS 0 in the
+       first ``clk_ring`` cycle, ``tsc`` from the first ``clk_smp`` edge
+     - 15,052 (11 bursts, ``+bursts``; 1,200 sustained, ``+sustain``)
    * - ``wrap``
      - one pulse in each partition with the three others silent; each
        partition alone at full rate; every channel at full rate across the
        32-bit wrap of ``tsc`` with a time-base load at a random cycle; a ``tsc``
        preset by the procedure of the interface specification, section 7.3,
        once the block is empty
-     - 98,181 (20,000 for each partition alone, ``+alone``)
+     - 42,229 (6,000 for each partition alone, ``+alone``)
    * - ``link_stall``
      - ``link_evt_ready`` low for 6,080 / NCH = 760 ``clk_link`` cycles under
        full traffic: the FIFO fills, the queues hold the rest, every event
@@ -2037,8 +2097,9 @@ run top-layout-7, which uses the defaults given in parentheses.
        link time never decreases, and ``FIGURE monotonic_events`` gives the
        events checked; random traffic with random walk entries and random
        skews, including both extremes: link time out of order by less than 16
-       samples
-     - 88,028 (40,000 at skew 0, ``+random0``; 1,500 with random skews,
+       samples; PART_CTRL of each partition read back before the random
+       traffic
+     - 72,414 (24,000 at skew 0, ``+random0``; 1,500 with random skews,
        ``+random``)
    * - ``racc``
      - batches of back-to-back residuals at full scale against the model, the
@@ -2053,15 +2114,25 @@ run top-layout-7, which uses the defaults given in parentheses.
      - ``rst_n`` at the minimum length in mid-traffic with residuals and events
        crossing the clocks, and in each ``clk_ring`` cycle of a ring access;
        ``clk_link`` held still after release, so that its domain stays in reset
-       alone; an access on every port in the first cycle after release
-     - 12,911
+       alone; an access on every port in the first cycle after release; every
+       ADC input at 1023 up to the release and at 40 to 60 from sample 1,
+       then CH_BASE of all 32 channels against section 5.2; the ``clk_smp``
+       logic alone in reset with its clock stopped and a residual offered,
+       which waits for the release
+     - 16,414
    * - ``ring``
      - every top register, one channel's and the shared registers of each
        partition through the ring, every SKEW entry at varying ``clk_ring``
        phases, the SKEW addresses 0x020 to 0x03F reading 0 and ignoring writes,
        unused addresses, the response bound of 12 edges, a request with hop 5
-       left unanswered, a lost and a timeout count cleared by a write
-     - 67,124
+       left unanswered, a lost and a timeout count cleared by a write; a read
+       for partition p + 1 passing partition p's node while it holds a write;
+       every channel disabled at shift 8, stepped onto a pedestal and enabled
+       at shift 1, with CH_TMO against the count that section 5.2 gives and
+       CH_LOST and CH_CTRL read around it; six pulses without a crossing in
+       channel 0 of each partition, then one pulse in each within the latency
+       bound
+     - 78,602
 
 Two cases that this document states have no run of the top bench: a ring
 write to SKEW[ch] in the cycle of a step of ch (section 7.6), which the unit
@@ -3362,13 +3433,9 @@ bench cannot place a read or a write against the cycle of a step, and it
 passes on the copy that clears before it sets. The cycle-exact cases run in
 the unit bench alone.
 
-A third draw of mutants (seed 3) fails the bar with 22 of 30 caught. Its 8
-survivors all lie in release 1.0 logic: missing resets of ``u_hist.s_prev``,
-``u_horizon.bound_age``, ``u_cfd.y``, ``u_rfifo.smp_alive`` and
-``u_cap.x``, ``u_div.lead_valid`` stuck at 1, ``u_req.step[3]`` stuck at 0
-and the enable of ``u_trig`` inverted. It also leaves the control mutant
-``u_sq.busy`` stuck at 1. These survivors are listed and have no better test
-yet.
+A third draw of mutants (seed 3) failed the bar on release 1.3's bench with
+22 of 30 caught. Release 1.4 answers its survivors, and those of the draws at
+seeds 2, 4 and 5 of both levels, in section 18.3.
 
 17.7 Figures
 ------------
@@ -3422,3 +3489,157 @@ cell of a kind missed setup by 0.351 and 0.909 ns (run record eco-3). Every
 other kind stays within 243.5 um. The figure is not judged, and the 250 um
 target stays judged on the 1.2 layout, which 1.3 keeps. The run record eco-3
 gives the paths, the wires and the attempts that failed.
+
+18 Release 1.4: shift-mode views and further mutant draws
+=========================================================
+
+18.1 Purpose
+------------
+
+Release 1.4 keeps the layouts, RTL, constraints and sign-off configurations of
+release 1.3: the DEFs and GDS of runs eco-2 and eco-3 stay byte for byte. It
+completes two deliverables. The hand-off gains timing views of the ``shift``
+mode for both levels, and the benches of both levels gain checks that catch
+the mutants of further draws.
+
+18.2 Shift-mode views
+---------------------
+
+``make handoff`` writes each level's Liberty view of the ``shift`` mode at the
+slow, typical and fast corners from the final database, one corner a session,
+with the parasitics of the level's sign-off run and the ``shift``
+constraints (``flow/steps/shift_views.tcl``). The block's views read the
+partition's shift views. ``scan_en`` and ``test_mode`` carry no arc, since the
+mode holds both at 1. ``make shift-vs-flat`` holds each view to flat timing of
+both levels in ``shift`` within 0.010 ns at the slow and fast corners, and
+fails on a scan port without its arcs. The integration notes, section 6.3,
+give the views, their use and the comparison's figures.
+
+18.3 Further mutant draws
+-------------------------
+
+Sign-off's mutant check was run at seeds 2 to 5 on ``tpe_part`` (released RTL
+and bench) and on ``tpe_top_eco3`` (patched RTL and bench), by ``make
+mutants-tpe_part-draw2`` to ``mutants-tpe_top_eco3-draw5``, outside CI. The
+table gives the catches of each draw on the benches of release 1.3 and of
+release 1.4, of 30 over all modules and of 20 in control logic, against the
+bars of 26 and 14.
+
+============  ======  ==============  ==============
+level         seed    release 1.3     release 1.4
+============  ======  ==============  ==============
+tpe_part      2       29, 18          30, 18
+tpe_part      3       27, 18          29, 18
+tpe_part      4       23, 20          27, 20
+tpe_part      5       26, 18          29, 18
+tpe_top_eco3  2       27, 16          27, 17
+tpe_top_eco3  3       22, 19          26, 19
+tpe_top_eco3  4       25, 18          27, 19
+tpe_top_eco3  5       23, 19          29, 19
+============  ======  ==============  ==============
+
+The checks that answer the survivors are those of section 14.1 that came with
+release 1.4, and the run record mutant-draws gives each survivor with the check
+that catches it. The survivors below stay. No short run of the bench reaches
+them, or they change no output.
+
+Partition draws:
+
+- entry 11 of ``sq`` (seed 2 mutant 92, seed 3 mutant 93, seed 4 mutant 7,
+  seed 5 mutant 22): at NCH = 8 the room rule holds ``sq``, the spare
+  register and the events in flight to 12, so ``sq`` holds 12 only behind a
+  full spare register, which stops every release. With the spare empty it
+  would need 11 events not yet due, and no more than NCH can be within the 17
+  samples of the oldest request. Entry 11 is never written, and an event never
+  enters while 11 are held: they are the margin entries of section 9.4. A
+  probe of the twelve runs saw at most 11 events held, entry 11 never valid,
+  and at most 10 held when one entered.
+- ``u_xing.take`` stuck at 1 for the held access (seed 2, 103): the held
+  registers then follow the node's access in every cycle. They are read only
+  in the cycle of the access, and a new access can meet a waiting table write
+  only if a ring reset and a new request fit into the 4 cycles of that wait,
+  where they need at least 100 ns.
+- bit 3 of the age that a released group adds to the horizon inverted (seed
+  3, 10): it lowers H by up to 8 samples, which section 6.5 allows, in a
+  cycle in which a request released 8 or more cycles earlier is chosen with
+  nothing in flight. That happens only behind a stall, where the output
+  register holds an event, so ``evt_horizon`` does not show H, and the release
+  comes at most a cycle later.
+- the lost counter's gate enable stuck at 1 (seed 3, 107), the regional clock
+  enable stuck at 1 (seed 4, 18) and ``u_walk.wr_done`` inverted (seed 5,
+  100): each only adds clock edges at which the registers behind the gate load
+  the values that they hold.
+- ``u_xing.held_wdata`` not reset (seed 4, 14): it is loaded at every capture
+  before any access uses it.
+- ``u_xing.ack`` not reset (seed 5, 103): the acknowledge clears itself at the
+  first edge after the release, and the node answers one ``clk_ring`` cycle
+  earlier when the reset fell between the acknowledge and the node's first
+  synchroniser stage. The access is done after the release as well, and the
+  earlier response is within the bound of the interface specification,
+  section 5.3.
+
+Top draws:
+
+- ``u_hist.s_prev`` not reset (seed 3, 3) and ``u_horizon.bound_age`` not
+  reset (seed 3, 15): in ``func`` the clock gives at least three edges in
+  reset, which load the reset value. With ``test_mode`` high and the clock
+  stopped, the stale value is overwritten before any channel can be enabled,
+  or lasts one cycle with no event in the block.
+- ``u_cfd.y`` not reset (seed 3, 16): y is loaded at the first edge of every
+  pulse before it is read.
+- ``u_req.step[3]`` stuck at 0 (seed 3, 8): it changes the step count only
+  while it stands at 63, where nothing reads it.
+- ``u_sq.busy`` stuck at 1 (seed 3, 110) and ``lost_trigger`` stuck at 1 in
+  the lost counter's gate enable (seed 5, 95): each only holds a clock enable
+  on.
+- bit 15 of a timeout counter stuck at 0 (seed 4, 91): a long counter, which
+  needs 32,768 timeouts of one channel.
+
+The top's survivors below have no better test in release 1.4. Each is
+reachable by a short run that the bench does not yet make, and the run record
+mutant-draws names the case that would reach it:
+
+- ``g_inq[1]``'s queue count bit stuck at 1 in the held count (seed 2, 0): no
+  run asks one input queue for an event in every cycle; the bursts of
+  ``workload`` interleave the partitions.
+- ``hist_wp[3]`` stuck at 1 in history row 9's clock enable (seed 2, 2): only
+  pulses with D = 14 read a row old enough to show it, and no run places one
+  at each phase of the history write pointer. Release 1.3's bench caught it by
+  the place at which one pulse fell.
+- ``released[0]`` inverted in the horizon (seed 2, 11) and an age bit
+  inverted in ``near_next`` (seed 4, 26): each raises the horizon in a window
+  of one cycle that no run fills with a waiting event.
+- ``lost_discard`` inverted in a lost counter's gate enable (seed 2, 90):
+  requests age to AGE_MAX only in partition 3.
+- ``energy_done`` stuck at 0 (seed 2, 104): the late-crossing pulse reaches 6
+  of the 32 channels, not partition 3's channel 7.
+- ``ahead[6]`` stuck at 1 in ``sq``'s insert (seed 2, 108): behind the
+  stalls each new event enters at the head of the queue.
+- the CH_THR and CH_WIN write decode of ``u_part3`` channel 6 stuck at 0
+  (seed 4, 11): CH_THR of that channel is only written with its reset value
+  and CH_WIN not at all.
+- bit 2 of a walk SRAM's address stuck at 1 (seed 4, 31) and a divisor bit
+  stuck at 0 in ``div`` (seed 5, 22): no pair of the bench's template bins or
+  divisors tells them apart; new templates would come from the model's
+  generator.
+
+These reasons rest on argument and on probes of the bench's runs, not on a
+proof.
+
+18.4 Sign-off
+-------------
+
+Both levels were signed off again on the unchanged layouts with the benches
+of release 1.4: ``signoff run signoff/tpe_part_eco2.toml --release`` gives
+SIGNOFF PASS, 31 checks, and ``signoff run signoff/tpe_top_eco3.toml
+--release`` SIGNOFF PASS, 32 checks, after a run of the top's bench alone with
+``--record`` renewed ``bench_monotonic_events`` (run release-1.4). Every
+timing and clock figure equals that of runs eco-2 and eco-3. The top's
+workload power reads 62.73 mW and its static drop 0.345% (62.77 mW and 0.346%
+in run eco-3), because the bench's activity changed. The top bench's runs took
+49 s in sign-off's count, over the 40 s that sign-off asks, which it notes and
+does not fail. Release 1.3's bench took 35.5 s in its own run, and 53 to 57 s
+run side by side in the same hour as release 1.4's 38 to 48 s; the machine's
+speed varied by about 20% over the hours of these runs (run record mutant-draws,
+section 3). Sign-off's own draws and coverage of every configuration still
+pass.

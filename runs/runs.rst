@@ -239,6 +239,15 @@ are at NCH = 8.
      - 0
      - 0 / deck 0
      - 5.70
+   * - release-1.4
+     - ad836fe
+     - release sign-off, layouts of 1.3
+     - 0.139
+     - 0.000
+     - 0.076
+     - 0
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -266,3 +275,5 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `signoff-clean-4 <records/signoff_clean_4.rst>`_: ``make signoff`` from a clean clone of release 1.2.
 - `eco-3 <records/eco_3.rst>`_: ECO 3 (SKEW_SAT) as a metal-only fix with the spare cells of release 1.2's top, its sign-off runs as tpe_top_eco3, the function checks and the own checks of release 1.3.
 - `signoff-clean-5 <records/signoff_clean_5.rst>`_: ``make signoff`` from a clean clone of release 1.3.
+- `release-1.4 <records/release_1_4.rst>`_: the release sign-off runs of 1.4 on the layouts of 1.3, and the shift-mode views against flat timing.
+- `mutant-draws <records/mutant_draws.rst>`_: sign-off's mutants at seeds 2 to 5 of both levels, before and after the benches of release 1.4, and the survivors that stay.

@@ -8,7 +8,8 @@ over a 100 MHz readout link. The block `tpe_top` holds four hardened partitions 
 event FIFO's peak fill, by an ECO on the released top. Release 1.2 adds groups of spare cells to the base layers of
 both levels, so that a later fix needs new metal and via layers alone. Release 1.3 adds the status bit SKEW_SAT,
 STATUS[9], made as such a fix: ten spare cells of the top, joined in Metal2 to Metal5 and Via1 to Via4, with no
-base layer changed. The RTL is also correct at NCH = 12 and 16.
+base layer changed. Release 1.4 keeps the layouts of 1.3 and adds timing views of the scan shift mode for both
+levels, and bench checks that catch the mutants of further draws. The RTL is also correct at NCH = 12 and 16.
 
 ![Block layout of release 1.3: four partitions along the south edge under the top strip](reports/tpe_top_eco3/layout_final.png)
 
@@ -23,13 +24,15 @@ The partition alone is in `reports/tpe_part_eco2/tpe_part_layout.png`; the spare
 ## Targets and results
 
 The table holds the requirements' targets (slow corner 1.08 V 125 C with 5% OCV; hold at the fast corner too)
-against the measured results of release 1.3 at NCH = 8: the top of run eco-3 (make eco3-final, layout first built
-at commit 38ee265, final.def sha256 1cde82ed), signed off as `tpe_top_eco3` (`signoff run signoff/tpe_top_eco3.toml
---release`, SIGNOFF PASS, `reports/tpe_top_eco3/signoff.txt`), with the partition of release 1.2 (run eco-2,
-`tpe_part_eco2`, `reports/tpe_part_eco2/signoff.txt`). Clock figures, flat timing, the composed drop, the gated share
+against the measured results of release 1.4 at NCH = 8, whose layouts are those of release 1.3: the top of run
+eco-3 (make eco3-final, layout first built at commit 38ee265, final.def sha256 1cde82ed) with the partition of
+release 1.2 (run eco-2), signed off again with the benches of 1.4 in run release-1.4 as `tpe_top_eco3` and
+`tpe_part_eco2` (`signoff run ... --release`, SIGNOFF PASS, `reports/tpe_top_eco3/signoff.txt`,
+`reports/tpe_part_eco2/signoff.txt`); the timing, clock and area figures equal those of runs eco-2 and eco-3. Clock figures, flat timing, the composed drop, the gated share
 and the spare coverage come from the own checks on those layouts with the record runs' extracted wires
-(`reports/tpe_top_eco3/`). The margin is the limit less the measured figure. Run record: `runs/records/eco_3.rst`;
-release 1.2's figures stand in `runs/records/eco_2.rst`, 1.1's in `runs/records/eco_1.rst` and 1.0's in
+(`reports/tpe_top_eco3/`). The margin is the limit less the measured figure. Run records:
+`runs/records/release_1_4.rst` and `runs/records/mutant_draws.rst` for 1.4, `runs/records/eco_3.rst` for 1.3's
+layout and figures; release 1.2's figures stand in `runs/records/eco_2.rst`, 1.1's in `runs/records/eco_1.rst` and 1.0's in
 `runs/records/release_1.rst`.
 
 | target | limit | measured | margin | state |
@@ -66,61 +69,61 @@ all_levels_cells) and 10 SRAMs, against the estimate of about 130,000 cells. The
 
 ## Status
 
-Release 1.3 is the commit whose message starts with "Release 1.3". It is release 1.2 with ECO 3: the status bit
-STATUS[9] SKEW_SAT, set by a skew step that saturates and cleared by a write to STATUS (interface specification,
-section 6.3; specification, section 17). The RTL, model and top bench change by patches in `eco/`, which make applies
-with ECO 1's to a copy; the released files stay as they are. The layout is a metal-only fix on release 1.2's top:
-`make eco3-final` rebuilds releases 1.0 to 1.2, stops unless 1.2's top DEF and GDS and the partition's files equal
-those signed off, maps the patched cone onto spare kinds by function (`scripts/eco_spare_map.py`), chooses the spares
-by a price of wire, timing and coverage, joins them, routes the fix's nets on Metal2 to Metal5 with every other start
-net held, and splices the routed nets into 1.2's DEF (`flow/tpe_top/eco3.tcl`, `scripts/def_splice.py`). No cell is
-added, moved, removed or resized. The partition is release 1.2's byte for byte. No pin, view format, timing budget
-or partition view changes; the hand-off gains the mask report, and the spare-cell report marks the used spares.
+Release 1.4 is the commit whose message starts with "Release 1.4". It keeps release 1.3's layouts, RTL, constraints
+and sign-off configurations (the DEFs and GDS of runs eco-2 and eco-3, byte for byte) and completes two deliverables
+(specification, section 18):
 
-Signed off:
+- Shift-mode timing views. `make handoff` now also writes Liberty views of the `shift` mode for both levels at the
+  slow, typical and fast corners (`flow/steps/shift_views.tcl`), from the final databases with sign-off's extracted
+  wires, one corner a session, the block's from the partition's shift views. `scan_en` and `test_mode`, which the
+  mode holds at 1, carry no arc. `make shift-vs-flat` holds them to flat timing of both levels in `shift` at the slow
+  and fast corners within 0.010 ns: worst 0.003 ns in the partition and 0.007 ns in the block, every one of the 14
+  and 72 scan bits with its arcs (`reports/tpe_top_eco3/shift_vs_flat.txt`, run release-1.4). It fails on a scan
+  port without arcs, a missing view or an unread line, as `make scripts-test` shows (172 pass). The read-back links
+  the shift views in the chip wrapper, and the manifest names the six views (integration notes, section 6.3).
+- Further mutant draws. Sign-off's mutant check at seeds 2 to 5 (`make mutants-tpe_part-draw2` to
+  `mutants-tpe_top_eco3-draw5`, outside CI) failed its bars in four of eight draws on release 1.3's benches. Both
+  benches gained checks: outputs held in every cycle where the specification says what they hold while not valid
+  (`evt_data`, `link_evt_data`, idle ring words, `link_res_ready`), the first outputs after each reset exactly
+  (the idle horizon, baselines from B = 0, a reset with the clocks stopped), and cases that reach the survivors
+  (specification, section 14.1). Every draw now passes its bars. The table gives the catches of 30 and of 20 in
+  control logic (run record `runs/records/mutant_draws.rst`).
 
-- `tpe_top_eco3` (run eco-3): `signoff run signoff/tpe_top_eco3.toml --release` gives SIGNOFF PASS, 32 checks,
-  after a run with `--record` on the same layout (31 checks, 24 min 43 s, figures in `runs/signoff.csv`). Its frozen
-  table starts from 1.2's top DEF and keeps ports, pins, pin order, outline, placement, base layers and the clock
-  tree, with TopMetal1, TopVia1, TopMetal2 and TopVia2 unchanged; the two used spare flops are its only exception, as
-  the clock tree's new sinks. Goals: 0 cells added, removed, moved or resized, 31 nets rerouted against at most 60.
-  The final netlist is proved equal to the patched RTL (`make eco3-equiv-final`, in CI too). The partition is
-  `tpe_part_eco2` of run eco-2, which `make signoff` signs off again.
-- The own scripts pass on the 1.3 layout (`TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2`): floorplan and scan,
-  with the two used spare flops listed as not scanned and 1.2's 36 chains (23,946 flops flushed); clock figures at
-  three corners; composed drop; flat timing in both modes; gated share with the used flops counted as ungated;
-  spare coverage, which lists the 10 used spares with their nets and finds every other spare tied and open; 0
-  antenna items on both GDS (`make antenna-strict`); and the timing of the changed paths on 1.2 and 1.3
-  (`make eco3-paths`): into `cfg_rdata[9]` setup +1.231 ns before and +0.771 ns after, into the new flops +0.923
-  and +0.934 ns, hold at least +0.210 ns, and through the tapped nets' old loads at most 0.36 ns less setup slack,
-  the worst +0.567 ns (`reports/tpe_top_eco3/eco3_paths.txt`).
-- The mask report (`make mask-report`, in the hand-off): of 38 layers, Metal2 to Metal5 and Via1 to Via4 changed,
-  every other layer (wells, implants, active, poly, contact, Metal1, TopVia1 and above) is the same, and the
-  partition cell is the same in both GDS.
-- Function: the patched model's 122 tests; the cycle-exact unit bench of the skew unit and the register block at
-  three seeds in both simulators, which fails on a copy that clears before it sets and on one without the dropped
-  step (`make eco3-unit`, `make eco3-unit-mutated`); the patched top bench at three seeds in both simulators, 54
-  runs, merge rate 1.0 (`make eco3-bench`, outside CI); sign-off's bench, coverage (99.52% of lines) and mutants
-  (28 of 30, 19 of 20 control).
+| draw | tpe_part, 1.3 bench | tpe_part, 1.4 bench | tpe_top_eco3, 1.3 bench | tpe_top_eco3, 1.4 bench |
+|---|---|---|---|---|
+| seed 2 | 29, 18 | 30, 18 | 27, 16 | 27, 17 |
+| seed 3 | 27, 18 | 29, 18 | 22, 19 (fail) | 26, 19 |
+| seed 4 | 23, 20 (fail) | 27, 20 | 25, 18 (fail) | 27, 19 |
+| seed 5 | 26, 18 | 29, 18 | 23, 19 (fail) | 29, 19 |
 
-- `make signoff` from a clean clone of commit c6f537c (release 1.3) passes end to end in 4,151 s (run
-  signoff-clean-5): it rebuilds releases 1.0 to 1.2 and checks them against the signed-off files, lays ECO 3's
-  layout equal byte for byte to run eco-3's, both whole sign-off runs give SIGNOFF PASS (30 and 31 checks) with the
-  figures of runs eco-2 and eco-3 one for one, every own script and the changed paths' timing pass with the figures
-  above, and `make handoff` builds the 30 views with a manifest that names the clean commit. Later commits change
-  the README and the run records, and fold repeated code of the ECO flows, scripts and bench runner with ECO 3's
-  layout byte for byte (commit a852381 and the one after it).
+Signed off (run release-1.4, record `runs/records/release_1_4.rst`):
 
-- `.ci/run` on a clean clone of commit c6f537c, empty HOME: 44 passed, 0 failed in 1,278 s, within CI's aim of
-  30 minutes, beside the clean `make signoff` above (842 s on commit 503eac5 alone, before the top bench's patch,
-  when ECO 3's bench, mutants and flow-gate steps failed for want of it and of the pending row); ECO 3's layout came
-  out byte for byte. The longest chain is the three mutant runs of the top's RTLs, which share the thread budget.
+- `signoff run signoff/tpe_part_eco2.toml --release`: SIGNOFF PASS, 31 checks, on run eco-2's layout with the 1.4
+  partition bench; every figure equal to run eco-2's.
+- `signoff run signoff/tpe_top_eco3.toml --release`: SIGNOFF PASS, 32 checks, on run eco-3's layout with the 1.4
+  top bench, after `--only lock,design,bench --record` renewed the bench's figures (`bench_monotonic_events`,
+  5,645, since the random traffic at skew 0 in `order` is shorter). Timing and clock figures equal run eco-3's; the
+  workload power reads 62.73 mW (was 62.77) and the static drop 0.345% (was 0.346%), from the bench's changed
+  activity.
+- Sign-off's own draw and coverage of every configuration pass on the new benches: `tpe_part` 28 of 30 and 20 of
+  20, 100% of lines and branches; the three tops 28 of 30 and 19 of 20, 99.51 to 99.52% of lines. ECO 1's and
+  ECO 3's bench patches apply to the new base bench; `make eco1-bench` (48 runs) and `make eco3-bench` (54 runs)
+  pass, merge rate 1.000.
+- The own scripts pass on the unchanged layouts with the figures of run eco-3, now with `make shift-vs-flat`.
+  ECO 3's layout script opens with its banner alone; its DEF and GDS rebuild byte for byte.
+
+- `make signoff` and `.ci/run` from clean clones of the release commit: run record
+  `runs/records/signoff_clean_6.rst`, committed after the release.
+
+Release 1.3 (commit c6f537c, run eco-3: SKEW_SAT by a metal-only fix on 1.2's top, its record
+`runs/records/eco_3.rst` and clean run `runs/records/signoff_clean_5.rst`) is signed off by `make signoff-1.3`,
+which is the run of 1.4 on the same layouts.
 
 Release 1.2 (commit 874068a, run eco-2), release 1.1 (commit 88e67c3, run eco-1) and release 1.0 (commit e69acb2)
 stay buildable: `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` rebuild and sign them off as before;
 their figures stand in their run records.
 
-Open, in `signoff/pending` (each row is true on the release 1.3 layouts):
+Open, in `signoff/pending` (each row is true on the release 1.4 layouts, which are 1.3's):
 
 - `top_centre_placement`: the merger, skew table and accumulator are not at the strip's centre (x = 2,226 um); no
   ECO moved them. Three attempts to hold them at the centre failed (runs top-layout-2 and top-layout-4).
@@ -133,12 +136,18 @@ Weaknesses that fail no check:
 - ECO 3 takes both NAND spares of group 01 for the clearing write's path, which had 0.667 ns of setup slack in 1.2,
   so the unused NAND spares lie up to 320.3 um from a cell near the register block (the 250 um target is the base's
   and is met on 1.2). Two layouts that kept a NAND in every group missed setup by 0.351 and 0.909 ns (run eco-3).
-- Sign-off's draw of mutants holds no mutant in the new logic. A second draw (`make mutants-tpe_top_eco3-draw2`,
-  `--seed 2`) holds one, 'step_diff > SKEW_MAX' stuck at 0, which `+test=skew_sat` catches, and passes; a third
-  (`--seed 3`) fails the bar with 8 survivors in release 1.0 logic (missing resets of `u_hist.s_prev`,
-  `u_horizon.bound_age`, `u_cfd.y`, `u_rfifo.smp_alive`, `u_cap.x`; `u_div.lead_valid` stuck at 1; `u_req.step[3]`
-  stuck at 0; the `u_trig` enable inverted) and the control survivor `u_sq.busy` stuck at 1, which have no better
-  test yet.
+- Mutant draws 2 to 5 pass their bars on the 1.4 benches, but survivors stay (specification, section 18.3): eleven
+  in the partition's draws and 17 in the top's. Of the top's, 10 have no better test yet, though a short
+  run would reach each (one input queue asked every cycle, history pulses at every write-pointer phase, the horizon's
+  one-cycle windows, discards outside partition 3, late crossings on more channels, inserts behind the queue's head,
+  a CH_THR and CH_WIN write of every channel, walk bins and divisors that tell one address or divisor bit apart).
+  One of them (`u_part2.hist_wp[3]`, seed 2) was caught by release 1.3's bench only by where one pulse fell, and the
+  new steps of `ring` moved that pulse. The others change no output or are long counters. Sign-off's own draws keep
+  their survivors of 1.3 (2 in the partition, 3 in the tops).
+- The top bench's runs took 45 to 52 s in sign-off's count on this release's runs (a note, not a failure), against
+  the 40 s that sign-off asks; release 1.3's bench took 35.5 s in its run, and 53 to 57 s run side by side in the
+  same hour as 1.4's 38 to 48 s. The partitions alone in `wrap` (6,000 cycles, was 20,000) and the random traffic at
+  skew 0 in `order` (24,000, was 40,000) were shortened for it; at 8,000 cycles `order` let a merger mutant survive.
 - The top bench reaches STATUS only through the ring, 250 ns between accesses: it cannot place a clearing write
   against a step's cycle, and it passes the copy that clears before it sets; the unit bench fails on it. The new
   flops' behaviour in scan shift is stated, not simulated.
@@ -160,20 +169,24 @@ Weaknesses that fail no check:
   exceptions (an exception that matches no change fails); the run records list them.
 - Hold margins are small: +0.044 ns at the partition's walk SRAM write enable (fast corner, both modes) and
   +0.076 ns at the event FIFO's data pins in the top (fast).
-- The block's Liberty views are of the functional mode only; `scan_en` and `test_mode` have no arcs. They count port
-  timing from the clock at the block's pin, while the block's budgets count from its registers' clock arrival; the
-  integration notes (section 6.2) give the differences against flat timing.
+- The block's Liberty views count port timing from the clock at the block's pin, while the block's budgets count
+  from its registers' clock arrival; the integration notes (sections 6.2 and 6.3) give the differences against flat
+  timing. In the shift views `scan_en` and `test_mode` have no arcs and must be held at 1; `rst_n`'s 25 ns bound in
+  shift has no arc. The comparison's own small test case showed a view 1.6 ns pessimistic where one driver feeds two
+  output ports, a shape that the block does not have.
 - `sync_in` has little antenna headroom on TopMetal1 (the abstract's ANTENNAMAXAREACAR is 197.6 against the kit's
   200); the chip's router must add a diode there if its own wire on that net reaches the limit.
 - The block draws no metal fill, and sign-off did not check density; the chip's fill over the merged GDS must meet
   the kit's density rules (TopMetal2 holds 20% from the supply straps alone).
 - The top keeps 1,391 antenna diodes at the partitions' edges beside the router's own repair; no run has measured how
   many the repair alone would need.
-- Mutant survivors: 2 in the partition's draw and 3 in the top's, each with its reason in the specification's test
-  section; the patched tops' draws (1.1 and 1.3) keep the same 3.
-- `make antenna-strict`, `make eco1-bench` and `make eco3-bench` (the patched top benches at three seeds in both
-  simulators, 48 and 54 runs) are not CI steps; `make signoff` runs the first, and the others were run for releases
-  1.1 and 1.3.
+- The partition bench's closing cases take their expected values from the specification's rules, not from the
+  model, and check their events for order, repeats, horizon and per-channel accounting, not for T or energy. The top
+  bench checks neither `scan_out` nor `clk_adc`, and runs no `clk_ring` reset alone.
+- `make antenna-strict`, `make eco1-bench`, `make eco3-bench` (the patched top benches at three seeds in both
+  simulators, 48 and 54 runs), `make shift-vs-flat` and the mutant draws are not CI steps; `make signoff` runs the
+  first and the fourth, and `make eco1-bench` and `make eco3-bench` pass on release 1.4's benches (48 and 54 runs,
+  merge rate 1.000).
 
 ## Build and test
 
@@ -182,15 +195,17 @@ Weaknesses that fail no check:
 | `make ci` | the test command: lock, model tests (released and patched), unit benches (with ECO 1's and ECO 3's, and ECO 3's on its two wrong copies), own-check tests, the benches of both levels and of ECOs 1 and 3, both levels of release 1.0 through detailed routing to GDS held to their signed-off DEFs by hash, ECO 1 on the released top held to run eco-1's DEF by hash, ECO 2 on both levels held to run eco-2's files by hash, ECO 3 on 1.2's top with its final netlist proved equal to the patched RTL, the gate on the flow's final checks, the DEF extraction check, the mask report, spare coverage of 1.2 and 1.3, floorplan and scan check, early sign-off of both placed levels, sign-off's lock and design checks of every configuration, gate share, coverage and mutants once for each RTL, the long link-order run; independent steps run side by side within 14 threads (`.ci/steps.py`), and a summary line `N passed, M failed` closes it |
 | `make` | both levels of release 1.0 through routing to GDS, with the partition's views |
 | `make eco1-final`, `make eco2-part-final`, `make eco2-top-final`, `make eco3-final` | release 1.0 rebuilt and checked, ECO 1 applied to its top (`build/tpe_top_eco1/`); ECO 2 on release 1.0's partition and on ECO 1's top, with the partition's GDS, abstract and views (`build/tpe_part_eco2/`, `build/tpe_top_eco2/`); ECO 3 on 1.2's top, checked against 1.2's files (`build/tpe_top_eco3/`) |
-| `make signoff` | release 1.0 rebuilt, ECOs 1 to 3 applied, the whole sign-off run of `tpe_part_eco2` and `tpe_top_eco3`, the own checks and the changed paths' timing on the 1.3 layouts, and their hand-off views |
-| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for release 1.2 (`tpe_part_eco2` and `tpe_top_eco2`), release 1.1 (`tpe_part` and `tpe_top_eco1`, with `make eco1-paths`) and release 1.0 |
-| `make handoff` | the hand-off views under `build/handoff/` from the last whole sign-off run of each level (`TOP_LEVEL` and `PART_LEVEL` name the layouts), with the reports and the manifest (integration notes, section 6) |
+| `make signoff` | release 1.4: release 1.0 rebuilt, ECOs 1 to 3 applied, the whole sign-off run of `tpe_part_eco2` and `tpe_top_eco3`, the own checks (with the shift views against flat timing) and the changed paths' timing on the 1.3 layouts, and their hand-off views |
+| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for release 1.3 (the layouts of 1.4), release 1.2 (`tpe_part_eco2` and `tpe_top_eco2`), release 1.1 (`tpe_part` and `tpe_top_eco1`, with `make eco1-paths`) and release 1.0 |
+| `make handoff` | the hand-off views under `build/handoff/`, functional and shift Liberty among them, from the last whole sign-off run of each level (`TOP_LEVEL` and `PART_LEVEL` name the layouts), with the reports and the manifest (integration notes, section 6) |
 | `make eco1-unit`, `make eco1-bench`, `make eco1-model-test`, `make eco1-paths` | ECO 1's unit bench of the register block; its top bench at three seeds in both simulators; the patched model's tests; timing into the registers it touches on both layouts |
 | `make eco3-unit`, `make eco3-unit-mutated`, `make eco3-bench`, `make eco3-model-test`, `make eco3-paths`, `make mask-report`, `make eco3-picture` | ECO 3's cycle-exact unit bench of the skew unit and register block, and the same on two wrong copies, which must fail; its top bench at three seeds in both simulators; the patched model's tests; the changed paths' timing on 1.2 and 1.3; 1.3's top GDS against 1.2's, layer by layer; pictures of the 1.3 layout and of the fix |
 | `make part-place`, `make top-final` | one level to a stage; every stage is named in `flow/flow.mk` and `flow/eco1.mk` to `flow/eco3.mk` |
 | `make own-checks` | the own figures of `scripts/` (`TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2` for release 1.3, `TOP_LEVEL=tpe_top_eco2` for 1.2): floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing, antenna ratios over both GDS with hierarchy crossings, and on levels with spares the spare coverage |
 | `make spare-coverage`, `make eco2-picture` | the spares of both levels by kind and group, the worst distance from a cell to each kind (against 250 um on 1.2, a figure over the unused spares on 1.3, where the used ones are listed with their nets), and the spare-cell report; maps of the groups and pictures of both 1.2 layouts |
 | `make unit`, `make long-order` | the unit benches; the top bench's link-order run with 10^5 events |
+| `make shift-views`, `make shift-vs-flat` | the shift-mode Liberty views of both levels at three corners; both levels' shift views against flat timing in shift at the slow and fast corners (integration notes, section 6.3) |
+| `make mutants-tpe_part-draw2` to `make mutants-tpe_top_eco3-draw5`, `make draws` | sign-off's mutant check at seeds 2 to 5 of the partition and the top after ECO 3, each with its own output folder (outside CI) |
 | `make clock-report`, `make liberty-vs-flat`, `make edge-clearance`, `make pin-table`, `make unit-spread` | the clock figures at three corners; the block's Liberty against flat timing at its ports; distance and keep-out at each die edge; the integration notes' pin table; where the top's centre units stand |
 
 `.ci/run` installs what the build uses and calls `make ci`.
@@ -208,7 +223,7 @@ tools Verilator, OpenROAD, KLayout and Python 3. The IHP SG13G2 kit is read from
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module a file |
-| `tb/` | the partition and top benches of release 1.0 |
+| `tb/` | the partition and top benches, released with 1.0 and given further checks in 1.4 |
 | `eco/` | ECO 1's and ECO 3's changes as patches of the RTL, the top bench and the model (ECO 2 changes no source) |
 | `model/` | the bit-true reference model, its tests and the vector generators |
 | `tests/cases/` | vectors and inputs that the project writes (generated files name their generator) |
