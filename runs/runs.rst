@@ -248,6 +248,15 @@ are at NCH = 8.
      - 0
      - 0 / deck 0
      - 5.70
+   * - signoff-clean-6
+     - 6aada5a
+     - make signoff
+     - 0.139
+     - 0.000
+     - 0.076
+     - 0
+     - 0 / deck 0
+     - 5.70
 
 The records:
 
@@ -277,3 +286,4 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `signoff-clean-5 <records/signoff_clean_5.rst>`_: ``make signoff`` from a clean clone of release 1.3.
 - `release-1.4 <records/release_1_4.rst>`_: the release sign-off runs of 1.4 on the layouts of 1.3, and the shift-mode views against flat timing.
 - `mutant-draws <records/mutant_draws.rst>`_: sign-off's mutants at seeds 2 to 5 of both levels, before and after the benches of release 1.4, and the survivors that stay.
+- `signoff-clean-6 <records/signoff_clean_6.rst>`_: ``make signoff`` from a clean clone of release 1.4.

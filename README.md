@@ -112,8 +112,14 @@ Signed off (run release-1.4, record `runs/records/release_1_4.rst`):
 - The own scripts pass on the unchanged layouts with the figures of run eco-3, now with `make shift-vs-flat`.
   ECO 3's layout script opens with its banner alone; its DEF and GDS rebuild byte for byte.
 
-- `make signoff` and `.ci/run` from clean clones of the release commit: run record
-  `runs/records/signoff_clean_6.rst`, committed after the release.
+- `make signoff` from a clean clone of commit 6aada5a (release 1.4, run signoff-clean-6) passes end to end in 5,687 s:
+  releases 1.0 to 1.2 rebuilt as signed off, ECO 3's layout byte for byte, both sign-off runs SIGNOFF PASS (30 and
+  31 checks), every own script and the changed paths' timing with the figures above, and `make handoff` with 36
+  views (6 of the shift mode) and a manifest that names the clean commit. The next commit adds the records and this
+  README alone.
+- `.ci/run` on a clean clone of commit 6aada5a, empty HOME: 44 passed, 0 failed in 1,807 s beside that clean run,
+  7 s over CI's aim of 30 minutes (release 1.3's landing took 1,434 s alone); CI alone was not timed. The tail is the three mutant runs of the top's
+  RTLs (870 to 1,001 s each at 3 threads), the last of which waits for threads until 938 s.
 
 Release 1.3 (commit c6f537c, run eco-3: SKEW_SAT by a metal-only fix on 1.2's top, its record
 `runs/records/eco_3.rst` and clean run `runs/records/signoff_clean_5.rst`) is signed off by `make signoff-1.3`,
