@@ -291,8 +291,8 @@ register, ``ring_out``. Each node is one register on ``clk_ring``. A node:
 
 - takes a request (op 1 or 2) whose hop is 0, does the access, and then sends a
   response: op 3, hop 0, the same addr, and as data the read data for a read
-  or the written data for a write; in the cycle it takes the request it sends
-  an idle word;
+  or the write data as received for a write; in the cycle it takes the request
+  it sends an idle word;
 - forwards any other request with its hop less 1;
 - forwards every other word unchanged.
 
@@ -444,7 +444,8 @@ ignores writes. Among them are the channel addresses with ch >= NCH (0x040 to
 0x0FF at NCH = 8) and the WALK addresses with ch >= NCH (0x1800 to 0x1FFF at
 NCH = 8). A write to such a WALK address starts no SRAM write and is
 acknowledged at once. The walk tables are SRAM and keep their contents through
-a reset. After power-up they are undefined, and the host writes every entry of
+a reset. An entry whose write a reset cuts is undefined until it is written
+again. After power-up they are undefined, and the host writes every entry of
 a channel before enabling it.
 
 6.2 Top registers
@@ -495,7 +496,10 @@ of release 1.0.
      - STATUS
      - RO
      - [8:0] event FIFO fill (entries reserved and not yet seen as read,
-       0 to 256), [9] SKEW_SAT U=(1,1,0), set by a saturated skew step
+       0 to 256; an entry is read when ``link`` loads its word into its
+       output register, so with ``link_evt_ready`` low the event FIFO and
+       ``link`` hold 257 events at a fill of 256), [9] SKEW_SAT U=(1,1,0),
+       set by a saturated skew step
        (release 1.3), [31:16] residuals dropped while the enable is 0 or for
        a channel of 4 x NCH or more, saturating; a write clears [31:16],
        keeping a residual dropped in the cycle of the write, and clears [9]
@@ -752,7 +756,7 @@ word present at ``ring_in`` in the first ``clk_ring`` cycle after the release
 is taken. A residual offered in the first ``clk_link`` cycle with
 ``link_res_ready`` high is taken. After a ``clk_smp`` reset every channel is
 disabled, every register holds its reset value and the walk tables keep their
-contents.
+contents, apart from an entry whose write the reset cut (section 6.1).
 
 The ``clk_smp`` reset clears FIFO_PEAK in release 1.1, also when it comes alone
 in mid-traffic, and the peak reached before it is lost. The event FIFO is empty

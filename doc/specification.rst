@@ -674,7 +674,8 @@ run is 0 in reset. The third rule lets the baseline follow a pedestal that has
 moved above threshold, after 256 free samples above it, which is longer than any
 pulse. A channel on such a pedestal retriggers on each free sample (section
 5.3), so the run has to count across its busy samples. The comparator is that of
-the same cycle, so the trigger sample never enters the baseline.
+the same cycle, so a trigger sample enters the baseline only under the third
+rule.
 
 After reset B = 0, and ``cap`` holds x = 0, so the update at the first edge
 after the release leaves B at 0 whatever the ADC pins carried during the reset.
@@ -1013,8 +1014,9 @@ residual to +/-(8 - 2^-12). The loop then reads the channel's accumulator,
 adds the residual and writes it back in one cycle, with no bypass and no second
 cycle. The accumulator holds exactly 4 x NCH = 32 entries W=(24,11,12), one for
 each block channel, each with a count. When the count reaches 2^K, skew[ch]
-takes sat(skew - step) and the entry and count clear. K (0 to 8) and G (0 to 3)
-stand in RACC_CTRL.
+takes sat(skew - step) and the entry and count clear. A count that is 2^K or
+more after K is lowered steps at the channel's next residual, with the whole
+sum. K (0 to 8) and G (0 to 3) stand in RACC_CTRL.
 
 The residual is the channel's link time minus the reference, so a late channel
 gets a smaller skew. While RACC_CTRL enable is 0 every residual is dropped and
@@ -1282,8 +1284,9 @@ K  block  G = 0     G = 1      G = 2       G = 3
 8  256    64 / 255  288 / 688  724 / 1484  1601 / 3088
 =  =====  ========  =========  ==========  ===========
 
-The second table gives the decay bound, the dead band and the blocks that the
-bit-true loop needs at the settling delay, from an offset of 5.3 samples. The
+The second table gives the decay bound, the dead band and the largest over
+K = 0 to 8 of the blocks after which abs(e) stays at most 2^(G-1) raw (0 at
+G = 0), at the settling delay, from an offset of 5.3 samples. The
 step is 0 while the block average lies in [-2^(G-1), 2^(G-1)) LSB, so the error
 ends within that dead band.
 
