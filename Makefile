@@ -12,6 +12,7 @@ include scripts/scripts.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/eco4.mk
 include flow/handoff.mk
 
 .DEFAULT_GOAL := all
@@ -24,18 +25,23 @@ include flow/handoff.mk
 all: part-layout top-gds
 
 # ------------------------------------------------------------------------------
-# Sign-off of release 1.4: both levels of release 1.0 rebuilt to GDS, ECO 1
-# built on 1.0's top, ECO 2 built on 1.0's partition and 1.1's top, ECO 3
-# built on 1.2's top, the whole sign-off run of 1.2's partition and of 1.3's
-# top, then the project's own checks (the shift views against flat timing
-# among them), the timing of the paths that ECO 3 changed, and the hand-off
-# views. Release 1.4 keeps the layouts of 1.3, so signoff-1.3 is the same
-# run. signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases
-# in the same way, 1.1 with the timing of the paths that ECO 1 changed.
+# Sign-off of release 1.5: both levels of release 1.0 rebuilt to GDS, ECO 1
+# built on 1.0's top, ECO 2 on 1.0's partition and 1.1's top, ECO 3 on 1.2's
+# top, ECO 4 on 1.2's partition with 1.3's top around it, the whole sign-off
+# run of both levels of ECO 4, then the project's own checks and the
+# hand-off views. signoff-1.3 signs off releases 1.3 and 1.4, which share
+# their layouts, with the timing of the paths that ECO 3 changed;
+# signoff-1.2, signoff-1.1 and signoff-1.0 sign off the earlier releases in
+# the same way, 1.1 with the timing of the paths that ECO 1 changed.
 # ------------------------------------------------------------------------------
 .PHONY: signoff-1.1 signoff-1.2 signoff-1.3
 
-signoff signoff-1.3: part-layout top-gds eco1-final eco2-part-final eco2-top-final eco3-final
+signoff: part-layout top-gds eco1-final eco2-part-final eco2-top-final eco3-final eco4-part-final eco4-top-final
+	$(SIGNOFF) run signoff/tpe_part_eco4.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tpe_top_eco4.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks handoff eco4-paths TOP_LEVEL=tpe_top_eco4 PART_LEVEL=tpe_part_eco4
+
+signoff-1.3: part-layout top-gds eco1-final eco2-part-final eco2-top-final eco3-final
 	$(SIGNOFF) run signoff/tpe_part_eco2.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/tpe_top_eco3.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory own-checks handoff eco3-paths TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2
@@ -80,6 +86,8 @@ CI_STEPS := part-layout \
             eco2-part-equiv-final:eco2-part-final \
             release-1.2-check:eco2-part-final,eco2-top-final \
             eco3-final:eco2-top-final,release-1.2-check,eco3-src \
+            eco4-part-final:eco2-part-final,eco2-top-final,release-1.2-check,eco4-src \
+            eco4-top-final:eco3-final,eco4-part-final \
             tpe_top_eco3-gate:eco3-final \
             eco3-equiv-final:eco3-final \
             mask-report:eco3-final \
@@ -87,7 +95,8 @@ CI_STEPS := part-layout \
             spare-coverage-eco3:eco3-final \
             eco1-src \
             eco3-src \
-            mutants-tpe_top_eco3:eco3-src \
+            eco4-src \
+            mutants-tpe_top_eco4:eco4-src \
             mutants-tpe_top_eco1:eco1-src \
             mutants-tpe_top \
             lock \
@@ -110,7 +119,18 @@ CI_STEPS := part-layout \
             eco3-unit-mutated:eco3-src \
             early-tpe_part:part-layout \
             early-tpe_top:top-final \
-            fp-check:eco2-part-final,eco2-top-final
+            fp-check:eco2-part-final,eco2-top-final \
+            tpe_part_eco4-gate:eco4-part-final \
+            eco4-part-equiv-final:eco4-part-final \
+            tpe_top_eco4-gate:eco4-top-final \
+            eco4-top-equiv-final:eco4-top-final \
+            spare-coverage-eco4:eco4-part-final,eco4-top-final \
+            eco4-model-test:eco4-src \
+            design-tpe_part_eco4:eco4-src \
+            design-tpe_top_eco4:eco4-src \
+            bench-tpe_part_eco4:eco4-src \
+            bench-tpe_top_eco4:eco4-src \
+            mutants-tpe_part_eco4:eco4-src
 
 # Threads of each step, which it gets as FLOW_THREADS and SIGNOFF_JOBS; a
 # step not named takes one. The layouts keep the default of 8, with which the
@@ -119,9 +139,12 @@ CI_STEPS := part-layout \
 # sign-off runs take no thread count and are counted at 4, above their mean use.
 CI_THREADS := part-layout=8 top-final=8 eco1-final=8 eco2-part-final=8 eco2-top-final=8 eco3-final=8 \
               tpe_top_eco3-gate=4 eco3-equiv-final=4 mask-report=4 spare-coverage-eco3=4 \
-              mutants-tpe_top_eco3=3 eco3-unit=4 eco3-unit-mutated=4 bench-tpe_top_eco3=4 \
+              eco3-unit=4 eco3-unit-mutated=4 bench-tpe_top_eco3=4 \
               tpe_top_eco2-gate=4 eco2-top-equiv-final=4 tpe_part_eco2-gate=4 eco2-part-equiv-final=4 \
               spare-coverage=4 fp-check=4 \
+              eco4-part-final=8 eco4-top-final=4 tpe_part_eco4-gate=4 eco4-part-equiv-final=4 tpe_top_eco4-gate=4 \
+              eco4-top-equiv-final=4 spare-coverage-eco4=4 bench-tpe_part_eco4=4 bench-tpe_top_eco4=4 \
+              mutants-tpe_part_eco4=3 mutants-tpe_top_eco4=3 \
               mutants-tpe_top_eco1=3 mutants-tpe_top=3 mutants-tpe_part=3 \
               long-order=4 unit=4 eco1-unit=4 \
               bench-tpe_top=4 bench-tpe_top_eco1=4 bench-tpe_part=4 early-tpe_part=4 early-tpe_top=4
@@ -203,6 +226,7 @@ $(foreach level,$(LEVELS),early-$(level)):
 GATE_SHARE_FLOPS_tpe_top_eco1  := u_regs.fill_copy u_regs.fifo_peak
 GATE_SHARE_FLOPS_tpe_top_eco2  := $(GATE_SHARE_FLOPS_tpe_top_eco1)
 GATE_SHARE_FLOPS_tpe_top_eco3  := $(GATE_SHARE_FLOPS_tpe_top_eco2) u_skew.step_saturated u_regs.skew_sat
+GATE_SHARE_FLOPS_tpe_top_eco4  := $(GATE_SHARE_FLOPS_tpe_top_eco3)
 gate_share_netlist = $(BUILD)/$(or $(SYNTH_OF_$(1)),$(1))/synth.v
 GATE_SHARE_TOP    := $(call gate_share_netlist,$(TOP_LEVEL))
 GATE_SHARE_PART   := $(call gate_share_netlist,$(PART_LEVEL))

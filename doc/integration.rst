@@ -135,6 +135,24 @@ reads 62.73 mW and its static drop 0.345%, against 62.77 mW and 0.346% in
 release 1.3, because the bench's activity changed; every timing and clock
 figure is release 1.3's.
 
+1.5 Release 1.5
+---------------
+
+Release 1.5 is release 1.4 with ECO 4 (specification, section 19), made on
+release 1.2's partition database (run eco-4) and signed off as
+``tpe_part_eco4`` and ``tpe_top_eco4``. For the chip the function changes in
+one rule: the baseline step is rounded, so that a flat input rests at
+round(B) = x at every baseline shift and a channel at threshold 0 stays quiet
+on it (specification, section 5.2). The baseline settles in the time that
+section 4, step 3 waits. No pin, port, clock, constraint or register
+address changes. The partition's abstract is release 1.2's line for line and
+the top's DEF release 1.3's byte for byte, so the block's LEF and floorplan
+are unchanged; the GDS, netlists, parasitics and Liberty views of both levels
+are new, since the partition holds the new cone of each channel's baseline
+registers. The RTL's assertions are off in scan test state (specification,
+section 10.2), so an RTL simulation of the tester's order of section 8.5
+runs with assertions on.
+
 2 Pins
 ======
 

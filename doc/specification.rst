@@ -224,9 +224,10 @@ bound keeps the value inside the format.
      - 18
      - 10
      - 8
-     - floor
+     - round half down
      - none: B stays in [0, 1023 * 2^8]
-     - reset 0; B' = B + ((x * 2^8 - B) >>> sh). B moves toward x * 2^8 and
+     - reset 0; B' = B + floor((x * 2^8 - B + 2^(sh-1) - 1) / 2^sh), the
+       step rounded to nearest with ties down. B moves toward x * 2^8 and
        never passes it, so B needs no saturation.
    * - round(B)
      - U=(11,11,0)
@@ -680,7 +681,11 @@ rule.
 After reset B = 0, and ``cap`` holds x = 0, so the update at the first edge
 after the release leaves B at 0 whatever the ADC pins carried during the reset.
 With a flat input x from sample 1 on and sh = 4, B then rises to
-x * 2^8 - 15 and stays there. A disabled channel updates on every sample. From B = 0 the
+x * 2^8 - 8 and stays there. A flat input x rests at B in
+[x * 2^8 - 2^(sh-1), x * 2^8 + 2^(sh-1) - 1], at the low end when approached
+from below and at the high end from above. That band is the set of B with
+round(B) = x, so at every sh a settled flat input gives s = 0 and does not
+trigger, also at thr = 0. A disabled channel updates on every sample. From B = 0 the
 error to a constant input shrinks by about (1 - 2^-sh) a sample, so B is within
 about one count after ln(1023) / -ln(1 - 2^-sh) samples: 108 at sh = 4 and
 1,771 at sh = 8. A channel is enabled only after that time.
@@ -1351,6 +1356,14 @@ needs no clock edge to assert or to release, each domain leaves reset as
 and a ring word present at ``ring_in`` at the first ``clk_ring`` edge after the
 release is taken.
 
+Shift and capture run the logic from states that ``func`` never reaches: with
+``scan_en`` = 1 every clock gate is open, and a load sets any state. The
+RTL's assertions of ``func`` invariants are therefore off from a ``clk_smp``
+edge with ``scan_en`` = 1 until the next reset, by a register ``scan_state`` in
+each partition and in the top that only assertions read and that synthesis
+leaves out. The bound of the baseline sum (section 4) holds from any state
+and stays on.
+
 11 Clocks
 =========
 
@@ -1951,7 +1964,8 @@ bench drives and checks from this document's rules, not from the model: their
 events are checked for order, repeats and the horizon, and each channel's
 events, lost and timeout counts must account for its pulses. The lengths are
 those of the release 1.4 sign-off run (``tpe_part_eco2``, run release-1.4);
-the closing cases came with release 1.4.
+the closing cases came with release 1.4. The patched bench of release 1.5
+adds cases to ``baseline`` and ``wrap`` (section 19.5).
 
 .. list-table::
    :header-rows: 1
@@ -2020,7 +2034,8 @@ the closing cases came with release 1.4.
        the first ``clk_smp`` edge after the release (interface specification,
        section 8.3); closing: a 387 ns reset with every sample at 700, a TSC
        read waiting through it (3 required), samples at 20 from the release
-       and CH_BASE of every channel against section 5.2 (0x13F1); every
+       and CH_BASE of every channel against section 5.2 (0x13F8; 0x13F1 in
+       the released bench, whose RTL floors the step); every
        channel pulsing and a reset with the clock held still while requests
        older than LAT_REL are held
      - 35,022
@@ -2044,7 +2059,8 @@ the closing cases came with release 1.4.
      - 398,922
 
 The top bench has the seven runs below, and the patched benches of releases
-1.1 and 1.3 add ``fifo_peak`` and ``skew_sat`` (sections 15.4 and 17.6). Its
+1.1, 1.3 and 1.5 add ``fifo_peak``, ``skew_sat`` and ``scan`` (sections 15.4,
+17.6 and 19.5). Its
 lengths are set by plusargs. The lengths given, in ``clk_smp`` cycles, are the
 simulated time of each run of the release 1.4 sign-off run (``tpe_top_eco3``,
 run release-1.4) over the ``clk_smp`` period, with the defaults given in
@@ -3646,3 +3662,124 @@ run side by side in the same hour as release 1.4's 38 to 48 s; the machine's
 speed varied by about 20% over the hours of these runs (run record mutant-draws,
 section 3). Sign-off's own draws and coverage of every configuration still
 pass.
+
+19 ECO 4: baseline rest point and scan state (release 1.5)
+==========================================================
+
+19.1 Purpose
+------------
+
+Release 1.5 mends two defects of release 1.4 in the partition's RTL, as one
+ECO on release 1.2's partition layout, and signs off the top of release 1.3
+around the new partition. No port, register, clock, constraint or pin
+changes.
+
+- The baseline step is rounded (section 4, section 5.2). Release 1.4 floored
+  it, so a flat input approached from below rested at x * 2^8 - (2^sh - 1);
+  at sh = 8 round(B) was x - 1, s stood at +1, and at thr = 0 the channel
+  retriggered on every free sample for ever, since the update that the third
+  rule then allows is 0.
+- The RTL's assertions of ``func`` invariants are off in scan test state
+  (section 10.2). With only the reset to disable them, two of them fired in
+  the first shift cycles.
+
+19.2 Baseline step
+------------------
+
+``tpe_base`` forms the step as floor((x * 2^8 - B) / 2^sh) plus a carry that
+is 1 when the remainder exceeds 2^(sh-1), that is, when bit sh - 1 of the
+difference and a bit below it are set. At sh = 1 the carry is 0 and the step
+is the floored one. The step never exceeds the difference, so B' lies between
+B and x * 2^8 and keeps the bound of section 4. The rest band and the
+settling time are those of section 5.2. round(B) and s are unchanged.
+
+19.3 Scan state
+---------------
+
+Each partition and the top hold a register ``scan_state``, set at a
+``clk_smp`` edge with ``scan_en`` = 1 and cleared by the reset (``rst_smp_n``
+in the partition, the top's ``clk_smp`` reset in the top). Every assertion
+but the bound of the baseline sum adds it to its disable condition; the
+modules that hold such assertions take it as an input. Only assertions read
+it, so synthesis leaves no cell for it, and the final netlists of both levels
+are proved equal to the patched RTL without it.
+
+19.4 Layout
+-----------
+
+The RTL, model and bench changes are patches under ``eco/`` (``base_rest_*``
+and ``scan_state_*``), which ``make`` applies after those of ECO 1 and ECO 3 to
+one copy under ``build/tpe_top_eco4/src``. The partition's fix starts from
+release 1.2's final database (``flow/tpe_part/eco4.tcl``):
+
+- ``scripts/eco_cone.py`` matches the nets of the patched RTL's synthesis with
+  those of the released partition by function, over 2^22 random patterns of
+  the baseline registers' cones, since the rounding carry reaches bit k of the
+  sum in about one pattern in 2^k. The cone comes from a synthesis of the
+  patched RTL with 1.0 ns more setup uncertainty on ``clk_smp``
+  (``constraints/eco4_cone.sdc``): the release settings' sum, placed beside
+  the released cells, left 0.02 ns of setup after routing.
+- The cone of each channel's 18 baseline registers is rebuilt: 777 gates,
+  and 210 inverters for complements that the released netlist lacks, placed in
+  room made by taking out fill within 12 um, with every start cell held in
+  place. The replaced cone, 393 cells, goes. Repair sizes, remaps and buffers
+  the new cells alone, on global routes and again on extracted wires after the
+  detailed route: it took out 32 of the gates and added 101 cells, 58 of them
+  buffers.
+- The abstract equals release 1.2's line for line, and the top's database and
+  DEF are release 1.3's byte for byte.
+
+The table gives what the fix added and removed against release 1.2's
+partition (run eco-4).
+
+=========================================  ============
+cells                                      count
+=========================================  ============
+added, the cone's gates                    745
+added, the cone's inverters                210
+added by repair                            101
+removed, the replaced cone                 393
+fill taken out, fill laid again            2,326, 1,906
+=========================================  ============
+
+19.5 Tests
+----------
+
+The tests below failed on release 1.4's RTL and pass on release 1.5's. The
+vectors of the partition bench come from the patched model, which ``make``
+writes into the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - bench, run
+     - content
+     - on release 1.4's RTL
+   * - partition, ``baseline``
+     - after a reset, channel 7 disabled at sh = 8 and thr = 0 with x = 500
+       from sample 1: CH_BASE after 6,000 samples, then enabled for 3,000
+       samples: CH_TMO and CH_LOST 0; channels 0 to 7 at sh = 1 to 8 and thr
+       = 0, settled from below and from above: CH_BASE at the ends of the rest
+       band, no trigger; channel 7 enabled at sh = 8 and thr = 0 with its
+       input raised by 40: it retriggers until the third rule lets B follow,
+       then CH_TMO, CH_LOST and CH_BASE stand still over 3,000 samples
+     - BENCH FAIL: CH_BASE 0x1F301 for 0x1F380, CH_TMO 0x503 for 0
+   * - partition, ``wrap``
+     - in its closing case, two sessions of the order of integration notes
+       section 8.5 from live traffic, without and with the ``rst_n`` pulse
+       before the first load: 5 loads of 800 shift cycles at 40 ns with
+       captures of ``clk_smp`` and ``clk_ring``, each ended by a reset with
+       the clocks stopped; the closing case's checks after it
+     - assertion ``tpe_arb`` line 139
+   * - top, ``scan``
+     - traffic in all four partitions with residuals and a stalled link, then
+       the order of integration notes section 8.5, once without and once with
+       the ``rst_n`` pulse (three and two loads of 800 cycles, a capture of
+       each clock), each ended by the closing reset and start; events, link
+       words, skew steps, lost counts and register reset values checked after
+       each
+     - assertion ``tpe_arb`` line 139
+   * - top, ``resets``
+     - CH_BASE of all 32 channels after the release, against the rounded rule
+     - CH_BASE 0x36F1 for 0x36F8

@@ -195,7 +195,8 @@ eco1-frozen: $(ECO1)/final.odb
 # Shell: the timing of an ECO's register groups on the release and on the
 # ECO's layout, one mode and corner a session. $(1) the output file; $(2),
 # $(3) and $(4) the release's database, SPEF folder and groups; $(5), $(6)
-# and $(7) the ECO's; $(8) more of endpoint_timing.tcl's environment.
+# and $(7) the ECO's; $(8) more of endpoint_timing.tcl's environment; $(9)
+# the level, tpe_top unless given.
 define eco_paths
 @mkdir -p $(dir $(1)); rm -f $(1); status=0; \
 	 for layout in release eco; do \
@@ -204,7 +205,7 @@ define eco_paths
 	   for mode in func shift; do for corner in slow fast; do \
 	     name=$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ); \
 	     echo "$$layout $$db" >> $(1); \
-	     $(8) TM_LEVEL=tpe_top TM_DB=$$db TM_SPEF=$$spef/$$name.spef TM_CORNER=$$corner TM_MODE=$$mode TM_TREE=1 ET_GROUPS="$$groups" \
+	     $(8) TM_LEVEL=$(or $(9),tpe_top) TM_DB=$$db TM_SPEF=$$spef/$$name.spef TM_CORNER=$$corner TM_MODE=$$mode TM_TREE=1 ET_GROUPS="$$groups" \
 	       $(SCRIPTS_LAYOUT) -no_splash -exit scripts/endpoint_timing.tcl 2>&1 | grep '^endpoint_timing:' >> $(1) || status=1; \
 	   done; done; \
 	 done; \

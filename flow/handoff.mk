@@ -22,6 +22,8 @@ LAYOUT_TARGET_tpe_top       := top-gds
 LAYOUT_TARGET_tpe_top_eco1  := eco1-final
 LAYOUT_TARGET_tpe_top_eco2  := eco2-top-final
 LAYOUT_TARGET_tpe_top_eco3  := eco3-final
+LAYOUT_TARGET_tpe_part_eco4 := eco4-part-final
+LAYOUT_TARGET_tpe_top_eco4  := eco4-top-final
 HANDOFF_ALL_LEVELS          := $(sort $(LEVELS) $(TOP_LEVELS) $(PART_LEVELS))
 
 # ------------------------------------------------------------------------------

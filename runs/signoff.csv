@@ -27,6 +27,20 @@ tpe_part_eco2,setup_slack_ns,0.288777
 tpe_part_eco2,synth_cells,26493
 tpe_part_eco2,timed_endpoints,24781
 tpe_part_eco2,wire_length_um,1.78652e+06
+tpe_part_eco4,bench_accepted_pulse_fraction,1
+tpe_part_eco4,cell_area_um2,574874
+tpe_part_eco4,core_area_um2,1.03501e+06
+tpe_part_eco4,die_area_um2,1.05248e+06
+tpe_part_eco4,excepted_endpoints,326
+tpe_part_eco4,exceptions,10
+tpe_part_eco4,hold_slack_ns,0.044173
+tpe_part_eco4,max_delays_ns,16
+tpe_part_eco4,period_ns,6.451
+tpe_part_eco4,power_mw,12.648
+tpe_part_eco4,setup_slack_ns,0.275942
+tpe_part_eco4,synth_cells,26860
+tpe_part_eco4,timed_endpoints,24781
+tpe_part_eco4,wire_length_um,1.80818e+06
 tpe_top,bench_cycles,14405
 tpe_top,bench_merge_events_per_cycle,1
 tpe_top,bench_monotonic_events,9415

@@ -75,6 +75,7 @@ FP_PLACED_tpe_part := place
 FP_START_tpe_top   := floorplan
 FP_PLACED_tpe_top  := place
 FP_START_DB_tpe_part_eco2 := $(BUILD)/tpe_part/floorplan.odb
+FP_START_DB_tpe_part_eco4 := $(BUILD)/tpe_part/floorplan.odb
 fp_start  = $(or $(FP_START_DB_$(1)),$(BUILD)/$(1)/$(or $(FP_START_$(1)),final).odb)
 fp_placed = $(BUILD)/$(1)/$(or $(FP_PLACED_$(1)),final).odb
 
@@ -238,6 +239,11 @@ flat-timing:
 # ------------------------------------------------------------------------------
 SPARE_LEVELS            += tpe_top_eco3
 SPARE_USED_tpe_top_eco3 := $(BUILD)/tpe_top_eco3/reports/spares_used.txt
+
+# ECO 4 keeps every spare of release 1.2's partition tied and open, and the
+# top of release 1.3 with the spares that ECO 3 used.
+SPARE_LEVELS            += tpe_part_eco4 tpe_top_eco4
+SPARE_USED_tpe_top_eco4 := $(SPARE_USED_tpe_top_eco3)
 
 spare_comma  := ,
 SPARE_FIELDS := level,group,kind,instance,master,x_um,y_um
