@@ -3783,3 +3783,27 @@ writes into the patched copy.
    * - top, ``resets``
      - CH_BASE of all 32 channels after the release, against the rounded rule
      - CH_BASE 0x36F1 for 0x36F8
+
+19.6 Sign-off
+-------------
+
+Both levels give SIGNOFF PASS with ``--record`` and with ``--release`` (run
+eco-4): ``tpe_part_eco4`` with 30 and 31 checks, ``tpe_top_eco4`` with 30 and
+31. The table gives the main figures against those of release 1.4.
+
+==============================  ===============  ===============
+figure                          release 1.4      release 1.5
+==============================  ===============  ===============
+partition setup, func, slow     +0.289 ns        +0.276 ns
+partition hold, fast            +0.044 ns        +0.044 ns
+partition power, typ            12.626 mW        12.648 mW
+partition synthesized cells     26,493           26,860
+top setup, func, slow           +0.139 ns        +0.139 ns
+top hold, fast                  +0.076 ns        +0.076 ns
+top power, typ, workload        62.73 mW         62.82 mW
+cells over both levels          121,287          122,990
+==============================  ===============  ===============
+
+The top's frozen check has no table, since sign-off refuses a start that is
+the layout itself; ``make`` holds the top's DEF to release 1.3's hash
+instead.

@@ -113,3 +113,21 @@ tpe_top_eco3,setup_slack_ns,0.139102
 tpe_top_eco3,synth_cells,17230
 tpe_top_eco3,timed_endpoints,24300
 tpe_top_eco3,wire_length_um,2.63537e+06
+tpe_top_eco4,bench_cycles,14405
+tpe_top_eco4,bench_merge_events_per_cycle,1
+tpe_top_eco4,bench_monotonic_events,5645
+tpe_top_eco4,bench_sustained_from_ns,83266.3
+tpe_top_eco4,bench_sustained_to_ns,91007.5
+tpe_top_eco4,cell_area_um2,507103
+tpe_top_eco4,core_area_um2,5.65716e+06
+tpe_top_eco4,die_area_um2,5.70304e+06
+tpe_top_eco4,excepted_endpoints,15398
+tpe_top_eco4,exceptions,16
+tpe_top_eco4,hold_slack_ns,0.075903
+tpe_top_eco4,max_delays_ns,41
+tpe_top_eco4,period_ns,6.451
+tpe_top_eco4,power_mw,62.8166
+tpe_top_eco4,setup_slack_ns,0.139102
+tpe_top_eco4,synth_cells,17230
+tpe_top_eco4,timed_endpoints,24300
+tpe_top_eco4,wire_length_um,2.63537e+06

@@ -29,7 +29,7 @@ SCRIPTS_PART_VIEWS ?= $(BUILD)/$(PART_LEVEL)/views
 
 # Levels whose layouts hold spare cells (ECO 2); the spare check joins the
 # own checks when the partition is one of them
-SPARE_LEVELS := tpe_part_eco2 tpe_top_eco2
+SPARE_LEVELS := tpe_part_eco2 tpe_top_eco2 tpe_part_eco4
 SPARE_CHECK  := $(if $(filter $(PART_LEVEL),$(SPARE_LEVELS)),spare-coverage)
 
 .PHONY: own-checks fp-check scan-flush clock-figures clock-report liberty-vs-flat shift-vs-flat shift-pair edge-clearance pin-table unit-spread ir-composed flat-timing antenna-strict power-sources spare-coverage
@@ -240,9 +240,10 @@ flat-timing:
 SPARE_LEVELS            += tpe_top_eco3
 SPARE_USED_tpe_top_eco3 := $(BUILD)/tpe_top_eco3/reports/spares_used.txt
 
-# ECO 4 keeps every spare of release 1.2's partition tied and open, and the
-# top of release 1.3 with the spares that ECO 3 used.
-SPARE_LEVELS            += tpe_part_eco4 tpe_top_eco4
+# ECO 4 keeps every spare of release 1.2's partition tied and open (its
+# partition stands in the list above, which the own checks read first), and
+# the top of release 1.3 with the spares that ECO 3 used.
+SPARE_LEVELS            += tpe_top_eco4
 SPARE_USED_tpe_top_eco4 := $(SPARE_USED_tpe_top_eco3)
 
 spare_comma  := ,

@@ -19,7 +19,7 @@ import re
 import sys
 
 COLUMNS = ["word", "format", "wl", "iwl", "fwl", "rounding", "saturation", "rule"]
-ROUNDING = {"exact", "floor", "round half up"}
+ROUNDING = {"exact", "floor", "round half up", "round half down"}
 SATURATION = ("none", "symmetric", "clamp", "saturated", "modulo")
 NOT_APPLICABLE = "n/a"
 

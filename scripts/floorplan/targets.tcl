@@ -56,3 +56,8 @@ dict set targets tpe_top_eco2 [dict get $targets tpe_top_eco1]
 # takes (SKEW_SAT's pulse and sticky bit) are listed as not scanned.
 dict set targets tpe_top_eco3 [dict merge [dict get $targets tpe_top_eco2] \
   [dict create not_scanned {spare_g*_dfrbp_* 2}]]
+
+# ECO 4 adds no flop: the partition keeps 1.2's targets and chains, and the
+# top is 1.3's layout.
+dict set targets tpe_part_eco4 [dict get $targets tpe_part_eco2]
+dict set targets tpe_top_eco4 [dict get $targets tpe_top_eco3]

@@ -9,35 +9,43 @@ event FIFO's peak fill, by an ECO on the released top. Release 1.2 adds groups o
 both levels, so that a later fix needs new metal and via layers alone. Release 1.3 adds the status bit SKEW_SAT,
 STATUS[9], made as such a fix: ten spare cells of the top, joined in Metal2 to Metal5 and Via1 to Via4, with no
 base layer changed. Release 1.4 keeps the layouts of 1.3 and adds timing views of the scan shift mode for both
-levels, and bench checks that catch the mutants of further draws. The RTL is also correct at NCH = 12 and 16.
+levels, and bench checks that catch the mutants of further draws. Release 1.5 rounds the baseline step, so that a
+settled flat input gives s = 0 at every baseline shift, and keeps the RTL's assertions off in scan test state, by
+ECO 4 on release 1.2's partition: the cone of each channel's baseline registers is rebuilt in place, and the top
+keeps release 1.3's layout around the new partition. The RTL is also correct at NCH = 12 and 16.
 
-![Block layout of release 1.3: four partitions along the south edge under the top strip](reports/tpe_top_eco3/layout_final.png)
+![Block layout of release 1.3, which release 1.5 keeps: four partitions along the south edge under the top strip](reports/tpe_top_eco3/layout_final.png)
+
+ECO 4's cells in the partition of release 1.5 (red), beside the baseline registers that they feed (blue), with the
+walk SRAMs:
+
+![ECO 4's cells in the partition](reports/tpe_part_eco4/eco.png)
 
 The fix's spares and wires around the register block and the skew unit (used spares red, the fix's nets blue, the
 nets that it taps or moved green, tie nets grey):
 
 ![ECO 3's spare cells and wires](reports/tpe_top_eco3/fix.png)
 
-The partition alone is in `reports/tpe_part_eco2/tpe_part_layout.png`; the spare groups of each level are mapped in
+The partition of release 1.5 alone is in `reports/tpe_part_eco4/tpe_part_layout.png`, release 1.2's in
+`reports/tpe_part_eco2/tpe_part_layout.png`; the spare groups of each level are mapped in
 `reports/tpe_top_eco2/spares.png` and `reports/tpe_part_eco2/spares.png`.
 
 ## Targets and results
 
 The table holds the requirements' targets (slow corner 1.08 V 125 C with 5% OCV; hold at the fast corner too)
-against the measured results of release 1.4 at NCH = 8, whose layouts are those of release 1.3: the top of run
-eco-3 (make eco3-final, layout first built at commit 38ee265, final.def sha256 1cde82ed) with the partition of
-release 1.2 (run eco-2), signed off again with the benches of 1.4 in run release-1.4 as `tpe_top_eco3` and
-`tpe_part_eco2` (`signoff run ... --release`, SIGNOFF PASS, `reports/tpe_top_eco3/signoff.txt`,
-`reports/tpe_part_eco2/signoff.txt`); the timing, clock and area figures equal those of runs eco-2 and eco-3. Clock figures, flat timing, the composed drop, the gated share
-and the spare coverage come from the own checks on those layouts with the record runs' extracted wires
-(`reports/tpe_top_eco3/`). The margin is the limit less the measured figure. Run records:
+against the measured results of release 1.5 at NCH = 8: the partition of run eco-4 (make eco4-part-final at commit
+a032434, final.def sha256 f27042f8) inside release 1.3's top (run eco-3, final.def sha256 1cde82ed), signed off as
+`tpe_part_eco4` and `tpe_top_eco4` (`signoff run ... --release`, SIGNOFF PASS, `reports/tpe_part_eco4/signoff.txt`,
+`reports/tpe_top_eco4/signoff.txt`). Clock figures, flat timing, the composed drop, the gated share and the spare
+coverage come from the own checks on those layouts with the release runs' extracted wires (`reports/tpe_top_eco4/`).
+The margin is the limit less the measured figure. Run records: `runs/records/eco_4.rst` for 1.5,
 `runs/records/release_1_4.rst` and `runs/records/mutant_draws.rst` for 1.4, `runs/records/eco_3.rst` for 1.3's
-layout and figures; release 1.2's figures stand in `runs/records/eco_2.rst`, 1.1's in `runs/records/eco_1.rst` and 1.0's in
-`runs/records/release_1.rst`.
+layout and figures; release 1.2's figures stand in `runs/records/eco_2.rst`, 1.1's in `runs/records/eco_1.rst` and
+1.0's in `runs/records/release_1.rst`.
 
 | target | limit | measured | margin | state |
 |---|---|---|---|---|
-| clk_smp at 155 MHz, all modes closed: partition | slack >= 0 | setup +0.289 ns (func, slow), hold +0.044 ns (func and shift, fast); shift setup +3.967 ns | 0.044 ns | met |
+| clk_smp at 155 MHz, all modes closed: partition | slack >= 0 | setup +0.276 ns (func, slow, into channel 5's baseline register), hold +0.044 ns (func and shift, fast); shift setup +3.967 ns | 0.044 ns | met |
 | clk_smp at 155 MHz, all modes closed: top | slack >= 0 | setup +0.139 ns (func, slow), hold +0.076 ns (fast); shift setup +2.416 ns | 0.076 ns | met |
 | clk_smp at 155 MHz, flat across both levels | slack >= 0 | setup +0.138 ns (func, slow), hold +0.044 ns (fast); shift setup +2.414 ns, shift hold +0.044 ns (fast) | 0.044 ns | met |
 | insertion delay, clock pin to any sink | <= 5.1 ns | 3.888 ns (flat); earliest sink 3.270 ns | 1.212 ns | met |
@@ -46,99 +54,133 @@ layout and figures; release 1.2's figures stand in `runs/records/eco_2.rst`, 1.1
 | skew inside a partition | <= 0.5 ns | 0.396 ns (each of u_part0 to u_part3, flat); sign-off's clock_skew_ns 0.377 ns | 0.104 ns | met |
 | skew across clk_smp | <= 0.8 ns | 0.618 ns (23,081 registers, flat, the two used spare flops among them) | 0.182 ns | met |
 | forwarded ADC clock against its ADC port registers | within 0.3 ns | 0.123 to 0.126 ns (flat, slow) | 0.174 ns | met |
-| partition utilization at the start of placement | 62% | 62.74% (`make fp-check`, release 1.0's floorplan, which ECO 2 keeps); 73.1% of the core in cells and SRAMs at sign-off | -- | met |
+| partition utilization at the start of placement | 62% | 62.74% (`make fp-check`, release 1.0's floorplan, which ECOs 2 and 4 keep); 73.55% of the core in cells and SRAMs at sign-off | -- | met |
 | clk_smp flops behind a regional or local gate | >= 55% | 91.2% (21,049 of 23,081, `make gate-share`); the two spare flops that ECO 3 uses count as ungated, the other spare flops' clocks are tied low | 36.2 points | met |
 | gate enables at both corners, no exception | met | 1,152 of 1,152 met flat (setup +0.517 ns slow, hold +0.298 ns fast), no exception names an enable | 0.298 ns | met |
 | static IR drop per rail | <= 3% | 0.246% composed at worst (top 0.206% at the pins of u_part2 plus partition 0.040%), both levels fed at their stated feed points; top alone 0.346% | 2.754 points | met |
-| spare cells: every standard cell within 250 um (Manhattan) of a spare of each of nine kinds | <= 250 um | judged on the base of release 1.2, which 1.3 keeps: 233.3 um in the partition (inv, at rebuffer1237), 243.5 um in the top (buf, at antenna_part_529) (run eco-2). On 1.3 the unused spares reach 320.3 um (nand2, at antenna_part_225), a figure (`make spare-coverage`) | 6.5 um | met |
+| spare cells: every standard cell within 250 um (Manhattan) of a spare of each of nine kinds | <= 250 um | 233.3 um in the partition of 1.5 (inv, at rebuffer1237), every spare still tied and open; in the top judged on the base of release 1.2, which 1.3 and 1.5 keep: 243.5 um (buf, at antenna_part_529) (run eco-2). On the top of 1.3 the unused spares reach 320.3 um (nand2, at antenna_part_225), a figure (`make spare-coverage`) | 6.5 um | met |
 | accepted pulse fraction, every channel every 128 cycles | 1.0 | 1.0 (partition bench, run workload) | -- | met |
 | merger events per cycle | 1.0 | 1.0 (patched top bench, run workload) | -- | met |
 
+ECO 4 has goals of its own in `signoff/tpe_part_eco4.toml`: at most 1,200 cells added and 450 removed, none moved or
+resized. It added 1,056 and removed 393, moved and resized none (run eco-4); the top of 1.5 is 1.3's, byte for byte.
 ECO 3 has goals of its own in `signoff/tpe_top_eco3.toml`: no cell added, removed, moved or resized, and at most
 60 nets rerouted. It used 10 spare cells of groups 00 to 04 (6 NAND, 2 inverters, 2 flops), added, removed, moved
 and resized none, and rerouted 31 nets, 29 that the fix made or rewired and 2 start nets beside them (run eco-3).
 Against release 1.2 setup at the top rises by 3 ps, hold is unchanged, and power rises by 0.04%. ECO 2's goals
 (release 1.2, run eco-2) stand in its record: 408 and 578 cells added to the partition and the top, none moved.
 
-Size, as measured: the partition has 26,493 synthesized cells and 4,898 registers, and 408 spare cells; the top's
-own logic 17,182 cells and 578 spare cells (the patched RTL of 1.3 synthesizes to 17,230 cells, which the fix
-builds from 10 of the spares); the block 121,287 synthesized cells over both levels (sign-off's
-all_levels_cells) and 10 SRAMs, against the estimate of about 130,000 cells. The partition is 1,062.72 x 990.36 um
+Size, as measured: the partition's patched RTL of 1.5 synthesizes to 26,860 cells (26,493 in releases 1.0 to 1.4)
+and 4,898 registers, and the partition holds 408 spare cells; the top's own logic 17,182 cells and 578 spare cells
+(the patched RTL of 1.3 and 1.5 synthesizes to 17,230 cells, which ECO 3 builds from 10 of the spares); the block
+122,990 synthesized cells over both levels (sign-off's all_levels_cells; 121,287 in 1.4) and 10 SRAMs, against the
+estimate of about 130,000 cells. The partition is 1,062.72 x 990.36 um
 (1.05 mm2), the block 4,450.56 x 1,281.42 um (5.70 mm2, 3.47:1), the outline of release 1.0. The top's strip is
 264.6 um tall.
 
 ## Status
 
-Release 1.4 is the commit whose message starts with "Release 1.4". It keeps release 1.3's layouts, RTL, constraints
-and sign-off configurations (the DEFs and GDS of runs eco-2 and eco-3, byte for byte) and completes two deliverables
-(specification, section 18):
+Release 1.5 is the commit whose message starts with "Release 1.5". It closes two defects of release 1.4 by ECO 4
+(specification, section 19; run record `runs/records/eco_4.rst`):
 
-- Shift-mode timing views. `make handoff` now also writes Liberty views of the `shift` mode for both levels at the
-  slow, typical and fast corners (`flow/steps/shift_views.tcl`), from the final databases with sign-off's extracted
-  wires, one corner a session, the block's from the partition's shift views. `scan_en` and `test_mode`, which the
-  mode holds at 1, carry no arc. `make shift-vs-flat` holds them to flat timing of both levels in `shift` at the slow
-  and fast corners within 0.010 ns: worst 0.003 ns in the partition and 0.007 ns in the block, every one of the 14
-  and 72 scan bits with its arcs (`reports/tpe_top_eco3/shift_vs_flat.txt`, run release-1.4). It fails on a scan
-  port without arcs, a missing view or an unread line, as `make scripts-test` shows (172 pass). The read-back links
-  the shift views in the chip wrapper, and the manifest names the six views (integration notes, section 6.3).
-- Further mutant draws. Sign-off's mutant check at seeds 2 to 5 (`make mutants-tpe_part-draw2` to
-  `mutants-tpe_top_eco3-draw5`, outside CI) failed its bars in four of eight draws on release 1.3's benches. Both
-  benches gained checks: outputs held in every cycle where the specification says what they hold while not valid
-  (`evt_data`, `link_evt_data`, idle ring words, `link_res_ready`), the first outputs after each reset exactly
-  (the idle horizon, baselines from B = 0, a reset with the clocks stopped), and cases that reach the survivors
-  (specification, section 14.1). Every draw now passes its bars. The table gives the catches of 30 and of 20 in
-  control logic (run record `runs/records/mutant_draws.rst`).
+- The baseline step. Release 1.4 floored the step B' = B + ((x * 2^8 - B) >>> sh), so at shift 8 a flat input
+  settled from below at x * 2^8 - 255, round(B) read x - 1 and s stood at +1; at threshold 0 the channel then
+  retriggered for ever. The step is now rounded to nearest with ties down, floor((x * 2^8 - B + 2^(sh-1) - 1) / 2^sh),
+  so that a flat input rests in [x * 2^8 - 2^(sh-1), x * 2^8 + 2^(sh-1) - 1], the set of B with round(B) = x, from
+  below and from above at every shift (specification, sections 4 and 5.2). Rounding half up would rest at
+  x * 2^8 + 128 from above at shift 8, where round(B) is x + 1.
+- Assertions in scan shift. A register `scan_state` in each partition and in the top, set at a `clk_smp` edge with
+  `scan_en` = 1 and cleared by the next reset, keeps every assertion of a `func` invariant off in shift and capture
+  (specification, section 10.2); only assertions read it, and synthesis leaves it out. `test_mode` alone was not
+  taken: with `scan_en` = 0 it is a functional reset mode, in which the assertions must stay on.
 
-| draw | tpe_part, 1.3 bench | tpe_part, 1.4 bench | tpe_top_eco3, 1.3 bench | tpe_top_eco3, 1.4 bench |
-|---|---|---|---|---|
-| seed 2 | 29, 18 | 30, 18 | 27, 16 | 27, 17 |
-| seed 3 | 27, 18 | 29, 18 | 22, 19 (fail) | 26, 19 |
-| seed 4 | 23, 20 (fail) | 27, 20 | 25, 18 (fail) | 27, 19 |
-| seed 5 | 26, 18 | 29, 18 | 23, 19 (fail) | 29, 19 |
+`rtl/`, `tb/` and `model/` stay as released: the change is in `eco/base_rest_*.patch` and `eco/scan_state_*.patch`,
+which make applies after ECO 1's and ECO 3's to one copy under `build/tpe_top_eco4/src`, where the patched model also
+writes the partition bench's cases. The tests that failed on release 1.4's RTL and pass now (run eco-4):
 
-Signed off (run release-1.4, record `runs/records/release_1_4.rst`):
+- partition `baseline`: channel 7 at shift 8 and threshold 0 on x = 500 from sample 1 reads CH_BASE 0x1F380 (0x1F301
+  on 1.4) and, enabled, CH_TMO and CH_LOST 0 (0x503 timeouts on 1.4); every shift at threshold 0 settled from below
+  and from above, CH_BASE at the band's ends and no trigger; a pedestal rise at shift 8 and threshold 0, after which
+  the counts stand still;
+- partition `wrap` and a new top run `scan`: the tester's order of integration notes section 8.5 from live traffic,
+  with and without the `rst_n` pulse, loads of 800 shift cycles at 40 ns, captures of each clock, the closing reset,
+  and the function checked after it; on 1.4 both stop at the assertion `tpe_arb` line 139 in Verilator and Poppy;
+- top `resets`: CH_BASE of all 32 channels against the rounded rule.
 
-- `signoff run signoff/tpe_part_eco2.toml --release`: SIGNOFF PASS, 31 checks, on run eco-2's layout with the 1.4
-  partition bench; every figure equal to run eco-2's.
-- `signoff run signoff/tpe_top_eco3.toml --release`: SIGNOFF PASS, 32 checks, on run eco-3's layout with the 1.4
-  top bench, after `--only lock,design,bench --record` renewed the bench's figures (`bench_monotonic_events`,
-  5,645, since the random traffic at skew 0 in `order` is shorter). Timing and clock figures equal run eco-3's; the
-  workload power reads 62.73 mW (was 62.77) and the static drop 0.345% (was 0.346%), from the bench's changed
-  activity.
-- Sign-off's own draw and coverage of every configuration pass on the new benches: `tpe_part` 28 of 30 and 20 of
-  20, 100% of lines and branches; the three tops 28 of 30 and 19 of 20, 99.51 to 99.52% of lines. ECO 1's and
-  ECO 3's bench patches apply to the new base bench; `make eco1-bench` (48 runs) and `make eco3-bench` (54 runs)
-  pass, merge rate 1.000.
-- The own scripts pass on the unchanged layouts with the figures of run eco-3, now with `make shift-vs-flat`.
-  ECO 3's layout script opens with its banner alone; its DEF and GDS rebuild byte for byte.
+The layout (`make eco4-part-final`, `flow/tpe_part/eco4.tcl`): on release 1.2's partition database the cone of the
+144 baseline registers is rebuilt from a synthesis of the patched RTL with 1 ns more setup uncertainty on
+`clk_smp` (`constraints/eco4_cone.sdc`), its nets matched to the released ones by `scripts/eco_cone.py` over 2^22
+random patterns (at 2^16, 17 of the 144 data pins, the top bits of sums, kept their old nets). 1,056 cells were added (745 gates of
+the cone, 210 inverters, 101 from repair) and 393 removed, with no start cell moved or resized; the abstract equals
+1.2's line for line, and the final netlist is proved equal to the patched RTL. The top's database and DEF are
+release 1.3's, held to run eco-3's hashes (`make eco4-top-final`); its GDS holds the new partition. Into the
+baseline registers setup moved from +0.462 to +0.275 ns and hold from +0.262 to +0.297 ns (`make eco4-paths`,
+`reports/tpe_part_eco4/eco4_paths.txt`).
 
-- `make signoff` from a clean clone of commit 6aada5a (release 1.4, run signoff-clean-6) passes end to end in 5,687 s:
-  releases 1.0 to 1.2 rebuilt as signed off, ECO 3's layout byte for byte, both sign-off runs SIGNOFF PASS (30 and
-  31 checks), every own script and the changed paths' timing with the figures above, and `make handoff` with 36
-  views (6 of the shift mode) and a manifest that names the clean commit. The next commit adds the records and this
-  README alone.
-- `.ci/run` on a clean clone of commit 6aada5a, empty HOME: 44 passed, 0 failed in 1,807 s beside that clean run,
-  7 s over CI's aim of 30 minutes (release 1.3's landing took 1,434 s alone); CI alone was not timed. The tail is the three mutant runs of the top's
-  RTLs (870 to 1,001 s each at 3 threads), the last of which waits for threads until 938 s.
+Signed off (run eco-4, `reports/tpe_part_eco4/signoff.txt`, `reports/tpe_top_eco4/signoff.txt`):
+
+- `signoff run signoff/tpe_part_eco4.toml --record`, then `--release`: SIGNOFF PASS, 30 and 31 checks. Setup
+  +0.276 ns (was +0.289 in run eco-2), hold +0.044 ns, power 12.648 mW (+0.18%), cell area +0.86%; coverage 100% of
+  lines and branches, the default draw 28 of 30 and 20 of 20.
+- `signoff run signoff/tpe_top_eco4.toml --record`, then `--release`: SIGNOFF PASS, 30 and 31 checks, on
+  release 1.3's top with the new partition; setup +0.139 ns and hold +0.076 ns as in run eco-3; the workload power reads 62.82 mW (62.73 mW in 1.4), since the partitions' baselines and the bench's activity changed, and the static drop 0.345%; coverage 99.53% of lines and 99.41% of branches, the default draw 28 of 30 and 19 of 20.
+  Sign-off's frozen check refuses a start that is the layout itself, so the top's configuration has none; make holds
+  its DEF to 1.3's hash instead.
+- The own scripts pass on the 1.5 layouts with the release runs' extracted wires (`reports/tpe_top_eco4/`): flat
+  timing, the clock figures, the composed drop (0.246%), the gated share (91.2%) and the shift views against flat
+  timing (worst 0.003 ns) read as in 1.4; the floorplan, scan and flush checks pass with 1.2's chains; the strict
+  antenna check finds no item in either GDS; spare coverage of the partition is 233.3 um with every spare tied and
+  open. `make handoff` writes 35 views and a manifest; the mask report, a view of 1.3's metal-only fix alone, is not
+  among them.
+
+`make signoff` from a clean clone of this commit and `.ci/run` beside it are recorded in run signoff-clean-7, in the
+commit after this one.
+
+Release 1.4 (commit 6aada5a, run release-1.4: shift-mode views and bench checks for the survivors of mutant draws 2 to
+5 on the layouts of 1.3, its record `runs/records/release_1_4.rst` and clean run
+`runs/records/signoff_clean_6.rst`) is signed off by `make signoff-1.3`, the run of 1.3's layouts with 1.4's
+benches.
 
 Release 1.3 (commit c6f537c, run eco-3: SKEW_SAT by a metal-only fix on 1.2's top, its record
-`runs/records/eco_3.rst` and clean run `runs/records/signoff_clean_5.rst`) is signed off by `make signoff-1.3`,
-which is the run of 1.4 on the same layouts.
+`runs/records/eco_3.rst` and clean run `runs/records/signoff_clean_5.rst`) keeps its layouts in 1.4; its signed-off
+benches are those of its commit.
 
 Release 1.2 (commit 874068a, run eco-2), release 1.1 (commit 88e67c3, run eco-1) and release 1.0 (commit e69acb2)
 stay buildable: `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` rebuild and sign them off as before;
 their figures stand in their run records.
 
-Open, in `signoff/pending` (each row is true on the release 1.4 layouts, which are 1.3's):
+Open, in `signoff/pending` (each row is true on the release 1.5 layouts, whose top is 1.3's):
 
 - `top_centre_placement`: the merger, skew table and accumulator are not at the strip's centre (x = 2,226 um); no
   ECO moved them. Three attempts to hold them at the centre failed (runs top-layout-2 and top-layout-4).
-- `flow_gate/tpe_top/sdc/read/shift` and the rows of `tpe_top_eco1`, `tpe_top_eco2` and `tpe_top_eco3`: reading the
-  shift constraints at the top, the layout tool warns that the partition views cannot tell that `rst_n` and
-  `rst_smp_n` switch together. Sign-off's sdc check reads them clean.
+- `flow_gate/tpe_top/sdc/read/shift` and the rows of `tpe_top_eco1` to `tpe_top_eco4`: reading the shift
+  constraints at the top, the layout tool warns that the partition views cannot tell that `rst_n` and `rst_smp_n`
+  switch together. Sign-off's sdc check reads them clean.
+
+Closed by release 1.5: issue 30 (ECO 4, above) and issue 31, six sentences of the specification and the interface
+specification that the design already met (the trigger sample under the third update rule, a count above a lowered
+2^K, the settling figure's definition, the write data of a ring response, the STATUS fill against the event FIFO and
+`link`, a walk entry whose write a reset cuts), in commit 26772bf.
 
 Weaknesses that fail no check:
 
+- ECO 4's cone comes from matching nets by random simulation (`scripts/eco_cone.py`); at the script's former 2^16
+  patterns it kept 17 of the 144 baseline data pins on their old nets. What makes the layout right is the proof of
+  its final netlist against the patched RTL (eqcheck, and sign-off's equiv and rtl checks), not the matching.
+- The cone's synthesis (`constraints/eco4_cone.sdc`, 1 ns more setup uncertainty) was chosen after two layouts with
+  the release settings' cone left +0.018 and +0.051 ns of setup into the baseline registers; the uncertainty was
+  not swept. The kept layout has +0.193 ns there on the flow's extraction and +0.275 ns in sign-off.
+- The new baseline cases are checked against the patched model's vectors; the partition bench's own baseline
+  computation covers shift 4 alone. The channel's unit bench (`tests/unit/chan`) runs on the released RTL and still
+  checks the floored step; ECO 4's `tpe_base` has no unit bench of its own.
+- `scan_state` is set at the first `clk_smp` edge with `scan_en` high, so the assertions at that edge rest on the
+  simulators' reading of `disable iff` at the edge; Verilator and Poppy both pass, and no assertion fires there.
+- The top's `scan` run accepts on the routed netlist either 0 or a chain that hands its `scan_in` back; chains of
+  about 800 flops show too little of that in one load and are held only to known values. The run checks no scan
+  pattern: the project has no ATPG.
+- Each walk word holds four channels' entries behind a byte mask; whether a reset that cuts one entry's write
+  disturbs the other three entries of the word was not checked (interface specification, section 6.1, speaks of the
+  entry alone).
 - ECO 3 takes both NAND spares of group 01 for the clearing write's path, which had 0.667 ns of setup slack in 1.2,
   so the unused NAND spares lie up to 320.3 um from a cell near the register block (the 250 um target is the base's
   and is met on 1.2). Two layouts that kept a NAND in every group missed setup by 0.351 and 0.909 ns (run eco-3).
@@ -150,10 +192,10 @@ Weaknesses that fail no check:
   One of them (`u_part2.hist_wp[3]`, seed 2) was caught by release 1.3's bench only by where one pulse fell, and the
   new steps of `ring` moved that pulse. The others change no output or are long counters. Sign-off's own draws keep
   their survivors of 1.3 (2 in the partition, 3 in the tops).
-- The top bench's runs took 45 to 52 s in sign-off's count on this release's runs (a note, not a failure), against
-  the 40 s that sign-off asks; release 1.3's bench took 35.5 s in its run, and 53 to 57 s run side by side in the
-  same hour as 1.4's 38 to 48 s. The partitions alone in `wrap` (6,000 cycles, was 20,000) and the random traffic at
-  skew 0 in `order` (24,000, was 40,000) were shortened for it; at 8,000 cycles `order` let a merger mutant survive.
+- The top bench's ten runs of 1.5, with `scan`, took 32.6 s in the top's release run (sign-off's rtl_simulation_s,
+  within its 40 s); measured alone on the machine they took 36 s, and 42 to 46 s under load. In 1.4 they took 45 to 52 s in sign-off's count. The
+  partitions alone in `wrap` (6,000 cycles, was 20,000) and the random traffic at skew 0 in `order` (24,000, was
+  40,000) were shortened in 1.4 for it; at 8,000 cycles `order` let a merger mutant survive.
 - The top bench reaches STATUS only through the ring, 250 ns between accesses: it cannot place a clearing write
   against a step's cycle, and it passes the copy that clears before it sets; the unit bench fails on it. The new
   flops' behaviour in scan shift is stated, not simulated.
@@ -188,26 +230,27 @@ Weaknesses that fail no check:
   many the repair alone would need.
 - The partition bench's closing cases take their expected values from the specification's rules, not from the
   model, and check their events for order, repeats, horizon and per-channel accounting, not for T or energy. The top
-  bench checks neither `scan_out` nor `clk_adc`, and runs no `clk_ring` reset alone.
-- `make antenna-strict`, `make eco1-bench`, `make eco3-bench` (the patched top benches at three seeds in both
-  simulators, 48 and 54 runs), `make shift-vs-flat` and the mutant draws are not CI steps; `make signoff` runs the
-  first and the fourth, and `make eco1-bench` and `make eco3-bench` pass on release 1.4's benches (48 and 54 runs,
-  merge rate 1.000).
+  bench checks `clk_adc` nowhere and `scan_out` in its `scan` run alone, and runs no `clk_ring` reset alone.
+- `make antenna-strict`, `make eco1-bench`, `make eco3-bench`, `make eco4-bench` (the patched top benches at three
+  seeds in both simulators), `make shift-vs-flat`, `make eco4-paths` and the mutant draws are not CI steps; `make
+  signoff` runs the first, the fifth and the sixth. `make eco4-bench` was not run for release 1.5, nor were the
+  mutant draws 2 to 5 on its RTL; CI's mutant run of the top is now release 1.5's, which holds ECO 3's RTL.
 
 ## Build and test
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model tests (released and patched), unit benches (with ECO 1's and ECO 3's, and ECO 3's on its two wrong copies), own-check tests, the benches of both levels and of ECOs 1 and 3, both levels of release 1.0 through detailed routing to GDS held to their signed-off DEFs by hash, ECO 1 on the released top held to run eco-1's DEF by hash, ECO 2 on both levels held to run eco-2's files by hash, ECO 3 on 1.2's top with its final netlist proved equal to the patched RTL, the gate on the flow's final checks, the DEF extraction check, the mask report, spare coverage of 1.2 and 1.3, floorplan and scan check, early sign-off of both placed levels, sign-off's lock and design checks of every configuration, gate share, coverage and mutants once for each RTL, the long link-order run; independent steps run side by side within 14 threads (`.ci/steps.py`), and a summary line `N passed, M failed` closes it |
+| `make ci` | the test command: lock, model tests (released and patched), unit benches (with ECO 1's and ECO 3's, and ECO 3's on its two wrong copies), own-check tests, the benches of both levels and of ECOs 1, 3 and 4, both levels of release 1.0 through detailed routing to GDS held to their signed-off DEFs by hash, ECO 1 on the released top held to run eco-1's DEF by hash, ECO 2 on both levels held to run eco-2's files by hash, ECO 3 on 1.2's top with its final netlist proved equal to the patched RTL, ECO 4 on 1.2's partition and the top of 1.3 around it with both final netlists proved equal to the patched RTL, the gate on the flow's final checks, the DEF extraction check, the mask report, spare coverage of 1.2, 1.3 and 1.5, floorplan and scan check, early sign-off of both placed levels, sign-off's lock and design checks of every configuration, gate share, coverage and mutants of the released partition, of the tops of 1.0 and 1.1 and of both levels of 1.5 (release 1.3's top RTL is part of 1.5's), the long link-order run; independent steps run side by side within 14 threads (`.ci/steps.py`), and a summary line `N passed, M failed` closes it |
 | `make` | both levels of release 1.0 through routing to GDS, with the partition's views |
 | `make eco1-final`, `make eco2-part-final`, `make eco2-top-final`, `make eco3-final` | release 1.0 rebuilt and checked, ECO 1 applied to its top (`build/tpe_top_eco1/`); ECO 2 on release 1.0's partition and on ECO 1's top, with the partition's GDS, abstract and views (`build/tpe_part_eco2/`, `build/tpe_top_eco2/`); ECO 3 on 1.2's top, checked against 1.2's files (`build/tpe_top_eco3/`) |
-| `make signoff` | release 1.4: release 1.0 rebuilt, ECOs 1 to 3 applied, the whole sign-off run of `tpe_part_eco2` and `tpe_top_eco3`, the own checks (with the shift views against flat timing) and the changed paths' timing on the 1.3 layouts, and their hand-off views |
-| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for release 1.3 (the layouts of 1.4), release 1.2 (`tpe_part_eco2` and `tpe_top_eco2`), release 1.1 (`tpe_part` and `tpe_top_eco1`, with `make eco1-paths`) and release 1.0 |
+| `make signoff` | release 1.5: release 1.0 rebuilt, ECOs 1 to 4 applied, the whole sign-off run of `tpe_part_eco4` and `tpe_top_eco4`, the own checks (with the shift views against flat timing) and the baseline paths' timing on the 1.5 layouts, and their hand-off views |
+| `make signoff-1.3`, `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for releases 1.3 and 1.4, which share their layouts (`tpe_part_eco2` and `tpe_top_eco3`, with `make eco3-paths`), release 1.2 (`tpe_part_eco2` and `tpe_top_eco2`), release 1.1 (`tpe_part` and `tpe_top_eco1`, with `make eco1-paths`) and release 1.0 |
 | `make handoff` | the hand-off views under `build/handoff/`, functional and shift Liberty among them, from the last whole sign-off run of each level (`TOP_LEVEL` and `PART_LEVEL` name the layouts), with the reports and the manifest (integration notes, section 6) |
 | `make eco1-unit`, `make eco1-bench`, `make eco1-model-test`, `make eco1-paths` | ECO 1's unit bench of the register block; its top bench at three seeds in both simulators; the patched model's tests; timing into the registers it touches on both layouts |
 | `make eco3-unit`, `make eco3-unit-mutated`, `make eco3-bench`, `make eco3-model-test`, `make eco3-paths`, `make mask-report`, `make eco3-picture` | ECO 3's cycle-exact unit bench of the skew unit and register block, and the same on two wrong copies, which must fail; its top bench at three seeds in both simulators; the patched model's tests; the changed paths' timing on 1.2 and 1.3; 1.3's top GDS against 1.2's, layer by layer; pictures of the 1.3 layout and of the fix |
-| `make part-place`, `make top-final` | one level to a stage; every stage is named in `flow/flow.mk` and `flow/eco1.mk` to `flow/eco3.mk` |
-| `make own-checks` | the own figures of `scripts/` (`TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2` for release 1.3, `TOP_LEVEL=tpe_top_eco2` for 1.2): floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing, antenna ratios over both GDS with hierarchy crossings, and on levels with spares the spare coverage |
+| `make eco4-part-final`, `make eco4-top-final`, `make eco4-src`, `make eco4-model-test`, `make eco4-bench`, `make eco4-paths`, `make eco4-picture` | ECO 4 on 1.2's partition (`build/tpe_part_eco4/`) and the top of 1.3 around it (`build/tpe_top_eco4/`); the patched copy of the sources with the partition bench's cases written by the patched model; the patched model's tests; the patched top bench at three seeds in both simulators; timing into the baseline registers on 1.2 and 1.5; pictures of the partition and of the ECO's cells |
+| `make part-place`, `make top-final` | one level to a stage; every stage is named in `flow/flow.mk` and `flow/eco1.mk` to `flow/eco4.mk` |
+| `make own-checks` | the own figures of `scripts/` (`TOP_LEVEL=tpe_top_eco4 PART_LEVEL=tpe_part_eco4` for release 1.5, `TOP_LEVEL=tpe_top_eco3 PART_LEVEL=tpe_part_eco2` for 1.3 and 1.4, `TOP_LEVEL=tpe_top_eco2` for 1.2): floorplan and scan, chain flush, clock figures, static drop over both levels, flat timing, antenna ratios over both GDS with hierarchy crossings, and on levels with spares the spare coverage |
 | `make spare-coverage`, `make eco2-picture` | the spares of both levels by kind and group, the worst distance from a cell to each kind (against 250 um on 1.2, a figure over the unused spares on 1.3, where the used ones are listed with their nets), and the spare-cell report; maps of the groups and pictures of both 1.2 layouts |
 | `make unit`, `make long-order` | the unit benches; the top bench's link-order run with 10^5 events |
 | `make shift-views`, `make shift-vs-flat` | the shift-mode Liberty views of both levels at three corners; both levels' shift views against flat timing in shift at the slow and fast corners (integration notes, section 6.3) |
@@ -230,18 +273,18 @@ tools Verilator, OpenROAD, KLayout and Python 3. The IHP SG13G2 kit is read from
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module a file |
 | `tb/` | the partition and top benches, released with 1.0 and given further checks in 1.4 |
-| `eco/` | ECO 1's and ECO 3's changes as patches of the RTL, the top bench and the model (ECO 2 changes no source) |
+| `eco/` | ECO 1's, ECO 3's and ECO 4's changes as patches of the RTL, the benches and the model (ECO 2 changes no source) |
 | `model/` | the bit-true reference model, its tests and the vector generators |
 | `tests/cases/` | vectors and inputs that the project writes (generated files name their generator) |
 | `tests/unit/` | unit benches of the channel, the partition's shared units and the top's units |
 | `tests/eco1/`, `tests/eco3/`, `tests/eco_bench.sh` | ECO 1's unit bench of the register block, ECO 3's of the skew unit and register block, their run scripts, and the patched top bench's runner of both ECOs |
 | `tests/long/` | the top bench's link-order run at full length |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow library, per-level setup, floorplan, clock, ECO and spare scripts, `flow.mk` and `eco1.mk` to `eco3.mk` |
+| `flow/` | the Tcl flow library, per-level setup, floorplan, clock, ECO and spare scripts, `flow.mk` and `eco1.mk` to `eco4.mk` |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | the project's own checks and figures |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and the records of runs that decided something; the runs at NCH = 16 decided the size |
-| `reports/` | short excerpts of sign-off reports and layout pictures, by level (`tpe_top_eco1` is release 1.1's top, `tpe_part_eco2` and `tpe_top_eco2` are release 1.2's levels, `tpe_top_eco3` is release 1.3's top) |
+| `reports/` | short excerpts of sign-off reports and layout pictures, by level (`tpe_top_eco1` is release 1.1's top, `tpe_part_eco2` and `tpe_top_eco2` are release 1.2's levels, `tpe_top_eco3` is release 1.3's top, `tpe_part_eco4` and `tpe_top_eco4` are release 1.5's levels) |
 | `.ci/` | the CI entry point and its step runner |
