@@ -99,6 +99,7 @@ eco4-equiv: $(ECO4_PART)/equiv/pass $(ECO4)/equiv/pass
 ECO4_START_SPEF := $(ECO4_PART)/start/parasitics
 
 $(ECO4_START_SPEF)/slow_1p08V_125C.spef: $(ECO3)/release_1_2.ok
+	@mkdir -p $(ECO4_PART)
 	$(SIGNOFF) run signoff/tpe_part_eco2.toml --only parasitics -j 4 --out $(ECO4_PART)/start > $(ECO4_PART)/start.log 2>&1 \
 	 || { tail -20 $(ECO4_PART)/start.log; exit 1; }
 	@test -s $(ECO4_START_SPEF)/fast_1p32V_m40C.spef
@@ -113,6 +114,7 @@ $(ECO4_START_SPEF)/slow_1p08V_125C.spef: $(ECO3)/release_1_2.ok
 ECO4_MODULES := $(foreach channel,0 1 2 3 4 5 6 7,g_chan[$(channel)].u_chan.u_base.)
 
 $(ECO4_PART)/cone.tcl: $(ECO2_PART)/final.v $(ECO4_CONE_SYNTH)/synth.v $(KIT_REF)/sg13g2_sram/lib/$(WALK_SRAM)_slow_1p08V_125C.lib scripts/eco_cone.py
+	@mkdir -p $(@D)
 	python3 scripts/eco_cone.py --released $(ECO2_PART)/final.v --patched $(ECO4_CONE_SYNTH)/synth.v \
 	  --liberty $(CELL_LIB_SLOW) --block-liberty $(KIT_REF)/sg13g2_sram/lib/$(WALK_SRAM)_slow_1p08V_125C.lib \
 	  $(foreach module,$(ECO4_MODULES),--module '$(module)') --patterns 22 --cone-only --prefix eco4_ --out $@

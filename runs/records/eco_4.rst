@@ -68,6 +68,11 @@ patched RTL by eqcheck in every layout below.
 3 Layouts
 =========
 
+A metal-only fix with release 1.2's spares was not possible: the rebuilt cone
+needs 777 gates and 210 inverters, and the partition holds 408 spares, of
+which 240 are logic gates and 24 buffers, in 24 groups of 17. The ECO places
+new cells instead, as the issue allows.
+
 The table gives each layout of the fix, with the worst setup slack into the
 baseline registers at the slow corner on the flow's extraction.
 
