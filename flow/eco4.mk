@@ -198,7 +198,7 @@ $(ECO4_PART)/reports/eco.png: $(ECO4_PART)/final.def scripts/eco_picture.py scri
 	  --registers 'u_base\.base\[' --lef $(call SRAM_LEF,$(WALK_SRAM))
 
 $(eval $(call final_rules,tpe_part_eco4))
-$(ECO4_PART)/equiv_final/pass: $(ECO4_SRC)/.applied
+$(ECO4_PART)/equiv_final/pass: $(ECO4_SRC)/.applied $(ECO4_PART)/synth.v
 
 $(ECO4_PART)/reports/def_joined.txt: $(ECO4_PART)/final.def flow/steps/def_extract.tcl scripts/spef_joined.py $(FLOW_LIB)
 	$(call def_joined,tpe_part_eco4)
@@ -242,7 +242,7 @@ $(foreach mode,func shift,$(foreach corner,$(TOP_CORNERS),$(ECO4)/reports/final_
 
 $(eval $(call final_rules,tpe_top_eco4))
 $(ECO4)/reports/final_checks_func.txt $(ECO4)/reports/final_checks_shift.txt: $(ECO4_PART_FILES)
-$(ECO4)/equiv_final/pass: $(ECO4_SRC)/.applied
+$(ECO4)/equiv_final/pass: $(ECO4_SRC)/.applied $(ECO4)/synth.v
 
 $(eval $(call top_view_rules,tpe_top_eco4))
 
@@ -270,14 +270,16 @@ eco4-paths: $(ECO4_PART)/final.odb $(ECO4_START_SPEF)/slow_1p08V_125C.spef
 	$(call eco_paths,$(ECO4_PATHS),$(ECO2_PART)/final.odb,$(ECO4_START_SPEF),$(ECO4_GROUPS),$(ECO4_PART)/final.odb,$(BUILD)/signoff/tpe_part_eco4/parasitics,$(ECO4_GROUPS),,tpe_part)
 
 # ------------------------------------------------------------------------------
-# Named targets
+# Named targets: each level's layout with the synthesis that sign-off's
+# equiv check and the final proof read, and the partition's with the copy's
+# cases, which its bench reads
 # ------------------------------------------------------------------------------
 .PHONY: eco4-cone eco4-edit eco4-part-final eco4-top-final eco4-final eco4-part-equiv-final eco4-top-equiv-final eco4-picture
 eco4-cone:             $(ECO4_PART)/cone.tcl
 eco4-edit:             $(ECO4_PART)/eco_edit.odb
 eco4-part-final:       $(ECO4_PART)/final.odb $(ECO4_PART)/final.gds $(ECO4_PART)/tpe_part.lef $(ECO4_PART_VIEWS) \
-                       $(ECO4_PART)/final.v $(ECO4_PART)/reports/def_joined.txt
-eco4-top-final:        $(ECO4)/final.odb $(ECO4)/final.gds $(ECO4)/final.v $(ECO4)/reports/def_joined.txt
+                       $(ECO4_PART)/final.v $(ECO4_PART)/reports/def_joined.txt $(ECO4_PART)/synth.v $(ECO4_SRC)/.vectors
+eco4-top-final:        $(ECO4)/final.odb $(ECO4)/final.gds $(ECO4)/final.v $(ECO4)/reports/def_joined.txt $(ECO4)/synth.v
 eco4-final:            eco4-part-final eco4-top-final
 eco4-part-equiv-final: $(ECO4_PART)/equiv_final/pass
 eco4-top-equiv-final:  $(ECO4)/equiv_final/pass
