@@ -288,3 +288,4 @@ The runs above are at NCH = 16 and decided the size. The runs below are at NCH =
 - `mutant-draws <records/mutant_draws.rst>`_: sign-off's mutants at seeds 2 to 5 of both levels, before and after the benches of release 1.4, and the survivors that stay.
 - `signoff-clean-6 <records/signoff_clean_6.rst>`_: ``make signoff`` from a clean clone of release 1.4.
 - `eco-4 <records/eco_4.rst>`_: ECO 4 (baseline rest point, scan state) on release 1.2's partition with release 1.3's top around it, its sign-off runs as tpe_part_eco4 and tpe_top_eco4, the tests that failed on release 1.4 and the own checks of release 1.5.
+- `signoff-clean-7 <records/signoff_clean_7.rst>`_: ``make signoff`` from a clean clone of release 1.5.

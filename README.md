@@ -80,7 +80,9 @@ estimate of about 130,000 cells. The partition is 1,062.72 x 990.36 um
 
 ## Status
 
-Release 1.5 is the commit whose message starts with "Release 1.5". It closes two defects of release 1.4 by ECO 4
+Release 1.5 is commit 0c780ec: the commit whose message starts with "Release 1.5" (38010d2) and the two after it,
+which mend ECO 4's make rules for a build from nothing (the partition's folder, and the synthesis and cases that
+sign-off reads); the layouts and figures are those of 38010d2. It closes two defects of release 1.4 by ECO 4
 (specification, section 19; run record `runs/records/eco_4.rst`):
 
 - The baseline step. Release 1.4 floored the step B' = B + ((x * 2^8 - B) >>> sh), so at shift 8 a flat input
@@ -133,8 +135,14 @@ Signed off (run eco-4, `reports/tpe_part_eco4/signoff.txt`, `reports/tpe_top_eco
   open. `make handoff` writes 35 views and a manifest; the mask report, a view of 1.3's metal-only fix alone, is not
   among them.
 
-`make signoff` from a clean clone of this commit and `.ci/run` beside it are recorded in run signoff-clean-7, in the
-commit after this one.
+- `make signoff` from a clean clone of commit 0c780ec (run signoff-clean-7, `runs/records/signoff_clean_7.rst`)
+  passes end to end in 4,586 s: releases 1.0 to 1.3 rebuilt as signed off, ECO 4's partition DEF and GDS and the
+  top's GDS byte for byte those above, both sign-off runs SIGNOFF PASS (30 and 30 checks; lock is not applicable
+  without the lock folder), every own script and the baseline paths' timing with the figures above, and `make
+  handoff` with 35 views and a manifest that names the clean commit.
+- `.ci/run` on a clean clone of commit 0c780ec, empty HOME: 58 passed, 0 failed, in 1,593 s beside that run. Two
+  earlier clean builds, of 38010d2 and c1b1a68, stopped at ECO 4's make rules, which the two commits after the
+  release commit mend; the layouts did not change.
 
 Release 1.4 (commit 6aada5a, run release-1.4: shift-mode views and bench checks for the survivors of mutant draws 2 to
 5 on the layouts of 1.3, its record `runs/records/release_1_4.rst` and clean run
