@@ -172,6 +172,11 @@ specification that the design already met (the trigger sample under the third up
 
 Weaknesses that fail no check:
 
+- `flow/tpe_part/eco4.tcl` repeats about 150 lines of ECO 1's procedures (`flow/tpe_top/eco1.tcl`: holding and
+  protecting the start cells, the cone's references, the dead-cone sweep, the changed-net list and the cell report),
+  and `flow/eco4.mk` repeats the per-level rules of `flow/eco2.mk` and the synthesis stamp of `flow/eco1.mk`. A
+  shared file would change the inputs of ECO 1's signed-off layout steps, or of every layout through the flow
+  library, so that each would be rebuilt and held to its hash again; that was not done for release 1.5.
 - ECO 4's cone comes from matching nets by random simulation (`scripts/eco_cone.py`); at the script's former 2^16
   patterns it kept 17 of the 144 baseline data pins on their old nets. What makes the layout right is the proof of
   its final netlist against the patched RTL (eqcheck, and sign-off's equiv and rtl checks), not the matching.
